@@ -1,0 +1,491 @@
+Pilica-PRS interface
+====================
+
+This page gives what you see at the ports and registers of ``pilica_prs``
+and ``prs_engine``: enough to drive the block and to check it. How the block
+computes its results is in :doc:`specification`.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - configuration clock, half of ``clk``, edge-aligned
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - configuration reset, active low
+   * - ``shift_clk_p0`` .. ``shift_clk_p3``
+     - in
+     - 1
+     -
+     - scan shift clock phases, test only
+   * - ``test_mode``, ``test_scan_en``
+     - in
+     - 1
+     - static
+     - test mode, scan enable
+   * - ``scan_in_top``, ``scan_out_top``
+     - in, out
+     - ``TOP_SCAN_CHAINS``
+     - p0
+     - top scan chains
+   * - ``scan_in_e0`` .. ``scan_in_e3``, ``scan_out_e0`` .. ``scan_out_e3``
+     - in, out
+     - ``ENGINE_SCAN_CHAINS``
+     - p0 .. p3
+     - engine scan chains
+   * - ``s_re_tvalid``, ``s_re_tready``
+     - in, out
+     - 1
+     - clk
+     - RE stream handshake
+   * - ``s_re_tdata``
+     - in
+     - 128
+     - clk
+     - four REs
+   * - ``s_re_tlast``
+     - in
+     - 1
+     - clk
+     - last beat of a symbol
+   * - ``s_re_tuser``
+     - in
+     - 24
+     - clk
+     - symbol fields
+   * - ``m_rpt_tvalid``, ``m_rpt_tready``
+     - out, in
+     - 1
+     - clk
+     - report stream handshake
+   * - ``m_rpt_tdata``
+     - out
+     - 64
+     - clk
+     - one report
+   * - ``m_rpt_tlast``
+     - out
+     - 1
+     - clk
+     - high on every beat
+   * - ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_awaddr[15:0]``
+     - in, out, in
+     -
+     - cfg_clk
+     - write address
+   * - ``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - cfg_clk
+     - write data
+   * - ``s_axil_bvalid``, ``s_axil_bready``, ``s_axil_bresp[1:0]``
+     - out, in, out
+     -
+     - cfg_clk
+     - write response
+   * - ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_araddr[15:0]``
+     - in, out, in
+     -
+     - cfg_clk
+     - read address
+   * - ``s_axil_rvalid``, ``s_axil_rready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``
+     - out, in, out, out
+     -
+     - cfg_clk
+     - read data
+   * - ``irq``
+     - out
+     - 1
+     - cfg_clk
+     - interrupt, active high, level
+
+RE stream
+---------
+
+Each beat holds four REs. RE ``m`` (0 to 3) is ``s_re_tdata[32m + 31:32m]``
+with I in the lower 16 bits and Q in the upper 16, both signed. A symbol is
+153 beats; ``s_re_tlast`` marks its last beat. The user field is the same on
+every beat of a symbol.
+
+.. list-table:: ``s_re_tuser``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 11:0
+     - occasion number
+   * - 16:12
+     - slot in the frame
+   * - 20:17
+     - first PRS symbol in the slot
+   * - 23:21
+     - symbol index in the occasion (0 to 7)
+
+The ingress counts a format error (FORMAT_COUNT, interrupt cause FORMAT)
+when a symbol is not 153 beats long, when ``s_re_tlast`` falls elsewhere, or
+when a symbol's index is not the previous one plus one (after 7, or after a
+symbol 0 that was not processed, any index 0 is accepted). Beats are still
+forwarded; a lane always ends a symbol at ``s_re_tlast`` and takes the next
+seven symbols after its symbol 0 as symbols 1 to 7, and what it reports for
+a malformed occasion is not specified.
+
+``s_re_tready`` is high except during a core reset and the memory clear
+after it, and for up to 16 cycles while a re-arm releases loaded lanes.
+
+Report stream and report word
+-----------------------------
+
+Every report is one beat of ``m_rpt_tdata`` with ``m_rpt_tlast`` high. The
+same word is written into the report table at the peer's index. Reports of
+one occasion leave in the order in which they were produced; the reports of
+dropped and skipped peers leave first, when the occasion starts. When
+``m_rpt_tready`` is low, reports queue in a 16-entry buffer and then hold
+the engines' return path; no report is lost.
+
+.. list-table:: Report word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 5:0
+     - peer
+   * - 17:6
+     - occasion number
+   * - 35:18
+     - delay in 1/256 of a bin, mod 2^18 (status 0)
+   * - 51:36
+     - peak power, ``min(p >> 15, 65535)`` (status 0)
+   * - 61:52
+     - noise floor, ``min(noise >> 15, 1023)`` (status 0 and 1)
+   * - 63:62
+     - status: 0 found, 1 no path above the threshold, 2 dropped (no free lane), 3 context error (double error)
+
+Fields that a status doesn't give are zero.
+
+Context words
+-------------
+
+.. list-table:: ``ctx_cfg`` data bits
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - enable
+   * - 4:1
+     - period exponent ``p``: the period is ``2^p`` occasions (``p`` above 12 is taken as 12)
+   * - 16:5
+     - offset: due when ``occasion mod 2^p = offset``
+   * - 18:17
+     - comb offset
+   * - 30:19
+     - sequence ID ``n_ID``
+   * - 38:31
+     - threshold factor ``T``, in 1/16
+   * - 39
+     - profile select
+   * - 56:40
+     - reserved, stored as written
+
+.. list-table:: ``ctx_track`` data bits
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 23:0
+     - loop integrator; bits 23:8 are the frequency offset in 2^-16 turn per symbol
+   * - 39:24
+     - phase for the next symbol, in 2^-16 turn
+   * - 51:40
+     - last occasion that this peer completed
+   * - 56:52
+     - reserved, zero when a lane writes the word
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses; address bits 1:0 are ignored.
+The configuration registers live in the cfg_clk domain and the core
+registers in the core domain. ``wstrb`` selects the bytes written in every
+register; a window write with ``wstrb`` other than ``4'b1111`` gets SLVERR
+and writes nothing. Accesses to unmapped addresses get SLVERR; reads return
+zero with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - domain
+     - access
+     - fields
+   * - 0x000
+     - ID
+     - cfg
+     - RO
+     - 0x50525331
+   * - 0x004
+     - CTRL
+     - cfg
+     - RW
+     - [0] enable
+   * - 0x008
+     - NEXT_OCCASION
+     - core
+     - RW
+     - [11:0] occasion number, [16] armed (RO); a write arms
+   * - 0x00C
+     - STATUS
+     - core
+     - RO
+     - [0] ready, [15:8] lanes loaded, [23:16] lanes busy
+   * - 0x010
+     - IRQ_STATUS
+     - cfg
+     - W1C
+     - causes, below
+   * - 0x014
+     - IRQ_ENABLE
+     - cfg
+     - RW
+     - one enable for each cause
+   * - 0x018
+     - ECC_INJECT_LO
+     - cfg
+     - RW
+     - flips for stored bits 31:0
+   * - 0x01C
+     - ECC_INJECT_HI
+     - cfg
+     - RW
+     - flips for stored bits 63:32
+   * - 0x020
+     - ECC_SINGLE_COUNT
+     - core
+     - RO
+     - corrected single errors, 16 bits, saturating
+   * - 0x024
+     - ECC_DOUBLE_COUNT
+     - core
+     - RO
+     - double errors, 16 bits, saturating
+   * - 0x028
+     - ECC_LAST
+     - core
+     - RO
+     - last error: [5:0] peer, [8] file (0 ctx_cfg, 1 ctx_track), [9] double
+   * - 0x02C
+     - MISMATCH_COUNT
+     - core
+     - RO
+     - symbols 0 with another number, 16 bits, saturating
+   * - 0x030
+     - FORMAT_COUNT
+     - core
+     - RO
+     - format errors, 16 bits, saturating
+   * - 0x034
+     - DROP_COUNT
+     - core
+     - RO
+     - dropped peers, 16 bits, saturating
+   * - 0x038
+     - PROFILE_STATUS
+     - core
+     - RO
+     - [5:0] peer, [17:6] occasion, [24] valid, [25] busy, [31:28] sequence
+   * - 0x03C
+     - REPORT_COUNT
+     - core
+     - RO
+     - reports written, 32 bits, wrapping
+
+.. list-table:: Interrupt causes (IRQ_STATUS and IRQ_ENABLE)
+   :header-rows: 1
+
+   * - bit
+     - cause
+   * - 0
+     - REPORT: a report was written
+   * - 1
+     - ECC_DOUBLE: a context read found a double error
+   * - 2
+     - FORMAT: a stream format error
+   * - 3
+     - MISMATCH: a symbol 0 carried another number than the armed one
+   * - 4
+     - DROPPED: a due peer was dropped
+   * - 5
+     - ECC_SINGLE: a context read corrected a single error
+   * - 6
+     - PROFILE: a profile was completely written
+
+``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. A cause that
+occurs in the cycle in which software clears it stays set.
+
+Memory windows
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - addresses
+     - window
+     - access
+   * - 0x0800 to 0x09FF
+     - ``ctx_cfg``: peer ``p`` at ``0x800 + 8p`` (data bits 31:0) and ``+ 4`` (data bits 56:32)
+     - RW
+   * - 0x0A00 to 0x0BFF
+     - ``ctx_track``, laid out alike
+     - RW
+   * - 0x0C00 to 0x0DFF
+     - report table: peer ``p`` at ``0xC00 + 8p`` (bits 31:0) and ``+ 4`` (bits 63:32)
+     - RO
+   * - 0x1000 to 0x17FF
+     - profile: word ``n`` holds delays ``2n`` (bits 15:0) and ``2n + 1`` (bits 31:16)
+     - RO
+
+A context window write to offset 0 is held in a staging register; a write to
+offset 4 writes the word ``{wdata[24:0], staging}`` with its check bits,
+XORed with ECC_INJECT, which then clears. Every read of either half reads
+and decodes the stored word afresh and returns that half, corrected. A read
+that finds a double error returns the stored bits with SLVERR.
+
+Where requests meet
+-------------------
+
+``ctx_track``: software against lane write-back
+   A software write to a peer that is loaded in a lane, or whose write-back
+   is on its way, gets SLVERR and writes nothing. Otherwise it is stored.
+   Read STATUS and the ``last occasion`` field to tell whether a write-back
+   has landed.
+
+Context reads: assigner, software and scrub
+   Each file has one read port. The assigner goes first, then software, then
+   the scrub. The order changes only latency, never data.
+
+SEC-DED correction against a write in flight
+   A correction is written back only if no write to the same address was
+   accepted between the read and the correction's turn at the write port.
+   Otherwise the later write stands, and a read after it returns the new
+   word.
+
+Report table: write against software read
+   A read in the cycle of a write to the same peer returns the old word. The
+   report word's occasion field tells which one you have.
+
+Profile: write against software read
+   A profile is written over at least 256 cycles. PROFILE_STATUS.busy is
+   high meanwhile, and the sequence field increments when it completes. A
+   read during a write may return old and new entries; read
+   PROFILE_STATUS before and after to tell. The last profile to complete
+   wins when two selected peers finish close together.
+
+During and after a reset
+   During a core reset and the clear after it (STATUS.ready low, 256
+   cycles), core registers and windows return SLVERR with zero data and
+   writes to them have no effect; ``s_re_tready`` and ``m_rpt_tvalid`` are
+   low. An access that arrives in the first cycle after the clear completes
+   normally. During a configuration reset no AXI4-Lite handshake completes
+   and ``irq`` is low; an access presented in the first cycle after
+   ``cfg_rst_n`` rises waits until the synchronizer releases the domain and
+   then completes normally.
+
+Engine ports
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``, ``shift_clk``
+     - in
+     - 1
+     - core clock, reset (async, active low), this engine's shift phase
+   * - ``test_mode``, ``test_scan_en``
+     - in
+     - 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``ENGINE_SCAN_CHAINS``
+     - scan chains
+   * - ``re_valid``, ``re_data``, ``re_last``, ``re_user``
+     - in
+     - 1, 128, 1, 24
+     - broadcast beat, no back-pressure
+   * - ``ctx_valid``, ``ctx_lane``, ``ctx_data``
+     - in
+     - 1, 2, 64
+     - context beat for one lane
+   * - ``lane_free``
+     - out
+     - ``LANES_PER_ENGINE``
+     - lane idle: not loaded, not running, nothing left to return
+   * - ``ret_valid``, ``ret_ready``, ``ret_kind``, ``ret_data``
+     - out, in, out, out
+     - 1, 1, 2, 64
+     - return beat
+
+.. list-table:: Context beats (``ctx_data[63:62]``)
+   :header-rows: 1
+
+   * - kind
+     - content
+   * - 0 (configuration)
+     - [5:0] peer, [17:6] armed occasion, [19:18] comb offset, [31:20] ``n_ID``, [39:32] ``T``, [40] profile select
+   * - 1 (tracking)
+     - [56:0] the ``ctx_track`` data word; the lane is loaded after this beat
+   * - 2 (release)
+     - a loaded lane that has not started drops its load
+   * - 3
+     - ignored
+
+A loaded lane starts on the first beat of a symbol whose index is 0 and
+whose occasion number equals its armed occasion.
+
+.. list-table:: Return beats (``ret_kind``)
+   :header-rows: 1
+
+   * - kind
+     - content
+   * - 0 (report)
+     - the report word, status 0 or 1
+   * - 1 (write-back)
+     - [56:0] the new ``ctx_track`` data word, [62:57] peer
+   * - 2 (profile)
+     - four profile entries of one buffer word, entry ``i`` in bits ``16i + 15:16i``
+   * - 3 (last profile beat)
+     - as 2, for word 255
+
+A lane returns its report, its write-back and, when its peer selects the
+profile, buffer words 0 to 255 in order. The entry at position ``i`` of word
+``w = 64c + j`` is the power of location ``k = 16j + 4i + c``, which is delay
+``rev10(k)``; the top writes word ``w`` of the profile buffer, and the
+profile window reorders by delay.

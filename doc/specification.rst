@@ -1,0 +1,410 @@
+Pilica-PRS specification
+========================
+
+Pilica-PRS measures the time of arrival of sidelink positioning reference
+signals (PRS) from up to 64 peers. It takes the demodulator's resource
+elements (REs) over a 128-bit AXI4-Stream, correlates each scheduled peer's
+comb against its Gold sequence, tracks the peer's frequency offset, combines
+the two visits of each comb, transforms the combined spectrum into a delay
+profile, and reports the first path with sub-bin precision.
+
+The block is one top level, ``pilica_prs``, that holds four hardened copies
+of one partition, ``prs_engine``. Each engine runs ``LANES_PER_ENGINE`` lanes
+(2) that share one IFFT and one path search. The top assigns peers to the
+eight lanes, keeps the peers' context in two SEC-DED protected register
+files, and returns reports over a 64-bit AXI4-Stream, a report table and an
+AXI4-Lite register interface. Ports, registers and formats are given in
+:doc:`interface`; this document describes how the block works.
+
+Occasions and symbols
+---------------------
+
+An occasion is eight PRS symbols on a comb of 4. Symbol ``l`` of an occasion
+(``l`` = 0 to 7) uses comb
+
+.. code-block:: text
+
+   c(l) = (comb_offset + pattern[l]) mod 4,   pattern = {0, 2, 1, 3, 0, 2, 1, 3}
+
+so symbols ``l`` and ``l + 4`` visit the same subcarriers. A symbol arrives
+as 153 beats of four REs (612 subcarriers, 51 resource blocks of a 20 MHz,
+30 kHz carrier). Beat ``b`` carries subcarriers ``4b`` to ``4b + 3``, and RE
+``m`` of the beat (bits ``32m + 31`` to ``32m``) lies on comb ``m``. A lane on
+comb ``c`` therefore takes RE ``c`` of every beat, one RE a cycle, and the RE
+of beat ``b`` is element ``b`` of the peer's PRS sequence in that symbol. The
+demodulator leaves at least 40 idle cycles between symbols.
+
+Gold sequence
+-------------
+
+The PRS sequence follows 3GPP TS 38.211, *NR; Physical channels and
+modulation*, clause 5.2.1 (pseudo-random sequence generation) and the PRS
+sequence of clause 7.4.1.7.2, with the sidelink slot and symbol numbering
+carried in the stream's user field:
+
+.. code-block:: text
+
+   r(m)   = ((1 - 2 c(2m)) + j (1 - 2 c(2m + 1))) / sqrt(2)
+   c(n)   = (x1(n + 1600) + x2(n + 1600)) mod 2
+   x1(n + 31) = (x1(n + 3) + x1(n)) mod 2,                     x1(0) = 1, x1(1..30) = 0
+   x2(n + 31) = (x2(n + 3) + x2(n + 2) + x2(n + 1) + x2(n)) mod 2,  sum x2(i) 2^i = c_init
+   c_init = (2^22 floor(n_ID / 1024)
+             + 2^10 (14 n_slot + l_slot + 1) (2 (n_ID mod 1024) + 1)
+             + (n_ID mod 1024)) mod 2^31
+
+``n_ID`` is the peer's 12-bit sequence ID, ``n_slot`` the slot in the frame
+and ``l_slot`` the symbol in the slot, which is the first PRS symbol in the
+slot plus the symbol index of the occasion. Each lane computes ``c_init``
+from the first beat of every symbol and jumps both registers by 1,600 steps
+with a fixed GF(2) matrix, then steps them by two for each beat. The lane's
+RE path is a few cycles longer than the seed and the jump, so the first RE of
+symbol 0 meets a ready sequence.
+
+Lane numerics
+-------------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right,
+which rounds towards minus infinity. ``sat16`` clamps to -32768 to 32767.
+
+Descrambling
+   For an RE ``a + jb`` and ``x = 1 - 2c(2m)``, ``y = 1 - 2c(2m + 1)``:
+   ``d_I = (a x + b y) >>> 1`` and ``d_Q = (b x - a y) >>> 1``. The result
+   always fits 16 bits.
+
+Derotation
+   By the symbol's phase ``phi`` (16 bits, a full turn is 65,536) with
+   ``C = cos phi`` and ``S = sin phi`` from the sine and cosine generator:
+   ``r_I = sat16((d_I C + d_Q S + 2^14) >>> 15)`` and
+   ``r_Q = sat16((d_Q C - d_I S + 2^14) >>> 15)``.
+
+Combining
+   Bin ``k = 16j + 4i + c`` is held in word ``64c + j`` of the lane's buffer,
+   at position ``i`` (bits ``32i + 31`` to ``32i``, I in the lower half). A
+   symbol on comb ``c`` fills words ``64c`` to ``64c + 38`` in order, one word
+   every four beats. Symbols 0 to 3 write the derotated value ``V1``. Symbols
+   4 to 7 read ``V1``, and write ``(V1 + V2) >>> 1`` for each of I and Q,
+   where ``V2`` is the derotated value of the second visit. Positions 1 to 3
+   of word ``64c + 38`` (bins 612 and above) hold whatever the lane's
+   assembly register held; no later step reads them.
+
+Residual
+   For each second-visit symbol, over its 153 REs and starting from zero,
+   ``R_I += (V1_I V2_I + V1_Q V2_Q) >>> 10`` and
+   ``R_Q += (V1_I V2_Q - V1_Q V2_I) >>> 10``, in 32-bit accumulators, which
+   can't overflow.
+
+Tracking loop
+-------------
+
+The loop keeps a 24-bit integrator ``integ`` (its bits 23 to 8 are the
+frequency offset ``freq`` in 2^-16 of a turn per symbol) and the 16-bit
+phase ``phi``. Both come from the peer's ``ctx_track`` word when the lane is
+loaded; symbol 0 is derotated by that phase. After each symbol the lane
+computes the phase of the next one:
+
+.. code-block:: text
+
+   symbols 0 to 3:  phi = phi + freq                          (mod 2^16)
+   symbols 4 to 7:  e     = angle(R_I, R_Q)                   (signed 16 bits)
+                    integ = clamp24(integ + (e << 4))
+                    freq  = integ[23:8]
+                    phi   = phi + freq + (e >>> 3)            (mod 2^16)
+
+After symbol 7 the lane writes back ``integ``, the phase for a ninth symbol
+and the occasion number.
+
+The new phase, with its cosine and sine, must be in place before the next
+symbol's first RE reaches the derotator: at most 40 cycles after the last RE
+of a symbol, since that is the demodulator's gap between symbols. The
+vectoring and the filter can't be pipelined away. The budget is derotation
+3, combining 4, normalization 1, vectoring 8 (two iterations a cycle),
+filter 2, phase 1, sine and cosine up to 16, delivery 1, which is 36 cycles
+with one rotation iteration a cycle and 28 with two. The RTL has an
+assertion that the new phase is in place before the next symbol's first RE.
+
+Angle (vectoring CORDIC)
+   Let ``s`` be the least shift that brings both ``R_I >>> s`` and
+   ``R_Q >>> s`` into -2^17 to 2^17 - 1, and ``x = R_I >>> s``,
+   ``y = R_Q >>> s``. If ``x = y = 0`` the angle is 0. If ``x < 0``, negate
+   both and start with ``z = 32768``, else ``z = 0``. Then for ``i`` = 0 to
+   15, with ``d = +1`` if ``y >= 0`` else ``-1``::
+
+      x, y, z = x + d (y >>> i),  y - d (x >>> i),  z + d A[i]
+
+   with 20-bit ``x`` and ``y``, and ``A[i] = round(65536 atan(2^-i) / 2 pi)``
+   (rounded half away from zero). The angle is ``z`` taken as a signed 16-bit
+   number.
+
+Sine and cosine (rotation CORDIC)
+   Take ``phi`` as a signed 16-bit ``z``. If ``z > 16384``, set
+   ``z = z - 32768`` and ``x = -19898``; if ``z < -16384``, set
+   ``z = z + 32768`` and ``x = -19898``; otherwise ``x = 19898``. Start with
+   ``y = 0`` and for ``i`` = 0 to 15, with ``d = +1`` if ``z >= 0`` else
+   ``-1``::
+
+      x, y, z = x - d (y >>> i),  y + d (x >>> i),  z - d A[i]
+
+   in 18-bit ``x`` and ``y``. Then ``C`` and ``S`` are ``x`` and ``y``
+   clamped to -32767 to 32767. 19,898 is 32,767 times the CORDIC gain's
+   inverse.
+
+IFFT
+----
+
+The engine's IFFT transforms one lane's buffer in place, radix 2 with
+decimation in frequency, one butterfly a cycle. The first stage reads every
+bin ``k >= 612`` as zero, by bin index, whatever the word holds. Stage ``s``
+(0 to 9) pairs bins ``k`` and ``k + h``, with ``h = 512 >> s`` and
+``k mod 2h < h``:
+
+.. code-block:: text
+
+   a, b        = X[k], X[k + h]
+   n           = (k mod h) << s
+   X[k]        = (a + b) >>> 1                     (I and Q each)
+   t           = (a - b) >>> 1
+   X[k + h].I  = sat16((t.I W_r[n] - t.Q W_i[n] + 2^14) >>> 15)
+   X[k + h].Q  = sat16((t.I W_i[n] + t.Q W_r[n] + 2^14) >>> 15)
+   W_r[n]      = round(32767 cos(2 pi n / 1024)),  W_i[n] = round(32767 sin(2 pi n / 1024))
+
+Rounding of the table is half away from zero. After ten stages location
+``k`` holds delay ``rev10(k)``, the ten-bit reversal of ``k``, scaled by
+1/1024. Because bits 9 to 4 and 1 to 0 of ``k`` select the word and bits 3
+to 2 the position, every stage pairs either two words or two positions of
+one word: the transform reads and writes each of the 256 words once a stage,
+so the single port is busy every cycle and a transform takes 5,120 cycles
+and the pipeline's fill.
+
+Path search
+-----------
+
+The search reads the transformed buffer. The power of location ``k`` is
+``p = I^2 + Q^2`` (unsigned, 32 bits) and its delay is ``d = rev10(k)``.
+
+.. code-block:: text
+
+   noise  = (sum of p over all 1,024 locations) >> 10
+   thr    = (noise T) >> 4                 T: the peer's 8-bit threshold, in 1/16
+   d1     = least d with p(d) > thr         no such d: status "no path"
+   dpk    = d in d1 .. d1 + 7 (mod 1024) with the largest p, the first on a tie
+   pm, p0, pp = p(dpk - 1), p(dpk), p(dpk + 1)     (mod 1024)
+   num    = pm - pp,   den = 2 p0 - pm - pp
+   q      = min(127, floor(128 |num| / den))   if den > 0, else 0
+   frac   = -q if num > 0, else q
+   delay  = (256 dpk + frac) mod 2^18        in 1/256 of a bin
+
+The report carries ``delay``, ``min(p0 >> 15, 65535)`` as the peak and
+``min(noise >> 15, 1023)`` as the noise floor. A profile entry is
+``min(p(d) >> 15, 65535)``.
+
+Engine schedule
+---------------
+
+A lane finishes ingesting after its symbol 7. Finished lanes queue for the
+IFFT in the order they finished, lane 0 first when they finish together.
+The search of a lane runs on its own buffer while the IFFT serves the next
+lane. Each lane then returns its report, its tracking write-back and, when
+its peer selects the profile, the 256 profile beats, in that order, and
+becomes free after its last beat has been accepted.
+
+.. list-table:: Report time of one engine
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - lane 0 IFFT
+     - 5,200
+   * - lane 1 IFFT (lane 0 searches meanwhile)
+     - 5,200
+   * - lane 1 search (two passes over 256 words, peak window, divide)
+     - about 560
+   * - return to the report stream
+     - about 30
+   * - last symbol to the second report
+     - about 11,000 of 12,000
+
+Occasion arming
+---------------
+
+A lane must hold its peer's context before the first RE of symbol 0 reaches
+it, and the block learns the occasion number only from that beat, so the
+assigner prepares each occasion ahead of time. Writing NEXT_OCCASION arms
+the block for that number. While armed and enabled, the assigner scans the
+64 peers in ascending order. A peer is due when its ``ctx_cfg`` word is
+enabled and ``occasion mod 2^p = offset``, with ``p`` its period exponent.
+Each due peer that is neither loaded nor has a write-back on its way, and
+whose two context words decode without a double error, is loaded into the
+lowest-numbered free lane (engine 0 lane 0 is lane 0, engine 0 lane 1 is
+lane 1, and so on). The scan repeats whenever a lane becomes free.
+
+A lane is free only when its buffer is idle, its profile has been read out
+and its tracking write-back has been stored in ``ctx_track``. When a symbol
+0 carrying the armed number is accepted, the loaded lanes start and
+NEXT_OCCASION advances by one. Due peers that found no lane by then are
+reported with status *dropped*, and those with a double error with status
+*context error*.
+
+Any re-arm releases every lane that is loaded but not started, without a
+write-back, and starts a new scan. A re-arm is a symbol 0 with another
+number, a write to NEXT_OCCASION, a reset of the configuration domain, or
+the global enable falling. A symbol 0 with another number is not
+processed, increments MISMATCH_COUNT, and re-arms NEXT_OCCASION to its
+number plus one. While the block is not armed, symbols are accepted and
+dropped.
+
+The ingress holds ``s_re_tready`` low while a re-arm issues its releases.
+The context path from the assigner to each engine is no longer than the
+broadcast path, so a lane sees a release before any beat accepted after it.
+
+Context and SEC-DED
+-------------------
+
+Each peer owns a 64-bit word in each of the two context register files. The
+57 data bits and 7 check bits form an extended Hamming (64,57) code, the
+single-error-correcting, double-error-detecting (SEC-DED) code that the
+abstract of *Design and Analysis of an Adjacent Multi-bit Error Correcting
+Code for Nanoscale SRAMs* names as the usual protection of SRAM words. Codeword
+positions 1 to 63 hold the Hamming code, with check bits at positions 1, 2,
+4, 8, 16 and 32 and the data bits at the other positions in ascending order;
+bit 63 of the stored word is the parity of the other 63.
+
+.. list-table:: Stored word
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 56:0
+     - data
+   * - 62:57
+     - check bits for positions 1, 2, 4, 8, 16, 32
+   * - 63
+     - overall parity
+
+A read with a nonzero syndrome and wrong overall parity is a single error,
+which is corrected; a syndrome of zero with wrong parity is an error in the
+parity bit. A nonzero syndrome with correct parity is a double error. Every
+corrected word is written back unless a write to the same address is in
+flight, which then wins and the correction is dropped. A slow scrub reads
+every word in turn when the read port is idle. After a core reset both
+context files, the report table and the profile buffer are cleared to zero
+words, which are valid codewords.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - modes
+   * - core_clk
+     - clk
+     - 888.8 ps
+     - func
+   * - cfg_clk
+     - cfg_clk
+     - 1,777.6 ps, edge-aligned with core_clk
+     - func
+   * - shift_clk_p0 to p3
+     - shift_clk_p0 to shift_clk_p3
+     - 5 ns, rising at 0, 1.25, 2.5 and 3.75 ns
+     - shift, capture
+
+The AXI4-Lite slave and the interrupt run on cfg_clk. Paths between core_clk
+and cfg_clk are synchronous single-cycle paths at the core period. Each
+engine selects ``clk`` or its own ``shift_clk`` by ``test_mode`` at its
+root; the top gives engine ``k`` phase ``shift_clk_pk`` and runs its own
+domains on ``shift_clk_p0``.
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
+Both are asynchronous inputs, synchronized inside; every flop has a
+synchronous reset, so every flop can be a scan flop.
+
+Core reset alone
+   All core state is reset, including every engine. ``s_re_tready`` and
+   ``m_rpt_tvalid`` stay low until the memories are cleared, and AXI4-Lite
+   accesses to core registers and memory windows return SLVERR. The
+   configuration registers keep their values.
+
+Configuration reset alone
+   The configuration registers return to their reset values, so the global
+   enable falls. The AXI4-Lite port accepts nothing and ``irq`` is low. The
+   core domain finishes the occasion in flight, writes its reports, and arms
+   no new one.
+
+Test modes
+----------
+
+The modes are func, shift and capture. Scan chains hold at most 450 flops,
+are balanced to one length over both levels, and each stays within one
+phase: the top's chains on p0 and engine ``k``'s on ``pk``. No chain, lockup
+or shared test register crosses phases. SRAM enables are held off while
+``test_scan_en`` is high. ``test_mode`` and ``test_scan_en`` are held
+constant by case analysis in every mode, and the test protocol changes
+``test_scan_en`` only in tester cycles that pulse no phase.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - contents
+   * - prs_engine
+     - ``prs_lane`` (two)
+     - RE select, Gold generator and jump, descrambling, derotation, combining and residual, tracking loop
+   * -
+     - ``prs_ifft``
+     - butterfly, twiddle table, address generator, stage scaling
+   * -
+     - ``prs_path_search``
+     - power, noise floor, threshold, peak, interpolation divider, profile readout
+   * -
+     - ``prs_engine_ctrl``, ``prs_bin_ram`` (two)
+     - lane and IFFT scheduling, return formatting, buffer port selection
+   * - pilica_prs
+     - ``prs_ingress``, broadcast taps
+     - stream slave, format check, one register stage above each engine
+   * -
+     - ``prs_assigner``
+     - schedule scan, lane loading, arming
+   * -
+     - ``prs_context``
+     - two context register files, SEC-DED, arbitration, scrub
+   * -
+     - ``prs_report``, ``prs_profile``, return taps
+     - report table and stream, profile buffer
+   * -
+     - ``prs_csr``
+     - AXI4-Lite slave, registers, interrupt, memory windows
+
+Every signal that leaves a partition is registered on both sides, every
+SRAM output is registered beside its macro, and every multiplier is 16 by 16
+bits in two pipeline stages. Memories, clock gates, the clock multiplexers
+and the reset synchronizers stand behind wrappers (``prs_sram_256x128``,
+``prs_sram_256x64``, ``prs_regfile_64x64``, ``prs_clock_gate``,
+``prs_clock_mux``, ``prs_reset_sync``).
+
+Inside the engine, modules take ``clk``, a synchronous active-high ``rst``
+and ``test_en`` (the clock gates' test enable, driven by ``test_scan_en``).
+A buffer request (``ram_ce``, ``ram_we``, ``ram_addr``, ``ram_wdata``)
+presented in cycle ``n`` returns its read data on ``ram_rdata`` in cycle
+``n + 2``: the macro's own output register, then the register beside it.
+
+``prs_lane``
+   Takes the registered broadcast beat and the context beats addressed to it.
+   ``loaded`` is high from its tracking beat until it starts or is released.
+   ``running`` is high from its start beat until ``ingest_done``, a one-cycle
+   pulse once symbol 7's last word is written and the loop has produced the
+   write-back word. ``track_word``, ``peer``, ``occasion``, ``threshold`` and
+   ``profile_select`` stay valid from then until ``lane_clear``, which the
+   engine control gives after the lane's last return beat and which makes the
+   lane idle. The lane drives its buffer port only while running.
+
+``prs_ifft``
+   ``start`` hands it the buffer port of one lane, which the engine control
+   selects; ``done`` pulses once the last word of stage 9 is written.
