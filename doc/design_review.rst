@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it. Each finding below was shown with a
+concrete failing case. The table gives the fix now in the specification and
+the testbench run or layout run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Occasion 100 is armed and eight lanes are loaded, but the next symbol 0
+       carries 101. Lanes were freed only by an accepted report, so the
+       loaded lanes stayed loaded and every later due peer was dropped until
+       reset. A NEXT_OCCASION rewrite or a configuration reset while armed
+       did the same.
+     - serious
+     - Every re-arm releases the lanes that are loaded but not started,
+       without a write-back, and rescans.
+     - Testbench run ``test=arming``: a skipped number, a rewrite and a
+       configuration reset while armed, each followed by an occasion that
+       must be processed.
+   * - R2
+     - Period-1 peers in occasions a slot apart: a lane was free once its
+       report was accepted, so a peer could be reloaded from ``ctx_track``
+       before its write-back was stored, losing that update; a software
+       write in the gap got OKAY and was then overwritten.
+     - serious
+     - A lane is free only after its write-back is stored and its profile
+       read out. A loaded or draining peer is not picked again, and software
+       writes to its ``ctx_track`` get SLVERR.
+     - Testbench run ``test=period1``: period-1 peers at the minimum
+       spacing, tracking state against the model across occasions, and a
+       write to a draining peer that must get SLVERR.
+   * - R3
+     - The assigner reads ``ctx_cfg[5]`` with a single error, software
+       disables peer 5 two cycles later, and the correction written back
+       after it re-enables the peer.
+     - serious
+     - A correction is dropped when a write to the same address is in
+       flight; :doc:`interface` states the order.
+     - Testbench run ``test=ecc``: a single error injected into a word, then
+       that word written during the correction window; the read-back must
+       be the new word.
+   * - R4
+     - One ``test_scan_en`` drives flops on four phases 1.25 ns apart. With a
+       2 ns input delay against one phase the next phase fails setup by
+       0.9 ns.
+     - serious
+     - ``test_mode`` and ``test_scan_en`` are constant by case analysis in
+       every mode, and the test protocol changes ``test_scan_en`` only in
+       tester cycles that pulse no phase. The 40% budget applies to scan
+       data ports.
+     - Sign-off timing in shift and capture at both levels, and the shift
+       simulation of the final netlist, which follows that protocol.
+   * - R5
+     - The Gold sequence's initial value needs the slot and the symbol in
+       the slot, but the stream carried only a 12-bit occasion count and a
+       3-bit index, so an occasion in slot 7 starting at symbol 4 could not
+       be descrambled.
+     - serious
+     - The user field is 24 bits: occasion 12, slot 5, first PRS symbol 4,
+       symbol index 3. The lane's RE path is longer than its seed
+       computation and jump.
+     - Model-generated cases with varied slots and first symbols, compared
+       with the model in ``test=workload`` and ``test=slots``.
+   * - R6
+     - With 4,000 scan flops of 0.36 um2 in a 28,000-cell engine, the other
+       cells were left 0.091 um2 each, too little for multipliers. At a
+       realistic 0.155 um2 the die came to 680 x 104 um, 6.6:1.
+     - serious
+     - The outline is solved with 0.155 um2 a cell: engines of about
+       143 x 94 um, a die of about 650 x 108 um, strips of about 14 um.
+     - First synthesis and floorplan, with the outline derived again in
+       :doc:`floorplan`; the floorplan check in CI holds 6:1, the engine
+       utilization and the channels.
+   * - R7
+     - The ceilings of 56,000 cells an engine and 30,000 for the top let
+       synthesis pass at 1.5 times those, far above the 127,000-cell plan.
+     - serious
+     - None in the limits, which are ceilings against synthesis settings.
+       The outline is held by the utilization check and the die-area goal
+       at RTL freeze, and the count against 127,000 is reported.
+     - First synthesis count in ``runs/`` and the README; utilization check
+       in CI.
+   * - R8
+     - Choosing the lane count only by nearness to 127,000 cells could pick
+       three lanes, which take 16,600 cycles to the last report and 16
+       macros.
+     - minor
+     - The lane count is chosen among values that keep the 12,000-cycle
+       report time and the 12 macros, which leaves 2.
+     - First synthesis record in ``runs/``.
+   * - R9
+     - ``ctx_track`` was never written before a peer's first occasion, and
+       a random word decodes as a bad correction or a double error half the
+       time.
+     - minor
+     - Both context files, the report table and the profile buffer are
+       cleared to zero words after a core reset.
+     - Gate-level runs from random and all-ones starts, and ``test=resets``,
+       which reads every window after reset.
+   * - R10
+     - Positions 1 to 3 of word ``64c + 38`` (bins 612 to 623) hold whatever
+       the lane's assembly register held, which adds false lines to the
+       spectrum if the IFFT zeroes only unwritten words.
+     - minor
+     - The first IFFT stage reads every bin at or above 612 as zero, by
+       index.
+     - Directed model case with nonzero leftovers in those positions in
+       ``test=slots``; the reports must equal the model's.
+   * - R11
+     - In capture mode the path from the top (p0) to engine 1 (p1) has
+       1.25 ns in all, while the engine's own 40% budgets would allow
+       2.85 ns inside it.
+     - minor
+     - The engine's capture-mode port budgets are set from the worst phase
+       offset, and flat timing judges these paths.
+     - Flat timing of both levels in every mode.
+   * - R12
+     - Two 20-bit CORDIC iterations a cycle need about 0.89 ns at SS in LVT
+       against 0.82 ns available, and one iteration a cycle made the loop
+       44 cycles.
+     - minor
+     - The loop uses two vectoring iterations a cycle and one rotation
+       iteration a cycle, 36 cycles in all, and SLVT where placement
+       needs it.
+     - Placed timing of the lane at SS, and ``test=gap40`` with exactly
+       40-cycle gaps between symbols.
