@@ -1,0 +1,376 @@
+# Pilica-PRS reference model
+
+import math
+import sys
+from dataclasses import dataclass, field
+
+import numpy as np
+
+# geometry
+BEATS_PER_SYMBOL = 153
+SYMBOLS_PER_OCCASION = 8
+COMB_PATTERN = (0, 2, 1, 3, 0, 2, 1, 3)
+BINS = 1024
+WORDS = 256
+FIRST_ZERO_BIN = 612
+PEERS = 64
+LANES = 8
+
+GOLD_OFFSET = 1600
+GOLD_MASK = (1 << 31) - 1
+
+
+# two's complement helpers
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+def sat16(value):
+    return clamp(value, -32768, 32767)
+
+
+def round_half_away(value):
+    magnitude = math.floor(abs(value) + 0.5)
+    return magnitude if value >= 0 else -magnitude
+
+
+def field_of(word, lsb, width):
+    return (word >> lsb) & ((1 << width) - 1)
+
+
+# Gold sequence
+
+def c_init(n_id, slot, l_slot):
+    value = ((1 << 22) * (n_id // 1024)
+             + (1 << 10) * (14 * slot + l_slot + 1) * (2 * (n_id % 1024) + 1)
+             + n_id % 1024)
+    return value % (1 << 31)
+
+
+# Bit i of a register state is x(n + i), so bit 0 is the output bit x(n).
+def x1_step(state):
+    new = (state ^ (state >> 3)) & 1
+    return (state >> 1) | (new << 30)
+
+
+def x2_step(state):
+    new = (state ^ (state >> 1) ^ (state >> 2) ^ (state >> 3)) & 1
+    return (state >> 1) | (new << 30)
+
+
+def gold_jump(cinit, steps=GOLD_OFFSET):
+    """Return the x1 and x2 states after the jump: bit i is x(steps + i)."""
+    x1 = 1
+    x2 = cinit & GOLD_MASK
+    for _ in range(steps):
+        x1 = x1_step(x1)
+        x2 = x2_step(x2)
+    return x1, x2
+
+
+def gold_jump_matrix(step, steps=GOLD_OFFSET):
+    """Return 31 row masks: new bit i = parity(row[i] & old state)."""
+    columns = []
+    for bit in range(31):
+        state = 1 << bit
+        for _ in range(steps):
+            state = step(state)
+        columns.append(state)
+    rows = []
+    for i in range(31):
+        row = 0
+        for bit, column in enumerate(columns):
+            row |= ((column >> i) & 1) << bit
+        rows.append(row)
+    return rows
+
+
+def apply_matrix(rows, state):
+    result = 0
+    for i, row in enumerate(rows):
+        result |= (bin(row & state).count("1") & 1) << i
+    return result
+
+
+def gold_bits(cinit, count=2 * BEATS_PER_SYMBOL):
+    x1, x2 = gold_jump(cinit)
+    bits = []
+    for _ in range(count):
+        bits.append((x1 ^ x2) & 1)
+        x1 = x1_step(x1)
+        x2 = x2_step(x2)
+    return bits
+
+
+def prs_symbol(cinit):
+    """Return the 153 PRS elements of a symbol as (x, y) signs, r = (x + jy) / sqrt 2."""
+    bits = gold_bits(cinit)
+    return [(1 - 2 * bits[2 * m], 1 - 2 * bits[2 * m + 1]) for m in range(BEATS_PER_SYMBOL)]
+
+
+# stream fields
+
+@dataclass
+class UserField:
+    occasion: int
+    slot: int
+    first_symbol: int
+    index: int
+
+
+def pack_user(occasion, slot, first_symbol, index):
+    return ((occasion & 0xFFF) | (slot & 0x1F) << 12
+            | (first_symbol & 0xF) << 17 | (index & 0x7) << 21)
+
+
+def unpack_user(user):
+    return UserField(field_of(user, 0, 12), field_of(user, 12, 5),
+                     field_of(user, 17, 4), field_of(user, 21, 3))
+
+
+def pack_word(values):
+    """Pack four (I, Q) pairs into 128 bits, position i in bits 32i + 31 to 32i."""
+    word = 0
+    for i, (real, imag) in enumerate(values):
+        word |= ((real & 0xFFFF) | (imag & 0xFFFF) << 16) << (32 * i)
+    return word
+
+
+def unpack_word(word):
+    return [(to_signed(word >> (32 * i), 16), to_signed(word >> (32 * i + 16), 16))
+            for i in range(4)]
+
+
+# bin buffer layout
+
+def bin_location(k):
+    """Return (word, position) of bin k = 16j + 4i + c."""
+    return 64 * (k & 3) + (k >> 4), (k >> 2) & 3
+
+
+def location_bin(word, position):
+    return 16 * (word & 63) + 4 * position + (word >> 6)
+
+
+def rev10(k):
+    return int(f"{k:010b}"[::-1], 2)
+
+
+def buffer_to_bins(buffer):
+    """Return I and Q of the 1,024 bins as numpy int64 arrays in bin order."""
+    real = np.zeros(BINS, dtype=np.int64)
+    imag = np.zeros(BINS, dtype=np.int64)
+    for word_index, word in enumerate(buffer):
+        for position, (i_value, q_value) in enumerate(unpack_word(word)):
+            k = location_bin(word_index, position)
+            real[k] = i_value
+            imag[k] = q_value
+    return real, imag
+
+
+def bins_to_buffer(real, imag):
+    buffer = [0] * WORDS
+    for word_index in range(WORDS):
+        values = []
+        for position in range(4):
+            k = location_bin(word_index, position)
+            values.append((int(real[k]), int(imag[k])))
+        buffer[word_index] = pack_word(values)
+    return buffer
+
+
+# CORDIC angle table, a full turn is 65,536
+CORDIC_ANGLES = [round_half_away(65536 * math.atan(2.0 ** -i) / (2 * math.pi)) for i in range(16)]
+CORDIC_SCALE = 19898
+
+
+def sincos(phi):
+    """Rotation CORDIC: return (C, S) for a 16-bit phase."""
+    z = to_signed(phi, 16)
+    if z > 16384:
+        z -= 32768
+        x = -CORDIC_SCALE
+    elif z < -16384:
+        z += 32768
+        x = -CORDIC_SCALE
+    else:
+        x = CORDIC_SCALE
+    y = 0
+    for i in range(16):
+        if z >= 0:
+            x, y, z = x - (y >> i), y + (x >> i), z - CORDIC_ANGLES[i]
+        else:
+            x, y, z = x + (y >> i), y - (x >> i), z + CORDIC_ANGLES[i]
+        x = to_signed(x, 18)
+        y = to_signed(y, 18)
+    return clamp(x, -32767, 32767), clamp(y, -32767, 32767)
+
+
+def normalize_shift(r_i, r_q):
+    shift = 0
+    while not (-(1 << 17) <= (r_i >> shift) < (1 << 17)
+               and -(1 << 17) <= (r_q >> shift) < (1 << 17)):
+        shift += 1
+    return shift
+
+
+def angle(r_i, r_q):
+    """Vectoring CORDIC: return the signed 16-bit angle of R_I + j R_Q."""
+    shift = normalize_shift(r_i, r_q)
+    x = r_i >> shift
+    y = r_q >> shift
+    if x == 0 and y == 0:
+        return 0
+    z = 0
+    if x < 0:
+        x, y, z = -x, -y, 32768
+    for i in range(16):
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + CORDIC_ANGLES[i]
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - CORDIC_ANGLES[i]
+        x = to_signed(x, 20)
+        y = to_signed(y, 20)
+    return to_signed(z, 16)
+
+
+# lane arithmetic
+
+def descramble(re_i, re_q, c_even, c_odd):
+    x = 1 - 2 * c_even
+    y = 1 - 2 * c_odd
+    return (re_i * x + re_q * y) >> 1, (re_q * x - re_i * y) >> 1
+
+
+def derotate(d_i, d_q, cos, sin):
+    return (sat16((d_i * cos + d_q * sin + (1 << 14)) >> 15),
+            sat16((d_q * cos - d_i * sin + (1 << 14)) >> 15))
+
+
+def combine(v1, v2):
+    return (v1[0] + v2[0]) >> 1, (v1[1] + v2[1]) >> 1
+
+
+def residual_terms(v1, v2):
+    return ((v1[0] * v2[0] + v1[1] * v2[1]) >> 10,
+            (v1[0] * v2[1] - v1[1] * v2[0]) >> 10)
+
+
+def frequency_of(integ):
+    return to_signed(integ >> 8, 16)
+
+
+def loop_update(integ, phi, error):
+    """Return (integ, phi) after a second-visit symbol with angle error."""
+    integ = clamp(integ + (error << 4), -(1 << 23), (1 << 23) - 1)
+    phi = (phi + frequency_of(integ) + (error >> 3)) & 0xFFFF
+    return integ, phi
+
+
+# ctx_track word
+
+@dataclass
+class Track:
+    integ: int
+    phase: int
+    last_occasion: int
+    reserved: int = 0
+
+
+def pack_ctx_track(integ, phase, last_occasion, reserved=0):
+    return ((integ & 0xFFFFFF) | (phase & 0xFFFF) << 24
+            | (last_occasion & 0xFFF) << 40 | (reserved & 0x1F) << 52)
+
+
+def unpack_ctx_track(data):
+    return Track(to_signed(data, 24), field_of(data, 24, 16),
+                 field_of(data, 40, 12), field_of(data, 52, 5))
+
+
+# lane
+
+@dataclass
+class LaneResult:
+    buffer: list
+    phases: list
+    residuals: list
+    angles: list
+    track_word: int
+    integ: int
+    phase: int
+    occasion: int
+    symbol_buffers: list = field(default_factory=list)
+
+
+def beat_res(beat):
+    if isinstance(beat, int):
+        return unpack_word(beat)
+    return list(beat)
+
+
+def run_lane(comb_offset, n_id, track_word, symbols, buffer=None, keep_symbols=False):
+    """Ingest one occasion into one lane.
+
+    symbols holds eight (beats, user) pairs; a beat is a 128-bit tdata int or
+    four (I, Q) pairs. Returns the buffer, (phi, C, S) for each symbol, the
+    residual and angle of symbols 4 to 7, and the write-back ctx_track word.
+    """
+    buffer = list(buffer) if buffer is not None else [0] * WORDS
+    track = unpack_ctx_track(track_word)
+    integ = track.integ
+    phi = track.phase
+    occasion = unpack_user(symbols[0][1]).occasion
+    phases = []
+    residuals = []
+    angles = []
+    symbol_buffers = []
+    assembly = [(0, 0)] * 4
+
+    for index, (beats, user) in enumerate(symbols):
+        fields = unpack_user(user)
+        comb = (comb_offset + COMB_PATTERN[index]) % 4
+        bits = gold_bits(c_init(n_id, fields.slot, fields.first_symbol + fields.index))
+        cos, sin = sincos(phi)
+        phases.append((phi, cos, sin))
+        second_visit = index >= 4
+        r_i = 0
+        r_q = 0
+
+        # descramble, derotate and combine one RE a beat
+        for b in range(BEATS_PER_SYMBOL):
+            re_i, re_q = beat_res(beats[b])[comb]
+            d_i, d_q = descramble(re_i, re_q, bits[2 * b], bits[2 * b + 1])
+            value = derotate(d_i, d_q, cos, sin)
+            word = 64 * comb + (b >> 2)
+            position = b & 3
+            if second_visit:
+                first = unpack_word(buffer[word])[position]
+                term_i, term_q = residual_terms(first, value)
+                r_i = to_signed(r_i + term_i, 32)
+                r_q = to_signed(r_q + term_q, 32)
+                value = combine(first, value)
+            assembly[position] = value
+            if position == 3 or b == BEATS_PER_SYMBOL - 1:
+                buffer[word] = pack_word(assembly)
+
+        # advance the phase for the next symbol
+        if second_visit:
+            error = angle(r_i, r_q)
+            residuals.append((r_i, r_q))
+            angles.append(error)
+            integ, phi = loop_update(integ, phi, error)
+        else:
+            phi = (phi + frequency_of(integ)) & 0xFFFF
+        if keep_symbols:
+            symbol_buffers.append(list(buffer))
+
+    track_out = pack_ctx_track(integ, phi, occasion)
+    return LaneResult(buffer, phases, residuals, angles, track_out, integ, phi,
+                      occasion, symbol_buffers)
