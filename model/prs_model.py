@@ -374,3 +374,148 @@ def run_lane(comb_offset, n_id, track_word, symbols, buffer=None, keep_symbols=F
     track_out = pack_ctx_track(integ, phi, occasion)
     return LaneResult(buffer, phases, residuals, angles, track_out, integ, phi,
                       occasion, symbol_buffers)
+
+
+# IFFT
+
+TWIDDLE_REAL = [round_half_away(32767 * math.cos(2 * math.pi * n / BINS)) for n in range(BINS // 2)]
+TWIDDLE_IMAG = [round_half_away(32767 * math.sin(2 * math.pi * n / BINS)) for n in range(BINS // 2)]
+
+
+def ifft_stage(real, imag, stage):
+    half = 512 >> stage
+    k = np.array([k for k in range(BINS) if k % (2 * half) < half], dtype=np.int64)
+    n = (k % half) << stage
+    w_real = np.array(TWIDDLE_REAL, dtype=np.int64)[n]
+    w_imag = np.array(TWIDDLE_IMAG, dtype=np.int64)[n]
+    a_real, a_imag = real[k], imag[k]
+    b_real, b_imag = real[k + half], imag[k + half]
+
+    # read bins at or above 612 as zero in the first stage
+    if stage == 0:
+        a_live = k < FIRST_ZERO_BIN
+        b_live = (k + half) < FIRST_ZERO_BIN
+        a_real, a_imag = a_real * a_live, a_imag * a_live
+        b_real, b_imag = b_real * b_live, b_imag * b_live
+
+    t_real = (a_real - b_real) >> 1
+    t_imag = (a_imag - b_imag) >> 1
+    out_real = real.copy()
+    out_imag = imag.copy()
+    out_real[k] = (a_real + b_real) >> 1
+    out_imag[k] = (a_imag + b_imag) >> 1
+    out_real[k + half] = np.clip((t_real * w_real - t_imag * w_imag + (1 << 14)) >> 15, -32768, 32767)
+    out_imag[k + half] = np.clip((t_real * w_imag + t_imag * w_real + (1 << 14)) >> 15, -32768, 32767)
+    return out_real, out_imag
+
+
+def ifft_bins(real, imag):
+    """Transform I and Q arrays in bin order; location k then holds delay rev10(k)."""
+    real = np.asarray(real, dtype=np.int64)
+    imag = np.asarray(imag, dtype=np.int64)
+    for stage in range(10):
+        real, imag = ifft_stage(real, imag, stage)
+    return real, imag
+
+
+def ifft(buffer, stages=False):
+    """Transform a 256-word buffer in place; with stages, also return the buffer after each stage."""
+    real, imag = buffer_to_bins(buffer)
+    after_stage = []
+    for stage in range(10):
+        real, imag = ifft_stage(real, imag, stage)
+        if stages:
+            after_stage.append(bins_to_buffer(real, imag))
+    result = bins_to_buffer(real, imag)
+    if stages:
+        return result, after_stage
+    return result
+
+
+# path search
+
+STATUS_FOUND = 0
+STATUS_NO_PATH = 1
+STATUS_DROPPED = 2
+STATUS_CONTEXT_ERROR = 3
+
+REVERSED = np.array([rev10(k) for k in range(BINS)], dtype=np.int64)
+
+
+@dataclass
+class SearchResult:
+    status: int
+    delay: int
+    peak: int
+    noise_floor: int
+    noise: int
+    threshold: int
+    first: int
+    peak_delay: int
+    powers: tuple
+    numerator: int
+    denominator: int
+    fraction: int
+    power: list
+    profile: list
+    profile_beats: list
+
+
+def powers_by_delay(buffer):
+    real, imag = buffer_to_bins(buffer)
+    power = real * real + imag * imag
+    by_delay = np.zeros(BINS, dtype=np.int64)
+    by_delay[REVERSED] = power
+    return [int(p) for p in by_delay]
+
+
+def profile_entry(power):
+    return min(power >> 15, 65535)
+
+
+def profile_beats_of(power):
+    """Pack profile entries in buffer word order: entry i of word 64c + j is delay rev10(16j + 4i + c)."""
+    beats = []
+    for word in range(WORDS):
+        beat = 0
+        for position in range(4):
+            d = rev10(location_bin(word, position))
+            beat |= profile_entry(power[d]) << (16 * position)
+        beats.append(beat)
+    return beats
+
+
+def search(buffer, threshold_factor):
+    """Search a transformed buffer for the first path; threshold_factor is T in 1/16."""
+    power = powers_by_delay(buffer)
+    noise = sum(power) >> 10
+    threshold = (noise * threshold_factor) >> 4
+    noise_floor = min(noise >> 15, 1023)
+    profile = [profile_entry(p) for p in power]
+    beats = profile_beats_of(power)
+
+    above = [d for d in range(BINS) if power[d] > threshold]
+    if not above:
+        return SearchResult(STATUS_NO_PATH, 0, 0, noise_floor, noise, threshold, -1, -1,
+                            (0, 0, 0), 0, 0, 0, power, profile, beats)
+    first = above[0]
+
+    # take the first largest power in the window of eight
+    peak_delay = first
+    for offset in range(1, 8):
+        d = (first + offset) % BINS
+        if power[d] > power[peak_delay]:
+            peak_delay = d
+
+    # interpolate the peak by the integer rule
+    p_minus = power[(peak_delay - 1) % BINS]
+    p_zero = power[peak_delay]
+    p_plus = power[(peak_delay + 1) % BINS]
+    numerator = p_minus - p_plus
+    denominator = 2 * p_zero - p_minus - p_plus
+    q = min(127, (128 * abs(numerator)) // denominator) if denominator > 0 else 0
+    fraction = -q if numerator > 0 else q
+    delay = (256 * peak_delay + fraction) % (1 << 18)
+    peak = min(p_zero >> 15, 65535)
+    return SearchResult(STATUS_FOUND, delay, peak, noise_floor, noise, threshold, first, peak_delay,
+                        (p_minus, p_zero, p_plus), numerator, denominator, fraction, power, profile, beats)

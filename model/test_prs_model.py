@@ -154,3 +154,141 @@ def test_lane_bins_and_residual():
     assert (track.integ, track.phase, track.last_occasion, track.reserved) == (integ, phi, 77, 0)
     assert 0 < pm.frequency_of(result.integ) < round(65536 * frequency)
     print(f"loop: frequency {pm.frequency_of(result.integ)} after one occasion, true {65536 * frequency:.0f}")
+
+
+def test_ifft_against_numpy():
+    rng = np.random.default_rng(5)
+    worst = 0.0
+    for trial in range(10):
+        real = rng.integers(-16384, 16384, pm.BINS)
+        imag = rng.integers(-16384, 16384, pm.BINS)
+        spectrum = (real + 1j * imag).astype(complex)
+        spectrum[pm.FIRST_ZERO_BIN:] = 0
+        reference = np.fft.ifft(spectrum)[pm.REVERSED]
+        out_real, out_imag = pm.ifft_bins(real, imag)
+        error = np.concatenate([out_real - reference.real, out_imag - reference.imag])
+        worst = max(worst, float(np.max(np.abs(error))))
+        rms = float(np.sqrt(np.mean(error ** 2)))
+        print(f"IFFT trial {trial}: worst {worst:.2f} LSB, rms {rms:.2f} LSB (limits 4 and 1.5)")
+        assert rms <= 1.5
+    assert worst <= 4
+
+
+def plain_stage(bins, stage):
+    half = 512 >> stage
+    out = list(bins)
+    for k in range(pm.BINS):
+        if k % (2 * half) >= half:
+            continue
+        a, b = bins[k], bins[k + half]
+        n = (k % half) << stage
+        w_real = round(32767 * math.cos(2 * math.pi * n / 1024))
+        w_imag = round(32767 * math.sin(2 * math.pi * n / 1024))
+        out[k] = ((a[0] + b[0]) >> 1, (a[1] + b[1]) >> 1)
+        t = ((a[0] - b[0]) >> 1, (a[1] - b[1]) >> 1)
+        out[k + half] = (max(-32768, min(32767, (t[0] * w_real - t[1] * w_imag + 16384) >> 15)),
+                         max(-32768, min(32767, (t[0] * w_imag + t[1] * w_real + 16384) >> 15)))
+    return out
+
+
+def test_ifft_ignores_leftovers_and_gives_stages():
+    rng = np.random.default_rng(9)
+    real = rng.integers(-8000, 8000, pm.BINS)
+    imag = rng.integers(-8000, 8000, pm.BINS)
+    clean_real = real.copy()
+    clean_imag = imag.copy()
+    clean_real[pm.FIRST_ZERO_BIN:] = 0
+    clean_imag[pm.FIRST_ZERO_BIN:] = 0
+    result, stages = pm.ifft(pm.bins_to_buffer(real, imag), stages=True)
+    clean = pm.ifft(pm.bins_to_buffer(clean_real, clean_imag))
+    assert result == clean
+    assert len(stages) == 10 and stages[-1] == result
+
+    # redo every butterfly with plain integers, also at full scale where the products saturate
+    bins = [(int(clean_real[k]), int(clean_imag[k])) for k in range(pm.BINS)]
+    for stage, words in enumerate(stages):
+        bins = plain_stage(bins, stage)
+        assert pm.bins_to_buffer([v[0] for v in bins], [v[1] for v in bins]) == words
+    full = [(32767, -32768) if k % 3 else (-32768, 32767) for k in range(pm.FIRST_ZERO_BIN)]
+    full += [(0, 0)] * (pm.BINS - pm.FIRST_ZERO_BIN)
+    _, stages = pm.ifft(pm.bins_to_buffer([v[0] for v in full], [v[1] for v in full]), stages=True)
+    saturated = 0
+    for stage, words in enumerate(stages):
+        full = plain_stage(full, stage)
+        saturated += sum(1 for v in full if 32767 in v or -32768 in v)
+        assert pm.bins_to_buffer([v[0] for v in full], [v[1] for v in full]) == words
+    assert saturated > 0
+    print("IFFT reads bins >= 612 as zero and each stage matches plain butterflies")
+
+
+def test_twiddle_table():
+    assert pm.TWIDDLE_REAL[0] == 32767 and pm.TWIDDLE_IMAG[0] == 0
+    assert pm.TWIDDLE_REAL[256] == 0 and pm.TWIDDLE_IMAG[256] == 32767
+    assert pm.TWIDDLE_REAL[128] == pm.TWIDDLE_IMAG[128] == 23170
+    for n in range(512):
+        assert abs(pm.TWIDDLE_REAL[n] - 32767 * math.cos(2 * math.pi * n / 1024)) <= 0.5
+        assert abs(pm.TWIDDLE_IMAG[n] - 32767 * math.sin(2 * math.pi * n / 1024)) <= 0.5
+    print("twiddle table rounds to nearest")
+
+
+def transformed_buffer(values):
+    real = np.zeros(pm.BINS, dtype=np.int64)
+    imag = np.zeros(pm.BINS, dtype=np.int64)
+    for delay, (i_value, q_value) in values.items():
+        k = pm.rev10(delay)
+        real[k] = i_value
+        imag[k] = q_value
+    return pm.bins_to_buffer(real, imag)
+
+
+def test_search_integer_rule():
+    buffer = transformed_buffer({98: (300, 0), 99: (1000, 0), 100: (3000, 0), 101: (0, 2000), 102: (500, 0)})
+
+    # worked by hand: noise 14,340,000 >> 10, q = floor(128 * 3e6 / 13e6)
+    result = pm.search(buffer, 16)
+    assert result.noise == 14003 and result.threshold == 14003
+    assert result.first == 98 and result.peak_delay == 100
+    assert result.numerator == -3000000 and result.denominator == 13000000
+    assert result.fraction == 29 and result.delay == 25629
+    assert result.peak == 9000000 >> 15 and result.noise_floor == 0
+
+    result = pm.search(buffer, 255)
+    assert result.threshold == (14003 * 255) >> 4 and result.first == 99 and result.delay == 25629
+
+    # a flat profile has nothing above a threshold of one
+    flat = transformed_buffer({d: (100, 100) for d in range(1024)})
+    result = pm.search(flat, 16)
+    assert result.status == pm.STATUS_NO_PATH and result.noise == 20000
+
+    # a tie keeps the first
+    buffer = transformed_buffer({500: (4000, 0), 501: (2000, 0), 502: (0, 4000)})
+    result = pm.search(buffer, 16)
+    assert result.peak_delay == 500 and result.fraction == 18 and result.delay == 128018
+
+    # neighbours wrap around the ends of the profile
+    buffer = transformed_buffer({1022: (2000, 0), 1023: (4000, 0), 0: (100, 0)})
+    result = pm.search(buffer, 16)
+    assert result.noise == 19541 and result.first == 1022 and result.peak_delay == 1023
+    assert result.powers == (4000000, 16000000, 10000)
+    assert result.fraction == -18 and result.delay == 261870
+    buffer = transformed_buffer({0: (6000, 0), 1023: (3000, 0), 1: (1000, 0)})
+    result = pm.search(buffer, 16)
+    assert result.first == 0 and result.peak_delay == 0
+    assert result.fraction == -16 and result.delay == (1 << 18) - 16
+    print("search follows the integer rule, keeps the first of a tie and wraps")
+
+
+def test_profile_order():
+    rng = np.random.default_rng(2)
+    real = rng.integers(-30000, 30000, pm.BINS)
+    imag = rng.integers(-30000, 30000, pm.BINS)
+    buffer = pm.bins_to_buffer(real, imag)
+    result = pm.search(buffer, 16)
+    for word in range(pm.WORDS):
+        for position in range(4):
+            k = pm.location_bin(word, position)
+            power = int(real[k]) ** 2 + int(imag[k]) ** 2
+            entry = (result.profile_beats[word] >> (16 * position)) & 0xFFFF
+            assert entry == min(power >> 15, 65535)
+            assert result.profile[pm.rev10(k)] == entry
+    print("profile entries sit in buffer word order and in delay order")
