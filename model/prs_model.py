@@ -519,3 +519,310 @@ def search(buffer, threshold_factor):
     peak = min(p_zero >> 15, 65535)
     return SearchResult(STATUS_FOUND, delay, peak, noise_floor, noise, threshold, first, peak_delay,
                         (p_minus, p_zero, p_plus), numerator, denominator, fraction, power, profile, beats)
+
+
+# SEC-DED (64,57)
+
+DATA_POSITIONS = [p for p in range(1, 64) if p & (p - 1)]
+CHECK_LSB = 57
+
+
+@dataclass
+class Decoded:
+    data: int
+    word: int
+    single: bool
+    double: bool
+    syndrome: int
+    parity_error: bool
+
+
+def secded_encode(data):
+    """Return the 64-bit stored word of 57 data bits."""
+    data &= (1 << 57) - 1
+    syndrome = 0
+    for bit, position in enumerate(DATA_POSITIONS):
+        if (data >> bit) & 1:
+            syndrome ^= position
+    word = data | syndrome << CHECK_LSB
+    parity = bin(word).count("1") & 1
+    return word | parity << 63
+
+
+def stored_bit_of_position(position):
+    """Map a codeword position (1 to 63) to its bit in the stored word."""
+    if position & (position - 1) == 0:
+        return CHECK_LSB + position.bit_length() - 1
+    return DATA_POSITIONS.index(position)
+
+
+def secded_decode(word):
+    word &= (1 << 64) - 1
+    syndrome = 0
+    for bit, position in enumerate(DATA_POSITIONS):
+        if (word >> bit) & 1:
+            syndrome ^= position
+    syndrome ^= field_of(word, CHECK_LSB, 6)
+    parity_error = bool(bin(word).count("1") & 1)
+
+    # a wrong parity is one flipped bit, which the syndrome locates or which is bit 63 itself
+    single = parity_error
+    double = syndrome != 0 and not parity_error
+    corrected = word
+    if single:
+        flipped = 63 if syndrome == 0 else stored_bit_of_position(syndrome)
+        corrected ^= 1 << flipped
+    return Decoded(corrected & ((1 << 57) - 1), corrected, single, double, syndrome, parity_error)
+
+
+# ctx_cfg word
+
+@dataclass
+class Config:
+    enable: int
+    period: int
+    offset: int
+    comb_offset: int
+    n_id: int
+    threshold: int
+    profile_select: int
+    reserved: int = 0
+
+
+def pack_ctx_cfg(enable, period, offset, comb_offset, n_id, threshold, profile_select, reserved=0):
+    return ((enable & 1) | (period & 0xF) << 1 | (offset & 0xFFF) << 5 | (comb_offset & 3) << 17
+            | (n_id & 0xFFF) << 19 | (threshold & 0xFF) << 31 | (profile_select & 1) << 39
+            | (reserved & 0x1FFFF) << 40)
+
+
+def unpack_ctx_cfg(data):
+    return Config(field_of(data, 0, 1), field_of(data, 1, 4), field_of(data, 5, 12),
+                  field_of(data, 17, 2), field_of(data, 19, 12), field_of(data, 31, 8),
+                  field_of(data, 39, 1), field_of(data, 40, 17))
+
+
+def is_due(config, occasion):
+    period = min(config.period, 12)
+    return bool(config.enable) and occasion % (1 << period) == config.offset
+
+
+# report word
+
+@dataclass
+class Report:
+    peer: int
+    occasion: int
+    delay: int
+    peak: int
+    noise_floor: int
+    status: int
+
+
+def pack_report(peer, occasion, status, delay=0, peak=0, noise_floor=0):
+    return ((peer & 0x3F) | (occasion & 0xFFF) << 6 | (delay & 0x3FFFF) << 18
+            | (peak & 0xFFFF) << 36 | (noise_floor & 0x3FF) << 52 | (status & 3) << 62)
+
+
+def unpack_report(word):
+    return Report(field_of(word, 0, 6), field_of(word, 6, 12), field_of(word, 18, 18),
+                  field_of(word, 36, 16), field_of(word, 52, 10), field_of(word, 62, 2))
+
+
+def report_of_search(peer, occasion, result):
+    if result.status == STATUS_FOUND:
+        return pack_report(peer, occasion, STATUS_FOUND, result.delay, result.peak, result.noise_floor)
+    return pack_report(peer, occasion, STATUS_NO_PATH, noise_floor=result.noise_floor)
+
+
+# engine context and return beats
+
+CTX_CFG = 0
+CTX_TRACK = 1
+CTX_RELEASE = 2
+
+RET_REPORT = 0
+RET_WRITEBACK = 1
+RET_PROFILE = 2
+RET_PROFILE_LAST = 3
+
+
+def pack_cfg_beat(peer, occasion, comb_offset, n_id, threshold, profile_select):
+    return ((peer & 0x3F) | (occasion & 0xFFF) << 6 | (comb_offset & 3) << 18
+            | (n_id & 0xFFF) << 20 | (threshold & 0xFF) << 32 | (profile_select & 1) << 40
+            | CTX_CFG << 62)
+
+
+def pack_track_beat(track_data):
+    return (track_data & ((1 << 57) - 1)) | CTX_TRACK << 62
+
+
+def pack_release_beat():
+    return CTX_RELEASE << 62
+
+
+def unpack_ctx_beat(beat):
+    """Return (kind, fields); fields is a dict for a configuration beat, the data word for a tracking beat."""
+    kind = field_of(beat, 62, 2)
+    if kind == CTX_CFG:
+        return kind, {"peer": field_of(beat, 0, 6), "occasion": field_of(beat, 6, 12),
+                      "comb_offset": field_of(beat, 18, 2), "n_id": field_of(beat, 20, 12),
+                      "threshold": field_of(beat, 32, 8), "profile_select": field_of(beat, 40, 1)}
+    if kind == CTX_TRACK:
+        return kind, field_of(beat, 0, 57)
+    return kind, None
+
+
+def pack_writeback(peer, track_data):
+    return (track_data & ((1 << 57) - 1)) | (peer & 0x3F) << 57
+
+
+def unpack_writeback(data):
+    return field_of(data, 57, 6), field_of(data, 0, 57)
+
+
+def lane_return_beats(report_word, peer, track_data, profile_beats=None):
+    """Return the (ret_kind, ret_data) beats of one lane in their order."""
+    beats = [(RET_REPORT, report_word), (RET_WRITEBACK, pack_writeback(peer, track_data))]
+    if profile_beats is not None:
+        for word, data in enumerate(profile_beats):
+            beats.append((RET_PROFILE_LAST if word == WORDS - 1 else RET_PROFILE, data))
+    return beats
+
+
+def profile_window_words(profile):
+    """Return the 512 profile window words: word n holds delays 2n and 2n + 1."""
+    return [profile[2 * n] | profile[2 * n + 1] << 16 for n in range(BINS // 2)]
+
+
+# top level
+
+def due_peers(cfg_words, occasion):
+    """Return the peers due for an occasion, judged on the decoded ctx_cfg words."""
+    return [peer for peer in range(PEERS)
+            if is_due(unpack_ctx_cfg(secded_decode(cfg_words[peer]).data), occasion)]
+
+
+def assign_lanes(peers, free_lanes=range(LANES)):
+    """Give each peer in ascending order the lowest free lane; return (lane -> peer, unplaced peers)."""
+    free = sorted(free_lanes)
+    assignments = {}
+    unplaced = []
+    for peer in sorted(peers):
+        if free:
+            assignments[free.pop(0)] = peer
+        else:
+            unplaced.append(peer)
+    return assignments, unplaced
+
+
+def return_order(lanes):
+    """Order lanes as the engines finish them: first lanes of every engine, then second lanes."""
+    return sorted(lanes, key=lambda lane: (lane % 2, lane // 2))
+
+
+@dataclass
+class OccasionResult:
+    occasion: int
+    started: bool
+    next_occasion: int
+    due: list
+    lanes: dict
+    early_reports: list
+    reports: list
+    writebacks: dict
+    cfg_words: list
+    track_words: list
+    profiles: dict
+    context_beats: dict
+    returns: dict
+    lane_results: dict
+    searches: dict
+    single_errors: list
+    double_errors: list
+
+
+def run_occasion(cfg_words, track_words, symbols, armed=None, free_lanes=range(LANES), busy_peers=()):
+    """Run one occasion through the top level.
+
+    cfg_words and track_words are the 64 stored 64-bit words of each context
+    file. symbols are the eight (beats, user) pairs of the stream. armed is
+    the NEXT_OCCASION number (symbol 0's number when None); busy_peers are
+    loaded or still have a write-back on its way.
+    """
+    cfg_words = list(cfg_words)
+    track_words = list(track_words)
+    occasion = unpack_user(symbols[0][1]).occasion
+    if armed is None:
+        armed = occasion
+    empty = OccasionResult(occasion, False, (occasion + 1) & 0xFFF, [], {}, [], [], {},
+                           cfg_words, track_words, {}, {}, {}, {}, {}, [], [])
+    if occasion != armed:
+        return empty
+
+    # scan the peers in ascending order
+    single_errors = []
+    double_errors = []
+    due = []
+    loadable = []
+    context_errors = []
+    for peer in range(PEERS):
+        cfg = secded_decode(cfg_words[peer])
+        if cfg.single:
+            single_errors.append((peer, 0))
+            cfg_words[peer] = cfg.word
+        if cfg.double:
+            double_errors.append((peer, 0))
+        if not is_due(unpack_ctx_cfg(cfg.data), occasion):
+            continue
+        due.append(peer)
+        track = secded_decode(track_words[peer])
+        if track.single:
+            single_errors.append((peer, 1))
+            track_words[peer] = track.word
+        if track.double:
+            double_errors.append((peer, 1))
+        if cfg.double or track.double:
+            context_errors.append(peer)
+        elif peer not in busy_peers:
+            loadable.append(peer)
+    lanes, dropped = assign_lanes(loadable, free_lanes)
+    dropped += [peer for peer in due if peer in busy_peers and peer not in context_errors]
+
+    # report dropped and context-error peers at the start
+    early_reports = []
+    for peer in sorted(dropped + context_errors):
+        status = STATUS_CONTEXT_ERROR if peer in context_errors else STATUS_DROPPED
+        early_reports.append(pack_report(peer, occasion, status))
+
+    # run every loaded lane
+    reports = []
+    writebacks = {}
+    profiles = {}
+    context_beats = {}
+    returns = {}
+    lane_results = {}
+    searches = {}
+    for lane in return_order(lanes):
+        peer = lanes[lane]
+        config = unpack_ctx_cfg(secded_decode(cfg_words[peer]).data)
+        track_data = secded_decode(track_words[peer]).data
+        context_beats[lane] = [
+            pack_cfg_beat(peer, occasion, config.comb_offset, config.n_id,
+                          config.threshold, config.profile_select),
+            pack_track_beat(track_data)]
+        lane_result = run_lane(config.comb_offset, config.n_id, track_data, symbols)
+        found = search(ifft(lane_result.buffer), config.threshold)
+        report = report_of_search(peer, occasion, found)
+        profile_beats = found.profile_beats if config.profile_select else None
+        if config.profile_select:
+            profiles[peer] = found.profile
+        returns[lane] = lane_return_beats(report, peer, lane_result.track_word, profile_beats)
+        reports.append(report)
+        writebacks[peer] = lane_result.track_word
+        track_words[peer] = secded_encode(lane_result.track_word)
+        lane_results[lane] = lane_result
+        searches[lane] = found
+
+    return OccasionResult(occasion, True, (occasion + 1) & 0xFFF, due, lanes, early_reports,
+                          reports, writebacks, cfg_words, track_words, profiles, context_beats,
+                          returns, lane_results, searches, single_errors, double_errors)

@@ -292,3 +292,120 @@ def test_profile_order():
             assert entry == min(power >> 15, 65535)
             assert result.profile[pm.rev10(k)] == entry
     print("profile entries sit in buffer word order and in delay order")
+
+
+def test_secded_layout():
+    # data bit 0 sits at position 3, covered by the checks of positions 1 and 2
+    assert pm.secded_encode(1) == 1 | 1 << 57 | 1 << 58 | 1 << 63
+    assert pm.secded_encode(0) == 0
+    assert pm.DATA_POSITIONS[:5] == [3, 5, 6, 7, 9] and len(pm.DATA_POSITIONS) == 57
+    decoded = pm.secded_decode(0)
+    assert decoded.data == 0 and not decoded.single and not decoded.double
+    print("SEC-DED layout and zero word hold")
+
+
+def test_secded_every_single_error():
+    rng = random.Random(21)
+    words = [0, (1 << 57) - 1] + [rng.randrange(1 << 57) for _ in range(30)]
+    checked = 0
+    for data in words:
+        stored = pm.secded_encode(data)
+        assert not pm.secded_decode(stored).single
+        for bit in range(64):
+            decoded = pm.secded_decode(stored ^ 1 << bit)
+            assert decoded.single and not decoded.double
+            assert decoded.data == data and decoded.word == stored
+            checked += 1
+    print(f"SEC-DED corrected {checked} single errors")
+
+
+def test_secded_double_errors():
+    rng = random.Random(22)
+    checked = 0
+    for data in [0, (1 << 57) - 1] + [rng.randrange(1 << 57) for _ in range(4)]:
+        stored = pm.secded_encode(data)
+        for first in range(64):
+            for second in range(first + 1, 64):
+                decoded = pm.secded_decode(stored ^ 1 << first ^ 1 << second)
+                assert decoded.double and not decoded.single
+                checked += 1
+    print(f"SEC-DED flagged {checked} double errors")
+
+
+def test_context_words():
+    rng = random.Random(23)
+    for _ in range(200):
+        fields = [rng.randrange(2), rng.randrange(16), rng.randrange(4096), rng.randrange(4),
+                  rng.randrange(4096), rng.randrange(256), rng.randrange(2), rng.randrange(1 << 17)]
+        data = pm.pack_ctx_cfg(*fields)
+        assert data < 1 << 57
+        config = pm.unpack_ctx_cfg(data)
+        assert [config.enable, config.period, config.offset, config.comb_offset, config.n_id,
+                config.threshold, config.profile_select, config.reserved] == fields
+        track = [rng.randrange(-(1 << 23), 1 << 23), rng.randrange(65536), rng.randrange(4096)]
+        unpacked = pm.unpack_ctx_track(pm.pack_ctx_track(*track))
+        assert [unpacked.integ, unpacked.phase, unpacked.last_occasion, unpacked.reserved] == track + [0]
+        report = [rng.randrange(64), rng.randrange(4096), rng.randrange(4), rng.randrange(1 << 18),
+                  rng.randrange(65536), rng.randrange(1024)]
+        unpacked = pm.unpack_report(pm.pack_report(*report))
+        assert [unpacked.peer, unpacked.occasion, unpacked.status, unpacked.delay,
+                unpacked.peak, unpacked.noise_floor] == report
+    assert pm.pack_ctx_cfg(1, 0, 0, 0, 0, 0, 0) == 1
+    assert pm.pack_ctx_cfg(0, 0, 0, 0, 0, 0, 1) == 1 << 39
+    assert pm.pack_report(0, 0, 3) == 3 << 62
+    beat = pm.pack_cfg_beat(63, 4095, 3, 4095, 255, 1)
+    assert beat == (1 << 41) - 1
+    assert pm.unpack_ctx_beat(beat)[1]["n_id"] == 4095
+    assert pm.unpack_ctx_beat(pm.pack_track_beat(12345)) == (pm.CTX_TRACK, 12345)
+    assert pm.unpack_ctx_beat(pm.pack_release_beat())[0] == pm.CTX_RELEASE
+    assert pm.unpack_writeback(pm.pack_writeback(42, (1 << 57) - 1)) == (42, (1 << 57) - 1)
+    print("context, report and beat packers round-trip")
+
+
+def test_due_and_lanes():
+    def config(period, offset, enable=1):
+        return pm.unpack_ctx_cfg(pm.pack_ctx_cfg(enable, period, offset, 0, 0, 0, 0))
+
+    assert pm.is_due(config(0, 0), 123)
+    assert pm.is_due(config(3, 5), 13) and not pm.is_due(config(3, 5), 14)
+    assert not pm.is_due(config(3, 5, enable=0), 13)
+    assert pm.is_due(config(15, 77), 77) and not pm.is_due(config(15, 77), 77 + 4096 - 1)
+    assert not pm.is_due(config(2, 4), 4)
+    lanes, unplaced = pm.assign_lanes([9, 3, 40, 12, 5, 6, 7, 8, 60, 61])
+    assert lanes == {0: 3, 1: 5, 2: 6, 3: 7, 4: 8, 5: 9, 6: 12, 7: 40} and unplaced == [60, 61]
+    lanes, unplaced = pm.assign_lanes([20, 10, 30], free_lanes=[6, 1, 4])
+    assert lanes == {1: 10, 4: 20, 6: 30} and unplaced == []
+    print("due test and lowest-free-lane assignment hold")
+
+
+def quiet_occasion(occasion):
+    return [([0] * pm.BEATS_PER_SYMBOL, pm.pack_user(occasion, 0, 0, index)) for index in range(8)]
+
+
+def test_top_drops_and_context_errors():
+    cfg_words = [0] * 64
+    track_words = [0] * 64
+    for peer in [2, 4, 6, 8, 10, 12, 14, 16, 18, 20]:
+        cfg_words[peer] = pm.secded_encode(pm.pack_ctx_cfg(1, 1, 1, 0, peer, 16, 0))
+    cfg_words[30] = pm.secded_encode(pm.pack_ctx_cfg(1, 1, 0, 0, 30, 16, 0))
+    track_words[4] ^= 1 << 5 | 1 << 40
+    track_words[6] ^= 1 << 9
+    result = pm.run_occasion(cfg_words, track_words, quiet_occasion(101))
+
+    # peer 4 is skipped, peer 6 corrected, peers 20 and 18 find no lane
+    assert result.started and result.due == [2, 4, 6, 8, 10, 12, 14, 16, 18, 20]
+    assert result.lanes == {0: 2, 1: 6, 2: 8, 3: 10, 4: 12, 5: 14, 6: 16, 7: 18}
+    statuses = [(pm.unpack_report(w).peer, pm.unpack_report(w).status) for w in result.early_reports]
+    assert statuses == [(4, pm.STATUS_CONTEXT_ERROR), (20, pm.STATUS_DROPPED)]
+    assert result.single_errors == [(6, 1)] and result.double_errors == [(4, 1)]
+    assert all(pm.unpack_report(w).status == pm.STATUS_NO_PATH for w in result.reports)
+    assert sorted(result.writebacks) == [2, 6, 8, 10, 12, 14, 16, 18]
+    assert pm.unpack_ctx_track(result.writebacks[6]).last_occasion == 101
+    assert result.track_words[6] == pm.secded_encode(result.writebacks[6])
+    assert result.track_words[4] == track_words[4]
+    print("top level: ascending lanes, one drop, one context error, one correction")
+
+    # a symbol 0 with another number starts nothing
+    result = pm.run_occasion(cfg_words, track_words, quiet_occasion(101), armed=100)
+    assert not result.started and result.next_occasion == 102 and result.lanes == {}
+    print("top level: a symbol 0 with another number is not processed")
