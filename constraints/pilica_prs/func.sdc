@@ -1,0 +1,80 @@
+# Pilica-PRS top level, functional mode
+
+# core clock
+create_clock -name core_clk -period 888.8 -waveform {0 444.4} [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# configuration clock
+create_clock -name cfg_clk -period 1777.6 -waveform {0 888.8} [get_ports cfg_clk]
+set_clock_uncertainty -setup 50 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
+
+# test controls
+# Select clk and cfg_clk at every clock root and keep the resets behind their synchronizers.
+set_case_analysis 0 [get_ports test_mode]
+# Keep every scan flop on its functional input and the memory enables free.
+set_case_analysis 0 [get_ports test_scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# memories
+# Double the derate on the memories because they have only a typical timing view.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+
+# reference points for the port budgets
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival core_clk]
+set cfg_reference [at_mean_arrival cfg_clk]
+
+# RE stream
+set re_inputs [get_ports {s_re_tvalid s_re_tdata* s_re_tlast s_re_tuser*}]
+set_input_delay {*}$core_reference -max 360 $re_inputs
+set_input_delay {*}$core_reference -min 0 $re_inputs
+set_output_delay {*}$core_reference -max 360 [get_ports s_re_tready]
+set_output_delay {*}$core_reference -min 0 [get_ports s_re_tready]
+
+# report stream
+set report_outputs [get_ports {m_rpt_tvalid m_rpt_tdata* m_rpt_tlast}]
+set_input_delay {*}$core_reference -max 400 [get_ports m_rpt_tready]
+set_input_delay {*}$core_reference -min 0 [get_ports m_rpt_tready]
+set_output_delay {*}$core_reference -max 400 $report_outputs
+set_output_delay {*}$core_reference -min 0 $report_outputs
+
+# AXI4-Lite and interrupt
+set axil_inputs [get_ports {s_axil_awvalid s_axil_awaddr* s_axil_wvalid s_axil_wdata* s_axil_wstrb* s_axil_bready s_axil_arvalid s_axil_araddr* s_axil_rready}]
+set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp* s_axil_arready s_axil_rvalid s_axil_rdata* s_axil_rresp* irq}]
+set_input_delay {*}$cfg_reference -max 800 $axil_inputs
+set_input_delay {*}$cfg_reference -min 0 $axil_inputs
+set_output_delay {*}$cfg_reference -max 800 $axil_outputs
+set_output_delay {*}$cfg_reference -min 0 $axil_outputs
+
+# core reset
+# rst_n is asynchronous and meets only the first stage of a synchronizer, in the top and in each
+# engine, so bound its wire to one core period and drop its hold check.
+set_max_delay -ignore_clock_latency 888.8 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+# Name the engines' reset pins as well, since each engine synchronizes rst_n itself.
+set_max_delay -ignore_clock_latency 888.8 -to [get_pins u_engine*/rst_n]
+set_false_path -hold -to [get_pins u_engine*/rst_n]
+
+# configuration reset
+# cfg_rst_n is asynchronous and meets only the first stage of a synchronizer on cfg_clk, so bound
+# its wire to one configuration period and drop its hold check.
+set_max_delay -ignore_clock_latency 1777.6 -from [get_ports cfg_rst_n]
+set_false_path -hold -from [get_ports cfg_rst_n]
+
+# scan ports
+# Cut the scan inputs, which reach only the scan inputs of flops that functional mode holds on data.
+set_false_path -from [get_ports scan_in_*]
+# Cut the scan outputs, which the tester reads only in shift.
+set_false_path -to [get_ports scan_out_*]

@@ -1,0 +1,86 @@
+# Pilica-PRS top level, scan shift
+
+# shift clock phases
+create_clock -name shift_clk_p0 -period 5000 -waveform {0 2500} [get_ports shift_clk_p0]
+create_clock -name shift_clk_p1 -period 5000 -waveform {1250 3750} [get_ports shift_clk_p1]
+create_clock -name shift_clk_p2 -period 5000 -waveform {2500 5000} [get_ports shift_clk_p2]
+create_clock -name shift_clk_p3 -period 5000 -waveform {3750 6250} [get_ports shift_clk_p3]
+set_clock_uncertainty -setup 150 [get_clocks shift_clk_p*]
+set_clock_uncertainty -hold 8 [get_clocks shift_clk_p*]
+
+# test controls
+# Put every clock root on its shift phase and pass the resets around their synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+# Hold the scan enable high for the whole shift, because the tester changes it only in cycles
+# that pulse no phase and one edge of it can't be timed against four phases.
+set_case_analysis 1 [get_ports test_scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# memories
+# Double the derate on the memories because they have only a typical timing view.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+
+# reference points for the port budgets
+source /opt/signoff/sdc.tcl
+set p0_reference [at_mean_arrival shift_clk_p0]
+set p1_reference [at_mean_arrival shift_clk_p1]
+set p2_reference [at_mean_arrival shift_clk_p2]
+set p3_reference [at_mean_arrival shift_clk_p3]
+
+# top scan chains on p0
+set_input_delay {*}$p0_reference -max 2000 [get_ports scan_in_top*]
+set_input_delay {*}$p0_reference -min 0 [get_ports scan_in_top*]
+set_output_delay {*}$p0_reference -max 2000 [get_ports scan_out_top*]
+set_output_delay {*}$p0_reference -min 0 [get_ports scan_out_top*]
+
+# engine 0 scan chains on p0
+set_input_delay {*}$p0_reference -max 2000 [get_ports scan_in_e0*]
+set_input_delay {*}$p0_reference -min 0 [get_ports scan_in_e0*]
+set_output_delay {*}$p0_reference -max 2000 [get_ports scan_out_e0*]
+set_output_delay {*}$p0_reference -min 0 [get_ports scan_out_e0*]
+
+# engine 1 scan chains on p1
+set_input_delay {*}$p1_reference -max 2000 [get_ports scan_in_e1*]
+set_input_delay {*}$p1_reference -min 0 [get_ports scan_in_e1*]
+set_output_delay {*}$p1_reference -max 2000 [get_ports scan_out_e1*]
+set_output_delay {*}$p1_reference -min 0 [get_ports scan_out_e1*]
+
+# engine 2 scan chains on p2
+set_input_delay {*}$p2_reference -max 2000 [get_ports scan_in_e2*]
+set_input_delay {*}$p2_reference -min 0 [get_ports scan_in_e2*]
+set_output_delay {*}$p2_reference -max 2000 [get_ports scan_out_e2*]
+set_output_delay {*}$p2_reference -min 0 [get_ports scan_out_e2*]
+
+# engine 3 scan chains on p3
+set_input_delay {*}$p3_reference -max 2000 [get_ports scan_in_e3*]
+set_input_delay {*}$p3_reference -min 0 [get_ports scan_in_e3*]
+set_output_delay {*}$p3_reference -max 2000 [get_ports scan_out_e3*]
+set_output_delay {*}$p3_reference -min 0 [get_ports scan_out_e3*]
+
+# functional ports on p0, where the top's own domains shift
+set functional_inputs [get_ports {s_re_tvalid s_re_tdata* s_re_tlast s_re_tuser* m_rpt_tready s_axil_awvalid s_axil_awaddr* s_axil_wvalid s_axil_wdata* s_axil_wstrb* s_axil_bready s_axil_arvalid s_axil_araddr* s_axil_rready}]
+set functional_outputs [get_ports {s_re_tready m_rpt_tvalid m_rpt_tdata* m_rpt_tlast s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp* s_axil_arready s_axil_rvalid s_axil_rdata* s_axil_rresp* irq}]
+set_input_delay {*}$p0_reference -max 2000 $functional_inputs
+set_input_delay {*}$p0_reference -min 0 $functional_inputs
+set_output_delay {*}$p0_reference -max 2000 $functional_outputs
+set_output_delay {*}$p0_reference -min 0 $functional_outputs
+
+# resets
+# In test mode the resets bypass their synchronizers and reach flops on all four phases, so like
+# the scan enable they can't be timed against one phase. Bound them to the 40% port budget of the
+# shift period and drop their hold check, since the tester changes them only in cycles that pulse no phase.
+set_max_delay -ignore_clock_latency 2000 -from [get_ports {rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+# Name the engines' reset pins as well, since rst_n passes to them unregistered.
+set_max_delay -ignore_clock_latency 2000 -to [get_pins u_engine*/rst_n]
+set_false_path -hold -to [get_pins u_engine*/rst_n]

@@ -1,0 +1,64 @@
+# Pilica-PRS engine, scan shift
+
+# shift clock
+create_clock -name shift_clk -period 5000 -waveform {0 2500} [get_ports shift_clk]
+set_clock_uncertainty -setup 150 [get_clocks shift_clk]
+set_clock_uncertainty -hold 8 [get_clocks shift_clk]
+
+# test controls
+# Put the clock root on shift_clk and pass the reset around its synchronizer.
+set_case_analysis 1 [get_ports test_mode]
+# Hold the scan enable high for the whole shift, because the tester changes it only in cycles
+# that pulse no phase and one edge of it can't be timed against four phases.
+set_case_analysis 1 [get_ports test_scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# bin buffers
+# Double the derate on the buffers because they have only a typical timing view.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# reference point for the port budgets
+source /opt/signoff/sdc.tcl
+set shift_reference [at_mean_arrival shift_clk]
+
+# scan chains
+# The top passes each chain between its own ports and the engine unregistered. Its ports have 40%
+# of the period on the engine's phase, and 500 ps more cover the wire along the die, so the engine's
+# scan ports are given 2500 ps outside.
+set_input_delay {*}$shift_reference -max 2500 [get_ports scan_in*]
+set_input_delay {*}$shift_reference -min 0 [get_ports scan_in*]
+set_output_delay {*}$shift_reference -max 2500 [get_ports scan_out*]
+set_output_delay {*}$shift_reference -min 0 [get_ports scan_out*]
+
+# The top runs on p0 and engine k on pk, 1.25k ns later, and every port is registered on both
+# sides. A path from the top into engine 1 thus has 1.25 ns, and one from engine 3 back to the top
+# has 5 - 3.75 = 1.25 ns; the others have more. Half of that worst 1.25 ns is left to the top, so
+# each boundary port is given 5000 - 1250 + 625 = 4375 ps outside, and the engine keeps 625 ps.
+
+# broadcast beat and context load
+set boundary_inputs [get_ports {re_valid re_data* re_last re_user* ctx_valid ctx_lane* ctx_data* ret_ready}]
+set_input_delay {*}$shift_reference -max 4375 $boundary_inputs
+set_input_delay {*}$shift_reference -min 0 $boundary_inputs
+
+# return and lane state
+set boundary_outputs [get_ports {ret_valid ret_kind* ret_data* lane_free*}]
+set_output_delay {*}$shift_reference -max 4375 $boundary_outputs
+set_output_delay {*}$shift_reference -min 0 $boundary_outputs
+
+# reset
+# In test mode the reset bypasses its synchronizer and reaches every flop. The top drives it to all
+# four engines at once, so like the scan enable it can't be timed against one phase. Bound it to
+# 40% of the shift period and drop its hold check, since the tester changes it only in cycles that
+# pulse no phase.
+set_max_delay -ignore_clock_latency 2000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,106 @@
+{
+  "top": "pilica_prs",
+  "files": [
+    "rtl/prs_pkg.sv",
+    "rtl/prs_mult16.sv",
+    "rtl/prs_clock_gate.sv",
+    "rtl/prs_clock_mux.sv",
+    "rtl/prs_reset_sync.sv",
+    "rtl/prs_sram_256x128.sv",
+    "rtl/prs_sram_256x64.sv",
+    "rtl/prs_regfile_64x64.sv",
+    "rtl/prs_lane.sv",
+    "rtl/prs_ifft.sv",
+    "rtl/prs_engine.sv",
+    "rtl/pilica_prs.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.7776,
+      "target_ns": 1.7776
+    },
+    {
+      "port": "shift_clk_p0",
+      "period_ns": null,
+      "target_ns": 5.0
+    },
+    {
+      "port": "shift_clk_p1",
+      "period_ns": null,
+      "target_ns": 5.0
+    },
+    {
+      "port": "shift_clk_p2",
+      "period_ns": null,
+      "target_ns": 5.0
+    },
+    {
+      "port": "shift_clk_p3",
+      "period_ns": null,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pilica_prs_tb",
+    "files": [
+      "tb/cells/ICGx1_ASAP7_75t_L.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": null,
+    "timescale": "1ns/100fs",
+    "plusargs": [
+      "+test=workload",
+      "+test=gap40",
+      "+test=resets",
+      "+test=ecc",
+      "+test=arming",
+      "+test=period1",
+      "+test=slots",
+      "+test=backpressure"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/prs_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64",
+    "prs_engine"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/pilica_prs/func.sdc",
+      "constraints/pilica_prs/shift.sdc",
+      "constraints/pilica_prs/capture.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

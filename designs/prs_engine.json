@@ -1,0 +1,77 @@
+{
+  "top": "prs_engine",
+  "files": [
+    "rtl/prs_pkg.sv",
+    "rtl/prs_mult16.sv",
+    "rtl/prs_clock_gate.sv",
+    "rtl/prs_clock_mux.sv",
+    "rtl/prs_reset_sync.sv",
+    "rtl/prs_sram_256x128.sv",
+    "rtl/prs_lane.sv",
+    "rtl/prs_ifft.sv",
+    "rtl/prs_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "shift_clk",
+      "period_ns": null,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "pilica_prs_tb",
+    "files": [
+      "rtl/prs_sram_256x64.sv",
+      "rtl/prs_regfile_64x64.sv",
+      "rtl/pilica_prs.sv",
+      "tb/cells/ICGx1_ASAP7_75t_L.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": null,
+    "timescale": "1ns/100fs",
+    "plusargs": [
+      "+test=workload",
+      "+test=gap40",
+      "+test=resets",
+      "+test=ecc",
+      "+test=arming",
+      "+test=period1",
+      "+test=slots",
+      "+test=backpressure"
+    ],
+    "instance": "dut.u_engine0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/prs_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/prs_engine/func.sdc",
+      "constraints/prs_engine/shift.sdc",
+      "constraints/prs_engine/capture.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,67 @@
+# Pilica-PRS top level
+include = "signoff/pilica_prs.limits.toml"
+design = "design.json"
+
+# cfg_clk is edge-aligned with core_clk, and the shift phases are fixed offsets of one clock
+related_clocks = [["core_clk", "cfg_clk"], ["shift_clk_p0", "shift_clk_p1", "shift_clk_p2", "shift_clk_p3"]]
+
+[files]
+synth = "build/pilica_prs/synth.v"
+def = "build/pilica_prs/final.def"
+gds = "build/pilica_prs/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pilica_prs/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pilica_prs/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/pilica_prs/capture.sdc"]
+
+# engines, hardened
+[[macro]]
+name = "prs_engine"
+lef = "build/prs_engine/prs_engine.lef"
+gds = "build/prs_engine/final.gds"
+lib = { slow = "build/prs_engine/prs_engine_ss.lib", typical = "build/prs_engine/prs_engine_tt.lib", fast = "build/prs_engine/prs_engine_ff.lib" }
+
+# memories, with the kit's LEF and Liberty
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# scan
+[[inserted]]
+hold = { test_scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops and are stitched by location during layout; the RTL ties the scan outputs low"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous core and configuration resets, synchronized inside by prs_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode passes the resets around their synchronizers, and the tester changes them only in cycles that pulse no phase"
+
+[power]
+workload = "test=workload"

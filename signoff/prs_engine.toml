@@ -1,0 +1,73 @@
+# Pilica-PRS engine partition
+include = "signoff/prs_engine.limits.toml"
+design = "designs/prs_engine.json"
+
+[files]
+synth = "build/prs_engine/synth.v"
+def = "build/prs_engine/final.def"
+gds = "build/prs_engine/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/prs_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prs_engine/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/prs_engine/capture.sdc"]
+
+# bin buffers, with the kit's LEF and Liberty
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+# port budgets, derived from the top's in constraints/prs_engine
+[[timing.port]]
+name = ["re_*", "ctx_*", "ret_*", "lane_free*"]
+modes = ["func"]
+input_ns = [0.0, 0.4444]
+output_ns = [0.0, 0.4444]
+
+[[timing.port]]
+name = ["re_*", "ctx_*", "ret_*", "lane_free*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.375]
+output_ns = [0.0, 4.375]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# scan
+[[inserted]]
+hold = { test_scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops and are stitched by location during layout; the RTL ties the scan outputs low"
+
+# reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, synchronized inside by prs_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode passes the reset around its synchronizer, and the tester changes it only in cycles that pulse no phase"
+
+[power]
+workload = "test=workload"
