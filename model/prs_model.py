@@ -309,18 +309,20 @@ class LaneResult:
     symbol_buffers: list = field(default_factory=list)
 
 
-def beat_res(beat):
+def beat_elements(beat):
     if isinstance(beat, int):
         return unpack_word(beat)
     return list(beat)
 
 
-def run_lane(comb_offset, n_id, track_word, symbols, buffer=None, keep_symbols=False):
+def run_lane(comb_offset, n_id, track_word, symbols, buffer=None, keep_symbols=False, trace=None):
     """Ingest one occasion into one lane.
 
     symbols holds eight (beats, user) pairs; a beat is a 128-bit tdata int or
     four (I, Q) pairs. Returns the buffer, (phi, C, S) for each symbol, the
     residual and angle of symbols 4 to 7, and the write-back ctx_track word.
+    A list given as trace receives (symbol, beat, descrambled, derotated,
+    written) for every RE.
     """
     buffer = list(buffer) if buffer is not None else [0] * WORDS
     track = unpack_ctx_track(track_word)
@@ -345,9 +347,10 @@ def run_lane(comb_offset, n_id, track_word, symbols, buffer=None, keep_symbols=F
 
         # descramble, derotate and combine one RE a beat
         for b in range(BEATS_PER_SYMBOL):
-            re_i, re_q = beat_res(beats[b])[comb]
+            re_i, re_q = beat_elements(beats[b])[comb]
             d_i, d_q = descramble(re_i, re_q, bits[2 * b], bits[2 * b + 1])
-            value = derotate(d_i, d_q, cos, sin)
+            derotated = derotate(d_i, d_q, cos, sin)
+            value = derotated
             word = 64 * comb + (b >> 2)
             position = b & 3
             if second_visit:
@@ -356,6 +359,8 @@ def run_lane(comb_offset, n_id, track_word, symbols, buffer=None, keep_symbols=F
                 r_i = to_signed(r_i + term_i, 32)
                 r_q = to_signed(r_q + term_q, 32)
                 value = combine(first, value)
+            if trace is not None:
+                trace.append((index, b, (d_i, d_q), derotated, value))
             assembly[position] = value
             if position == 3 or b == BEATS_PER_SYMBOL - 1:
                 buffer[word] = pack_word(assembly)
@@ -826,3 +831,75 @@ def run_occasion(cfg_words, track_words, symbols, armed=None, free_lanes=range(L
     return OccasionResult(occasion, True, (occasion + 1) & 0xFFF, due, lanes, early_reports,
                           reports, writebacks, cfg_words, track_words, profiles, context_beats,
                           returns, lane_results, searches, single_errors, double_errors)
+
+
+# signal synthesizer
+
+@dataclass
+class SignalPeer:
+    comb_offset: int
+    n_id: int
+    delay: float = 0.0
+    amplitude: complex = 8000.0
+    frequency: float = 0.0
+    phase: float = 0.0
+
+
+def synthesize(peers, occasion, slot, first_symbol, noise=0.0, seed=0):
+    """Return the eight (beats, user) pairs of an occasion.
+
+    A peer's delay is in samples of the 1,024-point grid, so subcarrier k
+    turns by -2 pi k delay / 1024; its frequency is in turns per symbol and
+    its phase in turns at symbol 0. noise is the deviation of I and Q in LSB.
+    """
+    rng = np.random.default_rng(seed)
+    beat_index = np.arange(BEATS_PER_SYMBOL)
+    symbols = []
+    for index in range(SYMBOLS_PER_OCCASION):
+        res = np.zeros((BEATS_PER_SYMBOL, 4), dtype=complex)
+        cinit_slot = first_symbol + index
+        for peer in peers:
+            comb = (peer.comb_offset + COMB_PATTERN[index]) % 4
+            elements = np.array([complex(x, y) for x, y in prs_symbol(c_init(peer.n_id, slot, cinit_slot))])
+            subcarrier = 4 * beat_index + comb
+            turn = peer.frequency * index + peer.phase - subcarrier * peer.delay / BINS
+            res[:, comb] += peer.amplitude * elements / math.sqrt(2) * np.exp(2j * math.pi * turn)
+
+        # add noise, then round and saturate to 16 bits
+        if noise > 0:
+            res += rng.normal(0.0, noise, res.shape) + 1j * rng.normal(0.0, noise, res.shape)
+        real = np.clip(np.round(res.real), -32768, 32767).astype(np.int64)
+        imag = np.clip(np.round(res.imag), -32768, 32767).astype(np.int64)
+        beats = [pack_word(list(zip(real[b].tolist(), imag[b].tolist()))) for b in range(BEATS_PER_SYMBOL)]
+        symbols.append((beats, pack_user(occasion, slot, first_symbol, index)))
+    return symbols
+
+
+# command line
+
+def selftest():
+    import test_prs_model
+
+    names = [name for name in dir(test_prs_model) if name.startswith("test_")]
+    names.sort(key=lambda name: getattr(test_prs_model, name).__code__.co_firstlineno)
+    passed = 0
+    failed = 0
+    for name in names:
+        print(f"--- {name}", flush=True)
+        try:
+            getattr(test_prs_model, name)()
+        except Exception as error:
+            failed += 1
+            print(f"FAIL {name} {type(error).__name__} {error}", flush=True)
+            continue
+        passed += 1
+        print(f"PASS {name}", flush=True)
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    if sys.argv[1:] != ["selftest"]:
+        print("usage: prs_model.py selftest")
+        sys.exit(2)
+    sys.exit(selftest())

@@ -12,13 +12,12 @@ import prs_model as pm
 def plain_gold(cinit, count):
     x1 = [1] + [0] * 30
     x2 = [(cinit >> i) & 1 for i in range(31)]
-    total = count + pm.GOLD_OFFSET
-    for n in range(total):
+    for n in range(count + 1600):
         x1.append((x1[n + 3] + x1[n]) % 2)
         x2.append((x2[n + 3] + x2[n + 2] + x2[n + 1] + x2[n]) % 2)
-    bits = [(x1[n + pm.GOLD_OFFSET] + x2[n + pm.GOLD_OFFSET]) % 2 for n in range(count)]
-    x1_state = sum(x1[pm.GOLD_OFFSET + i] << i for i in range(31))
-    x2_state = sum(x2[pm.GOLD_OFFSET + i] << i for i in range(31))
+    bits = [(x1[n + 1600] + x2[n + 1600]) % 2 for n in range(count)]
+    x1_state = sum(x1[1600 + i] << i for i in range(31))
+    x2_state = sum(x2[1600 + i] << i for i in range(31))
     return bits, x1_state, x2_state
 
 
@@ -109,7 +108,7 @@ def plain_symbol(amplitude, delay, phase, comb, cinit):
 def plain_occasion(amplitude, delay, frequency, comb_offset, n_id, occasion, slot, first):
     symbols = []
     for index in range(8):
-        comb = (comb_offset + pm.COMB_PATTERN[index]) % 4
+        comb = (comb_offset + (0, 2, 1, 3)[index % 4]) % 4
         cinit = pm.c_init(n_id, slot, first + index)
         phase = 2 * math.pi * frequency * index
         beats = plain_symbol(amplitude, delay, phase, comb, cinit)
@@ -128,7 +127,7 @@ def test_lane_bins_and_residual():
     real, imag = pm.buffer_to_bins(result.buffer)
     worst = 0.0
     for k in range(612):
-        first = [index for index in range(4) if (2 + pm.COMB_PATTERN[index]) % 4 == k % 4][0]
+        first = [index for index in range(4) if (2 + (0, 2, 1, 3)[index]) % 4 == k % 4][0]
         visits = 0
         for index in (first, first + 4):
             rotation = 2 * math.pi * (frequency * index - result.phases[index][0] / 65536)
@@ -138,17 +137,24 @@ def test_lane_bins_and_residual():
     print(f"lane bins: worst distance {worst:.1f} LSB from the float spectrum (limit 8)")
     assert worst <= 8
 
-    # first residual measures four symbols of drift, then the loop takes over
-    assert result.phases[0][0] == 0
+    # first residual measures four symbols of drift at the power of the bins
     expected_error = round(65536 * frequency * 4)
-    print(f"first angle {result.angles[0]}, expected {expected_error}")
+    magnitude = abs(complex(*result.residuals[0]))
+    expected_magnitude = 153 * amplitude ** 2 / 2 / 1024
+    print(f"first angle {result.angles[0]} (expected {expected_error}), "
+          f"residual {magnitude:.0f} (expected {expected_magnitude:.0f})")
     assert abs(result.angles[0] - expected_error) <= 8
+    assert abs(magnitude / expected_magnitude - 1) < 0.01
+
+    # replay the loop from the four angles
     integ = 0
     phi = 0
-    for index in range(4):
-        phi = (phi + pm.frequency_of(integ)) & 0xFFFF
-    for error in result.angles:
-        integ, phi = pm.loop_update(integ, phi, error)
+    for index in range(8):
+        assert result.phases[index] == (phi, *pm.sincos(phi))
+        if index < 4:
+            phi = (phi + pm.frequency_of(integ)) & 0xFFFF
+        else:
+            integ, phi = pm.loop_update(integ, phi, result.angles[index - 4])
     assert result.integ == integ and result.phase == phi
     track = pm.unpack_ctx_track(result.track_word)
     assert (track.integ, track.phase, track.last_occasion, track.reserved) == (integ, phi, 77, 0)
@@ -163,7 +169,7 @@ def test_ifft_against_numpy():
         real = rng.integers(-16384, 16384, pm.BINS)
         imag = rng.integers(-16384, 16384, pm.BINS)
         spectrum = (real + 1j * imag).astype(complex)
-        spectrum[pm.FIRST_ZERO_BIN:] = 0
+        spectrum[612:] = 0
         reference = np.fft.ifft(spectrum)[pm.REVERSED]
         out_real, out_imag = pm.ifft_bins(real, imag)
         error = np.concatenate([out_real - reference.real, out_imag - reference.imag])
@@ -197,8 +203,8 @@ def test_ifft_ignores_leftovers_and_gives_stages():
     imag = rng.integers(-8000, 8000, pm.BINS)
     clean_real = real.copy()
     clean_imag = imag.copy()
-    clean_real[pm.FIRST_ZERO_BIN:] = 0
-    clean_imag[pm.FIRST_ZERO_BIN:] = 0
+    clean_real[612:] = 0
+    clean_imag[612:] = 0
     result, stages = pm.ifft(pm.bins_to_buffer(real, imag), stages=True)
     clean = pm.ifft(pm.bins_to_buffer(clean_real, clean_imag))
     assert result == clean
@@ -209,8 +215,8 @@ def test_ifft_ignores_leftovers_and_gives_stages():
     for stage, words in enumerate(stages):
         bins = plain_stage(bins, stage)
         assert pm.bins_to_buffer([v[0] for v in bins], [v[1] for v in bins]) == words
-    full = [(32767, -32768) if k % 3 else (-32768, 32767) for k in range(pm.FIRST_ZERO_BIN)]
-    full += [(0, 0)] * (pm.BINS - pm.FIRST_ZERO_BIN)
+    full = [(32767, -32768) if k % 3 else (-32768, 32767) for k in range(612)]
+    full += [(0, 0)] * 412
     _, stages = pm.ifft(pm.bins_to_buffer([v[0] for v in full], [v[1] for v in full]), stages=True)
     saturated = 0
     for stage, words in enumerate(stages):
@@ -409,3 +415,75 @@ def test_top_drops_and_context_errors():
     result = pm.run_occasion(cfg_words, track_words, quiet_occasion(101), armed=100)
     assert not result.started and result.next_occasion == 102 and result.lanes == {}
     print("top level: a symbol 0 with another number is not processed")
+
+
+def configure(peers, threshold=128, profile_peer=None):
+    cfg_words = [0] * 64
+    for number, signal in peers.items():
+        data = pm.pack_ctx_cfg(1, 0, 0, signal.comb_offset, signal.n_id, threshold, number == profile_peer)
+        cfg_words[number] = pm.secded_encode(data)
+    return cfg_words
+
+
+def test_synthesizer_format():
+    peer = pm.SignalPeer(3, 1234, delay=0.0, amplitude=50000.0)
+    symbols = pm.synthesize([peer], 4095, 31, 15, noise=0.0, seed=1)
+    assert len(symbols) == 8 and all(len(beats) == 153 for beats, _ in symbols)
+    for index, (beats, user) in enumerate(symbols):
+        fields = pm.unpack_user(user)
+        assert (fields.occasion, fields.slot, fields.first_symbol, fields.index) == (4095, 31, 15, index)
+        comb = (3 + (0, 2, 1, 3)[index % 4]) % 4
+        bits, _, _ = plain_gold(pm.c_init(1234, 31, 15 + index), 306)
+        for b, beat in enumerate(beats):
+            res = pm.unpack_word(beat)
+            assert all(res[m] == (0, 0) for m in range(4) if m != comb)
+
+            # zero delay leaves the sign pattern, saturated at full scale
+            expected = [32767 if bits[2 * b + n] == 0 else -32768 for n in range(2)]
+            assert list(res[comb]) == expected
+    print("synthesizer places each peer on its comb with its sequence, saturated")
+
+
+def test_end_to_end_delay_and_frequency():
+    peers = {5: pm.SignalPeer(1, 417, delay=37.3, amplitude=9000.0, frequency=0.01),
+             33: pm.SignalPeer(2, 55, delay=150.8, amplitude=6000.0, frequency=-0.004)}
+    cfg_words = configure(peers, profile_peer=5)
+    track_words = [0] * 64
+    rng = random.Random(31)
+    errors = {5: [], 33: []}
+    for occasion in range(200, 206):
+        for signal in peers.values():
+            signal.phase = rng.random()
+        symbols = pm.synthesize(list(peers.values()), occasion, occasion % 20, 2, noise=300.0, seed=occasion)
+        result = pm.run_occasion(cfg_words, track_words, symbols)
+        track_words = result.track_words
+        assert sorted(result.writebacks) == [5, 33] and 5 in result.profiles
+        for word in result.reports:
+            report = pm.unpack_report(word)
+            signal = peers[report.peer]
+            frequency = pm.frequency_of(pm.unpack_ctx_track(result.writebacks[report.peer]).integ)
+            error = frequency - 65536 * signal.frequency
+            errors[report.peer].append(abs(error))
+            print(f"occasion {occasion} peer {report.peer}: status {report.status}, delay "
+                  f"{report.delay / 256:.2f} (sent {signal.delay}), frequency {frequency} "
+                  f"(sent {65536 * signal.frequency:.0f})")
+            assert report.status == pm.STATUS_FOUND and report.occasion == occasion
+            assert abs(report.delay / 256 - signal.delay) <= 1.0
+
+    # the loop starts from zero and ends near each offset
+    for number, signal in peers.items():
+        assert errors[number][0] > 0.1 * abs(65536 * signal.frequency)
+        assert errors[number][-1] <= 0.05 * abs(65536 * signal.frequency)
+
+
+def test_same_comb_peers_add():
+    peers = {9: pm.SignalPeer(0, 100, delay=12.6, amplitude=8000.0),
+             10: pm.SignalPeer(0, 3001, delay=95.2, amplitude=8000.0, phase=0.3)}
+    symbols = pm.synthesize(list(peers.values()), 7, 4, 0, noise=200.0, seed=3)
+    result = pm.run_occasion(configure(peers), [0] * 64, symbols)
+    for word in result.reports:
+        report = pm.unpack_report(word)
+        print(f"peer {report.peer}: delay {report.delay / 256:.2f} (sent {peers[report.peer].delay})")
+        assert report.status == pm.STATUS_FOUND
+        assert abs(report.delay / 256 - peers[report.peer].delay) <= 1.0
+    assert len(result.reports) == 2
