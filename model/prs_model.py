@@ -699,6 +699,17 @@ def profile_window_words(profile):
     return [profile[2 * n] | profile[2 * n + 1] << 16 for n in range(BINS // 2)]
 
 
+# one peer through a lane, the IFFT and the search
+
+def run_peer(cfg_data, track_data, symbols, peer=0):
+    """Return (report word, write-back ctx_track data, profile by delay) of one processed peer."""
+    config = unpack_ctx_cfg(cfg_data)
+    lane_result = run_lane(config.comb_offset, config.n_id, track_data, symbols)
+    found = search(ifft(lane_result.buffer), config.threshold)
+    report = report_of_search(peer, lane_result.occasion, found)
+    return report, lane_result.track_word, found.profile
+
+
 # top level
 
 def due_peers(cfg_words, occasion):

@@ -487,3 +487,9 @@ def test_same_comb_peers_add():
         assert report.status == pm.STATUS_FOUND
         assert abs(report.delay / 256 - peers[report.peer].delay) <= 1.0
     assert len(result.reports) == 2
+
+    # one peer alone gives the same report and write-back
+    cfg_data = pm.secded_decode(configure(peers)[10]).data
+    report, track_data, profile = pm.run_peer(cfg_data, 0, symbols, peer=10)
+    assert report in result.reports and track_data == result.writebacks[10]
+    assert len(profile) == 1024 and max(profile) == pm.unpack_report(report).peak
