@@ -121,7 +121,12 @@ def test_lane_bins_and_residual():
     delay = 21.5
     frequency = 0.01
     symbols = plain_occasion(amplitude, delay, frequency, 2, 801, 77, 11, 3)
-    result = pm.run_lane(2, 801, pm.pack_ctx_track(0, 0, 0), symbols)
+    trace = []
+    result = pm.run_lane(2, 801, pm.pack_ctx_track(0, 0, 0), symbols, trace=trace)
+    assert len(trace) == 8 * 153
+    for symbol, beat, _, _, written in trace[-153:]:
+        word, position = pm.bin_location(4 * beat + (2 + 3) % 4)
+        assert pm.unpack_word(result.buffer[word])[position] == written
 
     # compare each bin with the float mean of its two derotated visits
     real, imag = pm.buffer_to_bins(result.buffer)
