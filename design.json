@@ -93,9 +93,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/pilica_prs/func.sdc",
-      "constraints/pilica_prs/shift.sdc",
-      "constraints/pilica_prs/capture.sdc"
+      "constraints/pilica_prs/func.sdc"
     ]
   },
   "goal": null,

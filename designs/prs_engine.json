@@ -64,9 +64,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/prs_engine/func.sdc",
-      "constraints/prs_engine/shift.sdc",
-      "constraints/prs_engine/capture.sdc"
+      "constraints/prs_engine/func.sdc"
     ]
   },
   "goal": null,

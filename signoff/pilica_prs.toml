@@ -23,6 +23,13 @@ sdc = ["constraints/pilica_prs/shift.sdc"]
 name = "capture"
 sdc = ["constraints/pilica_prs/capture.sdc"]
 
+# The chains carry nothing in functional mode; their ports keep the 40% share on the core clock.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 # engines, hardened
 [[macro]]
 name = "prs_engine"

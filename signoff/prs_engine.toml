@@ -44,6 +44,13 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# The chains carry nothing in functional mode; their ports keep the 40% share on the core clock.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"

@@ -74,7 +74,9 @@ set_max_delay -ignore_clock_latency 1777.6 -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # scan ports
-# Cut the scan inputs, which reach only the scan inputs of flops that functional mode holds on data.
-set_false_path -from [get_ports scan_in_*]
-# Cut the scan outputs, which the tester reads only in shift.
-set_false_path -to [get_ports scan_out_*]
+# The chains carry nothing in functional mode, so their ports get the share they have in shift,
+# 40% of the period, on the core clock.
+set_input_delay {*}$core_reference -max 355.6 [get_ports scan_in_*]
+set_input_delay {*}$core_reference -min 0 [get_ports scan_in_*]
+set_output_delay {*}$core_reference -max 355.6 [get_ports scan_out_*]
+set_output_delay {*}$core_reference -min 0 [get_ports scan_out_*]
