@@ -177,9 +177,9 @@ the engines' return path; no report is lost.
    * - 35:18
      - delay in 1/256 of a bin, mod 2^18 (status 0)
    * - 51:36
-     - peak power, ``min(p >> 15, 65535)`` (status 0)
+     - peak power, ``min(p >> 11, 65535)`` (status 0)
    * - 61:52
-     - noise floor, ``min(noise >> 15, 1023)`` (status 0 and 1)
+     - noise floor, ``min(noise >> 5, 1023)`` (status 0 and 1)
    * - 63:62
      - status: 0 found, 1 no path above the threshold, 2 dropped (no free lane), 3 context error (double error)
 

@@ -193,9 +193,9 @@ The search reads the transformed buffer. The power of location ``k`` is
    frac   = -q if num > 0, else q
    delay  = (256 dpk + frac) mod 2^18        in 1/256 of a bin
 
-The report carries ``delay``, ``min(p0 >> 15, 65535)`` as the peak and
-``min(noise >> 15, 1023)`` as the noise floor. A profile entry is
-``min(p(d) >> 15, 65535)``.
+The report carries ``delay``, ``min(p0 >> 11, 65535)`` as the peak and
+``min(noise >> 5, 1023)`` as the noise floor. A profile entry is
+``min(p(d) >> 11, 65535)``.
 
 Engine schedule
 ---------------

@@ -475,7 +475,7 @@ def powers_by_delay(buffer):
 
 
 def profile_entry(power):
-    return min(power >> 15, 65535)
+    return min(power >> 11, 65535)
 
 
 def profile_beats_of(power):
@@ -495,7 +495,7 @@ def search(buffer, threshold_factor):
     power = powers_by_delay(buffer)
     noise = sum(power) >> 10
     threshold = (noise * threshold_factor) >> 4
-    noise_floor = min(noise >> 15, 1023)
+    noise_floor = min(noise >> 5, 1023)
     profile = [profile_entry(p) for p in power]
     beats = profile_beats_of(power)
 
@@ -521,7 +521,7 @@ def search(buffer, threshold_factor):
     q = min(127, (128 * abs(numerator)) // denominator) if denominator > 0 else 0
     fraction = -q if numerator > 0 else q
     delay = (256 * peak_delay + fraction) % (1 << 18)
-    peak = min(p_zero >> 15, 65535)
+    peak = min(p_zero >> 11, 65535)
     return SearchResult(STATUS_FOUND, delay, peak, noise_floor, noise, threshold, first, peak_delay,
                         (p_minus, p_zero, p_plus), numerator, denominator, fraction, power, profile, beats)
 

@@ -261,7 +261,7 @@ def test_search_integer_rule():
     assert result.first == 98 and result.peak_delay == 100
     assert result.numerator == -3000000 and result.denominator == 13000000
     assert result.fraction == 29 and result.delay == 25629
-    assert result.peak == 9000000 >> 15 and result.noise_floor == 0
+    assert result.peak == 4394 and result.noise_floor == 437
 
     result = pm.search(buffer, 255)
     assert result.threshold == (14003 * 255) >> 4 and result.first == 99 and result.delay == 25629
@@ -300,7 +300,7 @@ def test_profile_order():
             k = pm.location_bin(word, position)
             power = int(real[k]) ** 2 + int(imag[k]) ** 2
             entry = (result.profile_beats[word] >> (16 * position)) & 0xFFFF
-            assert entry == min(power >> 15, 65535)
+            assert entry == min(power >> 11, 65535)
             assert result.profile[pm.rev10(k)] == entry
     print("profile entries sit in buffer word order and in delay order")
 
