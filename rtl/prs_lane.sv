@@ -35,4 +35,270 @@ module prs_lane
   input  logic         lane_clear
 );
 
+  typedef enum logic [2:0] {
+    LANE_IDLE,
+    LANE_LOADED,
+    LANE_INGEST,
+    LANE_DRAIN,
+    LANE_DONE
+  } lane_state_t;
+
+  lane_state_t state;
+  logic        context_open;
+  logic        config_beat;
+  logic        track_beat;
+  logic        release_beat;
+  logic [1:0]  comb_offset;
+  logic [11:0] sequence_id;
+  logic        beat_first;
+  logic [1:0]  beat_position;
+  logic        start;
+  logic        take;
+  logic [2:0]  symbol;
+  logic [1:0]  comb_now;
+  logic [1:0]  symbol_comb;
+  logic        symbol_second;
+  logic        symbol_final;
+  logic [10:1] valid_stage;
+  logic [10:1] first_stage;
+  logic [10:1] last_stage;
+  logic [1:0]  position_stage [1:8];
+  logic        datapath_active;
+  logic [31:0] re_delayed;
+  logic        scramble_even;
+  logic        scramble_odd;
+  logic [15:0] derotated_real;
+  logic [15:0] derotated_imag;
+  logic [31:0] residual_real;
+  logic [31:0] residual_imag;
+  logic        phase_ready;
+  logic [15:0] cosine;
+  logic [15:0] sine;
+  logic        update_done;
+  logic [23:0] integ;
+  logic [15:0] phase;
+
+  // decode context beats; only an idle or loaded lane takes them
+  assign context_open = (state == LANE_IDLE) | (state == LANE_LOADED);
+  assign config_beat = ctx_valid & context_open & (ctx_data[63:62] == CTX_CFG);
+  assign track_beat = ctx_valid & context_open & (ctx_data[63:62] == CTX_TRACK);
+  assign release_beat = ctx_valid & (state == LANE_LOADED) & (ctx_data[63:62] == CTX_RELEASE);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      peer <= 6'd0;
+      occasion <= 12'd0;
+      comb_offset <= 2'd0;
+      sequence_id <= 12'd0;
+      threshold <= 8'd0;
+      profile_select <= 1'b0;
+    end else if (config_beat) begin
+      peer <= ctx_data[5:0];
+      occasion <= ctx_data[17:6];
+      comb_offset <= ctx_data[19:18];
+      sequence_id <= ctx_data[31:20];
+      threshold <= ctx_data[39:32];
+      profile_select <= ctx_data[40];
+    end
+  end
+
+  // start on symbol 0 of the armed occasion; a release in the same cycle wins
+  assign start = (state == LANE_LOADED) & beat_valid & beat_first & (beat_user[23:21] == 3'd0) & (beat_user[11:0] == occasion) & ~release_beat;
+  assign take = beat_valid & ((state == LANE_INGEST) | start);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= LANE_IDLE;
+    end else begin
+      case (state)
+        LANE_IDLE: begin
+          if (track_beat) begin
+            state <= LANE_LOADED;
+          end
+        end
+        LANE_LOADED: begin
+          if (release_beat) begin
+            state <= LANE_IDLE;
+          end else if (start) begin
+            state <= LANE_INGEST;
+          end
+        end
+        LANE_INGEST: begin
+          if (take & beat_last & (symbol == 3'd7)) begin
+            state <= LANE_DRAIN;
+          end
+        end
+        LANE_DRAIN: begin
+          if (update_done) begin
+            state <= LANE_DONE;
+          end
+        end
+        default: begin
+          if (lane_clear) begin
+            state <= LANE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ingest_done <= 1'b0;
+    end else begin
+      ingest_done <= (state == LANE_DRAIN) & update_done;
+    end
+  end
+
+  assign loaded = state == LANE_LOADED;
+  assign running = (state == LANE_INGEST) | (state == LANE_DRAIN);
+  assign track_word = {5'd0, occasion, phase, integ};
+
+  // count symbols; eight last beats bring the count back to zero
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      symbol <= 3'd0;
+    end else if (take & beat_last) begin
+      symbol <= symbol + 3'd1;
+    end
+  end
+
+  // comb pattern 0, 2, 1, 3 is the symbol's two low bits swapped
+  assign comb_now = comb_offset + {symbol[0], symbol[1]};
+
+  // keep the symbol's comb and visit for the later stages
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      symbol_comb <= 2'd0;
+      symbol_second <= 1'b0;
+      symbol_final <= 1'b0;
+    end else if (take & beat_first) begin
+      symbol_comb <= comb_now;
+      symbol_second <= symbol[2];
+      symbol_final <= symbol == 3'd7;
+    end
+  end
+
+  // stage flags of the taken REs
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_stage <= '0;
+      first_stage <= '0;
+      last_stage <= '0;
+    end else begin
+      valid_stage <= {valid_stage[9:1], take};
+      first_stage <= {first_stage[9:1], beat_first};
+      last_stage <= {last_stage[9:1], beat_last};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      position_stage <= '{default: 2'd0};
+    end else begin
+      position_stage[1] <= beat_position;
+      for (int k = 2; k <= 8; k++) begin
+        position_stage[k] <= position_stage[k - 1];
+      end
+    end
+  end
+
+  assign datapath_active = take | (|valid_stage);
+
+  // RE path
+  prs_re_select u_re_select (
+    .clk          (clk),
+    .rst          (rst),
+    .test_en      (test_en),
+    .beat_valid   (beat_valid),
+    .beat_data    (beat_data),
+    .beat_last    (beat_last),
+    .beat_first   (beat_first),
+    .beat_position(beat_position),
+    .comb         (comb_now),
+    .active       (datapath_active),
+    .re_delayed   (re_delayed)
+  );
+
+  prs_gold u_gold (
+    .clk          (clk),
+    .rst          (rst),
+    .test_en      (test_en),
+    .active       (datapath_active),
+    .beat_user    (beat_user),
+    .sequence_id  (sequence_id),
+    .load         (valid_stage[3] & first_stage[3]),
+    .advance      (valid_stage[4]),
+    .scramble_even(scramble_even),
+    .scramble_odd (scramble_odd)
+  );
+
+  prs_derotate u_derotate (
+    .clk           (clk),
+    .rst           (rst),
+    .test_en       (test_en),
+    .active        (datapath_active),
+    .re            (re_delayed),
+    .scramble_even (scramble_even),
+    .scramble_odd  (scramble_odd),
+    .cosine        (cosine),
+    .sine          (sine),
+    .derotated_real(derotated_real),
+    .derotated_imag(derotated_imag)
+  );
+
+  prs_combine u_combine (
+    .clk           (clk),
+    .rst           (rst),
+    .test_en       (test_en),
+    .active        (datapath_active),
+    .comb          (symbol_comb),
+    .second_visit  (symbol_second),
+    .read_valid    (valid_stage[4]),
+    .read_first    (first_stage[4]),
+    .read_position (position_stage[4]),
+    .fetch_valid   (valid_stage[7]),
+    .fetch_position(position_stage[7]),
+    .merge_valid   (valid_stage[8]),
+    .merge_first   (first_stage[8]),
+    .merge_last    (last_stage[8]),
+    .merge_position(position_stage[8]),
+    .derotated_real(derotated_real),
+    .derotated_imag(derotated_imag),
+    .sum_valid     (valid_stage[10]),
+    .sum_first     (first_stage[10]),
+    .ram_ce        (ram_ce),
+    .ram_we        (ram_we),
+    .ram_addr      (ram_addr),
+    .ram_wdata     (ram_wdata),
+    .ram_rdata     (ram_rdata),
+    .residual_real (residual_real),
+    .residual_imag (residual_imag)
+  );
+
+  // tracking loop
+  prs_track u_track (
+    .clk          (clk),
+    .rst          (rst),
+    .test_en      (test_en),
+    .load         (track_beat),
+    .load_integ   (ctx_data[23:0]),
+    .load_phase   (ctx_data[39:24]),
+    .symbol_end   (valid_stage[10] & last_stage[10]),
+    .second_visit (symbol_second),
+    .final_symbol (symbol_final),
+    .residual_real(residual_real),
+    .residual_imag(residual_imag),
+    .phase_used   (valid_stage[5] & last_stage[5]),
+    .phase_ready  (phase_ready),
+    .cosine       (cosine),
+    .sine         (sine),
+    .update_done  (update_done),
+    .integ        (integ),
+    .phase        (phase)
+  );
+
+  // every RE entering the derotator needs its symbol's cos and sin in place
+  phase_in_time: assert property (@(posedge clk) disable iff (rst) valid_stage[5] |-> phase_ready);
+
 endmodule
