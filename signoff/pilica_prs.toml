@@ -6,7 +6,7 @@ design = "design.json"
 related_clocks = [["core_clk", "cfg_clk"], ["shift_clk_p0", "shift_clk_p1", "shift_clk_p2", "shift_clk_p3"]]
 
 [files]
-synth = "build/pilica_prs/synth.v"
+synth = "build/pilica_prs/1_synth.v"
 def = "build/pilica_prs/final.def"
 gds = "build/pilica_prs/final.gds"
 

@@ -3,7 +3,7 @@ include = "signoff/prs_engine.limits.toml"
 design = "designs/prs_engine.json"
 
 [files]
-synth = "build/prs_engine/synth.v"
+synth = "build/prs_engine/1_synth.v"
 def = "build/prs_engine/final.def"
 gds = "build/prs_engine/final.gds"
 
