@@ -22,8 +22,9 @@ module prs_ifft
   localparam int BUTTERFLIES = 2 * READS;
   localparam int FIRST_ZERO_BIN = 612;
 
-  // Butterfly n of the transform takes its operands in cycle n + 6 of the
-  // count, so the first word it needs is captured at the end of cycle n + 5.
+  // Butterfly n (0 to 5,119) takes its operands in cycle n + 6 of the count,
+  // and its words are captured at the end of cycle n + 5, so the fetch
+  // stage runs 4 cycles behind the count.
   localparam int FETCH_LEAD = 4;
 
   typedef enum logic [2:0] {
@@ -148,7 +149,11 @@ module prs_ifft
     end
   end
 
-  // read one word every second cycle, stage after stage
+  // Read r (0 to 2,559, 256 a stage) leaves the port in cycle 2r + 1 of the
+  // count and its result is written back in cycle 2r + 12. Every stage takes
+  // its words in the order of its pair count, so the few words still in
+  // flight at a stage's end are read late in the next stage and no stall is
+  // needed.
   assign read_request = active & ~cycle_count[0] & (cycle_count < 13'(2 * READS));
   assign read_address = word_address(cycle_count[12:9], cycle_count[8:1]);
 

@@ -6,8 +6,8 @@ module prs_twiddle (
   output logic signed [15:0] twiddle_imag
 );
 
-  logic       upper_octant;
-  logic [7:0] rom_index;
+  logic        upper_octant;
+  logic [7:0]  rom_index;
   logic [14:0] rom_cosine;
   logic [14:0] rom_sine;
 
@@ -16,8 +16,9 @@ module prs_twiddle (
   logic [14:0] cosine_q;
   logic [14:0] sine_q;
 
-  logic signed [15:0] cosine;
-  logic signed [15:0] sine;
+  logic [14:0] cosine;
+  logic [14:0] sine;
+  logic [14:0] imag_magnitude;
 
   // fold the index into the first octant
   assign upper_octant = index[7];
@@ -38,12 +39,15 @@ module prs_twiddle (
   end
 
   // swap for the upper octant, rotate by a quarter turn for the second quadrant
-  assign cosine = upper_octant_q ? {1'b0, sine_q} : {1'b0, cosine_q};
-  assign sine = upper_octant_q ? {1'b0, cosine_q} : {1'b0, sine_q};
+  assign cosine = upper_octant_q ? sine_q : cosine_q;
+  assign sine = upper_octant_q ? cosine_q : sine_q;
 
+  // Only the real part can be negative, because the angles span half a turn.
   always_ff @(posedge clk) begin
-    twiddle_real <= quadrant_q ? -sine : cosine;
-    twiddle_imag <= quadrant_q ? cosine : sine;
+    twiddle_real <= quadrant_q ? -{1'b0, sine} : {1'b0, cosine};
+    imag_magnitude <= quadrant_q ? cosine : sine;
   end
+
+  assign twiddle_imag = {1'b0, imag_magnitude};
 
 endmodule
