@@ -63,6 +63,16 @@ def with_filler(rng, buffer):
     return buffer
 
 
+def lane_buffer(rng):
+    """A buffer as a lane leaves it after a synthesized occasion, with filler in unwritten words."""
+    peers = [prs_model.SignalPeer(comb_offset=2, n_id=1234, delay=45.3, amplitude=9000.0, frequency=0.003),
+             prs_model.SignalPeer(comb_offset=2, n_id=1234, delay=61.8, amplitude=3000.0, frequency=0.003)]
+    symbols = prs_model.synthesize(peers, occasion=77, slot=6, first_symbol=3, noise=500.0, seed=rng.randrange(1 << 16))
+    start = [random_word(rng) for _ in range(prs_model.WORDS)]
+    track = prs_model.pack_ctx_track(0, 0, 0)
+    return prs_model.run_lane(2, 1234, track, symbols, buffer=start).buffer
+
+
 def make_cases(rng):
     cases = []
 
@@ -80,6 +90,7 @@ def make_cases(rng):
     # path spectra like a lane's combined buffer
     cases.append(("three paths", spectrum_buffer(rng, [(37.0, 1.0), (52.5, 0.5), (300.25, 0.3)], 9000, 400)))
     cases.append(("weak path in noise", spectrum_buffer(rng, [(611.75, 0.2)], 4000, 2500)))
+    cases.append(("lane after a synthesized occasion", lane_buffer(rng)))
 
     # a single bin and tiny values, where rounding decides every output
     real = [0] * prs_model.BINS
