@@ -2,17 +2,30 @@
   "top": "pilica_prs",
   "files": [
     "rtl/prs_pkg.sv",
-    "rtl/prs_mult16.sv",
+    "rtl/pilica_prs.sv",
     "rtl/prs_clock_gate.sv",
     "rtl/prs_clock_mux.sv",
+    "rtl/prs_combine.sv",
+    "rtl/prs_cordic_angle.sv",
+    "rtl/prs_cordic_rotate.sv",
+    "rtl/prs_cordic_vector.sv",
+    "rtl/prs_derotate.sv",
+    "rtl/prs_engine.sv",
+    "rtl/prs_gold.sv",
+    "rtl/prs_gold_jump.sv",
+    "rtl/prs_ifft.sv",
+    "rtl/prs_ifft_butterfly.sv",
+    "rtl/prs_lane.sv",
+    "rtl/prs_mult16.sv",
+    "rtl/prs_path_search.sv",
+    "rtl/prs_re_select.sv",
+    "rtl/prs_regfile_64x64.sv",
     "rtl/prs_reset_sync.sv",
     "rtl/prs_sram_256x128.sv",
     "rtl/prs_sram_256x64.sv",
-    "rtl/prs_regfile_64x64.sv",
-    "rtl/prs_lane.sv",
-    "rtl/prs_ifft.sv",
-    "rtl/prs_engine.sv",
-    "rtl/pilica_prs.sv"
+    "rtl/prs_track.sv",
+    "rtl/prs_twiddle.sv",
+    "rtl/prs_twiddle_rom.sv"
   ],
   "inc": [],
   "clocks": [
