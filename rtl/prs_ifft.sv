@@ -43,7 +43,9 @@ module prs_ifft
     logic [1:0] slot;
   } tag_t;
 
-  // address bit that a stage pairs; 0 for the in-word stages 6 and 7
+  // find the address bit that a stage pairs
+  // Stages 6 and 7 pair positions within a word. Inserting at bit 0 leaves
+  // their count as the address.
   function automatic logic [2:0] pair_bit(input logic [3:0] stage);
     case (stage)
       4'd0: pair_bit = 3'd5;
@@ -57,7 +59,7 @@ module prs_ifft
     endcase
   endfunction
 
-  // word of a stage's access: count bit 0 goes in at the paired address bit
+  // insert count bit 0 at the paired address bit
   function automatic logic [7:0] word_address(input logic [3:0] stage, input logic [7:0] count);
     logic [2:0] position;
     logic [7:0] pair;
@@ -68,6 +70,7 @@ module prs_ifft
     word_address = ((pair & ~low_mask) << 1) | (pair & low_mask) | (8'(count[0]) << position);
   endfunction
 
+  // tell the in-word stages
   function automatic logic in_word_stage(input logic [3:0] stage);
     in_word_stage = stage[3:1] == 3'b011;
   endfunction

@@ -74,7 +74,7 @@ module prs_ifft_butterfly (
   );
 
   // round and saturate
-  // Both sums fit 32 bits: each product is at most 32768 x 32767 in size.
+  // Both sums fit 32 bits, because each product is at most 32768 x 32767 in size.
   assign rotated_real = product_rr - product_ii + 32'sd16384;
   assign rotated_imag = product_ri + product_ir + 32'sd16384;
   assign difference[15:0] = saturate(rotated_real);

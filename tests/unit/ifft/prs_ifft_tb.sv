@@ -31,7 +31,7 @@ module prs_ifft_tb;
   bit tracing = 1'b0;
   bit running = 1'b0;
 
-  // per-run port bookkeeping
+  // count the accesses of a run
   int unsigned reads = 0;
   int unsigned writes = 0;
   int unsigned word_writes [WORDS];
@@ -56,8 +56,9 @@ module prs_ifft_tb;
     cycle <= cycle + 1;
   end
 
-  // draw filler words from the testbench's own generator, so that the
-  // simulator's random start state is the only difference between seeds
+  // draw filler words
+  // The testbench's own generator makes them, so that the simulator's random
+  // start state is the only difference between two seeds.
   function automatic logic [31:0] next_junk();
     junk_state ^= junk_state << 13;
     junk_state ^= junk_state >> 17;
@@ -76,9 +77,10 @@ module prs_ifft_tb;
     end
   endtask
 
-  // Model the buffer on the falling edge, where the DUT's outputs are
-  // stable: the word read in cycle n reaches ram_rdata for cycle n + 2.
-  // Cycles without a read return filler words.
+  // model the buffer with its read latency
+  // The model works on the falling edge, where the DUT's outputs are stable.
+  // The word read in cycle n reaches ram_rdata for cycle n + 2, and cycles
+  // without a read return filler words.
   always @(negedge clk) begin
     ram_rdata <= beside;
     beside <= macro_out;
@@ -113,14 +115,14 @@ module prs_ifft_tb;
     end
     if (ram_ce === 1'b1 && running) begin
       if (ram_we === 1'b1) begin
-        // a stage's write must find the word written by every earlier stage
+        // check that every earlier stage wrote the word
         if (word_writes[ram_addr] != writes / WORDS) begin
           fail($sformatf("write %0d of stage %0d to word %0d, which has %0d writes", writes, writes / WORDS, ram_addr, word_writes[ram_addr]));
         end
         word_writes[ram_addr]++;
         writes++;
       end else begin
-        // a stage's read must come after the previous stage wrote the word
+        // check that the previous stage wrote the word already
         if (word_writes[ram_addr] != reads / WORDS) begin
           fail($sformatf("read %0d of stage %0d from word %0d, which has %0d writes", reads, reads / WORDS, ram_addr, word_writes[ram_addr]));
         end
@@ -267,7 +269,7 @@ module prs_ifft_tb;
       $display("case %0d: %0d cycles, %0d reads, %0d writes, %0d failures so far%s", index, cycles, reads, writes, failures, note);
     end
 
-    // the IFFT must stay off the port once idle
+    // leave the port idle for a while
     test_en = 1'b0;
     idle(50);
     $display("TRACE %016h", trace);

@@ -151,7 +151,7 @@ def main():
         print("IFFT UNIT TEST FAIL: build")
         return 1
 
-    # run from two random start states; the outputs must not differ
+    # run from two random start states, whose outputs must not differ
     traces = []
     passed = True
     for start_seed in (11, 12):
