@@ -14,6 +14,7 @@ module engine_tb
   localparam logic [3:0] COMMAND_READY_MODE = 4'd3;
   localparam logic [3:0] COMMAND_MARK = 4'd4;
   localparam logic [3:0] COMMAND_END = 4'd5;
+  localparam logic [3:0] COMMAND_RESET = 4'd6;
 
   logic         clk = 1'b0;
   logic         rst_n;
@@ -194,6 +195,12 @@ module engine_tb
         end
         COMMAND_MARK: begin
           $display("MARK %0d %0d", command[18:0], last_drive);
+        end
+        COMMAND_RESET: begin
+          $display("RESET %0d", cycle);
+          rst_n = 1'b0;
+          repeat (int'(command[18:0])) @(negedge clk);
+          rst_n = 1'b1;
         end
         default: begin
           break;

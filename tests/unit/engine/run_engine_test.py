@@ -50,6 +50,7 @@ COMMAND_WAIT_FREE = 2
 COMMAND_READY_MODE = 3
 COMMAND_MARK = 4
 COMMAND_END = 5
+COMMAND_RESET = 6
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -115,6 +116,7 @@ class Load:
         self.occasion = None
         self.beats = []
         self.search = None
+        self.cut_by_reset = False
 
     def load(self, stimulus, occasion):
         self.occasion = occasion
@@ -176,8 +178,8 @@ def build_scenarios(rng):
     fifth = pm.SignalPeer(comb_offset=1, n_id=3333, delay=1020.7, amplitude=8000.0, frequency=0.004, phase=0.1)
     symbols_a = pm.synthesize([fourth], occasion=40, slot=0, first_symbol=0, noise=200.0, seed=3)
     symbols_b = pm.synthesize([fifth], occasion=41, slot=1, first_symbol=6, noise=200.0, seed=4)
-    load_a = Load(0, 12, fourth, 32, 0, -300, 0x8000)
-    load_b = Load(1, 63, fifth, 24, 1, 700, 0x0001)
+    load_a = Load(1, 12, fourth, 32, 0, -300, 0x8000)
+    load_b = Load(0, 63, fifth, 24, 1, 700, 0x0001)
     load_a.load(stimulus, 40)
     load_b.load(stimulus, 41)
     stimulus.idle(TRACK_LEAD)
@@ -186,6 +188,39 @@ def build_scenarios(rng):
     load_a.expect(symbols_a)
     load_b.expect(symbols_b)
     order += [load_a, load_b]
+    stimulus.add(COMMAND_WAIT_FREE, 3)
+
+    # a reset in the IFFT and one in a profile readout; the lanes then run again
+    stimulus.add(COMMAND_READY_MODE, READY_ALWAYS)
+    sixth = pm.SignalPeer(comb_offset=3, n_id=123, delay=222.2, amplitude=7000.0)
+    symbols = pm.synthesize([sixth], occasion=50, slot=2, first_symbol=1, noise=100.0, seed=5)
+    load = Load(0, 20, sixth, 64, 1, 0, 0)
+    load.load(stimulus, 50)
+    stimulus.idle(TRACK_LEAD)
+    stimulus.stream(symbols, rng)
+    stimulus.idle(3000)
+    stimulus.add(COMMAND_RESET, 5)
+    stimulus.idle(10)
+    stimulus.add(COMMAND_WAIT_FREE, 3)
+    load = Load(1, 21, sixth, 64, 1, 0, 0)
+    load.load(stimulus, 51)
+    stimulus.idle(TRACK_LEAD)
+    symbols = pm.synthesize([sixth], occasion=51, slot=2, first_symbol=1, noise=100.0, seed=6)
+    stimulus.stream(symbols, rng)
+    load.expect(symbols)
+    load.cut_by_reset = True
+    order.append(load)
+    stimulus.idle(5132 + 554 + 100)
+    stimulus.add(COMMAND_RESET, 3)
+    stimulus.idle(10)
+    stimulus.add(COMMAND_WAIT_FREE, 3)
+    symbols = pm.synthesize([sixth], occasion=52, slot=2, first_symbol=1, noise=100.0, seed=7)
+    load = Load(1, 22, sixth, 64, 0, 0, 0)
+    load.load(stimulus, 52)
+    stimulus.idle(TRACK_LEAD)
+    stimulus.stream(symbols, rng)
+    load.expect(symbols)
+    order.append(load)
     stimulus.add(COMMAND_END)
     return stimulus, order
 
@@ -225,10 +260,19 @@ def check_run(output, order):
     position = 0
     report_cycles = None
     for number, load in enumerate(order):
-        got = returned[position:position + len(load.beats)]
-        position += len(load.beats)
+        count = len(load.beats)
+        if load.cut_by_reset:
+            # a load cut by a reset returns a prefix of its beats, ended by the next report
+            count = 1
+            while position + count < len(returned) and returned[position + count][1] != pm.RET_REPORT:
+                count += 1
+            if count >= len(load.beats) or count < 3:
+                failures.append(f"load {number}: {count} beats before the next report, expected a cut profile")
+                continue
+        got = returned[position:position + count]
+        position += count
         got_beats = [(kind, data) for _, kind, data in got]
-        if got_beats != load.beats:
+        if got_beats != load.beats[:count]:
             wrong = [(index, g, w) for index, (g, w) in enumerate(zip(got_beats, load.beats)) if g != w]
             failures.append(f"load {number} (lane {load.lane}, peer {load.peer}): {len(got_beats)} beats "
                             f"of {len(load.beats)}, first difference {wrong[:1]}")
@@ -237,6 +281,8 @@ def check_run(output, order):
             if free_at(cycle) >> load.lane & 1:
                 failures.append(f"load {number}: lane {load.lane} free while returning at cycle {cycle}")
                 break
+        if load.cut_by_reset:
+            continue
         last = got[-1][0]
         if not any(bits >> load.lane & 1 for when, bits in free_events if last < when <= last + FREE_DELAY):
             failures.append(f"load {number}: lane {load.lane} not free {FREE_DELAY} cycles after its last beat")
@@ -300,7 +346,7 @@ def main():
                 print(f"  ASSERTION {line}", flush=True)
                 passed = False
         for line in lines:
-            if line.startswith(("MARK", "FREE", "BEATS", "BENCH")):
+            if line.startswith(("MARK", "RESET", "BEATS", "BENCH")):
                 print(f"  {line}", flush=True)
         if code != 0 or "BENCH PASS" not in lines or any(line.startswith("BENCH FAIL") for line in lines):
             print("  bench did not pass", flush=True)
