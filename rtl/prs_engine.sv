@@ -32,74 +32,72 @@ module prs_engine
   output logic [63:0]                   ret_data
 );
 
-  localparam int LANES = LANES_PER_ENGINE;
-
-  logic         engine_clk;
-  logic         rst;
-  logic         test_en;
+  logic                               engine_clk;
+  logic                               rst;
+  logic                               test_en;
 
   // port registers
-  logic         beat_valid;
-  logic [127:0] beat_data;
-  logic         beat_last;
-  logic [23:0]  beat_user;
-  logic         context_valid;
-  logic [1:0]   context_lane;
-  logic [63:0]  context_data;
-  logic         return_allowed;
+  logic                               beat_valid;
+  logic [127:0]                       beat_data;
+  logic                               beat_last;
+  logic [23:0]                        beat_user;
+  logic                               context_valid;
+  logic [1:0]                         context_lane;
+  logic [63:0]                        context_data;
+  logic                               return_allowed;
 
   // lanes
-  logic [LANES-1:0]         lane_context_valid;
-  logic [LANES-1:0]         lane_ram_ce;
-  logic [LANES-1:0]         lane_ram_we;
-  logic [LANES-1:0][7:0]    lane_ram_addr;
-  logic [LANES-1:0][127:0]  lane_ram_wdata;
-  logic [LANES-1:0][127:0]  bin_rdata;
-  logic [LANES-1:0]         lane_loaded;
-  logic [LANES-1:0]         lane_running;
-  logic [LANES-1:0]         lane_ingest_done;
-  logic [LANES-1:0][5:0]    lane_peer;
-  logic [LANES-1:0][11:0]   lane_occasion;
-  logic [LANES-1:0][7:0]    lane_threshold;
-  logic [LANES-1:0]         lane_profile_select;
-  logic [LANES-1:0][56:0]   lane_track_word;
-  logic [LANES-1:0]         lane_clear;
-  logic [LANES-1:0]         lane_idle;
+  logic [LANES_PER_ENGINE-1:0]        lane_context_valid;
+  logic [LANES_PER_ENGINE-1:0]        lane_ram_ce;
+  logic [LANES_PER_ENGINE-1:0]        lane_ram_we;
+  logic [LANES_PER_ENGINE-1:0][7:0]   lane_ram_addr;
+  logic [LANES_PER_ENGINE-1:0][127:0] lane_ram_wdata;
+  logic [LANES_PER_ENGINE-1:0][127:0] bin_rdata;
+  logic [LANES_PER_ENGINE-1:0]        lane_loaded;
+  logic [LANES_PER_ENGINE-1:0]        lane_running;
+  logic [LANES_PER_ENGINE-1:0]        lane_ingest_done;
+  logic [LANES_PER_ENGINE-1:0][5:0]   lane_peer;
+  logic [LANES_PER_ENGINE-1:0][11:0]  lane_occasion;
+  logic [LANES_PER_ENGINE-1:0][7:0]   lane_threshold;
+  logic [LANES_PER_ENGINE-1:0]        lane_profile_select;
+  logic [LANES_PER_ENGINE-1:0][56:0]  lane_track_word;
+  logic [LANES_PER_ENGINE-1:0]        lane_clear;
+  logic [LANES_PER_ENGINE-1:0]        lane_idle;
 
   // IFFT
-  logic                     ifft_start;
-  logic                     ifft_done;
-  logic [LANES-1:0]         ifft_owner;
-  logic                     ifft_ram_ce;
-  logic                     ifft_ram_we;
-  logic [7:0]               ifft_ram_addr;
-  logic [127:0]             ifft_ram_wdata;
-  logic [127:0]             ifft_ram_rdata;
+  logic                               ifft_start;
+  logic                               ifft_done;
+  logic [LANES_PER_ENGINE-1:0]        ifft_owner;
+  logic                               ifft_ram_ce;
+  logic                               ifft_ram_we;
+  logic [7:0]                         ifft_ram_addr;
+  logic [127:0]                       ifft_ram_wdata;
+  logic [127:0]                       ifft_ram_rdata;
 
   // search
-  logic                     search_start;
-  logic [7:0]               search_threshold;
-  logic                     search_busy;
-  logic                     search_done;
-  logic                     search_found;
-  logic [17:0]              search_delay;
-  logic [15:0]              search_peak;
-  logic [9:0]               search_noise_floor;
-  logic                     profile_start;
-  logic                     profile_valid;
-  logic                     profile_ready;
-  logic [63:0]              profile_data;
-  logic                     profile_last;
-  logic [LANES-1:0]         search_owner;
-  logic                     search_ram_ce;
-  logic [7:0]               search_ram_addr;
-  logic [127:0]             search_ram_rdata;
+  logic                               search_start;
+  logic [7:0]                         search_threshold;
+  logic                               search_busy;
+  logic                               search_done;
+  logic                               search_found;
+  logic [17:0]                        search_delay;
+  logic [15:0]                        search_peak;
+  logic [9:0]                         search_noise_floor;
+  logic                               profile_start;
+  logic                               profile_valid;
+  logic                               profile_ready;
+  logic [63:0]                        profile_data;
+  logic                               profile_last;
+  logic [LANES_PER_ENGINE-1:0]        search_owner;
+  logic                               search_ram_ce;
+  logic [7:0]                         search_ram_addr;
+  logic [127:0]                       search_ram_rdata;
 
   // return
-  logic                     next_valid;
-  logic [1:0]               next_kind;
-  logic [63:0]              next_data;
-  logic                     return_clk;
+  logic                               next_valid;
+  logic [1:0]                         next_kind;
+  logic [63:0]                        next_data;
+  logic                               return_clk;
 
   // select the shift clock in test mode
   prs_clock_mux u_clock_mux (
@@ -146,7 +144,7 @@ module prs_engine
   end
 
   // lanes and their buffers
-  for (genvar k = 0; k < LANES; k++) begin : g_lane
+  for (genvar k = 0; k < LANES_PER_ENGINE; k++) begin : g_lane
     assign lane_context_valid[k] = context_valid && (context_lane == 2'(k));
 
     prs_lane u_lane (
@@ -198,7 +196,7 @@ module prs_engine
   always_comb begin
     ifft_ram_rdata = '0;
     search_ram_rdata = '0;
-    for (int k = 0; k < LANES; k++) begin
+    for (int k = 0; k < LANES_PER_ENGINE; k++) begin
       ifft_ram_rdata = ifft_ram_rdata | (bin_rdata[k] & {128{ifft_owner[k]}});
       search_ram_rdata = search_ram_rdata | (bin_rdata[k] & {128{search_owner[k]}});
     end
@@ -239,9 +237,7 @@ module prs_engine
     .ram_rdata    (search_ram_rdata)
   );
 
-  prs_engine_ctrl #(
-    .LANES(LANES)
-  ) u_ctrl (
+  prs_engine_ctrl u_ctrl (
     .clk                (engine_clk),
     .rst                (rst),
     .lane_loaded        (lane_loaded),

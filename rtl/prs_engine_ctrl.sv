@@ -1,50 +1,48 @@
 // Pilica-PRS engine control
 module prs_engine_ctrl
   import prs_pkg::*;
-#(
-  parameter int LANES = LANES_PER_ENGINE
-) (
-  input  logic                   clk,
-  input  logic                   rst,
+(
+  input  logic                                    clk,
+  input  logic                                    rst,
 
   // lanes
-  input  logic [LANES-1:0]       lane_loaded,
-  input  logic [LANES-1:0]       lane_running,
-  input  logic [LANES-1:0]       lane_ingest_done,
-  input  logic [LANES-1:0][5:0]  lane_peer,
-  input  logic [LANES-1:0][11:0] lane_occasion,
-  input  logic [LANES-1:0][7:0]  lane_threshold,
-  input  logic [LANES-1:0]       lane_profile_select,
-  input  logic [LANES-1:0][56:0] lane_track_word,
-  output logic [LANES-1:0]       lane_clear,
-  output logic [LANES-1:0]       lane_idle,
+  input  logic [LANES_PER_ENGINE-1:0]             lane_loaded,
+  input  logic [LANES_PER_ENGINE-1:0]             lane_running,
+  input  logic [LANES_PER_ENGINE-1:0]             lane_ingest_done,
+  input  logic [LANES_PER_ENGINE-1:0][5:0]        lane_peer,
+  input  logic [LANES_PER_ENGINE-1:0][11:0]       lane_occasion,
+  input  logic [LANES_PER_ENGINE-1:0][7:0]        lane_threshold,
+  input  logic [LANES_PER_ENGINE-1:0]             lane_profile_select,
+  input  logic [LANES_PER_ENGINE-1:0][56:0]       lane_track_word,
+  output logic [LANES_PER_ENGINE-1:0]             lane_clear,
+  output logic [LANES_PER_ENGINE-1:0]             lane_idle,
 
   // IFFT
-  output logic                   ifft_start,
-  input  logic                   ifft_done,
-  output logic [LANES-1:0]       ifft_owner,
+  output logic                                    ifft_start,
+  input  logic                                    ifft_done,
+  output logic [LANES_PER_ENGINE-1:0]             ifft_owner,
 
   // search and profile readout
-  output logic                   search_start,
-  output logic [7:0]             search_threshold,
-  input  logic                   search_busy,
-  input  logic                   search_done,
-  input  logic                   search_found,
-  input  logic [17:0]            search_delay,
-  input  logic [15:0]            search_peak,
-  input  logic [9:0]             search_noise_floor,
-  output logic                   profile_start,
-  input  logic                   profile_valid,
-  output logic                   profile_ready,
-  input  logic [63:0]            profile_data,
-  input  logic                   profile_last,
-  output logic [LANES-1:0]       search_owner,
+  output logic                                    search_start,
+  output logic [7:0]                              search_threshold,
+  input  logic                                    search_busy,
+  input  logic                                    search_done,
+  input  logic                                    search_found,
+  input  logic [17:0]                             search_delay,
+  input  logic [15:0]                             search_peak,
+  input  logic [9:0]                              search_noise_floor,
+  output logic                                    profile_start,
+  input  logic                                    profile_valid,
+  output logic                                    profile_ready,
+  input  logic [63:0]                             profile_data,
+  input  logic                                    profile_last,
+  output logic [LANES_PER_ENGINE-1:0]             search_owner,
 
   // next return beat, taken whenever beat_valid is high
-  input  logic                   beat_allowed,
-  output logic                   beat_valid,
-  output logic [1:0]             beat_kind,
-  output logic [63:0]            beat_data
+  input  logic                                    beat_allowed,
+  output logic                                    beat_valid,
+  output logic [1:0]                              beat_kind,
+  output logic [63:0]                             beat_data
 );
 
   localparam logic [2:0] JOB_IDLE = 3'd0;
@@ -53,20 +51,20 @@ module prs_engine_ctrl
   localparam logic [2:0] JOB_WRITEBACK = 3'd3;
   localparam logic [2:0] JOB_PROFILE = 3'd4;
 
-  logic [LANES-1:0] pending;
-  logic [LANES-1:0] ifft_head;
-  logic             ifft_take;
-  logic             ifft_busy;
-  logic [LANES-1:0] search_head;
-  logic             search_take;
-  logic [2:0]       job;
+  logic [LANES_PER_ENGINE-1:0] pending;
+  logic [LANES_PER_ENGINE-1:0] ifft_head;
+  logic                        ifft_take;
+  logic                        ifft_busy;
+  logic [LANES_PER_ENGINE-1:0] search_head;
+  logic                        search_take;
+  logic [2:0]                  job;
 
-  logic [5:0]       owner_peer;
-  logic [11:0]      owner_occasion;
-  logic             owner_profile_select;
-  logic [56:0]      owner_track_word;
-  logic [63:0]      report_word;
-  logic             last_beat;
+  logic [5:0]                  owner_peer;
+  logic [11:0]                 owner_occasion;
+  logic                        owner_profile_select;
+  logic [56:0]                 owner_track_word;
+  logic [63:0]                 report_word;
+  logic                        last_beat;
 
   // track lanes from ingest to their last return beat
   always_ff @(posedge clk) begin
@@ -81,7 +79,7 @@ module prs_engine_ctrl
 
   // queue finished lanes for the IFFT
   prs_lane_queue #(
-    .LANES(LANES)
+    .LANES(LANES_PER_ENGINE)
   ) u_ifft_queue (
     .clk   (clk),
     .rst   (rst),
@@ -112,7 +110,7 @@ module prs_engine_ctrl
 
   // queue transformed lanes for the search
   prs_lane_queue #(
-    .LANES(LANES)
+    .LANES(LANES_PER_ENGINE)
   ) u_search_queue (
     .clk   (clk),
     .rst   (rst),
@@ -130,7 +128,7 @@ module prs_engine_ctrl
     owner_occasion = '0;
     owner_profile_select = 1'b0;
     owner_track_word = '0;
-    for (int i = 0; i < LANES; i++) begin
+    for (int i = 0; i < LANES_PER_ENGINE; i++) begin
       if (search_owner[i]) begin
         search_threshold = search_threshold | lane_threshold[i];
         owner_peer = owner_peer | lane_peer[i];
