@@ -51,6 +51,7 @@ module prs_combine (
   logic               write_pending;
   logic [5:0]         write_count;
   logic [31:0]        held [1:3];
+  logic [31:0]        fetched;
   logic signed [15:0] first_real;
   logic signed [15:0] first_imag;
   logic signed [16:0] merged_real;
@@ -60,10 +61,18 @@ module prs_combine (
   logic signed [31:0] imag_imag;
   logic signed [31:0] real_imag;
   logic signed [31:0] imag_real;
-  logic signed [32:0] dot;
-  logic signed [32:0] skew;
-  logic signed [31:0] dot_base;
-  logic signed [31:0] skew_base;
+  logic [31:0]        dot_base;
+  logic [31:0]        dot_high_a;
+  logic [31:0]        dot_high_b;
+  logic [10:0]        dot_low;
+  logic [31:0]        dot_sum;
+  logic [31:0]        dot_carry;
+  logic [31:0]        skew_base;
+  logic [31:0]        skew_high_a;
+  logic [31:0]        skew_high_b;
+  logic [10:0]        skew_low;
+  logic [31:0]        skew_sum;
+  logic [31:0]        skew_carry;
 
   prs_clock_gate u_gate (
     .clk      (clk),
@@ -123,15 +132,19 @@ module prs_combine (
     end
   end
 
+  always_comb begin
+    case (fetch_position)
+      2'd0:    fetched = ram_rdata[31:0];
+      2'd1:    fetched = held[1];
+      2'd2:    fetched = held[2];
+      default: fetched = held[3];
+    endcase
+  end
+
   always_ff @(posedge gated_clk) begin
     if (fetch_valid & second_visit) begin
-      if (fetch_position == 2'd0) begin
-        first_real <= ram_rdata[15:0];
-        first_imag <= ram_rdata[31:16];
-      end else begin
-        first_real <= held[fetch_position][15:0];
-        first_imag <= held[fetch_position][31:16];
-      end
+      first_real <= fetched[15:0];
+      first_imag <= fetched[31:16];
     end
   end
 
@@ -181,15 +194,27 @@ module prs_combine (
   );
 
   // accumulate the terms >>> 10, starting from zero on the symbol's first RE
-  assign dot = 33'(real_real) + 33'(imag_imag);
-  assign skew = 33'(real_imag) - 33'(imag_real);
-  assign dot_base = sum_first ? 32'sd0 : signed'(residual_real);
-  assign skew_base = sum_first ? 32'sd0 : signed'(residual_imag);
+  // The sum of two products is shifted as two shifted products and the carry
+  // out of their low ten bits, so one carry-save stage and one adder do it.
+  assign dot_base = sum_first ? 32'd0 : residual_real;
+  assign dot_high_a = 32'(real_real >>> 10);
+  assign dot_high_b = 32'(imag_imag >>> 10);
+  assign dot_low = {1'b0, real_real[9:0]} + {1'b0, imag_imag[9:0]};
+  assign dot_sum = dot_base ^ dot_high_a ^ dot_high_b;
+  assign dot_carry = ((dot_base & dot_high_a) | (dot_base & dot_high_b) | (dot_high_a & dot_high_b)) << 1;
+
+  // subtract as the complement plus one, the one entering the low bits
+  assign skew_base = sum_first ? 32'd0 : residual_imag;
+  assign skew_high_a = 32'(real_imag >>> 10);
+  assign skew_high_b = ~32'(imag_real >>> 10);
+  assign skew_low = {1'b0, real_imag[9:0]} + {1'b0, ~imag_real[9:0]} + 11'd1;
+  assign skew_sum = skew_base ^ skew_high_a ^ skew_high_b;
+  assign skew_carry = ((skew_base & skew_high_a) | (skew_base & skew_high_b) | (skew_high_a & skew_high_b)) << 1;
 
   always_ff @(posedge gated_clk) begin
     if (sum_valid & second_visit) begin
-      residual_real <= dot_base + 32'(dot >>> 10);
-      residual_imag <= skew_base + 32'(skew >>> 10);
+      residual_real <= dot_sum + dot_carry + 32'(dot_low[10]);
+      residual_imag <= skew_sum + skew_carry + 32'(skew_low[10]);
     end
   end
 

@@ -37,6 +37,7 @@ module prs_cordic_vector (
     if (rst) begin
       active <= 1'b0;
       step <= 4'd0;
+      index <= 4'd0;
       done <= 1'b0;
     end else begin
       done <= active & (step == 4'd15);
@@ -46,6 +47,11 @@ module prs_cordic_vector (
       end else if (active) begin
         active <= step != 4'd15;
         step <= step + 4'd1;
+      end
+      if (step == 4'd1) begin
+        index <= 4'd0;
+      end else if (active) begin
+        index <= index + 4'd1;
       end
     end
   end
@@ -81,7 +87,6 @@ module prs_cordic_vector (
   assign start_y = residual_real[31] ? -20'(shifted_imag) : 20'(shifted_imag);
 
   // rotate towards the x axis
-  assign index = step - 4'd2;
   assign x_shifted = x >>> index;
   assign y_shifted = y >>> index;
 

@@ -299,6 +299,10 @@ module prs_lane
   );
 
   // every RE entering the derotator needs its symbol's cos and sin in place
-  phase_in_time: assert property (@(posedge clk) disable iff (rst) valid_stage[5] |-> phase_ready);
+  always_ff @(posedge clk) begin
+    if (!rst && valid_stage[5]) begin
+      phase_in_time: assert (phase_ready);
+    end
+  end
 
 endmodule

@@ -84,7 +84,7 @@ module tb_prs_lane;
   );
 
   // buffer with the macro's output register and the one beside it
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (ram_ce & ram_we) begin
       buffer[ram_addr] <= ram_wdata;
     end
@@ -97,7 +97,7 @@ module tb_prs_lane;
   end
 
   // check the port: only a running lane uses it
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst && ram_ce && !running) begin
       $display("ERROR cycle %0d: buffer access while not running", cycle);
       errors++;
@@ -106,7 +106,7 @@ module tb_prs_lane;
   end
 
   // count ingest_done pulses; a later check needs exactly one per occasion
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst && ingest_done) begin
       done_pulses++;
       done_seen <= 1'b1;
@@ -114,7 +114,7 @@ module tb_prs_lane;
   end
 
   // check each symbol's phase, cos and sin as its first RE enters the derotator
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst && dut.valid_stage[5] && dut.first_stage[5]) begin
       if ({dut.phase, dut.cosine, dut.sine} !== expected_phase[occasion_index * 8 + symbol_index]) begin
         $display("ERROR occasion %0d symbol %0d: phase %h cos %h sin %h, expected %h", occasion_index, symbol_index,
@@ -126,7 +126,7 @@ module tb_prs_lane;
   end
 
   // measure the loop from a symbol's last RE at the derotator to the next phase
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst && dut.valid_stage[5] && dut.last_stage[5] && symbol_index < 8) begin
       wait_start <= cycle;
     end else if (wait_start >= 0 && dut.phase_ready) begin
