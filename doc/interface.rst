@@ -153,7 +153,10 @@ seven symbols after its symbol 0 as symbols 1 to 7, and what it reports for
 a malformed occasion is not specified.
 
 ``s_re_tready`` is high except during a core reset and the memory clear
-after it, and for up to 16 cycles while a re-arm releases loaded lanes.
+after it, for up to 16 cycles while a re-arm releases loaded lanes, and for
+up to 16 cycles when a symbol 0 carrying the armed number arrives less than
+16 cycles after a lane was loaded, because a lane needs that long to prepare
+the cosine and sine of its loaded phase.
 
 Report stream and report word
 -----------------------------

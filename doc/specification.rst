@@ -68,8 +68,8 @@ which rounds towards minus infinity. ``sat16`` clamps to -32768 to 32767.
 
 Descrambling
    For an RE ``a + jb`` and ``x = 1 - 2c(2m)``, ``y = 1 - 2c(2m + 1)``:
-   ``d_I = (a x + b y) >>> 1`` and ``d_Q = (b x - a y) >>> 1``. The result
-   always fits 16 bits.
+   ``d_I = (a x + b y) >>> 1`` and ``d_Q = (b x - a y) >>> 1``, kept to 16
+   bits. Only an RE with I = Q = -32768 can wrap.
 
 Derotation
    By the symbol's phase ``phi`` (16 bits, a full turn is 65,536) with

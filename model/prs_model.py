@@ -246,7 +246,8 @@ def angle(r_i, r_q):
 def descramble(re_i, re_q, c_even, c_odd):
     x = 1 - 2 * c_even
     y = 1 - 2 * c_odd
-    return (re_i * x + re_q * y) >> 1, (re_q * x - re_i * y) >> 1
+    # wrap to 16 bits as the RTL does; only I = Q = -32768 can wrap
+    return to_signed((re_i * x + re_q * y) >> 1, 16), to_signed((re_q * x - re_i * y) >> 1, 16)
 
 
 def derotate(d_i, d_q, cos, sin):
