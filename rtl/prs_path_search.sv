@@ -27,21 +27,38 @@ module prs_path_search (
   input  logic [127:0] ram_rdata
 );
 
-  localparam logic [2:0] IDLE = 3'd0;
-  localparam logic [2:0] NOISE = 3'd1;
-  localparam logic [2:0] SCALE = 3'd2;
-  localparam logic [2:0] FIRST = 3'd3;
-  localparam logic [2:0] LOCATE = 3'd4;
-  localparam logic [2:0] WINDOW = 3'd5;
-  localparam logic [2:0] DIVIDE = 3'd6;
-  localparam logic [2:0] PROFILE = 3'd7;
+  localparam logic [3:0] IDLE = 4'd0;
+  localparam logic [3:0] NOISE = 4'd1;
+  localparam logic [3:0] SCALE = 4'd2;
+  localparam logic [3:0] FIRST = 4'd3;
+  localparam logic [3:0] LOCATE = 4'd4;
+  localparam logic [3:0] WINDOW = 4'd5;
+  localparam logic [3:0] BESIDE = 4'd6;
+  localparam logic [3:0] NEIGHBOURS = 4'd7;
+  localparam logic [3:0] DIVIDE = 4'd8;
+  localparam logic [3:0] PROFILE = 4'd9;
 
+  // gated clocks
   logic        search_clk;
   logic        search_clock_enable;
   logic        power_clk;
   logic        power_clock_enable;
+  logic        sum_clk;
+  logic        sum_clock_enable;
+  logic        first_clk;
+  logic        first_clock_enable;
+  logic        peak_clk;
+  logic        peak_clock_enable;
+  logic        below_clk;
+  logic        below_clock_enable;
+  logic        above_clk;
+  logic        above_clock_enable;
+  logic        divide_clk;
+  logic        divide_clock_enable;
+  logic        result_clk;
+  logic        result_clock_enable;
 
-  logic [2:0]  phase;
+  logic [3:0]  phase;
   logic [3:0]  step_count;
 
   // reads in flight
@@ -64,6 +81,8 @@ module prs_path_search (
   logic [7:0]  power_address;
   logic [31:0] power [4];
   logic [8:0]  consume_count;
+  logic [9:0]  consume_delay;
+  logic [31:0] selected_power;
   logic        last_word;
 
   // noise floor and threshold
@@ -81,27 +100,23 @@ module prs_path_search (
   logic        first_found;
   logic [9:0]  first_delay;
 
-  // peak window
-  logic [9:0]  consume_delay;
-  logic [31:0] selected_power;
-  logic [31:0] previous_power;
+  // peak and its neighbours
   logic [31:0] best_power;
+  logic [9:0]  best_delay;
   logic [31:0] below_power;
   logic [31:0] above_power;
-  logic [9:0]  best_delay;
-  logic        capture_above;
-  logic        window_inside;
 
   // interpolation
   logic signed [33:0] denominator;
-  logic        fraction_negative;
   logic        denominator_positive;
-  logic        saturate;
+  logic        fraction_negative;
   logic [32:0] remainder;
-  logic [33:0] remainder_shifted;
-  logic [6:0]  quotient;
+  logic [33:0] remainder_term;
+  logic [7:0]  quotient;
   logic [6:0]  fraction_magnitude;
   logic [7:0]  fraction;
+  logic        publish_found;
+  logic        publish_no_path;
 
   // profile readout
   logic        freeze;
@@ -134,14 +149,15 @@ module prs_path_search (
     case (phase)
       NOISE: issue = !issue_count[8];
       FIRST: issue = !issue_count[8];
-      WINDOW: issue = (issue_count < 9'd10);
+      WINDOW: issue = (issue_count < 9'd8);
+      NEIGHBOURS: issue = (issue_count < 9'd2);
       PROFILE: issue = !issue_count[8] && !consume_count[8] && !freeze;
       default: issue = 1'b0;
     endcase
   end
 
-  // map a window delay to its word: c = d[8], d[9] and j = d[0] .. d[5]
-  assign issue_address = (phase == WINDOW)
+  // map a delay to its word: c = d[8], d[9] and j = d[0] .. d[5]
+  assign issue_address = (phase == WINDOW || phase == NEIGHBOURS)
                        ? {issue_delay[8], issue_delay[9], issue_delay[0], issue_delay[1],
                           issue_delay[2], issue_delay[3], issue_delay[4], issue_delay[5]}
                        : issue_count[7:0];
@@ -194,40 +210,8 @@ module prs_path_search (
 
   assign last_word = power_valid && (power_address == 8'd255);
 
-  // rank the hits of one word by delay, where d[7:6] = {i[0], i[1]}
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      hit[i] = (35'(power[i]) > threshold_level);
-    end
-    if (hit[0]) begin
-      hit_rank = 2'd0;
-    end else if (hit[2]) begin
-      hit_rank = 2'd1;
-    end else if (hit[1]) begin
-      hit_rank = 2'd2;
-    end else begin
-      hit_rank = 2'd3;
-    end
-  end
-
-  // reverse the location of the best hit into its delay
-  assign word_delay = {power_address[6], power_address[7], hit_rank,
-                       power_address[0], power_address[1], power_address[2],
-                       power_address[3], power_address[4], power_address[5]};
-
-  assign noise = noise_sum[41:10];
-  assign noise_field = (noise[31:15] != 17'd0) ? 10'd1023 : noise[14:5];
-  assign threshold_level = threshold_product[38:4];
-
-  // pick the window entry of this delay at position {d[6], d[7]}
+  // pick the entry of one delay at position {d[6], d[7]}
   assign selected_power = power[{consume_delay[6], consume_delay[7]}];
-  assign window_inside = (consume_count != 9'd0) && (consume_count != 9'd9);
-
-  // restoring division step
-  assign remainder_shifted = {remainder, 1'b0};
-
-  assign fraction_magnitude = !denominator_positive ? 7'd0 : (saturate ? 7'd127 : quotient);
-  assign fraction = fraction_negative ? -{1'b0, fraction_magnitude} : {1'b0, fraction_magnitude};
 
   // sequence the passes
   always_ff @(posedge search_clk) begin
@@ -268,12 +252,20 @@ module prs_path_search (
           end
         end
         WINDOW: begin
-          if (power_valid && consume_count == 9'd9) begin
+          if (power_valid && consume_count == 9'd7) begin
+            phase <= BESIDE;
+          end
+        end
+        BESIDE: begin
+          phase <= NEIGHBOURS;
+        end
+        NEIGHBOURS: begin
+          if (power_valid && consume_count == 9'd1) begin
             phase <= DIVIDE;
           end
         end
         DIVIDE: begin
-          if (step_count == 4'd9) begin
+          if (step_count == 4'd10) begin
             phase <= IDLE;
             done <= 1'b1;
           end
@@ -294,14 +286,14 @@ module prs_path_search (
       consume_count <= '0;
       step_count <= '0;
     end else begin
-      if (phase == IDLE || phase == SCALE || phase == LOCATE) begin
+      if (phase == IDLE || phase == SCALE || phase == LOCATE || phase == BESIDE) begin
         issue_count <= '0;
       end else if (freeze) begin
         issue_count <= consume_count + 9'd1;
       end else if (issue) begin
         issue_count <= issue_count + 9'd1;
       end
-      if (phase == IDLE || phase == SCALE || phase == LOCATE) begin
+      if (phase == IDLE || phase == SCALE || phase == LOCATE || phase == BESIDE) begin
         consume_count <= '0;
       end else if (phase == PROFILE) begin
         consume_count <= consume_count + 9'(pop);
@@ -316,111 +308,185 @@ module prs_path_search (
     end
   end
 
-  // sum the power of every location
+  // walk the window from the first bin, then the two delays beside the peak
   always_ff @(posedge search_clk) begin
-    if (phase == IDLE) begin
-      noise_sum <= '0;
-    end else if (phase == NOISE && power_valid) begin
-      noise_sum <= noise_sum + 42'(power[0]) + 42'(power[1]) + 42'(power[2]) + 42'(power[3]);
+    if (phase == LOCATE) begin
+      issue_delay <= first_delay;
+      consume_delay <= first_delay;
+    end else if (phase == BESIDE) begin
+      issue_delay <= best_delay - 10'd1;
+      consume_delay <= best_delay - 10'd1;
+    end else begin
+      if (issue) begin
+        issue_delay <= issue_delay + ((phase == NEIGHBOURS) ? 10'd2 : 10'd1);
+      end
+      if (power_valid) begin
+        consume_delay <= consume_delay + ((phase == NEIGHBOURS) ? 10'd2 : 10'd1);
+      end
     end
   end
 
-  // scale the noise floor by the threshold factor, one bit a cycle
-  always_ff @(posedge search_clk) begin
+  // sum the power of every location, then scale it by the factor one bit a cycle
+  assign sum_clock_enable = start | (phase == NOISE && power_valid) | (phase == SCALE);
+
+  prs_clock_gate u_sum_gate (
+    .clk      (clk),
+    .enable   (sum_clock_enable),
+    .test_en  (test_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (phase == IDLE) begin
+      noise_sum <= '0;
       factor <= threshold;
       threshold_product <= '0;
-    end else if (phase == SCALE) begin
+    end else if (phase == NOISE) begin
+      noise_sum <= noise_sum + 42'(power[0]) + 42'(power[1]) + 42'(power[2]) + 42'(power[3]);
+    end else begin
       factor <= {factor[6:0], 1'b0};
       threshold_product <= {threshold_product[37:0], 1'b0} + (factor[7] ? 39'(noise) : 39'd0);
     end
   end
 
+  assign noise = noise_sum[41:10];
+  assign noise_field = (noise[31:15] != 17'd0) ? 10'd1023 : noise[14:5];
+  assign threshold_level = threshold_product[38:4];
+
+  // rank the hits of one word by delay, where d[7:6] = {i[0], i[1]}
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      hit[i] = (35'(power[i]) > threshold_level);
+    end
+    if (hit[0]) begin
+      hit_rank = 2'd0;
+    end else if (hit[2]) begin
+      hit_rank = 2'd1;
+    end else if (hit[1]) begin
+      hit_rank = 2'd2;
+    end else begin
+      hit_rank = 2'd3;
+    end
+  end
+
+  // reverse the location of the best hit into its delay
+  assign word_delay = {power_address[6], power_address[7], hit_rank,
+                       power_address[0], power_address[1], power_address[2],
+                       power_address[3], power_address[4], power_address[5]};
+
   // keep the least delay above the threshold
-  always_ff @(posedge search_clk) begin
-    if (phase == SCALE) begin
-      first_found <= 1'b0;
-      first_delay <= '0;
-    end else if (phase == FIRST && power_valid && (hit != 4'd0)) begin
-      first_found <= 1'b1;
-      if (!first_found || word_delay < first_delay) begin
-        first_delay <= word_delay;
-      end
+  assign first_clock_enable = (phase == SCALE)
+                            | ((phase == FIRST) && power_valid && (hit != 4'd0)
+                               && (!first_found || word_delay < first_delay));
+
+  prs_clock_gate u_first_gate (
+    .clk      (clk),
+    .enable   (first_clock_enable),
+    .test_en  (test_en),
+    .gated_clk(first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_found <= (phase == FIRST);
+    first_delay <= word_delay;
+  end
+
+  // keep the largest power of the window, the first on a tie
+  assign peak_clock_enable = (phase == WINDOW) && power_valid
+                           && (consume_count == 9'd0 || selected_power > best_power);
+
+  prs_clock_gate u_peak_gate (
+    .clk      (clk),
+    .enable   (peak_clock_enable),
+    .test_en  (test_en),
+    .gated_clk(peak_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
+    best_power <= selected_power;
+    best_delay <= consume_delay;
+  end
+
+  // take the powers beside the peak
+  assign below_clock_enable = (phase == NEIGHBOURS) && power_valid && (consume_count == 9'd0);
+  assign above_clock_enable = (phase == NEIGHBOURS) && power_valid && (consume_count == 9'd1);
+
+  prs_clock_gate u_below_gate (
+    .clk      (clk),
+    .enable   (below_clock_enable),
+    .test_en  (test_en),
+    .gated_clk(below_clk)
+  );
+
+  prs_clock_gate u_above_gate (
+    .clk      (clk),
+    .enable   (above_clock_enable),
+    .test_en  (test_en),
+    .gated_clk(above_clk)
+  );
+
+  always_ff @(posedge below_clk) begin
+    below_power <= selected_power;
+  end
+
+  always_ff @(posedge above_clk) begin
+    above_power <= selected_power;
+  end
+
+  // interpolate the peak with a serial divider; its first step finds a quotient of 128 or more
+  assign divide_clock_enable = (phase == DIVIDE) && (step_count != 4'd10);
+
+  prs_clock_gate u_divide_gate (
+    .clk      (clk),
+    .enable   (divide_clock_enable),
+    .test_en  (test_en),
+    .gated_clk(divide_clk)
+  );
+
+  assign remainder_term = (step_count == 4'd2) ? {1'b0, remainder} : {remainder, 1'b0};
+
+  always_ff @(posedge divide_clk) begin
+    if (step_count == 4'd0) begin
+      denominator <= $signed({1'b0, best_power, 1'b0}) - $signed({2'b00, below_power}) - $signed({2'b00, above_power});
+      remainder <= {1'b0, below_power} - {1'b0, above_power};
+    end else if (step_count == 4'd1) begin
+      denominator_positive <= (denominator > 0);
+      fraction_negative <= !remainder[32] && (remainder != 33'd0);
+      remainder <= remainder[32] ? -remainder : remainder;
+      quotient <= '0;
+    end else if (remainder_term >= 34'(denominator)) begin
+      remainder <= 33'(remainder_term - 34'(denominator));
+      quotient <= {quotient[6:0], 1'b1};
+    end else begin
+      remainder <= remainder_term[32:0];
+      quotient <= {quotient[6:0], 1'b0};
     end
   end
 
-  // walk the window from one delay before the first bin
-  always_ff @(posedge search_clk) begin
-    if (phase == LOCATE) begin
-      issue_delay <= first_delay - 10'd1;
-    end else if (issue) begin
-      issue_delay <= issue_delay + 10'd1;
-    end
-  end
-
-  always_ff @(posedge search_clk) begin
-    if (phase == LOCATE) begin
-      consume_delay <= first_delay - 10'd1;
-    end else if (phase == WINDOW && power_valid) begin
-      consume_delay <= consume_delay + 10'd1;
-    end
-  end
-
-  // track the peak and its neighbours, the first on a tie
-  always_ff @(posedge search_clk) begin
-    if (phase == LOCATE) begin
-      capture_above <= 1'b0;
-    end else if (phase == WINDOW && power_valid) begin
-      previous_power <= selected_power;
-      if (capture_above) begin
-        above_power <= selected_power;
-      end
-      if (window_inside && (consume_count == 9'd1 || selected_power > best_power)) begin
-        best_power <= selected_power;
-        best_delay <= consume_delay;
-        below_power <= previous_power;
-        capture_above <= 1'b1;
-      end else begin
-        capture_above <= 1'b0;
-      end
-    end
-  end
-
-  // interpolate the peak with a serial divider
-  always_ff @(posedge search_clk) begin
-    if (phase == DIVIDE) begin
-      if (step_count == 4'd0) begin
-        denominator <= $signed({1'b0, best_power, 1'b0}) - $signed({2'b00, below_power}) - $signed({2'b00, above_power});
-        fraction_negative <= (below_power > above_power);
-        remainder <= (below_power > above_power) ? 33'(below_power - above_power) : 33'(above_power - below_power);
-        quotient <= '0;
-      end else if (step_count == 4'd1) begin
-        denominator_positive <= (denominator > 0);
-        saturate <= (34'(remainder) >= 34'(denominator));
-      end else if (step_count < 4'd9) begin
-        if (remainder_shifted >= 34'(denominator)) begin
-          remainder <= 33'(remainder_shifted - 34'(denominator));
-          quotient <= {quotient[5:0], 1'b1};
-        end else begin
-          remainder <= remainder_shifted[32:0];
-          quotient <= {quotient[5:0], 1'b0};
-        end
-      end
-    end
-  end
+  assign fraction_magnitude = !denominator_positive ? 7'd0 : (quotient[7] ? 7'd127 : quotient[6:0]);
+  assign fraction = fraction_negative ? -{1'b0, fraction_magnitude} : {1'b0, fraction_magnitude};
 
   // publish the result
-  always_ff @(posedge search_clk) begin
-    if (phase == LOCATE && !first_found) begin
-      found <= 1'b0;
-      delay <= '0;
-      peak <= '0;
-      noise_floor <= noise_field;
-    end else if (phase == DIVIDE && step_count == 4'd9) begin
-      found <= 1'b1;
+  assign publish_no_path = (phase == LOCATE) && !first_found;
+  assign publish_found = (phase == DIVIDE) && (step_count == 4'd10);
+  assign result_clock_enable = publish_no_path | publish_found;
+
+  prs_clock_gate u_result_gate (
+    .clk      (clk),
+    .enable   (result_clock_enable),
+    .test_en  (test_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    found <= publish_found;
+    noise_floor <= noise_field;
+    if (publish_found) begin
       delay <= {best_delay, 8'd0} + {{10{fraction[7]}}, fraction};
       peak <= (best_power[31:27] != 5'd0) ? 16'hFFFF : best_power[26:11];
-      noise_floor <= noise_field;
+    end else begin
+      delay <= '0;
+      peak <= '0;
     end
   end
 

@@ -20,9 +20,9 @@ RTL = [
     "tests/unit/engine/path_search_tb.sv",
 ]
 
-# Two passes of 256 reads with three cycles to the power register, eight
-# threshold steps, the locate step, ten window reads and ten divide steps.
-FOUND_READS = 2 * prs_model.WORDS + 10
+# Two passes of 256 reads, eight window reads and the two delays beside the
+# peak.
+FOUND_READS = 2 * prs_model.WORDS + 8 + 2
 NO_PATH_READS = 2 * prs_model.WORDS
 MAX_SEARCH_CYCLES = 560
 
