@@ -38,7 +38,8 @@ MIN_GAP = 40
 TRACK_LEAD = 11
 
 
-# Each occasion is one peer on this lane, seen in a stream with the other combs occupied.
+# Each occasion is one peer on this lane, seen in a stream with the other combs occupied. The last
+# one is silent, so its residual is zero.
 OCCASIONS = [
     dict(peer=5, comb=0, n_id=417, occasion=100, slot=3, first_symbol=2, frequency=0.004, phase=0.10,
          delay=12.5, integ=0, phi=0x1234, threshold=40, profile=1, noise=200.0),
@@ -52,6 +53,8 @@ OCCASIONS = [
          amplitude=30000.0),
     dict(peer=9, comb=1, n_id=2048, occasion=77, slot=31, first_symbol=15, frequency=0.25, phase=0.5,
          delay=100.0, integ=-(1 << 23), phi=0xBFFF, threshold=100, profile=1, noise=3000.0, bubbles=0.3),
+    dict(peer=33, comb=2, n_id=1023, occasion=2047, slot=12, first_symbol=9, frequency=0.0, phase=0.0,
+         delay=0.0, integ=0x12345, phi=0x0000, threshold=8, profile=0, noise=0.0, amplitude=0.0),
 ]
 
 
@@ -162,11 +165,13 @@ def make_case(directory, rng, gap, lead):
     print(f"{len(stimulus)} stimulus cycles written to {directory}", flush=True)
 
 
-def build(output):
+def build(output, random_start):
     print("building the testbench with Verilator", flush=True)
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "--threads", "1",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "--timescale", "1ns/1ps", "--top-module", "tb_prs_lane",
                "--Mdir", str(output / "obj"), "-o", "tb_prs_lane"] + [str(ROOT / f) for f in RTL]
+    if random_start:
+        command += ["--x-assign", "unique", "--x-initial", "unique"]
     subprocess.run(command, check=True, cwd=ROOT, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
     return output / "obj" / "tb_prs_lane"
 
@@ -178,6 +183,8 @@ def main():
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--gap", type=int, default=MIN_GAP, help="idle cycles between symbols")
     parser.add_argument("--lead", type=int, default=TRACK_LEAD, help="least cycles from tracking beat to symbol 0")
+    parser.add_argument("--start", choices=["zero", "ones", "random"], default="zero",
+                        help="register state before reset")
     args = parser.parse_args()
 
     output = pathlib.Path(args.output)
@@ -188,9 +195,14 @@ def main():
 
     binary = output / "obj" / "tb_prs_lane"
     if not args.no_build:
-        binary = build(output)
-    print("running the lane", flush=True)
-    run = subprocess.run([str(binary), f"+case={case}"], cwd=ROOT, capture_output=True, text=True)
+        binary = build(output, args.start != "zero")
+    plusargs = [f"+case={case}"]
+    if args.start == "ones":
+        plusargs.append("+verilator+rand+reset+1")
+    if args.start == "random":
+        plusargs += ["+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
+    print(f"running the lane from a {args.start} start", flush=True)
+    run = subprocess.run([str(binary)] + plusargs, cwd=ROOT, capture_output=True, text=True)
     print(run.stdout, end="", flush=True)
     lines = run.stdout.splitlines()
     passed = run.returncode == 0 and any(line.startswith("LANE PASS") for line in lines)

@@ -83,9 +83,10 @@ module tb_prs_lane;
     .lane_clear    (lane_clear)
   );
 
-  // buffer with the macro's output register and the one beside it
+  // buffer with the macro's output register and the one beside it; the lane's
+  // port is unknown until the first edge of the synchronous reset
   always @(posedge clk) begin
-    if (ram_ce & ram_we) begin
+    if (!rst && ram_ce && ram_we) begin
       buffer[ram_addr] <= ram_wdata;
     end
     if (ram_ce & ~ram_we) begin
