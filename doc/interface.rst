@@ -487,6 +487,15 @@ whose occasion number equals its armed occasion.
    * - 3 (last profile beat)
      - as 2, for word 255
 
+Both sides of the return port are registered, so its handshake counts
+ahead. Every cycle in which ``ret_valid`` is high is a transfer that the top
+must take. The engine raises ``ret_valid`` in cycle ``n`` only if
+``ret_ready`` was high at its port in cycle ``n - 2``, so up to two beats
+can still arrive after ``ret_ready`` falls. ``lane_free`` is registered on
+both sides too: it stays high for up to 4 cycles after a tracking beat
+reaches the engine, and rises about 3 cycles after a lane's last return
+beat, so the top marks a lane taken when it loads it.
+
 A lane returns its report, its write-back and, when its peer selects the
 profile, buffer words 0 to 255 in order. The entry at position ``i`` of word
 ``w = 64c + j`` is the power of location ``k = 16j + 4i + c``, which is delay
