@@ -43,18 +43,6 @@ module prs_track (
   logic               rotate_done;
   logic               ready_held;
 
-  // measure the residual's angle after a second-visit symbol
-  prs_cordic_vector u_vector (
-    .clk          (clk),
-    .rst          (rst),
-    .test_en      (test_en),
-    .start        (symbol_end & second_visit),
-    .residual_real(residual_real),
-    .residual_imag(residual_imag),
-    .done         (angle_done),
-    .angle        (angle)
-  );
-
   // run the filter with a zero error after a first-visit symbol
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -106,17 +94,24 @@ module prs_track (
   assign rotate_start = load | (filter_second & ~final_symbol);
   assign rotate_phase = load ? load_phase : next_phase;
 
-  prs_cordic_rotate u_rotate (
-    .clk    (clk),
-    .rst    (rst),
-    .test_en(test_en),
-    .start  (rotate_start),
-    .phase  (rotate_phase),
-    .done   (rotate_done),
-    .cosine (cosine),
-    .sine   (sine)
+  // residual angle and phase cos and sin
+  prs_cordic u_cordic (
+    .clk          (clk),
+    .rst          (rst),
+    .test_en      (test_en),
+    .vector_start (symbol_end & second_visit),
+    .residual_real(residual_real),
+    .residual_imag(residual_imag),
+    .vector_done  (angle_done),
+    .angle        (angle),
+    .rotate_start (rotate_start),
+    .phase        (rotate_phase),
+    .rotate_done  (rotate_done),
+    .cosine       (cosine),
+    .sine         (sine)
   );
 
+  // hold the new phase ready until its symbol's last RE has used it
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_held <= 1'b0;
