@@ -169,7 +169,7 @@ def def_statements(path):
 
 
 def read_def(path):
-    design = {"units": 1000.0, "die": None, "rows": [], "components": {}, "pins": {}, "nets": {},
+    design = {"units": 1000.0, "die": None, "rows": [], "components": {}, "pins": {}, "supply_pins": {}, "nets": {},
               "special_layers": {}, "wire_layers": set()}
     for section, words in def_statements(path):
         head = words[0]
@@ -196,9 +196,11 @@ def read_def(path):
                     component["halo"] = [float(value) for value in values[:4]]
             design["components"][unescape(words[1])] = component
         elif section == "PINS":
-            pin = {"net": None, "direction": "INPUT", "layer": None, "rect": None, "placed": None}
+            pin = {"net": None, "direction": "INPUT", "use": "SIGNAL", "layer": None, "rect": None, "placed": None}
             for index, word in enumerate(words):
-                if word == "NET":
+                if word == "USE":
+                    pin["use"] = words[index + 1]
+                elif word == "NET":
                     pin["net"] = unescape(words[index + 1])
                 elif word == "DIRECTION":
                     pin["direction"] = words[index + 1]
@@ -208,7 +210,10 @@ def read_def(path):
                     pin["rect"] = numbers[:4]
                 elif word in ("PLACED", "FIXED", "COVER") and words[index + 1] == "(":
                     pin["placed"] = (float(words[index + 2]), float(words[index + 3]))
-            design["pins"][unescape(words[1])] = pin
+            if pin["use"] in ("POWER", "GROUND") or "SPECIAL" in words:
+                design["supply_pins"][unescape(words[1])] = pin
+            else:
+                design["pins"][unescape(words[1])] = pin
         elif section == "NETS":
             name = unescape(words[1])
             connections = []
@@ -619,7 +624,7 @@ def check_layout(report, level, design, masters, sites, settings, limits):
     pin_layers = {pin["layer"] for pin in design["pins"].values() if pin["layer"]}
     above = sorted(layer for layer in pin_layers | design["wire_layers"] if layer_index(layer) > layer_index(top_layer))
     report.check("signal_layers", not above, f"pins and wires on {sorted(pin_layers | design['wire_layers'])}, at most {top_layer}")
-    supply_layers = set()
+    supply_layers = {pin["layer"] for pin in design["supply_pins"].values() if pin["layer"]}
     for net in ("VDD", "VSS"):
         supply_layers |= design["special_layers"].get(net, set())
     if level == "prs_engine":

@@ -16,6 +16,8 @@ set_case_analysis 1 [get_ports test_mode]
 # Hold the scan enable low for the capture pulses, because the tester changes it only in cycles
 # that pulse no phase and one edge of it can't be timed against four phases.
 set_case_analysis 0 [get_ports test_scan_en]
+# Tie off clk and cfg_clk, which reach only clock multiplexers that test_mode holds on the shift phases.
+set_case_analysis 0 [get_ports {clk cfg_clk}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -15,6 +15,8 @@ set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 set_case_analysis 0 [get_ports test_mode]
 # Keep every scan flop on its functional input and the memory enables free.
 set_case_analysis 0 [get_ports test_scan_en]
+# Tie off the shift phases, which reach only clock multiplexers that test_mode holds on clk and cfg_clk.
+set_case_analysis 0 [get_ports {shift_clk_p0 shift_clk_p1 shift_clk_p2 shift_clk_p3}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -10,6 +10,8 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set_case_analysis 0 [get_ports test_mode]
 # Keep every scan flop on its functional input and the buffer enables free.
 set_case_analysis 0 [get_ports test_scan_en]
+# Tie off the shift clock, which reaches only the clock multiplexer that test_mode holds on clk.
+set_case_analysis 0 [get_ports shift_clk]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -11,6 +11,8 @@ set_case_analysis 1 [get_ports test_mode]
 # Hold the scan enable high for the whole shift, because the tester changes it only in cycles
 # that pulse no phase and one edge of it can't be timed against four phases.
 set_case_analysis 1 [get_ports test_scan_en]
+# Tie off clk, which reaches only the clock multiplexer that test_mode holds on shift_clk.
+set_case_analysis 0 [get_ports clk]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
