@@ -27,8 +27,12 @@ RTL = [
     "rtl/prs_combine.sv",
     "rtl/prs_track.sv",
     "rtl/prs_lane.sv",
-    "tests/unit/lane/tb_prs_lane.sv",
 ]
+
+BENCHES = {
+    "tb_prs_lane": "tests/unit/lane/tb_prs_lane.sv",
+    "tb_prs_cordic": "tests/unit/lane/tb_prs_cordic.sv",
+}
 
 COMMAND_DRIVE = 0
 COMMAND_FINISH = 1
@@ -164,15 +168,34 @@ def make_case(directory, rng, gap, lead):
     print(f"{len(stimulus)} stimulus cycles written to {directory}", flush=True)
 
 
-def build(output, random_start):
-    print("building the testbench with Verilator", flush=True)
+def build(output, top, random_start=False):
+    print(f"building {top} with Verilator", flush=True)
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "--threads", "1",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "--timescale", "1ns/1ps", "--top-module", "tb_prs_lane",
-               "--Mdir", str(output / "obj"), "-o", "tb_prs_lane"] + [str(ROOT / f) for f in RTL]
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "--timescale", "1ns/1ps", "--top-module", top,
+               "--Mdir", str(output / top), "-o", top] + [str(ROOT / f) for f in RTL + [BENCHES[top]]]
     if random_start:
         command += ["--x-assign", "unique", "--x-initial", "unique"]
     subprocess.run(command, check=True, cwd=ROOT, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
-    return output / "obj" / "tb_prs_lane"
+    return output / top / top
+
+
+def make_cordic_case(directory, rng):
+    """Write cos and sin of every phase and the angles of edge and random residuals."""
+    directory.mkdir(parents=True, exist_ok=True)
+    sincos = []
+    for phi in range(65536):
+        cos, sin = pm.sincos(phi)
+        sincos.append((cos & 0xFFFF) << 16 | (sin & 0xFFFF))
+    write_hex(directory / "sincos_expected.hex", sincos, 32)
+
+    edges = [0, 1, -1, 2, -2, (1 << 17) - 1, -(1 << 17), 1 << 17, (1 << 31) - 1, -(1 << 31), 1 << 20, -(1 << 24)]
+    residuals = [(a, b) for a in edges for b in edges]
+    while len(residuals) < 4096:
+        scale = 1 << rng.randrange(32)
+        residuals.append((rng.randrange(-scale, scale), rng.randrange(-scale, scale)))
+    words = [(r_i & 0xFFFFFFFF) << 48 | (r_q & 0xFFFFFFFF) << 16 | (pm.angle(r_i, r_q) & 0xFFFF) for r_i, r_q in residuals]
+    write_hex(directory / "residual_cases.hex", words, 80)
+    print(f"cordic: 65,536 phases and {len(residuals)} residuals written to {directory}", flush=True)
 
 
 def main():
@@ -182,6 +205,7 @@ def main():
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--gap", type=int, default=MIN_GAP, help="idle cycles between symbols")
     parser.add_argument("--lead", type=int, default=TRACK_LEAD, help="least cycles from tracking beat to symbol 0")
+    parser.add_argument("--no-cordic", dest="cordic", action="store_false", help="skip the CORDIC sweep")
     parser.add_argument("--start", choices=["zero", "ones", "random"], default="zero",
                         help="register state before reset")
     args = parser.parse_args()
@@ -192,9 +216,9 @@ def main():
         shutil.rmtree(case)
     make_case(case, random.Random(args.seed), args.gap, args.lead)
 
-    binary = output / "obj" / "tb_prs_lane"
+    binary = output / "tb_prs_lane" / "tb_prs_lane"
     if not args.no_build:
-        binary = build(output, args.start != "zero")
+        binary = build(output, "tb_prs_lane", args.start != "zero")
     plusargs = [f"+case={case}"]
     if args.start == "ones":
         plusargs.append("+verilator+rand+reset+1")
@@ -208,6 +232,18 @@ def main():
     passed = passed and not any(line.startswith(("ERROR", "LANE FAIL")) for line in lines)
     if run.stderr:
         print(run.stderr, end="")
+
+    # sweep the CORDIC on its own
+    if args.cordic:
+        make_cordic_case(output / "cordic", random.Random(args.seed))
+        cordic = output / "tb_prs_cordic" / "tb_prs_cordic"
+        if not args.no_build:
+            cordic = build(output, "tb_prs_cordic")
+        print("running the CORDIC sweep", flush=True)
+        sweep = subprocess.run([str(cordic), f"+case={output / 'cordic'}"], cwd=ROOT, capture_output=True, text=True)
+        print(sweep.stdout, end="", flush=True)
+        swept = sweep.returncode == 0 and any(line.startswith("CORDIC PASS") for line in sweep.stdout.splitlines())
+        passed = passed and swept
     print("PASS" if passed else "FAIL")
     return 0 if passed else 1
 
