@@ -2,19 +2,21 @@
   "top": "prs_engine",
   "files": [
     "rtl/prs_pkg.sv",
+    "rtl/prs_bin_ram.sv",
     "rtl/prs_clock_gate.sv",
     "rtl/prs_clock_mux.sv",
     "rtl/prs_combine.sv",
+    "rtl/prs_cordic.sv",
     "rtl/prs_cordic_angle.sv",
-    "rtl/prs_cordic_rotate.sv",
-    "rtl/prs_cordic_vector.sv",
     "rtl/prs_derotate.sv",
     "rtl/prs_engine.sv",
+    "rtl/prs_engine_ctrl.sv",
     "rtl/prs_gold.sv",
     "rtl/prs_gold_jump.sv",
     "rtl/prs_ifft.sv",
     "rtl/prs_ifft_butterfly.sv",
     "rtl/prs_lane.sv",
+    "rtl/prs_lane_queue.sv",
     "rtl/prs_mult16.sv",
     "rtl/prs_path_search.sv",
     "rtl/prs_re_select.sv",
@@ -48,7 +50,8 @@
       "rtl/pilica_prs.sv",
       "rtl/prs_regfile_64x64.sv",
       "rtl/prs_sram_256x64.sv",
-      "tb/cells/ICGx1_ASAP7_75t_L.sv"
+      "tb/cells/ICGx1_ASAP7_75t_L.sv",
+      "tb/pilica_prs_tb.sv"
     ],
     "inc": [],
     "data": [
