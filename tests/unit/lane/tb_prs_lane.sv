@@ -52,6 +52,7 @@ module tb_prs_lane;
   int           worst_loop = 0;
   int           cycle = 0;
   int           done_pulses = 0;
+  int           deferred_writes = 0;
   logic         done_seen = 1'b0;
   string        case_dir;
 
@@ -97,8 +98,11 @@ module tb_prs_lane;
     ram_rdata <= macro_rdata;
   end
 
-  // check the port: only a running lane uses it
+  // check the port: only a running lane uses it; count writes that waited for a read
   always @(posedge clk) begin
+    if (!rst && dut.u_combine.write_pending) begin
+      deferred_writes++;
+    end
     if (!rst && ram_ce && !running) begin
       $display("ERROR cycle %0d: buffer access while not running", cycle);
       errors++;
@@ -224,6 +228,7 @@ module tb_prs_lane;
       $display("ERROR lane still loaded or running at the end");
       errors++;
     end
+    $display("%0d buffer writes waited one cycle for a read", deferred_writes);
     if (errors == 0) begin
       $display("LANE PASS %0d occasions", occasion_index);
     end else begin
