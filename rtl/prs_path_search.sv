@@ -77,6 +77,12 @@ module prs_path_search (
   // power of the four positions of a word
   logic signed [15:0] sample_real [4];
   logic signed [15:0] sample_imag [4];
+  logic signed [31:0] square_real [4];
+  logic signed [31:0] square_imag [4];
+  logic        partial_valid;
+  logic [7:0]  partial_address;
+  logic        square_valid;
+  logic [7:0]  square_address;
   logic        power_valid;
   logic [7:0]  power_address;
   logic [31:0] power [4];
@@ -132,7 +138,7 @@ module prs_path_search (
     .gated_clk(search_clk)
   );
 
-  // hold the power register while the profile waits for the return port
+  // hold the power stage while the profile waits for the return port
   assign power_clock_enable = search_clock_enable & ~freeze;
 
   prs_clock_gate u_power_gate (
@@ -183,7 +189,8 @@ module prs_path_search (
 
   assign ram_ce = read_valid;
   assign ram_addr = read_address;
-  assign pipeline_empty = !read_valid && !fetch_valid && !data_valid && !power_valid;
+  assign pipeline_empty = !read_valid && !fetch_valid && !data_valid
+                        && !partial_valid && !square_valid && !power_valid;
 
   // take the power of the four positions
   always_comb begin
@@ -193,18 +200,44 @@ module prs_path_search (
     end
   end
 
-  always_ff @(posedge power_clk) begin
-    if (rst) begin
-      power_valid <= 1'b0;
-    end else begin
-      power_valid <= data_valid;
-    end
+  // square I and Q in two stages
+  // The multipliers run on the power stage's gated clock, so a stall holds
+  // the words inside them in step with their addresses.
+  for (genvar i = 0; i < 4; i++) begin : g_square
+    prs_mult16 u_square_real (
+      .clk    (power_clk),
+      .a      (sample_real[i]),
+      .b      (sample_real[i]),
+      .product(square_real[i])
+    );
+
+    prs_mult16 u_square_imag (
+      .clk    (power_clk),
+      .a      (sample_imag[i]),
+      .b      (sample_imag[i]),
+      .product(square_imag[i])
+    );
   end
 
   always_ff @(posedge power_clk) begin
-    power_address <= data_address;
+    if (rst) begin
+      partial_valid <= 1'b0;
+      square_valid <= 1'b0;
+      power_valid <= 1'b0;
+    end else begin
+      partial_valid <= data_valid;
+      square_valid <= partial_valid;
+      power_valid <= square_valid;
+    end
+  end
+
+  // add the squares, at most 2^31
+  always_ff @(posedge power_clk) begin
+    partial_address <= data_address;
+    square_address <= partial_address;
+    power_address <= square_address;
     for (int i = 0; i < 4; i++) begin
-      power[i] <= 32'(sample_real[i]) * 32'(sample_real[i]) + 32'(sample_imag[i]) * 32'(sample_imag[i]);
+      power[i] <= unsigned'(square_real[i]) + unsigned'(square_imag[i]);
     end
   end
 

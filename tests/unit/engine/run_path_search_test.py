@@ -14,6 +14,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import prs_model  # noqa: E402
 
 RTL = [
+    "rtl/prs_mult16.sv",
     "rtl/prs_clock_gate.sv",
     "rtl/prs_path_search.sv",
     "tb/cells/ICGx1_ASAP7_75t_L.sv",
@@ -24,7 +25,7 @@ RTL = [
 # peak.
 FOUND_READS = 2 * prs_model.WORDS + 8 + 2
 NO_PATH_READS = 2 * prs_model.WORDS
-MAX_SEARCH_CYCLES = 560
+MAX_SEARCH_CYCLES = 568
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
