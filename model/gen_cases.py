@@ -67,9 +67,10 @@ def with_occasion(symbols, occasion):
     return [(beats, (user & ~0xFFF) | (occasion & 0xFFF)) for beats, user in symbols]
 
 
-def cfg_word(p, period, offset, threshold=72, profile=0, enable=1):
+def cfg_word(p, period, offset, threshold=72, profile=0, enable=1, n_id=None):
     t = transmitter(p)
-    return pm.pack_ctx_cfg(enable, period, offset, t.comb_offset, t.n_id, threshold, profile)
+    n_id = t.n_id if n_id is None else n_id
+    return pm.pack_ctx_cfg(enable, period, offset, t.comb_offset, n_id, threshold, profile)
 
 
 def track_word(p, pull_in=False, frequency_scale=1.0):
@@ -205,7 +206,9 @@ def run_backpressure(stimuli):
 def run_arming(stimuli):
     cfg = [cfg_word(p, 1, 0) for p in range(8)]
     cfg += [cfg_word(p, 1, 1) for p in range(8, 16)]
-    cfg += [cfg_word(16, 0, 0), cfg_word(17, 0, 0, threshold=255)]
+    # peer 17 listens for a sequence that nobody sends
+    assert all(transmitter(p).n_id != 4000 for p in range(18))
+    cfg += [cfg_word(16, 0, 0), cfg_word(17, 0, 0, threshold=255, n_id=4000)]
     track = [track_word(p, pull_in=p % 4 == 1) for p in range(18)]
     run = Run("arming", cfg, track, stimuli)
 
@@ -217,6 +220,11 @@ def run_arming(stimuli):
     for p in range(4):
         run.cfg_words[p] = pm.secded_encode(run.cfg_data[p] & ~1)
     run.occasion(322, 0)
+
+    # peers 8 to 11 are disabled while the global enable is low
+    for p in range(8, 12):
+        run.cfg_words[p] = pm.secded_encode(run.cfg_data[p] & ~1)
+    run.occasion(323, 0)
     return run
 
 

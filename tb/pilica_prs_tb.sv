@@ -744,30 +744,42 @@ module pilica_prs_tb;
   int          stream_stimulus = 0;
   logic [11:0] stream_occasion = '0;
   int          stream_gap = GAP;
+  int          stream_first_symbol = 0;
+  int          stream_symbols = SYMBOLS;
+  int          stream_short_symbol = -1;
+  int          stream_short_beats = BEATS;
   int          stream_requested = 0;
   int          stream_completed = 0;
+  longint      stream_last_beat = -1000;
 
+  // Symbol s of a stimulus carries index s; a short symbol ends with tlast early.
   initial begin : stream_engine
     int base;
+    int length;
+    int last_symbol;
     forever begin
       wait (stream_requested != stream_completed);
       stream_busy = 1'b1;
-      for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
+      last_symbol = stream_first_symbol + stream_symbols - 1;
+      for (int symbol = stream_first_symbol; symbol <= last_symbol; symbol++) begin
         base = (stream_stimulus * SYMBOLS + symbol) * BEATS;
-        for (int beat = 0; beat < BEATS; beat++) begin
+        length = symbol == stream_short_symbol ? stream_short_beats : BEATS;
+        for (int beat = 0; beat < length; beat++) begin
           @(negedge clk);
+          while (beat == 0 && cycle <= stream_last_beat + stream_gap) @(negedge clk);
           s_re_tvalid = 1'b1;
           s_re_tdata = stim_beats[base + beat];
-          s_re_tlast = beat == BEATS - 1;
+          s_re_tlast = beat == length - 1;
           s_re_tuser = {stim_user[stream_stimulus * SYMBOLS + symbol][23:12], stream_occasion};
           stream_symbol = symbol;
           stream_beat = beat;
           do @(posedge clk); while (s_re_tready !== 1'b1);
+          stream_last_beat = cycle;
           if (symbol == 0 && beat == 0) begin
             stream_first_cycle = cycle;
             stream_first_ns = $realtime;
           end
-          if (symbol == SYMBOLS - 1 && beat == BEATS - 1) begin
+          if (symbol == SYMBOLS - 1 && beat == length - 1) begin
             stream_last_cycle = cycle;
             stream_last_ns = $realtime;
             occ_last_beat[int'(stream_occasion)] = cycle;
@@ -777,7 +789,6 @@ module pilica_prs_tb;
         s_re_tvalid = 1'b0;
         s_re_tlast = 1'b0;
         if (stream_abort) break;
-        if (symbol < SYMBOLS - 1) repeat (stream_gap - 1) @(negedge clk);
       end
       stream_busy = 1'b0;
       stream_abort = 1'b0;
@@ -785,14 +796,24 @@ module pilica_prs_tb;
     end
   end
 
-  task automatic send_occasion(input int stimulus, input logic [11:0] occasion, input int gap);
+  task automatic send_symbols(input int stimulus, input logic [11:0] occasion, input int gap,
+                              input int first_symbol, input int symbols, input int short_symbol,
+                              input int short_beats);
     int ticket;
     stream_stimulus = stimulus;
     stream_occasion = occasion;
     stream_gap = gap;
+    stream_first_symbol = first_symbol;
+    stream_symbols = symbols;
+    stream_short_symbol = short_symbol;
+    stream_short_beats = short_beats;
     stream_requested++;
     ticket = stream_requested;
     wait (stream_completed == ticket);
+  endtask
+
+  task automatic send_occasion(input int stimulus, input logic [11:0] occasion, input int gap);
+    send_symbols(stimulus, occasion, gap, 0, SYMBOLS, -1, BEATS);
   endtask
 
   // one processed occasion: wait for its lanes, then stream it
@@ -1102,6 +1123,7 @@ module pilica_prs_tb;
   // test: re-arming by another number, by a rewrite and by a configuration reset (R1), dropped peers
   task automatic test_arming();
     logic [56:0] cfg;
+    int formats;
     program_peers();
     enable_block();
 
@@ -1143,9 +1165,33 @@ module pilica_prs_tb;
     enable_block();
     run_record(2, 1'b1);
     wait_reports(int'(rec_occasion(2)), REPORT_BOUND + 2000);
-    check_tracks(2, 1'b0);
+    check_tracks(2, 1'b1);
+
+    // the global enable falls while armed; peers 8 to 11 are disabled before it rises
+    wait_loaded(8'hFF, "occasion 323");
+    note("global enable falling while armed");
+    write_reg(CTRL_ADDR, 32'h0);
+    for (int peer = 8; peer < 12; peer++) begin
+      cfg = cfg_of(peer);
+      cfg[0] = 1'b0;
+      write_context_ok(CTX_CFG_BASE, peer, cfg);
+    end
+    write_reg(CTRL_ADDR, 32'h1);
+    run_record(3, 1'b1);
+    wait_reports(int'(rec_occasion(3)), REPORT_BOUND + 2000);
+    check_tracks(3, 1'b0);
     check_report_table();
     expect_counts(reports_seen, 4, 1, 0);
+
+    // format errors: an index out of order, then a short symbol; no lane starts
+    note("symbols out of order and a short symbol");
+    send_symbols(0, 12'd400, GAP, 3, 2, -1, BEATS);
+    expect_reg(FORMAT_COUNT_ADDR, 1, 32'hFFFF, "FORMAT_COUNT after a symbol with index 3 after 7");
+    send_symbols(0, 12'd400, GAP, 5, 3, 5, 101);
+    read_counter(FORMAT_COUNT_ADDR, formats);
+    if (formats < 2) fail($sformatf("FORMAT_COUNT is %0d after a symbol of 101 beats", formats));
+    expect_reg(IRQ_STATUS_ADDR, 32'h04, 32'h04, "IRQ_STATUS.FORMAT");
+    expect_counts(reports_seen, 4, 1, -1);
   endtask
 
   // test: SEC-DED single and double errors, correction against a write (R3)
@@ -1157,9 +1203,31 @@ module pilica_prs_tb;
     logic [1:0] high_resp;
     logic [1:0] read_resp;
     logic [31:0] read_data;
+    logic [15:0] unmapped [3];
     int singles;
     int singles_after;
     int doubles;
+
+    unmapped = '{16'h0040, 16'h0E00, 16'h2000};
+
+    // unmapped addresses, byte strobes, and a window write with a partial strobe
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], 1'b0, read_data, read_resp);
+      if (read_resp !== SLVERR || read_data !== '0) begin
+        fail($sformatf("read of unmapped 0x%04h: 0x%08h response %0d, expected zero and SLVERR",
+                       unmapped[i], read_data, read_resp));
+      end
+      axi_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, 1'b0, high_resp);
+      if (high_resp !== SLVERR) fail($sformatf("write to unmapped 0x%04h: response %0d", unmapped[i], high_resp));
+    end
+    write_reg(IRQ_ENABLE_ADDR, 32'h7F);
+    axi_write(IRQ_ENABLE_ADDR, 32'h0, 4'b1110, 1'b0, high_resp);
+    expect_reg(IRQ_ENABLE_ADDR, 32'h7F, '1, "IRQ_ENABLE after a write that leaves byte 0 out");
+    axi_write(IRQ_ENABLE_ADDR, 32'hFFFF_FF05, 4'b0001, 1'b0, high_resp);
+    expect_reg(IRQ_ENABLE_ADDR, 32'h05, '1, "IRQ_ENABLE after a byte 0 write");
+    axi_write(CTX_CFG_BASE + 16'd164, 32'h01FF_FFFF, 4'b0111, 1'b0, high_resp);
+    if (high_resp !== SLVERR) fail($sformatf("window write with strobe 0111: response %0d, expected SLVERR", high_resp));
+    expect_context(CTX_CFG_BASE, 20, '0, "ctx_cfg after a refused partial write");
 
     // peers 1 to 3 are written below with errors
     for (int peer = 0; peer < PEERS; peer++) begin

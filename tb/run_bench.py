@@ -18,10 +18,10 @@ PERIOD_NS = 0.8888
 THREADS = 4
 
 
-def design_files():
+def design_files(all_rtl=False):
     """Return the RTL list from design.json, else rtl/*.sv with the package first."""
     path = os.path.join(ROOT, "design.json")
-    if os.path.exists(path):
+    if os.path.exists(path) and not all_rtl:
         with open(path) as handle:
             design = json.load(handle)
         files = list(design["files"])
@@ -33,8 +33,8 @@ def design_files():
     return ["rtl/prs_pkg.sv"] + files, [], "rtl/*.sv"
 
 
-def build():
-    files, extra, source = design_files()
+def build(all_rtl):
+    files, extra, source = design_files(all_rtl)
     models = sorted(os.path.relpath(f, ROOT) for f in glob.glob(os.path.join(ROOT, "models", "*.sv")))
     cells = sorted(os.path.relpath(f, ROOT) for f in glob.glob(os.path.join(ROOT, "tb", "cells", "*.sv")))
     sources = []
@@ -95,6 +95,7 @@ def main():
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
     parser.add_argument("--error-limit", type=int, default=20, help="errors a run may print before it stops")
     parser.add_argument("--quiet", action="store_true", help="print only each run's result")
+    parser.add_argument("--all-rtl", action="store_true", help="build from rtl/*.sv even where design.json exists")
     args = parser.parse_args()
 
     tests = args.tests or TESTS
@@ -104,7 +105,7 @@ def main():
 
     binary = os.path.join(BUILD, "obj", TOP)
     if not args.no_build:
-        binary = build()
+        binary = build(args.all_rtl)
         if binary is None:
             return 1
 
