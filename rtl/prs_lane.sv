@@ -77,6 +77,7 @@ module prs_lane
   logic        update_done;
   logic [23:0] integ;
   logic [15:0] phase;
+  logic        reset_seen;
 
   // decode context beats; only an idle or loaded lane takes them
   assign context_open = (state == LANE_IDLE) | (state == LANE_LOADED);
@@ -298,9 +299,17 @@ module prs_lane
     .phase        (phase)
   );
 
+  // Arm the check only once a reset has acted, because the lane starts from
+  // an unknown state and only the reset makes its stage flags meaningful.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // every RE entering the derotator needs its symbol's cos and sin in place
   always_ff @(posedge clk) begin
-    if (!rst && valid_stage[5]) begin
+    if (reset_seen === 1'b1 && !rst && valid_stage[5]) begin
       phase_in_time: assert (phase_ready);
     end
   end
