@@ -1270,6 +1270,7 @@ module pilica_prs_tb;
     for (int offset = -1; offset <= 6; offset++) begin
       old_word = cfg_of(5) ^ {17'b0, 8'(offset + 2), 32'b0};
       word = (offset == 6) ? cfg_of(5) : cfg_of(5) ^ {16'b0, 1'b1, 40'b0};
+      read_counter(ECC_SINGLE_COUNT_ADDR, singles);
       axi_write(CTX_CFG_BASE + 16'd40, old_word[31:0], 4'hF, 1'b0, low_resp);
       write_reg(ECC_INJECT_LO_ADDR, 32'h0000_0200);
       axi_write(CTX_CFG_BASE + 16'd44, {7'b0, old_word[56:32]}, 4'hF, 1'b0, high_resp);
@@ -1288,6 +1289,9 @@ module pilica_prs_tb;
       if (read_resp !== OKAY) fail($sformatf("R3 read at offset %0d: response %0d", offset, read_resp));
       repeat (30) @(negedge clk);
       expect_context(CTX_CFG_BASE, 5, word, $sformatf("ctx_cfg written during a correction (offset %0d)", offset));
+      read_counter(ECC_SINGLE_COUNT_ADDR, singles_after);
+      note($sformatf("write %0d cfg_clk cycles after the read of a single error: %0d corrections counted, new word kept",
+                     offset, singles_after - singles));
     end
     expect_reg(ECC_DOUBLE_COUNT_ADDR, 0, 32'hFFFF, "ECC_DOUBLE_COUNT after the correction races");
 
