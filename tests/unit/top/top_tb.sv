@@ -1,0 +1,848 @@
+// Unit tests of the top level with stand-in engines
+`timescale 1ns / 100fs
+
+module top_tb;
+  import prs_pkg::*;
+  import stand_in_pkg::*;
+
+  // register addresses
+  localparam logic [15:0] ID = 16'h000;
+  localparam logic [15:0] CTRL = 16'h004;
+  localparam logic [15:0] NEXT_OCCASION = 16'h008;
+  localparam logic [15:0] STATUS = 16'h00C;
+  localparam logic [15:0] IRQ_STATUS = 16'h010;
+  localparam logic [15:0] IRQ_ENABLE = 16'h014;
+  localparam logic [15:0] ECC_INJECT_LO = 16'h018;
+  localparam logic [15:0] ECC_INJECT_HI = 16'h01C;
+  localparam logic [15:0] ECC_SINGLE_COUNT = 16'h020;
+  localparam logic [15:0] ECC_DOUBLE_COUNT = 16'h024;
+  localparam logic [15:0] ECC_LAST = 16'h028;
+  localparam logic [15:0] MISMATCH_COUNT = 16'h02C;
+  localparam logic [15:0] FORMAT_COUNT = 16'h030;
+  localparam logic [15:0] DROP_COUNT = 16'h034;
+  localparam logic [15:0] PROFILE_STATUS = 16'h038;
+  localparam logic [15:0] REPORT_COUNT = 16'h03C;
+  localparam logic [15:0] CFG_WINDOW = 16'h800;
+  localparam logic [15:0] TRACK_WINDOW = 16'hA00;
+  localparam logic [15:0] TABLE_WINDOW = 16'hC00;
+  localparam logic [15:0] PROFILE_WINDOW = 16'h1000;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // ports
+  logic         clk = 1'b0;
+  logic         cfg_clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         cfg_rst_n = 1'b0;
+  logic         s_re_tvalid = 1'b0;
+  logic         s_re_tready;
+  logic [127:0] s_re_tdata = '0;
+  logic         s_re_tlast = 1'b0;
+  logic [23:0]  s_re_tuser = '0;
+  logic         m_rpt_tvalid;
+  logic         m_rpt_tready = 1'b1;
+  logic [63:0]  m_rpt_tdata;
+  logic         m_rpt_tlast;
+  logic         awvalid = 1'b0;
+  logic         awready;
+  logic [15:0]  awaddr = '0;
+  logic         wvalid = 1'b0;
+  logic         wready;
+  logic [31:0]  wdata = '0;
+  logic [3:0]   wstrb = '0;
+  logic         bvalid;
+  logic         bready = 1'b0;
+  logic [1:0]   bresp;
+  logic         arvalid = 1'b0;
+  logic         arready;
+  logic [15:0]  araddr = '0;
+  logic         rvalid;
+  logic         rready = 1'b0;
+  logic [31:0]  rdata;
+  logic [1:0]   rresp;
+  logic         irq;
+  logic [TOP_SCAN_CHAINS-1:0] scan_out_top;
+  logic [ENGINE_SCAN_CHAINS-1:0] scan_out_engine [ENGINES];
+
+  pilica_prs dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cfg_clk       (cfg_clk),
+    .cfg_rst_n     (cfg_rst_n),
+    .shift_clk_p0  (1'b0),
+    .shift_clk_p1  (1'b0),
+    .shift_clk_p2  (1'b0),
+    .shift_clk_p3  (1'b0),
+    .test_mode     (1'b0),
+    .test_scan_en  (1'b0),
+    .scan_in_top   ('0),
+    .scan_out_top  (scan_out_top),
+    .scan_in_e0    ('0),
+    .scan_in_e1    ('0),
+    .scan_in_e2    ('0),
+    .scan_in_e3    ('0),
+    .scan_out_e0   (scan_out_engine[0]),
+    .scan_out_e1   (scan_out_engine[1]),
+    .scan_out_e2   (scan_out_engine[2]),
+    .scan_out_e3   (scan_out_engine[3]),
+    .s_re_tvalid   (s_re_tvalid),
+    .s_re_tready   (s_re_tready),
+    .s_re_tdata    (s_re_tdata),
+    .s_re_tlast    (s_re_tlast),
+    .s_re_tuser    (s_re_tuser),
+    .m_rpt_tvalid  (m_rpt_tvalid),
+    .m_rpt_tready  (m_rpt_tready),
+    .m_rpt_tdata   (m_rpt_tdata),
+    .m_rpt_tlast   (m_rpt_tlast),
+    .s_axil_awvalid(awvalid),
+    .s_axil_awready(awready),
+    .s_axil_awaddr (awaddr),
+    .s_axil_wvalid (wvalid),
+    .s_axil_wready (wready),
+    .s_axil_wdata  (wdata),
+    .s_axil_wstrb  (wstrb),
+    .s_axil_bvalid (bvalid),
+    .s_axil_bready (bready),
+    .s_axil_bresp  (bresp),
+    .s_axil_arvalid(arvalid),
+    .s_axil_arready(arready),
+    .s_axil_araddr (araddr),
+    .s_axil_rvalid (rvalid),
+    .s_axil_rready (rready),
+    .s_axil_rdata  (rdata),
+    .s_axil_rresp  (rresp),
+    .irq           (irq)
+  );
+
+  // clocks: core 888.8 ps, configuration at half rate with aligned edges
+  initial begin
+    forever #0.4444 clk = ~clk;
+  end
+
+  initial begin
+    forever #0.8888 cfg_clk = ~cfg_clk;
+  end
+
+  // bookkeeping
+  bit verbose = 1;
+  int errors = 0;
+  int checks = 0;
+  longint cycle = 0;
+  logic [63:0] reports [$];
+  int tready_mode = 0;
+  int corrections_cancelled = 0;
+  int ret_ready_low = 0;
+
+  always @(negedge clk) begin
+    cycle = cycle + 1;
+  end
+
+  task automatic check(input bit condition, input string message);
+    checks++;
+    if (!condition) begin
+      errors++;
+      $display("  FAIL at cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // collect reports, with back-pressure as the test asks
+  always @(negedge clk) begin
+    case (tready_mode)
+      0: m_rpt_tready = 1'b1;
+      1: m_rpt_tready = ($urandom_range(2) != 0);
+      default: m_rpt_tready = 1'b0;
+    endcase
+    if (m_rpt_tvalid & m_rpt_tready) begin
+      reports.push_back(m_rpt_tdata);
+      if (!m_rpt_tlast) begin
+        errors++;
+        $display("  FAIL: report without tlast");
+      end
+    end
+  end
+
+  // watch the R3 case and the engines' return back-pressure
+  always @(negedge clk) begin
+    if (dut.u_context.stage3_valid[0] & dut.u_context.stage3_single[0] & dut.u_context.stage3_cancel[0]) begin
+      corrections_cancelled++;
+    end
+    if (dut.u_return_tap0.ret_ready == 1'b0 && rst_n) begin
+      ret_ready_low++;
+    end
+  end
+
+  // AXI4-Lite master
+  // Drive and sample on falling edges, where every port is steady, so a
+  // handshake seen there completes at the next rising edge.
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response);
+    bit aw_fire;
+    bit w_fire;
+    @(negedge cfg_clk);
+    awvalid = 1'b1;
+    awaddr = address;
+    wvalid = 1'b1;
+    wdata = data;
+    wstrb = strobe;
+    bready = 1'b1;
+    while (awvalid || wvalid) begin
+      aw_fire = awvalid & awready;
+      w_fire = wvalid & wready;
+      @(negedge cfg_clk);
+      if (aw_fire) awvalid = 1'b0;
+      if (w_fire) wvalid = 1'b0;
+    end
+    while (!bvalid) @(negedge cfg_clk);
+    response = bresp;
+    @(negedge cfg_clk);
+    bready = 1'b0;
+    if (verbose) $display("  write %h = %h resp %0d at %0d", address, data, response, cycle);
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    bit ar_fire;
+    @(negedge cfg_clk);
+    arvalid = 1'b1;
+    araddr = address;
+    rready = 1'b1;
+    do begin
+      ar_fire = arready;
+      @(negedge cfg_clk);
+    end while (!ar_fire);
+    arvalid = 1'b0;
+    while (!rvalid) @(negedge cfg_clk);
+    data = rdata;
+    response = rresp;
+    @(negedge cfg_clk);
+    rready = 1'b0;
+  endtask
+
+  task automatic write_ok(input logic [15:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    axi_write(address, data, 4'hF, response);
+    check(response == OKAY, $sformatf("write 0x%03h got response %0d", address, response));
+  endtask
+
+  task automatic read_expect(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    check((response == OKAY) && (data == expected),
+          $sformatf("%s: read 0x%08h resp %0d, expected 0x%08h", what, data, response, expected));
+  endtask
+
+  task automatic read_reg(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    check(response == OKAY, $sformatf("read 0x%03h got response %0d", address, response));
+  endtask
+
+  // context windows
+  task automatic write_context(input bit file, input logic [5:0] peer, input logic [56:0] data,
+                               output logic [1:0] response);
+    logic [15:0] base;
+    logic [1:0] first;
+    base = (file ? TRACK_WINDOW : CFG_WINDOW) + 16'(8 * peer);
+    axi_write(base, data[31:0], 4'hF, first);
+    check(first == OKAY, "staging write refused");
+    axi_write(base + 16'd4, {7'd0, data[56:32]}, 4'hF, response);
+  endtask
+
+  task automatic read_context(input bit file, input logic [5:0] peer, output logic [63:0] data,
+                              output logic [1:0] response);
+    logic [15:0] base;
+    logic [1:0] low_response;
+    logic [1:0] high_response;
+    base = (file ? TRACK_WINDOW : CFG_WINDOW) + 16'(8 * peer);
+    axi_read(base, data[31:0], low_response);
+    axi_read(base + 16'd4, data[63:32], high_response);
+    response = low_response | high_response;
+  endtask
+
+  task automatic context_expect(input bit file, input logic [5:0] peer, input logic [56:0] expected,
+                                input string what);
+    logic [63:0] data;
+    logic [1:0] response;
+    read_context(file, peer, data, response);
+    check((response == OKAY) && (data == {7'd0, expected}),
+          $sformatf("%s: file %0d peer %0d read %h resp %0d, expected %h", what, file, peer, data, response,
+                    expected));
+  endtask
+
+  function automatic logic [56:0] cfg_word(input bit enable, input logic [3:0] period, input logic [11:0] offset,
+                                           input logic [1:0] comb, input logic [11:0] n_id,
+                                           input logic [7:0] threshold, input bit profile);
+    return {17'd0, profile, threshold, n_id, comb, offset, period, enable};
+  endfunction
+
+  function automatic logic [56:0] track_word(input logic [5:0] peer);
+    return {5'd0, 12'd0, 16'(16'h1000 + peer), 24'(24'h10000 * peer + 3)};
+  endfunction
+
+  // RE stream
+  task automatic send_symbol(input logic [11:0] occasion, input logic [2:0] index, input int beats,
+                             input int last_at);
+    bit fire;
+    @(negedge clk);
+    for (int beat = 0; beat < beats; beat++) begin
+      s_re_tvalid = 1'b1;
+      s_re_tdata = {occasion, 5'(index), 8'(beat), 103'(cycle)};
+      s_re_tlast = (beat == last_at);
+      s_re_tuser = {index, 4'd2, 5'd7, occasion};
+      do begin
+        fire = s_re_tready;
+        @(negedge clk);
+      end while (!fire);
+    end
+    s_re_tvalid = 1'b0;
+    s_re_tlast = 1'b0;
+    repeat (40) @(negedge clk);
+  endtask
+
+  task automatic send_occasion(input logic [11:0] occasion);
+    for (int index = 0; index < 8; index++) begin
+      send_symbol(occasion, 3'(index), BEATS_PER_SYMBOL, BEATS_PER_SYMBOL - 1);
+    end
+  endtask
+
+  // wait helpers
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] data;
+    logic [1:0] response;
+    do begin
+      axi_read(STATUS, data, response);
+      if (verbose) $display("  STATUS %h resp %0d at %0d", data, response, cycle);
+    end while (response != OKAY);
+    check(data[0] == 1'b1, "STATUS.ready after the clear");
+  endtask
+
+  task automatic wait_loaded(input logic [7:0] expected);
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    do begin
+      read_reg(STATUS, data);
+      tries++;
+    end while ((data[15:8] != expected) && (tries < 400));
+    check(data[15:8] == expected, $sformatf("lanes loaded 0x%02h, expected 0x%02h", data[15:8], expected));
+  endtask
+
+  task automatic wait_reports(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while ((reports.size() < count) && (waited < limit)) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(reports.size() == count, $sformatf("%0d reports, expected %0d", reports.size(), count));
+  endtask
+
+  task automatic reset_both();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    wait_cycles(8);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    wait_ready();
+  endtask
+
+  // find a report of a peer in the collected list
+  function automatic int find_report(input logic [5:0] peer, input logic [11:0] occasion);
+    for (int index = 0; index < reports.size(); index++) begin
+      if ((reports[index][5:0] == peer) && (reports[index][17:6] == occasion)) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic expect_processed(input logic [5:0] peer, input logic [11:0] occasion, input logic [7:0] threshold);
+    int index;
+    index = find_report(peer, occasion);
+    check(index >= 0, $sformatf("no report of peer %0d occasion %0d", peer, occasion));
+    if (index >= 0) begin
+      check(reports[index] == report_of(peer, occasion, threshold),
+            $sformatf("report of peer %0d: %h, expected %h", peer, reports[index], report_of(peer, occasion, threshold)));
+    end
+  endtask
+
+  task automatic expect_early(input logic [5:0] peer, input logic [11:0] occasion, input logic [1:0] status);
+    int index;
+    index = find_report(peer, occasion);
+    check(index >= 0, $sformatf("no report of peer %0d occasion %0d", peer, occasion));
+    if (index >= 0) begin
+      check(reports[index] == {status, 44'd0, occasion, peer},
+            $sformatf("report of peer %0d: %h, expected status %0d", peer, reports[index], status));
+    end
+  endtask
+
+  // configure peers 0 to count-1 due every occasion
+  task automatic configure_peers(input int count, input int profile_peer);
+    logic [1:0] response;
+    for (int peer = 0; peer < count; peer++) begin
+      write_context(1'b0, 6'(peer), cfg_word(1'b1, 4'd0, 12'd0, 2'(peer), 12'(100 + peer), 8'(16 + peer),
+                                             peer == profile_peer), response);
+      check(response == OKAY, "configuration write");
+      write_context(1'b1, 6'(peer), track_word(6'(peer)), response);
+      check(response == OKAY, "tracking write");
+    end
+  endtask
+
+  // profile window word n from the stand-in's entries
+  function automatic logic [31:0] profile_window(input logic [5:0] peer, input int n);
+    logic [31:0] word;
+    for (int half = 0; half < 2; half++) begin
+      logic [9:0] delay;
+      logic [9:0] location;
+      delay = 10'(2 * n + half);
+      location = {<<{delay}};
+      word[16 * half +: 16] = profile_entry(peer, {location[1:0], location[9:4]}, location[3:2]);
+    end
+    return word;
+  endfunction
+
+  //------------------------------------------------------------------
+  // tests
+  //------------------------------------------------------------------
+
+  task automatic test_arming();
+    logic [31:0] data;
+    logic [1:0] response;
+    $display("arming: zero words after reset");
+    for (int peer = 0; peer < 64; peer += 9) begin
+      context_expect(1'b0, 6'(peer), 57'd0, "ctx_cfg after reset");
+      context_expect(1'b1, 6'(peer), 57'd0, "ctx_track after reset");
+      read_expect(TABLE_WINDOW + 16'(8 * peer), 32'd0, "report table after reset");
+      read_expect(TABLE_WINDOW + 16'(8 * peer + 4), 32'd0, "report table after reset");
+    end
+    for (int n = 0; n < 512; n += 61) begin
+      read_expect(PROFILE_WINDOW + 16'(4 * n), 32'd0, "profile after reset");
+    end
+    read_expect(ID, 32'h5052_5331, "ID");
+
+    $display("arming: ten peers, eight lanes, occasion 100");
+    configure_peers(10, 3);
+    write_ok(IRQ_ENABLE, 32'h7F);
+    write_ok(CTRL, 32'd1);
+    write_ok(NEXT_OCCASION, 32'd100);
+    read_expect(NEXT_OCCASION, 32'h0001_0064, "armed for 100");
+    wait_loaded(8'hFF);
+    for (int peer = 0; peer < 8; peer++) begin
+      check(loaded_track[peer] == track_word(6'(peer)), $sformatf("tracking word loaded for peer %0d", peer));
+    end
+    send_occasion(12'd100);
+    wait_reports(10, 20000);
+    check(reports[0] == {STATUS_DROPPED, 44'd0, 12'd100, 6'd8}, "peer 8 dropped first");
+    check(reports[1] == {STATUS_DROPPED, 44'd0, 12'd100, 6'd9}, "peer 9 dropped second");
+    for (int peer = 0; peer < 8; peer++) begin
+      expect_processed(6'(peer), 12'd100, 8'(16 + peer));
+    end
+    wait_cycles(600);
+
+    $display("arming: table, write-backs, profile and counters");
+    for (int peer = 0; peer < 10; peer++) begin
+      logic [63:0] word;
+      word = reports[find_report(6'(peer), 12'd100)];
+      read_expect(TABLE_WINDOW + 16'(8 * peer), word[31:0], "report table low");
+      read_expect(TABLE_WINDOW + 16'(8 * peer + 4), word[63:32], "report table high");
+      context_expect(1'b1, 6'(peer), (peer < 8) ? writeback_of(track_word(6'(peer)), 12'd100) : track_word(6'(peer)),
+                     "write-back stored");
+    end
+    read_expect(PROFILE_STATUS, {4'd1, 2'd0, 1'b0, 1'b1, 6'd0, 12'd100, 6'd3}, "profile status");
+    for (int n = 0; n < 512; n += 7) begin
+      read_expect(PROFILE_WINDOW + 16'(4 * n), profile_window(6'd3, n), $sformatf("profile word %0d", n));
+    end
+    read_expect(DROP_COUNT, 32'd2, "DROP_COUNT");
+    read_expect(REPORT_COUNT, 32'd10, "REPORT_COUNT");
+    read_expect(MISMATCH_COUNT, 32'd0, "MISMATCH_COUNT");
+    read_expect(FORMAT_COUNT, 32'd0, "FORMAT_COUNT");
+    read_reg(IRQ_STATUS, data);
+    check(data == 32'h51, $sformatf("IRQ_STATUS 0x%02h, expected REPORT, DROPPED and PROFILE", data));
+    check(irq == 1'b1, "irq high");
+    write_ok(IRQ_STATUS, 32'h51);
+    read_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS cleared");
+    wait_cycles(4);
+    check(irq == 1'b0, "irq low after clearing");
+
+    $display("arming: peers 8 and 9 take lanes for occasion 101");
+    wait_loaded(8'hFF);
+    check(loaded_track[0] == writeback_of(track_word(6'd0), 12'd100), "peer 0 loaded its own write-back");
+    reports.delete();
+    send_occasion(12'd101);
+    wait_reports(10, 20000);
+    for (int peer = 0; peer < 10; peer++) begin
+      check(find_report(6'(peer), 12'd101) >= 0, $sformatf("peer %0d reported for 101", peer));
+    end
+  endtask
+
+  task automatic test_rearm();
+    logic [31:0] data;
+    $display("rearm: symbol 0 with a skipped number");
+    configure_peers(8, -1);
+    write_ok(CTRL, 32'd1);
+    write_ok(NEXT_OCCASION, 32'd100);
+    wait_loaded(8'hFF);
+    send_occasion(12'd101);
+    read_expect(MISMATCH_COUNT, 32'd1, "MISMATCH_COUNT");
+    read_expect(NEXT_OCCASION, 32'h0001_0066, "re-armed to 102");
+    check(reports.size() == 0, "nothing reported for 101");
+    wait_loaded(8'hFF);
+    send_occasion(12'd102);
+    wait_reports(8, 20000);
+    for (int peer = 0; peer < 8; peer++) begin
+      expect_processed(6'(peer), 12'd102, 8'(16 + peer));
+    end
+
+    $display("rearm: NEXT_OCCASION rewritten while armed");
+    wait_loaded(8'hFF);
+    read_expect(NEXT_OCCASION, 32'h0001_0067, "armed for 103");
+    write_ok(NEXT_OCCASION, 32'd200);
+    wait_loaded(8'hFF);
+    reports.delete();
+    send_occasion(12'd200);
+    wait_reports(8, 20000);
+    for (int peer = 0; peer < 8; peer++) begin
+      expect_processed(6'(peer), 12'd200, 8'(16 + peer));
+    end
+
+    $display("rearm: configuration reset while armed");
+    wait_loaded(8'hFF);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    repeat (3) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    read_expect(CTRL, 32'd0, "enable cleared by the configuration reset");
+    read_expect(NEXT_OCCASION, 32'h0001_00C9, "core keeps 201");
+    read_reg(STATUS, data);
+    check(data[15:8] == 8'h00, "lanes released");
+    write_ok(CTRL, 32'd1);
+    wait_loaded(8'hFF);
+    reports.delete();
+    send_occasion(12'd201);
+    wait_reports(8, 20000);
+    for (int peer = 0; peer < 8; peer++) begin
+      expect_processed(6'(peer), 12'd201, 8'(16 + peer));
+    end
+
+    $display("rearm: global enable falling while armed");
+    wait_loaded(8'hFF);
+    write_ok(CTRL, 32'd0);
+    wait_loaded(8'h00);
+    reports.delete();
+    send_occasion(12'd202);
+    wait_cycles(600);
+    check(reports.size() == 0, "no reports while disabled");
+    write_ok(CTRL, 32'd1);
+    wait_loaded(8'hFF);
+    send_occasion(12'd202);
+    wait_reports(8, 20000);
+  endtask
+
+  task automatic test_ecc();
+    logic [63:0] word;
+    logic [1:0] response;
+    logic [31:0] data;
+    $display("ecc: single error in a data bit");
+    configure_peers(8, -1);
+    write_ok(ECC_INJECT_LO, 32'h0000_0008);
+    write_context(1'b0, 6'd5, cfg_word(1'b1, 4'd0, 12'd0, 2'd1, 12'd105, 8'd21, 1'b0), response);
+    check(response == OKAY, "write with injection");
+    read_expect(ECC_INJECT_LO, 32'd0, "injection cleared by the write");
+    context_expect(1'b0, 6'd5, cfg_word(1'b1, 4'd0, 12'd0, 2'd1, 12'd105, 8'd21, 1'b0), "corrected read");
+    read_expect(ECC_SINGLE_COUNT, 32'd1, "one single error");
+    read_expect(ECC_LAST, 32'h0000_0005, "ECC_LAST peer 5 ctx_cfg");
+    context_expect(1'b0, 6'd5, cfg_word(1'b1, 4'd0, 12'd0, 2'd1, 12'd105, 8'd21, 1'b0), "read after correction");
+    read_expect(ECC_SINGLE_COUNT, 32'd1, "corrected word written back");
+
+    $display("ecc: single errors in a check bit and in the parity bit");
+    write_ok(ECC_INJECT_HI, 32'h0200_0000);
+    write_context(1'b1, 6'd6, track_word(6'd6), response);
+    context_expect(1'b1, 6'd6, track_word(6'd6), "check bit corrected");
+    write_ok(ECC_INJECT_HI, 32'h8000_0000);
+    write_context(1'b1, 6'd2, track_word(6'd2), response);
+    context_expect(1'b1, 6'd2, track_word(6'd2), "parity bit corrected");
+    read_expect(ECC_SINGLE_COUNT, 32'd3, "three single errors");
+    read_expect(ECC_LAST, 32'h0000_0102, "ECC_LAST peer 2 ctx_track");
+
+    $display("ecc: double error");
+    write_ok(ECC_INJECT_LO, 32'h0000_0003);
+    write_context(1'b1, 6'd7, track_word(6'd7), response);
+    read_context(1'b1, 6'd7, word, response);
+    check(response == SLVERR, "double error read gets SLVERR");
+    check(word[31:0] == (track_word(6'd7)[31:0] ^ 32'd3), "stored low bits returned");
+    read_expect(ECC_DOUBLE_COUNT, 32'd2, "two double errors, one per read");
+    read_expect(ECC_LAST, 32'h0000_0307, "ECC_LAST double in ctx_track peer 7");
+    read_reg(IRQ_STATUS, data);
+    check(data[1] & data[5], "ECC_DOUBLE and ECC_SINGLE causes");
+
+    $display("ecc: double error in a due peer's words gives a context error");
+    write_ok(ECC_INJECT_HI, 32'h0000_0300);
+    write_context(1'b0, 6'd4, cfg_word(1'b1, 4'd0, 12'd0, 2'd0, 12'd104, 8'd20, 1'b0), response);
+    write_ok(CTRL, 32'd1);
+    write_ok(NEXT_OCCASION, 32'd50);
+    wait_loaded(8'h3F);
+    send_occasion(12'd50);
+    wait_reports(8, 20000);
+    check(reports[0] == {STATUS_CONTEXT_ERROR, 44'd0, 12'd50, 6'd4}, "peer 4 context error first");
+    check(reports[1] == {STATUS_CONTEXT_ERROR, 44'd0, 12'd50, 6'd7}, "peer 7 context error second");
+    for (int peer = 0; peer < 8; peer++) begin
+      if ((peer != 4) && (peer != 7)) begin
+        expect_processed(6'(peer), 12'd50, (peer == 5) ? 8'd21 : 8'(16 + peer));
+      end
+    end
+
+    $display("ecc: scrub finds an error that no one reads");
+    write_ok(CTRL, 32'd0);
+    read_reg(ECC_SINGLE_COUNT, data);
+    write_ok(ECC_INJECT_LO, 32'h0001_0000);
+    write_context(1'b1, 6'd40, track_word(6'd40), response);
+    wait_cycles(64 * 4096 + 100);
+    read_expect(ECC_SINGLE_COUNT, data + 32'd1, "scrub corrected one error");
+    read_expect(ECC_LAST, 32'h0000_0128, "ECC_LAST from the scrub");
+    context_expect(1'b1, 6'd40, track_word(6'd40), "scrubbed word");
+    read_expect(ECC_SINGLE_COUNT, data + 32'd1, "no error left after the scrub");
+  endtask
+
+  task automatic test_race();
+    logic [1:0] response;
+    logic [56:0] old_word;
+    logic [56:0] new_word;
+    $display("race: correction against a software write to the same word");
+    for (int delay = 0; delay < 24; delay++) begin
+      old_word = cfg_word(1'b0, 4'd3, 12'd5, 2'd2, 12'(delay), 8'd9, 1'b0);
+      new_word = cfg_word(1'b0, 4'd4, 12'd6, 2'd3, 12'(700 + delay), 8'd10, 1'b1);
+      write_ok(ECC_INJECT_LO, 32'h0000_1000);
+      write_context(1'b0, 6'd5, old_word, response);
+      axi_write(CFG_WINDOW + 16'd40, new_word[31:0], 4'hF, response);
+      write_ok(NEXT_OCCASION, 32'(delay));
+      repeat (delay) @(negedge cfg_clk);
+      axi_write(CFG_WINDOW + 16'd44, {7'd0, new_word[56:32]}, 4'hF, response);
+      check(response == OKAY, "racing write");
+      wait_cycles(300);
+      context_expect(1'b0, 6'd5, new_word, $sformatf("new word stands at delay %0d", delay));
+    end
+    $display("race: %0d corrections cancelled", corrections_cancelled);
+    check(corrections_cancelled > 0, "some sweep hit the correction window");
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [1:0] response;
+    int okay_seen;
+    $display("resets: core reset alone in mid-traffic");
+    configure_peers(8, 2);
+    write_ok(IRQ_ENABLE, 32'h7F);
+    write_ok(ECC_INJECT_HI, 32'h0000_1234);
+    write_ok(CTRL, 32'd1);
+    write_ok(NEXT_OCCASION, 32'd300);
+    wait_loaded(8'hFF);
+    fork
+      send_occasion(12'd300);
+      begin
+        wait_cycles(700);
+        rst_n = 1'b0;
+        wait_cycles(2);
+        fork
+          begin
+            for (int index = 0; index < 300; index++) begin
+              @(negedge clk);
+              check(!s_re_tready && !m_rpt_tvalid, "stream ports idle during reset and clear");
+            end
+          end
+          begin
+            wait_cycles(5);
+            rst_n = 1'b1;
+          end
+        join_any
+      end
+    join_any
+    okay_seen = 0;
+    do begin
+      axi_read(STATUS, data, response);
+      check((response == OKAY) ? (data == 32'h1) : (data == 32'h0), "STATUS read during and after the clear");
+    end while (response != OKAY);
+    disable fork;
+    s_re_tvalid = 1'b0;
+    read_expect(CTRL, 32'd1, "configuration kept over a core reset");
+    read_expect(ECC_INJECT_HI, 32'h0000_1234, "injection kept over a core reset");
+    read_expect(NEXT_OCCASION, 32'd0, "core registers reset");
+    for (int peer = 0; peer < 8; peer++) begin
+      context_expect(1'b0, 6'(peer), 57'd0, "ctx_cfg cleared");
+    end
+    write_ok(ECC_INJECT_HI, 32'h0);
+
+    $display("resets: configuration reset alone with an occasion in flight");
+    reports.delete();
+    configure_peers(8, 2);
+    write_ok(CTRL, 32'd1);
+    write_ok(NEXT_OCCASION, 32'd400);
+    wait_loaded(8'hFF);
+    send_occasion(12'd400);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    repeat (2) @(negedge cfg_clk);
+    arvalid = 1'b1;
+    araddr = ID;
+    rready = 1'b1;
+    repeat (3) begin
+      @(negedge cfg_clk);
+      check(!arready && !awready && !wready && !irq, "AXI4-Lite idle during the configuration reset");
+    end
+    cfg_rst_n = 1'b1;
+    while (!arready) @(negedge cfg_clk);
+    @(negedge cfg_clk);
+    arvalid = 1'b0;
+    while (!rvalid) @(negedge cfg_clk);
+    check((rdata == 32'h5052_5331) && (rresp == OKAY), "read presented across the reset completes");
+    @(negedge cfg_clk);
+    rready = 1'b0;
+    wait_reports(8, 20000);
+    for (int peer = 0; peer < 8; peer++) begin
+      expect_processed(6'(peer), 12'd400, 8'(16 + peer));
+    end
+    read_expect(CTRL, 32'd0, "enable cleared");
+    read_expect(IRQ_ENABLE, 32'd0, "IRQ_ENABLE cleared");
+    read_expect(NEXT_OCCASION, 32'h0001_0191, "core still armed for 401");
+    wait_cycles(300);
+    read_reg(STATUS, data);
+    check(data[15:8] == 8'h00, "no lanes loaded while disabled");
+    read_expect(PROFILE_STATUS, {4'd1, 2'd0, 1'b0, 1'b1, 6'd0, 12'd400, 6'd2}, "profile of peer 2 landed");
+  endtask
+
+  task automatic test_backpressure();
+    logic [31:0] data;
+    logic [1:0] response;
+    $display("backpressure: report stream held while eight lanes return");
+    return_gaps = 1'b1;
+    configure_peers(10, 1);
+    for (int peer = 0; peer < 10; peer++) begin
+      write_context(1'b0, 6'(peer), cfg_word(1'b1, 4'd0, 12'd0, 2'(peer), 12'(100 + peer), 8'(16 + peer), 1'b1),
+                    response);
+    end
+    write_ok(CTRL, 32'd1);
+    write_ok(NEXT_OCCASION, 32'd600);
+    wait_loaded(8'hFF);
+    tready_mode = 2;
+    send_occasion(12'd600);
+    wait_cycles(20000);
+    check(reports.size() == 0, "nothing passes while tready is low");
+    check(m_rpt_tvalid == 1'b1, "a report waits");
+    check(ret_ready_low > 0, "engine 0 was held");
+    tready_mode = 1;
+    wait_reports(10, 40000);
+    for (int peer = 0; peer < 8; peer++) begin
+      expect_processed(6'(peer), 12'd600, 8'(16 + peer));
+    end
+    wait_cycles(2000);
+    check(reports.size() == 10, "no extra reports");
+    read_reg(PROFILE_STATUS, data);
+    check((data[31:28] == 4'd8) && (data[24] == 1'b1), "eight profiles completed");
+    read_expect(PROFILE_WINDOW + 16'd20, profile_window(6'(data[5:0]), 5), "last profile readable");
+    tready_mode = 0;
+    return_gaps = 1'b0;
+  endtask
+
+  task automatic test_period1();
+    logic [1:0] response;
+    logic [56:0] expected [8];
+    $display("period1: write-backs carried across back-to-back occasions");
+    return_delay = 40;
+    configure_peers(8, -1);
+    for (int peer = 0; peer < 8; peer++) begin
+      expected[peer] = track_word(6'(peer));
+    end
+    write_ok(CTRL, 32'd1);
+    write_ok(NEXT_OCCASION, 32'd900);
+    wait_loaded(8'hFF);
+    for (int occasion = 900; occasion < 903; occasion++) begin
+      send_occasion(12'(occasion));
+      wait_cycles(1200);
+      for (int peer = 0; peer < 8; peer++) begin
+        check(loaded_track[peer] == ((occasion == 900) ? track_word(6'(peer)) : expected[peer]),
+              $sformatf("peer %0d loaded the write-back for %0d", peer, occasion));
+        expected[peer] = writeback_of(expected[peer], 12'(occasion));
+      end
+    end
+    wait_reports(24, 20000);
+    for (int peer = 0; peer < 8; peer++) begin
+      context_expect(1'b1, 6'(peer), expected[peer], "chained write-backs");
+    end
+
+    $display("period1: software write to a draining peer");
+    return_delay = 3000;
+    wait_loaded(8'hFF);
+    reports.delete();
+    send_occasion(12'd903);
+    write_context(1'b1, 6'd3, track_word(6'd33), response);
+    check(response == SLVERR, "write to a running peer refused");
+    write_context(1'b1, 6'd20, track_word(6'd20), response);
+    check(response == OKAY, "write to an idle peer stored");
+    send_occasion(12'd904);
+    wait_reports(16, 20000);
+    for (int peer = 0; peer < 8; peer++) begin
+      expect_early(6'(peer), 12'd904, STATUS_DROPPED);
+      expect_processed(6'(peer), 12'd903, 8'(16 + peer));
+    end
+    context_expect(1'b1, 6'd3, writeback_of(expected[3], 12'd903), "refused write left the write-back");
+    return_delay = 200;
+  endtask
+
+  task automatic test_format();
+    $display("format: wrong lengths and indices");
+    write_ok(IRQ_ENABLE, 32'h04);
+    send_symbol(12'd5, 3'd0, 153, 152);
+    send_symbol(12'd5, 3'd1, 100, 99);
+    send_symbol(12'd5, 3'd3, 153, 152);
+    send_symbol(12'd5, 3'd4, 160, 159);
+    send_symbol(12'd5, 3'd5, 153, 152);
+    read_expect(FORMAT_COUNT, 32'd3, "three format errors");
+    check(irq == 1'b1, "FORMAT raises irq");
+  endtask
+
+  initial begin
+    string name;
+    if (!$value$plusargs("test=%s", name)) begin
+      name = "arming";
+    end
+    $display("top unit test %s", name);
+    reset_both();
+    case (name)
+      "arming": test_arming();
+      "rearm": test_rearm();
+      "ecc": test_ecc();
+      "race": test_race();
+      "resets": test_resets();
+      "backpressure": test_backpressure();
+      "period1": test_period1();
+      "format": test_format();
+      default: check(1'b0, {"unknown test ", name});
+    endcase
+    $display("%0d passed, %0d failed", checks - errors, errors);
+    if (errors == 0) begin
+      $display("TEST PASS %s", name);
+    end else begin
+      $display("TEST FAIL %s", name);
+    end
+    $finish;
+  end
+
+  // stop a hung test
+  longint timeout_ns = 20_000_000;
+  initial begin
+    void'($value$plusargs("timeout_ns=%d", timeout_ns));
+    #(timeout_ns * 1ns);
+    $display("  state at timeout: phase %0d step %0d armed %0d enabled %0d tready %0d ready %0d lanes %b/%b",
+             dut.u_assigner.phase, dut.u_assigner.step, dut.u_assigner.armed, dut.u_assigner.enabled,
+             s_re_tready, dut.ready, dut.lanes_loaded, dut.lanes_busy);
+    $display("  csr: state %0d aw %0d w %0d ar %0d awready %0d wready %0d bvalid %0d request %0d ack %0d core state %0d",
+             dut.u_csr.state, dut.u_csr.aw_held, dut.u_csr.w_held, dut.u_csr.ar_held, awready, wready, bvalid,
+             dut.u_csr.request, dut.u_csr.core_ack, dut.u_csr_core.state);
+    $display("TEST FAIL timeout");
+    $finish;
+  end
+
+endmodule
