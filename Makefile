@@ -1,0 +1,168 @@
+# Pilica-PRS implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+THREADS ?= 8
+PYTHON ?= python3
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# ASAP7 views, slow corner
+LEF_DIR := $(PLATFORM_DIR)/lef
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+LVT_LIBS := $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
+# Flops and clock gates stay LVT, so the SLVT sequential library is not read
+SLVT_LIBS := $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
+SLOW_LIBS := $(LVT_LIBS) $(SLVT_LIBS)
+# Flops without a scan twin, latches, scan flops and the platform's small cells
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* DHL* DLL*
+
+# Design
+ENGINE := prs_engine
+TOP := pilica_prs
+LEVELS := $(ENGINE) $(TOP)
+# The RTL lists are the designs' own, as sign-off reads them
+rtl_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+RTL_prs_engine := $(call rtl_list,designs/prs_engine.json)
+RTL_pilica_prs := $(call rtl_list,design.json)
+SDC_prs_engine := constraints/prs_engine/func.sdc
+SDC_pilica_prs := constraints/pilica_prs/func.sdc
+MACROS_prs_engine := fakeram_256x128
+MACROS_pilica_prs := fakeregfile_64x64 fakeram_256x64
+BLOCKS_pilica_prs := $(ENGINE)
+
+# Views of each level
+level_lefs = $(TECH_LEF) $(CELL_LEFS) $(foreach m,$(MACROS_$(1)),$(LEF_DIR)/$(m).lef) \
+             $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/$(b).lef)
+macro_libs = $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib) \
+             $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/$(b)_ss.lib)
+level_libs = $(SLOW_LIBS) $(call macro_libs,$(1))
+
+include tools/tools.mk
+
+# Environment of a layout stage
+layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+             SDC=$(SDC_$(1)) DONT_USE='$(DONT_USE)' FLOW_HOOKS=$(FLOW_HOOKS) \
+             LEF_FILES='$(call level_lefs,$(1))' LIB_FILES='$(call level_libs,$(1))'
+odb_python = $(call layout_env,$(1)) $(OPENROAD) -python -no_splash -exit
+# Run a step, keep its log and show its end on failure
+logged = $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+stamp = @mkdir -p $(@D)/logs && $(PYTHON) flow/stamp.py $@
+
+FLOW_PY := flow/design_data.py flow/layout_db.py
+OPENROAD ?= openroad
+
+.PHONY: FORCE all clean ci-flow \
+        synth-engine floorplan-engine place-engine views-engine equivalence-engine picture-engine \
+        synth-top floorplan-top place-top equivalence-top picture-top
+
+all: place-engine equivalence-engine picture-engine place-top equivalence-top picture-top
+
+# Engine through placement and its equivalence check
+ci-flow: place-engine equivalence-engine
+
+synth-engine: $(BUILD)/$(ENGINE)/1_synth.v
+floorplan-engine: $(BUILD)/$(ENGINE)/2_floorplan.def
+place-engine: $(BUILD)/$(ENGINE)/3_place.def
+views-engine: $(BUILD)/$(ENGINE)/$(ENGINE).lef
+equivalence-engine: $(BUILD)/$(ENGINE)/4_equivalence.ok
+picture-engine: $(BUILD)/$(ENGINE)/3_place.png
+synth-top: $(BUILD)/$(TOP)/1_synth.v
+floorplan-top: $(BUILD)/$(TOP)/2_floorplan.def
+place-top: $(BUILD)/$(TOP)/3_place.def
+equivalence-top: $(BUILD)/$(TOP)/4_equivalence.ok
+picture-top: $(BUILD)/$(TOP)/3_place.png
+
+# Synthesis
+$(BUILD)/%/1_synth.key: FORCE
+	$(stamp) $(RTL_$*) $(SDC_$*) $(SYNTH_SCRIPT) $(call macro_libs,$*) \
+	  --word "$(TOOL_VERSIONS)" --word "$(SLOW_LIBS)" --word "$(DONT_USE)"
+$(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.key
+	@echo "synthesis of $*"
+	@$(call logged,$*,$(call synthesize,$*),1_synth)
+	@grep -h "cells\$$" $(BUILD)/$*/1_synth.stat | head -1
+
+# Floorplan: outline, macros, guides, taps, grid, pins, then scan flops
+$(BUILD)/%/2_floorplan.key: $(BUILD)/%/1_synth.v FORCE
+	$(stamp) $(BUILD)/$*/1_synth.v flow/$*.json flow/$*_grid.tcl flow/floorplan.py flow/pins.py \
+	  flow/floorplan.tcl flow/common.tcl flow/scan_swap.py $(FLOW_PY) $(SDC_$*) \
+	  $(call level_lefs,$*) $(wildcard $(FLOW_HOOKS)/floorplan.tcl) --word "$(TOOL_VERSIONS)"
+$(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.key
+	@echo "floorplan of $*"
+	@$(PYTHON) flow/floorplan.py --settings flow/$*.json --netlist $(BUILD)/$*/1_synth.v \
+	  --lef $(call level_lefs,$*) --tcl $(BUILD)/$*/2_floorplan.plan.tcl \
+	  --json $(BUILD)/$*/2_floorplan.plan.json
+	@$(PYTHON) flow/pins.py --settings flow/$*.json --plan $(BUILD)/$*/2_floorplan.plan.json \
+	  --netlist $(BUILD)/$*/1_synth.v --tcl $(BUILD)/$*/2_floorplan.pins.tcl
+	@$(call logged,$*,$(call layout_env,$*) $(LAYOUT) flow/floorplan.tcl,2_1_floorplan)
+	@$(call logged,$*,$(call odb_python,$*) flow/scan_swap.py --lef $(call level_lefs,$*) \
+	  --def $(BUILD)/$*/2_1_floorplan.def --out $@ --enable test_scan_en,2_2_scan_swap)
+	@tail -1 $(BUILD)/$*/logs/2_2_scan_swap.log
+
+# Global placement
+$(BUILD)/%/3_1_gplace.key: $(BUILD)/%/2_floorplan.def FORCE
+	$(stamp) $(BUILD)/$*/2_floorplan.def flow/global_place.tcl flow/common.tcl $(SDC_$*) \
+	  $(wildcard $(FLOW_HOOKS)/global_place.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)"
+$(BUILD)/%/3_1_gplace.def: $(BUILD)/%/3_1_gplace.key
+	@echo "global placement of $*"
+	@$(call logged,$*,$(call layout_env,$*) $(LAYOUT) flow/global_place.tcl,3_1_gplace)
+
+# Scan chains by location, then placement with repair and detailed placement
+$(BUILD)/%/3_place.key: $(BUILD)/%/3_1_gplace.def FORCE
+	$(stamp) $(BUILD)/$*/3_1_gplace.def flow/$*.json flow/scan_stitch.py flow/place.tcl \
+	  flow/common.tcl $(FLOW_PY) $(SDC_$*) $(wildcard $(FLOW_HOOKS)/place.tcl) \
+	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)"
+$(BUILD)/%/3_place.def: $(BUILD)/%/3_place.key
+	@echo "scan stitch and placement of $*"
+	@$(call logged,$*,$(call odb_python,$*) flow/scan_stitch.py --lef $(call level_lefs,$*) \
+	  --settings flow/$*.json --def $(BUILD)/$*/3_1_gplace.def --out $(BUILD)/$*/3_2_stitch.def \
+	  --chains $(BUILD)/$*/scan_chains.json,3_2_scan_stitch)
+	@tail -1 $(BUILD)/$*/logs/3_2_scan_stitch.log
+	@$(call logged,$*,$(call layout_env,$*) $(LAYOUT) flow/place.tcl,3_3_place)
+	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/3_3_place.log
+	@grep -h "^placed" $(BUILD)/$*/logs/3_3_place.log
+
+# Timing view and abstract of the placed engine for the top
+$(BUILD)/%/views.key: $(BUILD)/%/3_place.def FORCE
+	$(stamp) $(BUILD)/$*/3_place.def flow/views.tcl flow/common.tcl $(SDC_$*) --word "$(TOOL_VERSIONS)"
+$(BUILD)/%.lef $(BUILD)/%_ss.lib: $(BUILD)/$$(*D)/views.key
+	@echo "views of $(*D)"
+	@$(call logged,$(*D),$(call layout_env,$(*D)) $(LAYOUT) flow/views.tcl,3_4_views)
+
+# Equivalence of the placed netlist with the RTL
+$(BUILD)/%/4_equivalence.key: $(BUILD)/%/3_place.def FORCE
+	$(stamp) $(BUILD)/$*/3_place.v $(RTL_$*) $(EQUIVALENCE_FILES) $(call macro_libs,$*) \
+	  --word "$(TOOL_VERSIONS)"
+$(BUILD)/%/4_equivalence.ok: $(BUILD)/%/4_equivalence.key
+	@echo "equivalence of $* after placement"
+	@$(call equivalence,$*)
+
+# Picture of the placed level
+$(BUILD)/%/picture.key: $(BUILD)/%/3_place.def FORCE
+	$(stamp) $(BUILD)/$*/3_place.def flow/picture.tcl
+$(BUILD)/%/3_place.png: $(BUILD)/%/picture.key
+	@$(call logged,$*,$(call layout_env,$*) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl,3_5_picture)
+	@echo "picture of $* in $@"
+
+# The top synthesizes against the placed engine's view and places its abstract
+$(BUILD)/$(TOP)/1_synth.key: $(BUILD)/$(ENGINE)/$(ENGINE)_ss.lib
+$(BUILD)/$(TOP)/2_floorplan.key: $(BUILD)/$(ENGINE)/$(ENGINE).lef
+
+.SECONDARY:
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -1,0 +1,112 @@
+# Shared set-up of the layout stages
+
+set flow_dir [file dirname [file normalize [info script]]]
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+file mkdir $build/reports
+
+# Read the technology, the cells and the macros
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+# Run a stage's hook, if the tools provide one
+proc run_hook {stage} {
+  if {![info exists ::env(FLOW_HOOKS)]} {
+    return
+  }
+  set hook $::env(FLOW_HOOKS)/$stage.tcl
+  if {[file exists $hook]} {
+    uplevel #0 [list source $hook]
+  }
+}
+
+# Read the functional constraints and the wire values
+proc read_constraints {} {
+  read_sdc $::env(SDC)
+  source $::platform/setRC.tcl
+  set_dont_use $::env(DONT_USE)
+}
+
+# Tie every supply pin to its net
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# Read a stage's layout from its DEF, with the plan's settings
+proc read_stage {name} {
+  read_def $::build/$name.def
+  connect_supplies
+  read_constraints
+  uplevel #0 [list source $::build/2_floorplan.plan.tcl]
+  set_routing_layers -signal [join $::plan_signal_layers -] -clock [join $::plan_clock_layers -]
+}
+
+# Write a stage's layout as DEF and database
+proc write_stage {name} {
+  write_def $::build/$name.def
+  write_db $::build/$name.odb
+}
+
+# Stop on unconnected supply pins
+proc check_supplies {args} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are unconnected"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net {*}$args
+  }
+}
+
+# Stop on macros that overlap, leave the core or miss the grid
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name leaves the core"
+    }
+    if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
+      error "macro $name is off the manufacturing grid"
+    }
+    foreach other $boxes {
+      lassign $other other_name other_box
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "macros $name and $other_name overlap"
+      }
+    }
+    lappend boxes [list $name $box]
+  }
+  puts "macros: [llength $boxes] placed legally"
+}

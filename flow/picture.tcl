@@ -1,0 +1,13 @@
+# Picture of a placed level
+
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(BUILD_DIR)/3_place.def
+
+# Show cells and macros under the upper straps, without the rails
+set options {}
+foreach layer {M1 M2 M3 M4} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution 0.08 {*}$options $::env(BUILD_DIR)/3_place.png

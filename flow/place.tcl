@@ -1,0 +1,88 @@
+# Placement stage: repair and detailed placement after the scan stitch
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage 3_2_stitch
+run_hook place
+
+# Repair slew, capacitance and fanout, then timing, on placed wires
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Stop on an endpoint without a setup bound
+# An endpoint whose hold check alone is cut, as at an asynchronous input
+# bounded by set_max_delay, still counts as constrained.
+set reports $build/reports
+check_setup -verbose > $reports/3_place_check_setup.rpt
+check_setup -unconstrained_endpoints -verbose > $reports/3_place_unconstrained.rpt
+set stream [open $reports/3_place_unconstrained.rpt]
+set unbound {}
+foreach line [split [read $stream] "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  set ends [find_timing_paths -to $pin -path_delay max -unconstrained]
+  if {[llength $ends] == 0 || [[lindex $ends 0] is_unconstrained]} {
+    lappend unbound $name
+  }
+}
+close $stream
+if {[llength $unbound] > 0} {
+  error "[llength $unbound] unconstrained endpoints, such as [lindex $unbound 0]"
+}
+check_macros
+check_supplies
+
+# Report timing with ideal clocks, overall and by unit
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
+  -digits 1 > $reports/3_place_timing.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/3_place_timing.rpt
+set table [open $reports/3_place_units.rpt w]
+puts $table [format "%-10s %7s %9s  %-60s %s" unit cells "slack/ps" endpoint startpoint]
+close [open $reports/3_place_unit_paths.rpt w]
+foreach {unit prefix} $plan_units {
+  set cells [get_cells -quiet "${prefix}*"]
+  if {[llength $cells] == 0} {
+    continue
+  }
+  set ends [get_pins -quiet -of_objects $cells -filter "direction == input"]
+  set path [lindex [find_timing_paths -to $ends -path_delay max -group_path_count 1] 0]
+  if {$path eq ""} {
+    continue
+  }
+  puts $table [format "%-10s %7d %9.1f  %-60s %s" $unit [llength $cells] \
+    [expr {[$path slack] * 1e12}] [get_full_name [$path endpoint]] \
+    [get_full_name [$path startpoint]]]
+  report_checks -path_delay max -to $ends -group_path_count 1 -fields {fanout cap slew} \
+    -digits 1 >> $reports/3_place_unit_paths.rpt
+}
+close $table
+run_hook place_reports
+
+# Write the layout, its netlist and its constraints
+write_stage 3_place
+write_verilog -remove_cells [list $plan_tap_master] $build/3_place.v
+write_sdc $build/3_place.sdc
+
+# Summarize
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+set area 0.0
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore] && ![$master isEndCap]} {
+    incr count
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+}
+puts [format "placed %s: %d cells, %.1f um2, WNS %.1f ps, TNS %.1f ps (ideal clocks, SS)" \
+  $level $count $area $wns $tns]
