@@ -612,6 +612,7 @@ module top_tb;
     logic [56:0] old_word;
     logic [56:0] new_word;
     $display("race: correction against a software write to the same word");
+    write_ok(CTRL, 32'd1);
     for (int delay = 0; delay < 24; delay++) begin
       old_word = cfg_word(1'b0, 4'd3, 12'd5, 2'd2, 12'(delay), 8'd9, 1'b0);
       new_word = cfg_word(1'b0, 4'd4, 12'd6, 2'd3, 12'(700 + delay), 8'd10, 1'b1);
@@ -642,31 +643,32 @@ module top_tb;
     wait_loaded(8'hFF);
     fork
       send_occasion(12'd300);
-      begin
-        wait_cycles(700);
-        rst_n = 1'b0;
-        wait_cycles(2);
-        fork
-          begin
-            for (int index = 0; index < 300; index++) begin
-              @(negedge clk);
-              check(!s_re_tready && !m_rpt_tvalid, "stream ports idle during reset and clear");
-            end
-          end
-          begin
-            wait_cycles(5);
-            rst_n = 1'b1;
-          end
-        join_any
-      end
+      wait_cycles(700);
     join_any
-    okay_seen = 0;
-    do begin
-      axi_read(STATUS, data, response);
-      check((response == OKAY) ? (data == 32'h1) : (data == 32'h0), "STATUS read during and after the clear");
-    end while (response != OKAY);
     disable fork;
     s_re_tvalid = 1'b0;
+    rst_n = 1'b0;
+    fork
+      begin
+        int idle_cycles;
+        wait_cycles(3);
+        idle_cycles = 0;
+        while (!s_re_tready) begin
+          check(!m_rpt_tvalid, "no report offered during reset and clear");
+          idle_cycles++;
+          @(negedge clk);
+        end
+        check(idle_cycles > 256, $sformatf("s_re_tready low for %0d cycles over reset and clear", idle_cycles));
+      end
+      begin
+        wait_cycles(5);
+        rst_n = 1'b1;
+        do begin
+          axi_read(STATUS, data, response);
+          check((response == OKAY) ? (data == 32'h1) : (data == 32'h0), "STATUS read during and after the clear");
+        end while (response != OKAY);
+      end
+    join
     read_expect(CTRL, 32'd1, "configuration kept over a core reset");
     read_expect(ECC_INJECT_HI, 32'h0000_1234, "injection kept over a core reset");
     read_expect(NEXT_OCCASION, 32'd0, "core registers reset");
@@ -762,9 +764,9 @@ module top_tb;
       send_occasion(12'(occasion));
       wait_cycles(1200);
       for (int peer = 0; peer < 8; peer++) begin
-        check(loaded_track[peer] == ((occasion == 900) ? track_word(6'(peer)) : expected[peer]),
-              $sformatf("peer %0d loaded the write-back for %0d", peer, occasion));
         expected[peer] = writeback_of(expected[peer], 12'(occasion));
+        check(loaded_track[peer] == expected[peer],
+              $sformatf("peer %0d loaded the write-back of %0d", peer, occasion));
       end
     end
     wait_reports(24, 20000);
