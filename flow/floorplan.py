@@ -28,8 +28,10 @@ def cell_areas(instances, sizes, blocks):
     for name, master in instances:
         if master not in sizes:
             sys.exit(f"floorplan: no LEF size for {master} ({name})")
+        if master in blocks:
+            continue
         width, height = sizes[master]
-        if master in blocks or height > 1.0:
+        if height > 1.0:
             macros += width * height
             continue
         cells += 1
@@ -113,6 +115,36 @@ def engine_plan(settings, instances, sizes):
     }
 
 
+def solve_outline(settings, area, block_width, block_height):
+    """Find the engine height that makes the die exactly its aspect ratio."""
+    margin = settings["margin"]
+    block = settings["blocks"]
+    strips = settings["strips"]["north"] + settings["strips"]["south"]
+    inner = block["margin"]
+    block_core = (block_width - 2 * inner) * (block_height - 2 * inner)
+    needed = (area["cell_area_scan"] + area["macro_area"]) / settings["zone_utilization"]
+
+    def excess(height):
+        die_height = 2 * margin + strips + height
+        engine_width = block_core / (height - 2 * inner) + 2 * inner
+        zone = needed / (die_height - 2 * margin)
+        used = 2 * margin + zone + block["count"] * engine_width + (block["count"] - 1) * block["channel"]
+        return settings["aspect"] * die_height - used, engine_width, zone
+
+    low, high = 40.0, 400.0
+    for _ in range(60):
+        middle = (low + high) / 2
+        if excess(middle)[0] < 0:
+            low = middle
+        else:
+            high = middle
+    _, engine_width, zone = excess(high)
+    die_height = 2 * margin + strips + high
+    return {"engine_height": round(high, 2), "engine_width": round(engine_width, 2),
+            "zone_width": round(zone, 2), "die_height": round(die_height, 2),
+            "die_width": round(settings["aspect"] * die_height, 2)}
+
+
 def top_plan(settings, instances, sizes):
     grid_x = settings["grid"]["x"]
     row = settings["site"]["height"]
@@ -145,6 +177,11 @@ def top_plan(settings, instances, sizes):
 
     # West zone between the core's west edge and the first channel
     zone = [core[0], core[1], round(blocks[0]["x"] - channel, 4), core[3]]
+    solve = solve_outline(settings, area, block_width, block_height)
+    if zone[2] - zone[0] < solve["zone_width"]:
+        sys.exit(f"floorplan: the west zone is {zone[2] - zone[0]:.1f} um wide, the top needs "
+                 f"{solve['zone_width']} um; at this engine area the {settings['aspect']}:1 die "
+                 f"wants engines {solve['engine_height']} um tall: {solve}")
 
     # Memories in columns at the zone's east side, pins facing west into the logic
     halo = settings["macro_halo"]
@@ -169,19 +206,26 @@ def top_plan(settings, instances, sizes):
             bottom = snap_up(bottom + macro_height + halo, settings["grid"]["y"])
         right = left - 2 * halo
 
-    # Channels between engines carry wires only
+    # Channels carry wires only: the halos that cut the rows around the engines cover them
+    if channel > 2 * settings["macro_halo"]:
+        sys.exit(f"floorplan: channels of {channel} um are wider than two halos")
     blockages = []
-    for west, east_block in zip(blocks, blocks[1:]):
-        blockages.append([round(west["x"] + west["width"], 4), blocks[0]["y"],
-                          east_block["x"], round(blocks[0]["y"] + block_height, 4)])
-    blockages.append([zone[2], blocks[0]["y"], blocks[0]["x"],
-                      round(blocks[0]["y"] + block_height, 4)])
 
-    # Room left for the top's own cells
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    block_area = len(blocks) * (block_width + channel) * block_height
-    free_area = core_area - block_area
+    # Supply bumps, each net on its own square pitch, the nets a half pitch apart in x
+    pitch = settings["supply"]["bump_pitch"]
+    rows = max(1, int(height // pitch))
+    ys = [round(height / 2 + pitch * (row - (rows - 1) / 2), 3) for row in range(rows)]
+    bumps = []
+    for net, first in (("VDD", pitch / 2), ("VSS", pitch)):
+        x = first
+        while x <= core[2] - 1.0:
+            bumps.extend({"net": net, "x": round(x, 3), "y": y} for y in ys)
+            x += pitch
+
+    # Room left for the top's own cells: the zone and the strips
     zone_area = (zone[2] - zone[0]) * (zone[3] - zone[1])
+    strip_area = (core[2] - zone[2]) * (settings["strips"]["north"] + settings["strips"]["south"])
+    free_area = zone_area + strip_area
 
     return {
         "design": settings["design"],
@@ -193,11 +237,13 @@ def top_plan(settings, instances, sizes):
         "zone_utilization": round((area["cell_area_scan"] + area["macro_area"]) / zone_area, 4),
         "utilization": round((area["cell_area_scan"] + area["macro_area"]) / free_area, 4),
         "channel": round(blocks[1]["x"] - blocks[0]["x"] - block_width, 4),
+        "solve": solve,
         "macros": macros,
         "blocks": blocks,
         "guides": [],
         "halo": halo,
         "blockages": blockages,
+        "bumps": bumps,
     }
 
 
@@ -228,6 +274,8 @@ def write_tcl(plan, settings, path):
     lines.append(f"set plan_tap_master {settings['taps']['master']}")
     lines.append(f"set plan_tap_distance {settings['taps']['distance']}")
     lines.append(f"set plan_density {settings['placement']['density']}")
+    if "bump_pitch" in settings["supply"]:
+        lines.append(f"set plan_bump_pitch {settings['supply']['bump_pitch']}")
     lines.append("set plan_units {")
     for unit, prefix in settings.get("units", {}).items():
         lines.append(f"  {unit} {{{prefix}}}")
@@ -271,6 +319,7 @@ def main():
         print(f"floorplan: west zone {plan['zone']}, {100 * plan['zone_utilization']:.1f}% "
               f"if all top cells stood there, channel {plan['channel']} um, "
               f"aspect {plan['aspect']}")
+        print(f"floorplan: for this engine area the aspect ratio is met exactly with {plan['solve']}")
 
 
 if __name__ == "__main__":

@@ -5,9 +5,9 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(BUILD_DIR)/3_place.def
 
-# Show cells and macros under the upper straps, without the rails
+# Show the cells, macros and pins without the wires and straps
 set options {}
-foreach layer {M1 M2 M3 M4} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad} {
   lappend options -display_option [list Layers/$layer false]
 }
 save_image -resolution 0.08 {*}$options $::env(BUILD_DIR)/3_place.png
