@@ -54,11 +54,11 @@ def main():
     args = parser.parse_args()
 
     # Work in the real folder, with the inputs one folder below
-    work = os.path.join(os.path.realpath(args.build), "eqcheck")
+    work = os.path.join(os.path.realpath(args.build), "equivalence")
     inputs = os.path.join(work, "in")
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(inputs)
-    ok = os.path.join(os.path.realpath(args.build), "4_eqcheck.ok")
+    ok = os.path.join(os.path.realpath(args.build), "4_equivalence.ok")
     if os.path.exists(ok):
         os.remove(ok)
     rtl = [os.path.realpath(path) for path in args.rtl]
