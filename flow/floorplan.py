@@ -24,7 +24,7 @@ def scan_twin(master):
 def cell_areas(instances, sizes, blocks):
     """Sum the cell area as synthesized and with every flop as its scan twin."""
     plain = scan = macros = 0.0
-    flops = cells = 0
+    flops = cells = slvt = 0
     for name, master in instances:
         if master not in sizes:
             sys.exit(f"floorplan: no LEF size for {master} ({name})")
@@ -35,13 +35,15 @@ def cell_areas(instances, sizes, blocks):
             macros += width * height
             continue
         cells += 1
+        slvt += master.endswith("_SL")
         plain += width * height
         twin = scan_twin(master)
         if twin:
             flops += 1
             width, height = sizes[twin]
         scan += width * height
-    return {"cells": cells, "flops": flops, "cell_area": round(plain, 1),
+    return {"cells": cells, "flops": flops, "slvt_share": round(slvt / max(cells, 1), 4),
+            "cell_area": round(plain, 1),
             "cell_area_scan": round(scan, 1), "macro_area": round(macros, 1)}
 
 
@@ -164,13 +166,13 @@ def top_plan(settings, instances, sizes):
                    key=lambda name: [int(part) for part in re.findall(r"\d+", name)])
     if len(names) != block["count"]:
         sys.exit(f"floorplan: {len(names)} instances of {block['master']}, not {block['count']}")
-    channel = block["channel"]
-    pitch = block_width + channel
+    pitch = snap_up(block_width + block["channel"], block["x_step"])
+    channel = round(pitch - block_width, 4)
     y = snap(core[1] + strips["south"], row)
     east = snap_down(core[2] - block_width, block["x_step"])
     blocks = []
     for index, name in enumerate(names):
-        x = snap_down(east - (len(names) - 1 - index) * pitch, block["x_step"])
+        x = round(east - (len(names) - 1 - index) * pitch, 4)
         blocks.append({"name": f"engine_{index}", "instance": name, "master": block["master"],
                        "x": x, "y": y, "orientation": "R0",
                        "width": block_width, "height": block_height})
@@ -312,6 +314,7 @@ def main():
     print(f"floorplan: {plan['design']} die {die[2]:.3f} x {die[3]:.3f} um, "
           f"{area['cells']} cells ({area['flops']} flops), cell area {area['cell_area']} um2, "
           f"{area['cell_area_scan']} um2 with scan flops, macros {area['macro_area']} um2, "
+          f"SLVT {100 * area['slvt_share']:.1f}% of cells, "
           f"utilization {100 * plan['utilization']:.1f}%")
     for guide in plan["guides"]:
         print(f"floorplan: guide {guide['name']} {guide['box']} holds {guide['members']} cells")

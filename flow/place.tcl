@@ -77,12 +77,20 @@ set wns [worst_slack -max]
 set tns [total_negative_slack -max]
 set area 0.0
 set count 0
+set slvt 0
+set occupied 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isCore] && ![$master isEndCap]} {
+  set occupied [expr {$occupied + [$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isCore] && ![$master isEndCap] && [$master getName] ne $plan_tap_master} {
     incr count
     set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
   }
 }
-puts [format "placed %s: %d cells, %.1f um2, WNS %.1f ps, TNS %.1f ps (ideal clocks, SS)" \
-  $level $count $area $wns $tns]
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+puts [format "placed %s: %d cells, %.1f um2, utilization %.1f%%, SLVT %.1f%%, WNS %.1f ps, TNS %.1f ps (ideal clocks, SS)" \
+  $level $count $area [expr {100.0 * $occupied / $core_area}] [expr {100.0 * $slvt / $count}] $wns $tns]
