@@ -53,6 +53,8 @@ def read_liberty(paths, wanted=None):
     """Read cells from Liberty files; with wanted, keep only those cells."""
     cells = {}
     for path in paths:
+        if wanted is not None and set(wanted) <= set(cells):
+            break
         opener = gzip.open if path.endswith(".gz") else open
         with opener(path, "rt") as stream:
             depth = 0
