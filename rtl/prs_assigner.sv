@@ -123,7 +123,12 @@ module prs_assigner
   logic [11:0] period_mask;
   logic [3:0]  period;
   logic        stale_now;
-  logic        stale_next_peer;
+  logic [1:0]  store_seen;
+  logic [5:0]  store_seen_cfg;
+  logic [5:0]  store_seen_track;
+  logic [5:0]  report_peer_held;
+  logic        report_any;
+  logic        report_hold;
   logic        peer_loaded;
   logic        peer_running;
   logic        lane_available;
@@ -170,13 +175,26 @@ module prs_assigner
   assign period_mask = ~(12'hFFF << period);
   assign due = context_cfg_data[0] & ((scan_occasion & period_mask) == context_cfg_data[16:5]);
 
-  // notice stores that overtook the scan's reads
+  // Notice stores that overtook the scan's reads. Stores are seen one cycle
+  // late, so a store in the cycle of a load decision cancels the tracking beat.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_seen <= 2'b00;
+    end else begin
+      store_seen <= store_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_seen_cfg <= store_peer_cfg;
+    store_seen_track <= store_peer_track;
+  end
+
   function automatic logic store_hits(input logic [5:0] peer);
-    return (store_fire[0] & (store_peer_cfg == peer)) | (store_fire[1] & (store_peer_track == peer));
+    return (store_seen[0] & (store_seen_cfg == peer)) | (store_seen[1] & (store_seen_track == peer));
   endfunction
 
   assign stale_now = stale | store_hits(scan_peer);
-  assign stale_next_peer = store_hits(scan_peer + 6'd1);
   assign last_peer = (scan_peer == 6'd63);
 
   // find the peer among the lanes and the lowest free lane
@@ -203,7 +221,7 @@ module prs_assigner
     end
   end
 
-  // pick the lowest peer left to report
+  // pick the lowest peer left to report, one cycle ahead
   assign report_vector = pending | context_error;
 
   always_comb begin
@@ -215,11 +233,23 @@ module prs_assigner
     end
   end
 
-  assign report_valid = (phase == PHASE_REPORT) & (report_vector != '0);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      report_peer_held <= 6'd0;
+      report_any <= 1'b0;
+      report_hold <= 1'b1;
+    end else begin
+      report_peer_held <= report_peer;
+      report_any <= (report_vector != '0);
+      report_hold <= (phase != PHASE_REPORT) | report_fire;
+    end
+  end
+
+  assign report_valid = (phase == PHASE_REPORT) & report_any & ~report_hold;
   assign report_fire = report_valid & report_ready;
-  assign report_word = {context_error[report_peer] ? STATUS_CONTEXT_ERROR : STATUS_DROPPED,
-                        44'd0, start_occasion, report_peer};
-  assign drop_event = report_fire & ~context_error[report_peer];
+  assign report_word = {context_error[report_peer_held] ? STATUS_CONTEXT_ERROR : STATUS_DROPPED,
+                        44'd0, start_occasion, report_peer_held};
+  assign drop_event = report_fire & ~context_error[report_peer_held];
 
   // read the context words of the scanned peer
   always_comb begin
@@ -243,7 +273,7 @@ module prs_assigner
   assign load_cfg = scan_go & (step == STEP_TRACK_WAIT) & context_valid[1] & ~stale_now & ~cfg_double
                     & ~context_double[1] & ~peer_loaded & ~peer_running & lane_available & ~scan_reporting
                     & ~start_now;
-  assign load_track = scan_go & (step == STEP_TRACK_BEAT) & ~scan_reporting;
+  assign load_track = scan_go & (step == STEP_TRACK_BEAT) & ~scan_reporting & ~store_hits(scan_peer);
 
   // form context beats: a load, a release, or nothing
   always_comb begin
@@ -422,13 +452,13 @@ module prs_assigner
 
       // report peers that found no lane or had a double error
       if ((phase == PHASE_REPORT) & ~start_now & ~trigger_now) begin
-        if (report_vector == '0) begin
+        if (~report_any & ~report_hold) begin
           report_pending <= 1'b0;
           phase <= PHASE_IDLE;
           scan_request <= 1'b1;
         end else if (report_fire) begin
-          pending[report_peer] <= 1'b0;
-          context_error[report_peer] <= 1'b0;
+          pending[report_peer_held] <= 1'b0;
+          context_error[report_peer_held] <= 1'b0;
         end
       end
 
@@ -451,7 +481,7 @@ module prs_assigner
         case (step)
           STEP_ISSUE: begin
             step <= STEP_CFG_WAIT;
-            stale <= store_hits(scan_peer);
+            stale <= 1'b0;
           end
           STEP_CFG_WAIT: begin
             if (context_valid[0]) begin
@@ -465,7 +495,7 @@ module prs_assigner
                   scan_reporting <= 1'b0;
                 end else begin
                   scan_peer <= scan_peer + 6'd1;
-                  stale <= stale_next_peer;
+                  stale <= 1'b0;
                 end
               end
             end
@@ -496,6 +526,10 @@ module prs_assigner
             end
           end
           default: begin
+            if (!load_track) begin
+              pending[scan_peer] <= 1'b1;
+              scan_request <= 1'b1;
+            end
             if (last_peer) begin
               phase <= scan_reporting ? PHASE_REPORT : PHASE_IDLE;
               scan_reporting <= 1'b0;

@@ -126,9 +126,18 @@ module prs_csr_core
   end
 
   // a write to NEXT_OCCASION arms, with its bytes merged
-  assign arm_write = start & ready & is_register & op_write & (op_address[5:2] == 4'd2);
-  assign arm_value = {op_wstrb[1] ? op_wdata[11:8] : next_occasion[11:8],
-                      op_wstrb[0] ? op_wdata[7:0] : next_occasion[7:0]};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arm_write <= 1'b0;
+    end else begin
+      arm_write <= start & ready & is_register & op_write & (op_address[5:2] == 4'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arm_value <= {op_wstrb[1] ? op_wdata[11:8] : next_occasion[11:8],
+                  op_wstrb[0] ? op_wdata[7:0] : next_occasion[7:0]};
+  end
 
   // window requests held until their unit answers
   assign ctx_read_request = (state == STATE_CONTEXT) & ~op_write;

@@ -4,6 +4,14 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/top/sim
 tests=${TESTS:-"arming rearm ecc race resets backpressure period1 format"}
+# RANDOM_START=1 starts every flop and memory from random values
+start_args=()
+build_args=()
+if [ "${RANDOM_START:-0}" = 1 ]; then
+  build_args=(--x-initial unique --x-assign unique)
+  start_args=(+verilator+rand+reset+2 +verilator+seed+${SEED:-7})
+  build=$build-random
+fi
 mkdir -p "$build"
 
 # compile the top with the stand-in engines
@@ -18,7 +26,7 @@ done
 files+=("$root/models/fakeregfile_64x64.sv" "$root/models/fakeram_256x64.sv" "$root/tb/cells/ICGx1_ASAP7_75t_L.sv")
 files+=("$root/tests/unit/top/stand_in_pkg.sv" "$root/tests/unit/top/stand_in_engine.sv" "$root/tests/unit/top/top_tb.sv")
 if ! verilator --binary --timing -j 2 --timescale 1ns/100fs --top-module top_tb -Wno-fatal -Wno-lint -Wno-style \
-     --Mdir "$build" -o top_tb "${files[@]}" > "$build/build.log" 2>&1; then
+     "${build_args[@]}" --Mdir "$build" -o top_tb "${files[@]}" > "$build/build.log" 2>&1; then
   tail -30 "$build/build.log"
   echo "build failed"
   exit 1
@@ -29,7 +37,7 @@ passed=0
 failed=0
 for test in $tests; do
   echo "running $test"
-  "$build/top_tb" +test="$test" > "$build/$test.log" 2>&1
+  "$build/top_tb" +test="$test" "${start_args[@]}" > "$build/$test.log" 2>&1
   grep -E "^(  FAIL|[a-z0-9]+: )" "$build/$test.log" | head -40
   if grep -q "^TEST PASS" "$build/$test.log"; then
     echo "  $test passed ($(grep -E '^[0-9]+ passed' "$build/$test.log"))"

@@ -124,7 +124,7 @@ module top_tb;
   end
 
   // bookkeeping
-  bit verbose = 1;
+  bit verbose = 0;
   int errors = 0;
   int checks = 0;
   longint cycle = 0;
@@ -807,6 +807,7 @@ module top_tb;
 
   initial begin
     string name;
+    verbose = $test$plusargs("verbose");
     if (!$value$plusargs("test=%s", name)) begin
       name = "arming";
     end
