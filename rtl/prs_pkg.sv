@@ -8,8 +8,8 @@ package prs_pkg;
   localparam int PEERS = 64;
 
   // scan chains
-  localparam int ENGINE_SCAN_CHAINS = 10;
-  localparam int TOP_SCAN_CHAINS = 8;
+  localparam int ENGINE_SCAN_CHAINS = 14;
+  localparam int TOP_SCAN_CHAINS = 10;
 
   // symbol geometry
   localparam int BEATS_PER_SYMBOL = 153;
