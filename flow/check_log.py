@@ -4,7 +4,7 @@ import re
 import sys
 
 # Timer messages for SDC objects that were not found or commands left empty
-UNMATCHED = re.compile(r"\[WARNING STA-(0363|0364|0365|0366|0367|0473)\]|does nothing")
+UNMATCHED = re.compile(r"\[WARNING STA-(0363|0364|0365|0366|0367|0473)\]")
 
 
 def main():

@@ -1,0 +1,238 @@
+Floorplan
+=========
+
+Pilica-PRS is a 6:1 die that holds the four engines in one row at its east
+end. The top's own logic and its four memories fill a west zone beside the
+clock, reset and test pins, a strip along the north edge carries the
+broadcast to the engines, and a strip along the south edge carries the return
+and context chains. Each engine places its two bin buffers at its west and
+east edges with their pins facing inward, lane 0 beside the west buffer, lane
+1 beside the east one, and the IFFT and search between them.
+
+This page derives the outline, sizes and margins from the synthesized
+netlists. The settings that you edit are in ``flow/prs_engine.json`` and
+``flow/pilica_prs.json``. ``make floorplan-engine`` and ``make floorplan-top``
+print the derivation again from the current netlist and write the resolved
+floorplan to ``build/LEVEL/2_floorplan.plan.json``, which the floorplan check
+reads together with the settings.
+
+Grids
+-----
+
+Every size below is a whole number of these steps, so that rows, sites,
+tracks and macro pins line up without snapping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - value
+     - reason
+   * - row
+     - 0.27 um
+     - height of the ASAP7 site
+   * - site
+     - 0.054 um
+     - width of the site
+   * - outline, x
+     - 0.432 um
+     - common multiple of the site and of the M1, M3 and M5 track pitches (0.036 and 0.048 um)
+   * - macro origin, y
+     - 2.16 um
+     - common multiple of the row and of the M4 pitch (0.048 um), on which the memories' pins lie
+   * - engine origin at the top, x
+     - 0.576 um
+     - common multiple of the M5 and M7 track pitches (0.048 and 0.064 um), so the engines' M5 pins meet the top's tracks
+   * - core margin
+     - 1.08 um
+     - four rows and twenty sites between the die edge and the core, for the pins' access
+
+Engine outline
+--------------
+
+The engine's outline follows from its cell area at 53% utilization, counting
+every flop at the area of its scan twin, since the flow swaps them all before
+placement. The synthesis that this outline rests on gave these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells
+     - 37,135
+   * - flops
+     - 6,136
+   * - cell area as synthesized
+     - 5,360.7 um2
+   * - cell area with scan flops
+     - 5,808.0 um2
+   * - two ``fakeram_256x128`` (16.72 x 84 um)
+     - 2,809.0 um2
+   * - core area at 53%
+     - (5,808.0 + 2,809.0) / 0.53 = 16,258 um2
+
+The height comes from the top's outline, below: 105.3 um (390 rows), so the
+core is 103.14 um tall. The core must then be 16,258 / 103.14 = 157.6 um wide,
+and with the margins the die is 159.84 x 105.3 um. The utilization of cells,
+taps and macros over the core came out at 54.0% after placement, where the
+difference is taps, buffers and resized cells.
+
+The engine has 33% more cells than the plan's 28,000 and 53% more flops than
+its 4,000, so it is wider and taller than the 143 x 94 um that the plan
+expected.
+
+Engine placement
+----------------
+
+The buffers are 84 um tall and keep their M4 pins and supply straps
+horizontal, so they are mirrored, never rotated. Their pins lie on the left
+edge of the LEF view, so the west buffer is mirrored about the y axis (MY) and
+the east buffer stays R0. Both are centred in height (y = 10.8 um), which
+leaves 9.7 um of rows above and below each of them.
+
+A halo of 2.16 um (eight rows) around each buffer keeps rows, taps and the
+placer away from its edge, so the read data and address buffers that hold time
+at its pins have room beside them.
+
+Lane ``k``'s logic and its buffer's read registers (instances under
+``g_lane[k]``) are guided into a region at their buffer's side, as wide as
+their share of the cell area (29%) plus 3%: lane 0 from the west core edge to
+x = 58.3 um, lane 1 from x = 101.5 um to the east core edge. The IFFT, the path
+search, the control and the input registers take the 43 um between them. The
+placer closes a region to every cell outside it, repair buffers included, so
+the regions shape only the first global placement and are removed before the
+timing-driven placement that follows it.
+
+Engine pins
+-----------
+
+Pins are on M5, spread evenly over each edge with 4 um kept free at the
+corners, in the order of the table from west to east. No pin is on the east or
+west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+   * - north
+     - ``re_valid``, ``re_last``, ``re_user``, ``re_data``
+     - 154
+   * - south
+     - ``ctx_valid``, ``ctx_lane``, ``ctx_data``, ``lane_free``; then ``clk``, ``shift_clk``, ``rst_n``, ``test_mode``, ``test_scan_en``, ``scan_in``, ``scan_out``; then ``ret_valid``, ``ret_ready``, ``ret_kind``, ``ret_data``
+     - 162
+
+Engine supply
+-------------
+
+The rails on M1 and M2 meet straps of 0.12 um on M5 and 0.288 um on M6, both
+on a 5.4 um pitch. The M6 straps are the engine's supply pins, to which the
+top's M7 straps connect. The buffers' M4 supply straps are joined to the M5
+straps above them. Signals route on M2 to M6.
+
+Top outline
+-----------
+
+The top's height is the engine's plus the two strips and the margins, and its
+width is six times its height. The engines are packed against the east core
+edge with equal channels, and the west zone is what remains:
+
+.. code-block:: text
+
+   H = 2 m + s_north + s_south + h
+   W = 6 H
+   W = 2 m + z + 4 w(h) + 3 c,    w(h) = A / (h - 2 m) + 2 m
+
+with the margin ``m`` = 1.08 um, strips ``s`` of 7.02 um (26 rows) each,
+channels ``c`` of 4.32 um, the engine's core area ``A`` = 16,258 um2, and the
+zone ``z`` that the top's own cells need at 55% utilization. The top's
+synthesis gave 12,360 cells and 4,235 flops, 2,329 um2 with scan flops, and
+its memories take 1,404.5 um2, so ``z`` = 3,734 / 0.55 / (H - 2 m) = 57.6 um at the solved height.
+Solved exactly, the engine is 103.8 um tall and the die 720 x 120 um.
+
+The engine height is set 1.5 um above that, to 105.3 um, which leaves the zone
+70.1 um wide, 12.5 um over the need, so that the engine's area can still grow
+by about 2% before the die leaves 6:1. The flow stops with the solved height
+when the zone becomes too narrow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 729.22 x 121.5 um (6.0:1)
+   * - engines
+     - 159.84 x 105.3 um at x = 75.456 + 164.16 k um, y = 8.1 um
+   * - channels
+     - 4.32 um
+   * - west zone
+     - x from 1.08 to 71.14 um, 44.7% full if all the top's cells stood there
+   * - strips
+     - 7.02 um each, above and below the engines
+
+The halos of 2.16 um around the engines cut the rows in the channels, so the
+channels carry wires only.
+
+Top memories and pins
+---------------------
+
+The memories stand in two columns at the east side of the west zone, R0, so
+their pins face west into the zone's logic. The column beside the first
+channel holds, from south to north, the report table next to the return strip
+(y = 17.28 um), the ``ctx_track`` file (y = 47.52 um) and the ``ctx_cfg`` file
+(y = 77.76 um), at x = 62.748 um. The profile buffer stands west of them at
+x = 41.688 um, y = 38.88 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - span
+     - ports
+   * - north
+     - west zone
+     - ``s_re_*``
+   * - south
+     - west zone
+     - ``m_rpt_*``; then ``irq`` and ``s_axil_*``
+   * - west
+     - whole edge, on M4
+     - ``scan_in_top``, ``scan_out_top``; then clocks, resets, ``test_mode``, ``test_scan_en``; then ``scan_in_e*``, ``scan_out_e*``
+
+Top supply
+----------
+
+VDD and VSS bumps each sit on a 50 um square pitch, the two nets 25 um apart in
+x: VDD at x = 25 + 50 i um, VSS at x = 50 + 50 i um, both at y = 35.75 and
+85.75 um (``bumps`` in the plan file lists all 58). The mesh under them is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch
+     - joined to the layer below
+   * - M9 (under the bump columns)
+     - 1.6 um
+     - 50 um per net
+     - cut pitch 0.114 um
+   * - M8
+     - 1.6 um
+     - 20 um
+     - default cuts
+   * - M7 (over the whole die, the engines included)
+     - 0.544 um
+     - 10.8 um
+     - cut pitch 0.078 um, to M6 straps and to the engines' M6 pins
+   * - M5, M6 (the top's own rows)
+     - 0.12 um, 0.288 um
+     - 5.4 um
+     - as in the engine
+
+The wider cut pitches keep V6 and V8 cuts at the spacing that the ASAP7 rule
+deck wants, which is wider than the technology LEF's. Signals route on M2 to
+M7.
