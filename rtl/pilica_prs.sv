@@ -133,7 +133,7 @@ module pilica_prs
   // return sink
   logic        wb_valid;
   logic [5:0]  wb_peer;
-  logic [56:0] wb_data;
+  logic [63:0] wb_word;
   logic        wb_ready;
   logic        profile_valid;
   logic        profile_last;
@@ -159,8 +159,7 @@ module pilica_prs
   logic        ctx_write_request;
   logic        ctx_file;
   logic [5:0]  ctx_peer;
-  logic [56:0] ctx_write_data;
-  logic [63:0] ctx_write_inject;
+  logic [63:0] ctx_write_word;
   logic        ctx_read_done;
   logic [63:0] ctx_read_word;
   logic        ctx_read_double;
@@ -296,14 +295,13 @@ module pilica_prs
     .sw_write_request (ctx_write_request),
     .sw_write_file    (ctx_file),
     .sw_write_peer    (ctx_peer),
-    .sw_write_data    (ctx_write_data),
-    .sw_write_inject  (ctx_write_inject),
+    .sw_write_word    (ctx_write_word),
     .sw_write_busy    (query_busy),
     .sw_write_done    (ctx_write_done),
     .sw_write_refused (ctx_write_refused),
     .wb_valid         (wb_valid),
     .wb_peer          (wb_peer),
-    .wb_data          (wb_data),
+    .wb_word          (wb_word),
     .wb_ready         (wb_ready),
     .store_fire       (store_fire),
     .store_peer_cfg   (store_peer_cfg),
@@ -562,7 +560,7 @@ module pilica_prs
     .assign_ready (assign_report_ready),
     .wb_valid     (wb_valid),
     .wb_peer      (wb_peer),
-    .wb_data      (wb_data),
+    .wb_word      (wb_word),
     .wb_ready     (wb_ready),
     .profile_valid(profile_valid),
     .profile_last (profile_last),
@@ -664,8 +662,7 @@ module pilica_prs
     .ctx_write_request(ctx_write_request),
     .ctx_file         (ctx_file),
     .ctx_peer         (ctx_peer),
-    .ctx_write_data   (ctx_write_data),
-    .ctx_write_inject (ctx_write_inject),
+    .ctx_write_word   (ctx_write_word),
     .ctx_read_done    (ctx_read_done),
     .ctx_read_word    (ctx_read_word),
     .ctx_read_double  (ctx_read_double),

@@ -129,8 +129,11 @@ module prs_assigner
   logic [5:0]  report_peer_held;
   logic        report_any;
   logic        report_hold;
+  logic        store_hit;
   logic        peer_loaded;
   logic        peer_running;
+  logic        peer_loaded_seen;
+  logic        peer_running_seen;
   logic        lane_available;
   logic [2:0]  free_lane;
   logic        last_peer;
@@ -190,11 +193,8 @@ module prs_assigner
     store_seen_track <= store_peer_track;
   end
 
-  function automatic logic store_hits(input logic [5:0] peer);
-    return (store_seen[0] & (store_seen_cfg == peer)) | (store_seen[1] & (store_seen_track == peer));
-  endfunction
-
-  assign stale_now = stale | store_hits(scan_peer);
+  assign store_hit = (store_seen[0] & (store_seen_cfg == scan_peer)) | (store_seen[1] & (store_seen_track == scan_peer));
+  assign stale_now = stale | store_hit;
   assign last_peer = (scan_peer == 6'd63);
 
   // find the peer among the lanes and the lowest free lane
@@ -271,9 +271,9 @@ module prs_assigner
 
   // load the lowest free lane: the configuration beat, then the tracking beat
   assign load_cfg = scan_go & (step == STEP_TRACK_WAIT) & context_valid[1] & ~stale_now & ~cfg_double
-                    & ~context_double[1] & ~peer_loaded & ~peer_running & lane_available & ~scan_reporting
-                    & ~start_now;
-  assign load_track = scan_go & (step == STEP_TRACK_BEAT) & ~scan_reporting & ~store_hits(scan_peer);
+                    & ~context_double[1] & ~peer_loaded_seen & ~peer_running_seen & lane_available
+                    & ~scan_reporting & ~start_now;
+  assign load_track = scan_go & (step == STEP_TRACK_BEAT) & ~scan_reporting & ~store_hit;
 
   // form context beats: a load, a release, or nothing
   always_comb begin
@@ -335,10 +335,14 @@ module prs_assigner
     .gated_clk(hold_clk)
   );
 
+  // Only a write-back can change whether the peer is in a lane while its
+  // tracking word is read, and that leaves the peer pending for a later scan.
   always_ff @(posedge hold_clk) begin
     if (step == STEP_CFG_WAIT) begin
       cfg_fields <= {context_cfg_data[39], context_cfg_data[38:31], context_cfg_data[30:19], context_cfg_data[18:17]};
       cfg_double <= context_double[0];
+      peer_loaded_seen <= peer_loaded;
+      peer_running_seen <= peer_running;
     end else begin
       track_hold <= context_track_data;
     end
@@ -510,7 +514,7 @@ module prs_assigner
                 pending[scan_peer] <= 1'b0;
                 context_error[scan_peer] <= 1'b1;
               end else begin
-                pending[scan_peer] <= ~peer_loaded & ~load_cfg;
+                pending[scan_peer] <= ~peer_loaded_seen & ~load_cfg;
                 context_error[scan_peer] <= 1'b0;
               end
               if (load_cfg) begin

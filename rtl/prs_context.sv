@@ -28,8 +28,7 @@ module prs_context (
   input  logic        sw_write_request,
   input  logic        sw_write_file,
   input  logic [5:0]  sw_write_peer,
-  input  logic [56:0] sw_write_data,
-  input  logic [63:0] sw_write_inject,
+  input  logic [63:0] sw_write_word,
   input  logic        sw_write_busy,
   output logic        sw_write_done,
   output logic        sw_write_refused,
@@ -37,7 +36,7 @@ module prs_context (
   // lane write-back into ctx_track
   input  logic        wb_valid,
   input  logic [5:0]  wb_peer,
-  input  logic [56:0] wb_data,
+  input  logic [63:0] wb_word,
   output logic        wb_ready,
 
   // stores other than clear and correction
@@ -90,14 +89,12 @@ module prs_context (
   logic [1:0]  correction;
   logic [1:0]  sw_write_grant;
   logic        sw_write_refuse;
+  logic [1:0]  sw_result;
   logic        wb_grant;
   logic [1:0]  write_enable;
   logic [5:0]  write_address [2];
   logic [63:0] write_word [2];
   logic [5:0]  store_address [2];
-  logic [56:0] encode_data [2];
-  logic [63:0] encoded_word [2];
-  logic [63:0] encode_inject [2];
 
   // request a scrub read of each file at every timer wrap
   always_ff @(posedge clk) begin
@@ -196,12 +193,6 @@ module prs_context (
     // write back a corrected word unless a store overtook it
     assign correction[file] = stage3_valid[file] & stage3_single[file] & ~stage3_cancel[file];
 
-    // encode a lane or software word
-    prs_secded_encode u_encode (
-      .data(encode_data[file]),
-      .word(encoded_word[file])
-    );
-
     // choose the write: clear, correction, lane write-back, software
     always_comb begin
       write_enable[file] = 1'b1;
@@ -216,12 +207,12 @@ module prs_context (
         write_address[file] = stage3_address[file];
       end else if ((file == 1) & wb_valid) begin
         write_address[file] = wb_peer;
-        write_word[file] = encoded_word[file];
+        write_word[file] = wb_word;
         store_fire[file] = 1'b1;
         store_address[file] = wb_peer;
       end else if (sw_write_grant[file]) begin
         write_address[file] = sw_write_peer;
-        write_word[file] = encoded_word[file] ^ encode_inject[file];
+        write_word[file] = sw_write_word;
         store_fire[file] = 1'b1;
       end else begin
         write_enable[file] = 1'b0;
@@ -232,11 +223,6 @@ module prs_context (
                                   & ~clear_active & ~correction[file] & ~((file == 1) & wb_valid);
   end
 
-  // the lane write-back and software share the track encoder
-  assign encode_data[0] = sw_write_data;
-  assign encode_data[1] = wb_valid ? wb_data : sw_write_data;
-  assign encode_inject[0] = sw_write_inject;
-  assign encode_inject[1] = sw_write_inject;
   assign wb_grant = wb_valid & ~clear_active & ~correction[1];
   assign wb_ready = wb_grant;
 
@@ -266,7 +252,6 @@ module prs_context (
   assign assign_cfg_data = stage3_word[0][56:0];
   assign assign_track_data = stage3_word[1][56:0];
 
-  logic [1:0] sw_result;
   assign sw_result[0] = stage3_valid[0] & (stage3_tag[0] == TAG_SOFTWARE);
   assign sw_result[1] = stage3_valid[1] & (stage3_tag[1] == TAG_SOFTWARE);
   assign sw_read_done = |sw_result;

@@ -32,8 +32,7 @@ module prs_csr_core
   output logic        ctx_write_request,
   output logic        ctx_file,
   output logic [5:0]  ctx_peer,
-  output logic [56:0] ctx_write_data,
-  output logic [63:0] ctx_write_inject,
+  output logic [63:0] ctx_write_word,
   input  logic        ctx_read_done,
   input  logic [63:0] ctx_read_word,
   input  logic        ctx_read_double,
@@ -97,6 +96,7 @@ module prs_csr_core
   logic        register_error;
   logic [1:0]  single_add;
   logic [1:0]  double_add;
+  logic [63:0] encoded_word;
 
   // decode the access
   assign is_register = (op_address[12:6] == 7'd0);
@@ -144,12 +144,21 @@ module prs_csr_core
   assign ctx_write_request = (state == STATE_CONTEXT) & op_write;
   assign ctx_file = op_address[9];
   assign ctx_peer = op_address[8:3];
-  assign ctx_write_data = {op_wdata[24:0], staging};
-  assign ctx_write_inject = inject;
+  prs_secded_encode u_encode (
+    .data({op_wdata[24:0], staging}),
+    .word(encoded_word)
+  );
   assign table_read = start & ready & is_table & ~op_write;
   assign table_peer = op_address[8:3];
   assign profile_request = (state == STATE_PROFILE);
   assign profile_word = op_address[10:2];
+
+  // encode a context word with its injected flips as the access starts
+  always_ff @(posedge clk) begin
+    if (start) begin
+      ctx_write_word <= encoded_word ^ inject;
+    end
+  end
 
   // carry out one access and answer once the other domain is out of reset
   always_ff @(posedge clk) begin

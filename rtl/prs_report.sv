@@ -22,7 +22,7 @@ module prs_report
   // lane write-back to ctx_track
   output logic        wb_valid,
   output logic [5:0]  wb_peer,
-  output logic [56:0] wb_data,
+  output logic [63:0] wb_word,
   input  logic        wb_ready,
 
   // profile beats
@@ -58,12 +58,13 @@ module prs_report
   logic        out_load;
   logic        out_clk;
   logic        chain_report;
+  logic        chain_writeback;
+  logic        wb_clk;
+  logic [63:0] wb_encoded;
 
   // split the chain by beat kind
   assign chain_report = chain_valid & (chain_kind == RET_REPORT);
-  assign wb_valid = chain_valid & (chain_kind == RET_WRITEBACK);
-  assign wb_peer = chain_data[62:57];
-  assign wb_data = chain_data[56:0];
+  assign chain_writeback = chain_valid & (chain_kind == RET_WRITEBACK);
   assign profile_valid = chain_valid & chain_kind[1];
   assign profile_last = (chain_kind == RET_PROFILE_LAST);
 
@@ -78,9 +79,35 @@ module prs_report
   always_comb begin
     case (chain_kind)
       RET_REPORT: chain_take = engine_report;
-      RET_WRITEBACK: chain_take = chain_valid & wb_ready;
+      RET_WRITEBACK: chain_take = chain_writeback & ~wb_valid;
       default: chain_take = chain_valid & profile_ready;
     endcase
+  end
+
+  // encode a write-back and hold it until the context stores it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_valid <= 1'b0;
+    end else begin
+      wb_valid <= (wb_valid & ~wb_ready) | (chain_writeback & ~wb_valid);
+    end
+  end
+
+  prs_clock_gate u_wb_gate (
+    .clk      (clk),
+    .enable   (chain_writeback & ~wb_valid),
+    .test_en  (test_en),
+    .gated_clk(wb_clk)
+  );
+
+  prs_secded_encode u_wb_encode (
+    .data(chain_data[56:0]),
+    .word(wb_encoded)
+  );
+
+  always_ff @(posedge wb_clk) begin
+    wb_peer <= chain_data[62:57];
+    wb_word <= wb_encoded;
   end
 
   // write every report into the table at its peer
