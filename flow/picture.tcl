@@ -10,7 +10,5 @@ set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad} {
   lappend options -display_option [list Layers/$layer false]
 }
-# Draw the die 2,400 pixels wide
-set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[$die dx] / [ord::microns_to_dbu 1] / 2400.0}]
-save_image -resolution $resolution {*}$options $::env(BUILD_DIR)/3_place.png
+# Draw a tenth of a micron a pixel, fine enough to show each cell
+save_image -resolution 0.1 {*}$options $::env(BUILD_DIR)/3_place.png
