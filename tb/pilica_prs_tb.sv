@@ -286,7 +286,6 @@ module pilica_prs_tb;
   int          occ_pending [int];
   int          occ_early_pending [int];
   longint      occ_last_beat [int];
-  longint      occ_last_report [int];
   bit          occ_timed [int];
   int          sb_pending = 0;
   int          reports_seen = 0;
@@ -309,7 +308,6 @@ module pilica_prs_tb;
     occ_pending[occasion] = 0;
     occ_early_pending[occasion] = 0;
     occ_timed[occasion] = timed;
-    occ_last_report[occasion] = 0;
     for (int peer = 0; peer < PEERS; peer++) begin
       word = exp_reports[rec * PEERS + peer];
       if (word == NO_REPORT) continue;
@@ -370,7 +368,6 @@ module pilica_prs_tb;
       end
       lane_done[occasion * LANES + lane] = 1'b1;
     end
-    occ_last_report[occasion] = cycle;
     occ_pending[occasion]--;
     sb_pending--;
     sb_expect.delete(key);
@@ -734,12 +731,10 @@ module pilica_prs_tb;
   // RE stream driver
   int  stream_symbol = 0;
   int  stream_beat = 0;
-  bit  stream_busy = 1'b0;
   bit  stream_abort = 1'b0;
   real stream_first_ns = 0.0;
   real stream_last_ns = 0.0;
   longint stream_first_cycle = 0;
-  longint stream_last_cycle = 0;
 
   int          stream_stimulus = 0;
   logic [11:0] stream_occasion = '0;
@@ -759,7 +754,6 @@ module pilica_prs_tb;
     int last_symbol;
     forever begin
       wait (stream_requested != stream_completed);
-      stream_busy = 1'b1;
       last_symbol = stream_first_symbol + stream_symbols - 1;
       for (int symbol = stream_first_symbol; symbol <= last_symbol; symbol++) begin
         base = (stream_stimulus * SYMBOLS + symbol) * BEATS;
@@ -780,7 +774,6 @@ module pilica_prs_tb;
             stream_first_ns = $realtime;
           end
           if (symbol == SYMBOLS - 1 && beat == length - 1) begin
-            stream_last_cycle = cycle;
             stream_last_ns = $realtime;
             occ_last_beat[int'(stream_occasion)] = cycle;
           end
@@ -790,7 +783,6 @@ module pilica_prs_tb;
         s_re_tlast = 1'b0;
         if (stream_abort) break;
       end
-      stream_busy = 1'b0;
       stream_abort = 1'b0;
       stream_completed++;
     end
