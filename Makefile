@@ -41,6 +41,8 @@ RTL_prs_engine := $(call rtl_list,designs/prs_engine.json)
 RTL_pilica_prs := $(call rtl_list,design.json)
 SDC_prs_engine := constraints/prs_engine/func.sdc
 SDC_pilica_prs := constraints/pilica_prs/func.sdc
+# The engine's view for the top's synthesis and placement is the functional one
+VIEW_SDC_prs_engine := $(SDC_prs_engine)
 MACROS_prs_engine := fakeram_256x128
 MACROS_pilica_prs := fakeregfile_64x64 fakeram_256x64
 BLOCKS_pilica_prs := $(ENGINE)
@@ -138,10 +140,11 @@ $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.key
 
 # Timing view and abstract of the placed engine for the top
 $(BUILD)/%/views.key: $(BUILD)/%/3_place.def FORCE
-	$(stamp) $(BUILD)/$*/3_place.def flow/views.tcl flow/common.tcl $(SDC_$*) --word "$(TOOL_VERSIONS)"
+	$(stamp) $(BUILD)/$*/3_place.def flow/views.tcl flow/common.tcl $(VIEW_SDC_$*) \
+	  --word "$(TOOL_VERSIONS)"
 $(BUILD)/%.lef $(BUILD)/%_ss.lib: $(BUILD)/$$(*D)/views.key
 	@echo "views of $(*D)"
-	@$(call logged,$(*D),$(call layout_env,$(*D)) $(LAYOUT) flow/views.tcl,3_4_views)
+	@$(call logged,$(*D),$(call layout_env,$(*D)) VIEW_SDC=$(VIEW_SDC_$(*D)) $(LAYOUT) flow/views.tcl,3_4_views)
 
 # Equivalence of the placed netlist with the RTL
 $(BUILD)/%/4_equivalence.key: $(BUILD)/%/3_place.def FORCE

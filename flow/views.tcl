@@ -2,7 +2,11 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_stage 3_place
+# Read the layout with the view's own constraints
+read_def $build/3_place.def
+connect_supplies
+read_sdc $::env(VIEW_SDC)
+source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # Write the slow-corner timing view and the abstract
