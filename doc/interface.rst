@@ -147,13 +147,15 @@ every beat of a symbol.
 The ingress counts a format error (FORMAT_COUNT, interrupt cause FORMAT)
 when a symbol is not 153 beats long, when ``s_re_tlast`` falls elsewhere, or
 when a symbol's index is not the previous one plus one (after 7, or after a
-symbol 0 that was not processed, any index 0 is accepted). Beats are still
+symbol 0 that was not processed, any index 0 is accepted). FORMAT_COUNT
+adds one for each beat that shows a length or index error, and the first
+symbol after a core reset is not checked for its index. Beats are still
 forwarded; a lane always ends a symbol at ``s_re_tlast`` and takes the next
 seven symbols after its symbol 0 as symbols 1 to 7, and what it reports for
 a malformed occasion is not specified.
 
 ``s_re_tready`` is high except during a core reset and the memory clear
-after it, for up to 16 cycles while a re-arm releases loaded lanes, and for
+after it, for 3 cycles while a re-arm releases loaded lanes, and for
 up to 16 cycles when a symbol 0 carrying the armed number arrives less than
 16 cycles after a lane was loaded, because a lane needs that long to prepare
 the cosine and sine of its loaded phase.
@@ -165,7 +167,8 @@ Every report is one beat of ``m_rpt_tdata`` with ``m_rpt_tlast`` high. The
 same word is written into the report table at the peer's index. Reports of
 one occasion leave in the order in which they were produced; the reports of
 dropped and skipped peers leave first, when the occasion starts. When
-``m_rpt_tready`` is low, reports queue in a 16-entry buffer and then hold
+``m_rpt_tready`` is low, reports queue in a 16-entry buffer (17 with the
+output register) and then hold
 the engines' return path; no report is lost.
 
 .. list-table:: Report word
@@ -234,8 +237,9 @@ Registers are 32 bits wide at byte addresses; address bits 1:0 are ignored.
 The configuration registers live in the cfg_clk domain and the core
 registers in the core domain. ``wstrb`` selects the bytes written in every
 register; a window write with ``wstrb`` other than ``4'b1111`` gets SLVERR
-and writes nothing. Accesses to unmapped addresses get SLVERR; reads return
-zero with it.
+and writes nothing. Writes to read-only registers get OKAY and change
+nothing, and writes to the report table and profile windows get SLVERR.
+Accesses to unmapped addresses get SLVERR; reads return zero with it.
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +323,9 @@ zero with it.
      - PROFILE_STATUS
      - core
      - RO
-     - [5:0] peer, [17:6] occasion, [24] valid, [25] busy, [31:28] sequence
+     - [5:0] peer, [17:6] occasion, [24] valid, [25] busy, [31:28] sequence;
+       valid falls at a profile's first beat and rises, with the sequence
+       incremented, at its last
    * - 0x03C
      - REPORT_COUNT
      - core
@@ -346,6 +352,14 @@ zero with it.
    * - 6
      - PROFILE: a profile was completely written
 
+A write to NEXT_OCCASION arms the block (bytes merge by ``wstrb``) and
+starts a scan of the 64 peers, which takes 3 core cycles a peer and about 4
+more for each due peer, so 200 to 450 cycles in all. STATUS shows the lanes
+as they are loaded. If the armed symbol 0 arrives before the scan has ended,
+every due peer that was not yet placed is reported as dropped or as a
+context error before any engine's report. Symbol 0 events (start and
+mismatch) count only while the block is armed and CTRL.enable is set.
+
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. A cause that
 occurs in the cycle in which software clears it stays set.
 
@@ -371,11 +385,19 @@ Memory windows
      - profile: word ``n`` holds delays ``2n`` (bits 15:0) and ``2n + 1`` (bits 31:16)
      - RO
 
-A context window write to offset 0 is held in a staging register; a write to
-offset 4 writes the word ``{wdata[24:0], staging}`` with its check bits,
-XORed with ECC_INJECT, which then clears. Every read of either half reads
-and decodes the stored word afresh and returns that half, corrected. A read
-that finds a double error returns the stored bits with SLVERR.
+A context window write to offset 0 is held in a staging register, one for
+both windows and every peer. A write to offset 4 writes the word
+``{wdata[24:0], staging}`` with its check bits, XORed with ECC_INJECT, which
+clears once the word is stored; a refused write keeps it. Every read of
+either half reads and decodes the stored word afresh and returns that half,
+corrected. A read that finds a double error returns the stored bits with
+SLVERR: offset 0 gives stored bits 31:0 and offset 4 bits 63:32, check bits
+included. Every read that finds an error counts it, so a double error is
+counted again by each read (assigner, software or scrub) that meets it.
+When both files report an error in one cycle, ECC_LAST shows ``ctx_track``.
+
+The scrub reads one word of each file every 4,096 core cycles, peers in
+turn, so a pass over all 64 peers takes 262,144 cycles.
 
 Where requests meet
 -------------------
