@@ -1449,6 +1449,9 @@ module pilica_prs_tb;
     wait_reports(int'(rec_occasion(2)), REPORT_BOUND + 2000);
     check_tracks(2, 1'b1);
     check_report_table();
+
+    // the counters restarted with the core reset
+    expect_counts(4, 0, 0, -1);
   endtask
 
   // Each test runs in a process of its own, which keeps the simulator's code small.
