@@ -102,7 +102,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.key
 $(BUILD)/%/2_floorplan.key: $(BUILD)/%/1_synth.v FORCE
 	$(stamp) $(BUILD)/$*/1_synth.v flow/$*.json flow/$*_grid.tcl flow/floorplan.py flow/pins.py \
 	  flow/floorplan.tcl flow/common.tcl flow/scan_swap.py $(FLOW_PY) $(SDC_$*) \
-	  $(call level_lefs,$*) $(wildcard $(FLOW_HOOKS)/floorplan.tcl) --word "$(TOOL_VERSIONS)"
+	  $(call level_lefs,$*) $(wildcard $(FLOW_HOOKS)/floorplan*.tcl) --word "$(TOOL_VERSIONS)"
 $(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.key
 	@echo "floorplan of $*"
 	@$(PYTHON) flow/floorplan.py --settings flow/$*.json --netlist $(BUILD)/$*/1_synth.v \
@@ -117,17 +117,18 @@ $(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.key
 
 # Global placement
 $(BUILD)/%/3_1_gplace.key: $(BUILD)/%/2_floorplan.def FORCE
-	$(stamp) $(BUILD)/$*/2_floorplan.def flow/global_place.tcl flow/common.tcl $(SDC_$*) \
-	  $(wildcard $(FLOW_HOOKS)/global_place.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)"
+	$(stamp) $(BUILD)/$*/2_floorplan.def $(BUILD)/$*/2_floorplan.plan.tcl flow/global_place.tcl \
+	  flow/common.tcl $(SDC_$*) $(wildcard $(FLOW_HOOKS)/global_place*.tcl) \
+	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)"
 $(BUILD)/%/3_1_gplace.def: $(BUILD)/%/3_1_gplace.key
 	@echo "global placement of $*"
 	@$(call logged,$*,$(call layout_env,$*) $(LAYOUT) flow/global_place.tcl,3_1_gplace)
 
 # Scan chains by location, then placement with repair and detailed placement
 $(BUILD)/%/3_place.key: $(BUILD)/%/3_1_gplace.def FORCE
-	$(stamp) $(BUILD)/$*/3_1_gplace.def flow/$*.json flow/scan_stitch.py flow/place.tcl \
-	  flow/common.tcl $(FLOW_PY) $(SDC_$*) $(wildcard $(FLOW_HOOKS)/place.tcl) \
-	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)"
+	$(stamp) $(BUILD)/$*/3_1_gplace.def $(BUILD)/$*/2_floorplan.plan.tcl flow/$*.json \
+	  flow/scan_stitch.py flow/place.tcl flow/common.tcl flow/check_log.py $(FLOW_PY) $(SDC_$*) \
+	  $(wildcard $(FLOW_HOOKS)/place*.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)"
 $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.key
 	@echo "scan stitch and placement of $*"
 	@$(call logged,$*,$(call odb_python,$*) flow/scan_stitch.py --lef $(call level_lefs,$*) \
