@@ -28,8 +28,10 @@ SLVT_LIBS := $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
 SLOW_LIBS := $(LVT_LIBS) $(SLVT_LIBS)
-# Flops without a scan twin, latches, scan flops and the platform's small cells
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* SDF* DHL* DLL*
+# Flops without a scan twin, latches and the platform's small cells; synthesis
+# also leaves the scan flops to the swap after the floorplan
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*
+DONT_USE := $(LAYOUT_DONT_USE) SDF*
 
 # Design
 ENGINE := prs_engine
@@ -58,7 +60,7 @@ include tools/tools.mk
 
 # Environment of a layout stage
 layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-             SDC=$(SDC_$(1)) DONT_USE='$(DONT_USE)' FLOW_HOOKS=$(FLOW_HOOKS) \
+             SDC=$(SDC_$(1)) DONT_USE='$(LAYOUT_DONT_USE)' FLOW_HOOKS=$(FLOW_HOOKS) \
              LEF_FILES='$(call level_lefs,$(1))' LIB_FILES='$(call level_libs,$(1))'
 odb_python = $(call layout_env,$(1)) $(OPENROAD) -python -no_splash -exit
 # Run a step, keep its log and show its end on failure
@@ -102,7 +104,8 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.key
 $(BUILD)/%/2_floorplan.key: $(BUILD)/%/1_synth.v FORCE
 	$(stamp) $(BUILD)/$*/1_synth.v flow/$*.json flow/$*_grid.tcl flow/floorplan.py flow/pins.py \
 	  flow/floorplan.tcl flow/common.tcl flow/scan_swap.py $(FLOW_PY) $(SDC_$*) \
-	  $(call level_lefs,$*) $(wildcard $(FLOW_HOOKS)/floorplan*.tcl) --word "$(TOOL_VERSIONS)"
+	  $(call level_lefs,$*) $(wildcard $(FLOW_HOOKS)/floorplan*.tcl) --word "$(TOOL_VERSIONS)" \
+	  --word "$(LAYOUT_DONT_USE)"
 $(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.key
 	@echo "floorplan of $*"
 	@$(PYTHON) flow/floorplan.py --settings flow/$*.json --netlist $(BUILD)/$*/1_synth.v \
@@ -119,7 +122,7 @@ $(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.key
 $(BUILD)/%/3_1_gplace.key: $(BUILD)/%/2_floorplan.def FORCE
 	$(stamp) $(BUILD)/$*/2_floorplan.def $(BUILD)/$*/2_floorplan.plan.tcl flow/global_place.tcl \
 	  flow/common.tcl $(SDC_$*) $(wildcard $(FLOW_HOOKS)/global_place*.tcl) \
-	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)"
+	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)"
 $(BUILD)/%/3_1_gplace.def: $(BUILD)/%/3_1_gplace.key
 	@echo "global placement of $*"
 	@$(call logged,$*,$(call layout_env,$*) $(LAYOUT) flow/global_place.tcl,3_1_gplace)
@@ -128,7 +131,8 @@ $(BUILD)/%/3_1_gplace.def: $(BUILD)/%/3_1_gplace.key
 $(BUILD)/%/3_place.key: $(BUILD)/%/3_1_gplace.def FORCE
 	$(stamp) $(BUILD)/$*/3_1_gplace.def $(BUILD)/$*/2_floorplan.plan.tcl flow/$*.json \
 	  flow/scan_stitch.py flow/place.tcl flow/common.tcl flow/check_log.py $(FLOW_PY) $(SDC_$*) \
-	  $(wildcard $(FLOW_HOOKS)/place*.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)"
+	  $(wildcard $(FLOW_HOOKS)/place*.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" \
+	  --word "$(LAYOUT_DONT_USE)"
 $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.key
 	@echo "scan stitch and placement of $*"
 	@$(call logged,$*,$(call odb_python,$*) flow/scan_stitch.py --lef $(call level_lefs,$*) \
