@@ -29,6 +29,10 @@ proc run_hook {stage} {
 proc read_constraints {} {
   read_sdc $::env(SDC)
   source $::platform/setRC.tcl
+  # Give M8 and M9 the extraction rules' resistance, which the platform leaves
+  # out, so that supply analysis of the top's mesh can run
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use $::env(DONT_USE)
 }
 
