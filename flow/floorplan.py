@@ -113,7 +113,6 @@ def engine_plan(settings, instances, sizes):
         "blocks": [],
         "guides": guides,
         "halo": halo,
-        "blockages": [],
     }
 
 
@@ -211,12 +210,11 @@ def top_plan(settings, instances, sizes):
     # Channels carry wires only: the halos that cut the rows around the engines cover them
     if channel > 2 * settings["macro_halo"]:
         sys.exit(f"floorplan: channels of {channel} um are wider than two halos")
-    blockages = []
 
     # Supply bumps, each net on its own square pitch, the nets a half pitch apart in x
     pitch = settings["supply"]["bump_pitch"]
     rows = max(1, int(height // pitch))
-    ys = [round(height / 2 + pitch * (row - (rows - 1) / 2), 3) for row in range(rows)]
+    ys = [round(height / 2 + pitch * (index - (rows - 1) / 2), 3) for index in range(rows)]
     bumps = []
     for net, first in (("VDD", pitch / 2), ("VSS", pitch)):
         x = first
@@ -244,7 +242,6 @@ def top_plan(settings, instances, sizes):
         "blocks": blocks,
         "guides": [],
         "halo": halo,
-        "blockages": blockages,
         "bumps": bumps,
     }
 
@@ -266,10 +263,6 @@ def write_tcl(plan, settings, path):
     lines.append("set plan_guides {")
     for guide in plan["guides"]:
         lines.append(f"  {{{guide['name']} {{{guide['instances']}}} {tcl_list(guide['box'])}}}")
-    lines.append("}")
-    lines.append("set plan_blockages {")
-    for box in plan["blockages"]:
-        lines.append(f"  {tcl_list(box)}")
     lines.append("}")
     lines.append(f"set plan_signal_layers {tcl_list(settings['routing']['signal'])}")
     lines.append(f"set plan_clock_layers {tcl_list(settings['routing']['clock'])}")

@@ -37,12 +37,6 @@ foreach guide $plan_guides {
   puts "guide $name: $members cells in $box"
 }
 
-# Keep the channels free of cells
-foreach box $plan_blockages {
-  lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
-  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
-}
-
 # Set the routing layers
 set_routing_layers -signal [join $plan_signal_layers -] -clock [join $plan_clock_layers -]
 
