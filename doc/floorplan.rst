@@ -52,7 +52,8 @@ Engine outline
 
 The engine's outline follows from its cell area at 53% utilization, counting
 every flop at the area of its scan twin, since the flow swaps them all before
-placement. The synthesis that this outline rests on gave these figures.
+placement. The synthesis that this outline rests on (at 2195151) gave these
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -60,25 +61,26 @@ placement. The synthesis that this outline rests on gave these figures.
    * - figure
      - value
    * - cells
-     - 37,135
+     - 36,636
    * - flops
      - 6,136
    * - cell area as synthesized
-     - 5,360.7 um2
+     - 5,309.0 um2
    * - cell area with scan flops
-     - 5,808.0 um2
+     - 5,756.3 um2
    * - two ``fakeram_256x128`` (16.72 x 84 um)
      - 2,809.0 um2
    * - core area at 53%
-     - (5,808.0 + 2,809.0) / 0.53 = 16,258 um2
+     - (5,756.3 + 2,809.0) / 0.53 = 16,161 um2
 
 The height comes from the top's outline, below: 105.3 um (390 rows), so the
-core is 103.14 um tall. The core must then be 16,258 / 103.14 = 157.6 um wide,
-and with the margins the die is 159.84 x 105.3 um. The utilization of cells,
-taps and macros over the core came out at 54.0% after placement, where the
-difference is taps, buffers and resized cells.
+core is 103.14 um tall. The core must then be 16,161 / 103.14 = 156.7 um wide,
+and with the margins, rounded up to the x step, the die is 158.98 x 105.3 um.
+The utilization of cells, taps and macros over the core came out at 53.9%
+after placement, where taps, buffers and resized cells make up the
+difference.
 
-The engine has 33% more cells than the plan's 28,000 and 53% more flops than
+The engine has 31% more cells than the plan's 28,000 and 53% more flops than
 its 4,000, so it is wider and taller than the 143 x 94 um that the plan
 expected.
 
@@ -98,7 +100,7 @@ at its pins have room beside them.
 Lane ``k``'s logic and its buffer's read registers (instances under
 ``g_lane[k]``) are guided into a region at their buffer's side, as wide as
 their share of the cell area (29%) plus 3%: lane 0 from the west core edge to
-x = 58.3 um, lane 1 from x = 101.5 um to the east core edge. The IFFT, the path
+x = 57.9 um, lane 1 from x = 100.7 um to the east core edge. The IFFT, the path
 search, the control and the input registers take the 43 um between them. The
 placer closes a region to every cell outside it, repair buffers included, so
 the regions shape only the first global placement and are removed before the
@@ -146,15 +148,16 @@ edge with equal channels, and the west zone is what remains:
    W = 2 m + z + 4 w(h) + 3 c,    w(h) = A / (h - 2 m) + 2 m
 
 with the margin ``m`` = 1.08 um, strips ``s`` of 7.02 um (26 rows) each,
-channels ``c`` of 4.32 um, the engine's core area ``A`` = 16,258 um2, and the
+channels ``c`` of 4.03 um, the engine's core area ``A`` = 16,161 um2, and the
 zone ``z`` that the top's own cells need at 55% utilization. The top's
-synthesis gave 12,360 cells and 4,235 flops, 2,329 um2 with scan flops, and
-its memories take 1,404.5 um2, so ``z`` = 3,734 / 0.55 / (H - 2 m) = 57.6 um at the solved height.
-Solved exactly, the engine is 103.8 um tall and the die 720 x 120 um.
+synthesis gave 12,640 cells and 4,270 flops, 2,362 um2 with scan flops, and
+its memories take 1,404.5 um2, so ``z`` = 3,767 / 0.55 / (H - 2 m) = 58.2 um
+at the solved height. Solved exactly, the engine is 103.6 um tall and the die
+719 x 120 um.
 
-The engine height is set 1.5 um above that, to 105.3 um, which leaves the zone
-70.1 um wide, 12.5 um over the need, so that the engine's area can still grow
-by about 2% before the die leaves 6:1. The flow stops with the solved height
+The engine height is set 1.7 um above that, to 105.3 um, which leaves the zone
+75.0 um wide, 16.7 um over the need, so that the engine's area can still grow
+by about 2.6% before the die leaves 6:1. The flow stops with the solved height
 when the zone becomes too narrow.
 
 .. list-table::
@@ -165,11 +168,11 @@ when the zone becomes too narrow.
    * - die
      - 729.22 x 121.5 um (6.0:1)
    * - engines
-     - 159.84 x 105.3 um at x = 75.456 + 164.16 k um, y = 8.1 um
+     - 158.98 x 105.3 um at x = 80.064 + 163.008 k um, y = 8.1 um
    * - channels
-     - 4.32 um
+     - 4.03 um
    * - west zone
-     - x from 1.08 to 71.14 um, 44.7% full if all the top's cells stood there
+     - x from 1.08 to 76.03 um, 42.1% full if all the top's cells stood there
    * - strips
      - 7.02 um each, above and below the engines
 
@@ -183,8 +186,8 @@ The memories stand in two columns at the east side of the west zone, R0, so
 their pins face west into the zone's logic. The column beside the first
 channel holds, from south to north, the report table next to the return strip
 (y = 17.28 um), the ``ctx_track`` file (y = 47.52 um) and the ``ctx_cfg`` file
-(y = 77.76 um), at x = 62.748 um. The profile buffer stands west of them at
-x = 41.688 um, y = 38.88 um.
+(y = 77.76 um), at x = 67.662 um. The profile buffer stands west of them at
+x = 46.602 um, y = 38.88 um.
 
 .. list-table::
    :header-rows: 1
