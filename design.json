@@ -3,12 +3,17 @@
   "files": [
     "rtl/prs_pkg.sv",
     "rtl/pilica_prs.sv",
+    "rtl/prs_assigner.sv",
     "rtl/prs_bin_ram.sv",
+    "rtl/prs_broadcast_tap.sv",
     "rtl/prs_clock_gate.sv",
     "rtl/prs_clock_mux.sv",
     "rtl/prs_combine.sv",
+    "rtl/prs_context.sv",
     "rtl/prs_cordic.sv",
     "rtl/prs_cordic_angle.sv",
+    "rtl/prs_csr.sv",
+    "rtl/prs_csr_core.sv",
     "rtl/prs_derotate.sv",
     "rtl/prs_engine.sv",
     "rtl/prs_engine_ctrl.sv",
@@ -16,13 +21,20 @@
     "rtl/prs_gold_jump.sv",
     "rtl/prs_ifft.sv",
     "rtl/prs_ifft_butterfly.sv",
+    "rtl/prs_ingress.sv",
     "rtl/prs_lane.sv",
     "rtl/prs_lane_queue.sv",
+    "rtl/prs_memory_clear.sv",
     "rtl/prs_mult16.sv",
     "rtl/prs_path_search.sv",
+    "rtl/prs_profile.sv",
     "rtl/prs_re_select.sv",
     "rtl/prs_regfile_64x64.sv",
+    "rtl/prs_report.sv",
     "rtl/prs_reset_sync.sv",
+    "rtl/prs_return_tap.sv",
+    "rtl/prs_secded_decode.sv",
+    "rtl/prs_secded_encode.sv",
     "rtl/prs_sram_256x128.sv",
     "rtl/prs_sram_256x64.sv",
     "rtl/prs_track.sv",

@@ -48,7 +48,19 @@
     "top": "pilica_prs_tb",
     "files": [
       "rtl/pilica_prs.sv",
+      "rtl/prs_assigner.sv",
+      "rtl/prs_broadcast_tap.sv",
+      "rtl/prs_context.sv",
+      "rtl/prs_csr.sv",
+      "rtl/prs_csr_core.sv",
+      "rtl/prs_ingress.sv",
+      "rtl/prs_memory_clear.sv",
+      "rtl/prs_profile.sv",
       "rtl/prs_regfile_64x64.sv",
+      "rtl/prs_report.sv",
+      "rtl/prs_return_tap.sv",
+      "rtl/prs_secded_decode.sv",
+      "rtl/prs_secded_encode.sv",
       "rtl/prs_sram_256x64.sv",
       "tb/cells/ICGx1_ASAP7_75t_L.sv",
       "tb/pilica_prs_tb.sv"

@@ -25,6 +25,15 @@ sdc = ["constraints/prs_engine/capture.sdc"]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
 
+# the top's memories, which the testbench around the engine needs
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
 # port budgets, derived from the top's in constraints/prs_engine
 [[timing.port]]
 name = ["re_*", "ctx_*", "ret_*", "lane_free*"]

@@ -82,3 +82,8 @@ set_input_delay {*}$core_reference -max 355.6 [get_ports scan_in_*]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_in_*]
 set_output_delay {*}$core_reference -max 355.6 [get_ports scan_out_*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out_*]
+# Give the engines' scan outputs four core cycles. In functional mode they only mirror the last flop
+# of a chain, which nothing samples, and the wire from engine 3 to the west pins is about 650 um.
+set_multicycle_path -setup 4 -to [get_ports scan_out_e*]
+# Keep their hold check at the launching edge.
+set_multicycle_path -hold 3 -to [get_ports scan_out_e*]
