@@ -23,12 +23,12 @@ sdc = ["constraints/pilica_prs/shift.sdc"]
 name = "capture"
 sdc = ["constraints/pilica_prs/capture.sdc"]
 
-# The chains carry nothing in functional mode; their ports keep the 40% share on the core clock.
+# The chains carry nothing in functional mode, so their ports get a token budget there.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_ns = [0.0, 0.001]
+output_ns = [0.0, 0.001]
 
 # engines, hardened
 [[macro]]

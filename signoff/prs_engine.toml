@@ -53,12 +53,12 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
-# The chains carry nothing in functional mode; their ports keep the 40% share on the core clock.
+# The chains carry nothing in functional mode, so their ports get a token budget there.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_ns = [0.0, 0.001]
+output_ns = [0.0, 0.001]
 
 [[timing.port]]
 name = ["*"]

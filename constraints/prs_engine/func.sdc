@@ -53,9 +53,10 @@ set_max_delay -ignore_clock_latency 888.8 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # scan ports
-# The chains carry nothing in functional mode, so their ports get the share they have in shift,
-# 40% of the period, on the core clock.
-set_input_delay {*}$core_reference -max 355.6 [get_ports scan_in*]
+# The chains carry nothing in functional mode, and their ports are timed for real in shift and
+# capture. Give the ports the same token budget as the top gives its scan ports, 1 ps, the least
+# that counts as one.
+set_input_delay {*}$core_reference -max 1 [get_ports scan_in*]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_reference -max 355.6 [get_ports scan_out*]
+set_output_delay {*}$core_reference -max 1 [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
