@@ -21,6 +21,10 @@ PERIOD_PS = 5000
 PHASE_STEP_PS = 1250
 OBSERVE_PS = 2000
 REPORTED_MISMATCHES = 3
+SKIP_EVERY = 20
+SKIP_FIRST = 7
+SKIP_STEP = 3
+NETLISTS = ["final.v", "3_place.v"]
 
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;")
 BIT = re.compile(r"^(\w+)\[(\d+)\]$")
@@ -29,6 +33,15 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 
 def path_in_root(path):
     return path if os.path.isabs(path) else os.path.join(ROOT, path)
+
+
+def newest(level, stems):
+    """Take the newest of a level's files, such as the final netlist over the placed one."""
+    paths = [path_in_root(f"build/{level}/{stem}") for stem in stems]
+    present = [path for path in paths if os.path.exists(path)]
+    if not present:
+        sys.exit(f"{os.path.basename(sys.argv[0])}: none of {', '.join(paths)}")
+    return max(present, key=os.path.getmtime)
 
 
 # Chain descriptions
@@ -52,7 +65,10 @@ def load_description(path):
         target["flops"] += moved
     for chain in chains.values():
         chain["length"] = len(chain["flops"])
-    print(f"scan_shift: {path} edits {data['base']}: {data.get('note', '')}", flush=True)
+    for key, value in data.items():
+        if key not in ("note", "base", "swap", "move"):
+            base[key] = value
+    print(f"{os.path.splitext(os.path.basename(sys.argv[0]))[0]}: {path} edits {data['base']}: {data.get('note', '')}", flush=True)
     return base
 
 
@@ -242,16 +258,17 @@ def write_testbench(path, top_module, ports, chains, shifts):
             ]
         lines += ["  end", ""]
 
-    # Pulse every phase once in a tester cycle; each pulse lasts two steps
+    # Pulse every phase once in a tester cycle, each for two steps. Each phase also misses
+    # a pulse of its own now and then, so that a chain on another phase falls out of step.
     lines += [
-        "  task automatic tester_cycle(bit pulse);",
+        "  task automatic tester_cycle(int cycle);",
         "    for (int step = 0; step < 4; step++) begin",
     ]
     for phase in phases:
         clock = clock_of[phase]
         lines += [
             f"      if (step == {(phase + 2) % 4}) {clock} = 1'b0;",
-            f"      if (step == {phase} && pulse) {clock} = 1'b1;",
+            f"      if (step == {phase} && cycle > 0 && cycle % {SKIP_EVERY} != {SKIP_FIRST + SKIP_STEP * phase}) {clock} = 1'b1;",
         ]
     lines += [
         f"      #{PHASE_STEP_PS};",
@@ -279,14 +296,14 @@ def write_testbench(path, top_module, ports, chains, shifts):
         "",
         "    // Shift the streams through",
         "    for (int cycle = 1; cycle <= SHIFTS; cycle++) begin",
-        "      tester_cycle(1'b1);",
+        "      tester_cycle(cycle);",
         "      if (cycle % 200 == 0) $display(\"scan_shift: shift cycle %0d of %0d\", cycle, SHIFTS);",
         "    end",
         "",
         "    // Drop scan enable in a tester cycle that pulses no phase, once every pulse has ended",
-        "    tester_cycle(1'b0);",
+        "    tester_cycle(0);",
         "    test_scan_en = 1'b0;",
-        "    tester_cycle(1'b0);",
+        "    tester_cycle(0);",
         "",
         "    // Report each chain",
         "    begin",
@@ -342,17 +359,17 @@ def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist in Verilator.")
     parser.add_argument("level", choices=(ENGINE, TOP))
     parser.add_argument("--chains", help="chain description (default build/LEVEL/scan_chains.json)")
-    parser.add_argument("--netlist", help="netlist (default build/LEVEL/3_place.v)")
+    parser.add_argument("--netlist", help="netlist (default the newer of build/LEVEL/final.v and 3_place.v)")
     parser.add_argument("--engine-chains", default=f"build/{ENGINE}/scan_chains.json",
                         help="the engine's chain description, for the top")
-    parser.add_argument("--engine-netlist", default=f"build/{ENGINE}/3_place.v", help="the engine's netlist, for the top")
+    parser.add_argument("--engine-netlist", help="the engine's netlist, for the top (default as for the engine)")
     parser.add_argument("--work", help="build folder (default build/LEVEL/scan_shift)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=3)
     args = parser.parse_args()
 
     chains_path = args.chains or f"build/{args.level}/scan_chains.json"
-    netlist = path_in_root(args.netlist or f"build/{args.level}/3_place.v")
+    netlist = path_in_root(args.netlist) if args.netlist else newest(args.level, NETLISTS)
     work = path_in_root(args.work or f"build/{args.level}/scan_shift")
     os.makedirs(work, exist_ok=True)
     started = time.time()
@@ -364,7 +381,7 @@ def main():
     engine_description = None
     if args.level == TOP:
         engine_description = load_description(args.engine_chains)
-        netlists.append(path_in_root(args.engine_netlist))
+        netlists.append(path_in_root(args.engine_netlist) if args.engine_netlist else newest(ENGINE, NETLISTS))
     for path in netlists:
         if not os.path.exists(path):
             sys.exit(f"scan_shift: {path} is missing")
@@ -399,7 +416,7 @@ def main():
 
     generator = random.Random(args.seed)
     longest = max(len(chain["flops"]) for chain in chains)
-    shifts = 2 * longest + 4
+    shifts = 2 * longest + longest // 8 + 4
     problems = []
     for chain in chains:
         module = ENGINE if chain["prefix"] else top_module
