@@ -189,7 +189,9 @@ the engines' return path; no report is lost.
    * - 63:62
      - status: 0 found, 1 no path above the threshold, 2 dropped (no free lane), 3 context error (double error)
 
-Fields that a status doesn't give are zero.
+Fields that a status doesn't give are zero. Every report, dropped and
+context-error ones included, is written to the report table and counted in
+REPORT_COUNT.
 
 Context words
 -------------
@@ -268,7 +270,7 @@ Accesses to unmapped addresses get SLVERR; reads return zero with it.
      - STATUS
      - core
      - RO
-     - [0] ready, [15:8] lanes loaded, [23:16] lanes busy
+     - [0] ready, [15:8] loaded lanes, [23:16] busy lanes, one bit a lane
    * - 0x010
      - IRQ_STATUS
      - cfg

@@ -331,8 +331,10 @@ Core reset alone
 Configuration reset alone
    The configuration registers return to their reset values, so the global
    enable falls. The AXI4-Lite port accepts nothing and ``irq`` is low. The
-   core domain finishes the occasion in flight, writes its reports, and arms
-   no new one.
+   core domain finishes the occasion in flight, writes its reports, releases
+   the lanes that are loaded but not started, and arms no new one.
+   NEXT_OCCASION, a core register, keeps its number and its armed flag, and
+   the scan resumes when software sets the enable again.
 
 Test modes
 ----------
