@@ -129,8 +129,11 @@ the testbench run or layout run that covers it.
        against 0.82 ns available, and one iteration a cycle made the loop
        44 cycles.
      - minor
-     - The loop uses two vectoring iterations a cycle and one rotation
-       iteration a cycle, 36 cycles in all, and SLVT where placement
-       needs it.
+     - The loop runs one CORDIC iteration a cycle on a datapath shared by
+       vectoring and rotation, which avoids the two-iteration path. It still
+       fits because the last angle step is zero, so vectoring needs 14
+       iterations, and rotation's first iteration folds into the quadrant
+       step. The new phase is ready 39 cycles after a symbol's last RE
+       reaches the derotator, 2 cycles inside the budget.
      - Placed timing of the lane at SS, and ``test=gap40`` with exactly
        40-cycle gaps between symbols.

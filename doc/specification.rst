@@ -116,11 +116,37 @@ and the occasion number.
 The new phase, with its cosine and sine, must be in place before the next
 symbol's first RE reaches the derotator: at most 40 cycles after the last RE
 of a symbol, since that is the demodulator's gap between symbols. The
-vectoring and the filter can't be pipelined away. The budget is derotation
-3, combining 4, normalization 1, vectoring 8 (two iterations a cycle),
-filter 2, phase 1, sine and cosine up to 16, delivery 1, which is 36 cycles
-with one rotation iteration a cycle and 28 with two. The RTL has an
-assertion that the new phase is in place before the next symbol's first RE.
+vectoring and the filter can't be pipelined away. The lane runs one CORDIC
+iteration a cycle on one datapath shared by both directions, because two
+20-bit iterations a cycle don't fit the period at the slow corner. Since
+``A[15]`` is 0, vectoring needs only iterations 0 to 13 and takes the last
+angle step from the sign of ``y``, and rotation's iteration 0 folds into the
+quadrant step.
+
+.. list-table:: Loop latency
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - derotation
+     - 3
+   * - multiply and accumulate the last residual term
+     - 3
+   * - normalization shift and load
+     - 2
+   * - vectoring
+     - 14
+   * - filter, quadrant fold and rotation iteration 0
+     - 2
+   * - rotation and clamp
+     - 15
+   * - total, last RE at the derotator to the new phase
+     - 39
+
+The next symbol's first RE reaches the derotator 46 cycles after the last
+beat of a symbol at the minimum gap, so 2 cycles are spare. An assertion in
+the lane fails if a symbol's first RE reaches the derotator before its
+phase is in place.
 
 Angle (vectoring CORDIC)
    Let ``s`` be the least shift that brings both ``R_I >>> s`` and
