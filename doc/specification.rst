@@ -143,8 +143,8 @@ quadrant step.
    * - total, last RE at the derotator to the new phase
      - 39
 
-The next symbol's first RE reaches the derotator 46 cycles after the last
-beat of a symbol at the minimum gap, so 2 cycles are spare. An assertion in
+At the minimum gap the next symbol's first RE reaches the derotator 41
+cycles after the last one, so 2 cycles are spare. An assertion in
 the lane fails if a symbol's first RE reaches the derotator before its
 phase is in place.
 
