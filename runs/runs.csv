@@ -5,3 +5,6 @@ first_placement,2195151,prs_engine,synthesis,36636,5309.0,,,,,,,6136 flops; SLVT
 first_placement,2195151,prs_engine,placement,37572,5868.5,53.9,7.2,0.0,not timed,0.099,not routed,ideal clocks at SS; 14 chains of 438 to 439; equivalent to the RTL
 first_placement,2195151,pilica_prs,synthesis,12640,2051.1,,,,,,,4270 flops; SLVT 1.5% of cells; RTL list from rtl/ as committed
 first_placement,2195151,pilica_prs,placement,17192,2818.3,82.1,-148.3,-3389.6,not timed,0.099,not routed,ideal clocks at SS; the engines count in the utilization; 10 chains of 427; equivalent to the RTL
+second_placement,d4e6da2,prs_engine,placement,37642,5899.4,54.1,14.8,0.0,not timed,0.099,not routed,ideal clocks at SS; repairs may size scan flops; 14 chains pass the shift simulation
+second_placement,d4e6da2,pilica_prs,synthesis,12706,2086.5,,,,,,,4407 flops; SLVT 1.4% of cells
+second_placement,d4e6da2,pilica_prs,placement,17406,2891.5,82.2,-393.6,-923.3,not timed,0.099,not routed,ideal clocks at SS; 10 chains of 440 to 441; 66 chains with the engines pass the shift simulation; equivalent to the RTL
