@@ -362,6 +362,23 @@ Configuration reset alone
    NEXT_OCCASION, a core register, keeps its number and its armed flag, and
    the scan resumes when software sets the enable again.
 
+Floorplan
+---------
+
+The block fills the channel between the demodulator to the north and the
+positioning DSP to the south, so the die is a 6:1 rectangle with the four
+engines in one row. The RE stream enters on the north edge of a west zone
+that holds the top's logic and its four memories; the report stream,
+AXI4-Lite and ``irq`` leave on its south edge; clocks, resets and test pins
+are on the west edge. A strip along the north edge carries the broadcast,
+and a strip along the south edge the return and context chains. Each engine
+places its two bin buffers at its west and east edges, mirrored so that
+their pins face inward, with lane 0 beside the west buffer and lane 1
+beside the east one. The engine's RE pins are on its north edge and all
+others on its south edge. Engines route on M1 to M6 and the top on M1 to
+M7; M8 and M9 carry the supply mesh, fed from bumps on a 50 um pitch.
+:doc:`floorplan` derives the outline from the synthesized netlists.
+
 Test modes
 ----------
 
