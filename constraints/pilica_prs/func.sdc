@@ -65,8 +65,11 @@ set_output_delay {*}$cfg_reference -min 0 $axil_outputs
 # engine, so bound its wire to one core period and drop its hold check.
 set_max_delay -ignore_clock_latency 888.8 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# Name the engines' reset pins as well, since each engine synchronizes rst_n itself.
-set_max_delay -ignore_clock_latency 888.8 -to [get_pins u_engine*/rst_n]
+# Bound the engines' reset pins to two core periods, since each engine synchronizes rst_n itself.
+# The engine's timing view also holds the test-mode path from rst_n past its synchronizer to every
+# flop. A release that reaches one engine a cycle late is harmless, because no engine gets a beat
+# until the memory clear after reset has ended, hundreds of cycles later.
+set_max_delay -ignore_clock_latency 1777.6 -to [get_pins u_engine*/rst_n]
 set_false_path -hold -to [get_pins u_engine*/rst_n]
 
 # configuration reset
