@@ -57,6 +57,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and are stitched by location during layout; the RTL ties the scan outputs low"
 
+# The slave answers only OKAY and SLVERR, so bit 0 of both responses is always low.
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY or SLVERR only, whose bit 0 is zero"
+
 # resets
 [[crossing]]
 scheme = "reset"
