@@ -383,7 +383,9 @@ Test modes
 ----------
 
 The modes are func, shift and capture. Scan chains hold at most 450 flops,
-are balanced to one length over both levels, and each stays within one
+are balanced to one length over both levels (the shortest within 5% of the
+longest: 14 chains an engine and 10 at the top, about 440 flops each), and
+each stays within one
 phase: the top's chains on p0 and engine ``k``'s on ``pk``. No chain, lockup
 or shared test register crosses phases. SRAM enables are held off while
 ``test_scan_en`` is high. ``test_mode`` and ``test_scan_en`` are held
