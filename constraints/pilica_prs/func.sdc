@@ -69,8 +69,7 @@ set_false_path -hold -from [get_ports rst_n]
 # The engine's timing view also holds the test-mode path from rst_n past its synchronizer to every
 # flop. A release that reaches one engine a cycle late is harmless, because no engine gets a beat
 # until the memory clear after reset has ended, hundreds of cycles later.
-set_max_delay -ignore_clock_latency 1777.6 -to [get_pins u_engine*/rst_n]
-set_false_path -hold -to [get_pins u_engine*/rst_n]
+set_max_delay -ignore_clock_latency 1777.6 -from [get_ports rst_n] -to [get_pins u_engine*/rst_n]
 
 # configuration reset
 # cfg_rst_n is asynchronous and meets only the first stage of a synchronizer on cfg_clk, so bound
