@@ -119,7 +119,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/pilica_prs.json",
     "sdc": [
       "constraints/pilica_prs/func.sdc"
     ]

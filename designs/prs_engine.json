@@ -90,7 +90,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/prs_engine.json",
     "sdc": [
       "constraints/prs_engine/func.sdc"
     ]
