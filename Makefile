@@ -28,6 +28,8 @@ SLVT_LIBS := $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
 SLOW_LIBS := $(LVT_LIBS) $(SLVT_LIBS)
+# The same cells at the typical and fast corners, for the engine's views
+corner_libs = $(subst _SS_,_$(2)_,$(1))
 # Flops without a scan twin, latches and the platform's small cells; synthesis
 # also leaves the scan flops to the swap after the floorplan
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*
@@ -43,8 +45,9 @@ RTL_prs_engine := $(call rtl_list,designs/prs_engine.json)
 RTL_pilica_prs := $(call rtl_list,design.json)
 SDC_prs_engine := constraints/prs_engine/func.sdc
 SDC_pilica_prs := constraints/pilica_prs/func.sdc
-# The engine's view for the top's synthesis and placement is the functional one
-VIEW_SDC_prs_engine := $(SDC_prs_engine)
+# The engine's views serve the top in every mode, so they hold both clocks
+VIEW_SDC_prs_engine := constraints/prs_engine/views.sdc
+VIEW_CORNERS := ss tt ff
 MACROS_prs_engine := fakeram_256x128
 MACROS_pilica_prs := fakeregfile_64x64 fakeram_256x64
 BLOCKS_pilica_prs := $(ENGINE)
@@ -74,7 +77,7 @@ OPENROAD ?= openroad
         synth-engine floorplan-engine place-engine views-engine equivalence-engine picture-engine \
         synth-top floorplan-top place-top equivalence-top picture-top
 
-all: place-engine equivalence-engine picture-engine place-top equivalence-top picture-top
+all: place-engine views-engine equivalence-engine picture-engine place-top equivalence-top picture-top
 
 # Engine through placement and its equivalence check
 ci-flow: place-engine equivalence-engine
@@ -82,7 +85,7 @@ ci-flow: place-engine equivalence-engine
 synth-engine: $(BUILD)/$(ENGINE)/1_synth.v
 floorplan-engine: $(BUILD)/$(ENGINE)/2_floorplan.def
 place-engine: $(BUILD)/$(ENGINE)/3_place.def
-views-engine: $(BUILD)/$(ENGINE)/$(ENGINE).lef
+views-engine: $(BUILD)/$(ENGINE)/$(ENGINE).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(ENGINE)/$(ENGINE)_$(corner).lib)
 equivalence-engine: $(BUILD)/$(ENGINE)/4_equivalence.ok
 picture-engine: $(BUILD)/$(ENGINE)/3_place.png
 synth-top: $(BUILD)/$(TOP)/1_synth.v
@@ -143,13 +146,16 @@ $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.key
 	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/3_3_place.log
 	@grep -h "^placed" $(BUILD)/$*/logs/3_3_place.log
 
-# Timing view and abstract of the placed engine for the top
+# Timing views of the placed engine for the top, one session a corner, and its abstract
+view_env = $(call layout_env,$(1)) VIEW_SDC=$(VIEW_SDC_$(1)) VIEW_CORNER=$(2) \
+           LIB_FILES='$(call corner_libs,$(call level_libs,$(1)),$(shell echo $(2) | tr a-z A-Z))'
 $(BUILD)/%/views.key: $(BUILD)/%/3_place.def FORCE
 	$(stamp) $(BUILD)/$*/3_place.def flow/views.tcl flow/common.tcl $(VIEW_SDC_$*) \
-	  --word "$(TOOL_VERSIONS)"
-$(BUILD)/%.lef $(BUILD)/%_ss.lib: $(BUILD)/$$(*D)/views.key
+	  --word "$(TOOL_VERSIONS)" --word "$(VIEW_CORNERS)" --word "$(call level_libs,$*)"
+$(BUILD)/%.lef $(BUILD)/%_ss.lib $(BUILD)/%_tt.lib $(BUILD)/%_ff.lib: $(BUILD)/$$(*D)/views.key
 	@echo "views of $(*D)"
-	@$(call logged,$(*D),$(call layout_env,$(*D)) VIEW_SDC=$(VIEW_SDC_$(*D)) $(LAYOUT) flow/views.tcl,3_4_views)
+	@$(foreach corner,$(VIEW_CORNERS),$(call logged,$(*D),$(call view_env,$(*D),$(corner)) \
+	  $(LAYOUT) flow/views.tcl,3_4_views_$(corner)) && grep -h "^view of" $(BUILD)/$(*D)/logs/3_4_views_$(corner).log &&) true
 
 # Equivalence of the placed netlist with the RTL
 $(BUILD)/%/4_equivalence.key: $(BUILD)/%/3_place.def FORCE
