@@ -75,7 +75,8 @@ OPENROAD ?= openroad
 
 .PHONY: FORCE all clean ci-flow \
         synth-engine floorplan-engine place-engine views-engine equivalence-engine picture-engine \
-        synth-top floorplan-top place-top equivalence-top picture-top
+        synth-top floorplan-top place-top equivalence-top picture-top \
+        scan-sim-engine scan-sim-top targets-engine targets-top xcheck
 
 all: place-engine views-engine equivalence-engine picture-engine place-top equivalence-top picture-top
 
@@ -93,6 +94,18 @@ floorplan-top: $(BUILD)/$(TOP)/2_floorplan.def
 place-top: $(BUILD)/$(TOP)/3_place.def
 equivalence-top: $(BUILD)/$(TOP)/4_equivalence.ok
 picture-top: $(BUILD)/$(TOP)/3_place.png
+
+# Checks outside sign-off, on the levels in build/
+scan-sim-engine: place-engine
+	$(PYTHON) scripts/scan_shift.py $(ENGINE) --threads $(THREADS)
+scan-sim-top: place-engine place-top
+	$(PYTHON) scripts/scan_shift.py $(TOP) --threads $(THREADS)
+targets-engine: place-engine
+	$(PYTHON) scripts/targets.py $(ENGINE)
+targets-top: place-engine place-top
+	$(PYTHON) scripts/targets.py $(TOP)
+xcheck: synth-engine synth-top
+	THREADS=$(THREADS) tools/xcheck.sh
 
 # Synthesis
 $(BUILD)/%/1_synth.key: FORCE

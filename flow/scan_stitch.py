@@ -115,6 +115,8 @@ def main():
             "input": f"{scan['inputs']}[{index}]",
             "output": f"{scan['outputs']}[{index}]",
             "length": len(order),
+            "phase": scan["clock"],
+            "inverted": len(order) % 2 == 1,
             "flops": [plain_name(inst.getName()) for inst in order],
         })
 
@@ -124,8 +126,8 @@ def main():
             "design": block.getName(),
             "phase": scan["clock"],
             "enable": scan["enable"],
-            "note": "Each scan flop passes its scan input on to QN inverted, "
-                    "so a bit alternates in polarity from flop to flop along a chain.",
+            "note": "Each scan flop passes its scan input on to QN inverted, so a chain "
+                    "of odd length gives the complement of the bit that entered it.",
             "chains": chains,
         }, stream, indent=1)
         stream.write("\n")
