@@ -80,8 +80,9 @@ OPENROAD ?= openroad
 
 all: place-engine views-engine equivalence-engine picture-engine place-top equivalence-top picture-top
 
-# Engine through placement and its equivalence check
-ci-flow: place-engine equivalence-engine
+# Engine through placement and its equivalence check, then its views and the
+# top's synthesis, which the top's early sign-off reads
+ci-flow: place-engine equivalence-engine views-engine synth-top
 
 synth-engine: $(BUILD)/$(ENGINE)/1_synth.v
 floorplan-engine: $(BUILD)/$(ENGINE)/2_floorplan.def
