@@ -80,6 +80,11 @@ module pilica_prs
   logic         beat_first;
   logic         symbol_started;
   logic         format_event;
+  logic         arrival_zero;
+  logic [11:0]  arrival_occasion;
+  logic         lead_hold;
+  logic         lead_clear;
+  logic         zero_waiting;
   logic [ENGINES-1:0] re_valid;
   logic [127:0] re_data [ENGINES];
   logic         re_last [ENGINES];
@@ -214,23 +219,28 @@ module pilica_prs
   );
 
   prs_ingress u_ingress (
-    .clk           (core_clk),
-    .rst           (core_rst),
-    .test_en       (test_scan_en),
-    .ready         (ready),
-    .stop          (stream_stop),
-    .s_re_tvalid   (s_re_tvalid),
-    .s_re_tready   (s_re_tready),
-    .s_re_tdata    (s_re_tdata),
-    .s_re_tlast    (s_re_tlast),
-    .s_re_tuser    (s_re_tuser),
-    .beat_valid    (beat_valid),
-    .beat_data     (beat_data),
-    .beat_last     (beat_last),
-    .beat_user     (beat_user),
-    .beat_first    (beat_first),
-    .symbol_started(symbol_started),
-    .format_event  (format_event)
+    .clk             (core_clk),
+    .rst             (core_rst),
+    .test_en         (test_scan_en),
+    .ready           (ready),
+    .stop            (stream_stop),
+    .s_re_tvalid     (s_re_tvalid),
+    .s_re_tready     (s_re_tready),
+    .s_re_tdata      (s_re_tdata),
+    .s_re_tlast      (s_re_tlast),
+    .s_re_tuser      (s_re_tuser),
+    .beat_valid      (beat_valid),
+    .beat_data       (beat_data),
+    .beat_last       (beat_last),
+    .beat_user       (beat_user),
+    .beat_first      (beat_first),
+    .arrival_zero    (arrival_zero),
+    .arrival_occasion(arrival_occasion),
+    .lead_hold       (lead_hold),
+    .lead_clear      (lead_clear),
+    .zero_waiting    (zero_waiting),
+    .symbol_started  (symbol_started),
+    .format_event    (format_event)
   );
 
   prs_assigner u_assigner (
@@ -248,6 +258,11 @@ module pilica_prs
     .beat_user         (beat_user),
     .stream_stop       (stream_stop),
     .symbol_started    (symbol_started),
+    .arrival_zero      (arrival_zero),
+    .arrival_occasion  (arrival_occasion),
+    .zero_waiting      (zero_waiting),
+    .lead_hold         (lead_hold),
+    .lead_clear        (lead_clear),
     .context_read      (assign_read),
     .context_peer      (assign_peer),
     .context_valid     (assign_valid),

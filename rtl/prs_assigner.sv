@@ -21,6 +21,13 @@ module prs_assigner
   output logic                stream_stop,
   output logic                symbol_started,
 
+  // symbol 0 at the stream port
+  input  logic                arrival_zero,
+  input  logic [11:0]         arrival_occasion,
+  input  logic                zero_waiting,
+  output logic                lead_hold,
+  output logic                lead_clear,
+
   // context reads and stores
   output logic [1:0]          context_read,
   output logic [5:0]          context_peer,
@@ -81,6 +88,9 @@ module prs_assigner
     LANE_RUNNING,
     LANE_STORED
   } lane_state_t;
+
+  // cycles from a tracking beat to the symbol 0 that its lane may start on
+  localparam int LEAD = 16;
 
   phase_t      phase;
   step_t       step;
@@ -151,6 +161,7 @@ module prs_assigner
   logic        load_track;
   logic        lane_freed;
   logic [LANES-1:0] lane_freed_each;
+  logic [4:0]  lead_count;
 
   // decode the beat in the ingress register
   assign active = armed & enabled;
@@ -269,11 +280,28 @@ module prs_assigner
     end
   end
 
-  // load the lowest free lane: the configuration beat, then the tracking beat
+  // Load the lowest free lane: the configuration beat, then the tracking beat.
+  // A load whose tracking beat has not gone when a symbol 0 of the armed
+  // number is accepted is given up, and the peer is reported as dropped.
   assign load_cfg = scan_go & (step == STEP_TRACK_WAIT) & context_valid[1] & ~stale_now & ~cfg_double
                     & ~context_double[1] & ~peer_loaded_seen & ~peer_running_seen & lane_available
-                    & ~scan_reporting & ~start_now;
-  assign load_track = scan_go & (step == STEP_TRACK_BEAT) & ~scan_reporting & ~store_hit;
+                    & ~scan_reporting & ~start_now & ~zero_waiting;
+  assign load_track = scan_go & (step == STEP_TRACK_BEAT) & ~scan_reporting & ~store_hit & ~zero_waiting;
+
+  // count the cycles since the last tracking beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lead_count <= 5'(LEAD);
+    end else if (load_track) begin
+      lead_count <= 5'd1;
+    end else if (lead_count != 5'(LEAD)) begin
+      lead_count <= lead_count + 5'd1;
+    end
+  end
+
+  // hold a symbol 0 of the armed number until the last tracking beat is LEAD cycles old
+  assign lead_clear = (lead_count == 5'(LEAD)) & ~load_track;
+  assign lead_hold = arrival_zero & active & (arrival_occasion == next_occasion) & ~lead_clear;
 
   // form context beats: a load, a release, or nothing
   always_comb begin

@@ -190,8 +190,10 @@ module prs_context (
       stage3_double[file] <= decoded_double[file];
     end
 
-    // write back a corrected word unless a store overtook it
-    assign correction[file] = stage3_valid[file] & stage3_single[file] & ~stage3_cancel[file];
+    // Write back a corrected word unless a store overtook it. A write-back
+    // waiting in its register for the same word counts as a store.
+    assign correction[file] = stage3_valid[file] & stage3_single[file] & ~stage3_cancel[file]
+                              & ~((file == 1) & wb_valid & (wb_peer == stage3_address[file]));
 
     // choose the write: clear, correction, lane write-back, software
     always_comb begin

@@ -22,12 +22,23 @@ module prs_ingress
   output logic [23:0]  beat_user,
   output logic         beat_first,
 
+  // symbol 0 at the port, held until the lanes have had their lead
+  output logic         arrival_zero,
+  output logic [11:0]  arrival_occasion,
+  input  logic         lead_hold,
+  input  logic         lead_clear,
+  output logic         zero_waiting,
+
   // symbol 0 of the beat was started
   input  logic         symbol_started,
   output logic         format_event
 );
 
   logic       accept;
+  logic       stream_open;
+  logic       port_first;
+  logic       hold;
+  logic       pass_held;
   logic       data_clk;
   logic [7:0] beat_count;
   logic       length_flagged;
@@ -41,19 +52,37 @@ module prs_ingress
   // accept while the core is ready and the assigner lets beats through
   assign accept = s_re_tvalid & s_re_tready;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s_re_tready <= 1'b0;
-    end else begin
-      s_re_tready <= ready & ~stop;
-    end
-  end
+  // decode a symbol 0 at the port for the assigner
+  assign arrival_zero = s_re_tvalid & port_first & (s_re_tuser[USER_INDEX_LSB +: 3] == 3'd0);
+  assign arrival_occasion = s_re_tuser[USER_OCCASION_LSB +: 12];
+
+  // A symbol 0 that would start lanes too soon after a tracking beat is kept
+  // in the beat register with the stream stopped. It passes on in the first
+  // cycle in which the stream is open and the lead is met, as if it had been
+  // accepted then.
+  assign hold = accept & lead_hold;
+  assign pass_held = zero_waiting & stream_open & lead_clear;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      s_re_tready <= 1'b0;
+      stream_open <= 1'b0;
+      zero_waiting <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= accept;
+      s_re_tready <= ready & ~stop & ~hold & ~(zero_waiting & ~pass_held);
+      stream_open <= ready & ~stop;
+      zero_waiting <= hold | (zero_waiting & ~pass_held);
+      beat_valid <= (accept & ~hold) | pass_held;
+    end
+  end
+
+  // note whether the next beat starts a symbol
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_first <= 1'b1;
+    end else if (accept) begin
+      port_first <= s_re_tlast;
     end
   end
 

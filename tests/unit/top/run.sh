@@ -3,7 +3,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/top/sim
-tests=${TESTS:-"arming rearm ecc race resets backpressure period1 format"}
+tests=${TESTS:-"arming rearm ecc race resets backpressure period1 format lead"}
 # RANDOM_START=1 starts every flop and memory from random values
 start_args=()
 build_args=()
@@ -38,7 +38,7 @@ failed=0
 for test in $tests; do
   echo "running $test"
   "$build/top_tb" +test="$test" "${start_args[@]}" > "$build/$test.log" 2>&1
-  grep -E "^(  FAIL|[a-z0-9]+: )" "$build/$test.log" | head -40
+  grep -E "^(  FAIL|[a-z0-9]+: |write-back latency|lanes started)" "$build/$test.log" | head -40
   if grep -q "^TEST PASS" "$build/$test.log"; then
     echo "  $test passed ($(grep -E '^[0-9]+ passed' "$build/$test.log"))"
     passed=$((passed + 1))

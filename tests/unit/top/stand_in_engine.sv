@@ -35,6 +35,7 @@ module prs_engine
     bit          profile;
     logic [56:0] track;
     int          symbols;
+    longint      track_cycle;
     longint      finish_cycle;
   } lane_t;
 
@@ -72,8 +73,10 @@ module prs_engine
     ready_seen <= ret_ready;
   end
 
+  // Reset while rst_n is low as well, since the synchronizer starts from
+  // random values in a random-start run.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | ~rst_n) begin
       for (int lane = 0; lane < LANES_PER_ENGINE; lane++) begin
         lanes[lane] <= '{default: '0};
       end
@@ -103,6 +106,7 @@ module prs_engine
           CTX_TRACK: begin
             lanes[in_ctx_lane].track <= in_ctx_data[56:0];
             lanes[in_ctx_lane].loaded <= 1'b1;
+            lanes[in_ctx_lane].track_cycle <= cycle;
             loaded_track[lanes[in_ctx_lane].peer] = in_ctx_data[56:0];
             load_count[lanes[in_ctx_lane].peer]++;
           end
@@ -127,6 +131,15 @@ module prs_engine
         for (int lane = 0; lane < LANES_PER_ENGINE; lane++) begin
           if (first & lanes[lane].loaded & ~lanes[lane].running & (beat_user[23:21] == 3'd0)
               & (beat_user[11:0] == lanes[lane].occasion)) begin
+            // the real lane needs its tracking beat LANE_LEAD cycles ahead
+            if (cycle - lanes[lane].track_cycle < LANE_LEAD) begin
+              $error("engine %m: lane %0d starts %0d cycles after its tracking beat", lane,
+                     cycle - lanes[lane].track_cycle);
+            end
+            if (int'(cycle - lanes[lane].track_cycle) < lead_least) begin
+              lead_least = int'(cycle - lanes[lane].track_cycle);
+            end
+            start_count++;
             lanes[lane].running <= 1'b1;
             lanes[lane].loaded <= 1'b0;
             lanes[lane].symbols <= 0;
@@ -143,10 +156,12 @@ module prs_engine
         end
       end
 
-      // return one lane at a time after the programmed delay
+      // Return one lane at a time after the programmed delay. A lane's finish
+      // cycle is stored a cycle after it joins the queue, so wait for that.
       ret_valid <= 1'b0;
       if (active < 0) begin
-        if ((queue.size() > 0) && (cycle >= lanes[queue[0]].finish_cycle + return_delay)) begin
+        if ((queue.size() > 0) && lanes[queue[0]].finished
+            && (cycle >= lanes[queue[0]].finish_cycle + return_delay)) begin
           next_lane = queue.pop_front();
           active <= next_lane;
           beat_index <= 0;

@@ -7,6 +7,13 @@ package stand_in_pkg;
   // let the engines pause between return beats
   bit return_gaps = 1'b0;
 
+  // least cycles from a lane's tracking beat to the symbol 0 it starts on, at the engine's ports
+  localparam int LANE_LEAD = 11;
+
+  // least lead seen at a start, and the number of starts
+  int lead_least = 1 << 30;
+  int unsigned start_count = 0;
+
   // tracking words as loaded, by peer, and the number of loads
   logic [56:0] loaded_track [64];
   int unsigned load_count [64];

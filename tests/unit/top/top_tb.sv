@@ -145,14 +145,23 @@ module top_tb;
     end
   endtask
 
-  // collect reports, with back-pressure as the test asks
+  // Collect reports, with back-pressure as the test asks. From a random
+  // start the report port holds random values until the core reset acts.
+  bit core_reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (dut.core_rst === 1'b1) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
   always @(negedge clk) begin
     case (tready_mode)
       0: m_rpt_tready = 1'b1;
       1: m_rpt_tready = ($urandom_range(2) != 0);
       default: m_rpt_tready = 1'b0;
     endcase
-    if (m_rpt_tvalid & m_rpt_tready) begin
+    if (core_reset_seen & m_rpt_tvalid & m_rpt_tready) begin
       reports.push_back(m_rpt_tdata);
       if (!m_rpt_tlast) begin
         errors++;
@@ -168,6 +177,58 @@ module top_tb;
     end
     if (dut.u_return_tap0.ret_ready == 1'b0 && rst_n) begin
       ret_ready_low++;
+    end
+  end
+
+  // A ctx_track correction that meets a write-back of the same word waiting
+  // in its register must give way: the write port stores the write-back.
+  int writeback_meetings = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && dut.u_context.stage3_valid[1] && dut.u_context.stage3_single[1] && !dut.u_context.stage3_cancel[1]
+        && dut.u_report.wb_valid && (dut.u_report.wb_peer == dut.u_context.stage3_address[1])) begin
+      writeback_meetings++;
+      check(dut.u_context.write_enable[1] && (dut.u_context.write_address[1] == dut.u_report.wb_peer)
+            && (dut.u_context.write_word[1] == dut.u_report.wb_word),
+            "a correction overwrote a waiting write-back of the same word");
+    end
+  end
+
+  // time each write-back from the engine's return port to its store in ctx_track
+  longint writeback_sent [64];
+  int writeback_engine [64];
+  int writeback_latency [ENGINES];
+  int writeback_latency_most [ENGINES];
+
+  initial begin
+    writeback_latency = '{default: 0};
+    writeback_latency_most = '{default: 0};
+  end
+
+  always @(negedge clk) begin
+    logic ret_seen [ENGINES];
+    logic [1:0] kind_seen [ENGINES];
+    logic [63:0] data_seen [ENGINES];
+    ret_seen = '{dut.u_engine0.ret_valid, dut.u_engine1.ret_valid, dut.u_engine2.ret_valid, dut.u_engine3.ret_valid};
+    kind_seen = '{dut.u_engine0.ret_kind, dut.u_engine1.ret_kind, dut.u_engine2.ret_kind, dut.u_engine3.ret_kind};
+    data_seen = '{dut.u_engine0.ret_data, dut.u_engine1.ret_data, dut.u_engine2.ret_data, dut.u_engine3.ret_data};
+    if (rst_n && dut.u_context.wb_valid && dut.u_context.wb_ready) begin
+      int engine;
+      int latency;
+      engine = writeback_engine[dut.u_context.wb_peer];
+      latency = int'(cycle - writeback_sent[dut.u_context.wb_peer]);
+      if ((writeback_latency[engine] == 0) || (latency < writeback_latency[engine])) begin
+        writeback_latency[engine] = latency;
+      end
+      if (latency > writeback_latency_most[engine]) begin
+        writeback_latency_most[engine] = latency;
+      end
+    end
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (ret_seen[engine] && (kind_seen[engine] == RET_WRITEBACK)) begin
+        writeback_sent[data_seen[engine][62:57]] = cycle;
+        writeback_engine[data_seen[engine][62:57]] = engine;
+      end
     end
   end
 
@@ -280,10 +341,12 @@ module top_tb;
   endfunction
 
   // RE stream
-  task automatic send_symbol(input logic [11:0] occasion, input logic [2:0] index, input int beats,
-                             input int last_at);
+  // Drive a symbol from the current falling edge and count the cycles in
+  // which each of its first three beats waited for s_re_tready.
+  task automatic stream_symbol(input logic [11:0] occasion, input logic [2:0] index, input int beats,
+                               input int last_at, output int waits [3]);
     bit fire;
-    @(negedge clk);
+    waits = '{0, 0, 0};
     for (int beat = 0; beat < beats; beat++) begin
       s_re_tvalid = 1'b1;
       s_re_tdata = {occasion, 5'(index), 8'(beat), 103'(cycle)};
@@ -291,12 +354,20 @@ module top_tb;
       s_re_tuser = {index, 4'd2, 5'd7, occasion};
       do begin
         fire = s_re_tready;
+        if (!fire && (beat < 3)) waits[beat]++;
         @(negedge clk);
       end while (!fire);
     end
     s_re_tvalid = 1'b0;
     s_re_tlast = 1'b0;
     repeat (40) @(negedge clk);
+  endtask
+
+  task automatic send_symbol(input logic [11:0] occasion, input logic [2:0] index, input int beats,
+                             input int last_at);
+    int waits [3];
+    @(negedge clk);
+    stream_symbol(occasion, index, beats, last_at, waits);
   endtask
 
   task automatic send_occasion(input logic [11:0] occasion);
@@ -628,6 +699,42 @@ module top_tb;
     end
     $display("race: %0d corrections cancelled", corrections_cancelled);
     check(corrections_cancelled > 0, "some sweep hit the correction window");
+
+    // Flip a stored bit of a running peer's ctx_track word once the scans
+    // have read it, and read the word as its write-back comes in, so that
+    // the read's correction meets the write-back at the write port.
+    $display("race: correction against a lane write-back of the same word");
+    return_delay = 60;
+    configure_peers(1, -1);
+    old_word = track_word(6'd0);
+    write_ok(NEXT_OCCASION, 32'd1000);
+    for (int delay = 0; delay < 40; delay++) begin
+      logic [63:0] word;
+      logic [11:0] occasion;
+      occasion = 12'(1000 + delay);
+      new_word = writeback_of(old_word, occasion);
+      wait_loaded(8'h01);
+      wait_cycles(delay % 2);
+      fork
+        send_occasion(occasion);
+        begin
+          while (!dut.u_engine0.lanes[0].finished) @(negedge clk);
+          dut.u_context.g_file[1].u_file.u_macro.mem[0][9] ^= 1'b1;
+          wait_cycles(50 + delay / 2);
+          axi_read(TRACK_WINDOW, word[31:0], response);
+          if (verbose) $display("  delay %0d: read done at %0d", delay, cycle);
+        end
+      join
+      check((response == OKAY) && ((word[31:0] == old_word[31:0]) || (word[31:0] == new_word[31:0])),
+            $sformatf("read at delay %0d: %h resp %0d, expected %h or %h", delay, word[31:0], response,
+                      old_word[31:0], new_word[31:0]));
+      wait_cycles(100);
+      context_expect(1'b1, 6'd0, new_word, $sformatf("write-back stands at delay %0d", delay));
+      old_word = new_word;
+    end
+    $display("race: %0d corrections met a write-back of their word", writeback_meetings);
+    check(writeback_meetings > 0, "some sweep hit the write-back window");
+    return_delay = 200;
   endtask
 
   task automatic test_resets();
@@ -793,6 +900,85 @@ module top_tb;
     return_delay = 200;
   endtask
 
+  // Present symbol 0 a set number of cycles after the assigner decides to
+  // load peer 40, the second of two due peers. Its tracking beat follows one
+  // cycle after that decision.
+  task automatic test_lead();
+    logic [1:0] response;
+    int waits [3];
+    int expected_wait;
+    logic [11:0] occasion;
+    $display("lead: symbol 0 from 0 to 18 cycles after the last load decision");
+    return_delay = 40;
+    configure_peers(1, -1);
+    write_context(1'b0, 6'd40, cfg_word(1'b1, 4'd0, 12'd0, 2'd2, 12'd140, 8'd56, 1'b0), response);
+    check(response == OKAY, "configuration write of peer 40");
+    write_context(1'b1, 6'd40, track_word(6'd40), response);
+    check(response == OKAY, "tracking write of peer 40");
+    write_ok(CTRL, 32'd1);
+    for (int offset = 0; offset <= 18; offset++) begin
+      occasion = 12'(700 + offset);
+      reports.delete();
+      fork
+        write_ok(NEXT_OCCASION, 32'(occasion));
+        begin
+          @(negedge clk);
+          while (!dut.u_csr_core.arm_write) @(negedge clk);
+          while (!(dut.u_assigner.load_cfg && (dut.u_assigner.scan_peer == 6'd40))) @(negedge clk);
+          repeat (offset) @(negedge clk);
+          stream_symbol(occasion, 3'd0, BEATS_PER_SYMBOL, BEATS_PER_SYMBOL - 1, waits);
+        end
+      join
+      for (int index = 1; index < 8; index++) begin
+        send_symbol(occasion, 3'(index), BEATS_PER_SYMBOL, BEATS_PER_SYMBOL - 1);
+      end
+      wait_reports(2, 4000);
+      expect_processed(6'd0, occasion, 8'd16);
+      // The symbol waits until 16 cycles after the tracking beat; at offset 0
+      // it comes before that beat, which is then not sent.
+      expected_wait = ((offset >= 1) && (offset <= 16)) ? 17 - offset : 0;
+      check((waits[0] == 0) && (waits[1] == expected_wait) && (waits[2] == 0),
+            $sformatf("offset %0d: beats waited %0d, %0d and %0d cycles, expected 0, %0d and 0", offset, waits[0],
+                      waits[1], waits[2], expected_wait));
+      if (offset == 0) begin
+        expect_early(6'd40, occasion, STATUS_DROPPED);
+      end else begin
+        expect_processed(6'd40, occasion, 8'd56);
+      end
+      if (verbose) $display("  offset %0d: second beat waited %0d cycles", offset, waits[1]);
+      wait_cycles(200);
+    end
+    // symbol 0 is taken 16 cycles after the tracking beat is decided, 17 cycles after it at the engine ports
+    check(lead_least == 17, $sformatf("least lead at a start %0d cycles, expected 17", lead_least));
+
+    $display("lead: other symbols pass a fresh tracking beat");
+    fork
+      write_ok(NEXT_OCCASION, 32'd800);
+      begin
+        @(negedge clk);
+        while (!dut.u_csr_core.arm_write) @(negedge clk);
+        while (!(dut.u_assigner.load_track && (dut.u_assigner.scan_peer == 6'd40))) @(negedge clk);
+        stream_symbol(12'd800, 3'd1, BEATS_PER_SYMBOL, BEATS_PER_SYMBOL - 1, waits);
+      end
+    join
+    check((waits[0] == 0) && (waits[1] == 0) && (waits[2] == 0),
+          $sformatf("symbol 1 waited %0d, %0d and %0d cycles", waits[0], waits[1], waits[2]));
+    fork
+      write_ok(NEXT_OCCASION, 32'd801);
+      begin
+        @(negedge clk);
+        while (!dut.u_csr_core.arm_write) @(negedge clk);
+        while (!(dut.u_assigner.load_track && (dut.u_assigner.scan_peer == 6'd40))) @(negedge clk);
+        stream_symbol(12'd900, 3'd0, BEATS_PER_SYMBOL, BEATS_PER_SYMBOL - 1, waits);
+      end
+    join
+    check((waits[0] == 0) && (waits[1] == 0) && (waits[2] == 3),
+          $sformatf("symbol 0 of another number: beats waited %0d, %0d and %0d cycles, expected the re-arm's 0, 0 and 3",
+                    waits[0], waits[1], waits[2]));
+    read_expect(NEXT_OCCASION, 32'h0001_0385, "re-armed to 901");
+    return_delay = 200;
+  endtask
+
   task automatic test_format();
     $display("format: wrong lengths and indices");
     write_ok(IRQ_ENABLE, 32'h04);
@@ -822,8 +1008,18 @@ module top_tb;
       "backpressure": test_backpressure();
       "period1": test_period1();
       "format": test_format();
+      "lead": test_lead();
       default: check(1'b0, {"unknown test ", name});
     endcase
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (writeback_latency[engine] != 0) begin
+        $display("write-back latency, engine %0d: %0d to %0d cycles from its port to ctx_track", engine,
+                 writeback_latency[engine], writeback_latency_most[engine]);
+      end
+    end
+    if (start_count != 0) begin
+      $display("lanes started %0d times, the least lead %0d cycles at the engine ports", start_count, lead_least);
+    end
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors == 0) begin
       $display("TEST PASS %s", name);
