@@ -158,7 +158,10 @@ a malformed occasion is not specified.
 after it, for 3 cycles while a re-arm releases loaded lanes, and for
 up to 16 cycles when a symbol 0 carrying the armed number arrives less than
 16 cycles after a lane was loaded, because a lane needs that long to prepare
-the cosine and sine of its loaded phase.
+the cosine and sine of its loaded phase. The symbol's first beat is taken
+before the stream stops, so it is the second beat that waits. A load whose
+tracking beat had not yet left when that symbol 0 was taken is given up,
+and its peer is reported as dropped.
 
 Report stream and report word
 -----------------------------
