@@ -47,7 +47,7 @@ module pilica_prs_tb;
   localparam int PEERS = 64;
   localparam int LANES = 8;
   localparam int RECORDS = 8;
-  localparam int PROFILES = 2;
+  localparam int PROFILES = 3;
   localparam int PROFILE_WORDS = 512;
   localparam logic [63:0] NO_REPORT = {64{1'b1}};
 
@@ -746,8 +746,10 @@ module pilica_prs_tb;
   int          stream_requested = 0;
   int          stream_completed = 0;
   longint      stream_last_beat = -1000;
+  bit          stream_bubbles = 1'b0;
 
-  // Symbol s of a stimulus carries index s; a short symbol ends with tlast early.
+  // Symbol s of a stimulus carries index s; a short symbol ends with tlast early, a long one late.
+  // With bubbles on, tvalid drops for one to three cycles before about one beat in six.
   initial begin : stream_engine
     int base;
     int length;
@@ -761,6 +763,11 @@ module pilica_prs_tb;
         for (int beat = 0; beat < length; beat++) begin
           @(negedge clk);
           while (beat == 0 && cycle <= stream_last_beat + stream_gap) @(negedge clk);
+          if (stream_bubbles && beat > 0 && $urandom_range(5) == 0) begin
+            s_re_tvalid = 1'b0;
+            s_re_tlast = 1'b0;
+            repeat ($urandom_range(3, 1)) @(negedge clk);
+          end
           s_re_tvalid = 1'b1;
           s_re_tdata = stim_beats[base + beat];
           s_re_tlast = beat == length - 1;
@@ -1070,26 +1077,29 @@ module pilica_prs_tb;
     expect_counts(reports_seen, 0, 0, 0);
   endtask
 
-  // test: varied slots and first symbols (R5), leftovers above bin 611 (R10)
+  // test: varied slots and first symbols (R5), leftovers above bin 611 (R10), strong two-path profiles
   task automatic test_slots();
     logic [31:0] first_profile_status;
     program_peers();
     enable_block();
     read_reg(PROFILE_STATUS_ADDR, first_profile_status);
     arm(rec_occasion(0));
-    for (int rec = 0; rec < 3; rec++) run_record(rec, 1'b1);
+    for (int rec = 0; rec < 3; rec++) begin
+      run_record(rec, 1'b1);
+      check_profile(rec, first_profile_status[31:28] + 4'(rec + 1));
+    end
     wait_all_reports(REPORT_BOUND + 2000);
     check_tracks(2, 1'b0);
-    check_profile(2, first_profile_status[31:28] + 4'd3);
     check_report_table();
     expect_counts(reports_seen, 0, 0, 0);
   endtask
 
-  // test: report back-pressure with dropped peers
+  // test: report back-pressure with dropped peers, bubbles in the RE stream
   task automatic test_backpressure();
     logic [31:0] status;
     program_peers();
     enable_block();
+    stream_bubbles = 1'b1;
     rpt_ready_mode = 1;
     arm(rec_occasion(0));
     run_record(0, 1'b0);
@@ -1115,7 +1125,6 @@ module pilica_prs_tb;
   // test: re-arming by another number, by a rewrite and by a configuration reset (R1), dropped peers
   task automatic test_arming();
     logic [56:0] cfg;
-    int formats;
     program_peers();
     enable_block();
 
@@ -1175,15 +1184,16 @@ module pilica_prs_tb;
     check_report_table();
     expect_counts(reports_seen, 4, 1, 0);
 
-    // format errors: an index out of order, then a short symbol; no lane starts
-    note("symbols out of order and a short symbol");
+    // format errors: an index out of order, a short symbol and a long one; no lane starts
+    note("symbols out of order, a short symbol and a long one");
     send_symbols(0, 12'd400, GAP, 3, 2, -1, BEATS);
     expect_reg(FORMAT_COUNT_ADDR, 1, 32'hFFFF, "FORMAT_COUNT after a symbol with index 3 after 7");
-    send_symbols(0, 12'd400, GAP, 5, 3, 5, 101);
-    read_counter(FORMAT_COUNT_ADDR, formats);
-    if (formats < 2) fail($sformatf("FORMAT_COUNT is %0d after a symbol of 101 beats", formats));
+    send_symbols(0, 12'd400, GAP, 5, 1, 5, 101);
+    expect_reg(FORMAT_COUNT_ADDR, 2, 32'hFFFF, "FORMAT_COUNT after a symbol of 101 beats");
+    send_symbols(0, 12'd400, GAP, 6, 2, 6, 170);
+    expect_reg(FORMAT_COUNT_ADDR, 3, 32'hFFFF, "FORMAT_COUNT after a symbol of 170 beats");
     expect_reg(IRQ_STATUS_ADDR, 32'h04, 32'h04, "IRQ_STATUS.FORMAT");
-    expect_counts(reports_seen, 4, 1, -1);
+    expect_counts(reports_seen, 4, 1, 3);
   endtask
 
   // test: SEC-DED single and double errors, correction against a write (R3)
@@ -1316,6 +1326,70 @@ module pilica_prs_tb;
     write_context_ok(CTX_TRACK_BASE, 3, track_of(3));
     expect_context(CTX_TRACK_BASE, 3, track_of(3), "rewritten ctx_track");
     expect_counts(reports_seen, 0, 0, 0);
+
+    // Give every third ctx_cfg word from peer 8 to 62 a single error, then re-arm and store peer 63
+    // over and over while the scan reads them. Stores to another word must not cancel their
+    // corrections. A correction holds the write port in the cycle of the next read, so words with
+    // errors are kept apart, and every third one is read on either edge of cfg_clk.
+    note("single errors in 19 words, corrected by a scan among stores to another word");
+    axi_write(CTX_CFG_BASE + 16'd64, 32'h0, 4'hF, 1'b0, low_resp);
+    for (int peer = 8; peer < PEERS - 1; peer += 3) begin
+      write_reg(ECC_INJECT_LO_ADDR, 32'h1 << (peer % 32));
+      axi_write(CTX_CFG_BASE + 16'(8 * peer + 4), 32'h0, 4'hF, 1'b0, high_resp);
+      if (high_resp !== OKAY) fail($sformatf("ctx_cfg write with an injected error to peer %0d: response %0d", peer, high_resp));
+    end
+    read_counter(ECC_SINGLE_COUNT_ADDR, singles);
+    write_reg(NEXT_OCCASION_ADDR, 32'd501);
+    for (int n = 0; n < 24; n++) begin
+      repeat (n % 2) @(posedge cfg_clk);
+      axi_write(CTX_CFG_BASE + 16'(8 * (PEERS - 1) + 4), 32'h0, 4'hF, 1'b0, high_resp);
+      if (high_resp !== OKAY) fail($sformatf("ctx_cfg write to peer 63 during the scan: response %0d", high_resp));
+    end
+    repeat (600) @(negedge clk);
+    read_counter(ECC_SINGLE_COUNT_ADDR, singles_after);
+    if (singles_after - singles != 19) begin
+      fail($sformatf("ECC_SINGLE_COUNT rose by %0d over a scan of 19 words with single errors", singles_after - singles));
+    end
+    for (int peer = 8; peer < PEERS - 1; peer += 3) expect_context(CTX_CFG_BASE, peer, '0, "ctx_cfg corrected by the scan");
+    read_counter(ECC_SINGLE_COUNT_ADDR, singles);
+    if (singles != singles_after) begin
+      fail($sformatf("%0d single errors were still stored after the scan had corrected them", singles - singles_after));
+    end
+
+    // The same for ctx_track, which the scan reads for due peers only: the even peers from 8 to 62
+    // are made due with a single error in their tracking words, and peer 63 is stored meanwhile.
+    note("single errors in 28 tracking words of due peers, corrected by a scan among stores to another word");
+    write_reg(CTRL_ADDR, 32'h0);
+    axi_write(CTX_CFG_BASE + 16'd64, 32'h1, 4'hF, 1'b0, low_resp);
+    for (int peer = 8; peer < PEERS - 1; peer += 2) begin
+      axi_write(CTX_CFG_BASE + 16'(8 * peer + 4), 32'h0, 4'hF, 1'b0, high_resp);
+      if (high_resp !== OKAY) fail($sformatf("ctx_cfg write enabling peer %0d: response %0d", peer, high_resp));
+    end
+    axi_write(CTX_TRACK_BASE + 16'd64, 32'h0, 4'hF, 1'b0, low_resp);
+    for (int peer = 8; peer < PEERS - 1; peer += 2) begin
+      write_reg(ECC_INJECT_HI_ADDR, 32'h1 << (peer % 25));
+      axi_write(CTX_TRACK_BASE + 16'(8 * peer + 4), 32'h0, 4'hF, 1'b0, high_resp);
+      if (high_resp !== OKAY) fail($sformatf("ctx_track write with an injected error to peer %0d: response %0d", peer, high_resp));
+    end
+    read_counter(ECC_SINGLE_COUNT_ADDR, singles);
+    write_reg(CTRL_ADDR, 32'h1);
+    for (int n = 0; n < 40; n++) begin
+      repeat (n % 2) @(posedge cfg_clk);
+      axi_write(CTX_TRACK_BASE + 16'(8 * (PEERS - 1) + 4), 32'h0, 4'hF, 1'b0, high_resp);
+      if (high_resp !== OKAY) fail($sformatf("ctx_track write to peer 63 during the scan: response %0d", high_resp));
+    end
+    repeat (600) @(negedge clk);
+    read_counter(ECC_SINGLE_COUNT_ADDR, singles_after);
+    if (singles_after - singles != 28) begin
+      fail($sformatf("ECC_SINGLE_COUNT rose by %0d over a scan of 28 tracking words with single errors",
+                     singles_after - singles));
+    end
+    for (int peer = 8; peer < PEERS - 1; peer += 2) expect_context(CTX_TRACK_BASE, peer, '0, "ctx_track corrected by the scan");
+    read_counter(ECC_SINGLE_COUNT_ADDR, singles);
+    if (singles != singles_after) begin
+      fail($sformatf("%0d single errors were still stored in ctx_track after the scan had corrected them",
+                     singles - singles_after));
+    end
   endtask
 
   // test: each domain reset alone in mid-traffic, first-cycle accesses, zero windows (R9)
