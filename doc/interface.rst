@@ -148,8 +148,10 @@ The ingress counts a format error (FORMAT_COUNT, interrupt cause FORMAT)
 when a symbol is not 153 beats long, when ``s_re_tlast`` falls elsewhere, or
 when a symbol's index is not the previous one plus one (after 7, or after a
 symbol 0 that was not processed, any index 0 is accepted). FORMAT_COUNT
-adds one for each beat that shows a length or index error, and the first
-symbol after a core reset is not checked for its index. Beats are still
+adds one for each symbol of the wrong length (a short symbol at its
+``s_re_tlast``, a long one at its 153rd beat, whose late ``s_re_tlast`` adds
+nothing) and one for each symbol with a wrong index. The first symbol after
+a core reset is not checked for its index. Beats are still
 forwarded; a lane always ends a symbol at ``s_re_tlast`` and takes the next
 seven symbols after its symbol 0 as symbols 1 to 7, and what it reports for
 a malformed occasion is not specified.
