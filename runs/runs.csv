@@ -8,3 +8,6 @@ first_placement,2195151,pilica_prs,placement,17192,2818.3,82.1,-148.3,-3389.6,no
 second_placement,d4e6da2,prs_engine,placement,37642,5899.4,54.1,14.8,0.0,not timed,0.099,not routed,ideal clocks at SS; repairs may size scan flops; 14 chains pass the shift simulation
 second_placement,d4e6da2,pilica_prs,synthesis,12706,2086.5,,,,,,,4407 flops; SLVT 1.4% of cells
 second_placement,d4e6da2,pilica_prs,placement,17406,2891.5,82.2,-393.6,-923.3,not timed,0.099,not routed,ideal clocks at SS; 10 chains of 440 to 441; 66 chains with the engines pass the shift simulation; equivalent to the RTL
+third_placement,348427e,pilica_prs,synthesis,12765,2094.2,,,,,,,4415 flops; SLVT 1.8% of cells
+third_placement,348427e,prs_engine,placement,37642,5899.4,54.1,14.8,0.0,-11.3,0.0996,not routed,ideal clocks at SS; hold reported but not repaired; views at SS TT FF from both clocks without the input driver; 14 chains pass the shift simulation; equivalent to the RTL
+third_placement,348427e,pilica_prs,placement,17026,2871.9,82.2,42.5,0.0,-7.9,0.0995,not routed,ideal clocks at SS; hold reported but not repaired; engine reset pins bounded by two core periods; 66 chains with the engines pass the shift simulation; equivalent to the RTL
