@@ -73,7 +73,7 @@ stamp = @mkdir -p $(@D)/logs && $(PYTHON) flow/stamp.py $@
 FLOW_PY := flow/design_data.py flow/layout_db.py
 OPENROAD ?= openroad
 
-.PHONY: FORCE all clean ci-flow \
+.PHONY: ci FORCE all clean ci-flow \
         synth-engine floorplan-engine place-engine views-engine equivalence-engine picture-engine \
         synth-top floorplan-top place-top equivalence-top picture-top \
         scan-sim-engine scan-sim-top targets-engine targets-top xcheck
@@ -95,6 +95,10 @@ floorplan-top: $(BUILD)/$(TOP)/2_floorplan.def
 place-top: $(BUILD)/$(TOP)/3_place.def
 equivalence-top: $(BUILD)/$(TOP)/4_equivalence.ok
 picture-top: $(BUILD)/$(TOP)/3_place.png
+
+# The project's test suite, as CI runs it
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
 
 # Checks outside sign-off, on the levels in build/
 scan-sim-engine: place-engine

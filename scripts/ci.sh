@@ -1,0 +1,81 @@
+#!/usr/bin/env bash
+# Test suite: sign-off front checks, engine placement, early sign-off, floorplan
+
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-2}
+OUT=build/ci
+mkdir -p "$OUT"
+passed=0
+failed=0
+summary=()
+
+# Run one step, time it and count it
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    summary+=("PASS  $name  $((SECONDS - start)) s")
+  else
+    failed=$((failed + 1))
+    summary+=("FAIL  $name  $((SECONDS - start)) s")
+  fi
+  tail -25 "$OUT/$name.log"
+}
+
+# Count a step whose input is missing as failed
+needs() {
+  local name=$1
+  local file=$2
+  shift 2
+  if [ -e "$file" ]; then
+    step "$name" "$@"
+  else
+    echo "=== $name"
+    echo "not run: $file is missing"
+    failed=$((failed + 1))
+    summary+=("FAIL  $name  not run, $file missing")
+  fi
+}
+
+# Expect a check to fail on a deliberately broken input
+fails() {
+  ! "$@"
+}
+
+# Reference model
+step model-selftest python3 model/prs_model.py selftest
+
+# Sources, lock and testbench at both levels
+for level in prs_engine pilica_prs; do
+  step "signoff-front-$level" signoff run "signoff/$level.toml" --only lock,design,bench -j "$THREADS" \
+    --out "$OUT/signoff-front-$level"
+done
+
+# Engine to global placement, its equivalence, then the top's synthesis
+step place-engine make THREADS="$THREADS" place-engine
+needs equivalence-engine build/prs_engine/3_place.def make THREADS="$THREADS" equivalence-engine
+needs synth-top build/prs_engine/3_place.def make THREADS="$THREADS" synth-top
+
+# Constraints and taps before routing
+needs early-prs_engine build/prs_engine/3_place.def \
+  signoff run signoff/prs_engine.toml --early build/prs_engine/3_place.def -j "$THREADS" --out "$OUT/early-prs_engine"
+needs early-pilica_prs build/pilica_prs/1_synth.v \
+  signoff run signoff/pilica_prs.toml --early build/pilica_prs/1_synth.v -j "$THREADS" --out "$OUT/early-pilica_prs"
+
+# Floorplan and scan targets, and the check itself on its small cases
+needs floorplan-prs_engine build/prs_engine/3_place.def python3 scripts/check_floorplan.py prs_engine
+step floorplan-pilica_prs python3 scripts/check_floorplan.py pilica_prs --settings-only
+step floorplan-case-good python3 scripts/check_floorplan.py prs_engine \
+  --def tests/cases/floorplan/engine_good.def --settings tests/cases/floorplan/engine.json
+step floorplan-case-broken fails python3 scripts/check_floorplan.py prs_engine \
+  --def tests/cases/floorplan/engine_east_buffer_outward.def --settings tests/cases/floorplan/engine.json
+
+echo "=== summary"
+printf '%s\n' "${summary[@]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
