@@ -39,11 +39,11 @@ STIMULI = [
 
 # Transmitter 0 reaches peer 0 over two strong paths (delay, amplitude, phase in radians) in
 # these stimuli. Together their profiles hold entries with each of the 16 bits set and clear
-# at each of the four positions of a profile buffer word.
+# at each of the four positions of a profile buffer word, and saturated ones.
 STRONG_PATHS = {
-    1: [(70.0, 24000.0, 0.0), (141.0, 24000.0, 2.1)],
+    1: [(70.0, 40000.0, 0.0), (141.0, 24000.0, 2.1)],
     2: [(4.29, 31000.0, 5.16), (70.13, 25000.0, 4.2)],
-    3: [(141.02, 23000.0, 1.96), (205.14, 28600.0, 1.82)],
+    3: [(141.02, 26000.0, 1.96), (205.14, 28600.0, 1.82)],
 }
 
 
@@ -67,6 +67,50 @@ def strong_paths(paths):
                           t.frequency, t.phase) for delay, amplitude, phase in paths]
 
 
+# Directed stimulus, in slot 19 from PRS symbol 5, without noise on the combs of peers with
+# comb offsets 0 and 1. Offset 0 carries bins built for peer 0 from a weak path and a strong one
+# 8.1 bins later, so that the window of eight ends one bin before the strong peak and
+# 2 p0 = pm + pp exactly (2 x 73 = 2 + 144): the interpolation must give a fraction of zero.
+# Offset 1 is silent, which gives its peers a zero residual; offset 2 carries transmitter 2
+# strong enough to saturate its peak, offset 3 transmitters 3 and 7 with noise.
+DIRECTED_SLOT = 19
+DIRECTED_FIRST_SYMBOL = 5
+DIRECTED_PATHS = [(194.1681, 6.759, 0.8794), (194.1681 + 8.1192, 72.271, 0.8879)]
+
+
+def directed_bins():
+    k = pm.np.arange(pm.FIRST_ZERO_BIN)
+    bins = sum(amplitude * pm.np.exp(1j * (phase - 2 * pm.np.pi * k * delay / pm.BINS))
+               for delay, amplitude, phase in DIRECTED_PATHS)
+    return [(int(round(b.real)), int(round(b.imag))) for b in bins]
+
+
+def directed_stimulus():
+    t = transmitter(2)
+    strong = pm.SignalPeer(t.comb_offset, t.n_id, t.delay, 32000.0 * t.amplitude / abs(t.amplitude), t.frequency, t.phase)
+    symbols = pm.synthesize([strong, transmitter(3), transmitter(7)], 0, DIRECTED_SLOT, DIRECTED_FIRST_SYMBOL,
+                            noise=300.0, seed=15)
+    bins = directed_bins()
+    n_id = transmitter(0).n_id
+    result = []
+    for index, (beats, user) in enumerate(symbols):
+        bits = pm.gold_bits(pm.c_init(n_id, DIRECTED_SLOT, DIRECTED_FIRST_SYMBOL + index))
+        beats = list(beats)
+        for b in range(pm.BEATS_PER_SYMBOL):
+            values = pm.unpack_word(beats[b])
+
+            # scramble the bins for peer 0, so that it descrambles them exactly
+            comb = pm.COMB_PATTERN[index] % 4
+            u, v = bins[4 * b + comb]
+            x = 1 - 2 * bits[2 * b]
+            y = 1 - 2 * bits[2 * b + 1]
+            values[comb] = (x * u - y * v, y * u + x * v)
+            values[(1 + pm.COMB_PATTERN[index]) % 4] = (0, 0)
+            beats[b] = pm.pack_word(values)
+        result.append((beats, user))
+    return result
+
+
 def make_stimuli():
     stimuli = []
     for index, (slot, first, count, noise, seed) in enumerate(STIMULI):
@@ -77,6 +121,7 @@ def make_stimuli():
         if index == 3:
             symbols = leftover_beats(symbols, seed)
         stimuli.append(symbols)
+    stimuli.append(directed_stimulus())
     return stimuli
 
 
@@ -184,6 +229,9 @@ def run_workload(stimuli):
     cfg = [cfg_word(p, 0, 0, profile=int(p == 2)) for p in range(4)]
     cfg += [cfg_word(p, 1, 0) for p in range(4, 8)]
     cfg += [cfg_word(p, 1, 1) for p in range(8, 12)]
+
+    # peer 40 has a period exponent of 15, taken as 12, and an offset that no occasion here has
+    cfg += [0] * 28 + [pm.pack_ctx_cfg(1, 15, 4000, 0, 40, 72, 0)]
     track = [track_word(p, pull_in=p % 3 == 0) for p in range(12)]
     run = Run("workload", cfg, track, stimuli)
     for number in range(100, 104):
@@ -218,11 +266,16 @@ def run_period1(stimuli):
 
 def run_slots(stimuli):
     cfg = [cfg_word(p, 0, 0, profile=int(p == 0)) for p in range(8)]
-    track = [track_word(p, pull_in=True) for p in range(8)]
+    track = [track_word(p, pull_in=p != 0) for p in range(8)]
     run = Run("slots", cfg, track, stimuli)
-    run.occasion(70, 1, keep_profile=True)
-    run.occasion(71, 2, keep_profile=True)
-    run.occasion(72, 3, keep_profile=True)
+
+    # peer 0 starts from a zero phase and frequency, so that its buffer holds the directed bins
+    result = run.occasion(70, 4)
+    lane = next(lane for lane, peer in result.lanes.items() if peer == 0)
+    assert result.searches[lane].denominator == 0 and result.searches[lane].peak_delay == result.searches[lane].first + 7
+    run.occasion(71, 1, keep_profile=True)
+    run.occasion(72, 2, keep_profile=True)
+    run.occasion(73, 3, keep_profile=True)
     return run
 
 

@@ -43,7 +43,7 @@ module pilica_prs_tb;
   // stimulus and expectation sizes
   localparam int BEATS = 153;
   localparam int SYMBOLS = 8;
-  localparam int STIMULI = 4;
+  localparam int STIMULI = 5;
   localparam int PEERS = 64;
   localparam int LANES = 8;
   localparam int RECORDS = 8;
@@ -1077,19 +1077,20 @@ module pilica_prs_tb;
     expect_counts(reports_seen, 0, 0, 0);
   endtask
 
-  // test: varied slots and first symbols (R5), leftovers above bin 611 (R10), strong two-path profiles
+  // test: varied slots and first symbols (R5), leftovers above bin 611 (R10), a directed case with a
+  // zero interpolation denominator, a silent comb and a saturated peak, strong two-path profiles
   task automatic test_slots();
     logic [31:0] first_profile_status;
     program_peers();
     enable_block();
     read_reg(PROFILE_STATUS_ADDR, first_profile_status);
     arm(rec_occasion(0));
-    for (int rec = 0; rec < 3; rec++) begin
+    for (int rec = 0; rec < 4; rec++) begin
       run_record(rec, 1'b1);
-      check_profile(rec, first_profile_status[31:28] + 4'(rec + 1));
+      if (records[rec][23]) check_profile(rec, first_profile_status[31:28] + 4'(rec + 1));
     end
     wait_all_reports(REPORT_BOUND + 2000);
-    check_tracks(2, 1'b0);
+    check_tracks(3, 1'b0);
     check_report_table();
     expect_counts(reports_seen, 0, 0, 0);
   endtask
@@ -1190,8 +1191,8 @@ module pilica_prs_tb;
     expect_reg(FORMAT_COUNT_ADDR, 1, 32'hFFFF, "FORMAT_COUNT after a symbol with index 3 after 7");
     send_symbols(0, 12'd400, GAP, 5, 1, 5, 101);
     expect_reg(FORMAT_COUNT_ADDR, 2, 32'hFFFF, "FORMAT_COUNT after a symbol of 101 beats");
-    send_symbols(0, 12'd400, GAP, 6, 2, 6, 170);
-    expect_reg(FORMAT_COUNT_ADDR, 3, 32'hFFFF, "FORMAT_COUNT after a symbol of 170 beats");
+    send_symbols(0, 12'd400, GAP, 6, 2, 6, 300);
+    expect_reg(FORMAT_COUNT_ADDR, 3, 32'hFFFF, "FORMAT_COUNT after a symbol of 300 beats");
     expect_reg(IRQ_STATUS_ADDR, 32'h04, 32'h04, "IRQ_STATUS.FORMAT");
     expect_counts(reports_seen, 4, 1, 3);
   endtask
