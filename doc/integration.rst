@@ -1,0 +1,85 @@
+Integration notes
+=================
+
+Pilica-PRS sits in the channel between the demodulator to the north and the
+positioning DSP to the south. This page tells you what the block expects of
+the chip around it. Ports and registers are in :doc:`interface`, the
+outline in :doc:`floorplan`.
+
+Clocks
+------
+
+Drive ``clk`` at 1.125 GHz and ``cfg_clk`` at half that rate from the same
+source, rising together. The block times every path between them as a
+synchronous single-cycle path at the core period, so the two clocks must
+arrive at the block's pins with the skew of a balanced tree, not with
+independent insertion delays. There are no asynchronous functional clocks.
+
+The four shift phases ``shift_clk_p0`` to ``shift_clk_p3`` run at 200 MHz in
+test only, rising at 0, 1.25, 2.5 and 3.75 ns. The top's own chains shift on
+p0 and engine ``k``'s on ``pk``, which spreads the shift current over the
+period.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and synchronized
+inside. After ``rst_n`` rises the block clears its context files, report
+table and profile buffer, which takes 256 core cycles; STATUS.ready rises
+when it is done, and ``s_re_tready`` stays low until then. Either reset can
+be applied alone; :doc:`specification` says what each one does to the other
+domain.
+
+Port timing
+-----------
+
+The budgets count from the mean clock arrival at the block's registers,
+input and output alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - budget outside the block
+   * - RE stream (``s_re_*``)
+     - clk
+     - 360 ps
+   * - report stream (``m_rpt_*``)
+     - clk
+     - 400 ps
+   * - AXI4-Lite and ``irq``
+     - cfg_clk
+     - 800 ps
+   * - scan data, shift and capture
+     - own phase
+     - 40% of the 5 ns period
+
+Every input is characterized with a ``BUFx2_ASAP7_75t_L`` driver and every
+output with a 4 fF load.
+
+Test protocol
+-------------
+
+Hold ``test_mode`` high in shift and capture. Change ``test_scan_en`` only in
+tester cycles in which no shift phase pulses, because one edge of it cannot
+be timed against four phases 1.25 ns apart. The SRAMs are disabled while
+``test_scan_en`` is high. The chain definitions, with their phases and the
+polarity of each chain (ASAP7's scan flop has only an inverted output), are
+written by the flow to ``build/LEVEL/scan_chains.json``.
+
+Power
+-----
+
+The top's supply mesh is on M8 and M9 and is fed from VDD and VSS bumps on a
+50 um pitch each. The engines connect to it through M7 straps on their M6
+supply pins. The static drop allowed is 3% at 1.25 times peak power, shared
+as 0.5% for the engine and 1.9% for the top at the power of the window in
+which all eight lanes ingest. The analysis has not been run yet.
+
+Hand-off views
+--------------
+
+The flow writes the engine's LEF and its timing views at the SS, TT and FF
+corners (``make views-engine``). The routed GDS, the final netlists, SPEF and
+the top's views come with routing, which has not been done yet.
