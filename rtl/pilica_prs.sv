@@ -77,7 +77,7 @@ module pilica_prs
   logic [127:0] beat_data;
   logic         beat_last;
   logic [23:0]  beat_user;
-  logic         beat_first;
+  logic         beat_zero;
   logic         symbol_started;
   logic         format_event;
   logic         arrival_zero;
@@ -85,6 +85,7 @@ module pilica_prs
   logic         lead_hold;
   logic         lead_clear;
   logic         zero_waiting;
+  logic         zero_passing;
   logic [ENGINES-1:0] re_valid;
   logic [127:0] re_data [ENGINES];
   logic         re_last [ENGINES];
@@ -233,12 +234,13 @@ module pilica_prs
     .beat_data       (beat_data),
     .beat_last       (beat_last),
     .beat_user       (beat_user),
-    .beat_first      (beat_first),
+    .beat_zero       (beat_zero),
     .arrival_zero    (arrival_zero),
     .arrival_occasion(arrival_occasion),
     .lead_hold       (lead_hold),
     .lead_clear      (lead_clear),
     .zero_waiting    (zero_waiting),
+    .zero_passing    (zero_passing),
     .symbol_started  (symbol_started),
     .format_event    (format_event)
   );
@@ -253,14 +255,14 @@ module pilica_prs
     .arm_value         (arm_value),
     .next_occasion     (next_occasion),
     .armed             (armed),
-    .beat_valid        (beat_valid),
-    .beat_first        (beat_first),
+    .beat_zero         (beat_zero),
     .beat_user         (beat_user),
     .stream_stop       (stream_stop),
     .symbol_started    (symbol_started),
     .arrival_zero      (arrival_zero),
     .arrival_occasion  (arrival_occasion),
     .zero_waiting      (zero_waiting),
+    .zero_passing      (zero_passing),
     .lead_hold         (lead_hold),
     .lead_clear        (lead_clear),
     .context_read      (assign_read),

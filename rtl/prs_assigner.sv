@@ -15,8 +15,7 @@ module prs_assigner
   output logic                armed,
 
   // beat in the ingress register
-  input  logic                beat_valid,
-  input  logic                beat_first,
+  input  logic                beat_zero,
   input  logic [23:0]         beat_user,
   output logic                stream_stop,
   output logic                symbol_started,
@@ -25,6 +24,7 @@ module prs_assigner
   input  logic                arrival_zero,
   input  logic [11:0]         arrival_occasion,
   input  logic                zero_waiting,
+  input  logic                zero_passing,
   output logic                lead_hold,
   output logic                lead_clear,
 
@@ -121,8 +121,13 @@ module prs_assigner
   logic [PEERS-1:0] context_error;
 
   logic        active;
-  logic        symbol_zero;
   logic [11:0] beat_occasion;
+  logic [11:0] next_plus;
+  logic        arrival_match;
+  logic        occasion_same;
+  logic        occasion_after;
+  logic        started;
+  logic        occasion_match;
   logic        start_now;
   logic        mismatch_now;
   logic        fall_now;
@@ -130,13 +135,13 @@ module prs_assigner
   logic        trigger_now;
   logic        scan_go;
   logic        due;
-  logic [11:0] period_mask;
-  logic [3:0]  period;
+  logic [11:0] due_bits;
   logic        stale_now;
   logic [1:0]  store_seen;
   logic [5:0]  store_seen_cfg;
   logic [5:0]  store_seen_track;
   logic [5:0]  report_peer_held;
+  logic        report_error_held;
   logic        report_any;
   logic        report_hold;
   logic        store_hit;
@@ -148,12 +153,17 @@ module prs_assigner
   logic [2:0]  free_lane;
   logic        last_peer;
   logic [PEERS-1:0] report_vector;
-  logic [5:0]  report_peer;
+  logic [7:0]  group_any;
+  logic [7:0]  group_error;
+  logic [2:0]  group_first [8];
+  logic [2:0]  report_group;
+  logic        pick_stale;
   logic        report_fire;
   logic        ctx_load;
   logic [ENGINES-1:0] ctx_valid_next;
   logic        ctx_lane_next;
   logic [63:0] ctx_data_next;
+  logic [58:0] ctx_stored;
   logic        ctx_clk;
   logic        hold_clk;
   logic        hold_load;
@@ -161,14 +171,49 @@ module prs_assigner
   logic        load_track;
   logic        lane_freed;
   logic [LANES-1:0] lane_freed_each;
+  logic        writeback_seen;
+  logic [5:0]  writeback_seen_peer;
+  logic        scan_start;
+  logic        scan_issue;
+  logic        cfg_seen;
+  logic        track_seen;
+  logic        beat_step;
+  logic        start_step;
+  logic        peer_done;
+  logic        scan_end;
+  logic        report_done;
+  logic        verdict_now;
+  logic        verdict_valid;
+  logic [5:0]  verdict_peer;
+  logic        verdict_pending;
+  logic        verdict_error_write;
+  logic        verdict_error;
   logic [4:0]  lead_count;
 
+  // Compare the occasion of a symbol 0 that the ingress register passes on
+  // next, from the port or held, with the armed number and with the one after
+  // it, because a start in this cycle advances the number. A re-arm changes
+  // the number only while the stream is stopped, so no beat can meet a stale
+  // comparison.
+  assign arrival_match = (arrival_occasion == next_occasion);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      occasion_same <= 1'b0;
+      occasion_after <= 1'b0;
+      started <= 1'b0;
+    end else begin
+      occasion_same <= zero_passing ? (beat_occasion == next_occasion) : arrival_match;
+      occasion_after <= zero_passing ? (beat_occasion == next_plus) : (arrival_occasion == next_plus);
+      started <= start_now;
+    end
+  end
+
   // decode the beat in the ingress register
-  assign active = armed & enabled;
   assign beat_occasion = beat_user[USER_OCCASION_LSB +: 12];
-  assign symbol_zero = beat_valid & beat_first & (beat_user[USER_INDEX_LSB +: 3] == 3'd0);
-  assign start_now = symbol_zero & active & (beat_occasion == next_occasion);
-  assign mismatch_now = symbol_zero & active & (beat_occasion != next_occasion);
+  assign occasion_match = started ? occasion_after : occasion_same;
+  assign start_now = beat_zero & active & occasion_match;
+  assign mismatch_now = beat_zero & active & ~occasion_match;
   assign fall_now = enabled & ~enable;
   assign symbol_started = start_now;
   assign mismatch_event = mismatch_now;
@@ -184,10 +229,15 @@ module prs_assigner
   // that every due peer it has not reached yet can still be reported.
   assign scan_go = (phase == PHASE_SCAN) & ~trigger_now & ~(start_now & (step == STEP_TRACK_BEAT));
 
-  // decide whether the scanned peer is due
-  assign period = (context_cfg_data[4:1] > 4'd12) ? 4'd12 : context_cfg_data[4:1];
-  assign period_mask = ~(12'hFFF << period);
-  assign due = context_cfg_data[0] & ((scan_occasion & period_mask) == context_cfg_data[16:5]);
+  // Decide whether the scanned peer is due, bit by bit: below the period
+  // exponent the occasion must match the offset, above it the offset is zero.
+  for (genvar position = 0; position < 12; position++) begin : g_due
+    assign due_bits[position] = (context_cfg_data[4:1] > 4'(position))
+                                ? (scan_occasion[position] == context_cfg_data[5 + position])
+                                : ~context_cfg_data[5 + position];
+  end
+
+  assign due = context_cfg_data[0] & (&due_bits);
 
   // Notice stores that overtook the scan's reads. Stores are seen one cycle
   // late, so a store in the cycle of a load decision cancels the tracking beat.
@@ -232,35 +282,67 @@ module prs_assigner
     end
   end
 
-  // pick the lowest peer left to report, one cycle ahead
+  // Pick the lowest peer left to report in two registered steps: the first
+  // peer of each group of eight, then the first group that has one. A
+  // priority over all 64 peers in one cycle is too deep for the period.
   assign report_vector = pending | context_error;
 
-  always_comb begin
-    report_peer = 6'd0;
-    for (int peer = PEERS - 1; peer >= 0; peer--) begin
-      if (report_vector[peer]) begin
-        report_peer = 6'(peer);
+  function automatic logic [2:0] first_of_eight(input logic [7:0] bits);
+    logic [2:0] index;
+    index[2] = ~|bits[3:0];
+    index[1] = index[2] ? ~|bits[5:4] : ~|bits[1:0];
+    index[0] = ~bits[{index[2:1], 1'b0}];
+    return index;
+  endfunction
+
+  for (genvar group = 0; group < 8; group++) begin : g_group
+    logic [7:0] bits;
+    logic [7:0] errors;
+    logic [2:0] first;
+
+    assign bits = report_vector[8 * group +: 8];
+    assign errors = context_error[8 * group +: 8];
+    assign first = first_of_eight(bits);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        group_any[group] <= 1'b0;
+      end else begin
+        group_any[group] <= |bits;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      group_first[group] <= first;
+      group_error[group] <= errors[first];
     end
   end
 
+  assign report_group = first_of_eight(group_any);
+
+  // The pick runs two cycles behind the flags, so the report stream waits two
+  // cycles after every change of a flag.
   always_ff @(posedge clk) begin
     if (rst) begin
       report_peer_held <= 6'd0;
+      report_error_held <= 1'b0;
       report_any <= 1'b0;
       report_hold <= 1'b1;
+      pick_stale <= 1'b1;
     end else begin
-      report_peer_held <= report_peer;
-      report_any <= (report_vector != '0);
-      report_hold <= (phase != PHASE_REPORT) | report_fire;
+      report_peer_held <= {report_group, group_first[report_group]};
+      report_error_held <= group_error[report_group];
+      report_any <= |group_any;
+      report_hold <= (phase != PHASE_REPORT) | report_fire | verdict_valid | pick_stale;
+      pick_stale <= report_fire | verdict_valid;
     end
   end
 
   assign report_valid = (phase == PHASE_REPORT) & report_any & ~report_hold;
   assign report_fire = report_valid & report_ready;
-  assign report_word = {context_error[report_peer_held] ? STATUS_CONTEXT_ERROR : STATUS_DROPPED,
+  assign report_word = {report_error_held ? STATUS_CONTEXT_ERROR : STATUS_DROPPED,
                         44'd0, start_occasion, report_peer_held};
-  assign drop_event = report_fire & ~context_error[report_peer_held];
+  assign drop_event = report_fire & ~report_error_held;
 
   // read the context words of the scanned peer
   always_comb begin
@@ -301,25 +383,21 @@ module prs_assigner
 
   // hold a symbol 0 of the armed number until the last tracking beat is LEAD cycles old
   assign lead_clear = (lead_count == 5'(LEAD)) & ~load_track;
-  assign lead_hold = arrival_zero & active & (arrival_occasion == next_occasion) & ~lead_clear;
+  assign lead_hold = arrival_zero & active & arrival_match & ~lead_clear;
 
-  // form context beats: a load, a release, or nothing
+  // Form context beats: a load, a release, or nothing. The beat's content
+  // follows from the phase and the step alone, because a configuration beat
+  // can go only from STEP_TRACK_WAIT and a tracking beat only from
+  // STEP_TRACK_BEAT, which keeps the load decision out of the data.
   always_comb begin
     ctx_load = 1'b0;
     ctx_valid_next = '0;
-    ctx_lane_next = 1'b0;
-    ctx_data_next = {CTX_RELEASE, 62'd0};
     if (load_cfg) begin
       ctx_load = 1'b1;
       ctx_valid_next[free_lane[2:1]] = 1'b1;
-      ctx_lane_next = free_lane[0];
-      ctx_data_next = {CTX_CFG, 21'd0, cfg_fields[22], cfg_fields[21:14], cfg_fields[13:2], cfg_fields[1:0],
-                       next_occasion, scan_peer};
     end else if (load_track) begin
       ctx_load = 1'b1;
       ctx_valid_next[load_lane[2:1]] = 1'b1;
-      ctx_lane_next = load_lane[0];
-      ctx_data_next = {CTX_TRACK, 5'd0, track_hold};
     end else if (phase == PHASE_RELEASE0) begin
       ctx_load = 1'b1;
       for (int engine = 0; engine < ENGINES; engine++) begin
@@ -328,7 +406,20 @@ module prs_assigner
     end else if (phase == PHASE_RELEASE1) begin
       ctx_load = 1'b1;
       ctx_valid_next = release_odd;
-      ctx_lane_next = 1'b1;
+    end
+  end
+
+  always_comb begin
+    if ((phase == PHASE_RELEASE0) | (phase == PHASE_RELEASE1)) begin
+      ctx_lane_next = (phase == PHASE_RELEASE1);
+      ctx_data_next = {CTX_RELEASE, 62'd0};
+    end else if (step == STEP_TRACK_BEAT) begin
+      ctx_lane_next = load_lane[0];
+      ctx_data_next = {CTX_TRACK, 5'd0, track_hold};
+    end else begin
+      ctx_lane_next = free_lane[0];
+      ctx_data_next = {CTX_CFG, 21'd0, cfg_fields[22], cfg_fields[21:14], cfg_fields[13:2], cfg_fields[1:0],
+                       next_occasion, scan_peer};
     end
   end
 
@@ -349,9 +440,12 @@ module prs_assigner
     .gated_clk(ctx_clk)
   );
 
+  // Bits 61:57 of every context beat are zero, so they are not stored.
   always_ff @(posedge ctx_clk) begin
-    ctx_data <= ctx_data_next;
+    ctx_stored <= {ctx_data_next[63:62], ctx_data_next[56:0]};
   end
+
+  assign ctx_data = {ctx_stored[58:57], 5'd0, ctx_stored[56:0]};
 
   // keep the tracking word and the configuration of the peer being loaded
   assign hold_load = scan_go & (((step == STEP_CFG_WAIT) & context_valid[0]) | ((step == STEP_TRACK_WAIT) & context_valid[1]));
@@ -376,16 +470,37 @@ module prs_assigner
     end
   end
 
-  // register the lane state the engines report
+  // Register the lane state the engines report, the stored write-backs and
+  // the enable. Whether the block is active is registered with them, from
+  // the values that armed and enabled take next.
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_free_seen <= '0;
       enabled <= 1'b0;
+      active <= 1'b0;
+      writeback_seen <= 1'b0;
     end else begin
       lane_free_seen <= lane_free;
       enabled <= enable;
+      active <= (armed | ((phase == PHASE_RELEASE0) & pending_arm)) & enable;
+      writeback_seen <= writeback_stored;
     end
   end
+
+  always_ff @(posedge clk) begin
+    writeback_seen_peer <= writeback_peer;
+  end
+
+  // what the scan does with the peer in this cycle
+  assign scan_start = (phase == PHASE_IDLE) & ~start_now & ~trigger_now & active & scan_request;
+  assign scan_issue = scan_go & (step == STEP_ISSUE);
+  assign cfg_seen = scan_go & (step == STEP_CFG_WAIT) & context_valid[0];
+  assign track_seen = scan_go & (step == STEP_TRACK_WAIT) & context_valid[1];
+  assign beat_step = scan_go & (step == STEP_TRACK_BEAT);
+  assign start_step = start_now & (phase == PHASE_SCAN) & (step == STEP_TRACK_BEAT);
+  assign peer_done = (cfg_seen & ~due) | (track_seen & ~load_cfg) | beat_step | start_step;
+  assign scan_end = peer_done & last_peer;
+  assign report_done = (phase == PHASE_REPORT) & ~start_now & ~trigger_now & ~report_any & ~report_hold;
 
   // arming, re-arming and the scan
   always_ff @(posedge clk) begin
@@ -394,6 +509,7 @@ module prs_assigner
       step <= STEP_ISSUE;
       armed <= 1'b0;
       next_occasion <= 12'd0;
+      next_plus <= 12'd1;
       start_occasion <= 12'd0;
       report_pending <= 1'b0;
       scan_request <= 1'b0;
@@ -407,62 +523,73 @@ module prs_assigner
       scan_reporting <= 1'b0;
       stale <= 1'b0;
       load_lane <= 3'd0;
-      pending <= '0;
-      context_error <= '0;
     end else begin
-      stale <= stale_now;
+      stale <= stale_now & ~scan_issue & ~(cfg_seen & ~due & ~last_peer);
 
-      // start the armed occasion and report what it left out
+      // A start reports what the occasion left out. A start in the cycle that
+      // ends the scan still sends the scan on to its reports.
+      case (phase)
+        PHASE_IDLE: begin
+          if (trigger_now) begin
+            phase <= PHASE_DRAIN;
+          end else if (start_now) begin
+            phase <= PHASE_REPORT;
+          end else if (active & scan_request) begin
+            phase <= PHASE_SCAN;
+          end
+        end
+        PHASE_SCAN: begin
+          if (trigger_now) begin
+            phase <= PHASE_DRAIN;
+          end else if (scan_end) begin
+            phase <= (scan_reporting | start_now) ? PHASE_REPORT : PHASE_IDLE;
+          end
+        end
+        PHASE_REPORT: begin
+          if (trigger_now) begin
+            phase <= PHASE_DRAIN;
+          end else if (report_done) begin
+            phase <= PHASE_IDLE;
+          end
+        end
+        PHASE_DRAIN: begin
+          phase <= PHASE_RELEASE0;
+        end
+        PHASE_RELEASE0: begin
+          phase <= PHASE_RELEASE1;
+        end
+        PHASE_RELEASE1: begin
+          phase <= report_pending ? PHASE_REPORT : PHASE_IDLE;
+        end
+        default: begin
+          phase <= PHASE_IDLE;
+        end
+      endcase
+
+      // start the armed occasion
       if (start_now) begin
-        next_occasion <= next_occasion + 12'd1;
+        next_occasion <= next_plus;
+        next_plus <= next_plus + 12'd1;
         start_occasion <= beat_occasion;
         report_pending <= 1'b1;
-        if (phase == PHASE_SCAN) begin
-          scan_reporting <= 1'b1;
-          if (step == STEP_TRACK_BEAT) begin
-            pending[scan_peer] <= 1'b1;
-            if (last_peer) begin
-              phase <= PHASE_REPORT;
-              scan_reporting <= 1'b0;
-            end else begin
-              step <= STEP_ISSUE;
-              scan_peer <= scan_peer + 6'd1;
-            end
-          end
-        end else if (!in_rearm) begin
-          phase <= PHASE_REPORT;
-        end
+      end else if (report_done) begin
+        report_pending <= 1'b0;
       end
 
       // release loaded lanes, then apply the new number
-      if (trigger_now) begin
-        phase <= PHASE_DRAIN;
-        scan_reporting <= 1'b0;
-      end
-      if (phase == PHASE_DRAIN) begin
-        phase <= PHASE_RELEASE0;
-      end
       if (phase == PHASE_RELEASE0) begin
-        phase <= PHASE_RELEASE1;
         pending_has_value <= 1'b0;
         pending_arm <= 1'b0;
         if (pending_has_value) begin
           next_occasion <= pending_value;
+          next_plus <= pending_value + 12'd1;
         end
         if (pending_arm) begin
           armed <= 1'b1;
         end
-        if (!report_pending) begin
-          pending <= '0;
-          context_error <= '0;
-        end
         for (int engine = 0; engine < ENGINES; engine++) begin
           release_odd[engine] <= (lane_state[2 * engine + 1] == LANE_LOADED);
         end
-      end
-      if (phase == PHASE_RELEASE1) begin
-        phase <= report_pending ? PHASE_REPORT : PHASE_IDLE;
-        scan_request <= 1'b1;
       end
 
       // Note what a re-arm must apply. A cause that comes while lanes are
@@ -482,95 +609,93 @@ module prs_assigner
         rearm_pending <= 1'b1;
       end
 
-      // report peers that found no lane or had a double error
-      if ((phase == PHASE_REPORT) & ~start_now & ~trigger_now) begin
-        if (~report_any & ~report_hold) begin
-          report_pending <= 1'b0;
-          phase <= PHASE_IDLE;
-          scan_request <= 1'b1;
-        end else if (report_fire) begin
-          pending[report_peer_held] <= 1'b0;
-          context_error[report_peer_held] <= 1'b0;
-        end
+      // ask for a scan whenever a lane may have become free or a load failed
+      scan_request <= lane_freed | (phase == PHASE_RELEASE1) | report_done | (track_seen & stale_now)
+                      | (beat_step & ~load_track) | (scan_request & ~scan_start);
+
+      // step through the peers
+      if (trigger_now | scan_end) begin
+        scan_reporting <= 1'b0;
+      end else if (start_now & (phase == PHASE_SCAN)) begin
+        scan_reporting <= 1'b1;
       end
 
-      // start a scan when asked and active
-      if ((phase == PHASE_IDLE) & ~start_now & ~trigger_now & active & scan_request) begin
-        phase <= PHASE_SCAN;
+      if (scan_start) begin
         step <= STEP_ISSUE;
         scan_peer <= 6'd0;
         scan_occasion <= next_occasion;
-        scan_request <= 1'b0;
-      end
-
-      // a lane that became free asks for another scan
-      if (lane_freed) begin
-        scan_request <= 1'b1;
-      end
-
-      // step through the peers
-      if (scan_go) begin
+      end else begin
+        if (peer_done & ~last_peer) begin
+          scan_peer <= scan_peer + 6'd1;
+        end
         case (step)
           STEP_ISSUE: begin
-            step <= STEP_CFG_WAIT;
-            stale <= 1'b0;
+            if (scan_issue) begin
+              step <= STEP_CFG_WAIT;
+            end
           end
           STEP_CFG_WAIT: begin
-            if (context_valid[0]) begin
-              if (due) begin
-                step <= STEP_TRACK_WAIT;
-              end else begin
-                pending[scan_peer] <= 1'b0;
-                context_error[scan_peer] <= 1'b0;
-                if (last_peer) begin
-                  phase <= scan_reporting ? PHASE_REPORT : PHASE_IDLE;
-                  scan_reporting <= 1'b0;
-                end else begin
-                  scan_peer <= scan_peer + 6'd1;
-                  stale <= 1'b0;
-                end
-              end
+            if (cfg_seen & due) begin
+              step <= STEP_TRACK_WAIT;
             end
           end
           STEP_TRACK_WAIT: begin
-            if (context_valid[1]) begin
-              if (stale_now) begin
-                pending[scan_peer] <= 1'b1;
-                context_error[scan_peer] <= 1'b0;
-                scan_request <= 1'b1;
-              end else if (cfg_double | context_double[1]) begin
-                pending[scan_peer] <= 1'b0;
-                context_error[scan_peer] <= 1'b1;
-              end else begin
-                pending[scan_peer] <= ~peer_loaded_seen & ~load_cfg;
-                context_error[scan_peer] <= 1'b0;
-              end
-              if (load_cfg) begin
-                step <= STEP_TRACK_BEAT;
-                load_lane <= free_lane;
-              end else if (last_peer) begin
-                phase <= scan_reporting ? PHASE_REPORT : PHASE_IDLE;
-                  scan_reporting <= 1'b0;
-              end else begin
-                step <= STEP_ISSUE;
-                scan_peer <= scan_peer + 6'd1;
-              end
+            if (load_cfg) begin
+              step <= STEP_TRACK_BEAT;
+            end else if (track_seen & ~last_peer) begin
+              step <= STEP_ISSUE;
             end
           end
           default: begin
-            if (!load_track) begin
-              pending[scan_peer] <= 1'b1;
-              scan_request <= 1'b1;
-            end
-            if (last_peer) begin
-              phase <= scan_reporting ? PHASE_REPORT : PHASE_IDLE;
-              scan_reporting <= 1'b0;
-            end else begin
+            if ((beat_step | start_step) & ~last_peer) begin
               step <= STEP_ISSUE;
-              scan_peer <= scan_peer + 6'd1;
             end
           end
         endcase
+      end
+
+      if (load_cfg) begin
+        load_lane <= free_lane;
+      end
+    end
+  end
+
+  // Hold what the scan found for the peer and store it a cycle later, which
+  // keeps the scan's decision out of the 64 report flags. The report pick
+  // waits for a held result.
+  assign verdict_now = (cfg_seen & ~due) | track_seen | (beat_step & ~load_track) | start_step;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      verdict_valid <= 1'b0;
+    end else begin
+      verdict_valid <= verdict_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    verdict_peer <= scan_peer;
+    verdict_pending <= track_seen ? (stale_now | (~cfg_double & ~context_double[1] & ~peer_loaded_seen & ~load_cfg))
+                                  : ~cfg_seen;
+    verdict_error_write <= cfg_seen | track_seen;
+    verdict_error <= track_seen & ~stale_now & (cfg_double | context_double[1]);
+  end
+
+  // keep a flag for each peer left to report, and clear it as it is reported
+  for (genvar peer = 0; peer < PEERS; peer++) begin : g_peer
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pending[peer] <= 1'b0;
+        context_error[peer] <= 1'b0;
+      end else if (verdict_valid & (verdict_peer == 6'(peer))) begin
+        pending[peer] <= verdict_pending;
+        if (verdict_error_write) begin
+          context_error[peer] <= verdict_error;
+        end
+      end else if ((report_fire & (report_peer_held == 6'(peer)))
+                   | ((phase == PHASE_RELEASE0) & ~report_pending)) begin
+        pending[peer] <= 1'b0;
+        context_error[peer] <= 1'b0;
       end
     end
   end
@@ -614,7 +739,7 @@ module prs_assigner
             end
           end
           LANE_RUNNING: begin
-            if (writeback_stored & (writeback_peer == lane_peer[lane])) begin
+            if (writeback_seen & (writeback_seen_peer == lane_peer[lane])) begin
               lane_state[lane] <= LANE_STORED;
             end
           end

@@ -15,12 +15,12 @@ module prs_ingress
   input  logic         s_re_tlast,
   input  logic [23:0]  s_re_tuser,
 
-  // registered beat
+  // registered beat, and whether it starts a symbol 0
   output logic         beat_valid,
   output logic [127:0] beat_data,
   output logic         beat_last,
   output logic [23:0]  beat_user,
-  output logic         beat_first,
+  output logic         beat_zero,
 
   // symbol 0 at the port, held until the lanes have had their lead
   output logic         arrival_zero,
@@ -28,6 +28,7 @@ module prs_ingress
   input  logic         lead_hold,
   input  logic         lead_clear,
   output logic         zero_waiting,
+  output logic         zero_passing,
 
   // symbol 0 of the beat was started
   input  logic         symbol_started,
@@ -40,6 +41,7 @@ module prs_ingress
   logic       hold;
   logic       pass_held;
   logic       data_clk;
+  logic       beat_first;
   logic [7:0] beat_count;
   logic       length_flagged;
   logic       length_error;
@@ -59,9 +61,10 @@ module prs_ingress
   // A symbol 0 that would start lanes too soon after a tracking beat is kept
   // in the beat register with the stream stopped. It passes on in the first
   // cycle in which the stream is open and the lead is met, as if it had been
-  // accepted then.
+  // accepted then. Only the first beat of a symbol 0 is ever held.
   assign hold = accept & lead_hold;
   assign pass_held = zero_waiting & stream_open & lead_clear;
+  assign zero_passing = pass_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -69,11 +72,13 @@ module prs_ingress
       stream_open <= 1'b0;
       zero_waiting <= 1'b0;
       beat_valid <= 1'b0;
+      beat_zero <= 1'b0;
     end else begin
       s_re_tready <= ready & ~stop & ~hold & ~(zero_waiting & ~pass_held);
       stream_open <= ready & ~stop;
       zero_waiting <= hold | (zero_waiting & ~pass_held);
       beat_valid <= (accept & ~hold) | pass_held;
+      beat_zero <= (accept & ~hold & port_first & (s_re_tuser[USER_INDEX_LSB +: 3] == 3'd0)) | pass_held;
     end
   end
 

@@ -194,6 +194,30 @@ module top_tb;
     end
   end
 
+  // Compare the assigner's registered decode of the beat in the ingress
+  // register with a decode of the beat itself.
+  int decode_beats = 0;
+  int decode_errors = 0;
+
+  always @(negedge clk) begin
+    logic direct_zero;
+    logic direct_match;
+    if (core_reset_seen && (dut.core_rst === 1'b0)) begin
+      direct_zero = dut.u_ingress.beat_valid && dut.u_ingress.beat_first && (dut.u_ingress.beat_user[23:21] == 3'd0);
+      direct_match = (dut.u_ingress.beat_user[11:0] == dut.u_assigner.next_occasion);
+      decode_beats += dut.u_ingress.beat_valid;
+      if ((dut.u_assigner.beat_zero !== direct_zero) || (direct_zero && (dut.u_assigner.occasion_match !== direct_match))
+          || (dut.u_assigner.active !== (dut.u_assigner.armed & dut.u_assigner.enabled))) begin
+        decode_errors++;
+        if (decode_errors <= 5) begin
+          $display("  FAIL at cycle %0d: registered decode zero %b match %b active %b, direct %b %b %b", cycle,
+                   dut.u_assigner.beat_zero, dut.u_assigner.occasion_match, dut.u_assigner.active, direct_zero,
+                   direct_match, dut.u_assigner.armed & dut.u_assigner.enabled);
+        end
+      end
+    end
+  end
+
   // time each write-back from the engine's return port to its store in ctx_track
   longint writeback_sent [64];
   int writeback_engine [64];
@@ -979,6 +1003,55 @@ module top_tb;
     return_delay = 200;
   endtask
 
+  // Every third peer is due, so that the peers left without a lane lie in
+  // every group of the report pick; three of them have a double error.
+  task automatic test_order();
+    logic [1:0] response;
+    logic [5:0] loaded_peers [$];
+    logic [5:0] early_peers [$];
+    logic [1:0] early_status [$];
+    int drops;
+    $display("order: dropped and context-error peers over all 64");
+    drops = 0;
+    for (int peer = 0; peer < 64; peer += 3) begin
+      bit cfg_error;
+      bit track_error;
+      cfg_error = (peer == 30);
+      track_error = (peer == 6) || (peer == 45);
+      if (cfg_error) write_ok(ECC_INJECT_HI, 32'h0000_0300);
+      write_context(1'b0, 6'(peer), cfg_word(1'b1, 4'd0, 12'd0, 2'(peer), 12'(100 + peer), 8'(peer), 1'b0), response);
+      check(response == OKAY, "configuration write");
+      if (track_error) write_ok(ECC_INJECT_LO, 32'h0000_0003);
+      write_context(1'b1, 6'(peer), track_word(6'(peer)), response);
+      check(response == OKAY, "tracking write");
+      if (cfg_error || track_error) begin
+        early_peers.push_back(6'(peer));
+        early_status.push_back(STATUS_CONTEXT_ERROR);
+      end else if (loaded_peers.size() < LANES) begin
+        loaded_peers.push_back(6'(peer));
+      end else begin
+        early_peers.push_back(6'(peer));
+        early_status.push_back(STATUS_DROPPED);
+        drops++;
+      end
+    end
+    write_ok(CTRL, 32'd1);
+    write_ok(NEXT_OCCASION, 32'd77);
+    wait_loaded(8'hFF);
+    send_occasion(12'd77);
+    wait_reports(early_peers.size() + LANES, 20000);
+    for (int index = 0; index < early_peers.size(); index++) begin
+      check((index < reports.size()) && (reports[index] == {early_status[index], 44'd0, 12'd77, early_peers[index]}),
+            $sformatf("early report %0d: %h, expected peer %0d status %0d", index,
+                      (index < reports.size()) ? reports[index] : 64'd0, early_peers[index], early_status[index]));
+    end
+    foreach (loaded_peers[index]) begin
+      expect_processed(loaded_peers[index], 12'd77, 8'(loaded_peers[index]));
+    end
+    read_expect(DROP_COUNT, 32'(drops), "DROP_COUNT");
+    read_expect(REPORT_COUNT, 32'(early_peers.size() + LANES), "REPORT_COUNT");
+  endtask
+
   task automatic test_format();
     $display("format: wrong lengths and indices");
     write_ok(IRQ_ENABLE, 32'h04);
@@ -1009,6 +1082,7 @@ module top_tb;
       "period1": test_period1();
       "format": test_format();
       "lead": test_lead();
+      "order": test_order();
       default: check(1'b0, {"unknown test ", name});
     endcase
     for (int engine = 0; engine < ENGINES; engine++) begin
@@ -1020,6 +1094,8 @@ module top_tb;
     if (start_count != 0) begin
       $display("lanes started %0d times, the least lead %0d cycles at the engine ports", start_count, lead_least);
     end
+    check((decode_errors == 0) && (decode_beats > 0),
+          $sformatf("registered decode of %0d beats, %0d wrong", decode_beats, decode_errors));
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors == 0) begin
       $display("TEST PASS %s", name);
