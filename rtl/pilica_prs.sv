@@ -91,10 +91,13 @@ module pilica_prs
   logic         re_last [ENGINES];
   logic [23:0]  re_user [ENGINES];
 
-  // context load
+  // context load, with the register beside each engine
   logic [ENGINES-1:0] ctx_valid;
   logic         ctx_lane;
   logic [63:0]  ctx_data;
+  logic [ENGINES-1:0] engine_ctx_valid;
+  logic [1:0]   engine_ctx_lane [ENGINES];
+  logic [63:0]  engine_ctx_data [ENGINES];
   logic [LANES-1:0] lane_free;
 
   // return chain, tap k receiving from tap k + 1
@@ -386,6 +389,55 @@ module pilica_prs
     .re_user (re_user[3])
   );
 
+  // context register beside each engine
+  prs_context_tap u_context_tap0 (
+    .clk      (core_clk),
+    .rst      (core_rst),
+    .test_en  (test_scan_en),
+    .in_valid (ctx_valid[0]),
+    .in_lane  (ctx_lane),
+    .in_data  (ctx_data),
+    .ctx_valid(engine_ctx_valid[0]),
+    .ctx_lane (engine_ctx_lane[0]),
+    .ctx_data (engine_ctx_data[0])
+  );
+
+  prs_context_tap u_context_tap1 (
+    .clk      (core_clk),
+    .rst      (core_rst),
+    .test_en  (test_scan_en),
+    .in_valid (ctx_valid[1]),
+    .in_lane  (ctx_lane),
+    .in_data  (ctx_data),
+    .ctx_valid(engine_ctx_valid[1]),
+    .ctx_lane (engine_ctx_lane[1]),
+    .ctx_data (engine_ctx_data[1])
+  );
+
+  prs_context_tap u_context_tap2 (
+    .clk      (core_clk),
+    .rst      (core_rst),
+    .test_en  (test_scan_en),
+    .in_valid (ctx_valid[2]),
+    .in_lane  (ctx_lane),
+    .in_data  (ctx_data),
+    .ctx_valid(engine_ctx_valid[2]),
+    .ctx_lane (engine_ctx_lane[2]),
+    .ctx_data (engine_ctx_data[2])
+  );
+
+  prs_context_tap u_context_tap3 (
+    .clk      (core_clk),
+    .rst      (core_rst),
+    .test_en  (test_scan_en),
+    .in_valid (ctx_valid[3]),
+    .in_lane  (ctx_lane),
+    .in_data  (ctx_data),
+    .ctx_valid(engine_ctx_valid[3]),
+    .ctx_lane (engine_ctx_lane[3]),
+    .ctx_data (engine_ctx_data[3])
+  );
+
   // engines
   prs_engine u_engine0 (
     .clk         (clk),
@@ -399,9 +451,9 @@ module pilica_prs
     .re_data     (re_data[0]),
     .re_last     (re_last[0]),
     .re_user     (re_user[0]),
-    .ctx_valid   (ctx_valid[0]),
-    .ctx_lane    ({1'b0, ctx_lane}),
-    .ctx_data    (ctx_data),
+    .ctx_valid   (engine_ctx_valid[0]),
+    .ctx_lane    (engine_ctx_lane[0]),
+    .ctx_data    (engine_ctx_data[0]),
     .lane_free   (lane_free[1:0]),
     .ret_valid   (ret_valid[0]),
     .ret_ready   (ret_ready[0]),
@@ -421,9 +473,9 @@ module pilica_prs
     .re_data     (re_data[1]),
     .re_last     (re_last[1]),
     .re_user     (re_user[1]),
-    .ctx_valid   (ctx_valid[1]),
-    .ctx_lane    ({1'b0, ctx_lane}),
-    .ctx_data    (ctx_data),
+    .ctx_valid   (engine_ctx_valid[1]),
+    .ctx_lane    (engine_ctx_lane[1]),
+    .ctx_data    (engine_ctx_data[1]),
     .lane_free   (lane_free[3:2]),
     .ret_valid   (ret_valid[1]),
     .ret_ready   (ret_ready[1]),
@@ -443,9 +495,9 @@ module pilica_prs
     .re_data     (re_data[2]),
     .re_last     (re_last[2]),
     .re_user     (re_user[2]),
-    .ctx_valid   (ctx_valid[2]),
-    .ctx_lane    ({1'b0, ctx_lane}),
-    .ctx_data    (ctx_data),
+    .ctx_valid   (engine_ctx_valid[2]),
+    .ctx_lane    (engine_ctx_lane[2]),
+    .ctx_data    (engine_ctx_data[2]),
     .lane_free   (lane_free[5:4]),
     .ret_valid   (ret_valid[2]),
     .ret_ready   (ret_ready[2]),
@@ -465,9 +517,9 @@ module pilica_prs
     .re_data     (re_data[3]),
     .re_last     (re_last[3]),
     .re_user     (re_user[3]),
-    .ctx_valid   (ctx_valid[3]),
-    .ctx_lane    ({1'b0, ctx_lane}),
-    .ctx_data    (ctx_data),
+    .ctx_valid   (engine_ctx_valid[3]),
+    .ctx_lane    (engine_ctx_lane[3]),
+    .ctx_data    (engine_ctx_data[3]),
     .lane_free   (lane_free[7:6]),
     .ret_valid   (ret_valid[3]),
     .ret_ready   (ret_ready[3]),

@@ -17,7 +17,7 @@ mkdir -p "$build"
 # compile the top with the stand-in engines
 echo "building in $build"
 rtl="prs_pkg prs_clock_gate prs_clock_mux prs_reset_sync prs_regfile_64x64 prs_sram_256x64 prs_secded_encode
-     prs_secded_decode prs_memory_clear prs_ingress prs_broadcast_tap prs_return_tap prs_context prs_assigner
+     prs_secded_decode prs_memory_clear prs_ingress prs_broadcast_tap prs_context_tap prs_return_tap prs_context prs_assigner
      prs_report prs_profile prs_csr prs_csr_core pilica_prs"
 files=()
 for name in $rtl; do
@@ -38,7 +38,7 @@ failed=0
 for test in $tests; do
   echo "running $test"
   "$build/top_tb" +test="$test" "${start_args[@]}" > "$build/$test.log" 2>&1
-  grep -E "^(  FAIL|[a-z0-9]+: |write-back latency|lanes started)" "$build/$test.log" | head -40
+  grep -E "^(  FAIL|[a-z0-9]+: |write-back latency|lanes started|context beats)" "$build/$test.log" | head -40
   if grep -q "^TEST PASS" "$build/$test.log"; then
     echo "  $test passed ($(grep -E '^[0-9]+ passed' "$build/$test.log"))"
     passed=$((passed + 1))

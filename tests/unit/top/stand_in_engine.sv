@@ -120,17 +120,27 @@ module prs_engine
         endcase
       end
 
-      // the top must never send a context beat beside the first beat of a symbol 0
+      // Context beats may meet the first beat of a symbol 0 that starts no
+      // lane. A tracking beat beside symbol 0 of its lane's occasion would
+      // lose the start, and a release beside a start would cancel it.
       if (beat_valid & first & (beat_user[23:21] == 3'd0) & in_ctx_valid) begin
-        $error("engine %m: context beat in the cycle of a symbol 0");
+        context_meetings++;
+        if ((in_ctx_data[63:62] == CTX_TRACK) & (beat_user[11:0] == lanes[in_ctx_lane].occasion)) begin
+          $error("engine %m: tracking beat for lane %0d in the cycle of its symbol 0", in_ctx_lane);
+        end
+        if ((in_ctx_data[63:62] == CTX_RELEASE) & lanes[in_ctx_lane].loaded
+            & (beat_user[11:0] == lanes[in_ctx_lane].occasion)) begin
+          $error("engine %m: release of lane %0d in the cycle of its start", in_ctx_lane);
+        end
       end
 
-      // broadcast beats
+      // broadcast beats; a release in the same cycle wins over a start
       if (beat_valid) begin
         first <= beat_last;
         for (int lane = 0; lane < LANES_PER_ENGINE; lane++) begin
           if (first & lanes[lane].loaded & ~lanes[lane].running & (beat_user[23:21] == 3'd0)
-              & (beat_user[11:0] == lanes[lane].occasion)) begin
+              & (beat_user[11:0] == lanes[lane].occasion)
+              & ~(in_ctx_valid & (in_ctx_lane == 2'(lane)) & (in_ctx_data[63:62] == CTX_RELEASE))) begin
             // the real lane needs its tracking beat LANE_LEAD cycles ahead
             if (cycle - lanes[lane].track_cycle < LANE_LEAD) begin
               $error("engine %m: lane %0d starts %0d cycles after its tracking beat", lane,

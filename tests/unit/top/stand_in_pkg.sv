@@ -14,6 +14,9 @@ package stand_in_pkg;
   int lead_least = 1 << 30;
   int unsigned start_count = 0;
 
+  // context beats seen beside the first beat of a symbol 0
+  int unsigned context_meetings = 0;
+
   // tracking words as loaded, by peer, and the number of loads
   logic [56:0] loaded_track [64];
   int unsigned load_count [64];

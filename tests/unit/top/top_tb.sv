@@ -972,8 +972,10 @@ module top_tb;
       if (verbose) $display("  offset %0d: second beat waited %0d cycles", offset, waits[1]);
       wait_cycles(200);
     end
-    // symbol 0 is taken 16 cycles after the tracking beat is decided, 17 cycles after it at the engine ports
-    check(lead_least == 17, $sformatf("least lead at a start %0d cycles, expected 17", lead_least));
+    // Symbol 0 is taken 16 cycles after the tracking beat is decided. Both
+    // then pass two registers, the tracking beat the assigner's and the
+    // context tap's, the symbol the ingress register and the broadcast tap.
+    check(lead_least == 16, $sformatf("least lead at a start %0d cycles, expected 16", lead_least));
 
     $display("lead: other symbols pass a fresh tracking beat");
     fork
@@ -1093,6 +1095,9 @@ module top_tb;
     end
     if (start_count != 0) begin
       $display("lanes started %0d times, the least lead %0d cycles at the engine ports", start_count, lead_least);
+    end
+    if (context_meetings != 0) begin
+      $display("context beats beside the first beat of a symbol 0: %0d", context_meetings);
     end
     check((decode_errors == 0) && (decode_beats > 0),
           $sformatf("registered decode of %0d beats, %0d wrong", decode_beats, decode_errors));
