@@ -33,6 +33,7 @@
     "rtl/prs_report.sv",
     "rtl/prs_reset_sync.sv",
     "rtl/prs_return_tap.sv",
+    "rtl/prs_context_tap.sv",
     "rtl/prs_secded_decode.sv",
     "rtl/prs_secded_encode.sv",
     "rtl/prs_sram_256x128.sv",

@@ -59,6 +59,7 @@
       "rtl/prs_regfile_64x64.sv",
       "rtl/prs_report.sv",
       "rtl/prs_return_tap.sv",
+      "rtl/prs_context_tap.sv",
       "rtl/prs_secded_decode.sv",
       "rtl/prs_secded_encode.sv",
       "rtl/prs_sram_256x64.sv",

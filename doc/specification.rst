@@ -384,7 +384,8 @@ Test modes
 
 The modes are func, shift and capture. Scan chains hold at most 450 flops,
 are balanced to one length over both levels (the shortest within 5% of the
-longest: 14 chains an engine and 10 at the top, about 440 flops each), and
+longest: 14 chains an engine and 11 at the top, about 430 to 440 flops
+each), and
 each stays within one
 phase: the top's chains on p0 and engine ``k``'s on ``pk``. No chain, lockup
 or shared test register crosses phases. SRAM enables are held off while
@@ -422,6 +423,9 @@ Units
    * -
      - ``prs_context``
      - two context register files, SEC-DED, arbitration, scrub
+   * -
+     - context taps
+     - one register stage beside each engine's context port, in the south strip
    * -
      - ``prs_report``, ``prs_profile``, return taps
      - report table and stream, profile buffer

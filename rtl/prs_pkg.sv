@@ -9,7 +9,7 @@ package prs_pkg;
 
   // scan chains
   localparam int ENGINE_SCAN_CHAINS = 14;
-  localparam int TOP_SCAN_CHAINS = 10;
+  localparam int TOP_SCAN_CHAINS = 11;
 
   // symbol geometry
   localparam int BEATS_PER_SYMBOL = 153;
