@@ -46,7 +46,7 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew 
   -digits 1 > $reports/3_place_timing.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/3_place_timing.rpt
 set table [open $reports/3_place_units.rpt w]
-puts $table [format "%-10s %7s %9s  %-60s %s" unit cells "slack/ps" endpoint startpoint]
+puts $table [format "%-12s %7s %9s  %-60s %s" unit cells "slack/ps" endpoint startpoint]
 close [open $reports/3_place_unit_paths.rpt w]
 foreach {unit prefix} $plan_units {
   set cells [get_cells -quiet "${prefix}*"]
@@ -58,7 +58,7 @@ foreach {unit prefix} $plan_units {
   if {$path eq ""} {
     continue
   }
-  puts $table [format "%-10s %7d %9.1f  %-60s %s" $unit [llength $cells] \
+  puts $table [format "%-12s %7d %9.1f  %-60s %s" $unit [llength $cells] \
     [expr {[$path slack] * 1e12}] [get_full_name [$path endpoint]] \
     [get_full_name [$path startpoint]]]
   report_checks -path_delay max -to $ends -group_path_count 1 -fields {fanout cap slew} \
