@@ -67,47 +67,51 @@ def strong_paths(paths):
                           t.frequency, t.phase) for delay, amplitude, phase in paths]
 
 
-# Directed stimulus, in slot 19 from PRS symbol 5, without noise on the combs of peers with
-# comb offsets 0 and 1. Offset 0 carries bins built for peer 0 from a weak path and a strong one
-# 8.1 bins later, so that the window of eight ends one bin before the strong peak and
-# 2 p0 = pm + pp exactly (2 x 73 = 2 + 144): the interpolation must give a fraction of zero.
-# Offset 1 is silent, which gives its peers a zero residual; offset 2 carries transmitter 2
-# strong enough to saturate its peak, offset 3 transmitters 3 and 7 with noise.
+# Directed stimulus, in slot 19 from PRS symbol 5. The combs of peers with comb offsets 0 and 3
+# carry bins built for peers 0 and 3 from a weak path and a strong one 8 to 9 bins later, so that
+# the window of eight ends one bin before the strong peak. For peer 0, 2 p0 = pm + pp exactly
+# (2 x 73 = 2 + 144) and the fraction must be zero; for peer 3, pp is above p0 with a positive
+# denominator and the fraction must saturate. Offset 1 is silent, which gives its peers a zero
+# residual, and offset 2 carries transmitter 2 with noise, strong enough to saturate its peak.
 DIRECTED_SLOT = 19
 DIRECTED_FIRST_SYMBOL = 5
-DIRECTED_PATHS = [(194.1681, 6.759, 0.8794), (194.1681 + 8.1192, 72.271, 0.8879)]
+DIRECTED_PATHS = {
+    0: [(194.1681, 6.759, 0.8794), (194.1681 + 8.1192, 72.271, 0.8879)],
+    3: [(307.9868, 12.836, 3.9157), (307.9868 + 8.7066, 114.617, 0.9805)],
+}
 
 
-def directed_bins():
+def directed_bins(paths):
     k = pm.np.arange(pm.FIRST_ZERO_BIN)
     bins = sum(amplitude * pm.np.exp(1j * (phase - 2 * pm.np.pi * k * delay / pm.BINS))
-               for delay, amplitude, phase in DIRECTED_PATHS)
+               for delay, amplitude, phase in paths)
     return [(int(round(b.real)), int(round(b.imag))) for b in bins]
 
 
 def directed_stimulus():
     t = transmitter(2)
     strong = pm.SignalPeer(t.comb_offset, t.n_id, t.delay, 32000.0 * t.amplitude / abs(t.amplitude), t.frequency, t.phase)
-    symbols = pm.synthesize([strong, transmitter(3), transmitter(7)], 0, DIRECTED_SLOT, DIRECTED_FIRST_SYMBOL,
-                            noise=300.0, seed=15)
-    bins = directed_bins()
-    n_id = transmitter(0).n_id
+    symbols = pm.synthesize([strong], 0, DIRECTED_SLOT, DIRECTED_FIRST_SYMBOL, noise=300.0, seed=15)
+    bins = {peer: directed_bins(paths) for peer, paths in DIRECTED_PATHS.items()}
     result = []
     for index, (beats, user) in enumerate(symbols):
-        bits = pm.gold_bits(pm.c_init(n_id, DIRECTED_SLOT, DIRECTED_FIRST_SYMBOL + index))
-        beats = list(beats)
-        for b in range(pm.BEATS_PER_SYMBOL):
-            values = pm.unpack_word(beats[b])
+        values = [pm.unpack_word(beat) for beat in beats]
 
-            # scramble the bins for peer 0, so that it descrambles them exactly
-            comb = pm.COMB_PATTERN[index] % 4
-            u, v = bins[4 * b + comb]
-            x = 1 - 2 * bits[2 * b]
-            y = 1 - 2 * bits[2 * b + 1]
-            values[comb] = (x * u - y * v, y * u + x * v)
-            values[(1 + pm.COMB_PATTERN[index]) % 4] = (0, 0)
-            beats[b] = pm.pack_word(values)
-        result.append((beats, user))
+        # silence the comb of offset 1
+        silent = (1 + pm.COMB_PATTERN[index]) % 4
+        for b in range(pm.BEATS_PER_SYMBOL):
+            values[b][silent] = (0, 0)
+
+        # scramble each peer's bins, so that it descrambles them exactly
+        for peer, peer_bins in bins.items():
+            bits = pm.gold_bits(pm.c_init(transmitter(peer).n_id, DIRECTED_SLOT, DIRECTED_FIRST_SYMBOL + index))
+            comb = (peer + pm.COMB_PATTERN[index]) % 4
+            for b in range(pm.BEATS_PER_SYMBOL):
+                u, v = peer_bins[4 * b + comb]
+                x = 1 - 2 * bits[2 * b]
+                y = 1 - 2 * bits[2 * b + 1]
+                values[b][comb] = (x * u - y * v, y * u + x * v)
+        result.append(([pm.pack_word(v) for v in values], user))
     return result
 
 
@@ -266,13 +270,14 @@ def run_period1(stimuli):
 
 def run_slots(stimuli):
     cfg = [cfg_word(p, 0, 0, profile=int(p == 0)) for p in range(8)]
-    track = [track_word(p, pull_in=p != 0) for p in range(8)]
+    track = [track_word(p, pull_in=p not in (0, 3)) for p in range(8)]
     run = Run("slots", cfg, track, stimuli)
 
-    # peer 0 starts from a zero phase and frequency, so that its buffer holds the directed bins
+    # peers 0 and 3 start from a zero phase and frequency, so that their buffers hold the directed bins
     result = run.occasion(70, 4)
-    lane = next(lane for lane, peer in result.lanes.items() if peer == 0)
-    assert result.searches[lane].denominator == 0 and result.searches[lane].peak_delay == result.searches[lane].first + 7
+    found = {peer: result.searches[lane] for lane, peer in result.lanes.items()}
+    assert found[0].denominator == 0 and found[0].peak_delay == found[0].first + 7
+    assert 0 < found[3].denominator <= abs(found[3].numerator) and found[3].peak_delay == found[3].first + 7
     run.occasion(71, 1, keep_profile=True)
     run.occasion(72, 2, keep_profile=True)
     run.occasion(73, 3, keep_profile=True)

@@ -1077,8 +1077,8 @@ module pilica_prs_tb;
     expect_counts(reports_seen, 0, 0, 0);
   endtask
 
-  // test: varied slots and first symbols (R5), leftovers above bin 611 (R10), a directed case with a
-  // zero interpolation denominator, a silent comb and a saturated peak, strong two-path profiles
+  // test: varied slots and first symbols (R5), leftovers above bin 611 (R10), a directed occasion with
+  // a zero and a small interpolation denominator, a silent comb and a saturated peak, strong profiles
   task automatic test_slots();
     logic [31:0] first_profile_status;
     program_peers();
