@@ -11,3 +11,6 @@ second_placement,d4e6da2,pilica_prs,placement,17406,2891.5,82.2,-393.6,-923.3,no
 third_placement,348427e,pilica_prs,synthesis,12765,2094.2,,,,,,,4415 flops; SLVT 1.8% of cells
 third_placement,348427e,prs_engine,placement,37642,5899.4,54.1,14.8,0.0,-11.3,0.0996,not routed,ideal clocks at SS; hold reported but not repaired; views at SS TT FF from both clocks without the input driver; 14 chains pass the shift simulation; equivalent to the RTL
 third_placement,348427e,pilica_prs,placement,17026,2871.9,82.2,42.5,0.0,-7.9,0.0995,not routed,ideal clocks at SS; hold reported but not repaired; engine reset pins bounded by two core periods; 66 chains with the engines pass the shift simulation; equivalent to the RTL
+fourth_placement,b80f966,pilica_prs,synthesis,12390,2073.7,,,,,,,4486 flops; SLVT 1.2% of cells
+fourth_placement,b80f966,prs_engine,placement,37642,5899.4,54.1,14.8,0.0,-11.3,0.0996,not routed,ideal clocks at SS; hold reported but not repaired; same netlist as the third placement; equivalent to the RTL
+fourth_placement,b80f966,pilica_prs,placement,16732,2862.0,82.2,77.6,0.0,-0.8,0.0984,not routed,ideal clocks at SS; hold reported but not repaired; assigner's pick in two registered steps; 10 chains of 448 to 449; 66 chains with the engines pass the shift simulation; equivalent to the RTL
