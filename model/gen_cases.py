@@ -290,6 +290,11 @@ def run_backpressure(stimuli):
     run = Run("backpressure", cfg, track, stimuli)
     run.occasion(80, 0)
     run.occasion(81, 0)
+
+    # With the report stream held, the 17 places of the report queue take 80's ten reports, 81's
+    # two dropped ones and its first lanes' four, so only 81's second lanes (peers 1, 3, 5 and 7)
+    # are still busy at 82, and 82 drops them with peers 8 and 9.
+    run.occasion(82, 0, free_lanes=(0, 2, 4, 6), busy=(1, 3, 5, 7))
     return run
 
 

@@ -1095,7 +1095,7 @@ module pilica_prs_tb;
     expect_counts(reports_seen, 0, 0, 0);
   endtask
 
-  // test: report back-pressure with dropped peers, bubbles in the RE stream
+  // test: report back-pressure with dropped peers and a re-arm behind it, bubbles in the RE stream
   task automatic test_backpressure();
     logic [31:0] status;
     program_peers();
@@ -1114,12 +1114,18 @@ module pilica_prs_tb;
     note($sformatf("held: STATUS 0x%08h (lanes busy 0x%02h), %0d reports outstanding", status, status[23:16], sb_pending));
     if (status[23:16] == 8'h00) fail("no lane held busy by the full report queue");
 
+    // 82 finds no free lane; a re-arm while its dropped reports wait must not lose them
+    run_record(2, 1'b0);
+    repeat (200) @(negedge clk);
+    note("re-arming while the dropped reports of occasion 82 wait");
+    arm(12'd90);
+
     rpt_ready_mode = 2;
     wait_all_reports(4 * REPORT_BOUND);
     rpt_ready_mode = 0;
-    check_tracks(1, 1'b0);
+    check_tracks(2, 1'b0);
     check_report_table();
-    expect_counts(reports_seen, 4, 0, 0);
+    expect_counts(reports_seen, 10, 0, 0);
     expect_reg(IRQ_STATUS_ADDR, 32'h11, 32'h1F, "IRQ_STATUS (report and dropped)");
   endtask
 
