@@ -80,6 +80,10 @@ module reset_tb;
     join_any
     wait (cfg_rst_n === 1'b0);
     disable fork;
+
+    // the cut access may have held a channel
+    read_lock = new(1);
+    write_lock = new(1);
     repeat (6) @(posedge cfg_clk);
     cfg_held = 1'b1;
     clear_master();
