@@ -364,8 +364,16 @@ starts a scan of the 64 peers, which takes 3 core cycles a peer and about 4
 more for each due peer, so 200 to 450 cycles in all. STATUS shows the lanes
 as they are loaded. If the armed symbol 0 arrives before the scan has ended,
 every due peer that was not yet placed is reported as dropped or as a
-context error before any engine's report. Symbol 0 events (start and
-mismatch) count only while the block is armed and CTRL.enable is set.
+context error before any engine's report. This holds also when a re-arm
+(a NEXT_OCCASION write, CTRL.enable falling or a configuration reset)
+follows that symbol 0 before the scan has ended: the scan pauses while the
+re-arm releases loaded lanes, then goes on from the peer it had reached with
+the started occasion's number, and the re-arm's own scan begins after it.
+A NEXT_OCCASION write that meets the symbol 0 in the cycle of its first
+beat, or one cycle before, starts the occasion first; CTRL.enable falling
+or a configuration reset one cycle before it prevents the start. Symbol 0
+events (start and mismatch) count only while the block is armed and
+CTRL.enable is set.
 
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. A cause that
 occurs in the cycle in which software clears it stays set.

@@ -271,7 +271,11 @@ reported with status *dropped*, and those with a double error with status
 *context error*.
 
 Any re-arm releases every lane that is loaded but not started, without a
-write-back, and starts a new scan. A re-arm is a symbol 0 with another
+write-back, and starts a new scan. A re-arm that follows a start while the
+scan is still finding that occasion's unplaced due peers only pauses that
+scan for the releases; the scan then ends with the started occasion's
+number, so each of those peers is still reported once, and the new scan
+comes after it. A re-arm is a symbol 0 with another
 number, a write to NEXT_OCCASION, a reset of the configuration domain, or
 the global enable falling. A symbol 0 with another number is not
 processed, increments MISMATCH_COUNT, and re-arms NEXT_OCCASION to its

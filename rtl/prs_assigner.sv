@@ -111,6 +111,7 @@ module prs_assigner
   logic [5:0]  scan_peer;
   logic [11:0] scan_occasion;
   logic        scan_reporting;
+  logic        scan_cut;
   logic [LANES-1:0] lane_fresh;
   logic        stale;
   logic        cfg_double;
@@ -225,8 +226,9 @@ module prs_assigner
   assign trigger_now = ~in_rearm & (rearm_pending | arm_write | mismatch_now | fall_now);
   assign stream_stop = trigger_now | (phase == PHASE_DRAIN) | (phase == PHASE_RELEASE0);
 
-  // A re-arm gives the scan up. A start lets it finish without loading, so
-  // that every due peer it has not reached yet can still be reported.
+  // A start lets the scan finish without loading, so that every due peer it
+  // has not reached yet can still be reported. A re-arm gives up a scan for
+  // an occasion that has not started, and only pauses one that reports.
   assign scan_go = (phase == PHASE_SCAN) & ~trigger_now & ~(start_now & (step == STEP_TRACK_BEAT));
 
   // Decide whether the scanned peer is due, bit by bit: below the period
@@ -521,6 +523,7 @@ module prs_assigner
       scan_peer <= 6'd0;
       scan_occasion <= 12'd0;
       scan_reporting <= 1'b0;
+      scan_cut <= 1'b0;
       stale <= 1'b0;
       load_lane <= 3'd0;
     end else begin
@@ -559,7 +562,11 @@ module prs_assigner
           phase <= PHASE_RELEASE1;
         end
         PHASE_RELEASE1: begin
-          phase <= report_pending ? PHASE_REPORT : PHASE_IDLE;
+          if (scan_reporting) begin
+            phase <= PHASE_SCAN;
+          end else begin
+            phase <= report_pending ? PHASE_REPORT : PHASE_IDLE;
+          end
         end
         default: begin
           phase <= PHASE_IDLE;
@@ -613,11 +620,20 @@ module prs_assigner
       scan_request <= lane_freed | (phase == PHASE_RELEASE1) | report_done | (track_seen & stale_now)
                       | (beat_step & ~load_track) | (scan_request & ~scan_start);
 
-      // step through the peers
-      if (trigger_now | scan_end) begin
+      // Step through the peers. A symbol 0 accepted in the cycle of a re-arm
+      // starts its lanes while the stream drains, so it keeps the scan that
+      // the re-arm cut for its reports. A paused scan takes up its peer again
+      // from the configuration read.
+      if (scan_end) begin
         scan_reporting <= 1'b0;
-      end else if (start_now & (phase == PHASE_SCAN)) begin
+      end else if (start_now & ((phase == PHASE_SCAN) | ((phase == PHASE_DRAIN) & scan_cut))) begin
         scan_reporting <= 1'b1;
+      end
+
+      if (phase == PHASE_RELEASE1) begin
+        scan_cut <= 1'b0;
+      end else if (trigger_now & (phase == PHASE_SCAN) & ~scan_end) begin
+        scan_cut <= 1'b1;
       end
 
       if (scan_start) begin
@@ -628,30 +644,34 @@ module prs_assigner
         if (peer_done & ~last_peer) begin
           scan_peer <= scan_peer + 6'd1;
         end
-        case (step)
-          STEP_ISSUE: begin
-            if (scan_issue) begin
-              step <= STEP_CFG_WAIT;
+        if (trigger_now & (phase == PHASE_SCAN)) begin
+          step <= STEP_ISSUE;
+        end else begin
+          case (step)
+            STEP_ISSUE: begin
+              if (scan_issue) begin
+                step <= STEP_CFG_WAIT;
+              end
             end
-          end
-          STEP_CFG_WAIT: begin
-            if (cfg_seen & due) begin
-              step <= STEP_TRACK_WAIT;
+            STEP_CFG_WAIT: begin
+              if (cfg_seen & due) begin
+                step <= STEP_TRACK_WAIT;
+              end
             end
-          end
-          STEP_TRACK_WAIT: begin
-            if (load_cfg) begin
-              step <= STEP_TRACK_BEAT;
-            end else if (track_seen & ~last_peer) begin
-              step <= STEP_ISSUE;
+            STEP_TRACK_WAIT: begin
+              if (load_cfg) begin
+                step <= STEP_TRACK_BEAT;
+              end else if (track_seen & ~last_peer) begin
+                step <= STEP_ISSUE;
+              end
             end
-          end
-          default: begin
-            if ((beat_step | start_step) & ~last_peer) begin
-              step <= STEP_ISSUE;
+            default: begin
+              if ((beat_step | start_step) & ~last_peer) begin
+                step <= STEP_ISSUE;
+              end
             end
-          end
-        endcase
+          endcase
+        end
       end
 
       if (load_cfg) begin

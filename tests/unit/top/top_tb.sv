@@ -1054,6 +1054,175 @@ module top_tb;
     read_expect(REPORT_COUNT, 32'(early_peers.size() + LANES), "REPORT_COUNT");
   endtask
 
+  // Watch a symbol 0 that starts lanes against a re-arm near it: the cycle
+  // of each, where the re-arm found the scan, and the stream's stalls.
+  bit finish_watch = 1'b0;
+  int watch_cycle = 0;
+  int start_seen = -1;
+  int trigger_seen = -1;
+  int trigger_phase = 0;
+  bit trigger_reporting = 1'b0;
+  int stall_cycles = 0;
+
+  // Sampled at the rising edge, since the configuration domain's enable
+  // changes at a falling edge of clk in this bench.
+  always @(posedge clk) begin
+    if (finish_watch) begin
+      watch_cycle++;
+      if (dut.u_assigner.start_now && (start_seen < 0)) begin
+        start_seen = watch_cycle;
+      end
+      if (dut.u_assigner.trigger_now && (trigger_seen < 0)) begin
+        trigger_seen = watch_cycle;
+        trigger_phase = int'(dut.u_assigner.phase);
+        trigger_reporting = dut.u_assigner.scan_reporting;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (finish_watch && s_re_tvalid && !s_re_tready) begin
+      stall_cycles++;
+    end
+  end
+
+  // One occasion of forty due peers, eight of them in lanes, whose symbol 0
+  // comes while the scan is at peer 16. A re-arm follows (or, at a lag of
+  // -1, comes in the cycle in which the symbol's first beat is accepted, so
+  // that the lanes start while the stream drains). Every due peer must be
+  // reported once for the occasion, and the re-arm must then take effect.
+  task automatic finish_case(input int cause, input int offset, inout logic [11:0] number, inout int drops,
+                             inout int total, output int lag);
+    logic [31:0] data;
+    logic [11:0] rewrite;
+    int waited;
+    string what;
+    what = $sformatf("%s launched %0d cycles after symbol 0", (cause == 0) ? "NEXT_OCCASION write"
+                     : (cause == 1) ? "enable falling" : "configuration reset", offset);
+    rewrite = number + 12'd7;
+    waited = 0;
+    while (!((dut.u_assigner.phase == 3'd1) && (dut.u_assigner.scan_peer == 6'd16) && !dut.u_assigner.scan_reporting
+             && (dut.lanes_loaded == 8'hFF)) && (waited < 100000)) begin
+      @(negedge clk);
+      waited++;
+    end
+    check(waited < 100000, {what, ": the scan never passed peer 16 with every lane loaded"});
+    @(negedge cfg_clk);
+    reports.delete();
+    start_seen = -1;
+    trigger_seen = -1;
+    stall_cycles = 0;
+    watch_cycle = 0;
+    finish_watch = 1'b1;
+    fork
+      begin
+        repeat ((offset < 0) ? -offset : 0) @(negedge clk);
+        for (int index = 0; index < 8; index++) begin
+          int waits [3];
+          stream_symbol(number, 3'(index), BEATS_PER_SYMBOL, BEATS_PER_SYMBOL - 1, waits);
+        end
+      end
+      begin
+        repeat ((offset > 0) ? offset : 0) @(negedge clk);
+        case (cause)
+          0: write_ok(NEXT_OCCASION, 32'(rewrite));
+          1: write_ok(CTRL, 32'd0);
+          default: begin
+            @(negedge cfg_clk);
+            cfg_rst_n = 1'b0;
+            repeat (3) @(negedge cfg_clk);
+            cfg_rst_n = 1'b1;
+          end
+        endcase
+      end
+    join
+    wait_reports(40, 20000);
+    wait_cycles(300);
+    finish_watch = 1'b0;
+    lag = trigger_seen - start_seen;
+    if (verbose) $display("  %s: re-arm %0d cycles after the start, in phase %0d, reporting %b (%0d %0d)", what, lag,
+                          trigger_phase, trigger_reporting, start_seen, trigger_seen);
+    check((start_seen > 0) && (trigger_seen > 0) && (lag >= -1),
+          $sformatf("%s: start at %0d, re-arm at %0d, the re-arm must not come before the start", what, start_seen,
+                    trigger_seen));
+
+    // dropped peers first and in order, then the lanes' reports
+    check(reports.size() == 40, $sformatf("%s: %0d reports, expected 40", what, reports.size()));
+    for (int peer = 8; peer < 40; peer++) begin
+      check((peer - 8 < reports.size()) && (reports[peer - 8] == {STATUS_DROPPED, 44'd0, number, 6'(peer)}),
+            $sformatf("%s: report %0d is %h, expected peer %0d dropped", what, peer - 8,
+                      (peer - 8 < reports.size()) ? reports[peer - 8] : 64'd0, peer));
+    end
+    for (int peer = 0; peer < 8; peer++) begin
+      expect_processed(6'(peer), number, 8'(16 + peer));
+    end
+    check(stall_cycles == 3, $sformatf("%s: the stream stalled %0d cycles, expected the re-arm's 3", what,
+                                       stall_cycles));
+    drops += 32;
+    total += 40;
+    read_expect(DROP_COUNT, 32'(drops), {what, ": DROP_COUNT"});
+    read_expect(REPORT_COUNT, 32'(total), {what, ": REPORT_COUNT"});
+
+    // the re-arm has taken effect
+    if (cause == 0) begin
+      read_expect(NEXT_OCCASION, {15'd0, 1'b1, 4'd0, rewrite}, {what, ": armed for the written number"});
+      number = rewrite;
+    end else begin
+      read_expect(NEXT_OCCASION, {15'd0, 1'b1, 4'd0, number + 12'd1}, {what, ": armed for the next occasion"});
+      read_expect(CTRL, 32'd0, {what, ": enable cleared"});
+      read_reg(STATUS, data);
+      check(data[15:8] == 8'h00, $sformatf("%s: lanes loaded 0x%02h while disabled", what, data[15:8]));
+      write_ok(CTRL, 32'd1);
+      number = number + 12'd1;
+    end
+  endtask
+
+  task automatic test_finish();
+    logic [11:0] number;
+    int drops;
+    int total;
+    int lag;
+    bit drain_start [3];
+    bit same_cycle [3];
+    int paused [3];
+    int first_cause, low, high;
+    $display("finish: re-arms right after a symbol 0 that the scan has not caught up with");
+    configure_peers(40, -1);
+    write_ok(CTRL, 32'd1);
+    number = 12'd1200;
+    write_ok(NEXT_OCCASION, 32'(number));
+    drops = 0;
+    total = 0;
+    // The re-arm reaches the assigner a fixed number of cycles after its
+    // launch, which depends on the cause. A first case launched with the
+    // stream measures that lag; the sweep then launches the re-arm so that
+    // it comes from one cycle before the start (a NEXT_OCCASION write, which
+    // leaves the block active while the stream drains) or in the start's
+    // cycle (enable falling and a configuration reset, which make it
+    // inactive at once, so that an earlier one prevents the start) to ten
+    // cycles after it.
+    first_cause = 0;
+    void'($value$plusargs("cause=%d", first_cause));
+    for (int cause = first_cause; cause < 3; cause++) begin
+      drain_start[cause] = 1'b0;
+      same_cycle[cause] = 1'b0;
+      paused[cause] = 0;
+      finish_case(cause, 0, number, drops, total, lag);
+      low = ((cause == 0) ? -1 : 0) - lag;
+      high = low + 11;
+      for (int offset = low; offset <= high; offset++) begin
+        finish_case(cause, offset, number, drops, total, lag);
+        drain_start[cause] |= (lag == -1);
+        same_cycle[cause] |= (lag == 0);
+        paused[cause] += ((trigger_phase == 1) && (trigger_reporting || (lag <= 0)));
+      end
+      $display("finish: cause %0d, re-arm in the start's cycle %0d, while the stream drained %0d, %0d scans paused",
+               cause, same_cycle[cause], drain_start[cause], paused[cause]);
+      check((drain_start[cause] || (cause != 0)) && same_cycle[cause] && (paused[cause] >= 10),
+            $sformatf("cause %0d: the sweep missed a lag of -1 or 0, or paused only %0d scans", cause, paused[cause]));
+    end
+  endtask
+
   task automatic test_format();
     $display("format: wrong lengths and indices");
     write_ok(IRQ_ENABLE, 32'h04);
@@ -1085,6 +1254,7 @@ module top_tb;
       "format": test_format();
       "lead": test_lead();
       "order": test_order();
+      "finish": test_finish();
       default: check(1'b0, {"unknown test ", name});
     endcase
     for (int engine = 0; engine < ENGINES; engine++) begin
