@@ -16,3 +16,6 @@ fourth_placement,b80f966,prs_engine,placement,37642,5899.4,54.1,14.8,0.0,-11.3,0
 fourth_placement,b80f966,pilica_prs,placement,16732,2862.0,82.2,77.6,0.0,-0.8,0.0984,not routed,ideal clocks at SS; hold reported but not repaired; assigner's pick in two registered steps; 10 chains of 448 to 449; 66 chains with the engines pass the shift simulation; equivalent to the RTL
 fourth_placement,bba2c2d,pilica_prs,synthesis,12874,2155.6,,,,,,,4730 flops with the context taps; SLVT 1.0% of cells
 fourth_placement,bba2c2d,pilica_prs,placement,16718,2935.6,82.2,70.7,0.0,-7.7,0.0996,not routed,ideal clocks at SS; hold reported but not repaired; context taps; 11 chains of 430; 67 chains with the engines pass the shift simulation; equivalent to the RTL
+fifth_placement,86c3f14,pilica_prs,synthesis,12922,,,,,,,,4731 flops; the assigner pauses its scan for a re-arm after a start
+fifth_placement,86c3f14,prs_engine,placement,37642,5899.4,54.1,14.8,0.0,-11.3,0.0996,not routed,ideal clocks at SS; hold reported but not repaired; same netlist as the third placement; equivalent to the RTL
+fifth_placement,86c3f14,pilica_prs,placement,16844,2943.1,82.2,107.2,0.0,-8.0,0.0986,not routed,ideal clocks at SS; hold reported but not repaired; 11 chains of 430; 67 chains with the engines pass the shift simulation; equivalent to the RTL
