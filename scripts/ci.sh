@@ -50,11 +50,19 @@ fails() {
 # Reference model
 step model-selftest python3 model/prs_model.py selftest
 
-# Sources, lock and testbench at both levels
+# Sources, lock, testbench and mutants at both levels
 for level in prs_engine pilica_prs; do
-  step "signoff-front-$level" signoff run "signoff/$level.toml" --only lock,design,bench -j "$THREADS" \
+  step "signoff-front-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j "$THREADS" \
     --out "$OUT/signoff-front-$level"
 done
+
+# Unit tests of the lane, the IFFT, the engine and the top around stand-in engines, and the probe benches
+step unit-lane python3 tests/unit/lane/run_lane_test.py
+step unit-ifft python3 tests/unit/ifft/run_ifft_test.py
+step unit-engine python3 tests/unit/engine/run_engine_test.py
+step unit-path-search python3 tests/unit/engine/run_path_search_test.py
+step unit-top bash tests/unit/top/run.sh
+step probes python3 tests/probe/run_probe.py
 
 # Engine to global placement, its equivalence, then the top's synthesis
 step place-engine make THREADS="$THREADS" place-engine
