@@ -35,6 +35,19 @@ estimate and the top 16% under it. The lanes hold 1,571 flops each in the
 first synthesis, and the path search's squaring added about 640 flops after
 it. Tie cells are not counted.
 
+Lane count
+----------
+
+Each lane owns one bin buffer macro (``fakeram_256x128``), and the top holds
+four macros of its own (the two context register files, the report table
+and the profile buffer), so the block has ``4 * LANES_PER_ENGINE + 4``
+macros. Only ``LANES_PER_ENGINE = 2`` gives the 12 macros of the plan. One
+lane would give 8 macros, and three lanes 16 macros and, by the design
+review's count, 16,600 cycles to the last report against the limit of
+12,000. The parameter therefore stays at 2 although 159,184 cells are further
+from 127,000 than the plan expected, and neither 1 nor 3 was synthesized.
+The overshoot is reported, not mended.
+
 Scan chains
 -----------
 
