@@ -85,5 +85,11 @@ from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "test mode passes the reset around its synchronizer, and the tester changes it only in cycles that pulse no phase"
 
+# the engine at its own ports, against the model
+[[extra_bench]]
+top = "prs_engine_tb"
+files = ["tb/cells/ICGx1_ASAP7_75t_L.sv", "tb/prs_engine_tb.sv"]
+plusargs = ["+test=pair", "+test=backpressure", "+test=reset"]
+
 [power]
 workload = "test=workload"
