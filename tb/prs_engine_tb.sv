@@ -10,10 +10,11 @@ module prs_engine_tb
   localparam int MAX_RETURNS = 2048;
   localparam int WATCHDOG_CYCLES = 120000;
 
-  // The interface allows lane_free to stay high for 4 cycles after a
-  // tracking beat and has it rise about 3 cycles after the last return beat.
+  // The interface lets lane_free stay high for up to 4 cycles after a
+  // tracking beat and has it rise about 3 cycles after the last return beat,
+  // which is checked as at most 6.
   localparam int LOAD_FREE_CYCLES = 4;
-  localparam int RETURN_FREE_CYCLES = 8;
+  localparam int RETURN_FREE_CYCLES = 6;
 
   localparam logic [3:0] OP_IDLE = 4'd0;
   localparam logic [3:0] OP_CONTEXT = 4'd1;
@@ -153,7 +154,7 @@ module prs_engine_tb
         if (!ready_2) begin
           fail("ret_valid without ret_ready two cycles before");
         end
-        if (expected_count >= 0 && received >= expected_count) begin
+        if (received >= expected_count) begin
           fail($sformatf("unexpected beat kind %0d data %016h", ret_kind, ret_data));
         end else begin
           expected = returns[received];
@@ -270,6 +271,19 @@ module prs_engine_tb
     $readmemh({"tests/cases/engine/", test_name, "_beats.hex"}, beats);
     $readmemh({"tests/cases/engine/", test_name, "_returns.hex"}, returns);
 
+    // find the number of return beats in the end command
+    for (int index = 0; index < MAX_COMMANDS; index++) begin
+      if (commands[index][99:96] == OP_END) begin
+        expected_count = int'(commands[index][95:64]);
+        break;
+      end
+    end
+    if (expected_count < 0) begin
+      $display("%s: no end command in tests/cases/engine/%s_commands.hex", test_name, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
     // hold the reset; check only once the synchronizer has acted
     repeat (6) step();
     checking = 1'b1;
@@ -280,7 +294,6 @@ module prs_engine_tb
       command = commands[index];
       argument = command[95:64];
       if (command[99:96] == OP_END) begin
-        expected_count = int'(argument);
         break;
       end
       case (command[99:96])
@@ -325,9 +338,6 @@ module prs_engine_tb
           fail($sformatf("unknown command %h", command));
         end
       endcase
-    end
-    if (expected_count < 0) begin
-      fail("no end command in the case");
     end
 
     // wait for every beat, then let the lanes go quiet
