@@ -107,7 +107,8 @@
       "+test=arming",
       "+test=period1",
       "+test=slots",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=rearm"
     ]
   },
   "spec": "doc/specification.rst",

@@ -80,7 +80,8 @@
       "+test=arming",
       "+test=period1",
       "+test=slots",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=rearm"
     ],
     "instance": "dut.u_engine0"
   },

@@ -355,7 +355,42 @@ def run_resets(stimuli):
     return run
 
 
-RUNS = [run_workload, run_gap40, run_period1, run_slots, run_backpressure, run_arming, run_ecc, run_resets]
+# Double errors of the rearm run (peer, file, stored bits flipped). The ctx_cfg flips are in the
+# reserved bits, so both peers stay due.
+REARM_ERRORS = [
+    (13, "cfg", (1 << 45) | (1 << 50)),
+    (37, "track", (1 << 4) | (1 << 20)),
+    (50, "track", (1 << 32) | (1 << 36)),
+    (63, "cfg", (1 << 40) | (1 << 56)),
+]
+
+
+def run_rearm(stimuli):
+    # forty due peers: 0 to 7 take the lanes, the even peers from 8 to 62 and peers 13, 37, 45 and 63 do not
+    due = sorted(set(range(8)) | set(range(8, 64, 2)) | {13, 37, 45, 63})
+    assert len(due) == 40
+    cfg = [cfg_word(p, 0, 0) if p in due else 0 for p in range(pm.PEERS)]
+    cfg[11] = cfg_word(11, 0, 0, enable=0)
+    track = [track_word(p, pull_in=p % 2 == 1) for p in range(8)]
+    run = Run("rearm", cfg, track, stimuli)
+    for peer, kind, flips in REARM_ERRORS:
+        words = run.cfg_words if kind == "cfg" else run.track_words
+        words[peer] ^= flips
+
+    # The testbench plays this occasion under other numbers too, restoring the tracking words in
+    # between, so the model must give the same words but for their occasion fields.
+    other = pm.run_occasion(run.cfg_words, run.track_words, with_occasion(stimuli[0], 1234), armed=1234)
+    result = run.occasion(700, 0)
+    assert len(result.early_reports) == 32
+    for first, second in zip(result.early_reports + result.reports, other.early_reports + other.reports):
+        assert first & ~(0xFFF << 6) == second & ~(0xFFF << 6)
+    for peer, data in result.writebacks.items():
+        assert data & ~(0xFFF << 40) == other.writebacks[peer] & ~(0xFFF << 40)
+    return run
+
+
+RUNS = [run_workload, run_gap40, run_period1, run_slots, run_backpressure, run_arming, run_ecc, run_resets,
+        run_rearm]
 
 
 def main():

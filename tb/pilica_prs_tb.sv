@@ -195,10 +195,12 @@ module pilica_prs_tb;
     $display("[%0d] %s: %s", cycle, test_name, message);
   endfunction
 
-  // watchdog
+  // watchdog; the rearm run plays seventeen occasions and gets three times as long
+  longint watchdog_limit = WATCHDOG_CYCLES;
+
   always @(posedge clk) begin
-    if (cycle == WATCHDOG_CYCLES) begin
-      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, WATCHDOG_CYCLES));
+    if (cycle == watchdog_limit) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_limit));
       $display("BENCH FAIL: watchdog");
       $finish;
     end
@@ -299,11 +301,17 @@ module pilica_prs_tb;
 
   // Lanes take the processed peers in ascending order, lowest lane first.
   task automatic expect_occasion(input int rec, input logic [7:0] lanes, input bit timed);
+    expect_occasion_as(rec, lanes, timed, rec_occasion(rec));
+  endtask
+
+  // Expect a record's reports for the occasion streamed under another number.
+  task automatic expect_occasion_as(input int rec, input logic [7:0] lanes, input bit timed,
+                                    input logic [11:0] number);
     int occasion;
     int lane;
     int key;
     logic [63:0] word;
-    occasion = int'(rec_occasion(rec));
+    occasion = int'(number);
     lane = 0;
     occ_pending[occasion] = 0;
     occ_early_pending[occasion] = 0;
@@ -311,6 +319,7 @@ module pilica_prs_tb;
     for (int peer = 0; peer < PEERS; peer++) begin
       word = exp_reports[rec * PEERS + peer];
       if (word == NO_REPORT) continue;
+      if (number != rec_occasion(rec)) word[17:6] = number;
       key = occasion * PEERS + peer;
       sb_expect[key] = word;
       if (word[63:62] < 2'd2) begin
@@ -883,6 +892,11 @@ module pilica_prs_tb;
 
   // checks after an occasion
   task automatic check_tracks(input int rec, input bit processed_only);
+    check_tracks_as(rec, processed_only, rec_occasion(rec));
+  endtask
+
+  // The write-backs of a record's occasion streamed under another number carry that number.
+  task automatic check_tracks_as(input int rec, input bit processed_only, input logic [11:0] number);
     logic [56:0] data;
     logic [1:0] low_resp;
     logic [1:0] high_resp;
@@ -890,6 +904,7 @@ module pilica_prs_tb;
     int polls;
     for (int peer = 0; peer < PEERS; peer++) begin
       expected = exp_track[rec * PEERS + peer][56:0];
+      if (number != rec_occasion(rec) && processed(rec, peer)) expected[51:40] = number;
       if (processed_only && !processed(rec, peer)) continue;
       if (!processed_only && cfg_of(peer) == '0) continue;
 
@@ -904,7 +919,7 @@ module pilica_prs_tb;
         fail($sformatf("ctx_track of peer %0d: read responses %0d/%0d", peer, low_resp, high_resp));
       end else if (data !== expected) begin
         fail($sformatf("ctx_track of peer %0d after occasion %0d: %015h, model %015h (integ %06h/%06h phase %04h/%04h last %0d/%0d)",
-                       peer, rec_occasion(rec), data, expected, data[23:0], expected[23:0],
+                       peer, number, data, expected, data[23:0], expected[23:0],
                        data[39:24], expected[39:24], data[51:40], expected[51:40]));
       end
     end
@@ -1535,6 +1550,133 @@ module pilica_prs_tb;
     expect_counts(4, 0, 0, -1);
   endtask
 
+  // NEXT_OCCASION writes accepted, for the progress notes
+  longint arm_accept_cycle = 0;
+
+  always @(posedge cfg_clk) begin
+    if (s_axil_awvalid && s_axil_awready === 1'b1 && s_axil_awaddr[11:2] == NEXT_OCCASION_ADDR[11:2]) begin
+      arm_accept_cycle <= cycle;
+    end
+  end
+
+  // Give the processed peers of the rearm run their first tracking words again. The enable falls
+  // meanwhile, which releases the loaded lanes, and the scan starts over from peer 0 when it rises.
+  task automatic rearm_restart(input logic [11:0] number);
+    write_reg(CTRL_ADDR, 32'h0);
+    for (int peer = 0; peer < LANES; peer++) write_context_ok(CTX_TRACK_BASE, peer, track_of(peer));
+    write_reg(CTRL_ADDR, 32'h1);
+    expect_reg(NEXT_OCCASION_ADDR, {15'b0, 1'b1, 4'b0, number}, 32'h0001_0FFF, "NEXT_OCCASION after the enable rose");
+    wait_loaded(8'hFF, $sformatf("occasion %0d", number));
+  endtask
+
+  // test: context errors found long before symbol 0, and NEXT_OCCASION rewritten around a symbol 0
+  // that arrives while the scan still has due peers to report (R1)
+  task automatic test_rearm();
+    logic [11:0] number;
+    logic [11:0] written;
+    logic [1:0] resp;
+    int mismatches;
+    int mismatches_after;
+    int started_count;
+    int first_started;
+    bit started;
+
+    // program forty due peers for eight lanes, four of them with a double error
+    program_peers();
+    write_reg(ECC_INJECT_HI_ADDR, 32'h0004_2000);
+    write_context_ok(CTX_CFG_BASE, 13, cfg_of(13));
+    write_reg(ECC_INJECT_LO_ADDR, 32'h0010_0010);
+    write_context_ok(CTX_TRACK_BASE, 37, track_of(37));
+    write_reg(ECC_INJECT_HI_ADDR, 32'h0000_0011);
+    write_context_ok(CTX_TRACK_BASE, 50, track_of(50));
+    write_reg(ECC_INJECT_HI_ADDR, 32'h0100_0100);
+    write_context_ok(CTX_CFG_BASE, 63, cfg_of(63));
+    enable_block();
+
+    // let the scan end long before symbol 0
+    arm(rec_occasion(0));
+    wait_loaded(8'hFF, "occasion 700");
+    repeat (800) @(negedge clk);
+    expect_occasion(0, 8'hFF, 1'b1);
+    note("occasion 700: streaming 800 cycles after its lanes were loaded");
+    send_occasion(rec_stimulus(0), rec_occasion(0), GAP);
+    wait_reports(int'(rec_occasion(0)), REPORT_BOUND + 2000);
+    check_tracks(0, 1'b1);
+    expect_reg(IRQ_STATUS_ADDR, 32'h13, 32'h7F, "IRQ_STATUS after occasion 700");
+    number = rec_occasion(0) + 12'd1;
+    started_count = 1;
+
+    // Sweep a NEXT_OCCASION write from 12 cycles before the first beat of symbol 0 to 12 after,
+    // while the scan is still placing the forty due peers. Reports are held until the outcome is
+    // read from MISMATCH_COUNT: a started occasion reports every due peer once and then runs
+    // under the written number, one that did not start re-arms to its number plus one.
+    first_started = 99;
+    for (int offset = -12; offset <= 12; offset++) begin
+      rearm_restart(number);
+      repeat (24) @(negedge clk);
+      read_counter(MISMATCH_COUNT_ADDR, mismatches);
+      written = number + 12'd2;
+      rpt_ready_mode = 1;
+      @(posedge cfg_clk);
+      @(negedge clk);
+      fork
+        begin
+          automatic int lead = 12 - offset;
+          automatic logic [11:0] streamed = number;
+          repeat (lead) @(negedge clk);
+          send_occasion(0, streamed, GAP);
+        end
+      join_none
+      repeat (12) @(negedge clk);
+      axi_write(NEXT_OCCASION_ADDR, {20'b0, written}, 4'hF, 1'b1, resp);
+      if (resp !== OKAY) fail($sformatf("NEXT_OCCASION write at offset %0d: response %0d", offset, resp));
+      wait (stream_symbol == 0);
+      wait (stream_symbol == 1);
+      read_counter(MISMATCH_COUNT_ADDR, mismatches_after);
+      started = mismatches_after == mismatches;
+      note($sformatf("offset %0d: symbol 0 of %0d taken at cycle %0d, NEXT_OCCASION write at cycle %0d: %s",
+                     offset, number, stream_first_cycle, arm_accept_cycle, started ? "started" : "re-armed"));
+      if (started) begin
+        if (first_started == 99) first_started = offset;
+        expect_occasion_as(0, 8'hFF, 1'b1, number);
+        rpt_ready_mode = 0;
+        expect_reg(NEXT_OCCASION_ADDR, {15'b0, 1'b1, 4'b0, written}, 32'h0001_0FFF,
+                   $sformatf("NEXT_OCCASION rewritten after the start of %0d", number));
+        wait (stream_completed == stream_requested);
+        wait_reports(int'(number), REPORT_BOUND + 2000);
+        check_tracks_as(0, 1'b1, number);
+        started_count++;
+        number = written;
+      end else begin
+        if (mismatches_after != mismatches + 1) begin
+          fail($sformatf("offset %0d: MISMATCH_COUNT went from %0d to %0d", offset, mismatches, mismatches_after));
+        end
+        if (m_rpt_tvalid !== 1'b0) fail($sformatf("offset %0d: a report waits although %0d did not start", offset, number));
+        if (first_started != 99) begin
+          fail($sformatf("offset %0d started the occasion, the later offset %0d did not", first_started, offset));
+        end
+        expect_reg(NEXT_OCCASION_ADDR, {15'b0, 1'b1, 4'b0, number + 12'd1}, 32'h0001_0FFF,
+                   $sformatf("NEXT_OCCASION after symbol 0 of %0d met %0d", number, written));
+        rpt_ready_mode = 0;
+        wait (stream_completed == stream_requested);
+        number = number + 12'd1;
+      end
+    end
+    if (first_started == 99 || first_started == -12) begin
+      fail($sformatf("the sweep does not straddle the first beat: first start at offset %0d", first_started));
+    end
+
+    // run the last written number
+    rearm_restart(number);
+    expect_occasion_as(0, 8'hFF, 1'b1, number);
+    send_occasion(0, number, GAP);
+    wait_reports(int'(number), REPORT_BOUND + 2000);
+    check_tracks_as(0, 1'b1, number);
+    started_count++;
+    check_report_table();
+    expect_counts(reports_seen, 28 * started_count, 25 - (started_count - 2), 0);
+  endtask
+
   // Each test runs in a process of its own, which keeps the simulator's code small.
   bit test_started = 1'b0;
   bit test_finished = 1'b0;
@@ -1595,6 +1737,14 @@ module pilica_prs_tb;
     end
   end
 
+  initial begin : run_rearm
+    wait (test_started);
+    if (test_name == "rearm") begin
+      test_rearm();
+      test_finished = 1'b1;
+    end
+  end
+
   initial begin : run_resets
     wait (test_started);
     if (test_name == "resets") begin
@@ -1606,10 +1756,12 @@ module pilica_prs_tb;
   // main sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (test_name == "rearm") watchdog_limit = 3 * WATCHDOG_CYCLES;
     $display("pilica_prs_tb: test %s, clk period %0.4f ns", test_name, period_ns);
     load_cases();
     initial_reset();
-    if (!(test_name inside {"workload", "gap40", "period1", "slots", "backpressure", "arming", "ecc", "resets"})) begin
+    if (!(test_name inside {"workload", "gap40", "period1", "slots", "backpressure", "arming", "ecc", "resets",
+                           "rearm"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_finished = 1'b1;
     end
