@@ -397,6 +397,12 @@ or shared test register crosses phases. SRAM enables are held off while
 constant by case analysis in every mode, and the test protocol changes
 ``test_scan_en`` only in tester cycles that pulse no phase.
 
+In test mode the reset synchronizers are bypassed, so that the tester
+controls resets directly. While ``rst_n`` or ``cfg_rst_n`` is low, every
+flop of that domain is reset at each rising edge of its clock (its shift
+phase), and the first rising edge after the input rises is the first
+that is not a reset.
+
 Units
 -----
 
