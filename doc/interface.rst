@@ -537,7 +537,9 @@ A lane returns its report, its write-back and, when its peer selects the
 profile, buffer words 0 to 255 in order. While ``ret_ready`` stays high,
 the report and the write-back leave in consecutive cycles, and the 256
 profile beats follow within 8 cycles of the write-back, one in each cycle,
-so a lane with a profile is done in at most 266 cycles of return. The entry at position ``i`` of word
+so a lane with a profile is done within 265 cycles of its report.
+
+The entry at position ``i`` of word
 ``w = 64c + j`` is the power of location ``k = 16j + 4i + c``, which is delay
 ``rev10(k)``; the top writes word ``w`` of the profile buffer, and the
 profile window reorders by delay.
