@@ -36,8 +36,9 @@ BOTH_LANES = 3
 class Case:
     """Commands, broadcast beats and expected return beats of one run."""
 
-    def __init__(self, name):
+    def __init__(self, name, paced_profiles):
         self.name = name
+        self.paced_profiles = paced_profiles
         self.commands = []
         self.beats = []
         self.returns = []
@@ -66,7 +67,7 @@ class Case:
             self.returns.append(last << 69 | lane << 68 | kind << 64 | data)
 
     def write(self):
-        self.command(END, len(self.returns))
+        self.command(END, len(self.returns), self.paced_profiles)
         files = [("commands", self.commands, 25), ("beats", self.beats, 32), ("returns", self.returns, 18)]
         for kind, words, digits in files:
             path = os.path.join(CASES, f"{self.name}_{kind}.hex")
@@ -106,15 +107,15 @@ class Load:
               f"delay {result.delay}, peak {result.peak}, noise floor {result.noise_floor}", flush=True)
 
 
-def start_case(name, ready):
-    case = Case(name)
+def start_case(name, ready, paced_profiles=0):
+    case = Case(name, paced_profiles)
     case.command(READY, ready)
     case.command(WAIT_FREE, BOTH_LANES)
     return case
 
 
 def pair_case():
-    case = start_case("pair", READY_ALWAYS)
+    case = start_case("pair", READY_ALWAYS, paced_profiles=3)
 
     # two lanes on one occasion finish together, so lane 0 returns first
     first = pm.SignalPeer(comb_offset=1, n_id=411, delay=37.3, amplitude=7000.0, frequency=0.003, phase=0.2)
@@ -187,7 +188,7 @@ def backpressure_case():
 
 
 def reset_case():
-    case = start_case("reset", READY_ALWAYS)
+    case = start_case("reset", READY_ALWAYS, paced_profiles=1)
 
     # a reset during the transform leaves nothing to return
     signal = pm.SignalPeer(comb_offset=3, n_id=123, delay=222.2, amplitude=7000.0)

@@ -16,6 +16,10 @@ module prs_engine_tb
   localparam int LOAD_FREE_CYCLES = 4;
   localparam int RETURN_FREE_CYCLES = 6;
 
+  // While ret_ready stays high the first profile beat leaves at most this
+  // many cycles after the write-back.
+  localparam int PROFILE_LEAD_CYCLES = 8;
+
   localparam logic [3:0] OP_IDLE = 4'd0;
   localparam logic [3:0] OP_CONTEXT = 4'd1;
   localparam logic [3:0] OP_SYMBOL = 4'd2;
@@ -103,7 +107,8 @@ module prs_engine_tb
   // watchdog
   always @(posedge clk) begin
     if (cycle == WATCHDOG_CYCLES) begin
-      $display("[%0d] %s: watchdog, %0d errors before it", cycle, test_name, error_count);
+      $display("[%0d] %s: watchdog, %0d of %0d return beats, %0d errors before it", cycle, test_name, received,
+               expected_count, error_count);
       $display("BENCH FAIL");
       $finish;
     end
@@ -134,6 +139,18 @@ module prs_engine_tb
   int                          lane_first_beat [LANES_PER_ENGINE];
   logic [71:0]                 expected;
   int                          lane;
+  logic                        beat_seen;
+  int                          beat_lane;
+  logic [1:0]                  beat_kind;
+  logic                        beat_last;
+
+  // return pace of one burst
+  int                          pace_lane = -1;
+  int                          pace_stage = 0;
+  int                          pace_writeback = 0;
+  logic                        paced_beat;
+  int                          paced_profiles = 0;
+  int                          least_paced_profiles = 0;
 
   initial begin
     for (int k = 0; k < LANES_PER_ENGINE; k++) begin
@@ -147,6 +164,7 @@ module prs_engine_tb
   always @(posedge clk) begin
     ready_1 <= ret_ready;
     ready_2 <= ready_1;
+    beat_seen = 1'b0;
     if (checking) begin
 
       // check each beat against the handshake and the model
@@ -166,6 +184,10 @@ module prs_engine_tb
           if (lane_free[lane]) begin
             fail($sformatf("lane %0d free while it returns beat %0d", lane, lane_beats[lane]));
           end
+          beat_seen = 1'b1;
+          beat_lane = lane;
+          beat_kind = ret_kind;
+          beat_last = expected[69];
           if (lane_beats[lane] == 0) begin
             lane_first_beat[lane] = cycle;
           end
@@ -179,6 +201,46 @@ module prs_engine_tb
           end
         end
         received++;
+      end
+
+      // While ret_ready stays high, the write-back follows the report at
+      // once and the profile beats follow it within 8 cycles, one a cycle.
+      // A cycle whose beat ret_ready did not allow ends the pacing of that burst.
+      if (pace_lane >= 0) begin
+        if (!ready_2) begin
+          pace_lane = -1;
+        end else begin
+          paced_beat = beat_seen && beat_lane == pace_lane && (pace_stage == 0 ? beat_kind == 2'd1 : beat_kind[1]);
+          if (paced_beat && beat_last) begin
+            if (pace_stage > 0) begin
+              paced_profiles++;
+            end
+            pace_lane = -1;
+          end else if (paced_beat) begin
+            if (pace_stage == 0) begin
+              pace_writeback = cycle;
+            end
+            pace_stage = (pace_stage == 0) ? 1 : 2;
+          end else if (pace_stage == 0) begin
+            fail($sformatf("lane %0d: no write-back in the cycle after its report", pace_lane));
+            pace_lane = -1;
+          end else if (pace_stage == 2) begin
+            fail($sformatf("lane %0d: a gap after profile beat %0d with ret_ready high", pace_lane,
+                           lane_beats[pace_lane] - 3));
+            pace_lane = -1;
+          end else if (cycle - pace_writeback >= PROFILE_LEAD_CYCLES) begin
+            fail($sformatf("lane %0d: no profile beat within %0d cycles of its write-back", pace_lane,
+                           PROFILE_LEAD_CYCLES));
+            pace_lane = -1;
+          end
+        end
+      end
+      if (beat_seen && beat_kind == 2'd0) begin
+        pace_lane = beat_lane;
+        pace_stage = 0;
+      end
+      if (!rst_n) begin
+        pace_lane = -1;
       end
 
       // follow loads and releases at the context port
@@ -271,10 +333,11 @@ module prs_engine_tb
     $readmemh({"tests/cases/engine/", test_name, "_beats.hex"}, beats);
     $readmemh({"tests/cases/engine/", test_name, "_returns.hex"}, returns);
 
-    // find the number of return beats in the end command
+    // take the return beats and the paced profiles from the end command
     for (int index = 0; index < MAX_COMMANDS; index++) begin
       if (commands[index][99:96] == OP_END) begin
         expected_count = int'(commands[index][95:64]);
+        least_paced_profiles = int'(commands[index][31:0]);
         break;
       end
     end
@@ -346,8 +409,12 @@ module prs_engine_tb
     end
     wait_free('1);
     repeat (100) step();
-    $display("[%0d] %s: %0d of %0d return beats, %0d errors", cycle, test_name, received, expected_count,
-             error_count);
+    if (paced_profiles < least_paced_profiles) begin
+      fail($sformatf("%0d bursts with a profile paced with ret_ready high, the case needs %0d", paced_profiles,
+                     least_paced_profiles));
+    end
+    $display("[%0d] %s: %0d of %0d return beats, %0d bursts with a profile paced, %0d errors", cycle,
+             test_name, received, expected_count, paced_profiles, error_count);
     if (error_count == 0 && received == expected_count) begin
       $display("BENCH PASS");
     end else begin
