@@ -389,8 +389,21 @@ def run_rearm(stimuli):
     return run
 
 
+def run_capture(stimuli):
+    # ten due peers for eight lanes: peers 8 and 9 are dropped, peer 0 in engine 0 selects the profile
+    cfg = [cfg_word(p, 0, 0, profile=int(p == 0)) for p in range(10)]
+    track = [track_word(p, pull_in=p % 2 == 1) for p in range(10)]
+    run = Run("capture", cfg, track, stimuli)
+    run.occasion(600, 0)
+
+    # a core reset cuts 600; the contexts are written again from the start values
+    run.reset()
+    run.occasion(601, 0, keep_profile=True)
+    return run
+
+
 RUNS = [run_workload, run_gap40, run_period1, run_slots, run_backpressure, run_arming, run_ecc, run_resets,
-        run_rearm]
+        run_rearm, run_capture]
 
 
 def main():

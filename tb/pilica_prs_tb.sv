@@ -158,24 +158,61 @@ module pilica_prs_tb;
     .irq           (irq)
   );
 
-  // clocks: cfg_clk toggles on every rising edge of clk, so both rise together
-  real period_ns = 0.8888;
+  // The bench times itself on bench_clk and bench_cfg_clk. They follow clk and cfg_clk, and in the
+  // capture run, where clk and cfg_clk stay low, both follow shift_clk_p0.
+  localparam real SHIFT_STEP_NS = 1.25;
+  real  period_ns = 0.8888;
+  bit   capture_mode = 1'b0;
+  logic bench_clk = 1'b0;
+  logic bench_cfg_clk = 1'b0;
 
+  // clocks: cfg_clk toggles on every rising edge of clk, so both rise together
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever begin
-      #(period_ns / 2.0);
-      clk = 1'b1;
-      cfg_clk = ~cfg_clk;
-      #(period_ns / 2.0);
-      clk = 1'b0;
+    capture_mode = $test$plusargs("test=capture");
+    if (!capture_mode) begin
+      forever begin
+        #(period_ns / 2.0);
+        clk = 1'b1;
+        cfg_clk = ~cfg_clk;
+        bench_clk = 1'b1;
+        bench_cfg_clk = cfg_clk;
+        #(period_ns / 2.0);
+        clk = 1'b0;
+        bench_clk = 1'b0;
+      end
     end
   end
 
-  // Number of the next rising edge of clk; at a rising edge it numbers that edge.
+  // shift phases of the capture run: 5 ns, rising at 0, 1.25, 2.5 and 3.75 ns
+  initial begin
+    if ($test$plusargs("test=capture")) begin
+      test_mode = 1'b1;
+      forever begin
+        #(SHIFT_STEP_NS);
+        shift_clk_p0 = 1'b1;
+        shift_clk_p2 = 1'b0;
+        bench_clk = 1'b1;
+        bench_cfg_clk = 1'b1;
+        #(SHIFT_STEP_NS);
+        shift_clk_p1 = 1'b1;
+        shift_clk_p3 = 1'b0;
+        #(SHIFT_STEP_NS);
+        shift_clk_p2 = 1'b1;
+        shift_clk_p0 = 1'b0;
+        bench_clk = 1'b0;
+        bench_cfg_clk = 1'b0;
+        #(SHIFT_STEP_NS);
+        shift_clk_p3 = 1'b1;
+        shift_clk_p1 = 1'b0;
+      end
+    end
+  end
+
+  // Number of the next rising edge of bench_clk; at a rising edge it numbers that edge.
   longint cycle = 0;
 
-  always @(posedge clk) begin
+  always @(posedge bench_clk) begin
     cycle <= cycle + 1;
   end
 
@@ -198,7 +235,7 @@ module pilica_prs_tb;
   // watchdog; the rearm run plays seventeen occasions and gets three times as long
   longint watchdog_limit = WATCHDOG_CYCLES;
 
-  always @(posedge clk) begin
+  always @(posedge bench_clk) begin
     if (cycle == watchdog_limit) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_limit));
       $display("BENCH FAIL: watchdog");
@@ -397,7 +434,7 @@ module pilica_prs_tb;
   bit          rpt_holding = 1'b0;
   logic [63:0] rpt_held_word = '0;
 
-  always @(posedge clk) begin
+  always @(posedge bench_clk) begin
     if (checks_on && core_quiet && m_rpt_tvalid !== 1'b0) begin
       fail("m_rpt_tvalid is not low during a core reset or the clear after it");
     end
@@ -420,7 +457,7 @@ module pilica_prs_tb;
   int rpt_ready_mode = 0;
   int rpt_stretch = 0;
 
-  always @(negedge clk) begin
+  always @(negedge bench_clk) begin
     case (rpt_ready_mode)
       0: m_rpt_tready = 1'b1;
       1: m_rpt_tready = 1'b0;
@@ -441,7 +478,7 @@ module pilica_prs_tb;
   // stream port monitor: quiet in reset, ready again right after the clear, short stalls otherwise
   int stall_cycles = 0;
 
-  always @(posedge clk) begin
+  always @(posedge bench_clk) begin
     if (checks_on) begin
       if (core_quiet && rst_n === 1'b0 && s_re_tready !== 1'b0) begin
         fail("s_re_tready is not low during a core reset");
@@ -464,7 +501,7 @@ module pilica_prs_tb;
   end
 
   // AXI4-Lite monitor for the configuration reset
-  always @(posedge cfg_clk) begin
+  always @(posedge bench_cfg_clk) begin
     if (checks_on && cfg_quiet) begin
       if ((s_axil_awvalid && s_axil_awready === 1'b1) || (s_axil_wvalid && s_axil_wready === 1'b1)
           || (s_axil_arvalid && s_axil_arready === 1'b1) || (s_axil_bready && s_axil_bvalid === 1'b1)
@@ -476,7 +513,7 @@ module pilica_prs_tb;
   end
 
   // AXI4-Lite master: one engine for each direction, fed by the tasks below.
-  // By default inputs change on the falling edge of clk after a cfg_clk rising edge;
+  // By default inputs change on the falling edge of bench_clk after a bench_cfg_clk rising edge;
   // a request made with now set is presented at once.
   logic [15:0] write_address = '0;
   logic [31:0] write_data = '0;
@@ -499,8 +536,8 @@ module pilica_prs_tb;
     forever begin
       wait (write_requested != write_completed);
       if (!write_now) begin
-        @(posedge cfg_clk);
-        @(negedge clk);
+        @(posedge bench_cfg_clk);
+        @(negedge bench_clk);
       end
       s_axil_awvalid = 1'b1;
       s_axil_awaddr = write_address;
@@ -512,10 +549,10 @@ module pilica_prs_tb;
       waited = 0;
       write_response = 2'b11;
       while (!(address_done && data_done) && waited <= AXI_TIMEOUT) begin
-        @(posedge cfg_clk);
+        @(posedge bench_cfg_clk);
         if (s_axil_awvalid && s_axil_awready === 1'b1) address_done = 1'b1;
         if (s_axil_wvalid && s_axil_wready === 1'b1) data_done = 1'b1;
-        @(negedge clk);
+        @(negedge bench_clk);
         if (address_done) s_axil_awvalid = 1'b0;
         if (data_done) s_axil_wvalid = 1'b0;
         waited++;
@@ -528,13 +565,13 @@ module pilica_prs_tb;
         s_axil_bready = 1'b1;
         waited = 0;
         forever begin
-          @(posedge cfg_clk);
+          @(posedge bench_cfg_clk);
           if (s_axil_bvalid === 1'b1 || waited > AXI_TIMEOUT) break;
           waited++;
         end
         if (s_axil_bvalid === 1'b1) write_response = s_axil_bresp;
         else fail($sformatf("AXI4-Lite write to 0x%04h got no response", write_address));
-        @(negedge clk);
+        @(negedge bench_clk);
         s_axil_bready = 1'b0;
       end
       write_completed++;
@@ -546,8 +583,8 @@ module pilica_prs_tb;
     forever begin
       wait (read_requested != read_completed);
       if (!read_now) begin
-        @(posedge cfg_clk);
-        @(negedge clk);
+        @(posedge bench_cfg_clk);
+        @(negedge bench_clk);
       end
       s_axil_arvalid = 1'b1;
       s_axil_araddr = read_address;
@@ -556,18 +593,18 @@ module pilica_prs_tb;
       read_response = 2'b11;
       waited = 0;
       forever begin
-        @(posedge cfg_clk);
+        @(posedge bench_cfg_clk);
         if (s_axil_arready === 1'b1 || waited > AXI_TIMEOUT) break;
         waited++;
       end
-      @(negedge clk);
+      @(negedge bench_clk);
       s_axil_arvalid = 1'b0;
       if (waited > AXI_TIMEOUT) begin
         fail($sformatf("AXI4-Lite read of 0x%04h not accepted", read_address));
       end else begin
         waited = 0;
         forever begin
-          @(posedge cfg_clk);
+          @(posedge bench_cfg_clk);
           if (s_axil_rvalid === 1'b1 || waited > AXI_TIMEOUT) break;
           waited++;
         end
@@ -577,7 +614,7 @@ module pilica_prs_tb;
         end else begin
           fail($sformatf("AXI4-Lite read of 0x%04h got no data", read_address));
         end
-        @(negedge clk);
+        @(negedge bench_clk);
       end
       s_axil_rready = 1'b0;
       read_completed++;
@@ -715,7 +752,7 @@ module pilica_prs_tb;
     longint start;
     start = cycle;
     while (occ_pending.exists(occasion) && occ_pending[occasion] > 0 && cycle - start < limit) begin
-      @(posedge clk);
+      @(posedge bench_clk);
     end
     if (occ_pending.exists(occasion) && occ_pending[occasion] > 0) begin
       foreach (sb_expect[key]) begin
@@ -730,7 +767,7 @@ module pilica_prs_tb;
   task automatic wait_all_reports(input int limit);
     longint start;
     start = cycle;
-    while (sb_pending > 0 && cycle - start < limit) @(posedge clk);
+    while (sb_pending > 0 && cycle - start < limit) @(posedge bench_clk);
     if (sb_pending > 0) begin
       foreach (sb_expect[key]) fail($sformatf("missing report %s", report_text(sb_expect[key])));
       sb_pending = 0;
@@ -770,12 +807,12 @@ module pilica_prs_tb;
         base = (stream_stimulus * SYMBOLS + symbol) * BEATS;
         length = symbol == stream_short_symbol ? stream_short_beats : BEATS;
         for (int beat = 0; beat < length; beat++) begin
-          @(negedge clk);
-          while (beat == 0 && cycle <= stream_last_beat + stream_gap) @(negedge clk);
+          @(negedge bench_clk);
+          while (beat == 0 && cycle <= stream_last_beat + stream_gap) @(negedge bench_clk);
           if (stream_bubbles && beat > 0 && $urandom_range(5) == 0) begin
             s_re_tvalid = 1'b0;
             s_re_tlast = 1'b0;
-            repeat ($urandom_range(3, 1)) @(negedge clk);
+            repeat ($urandom_range(3, 1)) @(negedge bench_clk);
           end
           s_re_tvalid = 1'b1;
           s_re_tdata = stim_beats[base + beat];
@@ -783,7 +820,7 @@ module pilica_prs_tb;
           s_re_tuser = {stim_user[stream_stimulus * SYMBOLS + symbol][23:12], stream_occasion};
           stream_symbol = symbol;
           stream_beat = beat;
-          do @(posedge clk); while (s_re_tready !== 1'b1);
+          do @(posedge bench_clk); while (s_re_tready !== 1'b1);
           stream_last_beat = cycle;
           if (symbol == 0 && beat == 0) begin
             stream_first_cycle = cycle;
@@ -794,7 +831,7 @@ module pilica_prs_tb;
             occ_last_beat[int'(stream_occasion)] = cycle;
           end
         end
-        @(negedge clk);
+        @(negedge bench_clk);
         s_re_tvalid = 1'b0;
         s_re_tlast = 1'b0;
         if (stream_abort) break;
@@ -834,10 +871,10 @@ module pilica_prs_tb;
 
   // resets
   task automatic core_reset_assert();
-    @(negedge clk);
+    @(negedge bench_clk);
     rst_n = 1'b0;
     core_active = 1'b0;
-    repeat (8) @(negedge clk);
+    repeat (8) @(negedge bench_clk);
     core_quiet = 1'b1;
   endtask
 
@@ -849,7 +886,7 @@ module pilica_prs_tb;
   task automatic wait_clear();
     longint start;
     start = cycle;
-    while (!core_active && cycle - start < 4000) @(posedge clk);
+    while (!core_active && cycle - start < 4000) @(posedge bench_clk);
     if (!core_active) begin
       fail("s_re_tready never rose after the core reset");
       $display("BENCH FAIL: block does not leave reset");
@@ -857,31 +894,31 @@ module pilica_prs_tb;
     end
   endtask
 
-  // Release cfg_rst_n on a falling edge of clk just after a cfg_clk rising edge.
+  // Release cfg_rst_n on a falling edge of bench_clk just after a bench_cfg_clk rising edge.
   task automatic cfg_reset_assert();
-    @(posedge cfg_clk);
-    @(negedge clk);
+    @(posedge bench_cfg_clk);
+    @(negedge bench_clk);
     cfg_rst_n = 1'b0;
-    repeat (4) @(posedge cfg_clk);
-    @(negedge clk);
+    repeat (4) @(posedge bench_cfg_clk);
+    @(negedge bench_clk);
     cfg_quiet = 1'b1;
   endtask
 
   task automatic cfg_reset_release();
-    @(posedge cfg_clk);
-    @(negedge clk);
+    @(posedge bench_cfg_clk);
+    @(negedge bench_clk);
     cfg_rst_n = 1'b1;
     cfg_quiet = 1'b0;
   endtask
 
   task automatic initial_reset();
-    repeat (24) @(negedge clk);
+    repeat (24) @(negedge bench_clk);
     checks_on = 1'b1;
     core_quiet = 1'b1;
     cfg_quiet = 1'b1;
-    repeat (4) @(negedge clk);
+    repeat (4) @(negedge bench_clk);
     cfg_reset_release();
-    @(negedge clk);
+    @(negedge bench_clk);
     core_reset_release();
     wait_clear();
     clear_latency = int'(clear_end_cycle - core_release_cycle);
@@ -984,7 +1021,7 @@ module pilica_prs_tb;
   endtask
 
   task automatic expect_irq(input bit level);
-    repeat (4) @(posedge cfg_clk);
+    repeat (4) @(posedge bench_cfg_clk);
     if (irq !== level) fail($sformatf("irq is %b, expected %b", irq, level));
   endtask
 
@@ -1082,7 +1119,7 @@ module pilica_prs_tb;
       previous_start = stream_first_cycle;
 
       // a running peer refuses a tracking write while its write-back is outstanding
-      repeat (3000) @(negedge clk);
+      repeat (3000) @(negedge bench_clk);
       write_context(CTX_TRACK_BASE, 5, 57'h0_F0F0_0F0F_1234, low_resp, high_resp);
       if (high_resp !== SLVERR) fail($sformatf("ctx_track write to running peer 5: response %0d, expected SLVERR", high_resp));
     end
@@ -1122,7 +1159,7 @@ module pilica_prs_tb;
     run_record(1, 1'b0);
 
     // the queue fills and the return path holds the rest
-    repeat (REPORT_BOUND) @(negedge clk);
+    repeat (REPORT_BOUND) @(negedge bench_clk);
     if (reports_seen != 0) fail("reports left while m_rpt_tready was low");
     if (m_rpt_tvalid !== 1'b1) fail("no report waiting while m_rpt_tready is low");
     read_reg(STATUS_ADDR, status);
@@ -1131,7 +1168,7 @@ module pilica_prs_tb;
 
     // 82 finds no free lane; a re-arm while its dropped reports wait must not lose them
     run_record(2, 1'b0);
-    repeat (200) @(negedge clk);
+    repeat (200) @(negedge bench_clk);
     note("re-arming while the dropped reports of occasion 82 wait");
     arm(12'd90);
 
@@ -1166,7 +1203,7 @@ module pilica_prs_tb;
     wait_loaded(8'hFF, "occasion 312");
     note("rewriting NEXT_OCCASION while armed");
     arm(rec_occasion(1));
-    repeat (400) @(negedge clk);
+    repeat (400) @(negedge bench_clk);
     run_record(1, 1'b1);
     wait_reports(int'(rec_occasion(1)), REPORT_BOUND + 2000);
     check_tracks(1, 1'b1);
@@ -1175,7 +1212,7 @@ module pilica_prs_tb;
     wait_loaded(8'hFF, "occasion 322");
     note("configuration reset while armed");
     cfg_reset_assert();
-    repeat (12) @(posedge cfg_clk);
+    repeat (12) @(posedge bench_cfg_clk);
     cfg_reset_release();
     expect_reg(CTRL_ADDR, 32'h0, 32'h1, "CTRL after a configuration reset");
     expect_reg(NEXT_OCCASION_ADDR, {15'b0, 1'b1, 4'b0, rec_occasion(2)}, 32'h0001_0FFF,
@@ -1269,7 +1306,7 @@ module pilica_prs_tb;
     write_context_ok(CTX_CFG_BASE, 1, cfg_of(1));
     expect_reg(ECC_INJECT_LO_ADDR, 32'h0, '1, "ECC_INJECT_LO after the write");
     expect_context(CTX_CFG_BASE, 1, cfg_of(1), "corrected ctx_cfg");
-    repeat (20) @(negedge clk);
+    repeat (20) @(negedge bench_clk);
     read_counter(ECC_SINGLE_COUNT_ADDR, singles);
     if (singles < 1) fail($sformatf("ECC_SINGLE_COUNT is %0d after a single error was read", singles));
     expect_reg(ECC_DOUBLE_COUNT_ADDR, 0, 32'hFFFF, "ECC_DOUBLE_COUNT");
@@ -1284,7 +1321,7 @@ module pilica_prs_tb;
     write_context_ok(CTX_TRACK_BASE, 2, track_of(2));
     expect_reg(ECC_INJECT_HI_ADDR, 32'h0, '1, "ECC_INJECT_HI after the write");
     expect_context(CTX_TRACK_BASE, 2, track_of(2), "corrected ctx_track");
-    repeat (20) @(negedge clk);
+    repeat (20) @(negedge bench_clk);
     read_counter(ECC_SINGLE_COUNT_ADDR, singles_after);
     if (singles_after <= singles) fail($sformatf("ECC_SINGLE_COUNT stayed at %0d after a second single error", singles_after));
     expect_reg(ECC_LAST_ADDR, 32'h102, 32'h3FF, "ECC_LAST after a ctx_track single error");
@@ -1301,17 +1338,17 @@ module pilica_prs_tb;
       axi_write(CTX_CFG_BASE + 16'd40, word[31:0], 4'hF, 1'b0, low_resp);
       fork
         begin
-          if (offset < 0) repeat (2) @(posedge cfg_clk);
+          if (offset < 0) repeat (2) @(posedge bench_cfg_clk);
           axi_read(CTX_CFG_BASE + 16'd40, 1'b0, read_data, read_resp);
         end
         begin
-          if (offset > 0) repeat (offset) @(posedge cfg_clk);
+          if (offset > 0) repeat (offset) @(posedge bench_cfg_clk);
           axi_write(CTX_CFG_BASE + 16'd44, {7'b0, word[56:32]}, 4'hF, 1'b0, high_resp);
         end
       join
       if (high_resp !== OKAY) fail($sformatf("R3 write at offset %0d: response %0d", offset, high_resp));
       if (read_resp !== OKAY) fail($sformatf("R3 read at offset %0d: response %0d", offset, read_resp));
-      repeat (30) @(negedge clk);
+      repeat (30) @(negedge bench_clk);
       expect_context(CTX_CFG_BASE, 5, word, $sformatf("ctx_cfg written during a correction (offset %0d)", offset));
       read_counter(ECC_SINGLE_COUNT_ADDR, singles_after);
       note($sformatf("write %0d cfg_clk cycles after the read of a single error: %0d corrections counted, new word kept",
@@ -1330,7 +1367,7 @@ module pilica_prs_tb;
       fail($sformatf("double-error read of ctx_track peer 3 returns %015h, stored bits are %015h",
                      data, track_of(3) ^ 57'h0010_0010));
     end
-    repeat (20) @(negedge clk);
+    repeat (20) @(negedge bench_clk);
     read_counter(ECC_DOUBLE_COUNT_ADDR, doubles);
     if (doubles < 1) fail("ECC_DOUBLE_COUNT is zero after a double error was read");
     expect_reg(ECC_LAST_ADDR, 32'h303, 32'h3FF, "ECC_LAST after a double error");
@@ -1363,11 +1400,11 @@ module pilica_prs_tb;
     read_counter(ECC_SINGLE_COUNT_ADDR, singles);
     write_reg(NEXT_OCCASION_ADDR, 32'd501);
     for (int n = 0; n < 24; n++) begin
-      repeat (n % 2) @(posedge cfg_clk);
+      repeat (n % 2) @(posedge bench_cfg_clk);
       axi_write(CTX_CFG_BASE + 16'(8 * (PEERS - 1) + 4), 32'h0, 4'hF, 1'b0, high_resp);
       if (high_resp !== OKAY) fail($sformatf("ctx_cfg write to peer 63 during the scan: response %0d", high_resp));
     end
-    repeat (600) @(negedge clk);
+    repeat (600) @(negedge bench_clk);
     read_counter(ECC_SINGLE_COUNT_ADDR, singles_after);
     if (singles_after - singles != 19) begin
       fail($sformatf("ECC_SINGLE_COUNT rose by %0d over a scan of 19 words with single errors", singles_after - singles));
@@ -1396,11 +1433,11 @@ module pilica_prs_tb;
     read_counter(ECC_SINGLE_COUNT_ADDR, singles);
     write_reg(CTRL_ADDR, 32'h1);
     for (int n = 0; n < 40; n++) begin
-      repeat (n % 2) @(posedge cfg_clk);
+      repeat (n % 2) @(posedge bench_cfg_clk);
       axi_write(CTX_TRACK_BASE + 16'(8 * (PEERS - 1) + 4), 32'h0, 4'hF, 1'b0, high_resp);
       if (high_resp !== OKAY) fail($sformatf("ctx_track write to peer 63 during the scan: response %0d", high_resp));
     end
-    repeat (600) @(negedge clk);
+    repeat (600) @(negedge bench_clk);
     read_counter(ECC_SINGLE_COUNT_ADDR, singles_after);
     if (singles_after - singles != 28) begin
       fail($sformatf("ECC_SINGLE_COUNT rose by %0d over a scan of 28 tracking words with single errors",
@@ -1451,13 +1488,13 @@ module pilica_prs_tb;
           axi_read(ID_ADDR, 1'b1, read_data, read_resp);
           axi_write(IRQ_ENABLE_ADDR, ALL_CAUSES, 4'hF, 1'b1, write_resp);
           begin
-            repeat (16) @(posedge cfg_clk);
-            @(negedge clk);
+            repeat (16) @(posedge bench_cfg_clk);
+            @(negedge bench_clk);
             cfg_rst_n = 1'b1;
             cfg_quiet = 1'b0;
             rpt_ready_mode = 0;
             m_rpt_tready = 1'b1;
-            @(posedge clk);
+            @(posedge bench_clk);
             if (!(m_rpt_tvalid === 1'b1)) fail("no report offered in the first cycle after the configuration reset");
             if (!(s_re_tvalid && s_re_tready === 1'b1)) fail("RE beat not accepted in the first cycle after the configuration reset");
           end
@@ -1488,7 +1525,7 @@ module pilica_prs_tb;
         note("core reset in mid-traffic");
         stream_abort = 1'b1;
         core_reset_assert();
-        repeat (24) @(negedge clk);
+        repeat (24) @(negedge bench_clk);
         core_reset_release();
         target = cycle + clear_latency;
 
@@ -1506,8 +1543,8 @@ module pilica_prs_tb;
 
         // present a read and a write for the first cfg_clk edge after the clear
         forever begin
-          @(negedge clk);
-          if (cfg_clk && cycle + 1 >= target) break;
+          @(negedge bench_clk);
+          if (bench_cfg_clk && cycle + 1 >= target) break;
         end
         if (core_active) fail($sformatf("clear ended before cycle %0d", target));
         fork
@@ -1553,7 +1590,7 @@ module pilica_prs_tb;
   // NEXT_OCCASION writes accepted, for the progress notes
   longint arm_accept_cycle = 0;
 
-  always @(posedge cfg_clk) begin
+  always @(posedge bench_cfg_clk) begin
     if (s_axil_awvalid && s_axil_awready === 1'b1 && s_axil_awaddr[11:2] == NEXT_OCCASION_ADDR[11:2]) begin
       arm_accept_cycle <= cycle;
     end
@@ -1596,7 +1633,7 @@ module pilica_prs_tb;
     // let the scan end long before symbol 0
     arm(rec_occasion(0));
     wait_loaded(8'hFF, "occasion 700");
-    repeat (800) @(negedge clk);
+    repeat (800) @(negedge bench_clk);
     expect_occasion(0, 8'hFF, 1'b1);
     note("occasion 700: streaming 800 cycles after its lanes were loaded");
     send_occasion(rec_stimulus(0), rec_occasion(0), GAP);
@@ -1613,21 +1650,21 @@ module pilica_prs_tb;
     first_started = 99;
     for (int offset = -12; offset <= 12; offset++) begin
       rearm_restart(number);
-      repeat (24) @(negedge clk);
+      repeat (24) @(negedge bench_clk);
       read_counter(MISMATCH_COUNT_ADDR, mismatches);
       written = number + 12'd2;
       rpt_ready_mode = 1;
-      @(posedge cfg_clk);
-      @(negedge clk);
+      @(posedge bench_cfg_clk);
+      @(negedge bench_clk);
       fork
         begin
           automatic int lead = 12 - offset;
           automatic logic [11:0] streamed = number;
-          repeat (lead) @(negedge clk);
+          repeat (lead) @(negedge bench_clk);
           send_occasion(0, streamed, GAP);
         end
       join_none
-      repeat (12) @(negedge clk);
+      repeat (12) @(negedge bench_clk);
       axi_write(NEXT_OCCASION_ADDR, {20'b0, written}, 4'hF, 1'b1, resp);
       if (resp !== OKAY) fail($sformatf("NEXT_OCCASION write at offset %0d: response %0d", offset, resp));
       wait (stream_symbol == 0);
@@ -1675,6 +1712,76 @@ module pilica_prs_tb;
     started_count++;
     check_report_table();
     expect_counts(reports_seen, 28 * started_count, 25 - (started_count - 2), 0);
+  endtask
+
+  // test: an occasion in test mode on the shift phases, cut by a core reset of one shift cycle
+  // while engine 0 returns its profile, then one more occasion (R9)
+  task automatic test_capture();
+    logic [31:0] status;
+    logic [31:0] first_profile_status;
+    int keys [$];
+    int polls;
+    int reports_before;
+
+    program_peers();
+    enable_block();
+    arm(rec_occasion(0));
+    run_record(0, 1'b0);
+
+    // wait for engine 0 to return the profile of peer 0
+    polls = 0;
+    forever begin
+      read_reg(PROFILE_STATUS_ADDR, status);
+      if (status[25] || polls > POLL_LIMIT) break;
+      polls++;
+    end
+    if (!status[25]) fail($sformatf("PROFILE_STATUS 0x%08h never showed the profile of peer 0 busy", status));
+
+    // drop what 600 has not reported yet, since none of it may follow the reset
+    foreach (sb_expect[key]) if (key / PEERS == int'(rec_occasion(0))) keys.push_back(key);
+    foreach (keys[i]) begin
+      sb_expect.delete(keys[i]);
+      sb_pending--;
+    end
+    occ_pending[int'(rec_occasion(0))] = 0;
+    note($sformatf("core reset for one shift cycle while the profile is written, %0d reports of 600 outstanding", keys.size()));
+
+    // Hold rst_n low over exactly one rising edge of every phase, from just after p3 rises.
+    reports_before = reports_seen;
+    @(posedge shift_clk_p3);
+    #(SHIFT_STEP_NS / 2.0);
+    rst_n = 1'b0;
+    core_active = 1'b0;
+    @(posedge shift_clk_p3);
+    #(SHIFT_STEP_NS / 2.0);
+    core_reset_release();
+    core_quiet = 1'b1;
+    wait_clear();
+    if (clear_end_cycle - core_release_cycle != clear_latency) begin
+      fail($sformatf("clear after the short core reset took %0d cycles, the first one %0d",
+                     clear_end_cycle - core_release_cycle, clear_latency));
+    end
+
+    // every window reads zero words, and nothing is counted or being written
+    expect_window_zero(REPORT_BASE, 2 * PEERS, "report table");
+    expect_window_zero(PROFILE_BASE, PROFILE_WORDS, "profile");
+    expect_window_zero(CTX_CFG_BASE, 2 * PEERS, "ctx_cfg");
+    expect_window_zero(CTX_TRACK_BASE, 2 * PEERS, "ctx_track");
+    for (int peer = 0; peer < PEERS; peer++) table_expect[peer] = '0;
+    expect_reg(PROFILE_STATUS_ADDR, 0, 32'h0300_0000, "PROFILE_STATUS valid and busy after the short core reset");
+    expect_counts(0, 0, 0, 0);
+    expect_reg(NEXT_OCCASION_ADDR, 32'h0, 32'h0001_0000, "NEXT_OCCASION.armed after the short core reset");
+
+    // the block works again from freshly written contexts
+    program_peers();
+    read_reg(PROFILE_STATUS_ADDR, first_profile_status);
+    arm(rec_occasion(1));
+    run_record(1, 1'b1);
+    check_profile(1, first_profile_status[31:28] + 4'd1);
+    wait_reports(int'(rec_occasion(1)), REPORT_BOUND + 2000);
+    check_tracks(1, 1'b1);
+    check_report_table();
+    expect_counts(reports_seen - reports_before, 2, 0, 0);
   endtask
 
   // Each test runs in a process of its own, which keeps the simulator's code small.
@@ -1745,6 +1852,14 @@ module pilica_prs_tb;
     end
   end
 
+  initial begin : run_capture
+    wait (test_started);
+    if (test_name == "capture") begin
+      test_capture();
+      test_finished = 1'b1;
+    end
+  end
+
   initial begin : run_resets
     wait (test_started);
     if (test_name == "resets") begin
@@ -1757,18 +1872,19 @@ module pilica_prs_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (test_name == "rearm") watchdog_limit = 3 * WATCHDOG_CYCLES;
-    $display("pilica_prs_tb: test %s, clk period %0.4f ns", test_name, period_ns);
+    if (capture_mode) $display("pilica_prs_tb: test %s, test mode, shift phases of %0.2f ns", test_name, 4 * SHIFT_STEP_NS);
+    else $display("pilica_prs_tb: test %s, clk period %0.4f ns", test_name, period_ns);
     load_cases();
     initial_reset();
     if (!(test_name inside {"workload", "gap40", "period1", "slots", "backpressure", "arming", "ecc", "resets",
-                           "rearm"})) begin
+                           "rearm", "capture"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_finished = 1'b1;
     end
     test_started = 1'b1;
     wait (test_finished);
     if (sb_pending != 0) fail($sformatf("%0d expected reports never arrived", sb_pending));
-    repeat (20) @(negedge clk);
+    repeat (20) @(negedge bench_clk);
     note($sformatf("%0d reports seen, %0d matched the model, %0d cycles", reports_seen, reports_matched, cycle));
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_count);
