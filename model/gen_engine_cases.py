@@ -21,6 +21,8 @@ WAIT_FREE = 3
 READY = 4
 RESET = 5
 END = 6
+TEST_MODE = 7
+WAIT_RETURNS = 8
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -107,8 +109,10 @@ class Load:
               f"delay {result.delay}, peak {result.peak}, noise floor {result.noise_floor}", flush=True)
 
 
-def start_case(name, ready, paced_profiles=0):
+def start_case(name, ready, paced_profiles=0, test_mode=False):
     case = Case(name, paced_profiles)
+    if test_mode:
+        case.command(TEST_MODE, 1)
     case.command(READY, ready)
     case.command(WAIT_FREE, BOTH_LANES)
     return case
@@ -210,11 +214,37 @@ def reset_case():
     return case
 
 
+def test_mode_case():
+    case = start_case("testmode", READY_ALWAYS, paced_profiles=1, test_mode=True)
+
+    # a reset cuts a profile burst after 100 of its beats
+    signal = pm.SignalPeer(comb_offset=1, n_id=999, delay=150.6, amplitude=7000.0, frequency=0.004, phase=0.5)
+    symbols = pm.synthesize([signal], occasion=60, slot=5, first_symbol=3, noise=200.0, seed=8)
+    load = Load(0, 40, signal, 48, 1, 0, 0x0100, 60)
+    load.load(case)
+    case.idle(TRACK_LEAD)
+    case.stream(symbols)
+    first_return = len(case.returns)
+    load.expect(case, symbols)
+    case.command(WAIT_RETURNS, first_return + 102)
+    case.command(RESET, 4)
+
+    # load lane 1 in the first cycle after the reset
+    signal = pm.SignalPeer(comb_offset=2, n_id=3001, delay=700.3, amplitude=8000.0, frequency=-0.003, phase=1.1)
+    symbols = pm.synthesize([signal], occasion=61, slot=0, first_symbol=0, noise=300.0, seed=9)
+    load = Load(1, 41, signal, 40, 1, -900, 0x4321, 61)
+    load.load(case)
+    case.idle(TRACK_LEAD)
+    case.stream(symbols)
+    load.expect(case, symbols)
+    return case
+
+
 def main():
     start = time.time()
     os.makedirs(CASES, exist_ok=True)
     print("writing engine cases", flush=True)
-    for make_case in (pair_case, backpressure_case, reset_case):
+    for make_case in (pair_case, backpressure_case, reset_case, test_mode_case):
         make_case().write()
     print(f"cases written to {os.path.relpath(CASES, ROOT)} in {time.time() - start:.1f} s")
 

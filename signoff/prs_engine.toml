@@ -89,7 +89,7 @@ reason = "test mode passes the reset around its synchronizer, and the tester cha
 [[extra_bench]]
 top = "prs_engine_tb"
 files = ["tb/cells/ICGx1_ASAP7_75t_L.sv", "tb/prs_engine_tb.sv"]
-plusargs = ["+test=pair", "+test=backpressure", "+test=reset"]
+plusargs = ["+test=pair", "+test=backpressure", "+test=reset", "+test=testmode"]
 
 [power]
 workload = "test=workload"

@@ -27,6 +27,8 @@ module prs_engine_tb
   localparam logic [3:0] OP_READY = 4'd4;
   localparam logic [3:0] OP_RESET = 4'd5;
   localparam logic [3:0] OP_END = 4'd6;
+  localparam logic [3:0] OP_TEST_MODE = 4'd7;
+  localparam logic [3:0] OP_WAIT_RETURNS = 4'd8;
 
   logic                          clk = 1'b0;
   logic                          rst_n = 1'b0;
@@ -70,24 +72,42 @@ module prs_engine_tb
     .ret_data    (ret_data)
   );
 
-  // clock
-  real period_ns = 0.8888;
+  // clocks
+  // The engine runs on clk, or on shift_clk in test mode with clk held low,
+  // as its clock multiplexer selects. engine_clk is the bench's copy of that
+  // choice, and every check and input step follows it.
+  real     period_ns = 0.8888;
+  real     shift_period_ns = 5.0;
+  real     engine_period_ns;
   realtime last_rise = 0.0;
+  logic    clocks_set = 1'b0;
+  logic    engine_clk;
+
+  assign engine_clk = test_mode ? shift_clk : clk;
 
   initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    forever begin
-      #(period_ns / 2.0);
-      clk = 1'b1;
-      #(period_ns / 2.0);
-      clk = 1'b0;
+    wait (clocks_set);
+    if (test_mode) begin
+      forever begin
+        #(shift_period_ns / 2.0);
+        shift_clk = 1'b1;
+        #(shift_period_ns / 2.0);
+        shift_clk = 1'b0;
+      end
+    end else begin
+      forever begin
+        #(period_ns / 2.0);
+        clk = 1'b1;
+        #(period_ns / 2.0);
+        clk = 1'b0;
+      end
     end
   end
 
   // count cycles; at a rising edge, cycle numbers the cycle that ends there
   int cycle = 0;
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     last_rise = $realtime;
     cycle <= cycle + 1;
   end
@@ -105,7 +125,7 @@ module prs_engine_tb
   endfunction
 
   // watchdog
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     if (cycle == WATCHDOG_CYCLES) begin
       $display("[%0d] %s: watchdog, %0d of %0d return beats, %0d errors before it", cycle, test_name, received,
                expected_count, error_count);
@@ -123,7 +143,7 @@ module prs_engine_tb
 
   // every output is registered on the engine's clock, so it changes only just after a rising edge
   always @(lane_free or ret_valid or ret_kind or ret_data) begin
-    if (checking && ($realtime - last_rise) > period_ns / 4.0) begin
+    if (checking && ($realtime - last_rise) > engine_period_ns / 4.0) begin
       fail($sformatf("outputs changed %0.3f ns after the rising edge", $realtime - last_rise));
     end
   end
@@ -161,7 +181,7 @@ module prs_engine_tb
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     ready_1 <= ret_ready;
     ready_2 <= ready_1;
     beat_seen = 1'b0;
@@ -244,7 +264,7 @@ module prs_engine_tb
       end
 
       // follow loads and releases at the context port
-      if (ctx_valid && int'(ctx_lane) < LANES_PER_ENGINE) begin
+      if (rst_n && ctx_valid && int'(ctx_lane) < LANES_PER_ENGINE) begin
         if (ctx_data[63:62] == 2'd1) begin
           owed[ctx_lane] = 1'b1;
           loaded_at[ctx_lane] = cycle;
@@ -273,7 +293,7 @@ module prs_engine_tb
   int ready_mode = 0;
   int stall = 0;
 
-  always @(posedge clk) begin
+  always @(posedge engine_clk) begin
     case (ready_mode)
       0: ret_ready <= 1'b1;
       1: ret_ready <= ($urandom_range(1) == 1);
@@ -292,10 +312,10 @@ module prs_engine_tb
   end
 
   // Drive inputs an eighth of a period after the rising edge, as a
-  // registered source would, so no input changes at an edge of clk.
+  // registered source would, so no input changes at an edge of the clock.
   task automatic step();
-    @(posedge clk);
-    #(period_ns / 8.0);
+    @(posedge engine_clk);
+    #(engine_period_ns / 8.0);
   endtask
 
   task automatic idle_inputs();
@@ -315,10 +335,47 @@ module prs_engine_tb
     end
   endtask
 
+  // In test mode the reset passes its synchronizer, so the outputs must be
+  // at their reset values after every edge from the first. A tracking beat
+  // offered in the last reset cycle must also be lost, since that edge still resets.
   task automatic apply_reset(input int cycles);
     rst_n = 1'b0;
-    repeat (cycles) step();
+    for (int edges = 1; edges <= cycles; edges++) begin
+      if (test_mode && edges == cycles) begin
+        ctx_valid = 1'b1;
+        ctx_lane = '0;
+        ctx_data = {2'd1, 62'd0};
+      end
+      step();
+      idle_inputs();
+      if (test_mode && (ret_valid !== 1'b0 || lane_free !== '0)) begin
+        fail($sformatf("ret_valid %b and lane_free %b after %0d edges with rst_n low", ret_valid, lane_free,
+                       edges));
+      end
+    end
     rst_n = 1'b1;
+  endtask
+
+  // drop the rest of a burst that a reset cut
+  task automatic drop_cut_burst();
+    int cut_lane;
+    int dropped;
+    pace_lane = -1;
+    if (received < expected_count) begin
+      cut_lane = int'(returns[received][68]);
+      if (lane_beats[cut_lane] > 0) begin
+        dropped = 0;
+        while (!returns[received][69]) begin
+          received++;
+          dropped++;
+        end
+        received++;
+        dropped++;
+        $display("[%0d] %s: lane %0d cut after %0d beats, %0d dropped", cycle, test_name, cut_lane,
+                 lane_beats[cut_lane], dropped);
+        lane_beats[cut_lane] = 0;
+      end
+    end
   endtask
 
   // play the case
@@ -328,13 +385,17 @@ module prs_engine_tb
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    $display("prs_engine_tb: test %s, clk period %0.4f ns", test_name, period_ns);
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("shift_period_ns=%f", shift_period_ns));
     $readmemh({"tests/cases/engine/", test_name, "_commands.hex"}, commands);
     $readmemh({"tests/cases/engine/", test_name, "_beats.hex"}, beats);
     $readmemh({"tests/cases/engine/", test_name, "_returns.hex"}, returns);
 
-    // take the return beats and the paced profiles from the end command
+    // take the mode, the return beats and the paced profiles from the case
     for (int index = 0; index < MAX_COMMANDS; index++) begin
+      if (commands[index][99:96] == OP_TEST_MODE) begin
+        test_mode = commands[index][64];
+      end
       if (commands[index][99:96] == OP_END) begin
         expected_count = int'(commands[index][95:64]);
         least_paced_profiles = int'(commands[index][31:0]);
@@ -347,11 +408,26 @@ module prs_engine_tb
       $finish;
     end
 
-    // hold the reset; check only once the synchronizer has acted
-    repeat (6) step();
-    checking = 1'b1;
-    repeat (4) step();
-    rst_n = 1'b1;
+    // start the engine's clock
+    engine_period_ns = test_mode ? shift_period_ns : period_ns;
+    clocks_set = 1'b1;
+    if (test_mode) begin
+      $display("prs_engine_tb: test %s in test mode, shift_clk period %0.4f ns, clk held low", test_name,
+               shift_period_ns);
+    end else begin
+      $display("prs_engine_tb: test %s, clk period %0.4f ns", test_name, period_ns);
+    end
+
+    // hold the reset; check only once it has acted
+    if (test_mode) begin
+      apply_reset(10);
+      checking = 1'b1;
+    end else begin
+      repeat (6) step();
+      checking = 1'b1;
+      repeat (4) step();
+      rst_n = 1'b1;
+    end
 
     for (int index = 0; index < MAX_COMMANDS; index++) begin
       command = commands[index];
@@ -396,6 +472,14 @@ module prs_engine_tb
             free_deadline[k] = -1;
           end
           apply_reset(int'(argument));
+          drop_cut_burst();
+        end
+        OP_WAIT_RETURNS: begin
+          while (received < int'(argument)) begin
+            step();
+          end
+        end
+        OP_TEST_MODE: begin
         end
         default: begin
           fail($sformatf("unknown command %h", command));
