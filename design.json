@@ -56,22 +56,22 @@
     },
     {
       "port": "shift_clk_p0",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     },
     {
       "port": "shift_clk_p1",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     },
     {
       "port": "shift_clk_p2",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     },
     {
       "port": "shift_clk_p3",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -108,7 +108,8 @@
       "+test=period1",
       "+test=slots",
       "+test=backpressure",
-      "+test=rearm"
+      "+test=rearm",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,7 +35,7 @@
     },
     {
       "port": "shift_clk",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -81,7 +81,8 @@
       "+test=period1",
       "+test=slots",
       "+test=backpressure",
-      "+test=rearm"
+      "+test=rearm",
+      "+test=capture"
     ],
     "instance": "dut.u_engine0"
   },

@@ -13,7 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, "build", "bench")
 TOP = "pilica_prs_tb"
 BENCH = "tb/pilica_prs_tb.sv"
-TESTS = ["workload", "gap40", "resets", "ecc", "arming", "period1", "slots", "backpressure"]
+TESTS = ["workload", "gap40", "resets", "ecc", "arming", "period1", "slots", "backpressure", "rearm", "capture"]
 PERIOD_NS = 0.8888
 THREADS = 4
 
