@@ -14,22 +14,24 @@ macros.
 
 ## Targets and results
 
-The figures come from commit 348427e: the bench from
-`signoff run --only lock,design,bench`, the layout from the third placement
-(runs/third_placement.rst), timing at SS with ideal clocks, scan flops,
-clock gates, 5% derates and the locked uncertainty.
+The layout figures come from commit 86c3f14 and its fifth placement
+(runs/fifth_placement.rst), with timing at SS, ideal clocks, scan flops,
+clock gates, 5% derates and the locked uncertainty. The bench and mutant
+figures come from `signoff run --only lock,design,bench,mutants` at both
+levels on commit ff4e63d.
 
 | target | required | measured | status |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | placed WNS +14.8 ps engine, +42.5 ps top | met at placement; not routed |
+| core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | placed WNS +14.8 ps engine, +107.2 ps top | met at placement; not routed |
 | report time, last beat to last report | 12,000 cycles | 10,887 cycles (bench workload) | met |
 | tracking loop, last RE to new phase | 40 cycles | 39 cycles, passes with exactly 40-cycle gaps | met |
-| cells | about 127,000 | 167,542 placed (4 x 37,642 + 17,026); 159,184 synthesized | 25% over the plan, reported, not mended |
+| cells | about 127,000 | 167,412 placed (4 x 37,642 + 16,844); 159,466 synthesized | 25% over the plan, reported, not mended |
 | SRAM macros | 12 | 12 | met |
 | engine utilization | 53% | 53% at the floorplan, 54.1% after placement | met |
 | die aspect, channels | 6:1, at most 12 um | 729.2 x 121.5 um (6.0:1), 4.03 um | met |
-| SLVT share | at most 32% | 15.7% of all cells | met |
-| scan chains | at most 450, balanced, one phase each | 66 chains of 438 to 442, each on its own phase | met |
+| SLVT share | at most 32% | 15.8% of all cells | met |
+| scan chains | at most 450, balanced, one phase each | 67 chains of 430 to 439, each on its own phase, all pass the shift simulation | met |
+| mutants, all draw and control draw | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20; engine 26 of 30 and 19 of 20 | met; the engine needs its port testbench |
 | hold buffers | under 8% of cell area | not yet repaired | open |
 | static IR drop | 3% at 1.25 x peak | not yet analysed | open |
 | routing layers | engines M1 to M6, top to M7, M8 and M9 supply | set in the flow, not yet routed | open |
@@ -38,21 +40,43 @@ clock gates, 5% derates and the locked uncertainty.
 
 Closed: the specification and interface (doc/), the design review table, a
 bit-accurate reference model, the full RTL at its planned size parameter
-(`LANES_PER_ENGINE = 2`), the self-checking testbench with its eight runs,
-constraints for the functional, shift and capture modes of both levels, and
-the flow of both levels through synthesis, floorplan, scan insertion,
-placement and an equivalence check of the placed netlists.
+(`LANES_PER_ENGINE = 2`), the self-checking top-level testbench with its ten
+runs, an engine port testbench with four runs, unit tests of the lane, the
+IFFT, the engine, the path search and the top around stand-in engines, probe
+benches, constraints for the functional, shift and capture modes of both
+levels, and the flow of both levels through synthesis, floorplan, scan
+insertion, placement and an equivalence check of the placed netlists.
 
 Open: clock tree, routing, hold repair, power and IR analysis, the GDS and
 its DRC and LVS, and therefore sign-off. The design is not signed off.
+
+Known weaknesses:
+
+- The design is 25% over the planned 127,000 cells. Only two lanes an
+  engine give the 12 macros, so the size parameter cannot bring it nearer.
+- The engine meets its mutant bars only with its port testbench, which
+  sign-off counts as an extra bench but not at a release. The top-level
+  testbench alone is credited with 24 of the engine's 30 mutants. Four
+  survivors are left in the engine's all draw: three that no input sequence
+  is known to reach, and the tracking loop's clock gate moved to the falling
+  edge, whose flops are read a cycle later either way.
+- The top's draw leaves three survivors inside the engines: the search
+  queue's order with both lanes waiting, engine 1's clock multiplexer
+  inverted (the engine port testbench catches it at the engine level), and
+  a bin buffer write enable that ignores a read in the same cycle, which
+  has not been analysed yet.
+- The lane's assertion that the new phase is in place arms on a flag that
+  a random start can set before the first reset, so a simulation that starts
+  every flop at random can fail at time zero. Runs from a zero start and
+  netlists, which carry no assertions, are not affected.
 
 ## Using the repository
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test suite: model self-test, sign-off front checks, the engine through placement with its equivalence check, early sign-off of both levels, floorplan and scan checks |
+| `make ci` | the test suite: model self-test, sign-off front checks with mutants, unit tests, probe benches, the engine through placement with its equivalence check, early sign-off of both levels, floorplan checks |
 | `make all` | both levels through placement, equivalence checks and pictures |
-| `python3 tb/run_bench.py` | the testbench's eight runs in the simulator |
+| `python3 tb/run_bench.py` | the testbench's ten runs in the simulator |
 | `make scan-sim-engine`, `make scan-sim-top`, `make targets-engine`, `make targets-top`, `make xcheck` | the project's own checks: scan shift through every chain, targets that sign-off does not measure, outputs known after reset |
 
 `signoff` is a required tool: it is the project's sign-off, configured in
