@@ -2,6 +2,7 @@
 # Engine testbench case generator
 
 import os
+import random
 import sys
 import time
 
@@ -34,6 +35,9 @@ SYMBOL_GAP = 40
 TRACK_LEAD = 16
 BOTH_LANES = 3
 
+# idle cycles after a beat, in the four bits above its data
+PAUSE_LSB = 128
+
 
 class Case:
     """Commands, broadcast beats and expected return beats of one run."""
@@ -54,9 +58,10 @@ class Case:
     def context(self, lane, data, drops_load=False):
         self.command(CONTEXT, lane | int(drops_load) << 8, data)
 
-    def symbol(self, beats, user):
+    def symbol(self, beats, user, pauses=None):
+        pauses = pauses or [0] * len(beats)
         self.command(SYMBOL, user, len(self.beats))
-        self.beats += beats
+        self.beats += [pause << PAUSE_LSB | beat for beat, pause in zip(beats, pauses)]
         self.idle(SYMBOL_GAP)
 
     def stream(self, symbols):
@@ -70,7 +75,7 @@ class Case:
 
     def write(self):
         self.command(END, len(self.returns), self.paced_profiles)
-        files = [("commands", self.commands, 25), ("beats", self.beats, 32), ("returns", self.returns, 18)]
+        files = [("commands", self.commands, 25), ("beats", self.beats, 33), ("returns", self.returns, 18)]
         for kind, words, digits in files:
             path = os.path.join(CASES, f"{self.name}_{kind}.hex")
             with open(path, "w") as handle:
@@ -107,6 +112,23 @@ class Load:
         status = "found" if result.status == pm.STATUS_FOUND else "no path"
         print(f"  {case.name}: lane {self.lane} peer {self.peer} occasion {self.occasion}: {status}, "
               f"delay {result.delay}, peak {result.peak}, noise floor {result.noise_floor}", flush=True)
+
+
+def stream_pauses(seed):
+    rng = random.Random(seed)
+    pauses = []
+    for index in range(8):
+        symbol = [0] * pm.BEATS_PER_SYMBOL
+        for beat in range(pm.BEATS_PER_SYMBOL - 1):
+            # A pause of exactly 3 cycles after the RE at word position 3
+            # brings the next word's buffer read and this word's write into
+            # one cycle, so the write must wait a cycle.
+            if index >= 4 and beat % 8 == 7:
+                symbol[beat] = 3
+            elif rng.randrange(8) == 0:
+                symbol[beat] = rng.randint(1, 6)
+        pauses.append(symbol)
+    return pauses
 
 
 def start_case(name, ready, paced_profiles=0, test_mode=False):
@@ -177,9 +199,12 @@ def backpressure_case():
         load.load(case)
     case.idle(TRACK_LEAD)
 
+    # pause re_valid within the symbols
+    pauses = stream_pauses(seed=10)
+
     # a release that reaches a running lane between symbols changes nothing
     for index, (beats, user) in enumerate(symbols):
-        case.symbol(beats, user)
+        case.symbol(beats, user, pauses[index])
         if index == 2:
             case.context(0, pm.pack_release_beat())
     for load in loads:

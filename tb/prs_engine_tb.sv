@@ -136,7 +136,7 @@ module prs_engine_tb
 
   // case data
   logic [99:0]  commands [MAX_COMMANDS];
-  logic [127:0] beats [MAX_BEATS];
+  logic [131:0] beats [MAX_BEATS];
   logic [71:0]  returns [MAX_RETURNS];
   int           expected_count = -1;
   int           received = 0;
@@ -382,6 +382,9 @@ module prs_engine_tb
   logic [99:0] command;
   logic [31:0] argument;
   int          first_beat;
+  int          pause;
+  int          paused_beats = 0;
+  int          pause_cycles = 0;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -453,8 +456,19 @@ module prs_engine_tb
             re_valid = 1'b1;
             re_last = (b == 152);
             re_user = argument[23:0];
-            re_data = beats[first_beat + b];
+            re_data = beats[first_beat + b][127:0];
             step();
+
+            // pause re_valid after the beat, with other data on the bus
+            pause = int'(beats[first_beat + b][131:128]);
+            if (pause > 0) begin
+              re_valid = 1'b0;
+              re_last = 1'b0;
+              re_data = ~re_data;
+              repeat (pause) step();
+              paused_beats++;
+              pause_cycles += pause;
+            end
           end
           idle_inputs();
         end
@@ -497,6 +511,8 @@ module prs_engine_tb
       fail($sformatf("%0d bursts with a profile paced with ret_ready high, the case needs %0d", paced_profiles,
                      least_paced_profiles));
     end
+    $display("[%0d] %s: %0d pauses of %0d cycles in all within symbols", cycle, test_name, paused_beats,
+             pause_cycles);
     $display("[%0d] %s: %0d of %0d return beats, %0d bursts with a profile paced, %0d errors", cycle,
              test_name, received, expected_count, paced_profiles, error_count);
     if (error_count == 0 && received == expected_count) begin
