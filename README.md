@@ -63,8 +63,11 @@ Known weaknesses:
 - The top's draw leaves three survivors inside the engines: the search
   queue's order with both lanes waiting, engine 1's clock multiplexer
   inverted (the engine port testbench catches it at the engine level), and
-  a bin buffer write enable that ignores a read in the same cycle, which
-  has not been analysed yet.
+  a bin buffer write enable that ignores a read in the same cycle. That
+  cycle comes only with a pause of exactly 3 cycles after a fourth RE of a
+  second-visit word, and the engine testbench now makes it, but the stray
+  write is overwritten before any read and the buffer returns the old word
+  in a write cycle, so no output changes.
 - The lane's assertion that the new phase is in place arms on a flag that
   a random start can set before the first reset, so a simulation that starts
   every flop at random can fail at time zero. Runs from a zero start and
