@@ -50,10 +50,26 @@ fails() {
 # Reference model
 step model-selftest python3 model/prs_model.py selftest
 
-# Sources, lock, testbench and mutants at both levels
+# Sources, lock, testbench and mutants at both levels, side by side
+pids=()
 for level in prs_engine pilica_prs; do
-  step "signoff-front-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j "$THREADS" \
-    --out "$OUT/signoff-front-$level"
+  signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j "$THREADS" \
+    --out "$OUT/signoff-front-$level" > "$OUT/signoff-front-$level.log" 2>&1 &
+  pids+=($!)
+done
+front_start=$SECONDS
+index=0
+for level in prs_engine pilica_prs; do
+  echo "=== signoff-front-$level"
+  if wait "${pids[$index]}"; then
+    passed=$((passed + 1))
+    summary+=("PASS  signoff-front-$level  $((SECONDS - front_start)) s")
+  else
+    failed=$((failed + 1))
+    summary+=("FAIL  signoff-front-$level  $((SECONDS - front_start)) s")
+  fi
+  tail -25 "$OUT/signoff-front-$level.log"
+  index=$((index + 1))
 done
 
 # Unit tests of the lane, the IFFT, the engine and the top around stand-in engines, and the probe benches
