@@ -1,0 +1,121 @@
+# Flat timing of the top with its engines
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "flat_timing: $name is not set"
+  }
+  return $default
+}
+
+proc step {text} {
+  puts "flat_timing: $text"
+  flush stdout
+}
+
+set mode [setting FLAT_MODE]
+set corner [setting FLAT_CORNER]
+set engines [setting FLAT_ENGINES]
+set report_file [setting FLAT_REPORT]
+set path_count [setting FLAT_PATHS 10]
+set started [clock seconds]
+
+# Read the corner's cells and the memories' typical views
+step "$mode at the $corner corner: reading Liberty"
+foreach lib [setting FLAT_LIBS] {
+  read_liberty $lib
+}
+
+# Link the top flat, the engines as their own netlist
+step "reading [setting FLAT_TOP_NETLIST] and [setting FLAT_ENGINE_NETLIST]"
+read_verilog [setting FLAT_ENGINE_NETLIST]
+read_verilog [setting FLAT_TOP_NETLIST]
+link_design -no_black_boxes [setting FLAT_TOP pilica_prs]
+foreach engine $engines {
+  if {[get_cells -quiet $engine] eq ""} {
+    error "flat_timing: no engine instance $engine"
+  }
+}
+step "linked [llength [get_cells -hierarchical *]] instances"
+
+# Annotate the top, then each engine copy with the engine's parasitics
+if {[setting FLAT_PARASITICS spef] eq "spef"} {
+  step "reading [setting FLAT_TOP_SPEF]"
+  read_spef [setting FLAT_TOP_SPEF]
+  foreach engine $engines {
+    step "reading [setting FLAT_ENGINE_SPEF] into $engine"
+    read_spef -path $engine [setting FLAT_ENGINE_SPEF]
+  }
+  with_output_to_variable annotation { report_parasitic_annotation }
+  foreach line [split $annotation "\n"] {
+    if {[regexp {Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
+      puts "FLAT annotation $mode $corner [string map {" " _} $kind] $count"
+    }
+  }
+} else {
+  step "no parasitics: wires count only their pins' capacitance"
+}
+
+# Read the mode's constraints after the parasitics, so that set_load holds
+set ::clock_tree_built [expr {[setting FLAT_CLOCKS propagated] eq "propagated"}]
+step "reading [setting FLAT_SDC]"
+read_sdc [setting FLAT_SDC]
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+} else {
+  step "ideal clocks"
+}
+
+# Give the engines' bin buffers the doubled derate that the engine's own constraints give them,
+# because the top's constraints name only its own memories.
+set engine_memories [get_lib_cells -quiet */fakeram_256x128]
+if {$engine_memories ne ""} {
+  set_timing_derate -early -cell_delay 0.90 $engine_memories
+  set_timing_derate -late -cell_delay 1.10 $engine_memories
+}
+
+# Time the design
+step "timing"
+report_checks -path_delay max -format end -digits 1 > /dev/null
+step "timed in [expr {[clock seconds] - $started}] s"
+
+# Print the worst slack of the whole design, of the top's own endpoints and of each engine's
+proc worst {side {pins {}}} {
+  set to [expr {[llength $pins] ? [list -to $pins] : {}}]
+  set paths [find_timing_paths -path_delay $side {*}$to -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return none
+  }
+  set path [lindex $paths 0]
+  return "[format %.1f [sta::time_sta_ui [$path slack]]] [get_full_name [$path pin]]"
+}
+
+set groups [dict create all {}]
+set top_cells [get_cells * -filter "ref_name != [get_property [get_cells [lindex $engines 0]] ref_name]"]
+dict set groups top [concat [get_pins -of_objects $top_cells -filter "direction == input"] [all_outputs]]
+foreach engine $engines {
+  dict set groups $engine [get_pins $engine/*/* -filter "direction == input"]
+}
+foreach {check side} {setup max hold min} {
+  dict for {group pins} $groups {
+    puts "FLAT $check $mode $corner $group [worst $side $pins]"
+  }
+}
+flush stdout
+
+# Write the worst paths
+step "writing the worst $path_count paths of each kind to $report_file"
+set stream [open $report_file w]
+puts $stream "flat timing, mode $mode, corner $corner"
+close $stream
+foreach side {max min} {
+  report_checks -path_delay $side -group_path_count $path_count -endpoint_path_count 1 -format end \
+    -digits 1 >> $report_file
+  report_checks -path_delay $side -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 >> $report_file
+}
+report_check_types -max_slew -max_capacitance -violators -digits 1 >> $report_file
+step "done in [expr {[clock seconds] - $started}] s"
+puts "FLAT DONE $mode $corner"
