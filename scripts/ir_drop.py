@@ -1,0 +1,239 @@
+#!/usr/bin/env python3
+# Static IR drop in shift mode
+
+import argparse
+import csv
+import json
+import os
+import re
+import subprocess
+import sys
+import threading
+import time
+import tomllib
+
+from flat_timing import LIBRARY_DIR, PLATFORM, SLOW_LIBRARIES, path_in_root, relative
+
+SCRIPTS = os.path.dirname(os.path.abspath(__file__))
+ENGINE = "prs_engine"
+TOP = "pilica_prs"
+MEMORIES = {ENGINE: ["fakeram_256x128"], TOP: ["fakeram_256x64", "fakeregfile_64x64"]}
+NETS = ("VDD", "VSS")
+REPORT = re.compile(r"^(Net|Supply voltage|Worstcase voltage|Average IR drop|Worstcase IR drop)\s*:\s*(\S+)")
+POWER = re.compile(r"^IR power (cells|given|total) ([\d.eE+-]+) mW")
+
+
+def supply_voltage(kit_corner):
+    """Read the corner's supply from the flops' Liberty."""
+    path = os.path.join(LIBRARY_DIR, f"asap7sc7p5t_SEQ_LVT_{kit_corner}_nldm_220123.lib")
+    with open(path) as stream:
+        for line in stream:
+            found = re.match(r"\s*voltage_map\s*\(\s*VDD\s*,\s*([\d.]+)\s*\)", line)
+            if found:
+                return float(found.group(1))
+    sys.exit(f"ir_drop: no VDD voltage in {path}")
+
+
+def worst_node(path, net):
+    """Find the pin with the worst voltage in a voltage file: the lowest on VDD, the highest on VSS."""
+    worst = None
+    with open(path) as stream:
+        for row in csv.DictReader(stream):
+            voltage = float(row["Voltage"])
+            if worst is None or (voltage < worst[0] if net == "VDD" else voltage > worst[0]):
+                worst = (voltage, row["Instance"], row["X location"], row["Y location"])
+    return worst
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Static IR drop of one level in shift mode with random-fill "
+                                                 "activity, at a multiple of its power.")
+    parser.add_argument("level", choices=(ENGINE, TOP))
+    parser.add_argument("--stage", choices=("final", "placed"), default="final",
+                        help="final: final.def with final_ss.spef; placed: 3_place.def with wires estimated")
+    parser.add_argument("--def", dest="def_path")
+    parser.add_argument("--spef", help="parasitics for the switching power (default build/LEVEL/final_ss.spef)")
+    parser.add_argument("--corner", choices=("TT", "SS", "FF"), default="TT",
+                        help="cell power and supply voltage (default typical, as sign-off's power)")
+    parser.add_argument("--scale", type=float, default=1.25, help="multiple of the computed power")
+    parser.add_argument("--bump-size", type=float, default=1.6,
+                        help="width of each bump's source area in um (default the M9 strap width, a point on it)")
+    parser.add_argument("--engine-power", help="the engine's own run, for the top (default OUT/prs_engine/power.json)")
+    parser.add_argument("--engine-lef", default=f"build/{ENGINE}/{ENGINE}.lef")
+    parser.add_argument("--limit", type=float, help="drop limit in percent of the supply (default the level's "
+                                                    "ir_drop_pct in signoff/LEVEL.limits.toml)")
+    parser.add_argument("--out", default="build/ir_drop")
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+
+    level = args.level
+    out = path_in_root(os.path.join(args.out, level))
+    os.makedirs(out, exist_ok=True)
+    with open(path_in_root(f"signoff/{level}.limits.toml"), "rb") as stream:
+        limits = tomllib.load(stream)
+    with open(path_in_root(f"flow/{level}.json")) as stream:
+        settings = json.load(stream)
+    limit = args.limit if args.limit is not None else limits["limits"]["ir_drop_pct"]
+    def_path = path_in_root(args.def_path or f"build/{level}/{'final' if args.stage == 'final' else '3_place'}.def")
+    spef = args.spef or (f"build/{level}/final_ss.spef" if args.stage == "final" else "")
+    voltage = supply_voltage(args.corner)
+
+    # Take the memories' power from the locked limits, and the engines' from their own run
+    given = {}
+    for memory in MEMORIES[level]:
+        given[memory] = limits["power"]["macro_mw"][memory] / 1000
+    inputs = [def_path, path_in_root(f"constraints/{level}/shift.sdc")] + ([path_in_root(spef)] if spef else [])
+    lefs = [os.path.join(PLATFORM, "lef", name) for name in
+            ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")]
+    lefs += [os.path.join(PLATFORM, "lef", f"{memory}.lef") for memory in MEMORIES[level]]
+    libs = [os.path.join(LIBRARY_DIR, name.replace("_SS_", f"_{args.corner}_")) for name in SLOW_LIBRARIES]
+    libs += [os.path.join(LIBRARY_DIR, f"{memory}.lib") for memory in MEMORIES[level]]
+    engine_power = None
+    if level == TOP:
+        lefs.append(path_in_root(args.engine_lef))
+        engine_power = path_in_root(args.engine_power or os.path.join(args.out, ENGINE, "power.json"))
+        inputs.append(engine_power)
+    missing = [path for path in inputs + lefs + libs if not os.path.exists(path)]
+    print(f"ir_drop: {level}, layout {relative(def_path)}, parasitics {relative(path_in_root(spef)) if spef else 'estimated'}, "
+          f"{args.corner} at {voltage} V, power times {args.scale}, limit {limit}% a rail", flush=True)
+    if missing:
+        for path in missing:
+            print(f"FAIL  input: {relative(path)} is missing")
+        print("IR DROP FAIL: inputs missing")
+        return 1
+    if engine_power:
+        with open(engine_power) as stream:
+            engine = json.load(stream)
+        engine_def = path_in_root(engine["def"])
+        stale = [f"{key} {engine.get(key)} instead of {wanted}" for key, wanted in
+                 (("corner", args.corner), ("stage", args.stage)) if engine.get(key) != wanted]
+        if not os.path.exists(engine_def) or abs(os.path.getmtime(engine_def) - engine["def_mtime"]) > 1:
+            stale.append(f"{engine['def']} has changed since")
+        if stale:
+            print(f"FAIL  engine_power: the engine's power in {relative(engine_power)} does not fit: {'; '.join(stale)}; "
+                  f"run the engine first")
+            print("IR DROP FAIL: engine power out of date")
+            return 1
+        given[ENGINE] = engine["total_w"]
+        print(f"ir_drop: each engine draws {1000 * engine['total_w']:.3f} mW from {relative(engine_power)}", flush=True)
+    for master, power in sorted(given.items()):
+        print(f"ir_drop: {master} draws {1000 * power:.3f} mW before scaling", flush=True)
+    print("ir_drop: activity: every scan flop output and scan input toggles with probability 0.5 in each 5 ns shift "
+          "cycle (density 1e8/s), clocks toggle every cycle, the case analysis of the shift constraints holds, and "
+          "every other input holds still", flush=True)
+
+    # Run the analysis
+    environment = dict(
+        os.environ,
+        IR_LEVEL=level,
+        IR_OUT=relative(out),
+        IR_SCALE=str(args.scale),
+        IR_SUPPLY_V=str(voltage),
+        IR_PLATFORM=PLATFORM,
+        IR_DEF=relative(def_path),
+        IR_SPEF=spef,
+        IR_SDC=f"constraints/{level}/shift.sdc",
+        IR_SCAN_INPUTS="scan_in*",
+        IR_GIVEN_POWER=" ".join(f"{master} {power}" for master, power in given.items()),
+        IR_LEFS=" ".join(lefs),
+        IR_LIBS=" ".join(libs),
+    )
+    if "bump_pitch" in settings["supply"]:
+        environment.update(IR_BUMP_PITCH=str(settings["supply"]["bump_pitch"]),
+                           IR_BUMP_LAYER=settings["supply"]["top_layer"], IR_BUMP_SIZE=str(args.bump_size))
+    log_path = os.path.join(out, "ir_drop.log")
+    started = time.time()
+    reports = {}
+    powers = {}
+    current = None
+    done = False
+    problems = []
+    notes = 0
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(["openroad", "-no_splash", "-exit", os.path.join(SCRIPTS, "ir_drop.tcl")],
+                                   cwd=path_in_root("."), env=environment, stdout=subprocess.PIPE,
+                                   stderr=subprocess.STDOUT, text=True)
+        timer = threading.Timer(args.timeout, process.kill)
+        timer.start()
+        try:
+            for line in process.stdout:
+                log.write(line)
+                line = line.rstrip("\n")
+                if line.startswith(("ir_drop:", "IR power", "Error", "[ERROR")):
+                    print(line, flush=True)
+                if line.startswith(("Error", "[ERROR")):
+                    problems.append(line)
+                if "Unconnected instance" in line:
+                    notes += 1
+                found = REPORT.match(line)
+                if found:
+                    if found.group(1) == "Net":
+                        current = reports.setdefault(found.group(2), {})
+                    elif current is not None:
+                        current[found.group(1)] = float(found.group(2))
+                found = POWER.match(line)
+                if found:
+                    powers[found.group(1)] = float(found.group(2)) / 1000
+                if line.startswith("IR DONE"):
+                    done = True
+            code = process.wait()
+        finally:
+            timer.cancel()
+    seconds = time.time() - started
+    if seconds >= args.timeout:
+        problems.append(f"timed out after {args.timeout} s")
+    if code != 0:
+        problems.append(f"openroad exited with {code}")
+    if not done:
+        problems.append(f"the analysis ended before its last step, log {relative(log_path)}")
+    if set(powers) != {"cells", "given", "total"}:
+        problems.append("no power figures")
+
+    # Judge each rail
+    failed = 0
+    for problem in problems:
+        print(f"FAIL  ir_drop: {problem}")
+        failed += 1
+    if notes:
+        print(f"      note: {notes} instances reach no {'/'.join(NETS)} wire, see {relative(log_path)}")
+    results = {}
+    for net in NETS:
+        report = reports.get(net, {})
+        if "Worstcase IR drop" not in report:
+            print(f"FAIL  {level}/{net}: no IR report")
+            failed += 1
+            continue
+        drop = report["Worstcase IR drop"]
+        percent = 100 * drop / voltage
+        good = percent <= limit
+        failed += not good
+        where = ""
+        voltages = os.path.join(out, f"{net}.voltage.csv")
+        if os.path.exists(voltages):
+            node = worst_node(voltages, net)
+            if node:
+                where = f", worst at {node[1]} ({node[2]}, {node[3]} um)"
+        print(f"{'PASS' if good else 'FAIL'}  {level}/{net}: worst drop {1000 * drop:.2f} mV, {percent:.3f}% of "
+              f"{voltage} V, limit {limit}%; average {1000 * report.get('Average IR drop', 0):.2f} mV{where}",
+              flush=True)
+        results[net] = {"drop_mv": 1000 * drop, "drop_pct": percent}
+
+    # Keep the power for the top's run
+    if "total" in powers:
+        print(f"      power: cells {1000 * powers['cells']:.3f} mW, given {1000 * powers['given']:.3f} mW, total "
+              f"{1000 * powers['total']:.3f} mW, analyzed at {1000 * args.scale * powers['total']:.3f} mW")
+        with open(os.path.join(out, "power.json"), "w") as stream:
+            json.dump({"level": level, "stage": args.stage, "corner": args.corner, "def": relative(def_path),
+                       "def_mtime": os.path.getmtime(def_path), "total_w": powers["total"],
+                       "cells_w": powers["cells"], "given_w": powers["given"], "scale": args.scale,
+                       "rails": results, "limit_pct": limit}, stream, indent=1)
+    print(f"ir_drop: done in {seconds:.0f} s, reports in {relative(out)}")
+    if failed:
+        print(f"IR DROP FAIL: {level}, {failed} misses or faults")
+        return 1
+    print(f"IR DROP PASS: {level}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
