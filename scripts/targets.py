@@ -8,8 +8,9 @@ import os
 import re
 import sys
 
-from check_floorplan import (ENGINE_UTILIZATION, MAX_CHANNEL_UM, PLATFORM, UTILIZATION_TOLERANCE, Netlist, core_um,
-                             placed_box, read_def, read_lef, trace_chains)
+from check_floorplan import (ASPECT_TOLERANCE, DIE_ASPECT, ENGINE_UTILIZATION, MAX_CHANNEL_UM, PLATFORM,
+                             UTILIZATION_TOLERANCE, Netlist, core_um, die_um, placed_box, read_def, read_lef,
+                             trace_chains)
 from liberty_models import default_libraries, evaluate, parse_function, read_liberty
 from scan_shift import ENGINE, TOP, load_description, newest, path_in_root, read_masters
 
@@ -45,7 +46,7 @@ class Report:
 class Inventory:
     """Count a netlist's cells by threshold, and its hold buffers, with areas from LEF."""
 
-    def __init__(self, instances, lef, hold_pattern):
+    def __init__(self, instances, lef, hold):
         self.cells = 0
         self.area = 0.0
         self.thresholds = {}
@@ -53,7 +54,6 @@ class Inventory:
         self.hold_area = 0.0
         self.blocks = {}
         self.unknown = set()
-        hold = re.compile(hold_pattern)
         for name, master in instances.items():
             view = lef.get(master)
             if view is None:
@@ -70,7 +70,7 @@ class Inventory:
             found = THRESHOLD.search(master)
             threshold = found.group(1) if found else "other"
             self.thresholds[threshold] = self.thresholds.get(threshold, 0) + 1
-            if hold.match(name):
+            if hold(name):
                 self.hold_cells += 1
                 self.hold_area += area
 
@@ -81,6 +81,25 @@ class Inventory:
         self.hold_area += copies * other.hold_area
         for threshold, count in other.thresholds.items():
             self.thresholds[threshold] = self.thresholds.get(threshold, 0) + copies * count
+
+
+def hold_buffers(report, level, path, instances, pattern):
+    """Name the hold buffers from the router's list, or by their names in a placed layout."""
+    if path is None:
+        expression = re.compile(pattern)
+        Report.figure(f"{level}/hold_list", f"no list beside a placed layout, names matching {pattern} counted")
+        return lambda name: bool(expression.match(name))
+    path = path_in_root(path)
+    if not os.path.exists(path):
+        report.check(f"{level}/hold_list", False, f"{os.path.relpath(path, path_in_root('.'))} is missing")
+        return lambda name: False
+    with open(path) as stream:
+        names = {line.strip() for line in stream if line.strip() and not line.startswith("#")}
+    unknown = sorted(names - set(instances))
+    report.check(f"{level}/hold_list", bool(names) and not unknown,
+                 f"{len(unknown)} of {len(names)} listed hold buffers are not in the netlist, such as {unknown[:2]}"
+                 if unknown else f"{len(names)} listed hold buffers, all in the netlist")
+    return names.__contains__
 
 
 def check_cells(report, name, inventory):
@@ -297,13 +316,23 @@ def check_chains(report, level, netlist, tracer, description, engine_description
 def check_floorplan_targets(report, level, design, lef, sites):
     if level == ENGINE:
         core = core_um(design, sites)
-        area = sum(lef[c["master"]]["size"][0] * lef[c["master"]]["size"][1] for c in design["components"].values())
+        # Leave out fill and decap cells, which a routed layout adds to fill the rows
+        counted = [c for c in design["components"].values() if "SPACER" not in lef[c["master"]]["class"]]
+        area = sum(lef[c["master"]]["size"][0] * lef[c["master"]]["size"][1] for c in counted)
+        spacers = len(design["components"]) - len(counted)
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         utilization = area / core_area
         report.check("utilization", abs(utilization - ENGINE_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                     f"{100 * utilization:.1f}% of the {core_area:.0f} um2 core in cells and macros, "
+                     f"{100 * utilization:.1f}% of the {core_area:.0f} um2 core in cells, taps and macros "
+                     f"({spacers} fill and decap cells left out), "
                      f"target {100 * ENGINE_UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f} points")
         return
+    die = die_um(design)
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = width / height
+    report.check("aspect", abs(aspect - DIE_ASPECT) <= ASPECT_TOLERANCE * DIE_ASPECT,
+                 f"die {width:.1f} x {height:.1f} um, {aspect:.3f}:1, target {DIE_ASPECT:.0f}:1 within "
+                 f"{100 * ASPECT_TOLERANCE:.0f}%")
     engines = sorted(placed_box(design, component, lef) for component in design["components"].values()
                      if component["master"] == ENGINE and component["placed"])
     gaps = [right[0] - left[2] for left, right in zip(engines, engines[1:])]
@@ -319,7 +348,11 @@ def main():
     parser.add_argument("--chains", help="chain description (default build/LEVEL/scan_chains.json)")
     parser.add_argument("--engine-netlist", help="the engine's netlist, for the top")
     parser.add_argument("--engine-chains", default=f"build/{ENGINE}/scan_chains.json")
-    parser.add_argument("--hold-pattern", default=HOLD_BUFFER, help="names of hold buffers")
+    parser.add_argument("--hold-buffers", help="the router's list of hold buffers (default build/LEVEL/hold_buffers.txt "
+                                               "beside a final layout)")
+    parser.add_argument("--engine-hold-buffers", help="the engine's list, for the top (default beside its final netlist)")
+    parser.add_argument("--hold-pattern", default=HOLD_BUFFER, help="names of hold buffers in a placed layout, which "
+                                                                   "has no list")
     args = parser.parse_args()
 
     report = Report()
@@ -350,15 +383,22 @@ def main():
                  else f"the netlist and the layout hold the same {len(instances)} instances")
 
     # Count thresholds and hold buffers
-    inventory = Inventory(instances, lef, args.hold_pattern)
+    hold_list = args.hold_buffers or (os.path.join(os.path.dirname(def_path), "hold_buffers.txt")
+                                      if os.path.basename(def_path) == "final.def" else None)
+    hold = hold_buffers(report, args.level, hold_list, instances, args.hold_pattern)
+    inventory = Inventory(instances, lef, hold)
     if inventory.unknown:
         report.check("views", False, f"no LEF for {sorted(inventory.unknown)[:4]}")
     check_cells(report, args.level, inventory)
     engine_description = None
     if args.level == TOP:
         engine_netlist = path_in_root(args.engine_netlist) if args.engine_netlist else newest(ENGINE, ["final.v", "3_place.v"])
-        engine = Inventory(read_masters(engine_netlist).get(ENGINE, {}), lef, args.hold_pattern)
-        whole = Inventory({}, lef, args.hold_pattern)
+        engine_instances = read_masters(engine_netlist).get(ENGINE, {})
+        engine_list = args.engine_hold_buffers or (os.path.join(os.path.dirname(engine_netlist), "hold_buffers.txt")
+                                                   if os.path.basename(engine_netlist) == "final.v" else None)
+        engine_hold = hold_buffers(report, ENGINE, engine_list, engine_instances, args.hold_pattern)
+        engine = Inventory(engine_instances, lef, engine_hold)
+        whole = Inventory({}, lef, hold)
         whole.add(inventory, 1)
         whole.add(engine, inventory.blocks.get(ENGINE, 0))
         print(f"targets: the whole design counts {inventory.blocks.get(ENGINE, 0)} engines from "
