@@ -16,7 +16,7 @@ while [ $# -gt 0 ]; do
   case $1 in
     --replace) replace=$2; shift 2 ;;
     -h|--help)
-      echo "usage: tools/xcheck.sh [--replace FILE.sv] [engine-rtl] [engine-synth] [top-rtl] [top-synth]"
+      echo "usage: tools/xcheck.sh [--replace FILE.sv] [engine-rtl] [engine-synth] [engine-final] [top-rtl] [top-synth] [top-final]"
       exit 0 ;;
     *) runs+=("$1"); shift ;;
   esac
@@ -25,7 +25,6 @@ done
 mkdir -p "$OUT"
 passed=0
 failed=0
-skipped=0
 
 # List the RTL with the package first, leaving out the file that the replacement stands for
 rtl_files() {
@@ -43,12 +42,18 @@ rtl_files() {
   [ -z "$replace" ] || echo "$replace"
 }
 
-# Copy a level's synthesized netlist, so that a flow run meanwhile changes nothing under the simulation
+# Copy a level's synthesized or final netlist, so that a flow run meanwhile changes nothing under the simulation
 netlist() {
-  local level=$1
-  [ -e "build/$level/1_synth.v" ] || return 1
-  cp "build/$level/1_synth.v" "$OUT/${level}_1_synth.v"
-  echo "$OUT/${level}_1_synth.v"
+  local level=$1 stem=$2
+  [ -e "build/$level/$stem.v" ] || return 1
+  cp "build/$level/$stem.v" "$OUT/${level}_$stem.v"
+  echo "$OUT/${level}_$stem.v"
+}
+
+# Count a run whose netlist is missing as failed
+missing() {
+  echo "xcheck: $1 FAIL, $2 does not exist"
+  failed=$((failed + 1))
 }
 
 # Simulate one list of files and judge it by its last words
@@ -86,24 +91,28 @@ for run in "${runs[@]}"; do
       bench=tests/xcheck/${run%-rtl}_xcheck_tb.sv
       simulate "$run" "$(basename "$bench" .sv)" "${rtl[@]}" "${models[@]}" "$OUT/rtl_cells.sv" "$bench"
       ;;
-    engine-synth)
-      if ! engine=$(netlist prs_engine); then
-        echo "xcheck: $run not run, build/prs_engine/1_synth.v does not exist yet"
-        skipped=$((skipped + 1))
+    engine-synth|engine-final)
+      stem=$([ "$run" = engine-synth ] && echo 1_synth || echo final)
+      if ! engine=$(netlist prs_engine "$stem"); then
+        missing "$run" "build/prs_engine/$stem.v"
         continue
       fi
-      cell_models "$OUT/engine_cells.sv" "$engine"
-      simulate "$run" engine_xcheck_tb rtl/prs_pkg.sv "${models[@]}" "$OUT/engine_cells.sv" "$engine" \
+      cell_models "$OUT/${run}_cells.sv" "$engine"
+      simulate "$run" engine_xcheck_tb rtl/prs_pkg.sv "${models[@]}" "$OUT/${run}_cells.sv" "$engine" \
         tests/xcheck/engine_xcheck_tb.sv
       ;;
-    top-synth)
-      if ! top=$(netlist pilica_prs) || ! engine=$(netlist prs_engine); then
-        echo "xcheck: $run not run, a level has no synthesized netlist yet"
-        skipped=$((skipped + 1))
+    top-synth|top-final)
+      stem=$([ "$run" = top-synth ] && echo 1_synth || echo final)
+      if ! top=$(netlist pilica_prs "$stem"); then
+        missing "$run" "build/pilica_prs/$stem.v"
         continue
       fi
-      cell_models "$OUT/top_cells.sv" "$top" "$engine"
-      simulate "$run" top_xcheck_tb rtl/prs_pkg.sv "${models[@]}" "$OUT/top_cells.sv" "$engine" "$top" \
+      if ! engine=$(netlist prs_engine "$stem"); then
+        missing "$run" "build/prs_engine/$stem.v"
+        continue
+      fi
+      cell_models "$OUT/${run}_cells.sv" "$top" "$engine"
+      simulate "$run" top_xcheck_tb rtl/prs_pkg.sv "${models[@]}" "$OUT/${run}_cells.sv" "$engine" "$top" \
         tests/xcheck/top_xcheck_tb.sv
       ;;
     *)
@@ -113,5 +122,5 @@ for run in "${runs[@]}"; do
   esac
 done
 
-echo "xcheck: $passed passed, $failed failed, $skipped not run"
+echo "xcheck: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
