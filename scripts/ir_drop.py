@@ -52,7 +52,9 @@ def main():
     parser.add_argument("--stage", choices=("final", "placed"), default="final",
                         help="final: final.def with final_ss.spef; placed: 3_place.def with wires estimated")
     parser.add_argument("--def", dest="def_path")
-    parser.add_argument("--spef", help="parasitics for the switching power (default build/LEVEL/final_ss.spef)")
+    parser.add_argument("--spef", help="parasitics for the switching power (default build/LEVEL/final_CORNER.spef, "
+                                       "else final_ss.spef; with --def, wires estimated from placement)")
+    parser.add_argument("--sdc", help="shift-mode constraints (default constraints/LEVEL/shift.sdc)")
     parser.add_argument("--corner", choices=("TT", "SS", "FF"), default="TT",
                         help="cell power and supply voltage (default typical, as sign-off's power)")
     parser.add_argument("--scale", type=float, default=1.25, help="multiple of the computed power")
@@ -75,14 +77,21 @@ def main():
         settings = json.load(stream)
     limit = args.limit if args.limit is not None else limits["limits"]["ir_drop_pct"]
     def_path = path_in_root(args.def_path or f"build/{level}/{'final' if args.stage == 'final' else '3_place'}.def")
-    spef = args.spef or (f"build/{level}/final_ss.spef" if args.stage == "final" else "")
+    spef = args.spef
+    if spef is None and args.stage == "final" and not args.def_path:
+        spef = f"build/{level}/final_{args.corner.lower()}.spef"
+        if not os.path.exists(path_in_root(spef)):
+            print(f"ir_drop: {spef} is missing, so the slow corner's parasitics stand in for switching power")
+            spef = f"build/{level}/final_ss.spef"
+    spef = spef or ""
+    sdc = args.sdc or f"constraints/{level}/shift.sdc"
     voltage = supply_voltage(args.corner)
 
     # Take the memories' power from the locked limits, and the engines' from their own run
     given = {}
     for memory in MEMORIES[level]:
         given[memory] = limits["power"]["macro_mw"][memory] / 1000
-    inputs = [def_path, path_in_root(f"constraints/{level}/shift.sdc")] + ([path_in_root(spef)] if spef else [])
+    inputs = [def_path, path_in_root(sdc)] + ([path_in_root(spef)] if spef else [])
     lefs = [os.path.join(PLATFORM, "lef", name) for name in
             ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")]
     lefs += [os.path.join(PLATFORM, "lef", f"{memory}.lef") for memory in MEMORIES[level]]
@@ -132,7 +141,7 @@ def main():
         IR_PLATFORM=PLATFORM,
         IR_DEF=relative(def_path),
         IR_SPEF=spef,
-        IR_SDC=f"constraints/{level}/shift.sdc",
+        IR_SDC=sdc,
         IR_SCAN_INPUTS="scan_in*",
         IR_GIVEN_POWER=" ".join(f"{master} {power}" for master, power in given.items()),
         IR_LEFS=" ".join(lefs),
@@ -149,6 +158,7 @@ def main():
     done = False
     problems = []
     notes = 0
+    mismatches = 0
     with open(log_path, "w") as log:
         process = subprocess.Popen(["openroad", "-no_splash", "-exit", os.path.join(SCRIPTS, "ir_drop.tcl")],
                                    cwd=path_in_root("."), env=environment, stdout=subprocess.PIPE,
@@ -165,6 +175,8 @@ def main():
                     problems.append(line)
                 if "Unconnected instance" in line:
                     notes += 1
+                if "STA-1650" in line or "STA-1648" in line:
+                    mismatches += 1
                 found = REPORT.match(line)
                 if found:
                     if found.group(1) == "Net":
@@ -186,6 +198,8 @@ def main():
         problems.append(f"openroad exited with {code}")
     if not done:
         problems.append(f"the analysis ended before its last step, log {relative(log_path)}")
+    if mismatches:
+        problems.append(f"{mismatches} nets or pins of {spef} are not in the layout, so it belongs to another run")
     if set(powers) != {"cells", "given", "total"}:
         problems.append("no power figures")
 
