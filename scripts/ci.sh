@@ -99,6 +99,21 @@ step floorplan-case-good python3 scripts/check_floorplan.py prs_engine \
 step floorplan-case-broken fails python3 scripts/check_floorplan.py prs_engine \
   --def tests/cases/floorplan/engine_east_buffer_outward.def --settings tests/cases/floorplan/engine.json
 
+# The other checks outside sign-off on their wrong cases
+step flat-timing-case-broken fails python3 scripts/flat_timing.py --top-netlist tests/cases/flat_timing/top.v \
+  --engine-netlist tests/cases/flat_timing/engine.v --top-spef tests/cases/flat_timing/top.spef \
+  --engine-spef tests/cases/flat_timing/engine.spef --sdc 'tests/cases/flat_timing/{mode}.sdc' \
+  --modes func --corners fast --out "$OUT/flat-timing-case"
+step ir-drop-case-broken fails python3 scripts/ir_drop.py prs_engine --def tests/cases/ir_drop/weak_grid.def \
+  --sdc tests/cases/ir_drop/shift.sdc --out "$OUT/ir-drop-case"
+needs targets-case-unbalanced build/prs_engine/3_place.def fails python3 scripts/targets.py prs_engine \
+  --def build/prs_engine/3_place.def --netlist build/prs_engine/3_place.v --chains tests/cases/targets/unbalanced_chains.json
+needs targets-case-hold-list build/prs_engine/3_place.def fails python3 scripts/targets.py prs_engine \
+  --def build/prs_engine/3_place.def --netlist build/prs_engine/3_place.v \
+  --hold-buffers tests/cases/targets/unknown_hold_buffers.txt
+step xcheck-case-broken fails env THREADS="$THREADS" tools/xcheck.sh \
+  --replace tests/cases/xcheck/reset_sync_stuck.sv engine-rtl
+
 echo "=== summary"
 printf '%s\n' "${summary[@]}"
 echo "$passed passed, $failed failed"

@@ -1,0 +1,89 @@
+# Checks outside sign-off on the final layouts
+
+CHECK_THREADS ?= 4
+CHECKS_OUT := $(BUILD)/checks
+final_files = $(foreach level,$(2),$(foreach stem,$(1),$(BUILD)/$(level)/$(stem)))
+
+.PHONY: checks flat-timing flat-timing-placed ir-drop ir-drop-engine ir-drop-top \
+        scan-sim-final-engine scan-sim-final-top targets-final-engine targets-final-top xcheck-final \
+        check-cases
+
+checks: flat-timing ir-drop scan-sim-final-engine scan-sim-final-top targets-final-engine targets-final-top \
+        xcheck-final
+
+# Flat timing of the top and its engines in every mode, slow and fast
+FLAT_INPUTS := scripts/flat_timing.py scripts/flat_timing.tcl $(wildcard constraints/$(TOP)/*.sdc) $(SLOW_LIBS)
+flat-timing: $(FLAT_INPUTS) $(call final_files,final.v final_ss.spef final_ff.spef,$(ENGINE) $(TOP))
+	$(PYTHON) scripts/flat_timing.py --threads $(CHECK_THREADS) --libs $(SLOW_LIBS) --out $(CHECKS_OUT)/flat_timing
+flat-timing-placed: $(FLAT_INPUTS) $(call final_files,3_place.v,$(ENGINE) $(TOP))
+	$(PYTHON) scripts/flat_timing.py --stage placed --threads $(CHECK_THREADS) --libs $(SLOW_LIBS) \
+	  --out $(CHECKS_OUT)/flat_timing_placed
+
+# Static IR drop in shift mode; the top draws the engines' power from the engine's run
+IR_INPUTS = scripts/ir_drop.py scripts/ir_drop.tcl constraints/$(1)/shift.sdc signoff/$(1).limits.toml flow/$(1).json \
+            $(call final_files,final.def final_ss.spef,$(1))
+ir-drop: $(call IR_INPUTS,$(ENGINE)) $(call IR_INPUTS,$(TOP)) $(BUILD)/$(ENGINE)/$(ENGINE).lef
+	@status=0; \
+	$(PYTHON) scripts/ir_drop.py $(ENGINE) --out $(CHECKS_OUT)/ir_drop || status=1; \
+	$(PYTHON) scripts/ir_drop.py $(TOP) --out $(CHECKS_OUT)/ir_drop || status=1; \
+	exit $$status
+ir-drop-engine: $(call IR_INPUTS,$(ENGINE))
+	$(PYTHON) scripts/ir_drop.py $(ENGINE) --out $(CHECKS_OUT)/ir_drop
+ir-drop-top: $(call IR_INPUTS,$(TOP)) $(BUILD)/$(ENGINE)/$(ENGINE).lef $(CHECKS_OUT)/ir_drop/$(ENGINE)/power.json
+	$(PYTHON) scripts/ir_drop.py $(TOP) --out $(CHECKS_OUT)/ir_drop
+
+# Shift simulation through every chain of the final netlists, the top on p0 and engine k on pk
+SCAN_INPUTS := scripts/scan_shift.py scripts/liberty_models.py $(wildcard models/*.sv)
+scan-sim-final-engine: $(SCAN_INPUTS) $(call final_files,final.v scan_chains.json,$(ENGINE))
+	$(PYTHON) scripts/scan_shift.py $(ENGINE) --netlist $(BUILD)/$(ENGINE)/final.v --threads $(CHECK_THREADS) \
+	  --work $(CHECKS_OUT)/scan_shift/$(ENGINE)
+scan-sim-final-top: $(SCAN_INPUTS) $(call final_files,final.v scan_chains.json,$(ENGINE) $(TOP))
+	$(PYTHON) scripts/scan_shift.py $(TOP) --netlist $(BUILD)/$(TOP)/final.v \
+	  --engine-netlist $(BUILD)/$(ENGINE)/final.v --threads $(CHECK_THREADS) --work $(CHECKS_OUT)/scan_shift/$(TOP)
+
+# Targets that sign-off does not measure
+TARGET_INPUTS := scripts/targets.py scripts/check_floorplan.py scripts/liberty_models.py scripts/scan_shift.py
+targets-final-engine: $(TARGET_INPUTS) $(call final_files,final.def final.v hold_buffers.txt scan_chains.json,$(ENGINE))
+	$(PYTHON) scripts/targets.py $(ENGINE) --def $(BUILD)/$(ENGINE)/final.def --netlist $(BUILD)/$(ENGINE)/final.v \
+	  --hold-buffers $(BUILD)/$(ENGINE)/hold_buffers.txt
+targets-final-top: $(TARGET_INPUTS) $(call final_files,final.def final.v hold_buffers.txt scan_chains.json,$(TOP)) \
+                   $(call final_files,final.v hold_buffers.txt scan_chains.json $(ENGINE).lef,$(ENGINE))
+	$(PYTHON) scripts/targets.py $(TOP) --def $(BUILD)/$(TOP)/final.def --netlist $(BUILD)/$(TOP)/final.v \
+	  --hold-buffers $(BUILD)/$(TOP)/hold_buffers.txt --engine-netlist $(BUILD)/$(ENGINE)/final.v \
+	  --engine-hold-buffers $(BUILD)/$(ENGINE)/hold_buffers.txt
+
+# Four-state simulation after reset on the final netlists
+xcheck-final: tools/xcheck.sh scripts/liberty_models.py $(call final_files,final.v,$(ENGINE) $(TOP))
+	THREADS=$(CHECK_THREADS) tools/xcheck.sh engine-final top-final
+
+# Each check on a deliberately wrong input: it must fail, and for the reason given
+must_fail = mkdir -p $(CHECKS_OUT); \
+  if $(2) 2>&1 | tee $(CHECKS_OUT)/case-$(1).log; then echo "FAIL  $(1) passed its wrong case"; exit 1; fi; \
+  grep -q -e '$(3)' $(CHECKS_OUT)/case-$(1).log || { echo "FAIL  $(1) failed without '$(3)'"; exit 1; }; \
+  echo "PASS  $(1) failed its wrong case with '$(3)'"
+CASES := case-flat-timing case-ir-drop case-targets-chains case-targets-hold-list case-xcheck case-scan-shift
+.PHONY: $(CASES)
+check-cases: $(CASES)
+
+case-flat-timing: scripts/flat_timing.py scripts/flat_timing.tcl $(wildcard tests/cases/flat_timing/*)
+	@$(call must_fail,flat-timing,$(PYTHON) scripts/flat_timing.py --top-netlist tests/cases/flat_timing/top.v \
+	  --engine-netlist tests/cases/flat_timing/engine.v --top-spef tests/cases/flat_timing/top.spef \
+	  --engine-spef tests/cases/flat_timing/engine.spef --sdc 'tests/cases/flat_timing/{mode}.sdc' \
+	  --modes func --corners fast --out $(CHECKS_OUT)/case_flat_timing,FAIL  hold/func/fast)
+case-ir-drop: scripts/ir_drop.py scripts/ir_drop.tcl $(wildcard tests/cases/ir_drop/*)
+	@$(call must_fail,ir-drop,$(PYTHON) scripts/ir_drop.py $(ENGINE) --def tests/cases/ir_drop/weak_grid.def \
+	  --sdc tests/cases/ir_drop/shift.sdc --out $(CHECKS_OUT)/case_ir_drop,FAIL  $(ENGINE)/VDD: worst drop)
+case-targets-chains: $(TARGET_INPUTS) tests/cases/targets/unbalanced_chains.json \
+                     $(call final_files,3_place.def 3_place.v scan_chains.json,$(ENGINE))
+	@$(call must_fail,targets-chains,$(PYTHON) scripts/targets.py $(ENGINE) --def $(BUILD)/$(ENGINE)/3_place.def \
+	  --netlist $(BUILD)/$(ENGINE)/3_place.v --chains tests/cases/targets/unbalanced_chains.json,FAIL  chain_balance)
+case-targets-hold-list: $(TARGET_INPUTS) tests/cases/targets/unknown_hold_buffers.txt \
+                        $(call final_files,3_place.def 3_place.v scan_chains.json,$(ENGINE))
+	@$(call must_fail,targets-hold-list,$(PYTHON) scripts/targets.py $(ENGINE) --def $(BUILD)/$(ENGINE)/3_place.def \
+	  --netlist $(BUILD)/$(ENGINE)/3_place.v --hold-buffers tests/cases/targets/unknown_hold_buffers.txt,FAIL  $(ENGINE)/hold_list)
+case-xcheck: tools/xcheck.sh tests/cases/xcheck/reset_sync_stuck.sv
+	@$(call must_fail,xcheck,env THREADS=$(CHECK_THREADS) tools/xcheck.sh --replace tests/cases/xcheck/reset_sync_stuck.sv \
+	  engine-rtl,xcheck: engine-rtl FAIL)
+case-scan-shift: $(SCAN_INPUTS) tests/cases/scan/swapped_flops.json $(call final_files,3_place.v scan_chains.json,$(ENGINE))
+	@$(call must_fail,scan-shift,$(PYTHON) scripts/scan_shift.py $(ENGINE) --netlist $(BUILD)/$(ENGINE)/3_place.v \
+	  --chains tests/cases/scan/swapped_flops.json --threads $(CHECK_THREADS) --work $(CHECKS_OUT)/case_scan_shift,chain_3: 2 flops not as described)
