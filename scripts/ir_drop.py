@@ -52,8 +52,8 @@ def main():
     parser.add_argument("--stage", choices=("final", "placed"), default="final",
                         help="final: final.def with final_ss.spef; placed: 3_place.def with wires estimated")
     parser.add_argument("--def", dest="def_path")
-    parser.add_argument("--spef", help="parasitics for the switching power (default build/LEVEL/final_CORNER.spef, "
-                                       "else final_ss.spef; with --def, wires estimated from placement)")
+    parser.add_argument("--spef", help="parasitics for the switching power (default build/LEVEL/final_ss.spef, the "
+                                       "largest; with --def, wires estimated from placement)")
     parser.add_argument("--sdc", help="shift-mode constraints (default constraints/LEVEL/shift.sdc)")
     parser.add_argument("--corner", choices=("TT", "SS", "FF"), default="TT",
                         help="cell power and supply voltage (default typical, as sign-off's power)")
@@ -79,10 +79,7 @@ def main():
     def_path = path_in_root(args.def_path or f"build/{level}/{'final' if args.stage == 'final' else '3_place'}.def")
     spef = args.spef
     if spef is None and args.stage == "final" and not args.def_path:
-        spef = f"build/{level}/final_{args.corner.lower()}.spef"
-        if not os.path.exists(path_in_root(spef)):
-            print(f"ir_drop: {spef} is missing, so the slow corner's parasitics stand in for switching power")
-            spef = f"build/{level}/final_ss.spef"
+        spef = f"build/{level}/final_ss.spef"
     spef = spef or ""
     sdc = args.sdc or f"constraints/{level}/shift.sdc"
     voltage = supply_voltage(args.corner)
