@@ -34,11 +34,13 @@ def supply_voltage(kit_corner):
     sys.exit(f"ir_drop: no VDD voltage in {path}")
 
 
-def worst_node(path, net):
-    """Find the pin with the worst voltage in a voltage file: the lowest on VDD, the highest on VSS."""
+def worst_node(path, net, drawing):
+    """Find the pin of a cell that draws current with the worst voltage: the lowest on VDD, the highest on VSS."""
     worst = None
     with open(path) as stream:
         for row in csv.DictReader(stream):
+            if row["Instance"] not in drawing:
+                continue
             voltage = float(row["Voltage"])
             if worst is None or (voltage < worst[0] if net == "VDD" else voltage > worst[0]):
                 worst = (voltage, row["Instance"], row["X location"], row["Y location"])
@@ -207,6 +209,11 @@ def main():
         failed += 1
     if notes:
         print(f"      note: {notes} instances reach no {'/'.join(NETS)} wire, see {relative(log_path)}")
+    drawing = set()
+    power_table = os.path.join(out, "power.tsv")
+    if os.path.exists(power_table):
+        with open(power_table) as stream:
+            drawing = {row["instance"] for row in csv.DictReader(stream, delimiter="\t") if float(row["power_w"]) > 0}
     results = {}
     for net in NETS:
         report = reports.get(net, {})
@@ -221,9 +228,9 @@ def main():
         where = ""
         voltages = os.path.join(out, f"{net}.voltage.csv")
         if os.path.exists(voltages):
-            node = worst_node(voltages, net)
+            node = worst_node(voltages, net, drawing)
             if node:
-                where = f", worst at {node[1]} ({node[2]}, {node[3]} um)"
+                where = f", worst cell {node[1]} at ({node[2]}, {node[3]} um)"
         print(f"{'PASS' if good else 'FAIL'}  {level}/{net}: worst drop {1000 * drop:.2f} mV, {percent:.3f}% of "
               f"{voltage} V, limit {limit}%; average {1000 * report.get('Average IR drop', 0):.2f} mV{where}",
               flush=True)
