@@ -68,7 +68,7 @@ if {![llength $flop_outputs]} {
   error "ir_drop: no scan flops"
 }
 set_power_activity -pins $flop_outputs -activity 0.5 -duty 0.5 -clock $shift_clock
-step "activity 0.5 per [get_full_name $shift_clock] cycle ([sta::time_sta_ui [$shift_clock period]] ps) on\
+step "activity 0.5 per [get_full_name $shift_clock] cycle ([format %.0f [sta::time_sta_ui [$shift_clock period]]] ps) on\
   [llength $flop_outputs] scan flop outputs and [llength $scan_inputs] scan inputs"
 
 # Compute each instance's power, with the macros' and blocks' power as given
