@@ -2,7 +2,7 @@
 # Flat timing across the hierarchy
 
 import argparse
-import glob
+import hashlib
 import json
 import os
 import re
@@ -150,12 +150,20 @@ class Session:
         self.figures[(check, group)] = (float(slack), pin) if slack is not None else None
 
 
-def engine_alone(path):
-    """Read the engine's own sign-off figures, to set beside the flat ones."""
+def engine_alone(path, layout):
+    """Read the engine's own sign-off figures, to set beside the flat ones, if they are of the same layout."""
     if not path or not os.path.exists(path):
-        return None
+        return None, f"no sign-off report {relative(path)}"
     with open(path) as stream:
-        return json.load(stream).get("figures", {})
+        report = json.load(stream)
+    key = relative(layout)
+    if not os.path.exists(layout) or key not in report.get("inputs", {}):
+        return None, f"{relative(path)} is not of {key}"
+    with open(layout, "rb") as stream:
+        digest = hashlib.sha256(stream.read()).hexdigest()
+    if report["inputs"][key] != digest:
+        return None, f"{relative(path)} is of another {key}"
+    return report.get("figures", {}), relative(path)
 
 
 def main():
@@ -259,7 +267,10 @@ def main():
             print(f"      {check}/{session.name} by endpoint: {', '.join(parts)} ps")
 
     # Set the engines' hold flat beside their hold alone
-    alone = engine_alone(path_in_root(args.engine_report))
+    engine_layout = os.path.join(os.path.dirname(inputs["engine_netlist"]), "final.def")
+    alone, source = engine_alone(path_in_root(args.engine_report), engine_layout)
+    if args.stage != "final":
+        alone, source = None, "sign-off judges the final layout only"
     for session in sessions:
         engine_holds = [session.figures.get(("hold", group)) for group in args.engines]
         engine_holds = [entry for entry in engine_holds if entry]
@@ -267,11 +278,11 @@ def main():
             continue
         slack, pin = min(engine_holds)
         text = f"hold inside the engines, {session.name}: {slack:+.1f} ps flat at {pin}"
-        if alone is not None:
-            keys = [f"hold_slack_{session.mode}_{session.corner}_ns", "hold_slack_ns"]
-            key = next((key for key in keys if key in alone), None)
-            if key:
-                text += f"; the engine alone reads {1000 * alone[key]:+.1f} ps ({key} in {args.engine_report})"
+        key = f"hold_slack_{session.mode}_{CORNERS[session.corner]}_ns"
+        if alone is not None and key in alone:
+            text += f", alone {1000 * alone[key]:+.1f} ps ({key} in {source})"
+        else:
+            text += f", alone not known ({source})"
         print(f"      {text}")
 
     with open(os.path.join(out, "figures.json"), "w") as stream:
