@@ -8,6 +8,8 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 PYTHON ?= python3
+# A Python with the layout editor's module, for the GDS
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 BUILD := build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -75,6 +77,7 @@ OPENROAD ?= openroad
 
 .PHONY: ci FORCE all clean ci-flow \
         synth-engine floorplan-engine place-engine views-engine equivalence-engine picture-engine \
+        cts-engine cts-top route-engine route-top gds-engine gds-top \
         synth-top floorplan-top place-top equivalence-top picture-top \
         scan-sim-engine scan-sim-top targets-engine targets-top xcheck
 
@@ -90,6 +93,12 @@ place-engine: $(BUILD)/$(ENGINE)/3_place.def
 views-engine: $(BUILD)/$(ENGINE)/$(ENGINE).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(ENGINE)/$(ENGINE)_$(corner).lib)
 equivalence-engine: $(BUILD)/$(ENGINE)/4_equivalence.ok
 picture-engine: $(BUILD)/$(ENGINE)/3_place.png
+cts-engine: $(BUILD)/$(ENGINE)/4_cts.def
+cts-top: $(BUILD)/$(TOP)/4_cts.def
+route-engine: $(BUILD)/$(ENGINE)/final.def
+route-top: $(BUILD)/$(TOP)/final.def
+gds-engine: $(BUILD)/$(ENGINE)/final.gds
+gds-top: $(BUILD)/$(TOP)/final.gds
 synth-top: $(BUILD)/$(TOP)/1_synth.v
 floorplan-top: $(BUILD)/$(TOP)/2_floorplan.def
 place-top: $(BUILD)/$(TOP)/3_place.def
@@ -164,11 +173,48 @@ $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.key
 	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/3_3_place.log
 	@grep -h "^placed" $(BUILD)/$*/logs/3_3_place.log
 
-# Timing views of the placed engine for the top, one session a corner, and its abstract
+# Clock trees, memories on the register tree, and repair at both corners
+fast_libs = $(subst _ss.lib,_ff.lib,$(call corner_libs,$(call level_libs,$(1)),FF))
+$(BUILD)/%/4_cts.key: $(BUILD)/%/3_place.def FORCE
+	$(stamp) $(BUILD)/$*/3_place.def $(BUILD)/$*/2_floorplan.plan.tcl flow/cts.tcl flow/common.tcl \
+	  flow/$*_settings.tcl $(SDC_$*) $(call level_libs,$*) $(call fast_libs,$*) \
+	  $(wildcard $(FLOW_HOOKS)/cts*.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" \
+	  --word "$(LAYOUT_DONT_USE)"
+$(BUILD)/%/4_cts.def: $(BUILD)/%/4_cts.key
+	@echo "clock tree of $*"
+	@$(call logged,$*,$(call layout_env,$*) FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/cts.tcl,4_cts)
+	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/4_cts.log
+	@grep -h "^tree of" $(BUILD)/$*/logs/4_cts.log
+
+# Routing, antenna repair and fill
+$(BUILD)/%/5_route.key: $(BUILD)/%/4_cts.def FORCE
+	$(stamp) $(BUILD)/$*/4_cts.def $(BUILD)/$*/2_floorplan.plan.tcl flow/route.tcl flow/common.tcl \
+	  flow/$*_settings.tcl $(SDC_$*) $(call level_libs,$*) $(call fast_libs,$*) \
+	  $(wildcard $(FLOW_HOOKS)/route*.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" \
+	  --word "$(LAYOUT_DONT_USE)"
+$(BUILD)/%/final.def: $(BUILD)/%/5_route.key
+	@echo "routing of $*"
+	@$(call logged,$*,$(call layout_env,$*) FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/route.tcl,5_route)
+	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/5_route.log
+	@grep -h "^routed" $(BUILD)/$*/logs/5_route.log
+
+# GDS of a routed level, the blocks' layouts merged
+level_gds = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+            $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/final.gds)
+$(BUILD)/%/gds.key: $(BUILD)/%/final.def FORCE
+	$(stamp) $(BUILD)/$*/final.def flow/gds.py $(call level_lefs,$*) $(call level_gds,$*)
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.key
+	@echo "GDS of $*"
+	@$(call logged,$*,$(PYTHON_KLAYOUT) flow/gds.py --def $(BUILD)/$*/final.def \
+	  --lef $(call level_lefs,$*) --gds $(call level_gds,$*) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --top $* --abstract $(MACROS_$*) $(foreach b,$(BLOCKS_$*),$(MACROS_$(b))) --out $@,6_gds)
+	@tail -1 $(BUILD)/$*/logs/6_gds.log
+
+# Timing views and parasitics of the routed engine for the top, one session a corner, and its abstract
 view_env = $(call layout_env,$(1)) VIEW_SDC=$(VIEW_SDC_$(1)) VIEW_CORNER=$(2) \
            LIB_FILES='$(call corner_libs,$(call level_libs,$(1)),$(shell echo $(2) | tr a-z A-Z))'
-$(BUILD)/%/views.key: $(BUILD)/%/3_place.def FORCE
-	$(stamp) $(BUILD)/$*/3_place.def flow/views.tcl flow/common.tcl $(VIEW_SDC_$*) \
+$(BUILD)/%/views.key: $(BUILD)/%/final.def FORCE
+	$(stamp) $(BUILD)/$*/final.def flow/views.tcl flow/common.tcl $(VIEW_SDC_$*) \
 	  --word "$(TOOL_VERSIONS)" --word "$(VIEW_CORNERS)" --word "$(call level_libs,$*)"
 $(BUILD)/%.lef $(BUILD)/%_ss.lib $(BUILD)/%_tt.lib $(BUILD)/%_ff.lib: $(BUILD)/$$(*D)/views.key
 	@echo "views of $(*D)"

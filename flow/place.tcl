@@ -5,6 +5,10 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage 3_2_stitch
 run_hook place
 
+# Buffer every switching port, so that each meets one cell whatever repair
+# builds behind it
+buffer_ports -inputs -outputs
+
 # Repair slew, capacitance and fanout, then timing, on placed wires
 estimate_parasitics -placement
 repair_design

@@ -1,0 +1,241 @@
+# Clock tree stage
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage 3_place
+source $flow_dir/${level}_settings.tcl
+set block [ord::get_db_block]
+set reports $build/reports
+
+# Take the memories off their clock nets
+# Left on, they get a tree of their own that is clocked well apart from the
+# registers that write and read them, so they join the register tree below.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match fake* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      lappend memory_pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $memory_pins] memory clock pins held off the tree"
+
+# Build the trees from LVT buffers
+# The tool's own bounds on skew and latency come from its hook.
+set cts_tool_args {}
+run_hook cts
+clock_tree_synthesis -root_buf $plan_clock_root -buf_list $plan_clock_buffers \
+  -sink_clustering_size $plan_clock_cluster -sink_clustering_max_diameter $plan_clock_diameter \
+  -apply_ndr root_only {*}$cts_tool_args
+
+# Return the driver of a net when it is a buffer or inverter of the tree
+proc tree_cell_input {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set input ""
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+      set input $iterm
+    }
+  }
+  if {$inputs != 1 || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return [$input getNet]
+}
+
+# Return a clock pin's arrival at the slow corner in ps, midway between early and late
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if {![regexp {\(([^ ]+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    error "no rising arrival at $pin"
+  }
+  return [list $clock [expr {($early + $late) / 2.0}]]
+}
+
+# Time the tree as built
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Hang each memory on its own register tree, a set lead ahead of the registers
+# A net qualifies when only buffers and inverters lie between it and the
+# memory's former net, so it carries the same clock and gating. Of those near
+# the clock pin, the one that brings the pin's arrival closest to the
+# registers' mean less the lead is taken, so that hold at the memory's inputs, 50 ps in its
+# view, needs few buffers and its read data leaves early.
+foreach item $memory_pins {
+  lassign $item iterm root_name
+  set root [$block findNet $root_name]
+  set macro [$iterm getInst]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && $net ne $root} {
+      continue
+    }
+    set sinks 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getSigType] eq "CLOCK"
+          && ![[[$load getInst] getMaster] isBlock]} {
+        incr sinks
+      }
+    }
+    if {$sinks == 0} {
+      continue
+    }
+    set step $net
+    set joined 0
+    for {set depth 0} {$depth < 32 && $step ne ""} {incr depth} {
+      if {$step eq $root} {
+        set joined 1
+        break
+      }
+      set step [tree_cell_input $step]
+    }
+    if {!$joined} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    set driver_box [[$driver getInst] getBBox]
+    set distance [expr {abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $pin_y)}]
+    lappend candidates [list $net $driver $distance]
+  }
+  set candidates [lrange [lsort -real -index 2 $candidates] 0 $plan_memory_candidates]
+  if {[llength $candidates] == 0} {
+    error "no net of $root_name for [$macro getName]"
+  }
+  lassign [clock_arrival [[lindex $candidates 0 1] getName]] clock
+  set target [expr {[mean_clock_arrival $clock slow] - $plan_memory_lead}]
+  set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
+  set best ""
+  set best_gap 1e30
+  foreach candidate $candidates {
+    set net [lindex $candidate 0]
+    $iterm connect $net
+    estimate_parasitics -placement
+    lassign [clock_arrival $pin_name] clock arrival
+    $iterm disconnect
+    set gap [expr {abs($arrival - $target)}]
+    if {$gap < $best_gap} {
+      set best $net
+      set best_gap $gap
+      set best_arrival $arrival
+    }
+  }
+  $iterm connect $best
+  estimate_parasitics -placement
+  puts [format "cts: %s/%s on %s, arriving %.1f ps against a target of %.1f ps" [$macro getName] \
+    [[$iterm getMTerm] getName] [$best getName] $best_arrival $target]
+}
+
+# Time the tree with the memories, and the port budgets at the new mean arrival
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  puts [format "cts: mean register arrival of %s %.1f ps at slow" $name [mean_clock_arrival $name slow]]
+}
+
+# Return the output net of a clock port's first gate, past any tree buffers
+proc clock_root_net {port} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set gates [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+          set output [$pin getNet]
+        }
+      }
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend nets $output
+      } else {
+        dict set gates [$inst getName] $output
+      }
+    }
+  }
+  if {[dict size $gates] != 1} {
+    error "clock port $port reaches [dict size $gates] gates past its buffers, not one"
+  }
+  return [lindex [dict values $gates] 0]
+}
+
+# Delay a tree behind its root gate until it arrives with the tree it trades with
+# The buffers follow the root gate, so the tree is delayed in every mode.
+foreach {later earlier port} $plan_tree_pairs {
+  set root [clock_root_net $port]
+  set gap [expr {[mean_clock_arrival $later slow] - [mean_clock_arrival $earlier slow]}]
+  set added 0
+  while {$gap > $plan_tree_gap && $added < 64} {
+    insert_buffer -net [$root getName] -buffer_cell $plan_tree_delay_cell \
+      -buffer_name ${earlier}_delay -net_name ${earlier}_delay
+    estimate_parasitics -placement
+    set gap [expr {[mean_clock_arrival $later slow] - [mean_clock_arrival $earlier slow]}]
+    incr added
+  }
+  puts [format "cts: %d buffers ahead of the %s tree leave it %.1f ps before %s" $added $earlier $gap $later]
+}
+report_clock_skew -digits 1 > $reports/4_cts_skew.rpt
+report_clock_latency -digits 1 >> $reports/4_cts_skew.rpt
+
+# Repair setup, then hold at the fast corner, and note the hold cells
+repair_design
+repair_timing -setup
+# The delay cells, barred with the other narrow cells elsewhere, serve hold
+# repair alone because each brings several times a buffer's delay in its area.
+unset_dont_use $plan_hold_cells
+set before [lmap inst [$block getInsts] {$inst getName}]
+repair_timing -hold -hold_margin $plan_hold_margin
+set_dont_use $plan_hold_cells
+set known [dict create]
+foreach name $before {
+  dict set known $name 1
+}
+set hold_cells [open $build/hold_buffers.txt w]
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $known [$inst getName]]} {
+    puts $hold_cells [$inst getName]
+    incr added
+  }
+}
+close $hold_cells
+puts "cts: hold repair added $added cells"
+detailed_placement
+check_placement -verbose
+connect_supplies
+check_supplies
+estimate_parasitics -placement
+
+# Report the trees and the timing with them
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
+  -digits 1 > $reports/4_cts_timing.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -corner fast -digits 1 \
+  >> $reports/4_cts_timing.rpt
+report_clock_skew -digits 1 >> $reports/4_cts_skew.rpt
+run_hook cts_reports
+
+write_stage 4_cts
+write_sdc $build/4_cts.sdc
+puts [format "tree of %s: setup WNS %.1f ps, TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
+  $level [worst_slack -max] [total_negative_slack -max] [worst_slack -min -corner fast]]

@@ -1,0 +1,40 @@
+# Engine settings of the clock tree and routing stages
+
+# Tree cells in SLVT, which cut the insertion delay by a sixth, and with it
+# the derates' share of every clock path, for some hundreds of cells
+set plan_clock_root BUFx16f_ASAP7_75t_SL
+set plan_clock_buffers {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# Leaf clusters of about 20 flops within 30 um, so that a leaf's wire stays
+# short beside the bin buffers
+set plan_clock_cluster 20
+set plan_clock_diameter 30
+
+# Skew bound in ps, under the 30 ps that port registers may lie from the mean
+set plan_clock_skew 25
+
+# Hold margin in ps beyond the constraints' 8 ps, since flat timing at the top
+# reads hold inside an engine a few ps worse than the engine alone
+set plan_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set plan_hold_margin 6
+
+# Clock the bin buffers this far ahead of the registers' mean, in ps, chosen
+# among the tree nets whose drivers are nearest the buffer
+set plan_memory_lead 45
+set plan_memory_candidates 16
+
+# Share of each lower layer's tracks that global routing leaves to the
+# detailed router, which needs them for pin access and via landings
+set plan_route_adjustments {M2 0.5 M3 0.3 M4 0.2}
+
+# Fill, decoupling cells first and the narrowest filler last, in both
+# threshold flavors so that each gap matches the implant of its neighbours
+set plan_fill_cells {}
+foreach flavor {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend plan_fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+
+# Trees to balance against each other: none, the engine has one clock at a time
+set plan_tree_pairs {}

@@ -1,0 +1,98 @@
+# Routing stage: global route, repair, detailed route, fill
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Read the tree's layout, with port budgets at the tree's mean arrival
+set ::clock_tree_built 1
+read_stage 4_cts
+source $flow_dir/${level}_settings.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $build/reports
+run_hook route
+
+# Return the names of all instances as a dictionary
+proc instance_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# Route globally, keeping a share of the lower layers for the detailed router
+foreach {layer share} $plan_route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_report_file $reports/5_global_route_congestion.rpt
+estimate_parasitics -global_routing
+puts [format "route: after global route, setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" \
+  [worst_slack -max] [worst_slack -min -corner fast]]
+
+# Repair on the global routes, noting the cells that hold repair adds
+repair_design
+repair_timing -setup
+# The delay cells, barred with the other narrow cells elsewhere, serve hold
+# repair alone because each brings several times a buffer's delay in its area.
+unset_dont_use $plan_hold_cells
+set before [instance_names]
+repair_timing -hold -hold_margin $plan_hold_margin
+set_dont_use $plan_hold_cells
+set hold_cells [open $build/hold_buffers.txt a]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    puts $hold_cells [$inst getName]
+  }
+}
+close $hold_cells
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+# Route again around the repaired cells
+global_route -congestion_report_file $reports/5_global_route_congestion.rpt
+estimate_parasitics -global_routing
+puts [format "route: after repair, setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" \
+  [worst_slack -max] [worst_slack -min -corner fast]]
+
+# Repair antennas, then route in detail
+# The kit's technology LEF holds no antenna rules, so both steps are expected
+# to find nothing; they stay so that a kit with rules is repaired.
+repair_antennas
+check_antennas
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+
+# Fill every row, decoupling cells first
+filler_placement $plan_fill_cells
+connect_supplies
+check_placement -verbose
+check_supplies
+
+# Write the routed layout and its netlist before extraction
+write_stage final
+write_verilog -remove_cells [concat $plan_tap_master $plan_fill_cells] $build/final.v
+write_sdc $build/final.sdc
+run_hook route_reports
+
+# Time the routed layout on extracted parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
+  -digits 1 > $reports/5_route_timing.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -corner fast -digits 1 \
+  >> $reports/5_route_timing.rpt
+report_clock_skew -digits 1 > $reports/5_route_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_route_electrical.rpt
+
+# Summarize
+set area 0.0
+set count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isCore] && $name ne $plan_tap_master && $name ni $plan_fill_cells} {
+    incr count
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+}
+puts [format "routed %s: %d cells, %.1f um2, setup WNS %.1f ps, TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
+  $level $count $area [worst_slack -max] [total_negative_slack -max] [worst_slack -min -corner fast]]
