@@ -137,3 +137,17 @@ the testbench run or layout run that covers it.
        reaches the derotator, 2 cycles inside the budget.
      - Placed timing of the lane at SS, and ``test=gap40`` with exactly
        40-cycle gaps between symbols.
+   * - R13
+     - Peer 5 has period 1, so it is loaded for the next occasion soon after
+       its last one ends. Software gives entry 5 to another vehicle by
+       rewriting ``ctx_cfg``, which was accepted, but the lane kept the old
+       sequence ID, so the old vehicle's range was reported for the new one
+       and its frequency offset written back as the new one's. A peer that
+       was only disabled still reported.
+     - serious
+     - A ``ctx_cfg`` write to a loaded peer re-arms, which releases the lane,
+       and is stored before the rescan. A write to a running peer, or one
+       that a symbol 0 overtakes, gets SLVERR.
+     - Top unit test ``cfgwrite``: a loaded peer rewritten and another
+       disabled, a write to a running peer, and writes swept across the
+       start of an occasion.

@@ -423,6 +423,18 @@ Where requests meet
    Read STATUS and the ``last occasion`` field to tell whether a write-back
    has landed.
 
+``ctx_cfg``: software against loaded and running lanes
+   A write to a peer that is running (from the start of its occasion until
+   its write-back is stored) gets SLVERR and writes nothing. A write to a
+   peer that is loaded for an occasion that has not started re-arms the
+   block without changing NEXT_OCCASION: the loaded lanes are released and
+   the peers rescanned, and the response comes once the word is stored,
+   a few cycles later. If that occasion's symbol 0 arrives first, the write
+   gets SLVERR. So a word that gets OKAY is used by every occasion that
+   starts after the response, and a refused one by none. Note that a symbol
+   0 that arrives during the rescan reports the due peers not yet placed as
+   dropped, so rewrite loaded peers well before an occasion.
+
 Context reads: assigner, software and scrub
    Each file has one read port. The assigner goes first, then software, then
    the scrub. The order changes only latency, never data.

@@ -276,11 +276,19 @@ scan is still finding that occasion's unplaced due peers only pauses that
 scan for the releases; the scan then ends with the started occasion's
 number, so each of those peers is still reported once, and the new scan
 comes after it. A re-arm is a symbol 0 with another
-number, a write to NEXT_OCCASION, a reset of the configuration domain, or
-the global enable falling. A symbol 0 with another number is not
+number, a write to NEXT_OCCASION, a reset of the configuration domain, the
+global enable falling, or a ``ctx_cfg`` write to a loaded peer. A symbol 0 with another number is not
 processed, increments MISMATCH_COUNT, and re-arms NEXT_OCCASION to its
 number plus one. While the block is not armed, symbols are accepted and
 dropped.
+
+A lane runs with the ``ctx_cfg`` word that it was loaded with, so a
+software write to ``ctx_cfg`` must never meet a peer whose lane is loaded.
+Such a write waits while the assigner re-arms, which releases the lane, and
+is stored once the lane is free, so the rescan loads the new word. If a
+symbol 0 starts the lane first, the write is refused instead, as it is for
+a peer that is running. A write to a free peer, or to one whose write-back
+has been stored, is stored at once.
 
 The ingress holds ``s_re_tready`` low while a re-arm issues its releases.
 The context path from the assigner to each engine is no longer than the

@@ -127,6 +127,9 @@ module pilica_prs
   logic [5:0]  store_peer_cfg;
   logic [5:0]  store_peer_track;
   logic        query_busy;
+  logic        query_held;
+  logic        query_running;
+  logic        cfg_wait;
   logic        assign_report_valid;
   logic [63:0] assign_report_word;
   logic        assign_report_ready;
@@ -281,6 +284,9 @@ module pilica_prs
     .writeback_peer    (wb_peer),
     .query_peer        (ctx_peer),
     .query_busy        (query_busy),
+    .query_held        (query_held),
+    .query_running     (query_running),
+    .release_request   (cfg_wait),
     .lane_free         (lane_free),
     .ctx_valid         (ctx_valid),
     .ctx_lane          (ctx_lane),
@@ -317,6 +323,9 @@ module pilica_prs
     .sw_write_peer    (ctx_peer),
     .sw_write_word    (ctx_write_word),
     .sw_write_busy    (query_busy),
+    .sw_cfg_held      (query_held),
+    .sw_cfg_running   (query_running),
+    .sw_cfg_wait      (cfg_wait),
     .sw_write_done    (ctx_write_done),
     .sw_write_refused (ctx_write_refused),
     .wb_valid         (wb_valid),

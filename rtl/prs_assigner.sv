@@ -46,6 +46,9 @@ module prs_assigner
   // software store check
   input  logic [5:0]          query_peer,
   output logic                query_busy,
+  output logic                query_held,
+  output logic                query_running,
+  input  logic                release_request,
 
   // engines
   input  logic [LANES-1:0]    lane_free,
@@ -190,6 +193,7 @@ module prs_assigner
   logic        verdict_error_write;
   logic        verdict_error;
   logic [4:0]  lead_count;
+  logic        release_asked;
 
   // Compare the occasion of a symbol 0 that the ingress register passes on
   // next, from the port or held, with the armed number and with the one after
@@ -223,7 +227,7 @@ module prs_assigner
   // beat through, then two to release first and second lanes while no beat
   // can meet a release at an engine.
   assign in_rearm = (phase == PHASE_DRAIN) | (phase == PHASE_RELEASE0) | (phase == PHASE_RELEASE1);
-  assign trigger_now = ~in_rearm & (rearm_pending | arm_write | mismatch_now | fall_now);
+  assign trigger_now = ~in_rearm & (rearm_pending | arm_write | mismatch_now | fall_now | release_asked);
   assign stream_stop = trigger_now | (phase == PHASE_DRAIN) | (phase == PHASE_RELEASE0);
 
   // A start lets the scan finish without loading, so that every due peer it
@@ -264,7 +268,8 @@ module prs_assigner
   always_comb begin
     peer_loaded = 1'b0;
     peer_running = 1'b0;
-    query_busy = 1'b0;
+    query_held = 1'b0;
+    query_running = 1'b0;
     lane_available = 1'b0;
     free_lane = 3'd0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
@@ -274,13 +279,25 @@ module prs_assigner
         peer_running = peer_running | ((lane_state[lane] == LANE_RUNNING) & ~(scan_reporting & lane_fresh[lane]));
       end
       if (lane_peer[lane] == query_peer) begin
-        query_busy = query_busy | (lane_state[lane] == LANE_LOADING) | (lane_state[lane] == LANE_LOADED)
-                     | (lane_state[lane] == LANE_RUNNING);
+        query_held = query_held | (lane_state[lane] == LANE_LOADING) | (lane_state[lane] == LANE_LOADED);
+        query_running = query_running | (lane_state[lane] == LANE_RUNNING);
       end
       if (lane_state[lane] == LANE_FREE) begin
         lane_available = 1'b1;
         free_lane = 3'(lane);
       end
+    end
+  end
+
+  assign query_busy = query_held | query_running;
+
+  // A ctx_cfg write that waits for its peer's lane re-arms a cycle later,
+  // which releases the lane unless a symbol 0 started it meanwhile.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_asked <= 1'b0;
+    end else begin
+      release_asked <= release_request;
     end
   end
 

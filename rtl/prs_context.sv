@@ -30,6 +30,9 @@ module prs_context (
   input  logic [5:0]  sw_write_peer,
   input  logic [63:0] sw_write_word,
   input  logic        sw_write_busy,
+  input  logic        sw_cfg_held,
+  input  logic        sw_cfg_running,
+  output logic        sw_cfg_wait,
   output logic        sw_write_done,
   output logic        sw_write_refused,
 
@@ -221,15 +224,18 @@ module prs_context (
       end
     end
 
-    assign sw_write_grant[file] = sw_write_request & (sw_write_file == 1'(file)) & ~sw_write_refuse
+    assign sw_write_grant[file] = sw_write_request & (sw_write_file == 1'(file)) & ~sw_write_refuse & ~sw_cfg_wait
                                   & ~clear_active & ~correction[file] & ~((file == 1) & wb_valid);
   end
 
   assign wb_grant = wb_valid & ~clear_active & ~correction[1];
   assign wb_ready = wb_grant;
 
-  // refuse a track store to a peer that a lane holds
-  assign sw_write_refuse = sw_write_request & sw_write_file & sw_write_busy;
+  // Refuse a track store to a peer that a lane holds, and a configuration
+  // store to a peer whose occasion has started. A configuration store to a
+  // loaded peer waits until the assigner has released its lane.
+  assign sw_write_refuse = sw_write_request & (sw_write_file ? sw_write_busy : sw_cfg_running);
+  assign sw_cfg_wait = sw_write_request & ~sw_write_file & sw_cfg_held & ~sw_cfg_running;
   assign sw_write_done = sw_write_refuse | (|sw_write_grant);
   assign sw_write_refused = sw_write_refuse;
 

@@ -1223,6 +1223,115 @@ module top_tb;
     end
   endtask
 
+  // A ctx_cfg write must take effect for every occasion that starts after
+  // its response, and never for one that has started.
+  task automatic test_cfgwrite();
+    logic [1:0] response;
+    logic [31:0] data;
+    int outcome [3];
+    logic [1:0] first_response;
+    $display("cfgwrite: a loaded peer given a new configuration");
+    configure_peers(8, -1);
+    write_ok(CTRL, 32'd1);
+    write_ok(NEXT_OCCASION, 32'd100);
+    wait_loaded(8'hFF);
+    write_context(1'b0, 6'd5, cfg_word(1'b1, 4'd0, 12'd0, 2'd1, 12'd555, 8'd99, 1'b0), response);
+    check(response == OKAY, "write to a loaded peer's ctx_cfg accepted");
+    write_context(1'b0, 6'd6, cfg_word(1'b0, 4'd0, 12'd0, 2'd2, 12'd106, 8'd22, 1'b0), response);
+    check(response == OKAY, "disabling a loaded peer accepted");
+    wait_loaded(8'h7F);
+    send_occasion(12'd100);
+    wait_reports(7, 20000);
+    expect_processed(6'd5, 12'd100, 8'd99);
+    check(find_report(6'd6, 12'd100) < 0, "disabled peer not reported");
+    for (int peer = 0; peer < 8; peer++) begin
+      if ((peer != 5) && (peer != 6)) begin
+        expect_processed(6'(peer), 12'd100, 8'(16 + peer));
+      end
+    end
+
+    $display("cfgwrite: a running peer refuses a new configuration");
+    return_delay = 3000;
+    wait_loaded(8'h7F);
+    reports.delete();
+    fork
+      send_occasion(12'd101);
+      begin
+        wait_cycles(400);
+        write_context(1'b0, 6'd5, cfg_word(1'b1, 4'd0, 12'd0, 2'd1, 12'd556, 8'd77, 1'b0), response);
+        check(response == SLVERR, "write to a running peer's ctx_cfg refused");
+      end
+    join
+    context_expect(1'b0, 6'd5, cfg_word(1'b1, 4'd0, 12'd0, 2'd1, 12'd555, 8'd99, 1'b0), "refused write left ctx_cfg");
+    wait_reports(7, 20000);
+    expect_processed(6'd5, 12'd101, 8'd99);
+    do begin
+      read_reg(STATUS, data);
+    end while (data[23:16] != 8'h00);
+    write_context(1'b0, 6'd5, cfg_word(1'b1, 4'd0, 12'd0, 2'd1, 12'd556, 8'd77, 1'b0), response);
+    check(response == OKAY, "write after the write-back accepted");
+    wait_loaded(8'h7F);
+    reports.delete();
+    send_occasion(12'd102);
+    wait_reports(7, 20000);
+    expect_processed(6'd5, 12'd102, 8'd77);
+    return_delay = 200;
+
+    $display("cfgwrite: writes that meet the start of an occasion");
+    outcome = '{0, 0, 0};
+    for (int delay = -20; delay < 120; delay += 4) begin
+      logic [7:0] threshold_old;
+      logic [7:0] threshold_new;
+      logic [11:0] occasion;
+      int index;
+      threshold_old = 8'(100 + delay - 4);
+      threshold_new = 8'(100 + delay);
+      occasion = 12'(150 + delay);
+      if (delay == -20) begin
+        write_context(1'b0, 6'd5, cfg_word(1'b1, 4'd0, 12'd0, 2'd1, 12'd556, threshold_old, 1'b0), response);
+      end
+      wait_cycles(600);
+      read_reg(NEXT_OCCASION, data);
+      write_ok(NEXT_OCCASION, 32'(occasion));
+      wait_loaded(8'h7F);
+      reports.delete();
+      fork
+        begin
+          wait_cycles(delay);
+          send_occasion(occasion);
+        end
+        begin
+          wait_cycles(-delay);
+          write_context(1'b0, 6'd5, cfg_word(1'b1, 4'd0, 12'd0, 2'd1, 12'd556, threshold_new, 1'b0), response);
+        end
+      join
+      wait_reports(7, 20000);
+      index = find_report(6'd5, occasion);
+      check(index >= 0, $sformatf("peer 5 reported once at delay %0d", delay));
+      first_response = response;
+      if (response == OKAY) begin
+        check((index >= 0) && ((reports[index] == report_of(6'd5, occasion, threshold_new))
+                               || (reports[index] == {STATUS_DROPPED, 44'd0, occasion, 6'd5})),
+              $sformatf("accepted write at delay %0d: report of the new word or a drop", delay));
+      end else begin
+        check((index >= 0) && (reports[index] == report_of(6'd5, occasion, threshold_old)),
+              $sformatf("refused write at delay %0d: report of the old word", delay));
+        write_context(1'b0, 6'd5, cfg_word(1'b1, 4'd0, 12'd0, 2'd1, 12'd556, threshold_new, 1'b0), response);
+        while (response != OKAY) begin
+          wait_cycles(100);
+          write_context(1'b0, 6'd5, cfg_word(1'b1, 4'd0, 12'd0, 2'd1, 12'd556, threshold_new, 1'b0), response);
+        end
+      end
+      if (verbose) $display("  delay %0d: response %0d report %h", delay, first_response, reports[index]);
+      if (first_response != OKAY) outcome[2]++;
+      else if ((index >= 0) && (reports[index][63:62] == STATUS_DROPPED)) outcome[1]++;
+      else outcome[0]++;
+    end
+    $display("cfgwrite: %0d writes applied, %0d applied with the peer dropped, %0d refused", outcome[0], outcome[1],
+             outcome[2]);
+    check((outcome[0] > 0) && (outcome[1] > 0) && (outcome[2] > 0), "the sweep met every outcome");
+  endtask
+
   task automatic test_format();
     $display("format: wrong lengths and indices");
     write_ok(IRQ_ENABLE, 32'h04);
@@ -1255,6 +1364,7 @@ module top_tb;
       "lead": test_lead();
       "order": test_order();
       "finish": test_finish();
+      "cfgwrite": test_cfgwrite();
       default: check(1'b0, {"unknown test ", name});
     endcase
     for (int engine = 0; engine < ENGINES; engine++) begin
