@@ -151,3 +151,15 @@ the testbench run or layout run that covers it.
      - Top unit test ``cfgwrite``: a loaded peer rewritten and another
        disabled, a write to a running peer, and writes swept across the
        start of an occasion.
+   * - R14
+     - Software reads peer 5's report through the 32-bit port as two reads,
+       and the next occasion's report for peer 5 is written between them, so
+       the high half belongs to another report than the low half. A
+       ``ctx_track`` read split by a write-back tears alike. Writes were
+       already whole: offset 0 is staged and offset 4 stores all 64 bits.
+     - minor
+     - A read at offset 0 keeps the word's high half, and the next read at
+       offset 4 of the same word returns it; :doc:`interface` gives the
+       order.
+     - Top unit test ``halves``: report table and ``ctx_track`` read across
+       a new report and a write-back, and lone high halves read afresh.

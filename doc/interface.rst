@@ -403,12 +403,19 @@ Memory windows
 A context window write to offset 0 is held in a staging register, one for
 both windows and every peer. A write to offset 4 writes the word
 ``{wdata[24:0], staging}`` with its check bits, XORed with ECC_INJECT, which
-clears once the word is stored; a refused write keeps it. Every read of
-either half reads and decodes the stored word afresh and returns that half,
-corrected. A read that finds a double error returns the stored bits with
-SLVERR: offset 0 gives stored bits 31:0 and offset 4 bits 63:32, check bits
-included. Every read that finds an error counts it, so a double error is
-counted again by each read (assigner, software or scrub) that meets it.
+clears once the word is stored; a refused write keeps it. A read at
+offset 0 reads and decodes the stored word, returns bits 31:0 corrected,
+and keeps the high half. A read at offset 4 returns that kept half if the
+last read at offset 0 of any window was of the same word and no read at
+offset 4 has come since; otherwise it reads and decodes the word afresh.
+Read offset 0 and then offset 4, so that both halves come from one version
+of the word even when a write-back lands between the two reads. Writes and
+register reads between them change nothing. A read that finds a double
+error returns the stored bits with SLVERR: offset 0 gives stored bits 31:0
+and offset 4 bits 63:32, check bits included, and the kept half carries the
+SLVERR too. Every read of the file that finds an error counts it, so a
+double error is counted again by each read (assigner, software or scrub)
+that meets it, but a high half returned from the kept copy is no read.
 When both files report an error in one cycle, ECC_LAST shows ``ctx_track``.
 
 The scrub reads one word of each file every 4,096 core cycles, peers in
@@ -447,7 +454,9 @@ SEC-DED correction against a write in flight
 
 Report table: write against software read
    A read in the cycle of a write to the same peer returns the old word. The
-   report word's occasion field tells which one you have.
+   report table window keeps the high half at a read of offset 0 as the
+   context windows do, so a read of offset 0 and then offset 4 returns one
+   report, and its occasion field tells which one you have.
 
 Profile: write against software read
    A profile is written over at least 256 cycles. PROFILE_STATUS.busy is

@@ -97,6 +97,11 @@ module prs_csr_core
   logic [1:0]  single_add;
   logic [1:0]  double_add;
   logic [63:0] encoded_word;
+  logic        capture_valid;
+  logic [9:0]  capture_address;
+  logic [31:0] capture_data;
+  logic        capture_error;
+  logic        capture_hit;
 
   // decode the access
   assign is_register = (op_address[12:6] == 7'd0);
@@ -160,6 +165,35 @@ module prs_csr_core
     end
   end
 
+  // A low-half window read keeps the high half of the same word, and the next
+  // high-half read of that word returns it, so software reads both halves of
+  // one version even if a write-back or a report lands between them.
+  assign capture_hit = capture_valid & (capture_address == op_address[12:3]) & half & ~op_write
+                       & (is_context | is_table);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_valid <= 1'b0;
+    end else if (start & half & ~op_write) begin
+      capture_valid <= 1'b0;
+    end else if (((state == STATE_CONTEXT) & ctx_read_done & ~op_write & ~half)
+                 | ((state == STATE_TABLE) & (table_wait == 2'd1) & ~half)) begin
+      capture_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_CONTEXT) begin
+      capture_address <= op_address[12:3];
+      capture_error <= ctx_read_double;
+      capture_data <= ctx_read_double ? ctx_read_word[63:32] : {7'd0, ctx_read_word[56:32]};
+    end else if (state == STATE_TABLE) begin
+      capture_address <= op_address[12:3];
+      capture_error <= 1'b0;
+      capture_data <= table_word[63:32];
+    end
+  end
+
   // carry out one access and answer once the other domain is out of reset
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -179,6 +213,9 @@ module prs_csr_core
               if (is_register) begin
                 resp_error <= register_error;
                 resp_data <= op_write ? 32'd0 : register_data;
+              end else if (capture_hit) begin
+                resp_error <= capture_error;
+                resp_data <= capture_data;
               end else if (is_context & (~op_write | full_strobe)) begin
                 state <= STATE_CONTEXT;
               end else if (is_table & ~op_write) begin

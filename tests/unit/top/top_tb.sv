@@ -669,6 +669,9 @@ module top_tb;
     read_context(1'b1, 6'd7, word, response);
     check(response == SLVERR, "double error read gets SLVERR");
     check(word[31:0] == (track_word(6'd7)[31:0] ^ 32'd3), "stored low bits returned");
+    read_expect(ECC_DOUBLE_COUNT, 32'd1, "one double error for both halves, read once");
+    axi_read(TRACK_WINDOW + 16'd60, data, response);
+    check((response == SLVERR) && (data[24:0] == track_word(6'd7)[56:32]), "lone high half of a double error");
     read_expect(ECC_DOUBLE_COUNT, 32'd2, "two double errors, one per read");
     read_expect(ECC_LAST, 32'h0000_0307, "ECC_LAST double in ctx_track peer 7");
     read_reg(IRQ_STATUS, data);
@@ -1332,6 +1335,59 @@ module top_tb;
     check((outcome[0] > 0) && (outcome[1] > 0) && (outcome[2] > 0), "the sweep met every outcome");
   endtask
 
+  // A 64-bit word read as two halves must come from one version of it.
+  task automatic test_halves();
+    logic [1:0] response;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] old_report;
+    logic [56:0] old_track;
+    $display("halves: report table and ctx_track read across a new occasion");
+    return_delay = 600;
+    configure_peers(8, -1);
+    write_ok(CTRL, 32'd1);
+    write_ok(NEXT_OCCASION, 32'd100);
+    wait_loaded(8'hFF);
+    send_occasion(12'd100);
+    wait_reports(8, 20000);
+    old_report = reports[find_report(6'd0, 12'd100)];
+    wait_loaded(8'hFF);
+    wait_cycles(400);
+    old_track = writeback_of(track_word(6'd1), 12'd100);
+    send_occasion(12'd101);
+    axi_read(TABLE_WINDOW, low, response);
+    check((response == OKAY) && (low == old_report[31:0]), "report low half before the new report");
+    axi_read(TRACK_WINDOW + 16'd8, low, response);
+    check((response == OKAY) && (low == old_track[31:0]), "ctx_track low half before the write-back");
+    while (find_report(6'd1, 12'd101) < 0) @(negedge clk);
+    wait_cycles(100);
+    axi_read(TRACK_WINDOW + 16'd12, high, response);
+    check((response == OKAY) && (high == {7'd0, old_track[56:32]}),
+          $sformatf("ctx_track high half %h after a write-back, expected the old %h", high, old_track[56:32]));
+    axi_read(TABLE_WINDOW, low, response);
+    axi_read(TABLE_WINDOW + 16'd4, high, response);
+    check((response == OKAY) && ({high, low} == reports[find_report(6'd0, 12'd101)]), "new report read whole");
+
+    $display("halves: a high half read alone, or after another word's low half, is fresh");
+    axi_read(TRACK_WINDOW + 16'd12, high, response);
+    check(high == {7'd0, writeback_of(old_track, 12'd101)[56:32]}, "lone high half read afresh");
+    axi_read(TABLE_WINDOW + 16'd16, low, response);
+    axi_read(TABLE_WINDOW + 16'd4, high, response);
+    check(high == reports[find_report(6'd0, 12'd101)][63:32], "high half of another word read afresh");
+
+    $display("halves: report table low half read before a new report, high half after it");
+    wait_loaded(8'hFF);
+    old_report = reports[find_report(6'd0, 12'd101)];
+    send_occasion(12'd102);
+    axi_read(TABLE_WINDOW, low, response);
+    while (find_report(6'd0, 12'd102) < 0) @(negedge clk);
+    wait_cycles(20);
+    axi_read(TABLE_WINDOW + 16'd4, high, response);
+    check({high, low} == old_report,
+          $sformatf("report table read %h across a new report, expected the old %h", {high, low}, old_report));
+    return_delay = 200;
+  endtask
+
   task automatic test_format();
     $display("format: wrong lengths and indices");
     write_ok(IRQ_ENABLE, 32'h04);
@@ -1365,6 +1421,7 @@ module top_tb;
       "order": test_order();
       "finish": test_finish();
       "cfgwrite": test_cfgwrite();
+      "halves": test_halves();
       default: check(1'b0, {"unknown test ", name});
     endcase
     for (int engine = 0; engine < ENGINES; engine++) begin
