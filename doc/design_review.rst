@@ -163,3 +163,14 @@ the testbench run or layout run that covers it.
        order.
      - Top unit test ``halves``: report table and ``ctx_track`` read across
        a new report and a write-back, and lone high halves read afresh.
+   * - R15
+     - Windows returned SLVERR only during the core reset, while the clear
+       after it takes one word a cycle. A ``ctx_cfg`` write to peer 60 as
+       soon as the reset ended got OKAY at about cycle 15, and the clear
+       zeroed it at cycle 60. A test that wrote peer 0 passed.
+     - serious
+     - Core registers and windows return SLVERR until the clear is complete
+       (STATUS.ready), and the assigner waits for it too.
+     - Top unit test ``clear``: writes from peer 63 down, from the first
+       cycle after four core resets; every write that got OKAY must read
+       back and every refused one must read zero.

@@ -1335,6 +1335,49 @@ module top_tb;
     check((outcome[0] > 0) && (outcome[1] > 0) && (outcome[2] > 0), "the sweep met every outcome");
   endtask
 
+  // Writes during the clear after a core reset get SLVERR and leave no trace;
+  // every write that gets OKAY, however early, survives the clear.
+  task automatic test_clear();
+    logic [1:0] response;
+    logic [1:0] high_response;
+    logic [31:0] data;
+    logic [56:0] word [64];
+    bit stored [64];
+    int refused;
+    int accepted;
+    $display("clear: context writes from the first cycle after a core reset");
+    for (int round = 0; round < 4; round++) begin
+      rst_n = 1'b0;
+      wait_cycles(6 + round);
+      rst_n = 1'b1;
+      refused = 0;
+      accepted = 0;
+      for (int peer = 63; peer >= 0; peer--) begin
+        word[peer] = cfg_word(1'b0, 4'(peer), 12'(peer * 37 + round), 2'(peer), 12'(peer + 64 * round), 8'(peer), 1'b1);
+        stored[peer] = 1'b0;
+        axi_write(CFG_WINDOW + 16'(8 * peer), word[peer][31:0], 4'hF, response);
+        if (response == OKAY) begin
+          axi_write(CFG_WINDOW + 16'(8 * peer + 4), {7'd0, word[peer][56:32]}, 4'hF, high_response);
+          stored[peer] = (high_response == OKAY);
+        end
+        if (stored[peer]) accepted++;
+        else refused++;
+        if (dut.ready !== 1'b1) begin
+          check(!stored[peer], $sformatf("write to peer %0d accepted before the clear ended", peer));
+        end
+      end
+      $display("clear: round %0d, %0d writes refused during the clear, %0d accepted", round, refused, accepted);
+      check((refused > 0) && (accepted > 0), "writes met both the clear and its end");
+      wait_cycles(300);
+      for (int peer = 0; peer < 64; peer++) begin
+        context_expect(1'b0, 6'(peer), stored[peer] ? word[peer] : 57'd0, $sformatf("round %0d", round));
+      end
+      read_reg(STATUS, data);
+      check(data[0] == 1'b1, "STATUS.ready after the clear");
+    end
+    send_symbol(12'd5, 3'd0, BEATS_PER_SYMBOL, BEATS_PER_SYMBOL - 1);
+  endtask
+
   // A 64-bit word read as two halves must come from one version of it.
   task automatic test_halves();
     logic [1:0] response;
@@ -1421,6 +1464,7 @@ module top_tb;
       "order": test_order();
       "finish": test_finish();
       "cfgwrite": test_cfgwrite();
+      "clear": test_clear();
       "halves": test_halves();
       default: check(1'b0, {"unknown test ", name});
     endcase
