@@ -174,3 +174,17 @@ the testbench run or layout run that covers it.
      - Top unit test ``clear``: writes from peer 63 down, from the first
        cycle after four core resets; every write that got OKAY must read
        back and every refused one must read zero.
+   * - R16
+     - All eight lanes start on occasion 10 and the demodulator restarts
+       after symbol 3, so the next beat is symbol 0 of occasion 11. The
+       ingress counted a format error but nothing followed from it. The
+       lanes took symbols 0 to 3 of occasion 11 as their symbols 4 to 7,
+       combined two occasions, reported a false range and wrote back a false
+       frequency offset, which spoiled the peers' later occasions.
+     - serious
+     - A running lane checks each symbol's index and occasion. A symbol out
+       of order ends its occasion without a report, and the lane writes
+       back the word it was loaded with and is free for the next occasion.
+     - Engine unit test: a restart after symbol 3 and a skip to another
+       occasion's symbol 4; top unit test ``abort``; the probe ``malformed``
+       with a lost ``s_re_tlast``.

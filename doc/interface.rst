@@ -152,9 +152,16 @@ adds one for each symbol of the wrong length (a short symbol at its
 ``s_re_tlast``, a long one at its 153rd beat, whose late ``s_re_tlast`` adds
 nothing) and one for each symbol with a wrong index. The first symbol after
 a core reset is not checked for its index. Beats are still
-forwarded; a lane always ends a symbol at ``s_re_tlast`` and takes the next
-seven symbols after its symbol 0 as symbols 1 to 7, and what it reports for
-a malformed occasion is not specified.
+forwarded, and a lane always ends a symbol at ``s_re_tlast``. A running lane
+checks the first beat of every symbol it takes after its symbol 0: the
+symbol index must be the next one and the occasion number its own. A symbol
+that fails the check (for example a symbol 0 when the demodulator restarts,
+or the symbol after one that lost its ``s_re_tlast``) ends the lane's
+occasion. The lane sends no report for it, writes back the ``ctx_track``
+word it was loaded with, and is free again. Its peer is then neither
+reported nor changed for that occasion, and FORMAT_COUNT shows the error
+when it breaks the index order. What a lane reports for an occasion with a
+symbol of the wrong length, but every index in order, is not specified.
 
 ``s_re_tready`` is high except during a core reset and the memory clear
 after it, for 3 cycles while a re-arm releases loaded lanes, and for
@@ -555,7 +562,9 @@ reaches the engine, and rises about 3 cycles after a lane's last return
 beat, so the top marks a lane taken when it loads it.
 
 A lane returns its report, its write-back and, when its peer selects the
-profile, buffer words 0 to 255 in order. While ``ret_ready`` stays high,
+profile, buffer words 0 to 255 in order. A lane that gave up its occasion
+returns its write-back alone, carrying the word it was loaded with, before
+any lane that waits for the search. While ``ret_ready`` stays high,
 the report and the write-back leave in consecutive cycles, and the 256
 profile beats follow within 8 cycles of the write-back, one in each cycle,
 so a lane with a profile is done within 265 cycles of its report.

@@ -469,7 +469,12 @@ presented in cycle ``n`` returns its read data on ``ram_rdata`` in cycle
    ``loaded`` is high from its tracking beat until it starts or is released.
    ``running`` is high from its start beat until ``ingest_done``, a one-cycle
    pulse once symbol 7's last word is written and the loop has produced the
-   write-back word. ``track_word``, ``peer``, ``occasion``, ``threshold`` and
+   write-back word. A symbol whose first beat carries another index than the
+   next one, or another occasion, sends the lane to an abort state instead.
+   It takes no more beats, waits 64 cycles for its datapath and loop to
+   settle, and pulses ``ingest_abort``. ``aborted`` then stays high and
+   ``track_word`` holds the word of the tracking beat, so the engine control
+   returns that word as the write-back, with no IFFT, search or report. ``track_word``, ``peer``, ``occasion``, ``threshold`` and
    ``profile_select`` stay valid from then until ``lane_clear``, which the
    engine control gives after the lane's last return beat and which makes the
    lane idle. The lane drives its buffer port only while running.

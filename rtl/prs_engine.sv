@@ -56,6 +56,8 @@ module prs_engine
   logic [LANES_PER_ENGINE-1:0]        lane_loaded;
   logic [LANES_PER_ENGINE-1:0]        lane_running;
   logic [LANES_PER_ENGINE-1:0]        lane_ingest_done;
+  logic [LANES_PER_ENGINE-1:0]        lane_ingest_abort;
+  logic [LANES_PER_ENGINE-1:0]        lane_aborted;
   logic [LANES_PER_ENGINE-1:0][5:0]   lane_peer;
   logic [LANES_PER_ENGINE-1:0][11:0]  lane_occasion;
   logic [LANES_PER_ENGINE-1:0][7:0]   lane_threshold;
@@ -165,6 +167,8 @@ module prs_engine
       .loaded        (lane_loaded[k]),
       .running       (lane_running[k]),
       .ingest_done   (lane_ingest_done[k]),
+      .ingest_abort  (lane_ingest_abort[k]),
+      .aborted       (lane_aborted[k]),
       .peer          (lane_peer[k]),
       .occasion      (lane_occasion[k]),
       .threshold     (lane_threshold[k]),
@@ -243,6 +247,8 @@ module prs_engine
     .lane_loaded        (lane_loaded),
     .lane_running       (lane_running),
     .lane_ingest_done   (lane_ingest_done),
+    .lane_ingest_abort  (lane_ingest_abort),
+    .lane_aborted       (lane_aborted),
     .lane_peer          (lane_peer),
     .lane_occasion      (lane_occasion),
     .lane_threshold     (lane_threshold),

@@ -9,6 +9,8 @@ module prs_engine_ctrl
   input  logic [LANES_PER_ENGINE-1:0]             lane_loaded,
   input  logic [LANES_PER_ENGINE-1:0]             lane_running,
   input  logic [LANES_PER_ENGINE-1:0]             lane_ingest_done,
+  input  logic [LANES_PER_ENGINE-1:0]             lane_ingest_abort,
+  input  logic [LANES_PER_ENGINE-1:0]             lane_aborted,
   input  logic [LANES_PER_ENGINE-1:0][5:0]        lane_peer,
   input  logic [LANES_PER_ENGINE-1:0][11:0]       lane_occasion,
   input  logic [LANES_PER_ENGINE-1:0][7:0]        lane_threshold,
@@ -58,6 +60,10 @@ module prs_engine_ctrl
   logic [LANES_PER_ENGINE-1:0] search_head;
   logic                        search_take;
   logic [2:0]                  job;
+  logic [LANES_PER_ENGINE-1:0] abort_pending;
+  logic [LANES_PER_ENGINE-1:0] abort_head;
+  logic                        abort_take;
+  logic                        owner_aborted;
 
   logic [5:0]                  owner_peer;
   logic [11:0]                 owner_occasion;
@@ -71,11 +77,24 @@ module prs_engine_ctrl
     if (rst) begin
       pending <= '0;
     end else begin
-      pending <= (pending & ~lane_clear) | lane_ingest_done;
+      pending <= (pending & ~lane_clear) | lane_ingest_done | lane_ingest_abort;
     end
   end
 
-  assign lane_idle = ~lane_loaded & ~lane_running & ~pending & ~lane_ingest_done;
+  assign lane_idle = ~lane_loaded & ~lane_running & ~pending & ~lane_ingest_done & ~lane_ingest_abort;
+
+  // An aborted lane skips the IFFT and the search and returns only its
+  // write-back, ahead of any lane waiting for the search.
+  assign abort_head = abort_pending & ~(abort_pending - 1'b1);
+  assign abort_take = (job == JOB_IDLE) && (abort_pending != '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      abort_pending <= '0;
+    end else begin
+      abort_pending <= (abort_pending & ~(abort_take ? abort_head : '0)) | lane_ingest_abort;
+    end
+  end
 
   // queue finished lanes for the IFFT
   prs_lane_queue #(
@@ -119,7 +138,7 @@ module prs_engine_ctrl
     .head  (search_head)
   );
 
-  assign search_take = (job == JOB_IDLE) && !search_busy && (search_head != '0);
+  assign search_take = (job == JOB_IDLE) && !abort_take && !search_busy && (search_head != '0);
 
   // select the fields of the lane being searched
   always_comb begin
@@ -128,6 +147,7 @@ module prs_engine_ctrl
     owner_occasion = '0;
     owner_profile_select = 1'b0;
     owner_track_word = '0;
+    owner_aborted = 1'b0;
     for (int i = 0; i < LANES_PER_ENGINE; i++) begin
       if (search_owner[i]) begin
         search_threshold = search_threshold | lane_threshold[i];
@@ -135,6 +155,7 @@ module prs_engine_ctrl
         owner_occasion = owner_occasion | lane_occasion[i];
         owner_profile_select = owner_profile_select | lane_profile_select[i];
         owner_track_word = owner_track_word | lane_track_word[i];
+        owner_aborted = owner_aborted | lane_aborted[i];
       end
     end
   end
@@ -173,7 +194,8 @@ module prs_engine_ctrl
   end
 
   assign profile_ready = beat_allowed && (job == JOB_PROFILE);
-  assign last_beat = beat_valid && ((job == JOB_WRITEBACK && !owner_profile_select) || (job == JOB_PROFILE && profile_last));
+  assign last_beat = beat_valid && ((job == JOB_WRITEBACK && (!owner_profile_select || owner_aborted))
+                                   || (job == JOB_PROFILE && profile_last));
 
   // search one lane, then return its beats
   always_ff @(posedge clk) begin
@@ -189,7 +211,10 @@ module prs_engine_ctrl
       lane_clear <= '0;
       case (job)
         JOB_IDLE: begin
-          if (search_take) begin
+          if (abort_take) begin
+            job <= JOB_WRITEBACK;
+            search_owner <= abort_head;
+          end else if (search_take) begin
             job <= JOB_SEARCH;
             search_start <= 1'b1;
             search_owner <= search_head;

@@ -27,6 +27,8 @@ module prs_lane
   output logic         loaded,
   output logic         running,
   output logic         ingest_done,
+  output logic         ingest_abort,
+  output logic         aborted,
   output logic [5:0]   peer,
   output logic [11:0]  occasion,
   output logic [7:0]   threshold,
@@ -40,8 +42,12 @@ module prs_lane
     LANE_LOADED,
     LANE_INGEST,
     LANE_DRAIN,
-    LANE_DONE
+    LANE_DONE,
+    LANE_ABORT
   } lane_state_t;
+
+  // cycles an aborted lane waits for its datapath and loop to settle
+  localparam int SETTLE = 64;
 
   lane_state_t state;
   logic        context_open;
@@ -78,6 +84,10 @@ module prs_lane
   logic [23:0] integ;
   logic [15:0] phase;
   logic        reset_seen;
+  logic        out_of_order;
+  logic [6:0]  settle_count;
+  logic [51:0] loaded_track;
+  logic        loaded_clk;
 
   // decode context beats; only an idle or loaded lane takes them
   assign context_open = (state == LANE_IDLE) | (state == LANE_LOADED);
@@ -105,7 +115,12 @@ module prs_lane
 
   // start on symbol 0 of the armed occasion; a release in the same cycle wins
   assign start = (state == LANE_LOADED) & beat_valid & beat_first & (beat_user[23:21] == 3'd0) & (beat_user[11:0] == occasion) & ~release_beat;
-  assign take = beat_valid & ((state == LANE_INGEST) | start);
+  // A running lane that meets a symbol other than its next one, by index or
+  // occasion, gives up the occasion, so that it never combines symbols of two
+  // occasions or writes back a loop state that they produced.
+  assign out_of_order = (state == LANE_INGEST) & beat_valid & beat_first
+                        & ((beat_user[23:21] != symbol) | (beat_user[11:0] != occasion));
+  assign take = beat_valid & (((state == LANE_INGEST) & ~out_of_order) | start);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -125,8 +140,15 @@ module prs_lane
           end
         end
         LANE_INGEST: begin
-          if (take & beat_last & (symbol == 3'd7)) begin
+          if (out_of_order) begin
+            state <= LANE_ABORT;
+          end else if (take & beat_last & (symbol == 3'd7)) begin
             state <= LANE_DRAIN;
+          end
+        end
+        LANE_ABORT: begin
+          if (settle_count == 7'(SETTLE)) begin
+            state <= LANE_DONE;
           end
         end
         LANE_DRAIN: begin
@@ -146,18 +168,47 @@ module prs_lane
   always_ff @(posedge clk) begin
     if (rst) begin
       ingest_done <= 1'b0;
+      ingest_abort <= 1'b0;
     end else begin
       ingest_done <= (state == LANE_DRAIN) & update_done;
+      ingest_abort <= (state == LANE_ABORT) & (settle_count == 7'(SETTLE));
     end
   end
 
+  // count the settling cycles and mark the occasion given up
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_count <= 7'd0;
+      aborted <= 1'b0;
+    end else begin
+      settle_count <= (state == LANE_ABORT) ? settle_count + 7'd1 : 7'd0;
+      if (out_of_order) begin
+        aborted <= 1'b1;
+      end else if (track_beat) begin
+        aborted <= 1'b0;
+      end
+    end
+  end
+
+  // An aborted lane writes back the tracking word it was loaded with.
+  prs_clock_gate u_loaded_gate (
+    .clk      (clk),
+    .enable   (track_beat),
+    .test_en  (test_en),
+    .gated_clk(loaded_clk)
+  );
+
+  always_ff @(posedge loaded_clk) begin
+    loaded_track <= ctx_data[51:0];
+  end
+
   assign loaded = state == LANE_LOADED;
-  assign running = (state == LANE_INGEST) | (state == LANE_DRAIN);
-  assign track_word = {5'd0, occasion, phase, integ};
+  assign running = (state == LANE_INGEST) | (state == LANE_DRAIN) | (state == LANE_ABORT);
+  assign track_word = aborted ? {5'd0, loaded_track} : {5'd0, occasion, phase, integ};
 
   // count symbols; eight last beats bring the count back to zero
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | (state == LANE_ABORT)) begin
       symbol <= 3'd0;
     end else if (take & beat_last) begin
       symbol <= symbol + 3'd1;

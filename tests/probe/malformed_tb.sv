@@ -101,7 +101,9 @@ module malformed_tb;
     expect_all_reported(occasion, "short and long symbols");
     clean_occasion("after short and long symbols", 1'b0);
 
-    // symbols 3 and 4 run together without tlast; the next symbol 0 ends the lanes' occasion
+    // Symbols 3 and 4 run together without tlast, so symbol 5 comes where the
+    // lanes expect symbol 4. They give up the occasion without a report and
+    // keep their tracking words, and the next occasion finds them free.
     restore_tracks();
     occasion++;
     write_reg(NEXT_OCCASION_ADDR, 32'(occasion));
@@ -110,9 +112,23 @@ module malformed_tb;
     send_symbol(0, 3, occasion, 3, -BEATS);
     send_symbol(0, 4, occasion, 4, BEATS + 0);
     for (int symbol = 5; symbol < SYMBOLS; symbol++) send_symbol(0, symbol, occasion, symbol, BEATS);
-    send_symbol(0, 0, occasion + 12'd1, 0, BEATS);
-    expect_all_reported(occasion, "missing tlast");
-    expect_all_reported(occasion + 12'd1, "occasion started while the lanes still ran");
+    for (int peer = 0; peer < 8; peer++) begin
+      logic [56:0] track;
+      logic [1:0] resp;
+      read_context(CTX_TRACK_BASE, peer, track, resp);
+      if (resp !== OKAY || track !== peer_words[PEERS + peer][56:0])
+        fail($sformatf("missing tlast: ctx_track of peer %0d changed by the cut occasion", peer));
+    end
+    send_occasion(0, occasion + 12'd1);
+    expect_all_reported(occasion + 12'd1, "occasion after the cut one");
+    if (count_reports(occasion) != 4) fail($sformatf("missing tlast: %0d reports, expected the 4 drops", count_reports(occasion)));
+    begin
+      report_set_t got;
+      got = reports_of(occasion);
+      for (int peer = 0; peer < 8; peer++) begin
+        if (got.exists(peer)) fail($sformatf("missing tlast: peer %0d reported for the cut occasion", peer));
+      end
+    end
     occasion++;
     clean_occasion("after a missing tlast", 1'b0);
 

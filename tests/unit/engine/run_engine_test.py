@@ -124,6 +124,9 @@ class Load:
         stimulus.idle(2)
         stimulus.context(self.lane, pm.pack_track_beat(self.track))
 
+    def expect_abort(self):
+        self.beats = [(pm.RET_WRITEBACK, pm.pack_writeback(self.peer, self.track))]
+
     def expect(self, symbols):
         lane = pm.run_lane(self.signal.comb_offset, self.signal.n_id, self.track, symbols)
         self.search = pm.search(pm.ifft(lane.buffer), self.threshold)
@@ -187,6 +190,35 @@ def build_scenarios(rng):
     load_a.expect(symbols_a)
     load_b.expect(symbols_b)
     order += [load_a, load_b]
+    stimulus.add(COMMAND_WAIT_FREE, 3)
+
+    # The stream restarts after symbol 3 with symbol 0 of the next occasion,
+    # and then skips from symbol 3 of one occasion to symbol 4 of another.
+    # Each running lane gives up its occasion and writes back its loaded word.
+    stimulus.add(COMMAND_READY_MODE, READY_ALWAYS)
+    seventh = pm.SignalPeer(comb_offset=0, n_id=500, delay=90.5, amplitude=7000.0, frequency=0.005)
+    eighth = pm.SignalPeer(comb_offset=2, n_id=600, delay=300.2, amplitude=6000.0, frequency=-0.004)
+    cut = pm.synthesize([seventh, eighth], occasion=60, slot=4, first_symbol=3, noise=200.0, seed=8)
+    restart = pm.synthesize([seventh, eighth], occasion=61, slot=5, first_symbol=3, noise=200.0, seed=9)
+    aborts = [Load(0, 44, seventh, 64, 1, 900, 0x1234), Load(1, 45, eighth, 64, 0, -900, 0x4321)]
+    for number, load in enumerate(aborts):
+        load.track = pm.pack_ctx_track(900 * (1 - 2 * number), 0x1234 + number, 59)
+        load.load(stimulus, 60)
+        load.expect_abort()
+    stimulus.idle(TRACK_LEAD)
+    stimulus.stream(cut[:4], rng)
+    stimulus.stream(restart, rng)
+    order += aborts
+    stimulus.add(COMMAND_WAIT_FREE, 3)
+    skipped = pm.synthesize([seventh], occasion=63, slot=6, first_symbol=3, noise=200.0, seed=10)
+    load = Load(1, 46, seventh, 64, 1, 0, 0)
+    load.track = pm.pack_ctx_track(77, 0x0777, 61)
+    load.load(stimulus, 62)
+    load.expect_abort()
+    stimulus.idle(TRACK_LEAD)
+    stimulus.stream(pm.synthesize([seventh], occasion=62, slot=6, first_symbol=3, noise=200.0, seed=11)[:4], rng)
+    stimulus.stream(skipped[4:], rng)
+    order.append(load)
     stimulus.add(COMMAND_WAIT_FREE, 3)
 
     # a reset in the IFFT and one in a profile readout; the lanes then run again
@@ -308,8 +340,12 @@ def main():
     (build / "commands.hex").write_text(stimulus.hex())
     for number, load in enumerate(order):
         result = load.search
-        summary = (f"delay {result.delay} peak {result.peak} noise {result.noise_floor}"
-                   if result.status == pm.STATUS_FOUND else f"no path, noise {result.noise_floor}")
+        if result is None:
+            summary = "occasion given up"
+        elif result.status == pm.STATUS_FOUND:
+            summary = f"delay {result.delay} peak {result.peak} noise {result.noise_floor}"
+        else:
+            summary = f"no path, noise {result.noise_floor}"
         print(f"  load {number}: lane {load.lane}, peer {load.peer}, occasion {load.occasion}, "
               f"profile {load.profile}: {summary}, {len(load.beats)} beats", flush=True)
 

@@ -29,6 +29,7 @@ module prs_engine
     bit          running;
     bit          finished;
     bit          returning;
+    bit          aborted;
     logic [5:0]  peer;
     logic [11:0] occasion;
     logic [7:0]  threshold;
@@ -153,8 +154,17 @@ module prs_engine
             lanes[lane].running <= 1'b1;
             lanes[lane].loaded <= 1'b0;
             lanes[lane].symbols <= 0;
+            lanes[lane].aborted <= 1'b0;
           end
-          if (lanes[lane].running & beat_last) begin
+          // a symbol out of order ends the lane's occasion with its loaded word
+          if (lanes[lane].running & first & ((beat_user[23:21] != 3'(lanes[lane].symbols))
+                                             | (beat_user[11:0] != lanes[lane].occasion))) begin
+            lanes[lane].running <= 1'b0;
+            lanes[lane].finished <= 1'b1;
+            lanes[lane].aborted <= 1'b1;
+            lanes[lane].finish_cycle <= cycle;
+            queue.push_back(lane);
+          end else if (lanes[lane].running & beat_last) begin
             lanes[lane].symbols <= lanes[lane].symbols + 1;
             if (lanes[lane].symbols == 7) begin
               lanes[lane].running <= 1'b0;
@@ -180,7 +190,12 @@ module prs_engine
         end
       end else if (ready_seen & ~(return_gaps & ($urandom_range(3) == 0))) begin
         ret_valid <= 1'b1;
-        if (beat_index == 0) begin
+        if (lanes[active].aborted) begin
+          ret_kind <= RET_WRITEBACK;
+          ret_data <= {1'b0, lanes[active].peer, lanes[active].track};
+          lanes[active].returning <= 1'b0;
+          active <= -1;
+        end else if (beat_index == 0) begin
           ret_kind <= RET_REPORT;
           ret_data <= report_of(lanes[active].peer, lanes[active].occasion, lanes[active].threshold);
         end else if (beat_index == 1) begin
@@ -192,7 +207,7 @@ module prs_engine
             ret_data[16 * position +: 16] <= profile_entry(lanes[active].peer, 8'(beat_index - 2), 2'(position));
           end
         end
-        if ((beat_index == 257) | ((beat_index == 1) & ~lanes[active].profile)) begin
+        if (((beat_index == 257) | ((beat_index == 1) & ~lanes[active].profile)) & ~lanes[active].aborted) begin
           lanes[active].returning <= 1'b0;
           active <= -1;
         end

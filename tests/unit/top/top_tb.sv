@@ -1431,6 +1431,50 @@ module top_tb;
     return_delay = 200;
   endtask
 
+  // The demodulator restarts after symbol 3 of occasion 10 with symbol 0 of
+  // occasion 11, the armed number. The running lanes must give up occasion 10
+  // and keep their tracking words, and occasion 12 must run as usual.
+  task automatic test_abort();
+    int count;
+    $display("abort: stream restarts after symbol 3 with the next occasion");
+    configure_peers(8, -1);
+    write_ok(CTRL, 32'd1);
+    write_ok(NEXT_OCCASION, 32'd10);
+    wait_loaded(8'hFF);
+    for (int index = 0; index < 4; index++) begin
+      send_symbol(12'd10, 3'(index), BEATS_PER_SYMBOL, BEATS_PER_SYMBOL - 1);
+    end
+    send_occasion(12'd11);
+    wait_reports(8, 20000);
+    wait_cycles(2000);
+    count = 0;
+    for (int peer = 0; peer < 8; peer++) begin
+      expect_early(6'(peer), 12'd11, STATUS_DROPPED);
+      count += (find_report(6'(peer), 12'd10) >= 0);
+      context_expect(1'b1, 6'(peer), track_word(6'(peer)), "tracking word kept over the cut occasion");
+    end
+    check(count == 0, $sformatf("%0d reports of the cut occasion", count));
+    check(reports.size() == 8, $sformatf("%0d reports, expected the 8 drops of occasion 11", reports.size()));
+    read_expect(FORMAT_COUNT, 32'd1, "one format error");
+    read_expect(REPORT_COUNT, 32'd8, "REPORT_COUNT");
+
+    $display("abort: the next occasion runs on the kept words");
+    wait_loaded(8'hFF);
+    for (int peer = 0; peer < 8; peer++) begin
+      check(loaded_track[peer] == track_word(6'(peer)), $sformatf("peer %0d loaded its own word", peer));
+    end
+    reports.delete();
+    send_occasion(12'd12);
+    wait_reports(8, 20000);
+    for (int peer = 0; peer < 8; peer++) begin
+      expect_processed(6'(peer), 12'd12, 8'(16 + peer));
+    end
+    wait_cycles(600);
+    for (int peer = 0; peer < 8; peer++) begin
+      context_expect(1'b1, 6'(peer), writeback_of(track_word(6'(peer)), 12'd12), "write-back of occasion 12");
+    end
+  endtask
+
   task automatic test_format();
     $display("format: wrong lengths and indices");
     write_ok(IRQ_ENABLE, 32'h04);
@@ -1466,6 +1510,7 @@ module top_tb;
       "cfgwrite": test_cfgwrite();
       "clear": test_clear();
       "halves": test_halves();
+      "abort": test_abort();
       default: check(1'b0, {"unknown test ", name});
     endcase
     for (int engine = 0; engine < ENGINES; engine++) begin
