@@ -188,3 +188,18 @@ the testbench run or layout run that covers it.
      - Engine unit test: a restart after symbol 3 and a skip to another
        occasion's symbol 4; top unit test ``abort``; the probe ``malformed``
        with a lost ``s_re_tlast``.
+   * - R17
+     - One path at bin 100 at 10 dB SNR per combined RE leaks through the
+       untapered 612-bin spectrum. With a threshold 10 dB over a noise floor
+       taken from the noise alone, sidelobes from bin 89 on cross it, and a
+       search that takes the first crossing reports bin 89. The search here
+       takes the mean of all powers as its floor, so at ``T`` = 160 the
+       first crossing is bin 98 or 99 and the window of eight reports 100.00.
+       With ``T`` below 64 a sidelobe eight or more bins early crosses and
+       the report is early (12.7 bins at ``T`` = 16).
+     - minor
+     - No change to the search. The specification gives 64 as the least
+       ``T`` and derives it from the sidelobe levels and the window.
+     - Path search unit test: one path at 100.0, 100.25, 100.5 and 100.75
+       at 10 dB, ``T`` of 64 and 160; the model's report must lie within
+       half a bin of the path and the search must match the model.

@@ -224,7 +224,7 @@ Context words
    * - 30:19
      - sequence ID ``n_ID``
    * - 38:31
-     - threshold factor ``T``, in 1/16
+     - threshold factor ``T``, in 1/16 of the mean power; 64 or more
    * - 39
      - profile select
    * - 56:40

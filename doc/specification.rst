@@ -223,6 +223,17 @@ The report carries ``delay``, ``min(p0 >> 11, 65535)`` as the peak and
 ``min(noise >> 5, 1023)`` as the noise floor. A profile entry is
 ``min(p(d) >> 11, 65535)``.
 
+Because 612 of the 1,024 bins are occupied and the spectrum has no taper, a
+path leaks into sidelobes that reach about 17 dB below its peak two bins
+early and about 24 dB below it eight bins early. The mean power ``noise``
+includes the path and so stays within about 28 dB of a lone peak. With
+``T`` of at least 64 (6 dB over the mean) only sidelobes inside the window
+of eight before the peak can cross the threshold, and the window then takes
+the report to the peak. Set ``T`` to 64 or more, because lower factors let a
+sidelobe more than seven bins early start the window. In model runs of one
+path at 10 dB SNR per combined RE, ``T`` of 16 reported up to 12.7 bins
+early and ``T`` of 48 up to 5.7, while 64 and 160 stayed within 0.12 bins.
+
 Engine schedule
 ---------------
 

@@ -2,6 +2,7 @@
 """Path search unit test runner"""
 
 import argparse
+import math
 import pathlib
 import random
 import re
@@ -61,8 +62,23 @@ def occasion_buffer(peers, noise, seed, comb_offset):
     return prs_model.ifft(lane.buffer)
 
 
+# delays sent in single-path cases by case number, which the model's report must find
+SENT_DELAYS = {}
+
+
 def make_cases(rng):
     cases = []
+
+    # One path at 10 dB SNR per combined RE: its 612-bin sidelobes cross a
+    # threshold 6 dB or more over the mean power only within the window of
+    # eight before the peak, so the report must be the path itself.
+    amplitude = 3000.0
+    for number, delay in enumerate((100.0, 100.25, 100.5, 100.75)):
+        peer = prs_model.SignalPeer(comb_offset=1, n_id=411, delay=delay, amplitude=amplitude)
+        buffer = occasion_buffer([peer], amplitude / math.sqrt(10.0), 11 + number, 1)
+        for factor in (64, 160):
+            SENT_DELAYS[len(cases)] = delay
+            cases.append((f"single path at {delay}, 10 dB", buffer, factor, READY_ALWAYS))
 
     # transformed occasions from the signal synthesizer
     peer = prs_model.SignalPeer(comb_offset=1, n_id=411, delay=37.3, amplitude=6000.0)
@@ -196,6 +212,17 @@ def main():
         print(f"  case {index}: {name}, T {factor}: {summary}", flush=True)
     (cases_dir / "parameters.hex").write_text("".join(parameters))
 
+    # the model must report a single path where it was sent
+    truth_failures = 0
+    for index, (name, _, _, _) in enumerate(cases):
+        if index in SENT_DELAYS:
+            error = expected[index].delay / 256 - SENT_DELAYS[index]
+            if expected[index].status != prs_model.STATUS_FOUND or abs(error) > 0.5:
+                print(f"  MISMATCH case {index} ({name}): reported {expected[index].delay / 256:.2f}", flush=True)
+                truth_failures += 1
+    print(f"path search test: {len(SENT_DELAYS)} single paths, {truth_failures} reported away from the path",
+          flush=True)
+
     # build the testbench
     print("path search test: building with Verilator", flush=True)
     obj = build / "obj"
@@ -240,7 +267,7 @@ def main():
         print("path search test: results differ between start states")
         passed = False
 
-    passed = passed and not failed_cases
+    passed = passed and not failed_cases and truth_failures == 0
     print(f"{len(cases) - len(failed_cases)} passed, {len(failed_cases)} failed")
     print("PATH SEARCH UNIT TEST PASS" if passed else "PATH SEARCH UNIT TEST FAIL")
     return 0 if passed else 1
