@@ -191,8 +191,8 @@ the testbench run or layout run that covers it.
    * - R17
      - One path at bin 100 at 10 dB SNR per combined RE leaks through the
        untapered 612-bin spectrum. With a threshold 10 dB over a noise floor
-       taken from the noise alone, sidelobes from bin 89 on cross it, and a
-       search that takes the first crossing reports bin 89. The search here
+       taken from the noise alone, sidelobes about ten bins early cross it,
+       and a search that takes the first crossing reports one of them. The search here
        takes the mean of all powers as its floor, so at ``T`` = 160 the
        first crossing is bin 98 or 99 and the window of eight reports 100.00.
        With ``T`` below 64 a sidelobe eight or more bins early crosses and
@@ -203,3 +203,20 @@ the testbench run or layout run that covers it.
      - Path search unit test: one path at 100.0, 100.25, 100.5 and 100.75
        at 10 dB, ``T`` of 64 and 160; the model's report must lie within
        half a bin of the path and the search must match the model.
+   * - R18
+     - Peers 1 to 8 are loaded for occasion 10 and software rewrites
+       NEXT_OCCASION to 20, for which only peer 1 is due. The top releases
+       eight lanes and reloads one, but the engine port could only load, so
+       seven lanes kept their peers and started on occasion 20's symbol 0.
+       A release sent on the context path could also arrive after that
+       symbol 0, which travels on the broadcast path.
+     - serious
+     - The context port carries a release beat, and a lane starts only on a
+       symbol 0 of the occasion it was loaded for. The ingress holds the
+       stream while a re-arm sends its releases, and the context path to
+       each engine is no longer than the broadcast path, so a release
+       reaches a lane before any beat accepted after it.
+     - Top unit test ``rewrite``: six rewrites to an occasion with one due
+       peer, each of which must start one lane and report one peer; the
+       tests ``rearm`` and ``finish`` and the stand-in engine's checks of a
+       release or a load beside a start.

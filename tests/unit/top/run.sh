@@ -3,7 +3,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/top/sim
-tests=${TESTS:-"arming rearm ecc race resets backpressure period1 format lead order finish cfgwrite clear halves abort"}
+tests=${TESTS:-"arming rearm ecc race resets backpressure period1 format lead order finish cfgwrite clear halves abort rewrite"}
 # RANDOM_START=1 starts every flop and memory from random values
 start_args=()
 build_args=()

@@ -1475,6 +1475,39 @@ module top_tb;
     end
   endtask
 
+  // Peers 0 to 7 are loaded for occasion 10, then NEXT_OCCASION is rewritten
+  // to 20, for which only peer 0 is due. The other seven lanes must drop
+  // their loads, so occasion 20 starts one lane and reports one peer.
+  task automatic test_rewrite();
+    logic [1:0] response;
+    logic [31:0] data;
+    $display("rewrite: NEXT_OCCASION moved to an occasion with one due peer");
+    configure_peers(8, -1);
+    for (int peer = 1; peer < 8; peer++) begin
+      write_context(1'b0, 6'(peer), cfg_word(1'b1, 4'd4, 12'd10, 2'(peer), 12'(100 + peer), 8'(16 + peer), 1'b0),
+                    response);
+    end
+    write_ok(CTRL, 32'd1);
+    for (int round = 0; round < 6; round++) begin
+      int starts;
+      write_ok(NEXT_OCCASION, 32'(10 + 16 * round));
+      wait_loaded(8'hFF);
+      write_ok(NEXT_OCCASION, 32'(20 + 16 * round));
+      wait_loaded(8'h01);
+      starts = start_count;
+      reports.delete();
+      wait_cycles(2 * round);
+      send_occasion(12'(20 + 16 * round));
+      wait_reports(1, 20000);
+      wait_cycles(2000);
+      check(start_count == starts + 1, $sformatf("round %0d: %0d lanes started, expected 1", round, start_count - starts));
+      check(reports.size() == 1, $sformatf("round %0d: %0d reports, expected 1", round, reports.size()));
+      expect_processed(6'd0, 12'(20 + 16 * round), 8'd16);
+      read_reg(STATUS, data);
+      check(data[23:16] == 8'h00, "no lane left busy");
+    end
+  endtask
+
   task automatic test_format();
     $display("format: wrong lengths and indices");
     write_ok(IRQ_ENABLE, 32'h04);
@@ -1511,6 +1544,7 @@ module top_tb;
       "clear": test_clear();
       "halves": test_halves();
       "abort": test_abort();
+      "rewrite": test_rewrite();
       default: check(1'b0, {"unknown test ", name});
     endcase
     for (int engine = 0; engine < ENGINES; engine++) begin
