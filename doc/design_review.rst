@@ -137,3 +137,86 @@ the testbench run or layout run that covers it.
        reaches the derotator, 2 cycles inside the budget.
      - Placed timing of the lane at SS, and ``test=gap40`` with exactly
        40-cycle gaps between symbols.
+   * - R13
+     - Peer 5 has period 1, so it is loaded for the next occasion soon after
+       its last one ends. Software gives entry 5 to another vehicle by
+       rewriting ``ctx_cfg``, which was accepted, but the lane kept the old
+       sequence ID, so the old vehicle's range was reported for the new one
+       and its frequency offset written back as the new one's. A peer that
+       was only disabled still reported.
+     - serious
+     - A ``ctx_cfg`` write to a loaded peer re-arms, which releases the lane,
+       and is stored before the rescan. A write to a running peer, or one
+       that a symbol 0 overtakes, gets SLVERR.
+     - Top unit test ``cfgwrite``: a loaded peer rewritten and another
+       disabled, a write to a running peer, and writes swept across the
+       start of an occasion.
+   * - R14
+     - Software reads peer 5's report through the 32-bit port as two reads,
+       and the next occasion's report for peer 5 is written between them, so
+       the high half belongs to another report than the low half. A
+       ``ctx_track`` read split by a write-back tears alike. Writes were
+       already whole: offset 0 is staged and offset 4 stores all 64 bits.
+     - minor
+     - A read at offset 0 keeps the word's high half, and the next read at
+       offset 4 of the same word returns it; :doc:`interface` gives the
+       order.
+     - Top unit test ``halves``: report table and ``ctx_track`` read across
+       a new report and a write-back, and lone high halves read afresh.
+   * - R15
+     - Windows returned SLVERR only during the core reset, while the clear
+       after it takes one word a cycle. A ``ctx_cfg`` write to peer 60 as
+       soon as the reset ended got OKAY at about cycle 15, and the clear
+       zeroed it at cycle 60. A test that wrote peer 0 passed.
+     - serious
+     - Core registers and windows return SLVERR until the clear is complete
+       (STATUS.ready), and the assigner waits for it too.
+     - Top unit test ``clear``: writes from peer 63 down, from the first
+       cycle after four core resets; every write that got OKAY must read
+       back and every refused one must read zero.
+   * - R16
+     - All eight lanes start on occasion 10 and the demodulator restarts
+       after symbol 3, so the next beat is symbol 0 of occasion 11. The
+       ingress counted a format error but nothing followed from it. The
+       lanes took symbols 0 to 3 of occasion 11 as their symbols 4 to 7,
+       combined two occasions, reported a false range and wrote back a false
+       frequency offset, which spoiled the peers' later occasions.
+     - serious
+     - A running lane checks each symbol's index and occasion. A symbol out
+       of order ends its occasion without a report, and the lane writes
+       back the word it was loaded with and is free for the next occasion.
+     - Engine unit test: a restart after symbol 3 and a skip to another
+       occasion's symbol 4; top unit test ``abort``; the probe ``malformed``
+       with a lost ``s_re_tlast``.
+   * - R17
+     - One path at bin 100 at 10 dB SNR per combined RE leaks through the
+       untapered 612-bin spectrum. With a threshold 10 dB over a noise floor
+       taken from the noise alone, sidelobes about ten bins early cross it,
+       and a search that takes the first crossing reports one of them. The search here
+       takes the mean of all powers as its floor, so at ``T`` = 160 the
+       first crossing is bin 98 or 99 and the window of eight reports 100.00.
+       With ``T`` below 64 a sidelobe eight or more bins early crosses and
+       the report is early (12.7 bins at ``T`` = 16).
+     - minor
+     - No change to the search. The specification gives 64 as the least
+       ``T`` and derives it from the sidelobe levels and the window.
+     - Path search unit test: one path at 100.0, 100.25, 100.5 and 100.75
+       at 10 dB, ``T`` of 64 and 160; the model's report must lie within
+       half a bin of the path and the search must match the model.
+   * - R18
+     - Peers 1 to 8 are loaded for occasion 10 and software rewrites
+       NEXT_OCCASION to 20, for which only peer 1 is due. The top releases
+       eight lanes and reloads one, but the engine port could only load, so
+       seven lanes kept their peers and started on occasion 20's symbol 0.
+       A release sent on the context path could also arrive after that
+       symbol 0, which travels on the broadcast path.
+     - serious
+     - The context port carries a release beat, and a lane starts only on a
+       symbol 0 of the occasion it was loaded for. The ingress holds the
+       stream while a re-arm sends its releases, and the context path to
+       each engine is no longer than the broadcast path, so a release
+       reaches a lane before any beat accepted after it.
+     - Top unit test ``rewrite``: six rewrites to an occasion with one due
+       peer, each of which must start one lane and report one peer; the
+       tests ``rearm`` and ``finish`` and the stand-in engine's checks of a
+       release or a load beside a start.

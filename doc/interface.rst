@@ -152,9 +152,16 @@ adds one for each symbol of the wrong length (a short symbol at its
 ``s_re_tlast``, a long one at its 153rd beat, whose late ``s_re_tlast`` adds
 nothing) and one for each symbol with a wrong index. The first symbol after
 a core reset is not checked for its index. Beats are still
-forwarded; a lane always ends a symbol at ``s_re_tlast`` and takes the next
-seven symbols after its symbol 0 as symbols 1 to 7, and what it reports for
-a malformed occasion is not specified.
+forwarded, and a lane always ends a symbol at ``s_re_tlast``. A running lane
+checks the first beat of every symbol it takes after its symbol 0: the
+symbol index must be the next one and the occasion number its own. A symbol
+that fails the check (for example a symbol 0 when the demodulator restarts,
+or the symbol after one that lost its ``s_re_tlast``) ends the lane's
+occasion. The lane sends no report for it, writes back the ``ctx_track``
+word it was loaded with, and is free again. Its peer is then neither
+reported nor changed for that occasion, and FORMAT_COUNT shows the error
+when it breaks the index order. What a lane reports for an occasion with a
+symbol of the wrong length, but every index in order, is not specified.
 
 ``s_re_tready`` is high except during a core reset and the memory clear
 after it, for 3 cycles while a re-arm releases loaded lanes, and for
@@ -217,7 +224,7 @@ Context words
    * - 30:19
      - sequence ID ``n_ID``
    * - 38:31
-     - threshold factor ``T``, in 1/16
+     - threshold factor ``T``, in 1/16 of the mean power; 64 or more
    * - 39
      - profile select
    * - 56:40
@@ -403,12 +410,19 @@ Memory windows
 A context window write to offset 0 is held in a staging register, one for
 both windows and every peer. A write to offset 4 writes the word
 ``{wdata[24:0], staging}`` with its check bits, XORed with ECC_INJECT, which
-clears once the word is stored; a refused write keeps it. Every read of
-either half reads and decodes the stored word afresh and returns that half,
-corrected. A read that finds a double error returns the stored bits with
-SLVERR: offset 0 gives stored bits 31:0 and offset 4 bits 63:32, check bits
-included. Every read that finds an error counts it, so a double error is
-counted again by each read (assigner, software or scrub) that meets it.
+clears once the word is stored; a refused write keeps it. A read at
+offset 0 reads and decodes the stored word, returns bits 31:0 corrected,
+and keeps the high half. A read at offset 4 returns that kept half if the
+last read at offset 0 of any window was of the same word and no read at
+offset 4 has come since; otherwise it reads and decodes the word afresh.
+Read offset 0 and then offset 4, so that both halves come from one version
+of the word even when a write-back lands between the two reads. Writes and
+register reads between them change nothing. A read that finds a double
+error returns the stored bits with SLVERR: offset 0 gives stored bits 31:0
+and offset 4 bits 63:32, check bits included, and the kept half carries the
+SLVERR too. Every read of the file that finds an error counts it, so a
+double error is counted again by each read (assigner, software or scrub)
+that meets it, but a high half returned from the kept copy is no read.
 When both files report an error in one cycle, ECC_LAST shows ``ctx_track``.
 
 The scrub reads one word of each file every 4,096 core cycles, peers in
@@ -423,6 +437,18 @@ Where requests meet
    Read STATUS and the ``last occasion`` field to tell whether a write-back
    has landed.
 
+``ctx_cfg``: software against loaded and running lanes
+   A write to a peer that is running (from the start of its occasion until
+   its write-back is stored) gets SLVERR and writes nothing. A write to a
+   peer that is loaded for an occasion that has not started re-arms the
+   block without changing NEXT_OCCASION: the loaded lanes are released and
+   the peers rescanned, and the response comes once the word is stored,
+   a few cycles later. If that occasion's symbol 0 arrives first, the write
+   gets SLVERR. So a word that gets OKAY is used by every occasion that
+   starts after the response, and a refused one by none. Note that a symbol
+   0 that arrives during the rescan reports the due peers not yet placed as
+   dropped, so rewrite loaded peers well before an occasion.
+
 Context reads: assigner, software and scrub
    Each file has one read port. The assigner goes first, then software, then
    the scrub. The order changes only latency, never data.
@@ -435,7 +461,9 @@ SEC-DED correction against a write in flight
 
 Report table: write against software read
    A read in the cycle of a write to the same peer returns the old word. The
-   report word's occasion field tells which one you have.
+   report table window keeps the high half at a read of offset 0 as the
+   context windows do, so a read of offset 0 and then offset 4 returns one
+   report, and its occasion field tells which one you have.
 
 Profile: write against software read
    A profile is written over at least 256 cycles. PROFILE_STATUS.busy is
@@ -534,7 +562,9 @@ reaches the engine, and rises about 3 cycles after a lane's last return
 beat, so the top marks a lane taken when it loads it.
 
 A lane returns its report, its write-back and, when its peer selects the
-profile, buffer words 0 to 255 in order. While ``ret_ready`` stays high,
+profile, buffer words 0 to 255 in order. A lane that gave up its occasion
+returns its write-back alone, carrying the word it was loaded with, before
+any lane that waits for the search. While ``ret_ready`` stays high,
 the report and the write-back leave in consecutive cycles, and the 256
 profile beats follow within 8 cycles of the write-back, one in each cycle,
 so a lane with a profile is done within 265 cycles of its report.

@@ -223,6 +223,17 @@ The report carries ``delay``, ``min(p0 >> 11, 65535)`` as the peak and
 ``min(noise >> 5, 1023)`` as the noise floor. A profile entry is
 ``min(p(d) >> 11, 65535)``.
 
+Because 612 of the 1,024 bins are occupied and the spectrum has no taper, a
+path leaks into sidelobes that reach about 17 dB below its peak two bins
+early and about 24 dB below it eight bins early. The mean power ``noise``
+includes the path and so stays within about 28 dB of a lone peak. With
+``T`` of at least 64 (6 dB over the mean) only sidelobes inside the window
+of eight before the peak can cross the threshold, and the window then takes
+the report to the peak. Set ``T`` to 64 or more, because lower factors let a
+sidelobe more than seven bins early start the window. In model runs of one
+path at 10 dB SNR per combined RE, ``T`` of 16 reported up to 12.7 bins
+early and ``T`` of 48 up to 5.7, while 64 and 160 stayed within 0.12 bins.
+
 Engine schedule
 ---------------
 
@@ -276,11 +287,19 @@ scan is still finding that occasion's unplaced due peers only pauses that
 scan for the releases; the scan then ends with the started occasion's
 number, so each of those peers is still reported once, and the new scan
 comes after it. A re-arm is a symbol 0 with another
-number, a write to NEXT_OCCASION, a reset of the configuration domain, or
-the global enable falling. A symbol 0 with another number is not
+number, a write to NEXT_OCCASION, a reset of the configuration domain, the
+global enable falling, or a ``ctx_cfg`` write to a loaded peer. A symbol 0 with another number is not
 processed, increments MISMATCH_COUNT, and re-arms NEXT_OCCASION to its
 number plus one. While the block is not armed, symbols are accepted and
 dropped.
+
+A lane runs with the ``ctx_cfg`` word that it was loaded with, so a
+software write to ``ctx_cfg`` must never meet a peer whose lane is loaded.
+Such a write waits while the assigner re-arms, which releases the lane, and
+is stored once the lane is free, so the rescan loads the new word. If a
+symbol 0 starts the lane first, the write is refused instead, as it is for
+a peer that is running. A write to a free peer, or to one whose write-back
+has been stored, is stored at once.
 
 The ingress holds ``s_re_tready`` low while a re-arm issues its releases.
 The context path from the assigner to each engine is no longer than the
@@ -461,7 +480,12 @@ presented in cycle ``n`` returns its read data on ``ram_rdata`` in cycle
    ``loaded`` is high from its tracking beat until it starts or is released.
    ``running`` is high from its start beat until ``ingest_done``, a one-cycle
    pulse once symbol 7's last word is written and the loop has produced the
-   write-back word. ``track_word``, ``peer``, ``occasion``, ``threshold`` and
+   write-back word. A symbol whose first beat carries another index than the
+   next one, or another occasion, sends the lane to an abort state instead.
+   It takes no more beats, waits 64 cycles for its datapath and loop to
+   settle, and pulses ``ingest_abort``. ``aborted`` then stays high and
+   ``track_word`` holds the word of the tracking beat, so the engine control
+   returns that word as the write-back, with no IFFT, search or report. ``track_word``, ``peer``, ``occasion``, ``threshold`` and
    ``profile_select`` stay valid from then until ``lane_clear``, which the
    engine control gives after the lane's last return beat and which makes the
    lane idle. The lane drives its buffer port only while running.

@@ -669,6 +669,9 @@ module top_tb;
     read_context(1'b1, 6'd7, word, response);
     check(response == SLVERR, "double error read gets SLVERR");
     check(word[31:0] == (track_word(6'd7)[31:0] ^ 32'd3), "stored low bits returned");
+    read_expect(ECC_DOUBLE_COUNT, 32'd1, "one double error for both halves, read once");
+    axi_read(TRACK_WINDOW + 16'd60, data, response);
+    check((response == SLVERR) && (data[24:0] == track_word(6'd7)[56:32]), "lone high half of a double error");
     read_expect(ECC_DOUBLE_COUNT, 32'd2, "two double errors, one per read");
     read_expect(ECC_LAST, 32'h0000_0307, "ECC_LAST double in ctx_track peer 7");
     read_reg(IRQ_STATUS, data);
@@ -1223,6 +1226,288 @@ module top_tb;
     end
   endtask
 
+  // A ctx_cfg write must take effect for every occasion that starts after
+  // its response, and never for one that has started.
+  task automatic test_cfgwrite();
+    logic [1:0] response;
+    logic [31:0] data;
+    int outcome [3];
+    logic [1:0] first_response;
+    $display("cfgwrite: a loaded peer given a new configuration");
+    configure_peers(8, -1);
+    write_ok(CTRL, 32'd1);
+    write_ok(NEXT_OCCASION, 32'd100);
+    wait_loaded(8'hFF);
+    write_context(1'b0, 6'd5, cfg_word(1'b1, 4'd0, 12'd0, 2'd1, 12'd555, 8'd99, 1'b0), response);
+    check(response == OKAY, "write to a loaded peer's ctx_cfg accepted");
+    write_context(1'b0, 6'd6, cfg_word(1'b0, 4'd0, 12'd0, 2'd2, 12'd106, 8'd22, 1'b0), response);
+    check(response == OKAY, "disabling a loaded peer accepted");
+    wait_loaded(8'h7F);
+    send_occasion(12'd100);
+    wait_reports(7, 20000);
+    expect_processed(6'd5, 12'd100, 8'd99);
+    check(find_report(6'd6, 12'd100) < 0, "disabled peer not reported");
+    for (int peer = 0; peer < 8; peer++) begin
+      if ((peer != 5) && (peer != 6)) begin
+        expect_processed(6'(peer), 12'd100, 8'(16 + peer));
+      end
+    end
+
+    $display("cfgwrite: a running peer refuses a new configuration");
+    return_delay = 3000;
+    wait_loaded(8'h7F);
+    reports.delete();
+    fork
+      send_occasion(12'd101);
+      begin
+        wait_cycles(400);
+        write_context(1'b0, 6'd5, cfg_word(1'b1, 4'd0, 12'd0, 2'd1, 12'd556, 8'd77, 1'b0), response);
+        check(response == SLVERR, "write to a running peer's ctx_cfg refused");
+      end
+    join
+    context_expect(1'b0, 6'd5, cfg_word(1'b1, 4'd0, 12'd0, 2'd1, 12'd555, 8'd99, 1'b0), "refused write left ctx_cfg");
+    wait_reports(7, 20000);
+    expect_processed(6'd5, 12'd101, 8'd99);
+    do begin
+      read_reg(STATUS, data);
+    end while (data[23:16] != 8'h00);
+    write_context(1'b0, 6'd5, cfg_word(1'b1, 4'd0, 12'd0, 2'd1, 12'd556, 8'd77, 1'b0), response);
+    check(response == OKAY, "write after the write-back accepted");
+    wait_loaded(8'h7F);
+    reports.delete();
+    send_occasion(12'd102);
+    wait_reports(7, 20000);
+    expect_processed(6'd5, 12'd102, 8'd77);
+    return_delay = 200;
+
+    $display("cfgwrite: writes that meet the start of an occasion");
+    outcome = '{0, 0, 0};
+    for (int delay = -20; delay < 120; delay += 4) begin
+      logic [7:0] threshold_old;
+      logic [7:0] threshold_new;
+      logic [11:0] occasion;
+      int index;
+      threshold_old = 8'(100 + delay - 4);
+      threshold_new = 8'(100 + delay);
+      occasion = 12'(150 + delay);
+      if (delay == -20) begin
+        write_context(1'b0, 6'd5, cfg_word(1'b1, 4'd0, 12'd0, 2'd1, 12'd556, threshold_old, 1'b0), response);
+      end
+      wait_cycles(600);
+      read_reg(NEXT_OCCASION, data);
+      write_ok(NEXT_OCCASION, 32'(occasion));
+      wait_loaded(8'h7F);
+      reports.delete();
+      fork
+        begin
+          wait_cycles(delay);
+          send_occasion(occasion);
+        end
+        begin
+          wait_cycles(-delay);
+          write_context(1'b0, 6'd5, cfg_word(1'b1, 4'd0, 12'd0, 2'd1, 12'd556, threshold_new, 1'b0), response);
+        end
+      join
+      wait_reports(7, 20000);
+      index = find_report(6'd5, occasion);
+      check(index >= 0, $sformatf("peer 5 reported once at delay %0d", delay));
+      first_response = response;
+      if (response == OKAY) begin
+        check((index >= 0) && ((reports[index] == report_of(6'd5, occasion, threshold_new))
+                               || (reports[index] == {STATUS_DROPPED, 44'd0, occasion, 6'd5})),
+              $sformatf("accepted write at delay %0d: report of the new word or a drop", delay));
+      end else begin
+        check((index >= 0) && (reports[index] == report_of(6'd5, occasion, threshold_old)),
+              $sformatf("refused write at delay %0d: report of the old word", delay));
+        write_context(1'b0, 6'd5, cfg_word(1'b1, 4'd0, 12'd0, 2'd1, 12'd556, threshold_new, 1'b0), response);
+        while (response != OKAY) begin
+          wait_cycles(100);
+          write_context(1'b0, 6'd5, cfg_word(1'b1, 4'd0, 12'd0, 2'd1, 12'd556, threshold_new, 1'b0), response);
+        end
+      end
+      if (verbose) $display("  delay %0d: response %0d report %h", delay, first_response, reports[index]);
+      if (first_response != OKAY) outcome[2]++;
+      else if ((index >= 0) && (reports[index][63:62] == STATUS_DROPPED)) outcome[1]++;
+      else outcome[0]++;
+    end
+    $display("cfgwrite: %0d writes applied, %0d applied with the peer dropped, %0d refused", outcome[0], outcome[1],
+             outcome[2]);
+    check((outcome[0] > 0) && (outcome[1] > 0) && (outcome[2] > 0), "the sweep met every outcome");
+  endtask
+
+  // Writes during the clear after a core reset get SLVERR and leave no trace;
+  // every write that gets OKAY, however early, survives the clear.
+  task automatic test_clear();
+    logic [1:0] response;
+    logic [1:0] high_response;
+    logic [31:0] data;
+    logic [56:0] word [64];
+    bit stored [64];
+    int refused;
+    int accepted;
+    $display("clear: context writes from the first cycle after a core reset");
+    for (int round = 0; round < 4; round++) begin
+      rst_n = 1'b0;
+      wait_cycles(6 + round);
+      rst_n = 1'b1;
+      refused = 0;
+      accepted = 0;
+      for (int peer = 63; peer >= 0; peer--) begin
+        word[peer] = cfg_word(1'b0, 4'(peer), 12'(peer * 37 + round), 2'(peer), 12'(peer + 64 * round), 8'(peer), 1'b1);
+        stored[peer] = 1'b0;
+        axi_write(CFG_WINDOW + 16'(8 * peer), word[peer][31:0], 4'hF, response);
+        if (response == OKAY) begin
+          axi_write(CFG_WINDOW + 16'(8 * peer + 4), {7'd0, word[peer][56:32]}, 4'hF, high_response);
+          stored[peer] = (high_response == OKAY);
+        end
+        if (stored[peer]) accepted++;
+        else refused++;
+        if (dut.ready !== 1'b1) begin
+          check(!stored[peer], $sformatf("write to peer %0d accepted before the clear ended", peer));
+        end
+      end
+      $display("clear: round %0d, %0d writes refused during the clear, %0d accepted", round, refused, accepted);
+      check((refused > 0) && (accepted > 0), "writes met both the clear and its end");
+      wait_cycles(300);
+      for (int peer = 0; peer < 64; peer++) begin
+        context_expect(1'b0, 6'(peer), stored[peer] ? word[peer] : 57'd0, $sformatf("round %0d", round));
+      end
+      read_reg(STATUS, data);
+      check(data[0] == 1'b1, "STATUS.ready after the clear");
+    end
+    send_symbol(12'd5, 3'd0, BEATS_PER_SYMBOL, BEATS_PER_SYMBOL - 1);
+  endtask
+
+  // A 64-bit word read as two halves must come from one version of it.
+  task automatic test_halves();
+    logic [1:0] response;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] old_report;
+    logic [56:0] old_track;
+    $display("halves: report table and ctx_track read across a new occasion");
+    return_delay = 600;
+    configure_peers(8, -1);
+    write_ok(CTRL, 32'd1);
+    write_ok(NEXT_OCCASION, 32'd100);
+    wait_loaded(8'hFF);
+    send_occasion(12'd100);
+    wait_reports(8, 20000);
+    old_report = reports[find_report(6'd0, 12'd100)];
+    wait_loaded(8'hFF);
+    wait_cycles(400);
+    old_track = writeback_of(track_word(6'd1), 12'd100);
+    send_occasion(12'd101);
+    axi_read(TABLE_WINDOW, low, response);
+    check((response == OKAY) && (low == old_report[31:0]), "report low half before the new report");
+    axi_read(TRACK_WINDOW + 16'd8, low, response);
+    check((response == OKAY) && (low == old_track[31:0]), "ctx_track low half before the write-back");
+    while (find_report(6'd1, 12'd101) < 0) @(negedge clk);
+    wait_cycles(100);
+    axi_read(TRACK_WINDOW + 16'd12, high, response);
+    check((response == OKAY) && (high == {7'd0, old_track[56:32]}),
+          $sformatf("ctx_track high half %h after a write-back, expected the old %h", high, old_track[56:32]));
+    axi_read(TABLE_WINDOW, low, response);
+    axi_read(TABLE_WINDOW + 16'd4, high, response);
+    check((response == OKAY) && ({high, low} == reports[find_report(6'd0, 12'd101)]), "new report read whole");
+
+    $display("halves: a high half read alone, or after another word's low half, is fresh");
+    axi_read(TRACK_WINDOW + 16'd12, high, response);
+    check(high == {7'd0, writeback_of(old_track, 12'd101)[56:32]}, "lone high half read afresh");
+    axi_read(TABLE_WINDOW + 16'd16, low, response);
+    axi_read(TABLE_WINDOW + 16'd4, high, response);
+    check(high == reports[find_report(6'd0, 12'd101)][63:32], "high half of another word read afresh");
+
+    $display("halves: report table low half read before a new report, high half after it");
+    wait_loaded(8'hFF);
+    old_report = reports[find_report(6'd0, 12'd101)];
+    send_occasion(12'd102);
+    axi_read(TABLE_WINDOW, low, response);
+    while (find_report(6'd0, 12'd102) < 0) @(negedge clk);
+    wait_cycles(20);
+    axi_read(TABLE_WINDOW + 16'd4, high, response);
+    check({high, low} == old_report,
+          $sformatf("report table read %h across a new report, expected the old %h", {high, low}, old_report));
+    return_delay = 200;
+  endtask
+
+  // The demodulator restarts after symbol 3 of occasion 10 with symbol 0 of
+  // occasion 11, the armed number. The running lanes must give up occasion 10
+  // and keep their tracking words, and occasion 12 must run as usual.
+  task automatic test_abort();
+    int count;
+    $display("abort: stream restarts after symbol 3 with the next occasion");
+    configure_peers(8, -1);
+    write_ok(CTRL, 32'd1);
+    write_ok(NEXT_OCCASION, 32'd10);
+    wait_loaded(8'hFF);
+    for (int index = 0; index < 4; index++) begin
+      send_symbol(12'd10, 3'(index), BEATS_PER_SYMBOL, BEATS_PER_SYMBOL - 1);
+    end
+    send_occasion(12'd11);
+    wait_reports(8, 20000);
+    wait_cycles(2000);
+    count = 0;
+    for (int peer = 0; peer < 8; peer++) begin
+      expect_early(6'(peer), 12'd11, STATUS_DROPPED);
+      count += (find_report(6'(peer), 12'd10) >= 0);
+      context_expect(1'b1, 6'(peer), track_word(6'(peer)), "tracking word kept over the cut occasion");
+    end
+    check(count == 0, $sformatf("%0d reports of the cut occasion", count));
+    check(reports.size() == 8, $sformatf("%0d reports, expected the 8 drops of occasion 11", reports.size()));
+    read_expect(FORMAT_COUNT, 32'd1, "one format error");
+    read_expect(REPORT_COUNT, 32'd8, "REPORT_COUNT");
+
+    $display("abort: the next occasion runs on the kept words");
+    wait_loaded(8'hFF);
+    for (int peer = 0; peer < 8; peer++) begin
+      check(loaded_track[peer] == track_word(6'(peer)), $sformatf("peer %0d loaded its own word", peer));
+    end
+    reports.delete();
+    send_occasion(12'd12);
+    wait_reports(8, 20000);
+    for (int peer = 0; peer < 8; peer++) begin
+      expect_processed(6'(peer), 12'd12, 8'(16 + peer));
+    end
+    wait_cycles(600);
+    for (int peer = 0; peer < 8; peer++) begin
+      context_expect(1'b1, 6'(peer), writeback_of(track_word(6'(peer)), 12'd12), "write-back of occasion 12");
+    end
+  endtask
+
+  // Peers 0 to 7 are loaded for occasion 10, then NEXT_OCCASION is rewritten
+  // to 20, for which only peer 0 is due. The other seven lanes must drop
+  // their loads, so occasion 20 starts one lane and reports one peer.
+  task automatic test_rewrite();
+    logic [1:0] response;
+    logic [31:0] data;
+    $display("rewrite: NEXT_OCCASION moved to an occasion with one due peer");
+    configure_peers(8, -1);
+    for (int peer = 1; peer < 8; peer++) begin
+      write_context(1'b0, 6'(peer), cfg_word(1'b1, 4'd4, 12'd10, 2'(peer), 12'(100 + peer), 8'(16 + peer), 1'b0),
+                    response);
+    end
+    write_ok(CTRL, 32'd1);
+    for (int round = 0; round < 6; round++) begin
+      int starts;
+      write_ok(NEXT_OCCASION, 32'(10 + 16 * round));
+      wait_loaded(8'hFF);
+      write_ok(NEXT_OCCASION, 32'(20 + 16 * round));
+      wait_loaded(8'h01);
+      starts = start_count;
+      reports.delete();
+      wait_cycles(2 * round);
+      send_occasion(12'(20 + 16 * round));
+      wait_reports(1, 20000);
+      wait_cycles(2000);
+      check(start_count == starts + 1, $sformatf("round %0d: %0d lanes started, expected 1", round, start_count - starts));
+      check(reports.size() == 1, $sformatf("round %0d: %0d reports, expected 1", round, reports.size()));
+      expect_processed(6'd0, 12'(20 + 16 * round), 8'd16);
+      read_reg(STATUS, data);
+      check(data[23:16] == 8'h00, "no lane left busy");
+    end
+  endtask
+
   task automatic test_format();
     $display("format: wrong lengths and indices");
     write_ok(IRQ_ENABLE, 32'h04);
@@ -1255,6 +1540,11 @@ module top_tb;
       "lead": test_lead();
       "order": test_order();
       "finish": test_finish();
+      "cfgwrite": test_cfgwrite();
+      "clear": test_clear();
+      "halves": test_halves();
+      "abort": test_abort();
+      "rewrite": test_rewrite();
       default: check(1'b0, {"unknown test ", name});
     endcase
     for (int engine = 0; engine < ENGINES; engine++) begin
