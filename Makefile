@@ -49,6 +49,8 @@ SDC_prs_engine := constraints/prs_engine/func.sdc
 SDC_pilica_prs := constraints/pilica_prs/func.sdc
 # The engine's views serve the top in every mode, so they hold both clocks
 VIEW_SDC_prs_engine := constraints/prs_engine/views.sdc
+VIEW_SDC_pilica_prs := constraints/pilica_prs/views.sdc
+MODES := func shift capture
 VIEW_CORNERS := ss tt ff
 MACROS_prs_engine := fakeram_256x128
 MACROS_pilica_prs := fakeregfile_64x64 fakeram_256x64
@@ -77,11 +79,11 @@ OPENROAD ?= openroad
 
 .PHONY: ci FORCE all clean ci-flow \
         synth-engine floorplan-engine place-engine views-engine equivalence-engine picture-engine \
-        cts-engine cts-top route-engine route-top gds-engine gds-top \
+        cts-engine cts-top route-engine route-top gds-engine gds-top handoff signoff \
         synth-top floorplan-top place-top equivalence-top picture-top \
         scan-sim-engine scan-sim-top targets-engine targets-top xcheck
 
-all: place-engine views-engine equivalence-engine picture-engine place-top equivalence-top picture-top
+all: handoff equivalence-engine equivalence-top picture-engine picture-top
 
 # Engine through placement and its equivalence check, then its views and the
 # top's synthesis, which the top's early sign-off reads
@@ -212,7 +214,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.key
 
 # Timing views and parasitics of the routed engine for the top, one session a corner, and its abstract
 view_env = $(call layout_env,$(1)) VIEW_SDC=$(VIEW_SDC_$(1)) VIEW_CORNER=$(2) \
-           LIB_FILES='$(call corner_libs,$(call level_libs,$(1)),$(shell echo $(2) | tr a-z A-Z))'
+           LIB_FILES='$(subst _ss.lib,_$(2).lib,$(call corner_libs,$(call level_libs,$(1)),$(shell echo $(2) | tr a-z A-Z)))'
 $(BUILD)/%/views.key: $(BUILD)/%/final.def FORCE
 	$(stamp) $(BUILD)/$*/final.def flow/views.tcl flow/common.tcl $(VIEW_SDC_$*) \
 	  --word "$(TOOL_VERSIONS)" --word "$(VIEW_CORNERS)" --word "$(call level_libs,$*)"
@@ -220,6 +222,38 @@ $(BUILD)/%.lef $(BUILD)/%_ss.lib $(BUILD)/%_tt.lib $(BUILD)/%_ff.lib: $(BUILD)/$
 	@echo "views of $(*D)"
 	@$(foreach corner,$(VIEW_CORNERS),$(call logged,$(*D),$(call view_env,$(*D),$(corner)) \
 	  $(LAYOUT) flow/views.tcl,3_4_views_$(corner)) && grep -h "^view of" $(BUILD)/$(*D)/logs/3_4_views_$(corner).log &&) true
+
+# Files that the stages above write beside their main result
+$(BUILD)/%/final.v: $(BUILD)/%/final.def ;
+$(BUILD)/%/scan_chains.json: $(BUILD)/%/3_place.def ;
+$(foreach c,$(VIEW_CORNERS),$(BUILD)/%/final_$(c).spef): $(BUILD)/$$*/$$*.lef ;
+
+# Constraints of each mode on the routed layout, for hand-off
+$(BUILD)/%/modes.key: $(BUILD)/%/final.def FORCE
+	$(stamp) $(BUILD)/$*/final.def flow/mode_sdc.tcl flow/common.tcl $(foreach m,$(MODES),constraints/$*/$(m).sdc) \
+	  $(call level_libs,$*) --word "$(TOOL_VERSIONS)"
+$(foreach m,$(MODES),$(BUILD)/%/final_$(m).sdc): $(BUILD)/%/modes.key
+	@echo "constraints of $* by mode"
+	@$(foreach m,$(MODES),$(call logged,$*,$(call layout_env,$*) MODE=$(m) MODE_SDC=constraints/$*/$(m).sdc \
+	  $(LAYOUT) flow/mode_sdc.tcl,6_sdc_$(m)) &&) true
+
+# Scan chain definitions of both levels with their phases
+$(BUILD)/handoff/scan_chains.txt: $(BUILD)/$(TOP)/scan_chains.json $(BUILD)/$(ENGINE)/scan_chains.json flow/chains.py
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/chains.py --top $(BUILD)/$(TOP)/scan_chains.json --engine $(BUILD)/$(ENGINE)/scan_chains.json --out $@
+
+# Hand-off views: GDS, abstract, timing views and parasitics by corner, netlist, constraints by mode
+handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/final.v \
+                $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib $(BUILD)/$(1)/final_$(c).spef) \
+                $(foreach m,$(MODES),$(BUILD)/$(1)/final_$(m).sdc)
+handoff: $(foreach l,$(LEVELS),$(call handoff_files,$(l))) $(BUILD)/handoff/scan_chains.txt
+	@$(foreach l,$(LEVELS),mkdir -p $(BUILD)/handoff/$(l) && \
+	  cp $(BUILD)/$(l)/final.gds $(BUILD)/handoff/$(l)/$(l).gds && \
+	  cp $(BUILD)/$(l)/final.v $(BUILD)/handoff/$(l)/$(l).v && \
+	  cp $(BUILD)/$(l)/$(l).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(l)/$(l)_$(c).lib) $(BUILD)/handoff/$(l)/ && \
+	  $(foreach c,$(VIEW_CORNERS),cp $(BUILD)/$(l)/final_$(c).spef $(BUILD)/handoff/$(l)/$(l)_$(c).spef &&) \
+	  $(foreach m,$(MODES),cp $(BUILD)/$(l)/final_$(m).sdc $(BUILD)/handoff/$(l)/$(l)_$(m).sdc &&) true &&) true
+	@ls $(BUILD)/handoff/*
 
 # Equivalence of the placed netlist with the RTL
 $(BUILD)/%/4_equivalence.key: $(BUILD)/%/3_place.def FORCE
@@ -239,6 +273,23 @@ $(BUILD)/%/3_place.png: $(BUILD)/%/picture.key
 # The top synthesizes against the placed engine's view and places its abstract
 $(BUILD)/$(TOP)/1_synth.key: $(BUILD)/$(ENGINE)/$(ENGINE)_ss.lib
 $(BUILD)/$(TOP)/2_floorplan.key: $(BUILD)/$(ENGINE)/$(ENGINE).lef
+
+# Sign-off of both levels, engine first since the top's check of levels reads
+# its run, then the checks that sign-off does not make; every step runs, and
+# any failure fails the target
+SIGNOFF_FLAGS ?=
+signoff: handoff
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "sign-off of $$level"; \
+	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level \
+	    > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
+	  tail -1 $(BUILD)/signoff/$$level.log; \
+	done; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+include scripts/checks.mk
 
 .SECONDARY:
 

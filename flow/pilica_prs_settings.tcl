@@ -29,8 +29,10 @@ set plan_memory_lead 45
 set plan_memory_candidates 16
 
 # Share of each lower layer's tracks that global routing leaves to the
-# detailed router, which needs them for pin access and via landings
-set plan_route_adjustments {M2 0.5 M3 0.3 M4 0.2}
+# detailed router, which needs them for pin access and via landings. The
+# strips carry every bus between the engines and the west zone on M2, M4 and
+# M6 alone, so the top keeps back less than the engine does.
+set plan_route_adjustments {M2 0.3 M3 0.2 M4 0.1}
 
 # Fill, decoupling cells first and the narrowest filler last, in both
 # threshold flavors so that each gap matches the implant of its neighbours

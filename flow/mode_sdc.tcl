@@ -1,0 +1,19 @@
+# Constraints of one mode on the routed layout, written out for hand-off
+
+source [file join [file dirname [info script]] common.tcl]
+set mode $::env(MODE)
+
+# Read the routed layout and its wires, then the mode's constraints
+# The port budgets then resolve against the built tree's mean arrival, so the
+# file written holds plain delays with their reference pins.
+set ::clock_tree_built 1
+read_def $build/final.def
+connect_supplies
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+
+# Write the mode's constraints
+write_sdc -no_timestamp $build/final_$mode.sdc
+puts "constraints of $level in mode $mode in $build/final_$mode.sdc"
