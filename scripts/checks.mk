@@ -4,7 +4,7 @@ CHECK_THREADS ?= 4
 CHECKS_OUT := $(BUILD)/checks
 final_files = $(foreach level,$(2),$(foreach stem,$(1),$(BUILD)/$(level)/$(stem)))
 
-.PHONY: checks flat-timing flat-timing-placed ir-drop ir-drop-engine ir-drop-top \
+.PHONY: checks flat-timing flat-timing-signoff flat-timing-placed ir-drop ir-drop-engine ir-drop-top \
         scan-sim-final-engine scan-sim-final-top targets-final-engine targets-final-top xcheck-final \
         check-cases
 
@@ -15,6 +15,15 @@ checks: flat-timing ir-drop scan-sim-final-engine scan-sim-final-top targets-fin
 FLAT_INPUTS := scripts/flat_timing.py scripts/flat_timing.tcl $(wildcard constraints/$(TOP)/*.sdc) $(SLOW_LIBS)
 flat-timing: $(FLAT_INPUTS) $(call final_files,final.v final_ss.spef final_ff.spef,$(ENGINE) $(TOP))
 	$(PYTHON) scripts/flat_timing.py --threads $(CHECK_THREADS) --libs $(SLOW_LIBS) --out $(CHECKS_OUT)/flat_timing
+# Sign-off writes these, so they get a rule of their own that only asks for them, ahead of the
+# layout's pattern rules
+SIGNOFF_LAYOUTS := $(foreach level,$(ENGINE) $(TOP),$(BUILD)/signoff/$(level)/layout/final.v \
+                     $(BUILD)/signoff/$(level)/parasitics/SS.spef $(BUILD)/signoff/$(level)/parasitics/FF.spef)
+$(SIGNOFF_LAYOUTS):
+	@test -e $@ || { echo "$@ is missing: run sign-off of its level first"; exit 1; }
+flat-timing-signoff: $(FLAT_INPUTS) $(SIGNOFF_LAYOUTS)
+	$(PYTHON) scripts/flat_timing.py --stage signoff --signoff $(BUILD)/signoff --threads $(CHECK_THREADS) \
+	  --libs $(SLOW_LIBS) --out $(CHECKS_OUT)/flat_timing_signoff
 flat-timing-placed: $(FLAT_INPUTS) $(call final_files,3_place.v,$(ENGINE) $(TOP))
 	$(PYTHON) scripts/flat_timing.py --stage placed --threads $(CHECK_THREADS) --libs $(SLOW_LIBS) \
 	  --out $(CHECKS_OUT)/flat_timing_placed

@@ -169,13 +169,15 @@ def engine_alone(path, layout):
 def main():
     parser = argparse.ArgumentParser(description="Time the top flat with its engines in every mode, one sta session "
                                                  "a mode and corner.")
-    parser.add_argument("--stage", choices=("final", "placed"), default="final",
-                        help="final: final.v with final_ss/ff.spef and propagated clocks; placed: 3_place.v with no "
-                             "parasitics and ideal clocks")
+    parser.add_argument("--stage", choices=("final", "signoff", "placed"), default="final",
+                        help="final: final.v with final_ss/ff.spef and propagated clocks; signoff: the same from each "
+                             "level's sign-off folder (layout/final.v, parasitics/SS.spef and FF.spef); placed: "
+                             "3_place.v with no parasitics and ideal clocks")
+    parser.add_argument("--signoff", default="build/signoff", help="the sign-off folders, for --stage signoff")
     parser.add_argument("--top-netlist")
     parser.add_argument("--engine-netlist")
-    parser.add_argument("--top-spef", help="the top's SPEF, {kit} standing for ss or ff (default "
-                                           "build/pilica_prs/final_{kit}.spef)")
+    parser.add_argument("--top-spef", help="the top's SPEF, {kit} standing for ss or ff and {KIT} for SS or FF "
+                                           "(default build/pilica_prs/final_{kit}.spef)")
     parser.add_argument("--engine-spef", help="the engine's SPEF, read into every copy (default "
                                               "build/prs_engine/final_{kit}.spef)")
     parser.add_argument("--parasitics", choices=("spef", "none"))
@@ -194,19 +196,22 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a session")
     args = parser.parse_args()
 
-    stem = "final" if args.stage == "final" else "3_place"
-    args.parasitics = args.parasitics or ("spef" if args.stage == "final" else "none")
-    args.clocks = args.clocks or ("propagated" if args.stage == "final" else "ideal")
+    netlists = {"final": "build/{level}/final.v", "signoff": f"{args.signoff}/{{level}}/layout/final.v",
+                "placed": "build/{level}/3_place.v"}[args.stage]
+    parasitics = {"final": "build/{level}/final_{kit}.spef", "signoff": f"{args.signoff}/{{level}}/parasitics/{{KIT}}.spef",
+                  "placed": None}[args.stage]
+    args.parasitics = args.parasitics or ("none" if args.stage == "placed" else "spef")
+    args.clocks = args.clocks or ("ideal" if args.stage == "placed" else "propagated")
     inputs = {
-        "top_netlist": path_in_root(args.top_netlist or f"build/{TOP}/{stem}.v"),
-        "engine_netlist": path_in_root(args.engine_netlist or f"build/{ENGINE}/{stem}.v"),
+        "top_netlist": path_in_root(args.top_netlist or netlists.format(level=TOP)),
+        "engine_netlist": path_in_root(args.engine_netlist or netlists.format(level=ENGINE)),
     }
     if args.parasitics == "spef":
         for corner in args.corners:
-            kit = CORNERS[corner].lower()
-            inputs[f"top_spef_{corner}"] = path_in_root((args.top_spef or f"build/{TOP}/final_{{kit}}.spef").format(kit=kit))
-            inputs[f"engine_spef_{corner}"] = path_in_root(
-                (args.engine_spef or f"build/{ENGINE}/final_{{kit}}.spef").format(kit=kit))
+            kit = CORNERS[corner]
+            for key, level, given in (("top", TOP, args.top_spef), ("engine", ENGINE, args.engine_spef)):
+                pattern = given or parasitics or f"build/{{level}}/final_{{kit}}.spef"
+                inputs[f"{key}_spef_{corner}"] = path_in_root(pattern.format(level=level, kit=kit.lower(), KIT=kit))
     for mode in args.modes:
         inputs[f"sdc_{mode}"] = path_in_root(args.sdc.format(mode=mode))
     inputs.update({f"library {os.path.basename(path)}": path for path in corner_libraries(args.libs, "SS")})
@@ -267,10 +272,12 @@ def main():
             print(f"      {check}/{session.name} by endpoint: {', '.join(parts)} ps")
 
     # Set the engines' hold flat beside their hold alone
-    engine_layout = os.path.join(os.path.dirname(inputs["engine_netlist"]), "final.def")
+    engine_layout = path_in_root(f"build/{ENGINE}/final.def")
     alone, source = engine_alone(path_in_root(args.engine_report), engine_layout)
-    if args.stage != "final":
+    if args.stage == "placed":
         alone, source = None, "sign-off judges the final layout only"
+    elif args.engine_netlist:
+        alone, source = None, "the engine's netlist was given by hand"
     for session in sessions:
         engine_holds = [session.figures.get(("hold", group)) for group in args.engines]
         engine_holds = [entry for entry in engine_holds if entry]

@@ -48,12 +48,39 @@ if {[setting FLAT_PARASITICS spef] eq "spef"} {
     step "reading [setting FLAT_ENGINE_SPEF] into $engine"
     read_spef -path $engine [setting FLAT_ENGINE_SPEF]
   }
-  with_output_to_variable annotation { report_parasitic_annotation }
+
+  # Count the drivers without parasitics whose nets have loads; ports and outputs that
+  # drive nothing have no wire to annotate
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set kind ""
+  set counts [dict create unannotated 0 partially_unannotated 0]
+  set unloaded 0
   foreach line [split $annotation "\n"] {
-    if {[regexp {Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
-      puts "FLAT annotation $mode $corner [string map {" " _} $kind] $count"
+    if {[regexp {Found \d+ (unannotated|partially unannotated) drivers} $line -> found]} {
+      set kind [string map {" " _} $found]
+    } elseif {$kind ne "" && [regexp {^ (\S+)$} $line -> name]} {
+      set driver [get_pins -quiet $name]
+      if {$driver ne ""} {
+        set net [get_nets -quiet -of_objects $driver]
+      } else {
+        set net [get_nets -quiet $name]
+      }
+      set loads 0
+      if {$net ne ""} {
+        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+      }
+      if {$loads > 0} {
+        dict incr counts $kind
+      } else {
+        incr unloaded
+      }
     }
   }
+  dict for {kind count} $counts {
+    puts "FLAT annotation $mode $corner $kind $count"
+  }
+  step "$unloaded drivers without parasitics have no load"
 } else {
   step "no parasitics: wires count only their pins' capacitance"
 }
