@@ -79,7 +79,7 @@ OPENROAD ?= openroad
 
 .PHONY: ci FORCE all clean ci-flow \
         synth-engine floorplan-engine place-engine views-engine equivalence-engine picture-engine \
-        cts-engine cts-top route-engine route-top gds-engine gds-top handoff signoff \
+        cts-engine cts-top route-engine route-top eco-engine eco-top gds-engine gds-top handoff signoff \
         synth-top floorplan-top place-top equivalence-top picture-top \
         scan-sim-engine scan-sim-top targets-engine targets-top xcheck
 
@@ -97,8 +97,10 @@ equivalence-engine: $(BUILD)/$(ENGINE)/4_equivalence.ok
 picture-engine: $(BUILD)/$(ENGINE)/3_place.png
 cts-engine: $(BUILD)/$(ENGINE)/4_cts.def
 cts-top: $(BUILD)/$(TOP)/4_cts.def
-route-engine: $(BUILD)/$(ENGINE)/final.def
-route-top: $(BUILD)/$(TOP)/final.def
+route-engine: $(BUILD)/$(ENGINE)/5_route.def
+route-top: $(BUILD)/$(TOP)/5_route.def
+eco-engine: $(BUILD)/$(ENGINE)/final.def
+eco-top: $(BUILD)/$(TOP)/final.def
 gds-engine: $(BUILD)/$(ENGINE)/final.gds
 gds-top: $(BUILD)/$(TOP)/final.gds
 synth-top: $(BUILD)/$(TOP)/1_synth.v
@@ -194,11 +196,23 @@ $(BUILD)/%/5_route.key: $(BUILD)/%/4_cts.def FORCE
 	  flow/$*_settings.tcl $(SDC_$*) $(call level_libs,$*) $(call fast_libs,$*) \
 	  $(wildcard $(FLOW_HOOKS)/route*.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" \
 	  --word "$(LAYOUT_DONT_USE)"
-$(BUILD)/%/final.def: $(BUILD)/%/5_route.key
+$(BUILD)/%/5_route.def: $(BUILD)/%/5_route.key
 	@echo "routing of $*"
 	@$(call logged,$*,$(call layout_env,$*) FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/route.tcl,5_route)
 	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/5_route.log
 	@grep -h "^routed" $(BUILD)/$*/logs/5_route.log
+
+# Closing ECO: repair on extracted wires of the routed layout, then fill again
+$(BUILD)/%/6_eco.key: $(BUILD)/%/5_route.def FORCE
+	$(stamp) $(BUILD)/$*/5_route.def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco.tcl flow/common.tcl \
+	  flow/$*_settings.tcl $(SDC_$*) $(call level_libs,$*) $(call fast_libs,$*) \
+	  $(wildcard $(FLOW_HOOKS)/eco*.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" \
+	  --word "$(LAYOUT_DONT_USE)"
+$(BUILD)/%/final.def: $(BUILD)/%/6_eco.key
+	@echo "repair on routes of $*"
+	@$(call logged,$*,$(call layout_env,$*) FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/eco.tcl,6_eco)
+	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/6_eco.log
+	@grep -h "^eco\|^final" $(BUILD)/$*/logs/6_eco.log
 
 # GDS of a routed level, the blocks' layouts merged
 level_gds = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \

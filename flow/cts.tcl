@@ -198,29 +198,33 @@ foreach {later earlier port} $plan_tree_pairs {
 report_clock_skew -digits 1 > $reports/4_cts_skew.rpt
 report_clock_latency -digits 1 >> $reports/4_cts_skew.rpt
 
-# Repair setup, then hold at the fast corner, and note the hold cells
+# Repair setup
 repair_design
 repair_timing -setup
+
+# Repair hold at the fast corner here where the settings ask, and note the hold cells
 # The delay cells, barred with the other narrow cells elsewhere, serve hold
 # repair alone because each brings several times a buffer's delay in its area.
-unset_dont_use $plan_hold_cells
-set before [lmap inst [$block getInsts] {$inst getName}]
-repair_timing -hold -hold_margin $plan_hold_margin
-set_dont_use $plan_hold_cells
-set known [dict create]
-foreach name $before {
-  dict set known $name 1
-}
-set hold_cells [open $build/hold_buffers.txt w]
-set added 0
-foreach inst [$block getInsts] {
-  if {![dict exists $known [$inst getName]]} {
-    puts $hold_cells [$inst getName]
-    incr added
+close [open $build/hold_buffers.txt w]
+if {"cts" in $plan_hold_stages} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
   }
+  unset_dont_use $plan_hold_cells
+  repair_timing -hold -hold_margin $plan_hold_margin
+  set_dont_use $plan_hold_cells
+  set hold_cells [open $build/hold_buffers.txt w]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      puts $hold_cells [$inst getName]
+      incr added
+    }
+  }
+  close $hold_cells
+  puts "cts: hold repair added $added cells"
 }
-close $hold_cells
-puts "cts: hold repair added $added cells"
 detailed_placement
 check_placement -verbose
 connect_supplies

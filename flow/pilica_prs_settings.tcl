@@ -19,8 +19,15 @@ set plan_tree_pairs {core_clk cfg_clk cfg_clk}
 set plan_tree_gap 10
 set plan_tree_delay_cell BUFx4_ASAP7_75t_L
 
-# Hold margin in ps beyond the constraints' 8 ps
+# Stages that repair hold; the repair on routed wires always does. The top
+# leaves it to that repair alone: its trees are long, and each earlier estimate
+# of their wires moved hold by tens of ps, so every stage padded again.
+set plan_hold_stages {}
+
+# Delay cells that hold repair alone may use
 set plan_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Hold margin in ps beyond the constraints' 8 ps
 set plan_hold_margin 3
 
 # Clock the memories this far ahead of the registers' mean, in ps, chosen
@@ -42,3 +49,6 @@ foreach flavor {L SL} {
     lappend plan_fill_cells ${cell}_ASAP7_75t_$flavor
   }
 }
+
+# Setup slack in ps that the repair on routed wires aims to keep in hand
+set plan_eco_setup_margin 5

@@ -13,9 +13,14 @@ set plan_clock_diameter 30
 # Skew bound in ps, under the 30 ps that port registers may lie from the mean
 set plan_clock_skew 25
 
+# Stages that repair hold; the repair on routed wires always does
+set plan_hold_stages {cts route}
+
+# Delay cells that hold repair alone may use
+set plan_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # Hold margin in ps beyond the constraints' 8 ps, since flat timing at the top
 # reads hold inside an engine a few ps worse than the engine alone
-set plan_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set plan_hold_margin 6
 
 # Clock the bin buffers this far ahead of the registers' mean, in ps, chosen
@@ -38,3 +43,6 @@ foreach flavor {L SL} {
 
 # Trees to balance against each other: none, the engine has one clock at a time
 set plan_tree_pairs {}
+
+# Setup slack in ps that the repair on routed wires aims to keep in hand
+set plan_eco_setup_margin 5

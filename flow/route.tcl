@@ -29,22 +29,22 @@ estimate_parasitics -global_routing
 puts [format "route: after global route, setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" \
   [worst_slack -max] [worst_slack -min -corner fast]]
 
-# Repair on the global routes, noting the cells that hold repair adds
+# Repair on the global routes, and hold where the settings ask, noting its cells
 repair_design
 repair_timing -setup
-# The delay cells, barred with the other narrow cells elsewhere, serve hold
-# repair alone because each brings several times a buffer's delay in its area.
-unset_dont_use $plan_hold_cells
-set before [instance_names]
-repair_timing -hold -hold_margin $plan_hold_margin
-set_dont_use $plan_hold_cells
-set hold_cells [open $build/hold_buffers.txt a]
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    puts $hold_cells [$inst getName]
+if {"route" in $plan_hold_stages} {
+  set before [instance_names]
+  unset_dont_use $plan_hold_cells
+  repair_timing -hold -hold_margin $plan_hold_margin
+  set_dont_use $plan_hold_cells
+  set hold_cells [open $build/hold_buffers.txt a]
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      puts $hold_cells [$inst getName]
+    }
   }
+  close $hold_cells
 }
-close $hold_cells
 detailed_placement
 check_placement -verbose
 connect_supplies
@@ -68,10 +68,8 @@ connect_supplies
 check_placement -verbose
 check_supplies
 
-# Write the routed layout and its netlist before extraction
-write_stage final
-write_verilog -remove_cells [concat $plan_tap_master $plan_fill_cells] $build/final.v
-write_sdc $build/final.sdc
+# Write the routed layout before extraction
+write_stage 5_route
 run_hook route_reports
 
 # Time the routed layout on extracted parasitics
@@ -80,19 +78,5 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew 
   -digits 1 > $reports/5_route_timing.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -corner fast -digits 1 \
   >> $reports/5_route_timing.rpt
-report_clock_skew -digits 1 > $reports/5_route_skew.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_route_electrical.rpt
-
-# Summarize
-set area 0.0
-set count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {[$master isCore] && $name ne $plan_tap_master && $name ni $plan_fill_cells} {
-    incr count
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
-  }
-}
-puts [format "routed %s: %d cells, %.1f um2, setup WNS %.1f ps, TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
-  $level $count $area [worst_slack -max] [total_negative_slack -max] [worst_slack -min -corner fast]]
+puts [format "routed %s: setup WNS %.1f ps, TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
+  $level [worst_slack -max] [total_negative_slack -max] [worst_slack -min -corner fast]]

@@ -72,13 +72,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and are stitched by location during layout; the RTL ties the scan outputs low"
 
-# A context beat carries the configuration in bits 40 to 0 and the tracking word in bits 56 to 0,
-# of which the lane needs bits 39 to 0. The occasion a peer last completed, bits 51 to 40 of the
-# tracking word, stays with the top, and bits 61 to 57 carry nothing in any beat.
+# A context beat carries the configuration in bits 40 to 0 and the tracking word in bits 56 to 0.
+# The lane keeps bits 51 to 0 of the tracking word, to write it back unchanged when it abandons an
+# occasion; bits 56 to 52 are reserved, and bits 61 to 57 carry nothing in any beat.
 [[allow]]
 what = "unread_input"
-names = ["ctx_data[41]", "ctx_data[42]", "ctx_data[43]", "ctx_data[44]", "ctx_data[45]", "ctx_data[46]", "ctx_data[47]", "ctx_data[48]", "ctx_data[49]", "ctx_data[50]", "ctx_data[51]", "ctx_data[52]", "ctx_data[53]", "ctx_data[54]", "ctx_data[55]", "ctx_data[56]", "ctx_data[57]", "ctx_data[58]", "ctx_data[59]", "ctx_data[60]", "ctx_data[61]"]
-reason = "context beat bits 61 to 41 hold the top's own bookkeeping or nothing, and no lane needs them"
+names = ["ctx_data[52]", "ctx_data[53]", "ctx_data[54]", "ctx_data[55]", "ctx_data[56]", "ctx_data[57]", "ctx_data[58]", "ctx_data[59]", "ctx_data[60]", "ctx_data[61]"]
+reason = "context beat bits 61 to 52 are reserved or carry nothing, and no lane needs them"
 
 # reset
 [[crossing]]

@@ -1,0 +1,73 @@
+# Closing stage: timing repair on the routed layout, as an ECO
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Read the routed layout, with port budgets at the tree's mean arrival
+set ::clock_tree_built 1
+read_stage 5_route
+source $flow_dir/${level}_settings.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $build/reports
+
+# Take the fill out, so that repaired and added cells find room
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+# Repair setup and hold on extracted wires, routing each round again
+# The repair itself, which extracts, routes and judges each round, is the
+# tool's own command and comes from its hook.
+set eco_setup_margin $plan_eco_setup_margin
+set eco_hold_margin $plan_hold_margin
+unset_dont_use $plan_hold_cells
+run_hook eco
+set_dont_use $plan_hold_cells
+
+# Note the hold cells that the repair added
+set hold_cells [open $build/hold_buffers.txt a]
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [string match hold* [$inst getName]]} {
+    puts $hold_cells [$inst getName]
+    incr added
+  }
+}
+close $hold_cells
+puts "eco: repair added $added hold cells"
+
+# Fill the rows again and check the layout
+filler_placement $plan_fill_cells
+connect_supplies
+check_placement -verbose
+check_supplies
+
+# Write the final layout and its netlist before extraction
+write_stage final
+write_verilog -remove_cells [concat $plan_tap_master $plan_fill_cells] $build/final.v
+write_sdc $build/final.sdc
+
+# Time the final layout on extracted parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
+  -digits 1 > $reports/6_final_timing.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -corner fast -digits 1 \
+  >> $reports/6_final_timing.rpt
+report_clock_skew -digits 1 > $reports/6_final_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+
+# Summarize
+set area 0.0
+set count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isCore] && $name ne $plan_tap_master && $name ni $plan_fill_cells} {
+    incr count
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+}
+puts [format "final %s: %d cells, %.1f um2, setup WNS %.1f ps, TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
+  $level $count $area [worst_slack -max] [total_negative_slack -max] [worst_slack -min -corner fast]]
