@@ -304,6 +304,9 @@ def run_arming(stimuli):
     # peer 17 listens for a sequence that nobody sends
     assert all(transmitter(p).n_id != 4000 for p in range(18))
     cfg += [cfg_word(16, 0, 0), cfg_word(17, 0, 0, threshold=255, n_id=4000)]
+
+    # peer 63 listens to transmitter 5 but stays disabled until the last occasion
+    cfg += [0] * 45 + [cfg_word(5, 0, 0, enable=0)]
     track = [track_word(p, pull_in=p % 4 == 1) for p in range(18)]
 
     # peer 4 starts at the integrator's upper limit and keeps crossing it, in lane 0 at 322
@@ -323,6 +326,15 @@ def run_arming(stimuli):
     for p in range(8, 12):
         run.cfg_words[p] = pm.secded_encode(run.cfg_data[p] & ~1)
     run.occasion(323, 0)
+
+    # Peer 63 alone is due, in lane 0, and is played under several numbers. Its tracking
+    # word is written again before each, so the model must give the same report but for
+    # the occasion field.
+    for p in range(18):
+        run.cfg_words[p] = pm.secded_encode(run.cfg_data[p] & ~1)
+    run.cfg_words[63] = pm.secded_encode(run.cfg_data[63] | 1)
+    result = run.occasion(330, 0)
+    assert list(result.lanes.values()) == [63] and not result.early_reports
     return run
 
 

@@ -59,6 +59,13 @@ module pilica_prs_tb;
   localparam int POLL_LIMIT = 6000;
   localparam longint WATCHDOG_CYCLES = 200000;
 
+  // Cycles from a NEXT_OCCASION write to a symbol 0 accepted in the cycle of the configuration beat
+  // of peer 63, the last due peer of the scan. This is the latest lead that still drops the peer.
+  localparam int RACE_LEAD = 204;
+
+  // tracking word of a peer whose occasion is cut (last occasion 321, phase 0x4321)
+  localparam logic [56:0] ABORT_TRACK = {5'd0, 12'd321, 16'h4321, 24'h012345};
+
   // ports
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -232,7 +239,7 @@ module pilica_prs_tb;
     $display("[%0d] %s: %s", cycle, test_name, message);
   endfunction
 
-  // watchdog; the rearm run plays seventeen occasions and gets three times as long
+  // watchdog; the rearm run plays seventeen occasions and gets three times as long, the arming run twice
   longint watchdog_limit = WATCHDOG_CYCLES;
 
   always @(posedge bench_clk) begin
@@ -373,6 +380,24 @@ module pilica_prs_tb;
       sb_pending++;
     end
     if (lane > LANES) fail($sformatf("occasion %0d expects more processed peers than loaded lanes", occasion));
+  endtask
+
+  // Expect a due peer to be reported as dropped.
+  task automatic expect_dropped(input int peer, input logic [11:0] number);
+    int occasion;
+    int key;
+    occasion = int'(number);
+    key = occasion * PEERS + peer;
+    sb_expect[key] = {2'd2, 44'd0, number, 6'(peer)};
+    sb_lane[key] = -1;
+    if (!occ_pending.exists(occasion)) begin
+      occ_pending[occasion] = 0;
+      occ_early_pending[occasion] = 0;
+      occ_timed[occasion] = 1'b0;
+    end
+    occ_early_pending[occasion]++;
+    occ_pending[occasion]++;
+    sb_pending++;
   endtask
 
   function automatic void take_report(input logic [63:0] word);
@@ -861,6 +886,25 @@ module pilica_prs_tb;
     send_symbols(stimulus, occasion, gap, 0, SYMBOLS, -1, BEATS);
   endtask
 
+  // Drive one-beat symbols back to back, index 3 of occasion 400, each a format error.
+  task automatic send_short_beats(input int count);
+    int sent;
+    sent = 0;
+    @(negedge bench_clk);
+    s_re_tvalid = 1'b1;
+    s_re_tlast = 1'b1;
+    s_re_tdata = '0;
+    s_re_tuser = {stim_user[3][23:12], 12'd400};
+    while (sent < count) begin
+      @(posedge bench_clk);
+      if (s_re_tready === 1'b1) sent++;
+    end
+    @(negedge bench_clk);
+    s_re_tvalid = 1'b0;
+    s_re_tlast = 1'b0;
+    stream_last_beat = cycle;
+  endtask
+
   // one processed occasion: wait for its lanes, then stream it
   task automatic run_record(input int rec, input bit timed);
     wait_loaded(rec_lanes(rec), $sformatf("occasion %0d", rec_occasion(rec)));
@@ -1184,6 +1228,18 @@ module pilica_prs_tb;
   // test: re-arming by another number, by a rewrite and by a configuration reset (R1), dropped peers
   task automatic test_arming();
     logic [56:0] cfg;
+    logic [31:0] data;
+    logic [11:0] number;
+    logic [11:0] streamed;
+    logic [11:0] written;
+    logic [1:0] resp;
+    int mismatches;
+    int mismatches_after;
+    int first_written;
+    int first_processed;
+    int drops;
+    int formats;
+    bit dropped;
     program_peers();
     enable_block();
 
@@ -1253,6 +1309,142 @@ module pilica_prs_tb;
     expect_reg(FORMAT_COUNT_ADDR, 3, 32'hFFFF, "FORMAT_COUNT after a symbol of 300 beats");
     expect_reg(IRQ_STATUS_ADDR, 32'h04, 32'h04, "IRQ_STATUS.FORMAT");
     expect_counts(reports_seen, 4, 1, 3);
+
+    // Sweep a NEXT_OCCASION write across a symbol 0 of another number, one cycle a step. Either
+    // counts once, and the later one sets the number: the written one, or the streamed one plus one.
+    note("NEXT_OCCASION written around a symbol 0 of another number");
+    read_reg(NEXT_OCCASION_ADDR, data);
+    number = data[11:0];
+    first_written = 99;
+    for (int offset = -6; offset <= 6; offset++) begin
+      repeat (GAP + 20) @(negedge bench_clk);
+      streamed = number + 12'd100;
+      written = number + 12'd200;
+      read_counter(MISMATCH_COUNT_ADDR, mismatches);
+      @(posedge bench_cfg_clk);
+      @(negedge bench_clk);
+      fork
+        begin
+          automatic int lead = 12 - offset;
+          automatic logic [11:0] symbol_number = streamed;
+          repeat (lead) @(negedge bench_clk);
+          send_symbols(0, symbol_number, GAP, 0, 1, -1, BEATS);
+        end
+      join_none
+      repeat (12) @(negedge bench_clk);
+      axi_write(NEXT_OCCASION_ADDR, {20'b0, written}, 4'hF, 1'b1, resp);
+      if (resp !== OKAY) fail($sformatf("NEXT_OCCASION write at offset %0d: response %0d", offset, resp));
+      wait (stream_completed == stream_requested);
+      read_counter(MISMATCH_COUNT_ADDR, mismatches_after);
+      if (mismatches_after != mismatches + 1) begin
+        fail($sformatf("offset %0d: MISMATCH_COUNT went from %0d to %0d", offset, mismatches, mismatches_after));
+      end
+      read_reg(NEXT_OCCASION_ADDR, data);
+      note($sformatf("offset %0d: symbol 0 numbered %0d taken at cycle %0d, NEXT_OCCASION write at cycle %0d: %0d",
+                     offset, streamed, stream_first_cycle, arm_accept_cycle, data[11:0]));
+      if (!data[16]) fail($sformatf("offset %0d: NEXT_OCCASION 0x%08h not armed", offset, data));
+      if (data[11:0] == written) begin
+        if (first_written == 99) first_written = offset;
+      end else if (data[11:0] == streamed + 12'd1) begin
+        if (first_written != 99) begin
+          fail($sformatf("offset %0d kept the written number, the later offset %0d did not", first_written, offset));
+        end
+      end else begin
+        fail($sformatf("offset %0d: NEXT_OCCASION reads %0d, expected %0d or %0d", offset, data[11:0], written,
+                       streamed + 12'd1));
+      end
+      number = data[11:0];
+    end
+    if (first_written == 99 || first_written == -6) begin
+      fail($sformatf("the sweep does not straddle the symbol 0: first written number kept at offset %0d", first_written));
+    end
+    expect_counts(reports_seen, 4, 14, 3);
+
+    // Peer 63 alone is due. Sweep its symbol 0 across the cycle of its configuration beat: the
+    // shorter leads drop the peer, the longer ones hold the symbol 0 for the tracking beat's lead
+    // and report the peer from lane 0. The reports wait at the port until the outcome is known.
+    note("symbol 0 swept across the load of peer 63");
+    write_reg(CTRL_ADDR, 32'h0);
+    for (int peer = 0; peer < 18; peer++) begin
+      cfg = cfg_of(peer);
+      cfg[0] = 1'b0;
+      write_context_ok(CTX_CFG_BASE, peer, cfg);
+    end
+    cfg = cfg_of(PEERS - 1);
+    cfg[0] = 1'b1;
+    write_context_ok(CTX_CFG_BASE, PEERS - 1, cfg);
+    drops = 4;
+    first_processed = 99;
+    number = 12'd330;
+    for (int lead = RACE_LEAD - 3; lead <= RACE_LEAD + 3; lead++) begin
+      write_reg(CTRL_ADDR, 32'h0);
+      write_context_ok(CTX_TRACK_BASE, PEERS - 1, track_of(PEERS - 1));
+      write_reg(CTRL_ADDR, 32'h1);
+      wait_loaded(8'h01, "peer 63 after the enable rose");
+      rpt_ready_mode = 1;
+      @(posedge bench_cfg_clk);
+      @(negedge bench_clk);
+      fork
+        begin
+          automatic int delay = lead;
+          automatic logic [11:0] symbol_number = number;
+          repeat (delay) @(negedge bench_clk);
+          send_occasion(0, symbol_number, GAP);
+        end
+      join_none
+      axi_write(NEXT_OCCASION_ADDR, {20'b0, number}, 4'hF, 1'b1, resp);
+      if (resp !== OKAY) fail($sformatf("NEXT_OCCASION write for %0d: response %0d", number, resp));
+      wait (stream_symbol == 1);
+      repeat (GAP) @(negedge bench_clk);
+      dropped = m_rpt_tvalid === 1'b1;
+      note($sformatf("lead %0d: symbol 0 of %0d taken at cycle %0d, NEXT_OCCASION write at cycle %0d: %s", lead,
+                     number, stream_first_cycle, arm_accept_cycle, dropped ? "dropped" : "processed"));
+      if (dropped) begin
+        if (first_processed != 99) begin
+          fail($sformatf("lead %0d processed peer 63, the later lead %0d dropped it", first_processed, lead));
+        end
+        expect_dropped(PEERS - 1, number);
+        drops++;
+      end else begin
+        if (first_processed == 99) first_processed = lead;
+        expect_occasion_as(4, rec_lanes(4), 1'b1, number);
+      end
+      rpt_ready_mode = 0;
+      wait (stream_completed == stream_requested);
+      wait_reports(int'(number), REPORT_BOUND + 2000);
+      if (!dropped) check_tracks_as(4, 1'b1, number);
+      number = number + 12'd2;
+    end
+    if (first_processed == 99 || first_processed == RACE_LEAD - 3) begin
+      fail($sformatf("the sweep does not straddle the load of peer 63: first processed at lead %0d", first_processed));
+    end
+    check_report_table();
+    expect_counts(reports_seen, drops, 14, 3);
+
+    // Symbol 5 after symbol 2 ends the occasion of the lane running peer 63. The lane reports
+    // nothing, writes back the word it was loaded with, and is free again.
+    note("symbol 5 after symbol 2 while peer 63 runs");
+    write_reg(CTRL_ADDR, 32'h0);
+    write_context_ok(CTX_TRACK_BASE, PEERS - 1, ABORT_TRACK);
+    write_reg(CTRL_ADDR, 32'h1);
+    arm(number);
+    wait_loaded(8'h01, "peer 63 before the cut occasion");
+    read_counter(FORMAT_COUNT_ADDR, formats);
+    send_symbols(0, number, GAP, 0, 3, -1, BEATS);
+    send_symbols(0, number, GAP, 5, 1, -1, BEATS);
+    repeat (400) @(negedge bench_clk);
+    expect_context(CTX_TRACK_BASE, PEERS - 1, ABORT_TRACK, "ctx_track of peer 63 after its occasion was cut");
+    expect_reg(STATUS_ADDR, 32'h0, 32'h00FF_0000, "STATUS.lanes_busy after the cut occasion");
+    expect_reg(FORMAT_COUNT_ADDR, formats + 1, 32'hFFFF, "FORMAT_COUNT after symbol 5 followed symbol 2");
+    expect_counts(reports_seen, drops, 14, -1);
+
+    // FORMAT_COUNT counts one-beat symbols up to 0xFFFE, then stays at 0xFFFF
+    note("one-beat symbols until FORMAT_COUNT saturates");
+    read_counter(FORMAT_COUNT_ADDR, formats);
+    send_short_beats(16'hFFFE - formats);
+    expect_reg(FORMAT_COUNT_ADDR, 32'hFFFE, '1, "FORMAT_COUNT one below saturation");
+    send_short_beats(3);
+    expect_reg(FORMAT_COUNT_ADDR, 32'hFFFF, '1, "FORMAT_COUNT after three more format errors");
   endtask
 
   // test: SEC-DED single and double errors, correction against a write (R3)
@@ -1872,6 +2064,7 @@ module pilica_prs_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (test_name == "rearm") watchdog_limit = 3 * WATCHDOG_CYCLES;
+    if (test_name == "arming") watchdog_limit = 2 * WATCHDOG_CYCLES;
     if (capture_mode) $display("pilica_prs_tb: test %s, test mode, shift phases of %0.2f ns", test_name, 4 * SHIFT_STEP_NS);
     else $display("pilica_prs_tb: test %s, clk period %0.4f ns", test_name, period_ns);
     load_cases();
