@@ -539,7 +539,9 @@ module pilica_prs_tb;
 
   // AXI4-Lite master: one engine for each direction, fed by the tasks below.
   // By default inputs change on the falling edge of bench_clk after a bench_cfg_clk rising edge;
-  // a request made with now set is presented at once.
+  // a request made with now set is presented at once. With read_lost_in_reset set, a read that
+  // has no data when cfg_rst_n falls is given up and answers 2'b11.
+  bit          read_lost_in_reset = 1'b0;
   logic [15:0] write_address = '0;
   logic [31:0] write_data = '0;
   logic [3:0]  write_strobe = '0;
@@ -605,6 +607,7 @@ module pilica_prs_tb;
 
   initial begin : read_engine
     int waited;
+    bit lost;
     forever begin
       wait (read_requested != read_completed);
       if (!read_now) begin
@@ -617,26 +620,37 @@ module pilica_prs_tb;
       read_value = '0;
       read_response = 2'b11;
       waited = 0;
+      lost = 1'b0;
       forever begin
         @(posedge bench_cfg_clk);
         if (s_axil_arready === 1'b1 || waited > AXI_TIMEOUT) break;
+        if (read_lost_in_reset && cfg_rst_n === 1'b0) begin
+          lost = 1'b1;
+          break;
+        end
         waited++;
       end
       @(negedge bench_clk);
       s_axil_arvalid = 1'b0;
-      if (waited > AXI_TIMEOUT) begin
+      if (lost) begin
+        read_response = 2'b11;
+      end else if (waited > AXI_TIMEOUT) begin
         fail($sformatf("AXI4-Lite read of 0x%04h not accepted", read_address));
       end else begin
         waited = 0;
         forever begin
           @(posedge bench_cfg_clk);
           if (s_axil_rvalid === 1'b1 || waited > AXI_TIMEOUT) break;
+          if (read_lost_in_reset && cfg_rst_n === 1'b0) begin
+            lost = 1'b1;
+            break;
+          end
           waited++;
         end
         if (s_axil_rvalid === 1'b1) begin
           read_value = s_axil_rdata;
           read_response = s_axil_rresp;
-        end else begin
+        end else if (!lost) begin
           fail($sformatf("AXI4-Lite read of 0x%04h got no data", read_address));
         end
         @(negedge bench_clk);
@@ -1645,6 +1659,7 @@ module pilica_prs_tb;
 
   // test: each domain reset alone in mid-traffic, first-cycle accesses, zero windows (R9)
   task automatic test_resets();
+    int lost_reads;
     logic [31:0] data;
     logic [31:0] read_data;
     logic [31:0] status;
@@ -1777,6 +1792,48 @@ module pilica_prs_tb;
 
     // the counters restarted with the core reset
     expect_counts(4, 0, 0, -1);
+
+    // Sweep a configuration reset over a ctx_cfg read, one cycle a step. A read cut by the reset
+    // gets no answer, none follows the reset, and the first read after it returns the word.
+    note("configuration reset swept over a ctx_cfg read");
+    read_lost_in_reset = 1'b1;
+    lost_reads = 0;
+    for (int delay = 0; delay < 20; delay++) begin
+      @(posedge bench_cfg_clk);
+      @(negedge bench_clk);
+      fork
+        axi_read(CTX_CFG_BASE, 1'b1, read_data, read_resp);
+        begin
+          repeat (delay) @(negedge bench_clk);
+          cfg_rst_n = 1'b0;
+          repeat (4) @(posedge bench_cfg_clk);
+          @(negedge bench_clk);
+          cfg_quiet = 1'b1;
+        end
+      join
+      if (read_resp === 2'b11) begin
+        lost_reads++;
+      end else if (read_resp !== OKAY || read_data !== cfg_of(0)[31:0]) begin
+        fail($sformatf("ctx_cfg read before a configuration reset %0d cycles later: 0x%08h response %0d",
+                       delay, read_data, read_resp));
+      end
+      note($sformatf("configuration reset %0d cycles after the read was presented: %s", delay,
+                     read_resp === 2'b11 ? "read lost" : "read answered"));
+      repeat (8) @(posedge bench_cfg_clk);
+      cfg_reset_release();
+      repeat (16) begin
+        @(posedge bench_cfg_clk);
+        if (s_axil_rvalid !== 1'b0 || s_axil_bvalid !== 1'b0) begin
+          fail($sformatf("an AXI4-Lite response with no request after a configuration reset at %0d cycles", delay));
+        end
+      end
+      expect_reg(CTRL_ADDR, 32'h0, 32'h1, "CTRL after a configuration reset over a read");
+      expect_context(CTX_CFG_BASE, 0, cfg_of(0), "ctx_cfg read after a configuration reset over a read");
+    end
+    read_lost_in_reset = 1'b0;
+    if (lost_reads == 0 || lost_reads == 20) begin
+      fail($sformatf("the sweep does not straddle the end of the read: %0d of 20 reads lost", lost_reads));
+    end
   endtask
 
   // NEXT_OCCASION writes accepted, for the progress notes
