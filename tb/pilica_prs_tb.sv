@@ -1580,12 +1580,28 @@ module pilica_prs_tb;
     expect_reg(IRQ_STATUS_ADDR, 32'h02, 32'h02, "IRQ_STATUS.ECC_DOUBLE");
     expect_irq(1'b1);
 
+    // a high-half read that no low-half read of its word precedes decodes the word afresh
+    axi_read(CTX_TRACK_BASE + 16'd28, 1'b0, read_data, read_resp);
+    if (read_resp !== SLVERR || read_data[24:0] !== track_of(3)[56:32]) begin
+      fail($sformatf("second high-half read of the double error in ctx_track peer 3: 0x%08h response %0d",
+                     read_data, read_resp));
+    end
+    axi_read(CTX_CFG_BASE + 16'd4, 1'b0, read_data, read_resp);
+    if (read_resp !== OKAY || read_data !== {7'b0, cfg_of(0)[56:32]}) begin
+      fail($sformatf("high-half read of ctx_cfg peer 0 alone: 0x%08h response %0d", read_data, read_resp));
+    end
+
     // peer 3 is skipped with a context-error report, peers 1 and 2 run on corrected words
     arm(rec_occasion(0));
     run_record(0, 1'b1);
     wait_reports(int'(rec_occasion(0)), REPORT_BOUND + 2000);
     check_tracks(0, 1'b1);
     check_report_table();
+    axi_read(REPORT_BASE + 16'd4, 1'b0, read_data, read_resp);
+    if (read_resp !== OKAY || read_data !== table_expect[0][63:32]) begin
+      fail($sformatf("high-half read of the report table for peer 0 alone: 0x%08h response %0d, expected 0x%08h",
+                     read_data, read_resp, table_expect[0][63:32]));
+    end
     read_context(CTX_TRACK_BASE, 3, data, low_resp, high_resp);
     if (low_resp !== SLVERR) fail("ctx_track of the skipped peer no longer reads as a double error");
     write_context_ok(CTX_TRACK_BASE, 3, track_of(3));
