@@ -6,6 +6,8 @@ import random
 import sys
 import time
 
+import numpy as np
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import prs_model as pm  # noqa: E402
@@ -114,6 +116,68 @@ class Load:
               f"delay {result.delay}, peak {result.peak}, noise floor {result.noise_floor}", flush=True)
 
 
+def ifft_saturations(buffer):
+    """Count the IFFT outputs that saturate high and low, over all ten stages."""
+    real, imag = pm.buffer_to_bins(buffer)
+    high = 0
+    low = 0
+    for stage in range(10):
+        half = 512 >> stage
+        k = np.array([k for k in range(pm.BINS) if k % (2 * half) < half], dtype=np.int64)
+        n = (k % half) << stage
+        a_real, a_imag = real[k], imag[k]
+        b_real, b_imag = real[k + half], imag[k + half]
+        if stage == 0:
+            a_live = k < pm.FIRST_ZERO_BIN
+            b_live = (k + half) < pm.FIRST_ZERO_BIN
+            a_real, a_imag = a_real * a_live, a_imag * a_live
+            b_real, b_imag = b_real * b_live, b_imag * b_live
+        t_real = (a_real - b_real) >> 1
+        t_imag = (a_imag - b_imag) >> 1
+        w_real = np.array(pm.TWIDDLE_REAL, dtype=np.int64)[n]
+        w_imag = np.array(pm.TWIDDLE_IMAG, dtype=np.int64)[n]
+        for value in (t_real * w_real - t_imag * w_imag, t_real * w_imag + t_imag * w_real):
+            value = value + (1 << 14)
+            high += int(np.sum(value >= 1 << 30))
+            low += int(np.sum(value < -(1 << 30)))
+        real, imag = pm.ifft_stage(real, imag, stage)
+    return high, low
+
+
+def full_scale_elements(comb_offset, pairs, slot, first_symbol, n_id):
+    """Find a cell ID from n_id on whose Gold bits let full-scale REs descramble to one of the pairs.
+
+    The pairs are the values wanted in bins 2 and 514, which both visits of
+    comb 2 carry at beats 0 and 128. Return the cell ID and the REs by
+    symbol and beat.
+    """
+    full = (32767, -32768, 0)
+    visits = [index for index in range(pm.SYMBOLS_PER_OCCASION) if (comb_offset + pm.COMB_PATTERN[index]) % 4 == 2]
+    for n_id in range(n_id, 4096):
+        bits = {index: pm.gold_bits(pm.c_init(n_id, slot, first_symbol + index)) for index in visits}
+        for pair in pairs:
+            chosen = {}
+            for index in visits:
+                for beat, target in zip((0, 128), pair):
+                    for i, q in ((i, q) for i in full for q in full):
+                        if pm.descramble(i, q, bits[index][2 * beat], bits[index][2 * beat + 1]) == target:
+                            chosen[index, beat] = (i, q)
+                            break
+            if len(chosen) == 2 * len(visits):
+                return n_id, chosen
+    raise SystemExit("no cell ID lets full-scale REs give the wanted bins")
+
+
+def full_scale_symbols(lanes, occasion, slot, first_symbol):
+    """Return eight symbols that are zero but for the REs of full_scale_elements."""
+    elements = [[[(0, 0)] * 4 for _ in range(pm.BEATS_PER_SYMBOL)] for _ in range(pm.SYMBOLS_PER_OCCASION)]
+    for chosen in lanes:
+        for (index, beat), element in chosen.items():
+            elements[index][beat][2] = element
+    return [([pm.pack_word(beat) for beat in symbol], pm.pack_user(occasion, slot, first_symbol, index))
+            for index, symbol in enumerate(elements)]
+
+
 def stream_pauses(seed):
     rng = random.Random(seed)
     pauses = []
@@ -141,7 +205,7 @@ def start_case(name, ready, paced_profiles=0, test_mode=False):
 
 
 def pair_case():
-    case = start_case("pair", READY_ALWAYS, paced_profiles=3)
+    case = start_case("pair", READY_ALWAYS, paced_profiles=5)
 
     # two lanes on one occasion finish together, so lane 0 returns first
     first = pm.SignalPeer(comb_offset=1, n_id=411, delay=37.3, amplitude=7000.0, frequency=0.003, phase=0.2)
@@ -176,6 +240,32 @@ def pair_case():
     case.stream(symbols_b)
     load_a.expect(case, symbols_a)
     load_b.expect(case, symbols_b)
+    case.command(WAIT_FREE, BOTH_LANES)
+
+    # Full-scale bins 2 and 514 in opposite directions, derotated at phase 116
+    # whose cosine and sine exceed unit length, overflow the first IFFT stage,
+    # upwards in lane 0 and downwards in lane 1.
+    upward = [((0, 32767), (0, -32768)), ((32767, 0), (-32768, 0)), ((-1, 32767), (-1, -32768)),
+              ((32767, -1), (-32768, -1)), ((0, 32767), (0, -32767)), ((32767, 0), (-32767, 0))]
+    downward = [((0, -32768), (0, 32767)), ((-32768, 0), (32767, 0)), ((-1, -32768), (-1, 32767)),
+                ((-32768, -1), (32767, -1)), ((0, -32768), (-1, 32767)), ((-32768, 0), (32767, -1))]
+    high_id, high_elements = full_scale_elements(2, upward, 4, 0, 1500)
+    low_id, low_elements = full_scale_elements(0, downward, 4, 0, 2600)
+    high_peer = pm.SignalPeer(comb_offset=2, n_id=high_id)
+    low_peer = pm.SignalPeer(comb_offset=0, n_id=low_id)
+    symbols = full_scale_symbols([high_elements, low_elements], occasion=20, slot=4, first_symbol=0)
+    loads = [Load(0, 14, high_peer, 32, 1, 0, 116, 20), Load(1, 15, low_peer, 32, 1, 0, 116, 20)]
+    for load in loads:
+        load.load(case)
+    case.idle(TRACK_LEAD)
+    case.stream(symbols)
+    for load, wanted in zip(loads, (0, 1)):
+        lane = pm.run_lane(load.signal.comb_offset, load.signal.n_id, load.track, symbols)
+        counts = ifft_saturations(lane.buffer)
+        print(f"  {case.name}: lane {load.lane}: {counts[0]} IFFT outputs saturate high, {counts[1]} low", flush=True)
+        if counts[wanted] == 0:
+            raise SystemExit(f"lane {load.lane} of the full-scale occasion does not saturate the IFFT")
+        load.expect(case, symbols)
     return case
 
 
