@@ -326,6 +326,28 @@ def reset_case():
     case.idle(TRACK_LEAD)
     case.stream(symbols)
     load.expect(case, symbols)
+
+    # A symbol out of order ends a running lane's occasion: symbol 5 after
+    # symbol 2 in lane 0, then a symbol 4 of another occasion in lane 1. Each
+    # lane returns the tracking word it was loaded with, and nothing else.
+    case.command(WAIT_FREE, BOTH_LANES)
+    symbols = pm.synthesize([signal], occasion=52, slot=2, first_symbol=1, noise=100.0, seed=10)
+    load = Load(0, 23, signal, 64, 0, 1500, 0x2468, 52)
+    load.load(case)
+    case.idle(TRACK_LEAD)
+    case.stream(symbols[:3])
+    case.symbol(*symbols[5])
+    case.expect(0, [(pm.RET_WRITEBACK, pm.pack_writeback(23, load.track))])
+    case.command(WAIT_FREE, BOTH_LANES)
+
+    symbols = pm.synthesize([signal], occasion=53, slot=2, first_symbol=1, noise=100.0, seed=11)
+    load = Load(1, 24, signal, 64, 1, -700, 0x9753, 53)
+    load.load(case)
+    case.idle(TRACK_LEAD)
+    case.stream(symbols[:4])
+    beats, user = symbols[4]
+    case.symbol(beats, (user & ~0xFFF) | 54)
+    case.expect(1, [(pm.RET_WRITEBACK, pm.pack_writeback(24, load.track))])
     return case
 
 
