@@ -66,7 +66,7 @@ if {[setting FLAT_PARASITICS spef] eq "spef"} {
         set net [get_nets -quiet $name]
       }
       set loads 0
-      if {$net ne ""} {
+      if {$net ne "" && $net ne "NULL"} {
         set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
         incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
       }
