@@ -15,6 +15,7 @@ checks: flat-timing ir-drop scan-sim-final-engine scan-sim-final-top targets-fin
 FLAT_INPUTS := scripts/flat_timing.py scripts/flat_timing.tcl $(wildcard constraints/$(TOP)/*.sdc) $(SLOW_LIBS)
 flat-timing: $(FLAT_INPUTS) $(call final_files,final.v final_ss.spef final_ff.spef,$(ENGINE) $(TOP))
 	$(PYTHON) scripts/flat_timing.py --threads $(CHECK_THREADS) --libs $(SLOW_LIBS) --out $(CHECKS_OUT)/flat_timing
+
 # Sign-off writes these, so they get a rule of their own that only asks for them, ahead of the
 # layout's pattern rules
 SIGNOFF_LAYOUTS := $(foreach level,$(ENGINE) $(TOP),$(BUILD)/signoff/$(level)/layout/final.v \
@@ -24,6 +25,8 @@ $(SIGNOFF_LAYOUTS):
 flat-timing-signoff: $(FLAT_INPUTS) $(SIGNOFF_LAYOUTS)
 	$(PYTHON) scripts/flat_timing.py --stage signoff --signoff $(BUILD)/signoff --threads $(CHECK_THREADS) \
 	  --libs $(SLOW_LIBS) --out $(CHECKS_OUT)/flat_timing_signoff
+
+# Flat timing of the placed levels, without parasitics and with ideal clocks
 flat-timing-placed: $(FLAT_INPUTS) $(call final_files,3_place.v,$(ENGINE) $(TOP))
 	$(PYTHON) scripts/flat_timing.py --stage placed --threads $(CHECK_THREADS) --libs $(SLOW_LIBS) \
 	  --out $(CHECKS_OUT)/flat_timing_placed
