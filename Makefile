@@ -75,6 +75,8 @@ logged = $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -40 $(BUILD)/$(1)/log
 stamp = @mkdir -p $(@D)/logs && $(PYTHON) flow/stamp.py $@
 
 FLOW_PY := flow/design_data.py flow/layout_db.py
+# Every layout stage sources these
+FLOW_COMMON := flow/common.tcl $(wildcard $(FLOW_HOOKS)/estimates.tcl)
 OPENROAD ?= openroad
 
 .PHONY: ci FORCE all clean ci-flow \
@@ -94,7 +96,7 @@ floorplan-engine: $(BUILD)/$(ENGINE)/2_floorplan.def
 place-engine: $(BUILD)/$(ENGINE)/3_place.def
 views-engine: $(BUILD)/$(ENGINE)/$(ENGINE).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(ENGINE)/$(ENGINE)_$(corner).lib)
 equivalence-engine: $(BUILD)/$(ENGINE)/4_equivalence.ok
-picture-engine: $(BUILD)/$(ENGINE)/3_place.png
+picture-engine: $(BUILD)/$(ENGINE)/final.png
 cts-engine: $(BUILD)/$(ENGINE)/4_cts.def
 cts-top: $(BUILD)/$(TOP)/4_cts.def
 route-engine: $(BUILD)/$(ENGINE)/5_route.def
@@ -107,7 +109,7 @@ synth-top: $(BUILD)/$(TOP)/1_synth.v
 floorplan-top: $(BUILD)/$(TOP)/2_floorplan.def
 place-top: $(BUILD)/$(TOP)/3_place.def
 equivalence-top: $(BUILD)/$(TOP)/4_equivalence.ok
-picture-top: $(BUILD)/$(TOP)/3_place.png
+picture-top: $(BUILD)/$(TOP)/final.png
 
 # The project's test suite, as CI runs it
 ci:
@@ -137,7 +139,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.key
 # Floorplan: outline, macros, guides, taps, grid, pins, then scan flops
 $(BUILD)/%/2_floorplan.key: $(BUILD)/%/1_synth.v FORCE
 	$(stamp) $(BUILD)/$*/1_synth.v flow/$*.json flow/$*_grid.tcl flow/floorplan.py flow/pins.py \
-	  flow/floorplan.tcl flow/common.tcl flow/scan_swap.py $(FLOW_PY) $(SDC_$*) \
+	  flow/floorplan.tcl $(FLOW_COMMON) flow/scan_swap.py $(FLOW_PY) $(SDC_$*) \
 	  $(call level_lefs,$*) $(wildcard $(FLOW_HOOKS)/floorplan*.tcl) --word "$(TOOL_VERSIONS)" \
 	  --word "$(LAYOUT_DONT_USE)"
 $(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.key
@@ -155,7 +157,7 @@ $(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.key
 # Global placement
 $(BUILD)/%/3_1_gplace.key: $(BUILD)/%/2_floorplan.def FORCE
 	$(stamp) $(BUILD)/$*/2_floorplan.def $(BUILD)/$*/2_floorplan.plan.tcl flow/global_place.tcl \
-	  flow/common.tcl $(SDC_$*) $(wildcard $(FLOW_HOOKS)/global_place*.tcl) \
+	  $(FLOW_COMMON) $(SDC_$*) $(wildcard $(FLOW_HOOKS)/global_place*.tcl) \
 	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)"
 $(BUILD)/%/3_1_gplace.def: $(BUILD)/%/3_1_gplace.key
 	@echo "global placement of $*"
@@ -164,7 +166,7 @@ $(BUILD)/%/3_1_gplace.def: $(BUILD)/%/3_1_gplace.key
 # Scan chains by location, then placement with repair and detailed placement
 $(BUILD)/%/3_place.key: $(BUILD)/%/3_1_gplace.def FORCE
 	$(stamp) $(BUILD)/$*/3_1_gplace.def $(BUILD)/$*/2_floorplan.plan.tcl flow/$*.json \
-	  flow/scan_stitch.py flow/place.tcl flow/common.tcl flow/check_log.py $(FLOW_PY) $(SDC_$*) \
+	  flow/scan_stitch.py flow/place.tcl $(FLOW_COMMON) flow/check_log.py $(FLOW_PY) $(SDC_$*) \
 	  $(wildcard $(FLOW_HOOKS)/place*.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" \
 	  --word "$(LAYOUT_DONT_USE)"
 $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.key
@@ -180,7 +182,7 @@ $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.key
 # Clock trees, memories on the register tree, and repair at both corners
 fast_libs = $(subst _ss.lib,_ff.lib,$(call corner_libs,$(call level_libs,$(1)),FF))
 $(BUILD)/%/4_cts.key: $(BUILD)/%/3_place.def FORCE
-	$(stamp) $(BUILD)/$*/3_place.def $(BUILD)/$*/2_floorplan.plan.tcl flow/cts.tcl flow/common.tcl \
+	$(stamp) $(BUILD)/$*/3_place.def $(BUILD)/$*/2_floorplan.plan.tcl flow/cts.tcl $(FLOW_COMMON) \
 	  flow/$*_settings.tcl $(SDC_$*) $(call level_libs,$*) $(call fast_libs,$*) \
 	  $(wildcard $(FLOW_HOOKS)/cts*.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" \
 	  --word "$(LAYOUT_DONT_USE)"
@@ -192,7 +194,7 @@ $(BUILD)/%/4_cts.def: $(BUILD)/%/4_cts.key
 
 # Routing, antenna repair and fill
 $(BUILD)/%/5_route.key: $(BUILD)/%/4_cts.def FORCE
-	$(stamp) $(BUILD)/$*/4_cts.def $(BUILD)/$*/2_floorplan.plan.tcl flow/route.tcl flow/common.tcl \
+	$(stamp) $(BUILD)/$*/4_cts.def $(BUILD)/$*/2_floorplan.plan.tcl flow/route.tcl flow/trees.tcl $(FLOW_COMMON) \
 	  flow/$*_settings.tcl $(SDC_$*) $(call level_libs,$*) $(call fast_libs,$*) \
 	  $(wildcard $(FLOW_HOOKS)/route*.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" \
 	  --word "$(LAYOUT_DONT_USE)"
@@ -202,9 +204,20 @@ $(BUILD)/%/5_route.def: $(BUILD)/%/5_route.key
 	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/5_route.log
 	@grep -h "^routed" $(BUILD)/$*/logs/5_route.log
 
+# Delay between trees that exchange data, set again on extracted wires
+$(BUILD)/%/5_balance.key: $(BUILD)/%/5_route.def FORCE
+	$(stamp) $(BUILD)/$*/5_route.def $(BUILD)/$*/2_floorplan.plan.tcl flow/balance.tcl flow/trees.tcl \
+	  $(FLOW_COMMON) flow/$*_settings.tcl $(SDC_$*) $(call level_libs,$*) $(call fast_libs,$*) \
+	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)"
+$(BUILD)/%/5_balance.def: $(BUILD)/%/5_balance.key
+	@echo "tree balance of $*"
+	@$(call logged,$*,$(call layout_env,$*) FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/balance.tcl,5_balance)
+	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/5_balance.log
+	@grep -h "^trees" $(BUILD)/$*/logs/5_balance.log || true
+
 # Closing ECO: repair on extracted wires of the routed layout, then fill again
-$(BUILD)/%/6_eco.key: $(BUILD)/%/5_route.def FORCE
-	$(stamp) $(BUILD)/$*/5_route.def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco.tcl flow/common.tcl \
+$(BUILD)/%/6_eco.key: $(BUILD)/%/5_balance.def FORCE
+	$(stamp) $(BUILD)/$*/5_balance.def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco.tcl $(FLOW_COMMON) \
 	  flow/$*_settings.tcl $(SDC_$*) $(call level_libs,$*) $(call fast_libs,$*) \
 	  $(wildcard $(FLOW_HOOKS)/eco*.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" \
 	  --word "$(LAYOUT_DONT_USE)"
@@ -230,7 +243,7 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.key
 view_env = $(call layout_env,$(1)) VIEW_SDC=$(VIEW_SDC_$(1)) VIEW_CORNER=$(2) \
            LIB_FILES='$(subst _ss.lib,_$(2).lib,$(call corner_libs,$(call level_libs,$(1)),$(shell echo $(2) | tr a-z A-Z)))'
 $(BUILD)/%/views.key: $(BUILD)/%/final.def FORCE
-	$(stamp) $(BUILD)/$*/final.def flow/views.tcl flow/common.tcl $(VIEW_SDC_$*) \
+	$(stamp) $(BUILD)/$*/final.def flow/views.tcl $(FLOW_COMMON) $(VIEW_SDC_$*) \
 	  --word "$(TOOL_VERSIONS)" --word "$(VIEW_CORNERS)" --word "$(call level_libs,$*)"
 $(BUILD)/%.lef $(BUILD)/%_ss.lib $(BUILD)/%_tt.lib $(BUILD)/%_ff.lib: $(BUILD)/$$(*D)/views.key
 	@echo "views of $(*D)"
@@ -244,7 +257,7 @@ $(foreach c,$(VIEW_CORNERS),$(BUILD)/%/final_$(c).spef): $(BUILD)/$$*/$$*.lef ;
 
 # Constraints of each mode on the routed layout, for hand-off
 $(BUILD)/%/modes.key: $(BUILD)/%/final.def FORCE
-	$(stamp) $(BUILD)/$*/final.def flow/mode_sdc.tcl flow/common.tcl $(foreach m,$(MODES),constraints/$*/$(m).sdc) \
+	$(stamp) $(BUILD)/$*/final.def flow/mode_sdc.tcl $(FLOW_COMMON) $(foreach m,$(MODES),constraints/$*/$(m).sdc) \
 	  $(call level_libs,$*) --word "$(TOOL_VERSIONS)"
 $(foreach m,$(MODES),$(BUILD)/%/final_$(m).sdc): $(BUILD)/%/modes.key
 	@echo "constraints of $* by mode"
@@ -278,11 +291,16 @@ $(BUILD)/%/4_equivalence.ok: $(BUILD)/%/4_equivalence.key
 	@$(call equivalence,$*)
 
 # Picture of the placed level
-$(BUILD)/%/picture.key: $(BUILD)/%/3_place.def FORCE
-	$(stamp) $(BUILD)/$*/3_place.def flow/picture.tcl
-$(BUILD)/%/3_place.png: $(BUILD)/%/picture.key
-	@$(call logged,$*,$(call layout_env,$*) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl,3_5_picture)
-	@echo "picture of $* in $@"
+# Pictures of the placed and the final level, a tenth and a quarter of a micron a pixel
+PICTURE_RESOLUTION_3_place := 0.1
+PICTURE_RESOLUTION_final := 0.25
+$(BUILD)/%/picture.key: $(BUILD)/%/3_place.def $(BUILD)/%/final.def FORCE
+	$(stamp) $(BUILD)/$*/3_place.def $(BUILD)/$*/final.def flow/picture.tcl
+$(BUILD)/%/3_place.png $(BUILD)/%/final.png: $(BUILD)/%/picture.key
+	@$(foreach stage,3_place final,$(call logged,$*,$(call layout_env,$*) PICTURE_STAGE=$(stage) \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(stage)) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash \
+	  -exit flow/picture.tcl,7_picture_$(stage)) &&) true
+	@echo "pictures of $* in $(BUILD)/$*/3_place.png and final.png"
 
 # The top synthesizes against the placed engine's view and places its abstract
 $(BUILD)/$(TOP)/1_synth.key: $(BUILD)/$(ENGINE)/$(ENGINE)_ss.lib

@@ -45,6 +45,7 @@ proc read_constraints {} {
   # out, so that supply analysis of the top's mesh can run
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  run_hook estimates
   set_dont_use $::env(DONT_USE)
 }
 

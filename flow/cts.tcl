@@ -150,51 +150,6 @@ foreach clock [get_clocks *] {
   puts [format "cts: mean register arrival of %s %.1f ps at slow" $name [mean_clock_arrival $name slow]]
 }
 
-# Return the output net of a clock port's first gate, past any tree buffers
-proc clock_root_net {port} {
-  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  set gates [dict create]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal]} {
-          set output [$pin getNet]
-        }
-      }
-      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        lappend nets $output
-      } else {
-        dict set gates [$inst getName] $output
-      }
-    }
-  }
-  if {[dict size $gates] != 1} {
-    error "clock port $port reaches [dict size $gates] gates past its buffers, not one"
-  }
-  return [lindex [dict values $gates] 0]
-}
-
-# Delay a tree behind its root gate until it arrives with the tree it trades with
-# The buffers follow the root gate, so the tree is delayed in every mode.
-foreach {later earlier port} $plan_tree_pairs {
-  set root [clock_root_net $port]
-  set gap [expr {[mean_clock_arrival $later slow] - [mean_clock_arrival $earlier slow]}]
-  set added 0
-  while {$gap > $plan_tree_gap && $added < 64} {
-    insert_buffer -net [$root getName] -buffer_cell $plan_tree_delay_cell \
-      -buffer_name ${earlier}_delay -net_name ${earlier}_delay
-    estimate_parasitics -placement
-    set gap [expr {[mean_clock_arrival $later slow] - [mean_clock_arrival $earlier slow]}]
-    incr added
-  }
-  puts [format "cts: %d buffers ahead of the %s tree leave it %.1f ps before %s" $added $earlier $gap $later]
-}
 report_clock_skew -digits 1 > $reports/4_cts_skew.rpt
 report_clock_latency -digits 1 >> $reports/4_cts_skew.rpt
 

@@ -14,6 +14,13 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 
+# Report each clock's mean register arrival, by which the trees were balanced
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    puts [format "clock %s: mean register arrival %.1f ps" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+  }
+}
+
 # Write the mode's constraints
 write_sdc -no_timestamp $build/final_$mode.sdc
 puts "constraints of $level in mode $mode in $build/final_$mode.sdc"

@@ -1,14 +1,18 @@
-# Picture of a placed level
+# Picture of a level at one stage
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
-read_def $::env(BUILD_DIR)/3_place.def
+set stage $::env(PICTURE_STAGE)
+read_def $::env(BUILD_DIR)/$stage.def
 
-# Show the cells, macros and pins without the wires and straps
+# Show the cells, macros and pins; of the wires only the routed signal layers
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad} {
+set hidden {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
+if {$stage eq "final"} {
+  set hidden {M1 M8 M9 Pad}
+}
+foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
-# Draw a tenth of a micron a pixel, fine enough to show each cell
-save_image -resolution 0.1 {*}$options $::env(BUILD_DIR)/3_place.png
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(BUILD_DIR)/$stage.png

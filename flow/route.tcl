@@ -26,6 +26,13 @@ foreach {layer share} $plan_route_adjustments {
 }
 global_route -congestion_report_file $reports/5_global_route_congestion.rpt
 estimate_parasitics -global_routing
+
+# Delay the configuration tree to the core tree's arrival, on the global routes
+# The closing stage sets the delay again on extracted wires, because even
+# these estimates put the top's core tree about half as late again as routed.
+source $flow_dir/trees.tcl
+balance_trees insert
+
 puts [format "route: after global route, setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" \
   [worst_slack -max] [worst_slack -min -corner fast]]
 
