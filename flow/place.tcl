@@ -9,6 +9,34 @@ run_hook place
 # builds behind it
 buffer_ports -inputs -outputs
 
+# Buffer the inputs that the functional constraints hold still and that
+# buffer_ports therefore passes over, such as the shift clocks, which switch in
+# the test modes; the functional clocks get their buffers from the tree
+set block [ord::get_db_block]
+set tree_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend tree_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $tree_ports || $net eq "NULL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name port_buffer -net_name port_buffer
+    puts "place: buffer on port [$bterm getName]"
+  }
+}
+
 # Repair slew, capacitance and fanout, then timing, on placed wires
 estimate_parasitics -placement
 repair_design

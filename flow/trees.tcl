@@ -70,10 +70,12 @@ proc balance_trees {how} {
     set gap [tree_gap $later $earlier]
     set before [llength [delay_chain $root $prefix]]
     if {$how eq "insert"} {
+      # A new buffer takes over the root net's loads, so the root is found anew
       while {$gap > $::plan_tree_gap && [llength [delay_chain $root $prefix]] < 64} {
         insert_buffer -net [$root getName] -buffer_cell $::plan_tree_delay_cell \
           -buffer_name $prefix -net_name $prefix
         estimate_parasitics -global_routing
+        set root [clock_root_net $port]
         set gap [tree_gap $later $earlier]
       }
     } elseif {abs($gap) > $::plan_tree_gap} {
@@ -95,7 +97,7 @@ proc balance_trees {how} {
       }
       puts [format "trees: %.1f ps a buffer on extracted wires" $step]
     }
-    set after [llength [delay_chain $root $prefix]]
+    set after [llength [delay_chain [clock_root_net $port] $prefix]]
     puts [format "trees: %s tree %.1f ps before %s with %d delay buffers, %d before this stage" \
       $earlier $gap $later $after $before]
   }
