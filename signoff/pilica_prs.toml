@@ -78,3 +78,24 @@ reason = "test mode passes the resets around their synchronizers, and the tester
 
 [power]
 workload = "test=workload"
+# Feed points: the supply bumps on a 50 um pitch, each over its net's M9 strap, as the floorplan
+# places them (VDD at x = 25 + 50 i um, VSS at x = 50 + 50 i um, both rows at y = 35.75 and 85.75 um)
+sources.VDD = [
+  ["M9", 25.0, 35.75], ["M9", 25.0, 85.75], ["M9", 75.0, 35.75], ["M9", 75.0, 85.75],
+  ["M9", 125.0, 35.75], ["M9", 125.0, 85.75], ["M9", 175.0, 35.75], ["M9", 175.0, 85.75],
+  ["M9", 225.0, 35.75], ["M9", 225.0, 85.75], ["M9", 275.0, 35.75], ["M9", 275.0, 85.75],
+  ["M9", 325.0, 35.75], ["M9", 325.0, 85.75], ["M9", 375.0, 35.75], ["M9", 375.0, 85.75],
+  ["M9", 425.0, 35.75], ["M9", 425.0, 85.75], ["M9", 475.0, 35.75], ["M9", 475.0, 85.75],
+  ["M9", 525.0, 35.75], ["M9", 525.0, 85.75], ["M9", 575.0, 35.75], ["M9", 575.0, 85.75],
+  ["M9", 625.0, 35.75], ["M9", 625.0, 85.75], ["M9", 675.0, 35.75], ["M9", 675.0, 85.75],
+  ["M9", 725.0, 35.75], ["M9", 725.0, 85.75],
+]
+sources.VSS = [
+  ["M9", 50.0, 35.75], ["M9", 50.0, 85.75], ["M9", 100.0, 35.75], ["M9", 100.0, 85.75],
+  ["M9", 150.0, 35.75], ["M9", 150.0, 85.75], ["M9", 200.0, 35.75], ["M9", 200.0, 85.75],
+  ["M9", 250.0, 35.75], ["M9", 250.0, 85.75], ["M9", 300.0, 35.75], ["M9", 300.0, 85.75],
+  ["M9", 350.0, 35.75], ["M9", 350.0, 85.75], ["M9", 400.0, 35.75], ["M9", 400.0, 85.75],
+  ["M9", 450.0, 35.75], ["M9", 450.0, 85.75], ["M9", 500.0, 35.75], ["M9", 500.0, 85.75],
+  ["M9", 550.0, 35.75], ["M9", 550.0, 85.75], ["M9", 600.0, 35.75], ["M9", 600.0, 85.75],
+  ["M9", 650.0, 35.75], ["M9", 650.0, 85.75], ["M9", 700.0, 35.75], ["M9", 700.0, 85.75],
+]
