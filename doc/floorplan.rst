@@ -50,10 +50,10 @@ tracks and macro pins line up without snapping.
 Engine outline
 --------------
 
-The engine's outline follows from its cell area at 53% utilization, counting
-every flop at the area of its scan twin, since the flow swaps them all before
-placement. The synthesis that this outline rests on (at 2195151) gave these
-figures.
+The engine's outline is fixed at RTL freeze: 160.704 x 105.3 um. It follows
+from the engine's cell area at 53% utilization, counting every flop at the
+area of its scan twin, since the flow swaps them all before placement. The
+frozen RTL synthesizes to these figures.
 
 .. list-table::
    :header-rows: 1
@@ -61,26 +61,32 @@ figures.
    * - figure
      - value
    * - cells
-     - 36,636
+     - 36,889
    * - flops
-     - 6,136
+     - 6,271
    * - cell area as synthesized
-     - 5,309.0 um2
+     - 5,375.3 um2
    * - cell area with scan flops
-     - 5,756.3 um2
+     - 5,832.5 um2
    * - two ``fakeram_256x128`` (16.72 x 84 um)
      - 2,809.0 um2
    * - core area at 53%
-     - (5,756.3 + 2,809.0) / 0.53 = 16,161 um2
+     - (5,832.5 + 2,809.0) / 0.53 = 16,305 um2
 
 The height comes from the top's outline, below: 105.3 um (390 rows), so the
-core is 103.14 um tall. The core must then be 16,161 / 103.14 = 156.7 um wide,
-and with the margins, rounded up to the x step, the die is 158.98 x 105.3 um.
-The utilization of cells, taps and macros over the core came out at 53.9%
-after placement, where taps, buffers and resized cells make up the
-difference.
+core is 103.14 um tall and must be 158.1 um wide, 160.27 um with the margins
+and rounded to the x step. The width is then rounded up once more, to
+160.704 um, a multiple of 1.728 um, so that the engine plus a channel of
+4.032 um is a whole number of the top's 0.576 um engine step. Without that the
+top's channels would grow past the two halos that cover them. The utilization
+at the floorplan is 52.8%, and 54.1% after placement, where taps, port
+buffers and resized cells make up the difference.
 
-The engine has 31% more cells than the plan's 28,000 and 53% more flops than
+``width`` in ``flow/prs_engine.json`` holds the frozen value. A later netlist
+whose area moves the utilization more than three points from 53% fails the
+floorplan check, and the outline then needs a reason to change.
+
+The engine has 32% more cells than the plan's 28,000 and 57% more flops than
 its 4,000, so it is wider and taller than the 143 x 94 um that the plan
 expected.
 
@@ -111,7 +117,10 @@ Engine pins
 
 Pins are on M5, spread evenly over each edge with 4 um kept free at the
 corners, in the order of the table from west to east. No pin is on the east or
-west edge.
+west edge. The scan pins stand on the north edge, at its west end, because the
+top's scan ports for the engines are at the north end of its west edge. On the
+south edge, global routing of the top overflowed where the 112 scan wires of
+the four engines joined the return and context buses.
 
 .. list-table::
    :header-rows: 1
@@ -120,11 +129,11 @@ west edge.
      - ports
      - pins
    * - north
-     - ``re_valid``, ``re_last``, ``re_user``, ``re_data``
-     - 154
+     - ``scan_in``, ``scan_out``; then ``re_valid``, ``re_last``, ``re_user``, ``re_data``
+     - 182
    * - south
-     - ``ctx_valid``, ``ctx_lane``, ``ctx_data``, ``lane_free``; then ``clk``, ``shift_clk``, ``rst_n``, ``test_mode``, ``test_scan_en``, ``scan_in``, ``scan_out``; then ``ret_valid``, ``ret_ready``, ``ret_kind``, ``ret_data``
-     - 162
+     - ``ctx_valid``, ``ctx_lane``, ``ctx_data``, ``lane_free``; then ``clk``, ``shift_clk``, ``rst_n``, ``test_mode``, ``test_scan_en``; then ``ret_valid``, ``ret_ready``, ``ret_kind``, ``ret_data``
+     - 142
 
 Engine supply
 -------------
@@ -148,16 +157,14 @@ edge with equal channels, and the west zone is what remains:
    W = 2 m + z + 4 w(h) + 3 c,    w(h) = A / (h - 2 m) + 2 m
 
 with the margin ``m`` = 1.08 um, strips ``s`` of 7.02 um (26 rows) each,
-channels ``c`` of 4.03 um, the engine's core area ``A`` = 16,161 um2, and the
-zone ``z`` that the top's own cells need at 55% utilization. The top's
-synthesis gave 12,640 cells and 4,270 flops, 2,362 um2 with scan flops, and
-its memories take 1,404.5 um2, so ``z`` = 3,767 / 0.55 / (H - 2 m) = 58.2 um
-at the solved height. Solved exactly, the engine is 103.6 um tall and the die
-719 x 120 um.
+channels ``c`` of 4.03 um, the engine's core area ``A`` = 16,305 um2, and the
+zone ``z`` that the top's own cells need at 55% utilization. The frozen RTL
+gives the top 13,054 cells and 4,776 flops, 2,533.5 um2 with scan flops, and
+its memories take 1,404.5 um2, so ``z`` = 60.5 um at the solved height. Solved
+exactly, the engine is 104.4 um tall and the die 723 x 121 um.
 
-The engine height is set 1.7 um above that, to 105.3 um, which leaves the zone
-75.0 um wide, 16.7 um over the need, so that the engine's area can still grow
-by about 2.6% before the die leaves 6:1. The flow stops with the solved height
+The engine height of 105.3 um lies 0.9 um above that and leaves the zone
+68.0 um wide, 7.6 um over the need. The flow stops with the solved height
 when the zone becomes too narrow.
 
 .. list-table::
@@ -168,11 +175,11 @@ when the zone becomes too narrow.
    * - die
      - 729.22 x 121.5 um (6.0:1)
    * - engines
-     - 158.98 x 105.3 um at x = 80.064 + 163.008 k um, y = 8.1 um
+     - 160.704 x 105.3 um at x = 73.152 + 164.736 k um, y = 8.1 um
    * - channels
      - 4.03 um
    * - west zone
-     - x from 1.08 to 76.03 um, 42.1% full if all the top's cells stood there
+     - x from 1.08 to 69.12 um, 48.5% full if all the top's cells stood there
    * - strips
      - 7.02 um each, above and below the engines
 
@@ -186,8 +193,8 @@ The memories stand in two columns at the east side of the west zone, R0, so
 their pins face west into the zone's logic. The column beside the first
 channel holds, from south to north, the report table next to the return strip
 (y = 17.28 um), the ``ctx_track`` file (y = 47.52 um) and the ``ctx_cfg`` file
-(y = 77.76 um), at x = 67.662 um. The profile buffer stands west of them at
-x = 46.602 um, y = 38.88 um.
+(y = 77.76 um), at x = 60.75 um. The profile buffer stands west of them at
+x = 39.69 um, y = 38.88 um.
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +246,55 @@ x: VDD at x = 25 + 50 i um, VSS at x = 50 + 50 i um, both at y = 35.75 and
 The wider cut pitches keep V6 and V8 cuts at the spacing that the ASAP7 rule
 deck wants, which is wider than the technology LEF's. Signals route on M2 to
 M7.
+
+Clock trees
+-----------
+
+Both levels build their trees from SLVT buffers (``BUFx6f``, ``BUFx12f``,
+``BUFx16f`` at the root) after placement, with leaf clusters of about 20 flops
+within 30 um and a skew bound of 25 ps. SLVT cells cut the insertion delay by
+about a sixth against LVT, and with it the 5% derates that every clock path
+carries, for some 500 cells, well inside the 32% SLVT limit.
+
+Memories are taken off their clock nets before the tree is built and hung on
+it afterwards, so that they sit on the register tree rather than on a macro
+tree of their own. Of the tree nets that carry the memory's own clock and
+gating and whose drivers are nearest the clock pin, the one that brings the
+pin closest to 45 ps ahead of the registers' mean arrival is taken. The lead
+covers the 50 ps hold time that the memories' views ask at every input and
+lets their read data leave early.
+
+The engine's tree starts at its clock multiplexer, where ``test_mode`` selects
+``clk`` or ``shift_clk``. Its views carry the insertion delay (about 220 to
+240 ps at SS and 135 to 147 ps at FF, from the pin's slew) as
+``max_clock_tree_path``, and the top's tree builder balances each engine's
+``clk`` pin by it against the taps beside the engine, so that the registers
+on both sides of every engine port are clocked together.
+
+The top's configuration tree is delayed behind its clock multiplexer by a
+chain of ``BUFx4`` cells until its mean register arrival matches the core
+tree's, because the two exchange data every configuration cycle. The chain
+is set on global routes and then set again in a stage of its own on
+extracted wires, since the placement's and global routing's estimates of the
+top's long core trunks came out 60% later than extraction. The chain's cells
+follow the root gate, so the two trees also match in the test modes, where
+both run from ``shift_clk_p0``.
+
+``test_scan_en`` reaches the scan flops through a buffer tree that repair
+builds from slew and capacitance limits: 144 buffers over 6,298 pins in the
+engine, 326 over 4,835 at the top.
+
+Routing and closing
+-------------------
+
+Global routing keeps back 50%, 30% and 20% of M2, M3 and M4 in the engine and
+30%, 20% and 10% at the top, whose strips carry every bus between the engines
+and the west zone on the horizontal layers alone. Setup is repaired after the
+tree and on global routes. The top repairs hold once, on extracted wires of
+the routed layout, because each earlier estimate of its long trees moved hold
+by tens of picoseconds and every stage padded again; the engine repairs it at
+each stage. Hold repair may use the ``HB`` delay cells, which the layout
+otherwise bars with the other narrow cells. The closing stage extracts the
+routed layout, repairs hold and setup, routes what changed, and repairs what
+remains in rounds that each route and extract again. Every row is then
+filled with decoupling cells and fillers of both threshold flavors.
