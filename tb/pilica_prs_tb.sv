@@ -1452,6 +1452,35 @@ module pilica_prs_tb;
     expect_reg(FORMAT_COUNT_ADDR, formats + 1, 32'hFFFF, "FORMAT_COUNT after symbol 5 followed symbol 2");
     expect_counts(reports_seen, drops, 14, -1);
 
+    // A ctx_cfg write that disables a loaded peer is answered once the re-arm has released the
+    // lanes, and the rescan leaves the peer out. Peers 7 to 0 are loaded in lanes 7 to 0 and
+    // disabled from the top, so each write meets a loaded peer in another lane, and the occasion
+    // after the last one starts with no lane.
+    note("peers 7 to 0 disabled while loaded");
+    write_reg(CTRL_ADDR, 32'h0);
+    write_context_ok(CTX_CFG_BASE, PEERS - 1, cfg_of(PEERS - 1));
+    for (int peer = 0; peer < LANES; peer++) write_context_ok(CTX_CFG_BASE, peer, cfg_of(peer));
+    write_reg(CTRL_ADDR, 32'h1);
+    number = number + 12'd2;
+    arm(number);
+    wait_loaded(8'hFF, "peers 0 to 7 before they are disabled");
+    for (int peer = LANES - 1; peer >= 0; peer--) begin
+      cfg = cfg_of(peer);
+      cfg[0] = 1'b0;
+      write_context_ok(CTX_CFG_BASE, peer, cfg);
+      wait_loaded(8'((1 << peer) - 1), $sformatf("lanes after peer %0d was disabled while loaded", peer));
+    end
+    expect_reg(NEXT_OCCASION_ADDR, {15'b0, 1'b1, 4'b0, number}, 32'h0001_0FFF,
+               "NEXT_OCCASION after ctx_cfg writes to loaded peers");
+    fork
+      send_occasion(0, number, GAP);
+      begin
+        wait (stream_symbol == 3);
+        expect_reg(STATUS_ADDR, 32'h0, 32'h00FF_0000, "STATUS.lanes_busy while the occasion after the writes streams");
+      end
+    join
+    expect_counts(reports_seen, drops, 14, -1);
+
     // FORMAT_COUNT counts one-beat symbols up to 0xFFFE, then stays at 0xFFFF
     note("one-beat symbols until FORMAT_COUNT saturates");
     read_counter(FORMAT_COUNT_ADDR, formats);
