@@ -150,12 +150,17 @@ class Session:
         self.figures[(check, group)] = (float(slack), pin) if slack is not None else None
 
 
-def engine_alone(path, layout):
-    """Read the engine's own sign-off figures, to set beside the flat ones, if they are of the same layout."""
+def engine_alone(path, layout, netlist):
+    """Read the engine's own sign-off figures, to set beside the flat ones, if they are of the same layout:
+    the flat run reads sign-off's own netlist of the engine, or the layout that sign-off read."""
     if not path or not os.path.exists(path):
         return None, f"no sign-off report {relative(path)}"
     with open(path) as stream:
         report = json.load(stream)
+    if os.path.commonpath([os.path.dirname(path), netlist]) == os.path.dirname(path):
+        return report.get("figures", {}), relative(path)
+    if netlist != os.path.join(os.path.dirname(layout), "final.v"):
+        return None, f"the engine's netlist {relative(netlist)} is not sign-off's"
     key = relative(layout)
     if not os.path.exists(layout) or key not in report.get("inputs", {}):
         return None, f"{relative(path)} is not of {key}"
@@ -273,11 +278,9 @@ def main():
 
     # Set the engines' hold flat beside their hold alone
     engine_layout = path_in_root(f"build/{ENGINE}/final.def")
-    alone, source = engine_alone(path_in_root(args.engine_report), engine_layout)
+    alone, source = engine_alone(path_in_root(args.engine_report), engine_layout, inputs["engine_netlist"])
     if args.stage == "placed":
         alone, source = None, "sign-off judges the final layout only"
-    elif args.engine_netlist:
-        alone, source = None, "the engine's netlist was given by hand"
     for session in sessions:
         engine_holds = [session.figures.get(("hold", group)) for group in args.engines]
         engine_holds = [entry for entry in engine_holds if entry]
