@@ -53,7 +53,7 @@ step model-selftest python3 model/prs_model.py selftest
 # Sources, lock, testbench and mutants at both levels, side by side
 pids=()
 for level in prs_engine pilica_prs; do
-  signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j "$THREADS" \
+  signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage -j "$THREADS" \
     --out "$OUT/signoff-front-$level" > "$OUT/signoff-front-$level.log" 2>&1 &
   pids+=($!)
 done
