@@ -55,6 +55,17 @@ foreach inst [$block getInsts] {
 close $hold_cells
 puts "eco: repair added $added hold cells"
 
+# Keep in the list only the hold cells that are still in the layout, since
+# later repairs removed or merged some that earlier stages added
+set stream [open $build/hold_buffers.txt]
+set listed [split [string trim [read $stream]] "\n"]
+close $stream
+set kept [lsort -unique [lmap name $listed {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]]
+set stream [open $build/hold_buffers.txt w]
+puts -nonewline $stream [join $kept "\n"]\n
+close $stream
+puts "eco: [llength $kept] hold cells in the final layout"
+
 # Fill the rows again and check the layout
 filler_placement $plan_fill_cells
 connect_supplies
