@@ -60,8 +60,8 @@ def main():
     parser.add_argument("--corner", choices=("TT", "SS", "FF"), default="TT",
                         help="cell power and supply voltage (default typical, as sign-off's power)")
     parser.add_argument("--scale", type=float, default=1.25, help="multiple of the computed power")
-    parser.add_argument("--bump-size", type=float, default=1.6,
-                        help="width of each bump's source area in um (default the M9 strap width, a point on it)")
+    parser.add_argument("--bump-size", type=float,
+                        help="width of each bump's source area in um (default the width of the strap under it)")
     parser.add_argument("--engine-power", help="the engine's own run, for the top (default OUT/prs_engine/power.json)")
     parser.add_argument("--engine-lef", default=f"build/{ENGINE}/{ENGINE}.lef")
     parser.add_argument("--limit", type=float, help="drop limit in percent of the supply (default the level's "
@@ -148,7 +148,8 @@ def main():
     )
     if "bump_pitch" in settings["supply"]:
         environment.update(IR_BUMP_PITCH=str(settings["supply"]["bump_pitch"]),
-                           IR_BUMP_LAYER=settings["supply"]["top_layer"], IR_BUMP_SIZE=str(args.bump_size))
+                           IR_BUMP_LAYER=settings["supply"]["top_layer"],
+                           IR_BUMP_SIZE="" if args.bump_size is None else str(args.bump_size))
     log_path = os.path.join(out, "ir_drop.log")
     started = time.time()
     reports = {}

@@ -106,7 +106,8 @@ puts [format "IR power given %.4f mW in %d instances" [expr {1e3 * [dict get $to
 puts [format "IR power total %.4f mW scaled %.4f mW" [expr {1e3 * $total}] [expr {1e3 * $scale * $total}]]
 report_power > $out/report_power.txt
 
-# Place one voltage source a bump on the net's top straps, the bumps on the same pitch in x and y
+# Place one voltage source a bump on the net's top straps, the bumps on the same pitch in x and y;
+# without a bump size the source is as wide as the strap
 proc write_bumps {net_name voltage layer_name pitch size path} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
@@ -122,7 +123,11 @@ proc write_bumps {net_name voltage layer_name pitch size path} {
         error "ir_drop: $net_name has a $layer_name strap that is not upright"
       }
       lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set width [expr {[$box getDX] / double($dbu)}]
     }
+  }
+  if {$size eq ""} {
+    set size $width
   }
   set columns [lsort -real -unique $columns]
   if {[llength $columns] < 1} {
