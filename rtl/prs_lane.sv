@@ -83,7 +83,10 @@ module prs_lane
   logic        update_done;
   logic [23:0] integ;
   logic [15:0] phase;
-  logic        reset_seen;
+  // Starts cleared, so that a simulation from a random start arms the
+  // check below only at its own first reset; synthesis drops the flag,
+  // which nothing but the assertion reads
+  logic        reset_seen = 1'b0;
   logic        out_of_order;
   logic [6:0]  settle_count;
   logic [51:0] loaded_track;
