@@ -221,23 +221,30 @@ $(BUILD)/%/6_eco.key: $(BUILD)/%/5_balance.def FORCE
 	  flow/$*_settings.tcl $(SDC_$*) $(call level_libs,$*) $(call fast_libs,$*) \
 	  $(wildcard $(FLOW_HOOKS)/eco*.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" \
 	  --word "$(LAYOUT_DONT_USE)"
-$(BUILD)/%/final.def: $(BUILD)/%/6_eco.key
+$(BUILD)/%/6_eco.def: $(BUILD)/%/6_eco.key
 	@echo "repair on routes of $*"
 	@$(call logged,$*,$(call layout_env,$*) FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/eco.tcl,6_eco)
 	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/6_eco.log
-	@grep -h "^eco\|^final" $(BUILD)/$*/logs/6_eco.log
 
-# GDS of a routed level, the blocks' layouts merged
-level_gds = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
-            $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/final.gds)
-$(BUILD)/%/gds.key: $(BUILD)/%/final.def FORCE
-	$(stamp) $(BUILD)/$*/final.def flow/gds.py $(call level_lefs,$*) $(call level_gds,$*)
-$(BUILD)/%/final.gds: $(BUILD)/%/gds.key
-	@echo "GDS of $*"
-	@$(call logged,$*,$(PYTHON_KLAYOUT) flow/gds.py --def $(BUILD)/$*/final.def \
-	  --lef $(call level_lefs,$*) --gds $(call level_gds,$*) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --top $* --abstract $(MACROS_$*) $(foreach b,$(BLOCKS_$*),$(MACROS_$(b))) --out $@,6_gds)
-	@tail -1 $(BUILD)/$*/logs/6_gds.log
+# Hold repair in the shift mode, then the capture mode, each with its own constraints
+$(BUILD)/%/6_shift.key: $(BUILD)/%/6_eco.def FORCE
+	$(stamp) $(BUILD)/$*/6_eco.def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco_test.tcl $(FLOW_COMMON) \
+	  flow/$*_settings.tcl constraints/$*/shift.sdc $(call level_libs,$*) $(call fast_libs,$*) \
+	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)"
+$(BUILD)/%/6_shift.def: $(BUILD)/%/6_shift.key
+	@echo "hold repair in shift mode of $*"
+	@$(call logged,$*,$(call layout_env,$*) SDC=constraints/$*/shift.sdc TEST_MODE=shift INPUT_STAGE=6_eco \
+	  OUTPUT_STAGE=6_shift FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/eco_test.tcl,6_shift)
+	@grep -h "^eco" $(BUILD)/$*/logs/6_shift.log
+$(BUILD)/%/6_capture.key: $(BUILD)/%/6_shift.def FORCE
+	$(stamp) $(BUILD)/$*/6_shift.def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco_test.tcl $(FLOW_COMMON) \
+	  flow/$*_settings.tcl constraints/$*/capture.sdc $(call level_libs,$*) $(call fast_libs,$*) \
+	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)"
+$(BUILD)/%/final.def: $(BUILD)/%/6_capture.key
+	@echo "hold repair in capture mode of $*"
+	@$(call logged,$*,$(call layout_env,$*) SDC=constraints/$*/capture.sdc TEST_MODE=capture INPUT_STAGE=6_shift \
+	  OUTPUT_STAGE=final FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/eco_test.tcl,6_capture)
+	@grep -h "^eco\|^final" $(BUILD)/$*/logs/6_capture.log
 
 # Timing views and parasitics of the routed engine for the top, one session a corner, and its abstract
 view_env = $(call layout_env,$(1)) VIEW_SDC=$(VIEW_SDC_$(1)) VIEW_CORNER=$(2) \

@@ -45,26 +45,12 @@ set_dont_use $plan_hold_cells
 
 # Note the hold cells that the repair added
 set hold_cells [open $build/hold_buffers.txt a]
-set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]] && [string match hold* [$inst getName]]} {
     puts $hold_cells [$inst getName]
-    incr added
   }
 }
 close $hold_cells
-puts "eco: repair added $added hold cells"
-
-# Keep in the list only the hold cells that are still in the layout, since
-# later repairs removed or merged some that earlier stages added
-set stream [open $build/hold_buffers.txt]
-set listed [split [string trim [read $stream]] "\n"]
-close $stream
-set kept [lsort -unique [lmap name $listed {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]]
-set stream [open $build/hold_buffers.txt w]
-puts -nonewline $stream [join $kept "\n"]\n
-close $stream
-puts "eco: [llength $kept] hold cells in the final layout"
 
 # Fill the rows again and check the layout
 filler_placement $plan_fill_cells
@@ -72,30 +58,4 @@ connect_supplies
 check_placement -verbose
 check_supplies
 
-# Write the final layout and its netlist before extraction
-write_stage final
-write_verilog -remove_cells [concat $plan_tap_master $plan_fill_cells] $build/final.v
-write_sdc $build/final.sdc
-
-# Time the final layout on extracted parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
-  -digits 1 > $reports/6_final_timing.rpt
-report_checks -path_delay min -group_path_count 20 -sort_by_slack -corner fast -digits 1 \
-  >> $reports/6_final_timing.rpt
-report_clock_skew -digits 1 > $reports/6_final_skew.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
-
-# Summarize
-set area 0.0
-set count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {[$master isCore] && $name ne $plan_tap_master && $name ni $plan_fill_cells} {
-    incr count
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
-  }
-}
-puts [format "final %s: %d cells, %.1f um2, setup WNS %.1f ps, TNS %.1f ps at slow, hold WNS %.1f ps at fast" \
-  $level $count $area [worst_slack -max] [total_negative_slack -max] [worst_slack -min -corner fast]]
+write_stage 6_eco

@@ -12,8 +12,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$bump_half - 1.6}] \
-  -pitch $plan_bump_pitch -offset [expr {$bump_half - 0.8}]
+# Each net's M9 straps are centred under its own bump column; offsets count
+# from the core's west edge to the strap's centre line
+set core_west [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+add_pdn_stripe -grid core -layer M9 -width 3.2 -pitch $plan_bump_pitch -nets VDD \
+  -offset [expr {$bump_half - $core_west}]
+add_pdn_stripe -grid core -layer M9 -width 3.2 -pitch $plan_bump_pitch -nets VSS \
+  -offset [expr {$plan_bump_pitch - $core_west}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

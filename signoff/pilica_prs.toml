@@ -57,11 +57,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops and are stitched by location during layout; the RTL ties the scan outputs low"
 
-# The slave answers only OKAY and SLVERR, so bit 0 of both responses is always low.
+# Registers are 32 bits wide at byte addresses, so the slave ignores address bits 1 and 0.
 [[allow]]
-what = "constant_output"
-names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
-reason = "AXI4-Lite responses are OKAY or SLVERR only, whose bit 0 is zero"
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "register addresses are word-aligned, and bits 1 and 0 are ignored as the interface states"
+
+# The engines synchronize rst_n themselves, each with the two-stage synchronizer that the
+# engine's own sign-off checks, so at this level the raw reset meets only their pins.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_engine0", "u_engine1", "u_engine2", "u_engine3"]
+modes = ["func"]
+reason = "each engine synchronizes rst_n inside, where its own sign-off checks the synchronizer"
 
 # resets
 [[crossing]]
@@ -78,24 +87,68 @@ reason = "test mode passes the resets around their synchronizers, and the tester
 
 [power]
 workload = "test=workload"
-# Feed points: the supply bumps on a 50 um pitch, each over its net's M9 strap, as the floorplan
-# places them (VDD at x = 25 + 50 i um, VSS at x = 50 + 50 i um, both rows at y = 35.75 and 85.75 um)
+# Feed points: the supply bumps on a 50 um pitch, VDD at x = 25 + 50 i um and VSS at
+# x = 50 + 50 i um, both rows at y = 35.75 and 85.75 um, as the floorplan places them. Each bump
+# feeds its net's M9 strap at five points 3 um apart, along the 12 um that its pad covers.
 sources.VDD = [
-  ["M9", 25.0, 35.75], ["M9", 25.0, 85.75], ["M9", 75.0, 35.75], ["M9", 75.0, 85.75],
-  ["M9", 125.0, 35.75], ["M9", 125.0, 85.75], ["M9", 175.0, 35.75], ["M9", 175.0, 85.75],
-  ["M9", 225.0, 35.75], ["M9", 225.0, 85.75], ["M9", 275.0, 35.75], ["M9", 275.0, 85.75],
-  ["M9", 325.0, 35.75], ["M9", 325.0, 85.75], ["M9", 375.0, 35.75], ["M9", 375.0, 85.75],
-  ["M9", 425.0, 35.75], ["M9", 425.0, 85.75], ["M9", 475.0, 35.75], ["M9", 475.0, 85.75],
-  ["M9", 525.0, 35.75], ["M9", 525.0, 85.75], ["M9", 575.0, 35.75], ["M9", 575.0, 85.75],
-  ["M9", 625.0, 35.75], ["M9", 625.0, 85.75], ["M9", 675.0, 35.75], ["M9", 675.0, 85.75],
-  ["M9", 725.0, 35.75], ["M9", 725.0, 85.75],
+  ["M9", 25.0, 29.75], ["M9", 25.0, 32.75], ["M9", 25.0, 35.75], ["M9", 25.0, 38.75], ["M9", 25.0, 41.75],
+  ["M9", 25.0, 79.75], ["M9", 25.0, 82.75], ["M9", 25.0, 85.75], ["M9", 25.0, 88.75], ["M9", 25.0, 91.75],
+  ["M9", 75.0, 29.75], ["M9", 75.0, 32.75], ["M9", 75.0, 35.75], ["M9", 75.0, 38.75], ["M9", 75.0, 41.75],
+  ["M9", 75.0, 79.75], ["M9", 75.0, 82.75], ["M9", 75.0, 85.75], ["M9", 75.0, 88.75], ["M9", 75.0, 91.75],
+  ["M9", 125.0, 29.75], ["M9", 125.0, 32.75], ["M9", 125.0, 35.75], ["M9", 125.0, 38.75], ["M9", 125.0, 41.75],
+  ["M9", 125.0, 79.75], ["M9", 125.0, 82.75], ["M9", 125.0, 85.75], ["M9", 125.0, 88.75], ["M9", 125.0, 91.75],
+  ["M9", 175.0, 29.75], ["M9", 175.0, 32.75], ["M9", 175.0, 35.75], ["M9", 175.0, 38.75], ["M9", 175.0, 41.75],
+  ["M9", 175.0, 79.75], ["M9", 175.0, 82.75], ["M9", 175.0, 85.75], ["M9", 175.0, 88.75], ["M9", 175.0, 91.75],
+  ["M9", 225.0, 29.75], ["M9", 225.0, 32.75], ["M9", 225.0, 35.75], ["M9", 225.0, 38.75], ["M9", 225.0, 41.75],
+  ["M9", 225.0, 79.75], ["M9", 225.0, 82.75], ["M9", 225.0, 85.75], ["M9", 225.0, 88.75], ["M9", 225.0, 91.75],
+  ["M9", 275.0, 29.75], ["M9", 275.0, 32.75], ["M9", 275.0, 35.75], ["M9", 275.0, 38.75], ["M9", 275.0, 41.75],
+  ["M9", 275.0, 79.75], ["M9", 275.0, 82.75], ["M9", 275.0, 85.75], ["M9", 275.0, 88.75], ["M9", 275.0, 91.75],
+  ["M9", 325.0, 29.75], ["M9", 325.0, 32.75], ["M9", 325.0, 35.75], ["M9", 325.0, 38.75], ["M9", 325.0, 41.75],
+  ["M9", 325.0, 79.75], ["M9", 325.0, 82.75], ["M9", 325.0, 85.75], ["M9", 325.0, 88.75], ["M9", 325.0, 91.75],
+  ["M9", 375.0, 29.75], ["M9", 375.0, 32.75], ["M9", 375.0, 35.75], ["M9", 375.0, 38.75], ["M9", 375.0, 41.75],
+  ["M9", 375.0, 79.75], ["M9", 375.0, 82.75], ["M9", 375.0, 85.75], ["M9", 375.0, 88.75], ["M9", 375.0, 91.75],
+  ["M9", 425.0, 29.75], ["M9", 425.0, 32.75], ["M9", 425.0, 35.75], ["M9", 425.0, 38.75], ["M9", 425.0, 41.75],
+  ["M9", 425.0, 79.75], ["M9", 425.0, 82.75], ["M9", 425.0, 85.75], ["M9", 425.0, 88.75], ["M9", 425.0, 91.75],
+  ["M9", 475.0, 29.75], ["M9", 475.0, 32.75], ["M9", 475.0, 35.75], ["M9", 475.0, 38.75], ["M9", 475.0, 41.75],
+  ["M9", 475.0, 79.75], ["M9", 475.0, 82.75], ["M9", 475.0, 85.75], ["M9", 475.0, 88.75], ["M9", 475.0, 91.75],
+  ["M9", 525.0, 29.75], ["M9", 525.0, 32.75], ["M9", 525.0, 35.75], ["M9", 525.0, 38.75], ["M9", 525.0, 41.75],
+  ["M9", 525.0, 79.75], ["M9", 525.0, 82.75], ["M9", 525.0, 85.75], ["M9", 525.0, 88.75], ["M9", 525.0, 91.75],
+  ["M9", 575.0, 29.75], ["M9", 575.0, 32.75], ["M9", 575.0, 35.75], ["M9", 575.0, 38.75], ["M9", 575.0, 41.75],
+  ["M9", 575.0, 79.75], ["M9", 575.0, 82.75], ["M9", 575.0, 85.75], ["M9", 575.0, 88.75], ["M9", 575.0, 91.75],
+  ["M9", 625.0, 29.75], ["M9", 625.0, 32.75], ["M9", 625.0, 35.75], ["M9", 625.0, 38.75], ["M9", 625.0, 41.75],
+  ["M9", 625.0, 79.75], ["M9", 625.0, 82.75], ["M9", 625.0, 85.75], ["M9", 625.0, 88.75], ["M9", 625.0, 91.75],
+  ["M9", 675.0, 29.75], ["M9", 675.0, 32.75], ["M9", 675.0, 35.75], ["M9", 675.0, 38.75], ["M9", 675.0, 41.75],
+  ["M9", 675.0, 79.75], ["M9", 675.0, 82.75], ["M9", 675.0, 85.75], ["M9", 675.0, 88.75], ["M9", 675.0, 91.75],
+  ["M9", 725.0, 29.75], ["M9", 725.0, 32.75], ["M9", 725.0, 35.75], ["M9", 725.0, 38.75], ["M9", 725.0, 41.75],
+  ["M9", 725.0, 79.75], ["M9", 725.0, 82.75], ["M9", 725.0, 85.75], ["M9", 725.0, 88.75], ["M9", 725.0, 91.75],
 ]
 sources.VSS = [
-  ["M9", 50.0, 35.75], ["M9", 50.0, 85.75], ["M9", 100.0, 35.75], ["M9", 100.0, 85.75],
-  ["M9", 150.0, 35.75], ["M9", 150.0, 85.75], ["M9", 200.0, 35.75], ["M9", 200.0, 85.75],
-  ["M9", 250.0, 35.75], ["M9", 250.0, 85.75], ["M9", 300.0, 35.75], ["M9", 300.0, 85.75],
-  ["M9", 350.0, 35.75], ["M9", 350.0, 85.75], ["M9", 400.0, 35.75], ["M9", 400.0, 85.75],
-  ["M9", 450.0, 35.75], ["M9", 450.0, 85.75], ["M9", 500.0, 35.75], ["M9", 500.0, 85.75],
-  ["M9", 550.0, 35.75], ["M9", 550.0, 85.75], ["M9", 600.0, 35.75], ["M9", 600.0, 85.75],
-  ["M9", 650.0, 35.75], ["M9", 650.0, 85.75], ["M9", 700.0, 35.75], ["M9", 700.0, 85.75],
+  ["M9", 50.0, 29.75], ["M9", 50.0, 32.75], ["M9", 50.0, 35.75], ["M9", 50.0, 38.75], ["M9", 50.0, 41.75],
+  ["M9", 50.0, 79.75], ["M9", 50.0, 82.75], ["M9", 50.0, 85.75], ["M9", 50.0, 88.75], ["M9", 50.0, 91.75],
+  ["M9", 100.0, 29.75], ["M9", 100.0, 32.75], ["M9", 100.0, 35.75], ["M9", 100.0, 38.75], ["M9", 100.0, 41.75],
+  ["M9", 100.0, 79.75], ["M9", 100.0, 82.75], ["M9", 100.0, 85.75], ["M9", 100.0, 88.75], ["M9", 100.0, 91.75],
+  ["M9", 150.0, 29.75], ["M9", 150.0, 32.75], ["M9", 150.0, 35.75], ["M9", 150.0, 38.75], ["M9", 150.0, 41.75],
+  ["M9", 150.0, 79.75], ["M9", 150.0, 82.75], ["M9", 150.0, 85.75], ["M9", 150.0, 88.75], ["M9", 150.0, 91.75],
+  ["M9", 200.0, 29.75], ["M9", 200.0, 32.75], ["M9", 200.0, 35.75], ["M9", 200.0, 38.75], ["M9", 200.0, 41.75],
+  ["M9", 200.0, 79.75], ["M9", 200.0, 82.75], ["M9", 200.0, 85.75], ["M9", 200.0, 88.75], ["M9", 200.0, 91.75],
+  ["M9", 250.0, 29.75], ["M9", 250.0, 32.75], ["M9", 250.0, 35.75], ["M9", 250.0, 38.75], ["M9", 250.0, 41.75],
+  ["M9", 250.0, 79.75], ["M9", 250.0, 82.75], ["M9", 250.0, 85.75], ["M9", 250.0, 88.75], ["M9", 250.0, 91.75],
+  ["M9", 300.0, 29.75], ["M9", 300.0, 32.75], ["M9", 300.0, 35.75], ["M9", 300.0, 38.75], ["M9", 300.0, 41.75],
+  ["M9", 300.0, 79.75], ["M9", 300.0, 82.75], ["M9", 300.0, 85.75], ["M9", 300.0, 88.75], ["M9", 300.0, 91.75],
+  ["M9", 350.0, 29.75], ["M9", 350.0, 32.75], ["M9", 350.0, 35.75], ["M9", 350.0, 38.75], ["M9", 350.0, 41.75],
+  ["M9", 350.0, 79.75], ["M9", 350.0, 82.75], ["M9", 350.0, 85.75], ["M9", 350.0, 88.75], ["M9", 350.0, 91.75],
+  ["M9", 400.0, 29.75], ["M9", 400.0, 32.75], ["M9", 400.0, 35.75], ["M9", 400.0, 38.75], ["M9", 400.0, 41.75],
+  ["M9", 400.0, 79.75], ["M9", 400.0, 82.75], ["M9", 400.0, 85.75], ["M9", 400.0, 88.75], ["M9", 400.0, 91.75],
+  ["M9", 450.0, 29.75], ["M9", 450.0, 32.75], ["M9", 450.0, 35.75], ["M9", 450.0, 38.75], ["M9", 450.0, 41.75],
+  ["M9", 450.0, 79.75], ["M9", 450.0, 82.75], ["M9", 450.0, 85.75], ["M9", 450.0, 88.75], ["M9", 450.0, 91.75],
+  ["M9", 500.0, 29.75], ["M9", 500.0, 32.75], ["M9", 500.0, 35.75], ["M9", 500.0, 38.75], ["M9", 500.0, 41.75],
+  ["M9", 500.0, 79.75], ["M9", 500.0, 82.75], ["M9", 500.0, 85.75], ["M9", 500.0, 88.75], ["M9", 500.0, 91.75],
+  ["M9", 550.0, 29.75], ["M9", 550.0, 32.75], ["M9", 550.0, 35.75], ["M9", 550.0, 38.75], ["M9", 550.0, 41.75],
+  ["M9", 550.0, 79.75], ["M9", 550.0, 82.75], ["M9", 550.0, 85.75], ["M9", 550.0, 88.75], ["M9", 550.0, 91.75],
+  ["M9", 600.0, 29.75], ["M9", 600.0, 32.75], ["M9", 600.0, 35.75], ["M9", 600.0, 38.75], ["M9", 600.0, 41.75],
+  ["M9", 600.0, 79.75], ["M9", 600.0, 82.75], ["M9", 600.0, 85.75], ["M9", 600.0, 88.75], ["M9", 600.0, 91.75],
+  ["M9", 650.0, 29.75], ["M9", 650.0, 32.75], ["M9", 650.0, 35.75], ["M9", 650.0, 38.75], ["M9", 650.0, 41.75],
+  ["M9", 650.0, 79.75], ["M9", 650.0, 82.75], ["M9", 650.0, 85.75], ["M9", 650.0, 88.75], ["M9", 650.0, 91.75],
+  ["M9", 700.0, 29.75], ["M9", 700.0, 32.75], ["M9", 700.0, 35.75], ["M9", 700.0, 38.75], ["M9", 700.0, 41.75],
+  ["M9", 700.0, 79.75], ["M9", 700.0, 82.75], ["M9", 700.0, 85.75], ["M9", 700.0, 88.75], ["M9", 700.0, 91.75],
 ]
