@@ -52,6 +52,10 @@ VIEW_SDC_prs_engine := constraints/prs_engine/views.sdc
 VIEW_SDC_pilica_prs := constraints/pilica_prs/views.sdc
 MODES := func shift capture
 VIEW_CORNERS := ss tt ff
+# Buffers on the inputs that the functional constraints hold still; the top's
+# drive test clocks along the whole die
+HELD_PORT_BUFFER_prs_engine := BUFx4_ASAP7_75t_L
+HELD_PORT_BUFFER_pilica_prs := BUFx12f_ASAP7_75t_L
 MACROS_prs_engine := fakeram_256x128
 MACROS_pilica_prs := fakeregfile_64x64 fakeram_256x64
 BLOCKS_pilica_prs := $(ENGINE)
@@ -168,6 +172,7 @@ $(BUILD)/%/3_place.key: $(BUILD)/%/3_1_gplace.def FORCE
 	$(stamp) $(BUILD)/$*/3_1_gplace.def $(BUILD)/$*/2_floorplan.plan.tcl flow/$*.json \
 	  flow/scan_stitch.py flow/place.tcl $(FLOW_COMMON) flow/check_log.py $(FLOW_PY) $(SDC_$*) \
 	  $(wildcard $(FLOW_HOOKS)/place*.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" \
+	  --word "$(HELD_PORT_BUFFER_$*)" \
 	  --word "$(LAYOUT_DONT_USE)"
 $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.key
 	@echo "scan stitch and placement of $*"
@@ -175,7 +180,7 @@ $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.key
 	  --settings flow/$*.json --def $(BUILD)/$*/3_1_gplace.def --out $(BUILD)/$*/3_2_stitch.def \
 	  --chains $(BUILD)/$*/scan_chains.json,3_2_scan_stitch)
 	@tail -1 $(BUILD)/$*/logs/3_2_scan_stitch.log
-	@$(call logged,$*,$(call layout_env,$*) $(LAYOUT) flow/place.tcl,3_3_place)
+	@$(call logged,$*,$(call layout_env,$*) HELD_PORT_BUFFER=$(HELD_PORT_BUFFER_$*) $(LAYOUT) flow/place.tcl,3_3_place)
 	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/3_3_place.log
 	@grep -h "^placed" $(BUILD)/$*/logs/3_3_place.log
 
@@ -215,36 +220,37 @@ $(BUILD)/%/5_balance.def: $(BUILD)/%/5_balance.key
 	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/5_balance.log
 	@grep -h "^trees" $(BUILD)/$*/logs/5_balance.log || true
 
-# Closing ECO: repair on extracted wires of the routed layout, then fill again
-$(BUILD)/%/6_eco.key: $(BUILD)/%/5_balance.def FORCE
-	$(stamp) $(BUILD)/$*/5_balance.def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco.tcl $(FLOW_COMMON) \
-	  flow/$*_settings.tcl $(SDC_$*) $(call level_libs,$*) $(call fast_libs,$*) \
-	  $(wildcard $(FLOW_HOOKS)/eco*.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" \
-	  --word "$(LAYOUT_DONT_USE)"
-$(BUILD)/%/6_eco.def: $(BUILD)/%/6_eco.key
-	@echo "repair on routes of $*"
-	@$(call logged,$*,$(call layout_env,$*) FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/eco.tcl,6_eco)
-	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/6_eco.log
-
 # Hold repair in the shift mode, then the capture mode, each with its own constraints
-$(BUILD)/%/6_shift.key: $(BUILD)/%/6_eco.def FORCE
-	$(stamp) $(BUILD)/$*/6_eco.def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco_test.tcl $(FLOW_COMMON) \
+$(BUILD)/%/6_shift.key: $(BUILD)/%/5_balance.def FORCE
+	$(stamp) $(BUILD)/$*/5_balance.def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco_test.tcl $(FLOW_COMMON) \
 	  flow/$*_settings.tcl constraints/$*/shift.sdc $(call level_libs,$*) $(call fast_libs,$*) \
 	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)"
 $(BUILD)/%/6_shift.def: $(BUILD)/%/6_shift.key
 	@echo "hold repair in shift mode of $*"
-	@$(call logged,$*,$(call layout_env,$*) SDC=constraints/$*/shift.sdc TEST_MODE=shift INPUT_STAGE=6_eco \
+	@$(call logged,$*,$(call layout_env,$*) SDC=constraints/$*/shift.sdc TEST_MODE=shift INPUT_STAGE=5_balance \
 	  OUTPUT_STAGE=6_shift FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/eco_test.tcl,6_shift)
 	@grep -h "^eco" $(BUILD)/$*/logs/6_shift.log
 $(BUILD)/%/6_capture.key: $(BUILD)/%/6_shift.def FORCE
 	$(stamp) $(BUILD)/$*/6_shift.def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco_test.tcl $(FLOW_COMMON) \
 	  flow/$*_settings.tcl constraints/$*/capture.sdc $(call level_libs,$*) $(call fast_libs,$*) \
 	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)"
-$(BUILD)/%/final.def: $(BUILD)/%/6_capture.key
+$(BUILD)/%/6_capture.def: $(BUILD)/%/6_capture.key
 	@echo "hold repair in capture mode of $*"
 	@$(call logged,$*,$(call layout_env,$*) SDC=constraints/$*/capture.sdc TEST_MODE=capture INPUT_STAGE=6_shift \
-	  OUTPUT_STAGE=final FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/eco_test.tcl,6_capture)
-	@grep -h "^eco\|^final" $(BUILD)/$*/logs/6_capture.log
+	  OUTPUT_STAGE=6_capture FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/eco_test.tcl,6_capture)
+	@grep -h "^eco" $(BUILD)/$*/logs/6_capture.log
+
+# Closing ECO in the functional mode: repair on extracted wires, then fill again
+$(BUILD)/%/6_eco.key: $(BUILD)/%/6_capture.def FORCE
+	$(stamp) $(BUILD)/$*/6_capture.def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco.tcl $(FLOW_COMMON) \
+	  flow/$*_settings.tcl $(SDC_$*) $(call level_libs,$*) $(call fast_libs,$*) \
+	  $(wildcard $(FLOW_HOOKS)/eco*.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" \
+	  --word "$(LAYOUT_DONT_USE)"
+$(BUILD)/%/final.def: $(BUILD)/%/6_eco.key
+	@echo "repair on routes of $*"
+	@$(call logged,$*,$(call layout_env,$*) FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/eco.tcl,6_eco)
+	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/6_eco.log
+	@grep -h "^final" $(BUILD)/$*/logs/6_eco.log
 
 # Timing views and parasitics of the routed engine for the top, one session a corner, and its abstract
 view_env = $(call layout_env,$(1)) VIEW_SDC=$(VIEW_SDC_$(1)) VIEW_CORNER=$(2) \

@@ -1,10 +1,10 @@
-# Closing stage: timing repair on the routed layout, as an ECO
+# Closing stage: functional timing repair on the routed layout, as an ECO, after the test modes' hold repair
 
 source [file join [file dirname [info script]] common.tcl]
 
 # Read the routed layout, with port budgets at the tree's mean arrival
 set ::clock_tree_built 1
-read_stage 5_balance
+read_stage 6_capture
 source $flow_dir/${level}_settings.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -58,4 +58,29 @@ connect_supplies
 check_placement -verbose
 check_supplies
 
-write_stage 6_eco
+# Keep in the list only the hold cells that are still in the layout, since
+# later repairs removed or merged some that earlier stages added
+set stream [open $build/hold_buffers.txt]
+set listed [split [string trim [read $stream]] "\n"]
+close $stream
+set kept [lsort -unique [lmap name $listed {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]]
+set stream [open $build/hold_buffers.txt w]
+puts -nonewline $stream [join $kept "\n"]\n
+close $stream
+
+# Write the final layout and its netlist
+write_stage final
+write_verilog -remove_cells [concat $plan_tap_master $plan_fill_cells] $build/final.v
+
+# Summarize
+set area 0.0
+set count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isCore] && $name ne $plan_tap_master && $name ni $plan_fill_cells} {
+    incr count
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+}
+puts [format "final %s: %d cells, %.1f um2, %d hold cells" $level $count $area [llength $kept]]

@@ -16,9 +16,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 puts [format "eco %s: hold WNS %.1f ps before repair" $mode [worst_slack -min]]
 
 # Repair hold in this mode and route what changed
-# The functional closing stage has left setup in hand, and the paths that
-# only the test modes time (scan links, scan ports, test-mode outputs) carry
-# little functional logic, so hold cells here cost the functional mode little.
+# The paths that only the test modes time (scan links, scan ports, test-mode
+# outputs) carry little functional logic, and the functional closing stage
+# that follows repairs whatever setup these cells cost.
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -50,34 +50,4 @@ connect_supplies
 check_placement -verbose
 check_supplies
 
-# Write the next stage, or the final layout with its netlist and hold list
-if {$output ne "final"} {
-  write_stage $output
-} else {
-  # Keep in the list only the hold cells that are still in the layout, since
-  # later repairs removed or merged some that earlier stages added
-  set stream [open $build/hold_buffers.txt]
-  set listed [split [string trim [read $stream]] "\n"]
-  close $stream
-  set kept [lsort -unique [lmap name $listed {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]]
-  set stream [open $build/hold_buffers.txt w]
-  puts -nonewline $stream [join $kept "\n"]\n
-  close $stream
-
-  # Write the final layout and its netlist
-  write_stage final
-  write_verilog -remove_cells [concat $plan_tap_master $plan_fill_cells] $build/final.v
-
-  # Summarize
-  set area 0.0
-  set count 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set name [$master getName]
-    if {[$master isCore] && $name ne $plan_tap_master && $name ni $plan_fill_cells} {
-      incr count
-      set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
-    }
-  }
-  puts [format "final %s: %d cells, %.1f um2, %d hold cells" $level $count $area [llength $kept]]
-}
+write_stage $output

@@ -11,7 +11,8 @@ buffer_ports -inputs -outputs
 
 # Buffer the inputs that the functional constraints hold still and that
 # buffer_ports therefore passes over, such as the shift clocks, which switch in
-# the test modes; the functional clocks get their buffers from the tree
+# the test modes. At the top their wires run far along the die, so the buffer
+# is a strong one there. The functional clocks get their buffers from the tree.
 set block [ord::get_db_block]
 set tree_ports {}
 foreach clock [all_clocks] {
@@ -31,7 +32,7 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$bare} {
-    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+    insert_buffer -net [$net getName] -buffer_cell $::env(HELD_PORT_BUFFER) \
       -buffer_name port_buffer -net_name port_buffer
     puts "place: buffer on port [$bterm getName]"
   }

@@ -85,12 +85,12 @@ set_input_delay {*}$core_reference -max 1 [get_ports scan_in_*]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_in_*]
 set_output_delay {*}$core_reference -max 1 [get_ports scan_out_*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out_*]
-# Give the engines' scan pins a second core cycle for setup here, keeping hold at the first edge.
+# Give the engines' scan pins four core cycles for setup here, keeping hold at the first edge.
 # Each engine holds test_scan_en at 0 in this mode, so no flop selects its scan input, as the
 # engine's own functional constraints show by case analysis. The engine's timing view serves every
-# mode and keeps the shift arcs at these pins, which would otherwise hold the wire along the die to
-# a single cycle that no data needs.
-set_multicycle_path -setup 2 -from [get_ports scan_in_e*] -to [get_pins u_engine*/scan_in*]
-set_multicycle_path -hold 1 -from [get_ports scan_in_e*] -to [get_pins u_engine*/scan_in*]
-set_multicycle_path -setup 2 -from [get_pins u_engine*/scan_out*] -to [get_ports scan_out_e*]
-set_multicycle_path -hold 1 -from [get_pins u_engine*/scan_out*] -to [get_ports scan_out_e*]
+# mode and keeps the shift arcs at these pins, and the shift mode's hold puts several hundred ps
+# of delay cells on these wires, which a single cycle would then have to carry.
+set_multicycle_path -setup 4 -from [get_ports scan_in_e*] -to [get_pins u_engine*/scan_in*]
+set_multicycle_path -hold 3 -from [get_ports scan_in_e*] -to [get_pins u_engine*/scan_in*]
+set_multicycle_path -setup 4 -from [get_pins u_engine*/scan_out*] -to [get_ports scan_out_e*]
+set_multicycle_path -hold 3 -from [get_pins u_engine*/scan_out*] -to [get_ports scan_out_e*]
