@@ -252,6 +252,18 @@ $(BUILD)/%/final.def: $(BUILD)/%/6_eco.key
 	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/6_eco.log
 	@grep -h "^final" $(BUILD)/$*/logs/6_eco.log
 
+# GDS of a routed level, the blocks' layouts merged
+level_gds = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+            $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/final.gds)
+$(BUILD)/%/gds.key: $(BUILD)/%/final.def FORCE
+	$(stamp) $(BUILD)/$*/final.def flow/gds.py $(call level_lefs,$*) $(call level_gds,$*)
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.key
+	@echo "GDS of $*"
+	@$(call logged,$*,$(PYTHON_KLAYOUT) flow/gds.py --def $(BUILD)/$*/final.def \
+	  --lef $(call level_lefs,$*) --gds $(call level_gds,$*) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --top $* --abstract $(MACROS_$*) $(foreach b,$(BLOCKS_$*),$(MACROS_$(b))) --out $@,6_gds)
+	@tail -1 $(BUILD)/$*/logs/6_gds.log
+
 # Timing views and parasitics of the routed engine for the top, one session a corner, and its abstract
 view_env = $(call layout_env,$(1)) VIEW_SDC=$(VIEW_SDC_$(1)) VIEW_CORNER=$(2) \
            LIB_FILES='$(subst _ss.lib,_$(2).lib,$(call corner_libs,$(call level_libs,$(1)),$(shell echo $(2) | tr a-z A-Z)))'

@@ -397,10 +397,21 @@ are on the west edge. A strip along the north edge carries the broadcast,
 and a strip along the south edge the return and context chains. Each engine
 places its two bin buffers at its west and east edges, mirrored so that
 their pins face inward, with lane 0 beside the west buffer and lane 1
-beside the east one. The engine's RE pins are on its north edge and all
-others on its south edge. Engines route on M1 to M6 and the top on M1 to
-M7; M8 and M9 carry the supply mesh, fed from bumps on a 50 um pitch.
+beside the east one. The engine's RE and scan pins are on its north edge
+and all others on its south edge. Engines route on M1 to M6 and the top on
+M1 to M7; M8 and M9 carry the supply mesh, fed from bumps on a 50 um pitch.
 :doc:`floorplan` derives the outline from the synthesized netlists.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that added this section on. The engine's
+outline is fixed with it at 160.704 x 105.3 um, the 53% outline of the frozen
+netlist (36,889 cells, 5,832.5 um2 with scan flops, two 2,809 um2 bin
+buffers) rounded to the top's engine step, and the top's die at
+729.216 x 121.5 um. A later change to the RTL needs a reason from a sign-off
+report, a review case or a failing test, and is listed in this section
+with that reason. None has been made since.
 
 Test modes
 ----------
