@@ -19,3 +19,6 @@ fourth_placement,bba2c2d,pilica_prs,placement,16718,2935.6,82.2,70.7,0.0,-7.7,0.
 fifth_placement,86c3f14,pilica_prs,synthesis,12922,,,,,,,,4731 flops; the assigner pauses its scan for a re-arm after a start
 fifth_placement,86c3f14,prs_engine,placement,37642,5899.4,54.1,14.8,0.0,-11.3,0.0996,not routed,ideal clocks at SS; hold reported but not repaired; same netlist as the third placement; equivalent to the RTL
 fifth_placement,86c3f14,pilica_prs,placement,16844,2943.1,82.2,107.2,0.0,-8.0,0.0986,not routed,ideal clocks at SS; hold reported but not repaired; 11 chains of 430; 67 chains with the engines pass the shift simulation; equivalent to the RTL
+first_signoff,45330df,pilica_prs,routing,32166,4173.7,,-12.0,-108.2,3.6,0,0,first route with the engines' scan pins on their north edge; hold repaired at every stage; 13800 hold cells after the closing repair
+first_signoff,027d5ea,prs_engine,sign-off,40889,6212.9,55.5,22.8,0.0,14.2,0,0,SIGNOFF PASS in every mode at SS TT FF; 2162 hold cells; IR 0.39%; 31.1 mW
+first_signoff,027d5ea,pilica_prs,sign-off,37217,4371.6,,21.5,0.0,-89.3,0,0,SIGNOFF FAIL: hold in every mode (worst shift FF), port skew, two slews, IR 5.50%; 16039 hold cells; DRC and LVS pass

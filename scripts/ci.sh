@@ -80,7 +80,7 @@ step unit-path-search python3 tests/unit/engine/run_path_search_test.py
 step unit-top bash tests/unit/top/run.sh
 step probes python3 tests/probe/run_probe.py
 
-# Engine to global placement, its equivalence, then the top's synthesis
+# Engine to placement with its equivalence, then the top's synthesis, which reads the routed engine's view
 step place-engine make THREADS="$THREADS" place-engine
 needs equivalence-engine build/prs_engine/3_place.def make THREADS="$THREADS" equivalence-engine
 needs synth-top build/prs_engine/3_place.def make THREADS="$THREADS" synth-top

@@ -10,77 +10,82 @@ precision. Four identical hardened engines of two lanes each sit in one row
 under the top level `pilica_prs`, in ASAP7 at 1.125 GHz, with 12 SRAM
 macros.
 
-<img src="runs/pilica_prs_placed.png" alt="pilica_prs placed: west zone with four memories, four engines in one row" width="720">
+<img src="runs/pilica_prs_final.png" alt="pilica_prs routed: west zone with four memories, four engines in one row" width="720">
 
 ## Targets and results
 
-The layout figures come from commit 86c3f14 and its fifth placement
-(runs/fifth_placement.rst), with timing at SS, ideal clocks, scan flops,
-clock gates, 5% derates and the locked uncertainty. The bench and mutant
-figures come from `signoff run --only lock,design,bench,mutants` at both
-levels on commit ff4e63d.
+Layout and sign-off figures come from commit 027d5ea: `make handoff`, then
+`signoff run ... --record` at each level, and the checks of
+`scripts/checks.mk` on the same layouts (runs/first_signoff.rst). The RTL is
+frozen at that commit. The engine signs off; the top does not.
 
 | target | required | measured | status |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | placed WNS +14.8 ps engine, +107.2 ps top | met at placement; not routed |
+| core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | setup +22.8 ps engine, +21.5 ps top, extracted, propagated clocks | met |
+| hold, 8 ps, also at FF | every mode | engine +14.2 ps; top -55.6 ps func, -89.3 ps shift and capture (FF) | engine met, top missed |
+| port registers within 44.4 ps of the mean | every corner | engine met; top 41 of 244 over, worst +45.5 ps (SS) | top missed |
+| slew, capacitance, fanout | Liberty and SDC | engine met; top two pins at 327 and 330 ps against 320 ps | top missed |
 | report time, last beat to last report | 12,000 cycles | 10,887 cycles (bench workload) | met |
 | tracking loop, last RE to new phase | 40 cycles | 39 cycles, passes with exactly 40-cycle gaps | met |
-| cells | about 127,000 | 167,412 placed (4 x 37,642 + 16,844); 159,466 synthesized | 25% over the plan, reported, not mended |
+| cells | about 127,000 | 200,773 routed (4 x 40,889 + 37,217); 160,607 synthesized (4 x 36,889 + 13,051) | synthesized 26% over the plan, reported, not mended |
 | SRAM macros | 12 | 12 | met |
-| engine utilization | 53% | 53% at the floorplan, 54.1% after placement | met |
+| engine utilization | 53% | 52.8% at the frozen outline 160.704 x 105.3 um, 55.5% routed | met |
 | die aspect, channels | 6:1, at most 12 um | 729.2 x 121.5 um (6.0:1), 4.03 um | met |
-| SLVT share | at most 32% | 15.8% of all cells | met |
-| scan chains | at most 450, balanced, one phase each | 67 chains of 430 to 439, each on its own phase, all pass the shift simulation | met |
-| mutants, all draw and control draw | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20; engine 26 of 30 and 19 of 20 | met; the engine needs its port testbench |
-| hold buffers | under 8% of cell area | not yet repaired | open |
-| static IR drop | 3% at 1.25 x peak | not yet analysed | open |
-| routing layers | engines M1 to M6, top to M7, M8 and M9 supply | set in the flow, not yet routed | open |
+| SLVT share | at most 32% | 13.2% of all cells | met |
+| scan chains | at most 450, balanced, one phase each | 67 chains of 434 to 448, each on its own phase, all pass the shift simulation on the final netlists | met |
+| hold buffers | under 8% of cell area | 5.7% over the design; engine 2.2%, top 25.8% | top missed |
+| static IR drop, functional, 1.25 x peak | 0.5% engine, 1.9% top | engine 0.39%; top 5.50% (VSS) | top missed |
+| static IR drop, shift, random fill, 1.25 x | 0.5% engine, 1.9% top | engine 0.524%, top 3.76% | missed |
+| routing layers | engines M1 to M6, top to M7, M8 and M9 supply | as set; DRC and LVS pass at both levels | met |
+| coverage | 90% of lines and branches | top 99.7% and 99.4%, engine 100% and 99.8% | met |
+| mutants, all draw and control draw | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20; engine 26 of 30 and 19 of 20 | met |
+| flat timing across the hierarchy | every mode | func setup -367.5 ps at an engine scan input, hold misses as at the top | missed |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the design review table, a
-bit-accurate reference model, the full RTL at its planned size parameter
-(`LANES_PER_ENGINE = 2`), the self-checking top-level testbench with its ten
-runs, an engine port testbench with four runs, unit tests of the lane, the
-IFFT, the engine, the path search and the top around stand-in engines, probe
-benches, constraints for the functional, shift and capture modes of both
-levels, and the flow of both levels through synthesis, floorplan, scan
-insertion, placement and an equivalence check of the placed netlists.
+bit-accurate reference model, the RTL, frozen with the engine outline, the
+self-checking top-level testbench with its ten runs, an engine port
+testbench, unit tests, probe benches, constraints for the functional, shift
+and capture modes of both levels, and the flow of both levels through
+synthesis, floorplan, scan insertion, placement, clock trees, routing, tree
+balance, closing repair, fill, GDS and hand-off views (`make handoff`). The
+engine signs off in every mode: SIGNOFF PASS with 27 checks.
 
-Open: clock tree, routing, hold repair, power and IR analysis, the GDS and
-its DRC and LVS, and therefore sign-off. The design is not signed off.
+Open, each in signoff/pending with its figure: the top's hold in every mode,
+its port skew, two slews, its functional IR drop, the shift-mode IR drop at
+both levels, flat timing, and the top's hold cells. The design is not signed
+off. The causes found so far are in runs/first_signoff.rst: the top's core
+tree has large skew, so hold repair pads thousands of scan links and port
+inputs; the engines' scan inputs are timed from an ideal shift edge against
+the engines' insertion delay; the context memories meet the top's grid only
+through M5 straps.
 
 Known weaknesses:
 
-- The design is 25% over the planned 127,000 cells. Only two lanes an
+- The design is 26% over the planned 127,000 cells as synthesized, and the
+  top's hold cells bring the routed count to 200,773. Only two lanes an
   engine give the 12 macros, so the size parameter cannot bring it nearer.
 - The engine meets its mutant bars only with its port testbench, which
   sign-off counts as an extra bench but not at a release. The top-level
-  testbench alone is credited with 24 of the engine's 30 mutants. Four
-  survivors are left in the engine's all draw: three that no input sequence
-  is known to reach, and the tracking loop's clock gate moved to the falling
-  edge, whose flops are read a cycle later either way.
-- The top's draw leaves three survivors inside the engines: the search
-  queue's order with both lanes waiting, engine 1's clock multiplexer
-  inverted (the engine port testbench catches it at the engine level), and
-  a bin buffer write enable that ignores a read in the same cycle. That
-  cycle comes only with a pause of exactly 3 cycles after a fourth RE of a
-  second-visit word, and the engine testbench now makes it, but the stray
-  write is overwritten before any read and the buffer returns the old word
-  in a write cycle, so no output changes.
-- The lane's assertion that the new phase is in place arms on a flag that
-  a random start can set before the first reset, so a simulation that starts
-  every flop at random can fail at time zero. Runs from a zero start and
-  netlists, which carry no assertions, are not affected.
+  testbench alone is credited with 24 of the engine's 30 mutants.
+- The top's draw leaves survivors inside the engines: the search queue's
+  order with both lanes waiting, engine 1's clock multiplexer inverted (the
+  engine port testbench catches it at the engine level), and a bin buffer
+  write enable that ignores a read in the same cycle, which changes no
+  output.
+- Memory power and the paths through the memories rest on their typical-only
+  views, so IR drop and those paths are estimates.
 
 ## Using the repository
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test suite: model self-test, sign-off front checks with mutants, unit tests, probe benches, the engine through placement with its equivalence check, early sign-off of both levels, floorplan checks |
-| `make all` | both levels through placement, equivalence checks and pictures |
-| `python3 tb/run_bench.py` | the testbench's ten runs in the simulator |
-| `make scan-sim-engine`, `make scan-sim-top`, `make targets-engine`, `make targets-top`, `make xcheck` | the project's own checks: scan shift through every chain, targets that sign-off does not measure, outputs known after reset |
+| `make ci` | the test suite: model self-test, sign-off front checks with mutants and coverage, unit tests, probe benches, the engine through its layout with its equivalence check, early sign-off of both levels, floorplan checks and the project's checks on their wrong cases |
+| `make handoff` | both levels to GDS, with LEF, Liberty and SPEF at SS, TT and FF, netlists, constraints by mode and the scan chain definitions in build/handoff |
+| `make signoff` | `make handoff`, then sign-off of the engine and the top and the checks outside it |
+| `make checks` | the project's own checks on the final layouts: flat timing, shift-mode IR drop, scan shift through every chain, targets, the four-state check |
+| `python3 tb/run_bench.py` | the testbench's runs in the simulator |
 
 `signoff` is a required tool: it is the project's sign-off, configured in
 signoff/ for each level, and only its SIGNOFF PASS counts as signed off. The
