@@ -297,7 +297,7 @@ def pin_side(design, pin):
 # pin sides by level
 
 def engine_side(name):
-    return "north" if name.startswith("re_") else "south"
+    return "north" if name.startswith(("re_", "scan_in", "scan_out")) else "south"
 
 
 TOP_WEST = ("clk", "rst_n", "cfg_clk", "cfg_rst_n", "shift_clk_p", "test_", "scan_")

@@ -33,9 +33,9 @@ PINS 10 ;
 - test_scan_en + NET test_scan_en + DIRECTION INPUT + USE SIGNAL
   + LAYER M5 ( -12 -24 ) ( 12 24 ) + PLACED ( 28020 24 ) N ;
 - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
-  + LAYER M5 ( -12 -24 ) ( 12 24 ) + PLACED ( 29020 24 ) N ;
+  + LAYER M5 ( -12 -24 ) ( 12 24 ) + PLACED ( 27100 90696 ) N ;
 - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
-  + LAYER M5 ( -12 -24 ) ( 12 24 ) + PLACED ( 30020 24 ) N ;
+  + LAYER M5 ( -12 -24 ) ( 12 24 ) + PLACED ( 28100 90696 ) N ;
 - ret_valid + NET ret_valid + DIRECTION OUTPUT + USE SIGNAL
   + LAYER M5 ( -12 -24 ) ( 12 24 ) + PLACED ( 31020 24 ) N ;
 END PINS
