@@ -66,7 +66,9 @@ tester cycles in which no shift phase pulses, because one edge of it cannot
 be timed against four phases 1.25 ns apart. The SRAMs are disabled while
 ``test_scan_en`` is high. The chain definitions, with their phases and the
 polarity of each chain (ASAP7's scan flop has only an inverted output), are
-written by the flow to ``build/LEVEL/scan_chains.json``.
+written by the flow to ``build/LEVEL/scan_chains.json`` and, for both levels
+together with each engine's chains under its own phase and ports, to
+``build/handoff/scan_chains.txt``.
 
 Power
 -----
@@ -75,11 +77,15 @@ The top's supply mesh is on M8 and M9 and is fed from VDD and VSS bumps on a
 50 um pitch each. The engines connect to it through M7 straps on their M6
 supply pins. The static drop allowed is 3% at 1.25 times peak power, shared
 as 0.5% for the engine and 1.9% for the top at the power of the window in
-which all eight lanes ingest. The analysis has not been run yet.
+which all eight lanes ingest. Sign-off reads 0.39% in the engine and 5.50%
+at the top, at the context memories, whose pins meet the mesh only through
+the M5 straps of the west zone; the top is not signed off.
 
 Hand-off views
 --------------
 
-The flow writes the engine's LEF and its timing views at the SS, TT and FF
-corners (``make views-engine``). The routed GDS, the final netlists, SPEF and
-the top's views come with routing, which has not been done yet.
+``make handoff`` writes, for each level, the GDS, the abstract LEF, the
+Liberty views and SPEF at the SS, TT and FF corners, each from a session with
+that corner alone, the final netlist and the constraints of each mode as plain
+SDC, into ``build/handoff/LEVEL``. The engine's views carry its clock insertion
+delay as ``max_clock_tree_path``, which the top's tree balances against.
