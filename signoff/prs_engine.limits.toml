@@ -29,3 +29,9 @@ name = ["shift_clk"]
 modes = ["shift", "capture"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.150]
+
+# Outline fixed at RTL freeze: 160.704 x 105.3 um, the engine's cell area with scan flops
+# and its two buffers at 53% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 16922.2
