@@ -90,7 +90,9 @@ set_output_delay {*}$core_reference -min 0 [get_ports scan_out_*]
 # engine's own functional constraints show by case analysis. The engine's timing view serves every
 # mode and keeps the shift arcs at these pins, and the shift mode's hold puts several hundred ps
 # of delay cells on these wires, which a single cycle would then have to carry.
-set_multicycle_path -setup 4 -from [get_ports scan_in_e*] -to [get_pins u_engine*/scan_in*]
-set_multicycle_path -hold 3 -from [get_ports scan_in_e*] -to [get_pins u_engine*/scan_in*]
-set_multicycle_path -setup 4 -from [get_pins u_engine*/scan_out*] -to [get_ports scan_out_e*]
-set_multicycle_path -hold 3 -from [get_pins u_engine*/scan_out*] -to [get_ports scan_out_e*]
+# The exceptions name only the top's ports, whose paths end or start at the engines' scan pins
+# alone, so they hold alike here and in flat timing, where those pins are no endpoints.
+set_multicycle_path -setup 4 -from [get_ports scan_in_e*]
+set_multicycle_path -hold 3 -from [get_ports scan_in_e*]
+set_multicycle_path -setup 4 -to [get_ports scan_out_e*]
+set_multicycle_path -hold 3 -to [get_ports scan_out_e*]
