@@ -61,6 +61,7 @@ MACROS_pilica_prs := fakeregfile_64x64 fakeram_256x64
 BLOCKS_pilica_prs := $(ENGINE)
 
 # Views of each level
+block_insertion = $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/insertion.tcl)
 level_lefs = $(TECH_LEF) $(CELL_LEFS) $(foreach m,$(MACROS_$(1)),$(LEF_DIR)/$(m).lef) \
              $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/$(b).lef)
 macro_libs = $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib) \
@@ -71,7 +72,8 @@ include tools/tools.mk
 
 # Environment of a layout stage
 layout_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-             SDC=$(SDC_$(1)) DONT_USE='$(LAYOUT_DONT_USE)' FLOW_HOOKS=$(FLOW_HOOKS) \
+             BLOCK_INSERTION='$(call block_insertion,$(1))' \
+             SDC=$(SDC_$(1)) DONT_USE='$(LAYOUT_DONT_USE)' FLOW_HOOKS=$(FLOW_HOOKS) EXTRACTOR=$(OPENROAD) \
              LEF_FILES='$(call level_lefs,$(1))' LIB_FILES='$(call level_libs,$(1))'
 odb_python = $(call layout_env,$(1)) $(OPENROAD) -python -no_splash -exit
 # Run a step, keep its log and show its end on failure
@@ -187,7 +189,8 @@ $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.key
 # Clock trees, memories on the register tree, and repair at both corners
 fast_libs = $(subst _ss.lib,_ff.lib,$(call corner_libs,$(call level_libs,$(1)),FF))
 $(BUILD)/%/4_cts.key: $(BUILD)/%/3_place.def FORCE
-	$(stamp) $(BUILD)/$*/3_place.def $(BUILD)/$*/2_floorplan.plan.tcl flow/cts.tcl $(FLOW_COMMON) \
+	$(stamp) $(BUILD)/$*/3_place.def $(BUILD)/$*/2_floorplan.plan.tcl flow/cts.tcl flow/trees.tcl $(FLOW_COMMON) \
+	  $(call block_insertion,$*) \
 	  flow/$*_settings.tcl $(SDC_$*) $(call level_libs,$*) $(call fast_libs,$*) \
 	  $(wildcard $(FLOW_HOOKS)/cts*.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" \
 	  --word "$(LAYOUT_DONT_USE)"
@@ -197,9 +200,21 @@ $(BUILD)/%/4_cts.def: $(BUILD)/%/4_cts.key
 	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/4_cts.log
 	@grep -h "^tree of" $(BUILD)/$*/logs/4_cts.log
 
+# Shift phases: a repeated and delayed wire from each phase's port to its engine
+$(BUILD)/%/4_phases.key: $(BUILD)/%/4_cts.def FORCE
+	$(stamp) $(BUILD)/$*/4_cts.def $(BUILD)/$*/2_floorplan.plan.tcl flow/phases.tcl flow/trees.tcl $(FLOW_COMMON) \
+	  $(call block_insertion,$*) \
+	  flow/$*_settings.tcl constraints/$*/shift.sdc $(call level_libs,$*) \
+	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)"
+$(BUILD)/%/4_phases.def: $(BUILD)/%/4_phases.key
+	@echo "shift phases of $*"
+	@$(call logged,$*,$(call layout_env,$*) SHIFT_SDC=constraints/$*/shift.sdc $(LAYOUT) flow/phases.tcl,4_phases)
+	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/4_phases.log
+	@grep -h "^phases" $(BUILD)/$*/logs/4_phases.log || true
+
 # Routing, antenna repair and fill
-$(BUILD)/%/5_route.key: $(BUILD)/%/4_cts.def FORCE
-	$(stamp) $(BUILD)/$*/4_cts.def $(BUILD)/$*/2_floorplan.plan.tcl flow/route.tcl flow/trees.tcl $(FLOW_COMMON) \
+$(BUILD)/%/5_route.key: $(BUILD)/%/4_phases.def FORCE
+	$(stamp) flow/extract.tcl $(BUILD)/$*/4_phases.def $(BUILD)/$*/2_floorplan.plan.tcl flow/route.tcl flow/trees.tcl $(FLOW_COMMON) \
 	  flow/$*_settings.tcl $(SDC_$*) $(call level_libs,$*) $(call fast_libs,$*) \
 	  $(wildcard $(FLOW_HOOKS)/route*.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" \
 	  --word "$(LAYOUT_DONT_USE)"
@@ -211,7 +226,7 @@ $(BUILD)/%/5_route.def: $(BUILD)/%/5_route.key
 
 # Delay between trees that exchange data, set again on extracted wires
 $(BUILD)/%/5_balance.key: $(BUILD)/%/5_route.def FORCE
-	$(stamp) $(BUILD)/$*/5_route.def $(BUILD)/$*/2_floorplan.plan.tcl flow/balance.tcl flow/trees.tcl \
+	$(stamp) flow/extract.tcl $(BUILD)/$*/5_route.def $(BUILD)/$*/2_floorplan.plan.tcl flow/balance.tcl flow/trees.tcl \
 	  $(FLOW_COMMON) flow/$*_settings.tcl $(SDC_$*) $(call level_libs,$*) $(call fast_libs,$*) \
 	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)"
 $(BUILD)/%/5_balance.def: $(BUILD)/%/5_balance.key
@@ -222,7 +237,7 @@ $(BUILD)/%/5_balance.def: $(BUILD)/%/5_balance.key
 
 # Hold repair in the shift mode, then the capture mode, each with its own constraints
 $(BUILD)/%/6_shift.key: $(BUILD)/%/5_balance.def FORCE
-	$(stamp) $(BUILD)/$*/5_balance.def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco_test.tcl $(FLOW_COMMON) \
+	$(stamp) flow/extract.tcl $(BUILD)/$*/5_balance.def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco_test.tcl $(FLOW_COMMON) \
 	  flow/$*_settings.tcl constraints/$*/shift.sdc $(call level_libs,$*) $(call fast_libs,$*) \
 	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)"
 $(BUILD)/%/6_shift.def: $(BUILD)/%/6_shift.key
@@ -231,7 +246,7 @@ $(BUILD)/%/6_shift.def: $(BUILD)/%/6_shift.key
 	  OUTPUT_STAGE=6_shift FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/eco_test.tcl,6_shift)
 	@grep -h "^eco" $(BUILD)/$*/logs/6_shift.log
 $(BUILD)/%/6_capture.key: $(BUILD)/%/6_shift.def FORCE
-	$(stamp) $(BUILD)/$*/6_shift.def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco_test.tcl $(FLOW_COMMON) \
+	$(stamp) flow/extract.tcl $(BUILD)/$*/6_shift.def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco_test.tcl $(FLOW_COMMON) \
 	  flow/$*_settings.tcl constraints/$*/capture.sdc $(call level_libs,$*) $(call fast_libs,$*) \
 	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)"
 $(BUILD)/%/6_capture.def: $(BUILD)/%/6_capture.key
@@ -242,7 +257,7 @@ $(BUILD)/%/6_capture.def: $(BUILD)/%/6_capture.key
 
 # Closing ECO in the functional mode: repair on extracted wires, then fill again
 $(BUILD)/%/6_eco.key: $(BUILD)/%/6_capture.def FORCE
-	$(stamp) $(BUILD)/$*/6_capture.def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco.tcl $(FLOW_COMMON) \
+	$(stamp) flow/extract.tcl $(BUILD)/$*/6_capture.def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco.tcl $(FLOW_COMMON) \
 	  flow/$*_settings.tcl $(SDC_$*) $(call level_libs,$*) $(call fast_libs,$*) \
 	  $(wildcard $(FLOW_HOOKS)/eco*.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" \
 	  --word "$(LAYOUT_DONT_USE)"
@@ -268,21 +283,34 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.key
 view_env = $(call layout_env,$(1)) VIEW_SDC=$(VIEW_SDC_$(1)) VIEW_CORNER=$(2) \
            LIB_FILES='$(subst _ss.lib,_$(2).lib,$(call corner_libs,$(call level_libs,$(1)),$(shell echo $(2) | tr a-z A-Z)))'
 $(BUILD)/%/views.key: $(BUILD)/%/final.def FORCE
-	$(stamp) $(BUILD)/$*/final.def flow/views.tcl $(FLOW_COMMON) $(VIEW_SDC_$*) \
+	$(stamp) flow/extract.tcl $(BUILD)/$*/final.def flow/views.tcl $(FLOW_COMMON) $(VIEW_SDC_$*) \
 	  --word "$(TOOL_VERSIONS)" --word "$(VIEW_CORNERS)" --word "$(call level_libs,$*)"
 $(BUILD)/%.lef $(BUILD)/%_ss.lib $(BUILD)/%_tt.lib $(BUILD)/%_ff.lib: $(BUILD)/$$(*D)/views.key
 	@echo "views of $(*D)"
 	@$(foreach corner,$(VIEW_CORNERS),$(call logged,$(*D),$(call view_env,$(*D),$(corner)) \
 	  $(LAYOUT) flow/views.tcl,3_4_views_$(corner)) && grep -h "^view of" $(BUILD)/$(*D)/logs/3_4_views_$(corner).log &&) true
 
+# Worst endpoints of every mode and corner as the flow times them, one session each, for
+# comparison with sign-off's own timing of the same layout
+ENDPOINT_COUNT ?= 1000000
+ENDPOINT_CORNERS := ss tt ff
+endpoint_env = $(call view_env,$(1),$(3)) MODE=$(2) MODE_SDC=constraints/$(1)/$(2).sdc CORNER=$(3) \
+               ENDPOINT_COUNT=$(ENDPOINT_COUNT) ENDPOINT_OUT=$(BUILD)/$(1)/endpoints/$(2)_$(3).tsv
+endpoints-%: $(BUILD)/%/final.def
+	@mkdir -p $(BUILD)/$*/endpoints
+	@$(foreach m,$(MODES),$(foreach c,$(ENDPOINT_CORNERS),$(call logged,$*,$(call endpoint_env,$*,$(m),$(c)) \
+	  $(LAYOUT) flow/endpoints.tcl,8_endpoints_$(m)_$(c)) &&)) true
+	@echo "endpoints of $* in $(BUILD)/$*/endpoints"
+
 # Files that the stages above write beside their main result
 $(BUILD)/%/final.v: $(BUILD)/%/final.def ;
 $(BUILD)/%/scan_chains.json: $(BUILD)/%/3_place.def ;
+$(BUILD)/%/insertion.tcl: $(BUILD)/$$*/$$*_ss.lib ;
 $(foreach c,$(VIEW_CORNERS),$(BUILD)/%/final_$(c).spef): $(BUILD)/$$*/$$*.lef ;
 
 # Constraints of each mode on the routed layout, for hand-off
 $(BUILD)/%/modes.key: $(BUILD)/%/final.def FORCE
-	$(stamp) $(BUILD)/$*/final.def flow/mode_sdc.tcl $(FLOW_COMMON) $(foreach m,$(MODES),constraints/$*/$(m).sdc) \
+	$(stamp) flow/extract.tcl $(BUILD)/$*/final.def flow/mode_sdc.tcl $(FLOW_COMMON) $(foreach m,$(MODES),constraints/$*/$(m).sdc) \
 	  $(call level_libs,$*) --word "$(TOOL_VERSIONS)"
 $(foreach m,$(MODES),$(BUILD)/%/final_$(m).sdc): $(BUILD)/%/modes.key
 	@echo "constraints of $* by mode"

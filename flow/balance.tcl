@@ -2,17 +2,13 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Read the routed layout and extract it first
-# Timing read in a session keeps the first parasitics that it was given, so
-# this stage extracts before anything is timed, and the repair that follows
-# starts a session of its own.
+# Read the routed layout with its extracted wires
 set ::clock_tree_built 1
-read_stage 5_route
+read_stage 5_route 1
 source $flow_dir/${level}_settings.tcl
 source $flow_dir/trees.tcl
 set_propagated_clock [all_clocks]
 set reports $build/reports
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # Lengthen or shorten each delay chain, and route the nets that changed
 if {[llength $plan_tree_pairs] > 0} {
@@ -28,3 +24,4 @@ if {[llength $plan_tree_pairs] > 0} {
 }
 
 write_stage 5_balance
+extract_stage 5_balance 0

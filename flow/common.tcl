@@ -12,8 +12,10 @@ foreach lef $::env(LEF_FILES) {
 }
 
 # Read the slow corner, and the fast one where a stage repairs hold
+set corners {}
 if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
-  define_corners slow fast
+  set corners {slow fast}
+  define_corners {*}$corners
   foreach lib $::env(LIB_FILES) {
     read_liberty -corner slow $lib
   }
@@ -56,10 +58,41 @@ proc connect_supplies {} {
   global_connect
 }
 
-# Read a stage's layout from its DEF, with the plan's settings
-proc read_stage {name} {
+# Read the wires that extraction wrote for a stage, at every corner
+# The kit has one set of extraction rules, so every corner reads the same file.
+proc read_wires {name} {
+  set spef $::build/$name.spef
+  if {[llength $::corners] == 0} {
+    read_spef $spef
+  }
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Extract a written stage in a session of its own, as sign-off extracts the
+# final layout, and read its wires
+# The layout tool's own extraction put the top's long clock nets about 4% under
+# sign-off's and moved hold by up to 25 ps, so no stage after routing uses it.
+proc extract_stage {name {read 1}} {
+  exec env EXTRACT_DEF=$::build/$name.def EXTRACT_SPEF=$::build/$name.spef \
+    $::env(EXTRACTOR) -no_splash -threads [thread_count] -exit $::flow_dir/extract.tcl \
+    > $::build/logs/extract_$name.log 2>@1
+  puts "extracted $name into $::build/$name.spef"
+  if {$read} {
+    read_wires $name
+  }
+}
+
+# Read a stage's layout from its DEF, with the plan's settings, and with its
+# extracted wires when it is routed; the wires come before the constraints,
+# which already time the tree for the port budgets
+proc read_stage {name {routed 0}} {
   read_def $::build/$name.def
   connect_supplies
+  if {$routed} {
+    read_wires $name
+  }
   read_constraints
   uplevel #0 [list source $::build/2_floorplan.plan.tcl]
   set_routing_layers -signal [join $::plan_signal_layers -] -clock [join $::plan_clock_layers -]

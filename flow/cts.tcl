@@ -25,6 +25,23 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $memory_pins] memory clock pins held off the tree"
 
+# Take the blocks' clock pins off their nets as well
+# Each block gets a repeated wire of its own after the tree, delayed so that
+# its registers meet the tree's mean: a block's pin must lead the registers
+# by the block's own insertion delay, which the tree builder counts from the
+# latest register of the block's view rather than from its mean.
+set block_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match fake* [$master getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend block_pins [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+puts "cts: [llength $block_pins] block clock pins held off the tree"
+
 # Build the trees from LVT buffers
 # The tool's own bounds on skew and latency come from its hook.
 set cts_tool_args {}
@@ -139,6 +156,36 @@ foreach item $memory_pins {
   estimate_parasitics -placement
   puts [format "cts: %s/%s on %s, arriving %.1f ps against a target of %.1f ps" [$macro getName] \
     [[$iterm getMTerm] getName] [$best getName] $best_arrival $target]
+}
+
+# Lay each block's clock wire and delay it to the registers' mean less the
+# block's own mean insertion delay
+source $flow_dir/trees.tcl
+foreach file $::env(BLOCK_INSERTION) {
+  source $file
+}
+# The wires leave from the net behind the tree's root buffer, which the port
+# alone would drive too weakly for five long loads.
+set wires {}
+foreach item $block_pins {
+  lassign $item iterm source_net
+  set loads [lmap load [$source_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+  if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set buffer [[lindex $loads 0] getInst]
+    set source_net [[$buffer findITerm Y] getNet]
+  }
+  set name [[$iterm getInst] getName]
+  lappend wires $iterm [lay_clock_wire $source_net $iterm ${name}_clk_repeater]
+}
+detailed_placement
+estimate_parasitics -placement
+if {[llength $wires] > 0} {
+  set registers_mean [mean_clock_arrival core_clk slow]
+}
+foreach {iterm first} $wires {
+  set inst [$iterm getInst]
+  set target [expr {$registers_mean - $block_insertion([[$inst getMaster] getName],core_clk)}]
+  delay_clock_wire $first [$inst getName]/clk $target [$inst getName]_clk_delay
 }
 
 # Time the tree with the memories, and the port budgets at the new mean arrival

@@ -2,9 +2,10 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Read the routed layout, with port budgets at the tree's mean arrival
+# Read the routed layout with its extracted wires, and the port budgets at
+# the tree's mean arrival
 set ::clock_tree_built 1
-read_stage 6_capture
+read_stage 6_capture 1
 source $flow_dir/${level}_settings.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -18,30 +19,38 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
-# Extract the routed wires before anything is timed
-# Timing read in a session keeps the first parasitics that it was given.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Report the worst slacks of both checks at their corners
+proc closing_slacks {label} {
+  set setup [worst_slack -max -corner slow]
+  set hold [worst_slack -min -corner fast]
+  puts [format "eco %s: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast, %d slew and %d capacitance violations" \
+    $label $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  return [list $setup $hold]
+}
 
-# Repair hold, then setup, on the extracted wires, and route what changed
+# Repair in rounds on extracted wires: slew and capacitance, hold, then setup;
+# route what changed and extract again before the next round is judged
 # The delay cells, barred with the other narrow cells elsewhere, serve hold
 # repair alone because each brings several times a buffer's delay in its area.
-global_route -start_incremental
-unset_dont_use $plan_hold_cells
-repair_timing -hold -hold_margin $plan_hold_margin
-set_dont_use $plan_hold_cells
-repair_timing -setup -setup_margin $plan_eco_setup_margin
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $reports/6_eco_drc.rpt
-
-# Repair what remains on wires extracted again, routing each round again
-# That repair, which extracts, routes and judges each round, is the tool's own
-# command and comes from its hook.
-set eco_setup_margin $plan_eco_setup_margin
-set eco_hold_margin $plan_hold_margin
-unset_dont_use $plan_hold_cells
-run_hook eco
-set_dont_use $plan_hold_cells
+lassign [closing_slacks "before repair"] setup hold
+for {set round 1} {$round <= $plan_eco_rounds} {incr round} {
+  if {$setup >= $plan_eco_setup_margin && $hold >= $plan_hold_margin
+      && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    break
+  }
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  unset_dont_use $plan_hold_cells
+  repair_timing -hold -hold_margin $plan_hold_margin
+  set_dont_use $plan_hold_cells
+  repair_timing -setup -setup_margin $plan_eco_setup_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/6_eco_drc.rpt
+  write_stage 6_eco
+  extract_stage 6_eco
+  lassign [closing_slacks "round $round"] setup hold
+}
 
 # Note the hold cells that the repair added
 set hold_cells [open $build/hold_buffers.txt a]
@@ -68,8 +77,10 @@ set stream [open $build/hold_buffers.txt w]
 puts -nonewline $stream [join $kept "\n"]\n
 close $stream
 
-# Write the final layout and its netlist
+# Write the final layout, its wires and its netlist
 write_stage final
+extract_stage final
+closing_slacks final
 write_verilog -remove_cells [concat $plan_tap_master $plan_fill_cells] $build/final.v
 
 # Summarize

@@ -4,15 +4,13 @@ source [file join [file dirname [info script]] common.tcl]
 set mode $::env(TEST_MODE)
 set output $::env(OUTPUT_STAGE)
 
-# Read the layout with the mode's constraints and extract it first
-# Timing read in a session keeps the first parasitics that it was given.
+# Read the layout with its extracted wires and the mode's constraints
 set ::clock_tree_built 1
-read_stage $::env(INPUT_STAGE)
+read_stage $::env(INPUT_STAGE) 1
 source $flow_dir/${level}_settings.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 puts [format "eco %s: hold WNS %.1f ps before repair" $mode [worst_slack -min]]
 
 # Repair hold in this mode and route what changed
@@ -51,3 +49,5 @@ check_placement -verbose
 check_supplies
 
 write_stage $output
+extract_stage $output
+puts [format "eco %s: hold WNS %.1f ps after repair" $mode [worst_slack -min]]

@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 read_def $build/final.def
 connect_supplies
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_spef $build/final.spef
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 

@@ -52,3 +52,13 @@ foreach flavor {L SL} {
 
 # Setup slack in ps that the repair on routed wires aims to keep in hand
 set plan_eco_setup_margin 5
+
+# Rounds of repair on extracted wires in the closing stage
+set plan_eco_rounds 3
+
+# Each engine's shift phase and the engine that takes it
+set plan_shift_phases {shift_clk_p0 u_engine0 shift_clk_p1 u_engine1 shift_clk_p2 u_engine2 shift_clk_p3 u_engine3}
+
+# Repeated wires to the blocks' clock pins: a repeater every so many um
+set plan_wire_spacing 100
+set plan_wire_repeater BUFx12f_ASAP7_75t_SL

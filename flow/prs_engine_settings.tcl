@@ -46,3 +46,14 @@ set plan_tree_pairs {}
 
 # Setup slack in ps that the repair on routed wires aims to keep in hand
 set plan_eco_setup_margin 5
+
+# Rounds of repair on extracted wires in the closing stage
+set plan_eco_rounds 3
+
+# The engine's one shift clock reaches its tree through the root multiplexer,
+# so it needs no wire of its own
+set plan_shift_phases {}
+
+# Repeated wires to the blocks' clock pins: a repeater every so many um
+set plan_wire_spacing 100
+set plan_wire_repeater BUFx12f_ASAP7_75t_SL

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # Read the tree's layout, with port budgets at the tree's mean arrival
 set ::clock_tree_built 1
-read_stage 4_cts
+read_stage 4_phases
 source $flow_dir/${level}_settings.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -79,8 +79,8 @@ check_supplies
 write_stage 5_route
 run_hook route_reports
 
-# Time the routed layout on extracted parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Time the routed layout on its extracted wires
+extract_stage 5_route
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} \
   -digits 1 > $reports/5_route_timing.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -corner fast -digits 1 \

@@ -116,3 +116,88 @@ proc clock_pin_arrival {inst} {
   }
   return [list $clock [expr {($early + $late) / 2.0}]]
 }
+
+# Return an instance pin's centre in database units
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Return a pin's rising arrival in ps at the slow corner, midway between early and late
+proc pin_arrival {name} {
+  set scene [expr {[llength $::corners] ? [list -scene slow] : {}}]
+  with_output_to_variable text [list report_arrival {*}$scene -digits 3 $name]
+  if {![regexp {\(([^ ]+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    error "no rising arrival at $name"
+  }
+  set edge [lindex [[lindex [get_clocks $clock] 0] waveform] 0]
+  expr {($early + $late) / 2.0 - $edge}
+}
+
+# Lay a repeated clock wire from a net to a block's clock pin and return its first cell
+# The wire runs from the net's driver down the west zone to the south strip
+# and east along it to the pin, which lies on the block's south edge, with a
+# repeater every plan_wire_spacing um. Repeaters are placed on that line and
+# legalized afterwards.
+proc lay_clock_wire {source_net iterm prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set strip_y [expr {round(([lindex $::plan_core 1] + 3.0) * $dbu)}]
+  set driver [$source_net getFirstOutput]
+  if {$driver ne "NULL" && $driver ne ""} {
+    lassign [pin_centre $driver] from_x from_y
+  } else {
+    set box [[lindex [$source_net getBTerms] 0] getBBox]
+    set from_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set from_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  lassign [pin_centre $iterm] to_x to_y
+  set down [expr {abs($from_y - $strip_y)}]
+  set length [expr {$down + abs($to_x - $from_x) + abs($to_y - $strip_y)}]
+  set count [expr {max(1, int(ceil(double($length) / ($::plan_wire_spacing * $dbu))) - 1)}]
+  set step [expr {double($length) / ($count + 1)}]
+  set master [[ord::get_db] findMaster $::plan_wire_repeater]
+  $iterm disconnect
+  set net $source_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$index * $step}]
+    if {$along <= $down} {
+      set x $from_x
+      set y [expr {round($from_y + ($strip_y - $from_y) * $along / $down)}]
+    } else {
+      set x [expr {round(min($to_x, $from_x + $along - $down))}]
+      set y $strip_y
+    }
+    set inst [odb::dbInst_create $block $master $prefix$index]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set next [odb::dbNet_create $block ${prefix}${index}_net]
+    $next setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $next
+    if {$index == 1} {
+      set first $inst
+    }
+    set net $next
+  }
+  $iterm connect $net
+  puts [format "trees: %s to %s over %.0f um with %d repeaters" [$source_net getName] \
+    [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [expr {double($length) / $dbu}] $count]
+  return $first
+}
+
+# Delay a laid wire at its first cell until the pin's arrival comes within the
+# plan's gap of the target, and report both
+proc delay_clock_wire {first pin target prefix} {
+  set added 0
+  set arrival [pin_arrival $pin]
+  while {$target - $arrival > $::plan_tree_gap && $added < 64} {
+    insert_buffer -load_pins [get_pins [$first getName]/A] -buffer_cell $::plan_tree_delay_cell \
+      -buffer_name $prefix -net_name $prefix
+    incr added
+    detailed_placement
+    estimate_parasitics -placement
+    set arrival [pin_arrival $pin]
+  }
+  puts [format "trees: %s at %.1f ps against a target of %.1f ps, %d delay buffers" $pin $arrival $target $added]
+}
