@@ -6,7 +6,7 @@ final_files = $(foreach level,$(2),$(foreach stem,$(1),$(BUILD)/$(level)/$(stem)
 
 .PHONY: checks flat-timing flat-timing-signoff flat-timing-placed ir-drop ir-drop-engine ir-drop-top \
         scan-sim-final-engine scan-sim-final-top targets-final-engine targets-final-top xcheck-final \
-        check-cases
+        clock-tree clock-tree-signoff check-cases
 
 checks: flat-timing ir-drop scan-sim-final-engine scan-sim-final-top targets-final-engine targets-final-top \
         xcheck-final
@@ -30,6 +30,19 @@ flat-timing-signoff: $(FLAT_INPUTS) $(SIGNOFF_LAYOUTS)
 flat-timing-placed: $(FLAT_INPUTS) $(call final_files,3_place.v,$(ENGINE) $(TOP))
 	$(PYTHON) scripts/flat_timing.py --stage placed --threads $(CHECK_THREADS) --libs $(SLOW_LIBS) \
 	  --out $(CHECKS_OUT)/flat_timing_placed
+
+# Clock arrivals, skew and insertion delay of both levels in every mode and corner. A measurement
+# rather than a check, so it stays out of the checks list and fails only when it cannot measure.
+TREE_INPUTS := scripts/clock_tree.py scripts/clock_tree.tcl scripts/flat_timing.py \
+               $(wildcard constraints/$(ENGINE)/*.sdc constraints/$(TOP)/*.sdc) $(SLOW_LIBS)
+clock-tree: $(TREE_INPUTS) $(call final_files,final.v final_ss.spef final_ff.spef final_tt.spef,$(ENGINE) $(TOP))
+	$(PYTHON) scripts/clock_tree.py --threads $(CHECK_THREADS) --libs $(SLOW_LIBS) --out $(CHECKS_OUT)/clock_tree
+SIGNOFF_TYPICAL := $(foreach level,$(ENGINE) $(TOP),$(BUILD)/signoff/$(level)/parasitics/TT.spef)
+$(SIGNOFF_TYPICAL):
+	@test -e $@ || { echo "$@ is missing: run sign-off of its level first"; exit 1; }
+clock-tree-signoff: $(TREE_INPUTS) $(SIGNOFF_LAYOUTS) $(SIGNOFF_TYPICAL)
+	$(PYTHON) scripts/clock_tree.py --stage signoff --signoff $(BUILD)/signoff --threads $(CHECK_THREADS) \
+	  --libs $(SLOW_LIBS) --out $(CHECKS_OUT)/clock_tree_signoff
 
 # Static IR drop in shift mode; the top draws the engines' power from the engine's run
 IR_INPUTS = scripts/ir_drop.py scripts/ir_drop.tcl constraints/$(1)/shift.sdc signoff/$(1).limits.toml flow/$(1).json \
@@ -73,7 +86,8 @@ must_fail = mkdir -p $(CHECKS_OUT); \
   if $(2) 2>&1 | tee $(CHECKS_OUT)/case-$(1).log; then echo "FAIL  $(1) passed its wrong case"; exit 1; fi; \
   grep -q -e '$(3)' $(CHECKS_OUT)/case-$(1).log || { echo "FAIL  $(1) failed without '$(3)'"; exit 1; }; \
   echo "PASS  $(1) failed its wrong case with '$(3)'"
-CASES := case-flat-timing case-ir-drop case-targets-chains case-targets-hold-list case-xcheck case-scan-shift
+CASES := case-flat-timing case-ir-drop case-targets-chains case-targets-hold-list case-xcheck case-scan-shift \
+         case-clock-tree
 .PHONY: $(CASES)
 check-cases: $(CASES)
 
@@ -99,3 +113,9 @@ case-xcheck: tools/xcheck.sh tests/cases/xcheck/reset_sync_stuck.sv
 case-scan-shift: $(SCAN_INPUTS) tests/cases/scan/swapped_flops.json $(call final_files,3_place.v scan_chains.json,$(ENGINE))
 	@$(call must_fail,scan-shift,$(PYTHON) scripts/scan_shift.py $(ENGINE) --netlist $(BUILD)/$(ENGINE)/3_place.v \
 	  --chains tests/cases/scan/swapped_flops.json --threads $(CHECK_THREADS) --work $(CHECKS_OUT)/case_scan_shift,chain_3: 2 flops not as described)
+case-clock-tree: scripts/clock_tree.py scripts/clock_tree.tcl tests/cases/clock_tree/func.sdc \
+                 $(wildcard tests/cases/flat_timing/*)
+	@$(call must_fail,clock-tree,$(PYTHON) scripts/clock_tree.py --levels $(TOP) \
+	  --top-netlist tests/cases/flat_timing/top.v --engine-netlist tests/cases/flat_timing/engine.v \
+	  --top-spef tests/cases/flat_timing/top.spef --engine-spef tests/cases/flat_timing/engine.spef \
+	  --sdc 'tests/cases/clock_tree/{mode}.sdc' --modes func --corners FF --out $(CHECKS_OUT)/case_clock_tree,cfg_clk reaches no register)

@@ -85,6 +85,7 @@ Known weaknesses:
 | `make handoff` | both levels to GDS, with LEF, Liberty and SPEF at SS, TT and FF, netlists, constraints by mode and the scan chain definitions in build/handoff |
 | `make signoff` | `make handoff`, then sign-off of the engine and the top and the checks outside it |
 | `make checks` | the project's own checks on the final layouts: flat timing, shift-mode IR drop, scan shift through every chain, targets, the four-state check |
+| `make clock-tree` | each clock's insertion delay and skew at the registers and memories of the engine alone and of the top flat, for every mode at SS, FF and TT, in build/checks/clock_tree; a measurement, so not part of `make checks` |
 | `python3 tb/run_bench.py` | the testbench's runs in the simulator |
 
 `signoff` is a required tool: it is the project's sign-off, configured in
