@@ -227,12 +227,12 @@ x: VDD at x = 25 + 50 i um, VSS at x = 50 + 50 i um, both at y = 35.75 and
      - pitch
      - joined to the layer below
    * - M9 (under the bump columns)
-     - 1.6 um
+     - 6.4 um
      - 50 um per net
      - cut pitch 0.114 um
-   * - M8
-     - 1.6 um
-     - 20 um
+   * - M8 (both nets under every bump, 2.5 um either side of its row)
+     - 2.0 um, the layer's widest
+     - 10 um per net
      - default cuts
    * - M7 (over the whole die, the engines included)
      - 0.544 um
@@ -245,7 +245,35 @@ x: VDD at x = 25 + 50 i um, VSS at x = 50 + 50 i um, both at y = 35.75 and
 
 The wider cut pitches keep V6 and V8 cuts at the spacing that the ASAP7 rule
 deck wants, which is wider than the technology LEF's. Signals route on M2 to
-M7.
+M7, so M8 and M9 are sized for the supply alone.
+
+The memories draw most of the top's own power (3 to 8 mW each in sign-off's
+power runs, against about 10 mW for all of the top's logic), through M4 pins
+0.096 um wide. Each memory therefore has a grid of its own within its outline,
+which replaces the core's M5 to M7 straps there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch
+     - placed
+   * - M5
+     - 0.312 um
+     - 1.44 um
+     - a pair flanking the memory's centre line, and across its width
+   * - M6
+     - 0.544 um
+     - 2.16 um
+     - across the memory's height
+   * - M7
+     - 0.544 um
+     - 4.32 um
+     - across the memory's width, joined to every M8 strap above
+
+Where a row of cells ends at a memory's west halo, an extra M5 pair stands
+0.1 um inside the row's end, so that no rail hangs beyond its last strap.
 
 Clock trees
 -----------

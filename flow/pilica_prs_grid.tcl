@@ -2,23 +2,53 @@
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and lower straps over the top's own rows, a mesh from M7 to M9 over the whole die
-# The M9 straps lie under the bump columns, VDD and VSS a half bump pitch apart.
+# Bump columns and rows, the rows a bump pitch apart about the die's centre line
+set block [ord::get_db_block]
+set core_west [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set core_south [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
 set bump_half [expr {$plan_bump_pitch / 2}]
+set bump_row [expr {$die_height / 2 - $bump_half}]
+
+# Rails and lower straps over the top's own rows, a mesh from M7 to M9 over the whole die
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
-# Each net's M9 straps are centred under its own bump column; offsets count
-# from the core's west edge to the strap's centre line
-set core_west [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
-add_pdn_stripe -grid core -layer M9 -width 3.2 -pitch $plan_bump_pitch -nets VDD \
+
+# Close each row that ends at a memory's west halo with an M5 pair 0.1 um inside
+# its end. The rails beyond the last strap otherwise hang up to 3 um on their own,
+# and a clock leaf buffer there saw the zone's worst drop.
+set row_ends {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {fakeregfile_64x64 fakeram_256x64}} {
+    lappend row_ends [expr {[ord::dbu_to_microns [[$inst getBBox] xMin]] - $plan_halo}]
+  }
+}
+foreach row_end [lsort -real -unique $row_ends] {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -number_of_straps 1 \
+    -offset [expr {$row_end - 0.1 - 0.12 - 0.072 - 0.06 - $core_west}]
+}
+
+# Lay M8 at the layer's widest, each net every 10 um, so that both nets cross every
+# bump's pad 2.5 um either side of its centre. A pitch of 20 um left one row's VSS
+# bumps without an M8 strap under the pad, and their M9 straps carried the zone's
+# current alone.
+set m8_pitch 10.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch $m8_pitch -nets VDD \
+  -offset [expr {fmod($bump_row - 2.5 - $core_south, $m8_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch $m8_pitch -nets VSS \
+  -offset [expr {fmod($bump_row + 2.5 - $core_south, $m8_pitch)}]
+
+# Centre each net's M9 straps under its own bump column; offsets count from the
+# core's west edge to the strap's centre line
+add_pdn_stripe -grid core -layer M9 -width 6.4 -pitch $plan_bump_pitch -nets VDD \
   -offset [expr {$bump_half - $core_west}]
-add_pdn_stripe -grid core -layer M9 -width 3.2 -pitch $plan_bump_pitch -nets VSS \
+add_pdn_stripe -grid core -layer M9 -width 6.4 -pitch $plan_bump_pitch -nets VSS \
   -offset [expr {$plan_bump_pitch - $core_west}]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -32,7 +62,22 @@ define_pdn_grid -name engines -voltage_domains CORE -macro -cells prs_engine \
   -halo [lrepeat 4 0.0]
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
 
-# Memories: their M4 straps meet the M5 straps above them
-define_pdn_grid -name memories -voltage_domains CORE -macro \
-  -cells {fakeregfile_64x64 fakeram_256x64} -halo [lrepeat 4 $plan_halo]
-add_pdn_connect -grid memories -layers {M4 M5}
+# Memories: a grid of their own from their M4 pins up to M8
+# Each memory draws 3 to 8 mW through pins 0.096 um wide, which the core's M5
+# straps met at one or two points a pin. The M5 straps here flank the memory's
+# centre line, where the IR analysis feeds each pin, and the current climbs to
+# M8 within the memory's outline. M7 takes every other M6 pitch, because the
+# top also routes signals on it.
+foreach master {fakeregfile_64x64 fakeram_256x64} {
+  set width [ord::dbu_to_microns [[[ord::get_db] findMaster $master] getWidth]]
+  define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master \
+    -halo [lrepeat 4 $plan_halo]
+  add_pdn_stripe -grid $master -layer M5 -width 0.312 -spacing 0.408 -pitch 1.44 \
+    -offset [expr {fmod($plan_halo + $width / 2 - 0.36, 1.44)}]
+  add_pdn_stripe -grid $master -layer M6 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.5
+  add_pdn_stripe -grid $master -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 0.5
+  add_pdn_connect -grid $master -layers {M4 M5}
+  add_pdn_connect -grid $master -layers {M5 M6}
+  add_pdn_connect -grid $master -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid $master -layers {M7 M8}
+}

@@ -1,0 +1,153 @@
+Top supply grid
+===============
+
+The first sign-off read a static drop of 4.13% on VDD and 5.44% on VSS at the
+top, against the top's share of 1.9%, worst at the context memory
+``u_context.g_file[1].u_file.u_macro``. This pass redesigned the top's grid in
+``flow/pilica_prs_grid.tcl`` alone, judged each step with sign-off's ``ir``
+item (with ``power``, which it reads), and rebuilt the top from its floorplan
+with ``make THREADS=4 build/pilica_prs/final.gds``. The bump plan, the
+sources in the sign-off configuration, the limits and the engines are
+unchanged.
+
+Cause
+-----
+
+The drop map (``pilica_prs_ir_before.png``, VDD above VSS, red at 6%) and the
+current in each segment of sign-off's ``ir/NET.current.csv`` showed two
+parts. The memories drew 8.2 mW each (6.2 mW for the profile buffer) of the
+top's own 40.8 mW, and their pins climbed to the mesh through the core's
+0.12 um M5 straps. Only one VSS strap landed on the report and context
+memories' pins, since the other missed the pin's end by 6 nm, so each VSS
+pin had one two-cut V4 via, and each M5 strap met M6 through two-cut V5
+vias carrying 2.5 mA each. The memory's own node stood 28 mV below the cells
+beside it. The rest, about 10 mV at those cells, came from the mesh: the M8
+straps, 20 um apart per net, crossed no VSS bump of the lower row, so the
+3.2 um M9 strap there carried 18 mA to the next M8 strap outside the pad.
+
+.. code-block:: text
+
+   fail drop/VDD: 4.1257 % (at most 1.9), 28.9 mV at u_context.g_file[1].u_file.u_macro (64.93, 61.44)
+   fail drop/VSS: 5.4427 % (at most 1.9), 38.1 mV at u_context.g_file[1].u_file.u_macro (64.93, 61.44)
+
+Steps
+-----
+
+Steps 1, 2 and 4 replaced only the supply wires of a routed layout, its
+placement and signal wires kept (the first sign-off's for steps 1 and 2,
+step 3's for step 4), and ran ``power`` and ``ir`` on that copy. Steps 3 and
+5 are whole builds of the top. In the power runs on steps 3 to 5 the
+memories drew 6.2 mW each and the profile buffer 3.2 mW, against 8.2 and
+6.2 mW on the first sign-off's layout, so part of the gain from step 2 to
+step 5 is theirs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - grid
+     - VDD
+     - VSS
+     - worst at
+   * - 0
+     - first sign-off's grid
+     - 4.13%
+     - 5.44%
+     - context memory
+   * - 1
+     - M8 2.0 um, 10 um per net, 2.5 um either side of each bump row; M9
+       6.4 um; each memory's own M5 (0.312 um, 1.44 um) and M6 (0.544 um,
+       2.16 um)
+     - 1.73%
+     - 1.83%
+     - context memory
+   * - 2
+     - step 1, each memory's own M7 (0.544 um, 2.16 um) to M8, its M5 pair
+       flanking the memory's centre line
+     - 1.28%
+     - 1.19%
+     - context memory
+   * - 3
+     - step 2 built whole
+     - 1.84%
+     - 1.82%
+     - clock leaf buffer at the end of a row beside a memory's halo
+   * - 4
+     - step 3, the memories' M7 on 4.32 um, an M5 pair inside each row end
+       at a memory's west halo (on step 3's layout)
+     - 1.40%
+     - 1.32%
+     - context memory
+   * - 5
+     - step 4 built whole, the final grid
+     - 1.40%
+     - 1.32%
+     - context memory
+
+In step 3 the worst pin moved to ``clkbuf_leaf_0__03271_`` (``BUFx12f``,
+0.09 mW) at x = 57.7 um, at the east end of a row that stops at the context
+memories' halo. The rails there ran 3 um past the last M5 strap, since the
+core's straps end where a memory's grid begins. Step 4 closed those row ends.
+Step 3's build also left five shorts in the north strip at x = 217 um, which
+sign-off's routing check found. Step 5, with the memories' M7 at half the
+density to give signals more M7 tracks over them, routed clean; whether that
+or the new placement removed the shorts was not separated.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first sign-off
+     - step 3
+     - step 5
+   * - IR drop, VDD and VSS
+     - 4.13%, 5.44%
+     - 1.84%, 1.82%
+     - 1.40%, 1.32%
+   * - gcell edges over the adjusted capacity (tracks)
+     - 589 (695)
+     - 1,111 (1,643)
+     - 900 (1,085)
+   * - global-route overflow
+     - 0
+     - 0
+     - 0
+   * - router violations after the closing repair
+     - 0
+     - 5 shorts
+     - 0
+   * - setup slack at the closing repair's end (SS)
+     - +1.8 ps
+     - +7.4 ps
+     - +6.2 ps
+   * - cells, hold cells
+     - 37,217, 16,039
+     - 29,817, 9,352
+     - 28,382, 7,167
+
+The edges over the adjusted capacity all lie in the north strip, where the
+supply wires below M8 did not change, and every one still has free tracks.
+The change in cells and hold cells follows the new placement, and was not
+studied further.
+
+From step 5's report:
+
+.. code-block:: text
+
+   drop/VDD 1.4026 % (at most 1.9), 9.82 mV at u_context.g_file[1].u_file.u_macro (64.93, 61.44)
+   drop/VSS 1.3201 % (at most 1.9), 9.24 mV at u_context.g_file[1].u_file.u_macro (64.93, 61.44)
+
+The after picture is ``pilica_prs_ir_after.png``, on the same scale. The worst
+drop is still at the memories, about 7 mV of it between the memory's pins and
+M8.
+
+Not done
+--------
+
+Only sign-off's ``power``, ``ir`` and ``routing`` items ran on step 5 (and
+``grid`` and ``macros``, which passed, on step 3), not a whole sign-off. The memories' power
+rests on their typical-only views and ``power.macro_mw``, so the IR figures
+are estimates.
