@@ -138,7 +138,7 @@ Run on the same layouts with the scripts of ``scripts/checks.mk``:
      - pass at both levels
    * - targets
      - pass but for the top's hold cells (25.8% of its cell area; 5.7% over the whole design)
-   * - static IR drop in shift mode, random fill, 1.25 times
+   * - static IR drop in shift mode, random fill, 1.25 times the power against the shares at 1.0 times
      - fail: engine 0.510% and 0.524% (limit 0.5%), top 3.74% and 3.76% (limit 1.9%)
    * - flat timing, every mode, SS and FF
      - fail: func setup -367.5 ps at engine 3's scan input, whose multicycle names the engine's pins and so does not apply flat; func hold -28.4 ps, shift hold -55.4 ps, capture hold -87.8 ps at FF

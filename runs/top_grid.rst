@@ -144,6 +144,29 @@ The after picture is ``pilica_prs_ir_after.png``, on the same scale. The worst
 drop is still at the memories, about 7 mV of it between the memory's pins and
 M8.
 
+Shift mode
+----------
+
+The project's shift-mode script scaled the power by 1.25 and held the result
+to the shares of 0.5% and 1.9%, which hold at 1.0 times the power (3% at 1.25
+times is 2.4% at 1.0). It now judges the computed power at 1.0 times against
+the shares in ``signoff/LEVEL.limits.toml``, and scales the limit with
+``--scale`` when another multiple is asked for, so that both sides match. The
+memories are disabled while ``test_scan_en`` is high, but the analysis keeps
+their stated power (5, 3 and 2 mW) as a conservative bound, and the script
+says so. ``make THREADS=4 ir-drop`` on step 5:
+
+.. code-block:: text
+
+   PASS  prs_engine/VDD: worst drop 3.17 mV, 0.453% of 0.7 V, limit 0.500%; average 0.57 mV, worst cell u_path_search._13983_ at (106.7040, 24.5700 um)
+   PASS  prs_engine/VSS: worst drop 3.26 mV, 0.466% of 0.7 V, limit 0.500%; average 0.55 mV, worst cell u_path_search._14088_ at (106.2990, 24.3000 um)
+   PASS  pilica_prs/VDD: worst drop 13.00 mV, 1.857% of 0.7 V, limit 1.900%; average 1.87 mV, worst cell u_engine0 at (153.5040, 58.6770 um)
+   PASS  pilica_prs/VSS: worst drop 12.40 mV, 1.771% of 0.7 V, limit 1.900%; average 2.55 mV, worst cell u_engine2 at (482.9760, 60.9930 um)
+
+The top's run counts each engine at 26.3 mW from the engine's own run, so its
+worst point lies at an engine's supply pins. The must-fail case of the script
+still fails (``make case-ir-drop``, 16.4% on its weak grid).
+
 Not done
 --------
 

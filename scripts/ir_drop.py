@@ -59,13 +59,15 @@ def main():
     parser.add_argument("--sdc", help="shift-mode constraints (default constraints/LEVEL/shift.sdc)")
     parser.add_argument("--corner", choices=("TT", "SS", "FF"), default="TT",
                         help="cell power and supply voltage (default typical, as sign-off's power)")
-    parser.add_argument("--scale", type=float, default=1.25, help="multiple of the computed power")
+    parser.add_argument("--scale", type=float, default=1.0,
+                        help="multiple of the computed power (default 1); the limit is scaled by the same factor")
     parser.add_argument("--bump-size", type=float,
                         help="width of each bump's source area in um (default the width of the strap under it)")
     parser.add_argument("--engine-power", help="the engine's own run, for the top (default OUT/prs_engine/power.json)")
     parser.add_argument("--engine-lef", default=f"build/{ENGINE}/{ENGINE}.lef")
-    parser.add_argument("--limit", type=float, help="drop limit in percent of the supply (default the level's "
-                                                    "ir_drop_pct in signoff/LEVEL.limits.toml)")
+    parser.add_argument("--limit", type=float, help="the level's share of the drop at the computed power, in "
+                                                    "percent of the supply (default ir_drop_pct in "
+                                                    "signoff/LEVEL.limits.toml)")
     parser.add_argument("--out", default="build/ir_drop")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -77,7 +79,9 @@ def main():
         limits = tomllib.load(stream)
     with open(path_in_root(f"flow/{level}.json")) as stream:
         settings = json.load(stream)
-    limit = args.limit if args.limit is not None else limits["limits"]["ir_drop_pct"]
+    # The shares hold at the computed power, so a scaled power is judged against a share scaled alike
+    share = args.limit if args.limit is not None else limits["limits"]["ir_drop_pct"]
+    limit = share * args.scale
     def_path = path_in_root(args.def_path or f"build/{level}/{'final' if args.stage == 'final' else '3_place'}.def")
     spef = args.spef
     if spef is None and args.stage == "final" and not args.def_path:
@@ -103,7 +107,11 @@ def main():
         inputs.append(engine_power)
     missing = [path for path in inputs + lefs + libs if not os.path.exists(path)]
     print(f"ir_drop: {level}, layout {relative(def_path)}, parasitics {relative(path_in_root(spef)) if spef else 'estimated'}, "
-          f"{args.corner} at {voltage} V, power times {args.scale}, limit {limit}% a rail", flush=True)
+          f"{args.corner} at {voltage} V, power times {args.scale:g}, limit {limit:.3f}% a rail", flush=True)
+    print(f"ir_drop: the limit is the level's share, {share:g}% at the computed power "
+          f"({'--limit' if args.limit is not None else f'ir_drop_pct in signoff/{level}.limits.toml'}), times "
+          f"{args.scale:g} as the power is; the specification's 3% at 1.25 times peak power is 2.4% at the computed "
+          f"power, shared between the levels", flush=True)
     if missing:
         for path in missing:
             print(f"FAIL  input: {relative(path)} is missing")
@@ -126,6 +134,8 @@ def main():
         print(f"ir_drop: each engine draws {1000 * engine['total_w']:.3f} mW from {relative(engine_power)}", flush=True)
     for master, power in sorted(given.items()):
         print(f"ir_drop: {master} draws {1000 * power:.3f} mW before scaling", flush=True)
+    print(f"ir_drop: the memories ({', '.join(MEMORIES[level])}) are disabled while test_scan_en is high, but keep "
+          f"their stated analysis power here as a conservative bound", flush=True)
     print("ir_drop: activity: every scan flop output and scan input toggles with probability 0.5 in each 5 ns shift "
           "cycle (density 1e8/s), clocks toggle every cycle, the case analysis of the shift constraints holds, and "
           "every other input holds still", flush=True)
@@ -233,7 +243,7 @@ def main():
             if node:
                 where = f", worst cell {node[1]} at ({node[2]}, {node[3]} um)"
         print(f"{'PASS' if good else 'FAIL'}  {level}/{net}: worst drop {1000 * drop:.2f} mV, {percent:.3f}% of "
-              f"{voltage} V, limit {limit}%; average {1000 * report.get('Average IR drop', 0):.2f} mV{where}",
+              f"{voltage} V, limit {limit:.3f}%; average {1000 * report.get('Average IR drop', 0):.2f} mV{where}",
               flush=True)
         results[net] = {"drop_mv": 1000 * drop, "drop_pct": percent}
 
@@ -245,7 +255,7 @@ def main():
             json.dump({"level": level, "stage": args.stage, "corner": args.corner, "def": relative(def_path),
                        "def_mtime": os.path.getmtime(def_path), "total_w": powers["total"],
                        "cells_w": powers["cells"], "given_w": powers["given"], "scale": args.scale,
-                       "rails": results, "limit_pct": limit}, stream, indent=1)
+                       "rails": results, "limit_pct": limit, "share_pct": share}, stream, indent=1)
     print(f"ir_drop: done in {seconds:.0f} s, reports in {relative(out)}")
     if failed:
         print(f"IR DROP FAIL: {level}, {failed} misses or faults")
