@@ -30,6 +30,14 @@ SLVT_LIBS := $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
              $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
 SLOW_LIBS := $(LVT_LIBS) $(SLVT_LIBS)
+# Layout and timing read run-time copies of the sequential libraries whose clock
+# gates' falling arc to the gated clock carries no enable condition. With the condition, the timer
+# passes no rising edge through a gate while the scan enable is held high, so the
+# test modes would leave every gated register untimed; sign-off times them.
+SEQ_LIB := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+TIMING_SEQ_LIB := $(BUILD)/liberty/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+TIMING_SEQ_LIBS := $(foreach c,SS TT FF,$(subst _SS_,_$(c)_,$(TIMING_SEQ_LIB)))
+TIMING_LIBS := $(subst $(SEQ_LIB),$(TIMING_SEQ_LIB),$(SLOW_LIBS))
 # The same cells at the typical and fast corners, for the engine's views
 corner_libs = $(subst _SS_,_$(2)_,$(1))
 # Flops without a scan twin, latches and the platform's small cells; synthesis
@@ -66,7 +74,7 @@ level_lefs = $(TECH_LEF) $(CELL_LEFS) $(foreach m,$(MACROS_$(1)),$(LEF_DIR)/$(m)
              $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/$(b).lef)
 macro_libs = $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib) \
              $(foreach b,$(BLOCKS_$(1)),$(BUILD)/$(b)/$(b)_ss.lib)
-level_libs = $(SLOW_LIBS) $(call macro_libs,$(1))
+level_libs = $(TIMING_LIBS) $(call macro_libs,$(1))
 
 include tools/tools.mk
 
@@ -82,7 +90,7 @@ stamp = @mkdir -p $(@D)/logs && $(PYTHON) flow/stamp.py $@
 
 FLOW_PY := flow/design_data.py flow/layout_db.py
 # Every layout stage sources these
-FLOW_COMMON := flow/common.tcl $(wildcard $(FLOW_HOOKS)/estimates.tcl)
+FLOW_COMMON := flow/common.tcl $(wildcard $(FLOW_HOOKS)/estimates.tcl $(FLOW_HOOKS)/repair.tcl)
 OPENROAD ?= openroad
 
 .PHONY: ci FORCE all clean ci-flow \
@@ -142,8 +150,14 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.key
 	@$(call logged,$*,$(call synthesize,$*),1_synth)
 	@grep -h "cells\$$" $(BUILD)/$*/1_synth.stat | head -1
 
+# Run-time copies of the sequential libraries for layout and timing
+$(BUILD)/liberty/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	@sed -e '/timing_type : combinational_fall;/{n;s/^\( *\)when : "(ENA) + (!ENA \* SE)";$$/\1/}' $< > $@
+	@echo "timing copy of $(notdir $<): $$(diff $< $@ | grep -c '^>') enable conditions taken off"
+
 # Floorplan: outline, macros, guides, taps, grid, pins, then scan flops
-$(BUILD)/%/2_floorplan.key: $(BUILD)/%/1_synth.v FORCE
+$(BUILD)/%/2_floorplan.key: $(BUILD)/%/1_synth.v $(TIMING_SEQ_LIBS) FORCE
 	$(stamp) $(BUILD)/$*/1_synth.v flow/$*.json flow/$*_grid.tcl flow/floorplan.py flow/pins.py \
 	  flow/floorplan.tcl $(FLOW_COMMON) flow/scan_swap.py $(FLOW_PY) $(SDC_$*) \
 	  $(call level_lefs,$*) $(wildcard $(FLOW_HOOKS)/floorplan*.tcl) --word "$(TOOL_VERSIONS)" \

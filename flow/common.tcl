@@ -48,7 +48,20 @@ proc read_constraints {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   run_hook estimates
+  set ::hold_tool_args {}
+  set ::design_tool_args {}
+  run_hook repair
   set_dont_use $::env(DONT_USE)
+}
+
+# Repair slew, capacitance and fanout, with what the tools add to the command
+proc repair_limits {args} {
+  repair_design {*}$args {*}$::design_tool_args
+}
+
+# Repair hold to the plan's margin, with what the tools add to the command
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin {*}$::hold_tool_args
 }
 
 # Tie every supply pin to its net

@@ -50,6 +50,9 @@ clock_tree_synthesis -root_buf $plan_clock_root -buf_list $plan_clock_buffers \
   -sink_clustering_size $plan_clock_cluster -sink_clustering_max_diameter $plan_clock_diameter \
   -apply_ndr root_only {*}$cts_tool_args
 
+# Even the trees out where the tools offer a step for it
+run_hook cts_even
+
 # Return the driver of a net when it is a buffer or inverter of the tree
 proc tree_cell_input {net} {
   set driver [$net getFirstOutput]
@@ -201,7 +204,7 @@ report_clock_skew -digits 1 > $reports/4_cts_skew.rpt
 report_clock_latency -digits 1 >> $reports/4_cts_skew.rpt
 
 # Repair setup
-repair_design
+repair_limits
 repair_timing -setup
 
 # Repair hold at the fast corner here where the settings ask, and note the hold cells
@@ -214,7 +217,7 @@ if {"cts" in $plan_hold_stages} {
     dict set before [$inst getName] 1
   }
   unset_dont_use $plan_hold_cells
-  repair_timing -hold -hold_margin $plan_hold_margin
+  repair_hold $plan_hold_margin
   set_dont_use $plan_hold_cells
   set hold_cells [open $build/hold_buffers.txt w]
   set added 0

@@ -39,9 +39,9 @@ for {set round 1} {$round <= $plan_eco_rounds} {incr round} {
     break
   }
   global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_limits -slew_margin 20 -cap_margin 20
   unset_dont_use $plan_hold_cells
-  repair_timing -hold -hold_margin $plan_hold_margin
+  repair_hold $plan_hold_margin
   set_dont_use $plan_hold_cells
   repair_timing -setup -setup_margin $plan_eco_setup_margin
   detailed_placement

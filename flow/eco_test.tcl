@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 unset_dont_use $plan_hold_cells
-repair_timing -hold -hold_margin $plan_hold_margin
+repair_hold $plan_hold_margin
 set_dont_use $plan_hold_cells
 detailed_placement
 global_route -end_incremental

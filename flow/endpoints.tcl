@@ -10,12 +10,12 @@ set out $::env(ENDPOINT_OUT)
 # flow's extraction or, to compare, the layout tool's own
 set ::clock_tree_built 1
 set stage [expr {[info exists ::env(ENDPOINT_STAGE)] ? $::env(ENDPOINT_STAGE) : "final"}]
-read_db $build/$stage.odb
+read_db [expr {[info exists ::env(ENDPOINT_DIR)] ? "$::env(ENDPOINT_DIR)" : $build}]/$stage.odb
 source $platform/setRC.tcl
 if {[info exists ::env(ENDPOINT_WIRES)] && $::env(ENDPOINT_WIRES) eq "own"} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
-  read_spef $build/$stage.spef
+  read_spef [expr {[info exists ::env(ENDPOINT_DIR)] ? "$::env(ENDPOINT_DIR)" : $build}]/$stage.spef
 }
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]

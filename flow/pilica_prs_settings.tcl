@@ -28,7 +28,7 @@ set plan_hold_stages {}
 set plan_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Hold margin in ps beyond the constraints' 8 ps
-set plan_hold_margin 3
+set plan_hold_margin 4
 
 # Clock the memories this far ahead of the registers' mean, in ps, chosen
 # among the tree nets whose drivers are nearest the memory

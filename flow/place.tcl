@@ -40,7 +40,7 @@ foreach bterm [$block getBTerms] {
 
 # Repair slew, capacitance and fanout, then timing, on placed wires
 estimate_parasitics -placement
-repair_design
+repair_limits
 repair_timing -setup
 detailed_placement
 check_placement -verbose

@@ -37,12 +37,12 @@ puts [format "route: after global route, setup WNS %.1f ps at slow, hold WNS %.1
   [worst_slack -max] [worst_slack -min -corner fast]]
 
 # Repair on the global routes, and hold where the settings ask, noting its cells
-repair_design
+repair_limits
 repair_timing -setup
 if {"route" in $plan_hold_stages} {
   set before [instance_names]
   unset_dont_use $plan_hold_cells
-  repair_timing -hold -hold_margin $plan_hold_margin
+  repair_hold $plan_hold_margin
   set_dont_use $plan_hold_cells
   set hold_cells [open $build/hold_buffers.txt a]
   foreach inst [$block getInsts] {

@@ -130,7 +130,7 @@ proc pin_arrival {name} {
   if {![regexp {\(([^ ]+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
     error "no rising arrival at $name"
   }
-  set edge [lindex [[lindex [get_clocks $clock] 0] waveform] 0]
+  set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
   expr {($early + $late) / 2.0 - $edge}
 }
 

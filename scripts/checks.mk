@@ -12,9 +12,9 @@ checks: flat-timing ir-drop scan-sim-final-engine scan-sim-final-top targets-fin
         xcheck-final
 
 # Flat timing of the top and its engines in every mode, slow and fast
-FLAT_INPUTS := scripts/flat_timing.py scripts/flat_timing.tcl $(wildcard constraints/$(TOP)/*.sdc) $(SLOW_LIBS)
+FLAT_INPUTS := scripts/flat_timing.py scripts/flat_timing.tcl $(wildcard constraints/$(TOP)/*.sdc) $(TIMING_LIBS)
 flat-timing: $(FLAT_INPUTS) $(call final_files,final.v final_ss.spef final_ff.spef,$(ENGINE) $(TOP))
-	$(PYTHON) scripts/flat_timing.py --threads $(CHECK_THREADS) --libs $(SLOW_LIBS) --out $(CHECKS_OUT)/flat_timing
+	$(PYTHON) scripts/flat_timing.py --threads $(CHECK_THREADS) --libs $(TIMING_LIBS) --out $(CHECKS_OUT)/flat_timing
 
 # Sign-off writes these, so they get a rule of their own that only asks for them, ahead of the
 # layout's pattern rules
@@ -24,25 +24,25 @@ $(SIGNOFF_LAYOUTS):
 	@test -e $@ || { echo "$@ is missing: run sign-off of its level first"; exit 1; }
 flat-timing-signoff: $(FLAT_INPUTS) $(SIGNOFF_LAYOUTS)
 	$(PYTHON) scripts/flat_timing.py --stage signoff --signoff $(BUILD)/signoff --threads $(CHECK_THREADS) \
-	  --libs $(SLOW_LIBS) --out $(CHECKS_OUT)/flat_timing_signoff
+	  --libs $(TIMING_LIBS) --out $(CHECKS_OUT)/flat_timing_signoff
 
 # Flat timing of the placed levels, without parasitics and with ideal clocks
 flat-timing-placed: $(FLAT_INPUTS) $(call final_files,3_place.v,$(ENGINE) $(TOP))
-	$(PYTHON) scripts/flat_timing.py --stage placed --threads $(CHECK_THREADS) --libs $(SLOW_LIBS) \
+	$(PYTHON) scripts/flat_timing.py --stage placed --threads $(CHECK_THREADS) --libs $(TIMING_LIBS) \
 	  --out $(CHECKS_OUT)/flat_timing_placed
 
 # Clock arrivals, skew and insertion delay of both levels in every mode and corner. A measurement
 # rather than a check, so it stays out of the checks list and fails only when it cannot measure.
 TREE_INPUTS := scripts/clock_tree.py scripts/clock_tree.tcl scripts/flat_timing.py \
-               $(wildcard constraints/$(ENGINE)/*.sdc constraints/$(TOP)/*.sdc) $(SLOW_LIBS)
+               $(wildcard constraints/$(ENGINE)/*.sdc constraints/$(TOP)/*.sdc) $(TIMING_LIBS)
 clock-tree: $(TREE_INPUTS) $(call final_files,final.v final_ss.spef final_ff.spef final_tt.spef,$(ENGINE) $(TOP))
-	$(PYTHON) scripts/clock_tree.py --threads $(CHECK_THREADS) --libs $(SLOW_LIBS) --out $(CHECKS_OUT)/clock_tree
+	$(PYTHON) scripts/clock_tree.py --threads $(CHECK_THREADS) --libs $(TIMING_LIBS) --out $(CHECKS_OUT)/clock_tree
 SIGNOFF_TYPICAL := $(foreach level,$(ENGINE) $(TOP),$(BUILD)/signoff/$(level)/parasitics/TT.spef)
 $(SIGNOFF_TYPICAL):
 	@test -e $@ || { echo "$@ is missing: run sign-off of its level first"; exit 1; }
 clock-tree-signoff: $(TREE_INPUTS) $(SIGNOFF_LAYOUTS) $(SIGNOFF_TYPICAL)
 	$(PYTHON) scripts/clock_tree.py --stage signoff --signoff $(BUILD)/signoff --threads $(CHECK_THREADS) \
-	  --libs $(SLOW_LIBS) --out $(CHECKS_OUT)/clock_tree_signoff
+	  --libs $(TIMING_LIBS) --out $(CHECKS_OUT)/clock_tree_signoff
 
 # Static IR drop in shift mode; the top draws the engines' power from the engine's run
 IR_INPUTS = scripts/ir_drop.py scripts/ir_drop.tcl constraints/$(1)/shift.sdc signoff/$(1).limits.toml flow/$(1).json \
