@@ -269,7 +269,7 @@ def run_period1(stimuli):
 
 
 def run_slots(stimuli):
-    cfg = [cfg_word(p, 0, 0, profile=int(p == 0)) for p in range(8)]
+    cfg = [cfg_word(p, 0, 0, profile=int(p == 5)) for p in range(8)]
     track = [track_word(p, pull_in=p not in (0, 3)) for p in range(8)]
     run = Run("slots", cfg, track, stimuli)
 
@@ -278,6 +278,13 @@ def run_slots(stimuli):
     found = {peer: result.searches[lane] for lane, peer in result.lanes.items()}
     assert found[0].denominator == 0 and found[0].peak_delay == found[0].first + 7
     assert 0 < found[3].denominator <= abs(found[3].numerator) and found[3].peak_delay == found[3].first + 7
+
+    # Peer 5, in lane 1 of engine 2 on the silent comb, finds no path and reads out its profile at
+    # 70 just before the found peers of the other lanes 1 report. From 71 on peer 0 selects it.
+    status = {word & 0x3F: pm.unpack_report(word).status for word in result.reports}
+    assert result.lanes[5] == 5 and status[5] == 1 and status[3] == 0 and status[7] == 0
+    run.cfg_words[0] = pm.secded_encode(cfg_word(0, 0, 0, profile=1))
+    run.cfg_words[5] = pm.secded_encode(cfg_word(5, 0, 0))
     run.occasion(71, 1, keep_profile=True)
     run.occasion(72, 2, keep_profile=True)
     run.occasion(73, 3, keep_profile=True)

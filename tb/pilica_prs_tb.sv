@@ -1187,8 +1187,39 @@ module pilica_prs_tb;
     expect_counts(reports_seen, 0, 0, 0);
   endtask
 
+  // Peer 5, on the silent comb in lane 1 of engine 2, finds no path at 70 and reads out its profile
+  // while the found peers of the other lanes 1 wait to report, so their reports still meet the
+  // report bound with a whole profile ahead of them. Peer 0 selects the profile from 71 on.
+  task automatic check_early_profile();
+    logic [31:0] status;
+    logic [56:0] cfg;
+    int polls;
+    wait_reports(int'(rec_occasion(0)), REPORT_BOUND + 2000);
+    note($sformatf("occasion %0d: last report %0d cycles after the last beat, behind the profile of peer %0d",
+                   rec_occasion(0), max_report_cycles, records[0][21:16]));
+    polls = 0;
+    forever begin
+      read_reg(PROFILE_STATUS_ADDR, status);
+      if ((status[24] && !status[25] && status[17:6] == rec_occasion(0)) || polls > 2000) break;
+      polls++;
+    end
+    if (status[5:0] != records[0][21:16] || status[17:6] != rec_occasion(0) || !status[24] || status[25]) begin
+      fail($sformatf("PROFILE_STATUS 0x%08h, expected the profile of peer %0d at occasion %0d",
+                     status, records[0][21:16], rec_occasion(0)));
+    end
+
+    // move the profile select from peer 5 back to peer 0
+    cfg = cfg_of(5);
+    cfg[39] = 1'b0;
+    write_context_ok(CTX_CFG_BASE, 5, cfg);
+    cfg = cfg_of(0);
+    cfg[39] = 1'b1;
+    write_context_ok(CTX_CFG_BASE, 0, cfg);
+  endtask
+
   // test: varied slots and first symbols (R5), leftovers above bin 611 (R10), a directed occasion with
-  // a zero and a small interpolation denominator, a silent comb and a saturated peak, strong profiles
+  // a zero and a small interpolation denominator, a silent comb and a saturated peak, strong profiles,
+  // and the silent comb's profile on the return chain ahead of the last reports
   task automatic test_slots();
     logic [31:0] first_profile_status;
     program_peers();
@@ -1198,6 +1229,7 @@ module pilica_prs_tb;
     for (int rec = 0; rec < 4; rec++) begin
       run_record(rec, 1'b1);
       if (records[rec][23]) check_profile(rec, first_profile_status[31:28] + 4'(rec + 1));
+      if (rec == 0) check_early_profile();
     end
     wait_all_reports(REPORT_BOUND + 2000);
     check_tracks(3, 1'b0);
