@@ -418,6 +418,15 @@ def run_capture(stimuli):
     # a core reset cuts 600; the contexts are written again from the start values
     run.reset()
     run.occasion(601, 0, keep_profile=True)
+
+    # A core reset over the first phase alone cuts 602, which peers 0 and 1 run in engine 0. The
+    # contexts of those two are written again from the start values, and the rest stay cleared.
+    run.reset()
+    for p in range(2, 10):
+        run.cfg_words[p] = pm.secded_encode(0)
+        run.track_words[p] = pm.secded_encode(0)
+    result = run.occasion(603, 0)
+    assert result.lanes == {0: 0, 1: 1}
     return run
 
 

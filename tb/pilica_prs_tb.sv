@@ -2041,7 +2041,8 @@ module pilica_prs_tb;
   endtask
 
   // test: an occasion in test mode on the shift phases, cut by a core reset of one shift cycle
-  // while engine 0 returns its profile, then one more occasion (R9)
+  // while engine 0 returns its profile, then one more occasion (R9), then a reset of the first
+  // phase alone
   task automatic test_capture();
     logic [31:0] status;
     logic [31:0] first_profile_status;
@@ -2108,6 +2109,55 @@ module pilica_prs_tb;
     check_tracks(1, 1'b1);
     check_report_table();
     expect_counts(reports_seen - reports_before, 2, 0, 0);
+    capture_first_phase_reset();
+  endtask
+
+  // Engine 0 alone runs 602 when rst_n is held low over a rising edge of the first phase only. That
+  // resets the top and engine 0, whose flops take the first phase, and not engines 1 to 3, which are
+  // idle. Nothing of 602 may follow the reset, and 603 then runs in engine 0 from fresh contexts.
+  task automatic capture_first_phase_reset();
+    logic [56:0] cfg;
+    logic [11:0] cut;
+    cut = rec_occasion(1) + 12'd1;
+
+    // leave peers 0 and 1 due, in lanes 0 and 1
+    for (int peer = 2; peer < 10; peer++) begin
+      cfg = cfg_of(peer);
+      cfg[0] = 1'b0;
+      write_context_ok(CTX_CFG_BASE, peer, cfg);
+    end
+    expect_reg(NEXT_OCCASION_ADDR, {15'b0, 1'b1, 4'b0, cut}, 32'h0001_0FFF, "NEXT_OCCASION before the cut occasion");
+    wait_loaded(8'h03, $sformatf("occasion %0d", cut));
+    expect_reg(STATUS_ADDR, 32'h0, 32'h00FF_0000, "STATUS.lanes_busy before the cut occasion");
+    note($sformatf("occasion %0d streaming in engine 0 alone", cut));
+    send_occasion(0, cut, GAP);
+
+    // hold rst_n low from just after p3 rises to just after p0 rises
+    note("core reset over one rising edge of the first phase alone");
+    @(posedge shift_clk_p3);
+    #(SHIFT_STEP_NS / 2.0);
+    rst_n = 1'b0;
+    core_active = 1'b0;
+    @(posedge shift_clk_p0);
+    #(SHIFT_STEP_NS / 2.0);
+    core_reset_release();
+    core_quiet = 1'b1;
+    wait_clear();
+    for (int peer = 0; peer < PEERS; peer++) table_expect[peer] = '0;
+    expect_counts(0, 0, 0, 0);
+    expect_reg(STATUS_ADDR, 32'h1, 32'h00FF_FF01, "STATUS after the reset of the first phase");
+    expect_reg(NEXT_OCCASION_ADDR, 32'h0, 32'h0001_0000, "NEXT_OCCASION.armed after the reset of the first phase");
+
+    // write peers 0 and 1 again; the other contexts stay cleared
+    for (int peer = 0; peer < 2; peer++) begin
+      if (track_of(peer) != '0) write_context_ok(CTX_TRACK_BASE, peer, track_of(peer));
+      write_context_ok(CTX_CFG_BASE, peer, cfg_of(peer));
+    end
+    arm(rec_occasion(2));
+    run_record(2, 1'b1);
+    wait_reports(int'(rec_occasion(2)), REPORT_BOUND + 2000);
+    check_tracks(2, 1'b1);
+    expect_counts(2, 0, 0, 0);
   endtask
 
   // Each test runs in a process of its own, which keeps the simulator's code small.
