@@ -419,14 +419,15 @@ def run_capture(stimuli):
     run.reset()
     run.occasion(601, 0, keep_profile=True)
 
-    # A core reset over the first phase alone cuts 602, which peers 0 and 1 run in engine 0. The
-    # contexts of those two are written again from the start values, and the rest stay cleared.
+    # A core reset over the first phase alone cuts 602, which peers 0 and 1 run in engine 0. Peers
+    # 0 to 3 are written again from the start values for 603, in engines 0 and 1, and the rest stay
+    # cleared, so that a reset of the fourth phase alone meets only the idle engine 3.
     run.reset()
-    for p in range(2, 10):
+    for p in range(4, 10):
         run.cfg_words[p] = pm.secded_encode(0)
         run.track_words[p] = pm.secded_encode(0)
     result = run.occasion(603, 0)
-    assert result.lanes == {0: 0, 1: 1}
+    assert result.lanes == {0: 0, 1: 1, 2: 2, 3: 3}
     return run
 
 

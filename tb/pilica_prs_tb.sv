@@ -2114,7 +2114,8 @@ module pilica_prs_tb;
 
   // Engine 0 alone runs 602 when rst_n is held low over a rising edge of the first phase only. That
   // resets the top and engine 0, whose flops take the first phase, and not engines 1 to 3, which are
-  // idle. Nothing of 602 may follow the reset, and 603 then runs in engine 0 from fresh contexts.
+  // idle. Nothing of 602 may follow the reset. Engines 0 and 1 then run 603 from fresh contexts, and
+  // a reset over a rising edge of the fourth phase alone meets only the idle engine 3.
   task automatic capture_first_phase_reset();
     logic [56:0] cfg;
     logic [11:0] cut;
@@ -2132,6 +2133,10 @@ module pilica_prs_tb;
     note($sformatf("occasion %0d streaming in engine 0 alone", cut));
     send_occasion(0, cut, GAP);
 
+    // Wait for the last beat of 602 to reach every engine. Engines 1 to 3 keep their symbol framing
+    // over this reset, so a beat cut in the top's broadcast path would leave them inside a symbol.
+    repeat (GAP) @(negedge bench_clk);
+
     // hold rst_n low from just after p3 rises to just after p0 rises
     note("core reset over one rising edge of the first phase alone");
     @(posedge shift_clk_p3);
@@ -2148,16 +2153,26 @@ module pilica_prs_tb;
     expect_reg(STATUS_ADDR, 32'h1, 32'h00FF_FF01, "STATUS after the reset of the first phase");
     expect_reg(NEXT_OCCASION_ADDR, 32'h0, 32'h0001_0000, "NEXT_OCCASION.armed after the reset of the first phase");
 
-    // write peers 0 and 1 again; the other contexts stay cleared
-    for (int peer = 0; peer < 2; peer++) begin
+    // write peers 0 to 3 again; the other contexts stay cleared
+    for (int peer = 0; peer < 4; peer++) begin
       if (track_of(peer) != '0) write_context_ok(CTX_TRACK_BASE, peer, track_of(peer));
       write_context_ok(CTX_CFG_BASE, peer, cfg_of(peer));
     end
     arm(rec_occasion(2));
     run_record(2, 1'b1);
+
+    // hold rst_n low from just after p2 rises to just after p3 rises
+    note($sformatf("core reset over one rising edge of the fourth phase alone while engines 0 and 1 run %0d",
+                   rec_occasion(2)));
+    @(posedge shift_clk_p2);
+    #(SHIFT_STEP_NS / 2.0);
+    rst_n = 1'b0;
+    @(posedge shift_clk_p3);
+    #(SHIFT_STEP_NS / 2.0);
+    rst_n = 1'b1;
     wait_reports(int'(rec_occasion(2)), REPORT_BOUND + 2000);
     check_tracks(2, 1'b1);
-    expect_counts(2, 0, 0, 0);
+    expect_counts(4, 0, 0, 0);
   endtask
 
   // Each test runs in a process of its own, which keeps the simulator's code small.
