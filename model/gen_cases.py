@@ -280,7 +280,7 @@ def run_slots(stimuli):
     assert 0 < found[3].denominator <= abs(found[3].numerator) and found[3].peak_delay == found[3].first + 7
 
     # Peer 5, in lane 1 of engine 2 on the silent comb, finds no path and reads out its profile at
-    # 70 just before the found peers of the other lanes 1 report. From 71 on peer 0 selects it.
+    # 70 just before the found peers in lane 1 of the other engines report. From 71 on peer 0 selects it.
     status = {word & 0x3F: pm.unpack_report(word).status for word in result.reports}
     assert result.lanes[5] == 5 and status[5] == 1 and status[3] == 0 and status[7] == 0
     run.cfg_words[0] = pm.secded_encode(cfg_word(0, 0, 0, profile=1))

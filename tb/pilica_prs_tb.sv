@@ -1188,8 +1188,8 @@ module pilica_prs_tb;
   endtask
 
   // Peer 5, on the silent comb in lane 1 of engine 2, finds no path at 70 and reads out its profile
-  // while the found peers of the other lanes 1 wait to report, so their reports still meet the
-  // report bound with a whole profile ahead of them. Peer 0 selects the profile from 71 on.
+  // while the found peers in lane 1 of the other engines wait to report, so their reports must meet
+  // the report bound with a whole profile ahead of them. Peer 0 selects the profile from 71 on.
   task automatic check_early_profile();
     logic [31:0] status;
     logic [56:0] cfg;
@@ -2041,8 +2041,8 @@ module pilica_prs_tb;
   endtask
 
   // test: an occasion in test mode on the shift phases, cut by a core reset of one shift cycle
-  // while engine 0 returns its profile, then one more occasion (R9), then a reset of the first
-  // phase alone
+  // while engine 0 returns its profile, then one more occasion (R9), then resets of the first and
+  // of the fourth phase alone
   task automatic test_capture();
     logic [31:0] status;
     logic [31:0] first_profile_status;
