@@ -1187,8 +1187,39 @@ module pilica_prs_tb;
     expect_counts(reports_seen, 0, 0, 0);
   endtask
 
+  // Peer 5, on the silent comb in lane 1 of engine 2, finds no path at 70 and reads out its profile
+  // while the found peers in lane 1 of the other engines wait to report, so their reports must meet
+  // the report bound with a whole profile ahead of them. Peer 0 selects the profile from 71 on.
+  task automatic check_early_profile();
+    logic [31:0] status;
+    logic [56:0] cfg;
+    int polls;
+    wait_reports(int'(rec_occasion(0)), REPORT_BOUND + 2000);
+    note($sformatf("occasion %0d: last report %0d cycles after the last beat, behind the profile of peer %0d",
+                   rec_occasion(0), max_report_cycles, records[0][21:16]));
+    polls = 0;
+    forever begin
+      read_reg(PROFILE_STATUS_ADDR, status);
+      if ((status[24] && !status[25] && status[17:6] == rec_occasion(0)) || polls > 2000) break;
+      polls++;
+    end
+    if (status[5:0] != records[0][21:16] || status[17:6] != rec_occasion(0) || !status[24] || status[25]) begin
+      fail($sformatf("PROFILE_STATUS 0x%08h, expected the profile of peer %0d at occasion %0d",
+                     status, records[0][21:16], rec_occasion(0)));
+    end
+
+    // move the profile select from peer 5 back to peer 0
+    cfg = cfg_of(5);
+    cfg[39] = 1'b0;
+    write_context_ok(CTX_CFG_BASE, 5, cfg);
+    cfg = cfg_of(0);
+    cfg[39] = 1'b1;
+    write_context_ok(CTX_CFG_BASE, 0, cfg);
+  endtask
+
   // test: varied slots and first symbols (R5), leftovers above bin 611 (R10), a directed occasion with
-  // a zero and a small interpolation denominator, a silent comb and a saturated peak, strong profiles
+  // a zero and a small interpolation denominator, a silent comb and a saturated peak, strong profiles,
+  // and the silent comb's profile on the return chain ahead of the last reports
   task automatic test_slots();
     logic [31:0] first_profile_status;
     program_peers();
@@ -1198,6 +1229,7 @@ module pilica_prs_tb;
     for (int rec = 0; rec < 4; rec++) begin
       run_record(rec, 1'b1);
       if (records[rec][23]) check_profile(rec, first_profile_status[31:28] + 4'(rec + 1));
+      if (rec == 0) check_early_profile();
     end
     wait_all_reports(REPORT_BOUND + 2000);
     check_tracks(3, 1'b0);
@@ -2009,7 +2041,8 @@ module pilica_prs_tb;
   endtask
 
   // test: an occasion in test mode on the shift phases, cut by a core reset of one shift cycle
-  // while engine 0 returns its profile, then one more occasion (R9)
+  // while engine 0 returns its profile, then one more occasion (R9), then resets of the first and
+  // of the fourth phase alone
   task automatic test_capture();
     logic [31:0] status;
     logic [31:0] first_profile_status;
@@ -2076,6 +2109,70 @@ module pilica_prs_tb;
     check_tracks(1, 1'b1);
     check_report_table();
     expect_counts(reports_seen - reports_before, 2, 0, 0);
+    capture_first_phase_reset();
+  endtask
+
+  // Engine 0 alone runs 602 when rst_n is held low over a rising edge of the first phase only. That
+  // resets the top and engine 0, whose flops take the first phase, and not engines 1 to 3, which are
+  // idle. Nothing of 602 may follow the reset. Engines 0 and 1 then run 603 from fresh contexts, and
+  // a reset over a rising edge of the fourth phase alone meets only the idle engine 3.
+  task automatic capture_first_phase_reset();
+    logic [56:0] cfg;
+    logic [11:0] cut;
+    cut = rec_occasion(1) + 12'd1;
+
+    // leave peers 0 and 1 due, in lanes 0 and 1
+    for (int peer = 2; peer < 10; peer++) begin
+      cfg = cfg_of(peer);
+      cfg[0] = 1'b0;
+      write_context_ok(CTX_CFG_BASE, peer, cfg);
+    end
+    expect_reg(NEXT_OCCASION_ADDR, {15'b0, 1'b1, 4'b0, cut}, 32'h0001_0FFF, "NEXT_OCCASION before the cut occasion");
+    wait_loaded(8'h03, $sformatf("occasion %0d", cut));
+    expect_reg(STATUS_ADDR, 32'h0, 32'h00FF_0000, "STATUS.lanes_busy before the cut occasion");
+    note($sformatf("occasion %0d streaming in engine 0 alone", cut));
+    send_occasion(0, cut, GAP);
+
+    // Wait for the last beat of 602 to reach every engine. Engines 1 to 3 keep their symbol framing
+    // over this reset, so a beat cut in the top's broadcast path would leave them inside a symbol.
+    repeat (GAP) @(negedge bench_clk);
+
+    // hold rst_n low from just after p3 rises to just after p0 rises
+    note("core reset over one rising edge of the first phase alone");
+    @(posedge shift_clk_p3);
+    #(SHIFT_STEP_NS / 2.0);
+    rst_n = 1'b0;
+    core_active = 1'b0;
+    @(posedge shift_clk_p0);
+    #(SHIFT_STEP_NS / 2.0);
+    core_reset_release();
+    core_quiet = 1'b1;
+    wait_clear();
+    for (int peer = 0; peer < PEERS; peer++) table_expect[peer] = '0;
+    expect_counts(0, 0, 0, 0);
+    expect_reg(STATUS_ADDR, 32'h1, 32'h00FF_FF01, "STATUS after the reset of the first phase");
+    expect_reg(NEXT_OCCASION_ADDR, 32'h0, 32'h0001_0000, "NEXT_OCCASION.armed after the reset of the first phase");
+
+    // write peers 0 to 3 again; the other contexts stay cleared
+    for (int peer = 0; peer < 4; peer++) begin
+      if (track_of(peer) != '0) write_context_ok(CTX_TRACK_BASE, peer, track_of(peer));
+      write_context_ok(CTX_CFG_BASE, peer, cfg_of(peer));
+    end
+    arm(rec_occasion(2));
+    run_record(2, 1'b1);
+
+    // hold rst_n low from just after p2 rises to just after p3 rises
+    note($sformatf("core reset over one rising edge of the fourth phase alone while engines 0 and 1 run %0d",
+                   rec_occasion(2)));
+    @(posedge shift_clk_p2);
+    #(SHIFT_STEP_NS / 2.0);
+    rst_n = 1'b0;
+    @(posedge shift_clk_p3);
+    #(SHIFT_STEP_NS / 2.0);
+    rst_n = 1'b1;
+    wait_reports(int'(rec_occasion(2)), REPORT_BOUND + 2000);
+    check_tracks(2, 1'b1);
+    expect_counts(4, 0, 0, 0);
   endtask
 
   // Each test runs in a process of its own, which keeps the simulator's code small.
