@@ -85,6 +85,7 @@ set_output_delay {*}$p0_reference -min 0 $functional_outputs
 # shift period and drop their hold check, since the tester changes them only in cycles that pulse no phase.
 set_max_delay -ignore_clock_latency 2000 -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
-# Name the engines' reset pins as well, since rst_n passes to them unregistered.
-set_max_delay -ignore_clock_latency 2000 -to [get_pins u_engine*/rst_n]
-set_false_path -hold -to [get_pins u_engine*/rst_n]
+# Name the engines' reset pins as well, since rst_n passes to them unregistered, as points passed
+# so that flat timing takes the same paths.
+set_max_delay -ignore_clock_latency 2000 -through [get_pins u_engine*/rst_n]
+set_false_path -hold -through [get_pins u_engine*/rst_n]

@@ -68,8 +68,9 @@ set_false_path -hold -from [get_ports rst_n]
 # Bound the engines' reset pins to two core periods, since each engine synchronizes rst_n itself.
 # The engine's timing view also holds the test-mode path from rst_n past its synchronizer to every
 # flop. A release that reaches one engine a cycle late is harmless, because no engine gets a beat
-# until the memory clear after reset has ended, hundreds of cycles later.
-set_max_delay -ignore_clock_latency 1777.6 -from [get_ports rst_n] -to [get_pins u_engine*/rst_n]
+# until the memory clear after reset has ended, hundreds of cycles later. The pins are named as a
+# point passed, so that the bound holds in flat timing too, where they are no endpoints.
+set_max_delay -ignore_clock_latency 1777.6 -from [get_ports rst_n] -through [get_pins u_engine*/rst_n]
 
 # configuration reset
 # cfg_rst_n is asynchronous and meets only the first stage of a synchronizer on cfg_clk, so bound
