@@ -86,11 +86,12 @@ set_input_delay {*}$core_reference -max 1 [get_ports scan_in_*]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_in_*]
 set_output_delay {*}$core_reference -max 1 [get_ports scan_out_*]
 set_output_delay {*}$core_reference -min 0 [get_ports scan_out_*]
-# Give the engines' scan pins four core cycles for setup here, keeping hold at the first edge.
-# Each engine holds test_scan_en at 0 in this mode, so no flop selects its scan input, as the
-# engine's own functional constraints show by case analysis. The engine's timing view serves every
-# mode and keeps the shift arcs at these pins, and the shift mode's hold puts several hundred ps
-# of delay cells on these wires, which a single cycle would then have to carry.
+# Give the engines' scan paths four core cycles for setup here, keeping hold at the first edge.
+# With test_scan_en at 0 no flop selects its scan input. The equivalence check of the placed
+# netlists proves it: with test_scan_en held at 0 and the scan outputs left out, every register
+# and output equals the RTL's, which reads no scan input. The scan outputs carry nothing in this
+# mode. The engine's timing view serves every mode and keeps the shift arcs at these pins, so
+# a single cycle would have to carry the wire along the die and any test-mode delay on it.
 # The exceptions name only the top's ports, whose paths end or start at the engines' scan pins
 # alone, so they hold alike here and in flat timing, where those pins are no endpoints.
 set_multicycle_path -setup 4 -from [get_ports scan_in_e*]
