@@ -87,7 +87,7 @@ must_fail = mkdir -p $(CHECKS_OUT); \
   grep -q -e '$(3)' $(CHECKS_OUT)/case-$(1).log || { echo "FAIL  $(1) failed without '$(3)'"; exit 1; }; \
   echo "PASS  $(1) failed its wrong case with '$(3)'"
 CASES := case-flat-timing case-ir-drop case-targets-chains case-targets-hold-list case-xcheck case-scan-shift \
-         case-clock-tree
+         case-clock-tree case-handoff-results
 .PHONY: $(CASES)
 check-cases: $(CASES)
 
@@ -119,3 +119,6 @@ case-clock-tree: scripts/clock_tree.py scripts/clock_tree.tcl tests/cases/clock_
 	  --top-netlist tests/cases/flat_timing/top.v --engine-netlist tests/cases/flat_timing/engine.v \
 	  --top-spef tests/cases/flat_timing/top.spef --engine-spef tests/cases/flat_timing/engine.spef \
 	  --sdc 'tests/cases/clock_tree/{mode}.sdc' --modes func --corners FF --out $(CHECKS_OUT)/case_clock_tree,cfg_clk reaches no register)
+case-handoff-results: scripts/handoff_results.py tests/cases/handoff/report.json
+	@$(call must_fail,handoff-results,$(PYTHON) scripts/handoff_results.py $(ENGINE) \
+	  --report tests/cases/handoff/report.json --out $(CHECKS_OUT)/case_handoff_results,FAIL  $(ENGINE)/ir: tests/cases/handoff/report.json has no ir check)
