@@ -89,3 +89,41 @@ Liberty views and SPEF at the SS, TT and FF corners, each from a session with
 that corner alone, the final netlist and the constraints of each mode as plain
 SDC, into ``build/handoff/LEVEL``. The engine's views carry its clock insertion
 delay as ``max_clock_tree_path``, which the top's tree balances against.
+
+IR and hold results
+-------------------
+
+``make handoff-results`` writes one summary for each level,
+``build/handoff/results/LEVEL.rst``, with its drop maps beside it.
+``make signoff`` runs it last, so the results belong to the layout that was
+signed off. Functional mode comes from sign-off's run and shift mode from the
+project's own IR check. The target fails if either is missing, cannot be read
+or was taken on an earlier layout than ``build/LEVEL/final.def``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - contents
+   * - static IR drop
+     - worst drop on VDD and VSS in functional and shift mode, the level's
+       share of the limit, the power analyzed, and the feed points by layer,
+       count and pitch
+   * - hold
+     - worst hold slack to registers and to outputs in every mode at SS and
+       FF, its endpoint, and the number of endpoints that miss
+   * - hold cells
+     - count, area and share of cell area, at the top also over the top with
+       its four engines
+
+Functional mode is analyzed at the power of the workload's peak window. Shift
+mode has random-fill activity on every scan flop, and the memories keep their
+analysis power although shift disables them, so its drop is an upper bound.
+At the top each engine draws the power of the engine's own run in both modes.
+Figures that rest on the memories' stated power are estimates, as the
+summary's notes from sign-off say.
+
+Each drop map shows VDD above VSS, with every pin coloured by its drop and
+each macro or engine filled with its own worst pin. Both maps of a level
+share one scale, with red at the larger of the level's limit and its worst
+drop, rounded up to the next half percent.
