@@ -238,16 +238,20 @@ $(BUILD)/%/5_route.def: $(BUILD)/%/5_route.key
 	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/5_route.log
 	@grep -h "^routed" $(BUILD)/$*/logs/5_route.log
 
-# Delay between trees that exchange data, set again on extracted wires
+# Delay between trees that exchange data and on the blocks' clock wires, set
+# again on extracted wires: the functional mode first, then the shift phases
 $(BUILD)/%/5_balance.key: $(BUILD)/%/5_route.def FORCE
 	$(stamp) flow/extract.tcl $(BUILD)/$*/5_route.def $(BUILD)/$*/2_floorplan.plan.tcl flow/balance.tcl flow/trees.tcl \
-	  $(FLOW_COMMON) flow/$*_settings.tcl $(SDC_$*) $(call level_libs,$*) $(call fast_libs,$*) \
-	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)"
+	  $(FLOW_COMMON) flow/$*_settings.tcl $(SDC_$*) constraints/$*/shift.sdc $(call level_libs,$*) $(call fast_libs,$*) \
+	  $(call block_insertion,$*) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)"
 $(BUILD)/%/5_balance.def: $(BUILD)/%/5_balance.key
 	@echo "tree balance of $*"
-	@$(call logged,$*,$(call layout_env,$*) FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/balance.tcl,5_balance)
-	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/5_balance.log
-	@grep -h "^trees" $(BUILD)/$*/logs/5_balance.log || true
+	@$(call logged,$*,$(call layout_env,$*) BALANCE_MODE=func INPUT_STAGE=5_route OUTPUT_STAGE=5_balance_func \
+	  FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/balance.tcl,5_balance_func)
+	@$(call logged,$*,$(call layout_env,$*) SDC=constraints/$*/shift.sdc BALANCE_MODE=shift INPUT_STAGE=5_balance_func \
+	  OUTPUT_STAGE=5_balance FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/balance.tcl,5_balance)
+	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/5_balance_func.log $(BUILD)/$*/logs/5_balance.log
+	@grep -h "^trees" $(BUILD)/$*/logs/5_balance_func.log $(BUILD)/$*/logs/5_balance.log || true
 
 # Hold repair in the shift mode, then the capture mode, each with its own constraints
 $(BUILD)/%/6_shift.key: $(BUILD)/%/5_balance.def FORCE

@@ -293,24 +293,78 @@ covers the 50 ps hold time that the memories' views ask at every input and
 lets their read data leave early.
 
 The engine's tree starts at its clock multiplexer, where ``test_mode`` selects
-``clk`` or ``shift_clk``. Its views carry the insertion delay (about 220 to
-240 ps at SS and 135 to 147 ps at FF, from the pin's slew) as
-``max_clock_tree_path``, and the top's tree builder balances each engine's
-``clk`` pin by it against the taps beside the engine, so that the registers
-on both sides of every engine port are clocked together.
+``clk`` or ``shift_clk``. Its registers' mean arrival at SS is 241.3 ps on
+``clk`` and 235.3 ps on ``shift_clk``, which the view stage writes beside the
+engine's timing views.
+
+At the top, the tree builder sees only the top's own registers: the west
+zone, the taps in the two strips along the die, and the memories. The
+engines' clock pins are taken off the ``clk`` net first, because the builder
+balances a block's pin by the latest register in its view (279 ps at SS)
+rather than by the mean, and so had put the top's registers about 90 ps later
+than the engines' and padded the tree to 590 ps. Each engine's ``clk`` pin
+instead gets a wire of its own from the net behind the tree's root buffer:
+down the west zone to the south strip and east along it, with a ``BUFx12f``
+repeater every 100 um, and ``BUFx4`` delay cells at its head until the pin
+leads the top's mean arrival by the engine's own mean insertion delay. The
+engines' registers then meet the top's. Engine 3's wire, 632 um long, is the
+one that cannot be delayed to its target and arrives about 24 ps late at SS
+in the placement's estimate.
+
+The four shift phases get the same kind of wire from their ports on the west
+edge to their engines' ``shift_clk`` pins, delayed so that each engine's
+registers meet the top's registers on ``shift_clk_p0``, which reaches them
+through the top's clock multiplexers and trees. The phases then keep exactly
+their quarter periods at the registers. Before, ``shift_clk_p3`` ran 600 um
+from its port buffer with no repeater, and its slew at engine 3 broke the
+320 ps limit.
 
 The top's configuration tree is delayed behind its clock multiplexer by a
 chain of ``BUFx4`` cells until its mean register arrival matches the core
 tree's, because the two exchange data every configuration cycle. The chain
 is set on global routes and then set again in a stage of its own on
-extracted wires, since the placement's and global routing's estimates of the
-top's long core trunks came out 60% later than extraction. The chain's cells
-follow the root gate, so the two trees also match in the test modes, where
-both run from ``shift_clk_p0``.
+extracted wires. The chain's cells follow the root gate, so the two trees
+also match in the test modes, where both run from ``shift_clk_p0``.
 
-``test_scan_en`` reaches the scan flops through a buffer tree that repair
-builds from slew and capacitance limits: 144 buffers over 6,298 pins in the
-engine, 326 over 4,835 at the top.
+``test_scan_en`` and ``test_mode`` reach their loads through buffer trees that
+repair builds from slew and capacitance limits.
+
+Skew budget
+~~~~~~~~~~~
+
+The budget comes from the paths that cross between registers on different
+branches, at FF, where clock-to-output is shortest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - what limits the skew
+     - budget
+   * - scan link, QN to SI of the next flop
+     - clock-to-output (about 35 ps) less the hold time (about 6 ps) and the 8 ps hold
+       uncertainty; a later capture clock beyond that needs a hold cell
+     - 20 ps between neighbours in a chain
+   * - port registers of the top
+     - sign-off's rule for ASAP7, 5% of the core period from the mean
+     - 44.4 ps
+   * - configuration tree to core tree
+     - the crossing into ``u_csr_core`` every configuration cycle; each ps of
+       gap is a ps of hold padding on 64 bits
+     - 10 ps between the means
+   * - taps to engine registers
+     - hold into the engine (its input delay of 0 at its own mean) against the
+       tap's clock-to-output and wire, about 70 ps; hold back to the tap
+       against the engine's output path, about 50 ps
+     - the tap's clock from 70 ps before to 50 ps after the engine's mean
+   * - top to engine on other phases, capture mode
+     - 1.25 ns of the quarter period, against which a few tens of ps are small
+     - none beyond the above
+
+The tree's own bound of 25 ps covers the first row between leaves of one
+cluster. Registers on different branches may lie further apart, and the
+scan links between them take hold cells, which the hold repair adds only
+where a link misses.
 
 Routing and closing
 -------------------
@@ -318,11 +372,19 @@ Routing and closing
 Global routing keeps back 50%, 30% and 20% of M2, M3 and M4 in the engine and
 30%, 20% and 10% at the top, whose strips carry every bus between the engines
 and the west zone on the horizontal layers alone. Setup is repaired after the
-tree and on global routes. The top repairs hold once, on extracted wires of
-the routed layout, because each earlier estimate of its long trees moved hold
-by tens of picoseconds and every stage padded again; the engine repairs it at
-each stage. Hold repair may use the ``HB`` delay cells, which the layout
-otherwise bars with the other narrow cells. The closing stage extracts the
-routed layout, repairs hold and setup, routes what changed, and repairs what
-remains in rounds that each route and extract again. Every row is then
-filled with decoupling cells and fillers of both threshold flavors.
+tree and on global routes, with slew and capacitance only where a limit is
+broken; no buffers go in against crosstalk, which no limit asks for. Every
+stage after routing reads wires extracted in a session of their own, as
+sign-off extracts the final layout, with the kit's via resistances, before
+its constraints time anything. The layout tool's own extraction had put the
+top's long clock nets about 4% under sign-off's and moved hold by up to 66 ps
+(runs/timing_agreement.rst).
+
+Hold is repaired in the shift mode, then the capture mode, each with its own
+constraints, and then in the functional closing stage, which also mends the
+setup that the test-mode cells cost. Each repair pads only the ends that miss
+the hold margin (4 ps at the top, 6 ps in the engine, which flat timing reads
+a few ps worse). Hold repair may use the ``HB`` delay cells, which the layout
+otherwise bars with the other narrow cells. The closing stage repairs in
+rounds that each route and extract again. Every row is then filled with
+decoupling cells and fillers of both threshold flavors.

@@ -1,27 +1,59 @@
 # Tree balance stage: the delay between trees that exchange data, set on extracted wires
 
 source [file join [file dirname [info script]] common.tcl]
+set input $::env(INPUT_STAGE)
+set output $::env(OUTPUT_STAGE)
 
-# Read the routed layout with its extracted wires
+# Read the routed layout with its extracted wires in one mode
 set ::clock_tree_built 1
-read_stage 5_route 1
+read_stage $input 1
 source $flow_dir/${level}_settings.tcl
 source $flow_dir/trees.tcl
+foreach file $::env(BLOCK_INSERTION) {
+  source $file
+}
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 set reports $build/reports
 
+# Find each block's wire in this mode, as pairs of its first cell and the pin it drives
+# In the functional mode these are the engines' clock wires, in shift mode the
+# phases' wires; each is set against the top's mean on its own tree.
+set wires {}
+if {$::env(BALANCE_MODE) eq "func"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ![string match fake* [[$inst getMaster] getName]]} {
+      set name [$inst getName]
+      lappend wires [$block findInst ${name}_clk_repeater1] $name/clk ${name}_clk_delay \
+        [expr {[mean_clock_arrival core_clk slow] - $block_insertion([[$inst getMaster] getName],core_clk)}]
+    }
+  }
+} else {
+  foreach {port engine} $plan_shift_phases {
+    set master [[[$block findInst $engine] getMaster] getName]
+    lappend wires [$block findInst ${port}_repeater1] $engine/shift_clk ${port}_repeater1_delay \
+      [expr {[mean_clock_arrival [lindex $plan_shift_phases 0] slow] - $block_insertion($master,shift_clk)}]
+  }
+}
+
 # Lengthen or shorten each delay chain, and route the nets that changed
-if {[llength $plan_tree_pairs] > 0} {
+set pairs [expr {$::env(BALANCE_MODE) eq "func" ? $plan_tree_pairs : {}}]
+if {[llength $pairs] > 0 || [llength $wires] > 0} {
   remove_fillers
   global_route -start_incremental
-  balance_trees adjust
+  if {[llength $pairs] > 0} {
+    balance_trees adjust
+  }
+  foreach {first pin prefix target} $wires {
+    adjust_clock_wire $first $pin $target $prefix
+  }
   detailed_placement
   global_route -end_incremental
-  detailed_route -output_drc $reports/5_balance_drc.rpt
+  detailed_route -output_drc $reports/${output}_drc.rpt
   filler_placement $plan_fill_cells
   connect_supplies
   check_placement -verbose
 }
 
-write_stage 5_balance
-extract_stage 5_balance 0
+write_stage $output
+extract_stage $output 0

@@ -62,3 +62,7 @@ set plan_shift_phases {shift_clk_p0 u_engine0 shift_clk_p1 u_engine1 shift_clk_p
 # Repeated wires to the blocks' clock pins: a repeater every so many um
 set plan_wire_spacing 100
 set plan_wire_repeater BUFx12f_ASAP7_75t_SL
+
+# Delay of one of the tree's delay cells on extracted wires, in ps at SS, by
+# which the balance stage sets the blocks' clock wires again
+set plan_delay_step 25

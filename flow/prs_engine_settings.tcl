@@ -57,3 +57,6 @@ set plan_shift_phases {}
 # Repeated wires to the blocks' clock pins: a repeater every so many um
 set plan_wire_spacing 100
 set plan_wire_repeater BUFx12f_ASAP7_75t_SL
+
+# Delay of one delay cell on extracted wires, in ps at SS
+set plan_delay_step 25

@@ -201,3 +201,34 @@ proc delay_clock_wire {first pin target prefix} {
   }
   puts [format "trees: %s at %.1f ps against a target of %.1f ps, %d delay buffers" $pin $arrival $target $added]
 }
+
+# Set a laid wire's delay cells again on extracted wires: add or take out as
+# many as bring the pin nearest its target, at plan_delay_step ps a cell
+proc adjust_clock_wire {first pin target prefix} {
+  set block [ord::get_db_block]
+  set arrival [pin_arrival $pin]
+  set count [expr {round(($target - $arrival) / $::plan_delay_step)}]
+  set chain {}
+  set net [[$first findITerm A] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq "" || ![string match ${prefix}* [[$driver getInst] getName]]} {
+      break
+    }
+    lappend chain [[$driver getInst] getName]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$count > 0} {
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins [get_pins [$first getName]/A] -buffer_cell $::plan_tree_delay_cell \
+        -buffer_name $prefix -net_name $prefix
+    }
+  } elseif {$count < 0 && [llength $chain] > 0} {
+    set count [expr {max($count, -[llength $chain])}]
+    remove_buffers {*}[lrange $chain 0 [expr {-$count - 1}]]
+  } else {
+    set count 0
+  }
+  puts [format "trees: %s at %.1f ps against a target of %.1f ps on extracted wires, %+d delay cells, %d before" \
+    $pin $arrival $target $count [llength $chain]]
+}

@@ -40,9 +40,9 @@ set shift_reference [at_mean_arrival shift_clk]
 # The top drives the scan inputs from its ports on the engine's phase, with no register of its
 # own there, so it can time them only from the clock's edge at this engine's pin. The inputs
 # therefore count from the clock's edge at the port, and hold repair here takes up the tree's
-# insertion delay on them. The 200 ps added to the longest delay exceed that insertion delay at
-# every corner, so 2500 ps outside remain when counted from the registers' mean arrival.
-set_input_delay -clock shift_clk -max 2700 [get_ports scan_in*]
+# insertion delay on them. The 300 ps added to the longest delay exceed that insertion delay at
+# every corner (245 ps at SS), so 2500 ps outside remain when counted from the registers' mean.
+set_input_delay -clock shift_clk -max 2800 [get_ports scan_in*]
 set_input_delay -clock shift_clk -min 0 [get_ports scan_in*]
 set_output_delay {*}$shift_reference -max 2500 [get_ports scan_out*]
 set_output_delay {*}$shift_reference -min 0 [get_ports scan_out*]
