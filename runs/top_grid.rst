@@ -127,11 +127,21 @@ Results
      - 37,217, 16,039
      - 29,817, 9,352
      - 28,382, 7,167
+   * - sign-off setup slack, every mode and corner
+     - +21.5 ps
+     - not run
+     - +20.3 ps
+   * - sign-off worst hold (FF)
+     - -55.6 ps func, -89.3 ps shift
+     - not run
+     - -47.2 ps func (331 endpoints), -101.2 ps shift
 
 The edges over the adjusted capacity all lie in the north strip, where the
 supply wires below M8 did not change, and every one still has free tracks.
 The change in cells and hold cells follows the new placement, and was not
-studied further.
+studied further. Hold stays open as signoff/pending lists it: in step 5 the
+functional misses at FF grew from 28 to 331 endpoints, though shallower, and
+the engines' scan inputs miss by up to 101.2 ps.
 
 From step 5's report:
 
@@ -170,7 +180,8 @@ still fails (``make case-ir-drop``, 16.4% on its weak grid).
 Not done
 --------
 
-Only sign-off's ``power``, ``ir`` and ``routing`` items ran on step 5 (and
-``grid`` and ``macros``, which passed, on step 3), not a whole sign-off. The memories' power
+Only sign-off's ``power``, ``ir``, ``routing``, ``grid``, ``macros`` and
+``slack`` items ran on step 5, not a whole sign-off; all but ``slack`` passed,
+and ``slack`` fails on hold alone. The memories' power
 rests on their typical-only views and ``power.macro_mw``, so the IR figures
 are estimates.
