@@ -227,7 +227,7 @@ x: VDD at x = 25 + 50 i um, VSS at x = 50 + 50 i um, both at y = 35.75 and
      - pitch
      - joined to the layer below
    * - M9 (under the bump columns)
-     - 6.4 um
+     - 2.0 um, the rule deck's widest
      - 50 um per net
      - cut pitch 0.114 um
    * - M8 (both nets under every bump, 2.5 um either side of its row)

@@ -77,9 +77,9 @@ The top's supply mesh is on M8 and M9 and is fed from VDD and VSS bumps on a
 50 um pitch each. The engines connect to it through M7 straps on their M6
 supply pins. The static drop allowed is 3% at 1.25 times peak power, shared
 as 0.5% for the engine and 1.9% for the top at the power of the window in
-which all eight lanes ingest. Sign-off reads 0.39% in the engine and 1.40%
+which all eight lanes ingest. Sign-off reads 0.39% in the engine and 1.97%
 at the top, at the context memories, which have a grid of their own from
-their M4 pins to M8.
+their M4 pins to M8; the top is not signed off.
 
 Hand-off views
 --------------

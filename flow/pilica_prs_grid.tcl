@@ -43,10 +43,11 @@ add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch $m8_pitch -nets VSS \
   -offset [expr {fmod($bump_row + 2.5 - $core_south, $m8_pitch)}]
 
 # Centre each net's M9 straps under its own bump column; offsets count from the
-# core's west edge to the strap's centre line
-add_pdn_stripe -grid core -layer M9 -width 6.4 -pitch $plan_bump_pitch -nets VDD \
+# core's west edge to the strap's centre line. The rule deck allows M9 2 um wide
+# at most (M9.W.5), which the technology LEF does not say.
+add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch $plan_bump_pitch -nets VDD \
   -offset [expr {$bump_half - $core_west}]
-add_pdn_stripe -grid core -layer M9 -width 6.4 -pitch $plan_bump_pitch -nets VSS \
+add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch $plan_bump_pitch -nets VSS \
   -offset [expr {$plan_bump_pitch - $core_west}]
 
 add_pdn_connect -grid core -layers {M1 M2}

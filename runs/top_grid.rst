@@ -79,9 +79,14 @@ step 5 is theirs.
      - 1.32%
      - context memory
    * - 5
-     - step 4 built whole, the final grid
+     - step 4 built whole
      - 1.40%
      - 1.32%
+     - context memory
+   * - 6
+     - step 5 with M9 2.0 um wide, built whole, the final grid
+     - 1.97%
+     - 1.63%
      - context memory
 
 In step 3 the worst pin moved to ``clkbuf_leaf_0__03271_`` (``BUFx12f``,
@@ -103,15 +108,19 @@ Results
      - first sign-off
      - step 3
      - step 5
+     - step 6
    * - IR drop, VDD and VSS
      - 4.13%, 5.44%
      - 1.84%, 1.82%
      - 1.40%, 1.32%
+     - 1.97%, 1.63%
    * - gcell edges over the adjusted capacity (tracks)
      - 589 (695)
      - 1,111 (1,643)
      - 900 (1,085)
+     - 426 (668)
    * - global-route overflow
+     - 0
      - 0
      - 0
      - 0
@@ -119,29 +128,63 @@ Results
      - 0
      - 5 shorts
      - 0
+     - 0
+   * - sign-off routing check
+     - pass
+     - 5 shorts
+     - pass
+     - pass
+   * - sign-off DRC
+     - pass (190 windows)
+     - not run
+     - M9.W.5, 26 markers
+     - not finished
    * - setup slack at the closing repair's end (SS)
      - +1.8 ps
      - +7.4 ps
      - +6.2 ps
+     - +7.9 ps
    * - cells, hold cells
      - 37,217, 16,039
      - 29,817, 9,352
      - 28,382, 7,167
+     - 37,871, 16,305
    * - sign-off setup slack, every mode and corner
      - +21.5 ps
      - not run
      - +20.3 ps
+     - not run
    * - sign-off worst hold (FF)
      - -55.6 ps func, -89.3 ps shift
      - not run
      - -47.2 ps func (331 endpoints), -101.2 ps shift
+     - not run
 
-The edges over the adjusted capacity all lie in the north strip, where the
+The layout moves with each grid, since placement and repair read it, so the
+cell counts and slacks differ from build to build. The edges over the
+adjusted capacity all lie in the north strip, where the
 supply wires below M8 did not change, and every one still has free tracks.
 The change in cells and hold cells follows the new placement, and was not
 studied further. Hold stays open as signoff/pending lists it: in step 5 the
 functional misses at FF grew from 28 to 331 endpoints, though shallower, and
 the engines' scan inputs miss by up to 101.2 ps.
+
+Sign-off's DRC on step 5 then found the 6.4 um M9 straps too wide for the
+rule deck, which allows 2 um (the technology LEF gives M9 no maximum):
+
+.. code-block:: text
+
+   fail rule/M9.W.5: 26 of 'Max. width of M9 : 2000nm' at (50.00, 60.75) in pilica_prs, (175.00, 60.75) in pilica_prs, (225.00, 60.75) in pilica_prs and 23 more; stock blocks have none
+
+The first sign-off's 3.2 um straps break the same rule; its DRC passed on
+190 of the die's 949 windows, none of which measured an M9 strap. Step 6 sets
+M9 to 2.0 um. Sign-off feeds each bump over a box as wide as the strap under
+its point (6.4, 3.2 or 2.0 um), so the narrower strap raises the drop at the
+memories from 9.8 to 13.8 mV on VDD with the same power (41.4 mW), and the
+top misses its share by 0.07%. Feeding the pads over more M8 and M9 metal
+within the deck's widths (two or three 2 um M9 straps under each bump
+column, M8 straps closer than 10 um) is the next step; the project's
+shift-mode script would need its bump sources to follow such a column.
 
 From step 5's report:
 
@@ -150,9 +193,8 @@ From step 5's report:
    drop/VDD 1.4026 % (at most 1.9), 9.82 mV at u_context.g_file[1].u_file.u_macro (64.93, 61.44)
    drop/VSS 1.3201 % (at most 1.9), 9.24 mV at u_context.g_file[1].u_file.u_macro (64.93, 61.44)
 
-The after picture is ``pilica_prs_ir_after.png``, on the same scale. The worst
-drop is still at the memories, about 7 mV of it between the memory's pins and
-M8.
+The after picture, ``pilica_prs_ir_after.png`` on the same scale, is step 6's.
+The worst drop is still at the memories.
 
 Shift mode
 ----------
@@ -164,7 +206,7 @@ the shares in ``signoff/LEVEL.limits.toml``, and scales the limit with
 ``--scale`` when another multiple is asked for, so that both sides match. The
 memories are disabled while ``test_scan_en`` is high, but the analysis keeps
 their stated power (5, 3 and 2 mW) as a conservative bound, and the script
-says so. ``make THREADS=4 ir-drop`` on step 5:
+says so. ``make THREADS=4 ir-drop`` on step 5 passed at both levels:
 
 .. code-block:: text
 
@@ -174,14 +216,19 @@ says so. ``make THREADS=4 ir-drop`` on step 5:
    PASS  pilica_prs/VSS: worst drop 12.40 mV, 1.771% of 0.7 V, limit 1.900%; average 2.55 mV, worst cell u_engine2 at (482.9760, 60.9930 um)
 
 The top's run counts each engine at 26.3 mW from the engine's own run, so its
-worst point lies at an engine's supply pins. The must-fail case of the script
+worst point lies at an engine's supply pins. On step 6 the engine's figures
+are unchanged and the top reads 3.40% on VDD and 2.27% on VSS, since the
+script feeds each bump at one point as wide as the 2 um strap, so the
+engines' current crowds into it. The must-fail case of the script
 still fails (``make case-ir-drop``, 16.4% on its weak grid).
 
 Not done
 --------
 
-Only sign-off's ``power``, ``ir``, ``routing``, ``grid``, ``macros`` and
-``slack`` items ran on step 5, not a whole sign-off; all but ``slack`` passed,
-and ``slack`` fails on hold alone. The memories' power
+Only sign-off's ``power``, ``ir``, ``routing``, ``grid``, ``macros``,
+``slack`` and ``drc`` items ran on step 5, and ``power``, ``ir``, ``routing``,
+``grid`` and ``macros`` on step 6, not a whole sign-off. On step 5 ``slack``
+failed on hold alone and ``drc`` on M9.W.5. Step 6's DRC had not finished
+when this record was written, and its slack was not run. The memories' power
 rests on their typical-only views and ``power.macro_mw``, so the IR figures
 are estimates.

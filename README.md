@@ -34,8 +34,8 @@ frozen at that commit. The engine signs off; the top does not.
 | SLVT share | at most 32% | 13.2% of all cells | met |
 | scan chains | at most 450, balanced, one phase each | 67 chains of 434 to 448, each on its own phase, all pass the shift simulation on the final netlists | met |
 | hold buffers | under 8% of cell area | 5.7% over the design; engine 2.2%, top 25.8% | top missed |
-| static IR drop, functional, at peak power | 0.5% engine, 1.9% top, their shares of 2.4% (3% at 1.25 x peak) | engine 0.39%; top 1.40% (VDD), 1.32% (VSS) | met |
-| static IR drop, shift, random fill, at its power, memories at their stated power | 0.5% engine, 1.9% top | engine 0.466% (VSS), top 1.86% (VDD) | met |
+| static IR drop, functional, at peak power | 0.5% engine, 1.9% top, their shares of 2.4% (3% at 1.25 x peak) | engine 0.39%; top 1.97% (VDD), 1.63% (VSS) | top missed |
+| static IR drop, shift, random fill, at its power, memories at their stated power | 0.5% engine, 1.9% top | engine 0.466% (VSS), top 3.40% (VDD) | top missed |
 | routing layers | engines M1 to M6, top to M7, M8 and M9 supply | as set; DRC and LVS pass at both levels | met |
 | coverage | 90% of lines and branches | top 99.7% and 99.4%, engine 100% and 99.8% | met |
 | mutants, all draw and control draw | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20; engine 26 of 30 and 19 of 20 | met |
@@ -53,7 +53,8 @@ balance, closing repair, fill, GDS and hand-off views (`make handoff`). The
 engine signs off in every mode: SIGNOFF PASS with 27 checks.
 
 Open, each in signoff/pending with its figure: the top's hold in every mode,
-its port skew, two slews, flat timing, and the top's hold cells. The design is not signed
+its port skew, two slews, its IR drop in both modes, flat timing, and the
+top's hold cells. The design is not signed
 off. The causes found so far are in runs/first_signoff.rst: the top's core
 tree has large skew, so hold repair pads thousands of scan links and port
 inputs; the engines' scan inputs are timed from an ideal shift edge against
