@@ -55,8 +55,42 @@ proc read_constraints {} {
 }
 
 # Repair slew, capacitance and fanout, with what the tools add to the command
+# The test controls are freed from their case analysis meanwhile: the timer
+# leaves the nets that case analysis holds still unchecked, and so did the
+# repair, while sign-off limits their slew too (460 ps at the top's clock
+# multiplexers' select).
+proc free_test_controls {} {
+  set held {}
+  foreach name {test_mode test_scan_en} {
+    set port [get_ports -quiet $name]
+    if {[llength $port] == 0} {
+      continue
+    }
+    set value [sta::pin_case_logic_value [sta::get_port_pin_error port $port]]
+    if {$value in {0 1}} {
+      lappend held $name $value
+      unset_case_analysis $port
+    }
+  }
+  return $held
+}
+proc hold_test_controls {held} {
+  foreach {name value} $held {
+    set_case_analysis $value [get_ports $name]
+  }
+}
 proc repair_limits {args} {
+  set held [free_test_controls]
   repair_design {*}$args {*}$::design_tool_args
+  hold_test_controls $held
+}
+
+# Count the slew and capacitance violations, the test controls' nets included
+proc limit_violations {} {
+  set held [free_test_controls]
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  hold_test_controls $held
+  return $count
 }
 
 # Repair hold to the plan's margin, with what the tools add to the command

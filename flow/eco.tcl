@@ -23,8 +23,8 @@ foreach inst [$block getInsts] {
 proc closing_slacks {label} {
   set setup [worst_slack -max -corner slow]
   set hold [worst_slack -min -corner fast]
-  puts [format "eco %s: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast, %d slew and %d capacitance violations" \
-    $label $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts [format "eco %s: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast, %d slew and capacitance violations" \
+    $label $setup $hold [limit_violations]]
   return [list $setup $hold]
 }
 
@@ -34,8 +34,7 @@ proc closing_slacks {label} {
 # repair alone because each brings several times a buffer's delay in its area.
 lassign [closing_slacks "before repair"] setup hold
 for {set round 1} {$round <= $plan_eco_rounds} {incr round} {
-  if {$setup >= $plan_eco_setup_margin && $hold >= $plan_hold_margin
-      && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  if {$setup >= $plan_eco_setup_margin && $hold >= $plan_hold_margin && [limit_violations] == 0} {
     break
   }
   global_route -start_incremental
