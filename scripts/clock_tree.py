@@ -198,7 +198,7 @@ class Session:
         self.problems.append(f"unparsed line: {line}")
 
     def group(self, kind, pin):
-        """The sink's group: the level's own registers or memories, or one engine's."""
+        """Name the sink's group, which is the level's own registers or memories, or one engine's."""
         owner = "engine" if self.level == ENGINE else "top"
         for engine in self.engines:
             if pin.startswith(engine + "/"):

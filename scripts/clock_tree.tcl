@@ -54,8 +54,8 @@ foreach engine $engines {
   read_spef -path $engine [setting TREE_ENGINE_SPEF]
 }
 
-# Count the drivers without parasitics whose nets have loads; ports and outputs that
-# drive nothing have no wire to annotate
+# Count the drivers without parasitics whose nets have loads, since ports and outputs
+# that drive nothing have no wire to annotate
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set kind ""
 set counts [dict create unannotated 0 partially_unannotated 0]

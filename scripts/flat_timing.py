@@ -23,7 +23,7 @@ CORNERS = {"slow": "SS", "fast": "FF"}
 MEMORIES = ["fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64"]
 CHECKS = ["setup", "hold"]
 
-# The flow's cells at the slow corner: flops and clock gates are LVT only
+# Slow-corner cells of the flow, with flops and clock gates in LVT only
 SLOW_LIBRARIES = ["asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz", "asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
                   "asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz", "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
                   "asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz", "asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz",
@@ -42,7 +42,7 @@ def relative(path):
 
 
 def corner_libraries(slow, kit_corner):
-    """Swap the slow corner's cell libraries for another corner's; the memories have a typical view only."""
+    """Swap the slow corner's cell libraries for another corner's. The memories have a typical view only."""
     libraries = [path.replace("_SS_", f"_{kit_corner}_") for path in slow]
     return libraries + [os.path.join(LIBRARY_DIR, f"{memory}.lib") for memory in MEMORIES]
 
@@ -151,8 +151,10 @@ class Session:
 
 
 def engine_alone(path, layout, netlist):
-    """Read the engine's own sign-off figures, to set beside the flat ones, if they are of the same layout:
-    the flat run reads sign-off's own netlist of the engine, or the layout that sign-off read."""
+    """Read the engine's own sign-off figures to set beside the flat ones, if they are of the same layout.
+
+    The layout is the same when the flat run reads sign-off's own netlist of the engine, or the layout
+    that sign-off read."""
     if not path or not os.path.exists(path):
         return None, f"no sign-off report {relative(path)}"
     with open(path) as stream:

@@ -9,7 +9,7 @@ STEPS = 1600
 WIDTH = 31
 
 
-# bit i of a state is x(n + i), so a step shifts down and feeds bit 30
+# Bit i of a state holds x(n + i), so a step shifts down and feeds bit 30.
 def x1_step(state):
     feedback = (state ^ (state >> 3)) & 1
     return (state >> 1) | (feedback << 30)
@@ -42,7 +42,7 @@ def parity(value):
     return bin(value).count("1") & 1
 
 
-# check the matrix against plain stepping before writing anything
+# Check the matrix against plain stepping before writing anything
 def self_check(rows):
     seeds = [1, (1 << WIDTH) - 1, 0x2AAAAAAA, 0x15555555, 0x0123ABCD]
     for seed in seeds:

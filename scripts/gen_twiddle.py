@@ -21,7 +21,7 @@ def full_entry(n):
     return round_half_away(SCALE * math.cos(angle)), round_half_away(SCALE * math.sin(angle))
 
 
-# keep one octant, m = 0 to 128; prs_twiddle folds it out to n = 0 to 511
+# Keep one octant (m = 0 to 128), which prs_twiddle folds out to n = 0 to 511
 def octant_table():
     return [full_entry(m) for m in range(OCTANT + 1)]
 
@@ -40,7 +40,7 @@ def folded_entry(table, n):
     return cosine, sine
 
 
-# refuse a table whose folding misses any entry of the full table
+# Refuse a table whose folding misses any entry of the full table
 def check(table):
     for n in range(POINTS // 2):
         if folded_entry(table, n) != full_entry(n):

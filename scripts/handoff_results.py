@@ -195,7 +195,7 @@ def functional_ir(report, report_path, run, configuration, lef_path, spacing, pr
         return None
     condition = f"{found.group(1)} mW ({found.group(2)}, {found.group(3)} mode, {found.group(4)})"
 
-    # Describe the feed points: the configured sources, or else the block pins
+    # Describe the feed points by the configured sources, or else by the block pins
     sources = configuration.get("power", {}).get("sources", {})
     for net in NETS:
         if net not in rails:

@@ -35,7 +35,7 @@ def supply_voltage(kit_corner):
 
 
 def worst_node(path, net, drawing):
-    """Find the pin of a cell that draws current with the worst voltage: the lowest on VDD, the highest on VSS."""
+    """Find the pin of a cell that draws current with the worst voltage (the lowest on VDD, the highest on VSS)."""
     worst = None
     with open(path) as stream:
         for row in csv.DictReader(stream):
@@ -79,7 +79,7 @@ def main():
         limits = tomllib.load(stream)
     with open(path_in_root(f"flow/{level}.json")) as stream:
         settings = json.load(stream)
-    # The shares hold at the computed power, so a scaled power is judged against a share scaled alike
+    # Scale the share with the power, because the shares hold at the computed power
     share = args.limit if args.limit is not None else limits["limits"]["ir_drop_pct"]
     limit = share * args.scale
     def_path = path_in_root(args.def_path or f"build/{level}/{'final' if args.stage == 'final' else '3_place'}.def")

@@ -53,8 +53,8 @@ if {$spef ne ""} {
 # Read the shift-mode constraints
 read_sdc [setting IR_SDC]
 
-# Set random-fill activity: every scan flop output toggles with probability 0.5 in each
-# shift cycle, the scan inputs alike, and every other input holds still
+# Set random-fill activity, in which every scan flop output and scan input toggles with
+# probability 0.5 in each shift cycle and every other input holds still
 set shift_clock [lindex [all_clocks] 0]
 set_power_activity -input -activity 0.0
 set scan_inputs [get_ports -quiet [setting IR_SCAN_INPUTS]]
@@ -106,8 +106,8 @@ puts [format "IR power given %.4f mW in %d instances" [expr {1e3 * [dict get $to
 puts [format "IR power total %.4f mW scaled %.4f mW" [expr {1e3 * $total}] [expr {1e3 * $scale * $total}]]
 report_power > $out/report_power.txt
 
-# Place one voltage source a bump on the net's top straps, the bumps on the same pitch in x and y;
-# without a bump size the source is as wide as the strap
+# Place one voltage source a bump on the net's top straps, with the bumps on the same pitch
+# in x and y. Without a bump size the source is as wide as the strap.
 proc write_bumps {net_name voltage layer_name pitch size path} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]

@@ -50,7 +50,7 @@ class Cell:
 
 
 def read_liberty(paths, wanted=None):
-    """Read cells from Liberty files; with wanted, keep only those cells."""
+    """Read cells from Liberty files, keeping only the wanted cells if a list is given."""
     cells = {}
     for path in paths:
         if wanted is not None and set(wanted) <= set(cells):

@@ -47,7 +47,7 @@ def newest(level, stems):
 # Chain descriptions
 
 def load_description(path):
-    """Read a chain description; a case file names a base description and the edits to make to it."""
+    """Read a chain description, or a case file that names a base description and the edits to it."""
     with open(path_in_root(path)) as stream:
         data = json.load(stream)
     if "base" not in data:
