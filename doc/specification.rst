@@ -14,7 +14,7 @@ of one partition, ``prs_engine``. Each engine runs ``LANES_PER_ENGINE`` lanes
 eight lanes, keeps the peers' context in two SEC-DED protected register
 files, and returns reports over a 64-bit AXI4-Stream, a report table and an
 AXI4-Lite register interface. Ports, registers and formats are given in
-:doc:`interface`; this document describes how the block works.
+:doc:`interface`.
 
 Occasions and symbols
 ---------------------
@@ -85,7 +85,7 @@ Combining
    4 to 7 read ``V1``, and write ``(V1 + V2) >>> 1`` for each of I and Q,
    where ``V2`` is the derotated value of the second visit. Positions 1 to 3
    of word ``64c + 38`` (bins 612 and above) hold whatever the lane's
-   assembly register held; no later step reads them.
+   assembly register held, and no later step reads them.
 
 Residual
    For each second-visit symbol, over its 153 REs and starting from zero,
@@ -99,7 +99,7 @@ Tracking loop
 The loop keeps a 24-bit integrator ``integ`` (its bits 23 to 8 are the
 frequency offset ``freq`` in 2^-16 of a turn per symbol) and the 16-bit
 phase ``phi``. Both come from the peer's ``ctx_track`` word when the lane is
-loaded; symbol 0 is derotated by that phase. After each symbol the lane
+loaded, and symbol 0 is derotated by that phase. After each symbol the lane
 computes the phase of the next one:
 
 .. code-block:: text
@@ -114,8 +114,8 @@ After symbol 7 the lane writes back ``integ``, the phase for a ninth symbol
 and the occasion number.
 
 The new phase, with its cosine and sine, must be in place before the next
-symbol's first RE reaches the derotator: at most 40 cycles after the last RE
-of a symbol, since that is the demodulator's gap between symbols. The
+symbol's first RE reaches the derotator. The demodulator's gap between
+symbols allows at most 40 cycles from the last RE of a symbol, and the
 vectoring and the filter can't be pipelined away. The lane runs one CORDIC
 iteration a cycle on one datapath shared by both directions, because two
 20-bit iterations a cycle don't fit the period at the slow corner. Since
@@ -144,9 +144,9 @@ quadrant step.
      - 39
 
 At the minimum gap the next symbol's first RE reaches the derotator 41
-cycles after the last one, so 2 cycles are spare. An assertion in
-the lane fails if a symbol's first RE reaches the derotator before its
-phase is in place.
+cycles after the last one, so 2 cycles are spare. An assertion in the lane
+fails if a symbol's first RE reaches the derotator before its phase is in
+place.
 
 Angle (vectoring CORDIC)
    Let ``s`` be the least shift that brings both ``R_I >>> s`` and
@@ -163,8 +163,8 @@ Angle (vectoring CORDIC)
 
 Sine and cosine (rotation CORDIC)
    Take ``phi`` as a signed 16-bit ``z``. If ``z > 16384``, set
-   ``z = z - 32768`` and ``x = -19898``; if ``z < -16384``, set
-   ``z = z + 32768`` and ``x = -19898``; otherwise ``x = 19898``. Start with
+   ``z = z - 32768`` and ``x = -19898``. If ``z < -16384``, set
+   ``z = z + 32768`` and ``x = -19898``. Otherwise ``x = 19898``. Start with
    ``y = 0`` and for ``i`` = 0 to 15, with ``d = +1`` if ``z >= 0`` else
    ``-1``::
 
@@ -197,9 +197,9 @@ Rounding of the table is half away from zero. After ten stages location
 ``k`` holds delay ``rev10(k)``, the ten-bit reversal of ``k``, scaled by
 1/1024. Because bits 9 to 4 and 1 to 0 of ``k`` select the word and bits 3
 to 2 the position, every stage pairs either two words or two positions of
-one word: the transform reads and writes each of the 256 words once a stage,
-so the single port is busy every cycle and a transform takes 5,120 cycles
-and the pipeline's fill.
+one word. The transform therefore reads and writes each of the 256 words
+once a stage, which keeps the single port busy every cycle, and a transform
+takes 5,120 cycles and the pipeline's fill.
 
 Path search
 -----------
@@ -281,17 +281,18 @@ NEXT_OCCASION advances by one. Due peers that found no lane by then are
 reported with status *dropped*, and those with a double error with status
 *context error*.
 
-Any re-arm releases every lane that is loaded but not started, without a
-write-back, and starts a new scan. A re-arm that follows a start while the
-scan is still finding that occasion's unplaced due peers only pauses that
-scan for the releases; the scan then ends with the started occasion's
-number, so each of those peers is still reported once, and the new scan
-comes after it. A re-arm is a symbol 0 with another
-number, a write to NEXT_OCCASION, a reset of the configuration domain, the
-global enable falling, or a ``ctx_cfg`` write to a loaded peer. A symbol 0 with another number is not
-processed, increments MISMATCH_COUNT, and re-arms NEXT_OCCASION to its
-number plus one. While the block is not armed, symbols are accepted and
-dropped.
+A re-arm is a symbol 0 with another number, a write to NEXT_OCCASION, a
+reset of the configuration domain, the global enable falling, or a
+``ctx_cfg`` write to a loaded peer. Any re-arm releases every lane that is
+loaded but not started, without a write-back, and starts a new scan. A
+symbol 0 with another number is not processed, increments MISMATCH_COUNT,
+and re-arms NEXT_OCCASION to its number plus one. While the block is not
+armed, symbols are accepted and dropped.
+
+A re-arm that follows a start while the scan is still finding that
+occasion's unplaced due peers only pauses that scan for the releases. The
+scan then ends with the started occasion's number, so each of those peers
+is still reported once, and the new scan comes after it.
 
 A lane runs with the ``ctx_cfg`` word that it was loaded with, so a
 software write to ``ctx_cfg`` must never meet a peer whose lane is loaded.
@@ -314,8 +315,8 @@ single-error-correcting, double-error-detecting (SEC-DED) code that the
 abstract of *Design and Analysis of an Adjacent Multi-bit Error Correcting
 Code for Nanoscale SRAMs* names as the usual protection of SRAM words. Codeword
 positions 1 to 63 hold the Hamming code, with check bits at positions 1, 2,
-4, 8, 16 and 32 and the data bits at the other positions in ascending order;
-bit 63 of the stored word is the parity of the other 63.
+4, 8, 16 and 32 and the data bits at the other positions in ascending order.
+Bit 63 of the stored word is the parity of the other 63.
 
 .. list-table:: Stored word
    :header-rows: 1
@@ -330,7 +331,7 @@ bit 63 of the stored word is the parity of the other 63.
      - overall parity
 
 A read with a nonzero syndrome and wrong overall parity is a single error,
-which is corrected; a syndrome of zero with wrong parity is an error in the
+which is corrected. A syndrome of zero with wrong parity is an error in the
 parity bit. A nonzero syndrome with correct parity is a double error. Every
 corrected word is written back unless a write to the same address is in
 flight, which then wins and the correction is dropped. A slow scrub reads
@@ -364,11 +365,11 @@ Clocks and resets
 The AXI4-Lite slave and the interrupt run on cfg_clk. Paths between core_clk
 and cfg_clk are synchronous single-cycle paths at the core period. Each
 engine selects ``clk`` or its own ``shift_clk`` by ``test_mode`` at its
-root; the top gives engine ``k`` phase ``shift_clk_pk`` and runs its own
+root. The top gives engine ``k`` phase ``shift_clk_pk`` and runs its own
 domains on ``shift_clk_p0``.
 
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
-Both are asynchronous inputs, synchronized inside; every flop has a
+Both are asynchronous inputs, synchronized inside. Every flop has a
 synchronous reset, so every flop can be a scan flop.
 
 Core reset alone
@@ -390,16 +391,16 @@ Floorplan
 
 The block fills the channel between the demodulator to the north and the
 positioning DSP to the south, so the die is a 6:1 rectangle with the four
-engines in one row. The RE stream enters on the north edge of a west zone
-that holds the top's logic and its four memories; the report stream,
-AXI4-Lite and ``irq`` leave on its south edge; clocks, resets and test pins
-are on the west edge. A strip along the north edge carries the broadcast,
-and a strip along the south edge the return and context chains. Each engine
-places its two bin buffers at its west and east edges, mirrored so that
-their pins face inward, with lane 0 beside the west buffer and lane 1
-beside the east one. The engine's RE and scan pins are on its north edge
+engines in one row. A west zone holds the top's logic and its four
+memories. The RE stream enters on the north edge of that zone, and the
+report stream, AXI4-Lite and ``irq`` leave on its south edge. Clocks, resets
+and test pins are on the west edge. A strip along the north edge carries the
+broadcast, and a strip along the south edge the return and context chains.
+Each engine places its two bin buffers at its west and east edges, mirrored
+so that their pins face inward, with lane 0 beside the west buffer and lane
+1 beside the east one. The engine's RE and scan pins are on its north edge
 and all others on its south edge. Engines route on M1 to M6 and the top on
-M1 to M7; M8 and M9 carry the supply mesh, fed from bumps on a 50 um pitch.
+M1 to M7. M8 and M9 carry the supply mesh, fed from bumps on a 50 um pitch.
 :doc:`floorplan` derives the outline from the synthesized netlists.
 
 RTL freeze
@@ -416,13 +417,12 @@ with that reason. None has been made since.
 Test modes
 ----------
 
-The modes are func, shift and capture. Scan chains hold at most 450 flops,
-are balanced to one length over both levels (the shortest within 5% of the
-longest: 14 chains an engine and 11 at the top, about 430 to 440 flops
-each), and
-each stays within one
-phase: the top's chains on p0 and engine ``k``'s on ``pk``. No chain, lockup
-or shared test register crosses phases. SRAM enables are held off while
+The modes are func, shift and capture. Scan chains hold at most 450 flops
+and are balanced to one length over both levels, with the shortest within
+5% of the longest. An engine has 14 chains and the top 11, of about 430 to
+440 flops each. Each chain stays within one phase, the top's chains on p0
+and engine ``k``'s on ``pk``. No chain, lockup or shared test register
+crosses phases. SRAM enables are held off while
 ``test_scan_en`` is high. ``test_mode`` and ``test_scan_en`` are held
 constant by case analysis in every mode, and the test protocol changes
 ``test_scan_en`` only in tester cycles that pulse no phase.
@@ -484,7 +484,8 @@ Inside the engine, modules take ``clk``, a synchronous active-high ``rst``
 and ``test_en`` (the clock gates' test enable, driven by ``test_scan_en``).
 A buffer request (``ram_ce``, ``ram_we``, ``ram_addr``, ``ram_wdata``)
 presented in cycle ``n`` returns its read data on ``ram_rdata`` in cycle
-``n + 2``: the macro's own output register, then the register beside it.
+``n + 2``, through the macro's own output register and then the register
+beside it.
 
 ``prs_lane``
    Takes the registered broadcast beat and the context beats addressed to it.
@@ -496,11 +497,12 @@ presented in cycle ``n`` returns its read data on ``ram_rdata`` in cycle
    It takes no more beats, waits 64 cycles for its datapath and loop to
    settle, and pulses ``ingest_abort``. ``aborted`` then stays high and
    ``track_word`` holds the word of the tracking beat, so the engine control
-   returns that word as the write-back, with no IFFT, search or report. ``track_word``, ``peer``, ``occasion``, ``threshold`` and
+   returns that word as the write-back, with no IFFT, search or report.
+   ``track_word``, ``peer``, ``occasion``, ``threshold`` and
    ``profile_select`` stay valid from then until ``lane_clear``, which the
    engine control gives after the lane's last return beat and which makes the
    lane idle. The lane drives its buffer port only while running.
 
 ``prs_ifft``
    ``start`` hands it the buffer port of one lane, which the engine control
-   selects; ``done`` pulses once the last word of stage 9 is written.
+   selects, and ``done`` pulses once the last word of stage 9 is written.
