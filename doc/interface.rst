@@ -1,9 +1,11 @@
 Pilica-PRS interface
 ====================
 
-This page gives what you see at the ports and registers of ``pilica_prs``
-and ``prs_engine``: enough to drive the block and to check it. How the block
-computes its results is in :doc:`specification`.
+``pilica_prs`` takes the demodulator's REs on a 128-bit AXI4-Stream,
+returns reports on a 64-bit AXI4-Stream and in a report table, and is
+configured and read over AXI4-Lite. Its four engines are hardened copies of
+``prs_engine``, whose ports are given here as well. How the block computes
+its results is described in :doc:`specification`.
 
 Top-level ports
 ---------------
@@ -127,7 +129,7 @@ RE stream
 
 Each beat holds four REs. RE ``m`` (0 to 3) is ``s_re_tdata[32m + 31:32m]``
 with I in the lower 16 bits and Q in the upper 16, both signed. A symbol is
-153 beats; ``s_re_tlast`` marks its last beat. The user field is the same on
+153 beats, and ``s_re_tlast`` marks its last beat. The user field is the same on
 every beat of a symbol.
 
 .. list-table:: ``s_re_tuser``
@@ -151,10 +153,10 @@ symbol 0 that was not processed, any index 0 is accepted). FORMAT_COUNT
 adds one for each symbol of the wrong length (a short symbol at its
 ``s_re_tlast``, a long one at its 153rd beat, whose late ``s_re_tlast`` adds
 nothing) and one for each symbol with a wrong index. The first symbol after
-a core reset is not checked for its index. Beats are still
-forwarded, and a lane always ends a symbol at ``s_re_tlast``. A running lane
-checks the first beat of every symbol it takes after its symbol 0: the
-symbol index must be the next one and the occasion number its own. A symbol
+a core reset is not checked for its index. Beats are still forwarded, and
+a lane always ends a symbol at ``s_re_tlast``. A running lane checks the
+first beat of every symbol it takes after its symbol 0, whose symbol index
+must be the next one and whose occasion number must be its own. A symbol
 that fails the check (for example a symbol 0 when the demodulator restarts,
 or the symbol after one that lost its ``s_re_tlast``) ends the lane's
 occasion. The lane sends no report for it, writes back the ``ctx_track``
@@ -177,11 +179,11 @@ Report stream and report word
 
 Every report is one beat of ``m_rpt_tdata`` with ``m_rpt_tlast`` high. The
 same word is written into the report table at the peer's index. Reports of
-one occasion leave in the order in which they were produced; the reports of
-dropped and skipped peers leave first, when the occasion starts. When
+one occasion leave in the order in which they were produced. The reports
+of dropped and skipped peers leave first, when the occasion starts. When
 ``m_rpt_tready`` is low, reports queue in a 16-entry buffer (17 with the
-output register) and then hold
-the engines' return path; no report is lost.
+output register) and then hold the engines' return path, so no report is
+lost.
 
 .. list-table:: Report word
    :header-rows: 1
@@ -199,7 +201,7 @@ the engines' return path; no report is lost.
    * - 61:52
      - noise floor, ``min(noise >> 5, 1023)`` (status 0 and 1)
    * - 63:62
-     - status: 0 found, 1 no path above the threshold, 2 dropped (no free lane), 3 context error (double error)
+     - status, 0 found, 1 no path above the threshold, 2 dropped (no free lane) or 3 context error (double error)
 
 Fields that a status doesn't give are zero. Every report, dropped and
 context-error ones included, is written to the report table and counted in
@@ -216,15 +218,15 @@ Context words
    * - 0
      - enable
    * - 4:1
-     - period exponent ``p``: the period is ``2^p`` occasions (``p`` above 12 is taken as 12)
+     - period exponent ``p``, for a period of ``2^p`` occasions (``p`` above 12 is taken as 12)
    * - 16:5
-     - offset: due when ``occasion mod 2^p = offset``
+     - offset, due when ``occasion mod 2^p = offset``
    * - 18:17
      - comb offset
    * - 30:19
      - sequence ID ``n_ID``
    * - 38:31
-     - threshold factor ``T``, in 1/16 of the mean power; 64 or more
+     - threshold factor ``T``, in 1/16 of the mean power, at least 64
    * - 39
      - profile select
    * - 56:40
@@ -236,7 +238,7 @@ Context words
    * - bits
      - field
    * - 23:0
-     - loop integrator; bits 23:8 are the frequency offset in 2^-16 turn per symbol
+     - loop integrator, whose bits 23:8 are the frequency offset in 2^-16 turn per symbol
    * - 39:24
      - phase for the next symbol, in 2^-16 turn
    * - 51:40
@@ -247,13 +249,13 @@ Context words
 Registers
 ---------
 
-Registers are 32 bits wide at byte addresses; address bits 1:0 are ignored.
+Registers are 32 bits wide at byte addresses, and address bits 1:0 are ignored.
 The configuration registers live in the cfg_clk domain and the core
 registers in the core domain. ``wstrb`` selects the bytes written in every
 register; a window write with ``wstrb`` other than ``4'b1111`` gets SLVERR
 and writes nothing. Writes to read-only registers get OKAY and change
 nothing, and writes to the report table and profile windows get SLVERR.
-Accesses to unmapped addresses get SLVERR; reads return zero with it.
+Accesses to unmapped addresses get SLVERR, and reads return zero with it.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +279,7 @@ Accesses to unmapped addresses get SLVERR; reads return zero with it.
      - NEXT_OCCASION
      - core
      - RW
-     - [11:0] occasion number, [16] armed (RO); a write arms
+     - [11:0] occasion number, [16] armed (RO), and a write arms
    * - 0x00C
      - STATUS
      - core
@@ -317,7 +319,7 @@ Accesses to unmapped addresses get SLVERR; reads return zero with it.
      - ECC_LAST
      - core
      - RO
-     - last error: [5:0] peer, [8] file (0 ctx_cfg, 1 ctx_track), [9] double
+     - last error, [5:0] peer, [8] file (0 ctx_cfg, 1 ctx_track), [9] double
    * - 0x02C
      - MISMATCH_COUNT
      - core
@@ -337,9 +339,9 @@ Accesses to unmapped addresses get SLVERR; reads return zero with it.
      - PROFILE_STATUS
      - core
      - RO
-     - [5:0] peer, [17:6] occasion, [24] valid, [25] busy, [31:28] sequence;
-       valid falls at a profile's first beat and rises, with the sequence
-       incremented, at its last
+     - [5:0] peer, [17:6] occasion, [24] valid, [25] busy, [31:28] sequence.
+       Valid falls at a profile's first beat and rises, with the sequence
+       incremented, at its last.
    * - 0x03C
      - REPORT_COUNT
      - core
@@ -351,20 +353,28 @@ Accesses to unmapped addresses get SLVERR; reads return zero with it.
 
    * - bit
      - cause
+     - set when
    * - 0
-     - REPORT: a report was written
+     - REPORT
+     - a report was written
    * - 1
-     - ECC_DOUBLE: a context read found a double error
+     - ECC_DOUBLE
+     - a context read found a double error
    * - 2
-     - FORMAT: a stream format error
+     - FORMAT
+     - the stream had a format error
    * - 3
-     - MISMATCH: a symbol 0 carried another number than the armed one
+     - MISMATCH
+     - a symbol 0 carried another number than the armed one
    * - 4
-     - DROPPED: a due peer was dropped
+     - DROPPED
+     - a due peer was dropped
    * - 5
-     - ECC_SINGLE: a context read corrected a single error
+     - ECC_SINGLE
+     - a context read corrected a single error
    * - 6
-     - PROFILE: a profile was completely written
+     - PROFILE
+     - a profile was completely written
 
 A write to NEXT_OCCASION arms the block (bytes merge by ``wstrb``) and
 starts a scan of the 64 peers, which takes 3 core cycles a peer and about 4
@@ -373,11 +383,11 @@ as they are loaded. If the armed symbol 0 arrives before the scan has ended,
 every due peer that was not yet placed is reported as dropped or as a
 context error before any engine's report. This holds also when a re-arm
 (a NEXT_OCCASION write, CTRL.enable falling or a configuration reset)
-follows that symbol 0 before the scan has ended: the scan pauses while the
-re-arm releases loaded lanes, then goes on from the peer it had reached with
+follows that symbol 0 before the scan has ended. The scan then pauses while
+the re-arm releases loaded lanes, goes on from the peer it had reached with
 the started occasion's number, and the re-arm's own scan begins after it.
 A NEXT_OCCASION write that meets the symbol 0 in the cycle of its first
-beat, or one cycle before, starts the occasion first; CTRL.enable falling
+beat, or one cycle before, starts the occasion first. CTRL.enable falling
 or a configuration reset one cycle before it prevents the start. Symbol 0
 events (start and mismatch) count only while the block is armed and
 CTRL.enable is set.
@@ -410,17 +420,17 @@ Memory windows
 A context window write to offset 0 is held in a staging register, one for
 both windows and every peer. A write to offset 4 writes the word
 ``{wdata[24:0], staging}`` with its check bits, XORed with ECC_INJECT, which
-clears once the word is stored; a refused write keeps it. A read at
+clears once the word is stored. A refused write keeps it. A read at
 offset 0 reads and decodes the stored word, returns bits 31:0 corrected,
 and keeps the high half. A read at offset 4 returns that kept half if the
 last read at offset 0 of any window was of the same word and no read at
-offset 4 has come since; otherwise it reads and decodes the word afresh.
+offset 4 has come since. Otherwise it reads and decodes the word afresh.
 Read offset 0 and then offset 4, so that both halves come from one version
 of the word even when a write-back lands between the two reads. Writes and
 register reads between them change nothing. A read that finds a double
-error returns the stored bits with SLVERR: offset 0 gives stored bits 31:0
-and offset 4 bits 63:32, check bits included, and the kept half carries the
-SLVERR too. Every read of the file that finds an error counts it, so a
+error returns the stored bits with SLVERR, stored bits 31:0 at offset 0
+and bits 63:32 at offset 4, check bits included, and the kept half carries
+the SLVERR too. Every read of the file that finds an error counts it, so a
 double error is counted again by each read (assigner, software or scrub)
 that meets it, but a high half returned from the kept copy is no read.
 When both files report an error in one cycle, ECC_LAST shows ``ctx_track``.
@@ -431,17 +441,17 @@ turn, so a pass over all 64 peers takes 262,144 cycles.
 Where requests meet
 -------------------
 
-``ctx_track``: software against lane write-back
+Software against lane write-back on ``ctx_track``
    A software write to a peer that is loaded in a lane, or whose write-back
    is on its way, gets SLVERR and writes nothing. Otherwise it is stored.
    Read STATUS and the ``last occasion`` field to tell whether a write-back
    has landed.
 
-``ctx_cfg``: software against loaded and running lanes
+Software against loaded and running lanes on ``ctx_cfg``
    A write to a peer that is running (from the start of its occasion until
    its write-back is stored) gets SLVERR and writes nothing. A write to a
    peer that is loaded for an occasion that has not started re-arms the
-   block without changing NEXT_OCCASION: the loaded lanes are released and
+   block without changing NEXT_OCCASION. The loaded lanes are released and
    the peers rescanned, and the response comes once the word is stored,
    a few cycles later. If that occasion's symbol 0 arrives first, the write
    gets SLVERR. So a word that gets OKAY is used by every occasion that
@@ -449,7 +459,7 @@ Where requests meet
    0 that arrives during the rescan reports the due peers not yet placed as
    dropped, so rewrite loaded peers well before an occasion.
 
-Context reads: assigner, software and scrub
+Context reads by the assigner, software and the scrub
    Each file has one read port. The assigner goes first, then software, then
    the scrub. The order changes only latency, never data.
 
@@ -459,26 +469,26 @@ SEC-DED correction against a write in flight
    Otherwise the later write stands, and a read after it returns the new
    word.
 
-Report table: write against software read
+Report table write against software read
    A read in the cycle of a write to the same peer returns the old word. The
    report table window keeps the high half at a read of offset 0 as the
    context windows do, so a read of offset 0 and then offset 4 returns one
    report, and its occasion field tells which one you have.
 
-Profile: write against software read
+Profile write against software read
    A profile is written over at least 256 cycles. PROFILE_STATUS.busy is
    high meanwhile, and the sequence field increments when it completes. A
-   read during a write may return old and new entries; read
+   read during a write may return old and new entries, so read
    PROFILE_STATUS before and after to tell. The last profile to complete
    wins when two selected peers finish close together.
 
 During and after a reset
    During a core reset and the clear after it (STATUS.ready low, 256
    cycles), core registers and windows return SLVERR with zero data and
-   writes to them have no effect; ``s_re_tready`` and ``m_rpt_tvalid`` are
+   writes to them have no effect. ``s_re_tready`` and ``m_rpt_tvalid`` are
    low. An access that arrives in the first cycle after the clear completes
    normally. During a configuration reset no AXI4-Lite handshake completes
-   and ``irq`` is low; an access presented in the first cycle after
+   and ``irq`` is low. An access presented in the first cycle after
    ``cfg_rst_n`` rises waits until the synchronizer releases the domain and
    then completes normally.
 
@@ -515,7 +525,7 @@ Engine ports
    * - ``lane_free``
      - out
      - ``LANES_PER_ENGINE``
-     - lane idle: not loaded, not running, nothing left to return
+     - lane idle (not loaded, not running, nothing left to return)
    * - ``ret_valid``, ``ret_ready``, ``ret_kind``, ``ret_data``
      - out, in, out, out
      - 1, 1, 2, 64
@@ -529,7 +539,7 @@ Engine ports
    * - 0 (configuration)
      - [5:0] peer, [17:6] armed occasion, [19:18] comb offset, [31:20] ``n_ID``, [39:32] ``T``, [40] profile select
    * - 1 (tracking)
-     - [56:0] the ``ctx_track`` data word; the lane is loaded after this beat
+     - [56:0] the ``ctx_track`` data word, after which the lane is loaded
    * - 2 (release)
      - a loaded lane that has not started drops its load
    * - 3
@@ -557,19 +567,18 @@ ahead. Every cycle in which ``ret_valid`` is high is a transfer that the top
 must take. The engine raises ``ret_valid`` in cycle ``n`` only if
 ``ret_ready`` was high at its port in cycle ``n - 2``, so up to two beats
 can still arrive after ``ret_ready`` falls. ``lane_free`` is registered on
-both sides too: it stays high for up to 4 cycles after a tracking beat
+both sides too. It stays high for up to 4 cycles after a tracking beat
 reaches the engine, and rises about 3 cycles after a lane's last return
 beat, so the top marks a lane taken when it loads it.
 
 A lane returns its report, its write-back and, when its peer selects the
 profile, buffer words 0 to 255 in order. A lane that gave up its occasion
 returns its write-back alone, carrying the word it was loaded with, before
-any lane that waits for the search. While ``ret_ready`` stays high,
-the report and the write-back leave in consecutive cycles, and the 256
+any lane that waits for the search. While ``ret_ready`` stays high, the
+report and the write-back leave in consecutive cycles, and the 256
 profile beats follow within 8 cycles of the write-back, one in each cycle,
 so a lane with a profile is done within 265 cycles of its report.
 
-The entry at position ``i`` of word
-``w = 64c + j`` is the power of location ``k = 16j + 4i + c``, which is delay
-``rev10(k)``; the top writes word ``w`` of the profile buffer, and the
-profile window reorders by delay.
+The entry at position ``i`` of word ``w = 64c + j`` is the power of
+location ``k = 16j + 4i + c``, which is delay ``rev10(k)``. The top writes
+word ``w`` of the profile buffer, and the profile window reorders by delay.
