@@ -9,7 +9,7 @@ and context chains. Each engine places its two bin buffers at its west and
 east edges with their pins facing inward, lane 0 beside the west buffer, lane
 1 beside the east one, and the IFFT and search between them.
 
-This page derives the outline, sizes and margins from the synthesized
+The outline, sizes and margins below are derived from the synthesized
 netlists. The settings that you edit are in ``flow/prs_engine.json`` and
 ``flow/pilica_prs.json``. ``make floorplan-engine`` and ``make floorplan-top``
 print the derivation again from the current netlist and write the resolved
@@ -50,7 +50,7 @@ tracks and macro pins line up without snapping.
 Engine outline
 --------------
 
-The engine's outline is fixed at RTL freeze: 160.704 x 105.3 um. It follows
+The engine's outline is fixed at RTL freeze at 160.704 x 105.3 um. It follows
 from the engine's cell area at 53% utilization, counting every flop at the
 area of its scan twin, since the flow swaps them all before placement. The
 frozen RTL synthesizes to these figures.
@@ -73,7 +73,7 @@ frozen RTL synthesizes to these figures.
    * - core area at 53%
      - (5,832.5 + 2,809.0) / 0.53 = 16,305 um2
 
-The height comes from the top's outline, below: 105.3 um (390 rows), so the
+The height of 105.3 um (390 rows) comes from the top's outline below, so the
 core is 103.14 um tall and must be 158.1 um wide, 160.27 um with the margins
 and rounded to the x step. The width is then rounded up once more, to
 160.704 um, a multiple of 1.728 um, so that the engine plus a channel of
@@ -86,9 +86,9 @@ buffers and resized cells make up the difference.
 whose area moves the utilization more than three points from 53% fails the
 floorplan check, and the outline then needs a reason to change.
 
-The engine has 32% more cells than the plan's 28,000 and 57% more flops than
-its 4,000, so it is wider and taller than the 143 x 94 um that the plan
-expected.
+The engine has 32% more cells than the 28,000 first estimated and 57% more
+flops than the 4,000 estimated then, so it is wider and taller than the
+143 x 94 um expected at that time.
 
 Engine placement
 ----------------
@@ -105,8 +105,9 @@ at its pins have room beside them.
 
 Lane ``k``'s logic and its buffer's read registers (instances under
 ``g_lane[k]``) are guided into a region at their buffer's side, as wide as
-their share of the cell area (29%) plus 3%: lane 0 from the west core edge to
-x = 57.9 um, lane 1 from x = 100.7 um to the east core edge. The IFFT, the path
+their share of the cell area (29%) plus 3%. Lane 0's region runs from the
+west core edge to x = 57.9 um, and lane 1's from x = 100.7 um to the east core
+edge. The IFFT, the path
 search, the control and the input registers take the 43 um between them. The
 placer closes a region to every cell outside it, repair buffers included, so
 the regions shape only the first global placement and are removed before the
@@ -129,10 +130,10 @@ the four engines joined the return and context buses.
      - ports
      - pins
    * - north
-     - ``scan_in``, ``scan_out``; then ``re_valid``, ``re_last``, ``re_user``, ``re_data``
+     - ``scan_in`` and ``scan_out``, then ``re_valid``, ``re_last``, ``re_user`` and ``re_data``
      - 182
    * - south
-     - ``ctx_valid``, ``ctx_lane``, ``ctx_data``, ``lane_free``; then ``clk``, ``shift_clk``, ``rst_n``, ``test_mode``, ``test_scan_en``; then ``ret_valid``, ``ret_ready``, ``ret_kind``, ``ret_data``
+     - ``ctx_valid``, ``ctx_lane``, ``ctx_data`` and ``lane_free``, then ``clk``, ``shift_clk``, ``rst_n``, ``test_mode`` and ``test_scan_en``, then ``ret_valid``, ``ret_ready``, ``ret_kind`` and ``ret_data``
      - 142
 
 Engine supply
@@ -207,17 +208,18 @@ x = 39.69 um, y = 38.88 um.
      - ``s_re_*``
    * - south
      - west zone
-     - ``m_rpt_*``; then ``irq`` and ``s_axil_*``
+     - ``m_rpt_*``, then ``irq`` and ``s_axil_*``
    * - west
      - whole edge, on M4
-     - ``scan_in_top``, ``scan_out_top``; then clocks, resets, ``test_mode``, ``test_scan_en``; then ``scan_in_e*``, ``scan_out_e*``
+     - ``scan_in_top`` and ``scan_out_top``, then clocks, resets, ``test_mode`` and ``test_scan_en``, then ``scan_in_e*`` and ``scan_out_e*``
 
 Top supply
 ----------
 
-VDD and VSS bumps each sit on a 50 um square pitch, the two nets 25 um apart in
-x: VDD at x = 25 + 50 i um, VSS at x = 50 + 50 i um, both at y = 35.75 and
-85.75 um (``bumps`` in the plan file lists all 58). The mesh under them is:
+VDD and VSS bumps each sit on a 50 um square pitch, with the two nets 25 um
+apart in x. VDD bumps stand at x = 25 + 50 i um and VSS bumps at
+x = 50 + 50 i um, both at y = 35.75 and 85.75 um, and ``bumps`` in the
+resolved floorplan lists all 58. The mesh under them is:
 
 .. list-table::
    :header-rows: 1
@@ -288,8 +290,8 @@ Memories are taken off their clock nets before the tree is built and hung on
 it afterwards, so that they sit on the register tree rather than on a macro
 tree of their own. Of the tree nets that carry the memory's own clock and
 gating and whose drivers are nearest the clock pin, the one that brings the
-pin closest to 45 ps ahead of the registers' mean arrival is taken. The lead
-covers the 50 ps hold time that the memories' views ask at every input and
+pin closest to 45 ps ahead of the registers' mean arrival is taken. This
+advance covers the 50 ps hold time that the memories' views ask at every input and
 lets their read data leave early.
 
 The engine's tree starts at its clock multiplexer, where ``test_mode`` selects
@@ -343,19 +345,19 @@ branches, at FF, where clock-to-output is shortest:
      - budget
    * - scan link, QN to SI of the next flop
      - clock-to-output (about 35 ps) less the hold time (about 6 ps) and the 8 ps hold
-       uncertainty; a later capture clock beyond that needs a hold cell
+       uncertainty, beyond which a later capture clock needs a hold cell
      - 20 ps between neighbours in a chain
    * - port registers of the top
      - sign-off's rule for ASAP7, 5% of the core period from the mean
      - 44.4 ps
    * - configuration tree to core tree
-     - the crossing into ``u_csr_core`` every configuration cycle; each ps of
+     - the crossing into ``u_csr_core`` every configuration cycle, where each ps of
        gap is a ps of hold padding on 64 bits
      - 10 ps between the means
    * - taps to engine registers
      - hold into the engine (its input delay of 0 at its own mean) against the
-       tap's clock-to-output and wire, about 70 ps; hold back to the tap
-       against the engine's output path, about 50 ps
+       tap's clock-to-output and wire (about 70 ps), and hold back to the tap
+       against the engine's output path (about 50 ps)
      - the tap's clock from 70 ps before to 50 ps after the engine's mean
    * - top to engine on other phases, capture mode
      - 1.25 ns of the quarter period, against which a few tens of ps are small
@@ -373,12 +375,12 @@ Global routing keeps back 50%, 30% and 20% of M2, M3 and M4 in the engine and
 30%, 20% and 10% at the top, whose strips carry every bus between the engines
 and the west zone on the horizontal layers alone. Setup is repaired after the
 tree and on global routes, with slew and capacitance only where a limit is
-broken; no buffers go in against crosstalk, which no limit asks for. Every
+broken. No buffers go in against crosstalk, which no limit asks for. Every
 stage after routing reads wires extracted in a session of their own, as
 sign-off extracts the final layout, with the kit's via resistances, before
 its constraints time anything. The layout tool's own extraction had put the
-top's long clock nets about 4% under sign-off's and moved hold by up to 66 ps
-(runs/timing_agreement.rst).
+top's long clock nets about 4% under sign-off's and moved hold by up to 66 ps,
+as the run record *Flow timing against sign-off* shows.
 
 Hold is repaired in the shift mode, then the capture mode, each with its own
 constraints, and then in the functional closing stage, which also mends the
