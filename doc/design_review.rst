@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by
-reviewers who had no part in it. Each finding below was shown with a
-concrete failing case. The table gives the fix now in the specification and
-the testbench run or layout run that covers it.
+The specification was reviewed against the requirements before design work
+began, by reviewers who had no part in it. Each finding below was shown with
+a concrete failing case. The table gives the fix now in the specification
+and the testbench run or layout run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ the testbench run or layout run that covers it.
    * - R2
      - Period-1 peers in occasions a slot apart: a lane was free once its
        report was accepted, so a peer could be reloaded from ``ctx_track``
-       before its write-back was stored, losing that update; a software
+       before its write-back was stored, losing that update. A software
        write in the gap got OKAY and was then overwritten.
      - serious
      - A lane is free only after its write-back is stored and its profile
@@ -45,9 +45,10 @@ the testbench run or layout run that covers it.
        after it re-enables the peer.
      - serious
      - A correction is dropped when a write to the same address is in
-       flight; :doc:`interface` states the order.
+       flight. :doc:`interface` states the order under *Where requests
+       meet*.
      - Testbench run ``test=ecc``: a single error injected into a word, then
-       that word written during the correction window; the read-back must
+       that word written during the correction window. The read-back must
        be the new word.
    * - R4
      - One ``test_scan_en`` drives flops on four phases 1.25 ns apart. With a
@@ -76,20 +77,21 @@ the testbench run or layout run that covers it.
        cells were left 0.091 um2 each, too little for multipliers. At a
        realistic 0.155 um2 the die came to 680 x 104 um, 6.6:1.
      - serious
-     - The outline is solved with 0.155 um2 a cell: engines of about
-       143 x 94 um, a die of about 650 x 108 um, strips of about 14 um.
+     - The outline is solved with 0.155 um2 a cell, which gives engines of
+       about 143 x 94 um, a die of about 650 x 108 um and strips of about
+       14 um.
      - First synthesis and floorplan, with the outline derived again in
-       :doc:`floorplan`; the floorplan check in CI holds 6:1, the engine
+       :doc:`floorplan`. The floorplan check in CI holds 6:1, the engine
        utilization and the channels.
    * - R7
      - The ceilings of 56,000 cells an engine and 30,000 for the top let
-       synthesis pass at 1.5 times those, far above the 127,000-cell plan.
+       synthesis pass at 1.5 times those, far above the planned 127,000 cells.
      - serious
      - None in the limits, which are ceilings against synthesis settings.
        The outline is held by the utilization check and the die-area goal
        at RTL freeze, and the count against 127,000 is reported.
-     - First synthesis count in ``runs/`` and the README; utilization check
-       in CI.
+     - First synthesis count in ``runs/`` and the README, and the
+       utilization check in CI.
    * - R8
      - Choosing the lane count only by nearness to 127,000 cells could pick
        three lanes, which take 16,600 cycles to the last report and 16
@@ -115,7 +117,7 @@ the testbench run or layout run that covers it.
      - The first IFFT stage reads every bin at or above 612 as zero, by
        index.
      - Directed model case with nonzero leftovers in those positions in
-       ``test=slots``; the reports must equal the model's.
+       ``test=slots``. The reports must equal the model's.
    * - R11
      - In capture mode the path from the top (p0) to engine 1 (p1) has
        1.25 ns in all, while the engine's own 40% budgets would allow
@@ -156,11 +158,12 @@ the testbench run or layout run that covers it.
        and the next occasion's report for peer 5 is written between them, so
        the high half belongs to another report than the low half. A
        ``ctx_track`` read split by a write-back tears alike. Writes were
-       already whole: offset 0 is staged and offset 4 stores all 64 bits.
+       already whole, since offset 0 is staged and offset 4 stores all 64
+       bits.
      - minor
      - A read at offset 0 keeps the word's high half, and the next read at
-       offset 4 of the same word returns it; :doc:`interface` gives the
-       order.
+       offset 4 of the same word returns it. :doc:`interface` gives the
+       order under *Where requests meet*.
      - Top unit test ``halves``: report table and ``ctx_track`` read across
        a new report and a write-back, and lone high halves read afresh.
    * - R15
@@ -172,7 +175,7 @@ the testbench run or layout run that covers it.
      - Core registers and windows return SLVERR until the clear is complete
        (STATUS.ready), and the assigner waits for it too.
      - Top unit test ``clear``: writes from peer 63 down, from the first
-       cycle after four core resets; every write that got OKAY must read
+       cycle after four core resets. Every write that got OKAY must read
        back and every refused one must read zero.
    * - R16
      - All eight lanes start on occasion 10 and the demodulator restarts
@@ -185,15 +188,15 @@ the testbench run or layout run that covers it.
      - A running lane checks each symbol's index and occasion. A symbol out
        of order ends its occasion without a report, and the lane writes
        back the word it was loaded with and is free for the next occasion.
-     - Engine unit test: a restart after symbol 3 and a skip to another
-       occasion's symbol 4; top unit test ``abort``; the probe ``malformed``
-       with a lost ``s_re_tlast``.
+     - An engine unit test with a restart after symbol 3 and a skip to
+       another occasion's symbol 4, the top unit test ``abort``, and the
+       probe ``malformed`` with a lost ``s_re_tlast``.
    * - R17
      - One path at bin 100 at 10 dB SNR per combined RE leaks through the
        untapered 612-bin spectrum. With a threshold 10 dB over a noise floor
        taken from the noise alone, sidelobes about ten bins early cross it,
-       and a search that takes the first crossing reports one of them. The search here
-       takes the mean of all powers as its floor, so at ``T`` = 160 the
+       and a search that takes the first crossing reports one of them. The
+       search here takes the mean of all powers as its floor, so at ``T`` = 160 the
        first crossing is bin 98 or 99 and the window of eight reports 100.00.
        With ``T`` below 64 a sidelobe eight or more bins early crosses and
        the report is early (12.7 bins at ``T`` = 16).
@@ -201,7 +204,7 @@ the testbench run or layout run that covers it.
      - No change to the search. The specification gives 64 as the least
        ``T`` and derives it from the sidelobe levels and the window.
      - Path search unit test: one path at 100.0, 100.25, 100.5 and 100.75
-       at 10 dB, ``T`` of 64 and 160; the model's report must lie within
+       at 10 dB, ``T`` of 64 and 160. The model's report must lie within
        half a bin of the path and the search must match the model.
    * - R18
      - Peers 1 to 8 are loaded for occasion 10 and software rewrites
@@ -217,6 +220,6 @@ the testbench run or layout run that covers it.
        each engine is no longer than the broadcast path, so a release
        reaches a lane before any beat accepted after it.
      - Top unit test ``rewrite``: six rewrites to an occasion with one due
-       peer, each of which must start one lane and report one peer; the
-       tests ``rearm`` and ``finish`` and the stand-in engine's checks of a
-       release or a load beside a start.
+       peer, each of which must start one lane and report one peer. Also
+       the tests ``rearm`` and ``finish`` and the stand-in engine's checks
+       of a release or a load beside a start.
