@@ -220,6 +220,6 @@ and the testbench run or layout run that covers it.
        each engine is no longer than the broadcast path, so a release
        reaches a lane before any beat accepted after it.
      - Top unit test ``rewrite``: six rewrites to an occasion with one due
-       peer, each of which must start one lane and report one peer. Also
-       the tests ``rearm`` and ``finish`` and the stand-in engine's checks
-       of a release or a load beside a start.
+       peer, each of which must start one lane and report one peer. The
+       tests ``rearm`` and ``finish`` and the stand-in engine's checks of a
+       release or a load beside a start cover it too.
