@@ -2,9 +2,10 @@ Integration notes
 =================
 
 Pilica-PRS sits in the channel between the demodulator to the north and the
-positioning DSP to the south. This page tells you what the block expects of
-the chip around it. Ports and registers are in :doc:`interface`, the
-outline in :doc:`floorplan`.
+positioning DSP to the south. Its die is 729.216 x 121.5 um, with the four
+engines in one row at the east end and the top's own logic in a west zone
+beside the clock, reset and test pins. Ports and registers are given in
+:doc:`interface`, and the outline is derived in :doc:`floorplan`.
 
 Clocks
 ------
@@ -25,10 +26,10 @@ Resets
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and synchronized
 inside. After ``rst_n`` rises the block clears its context files, report
-table and profile buffer, which takes 256 core cycles; STATUS.ready rises
+table and profile buffer, which takes 256 core cycles. STATUS.ready rises
 when it is done, and ``s_re_tready`` stays low until then. Either reset can
-be applied alone; :doc:`specification` says what each one does to the other
-domain.
+be applied alone, and :doc:`specification` says under *Clocks and resets*
+what each one does to the other domain.
 
 Port timing
 -----------
@@ -79,7 +80,7 @@ supply pins. The static drop allowed is 3% at 1.25 times peak power, shared
 as 0.5% for the engine and 1.9% for the top at the power of the window in
 which all eight lanes ingest. Sign-off reads 0.39% in the engine and 1.97%
 at the top, at the context memories, which have a grid of their own from
-their M4 pins to M8; the top is not signed off.
+their M4 pins to M8. The top is not signed off.
 
 Hand-off views
 --------------
