@@ -7,6 +7,39 @@ engines in one row at the east end and the top's own logic in a west zone
 beside the clock, reset and test pins. Ports and registers are given in
 :doc:`interface`, and the outline is derived in :doc:`floorplan`.
 
+Pins
+----
+
+The RE stream enters on the north edge and the reports leave on the south
+edge, both within the west zone (x from 1.08 to 69.12 um). Clocks, resets and
+test pins use the whole west edge, and the east edge has no pins. On each
+edge the pins are spread evenly in the order of the table, west to east on
+the north and south edges and south to north on the west edge, with 4 um
+kept free at the ends of the span.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - span
+     - layer
+     - ports
+   * - north
+     - west zone
+     - M5
+     - ``s_re_*``
+   * - south
+     - west zone
+     - M5
+     - ``m_rpt_*``, then ``irq`` and ``s_axil_*``
+   * - west
+     - whole edge
+     - M4
+     - ``scan_in_top`` and ``scan_out_top``, then ``clk``, ``rst_n``,
+       ``cfg_clk``, ``cfg_rst_n``, ``shift_clk_p0`` to ``shift_clk_p3``,
+       ``test_mode`` and ``test_scan_en``, then ``scan_in_e*`` and
+       ``scan_out_e*``
+
 Clocks
 ------
 
@@ -20,6 +53,30 @@ The four shift phases ``shift_clk_p0`` to ``shift_clk_p3`` run at 200 MHz in
 test only, rising at 0, 1.25, 2.5 and 3.75 ns. The top's own chains shift on
 p0 and engine ``k``'s on ``pk``, which spreads the shift current over the
 period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``test_scan_en``
+     - clocks running
+     - clocks held low
+   * - func
+     - 0
+     - 0
+     - ``clk``, ``cfg_clk``
+     - ``shift_clk_p0`` to ``shift_clk_p3``
+   * - shift
+     - 1
+     - 1
+     - ``shift_clk_p0`` to ``shift_clk_p3``
+     - ``clk``, ``cfg_clk``
+   * - capture
+     - 1
+     - 0
+     - ``shift_clk_p0`` to ``shift_clk_p3``
+     - ``clk``, ``cfg_clk``
 
 Resets
 ------
@@ -65,31 +122,70 @@ Test protocol
 Hold ``test_mode`` high in shift and capture. Change ``test_scan_en`` only in
 tester cycles in which no shift phase pulses, because one edge of it cannot
 be timed against four phases 1.25 ns apart. The SRAMs are disabled while
-``test_scan_en`` is high. The chain definitions, with their phases and the
-polarity of each chain (ASAP7's scan flop has only an inverted output), are
-written by the flow to ``build/LEVEL/scan_chains.json`` and, for both levels
-together with each engine's chains under its own phase and ports, to
-``build/handoff/scan_chains.txt``.
+``test_scan_en`` is high. In test mode the reset synchronizers are bypassed,
+so the tester drives ``rst_n`` and ``cfg_rst_n`` directly and changes them
+only in cycles that pulse no phase as well.
+
+The top has 11 chains (``scan_in_top``, ``scan_out_top``) and each engine 14
+(``scan_in_eK``, ``scan_out_eK``), all balanced to one length of at most 450
+flops. The chain definitions give each chain's phase, ports, length and
+polarity (ASAP7's scan flop has only an inverted output), and list its flops
+in shift order. The flow writes them to ``build/LEVEL/scan_chains.json`` and,
+for both levels together with each engine's chains under its own phase and
+ports, to ``build/handoff/scan_chains.txt``.
 
 Power
 -----
 
-The top's supply mesh is on M8 and M9 and is fed from VDD and VSS bumps on a
-50 um pitch each. The engines connect to it through M7 straps on their M6
-supply pins. The static drop allowed is 3% at 1.25 times peak power, shared
-as 0.5% for the engine and 1.9% for the top at the power of the window in
-which all eight lanes ingest. Sign-off reads 0.39% in the engine and 1.97%
-at the top, at the context memories, which have a grid of their own from
-their M4 pins to M8. The top is not signed off.
+The top's supply mesh is on M8 and M9 and is fed from 58 VDD and VSS bumps,
+each net on a 50 um square pitch. VDD bumps stand at x = 25 + 50 i um and
+VSS bumps at x = 50 + 50 i um, both in rows at y = 35.75 and 85.75 um, over
+M9 straps 2.0 um wide. The engines connect to the mesh through M7 straps on
+their M6 supply pins.
+
+The static drop allowed is 3% at 1.25 times peak power, shared as 0.5% for
+the engine and 1.9% for the top at the power of the window in which all
+eight lanes ingest. Sign-off reads 0.39% in the engine and 1.97% at the top,
+at the context memories, which have a grid of their own from their M4 pins to
+M8. The top is not signed off.
 
 Hand-off views
 --------------
 
-``make handoff`` writes, for each level, the GDS, the abstract LEF, the
-Liberty views and SPEF at the SS, TT and FF corners, each from a session with
-that corner alone, the final netlist and the constraints of each mode as plain
-SDC, into ``build/handoff/LEVEL``. The engine's views carry its clock insertion
-delay as ``max_clock_tree_path``, which the top's tree balances against.
+``make handoff`` writes the views of each level (``prs_engine`` and
+``pilica_prs``) into ``build/handoff/LEVEL``. Each Liberty view and SPEF file
+comes from a session with that corner alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - one file for each
+   * - layout (GDS)
+     - ``LEVEL.gds``
+     - level
+   * - abstract (LEF)
+     - ``LEVEL.lef``
+     - level
+   * - timing view (Liberty)
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - corner, SS, TT and FF
+   * - final netlist
+     - ``LEVEL.v``
+     - level
+   * - parasitics (SPEF)
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - corner, SS, TT and FF
+   * - constraints (plain SDC)
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
+     - mode, func, shift and capture
+   * - scan chain definitions with their phases
+     - ``build/handoff/scan_chains.txt``
+     - both levels together
+
+The engine's views carry its clock insertion delay as
+``max_clock_tree_path``, which the top's tree balances against.
 
 IR and hold results
 -------------------
@@ -121,10 +217,19 @@ Functional mode is analyzed at the power of the workload's peak window. Shift
 mode has random-fill activity on every scan flop, and the memories keep their
 analysis power although shift disables them, so its drop is an upper bound.
 At the top each engine draws the power of the engine's own run in both modes.
-Figures that rest on the memories' stated power are estimates, as the
-summary's notes from sign-off say.
 
 Each drop map shows VDD above VSS, with every pin coloured by its drop and
 each macro or engine filled with its own worst pin. Both maps of a level
 share one scale, with red at the larger of the level's limit and its worst
 drop, rounded up to the next half percent.
+
+Estimates
+---------
+
+The memories (``fakeram_256x128``, ``fakeram_256x64`` and
+``fakeregfile_64x64``) have a typical view only, which every corner's timing
+uses. Paths into and out of the memories at SS and FF, in sign-off and in the
+hand-off timing views alike, are therefore estimates. The memories' power in
+every IR analysis is the stated analysis power (5 mW for each 256x128, 3 mW
+for each 256x64 and 2 mW for each 64x64), so the IR drop figures that rest
+on it are estimates too, as the summary's notes from sign-off say.
