@@ -85,6 +85,26 @@ proc repair_limits {args} {
   hold_test_controls $held
 }
 
+# Keep the clock trees as built through the repairs that follow
+# Setup repair otherwise moves the clock of a register that narrowly misses,
+# and so had put a port register of the top 64.6 ps past the tree's mean,
+# against sign-off's 44.4 ps.
+proc keep_clock_trees {} {
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set_dont_touch [get_nets [$net getName]]
+    incr nets
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && $driver ne ""} {
+      set_dont_touch [get_cells [[$driver getInst] getName]]
+    }
+  }
+  puts "clock trees kept: $nets nets"
+}
+
 # Count the slew and capacitance violations, the test controls' nets included
 proc limit_violations {} {
   set held [free_test_controls]

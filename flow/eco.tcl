@@ -11,6 +11,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports
 
+keep_clock_trees
+
 # Take the fill out, so that repaired and added cells find room
 remove_fillers
 

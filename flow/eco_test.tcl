@@ -13,6 +13,8 @@ set block [ord::get_db_block]
 set reports $build/reports
 puts [format "eco %s: hold WNS %.1f ps before repair" $mode [worst_slack -min]]
 
+keep_clock_trees
+
 # Repair hold in this mode and route what changed
 # The paths that only the test modes time (scan links, scan ports, test-mode
 # outputs) carry little functional logic, and the functional closing stage

@@ -50,8 +50,10 @@ foreach flavor {L SL} {
   }
 }
 
-# Setup slack in ps that the repair on routed wires aims to keep in hand
-set plan_eco_setup_margin 5
+# Setup slack in ps that the repair on routed wires aims to keep in hand; flat
+# timing reads port paths up to 15 ps worse, since its port budgets count from
+# the mean over the engines' registers too
+set plan_eco_setup_margin 20
 
 # Rounds of repair on extracted wires in the closing stage
 set plan_eco_rounds 3

@@ -36,6 +36,8 @@ balance_trees insert
 puts [format "route: after global route, setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" \
   [worst_slack -max] [worst_slack -min -corner fast]]
 
+keep_clock_trees
+
 # Repair on the global routes, and hold where the settings ask, noting its cells
 repair_limits
 repair_timing -setup
