@@ -279,11 +279,32 @@ $(BUILD)/%/6_eco.key: $(BUILD)/%/6_capture.def FORCE
 	  flow/$*_settings.tcl $(SDC_$*) $(call level_libs,$*) $(call fast_libs,$*) \
 	  $(wildcard $(FLOW_HOOKS)/eco*.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" \
 	  --word "$(LAYOUT_DONT_USE)"
-$(BUILD)/%/final.def: $(BUILD)/%/6_eco.key
+$(BUILD)/%/6_close.def: $(BUILD)/%/6_eco.key
 	@echo "repair on routes of $*"
 	@$(call logged,$*,$(call layout_env,$*) FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/eco.tcl,6_eco)
 	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/6_eco.log
-	@grep -h "^final" $(BUILD)/$*/logs/6_eco.log
+	@grep -h "^closed" $(BUILD)/$*/logs/6_eco.log
+
+# Hold in the shift and capture modes once more, since the functional closing
+# resizes cells on their paths
+$(BUILD)/%/7_shift.key: $(BUILD)/%/6_close.def FORCE
+	$(stamp) flow/extract.tcl $(BUILD)/$*/6_close.def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco_test.tcl $(FLOW_COMMON) \
+	  flow/$*_settings.tcl constraints/$*/shift.sdc $(call level_libs,$*) $(call fast_libs,$*) \
+	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)"
+$(BUILD)/%/7_shift.def: $(BUILD)/%/7_shift.key
+	@echo "hold in shift mode again of $*"
+	@$(call logged,$*,$(call layout_env,$*) SDC=constraints/$*/shift.sdc TEST_MODE=shift INPUT_STAGE=6_close \
+	  OUTPUT_STAGE=7_shift FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/eco_test.tcl,7_shift)
+	@grep -h "^eco" $(BUILD)/$*/logs/7_shift.log
+$(BUILD)/%/final.key: $(BUILD)/%/7_shift.def FORCE
+	$(stamp) flow/extract.tcl $(BUILD)/$*/7_shift.def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco_test.tcl $(FLOW_COMMON) \
+	  flow/$*_settings.tcl constraints/$*/capture.sdc $(call level_libs,$*) $(call fast_libs,$*) \
+	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)"
+$(BUILD)/%/final.def: $(BUILD)/%/final.key
+	@echo "hold in capture mode again of $*"
+	@$(call logged,$*,$(call layout_env,$*) SDC=constraints/$*/capture.sdc TEST_MODE=capture INPUT_STAGE=7_shift \
+	  OUTPUT_STAGE=final FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/eco_test.tcl,7_capture)
+	@grep -h "^eco\|^final" $(BUILD)/$*/logs/7_capture.log
 
 # GDS of a routed level, the blocks' layouts merged
 level_gds = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \

@@ -105,6 +105,36 @@ proc keep_clock_trees {} {
   puts "clock trees kept: $nets nets"
 }
 
+# Keep in the hold cell list only the cells still in the layout, since later
+# repairs removed or merged some that earlier stages added, and return them
+proc prune_hold_list {} {
+  set block [ord::get_db_block]
+  set stream [open $::build/hold_buffers.txt]
+  set listed [split [string trim [read $stream]] "\n"]
+  close $stream
+  set kept [lsort -unique [lmap name $listed {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]]
+  set stream [open $::build/hold_buffers.txt w]
+  puts -nonewline $stream [join $kept "\n"]\n
+  close $stream
+  return $kept
+}
+
+# Write a stage's netlist without taps and fillers, and report its size
+proc write_netlist {name label} {
+  write_verilog -remove_cells [concat $::plan_tap_master $::plan_fill_cells] $::build/$name.v
+  set area 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set cell [$master getName]
+    if {[$master isCore] && $cell ne $::plan_tap_master && $cell ni $::plan_fill_cells} {
+      incr count
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    }
+  }
+  puts [format "%s %s: %d cells, %.1f um2, %d hold cells" $label $::level $count $area [llength [prune_hold_list]]]
+}
+
 # Count the slew and capacitance violations, the test controls' nets included
 proc limit_violations {} {
   set held [free_test_controls]

@@ -68,31 +68,9 @@ connect_supplies
 check_placement -verbose
 check_supplies
 
-# Keep in the list only the hold cells that are still in the layout, since
-# later repairs removed or merged some that earlier stages added
-set stream [open $build/hold_buffers.txt]
-set listed [split [string trim [read $stream]] "\n"]
-close $stream
-set kept [lsort -unique [lmap name $listed {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]]
-set stream [open $build/hold_buffers.txt w]
-puts -nonewline $stream [join $kept "\n"]\n
-close $stream
-
-# Write the final layout, its wires and its netlist
-write_stage final
-extract_stage final
-closing_slacks final
-write_verilog -remove_cells [concat $plan_tap_master $plan_fill_cells] $build/final.v
-
-# Summarize
-set area 0.0
-set count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {[$master isCore] && $name ne $plan_tap_master && $name ni $plan_fill_cells} {
-    incr count
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
-  }
-}
-puts [format "final %s: %d cells, %.1f um2, %d hold cells" $level $count $area [llength $kept]]
+# Write the closed layout and its wires; the test modes' hold is checked
+# again after it, since this stage's setup repair resizes cells on their paths
+write_stage 6_close
+extract_stage 6_close
+closing_slacks closed
+write_netlist 6_close closed

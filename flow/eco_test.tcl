@@ -11,7 +11,7 @@ source $flow_dir/${level}_settings.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports
-puts [format "eco %s: hold WNS %.1f ps before repair" $mode [worst_slack -min]]
+puts [format "eco %s: hold WNS %.1f ps before repair" $mode [worst_slack -min {*}[expr {[llength $corners] ? [list -corner fast] : {}}]]]
 
 keep_clock_trees
 
@@ -52,4 +52,8 @@ check_supplies
 
 write_stage $output
 extract_stage $output
-puts [format "eco %s: hold WNS %.1f ps after repair" $mode [worst_slack -min]]
+set scene [expr {[llength $corners] ? [list -corner fast] : {}}]
+puts [format "eco %s: hold WNS %.1f ps after repair at fast" $mode [worst_slack -min {*}$scene]]
+if {$output eq "final"} {
+  write_netlist final final
+}
