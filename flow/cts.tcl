@@ -203,7 +203,8 @@ foreach clock [get_clocks *] {
 report_clock_skew -digits 1 > $reports/4_cts_skew.rpt
 report_clock_latency -digits 1 >> $reports/4_cts_skew.rpt
 
-# Repair setup
+# Repair setup, keeping the trees as built
+keep_clock_trees
 repair_limits
 repair_timing -setup
 
