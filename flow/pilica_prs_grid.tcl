@@ -42,13 +42,17 @@ add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch $m8_pitch -nets VDD \
 add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch $m8_pitch -nets VSS \
   -offset [expr {fmod($bump_row + 2.5 - $core_south, $m8_pitch)}]
 
-# Centre each net's M9 straps under its own bump column; offsets count from the
-# core's west edge to the strap's centre line. The rule deck allows M9 2 um wide
-# at most (M9.W.5), which the technology LEF does not say.
-add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch $plan_bump_pitch -nets VDD \
-  -offset [expr {$bump_half - $core_west}]
-add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch $plan_bump_pitch -nets VSS \
-  -offset [expr {$plan_bump_pitch - $core_west}]
+# Lay three M9 straps of each net under every bump column, 4.5 um apart, so that the
+# bump's 12 um pad covers all three and feeds them side by side. The rule deck allows
+# M9 2 um wide at most (M9.W.5), which the technology LEF does not say. Offsets count
+# from the core's west edge to each strap's centre line.
+set m9_pitch 4.5
+foreach {net column} [list VDD $bump_half VSS $plan_bump_pitch] {
+  foreach side {-1 0 1} {
+    add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch $plan_bump_pitch -nets $net \
+      -offset [expr {$column + $side * $m9_pitch - $core_west}]
+  }
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -62,7 +62,13 @@ def main():
     parser.add_argument("--scale", type=float, default=1.0,
                         help="multiple of the computed power (default 1); the limit is scaled by the same factor")
     parser.add_argument("--bump-size", type=float,
-                        help="width of each bump's source area in um (default the width of the strap under it)")
+                        help="width of each source area in um (default the width of the strap under it)")
+    parser.add_argument("--pad", type=float, default=12.0,
+                        help="length of each bump's pad in um; every top strap of the bump's net that lies "
+                             "wholly under the pad is fed (default 12)")
+    parser.add_argument("--pad-points", type=int, default=5,
+                        help="sources along each fed strap, spread evenly over the pad's length (default 5, "
+                             "as sign-off feeds each bump)")
     parser.add_argument("--engine-power", help="the engine's own run, for the top (default OUT/prs_engine/power.json)")
     parser.add_argument("--engine-lef", default=f"build/{ENGINE}/{ENGINE}.lef")
     parser.add_argument("--limit", type=float, help="the level's share of the drop at the computed power, in "
@@ -72,6 +78,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
+    if args.pad_points < 1:
+        parser.error("--pad-points must be at least 1")
     level = args.level
     out = path_in_root(os.path.join(args.out, level))
     os.makedirs(out, exist_ok=True)
@@ -157,7 +165,21 @@ def main():
         IR_LIBS=" ".join(libs),
     )
     if "bump_pitch" in settings["supply"]:
-        environment.update(IR_BUMP_PITCH=str(settings["supply"]["bump_pitch"]),
+        plan_path = os.path.join(os.path.dirname(def_path), "2_floorplan.plan.json")
+        if not os.path.exists(plan_path):
+            print(f"FAIL  input: {relative(plan_path)}, which lists the bumps, is missing")
+            print("IR DROP FAIL: inputs missing")
+            return 1
+        with open(plan_path) as stream:
+            bumps = json.load(stream).get("bumps", [])
+        if not bumps:
+            print(f"FAIL  input: {relative(plan_path)} lists no bumps")
+            print("IR DROP FAIL: no bumps")
+            return 1
+        print(f"ir_drop: {len(bumps)} bumps from {relative(plan_path)}, each pad {args.pad:g} um, "
+              f"{args.pad_points} sources along every strap under it", flush=True)
+        environment.update(IR_BUMPS=" ".join(f"{bump['net']} {bump['x']} {bump['y']}" for bump in bumps),
+                           IR_BUMP_PAD=str(args.pad), IR_BUMP_POINTS=str(args.pad_points),
                            IR_BUMP_LAYER=settings["supply"]["top_layer"],
                            IR_BUMP_SIZE="" if args.bump_size is None else str(args.bump_size))
     log_path = os.path.join(out, "ir_drop.log")

@@ -106,14 +106,14 @@ puts [format "IR power given %.4f mW in %d instances" [expr {1e3 * [dict get $to
 puts [format "IR power total %.4f mW scaled %.4f mW" [expr {1e3 * $total}] [expr {1e3 * $scale * $total}]]
 report_power > $out/report_power.txt
 
-# Place one voltage source a bump on the net's top straps, the bumps on the same pitch in x and y;
-# without a bump size the source is as wide as the strap
-proc write_bumps {net_name voltage layer_name pitch size path} {
+# Feed every top strap of the net that lies wholly under a bump's pad, at points spread
+# evenly along the pad; without a source size each source is as wide as its strap
+proc write_bumps {net_name voltage layer_name bumps pad points size path} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set dbu [$block getDbUnitsPerMicron]
-  set columns {}
+  set straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box getTechLayer] ne $layer || [$box isVia]} {
@@ -122,46 +122,57 @@ proc write_bumps {net_name voltage layer_name pitch size path} {
       if {[$box getDX] >= [$box getDY]} {
         error "ir_drop: $net_name has a $layer_name strap that is not upright"
       }
-      lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set width [expr {[$box getDX] / double($dbu)}]
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box getDX] / double($dbu)}]]
     }
   }
-  if {$size eq ""} {
-    set size $width
-  }
-  set columns [lsort -real -unique $columns]
-  if {[llength $columns] < 1} {
+  if {![llength $straps]} {
     error "ir_drop: $net_name has no $layer_name straps"
   }
-  foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
-    if {abs($right - $left - $pitch) > 0.01} {
-      error "ir_drop: $net_name straps at $left and $right um are not one bump pitch ($pitch um) apart"
-    }
-  }
-  set die [$block getDieArea]
-  set height [expr {[$die dy] / double($dbu)}]
-  set rows [expr {max(1, int(floor($height / $pitch)))}]
+  set straps [lsort -real -index 0 -unique $straps]
+
   set stream [open $path w]
   set count 0
-  foreach x $columns {
-    for {set row 0} {$row < $rows} {incr row} {
-      set y [expr {$height / 2 + $pitch * ($row - ($rows - 1) / 2.0)}]
-      puts $stream [format "%.3f,%.3f,%.3f,%.4f" $x $y $size $voltage]
-      incr count
+  set fed 0
+  foreach {bump_net bump_x bump_y} $bumps {
+    if {$bump_net ne $net_name} {
+      continue
     }
+    set under {}
+    foreach strap $straps {
+      lassign $strap x width
+      if {abs($x - $bump_x) + $width / 2 <= $pad / 2 + 0.001} {
+        lappend under $strap
+      }
+    }
+    if {![llength $under]} {
+      error "ir_drop: no $net_name $layer_name strap lies under the bump at ($bump_x, $bump_y)"
+    }
+    foreach strap $under {
+      lassign $strap x width
+      set side [expr {$size eq "" ? $width : $size}]
+      for {set point 0} {$point < $points} {incr point} {
+        set y [expr {$points == 1 ? $bump_y : $bump_y + $pad * ($point / double($points - 1) - 0.5)}]
+        puts $stream [format "%.3f,%.3f,%.3f,%.4f" $x $y $side $voltage]
+        incr count
+      }
+    }
+    incr fed
   }
   close $stream
-  step "$count $net_name bumps in [llength $columns] columns from [lindex $columns 0] to\
-    [lindex $columns end] um and $rows rows, $pitch um apart, each $size um wide"
+  if {!$fed} {
+    error "ir_drop: no $net_name bumps"
+  }
+  step "$fed $net_name bumps feed [llength $straps] $layer_name straps at $count points, pads $pad um"
 }
 
 # Analyze each rail
-set pitch [setting IR_BUMP_PITCH ""]
+set bumps [setting IR_BUMPS ""]
 foreach {net_name voltage} [list VDD $supply VSS 0.0] {
   set_pdnsim_net_voltage -net $net_name -voltage $voltage
   set options [list -net $net_name -voltage_file $out/$net_name.voltage.csv -error_file $out/$net_name.errors.txt]
-  if {$pitch ne ""} {
-    write_bumps $net_name $voltage [setting IR_BUMP_LAYER] $pitch [setting IR_BUMP_SIZE] $out/$net_name.vsrc
+  if {$bumps ne ""} {
+    write_bumps $net_name $voltage [setting IR_BUMP_LAYER] $bumps [setting IR_BUMP_PAD] [setting IR_BUMP_POINTS] \
+      [setting IR_BUMP_SIZE] $out/$net_name.vsrc
     lappend options -vsrc $out/$net_name.vsrc
   } else {
     step "$net_name fed at its block pins"
