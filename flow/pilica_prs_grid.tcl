@@ -35,7 +35,7 @@ foreach row_end [lsort -real -unique $row_ends] {
 # Lay M8 at the layer's widest, each net every 10 um, so that both nets cross every
 # bump's pad 2.5 um either side of its centre. A pitch of 20 um left one row's VSS
 # bumps without an M8 strap under the pad, and their M9 straps carried the zone's
-# current alone.
+# current alone. At 6.25 um, 1.125 um apart, the grid dropped every VSS strap.
 set m8_pitch 10.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch $m8_pitch -nets VDD \
   -offset [expr {fmod($bump_row - 2.5 - $core_south, $m8_pitch)}]
@@ -67,6 +67,11 @@ define_pdn_grid -name engines -voltage_domains CORE -macro -cells prs_engine \
   -halo [lrepeat 4 0.0]
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
 
+# Keep the memories' grid 0.1 um short of their halo to the south and north. Where the
+# halo's edge fell on a rail, the core's M5 straps stopped a row below it, so that rail had
+# no via over the memory's width, and a clock buffer on it saw 22 mV on VSS.
+set halo_y [expr {$plan_halo - 0.1}]
+
 # Memories: a grid of their own from their M4 pins up to M8
 # Each memory draws 3 to 8 mW through pins 0.096 um wide, which the core's M5
 # straps met at one or two points a pin. The M5 straps here flank the memory's
@@ -76,7 +81,7 @@ add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
 foreach master {fakeregfile_64x64 fakeram_256x64} {
   set width [ord::dbu_to_microns [[[ord::get_db] findMaster $master] getWidth]]
   define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master \
-    -halo [lrepeat 4 $plan_halo]
+    -halo [list $plan_halo $halo_y $plan_halo $halo_y]
   add_pdn_stripe -grid $master -layer M5 -width 0.312 -spacing 0.408 -pitch 1.44 \
     -offset [expr {fmod($plan_halo + $width / 2 - 0.36, 1.44)}]
   add_pdn_stripe -grid $master -layer M6 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.5
