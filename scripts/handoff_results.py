@@ -134,8 +134,8 @@ def source_feed(points, spacing):
     return f"{len(points)} points at {len(bumps)} bumps on {', '.join(layers)}, {pitch_text(bumps)}"
 
 
-def bump_feed(vsrc_path, layer, what, problems):
-    """Summarize the bump areas that the shift-mode analysis wrote: x, y and width in um, then volts."""
+def bump_feed(vsrc_path, layer, spacing, what, problems):
+    """Summarize the source areas that the shift-mode analysis wrote: x, y and width in um, then volts."""
     bumps = []
     widths = set()
     with open(vsrc_path) as stream:
@@ -153,8 +153,9 @@ def bump_feed(vsrc_path, layer, what, problems):
     if not bumps:
         problems.add(what, f"{relative(vsrc_path)} holds no bump")
         return None
-    return (f"{len(bumps)} bumps on {layer}, {'/'.join(f'{width:g}' for width in sorted(widths))} um wide, "
-            f"{pitch_text(bumps)}")
+    centres = group_points(bumps, spacing)
+    return (f"{len(bumps)} points at {len(centres)} bumps on {layer}, "
+            f"{'/'.join(f'{width:g}' for width in sorted(widths))} um wide, {pitch_text(centres)}")
 
 
 # Results
@@ -210,7 +211,7 @@ def functional_ir(report, report_path, run, configuration, lef_path, spacing, pr
             "layout": os.path.join(run, "layout", "final.def")}
 
 
-def shift_ir(folder, settings, lef_path, problems):
+def shift_ir(folder, settings, lef_path, spacing, problems):
     power = read_json(os.path.join(folder, "power.json"), "shift_ir", problems)
     if power is None:
         return None
@@ -230,7 +231,8 @@ def shift_ir(folder, settings, lef_path, problems):
     for net in NETS:
         vsrc = os.path.join(folder, f"{net}.vsrc")
         if os.path.exists(vsrc):
-            rails[net]["feed"] = bump_feed(vsrc, settings["supply"]["top_layer"], f"shift_ir/{net}", problems)
+            rails[net]["feed"] = bump_feed(vsrc, settings["supply"]["top_layer"], spacing, f"shift_ir/{net}",
+                                           problems)
         else:
             rails[net]["feed"] = pin_feed(lef_path, net, f"shift_ir/{net}", problems)
     condition = (f"{scale * total:.1f} mW ({scale:g} times {total:.1f} mW, of which cells draw {cells:.1f} mW "
@@ -412,7 +414,7 @@ def main():
     # Collect the IR drop of both modes
     functional = functional_ir(report, report_path, run, configuration, lef_path, args.bump_spacing, problems) \
         if report else None
-    shift = shift_ir(shift_folder, settings, lef_path, problems) if settings else None
+    shift = shift_ir(shift_folder, settings, lef_path, args.bump_spacing, problems) if settings else None
     print(f"handoff_results: IR drop read, functional {'found' if functional else 'missing'}, "
           f"shift {'found' if shift else 'missing'}", flush=True)
 
