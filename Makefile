@@ -421,7 +421,8 @@ $(BUILD)/$(TOP)/2_floorplan.key: $(BUILD)/$(ENGINE)/$(ENGINE).lef
 # hand-off; every step runs, and any failure fails the target
 SIGNOFF_FLAGS ?=
 signoff: handoff
-	@status=0; \
+	@mkdir -p $(BUILD)/signoff; \
+	status=0; \
 	for level in $(LEVELS); do \
 	  echo "sign-off of $$level"; \
 	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level \
