@@ -24,3 +24,4 @@ first_signoff,027d5ea,prs_engine,sign-off,40889,6212.9,55.5,22.8,0.0,14.2,0,0,SI
 first_signoff,027d5ea,pilica_prs,sign-off,37217,4371.6,,21.5,0.0,-89.3,0,0,SIGNOFF FAIL: hold in every mode (worst shift FF), port skew, two slews, IR 5.50%; 16039 hold cells; DRC and LVS pass
 top_grid,32bc1cf+,pilica_prs,routing,28382,3808.3,,6.2,0.0,-19.1,0,0,flow's closing figures (SS setup, FF hold); memories' own grid from M4 to M8; M8 10 um per net under every bump; sign-off IR 1.40% VDD and 1.32% VSS
 top_grid,7038a69+,pilica_prs,routing,37871,4462.7,,7.9,0.0,-4.0,0,0,flow's closing figures (SS setup, FF hold); M9 2.0 um for the rule deck's M9.W.5; sign-off IR 1.97% VDD and 1.63% VSS
+top_grid,82ca83a,pilica_prs,routing,18852,3070.1,,5.0,0.0,4.2,0,0,flow's closing figures (SS setup, FF hold); three 2 um M9 straps under each pad; memories' grid 0.1 um inside the halo; sign-off IR 1.35% VDD and 1.26% VSS; shift-mode top 1.74% VDD and 1.59% VSS

@@ -6,9 +6,9 @@ top, against the top's share of 1.9%, worst at the context memory
 ``u_context.g_file[1].u_file.u_macro``. This pass redesigned the top's grid in
 ``flow/pilica_prs_grid.tcl`` alone, judged each step with sign-off's ``ir``
 item (with ``power``, which it reads), and rebuilt the top from its floorplan
-with ``make THREADS=4 build/pilica_prs/final.gds``. The bump plan, the
-sources in the sign-off configuration, the limits and the engines are
-unchanged.
+with ``make THREADS=4 build/pilica_prs/final.gds``. Steps 1 to 6 left the
+bump plan, the sources in the sign-off configuration, the limits and the
+engines unchanged.
 
 Cause
 -----
@@ -222,13 +222,149 @@ script feeds each bump at one point as wide as the 2 um strap, so the
 engines' current crowds into it. The must-fail case of the script
 still fails (``make case-ir-drop``, 16.4% on its weak grid).
 
+Straps under the pads
+---------------------
+
+Steps 7 to 10 ran on the flow that main now has (fewer buffers, new clock
+wires, extraction as sign-off does it). Each is a whole build of the top with
+``make THREADS=8 gds-top``, judged with sign-off's ``ir``, ``grid`` and
+``routing`` items and with the shift-mode script. The bumps did not move.
+
+Each bump's pad covers 12 um, so from step 8 three 2 um M9 straps of the net
+lie under it, on the bump's centre line and 4.5 um to either side (2.5 um
+apart, against the deck's 1 um). The east VDD column has two, since the third
+would lie off the die. Sign-off's ``[power]`` sources feed every strap under a
+pad at the same five points along it (440 points on VDD, 420 on VSS, against
+150 and 140). The shift-mode script now reads the bumps from the floorplan's
+plan file and feeds every strap of the net that lies wholly under a pad, at
+five points spread over the pad's 12 um as sign-off does (``--pad-points 1``
+gives one point a strap at the bump's centre, as before).
+
+Step 8 left one fault of its own. Where a memory's grid halo ended exactly on a
+rail (VSS at y = 36.72 um beside the profile buffer, and y = 15.12 um beside
+the report table), the core's M5 straps stopped a row short, so that rail had
+no via over the memory's width. The floorplan's grid step warned of it, and
+in step 8's placement a clock buffer sat on it. Steps 9 and 10 end the
+memories' grid 0.1 um short of the halo to the south and north, and the
+warnings are gone.
+
+Step 9 also set M8 to 6.25 um per net (1.125 um between neighbours). The
+grid generator dropped every VSS M8 strap without a message, so VSS reached
+the cells only through the memories' own grids. A first try of step 9, with
+the memories' grid a whole row short of the halo, was stopped after 16
+minutes of detailed routing that stayed at 8 to 55 violations on M2 to M6.
+Step 10 keeps M8 at 10 um per net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - grid
+     - VDD
+     - VSS
+     - shift VDD, VSS (five points)
+     - shift VDD, VSS (one point)
+   * - 7
+     - step 6 on the new flow
+     - 1.97%
+     - 1.63%
+     - not measured
+     - not measured
+   * - 8
+     - three M9 straps under each pad
+     - 1.35%
+     - 3.15%
+     - 1.74%, 1.59%
+     - 2.30%, 1.80%
+   * - 9
+     - step 8, M8 6.25 um per net, memories' grid 0.1 um inside the halo
+     - 0.94%
+     - 53.4%
+     - 1.49%, 24.7%
+     - not run
+   * - 10
+     - step 8, memories' grid 0.1 um inside the halo
+     - 1.35%
+     - 1.26%
+     - 1.74%, 1.59%
+     - 2.30%, 1.80%
+
+In step 7 the shift-mode run read parasitics of the layout before it and was
+rejected, and the layout was rebuilt before it could be repeated. Before this
+pass the script read 3.40% and 2.27% on the old flow with one point a bump.
+
+.. code-block:: text
+
+   fail drop/VSS: 3.1451 % (at most 1.9), 22 mV at clkbuf_5_0_0__03271_ (57.996, 36.72)
+
+From step 10's report and the shift-mode script (``make ir-drop``, engine
+0.449% and 0.450% against 0.5%):
+
+.. code-block:: text
+
+   drop/VDD 1.3507 % (at most 1.9), 9.45 mV at u_context.g_file[1].u_file.u_macro (64.93, 61.44)
+   drop/VSS 1.2574 % (at most 1.9), 8.80 mV at u_context.g_file[1].u_file.u_macro (64.93, 61.44)
+   PASS  pilica_prs/VDD: worst drop 12.20 mV, 1.743% of 0.7 V, limit 1.900%; average 1.40 mV, worst cell u_engine0 at (153.5040, 58.6770 um)
+   PASS  pilica_prs/VSS: worst drop 11.10 mV, 1.586% of 0.7 V, limit 1.900%; average 1.37 mV, worst cell u_engine2 at (482.9760, 60.9930 um)
+
+The three straps took the memories' drop from 13.8 to 9.45 mV on VDD. In
+shift mode they took the top from 3.40% (old flow) to 2.30% on VDD with one
+point a strap, and the feed along the pad, as sign-off models it, to 1.74%.
+With one point a strap the engines' current still crowds into the bump's
+centre. Step 9 showed what closer M8 straps are worth on VDD (6.6 mV at
+the memories), so M8 at 7 to 8 um per net, with both nets kept, is the next
+thing to try.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - step 7
+     - step 8
+     - step 9
+     - step 10
+   * - closing repair (setup at SS, hold at FF)
+     - +5.6 ps, +4.1 ps
+     - +5.8 ps, +4.2 ps
+     - +5.1 ps, +4.3 ps
+     - +5.0 ps, +4.2 ps
+   * - cells, hold cells
+     - 19,676, 1,740
+     - 19,583, 1,835
+     - 19,358, 1,445
+     - 18,852, 1,314
+   * - gcell edges over the adjusted capacity (tracks)
+     - 1,022 (1,363)
+     - 1,699 (2,385)
+     - 1,382 (1,725)
+     - 1,196 (1,729)
+   * - global-route overflow
+     - 0
+     - 0
+     - 0
+     - 0
+   * - sign-off grid and routing checks
+     - pass
+     - pass
+     - pass
+     - pass
+   * - sign-off DRC
+     - not run
+     - not run
+     - not run
+     - pass (190 windows, 187 of them with M9)
+
 Not done
 --------
 
 Only sign-off's ``power``, ``ir``, ``routing``, ``grid``, ``macros``,
 ``slack`` and ``drc`` items ran on step 5, and ``power``, ``ir``, ``routing``,
 ``grid`` and ``macros`` on step 6, not a whole sign-off. On step 5 ``slack``
-failed on hold alone and ``drc`` on M9.W.5. Step 6's DRC had not finished
-when this record was written, and its slack was not run. The memories' power
-rests on their typical-only views and ``power.macro_mw``, so the IR figures
-are estimates.
+failed on hold alone and ``drc`` on M9.W.5. Step 6's DRC had not finished when
+this record was written, and its slack was not run. On steps 7 to 10 only
+``ir``, ``grid`` and ``routing`` ran, and ``drc`` on step 10; slack and hold
+at sign-off were not run on the new flow. Step 10's DRC passed on 190 of the
+die's 949 windows, 187 of which hold M9. The floorplan document's supply table
+and the integration notes' power figures still describe one M9 strap a column
+and the 1.97% reading. The memories' power rests on their typical-only views
+and ``power.macro_mw``, so the IR figures are estimates.
