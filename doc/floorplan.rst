@@ -228,8 +228,9 @@ resolved floorplan lists all 58. The mesh under them is:
      - width
      - pitch
      - joined to the layer below
-   * - M9 (under the bump columns)
-     - 2.0 um, the rule deck's widest
+   * - M9 (three straps under each bump column, 4.5 um apart within the 12 um pad; two at the
+       east VDD column, where a third would leave the die)
+     - 2.0 um each, the rule deck's widest
      - 50 um per net
      - cut pitch 0.114 um
    * - M8 (both nets under every bump, 2.5 um either side of its row)
@@ -275,7 +276,14 @@ which replaces the core's M5 to M7 straps there:
      - across the memory's width, joined to every M8 strap above
 
 Where a row of cells ends at a memory's west halo, an extra M5 pair stands
-0.1 um inside the row's end, so that no rail hangs beyond its last strap.
+0.1 um inside the row's end, so that no rail hangs beyond its last strap. A
+memory's grid ends 0.1 um inside its halo to the south and north, so that a
+rail on the halo's edge keeps its vias to the core's M5 straps.
+
+Sign-off feeds each bump at five points along its pad on each strap that the
+pad covers, and the shift-mode check does the same. With one strap under
+each pad, as wide as the rule deck allows, the top read 1.97% on VDD; with
+three it reads 1.35% (run record *Top supply grid*).
 
 Clock trees
 -----------

@@ -140,8 +140,8 @@ Power
 The top's supply mesh is on M8 and M9 and is fed from 58 VDD and VSS bumps,
 each net on a 50 um square pitch. VDD bumps stand at x = 25 + 50 i um and
 VSS bumps at x = 50 + 50 i um, both in rows at y = 35.75 and 85.75 um, over
-M9 straps 2.0 um wide. The engines connect to the mesh through M7 straps on
-their M6 supply pins.
+three M9 straps of 2.0 um under each pad. The engines connect to the mesh
+through M7 straps on their M6 supply pins.
 
 The static drop allowed is 3% at 1.25 times peak power, shared as 0.5% for
 the engine and 1.9% for the top at the power of the window in which all

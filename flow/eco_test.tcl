@@ -8,6 +8,9 @@ set output $::env(OUTPUT_STAGE)
 set ::clock_tree_built 1
 read_stage $::env(INPUT_STAGE) 1
 source $flow_dir/${level}_settings.tcl
+if {[info exists ::env(HOLD_MARGIN)] && $::env(HOLD_MARGIN) ne ""} {
+  set plan_hold_margin $::env(HOLD_MARGIN)
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports

@@ -54,6 +54,16 @@ foreach {net column} [list VDD $bump_half VSS $plan_bump_pitch] {
   }
 }
 
+# Fill the spans between bump columns with two more M9 straps of each net, which carry
+# the current from the bump rows to the middle of the die, where the engines' pins saw
+# the largest drop (2.18% on VDD at engine 0 with M9 under the pads alone)
+foreach {net apart} {VDD 9.5 VSS 15.5} {
+  foreach side {-1 1} {
+    add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch $plan_bump_pitch -nets $net \
+      -offset [expr {$plan_bump_pitch + $side * $apart - $core_west}]
+  }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

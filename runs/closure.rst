@@ -3,10 +3,11 @@ Closure
 
 This pass took the top from the first sign-off's fail (027d5ea) to closed
 timing in every mode, and gave the engine a new sign-off on the changed flow.
-Its main figures come from the release run (runs/release_1_0.rst); this
+Its main figures come from the release run (run record *Release 1.0*); this
 record gives the causes and fixes in the order they were found. The flow's
-timing was first brought into line with sign-off's (runs/timing_agreement.rst),
-and the top's supply grid was redesigned beside it (runs/top_grid.rst).
+timing was first brought into line with sign-off's (run record *Flow timing
+against sign-off*), and the top's supply grid was redesigned beside it (run
+record *Top supply grid*).
 
 Padding that no check asked for
 -------------------------------
@@ -34,7 +35,7 @@ the engine's view (279 ps at SS) rather than by its mean (241 ps), and padded
 the top's registers to about 590 ps at SS to meet it. The engines' pins now
 come off the tree and get repeated wires of their own, delayed so that the
 engines' registers meet the top's mean, and the four shift phases get the
-same (doc/floorplan.rst, Clock trees). The balance stage sets both kinds of
+same (floorplan document, *Clock trees*). The balance stage sets both kinds of
 wire again on extracted wires, since the placement's estimates left engine 0
 about 23 ps early and engine 3 about 29 ps late at SS. The top's mean at SS
 fell to about 500 ps, and its port registers lie within 15 ps of it, against

@@ -75,7 +75,7 @@ four engines in a row has no room left for the west zone:
 
 The engine height was raised from 94.5 to 105.3 um. With the synthesis at
 2195151 the engine is 158.98 x 105.3 um at 53% and the die 729.2 x 121.5 um.
-``doc/floorplan.rst`` gives the derivation.
+The floorplan document gives the derivation.
 
 .. list-table::
    :header-rows: 1
