@@ -432,8 +432,8 @@ signoff: handoff
 	    > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
 	  tail -1 $(BUILD)/signoff/$$level.log; \
 	done; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory handoff-results || status=1; \
+	$(MAKE) -k --no-print-directory checks || status=1; \
+	$(MAKE) -k --no-print-directory handoff-results || status=1; \
 	exit $$status
 
 include scripts/checks.mk

@@ -83,7 +83,9 @@ Known weaknesses:
 | --- | --- |
 | `make ci` | the test suite: model self-test, sign-off front checks with mutants and coverage, unit tests, probe benches, the engine through its layout with its equivalence check, early sign-off of both levels, floorplan checks and the project's checks on their wrong cases |
 | `make handoff` | both levels to GDS, with LEF, Liberty and SPEF at SS, TT and FF, netlists, constraints by mode and the scan chain definitions in build/handoff |
-| `make signoff` | `make handoff`, then sign-off of the engine and the top and the checks outside it |
+| `make signoff` | `make handoff`, then sign-off of the engine and the top, the checks outside it, and the IR and hold summaries for hand-off |
+| `make handoff-results` | each level's IR drop in functional and shift mode and its hold slack in every mode at SS and FF, with the hold cell counts and the drop maps, in build/handoff/results, from the last sign-off and checks |
+| `make endpoints-LEVEL` | the slack of every end in each mode and corner as the flow times it; `scripts/compare_timing.py LEVEL` compares it with sign-off's |
 | `make checks` | the project's own checks on the final layouts: flat timing, shift-mode IR drop, scan shift through every chain, targets, the four-state check |
 | `make clock-tree` | each clock's insertion delay and skew at the registers and memories of the engine alone and of the top flat, for every mode at SS, FF and TT, in build/checks/clock_tree; a measurement, so not part of `make checks` |
 | `python3 tb/run_bench.py` | the testbench's runs in the simulator |
