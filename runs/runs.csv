@@ -25,3 +25,7 @@ first_signoff,027d5ea,pilica_prs,sign-off,37217,4371.6,,21.5,0.0,-89.3,0,0,SIGNO
 top_grid,32bc1cf+,pilica_prs,routing,28382,3808.3,,6.2,0.0,-19.1,0,0,flow's closing figures (SS setup, FF hold); memories' own grid from M4 to M8; M8 10 um per net under every bump; sign-off IR 1.40% VDD and 1.32% VSS
 top_grid,7038a69+,pilica_prs,routing,37871,4462.7,,7.9,0.0,-4.0,0,0,flow's closing figures (SS setup, FF hold); M9 2.0 um for the rule deck's M9.W.5; sign-off IR 1.97% VDD and 1.63% VSS
 top_grid,82ca83a,pilica_prs,routing,18852,3070.1,,5.0,0.0,4.2,0,0,flow's closing figures (SS setup, FF hold); three 2 um M9 straps under each pad; memories' grid 0.1 um inside the halo; sign-off IR 1.35% VDD and 1.26% VSS; shift-mode top 1.74% VDD and 1.59% VSS
+timing_agreement,3b48493-,pilica_prs,sign-off timing,19487,3082.1,,8.2,0.0,1.5,0,,layout of the flow between 73ee58b and 3b48493; flow and sign-off agree within 4.2 ps on hold and 16.2 ps on setup over the worst 100 ends; 1390 hold cells
+release_trial,23c7d71,pilica_prs,sign-off,19698,3146.0,,-0.2,0.0,4.2,0,0,clean checkout; SIGNOFF FAIL on IR 2.18% VDD and setup -0.17 ps after the second test-mode hold pass
+release_1_0,305a1e8,prs_engine,sign-off,39366,6126.8,54.9,28.7,0.0,6.1,0,0,clean checkout; SIGNOFF PASS; 718 hold cells; IR 0.375%
+release_1_0,305a1e8,pilica_prs,sign-off,19318,3132.5,,14.2,0.0,3.6,0,0,clean checkout; SIGNOFF FAIL on IR alone (2.14% VDD 1.95% VSS); 1588 hold cells; DRC and LVS pass

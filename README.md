@@ -14,66 +14,71 @@ macros.
 
 ## Targets and results
 
-Layout and sign-off figures come from commit 027d5ea: `make handoff`, then
-`signoff run ... --record` at each level, and the checks of
-`scripts/checks.mk` on the same layouts (runs/first_signoff.rst). The RTL is
-frozen at that commit. The engine signs off; the top does not.
+The figures below come from one `make signoff` on a clean checkout of commit
+305a1e8: both levels built from the RTL to GDS, sign-off of each level with
+its figures recorded in runs/signoff.csv, and the project's own checks
+(run record *Release 1.0*). The RTL is frozen at commit 027d5ea. The engine
+signs off; the top does not, on its static IR drop alone, so the design is
+not signed off.
 
 | target | required | measured | status |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | setup +22.8 ps engine, +21.5 ps top, extracted, propagated clocks | met |
-| hold, 8 ps, also at FF | every mode | engine +14.2 ps; top -55.6 ps func, -89.3 ps shift and capture (FF) | engine met, top missed |
-| port registers within 44.4 ps of the mean | every corner | engine met; top 41 of 244 over, worst +45.5 ps (SS) | top missed |
-| slew, capacitance, fanout | Liberty and SDC | engine met; top two pins at 327 and 330 ps against 320 ps | top missed |
+| core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | setup +28.7 ps engine, +14.2 ps top, extracted, propagated clocks | met |
+| hold, 8 ps, also at FF | every mode at SS, TT, FF | engine +6.1 ps, top +3.6 ps (FF) | met |
+| port registers within 44.4 ps of the mean | every corner | met at both levels (sign-off's clock check) | met |
+| slew, capacitance, fanout | Liberty and SDC | met at both levels | met |
 | report time, last beat to last report | 12,000 cycles | 10,887 cycles (bench workload) | met |
 | tracking loop, last RE to new phase | 40 cycles | 39 cycles, passes with exactly 40-cycle gaps | met |
-| cells | about 127,000 | 200,773 routed (4 x 40,889 + 37,217); 160,607 synthesized (4 x 36,889 + 13,051) | synthesized 26% over the plan, reported, not mended |
+| cells | 160,607 planned at the frozen synthesis (first estimate 127,000) | 160,609 synthesized (4 x 36,889 + 13,053); 176,782 routed (4 x 39,366 + 19,318) | synthesized 26% over the first estimate, reported, not mended |
 | SRAM macros | 12 | 12 | met |
-| engine utilization | 53% | 52.8% at the frozen outline 160.704 x 105.3 um, 55.5% routed | met |
+| engine utilization | 53% | 52.8% at the frozen outline 160.704 x 105.3 um, 54.9% routed | met |
 | die aspect, channels | 6:1, at most 12 um | 729.2 x 121.5 um (6.0:1), 4.03 um | met |
-| SLVT share | at most 32% | 13.2% of all cells | met |
+| SLVT share | at most 32% | 13.8% of all cells | met |
 | scan chains | at most 450, balanced, one phase each | 67 chains of 434 to 448, each on its own phase, all pass the shift simulation on the final netlists | met |
-| hold buffers | under 8% of cell area | 5.7% over the design; engine 2.2%, top 25.8% | top missed |
-| static IR drop, functional, at peak power | 0.5% engine, 1.9% top, their shares of 2.4% (3% at 1.25 x peak) | engine 0.39%; top 1.97% (VDD), 1.63% (VSS) | top missed |
-| static IR drop, shift, random fill, at its power, memories at their stated power | 0.5% engine, 1.9% top | engine 0.466% (VSS), top 3.40% (VDD) | top missed |
+| hold buffers | under 8% of cell area | 1.23% over the design; engine 0.87%, top 4.10% | met |
+| static IR drop, functional, at peak power | 0.5% engine, 1.9% top, their shares of 2.4% (3% at 1.25 x peak) | engine 0.375% (VSS); top 2.14% (VDD), 1.95% (VSS) | top missed |
+| static IR drop, shift, random fill, at its power, memories at their stated power | 0.5% engine, 1.9% top | engine 0.460% (VSS), top 1.71% (VDD) | met |
 | routing layers | engines M1 to M6, top to M7, M8 and M9 supply | as set; DRC and LVS pass at both levels | met |
 | coverage | 90% of lines and branches | top 99.7% and 99.4%, engine 100% and 99.8% | met |
-| mutants, all draw and control draw | 26 of 30 and 14 of 20 | top 28 of 30 and 19 of 20; engine 26 of 30 and 19 of 20 | met |
-| flat timing across the hierarchy | every mode | func setup -367.5 ps at an engine scan input, hold misses as at the top | missed |
+| mutants by the design's own bench, all draw and control draw | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; engine 27 of 30 and 19 of 20 | met |
+| flat timing across the hierarchy | every mode at SS and FF | setup met; hold -4.5 ps func, -2.9 ps shift and capture (FF) | missed |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the design review table, a
 bit-accurate reference model, the RTL, frozen with the engine outline, the
-self-checking top-level testbench with its ten runs, an engine port
-testbench, unit tests, probe benches, constraints for the functional, shift
-and capture modes of both levels, and the flow of both levels through
-synthesis, floorplan, scan insertion, placement, clock trees, routing, tree
-balance, closing repair, fill, GDS and hand-off views (`make handoff`). The
-engine signs off in every mode: SIGNOFF PASS with 27 checks.
+self-checking top-level testbench, an engine port testbench, unit tests,
+probe benches, constraints for the functional, shift and capture modes of
+both levels, and the flow of both levels from synthesis to GDS and the
+hand-off views (`make handoff`, `make handoff-results`). The engine signs off
+in every mode. The top passes every sign-off check but IR drop: setup and
+hold in every mode at SS, TT and FF, port skew, slew, DRC, LVS, the
+testbench on its netlists, coverage, mutants and crossings.
 
-Open, each in signoff/pending with its figure: the top's hold in every mode,
-its port skew, two slews, its IR drop in both modes, flat timing, and the
-top's hold cells. The design is not signed
-off. The causes found so far are in runs/first_signoff.rst: the top's core
-tree has large skew, so hold repair pads thousands of scan links and port
-inputs; the engines' scan inputs are timed from an ideal shift edge against
-the engines' insertion delay; the context memories meet the top's grid only
-through M5 straps.
+Open, each in signoff/pending with its figure:
+
+- The top's static IR drop, 2.14% on VDD and 1.95% on VSS against its share of 1.9%, worst at
+  the engines' supply pins in the middle of the die between the bump rows.
+  Three grid designs were tried (run record *Top supply grid*); the engines'
+  current reaches their M6 pins only through M7 straps 0.544 um wide every
+  10.8 um a net, which a next attempt would make denser over the engines.
+- Flat timing across the hierarchy, hold at FF -4.5 ps functional (an engine input) and -2.9 ps in shift and capture (a top input): flat timing counts the port
+  budgets from the mean over the engines' registers too, and reads the paths
+  at the boundary a few ps worse than sign-off of either level does.
 
 Known weaknesses:
 
-- The design is 26% over the planned 127,000 cells as synthesized, and the
-  top's hold cells bring the routed count to 200,773. Only two lanes an
-  engine give the 12 macros, so the size parameter cannot bring it nearer.
-- The engine meets its mutant bars only with its port testbench, which
-  sign-off counts as an extra bench but not at a release. The top-level
-  testbench alone is credited with 24 of the engine's 30 mutants.
-- The top's draw leaves survivors inside the engines: the search queue's
-  order with both lanes waiting, engine 1's clock multiplexer inverted (the
-  engine port testbench catches it at the engine level), and a bin buffer
-  write enable that ignores a read in the same cycle, which changes no
-  output.
+- The design synthesizes to 160,607 cells, 26% over the estimate of 127,000
+  at LANES_PER_ENGINE = 2. Only two lanes an engine give the 12 macros, so
+  the size parameter cannot bring it nearer, and the planned size is now the
+  frozen synthesis.
+- The path from `m_rpt_tready` to the report counter has to meet functional
+  setup and shift-mode hold on the same logic, and sets the top's setup slack.
+- Four engine mutants survive the top-level testbench, which at a release is
+  the engine's only bench; each is argued to change no output at the top's
+  ports (the queue order with both lanes waiting, a reset value that the
+  configuration beat overwrites, a held beat captured without its valid, and
+  an extra rotation after the last symbol), without a proof.
 - Memory power and the paths through the memories rest on their typical-only
   views, so IR drop and those paths are estimates.
 
