@@ -16,3 +16,13 @@ set_clock_groups -physically_exclusive -group [get_clocks {core_clk cfg_clk}] \
 
 # loads
 set_load 4 [all_outputs]
+
+# on-chip variation
+# Derate as the modes do, so that the setup and hold checks at the inputs carry the derated
+# paths inside. The delay arcs come out underated, for the level above to derate once.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]

@@ -10,3 +10,15 @@ set_clock_groups -physically_exclusive -group [get_clocks core_clk] -group [get_
 
 # loads
 set_load 4 [all_outputs]
+
+# on-chip variation
+# Derate as the modes do. The view's setup and hold checks at the inputs fold in the clock and
+# data paths inside, which the level above cannot derate again, and without them the top read
+# hold at the engines' inputs about 10 ps better than flat timing. The delay arcs come out
+# underated, so the level above derates them once with its own wires.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
