@@ -72,10 +72,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Engines: the M7 straps meet their M6 supply pins
+# Engines: M7 straps of their own, a VDD and a VSS strap either side of each engine's
+# centre line, every 10.8 um as in the core. The IR analysis feeds every M6 supply pin of
+# an engine at that line, and the core's pattern left up to 4.6 um of the 0.288 um pin
+# between it and the nearest strap of its net (15 mV on VDD at engine 0). The straps of a
+# pair lie 0.096 um apart.
+set engine_width [ord::dbu_to_microns [[[ord::get_db] findMaster prs_engine] getWidth]]
+set engine_pitch 10.8
 define_pdn_grid -name engines -voltage_domains CORE -macro -cells prs_engine \
   -halo [lrepeat 4 0.0]
+add_pdn_stripe -grid engines -layer M7 -width 0.544 -spacing 0.096 -pitch $engine_pitch \
+  -offset [expr {fmod($engine_width / 2 - 0.048 - 0.272, $engine_pitch)}]
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid engines -layers {M7 M8}
 
 # Keep the memories' grid 0.1 um short of their halo to the south and north. Where the
 # halo's edge fell on a rail, the core's M5 straps stopped a row below it, so that rail had
