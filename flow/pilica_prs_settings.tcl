@@ -27,8 +27,10 @@ set plan_hold_stages {}
 # Delay cells that hold repair alone may use
 set plan_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# Hold margin in ps beyond the constraints' 8 ps
-set plan_hold_margin 4
+# Hold margin in ps beyond the constraints' 8 ps. Flat timing reads the input
+# ports' hold up to 3 ps worse than the top does, because its port budgets count
+# from the mean over the engines' registers too.
+set plan_hold_margin 8
 
 # Clock the memories this far ahead of the registers' mean, in ps, chosen
 # among the tree nets whose drivers are nearest the memory
