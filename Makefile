@@ -286,9 +286,10 @@ $(BUILD)/%/6_close.def: $(BUILD)/%/6_eco.key
 	@grep -h "^closed" $(BUILD)/$*/logs/6_eco.log
 
 # Hold in the shift and capture modes once more, since the functional closing
-# resizes cells on their paths; this pass mends only ends that miss, because
-# the cells it adds cost setup in the functional mode, which no stage repairs
-# after it
+# resizes cells on their paths; this pass mends only ends that miss, and the
+# input ports' ends under the level's port margin that the closing listed with
+# setup to spare, because the cells it adds cost setup in the functional mode,
+# which no stage repairs after it
 AGAIN_HOLD_MARGIN := 0
 $(BUILD)/%/7_shift.key: $(BUILD)/%/6_close.def FORCE
 	$(stamp) flow/extract.tcl $(BUILD)/$*/6_close.def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco_test.tcl $(FLOW_COMMON) \
@@ -297,6 +298,7 @@ $(BUILD)/%/7_shift.key: $(BUILD)/%/6_close.def FORCE
 $(BUILD)/%/7_shift.def: $(BUILD)/%/7_shift.key
 	@echo "hold in shift mode again of $*"
 	@$(call logged,$*,$(call layout_env,$*) SDC=constraints/$*/shift.sdc TEST_MODE=shift INPUT_STAGE=6_close HOLD_MARGIN=$(AGAIN_HOLD_MARGIN) \
+	  PORT_ENDS=$(BUILD)/$*/6_close.port_ends \
 	  OUTPUT_STAGE=7_shift FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/eco_test.tcl,7_shift)
 	@grep -h "^eco" $(BUILD)/$*/logs/7_shift.log
 $(BUILD)/%/final.key: $(BUILD)/%/7_shift.def FORCE
@@ -306,6 +308,7 @@ $(BUILD)/%/final.key: $(BUILD)/%/7_shift.def FORCE
 $(BUILD)/%/final.def: $(BUILD)/%/final.key
 	@echo "hold in capture mode again of $*"
 	@$(call logged,$*,$(call layout_env,$*) SDC=constraints/$*/capture.sdc TEST_MODE=capture INPUT_STAGE=7_shift HOLD_MARGIN=$(AGAIN_HOLD_MARGIN) \
+	  PORT_ENDS=$(BUILD)/$*/6_close.port_ends \
 	  OUTPUT_STAGE=final FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/eco_test.tcl,7_capture)
 	@grep -h "^eco\|^final" $(BUILD)/$*/logs/7_capture.log
 

@@ -74,3 +74,26 @@ write_stage 6_close
 extract_stage 6_close
 closing_slacks closed
 write_netlist 6_close closed
+
+# List the input ports' endpoints that have functional setup to spare, which the
+# test modes' closing passes may then delay for the ports' hold
+if {[info exists plan_port_hold_margin]} {
+  set ends {}
+  foreach port [all_inputs -no_clocks] {
+    foreach path [sta::find_timing_paths -from $port -path_delay max -group_path_count 1000 \
+      -endpoint_path_count 1 -corner slow] {
+      lappend ends [sta::get_full_name [$path pin]]
+    }
+  }
+  set stream [open $build/6_close.port_ends w]
+  set spared 0
+  foreach end [lsort -unique $ends] {
+    set worst [lindex [sta::find_timing_paths -to $end -path_delay max -corner slow] 0]
+    if {[$worst slack] * 1e12 >= $plan_port_setup_spare} {
+      puts $stream $end
+      incr spared
+    }
+  }
+  close $stream
+  puts "closed $level: $spared of [llength [lsort -unique $ends]] input port endpoints with $plan_port_setup_spare ps of setup to spare"
+}

@@ -30,6 +30,35 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 unset_dont_use $plan_hold_cells
 repair_hold $plan_hold_margin
+
+# Delay the input ports' paths that hold by less than the level's port margin
+# Flat timing counts the input ports' budgets from the mean over every register, the
+# engines' included, and at FF that mean lies about 10 ps before the top's own in the
+# test modes. One hold cell goes before each such endpoint, on its own branch of the
+# net, where the functional closing found setup to spare.
+if {[info exists plan_port_hold_margin] && [info exists ::env(PORT_ENDS)] && [file exists $::env(PORT_ENDS)]} {
+  set stream [open $::env(PORT_ENDS)]
+  set spared [split [string trim [read $stream]] "\n"]
+  close $stream
+  set scene [expr {[llength $corners] ? [list -corner fast] : {}}]
+  set delayed 0
+  foreach port [all_inputs -no_clocks] {
+    set paths [sta::find_timing_paths -from $port -path_delay min -group_path_count 64 \
+      -endpoint_path_count 1 -slack_max $plan_port_hold_margin {*}$scene]
+    foreach path $paths {
+      set pin [sta::get_full_name [$path pin]]
+      set slack [expr {[$path slack] * 1e12}]
+      if {$pin ni $spared} {
+        puts [format "eco %s: no setup to spare at %s, left at %.1f ps from %s" $mode $pin $slack [get_full_name $port]]
+        continue
+      }
+      insert_buffer -buffer_cell [lindex $plan_hold_cells 0] -load_pins [list $pin] \
+        -buffer_name hold_port_$delayed -net_name hold_port_net_$delayed
+      puts [format "eco %s: hold cell before %s, %.1f ps from %s" $mode $pin $slack [get_full_name $port]]
+      incr delayed
+    }
+  }
+}
 set_dont_use $plan_hold_cells
 detailed_placement
 global_route -end_incremental

@@ -27,10 +27,19 @@ set plan_hold_stages {}
 # Delay cells that hold repair alone may use
 set plan_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# Hold margin in ps beyond the constraints' 8 ps. Flat timing reads the input
-# ports' hold up to 3 ps worse than the top does, because its port budgets count
-# from the mean over the engines' registers too.
+# Hold margin in ps beyond the constraints' 8 ps. The functional closing resizes
+# cells on paths that the test modes' first passes repaired, and the passes after
+# it mend only ends that miss: ends repaired to 7.6 ps in shift mode read 3.2 ps
+# at sign-off.
 set plan_hold_margin 8
+
+# Hold margin in ps at the input ports in the test modes' closing passes, for flat
+# timing, whose mean over every register lies 9.7 ps before the top's own at FF in
+# shift mode (the project's clock tree measurement). Only endpoints with this much
+# functional setup slack at SS take a hold cell: the cell costs up to 30 ps, and flat
+# timing reads the ports' setup up to 17 ps worse than the top.
+set plan_port_hold_margin 10.5
+set plan_port_setup_spare 100
 
 # Clock the memories this far ahead of the registers' mean, in ps, chosen
 # among the tree nets whose drivers are nearest the memory
