@@ -141,7 +141,8 @@ The top's supply mesh is on M8 and M9 and is fed from 58 VDD and VSS bumps,
 each net on a 50 um square pitch. VDD bumps stand at x = 25 + 50 i um and
 VSS bumps at x = 50 + 50 i um, both in rows at y = 35.75 and 85.75 um, over
 three M9 straps of 2.0 um under each pad. The engines connect to the mesh
-through M7 straps on their M6 supply pins.
+through M7 straps of their own on their M6 supply pins, a VDD and a VSS strap
+either side of each engine's centre line and every 10.8 um from it.
 
 The static drop allowed is 3% at 1.25 times peak power, shared as 0.5% for
 the engine and 1.9% for the top at the power of the window in which all
@@ -154,7 +155,10 @@ Hand-off views
 
 ``make handoff`` writes the views of each level (``prs_engine`` and
 ``pilica_prs``) into ``build/handoff/LEVEL``. Each Liberty view and SPEF file
-comes from a session with that corner alone.
+comes from a session with that corner alone. The timing views are written with
+the modes' 5% derates, so their setup and hold checks at the inputs already
+carry the derated paths inside the level. Their delay arcs are not derated,
+and take your own derate once. Do not derate the checks again.
 
 .. list-table::
    :header-rows: 1

@@ -10,6 +10,14 @@ with ``make THREADS=4 build/pilica_prs/final.gds``. Steps 1 to 6 left the
 bump plan, the sources in the sign-off configuration, the limits and the
 engines unchanged.
 
+Note that steps 1 to 10 ran sign-off's ``ir`` without the engine's own
+sign-off run in place, so each engine drew only what its timing view states,
+which is nothing, and the top's power was about 41 mW in place of 164.5 mW.
+Their figures hold for the memories and the top's own cells, not for the
+engines' supply pins. The first run with the engines at their own 31.1 mW was
+the release run, which read 2.14% on VDD at engine 0. Section *The engines'
+supply pins* below takes it from there.
+
 Cause
 -----
 
@@ -368,3 +376,95 @@ die's 949 windows, 187 of which hold M9. The floorplan document's supply table
 and the integration notes' power figures still describe one M9 strap a column
 and the 1.97% reading. The memories' power rests on their typical-only views
 and ``power.macro_mw``, so the IR figures are estimates.
+
+The engines' supply pins
+------------------------
+
+Cause
+~~~~~
+
+In the release run (step 10's grid, the engines at 31.1 mW each) the worst
+drop lay at the engines. Sign-off's ``ir/VDD.current.csv`` and
+``VDD.voltage.csv`` show that the analysis feeds each of an engine's M6 supply
+pins at one point, on the engine's centre line (x = 153.504 um for engine 0),
+with about 2.3 mA a pin. The core's M7 straps, 0.544 um every 10.8 um a net,
+fall at a different place over each engine, because the engines stand
+164.736 um apart. Over engine 0 the nearest VDD strap lay 4.6 um from the
+centre line, so each pin's current ran up to 4.6 um along the 0.288 um M6
+pin. The drop at each engine's centre grew with that distance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine and net
+     - nearest strap of the net
+     - drop at the centre line
+   * - engine 2, VDD
+     - 0.70 um
+     - 7.8 mV
+   * - engine 0, VSS
+     - 0.78 um
+     - 6.0 mV
+   * - engine 1, VSS; engine 3, VDD
+     - 2.0 um
+     - 11.4 mV, 12.8 mV
+   * - engine 1, VDD
+     - 3.4 um
+     - 11.1 mV
+   * - engine 0, VDD
+     - 4.6 um
+     - 15.0 mV (2.14%)
+   * - engine 2, VSS
+     - 4.7 um
+     - 13.7 mV (1.95%)
+
+Fix
+~~~
+
+Step 11 gives the engines a grid of their own in ``flow/pilica_prs_grid.tcl``:
+M7 straps of 0.544 um every 10.8 um a net, as in the core, placed so that a
+VDD and a VSS strap stand either side of each engine's centre line, 0.096 um
+apart, joined to the engines' M6 pins and to every M8 strap above. The
+grid generator cuts the core's M7 straps over the engines, as it does over the
+memories. Three patterns were judged first on the release layout with only
+its supply wires replaced, by sign-off's ``ir`` with the engine's run in
+place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pattern over the engines
+     - VDD
+     - VSS
+     - worst at
+   * - release grid
+     - 2.14%
+     - 1.95%
+     - engines 0 and 2
+   * - A: 0.544 um pair every 10.8 um
+     - 1.31%
+     - 1.19%
+     - engine 0; context memory
+   * - B: 0.544 um pair every 5.4 um
+     - 1.27%
+     - 1.18%
+     - engine 0; context memory
+   * - C: 0.608 um pair every 10.8 um
+     - 1.42%
+     - 1.25%
+     - engines 3 and 1
+
+Pattern B gains 0.04% for twice the M7 over the engines, so step 11 uses A.
+Why C, with wider straps, reads worse was not looked into. The top built whole
+with A (``make THREADS=8 gds-top``) and its sign-off
+(``signoff run signoff/pilica_prs.toml``, every check) read:
+
+.. code-block:: text
+
+   drop/VDD 1.3151 % (at most 1.9), 9.21 mV at u_engine0 (153.504, 58.677)
+   drop/VSS 1.1859 % (at most 1.9), 8.3 mV at u_context.g_file[1].u_file.u_macro (64.93, 61.44)
+
+Every other check of that run passed but ``record``, whose figures came from
+the release run, and DRC found no marker. The IR row leaves signoff/pending.
+The memories' power still rests on their typical-only views and
+``power.macro_mw``, so these figures are estimates.
