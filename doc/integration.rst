@@ -146,9 +146,10 @@ either side of each engine's centre line and every 10.8 um from it.
 
 The static drop allowed is 3% at 1.25 times peak power, shared as 0.5% for
 the engine and 1.9% for the top at the power of the window in which all
-eight lanes ingest. Sign-off reads 0.39% in the engine and 1.97% at the top,
-at the context memories, which have a grid of their own from their M4 pins to
-M8. The top is not signed off.
+eight lanes ingest. Sign-off reads 0.38% in the engine, and 1.32% on VDD at
+the top, at engine 0's supply pins, and 1.19% on VSS at the context memories,
+which have a grid of their own from their M4 pins to M8 (run record *Release
+1.1*).
 
 Hand-off views
 --------------

@@ -76,3 +76,16 @@ pins named those pins as ends, which flat timing does not have, so flat
 setup missed by 367.5 ps at an engine's scan input and then by 178.8 ps at
 engine 3's reset synchronizer. The exceptions now name only the top's ports,
 or the engines' pins as points passed, and hold alike in both.
+
+After release 1.0
+-----------------
+
+The two items that release 1.0 left open are closed in release 1.1. The top's
+IR drop lay at the engines' supply pins, which the IR analysis feeds at each
+engine's centre line, up to 4.6 um from the nearest M7 strap of the net; the
+engines now have M7 straps of their own either side of that line (run record
+*Top supply grid*). Flat timing missed hold at the engines' inputs, because
+the engine's timing views carried no derates in their checks, and at the
+top's input ports, because flat timing counts the ports' budgets from a mean
+over the engines' registers too (run record *Flat timing across the
+hierarchy*).

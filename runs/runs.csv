@@ -29,3 +29,8 @@ timing_agreement,3b48493-,pilica_prs,sign-off timing,19487,3082.1,,8.2,0.0,1.5,0
 release_trial,23c7d71,pilica_prs,sign-off,19698,3146.0,,-0.2,0.0,4.2,0,0,clean checkout; SIGNOFF FAIL on IR 2.18% VDD and setup -0.17 ps after the second test-mode hold pass
 release_1_0,305a1e8,prs_engine,sign-off,39366,6126.8,54.9,28.7,0.0,6.1,0,0,clean checkout; SIGNOFF PASS; 718 hold cells; IR 0.375%
 release_1_0,305a1e8,pilica_prs,sign-off,19318,3132.5,,14.2,0.0,3.6,0,0,clean checkout; SIGNOFF FAIL on IR alone (2.14% VDD 1.95% VSS); 1588 hold cells; DRC and LVS pass
+top_grid,d39a1cb,pilica_prs,sign-off,20266,3206.8,,13.5,0.0,3.2,0,0,engines' own M7 pair at their centre lines; derated engine views; top hold margin 8 ps; IR 1.32% VDD 1.19% VSS; flat hold -4.2 ps shift and capture at FF; 2484 hold cells
+flat_timing,d39a1cb+,pilica_prs,sign-off timing,20284,3207.6,,4.6,0.0,8.2,0,,hold cell before every input port end under 10.5 ps in the test modes' closing passes; flat hold +5.3 ps but flat setup -12.4 ps at u_assigner.occasion_after
+flat_timing,c42dfe9,pilica_prs,sign-off,20275,3207.3,,13.5,0.0,8.2,0,0,port hold cells only where the functional closing lists 100 ps of setup to spare; flat timing passes (setup +5.5 ps hold +1.5 ps); 2493 hold cells
+release_1_1,d0a1e6e,prs_engine,sign-off,39366,6126.8,54.9,28.7,0.0,6.1,0,0,clean checkout; SIGNOFF PASS; 718 hold cells; IR 0.375%; layout as in release 1.0
+release_1_1,d0a1e6e,pilica_prs,sign-off,20275,3207.3,,13.5,0.0,8.2,0,0,clean checkout; SIGNOFF PASS; 2493 hold cells; IR 1.32% VDD 1.19% VSS; flat timing passes; DRC and LVS pass

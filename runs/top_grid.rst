@@ -466,5 +466,8 @@ with A (``make THREADS=8 gds-top``) and its sign-off
 
 Every other check of that run passed but ``record``, whose figures came from
 the release run, and DRC found no marker. The IR row leaves signoff/pending.
+The release 1.1 run repeated these figures on the same layout, and its drop
+map is ``pilica_prs_ir_engines.png`` (VDD above VSS, red at 2%, on the scale
+of the release's hand-off results rather than that of the pictures above).
 The memories' power still rests on their typical-only views and
 ``power.macro_mw``, so these figures are estimates.

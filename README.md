@@ -15,33 +15,33 @@ macros.
 ## Targets and results
 
 The figures below come from one `make signoff` on a clean checkout of commit
-305a1e8: both levels built from the RTL to GDS, sign-off of each level with
+d0a1e6e: both levels built from the RTL to GDS, sign-off of each level with
 its figures recorded in runs/signoff.csv, and the project's own checks
-(run record *Release 1.0*). The RTL is frozen at commit 027d5ea. The engine
-signs off; the top does not, on its static IR drop alone, so the design is
-not signed off.
+(run record *Release 1.1*). The RTL is frozen at commit 027d5ea. Both levels
+sign off, in every mode at SS, TT and FF, and every check of the project's
+own passes.
 
 | target | required | measured | status |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | setup +28.7 ps engine, +14.2 ps top, extracted, propagated clocks | met |
-| hold, 8 ps, also at FF | every mode at SS, TT, FF | engine +6.1 ps, top +3.6 ps (FF) | met |
+| core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | setup +28.7 ps engine, +13.5 ps top, extracted, propagated clocks | met |
+| hold, 8 ps, also at FF | every mode at SS, TT, FF | engine +6.1 ps, top +8.2 ps (FF) | met |
 | port registers within 44.4 ps of the mean | every corner | met at both levels (sign-off's clock check) | met |
 | slew, capacitance, fanout | Liberty and SDC | met at both levels | met |
 | report time, last beat to last report | 12,000 cycles | 10,887 cycles (bench workload) | met |
 | tracking loop, last RE to new phase | 40 cycles | 39 cycles, passes with exactly 40-cycle gaps | met |
-| cells | 160,607 planned at the frozen synthesis (first estimate 127,000) | 160,609 synthesized (4 x 36,889 + 13,053); 176,782 routed (4 x 39,366 + 19,318) | synthesized 26% over the first estimate, reported, not mended |
+| cells | 160,607 planned at the frozen synthesis (first estimate 127,000) | 160,609 synthesized (4 x 36,889 + 13,053); 177,739 routed (4 x 39,366 + 20,275) | synthesized 26% over the first estimate, reported, not mended |
 | SRAM macros | 12 | 12 | met |
 | engine utilization | 53% | 52.8% at the frozen outline 160.704 x 105.3 um, 54.9% routed | met |
 | die aspect, channels | 6:1, at most 12 um | 729.2 x 121.5 um (6.0:1), 4.03 um | met |
-| SLVT share | at most 32% | 13.8% of all cells | met |
+| SLVT share | at most 32% | 13.6% of all cells | met |
 | scan chains | at most 450, balanced, one phase each | 67 chains of 434 to 448, each on its own phase, all pass the shift simulation on the final netlists | met |
-| hold buffers | under 8% of cell area | 1.23% over the design; engine 0.87%, top 4.10% | met |
-| static IR drop, functional, at peak power | 0.5% engine, 1.9% top, their shares of 2.4% (3% at 1.25 x peak) | engine 0.375% (VSS); top 2.14% (VDD), 1.95% (VSS) | top missed |
-| static IR drop, shift, random fill, at its power, memories at their stated power | 0.5% engine, 1.9% top | engine 0.460% (VSS), top 1.71% (VDD) | met |
+| hold buffers | under 8% of cell area | 1.46% over the design; engine 0.87%, top 5.97% | met |
+| static IR drop, functional, at peak power | 0.5% engine, 1.9% top, their shares of 2.4% (3% at 1.25 x peak) | engine 0.375% (VSS); top 1.32% (VDD), 1.19% (VSS) | met |
+| static IR drop, shift, random fill, at its power, memories at their stated power | 0.5% engine, 1.9% top | engine 0.460% (VSS), top 1.14% (VDD) | met |
 | routing layers | engines M1 to M6, top to M7, M8 and M9 supply | as set; DRC and LVS pass at both levels | met |
 | coverage | 90% of lines and branches | top 99.7% and 99.4%, engine 100% and 99.8% | met |
 | mutants by the design's own bench, all draw and control draw | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; engine 27 of 30 and 19 of 20 | met |
-| flat timing across the hierarchy | every mode at SS and FF | setup met; hold -4.5 ps func, -2.9 ps shift and capture (FF) | missed |
+| flat timing across the hierarchy | every mode at SS and FF | setup +5.5 ps (func, SS), hold +1.5 ps (shift and capture, FF), +6.1 ps (func, FF) | met |
 
 ## What is closed and what is open
 
@@ -50,21 +50,8 @@ bit-accurate reference model, the RTL, frozen with the engine outline, the
 self-checking top-level testbench, an engine port testbench, unit tests,
 probe benches, constraints for the functional, shift and capture modes of
 both levels, and the flow of both levels from synthesis to GDS and the
-hand-off views (`make handoff`, `make handoff-results`). The engine signs off
-in every mode. The top passes every sign-off check but IR drop: setup and
-hold in every mode at SS, TT and FF, port skew, slew, DRC, LVS, the
-testbench on its netlists, coverage, mutants and crossings.
-
-Open, each in signoff/pending with its figure:
-
-- The top's static IR drop, 2.14% on VDD and 1.95% on VSS against its share of 1.9%, worst at
-  the engines' supply pins in the middle of the die between the bump rows.
-  Three grid designs were tried (run record *Top supply grid*); the engines'
-  current reaches their M6 pins only through M7 straps 0.544 um wide every
-  10.8 um a net, which a next attempt would make denser over the engines.
-- Flat timing across the hierarchy, hold at FF -4.5 ps functional (an engine input) and -2.9 ps in shift and capture (a top input): flat timing counts the port
-  budgets from the mean over the engines' registers too, and reads the paths
-  at the boundary a few ps worse than sign-off of either level does.
+hand-off views (`make handoff`, `make handoff-results`). Both levels sign
+off, and signoff/pending holds no row.
 
 Known weaknesses:
 
@@ -73,7 +60,15 @@ Known weaknesses:
   the size parameter cannot bring it nearer, and the planned size is now the
   frozen synthesis.
 - The path from `m_rpt_tready` to the report counter has to meet functional
-  setup and shift-mode hold on the same logic, and sets the top's setup slack.
+  setup and shift-mode hold on the same logic. It sets flat timing's hold
+  margin in the test modes (+1.5 ps) and its functional setup (+5.5 ps), and
+  the flow leaves its hold at the top to the ordinary repair, because it has no
+  setup to spare for a port hold cell (run record *Flat timing across the
+  hierarchy*).
+- Flat timing counts the input ports' budgets from the mean over every
+  register, the engines' included, which lies up to 17 ps after the top's own
+  at SS and 10 ps before it at FF, because the engines' clock wires and the
+  top's tree scale differently between corners.
 - Four engine mutants survive the top-level testbench, which at a release is
   the engine's only bench; each is argued to change no output at the top's
   ports (the queue order with both lanes waiting, a reset value that the
