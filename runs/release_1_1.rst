@@ -81,11 +81,24 @@ The functional drop map of this run is ``pilica_prs_ir_engines.png`` (VDD
 above VSS, red at 2%), and the layout pictures in runs/ are drawn from its
 final layouts.
 
+Release bars
+------------
+
+The recording run cannot carry ``--release``, so ``signoff run NAME.toml
+--release`` ran afterwards in the project's own folder, on layouts identical
+to the clean run's and with the figures it recorded:
+
+.. code-block:: text
+
+   SIGNOFF PASS prs_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pilica_prs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+There the lock check compared the limits with the locked copies, and
+``record`` compared every figure with ``runs/signoff.csv``.
+
 What was not run
 ----------------
 
-The recording run cannot carry ``--release``, so sign-off with ``--release``
-ran afterwards on the same layouts, in the project's own folder (see below).
 The DRC deck ran on the windows that sign-off samples, not on the whole die.
 The IR drop, the power and the paths through the memories rest on the
 memories' typical-only views and stated power, and are estimates.

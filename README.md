@@ -19,7 +19,8 @@ d0a1e6e: both levels built from the RTL to GDS, sign-off of each level with
 its figures recorded in runs/signoff.csv, and the project's own checks
 (run record *Release 1.1*). The RTL is frozen at commit 027d5ea. Both levels
 sign off, in every mode at SS, TT and FF, and every check of the project's
-own passes.
+own passes. Sign-off with its release bars (`--release`) also passes at both
+levels on the same layouts.
 
 | target | required | measured | status |
 | --- | --- | --- | --- |
@@ -66,9 +67,10 @@ Known weaknesses:
   setup to spare for a port hold cell (run record *Flat timing across the
   hierarchy*).
 - Flat timing counts the input ports' budgets from the mean over every
-  register, the engines' included, which lies up to 17 ps after the top's own
-  at SS and 10 ps before it at FF, because the engines' clock wires and the
-  top's tree scale differently between corners.
+  register, the engines' included, which lies up to 16.5 ps after the top's
+  own at SS and 9.7 ps before it at FF, because the engines' clock wires and
+  the top's tree scale differently between corners. The input ports' paths
+  need that much more margin at the top than sign-off asks for.
 - Four engine mutants survive the top-level testbench, which at a release is
   the engine's only bench; each is argued to change no output at the top's
   ports (the queue order with both lanes waiting, a reset value that the
