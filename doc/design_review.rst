@@ -223,3 +223,125 @@ and the testbench run or layout run that covers it.
        peer, each of which must start one lane and report one peer. The
        tests ``rearm`` and ``finish`` and the stand-in engine's checks of a
        release or a load beside a start cover it too.
+
+The COMPLETE interrupt
+----------------------
+
+The COMPLETE interrupt of release 1.2, an ECO on the routed release 1.1 top,
+was reviewed in the same way against the requirements and the released
+specification and interface. The testbench runs named ``complete_*`` run in
+the ECO configuration, on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The ECO hung the new registers on the nearest core leaf. Beside the
+       report unit nearly every leaf is gated, and the leaf of
+       ``m_rpt_tdata`` is gated off whenever the report buffer is empty, so COMPLETE_OCCASION, loaded in the cycle after the drain,
+       saw no clock edge and read valid 0. IRQ_STATUS[7] and IRQ_ENABLE[7]
+       on a core leaf ran at the core rate, and their clocks failed the
+       equivalence check.
+     - serious
+     - Each new register takes the clock of its own domain as the patched
+       RTL has it. The two configuration bits sit on the configuration tree
+       beside bits 6:0, and the core registers on an ungated leaf or behind
+       a clock gate whose enable is their own.
+     - Testbench run ``test=complete_drain``, which reads COMPLETE_OCCASION
+       after a drain with the report buffer empty, the equivalence check of
+       the ECO netlist with the patched RTL, and the gate-level run of the
+       ECO netlist.
+   * - E2
+     - About 27 new flops on one released leaf (BUFx12f) doubled its load
+       and delayed it by about 7.6 ps at SS and 4.1 ps at FF. The 20
+       released flops on that leaf lost as much hold on paths from other
+       leaves, against a top margin of a few ps, at endpoints whose nets the
+       ECO did not touch and was not allowed to repair.
+     - serious
+     - The new flops get leaf buffers of their own on an existing parent
+       net. Clock arrival at every released sink is compared before and
+       after the ECO, and repair reaches every endpoint whose clock or data
+       arrival moved.
+     - The clock tree measurement before and after the ECO (run record
+       *COMPLETE ECO*), and ECO sign-off hold at FF in every mode.
+   * - E3
+     - The ECO's sign-off configuration included the top's limits, but the
+       lock check asks each configuration to include the locked limits of
+       its own name. The lock check would have failed on every landing, so
+       the ECO could never pass.
+     - serious
+     - ``signoff/pilica_prs_eco.limits.toml`` is locked as a copy of the
+       top's limits with nothing eased. The ECO's own targets stay goals in
+       its configuration.
+     - ``signoff run --only lock`` of the ECO configuration in CI.
+   * - E4
+     - Occasion 101 starts in the cycle in which occasion 100 drains. If the
+       drain's clear of the started flag won, 101 never got a COMPLETE, and
+       if the register took the starting number, it showed 101 as done.
+       IRQ_STATUS, set at a configuration edge, also could not be set in
+       the cycle after the drain, as first written.
+     - minor
+     - An occasion that starts in the drain cycle belongs to the next drain.
+       COMPLETE_OCCASION loads in the core cycle after the drain, together
+       with the core's cause, and IRQ_STATUS[7] is set at the next
+       configuration edge.
+     - Testbench run ``test=complete_start_edge``, with a symbol 0 accepted
+       in the drain cycle and one cycle either side of it.
+   * - E5
+     - Engine 3's lane finishes last with the selected profile. The lane is
+       free about five cycles after its last profile beat leaves the engine,
+       but the beat still crosses four return taps and reaches the profile
+       buffer about ten cycles later, so COMPLETE came before PROFILE.
+     - minor
+     - The drain also waits for the profile writer to be idle.
+     - Testbench run ``test=complete_profile``, in which engine 3's lane
+       finishes last with the selected profile and PROFILE must come no
+       later than COMPLETE.
+   * - E6
+     - The handler reads COMPLETE_OCCASION (100), occasion 101 drains onto
+       the bit that is still set, and the handler's clear then wipes 101's
+       COMPLETE.
+     - minor
+     - :doc:`interface` tells software to clear IRQ_STATUS[7] first and then
+       read COMPLETE_OCCASION.
+     - Testbench run ``test=complete_clear_read``, with a drain between the
+       clear and the read.
+   * - E7
+     - The frozen check's placement item counts every cell of the release
+       1.1 database that is gone, and the ECO must take fill and decoupling
+       cells out of rows that release 1.1 filled completely.
+     - minor
+     - The fill taken out and the cells replaced are listed as exceptions,
+       each with its reason, or the item is left out and no moved cell is a
+       goal.
+     - The frozen check of the ECO sign-off.
+   * - E8
+     - With the project's own checks run only on the ECO top, a clean
+       ``make signoff`` never ran the engine's shift-mode IR check, so the
+       hand-off results failed on a missing input. The top's results would
+       have come from the release 1.1 sign-off, and the chain definitions
+       kept the old lengths, order and polarity, while each inserted ASAP7
+       scan flop inverts.
+     - minor
+     - The checks run on the engine and on the ECO top, the top's results
+       come from the ECO's own sign-off and checks, and the chain
+       definitions are written again from the ECO database.
+     - One clean ``make signoff`` with the ECO, and the scan shift
+       simulation through every chain of the ECO netlist.
+
+The review also worked through the room in the top's chains (11 x 450 less
+4,776 leaves 174 places for about 30 flops), engine reports that cannot pass
+the drain, a normal occasion, each reset alone in mid-traffic with an access
+in the first cycle after it, ``m_rpt_tready`` held low, a re-arm after a
+start and an occasion with only dropped peers, and found them sound. Besides
+the runs above, ``test=complete_resets`` applies each reset alone in
+mid-occasion with an access to 0x040 and to IRQ_ENABLE in the first cycle
+after it, and ``test=complete_overlap``, ``test=complete_backpressure`` and
+``test=complete_rearm`` cover overlapping occasions, ``m_rpt_tready`` held
+low and a re-arm after a start.

@@ -401,8 +401,13 @@ as the run record *Flow timing against sign-off* shows.
 Hold is repaired in the shift mode, then the capture mode, each with its own
 constraints, and then in the functional closing stage, which also mends the
 setup that the test-mode cells cost. Each repair pads only the ends that miss
-the hold margin (4 ps at the top, 6 ps in the engine, which flat timing reads
-a few ps worse). Hold repair may use the ``HB`` delay cells, which the layout
-otherwise bars with the other narrow cells. The closing stage repairs in
-rounds that each route and extract again. Every row is then filled with
-decoupling cells and fillers of both threshold flavors.
+the hold margin beyond the constraints' 8 ps. The margin is 6 ps in the
+engine, because flat timing reads hold inside an engine a few ps worse than
+the engine alone. It is 8 ps at the top for two measured reasons. The
+functional closing resizes cells on paths that the test modes' passes had
+already repaired, and it took ends repaired to 7.6 ps in shift mode down to
+3.2 ps at sign-off. Flat timing also reads the input ports' hold up to 3 ps
+worse than the top alone. Hold repair may use the ``HB`` delay cells, which
+the layout otherwise bars with the other narrow cells. The closing stage
+repairs in rounds that each route and extract again. Every row is then
+filled with decoupling cells and fillers of both threshold flavors.

@@ -192,6 +192,21 @@ and take your own derate once. Do not derate the checks again.
 The engine's views carry its clock insertion delay as
 ``max_clock_tree_path``, which the top's tree balances against.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the COMPLETE interrupt (:doc:`specification`, *Occasion
+complete*) as an ECO on the routed release 1.1 top. The ECO top has the same
+pins, in the same order, and the same outline as release 1.1, and the
+engines and their views are unchanged. From release 1.2 on, the top's
+hand-off views, its scan chain definitions and its IR and hold results are
+the ECO top's. The inserted scan flops are stitched into the top's 11
+existing chains on ``shift_clk_p0``, so each chain that takes one is longer
+by the flops inserted into it and still holds at most 450. Each inserted
+scan flop inverts, as every ASAP7 scan flop here does, so take every length
+and polarity from the release 1.2 definitions. Release 1.1's views can
+still be built.
+
 IR and hold results
 -------------------
 

@@ -347,6 +347,12 @@ Accesses to unmapped addresses get SLVERR, and reads return zero with it.
      - core
      - RO
      - reports written, 32 bits, wrapping
+   * - 0x040
+     - COMPLETE_OCCASION
+     - core
+     - RO
+     - [11:0] occasion, [16] valid, zero after a core reset
+       (release 1.2)
 
 .. list-table:: Interrupt causes (IRQ_STATUS and IRQ_ENABLE)
    :header-rows: 1
@@ -375,6 +381,9 @@ Accesses to unmapped addresses get SLVERR, and reads return zero with it.
    * - 6
      - PROFILE
      - a profile was completely written
+   * - 7
+     - COMPLETE
+     - the block drained after an occasion started (release 1.2)
 
 A write to NEXT_OCCASION arms the block (bytes merge by ``wstrb``) and
 starts a scan of the 64 peers, which takes 3 core cycles a peer and about 4
@@ -394,6 +403,14 @@ CTRL.enable is set.
 
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. A cause that
 occurs in the cycle in which software clears it stays set.
+
+COMPLETE_OCCASION loads at the core edge that ends a drain cycle, with the
+number of the latest occasion that started before it, and IRQ_STATUS[7]
+reads 1 one or two core cycles later, at the next cfg_clk edge. The drain
+cycle and the occasions it covers are defined in :doc:`specification` under
+*Occasion complete*. To serve COMPLETE, write 1 to IRQ_STATUS[7] first and
+then read COMPLETE_OCCASION. Release 1.1 has no COMPLETE. There 0x040 is
+unmapped and IRQ_STATUS and IRQ_ENABLE hold bits 6:0 only.
 
 Memory windows
 --------------
@@ -481,6 +498,19 @@ Profile write against software read
    read during a write may return old and new entries, so read
    PROFILE_STATUS before and after to tell. The last profile to complete
    wins when two selected peers finish close together.
+
+Drain against an occasion start
+   An occasion that starts in the drain cycle belongs to the next drain.
+   COMPLETE_OCCASION shows the latest occasion that started before the drain
+   cycle, and the new occasion gets a COMPLETE of its own when the block
+   drains again.
+
+Drain against the clear of IRQ_STATUS[7] and the read of COMPLETE_OCCASION
+   A drain in the cycle of the clear leaves IRQ_STATUS[7] set. A drain
+   between the clear and the read sets the bit again, so the read shows the
+   later occasion and the next interrupt may show the same number again, but
+   no drain is lost. In the other order a drain between the read and the
+   clear is wiped by the clear.
 
 During and after a reset
    During a core reset and the clear after it (STATUS.ready low, 256

@@ -306,6 +306,69 @@ The ingress holds ``s_re_tready`` low while a re-arm issues its releases.
 The context path from the assigner to each engine is no longer than the
 broadcast path, so a lane sees a release before any beat accepted after it.
 
+Occasion complete
+-----------------
+
+The REPORT cause comes once for each of up to 64 reports of an occasion.
+The COMPLETE cause, added in release 1.2, comes once when the reports of the
+occasions started so far have all left the block. It is built as an ECO on
+the release 1.1 layout of the top, and the release 1.1 netlist has no
+COMPLETE. The engines are unchanged. :doc:`interface` gives the register
+COMPLETE_OCCASION and bit 7 of IRQ_STATUS and IRQ_ENABLE.
+
+An occasion starts in the core cycle after the assigner takes the first beat
+of its symbol 0. For a symbol 0 that is held back because a lane was loaded
+less than 16 cycles earlier, that is the cycle after it is let through.
+Every start sets a waiting flag in the core domain, which a drain clears. A
+core cycle is a drain cycle when its registered state shows all of the
+following:
+
+- The waiting flag is set, so an occasion has started since the last drain
+  or since the core reset.
+- No lane is busy (STATUS[23:16] is zero). A lane is busy from its
+  occasion's start until its write-back is stored and the engine has freed
+  it. A lane that is loaded but not started does not count.
+- The assigner has no report of a started occasion left to produce. Its
+  dropped and context-error reports have all been handed to the report
+  buffer, and a scan that a re-arm paused has ended.
+- The report buffer is empty and ``m_rpt_tvalid`` is low.
+- The profile writer is idle (PROFILE_STATUS.busy low).
+
+At the core edge that ends the drain cycle, COMPLETE_OCCASION takes the
+number of the latest occasion that started before that cycle, with its valid
+bit set, and the core raises the COMPLETE cause. The waiting flag is cleared
+unless an occasion starts in the drain cycle itself, because such an
+occasion belongs to the next drain. COMPLETE reaches the configuration
+domain as every core cause does. It is held for the two core cycles after
+the drain cycle and sets IRQ_STATUS[7] at the first cfg_clk edge among them,
+so IRQ_STATUS[7] reads 1 one or two core cycles after COMPLETE_OCCASION has
+loaded. ``irq`` rises at the same edge if IRQ_ENABLE[7] is set.
+
+Several cases follow from the drain condition:
+
+- Two occasions that overlap, the second starting before the first has
+  drained, get one COMPLETE, and COMPLETE_OCCASION shows the second.
+- A re-arm after a start (a NEXT_OCCASION write, CTRL.enable falling or a
+  configuration reset) does not end the started occasion, which drains as
+  its reports leave.
+- An occasion whose due peers were all dropped or had a context error, or
+  which had no due peer, still drains once the assigner's reports have left
+  ``m_rpt``.
+- While ``m_rpt_tready`` is held low the drain waits. If everything else is
+  idle and the last report's handshake is in cycle ``T``, the drain cycle is
+  ``T + 1``.
+- A selected profile is in the profile buffer, and PROFILE (IRQ_STATUS[6])
+  comes no later than COMPLETE, also when the last lane to finish is
+  engine 3's, whose profile beats still cross the return taps after the
+  lane is free.
+
+A core reset alone clears the waiting flag and COMPLETE_OCCASION, and no
+COMPLETE follows until an occasion has started after it. A configuration
+reset alone loses a COMPLETE that falls while IRQ_STATUS is in reset, but
+COMPLETE_OCCASION still updates. Software clears IRQ_STATUS[7] first and
+then reads COMPLETE_OCCASION, so that a drain between the two sets the bit
+again and is not lost.
+
 Context and SEC-DED
 -------------------
 
@@ -412,7 +475,9 @@ netlist (36,889 cells, 5,832.5 um2 with scan flops, two 2,809 um2 bin
 buffers) rounded to the top's engine step, and the top's die at
 729.216 x 121.5 um. A later change to the RTL needs a reason from a sign-off
 report, a review case or a failing test, and is listed in this section
-with that reason. None has been made since.
+with that reason. None has been made since. Release 1.2 leaves the frozen
+RTL as it is and adds COMPLETE (see *Occasion complete*) as a patch that
+the ECO applies to a copy.
 
 Test modes
 ----------
