@@ -9,7 +9,7 @@ EQUIVALENCE_FILES := tools/equivalence.py
 TOOL_VERSIONS := $(shell gatesyn --version; laypnr -version; eqcheck --version)
 
 # Synthesis of level $(1) into build/$(1)/1_synth.v
-synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=/opt/signoff \
+synthesize = SYNTH_TOP=$(or $(DESIGN_TOP_$(1)),$(1)) SYNTH_OUT=$(BUILD)/$(1) SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=/opt/signoff \
   SYNTH_THREADS=$(THREADS) SYNTH_RTL='$(RTL_$(1))' SYNTH_LIBS='$(SLOW_LIBS)' \
   SYNTH_MACRO_LIBS='$(call macro_libs,$(1))' SYNTH_BLACKBOX='$(BLOCKS_$(1))' \
   SYNTH_DONT_USE='$(DONT_USE)' $(SYNTHESIS) $(SYNTH_SCRIPT)
