@@ -110,7 +110,9 @@
       "+test=slots",
       "+test=backpressure",
       "+test=rearm",
-      "+test=capture"
+      "+test=capture",
+      "+test=complete_drain,complete_start_edge,complete_backpressure,complete_clear_read",
+      "+test=complete_profile,complete_overlap,complete_rearm,complete_resets"
     ]
   },
   "spec": "doc/specification.rst",

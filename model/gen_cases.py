@@ -161,6 +161,7 @@ class Run:
         self.profiles = []
         self.profile_ones = 0
         self.profile_zeros = 0
+        self.complete = None
 
     def reset(self):
         self.cfg_words = [pm.secded_encode(d) for d in self.cfg_data]
@@ -215,6 +216,9 @@ class Run:
         write_hex(f"{self.name}_reports.hex", [w for r in self.reports for w in r], 16)
         write_hex(f"{self.name}_track.hex", [w for t in self.tracks for w in t], 16)
         write_hex(f"{self.name}_profile.hex", [w for p in self.profiles for w in p] or [0], 8)
+        if self.complete is not None:
+            write_hex(f"{self.name}_complete.hex", [e.word | e.raised << 31 for e in self.complete], 8)
+            print(f"  {self.name}: COMPLETE for {', '.join(str(e.word & 0xFFF) for e in self.complete)}", flush=True)
         if self.profiles:
             print(f"  {self.name}: checked profiles set {bin(self.profile_ones).count('1')} and clear "
                   f"{bin(self.profile_zeros).count('1')} of the 64 bits of a profile buffer word", flush=True)
@@ -431,12 +435,124 @@ def run_capture(stimuli):
     return run
 
 
+# COMPLETE runs of release 1.2. Each gives the model's COMPLETE events for the order in which
+# the testbench plays its occasions: (number, start after the previous one's last busy cycle,
+# busy cycles).
+
+COMPLETE_BUSY = 7000
+
+
+def run_complete_drain(stimuli):
+    cfg = [cfg_word(p, 0, 0) for p in range(4)]
+    track = [track_word(p, pull_in=p % 2 == 1) for p in range(4)]
+    run = Run("complete_drain", cfg, track, stimuli)
+    run.occasion(900, 0)
+    run.complete = pm.complete_timeline(*pm.occasion_timeline([(900, 10, COMPLETE_BUSY)]))
+    return run
+
+
+def run_complete_start_edge(stimuli):
+    # 911 starts in the cycle before the drain of 910, 912 in the drain cycle of 911, 913 one after
+    run = Run("complete_start_edge", [cfg_word(0, 0, 0)], [track_word(0, pull_in=True)], stimuli)
+    for number in range(910, 914):
+        run.occasion(number, 0)
+    run.complete = pm.complete_timeline(*pm.occasion_timeline(
+        [(910, 10, COMPLETE_BUSY), (911, 0, COMPLETE_BUSY), (912, 1, COMPLETE_BUSY), (913, 2, COMPLETE_BUSY)]))
+    assert [e.word & 0xFFF for e in run.complete] == [911, 912, 913]
+    return run
+
+
+def run_complete_backpressure(stimuli):
+    cfg = [cfg_word(p, 0, 0) for p in range(2)]
+    run = Run("complete_backpressure", cfg, [track_word(p, pull_in=True) for p in range(2)], stimuli)
+    run.occasion(920, 0)
+    run.complete = pm.complete_timeline(*pm.occasion_timeline([(920, 10, 3 * COMPLETE_BUSY)]))
+    return run
+
+
+def run_complete_clear_read(stimuli):
+    run = Run("complete_clear_read", [cfg_word(0, 0, 0)], [track_word(0)], stimuli)
+    run.occasion(930, 0)
+    run.occasion(931, 0)
+    run.complete = pm.complete_timeline(*pm.occasion_timeline([(930, 10, COMPLETE_BUSY), (931, 500, COMPLETE_BUSY)]))
+    return run
+
+
+def run_complete_profile(stimuli):
+    # peer 7 in lane 1 of engine 3, the last lane to report, selects the profile
+    cfg = [cfg_word(p, 0, 0, profile=int(p == 7)) for p in range(8)]
+    track = [track_word(p, pull_in=p % 2 == 0) for p in range(8)]
+    run = Run("complete_profile", cfg, track, stimuli)
+    result = run.occasion(940, 0, keep_profile=True)
+    assert result.lanes[7] == 7 and return_last(result.lanes) == 7
+    run.complete = pm.complete_timeline(*pm.occasion_timeline([(940, 10, 2 * COMPLETE_BUSY)]))
+    return run
+
+
+def return_last(lanes):
+    return pm.return_order(list(lanes))[-1]
+
+
+def run_complete_overlap(stimuli):
+    # peer 0 is due in even occasions, peer 1 in odd ones; 951 starts while 950 runs
+    cfg = [cfg_word(0, 1, 0), cfg_word(1, 1, 1)]
+    run = Run("complete_overlap", cfg, [track_word(p, pull_in=True) for p in range(2)], stimuli)
+    run.occasion(950, 0)
+    result = run.occasion(951, 0, free_lanes=range(1, pm.LANES))
+    assert result.lanes == {1: 1}
+    run.complete = pm.complete_timeline(*pm.occasion_timeline(
+        [(950, 10, COMPLETE_BUSY), (951, -COMPLETE_BUSY + 1600, 2 * COMPLETE_BUSY)]))
+    assert len(run.complete) == 1
+    return run
+
+
+def run_complete_rearm(stimuli):
+    # Peer 0 is due when the occasion is 0 mod 4, and peer 63 at 1 mod 4. 960 is re-armed after its
+    # start, 961 finds no lane for peer 63 because its symbol 0 comes early in the scan, and no peer
+    # is due at 962.
+    cfg = [cfg_word(0, 2, 0)] + [0] * 62 + [cfg_word(63, 2, 1)]
+    run = Run("complete_rearm", cfg, [track_word(0, pull_in=True)], stimuli)
+    run.occasion(960, 0)
+    result = run.occasion(961, 0, free_lanes=())
+    assert not result.lanes and len(result.early_reports) == 1
+    result = run.occasion(962, 0)
+    assert not result.due
+    run.complete = pm.complete_timeline(*pm.occasion_timeline(
+        [(960, 10, COMPLETE_BUSY), (961, 400, 300), (962, 2000, 0)]))
+    return run
+
+
+def run_complete_resets(stimuli):
+    # 970 drains while IRQ_STATUS is in reset, a core reset cuts 971, and 972 runs from fresh contexts
+    run = Run("complete_resets", [cfg_word(0, 0, 0)], [track_word(0, pull_in=True)], stimuli)
+    run.occasion(970, 0)
+    run.reset()
+    run.occasion(972, 0)
+    starts, busy, cycles = pm.occasion_timeline(
+        [(970, 10, COMPLETE_BUSY), (971, 2000, COMPLETE_BUSY), (972, 1000, COMPLETE_BUSY)])
+    first_drain = busy[0][1] + 1
+    cut = busy[1][0] + 800
+    run.complete = pm.complete_timeline(starts, busy, cycles, cfg_resets=[(first_drain - 20, first_drain + 20)],
+                                        core_resets=[(cut, cut + 40)])
+    assert [(e.word & 0xFFF, e.raised) for e in run.complete] == [(970, False), (972, True)]
+    return run
+
+
+COMPLETE_RUNS = [run_complete_drain, run_complete_start_edge, run_complete_backpressure, run_complete_clear_read,
+                 run_complete_profile, run_complete_overlap, run_complete_rearm, run_complete_resets]
+
+
 RUNS = [run_workload, run_gap40, run_period1, run_slots, run_backpressure, run_arming, run_ecc, run_resets,
-        run_rearm, run_capture]
+        run_rearm, run_capture] + COMPLETE_RUNS
 
 
 def main():
     start = time.time()
+    names = sys.argv[1:]
+    unknown = [n for n in names if f"run_{n}" not in {r.__name__ for r in RUNS}]
+    if unknown:
+        print(f"unknown run {', '.join(unknown)}")
+        return 2
     os.makedirs(CASES, exist_ok=True)
     print("synthesizing stimuli", flush=True)
     stimuli = make_stimuli()
@@ -449,10 +565,13 @@ def main():
     write_hex("stimulus_beats.hex", beats, 32)
     write_hex("stimulus_user.hex", users, 6)
     for make_run in RUNS:
+        if names and make_run.__name__[4:] not in names:
+            continue
         run = make_run(stimuli)
         run.write()
     print(f"cases written to {os.path.relpath(CASES, ROOT)} in {time.time() - start:.1f} s")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

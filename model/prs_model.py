@@ -845,6 +845,94 @@ def run_occasion(cfg_words, track_words, symbols, armed=None, free_lanes=range(L
                           returns, lane_results, searches, single_errors, double_errors)
 
 
+# COMPLETE interrupt, release 1.2
+
+CAUSE_COMPLETE = 7
+COMPLETE_VALID = 1 << 16
+
+
+@dataclass
+class CompleteEvent:
+    cycle: int
+    word: int
+    raised: bool
+
+
+class CompleteTracker:
+    """Drain tracking of the core domain, one call of step() per core cycle.
+
+    start is the number of an occasion that starts in the cycle, else None.
+    idle says that no lane is busy, the assigner has no report of a started
+    occasion left, the report buffer and m_rpt are empty and the profile
+    writer is idle, all from the registered state of the cycle.
+    """
+
+    def __init__(self):
+        self.waiting = False
+        self.latest = 0
+        self.register = 0
+        self.cfg_in_reset = False
+        self.now = 0
+        self.events = []
+
+    def core_reset(self):
+        self.waiting = False
+        self.register = 0
+
+    def step(self, start=None, idle=False):
+        drained = self.waiting and idle
+        if drained:
+            self.register = COMPLETE_VALID | self.latest
+            self.events.append(CompleteEvent(self.now, self.register, not self.cfg_in_reset))
+
+        # an occasion that starts in the drain cycle belongs to the next drain
+        if start is not None:
+            self.waiting = True
+            self.latest = start & 0xFFF
+        elif drained:
+            self.waiting = False
+        self.now += 1
+        return drained
+
+
+def complete_timeline(starts, busy, cycles, cfg_resets=(), core_resets=()):
+    """Return the COMPLETE events of a timeline.
+
+    starts maps a cycle to the number of the occasion that starts in it. busy,
+    cfg_resets and core_resets are (first, last) cycle ranges: the block is not
+    idle, IRQ_STATUS is in reset, the core is in reset.
+    """
+    tracker = CompleteTracker()
+    for cycle in range(cycles):
+        tracker.cfg_in_reset = any(first <= cycle <= last for first, last in cfg_resets)
+        if any(first <= cycle <= last for first, last in core_resets):
+            tracker.core_reset()
+            tracker.now += 1
+            continue
+        idle = not any(first <= cycle <= last for first, last in busy)
+        tracker.step(starts.get(cycle), idle)
+    return tracker.events
+
+
+def occasion_timeline(occasions, gap=4):
+    """Lay out occasions for complete_timeline.
+
+    Each occasion is (number, lead, length): it starts lead cycles after the
+    previous one's last busy cycle (lead <= 0 overlaps it), and is busy for
+    length cycles from the cycle after its start. Returns (starts, busy, cycles).
+    """
+    starts = {}
+    busy = []
+    last = gap
+    for number, lead, length in occasions:
+        start = last + lead
+        starts[start] = number
+        if length > 0:
+            busy.append((start + 1, start + length))
+        last = max(last, start + length)
+    return starts, busy, last + gap
+
+
 # signal synthesizer
 
 @dataclass

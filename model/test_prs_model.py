@@ -498,3 +498,42 @@ def test_same_comb_peers_add():
     report, track_data, profile = pm.run_peer(cfg_data, 0, symbols, peer=10)
     assert report in result.reports and track_data == result.writebacks[10]
     assert len(profile) == 1024 and max(profile) == pm.unpack_report(report).peak
+
+
+def test_complete_drain_edges():
+    # A start one cycle before the drain cycle joins that drain; one in it, or after it, gets its own.
+    words = {}
+    for lead in (0, 1, 2):
+        starts, busy, cycles = pm.occasion_timeline([(100, 0, 50), (101, lead, 50)])
+        events = pm.complete_timeline(starts, busy, cycles)
+        words[lead] = [event.word for event in events]
+        print(f"second start {lead} cycles after the first's last busy cycle: COMPLETE {words[lead]}")
+    assert words[0] == [pm.COMPLETE_VALID | 101]
+    assert words[1] == words[2] == [pm.COMPLETE_VALID | 100, pm.COMPLETE_VALID | 101]
+
+    # the drain is the cycle after the last busy one, and no second drain follows without a start
+    starts, busy, cycles = pm.occasion_timeline([(7, 3, 20)])
+    events = pm.complete_timeline(starts, busy, cycles + 100)
+    assert len(events) == 1 and events[0].cycle == busy[0][1] + 1
+
+    # an occasion with nothing to do drains in the cycle after its start
+    events = pm.complete_timeline({10: 4095}, [], 40)
+    assert [(e.cycle, e.word) for e in events] == [(11, pm.COMPLETE_VALID | 4095)]
+
+
+def test_complete_resets():
+    # a drain while IRQ_STATUS is in reset is lost, and the register still updates
+    events = pm.complete_timeline({10: 300}, [(11, 60)], 100, cfg_resets=[(55, 70)])
+    assert [(e.cycle, e.word, e.raised) for e in events] == [(61, pm.COMPLETE_VALID | 300, False)]
+
+    # a core reset clears the waiting flag: the cut occasion never drains
+    tracker = pm.CompleteTracker()
+    tracker.step(start=5)
+    tracker.core_reset()
+    for _ in range(50):
+        tracker.step(idle=True)
+    assert tracker.events == [] and tracker.register == 0
+    tracker.step(start=6)
+    tracker.step(idle=True)
+    assert tracker.register == pm.COMPLETE_VALID | 6 and len(tracker.events) == 1
+    print("a drain in a configuration reset is lost, a core reset ends the waiting")
