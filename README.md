@@ -83,7 +83,7 @@ Known weaknesses:
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test suite: model self-test, sign-off front checks with mutants and coverage, unit tests, probe benches, the engine through its layout with its equivalence check, early sign-off of both levels, floorplan checks and the project's checks on their wrong cases |
+| `make ci` | the test suite, in groups that run side by side: model self-test, sign-off front checks with mutants and coverage, the ECO configuration's front check on its patched sources, unit tests, probe benches, the engine through its layout with its equivalence check, early sign-off of both levels, floorplan checks and the project's checks on their wrong cases |
 | `make handoff` | both levels to GDS, with LEF, Liberty and SPEF at SS, TT and FF, netlists, constraints by mode and the scan chain definitions in build/handoff |
 | `make signoff` | `make handoff`, then sign-off of the engine and the top, the checks outside it, and the IR and hold summaries for hand-off |
 | `make handoff-results` | each level's IR drop in functional and shift mode and its hold slack in every mode at SS and FF, with the hold cell counts and the drop maps, in build/handoff/results, from the last sign-off and checks |
