@@ -87,7 +87,7 @@ must_fail = mkdir -p $(CHECKS_OUT); \
   grep -q -e '$(3)' $(CHECKS_OUT)/case-$(1).log || { echo "FAIL  $(1) failed without '$(3)'"; exit 1; }; \
   echo "PASS  $(1) failed its wrong case with '$(3)'"
 CASES := case-flat-timing case-ir-drop case-targets-chains case-targets-hold-list case-xcheck case-scan-shift \
-         case-clock-tree case-handoff-results
+         case-clock-tree case-handoff-results case-trace-chains-cut case-trace-chains-loop case-trace-chains-gate
 .PHONY: $(CASES)
 check-cases: $(CASES)
 
@@ -122,3 +122,15 @@ case-clock-tree: scripts/clock_tree.py scripts/clock_tree.tcl tests/cases/clock_
 case-handoff-results: scripts/handoff_results.py tests/cases/handoff/report.json
 	@$(call must_fail,handoff-results,$(PYTHON) scripts/handoff_results.py $(ENGINE) \
 	  --report tests/cases/handoff/report.json --out $(CHECKS_OUT)/case_handoff_results,FAIL  $(ENGINE)/ir: tests/cases/handoff/report.json has no ir check)
+
+# Chain tracing on small netlists, each wrong in one way
+TRACE_INPUTS := flow/trace_chains.py flow/design_data.py flow/$(ENGINE).json
+case-trace-chains-cut: $(TRACE_INPUTS) tests/cases/trace_chains/cut.v
+	@$(call must_fail,trace-chains-cut,$(PYTHON) flow/trace_chains.py --netlist tests/cases/trace_chains/cut.v \
+	  --settings flow/$(ENGINE).json --out $(CHECKS_OUT)/case_trace_chains_cut.json,does not reach scan_out)
+case-trace-chains-loop: $(TRACE_INPUTS) tests/cases/trace_chains/loop.v
+	@$(call must_fail,trace-chains-loop,$(PYTHON) flow/trace_chains.py --netlist tests/cases/trace_chains/loop.v \
+	  --settings flow/$(ENGINE).json --out $(CHECKS_OUT)/case_trace_chains_loop.json,loop of 2 flops)
+case-trace-chains-gate: $(TRACE_INPUTS) tests/cases/trace_chains/gate.v
+	@$(call must_fail,trace-chains-gate,$(PYTHON) flow/trace_chains.py --netlist tests/cases/trace_chains/gate.v \
+	  --settings flow/$(ENGINE).json --out $(CHECKS_OUT)/case_trace_chains_gate.json,a cell the trace does not understand)

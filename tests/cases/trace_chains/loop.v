@@ -1,0 +1,56 @@
+// Chain 1 skips two flops that shift into each other
+module chain_loop (shift_clk,
+    test_scan_en,
+    scan_in,
+    scan_out);
+ input shift_clk;
+ input test_scan_en;
+ input [1:0] scan_in;
+ output [1:0] scan_out;
+
+ wire net1;
+ wire net2;
+ wire net3;
+ wire net4;
+ wire net5;
+ wire net6;
+ wire net7;
+ wire net8;
+ wire net9;
+
+ HB1xp67_ASAP7_75t_L hold1 (.A(scan_in[0]),
+    .Y(net1));
+ SDFHx1_ASAP7_75t_L \first[0]$_DFF_P_  (.CLK(shift_clk),
+    .QN(net2),
+    .D(net7),
+    .SE(test_scan_en),
+    .SI(net1));
+ SDFHx1_ASAP7_75t_L \second[0]$_DFF_P_  (.CLK(shift_clk),
+    .QN(net3),
+    .D(net2),
+    .SE(test_scan_en),
+    .SI(net2));
+ BUFx2_ASAP7_75t_L output1 (.A(net3),
+    .Y(scan_out[0]));
+ SDFHx1_ASAP7_75t_L \first[1]$_DFF_P_  (.CLK(shift_clk),
+    .QN(net4),
+    .D(net3),
+    .SE(test_scan_en),
+    .SI(scan_in[1]));
+ INVx1_ASAP7_75t_L functional1 (.A(net4),
+    .Y(net7));
+ BUFx2_ASAP7_75t_L output2 (.A(net4),
+    .Y(scan_out[1]));
+ SDFHx1_ASAP7_75t_L \third[1]$_DFF_P_  (.CLK(shift_clk),
+    .QN(net5),
+    .D(net4),
+    .SE(test_scan_en),
+    .SI(net8));
+ HB1xp67_ASAP7_75t_L hold2 (.A(net5),
+    .Y(net9));
+ SDFHx1_ASAP7_75t_L \fourth[1]$_DFF_P_  (.CLK(shift_clk),
+    .QN(net8),
+    .D(net5),
+    .SE(test_scan_en),
+    .SI(net9));
+endmodule
