@@ -422,6 +422,149 @@ $(BUILD)/%/3_place.png $(BUILD)/%/final.png: $(BUILD)/%/picture.key
 $(BUILD)/$(TOP)/1_synth.key: $(BUILD)/$(ENGINE)/$(ENGINE)_ss.lib
 $(BUILD)/$(TOP)/2_floorplan.key: $(BUILD)/$(ENGINE)/$(ENGINE).lef
 
+# Release 1.2: the COMPLETE interrupt as an ECO on the routed release 1.1 top.
+# The patches in eco/ apply to a copy of the sources; the patched RTL is
+# synthesized as the reference for the ECO's equivalence check, and the patch
+# logic alone is mapped for the ECO stage to splice into the routed top.
+ECO := pilica_prs_eco
+PATCH := pilica_prs_patch
+ECO_BUILD := $(BUILD)/$(ECO)
+ECO_SOURCES := $(ECO_BUILD)/src
+DESIGN_TOP_$(ECO) := $(TOP)
+RTL_$(ECO) := $(call rtl_list,eco/design.json)
+SDC_$(ECO) := $(SDC_$(TOP))
+MACROS_$(ECO) := $(MACROS_$(TOP))
+BLOCKS_$(ECO) := $(BLOCKS_$(TOP))
+DESIGN_TOP_$(PATCH) := $(PATCH)
+RTL_$(PATCH) := eco/$(PATCH).sv
+SDC_$(PATCH) := eco/$(PATCH).sdc
+
+.PHONY: eco-sources synth-eco synth-patch
+eco-sources: $(ECO_SOURCES)/rtl.applied $(ECO_SOURCES)/tb.applied
+synth-eco: $(ECO_BUILD)/1_synth.v
+synth-patch: $(BUILD)/$(PATCH)/1_synth.v
+
+# Copy the sources and apply each patch
+$(ECO_BUILD)/rtl.key: FORCE
+	$(stamp) eco/rtl.patch $(RTL_$(TOP))
+$(ECO_SOURCES)/rtl.applied: $(ECO_BUILD)/rtl.key
+	@rm -rf $(ECO_SOURCES)/rtl && mkdir -p $(ECO_SOURCES) && cp -r rtl $(ECO_SOURCES)/
+	@patch -p1 -s -d $(ECO_SOURCES) < eco/rtl.patch
+	@touch $@
+	@echo "RTL of $(ECO) patched in $(ECO_SOURCES)/rtl"
+$(ECO_BUILD)/tb.key: FORCE
+	$(stamp) eco/tb.patch tb/pilica_prs_tb.sv
+$(ECO_SOURCES)/tb.applied: $(ECO_BUILD)/tb.key
+	@rm -rf $(ECO_SOURCES)/tb && mkdir -p $(ECO_SOURCES) && cp -r tb $(ECO_SOURCES)/
+	@patch -p1 -s -d $(ECO_SOURCES) < eco/tb.patch
+	@touch $@
+	@echo "testbench of $(ECO) patched in $(ECO_SOURCES)/tb"
+$(filter $(ECO_SOURCES)/rtl/%,$(RTL_$(ECO))): $(ECO_SOURCES)/rtl.applied ;
+$(ECO_BUILD)/1_synth.key: $(ECO_SOURCES)/rtl.applied $(BUILD)/$(ENGINE)/$(ENGINE)_ss.lib
+
+# ECO stages on the routed release 1.1 top, each in the top's settings and
+# constraints with the ECO's folder: the splice, routing of what changed, then
+# repair in the functional, shift and capture modes
+.PHONY: eco-top-complete gds-eco views-eco
+eco-top-complete: $(ECO_BUILD)/final.def
+gds-eco: $(ECO_BUILD)/final.gds
+views-eco: $(ECO_BUILD)/$(TOP).lef $(foreach c,$(VIEW_CORNERS),$(ECO_BUILD)/$(TOP)_$(c).lib)
+eco_env = $(call layout_env,$(TOP)) BUILD_DIR=$(ECO_BUILD) ECO_NETS=$(ECO_BUILD)/1_edit.nets \
+          FAST_LIB_FILES='$(call fast_libs,$(TOP))'
+# The fill and decoupling cells of the top's settings
+ECO_FILL := $(foreach flavor,L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(flavor)))
+ECO_STAGE_INPUTS := flow/eco_close.tcl flow/extract.tcl $(FLOW_COMMON) flow/$(TOP)_settings.tcl \
+                    $(call level_libs,$(TOP)) $(call fast_libs,$(TOP)) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" \
+                    --word "$(LAYOUT_DONT_USE)"
+
+$(ECO_BUILD)/eco_edit.key: $(BUILD)/$(TOP)/final.def $(BUILD)/$(PATCH)/1_synth.v FORCE
+	$(stamp) $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/scan_chains.json $(BUILD)/$(TOP)/hold_buffers.txt \
+	  $(BUILD)/$(TOP)/2_floorplan.plan.tcl $(BUILD)/$(PATCH)/1_synth.v flow/eco_edit.py $(FLOW_PY) \
+	  $(call level_lefs,$(TOP)) --word "$(TOOL_VERSIONS)" --word "$(ECO_FILL)"
+$(ECO_BUILD)/1_edit.def: $(ECO_BUILD)/eco_edit.key
+	@echo "ECO splice of $(ECO)"
+	@cp $(BUILD)/$(TOP)/2_floorplan.plan.tcl $(BUILD)/$(TOP)/hold_buffers.txt $(ECO_BUILD)/
+	@$(call logged,$(ECO),$(call odb_python,$(TOP)) flow/eco_edit.py --lef $(call level_lefs,$(TOP)) \
+	  --def $(BUILD)/$(TOP)/final.def --patch $(BUILD)/$(PATCH)/1_synth.v --chains $(BUILD)/$(TOP)/scan_chains.json \
+	  --fill $(ECO_FILL) --out $@ --report $(ECO_BUILD)/1_edit.json,1_edit)
+	@grep -h "^eco_edit" $(ECO_BUILD)/logs/1_edit.log
+
+$(ECO_BUILD)/eco_route.key: $(ECO_BUILD)/1_edit.def FORCE
+	$(stamp) $(ECO_BUILD)/1_edit.def $(ECO_BUILD)/1_edit.nets $(SDC_$(TOP)) $(ECO_STAGE_INPUTS)
+$(ECO_BUILD)/2_route.def: $(ECO_BUILD)/eco_route.key
+	@echo "ECO routing of $(ECO)"
+	@$(call logged,$(ECO),$(eco_env) ECO_STEP=route INPUT_STAGE=1_edit OUTPUT_STAGE=2_route $(LAYOUT) flow/eco_close.tcl,2_route)
+	@$(PYTHON) flow/check_log.py $(ECO_BUILD)/logs/2_route.log
+	@grep -h "^eco" $(ECO_BUILD)/logs/2_route.log
+
+$(ECO_BUILD)/eco_func.key: $(ECO_BUILD)/2_route.def FORCE
+	$(stamp) $(ECO_BUILD)/2_route.def $(ECO_BUILD)/1_edit.nets $(SDC_$(TOP)) $(ECO_STAGE_INPUTS)
+$(ECO_BUILD)/3_func.def: $(ECO_BUILD)/eco_func.key
+	@echo "ECO repair in functional mode of $(ECO)"
+	@$(call logged,$(ECO),$(eco_env) ECO_STEP=func INPUT_STAGE=2_route OUTPUT_STAGE=3_func $(LAYOUT) flow/eco_close.tcl,3_func)
+	@$(PYTHON) flow/check_log.py $(ECO_BUILD)/logs/3_func.log
+	@grep -h "^eco" $(ECO_BUILD)/logs/3_func.log
+
+$(ECO_BUILD)/eco_shift.key: $(ECO_BUILD)/3_func.def FORCE
+	$(stamp) $(ECO_BUILD)/3_func.def $(ECO_BUILD)/1_edit.nets constraints/$(TOP)/shift.sdc $(ECO_STAGE_INPUTS)
+$(ECO_BUILD)/4_shift.def: $(ECO_BUILD)/eco_shift.key
+	@echo "ECO hold repair in shift mode of $(ECO)"
+	@$(call logged,$(ECO),$(eco_env) SDC=constraints/$(TOP)/shift.sdc ECO_STEP=shift INPUT_STAGE=3_func \
+	  OUTPUT_STAGE=4_shift $(LAYOUT) flow/eco_close.tcl,4_shift)
+	@$(PYTHON) flow/check_log.py $(ECO_BUILD)/logs/4_shift.log
+	@grep -h "^eco" $(ECO_BUILD)/logs/4_shift.log
+
+$(ECO_BUILD)/eco_final.key: $(ECO_BUILD)/4_shift.def FORCE
+	$(stamp) $(ECO_BUILD)/4_shift.def $(ECO_BUILD)/1_edit.nets constraints/$(TOP)/capture.sdc $(ECO_STAGE_INPUTS)
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/eco_final.key
+	@echo "ECO hold repair in capture mode of $(ECO)"
+	@$(call logged,$(ECO),$(eco_env) SDC=constraints/$(TOP)/capture.sdc ECO_STEP=capture INPUT_STAGE=4_shift \
+	  OUTPUT_STAGE=final $(LAYOUT) flow/eco_close.tcl,5_capture)
+	@$(PYTHON) flow/check_log.py $(ECO_BUILD)/logs/5_capture.log
+	@grep -h "^eco\|^final" $(ECO_BUILD)/logs/5_capture.log
+$(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.def ;
+
+# GDS of the ECO top, under the design's own name
+$(ECO_BUILD)/gds.key: $(ECO_BUILD)/final.def FORCE
+	$(stamp) $(ECO_BUILD)/final.def flow/gds.py $(call level_lefs,$(TOP)) $(call level_gds,$(TOP))
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.key
+	@echo "GDS of $(ECO)"
+	@$(call logged,$(ECO),$(PYTHON_KLAYOUT) flow/gds.py --def $(ECO_BUILD)/final.def \
+	  --lef $(call level_lefs,$(TOP)) --gds $(call level_gds,$(TOP)) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --top $(TOP) --abstract $(MACROS_$(TOP)) $(foreach b,$(BLOCKS_$(TOP)),$(MACROS_$(b))) --out $@,6_gds)
+	@tail -1 $(ECO_BUILD)/logs/6_gds.log
+
+# Scan chains of the ECO top, traced again through its netlist
+$(ECO_BUILD)/scan_chains.json: $(ECO_BUILD)/final.v flow/trace_chains.py flow/$(TOP).json
+	@$(PYTHON) flow/trace_chains.py --netlist $(ECO_BUILD)/final.v --settings flow/$(TOP).json --out $@
+
+# Timing views, parasitics by corner and constraints by mode of the ECO top
+$(ECO_BUILD)/views.key: $(ECO_BUILD)/final.def FORCE
+	$(stamp) flow/extract.tcl $(ECO_BUILD)/final.def flow/views.tcl $(FLOW_COMMON) $(VIEW_SDC_$(TOP)) \
+	  --word "$(TOOL_VERSIONS)" --word "$(VIEW_CORNERS)" --word "$(call level_libs,$(TOP))"
+$(ECO_BUILD)/$(TOP).lef $(foreach c,$(VIEW_CORNERS),$(ECO_BUILD)/$(TOP)_$(c).lib): $(ECO_BUILD)/views.key
+	@echo "views of $(ECO)"
+	@$(foreach corner,$(VIEW_CORNERS),$(call logged,$(ECO),$(call view_env,$(TOP),$(corner)) BUILD_DIR=$(ECO_BUILD) \
+	  $(LAYOUT) flow/views.tcl,3_4_views_$(corner)) && grep -h "^view of" $(ECO_BUILD)/logs/3_4_views_$(corner).log &&) true
+$(foreach c,$(VIEW_CORNERS),$(ECO_BUILD)/final_$(c).spef): $(ECO_BUILD)/$(TOP).lef ;
+$(ECO_BUILD)/modes.key: $(ECO_BUILD)/final.def FORCE
+	$(stamp) flow/extract.tcl $(ECO_BUILD)/final.def flow/mode_sdc.tcl $(FLOW_COMMON) \
+	  $(foreach m,$(MODES),constraints/$(TOP)/$(m).sdc) $(call level_libs,$(TOP)) --word "$(TOOL_VERSIONS)"
+$(foreach m,$(MODES),$(ECO_BUILD)/final_$(m).sdc): $(ECO_BUILD)/modes.key
+	@echo "constraints of $(ECO) by mode"
+	@$(foreach m,$(MODES),$(call logged,$(ECO),$(call layout_env,$(TOP)) BUILD_DIR=$(ECO_BUILD) MODE=$(m) \
+	  MODE_SDC=constraints/$(TOP)/$(m).sdc $(LAYOUT) flow/mode_sdc.tcl,6_sdc_$(m)) &&) true
+
+# Picture of the ECO top
+$(ECO_BUILD)/picture.key: $(ECO_BUILD)/final.def FORCE
+	$(stamp) $(ECO_BUILD)/final.def flow/picture.tcl
+$(ECO_BUILD)/final.png: $(ECO_BUILD)/picture.key
+	@$(call logged,$(ECO),$(call layout_env,$(TOP)) BUILD_DIR=$(ECO_BUILD) PICTURE_STAGE=final \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_final) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash \
+	  -exit flow/picture.tcl,7_picture_final)
+	@echo "picture of $(ECO) in $@"
+
+
 # Sign-off of both levels, engine first since the top's check of levels reads
 # its run, then the checks that sign-off does not make and the results for
 # hand-off; every step runs, and any failure fails the target

@@ -10,15 +10,14 @@ synth = "build/pilica_prs_eco/1_synth.v"
 def = "build/pilica_prs_eco/final.def"
 gds = "build/pilica_prs_eco/final.gds"
 
-# The ECO starts from the routed release 1.1 top and keeps its pins, their order,
-# its outline and every released cell where it stands. It takes fill and
-# decoupling cells out only where a new cell needs their sites and fills those
-# rows again, so fill cells are the only start cells that may go or change.
+# The ECO starts from the routed release 1.1 top and keeps its ports, pins, their
+# order, its outline and every released cell where it stands. Fill and decoupling
+# cells give up their sites to new cells and go back into the touched rows; the
+# placement item does not count them, so they need no exception.
 [frozen]
 start = "build/pilica_prs/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "the COMPLETE change is a functional ECO on the routed release 1.1 top; fill and decoupling cells (FILLER_*) give up their sites to new cells and are put back in the touched rows"
+reason = "the COMPLETE change is a functional ECO on the routed release 1.1 top"
 
 # The ECO's own targets, from its estimate: 209 patch cells, 18 registers and
 # 2 clock leaf buffers, about 50 hold cells, and about 150 fill cells put back
