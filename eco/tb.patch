@@ -1,5 +1,5 @@
 diff --git a/tb/pilica_prs_tb.sv b/tb/pilica_prs_tb.sv
-index d5e9440..ce3fe94 100644
+index d5e9440..79d86ef 100644
 --- a/tb/pilica_prs_tb.sv
 +++ b/tb/pilica_prs_tb.sv
 @@ -21,6 +21,7 @@ module pilica_prs_tb;
@@ -10,18 +10,20 @@ index d5e9440..ce3fe94 100644
    localparam logic [15:0] CTX_CFG_BASE = 16'h0800;
    localparam logic [15:0] CTX_TRACK_BASE = 16'h0A00;
    localparam logic [15:0] REPORT_BASE = 16'h0C00;
-@@ -35,7 +36,10 @@ module pilica_prs_tb;
+@@ -35,7 +36,12 @@ module pilica_prs_tb;
    localparam int CAUSE_DROPPED = 4;
    localparam int CAUSE_ECC_SINGLE = 5;
    localparam int CAUSE_PROFILE = 6;
 +  localparam int CAUSE_COMPLETE = 7;
    localparam logic [31:0] ALL_CAUSES = 32'h7F;
 +  localparam logic [31:0] COMPLETE_ONLY = 32'h80;
++  localparam logic [31:0] PROFILE_ONLY = 32'h40;
++  localparam int REPLAY_LEAD = 600;
 +  localparam logic [31:0] COMPLETE_VALID = 32'h0001_0000;
  
    localparam logic [1:0] OKAY = 2'b00;
    localparam logic [1:0] SLVERR = 2'b10;
-@@ -49,6 +53,7 @@ module pilica_prs_tb;
+@@ -49,6 +55,7 @@ module pilica_prs_tb;
    localparam int RECORDS = 8;
    localparam int PROFILES = 3;
    localparam int PROFILE_WORDS = 512;
@@ -29,7 +31,7 @@ index d5e9440..ce3fe94 100644
    localparam logic [63:0] NO_REPORT = {64{1'b1}};
  
    // timing rules
-@@ -258,6 +263,11 @@ module pilica_prs_tb;
+@@ -258,6 +265,11 @@ module pilica_prs_tb;
    logic [63:0]  exp_reports [0:RECORDS*PEERS-1];
    logic [63:0]  exp_track [0:RECORDS*PEERS-1];
    logic [31:0]  exp_profile [0:PROFILES*PROFILE_WORDS-1];
@@ -41,7 +43,7 @@ index d5e9440..ce3fe94 100644
  
    task automatic load_cases();
      string prefix;
-@@ -278,6 +288,8 @@ module pilica_prs_tb;
+@@ -278,6 +290,8 @@ module pilica_prs_tb;
      $readmemh({prefix, "_reports.hex"}, exp_reports);
      $readmemh({prefix, "_track.hex"}, exp_track);
      $readmemh({prefix, "_profile.hex"}, exp_profile);
@@ -50,7 +52,7 @@ index d5e9440..ce3fe94 100644
      if (records[0] == '0) begin
        fail($sformatf("no occasion records read from %s_occasions.hex", prefix));
      end
-@@ -336,6 +348,7 @@ module pilica_prs_tb;
+@@ -336,6 +350,7 @@ module pilica_prs_tb;
    int          sb_pending = 0;
    int          reports_seen = 0;
    int          reports_matched = 0;
@@ -58,7 +60,7 @@ index d5e9440..ce3fe94 100644
    logic [63:0] table_expect [0:PEERS-1];
    int          max_report_cycles = 0;
  
-@@ -410,6 +423,7 @@ module pilica_prs_tb;
+@@ -410,6 +425,7 @@ module pilica_prs_tb;
      peer = int'(word[5:0]);
      key = occasion * PEERS + peer;
      reports_seen++;
@@ -66,7 +68,7 @@ index d5e9440..ce3fe94 100644
      table_expect[peer] = word;
      if (!sb_expect.exists(key)) begin
        fail($sformatf("unexpected report %s", report_text(word)));
-@@ -478,14 +492,18 @@ module pilica_prs_tb;
+@@ -478,14 +494,18 @@ module pilica_prs_tb;
      end
    end
  
@@ -86,7 +88,7 @@ index d5e9440..ce3fe94 100644
        default: begin
          if (rpt_stretch > 0) begin
            rpt_stretch--;
-@@ -832,6 +850,7 @@ module pilica_prs_tb;
+@@ -832,6 +852,7 @@ module pilica_prs_tb;
    int          stream_completed = 0;
    longint      stream_last_beat = -1000;
    bit          stream_bubbles = 1'b0;
@@ -94,7 +96,7 @@ index d5e9440..ce3fe94 100644
  
    // Symbol s of a stimulus carries index s; a short symbol ends with tlast early, a long one late.
    // With bubbles on, tvalid drops for one to three cycles before about one beat in six.
-@@ -848,6 +867,7 @@ module pilica_prs_tb;
+@@ -848,6 +869,7 @@ module pilica_prs_tb;
          for (int beat = 0; beat < length; beat++) begin
            @(negedge bench_clk);
            while (beat == 0 && cycle <= stream_last_beat + stream_gap) @(negedge bench_clk);
@@ -102,7 +104,7 @@ index d5e9440..ce3fe94 100644
            if (stream_bubbles && beat > 0 && $urandom_range(5) == 0) begin
              s_re_tvalid = 1'b0;
              s_re_tlast = 1'b0;
-@@ -1536,7 +1556,7 @@ module pilica_prs_tb;
+@@ -1536,7 +1558,7 @@ module pilica_prs_tb;
      int singles_after;
      int doubles;
  
@@ -111,7 +113,7 @@ index d5e9440..ce3fe94 100644
  
      // unmapped addresses, byte strobes, and a window write with a partial strobe
      foreach (unmapped[i]) begin
-@@ -2175,6 +2195,625 @@ module pilica_prs_tb;
+@@ -2175,6 +2197,715 @@ module pilica_prs_tb;
      expect_counts(4, 0, 0, 0);
    endtask
  
@@ -497,6 +499,8 @@ index d5e9440..ce3fe94 100644
 +  // test: engine 3's second lane reports last and carries the selected profile
 +  task automatic test_complete_profile();
 +    logic [31:0] first_profile_status;
++    longint profile_rise;
++    longint complete_rise;
 +    logic [31:0] status;
 +    logic [31:0] data;
 +    logic [1:0] resp;
@@ -537,6 +541,94 @@ index d5e9440..ce3fe94 100644
 +    check_profile(0, first_profile_status[31:28] + 4'd1);
 +    check_tracks(0, 1'b1);
 +    complete_finish();
++
++    // The register reads above are too slow to see the order of PROFILE and COMPLETE, so 940 is
++    // played again with one cause enabled at a time and the rises of irq are compared. Both phases
++    // of symbol 0 against cfg_clk are played, because a cause one core cycle early can reach
++    // IRQ_STATUS at the same cfg_clk edge.
++    for (int phase = 0; phase < 2; phase++) begin
++      replay_profile_occasion(PROFILE_ONLY, phase, profile_rise);
++      replay_profile_occasion(COMPLETE_ONLY, phase, complete_rise);
++      note($sformatf("phase %0d: irq rose %0d cycles after symbol 0 for PROFILE, %0d for COMPLETE",
++                     phase, profile_rise, complete_rise));
++      if (profile_rise < 0 || complete_rise < 0) begin
++        fail($sformatf("phase %0d: no rise of irq to compare", phase));
++      end else if (complete_rise < profile_rise) begin
++        fail($sformatf("phase %0d: COMPLETE %0d cycles before PROFILE", phase, profile_rise - complete_rise));
++      end
++    end
++    check_profile(0, 4'd1);
++  endtask
++
++  // Play 940 again after a core reset with only the given cause enabled, take its symbol 0
++  // in a core cycle of the given phase against cfg_clk, and return the cycles from that beat to the
++  // rise of irq, or -1.
++  task automatic replay_profile_occasion(input logic [31:0] enable, input int phase, output longint rise);
++    logic [31:0] data;
++    logic [1:0] resp;
++    longint start;
++    int seen;
++    string what;
++    what = $sformatf("replay of %0d with IRQ_ENABLE 0x%02h, phase %0d", rec_occasion(0), enable, phase);
++    rise = -1;
++
++    // Start from a core reset, released on a cfg_clk edge. The return taps keep their arbitration
++    // state from one occasion to the next, which moves the profile beats by a few cycles.
++    write_reg(CTRL_ADDR, 32'h0);
++    core_reset_assert();
++    @(posedge bench_cfg_clk);
++    @(negedge bench_clk);
++    core_reset_release();
++    wait_clear();
++    for (int peer = 0; peer < PEERS; peer++) table_expect[peer] = '0;
++    program_peers();
++    write_reg(IRQ_STATUS_ADDR, 32'hFF);
++    write_reg(IRQ_ENABLE_ADDR, enable);
++    write_reg(CTRL_ADDR, 32'h1);
++    arm(rec_occasion(0));
++    wait_loaded(rec_lanes(0), what);
++    expect_occasion(0, rec_lanes(0), 1'b1);
++    expect_irq(1'b0);
++
++    // place symbol 0 at a fixed distance from the arming write, one cycle later for phase 1
++    start = arm_accept_cycle + REPLAY_LEAD;
++    if (int'((start - cfg_edge_parity) % 2) != phase) start++;
++    if (cycle + GAP > start) fail($sformatf("%s: lanes loaded at cycle %0d, too late for symbol 0 at %0d", what, cycle, start));
++    stream_start_cycle = start;
++    seen = irq_rises;
++    fork
++      send_occasion(rec_stimulus(0), rec_occasion(0), GAP);
++    join_none
++    while (irq_rises == seen && cycle - start < REPORT_BOUND + 2000) @(posedge bench_clk);
++    if (stream_first_cycle != start) fail($sformatf("%s: symbol 0 taken in cycle %0d, wanted %0d", what, stream_first_cycle, start));
++    if (irq_rises == seen) begin
++      fail($sformatf("%s: irq never rose", what));
++    end else begin
++      rise = irq_rise_cycle - stream_first_cycle;
++    end
++
++    // the selected profile is in the buffer when COMPLETE is seen
++    if (enable == COMPLETE_ONLY && rise >= 0) begin
++      axi_read(PROFILE_STATUS_ADDR, 1'b1, data, resp);
++      if (resp !== OKAY || !data[24] || data[25] || data[5:0] != records[0][21:16] || data[17:6] != rec_occasion(0)) begin
++        fail($sformatf("%s: PROFILE_STATUS 0x%08h at COMPLETE, expected peer %0d occasion %0d valid and not busy",
++                       what, data, records[0][21:16], rec_occasion(0)));
++      end
++      expect_reg(IRQ_STATUS_ADDR, 32'hC0, 32'hC0, $sformatf("%s: IRQ_STATUS at COMPLETE", what));
++    end
++
++    // one rise of irq, and the occasion ends as before
++    wait (stream_completed == stream_requested);
++    wait_reports(int'(rec_occasion(0)), REPORT_BOUND + 2000);
++    repeat (200) @(negedge bench_clk);
++    if (irq_rises != seen + 1) fail($sformatf("%s: irq rose %0d times", what, irq_rises - seen));
++    note($sformatf("%s: symbol 0 at cycle %0d, last beat %0d and last report %0d cycles after it, irq at cycle %0d", what,
++                   stream_first_cycle, occ_last_beat[int'(rec_occasion(0))] - stream_first_cycle,
++                   rpt_last_cycle - stream_first_cycle, irq_rise_cycle));
++    if (enable == COMPLETE_ONLY) begin
++      expect_reg(COMPLETE_OCCASION_ADDR, COMPLETE_VALID | 32'(rec_occasion(0)), '1, $sformatf("%s: COMPLETE_OCCASION", what));
++    end
++    check_tracks(0, 1'b1);
 +  endtask
 +
 +  // test: a second occasion starts before the first drained, and one COMPLETE covers both
@@ -737,7 +829,7 @@ index d5e9440..ce3fe94 100644
    // Each test runs in a process of its own, which keeps the simulator's code small.
    bit test_started = 1'b0;
    bit test_finished = 1'b0;
-@@ -2259,18 +2898,67 @@ module pilica_prs_tb;
+@@ -2259,18 +2990,67 @@ module pilica_prs_tb;
      end
    end
  
