@@ -99,7 +99,7 @@ OPENROAD ?= openroad
         synth-top floorplan-top place-top equivalence-top picture-top \
         scan-sim-engine scan-sim-top targets-engine targets-top xcheck
 
-all: handoff equivalence-engine equivalence-top picture-engine picture-top
+all: handoff equivalence-engine equivalence-top picture-engine picture-top $(ECO_BUILD)/final.png $(ECO_BUILD)/eco_cells.png
 
 # Engine through placement and its equivalence check, then its views and the
 # top's synthesis, which the top's early sign-off reads
@@ -362,23 +362,16 @@ $(foreach m,$(MODES),$(BUILD)/%/final_$(m).sdc): $(BUILD)/%/modes.key
 	@$(foreach m,$(MODES),$(call logged,$*,$(call layout_env,$*) MODE=$(m) MODE_SDC=constraints/$*/$(m).sdc \
 	  $(LAYOUT) flow/mode_sdc.tcl,6_sdc_$(m)) &&) true
 
-# Scan chain definitions of both levels with their phases
-$(BUILD)/handoff/scan_chains.txt: $(BUILD)/$(TOP)/scan_chains.json $(BUILD)/$(ENGINE)/scan_chains.json flow/chains.py
-	@mkdir -p $(@D)
-	@$(PYTHON) flow/chains.py --top $(BUILD)/$(TOP)/scan_chains.json --engine $(BUILD)/$(ENGINE)/scan_chains.json --out $@
-
-# Hand-off views: GDS, abstract, timing views and parasitics by corner, netlist, constraints by mode
-handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/final.v \
-                $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(c).lib $(BUILD)/$(1)/final_$(c).spef) \
-                $(foreach m,$(MODES),$(BUILD)/$(1)/final_$(m).sdc)
-handoff: $(foreach l,$(LEVELS),$(call handoff_files,$(l))) $(BUILD)/handoff/scan_chains.txt
-	@$(foreach l,$(LEVELS),mkdir -p $(BUILD)/handoff/$(l) && \
-	  cp $(BUILD)/$(l)/final.gds $(BUILD)/handoff/$(l)/$(l).gds && \
-	  cp $(BUILD)/$(l)/final.v $(BUILD)/handoff/$(l)/$(l).v && \
-	  cp $(BUILD)/$(l)/$(l).lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(l)/$(l)_$(c).lib) $(BUILD)/handoff/$(l)/ && \
-	  $(foreach c,$(VIEW_CORNERS),cp $(BUILD)/$(l)/final_$(c).spef $(BUILD)/handoff/$(l)/$(l)_$(c).spef &&) \
-	  $(foreach m,$(MODES),cp $(BUILD)/$(l)/final_$(m).sdc $(BUILD)/handoff/$(l)/$(l)_$(m).sdc &&) true &&) true
-	@ls $(BUILD)/handoff/*
+# Hand-off views of a routed level: GDS, abstract, timing views and parasitics by
+# corner, netlist and constraints by mode, from its build folder $(1) under its
+# design name $(2), into the folder $(3)
+level_views = $(1)/final.gds $(1)/$(2).lef $(1)/final.v \
+              $(foreach c,$(VIEW_CORNERS),$(1)/$(2)_$(c).lib $(1)/final_$(c).spef) \
+              $(foreach m,$(MODES),$(1)/final_$(m).sdc)
+copy_views = mkdir -p $(3) && cp $(1)/final.gds $(3)/$(2).gds && cp $(1)/final.v $(3)/$(2).v && \
+             cp $(1)/$(2).lef $(foreach c,$(VIEW_CORNERS),$(1)/$(2)_$(c).lib) $(3)/ && \
+             $(foreach c,$(VIEW_CORNERS),cp $(1)/final_$(c).spef $(3)/$(2)_$(c).spef &&) \
+             $(foreach m,$(MODES),cp $(1)/final_$(m).sdc $(3)/$(2)_$(m).sdc &&) true
 
 # IR drop in functional and shift mode and hold in every mode, from sign-off's runs and the
 # shift-mode IR check. Their outputs get rules that only ask for them, so that this target never
@@ -563,20 +556,44 @@ $(ECO_BUILD)/final.png: $(ECO_BUILD)/picture.key
 	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_final) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash \
 	  -exit flow/picture.tcl,7_picture_final)
 	@echo "picture of $(ECO) in $@"
+$(ECO_BUILD)/eco_cells.png: $(ECO_BUILD)/final.def flow/eco_picture.py
+	@$(call odb_python,$(TOP)) flow/eco_picture.py --lef $(call level_lefs,$(TOP)) --def $(ECO_BUILD)/final.def \
+	  --cells $(ECO_BUILD)/eco_cells.txt --fill $(ECO_FILL) --out $@ | tail -1
 
 
-# Sign-off of both levels, engine first since the top's check of levels reads
-# its run, then the checks that sign-off does not make and the results for
-# hand-off; every step runs, and any failure fails the target
+# Hand-off of release 1.2: the engine and the ECO top, with the chain
+# definitions traced in the ECO top; release 1.1's stays buildable on its own
+$(BUILD)/handoff/scan_chains.txt: $(ECO_BUILD)/scan_chains.json $(BUILD)/$(ENGINE)/scan_chains.json flow/chains.py
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/chains.py --top $(ECO_BUILD)/scan_chains.json --engine $(BUILD)/$(ENGINE)/scan_chains.json --out $@
+handoff: $(call level_views,$(BUILD)/$(ENGINE),$(ENGINE)) $(call level_views,$(ECO_BUILD),$(TOP)) \
+         $(BUILD)/handoff/scan_chains.txt
+	@$(call copy_views,$(BUILD)/$(ENGINE),$(ENGINE),$(BUILD)/handoff/$(ENGINE))
+	@$(call copy_views,$(ECO_BUILD),$(TOP),$(BUILD)/handoff/$(TOP))
+	@ls $(BUILD)/handoff/*
+
+.PHONY: handoff-1.1
+$(BUILD)/handoff-1.1/scan_chains.txt: $(BUILD)/$(TOP)/scan_chains.json $(BUILD)/$(ENGINE)/scan_chains.json flow/chains.py
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/chains.py --top $(BUILD)/$(TOP)/scan_chains.json --engine $(BUILD)/$(ENGINE)/scan_chains.json --out $@
+handoff-1.1: $(foreach l,$(LEVELS),$(call level_views,$(BUILD)/$(l),$(l))) $(BUILD)/handoff-1.1/scan_chains.txt
+	@$(foreach l,$(LEVELS),$(call copy_views,$(BUILD)/$(l),$(l),$(BUILD)/handoff-1.1/$(l)) &&) true
+	@ls $(BUILD)/handoff-1.1/*
+
+# Sign-off of the engine, the release 1.1 top and the ECO top, engine first
+# since the tops' check of levels reads its run, then the checks that sign-off
+# does not make and the results for hand-off; every step runs, and any failure
+# fails the target
 SIGNOFF_FLAGS ?=
-signoff: handoff
+SIGNOFF_RUNS := $(ENGINE) $(TOP) $(ECO)
+signoff: handoff $(BUILD)/$(TOP)/final.gds eco-sources
 	@mkdir -p $(BUILD)/signoff; \
 	status=0; \
-	for level in $(LEVELS); do \
-	  echo "sign-off of $$level"; \
-	  signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level \
-	    > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
-	  tail -1 $(BUILD)/signoff/$$level.log; \
+	for run in $(SIGNOFF_RUNS); do \
+	  echo "sign-off of $$run"; \
+	  signoff run signoff/$$run.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$run \
+	    > $(BUILD)/signoff/$$run.log 2>&1 || status=1; \
+	  tail -1 $(BUILD)/signoff/$$run.log; \
 	done; \
 	$(MAKE) -k --no-print-directory checks || status=1; \
 	$(MAKE) -k --no-print-directory handoff-results || status=1; \
@@ -587,4 +604,4 @@ include scripts/checks.mk
 .SECONDARY:
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) $(ECO) $(PATCH))

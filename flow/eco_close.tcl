@@ -23,8 +23,9 @@ set slow [expr {[llength $corners] ? [list -corner slow] : {}}]
 
 # Report the worst slacks of both checks
 proc eco_slacks {label} {
-  puts [format "eco %s %s: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and capacitance violations" \
-    $::step $label [worst_slack -max {*}$::slow] [worst_slack -min {*}$::scene] [limit_violations]]
+  puts [format "eco %s %s: setup WNS %.1f ps, hold WNS %.1f ps at fast and %.1f ps at slow, %d slew and capacitance violations" \
+    $::step $label [worst_slack -max {*}$::slow] [worst_slack -min {*}$::scene] [worst_slack -min {*}$::slow] \
+    [limit_violations]]
 }
 
 # Cells that the ECO added so far, and the released ones, which stay as they are
@@ -132,7 +133,7 @@ puts "eco $step: [llength $released] released cells and $closed released nets he
 # Let the repair reach the released endpoints that this mode now finds short of hold
 set reopened 0
 foreach path [sta::find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-    -slack_max 0 {*}$scene] {
+    -slack_max 0] {
   set iterm [sta::sta_to_db_pin [$path pin]]
   if {$iterm eq "NULL" || $iterm eq ""} {
     continue
@@ -149,7 +150,7 @@ puts "eco $step: $reopened released endpoints short of hold opened to repair"
 # their drivers, then hold every cell where it stands
 set near {}
 foreach path [sta::find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-    -slack_max $plan_hold_margin {*}$scene] {
+    -slack_max $plan_hold_margin] {
   set iterm [sta::sta_to_db_pin [$path pin]]
   if {$iterm eq "NULL" || $iterm eq "" || [[$iterm getNet] isDoNotTouch]} {
     continue
