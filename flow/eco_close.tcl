@@ -130,6 +130,20 @@ foreach net [$block getNets] {
 }
 puts "eco $step: [llength $released] released cells and $closed released nets held"
 
+# Let the repair reach the scan links into the new registers, which are released nets
+foreach name [dict keys $eco_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin {D SI} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
+  }
+}
+
 # Let the repair reach the released endpoints that this mode now finds short of hold
 set reopened 0
 foreach path [sta::find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
