@@ -445,9 +445,9 @@ def main():
         buffer.findITerm("Y").connect(net)
         for flop in flops:
             flop.findITerm("CLK").connect(net)
-        points = [centre(flop) for flop in flops]
-        target = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-        sites.place(buffer, target, reach)
+        # Stand beside the existing leaf's buffer, so that the parent net
+        # gains a pin and next to no wire, and its other leaves keep their delay
+        sites.place(buffer, centre(driver.getInst()), reach)
         touched.add(parent.getName())
         report["leaf_buffers"].append({"buffer": buffer.getName(), "parent": parent.getName(),
                                        "beside": beside, "flops": len(flops)})
