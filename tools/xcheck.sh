@@ -9,14 +9,16 @@ PYTHON=${PYTHON:-python3}
 OUT=build/xcheck
 SIMULATE=(poppy sim --seed 1 --threads "$THREADS" --build-threads "$THREADS")
 
-# Read the runs wanted and a module that replaces its RTL file
+# Read the runs wanted, a module that replaces its RTL file and the top's build folder
 runs=()
 replace=""
+top_build=build/pilica_prs
 while [ $# -gt 0 ]; do
   case $1 in
     --replace) replace=$2; shift 2 ;;
+    --top-build) top_build=${2%/}; shift 2 ;;
     -h|--help)
-      echo "usage: tools/xcheck.sh [--replace FILE.sv] [engine-rtl] [engine-synth] [engine-final] [top-rtl] [top-synth] [top-final]"
+      echo "usage: tools/xcheck.sh [--replace FILE.sv] [--top-build DIR] [engine-rtl] [engine-synth] [engine-final] [top-rtl] [top-synth] [top-final]"
       exit 0 ;;
     *) runs+=("$1"); shift ;;
   esac
@@ -44,10 +46,12 @@ rtl_files() {
 
 # Copy a level's synthesized or final netlist, so that a flow run meanwhile changes nothing under the simulation
 netlist() {
-  local level=$1 stem=$2
-  [ -e "build/$level/$stem.v" ] || return 1
-  cp "build/$level/$stem.v" "$OUT/${level}_$stem.v"
-  echo "$OUT/${level}_$stem.v"
+  local folder=$1 stem=$2
+  local copy
+  copy="$OUT/$(basename "$folder")_$stem.v"
+  [ -e "$folder/$stem.v" ] || return 1
+  cp "$folder/$stem.v" "$copy"
+  echo "$copy"
 }
 
 # Count a run whose netlist is missing as failed
@@ -93,7 +97,7 @@ for run in "${runs[@]}"; do
       ;;
     engine-synth|engine-final)
       stem=$([ "$run" = engine-synth ] && echo 1_synth || echo final)
-      if ! engine=$(netlist prs_engine "$stem"); then
+      if ! engine=$(netlist build/prs_engine "$stem"); then
         missing "$run" "build/prs_engine/$stem.v"
         continue
       fi
@@ -103,11 +107,11 @@ for run in "${runs[@]}"; do
       ;;
     top-synth|top-final)
       stem=$([ "$run" = top-synth ] && echo 1_synth || echo final)
-      if ! top=$(netlist pilica_prs "$stem"); then
-        missing "$run" "build/pilica_prs/$stem.v"
+      if ! top=$(netlist "$top_build" "$stem"); then
+        missing "$run" "$top_build/$stem.v"
         continue
       fi
-      if ! engine=$(netlist prs_engine "$stem"); then
+      if ! engine=$(netlist build/prs_engine "$stem"); then
         missing "$run" "build/prs_engine/$stem.v"
         continue
       fi
