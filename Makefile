@@ -380,24 +380,6 @@ handoff: $(foreach l,$(LEVELS),$(call handoff_files,$(l))) $(BUILD)/handoff/scan
 	  $(foreach m,$(MODES),cp $(BUILD)/$(l)/final_$(m).sdc $(BUILD)/handoff/$(l)/$(l)_$(m).sdc &&) true &&) true
 	@ls $(BUILD)/handoff/*
 
-# IR drop in functional and shift mode and hold in every mode, from sign-off's runs and the
-# shift-mode IR check. Their outputs get rules that only ask for them, so that this target never
-# rebuilds a layout; the script itself fails on a missing netlist, hold cell list or abstract.
-HANDOFF_RESULTS ?= $(BUILD)/handoff/results
-RESULT_INPUTS := $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level)/report.json \
-                   $(foreach net,VDD VSS,$(BUILD)/signoff/$(level)/ir/$(net).voltage.csv \
-                     $(BUILD)/checks/ir_drop/$(level)/$(net).voltage.csv) \
-                   $(BUILD)/checks/ir_drop/$(level)/power.json $(BUILD)/checks/ir_drop/$(level)/ir_drop.log)
-$(RESULT_INPUTS):
-	@test -e $@ || { echo "$@ is missing: run sign-off of its level and make ir-drop first"; exit 1; }
-handoff-results: scripts/handoff_results.py scripts/drop_map.py $(RESULT_INPUTS)
-	@status=0; \
-	for level in $(LEVELS); do \
-	  $(PYTHON) scripts/handoff_results.py $$level --signoff $(BUILD)/signoff --shift-ir $(BUILD)/checks/ir_drop \
-	    --out $(HANDOFF_RESULTS) || status=1; \
-	done; \
-	exit $$status
-
 # Equivalence of the placed netlist with the RTL
 $(BUILD)/%/4_equivalence.key: $(BUILD)/%/3_place.def FORCE
 	$(stamp) $(BUILD)/$*/3_place.v $(RTL_$*) $(EQUIVALENCE_FILES) $(call macro_libs,$*) \

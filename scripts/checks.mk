@@ -4,17 +4,31 @@ CHECK_THREADS ?= 4
 CHECKS_OUT := $(BUILD)/checks
 final_files = $(foreach level,$(2),$(foreach stem,$(1),$(BUILD)/$(level)/$(stem)))
 
-.PHONY: checks flat-timing flat-timing-signoff flat-timing-placed ir-drop ir-drop-engine ir-drop-top \
-        scan-sim-final-engine scan-sim-final-top targets-final-engine targets-final-top xcheck-final \
+# The top that the checks take with the engine: release 1.2, which the ECO builds in a folder of its own.
+# The folder's name also names the top's sign-off configuration, its sign-off run and its outputs here.
+CHECK_TOP_BUILD := $(BUILD)/pilica_prs_eco
+CHECK_TOP_NAME = $(notdir $(CHECK_TOP_BUILD))
+top_files = $(addprefix $(CHECK_TOP_BUILD)/,$(1))
+
+.PHONY: checks checks-release-1.1 flat-timing flat-timing-signoff flat-timing-placed ir-drop ir-drop-engine \
+        ir-drop-top scan-sim-final-engine scan-sim-final-top targets-final-engine targets-final-top xcheck-final \
         clock-tree clock-tree-signoff check-cases
 
 checks: flat-timing ir-drop scan-sim-final-engine scan-sim-final-top targets-final-engine targets-final-top \
         xcheck-final
 
+# The same checks with the release 1.1 top
+checks-release-1.1:
+	$(MAKE) --no-print-directory checks CHECK_TOP_BUILD=$(BUILD)/$(TOP)
+
 # Flat timing of the top and its engines in every mode, slow and fast
-FLAT_INPUTS := scripts/flat_timing.py scripts/flat_timing.tcl $(wildcard constraints/$(TOP)/*.sdc) $(TIMING_LIBS)
-flat-timing: $(FLAT_INPUTS) $(call final_files,final.v final_ss.spef final_ff.spef,$(ENGINE) $(TOP))
-	$(PYTHON) scripts/flat_timing.py --threads $(CHECK_THREADS) --libs $(TIMING_LIBS) --out $(CHECKS_OUT)/flat_timing
+FLAT_INPUTS := scripts/flat_timing.py scripts/flat_timing.tcl $(wildcard constraints/$(TOP)/*.sdc) $(TIMING_LIBS) \
+               $(TIMING_SEQ_LIBS)
+flat-timing: $(FLAT_INPUTS) $(call final_files,final.v final_ss.spef final_ff.spef,$(ENGINE)) \
+             $(call top_files,final.v final_ss.spef final_ff.spef)
+	$(PYTHON) scripts/flat_timing.py --top-netlist $(CHECK_TOP_BUILD)/final.v \
+	  --top-spef '$(CHECK_TOP_BUILD)/final_{kit}.spef' --threads $(CHECK_THREADS) --libs $(TIMING_LIBS) \
+	  --out $(CHECKS_OUT)/flat_timing/$(CHECK_TOP_NAME)
 
 # Sign-off writes these, so they get a rule of their own that only asks for them, ahead of the
 # layout's pattern rules
@@ -45,41 +59,66 @@ clock-tree-signoff: $(TREE_INPUTS) $(SIGNOFF_LAYOUTS) $(SIGNOFF_TYPICAL)
 	  --libs $(TIMING_LIBS) --out $(CHECKS_OUT)/clock_tree_signoff
 
 # Static IR drop in shift mode; the top draws the engines' power from the engine's run
-IR_INPUTS = scripts/ir_drop.py scripts/ir_drop.tcl constraints/$(1)/shift.sdc signoff/$(1).limits.toml flow/$(1).json \
-            $(call final_files,final.def final_ss.spef,$(1))
-ir-drop: $(call IR_INPUTS,$(ENGINE)) $(call IR_INPUTS,$(TOP)) $(BUILD)/$(ENGINE)/$(ENGINE).lef
+IR_INPUTS = scripts/ir_drop.py scripts/ir_drop.tcl constraints/$(1)/shift.sdc signoff/$(notdir $(2)).limits.toml \
+            flow/$(1).json $(2)/final.def $(2)/final_ss.spef
+# The ECO keeps the release 1.1 floorplan, so the top's bumps come from that plan
+IR_TOP = $(PYTHON) scripts/ir_drop.py $(TOP) --build $(CHECK_TOP_BUILD) --plan $(BUILD)/$(TOP)/2_floorplan.plan.json \
+         --out $(CHECKS_OUT)/ir_drop
+ir-drop: $(call IR_INPUTS,$(ENGINE),$(BUILD)/$(ENGINE)) $(call IR_INPUTS,$(TOP),$(CHECK_TOP_BUILD)) \
+         $(BUILD)/$(ENGINE)/$(ENGINE).lef
 	@status=0; \
 	$(PYTHON) scripts/ir_drop.py $(ENGINE) --out $(CHECKS_OUT)/ir_drop || status=1; \
-	$(PYTHON) scripts/ir_drop.py $(TOP) --out $(CHECKS_OUT)/ir_drop || status=1; \
+	$(IR_TOP) || status=1; \
 	exit $$status
-ir-drop-engine: $(call IR_INPUTS,$(ENGINE))
+ir-drop-engine: $(call IR_INPUTS,$(ENGINE),$(BUILD)/$(ENGINE))
 	$(PYTHON) scripts/ir_drop.py $(ENGINE) --out $(CHECKS_OUT)/ir_drop
-ir-drop-top: $(call IR_INPUTS,$(TOP)) $(BUILD)/$(ENGINE)/$(ENGINE).lef $(CHECKS_OUT)/ir_drop/$(ENGINE)/power.json
-	$(PYTHON) scripts/ir_drop.py $(TOP) --out $(CHECKS_OUT)/ir_drop
+ir-drop-top: $(call IR_INPUTS,$(TOP),$(CHECK_TOP_BUILD)) $(BUILD)/$(ENGINE)/$(ENGINE).lef \
+             $(CHECKS_OUT)/ir_drop/$(ENGINE)/power.json
+	$(IR_TOP)
 
 # Shift simulation through every chain of the final netlists, the top on p0 and engine k on pk
 SCAN_INPUTS := scripts/scan_shift.py scripts/liberty_models.py $(wildcard models/*.sv)
 scan-sim-final-engine: $(SCAN_INPUTS) $(call final_files,final.v scan_chains.json,$(ENGINE))
 	$(PYTHON) scripts/scan_shift.py $(ENGINE) --netlist $(BUILD)/$(ENGINE)/final.v --threads $(CHECK_THREADS) \
 	  --work $(CHECKS_OUT)/scan_shift/$(ENGINE)
-scan-sim-final-top: $(SCAN_INPUTS) $(call final_files,final.v scan_chains.json,$(ENGINE) $(TOP))
-	$(PYTHON) scripts/scan_shift.py $(TOP) --netlist $(BUILD)/$(TOP)/final.v \
-	  --engine-netlist $(BUILD)/$(ENGINE)/final.v --threads $(CHECK_THREADS) --work $(CHECKS_OUT)/scan_shift/$(TOP)
+scan-sim-final-top: $(SCAN_INPUTS) $(call final_files,final.v scan_chains.json,$(ENGINE)) \
+                    $(call top_files,final.v scan_chains.json)
+	$(PYTHON) scripts/scan_shift.py $(TOP) --netlist $(CHECK_TOP_BUILD)/final.v --chains $(CHECK_TOP_BUILD)/scan_chains.json \
+	  --engine-netlist $(BUILD)/$(ENGINE)/final.v --threads $(CHECK_THREADS) --work $(CHECKS_OUT)/scan_shift/$(CHECK_TOP_NAME)
 
 # Targets that sign-off does not measure
 TARGET_INPUTS := scripts/targets.py scripts/check_floorplan.py scripts/liberty_models.py scripts/scan_shift.py
 targets-final-engine: $(TARGET_INPUTS) $(call final_files,final.def final.v hold_buffers.txt scan_chains.json,$(ENGINE))
 	$(PYTHON) scripts/targets.py $(ENGINE) --def $(BUILD)/$(ENGINE)/final.def --netlist $(BUILD)/$(ENGINE)/final.v \
-	  --hold-buffers $(BUILD)/$(ENGINE)/hold_buffers.txt
-targets-final-top: $(TARGET_INPUTS) $(call final_files,final.def final.v hold_buffers.txt scan_chains.json,$(TOP)) \
+	  --hold-buffers $(BUILD)/$(ENGINE)/hold_buffers.txt --top-chains $(CHECK_TOP_BUILD)/scan_chains.json
+targets-final-top: $(TARGET_INPUTS) $(call top_files,final.def final.v hold_buffers.txt scan_chains.json) \
                    $(call final_files,final.v hold_buffers.txt scan_chains.json $(ENGINE).lef,$(ENGINE))
-	$(PYTHON) scripts/targets.py $(TOP) --def $(BUILD)/$(TOP)/final.def --netlist $(BUILD)/$(TOP)/final.v \
-	  --hold-buffers $(BUILD)/$(TOP)/hold_buffers.txt --engine-netlist $(BUILD)/$(ENGINE)/final.v \
-	  --engine-hold-buffers $(BUILD)/$(ENGINE)/hold_buffers.txt
+	$(PYTHON) scripts/targets.py $(TOP) --def $(CHECK_TOP_BUILD)/final.def --netlist $(CHECK_TOP_BUILD)/final.v \
+	  --chains $(CHECK_TOP_BUILD)/scan_chains.json --hold-buffers $(CHECK_TOP_BUILD)/hold_buffers.txt \
+	  --engine-netlist $(BUILD)/$(ENGINE)/final.v --engine-hold-buffers $(BUILD)/$(ENGINE)/hold_buffers.txt
 
 # Four-state simulation after reset on the final netlists
-xcheck-final: tools/xcheck.sh scripts/liberty_models.py $(call final_files,final.v,$(ENGINE) $(TOP))
-	THREADS=$(CHECK_THREADS) tools/xcheck.sh engine-final top-final
+xcheck-final: tools/xcheck.sh scripts/liberty_models.py $(call final_files,final.v,$(ENGINE)) $(call top_files,final.v)
+	THREADS=$(CHECK_THREADS) tools/xcheck.sh --top-build $(CHECK_TOP_BUILD) engine-final top-final
+
+# IR drop in functional and shift mode and hold in every mode of the engine and the checks' top, from
+# sign-off's runs and the shift-mode IR check. Their outputs get rules that only ask for them, so that
+# this target never rebuilds a layout; the script itself fails on a missing netlist, hold cell list or
+# abstract.
+HANDOFF_RESULTS ?= $(BUILD)/handoff/results
+RESULT_INPUTS := $(foreach run,$(ENGINE) $(CHECK_TOP_NAME),$(BUILD)/signoff/$(run)/report.json \
+                   $(foreach net,VDD VSS,$(BUILD)/signoff/$(run)/ir/$(net).voltage.csv \
+                     $(CHECKS_OUT)/ir_drop/$(run)/$(net).voltage.csv) \
+                   $(CHECKS_OUT)/ir_drop/$(run)/power.json $(CHECKS_OUT)/ir_drop/$(run)/ir_drop.log)
+$(RESULT_INPUTS):
+	@test -e $@ || { echo "$@ is missing: run sign-off of its level and make ir-drop first"; exit 1; }
+handoff-results: scripts/handoff_results.py scripts/drop_map.py $(RESULT_INPUTS)
+	@status=0; \
+	$(PYTHON) scripts/handoff_results.py $(ENGINE) --signoff $(BUILD)/signoff --shift-ir $(CHECKS_OUT)/ir_drop \
+	  --out $(HANDOFF_RESULTS) || status=1; \
+	$(PYTHON) scripts/handoff_results.py $(TOP) --build $(CHECK_TOP_BUILD) --signoff $(BUILD)/signoff \
+	  --shift-ir $(CHECKS_OUT)/ir_drop --out $(HANDOFF_RESULTS) || status=1; \
+	exit $$status
 
 # Each check on a deliberately wrong input: it must fail, and for the reason given
 must_fail = mkdir -p $(CHECKS_OUT); \

@@ -160,10 +160,10 @@ def bump_feed(vsrc_path, layer, spacing, what, problems):
 
 # Results
 
-def layout_note(level, changed, allow, what, problems, notes):
+def layout_note(layout, changed, allow, what, problems, notes):
     if not changed:
         return
-    detail = f"``build/{level}/final.def`` has changed since the {what}"
+    detail = f"``{relative(layout)}`` has changed since the {what}"
     if allow:
         print(f"      note: {detail}", flush=True)
         notes.append(f"Note that {detail}, so its figures describe an earlier layout.")
@@ -266,14 +266,15 @@ def hold_slack(report, report_path, modes, problems):
     return {"rows": rows, "worst": worst}
 
 
-def hold_cells(level, problems):
+def hold_cells(level, build, problems):
     """Count the hold cells and their area share with the targets' own inventory."""
-    netlist = path_in_root(f"build/{level}/final.v")
+    netlist = os.path.join(build, "final.v")
     lefs = sorted(glob.glob(os.path.join(PLATFORM, "lef", "*.lef")))
-    levels = [level] if level == ENGINE else [level, ENGINE]
+    folders = {level: build}
     if level == TOP:
+        folders[ENGINE] = path_in_root(f"build/{ENGINE}")
         lefs.append(path_in_root(f"build/{ENGINE}/{ENGINE}.lef"))
-    missing = [path for path in [path_in_root(f"build/{name}/{stem}") for name in levels
+    missing = [path for path in [os.path.join(folder, stem) for folder in folders.values()
                                  for stem in ("final.v", "hold_buffers.txt")] + lefs if not os.path.exists(path)]
     for path in missing:
         problems.add("hold_cells", f"{relative(path)} is missing")
@@ -282,9 +283,9 @@ def hold_cells(level, problems):
     lef, _ = read_lef(lefs)
     report = Report()
     inventories = {}
-    for name in levels:
-        instances = read_masters(path_in_root(f"build/{name}/final.v")).get(name, {})
-        hold = hold_buffers(report, name, f"build/{name}/hold_buffers.txt", instances, HOLD_BUFFER)
+    for name, folder in folders.items():
+        instances = read_masters(os.path.join(folder, "final.v")).get(name, {})
+        hold = hold_buffers(report, name, os.path.join(folder, "hold_buffers.txt"), instances, HOLD_BUFFER)
         inventories[name] = Inventory(instances, lef, hold)
         if inventories[name].unknown:
             problems.add("hold_cells", f"no LEF for {sorted(inventories[name].unknown)[:4]}")
@@ -328,12 +329,12 @@ def table(header, rows):
     return lines + [""]
 
 
-def write_summary(path, level, run, report, functional, shift, maps, full_scale, hold, cells, notes):
+def write_summary(path, level, layout, run, report, functional, shift, maps, full_scale, hold, cells, notes):
     title = f"{level}: IR drop and hold"
     lines = [title, "=" * len(title), ""]
     lines += [f"These results come from sign-off's run in ``{relative(run)}``, whose verdict is "
               f"{report.get('verdict', 'not stated')}, and from the project's shift-mode IR check in "
-              f"``{relative(shift['folder'])}``. They describe the layout ``build/{level}/final.def``.", ""]
+              f"``{relative(shift['folder'])}``. They describe the layout ``{relative(layout)}``.", ""]
     lines += [" ".join(notes), ""] if notes else []
 
     # IR drop
@@ -376,8 +377,10 @@ def main():
     parser = argparse.ArgumentParser(description="Collect a level's IR drop in functional and shift mode and its "
                                                  "hold results for the hand-off.")
     parser.add_argument("level", choices=(ENGINE, TOP))
+    parser.add_argument("--build", help="the level's build folder, whose name also names its sign-off configuration, "
+                                        "its sign-off run and its shift-mode IR output (default build/LEVEL)")
     parser.add_argument("--signoff", default="build/signoff", help="sign-off's run folders (default build/signoff)")
-    parser.add_argument("--report", help="sign-off's report (default SIGNOFF/LEVEL/report.json)")
+    parser.add_argument("--report", help="sign-off's report (default SIGNOFF/NAME/report.json)")
     parser.add_argument("--shift-ir", default="build/checks/ir_drop",
                         help="the shift-mode IR check's output (default build/checks/ir_drop)")
     parser.add_argument("--bump-spacing", type=float, default=5.0,
@@ -389,25 +392,27 @@ def main():
 
     level = args.level
     problems = Problems(level)
-    run = path_in_root(os.path.join(args.signoff, level))
+    build = os.path.normpath(path_in_root(args.build or f"build/{level}"))
+    name = os.path.basename(build)
+    run = path_in_root(os.path.join(args.signoff, name))
     report_path = path_in_root(args.report) if args.report else os.path.join(run, "report.json")
-    shift_folder = path_in_root(os.path.join(args.shift_ir, level))
+    shift_folder = path_in_root(os.path.join(args.shift_ir, name))
     out = path_in_root(args.out)
-    layout = path_in_root(f"build/{level}/final.def")
-    lef_path = path_in_root(f"build/{level}/{level}.lef")
+    layout = os.path.join(build, "final.def")
+    lef_path = os.path.join(build, f"{level}.lef")
     print(f"handoff_results: {level}, sign-off report {relative(report_path)}, shift IR {relative(shift_folder)}",
           flush=True)
 
     # Read the configurations and sign-off's report
     configuration = {}
     try:
-        with open(path_in_root(f"signoff/{level}.toml"), "rb") as stream:
+        with open(path_in_root(f"signoff/{name}.toml"), "rb") as stream:
             configuration = tomllib.load(stream)
     except (OSError, tomllib.TOMLDecodeError) as error:
-        problems.add("configuration", f"signoff/{level}.toml is not readable ({error})")
+        problems.add("configuration", f"signoff/{name}.toml is not readable ({error})")
     modes = [mode.get("name") for mode in configuration.get("mode", [])]
     if configuration and not modes:
-        problems.add("configuration", f"signoff/{level}.toml names no mode")
+        problems.add("configuration", f"signoff/{name}.toml names no mode")
     settings = read_json(path_in_root(f"flow/{level}.json"), "settings", problems) or {}
     report = read_json(report_path, "report", problems) or {}
 
@@ -420,7 +425,7 @@ def main():
 
     # Collect hold slack and hold cells
     hold = hold_slack(report, report_path, modes, problems) if report else None
-    cells = hold_cells(level, problems)
+    cells = hold_cells(level, build, problems)
 
     # Hold both sources to the current layout
     notes = []
@@ -429,14 +434,14 @@ def main():
     else:
         with open(layout, "rb") as stream:
             digest = hashlib.sha256(stream.read()).hexdigest()
-        recorded = report.get("inputs", {}).get(f"build/{level}/final.def")
+        recorded = report.get("inputs", {}).get(relative(layout))
         if report and recorded is None:
             problems.add("report", "sign-off's inputs do not name the layout")
         elif report:
-            layout_note(level, recorded != digest, args.allow_changed_layout, "sign-off run was taken", problems, notes)
+            layout_note(layout, recorded != digest, args.allow_changed_layout, "sign-off run was taken", problems, notes)
         if shift:
             changed = shift["layout"] != layout or abs(shift["layout_time"] - os.path.getmtime(layout)) > 1
-            layout_note(level, changed, args.allow_changed_layout, "shift-mode IR check was run", problems, notes)
+            layout_note(layout, changed, args.allow_changed_layout, "shift-mode IR check was run", problems, notes)
 
     if problems.count or None in (functional, shift, hold, cells):
         print(f"HANDOFF RESULTS FAIL: {level}, {problems.count} faults in the inputs")
@@ -463,7 +468,7 @@ def main():
         return 1
 
     summary = os.path.join(out, f"{level}.rst")
-    write_summary(summary, level, run, report, functional, shift, maps, full_scale, hold, cells, notes)
+    write_summary(summary, level, layout, run, report, functional, shift, maps, full_scale, hold, cells, notes)
     print(f"handoff_results: {relative(summary)} with {len(maps)} drop maps")
     print(f"HANDOFF RESULTS DONE: {level}")
     return 0

@@ -51,10 +51,12 @@ def main():
     parser = argparse.ArgumentParser(description="Static IR drop of one level in shift mode with random-fill "
                                                  "activity, at a multiple of its power.")
     parser.add_argument("level", choices=(ENGINE, TOP))
+    parser.add_argument("--build", help="the level's build folder, whose name also names its limits and its output "
+                                        "folder (default build/LEVEL)")
     parser.add_argument("--stage", choices=("final", "placed"), default="final",
                         help="final: final.def with final_ss.spef; placed: 3_place.def with wires estimated")
     parser.add_argument("--def", dest="def_path")
-    parser.add_argument("--spef", help="parasitics for the switching power (default build/LEVEL/final_ss.spef, the "
+    parser.add_argument("--spef", help="parasitics for the switching power (default BUILD/final_ss.spef, the "
                                        "largest; with --def, wires estimated from placement)")
     parser.add_argument("--sdc", help="shift-mode constraints (default constraints/LEVEL/shift.sdc)")
     parser.add_argument("--corner", choices=("TT", "SS", "FF"), default="TT",
@@ -69,11 +71,13 @@ def main():
     parser.add_argument("--pad-points", type=int, default=5,
                         help="sources along each fed strap, spread evenly over the pad's length (default 5, "
                              "as sign-off feeds each bump)")
+    parser.add_argument("--plan", help="the floorplan plan that lists the bumps (default 2_floorplan.plan.json beside "
+                                       "the layout)")
     parser.add_argument("--engine-power", help="the engine's own run, for the top (default OUT/prs_engine/power.json)")
     parser.add_argument("--engine-lef", default=f"build/{ENGINE}/{ENGINE}.lef")
     parser.add_argument("--limit", type=float, help="the level's share of the drop at the computed power, in "
                                                     "percent of the supply (default ir_drop_pct in "
-                                                    "signoff/LEVEL.limits.toml)")
+                                                    "signoff/NAME.limits.toml, NAME being the build folder's)")
     parser.add_argument("--out", default="build/ir_drop")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -81,19 +85,21 @@ def main():
     if args.pad_points < 1:
         parser.error("--pad-points must be at least 1")
     level = args.level
-    out = path_in_root(os.path.join(args.out, level))
+    build = args.build or f"build/{level}"
+    name = os.path.basename(os.path.normpath(build))
+    out = path_in_root(os.path.join(args.out, name))
     os.makedirs(out, exist_ok=True)
-    with open(path_in_root(f"signoff/{level}.limits.toml"), "rb") as stream:
+    with open(path_in_root(f"signoff/{name}.limits.toml"), "rb") as stream:
         limits = tomllib.load(stream)
     with open(path_in_root(f"flow/{level}.json")) as stream:
         settings = json.load(stream)
     # Scale the share with the power, because the shares hold at the computed power
     share = args.limit if args.limit is not None else limits["limits"]["ir_drop_pct"]
     limit = share * args.scale
-    def_path = path_in_root(args.def_path or f"build/{level}/{'final' if args.stage == 'final' else '3_place'}.def")
+    def_path = path_in_root(args.def_path or f"{build}/{'final' if args.stage == 'final' else '3_place'}.def")
     spef = args.spef
     if spef is None and args.stage == "final" and not args.def_path:
-        spef = f"build/{level}/final_ss.spef"
+        spef = relative(path_in_root(f"{build}/final_ss.spef"))
     spef = spef or ""
     sdc = args.sdc or f"constraints/{level}/shift.sdc"
     voltage = supply_voltage(args.corner)
@@ -117,7 +123,7 @@ def main():
     print(f"ir_drop: {level}, layout {relative(def_path)}, parasitics {relative(path_in_root(spef)) if spef else 'estimated'}, "
           f"{args.corner} at {voltage} V, power times {args.scale:g}, limit {limit:.3f}% a rail", flush=True)
     print(f"ir_drop: the limit is the level's share, {share:g}% at the computed power "
-          f"({'--limit' if args.limit is not None else f'ir_drop_pct in signoff/{level}.limits.toml'}), times "
+          f"({'--limit' if args.limit is not None else f'ir_drop_pct in signoff/{name}.limits.toml'}), times "
           f"{args.scale:g} as the power is; the specification's 3% at 1.25 times peak power is 2.4% at the computed "
           f"power, shared between the levels", flush=True)
     if missing:
@@ -165,7 +171,8 @@ def main():
         IR_LIBS=" ".join(libs),
     )
     if "bump_pitch" in settings["supply"]:
-        plan_path = os.path.join(os.path.dirname(def_path), "2_floorplan.plan.json")
+        plan_path = path_in_root(args.plan) if args.plan else os.path.join(os.path.dirname(def_path),
+                                                                           "2_floorplan.plan.json")
         if not os.path.exists(plan_path):
             print(f"FAIL  input: {relative(plan_path)}, which lists the bumps, is missing")
             print("IR DROP FAIL: inputs missing")

@@ -220,7 +220,7 @@ def chain_lengths(description):
     return {chain["input"]: len(chain["flops"]) for chain in description["chains"]}
 
 
-def check_chains(report, level, netlist, tracer, description, engine_description, liberty):
+def check_chains(report, level, netlist, tracer, description, engine_description, top_chains, liberty):
     design = netlist.design
 
     # Trace the layout's chains from their scan inputs
@@ -257,8 +257,8 @@ def check_chains(report, level, netlist, tracer, description, engine_description
     # Measure lengths over both levels
     lengths = {f"{level}:{port}": length for port, length in chain_lengths(description).items()}
     other = engine_description if level == TOP else None
-    if level == ENGINE and os.path.exists(path_in_root(f"build/{TOP}/scan_chains.json")):
-        other = load_description(f"build/{TOP}/scan_chains.json")
+    if level == ENGINE and os.path.exists(path_in_root(top_chains)):
+        other = load_description(top_chains)
     if other is not None:
         other_level = ENGINE if level == TOP else TOP
         lengths.update({f"{other_level}:{port}": length for port, length in chain_lengths(other).items()})
@@ -348,6 +348,8 @@ def main():
     parser.add_argument("--chains", help="chain description (default build/LEVEL/scan_chains.json)")
     parser.add_argument("--engine-netlist", help="the engine's netlist, for the top")
     parser.add_argument("--engine-chains", default=f"build/{ENGINE}/scan_chains.json")
+    parser.add_argument("--top-chains", default=f"build/{TOP}/scan_chains.json",
+                        help="the top's chain description, which the engine's chains are balanced with where it exists")
     parser.add_argument("--hold-buffers", help="the router's list of hold buffers (default build/LEVEL/hold_buffers.txt "
                                                "beside a final layout)")
     parser.add_argument("--engine-hold-buffers", help="the engine's list, for the top (default beside its final netlist)")
@@ -410,7 +412,7 @@ def main():
     netlist = Netlist(design, lef)
     tracer = ClockTracer(netlist, liberty)
     description = load_description(chains_path)
-    check_chains(report, args.level, netlist, tracer, description, engine_description, liberty)
+    check_chains(report, args.level, netlist, tracer, description, engine_description, args.top_chains, liberty)
 
     # Check utilization or channels
     check_floorplan_targets(report, args.level, design, lef, sites)
