@@ -568,7 +568,7 @@ handoff-1.1: $(foreach l,$(LEVELS),$(call level_views,$(BUILD)/$(l),$(l))) $(BUI
 # fails the target
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUNS := $(ENGINE) $(TOP) $(ECO)
-signoff: handoff $(BUILD)/$(TOP)/final.gds eco-sources
+signoff: handoff $(BUILD)/$(TOP)/final.gds $(ECO_BUILD)/1_synth.v eco-sources
 	@mkdir -p $(BUILD)/signoff; \
 	status=0; \
 	for run in $(SIGNOFF_RUNS); do \

@@ -34,3 +34,5 @@ flat_timing,d39a1cb+,pilica_prs,sign-off timing,20284,3207.6,,4.6,0.0,8.2,0,,hol
 flat_timing,c42dfe9,pilica_prs,sign-off,20275,3207.3,,13.5,0.0,8.2,0,0,port hold cells only where the functional closing lists 100 ps of setup to spare; flat timing passes (setup +5.5 ps hold +1.5 ps); 2493 hold cells
 release_1_1,d0a1e6e,prs_engine,sign-off,39366,6126.8,54.9,28.7,0.0,6.1,0,0,clean checkout; SIGNOFF PASS; 718 hold cells; IR 0.375%; layout as in release 1.0
 release_1_1,d0a1e6e,pilica_prs,sign-off,20275,3207.3,,13.5,0.0,8.2,0,0,clean checkout; SIGNOFF PASS; 2493 hold cells; IR 1.32% VDD 1.19% VSS; flat timing passes; DRC and LVS pass
+eco_complete,58d0bae,pilica_prs_eco,sign-off,,,,8.6,0.0,5.5,0,0,first ECO layouts judged by sign-off; frozen and equiv pass; 259 cells added; none moved
+release_1_2,a755d10,pilica_prs_eco,sign-off,,,,,,,,,clean checkout; engine and release 1.1 top SIGNOFF PASS; ECO 26 checks pass; size equiv gatesim not run for a missing reference netlist

@@ -10,7 +10,21 @@ precision. Four identical hardened engines of two lanes each sit in one row
 under the top level `pilica_prs`, in ASAP7 at 1.125 GHz, with 12 SRAM
 macros.
 
-<img src="runs/pilica_prs_final.png" alt="pilica_prs routed: west zone with four memories, four engines in one row" width="720">
+<img src="runs/pilica_prs_eco_final.png" alt="pilica_prs release 1.2 routed: west zone with four memories, four engines in one row" width="720">
+
+## Release 1.2
+
+Release 1.2 adds the COMPLETE interrupt (IRQ bit 7 and COMPLETE_OCCASION at
+0x040) as a functional ECO on the routed release 1.1 top (run records
+*COMPLETE ECO* and *Release 1.2*). The RTL and testbench changes are patches in
+eco/, and make still rebuilds release 1.1: the clean run of commit a755d10
+gave both release 1.1 layouts byte for byte. In that run the engine and the
+release 1.1 top sign off; the ECO top passed 26 checks, among them frozen
+(no released cell moved or removed, 262 cells added), slack (setup +8.6 ps,
+hold +5.5 ps), DRC, LVS, bench and mutants, and every project check, but
+size, equiv and gatesim could not run for a missing reference netlist, so
+release 1.2 is not signed off yet (signoff/pending). The table below is
+release 1.1's.
 
 ## Targets and results
 
@@ -84,11 +98,12 @@ Known weaknesses:
 | command | what it does |
 | --- | --- |
 | `make ci` | the test suite, in groups that run side by side: model self-test, sign-off front checks with mutants and coverage, the ECO configuration's front check on its patched sources, unit tests, probe benches, the engine through its layout with its equivalence check, early sign-off of both levels, floorplan checks and the project's checks on their wrong cases |
-| `make handoff` | both levels to GDS, with LEF, Liberty and SPEF at SS, TT and FF, netlists, constraints by mode and the scan chain definitions in build/handoff |
-| `make signoff` | `make handoff`, then sign-off of the engine and the top, the checks outside it, and the IR and hold summaries for hand-off |
-| `make handoff-results` | each level's IR drop in functional and shift mode and its hold slack in every mode at SS and FF, with the hold cell counts and the drop maps, in build/handoff/results, from the last sign-off and checks |
+| `make handoff` | the engine and the release 1.2 top to GDS, with LEF, Liberty and SPEF at SS, TT and FF, netlists, constraints by mode and the scan chain definitions traced in the ECO netlist, in build/handoff |
+| `make handoff-1.1` | the same for release 1.1's top, in build/handoff-1.1 |
+| `make signoff` | `make handoff`, then sign-off of the engine, the release 1.1 top and the release 1.2 ECO top, the checks outside sign-off on the engine and the ECO top, and the IR and hold summaries for hand-off |
+| `make handoff-results` | the engine's and the ECO top's IR drop in functional and shift mode and hold slack in every mode at SS and FF, with the hold cell counts and the drop maps, in build/handoff/results, from the last sign-off and checks |
 | `make endpoints-LEVEL` | the slack of every end in each mode and corner as the flow times it; `scripts/compare_timing.py LEVEL` compares it with sign-off's |
-| `make checks` | the project's own checks on the final layouts: flat timing, shift-mode IR drop, scan shift through every chain, targets, the four-state check |
+| `make checks` | the project's own checks on the engine and the ECO top: flat timing, shift-mode IR drop, scan shift through every chain, targets, the four-state check; `make checks-release-1.1` runs them with release 1.1's top |
 | `make clock-tree` | each clock's insertion delay and skew at the registers and memories of the engine alone and of the top flat, for every mode at SS, FF and TT, in build/checks/clock_tree; a measurement, so not part of `make checks` |
 | `python3 tb/run_bench.py` | the testbench's runs in the simulator |
 
