@@ -20,7 +20,8 @@ of the engine (MD5 a1c7c4a4a8933363dc58cd9115258234) and of the top
    * - pilica_prs (release 1.1)
      - SIGNOFF PASS, 28 checks
    * - pilica_prs_eco
-     - SIGNOFF FAIL: 26 checks passed (frozen, slack, routing, drc, lvs, bench,
+     - SIGNOFF FAIL: 26 checks passed (frozen with 262 cells added, none moved
+       or removed and 553 nets rerouted, slack with setup +7.3 ps and hold +7.7 ps, routing, drc, lvs, bench,
        coverage, mutants, ir and the rest); size, equiv and gatesim failed
        because the run had no ``build/pilica_prs_eco/1_synth.v``
 

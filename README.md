@@ -20,8 +20,8 @@ Release 1.2 adds the COMPLETE interrupt (IRQ bit 7 and COMPLETE_OCCASION at
 eco/, and make still rebuilds release 1.1: the clean run of commit a755d10
 gave both release 1.1 layouts byte for byte. In that run the engine and the
 release 1.1 top sign off; the ECO top passed 26 checks, among them frozen
-(no released cell moved or removed, 262 cells added), slack (setup +8.6 ps,
-hold +5.5 ps), DRC, LVS, bench and mutants, and every project check, but
+(no released cell moved or removed, 262 cells added, 553 nets rerouted), slack (setup +7.3 ps,
+hold +7.7 ps), DRC, LVS, bench and mutants, and every project check, but
 size, equiv and gatesim could not run for a missing reference netlist, so
 release 1.2 is not signed off yet (signoff/pending). The table below is
 release 1.1's.
