@@ -8,10 +8,12 @@ reference netlist (13,188 cells). The netlist patch is the module
 changed register's new next state is its old one, corrected only where
 release 1.2 differs. Synthesis maps it alone (221 cells), and the ECO stage
 (``flow/eco_edit.py``, ``flow/eco_close.tcl``) splices it into
-``build/pilica_prs/final.def``. The figures below come from the ECO layout of
-commit 58d0bae, judged by ``signoff run signoff/pilica_prs_eco.toml`` (a whole
-run on the layout before the last hold change, then frozen, equiv, slack,
-electrical, clocks and routing on the final one).
+``build/pilica_prs/final.def``. The figures below are of the final ECO layout
+(``final.def`` MD5 0e27659cad3a3b255321eb9e25d6b3cc), built by commit a755d10
+and by every later commit to this record, and judged by the whole
+``signoff run signoff/pilica_prs_eco.toml`` of the clean run of release 1.2
+(run record *Release 1.2*). The section "How the splice was found" gives
+figures of earlier layouts, each named there.
 
 Netlist difference
 ------------------
@@ -29,9 +31,9 @@ Netlist difference
    * - clock leaf buffers
      - 2
    * - hold and repair cells of the ECO's repair
-     - 18
+     - 21 (20 in functional mode, 1 in shift mode)
    * - cells added (sign-off's frozen check)
-     - 259
+     - 262
    * - cells removed, resized, moved
      - 0, 0, 0
    * - D pins rewired
@@ -39,10 +41,11 @@ Netlist difference
    * - taps on released nets
      - 215
    * - nets rerouted (frozen check)
-     - 555
+     - 553
    * - fill and decoupling cells taken out
-     - 286 in the splice, about 480 more beside the repair's endpoints, put
-       back by the fill in the touched rows
+     - 286 in the splice and 659 beside the repair's cells (593 in
+       functional mode, 66 in shift mode), put back by the fill in the touched
+       rows
 
 Every goal of the configuration holds: at most 450 cells added and removed, no
 cell moved, at most 800 nets rerouted. The goals came from the estimate before
@@ -84,12 +87,14 @@ new scan link. It now looks at both corners.
 Clock arrival at released sinks
 -------------------------------
 
-The new registers hang on two leaf buffers of their own, on the parent nets of
-the leaves of ``u_csr.irq_status[6]`` (2 flops) and
-``u_csr_core.cause_held[6]`` (16 flops). The project's clock tree measurement
-(``scripts/clock_tree.py``) ran on the release 1.1 top and on the ECO top, and
-``scripts/compare_arrivals.py`` compared every register's and memory's
-arrival:
+The new registers hang on two leaf buffers of their own, each beside the
+buffer of an existing leaf and on the same parent net: the leaves of
+``u_csr.irq_status[6]`` (2 flops) and ``u_csr_core.cause_held[6]`` (16
+flops). ``make eco-arrivals`` runs the project's clock tree measurement
+(``scripts/clock_tree.py``) on the release 1.1 top and on the ECO top, with
+each layout's own parasitics, and ``scripts/compare_arrivals.py`` compares
+the arrival of every released register and memory, midway between its early
+and late arrival:
 
 .. list-table::
    :header-rows: 1
@@ -103,37 +108,53 @@ arrival:
    * - func
      - SS
      - 29,875
-     - 1,518
-     - 0.28
-     - 3.70
+     - 1,629
+     - 0.31
+     - 2.38
+   * - func
+     - TT
+     - 29,875
+     - 1,387
+     - 0.23
+     - 1.85
    * - func
      - FF
      - 29,875
-     - 200
-     - 0.17
-     - 2.87
+     - 497
+     - 0.19
+     - 1.61
    * - shift and capture
      - SS
      - 29,875
-     - 7,783
-     - 0.51
-     - 3.59
+     - 7,817
+     - 0.57
+     - 2.25
+   * - shift and capture
+     - TT
+     - 29,875
+     - 7,490
+     - 0.48
+     - 1.78
    * - shift and capture
      - FF
      - 29,875
-     - 6,472
-     - 0.37
-     - 2.82
+     - 6,646
+     - 0.41
+     - 1.55
 
 The largest shift is at ``u_report.m_rpt_tvalid``, whose leaf lies beside
-clock nets that the router moved. The measurement was run on the layout before
-the last hold change, which added one hold cell and touched no clock net.
+clock nets that the router moved. In the layouts before commit b1d9861, whose
+new leaf buffers stood at the centre of the flops that they drive, the
+largest shift was 3.70 ps (func, SS, layout of commit 58d0bae), the core
+leaf's sibling leaves had moved later by up to that much, and flat timing's
+hold at ``u_report.count[4]`` read -1.0 ps. Standing beside the existing buffers, they add a pin and next to no
+wire to the parent net.
 
 Timing before and after
 -----------------------
 
-Worst slack in ps from sign-off, release 1.1 (its release run) against the
-ECO top:
+Worst slack in ps from sign-off, release 1.1 against the ECO top, both from
+the clean run of release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -147,27 +168,27 @@ ECO top:
    * - func
      - SS
      - 13.5
-     - 8.6
+     - 7.3
      - 17.4
      - 17.4
    * - func
      - TT
      - 146.0
-     - 146.8
+     - 146.4
      - 10.7
      - 10.7
    * - func
      - FF
      - 210.1
-     - 212.1
+     - 210.8
      - 8.2
-     - 5.5
+     - 7.7
    * - shift, capture
      - SS
      - 466.0
      - 465.8
      - 13.0
-     - 17.4
+     - 16.8
    * - shift, capture
      - TT
      - 638.6
@@ -177,28 +198,25 @@ ECO top:
    * - shift, capture
      - FF
      - 733.3
-     - 733.0
+     - 733.1
      - 8.2
-     - 5.5
+     - 7.7
 
-Setup at SS is set by the ECO's path into ``u_csr_core.resp_data[7]``. Hold
-at FF is set by a new scan link, from ``u_csr_core.capture_data[0]`` into
-``u_complete.complete_occasion[3]``, 2.5 ps under the 8 ps margin that the
-flow keeps, because the flow's own timing of it read 4.1 ps at FF in shift
-mode and its repair found no room (``RSZ-9913``) before fill was freed there.
+Setup at SS is set by the ECO's path from ``u_csr.op_address[11]`` into
+``u_csr_core.resp_data[7]``, the read data of the new register. Hold at FF is
+set in every mode by a released scan link, from ``u_report.g_entry[12].word[62]``
+into ``u_report.g_entry[14].word[10]``: the capture register's clock arrives
+0.8 ps later at FF than in release 1.1 and the launch register's 0.4 ps later
+(section "Clock arrival at released sinks"). That end is 0.3 ps under the 8 ps margin that
+the flow keeps, and 7.7 ps over sign-off's bar. Shift-mode hold at SS is set by a new scan link, into
+``u_csr.irq_enable[7]``.
 
 Frozen check
 ------------
 
 ``frozen`` passes 5 of 5 items: ports, pins, pin order and outline as in
-release 1.1, and no start cell moved or removed. ``equiv`` proves the ECO
-netlist equal to the patched RTL's synthesis (6 of 6 items, scan held off),
-and the whole sign-off run passed 30 checks, the record among them failing
-only for the missing row of the new configuration.
-
-Not checked here
-----------------
-
-The ECO's routing was judged by sign-off's routing, DRC and LVS checks in the
-whole run, not after the last hold change, which the final run of release 1.2
-covers.
+release 1.1, and no start cell moved or removed; its figures are 262 cells
+added, 0 removed, 0 resized, 0 moved and 553 nets rerouted, against the goals
+of at most 450, 450, 0 and 800. ``equiv`` proves the ECO netlist equal to the
+patched RTL's synthesis (6 of 6 items, scan held off). The verdict of each
+configuration is in the run record *Release 1.2*.

@@ -12,7 +12,7 @@ top_files = $(addprefix $(CHECK_TOP_BUILD)/,$(1))
 
 .PHONY: checks checks-release-1.1 flat-timing flat-timing-signoff flat-timing-placed ir-drop ir-drop-engine \
         ir-drop-top scan-sim-final-engine scan-sim-final-top targets-final-engine targets-final-top xcheck-final \
-        clock-tree clock-tree-signoff check-cases
+        clock-tree clock-tree-signoff eco-arrivals check-cases
 
 checks: flat-timing ir-drop scan-sim-final-engine scan-sim-final-top targets-final-engine targets-final-top \
         xcheck-final
@@ -57,6 +57,18 @@ $(SIGNOFF_TYPICAL):
 clock-tree-signoff: $(TREE_INPUTS) $(SIGNOFF_LAYOUTS) $(SIGNOFF_TYPICAL)
 	$(PYTHON) scripts/clock_tree.py --stage signoff --signoff $(BUILD)/signoff --threads $(CHECK_THREADS) \
 	  --libs $(TIMING_LIBS) --out $(CHECKS_OUT)/clock_tree_signoff
+
+# Clock arrival at every released sink of the release 1.1 top before and after the release 1.2 ECO
+# (a measurement, run by hand: make eco-arrivals)
+eco-arrivals: $(TREE_INPUTS) scripts/compare_arrivals.py $(call final_files,final.v final_ss.spef final_ff.spef \
+              final_tt.spef,$(TOP)) $(call top_files,final.v final_ss.spef final_ff.spef final_tt.spef)
+	$(PYTHON) scripts/clock_tree.py --levels $(TOP) --threads $(CHECK_THREADS) --libs $(TIMING_LIBS) \
+	  --out $(CHECKS_OUT)/clock_tree_release
+	$(PYTHON) scripts/clock_tree.py --levels $(TOP) --top-netlist $(CHECK_TOP_BUILD)/final.v \
+	  --top-spef '$(CHECK_TOP_BUILD)/final_{kit}.spef' --threads $(CHECK_THREADS) --libs $(TIMING_LIBS) \
+	  --out $(CHECKS_OUT)/clock_tree_$(CHECK_TOP_NAME)
+	$(PYTHON) scripts/compare_arrivals.py --before $(CHECKS_OUT)/clock_tree_release/$(TOP) \
+	  --after $(CHECKS_OUT)/clock_tree_$(CHECK_TOP_NAME)/$(TOP) --out $(CHECKS_OUT)/arrivals_moved.csv
 
 # Static IR drop in shift mode; the top draws the engines' power from the engine's run
 IR_INPUTS = scripts/ir_drop.py scripts/ir_drop.tcl constraints/$(1)/shift.sdc signoff/$(notdir $(2)).limits.toml \

@@ -105,6 +105,7 @@ Known weaknesses:
 | `make endpoints-LEVEL` | the slack of every end in each mode and corner as the flow times it; `scripts/compare_timing.py LEVEL` compares it with sign-off's |
 | `make checks` | the project's own checks on the engine and the ECO top: flat timing, shift-mode IR drop, scan shift through every chain, targets, the four-state check; `make checks-release-1.1` runs them with release 1.1's top |
 | `make clock-tree` | each clock's insertion delay and skew at the registers and memories of the engine alone and of the top flat, for every mode at SS, FF and TT, in build/checks/clock_tree; a measurement, so not part of `make checks` |
+| `make eco-arrivals` | clock arrival at every released register and memory of the release 1.1 top against the ECO top, in every mode at SS, TT and FF, with the sinks that moved by 1 ps or more in build/checks/arrivals_moved.csv; a measurement |
 | `python3 tb/run_bench.py` | the testbench's runs in the simulator |
 
 `signoff` is a required tool: it is the project's sign-off, configured in
