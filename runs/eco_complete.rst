@@ -57,7 +57,9 @@ the figures came out well under the estimate.
    :alt: added cells in red over the released cells of the west zone
 
 The added cells (red) lie in the west zone between the register units and
-the profile memory, within 6.5 um of the point that balances what each joins.
+the profile memory. The splice placed its 239 cells within 6.5 um of the
+point that balances what each joins; the 21 repair cells took free sites
+beside the ends that they mend.
 
 How the splice was found
 ------------------------
@@ -142,8 +144,12 @@ and late arrival:
      - 0.41
      - 1.55
 
-The largest shift is at ``u_report.m_rpt_tvalid``, whose leaf lies beside
-clock nets that the router moved. In the layouts before commit b1d9861, whose
+The largest shift is at ``u_report.m_rpt_tvalid``, whose leaf buffer
+(``clkbuf_leaf_44__03271_``, with ``u_report.count``) shares its parent net
+``clknet_11_1__f__03271_`` with the core leaf buffer that the ECO added: that
+net now drives 12 leaf buffers in place of 11, and the 217 registers of its
+other leaves arrive 1.9 to 2.4 ps later at SS and 1.1 to 1.6 ps later at FF. The sources of the smaller shifts elsewhere, most of them
+under 1 ps, were not traced sink by sink. In the layouts before commit b1d9861, whose
 new leaf buffers stood at the centre of the flops that they drive, the
 largest shift was 3.70 ps (func, SS, layout of commit 58d0bae), the core
 leaf's sibling leaves had moved later by up to that much, and flat timing's

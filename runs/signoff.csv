@@ -30,6 +30,7 @@ pilica_prs_eco,multicycles,7
 pilica_prs_eco,period_ns,0.8888
 pilica_prs_eco,power_mw,164.795
 pilica_prs_eco,setup_slack_ns,0.007288
+pilica_prs_eco,synth_cells,13188
 pilica_prs_eco,timed_endpoints,33056
 pilica_prs_eco,wire_length_um,407895
 prs_engine,bench_peak_end_ns,13107.6
