@@ -36,3 +36,5 @@ release_1_1,d0a1e6e,prs_engine,sign-off,39366,6126.8,54.9,28.7,0.0,6.1,0,0,clean
 release_1_1,d0a1e6e,pilica_prs,sign-off,20275,3207.3,,13.5,0.0,8.2,0,0,clean checkout; SIGNOFF PASS; 2493 hold cells; IR 1.32% VDD 1.19% VSS; flat timing passes; DRC and LVS pass
 eco_complete,58d0bae,pilica_prs_eco,sign-off,,,,8.6,0.0,5.5,0,0,first ECO layouts judged by sign-off; frozen and equiv pass; 259 cells added; none moved
 release_1_2,a755d10,pilica_prs_eco,sign-off,,,,,,,,,clean checkout; engine and release 1.1 top SIGNOFF PASS; ECO 26 checks pass; size equiv gatesim not run for a missing reference netlist
+release_1_2,d71184f,pilica_prs_eco,sign-off,20537,3234.2,83.4,7.3,0.0,7.7,0,0,clean checkout; same layouts; every ECO check passes but SIGNOFF FAIL for stale pending rows on size equiv gatesim
+release_1_2,77606f4,pilica_prs_eco,sign-off,20537,3234.2,83.4,7.3,0.0,7.7,0,0,clean checkout; SIGNOFF PASS for engine and release 1.1 top and ECO top; 262 cells added; 553 nets rerouted; flat hold +0.4 ps

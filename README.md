@@ -16,47 +16,47 @@ macros.
 
 Release 1.2 adds the COMPLETE interrupt (IRQ bit 7 and COMPLETE_OCCASION at
 0x040) as a functional ECO on the routed release 1.1 top (run records
-*COMPLETE ECO* and *Release 1.2*). The RTL and testbench changes are patches in
-eco/, and make still rebuilds release 1.1: the clean run of commit a755d10
-gave both release 1.1 layouts byte for byte. In that run the engine and the
-release 1.1 top sign off; the ECO top passed 26 checks, among them frozen
-(no released cell moved or removed, 262 cells added, 553 nets rerouted), slack (setup +7.3 ps,
-hold +7.7 ps), DRC, LVS, bench and mutants, and every project check, but
-size, equiv and gatesim could not run for a missing reference netlist, so
-release 1.2 is not signed off yet (signoff/pending). The table below is
-release 1.1's.
+*COMPLETE ECO* and *Release 1.2*). The RTL and testbench changes are patches
+in eco/, which make applies to a copy, and make still rebuilds release 1.1
+byte for byte. The ECO adds 262 cells to the routed top, moves and removes
+none, and routes 553 nets again.
 
 ## Targets and results
 
 The figures below come from one `make signoff` on a clean checkout of commit
-d0a1e6e: both levels built from the RTL to GDS, sign-off of each level with
-its figures recorded in runs/signoff.csv, and the project's own checks
-(run record *Release 1.1*). The RTL is frozen at commit 027d5ea. Both levels
-sign off, in every mode at SS, TT and FF, and every check of the project's
-own passes. Sign-off with its release bars (`--release`) also passes at both
-levels on the same layouts.
+77606f4 (run record *Release 1.2*): both levels built from the RTL to GDS,
+the ECO on the routed top, sign-off of the engine, the release 1.1 top and the
+release 1.2 ECO top with their figures recorded in runs/signoff.csv, and the
+project's own checks on the engine and the ECO top. All three
+configurations give SIGNOFF PASS in every mode at SS, TT and FF, and every
+check of the project's own passes. The RTL is frozen at commit 027d5ea;
+release 1.2's changes are the patches in eco/. The engine's figures are
+release 1.1's, since its layout is unchanged.
 
-| target | required | measured | status |
+| target | required | measured, release 1.2 | status |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | setup +28.7 ps engine, +13.5 ps top, extracted, propagated clocks | met |
-| hold, 8 ps, also at FF | every mode at SS, TT, FF | engine +6.1 ps, top +8.2 ps (FF) | met |
+| core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | setup +28.7 ps engine, +7.3 ps ECO top (release 1.1 top +13.5 ps), extracted, propagated clocks | met |
+| hold, 8 ps margin in the flow, also at FF | every mode at SS, TT, FF | engine +6.1 ps, ECO top +7.7 ps (FF) | met |
 | port registers within 44.4 ps of the mean | every corner | met at both levels (sign-off's clock check) | met |
 | slew, capacitance, fanout | Liberty and SDC | met at both levels | met |
 | report time, last beat to last report | 12,000 cycles | 10,887 cycles (bench workload) | met |
 | tracking loop, last RE to new phase | 40 cycles | 39 cycles, passes with exactly 40-cycle gaps | met |
-| cells | 160,607 planned at the frozen synthesis (first estimate 127,000) | 160,609 synthesized (4 x 36,889 + 13,053); 177,739 routed (4 x 39,366 + 20,275) | synthesized 26% over the first estimate, reported, not mended |
+| ECO: cells added, removed, moved | at most 450, 450, 0 | 262, 0, 0 (none resized) | met |
+| ECO: nets rerouted | at most 800 | 553 | met |
+| ECO: ports, pins, pin order, outline, placement of release 1.1 | kept | kept (sign-off's frozen check) | met |
+| cells | 160,607 planned at the frozen synthesis (first estimate 127,000) | 160,609 synthesized (4 x 36,889 + 13,053); 178,001 routed (4 x 39,366 + 20,537) | synthesized 26% over the first estimate, reported, not mended |
 | SRAM macros | 12 | 12 | met |
 | engine utilization | 53% | 52.8% at the frozen outline 160.704 x 105.3 um, 54.9% routed | met |
 | die aspect, channels | 6:1, at most 12 um | 729.2 x 121.5 um (6.0:1), 4.03 um | met |
 | SLVT share | at most 32% | 13.6% of all cells | met |
 | scan chains | at most 450, balanced, one phase each | 67 chains of 434 to 448, each on its own phase, all pass the shift simulation on the final netlists | met |
-| hold buffers | under 8% of cell area | 1.46% over the design; engine 0.87%, top 5.97% | met |
-| static IR drop, functional, at peak power | 0.5% engine, 1.9% top, their shares of 2.4% (3% at 1.25 x peak) | engine 0.375% (VSS); top 1.32% (VDD), 1.19% (VSS) | met |
-| static IR drop, shift, random fill, at its power, memories at their stated power | 0.5% engine, 1.9% top | engine 0.460% (VSS), top 1.14% (VDD) | met |
+| hold buffers | under 8% of cell area | 1.46% over the design; engine 0.87%, ECO top 5.98% | met |
+| static IR drop, functional, at peak power | 0.5% engine, 1.9% top, their shares of 2.4% (3% at 1.25 x peak) | engine 0.375% (VSS); ECO top 1.32% (VDD), 1.19% (VSS) | met |
+| static IR drop, shift, random fill, at its power, memories at their stated power | 0.5% engine, 1.9% top | engine 0.460% (VSS), ECO top 1.15% (VDD) | met |
 | routing layers | engines M1 to M6, top to M7, M8 and M9 supply | as set; DRC and LVS pass at both levels | met |
-| coverage | 90% of lines and branches | top 99.7% and 99.4%, engine 100% and 99.8% | met |
-| mutants by the design's own bench, all draw and control draw | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20; engine 27 of 30 and 19 of 20 | met |
-| flat timing across the hierarchy | every mode at SS and FF | setup +5.5 ps (func, SS), hold +1.5 ps (shift and capture, FF), +6.1 ps (func, FF) | met |
+| coverage | 90% of lines and branches | ECO top 99.7% and 99.4%, engine 100% and 99.8% | met |
+| mutants by the design's own bench, all draw and control draw | 26 of 30 and 14 of 20 | ECO top 29 of 30 and 19 of 20; engine 27 of 30 and 19 of 20 | met |
+| flat timing across the hierarchy | every mode at SS and FF | setup +6.2 ps (func, SS), hold +0.4 ps (shift and capture, FF), +6.1 ps (func, FF) | met |
 
 ## What is closed and what is open
 
@@ -64,9 +64,11 @@ Closed: the specification and interface (doc/), the design review table, a
 bit-accurate reference model, the RTL, frozen with the engine outline, the
 self-checking top-level testbench, an engine port testbench, unit tests,
 probe benches, constraints for the functional, shift and capture modes of
-both levels, and the flow of both levels from synthesis to GDS and the
-hand-off views (`make handoff`, `make handoff-results`). Both levels sign
-off, and signoff/pending holds no row.
+both levels, the flow of both levels from synthesis to GDS, the release 1.2
+ECO on the routed top, and the hand-off views (`make handoff`,
+`make handoff-results`). The engine, the release 1.1 top and the
+release 1.2 ECO top sign off, and signoff/pending holds no row. Release 1.1's
+views stay buildable with `make handoff-1.1`.
 
 Known weaknesses:
 
@@ -76,20 +78,34 @@ Known weaknesses:
   frozen synthesis.
 - The path from `m_rpt_tready` to the report counter has to meet functional
   setup and shift-mode hold on the same logic. It sets flat timing's hold
-  margin in the test modes (+1.5 ps) and its functional setup (+5.5 ps), and
-  the flow leaves its hold at the top to the ordinary repair, because it has no
-  setup to spare for a port hold cell (run record *Flat timing across the
-  hierarchy*).
+  margin in the test modes, +0.4 ps on the ECO top against +1.5 ps in release
+  1.1, and its functional setup (+6.2 ps). The ECO's new core leaf buffer
+  shares its parent net with the counter's leaf, whose clock now arrives
+  1.5 ps later at FF in shift mode. The flow leaves this path's hold at the
+  top to the ordinary repair, because it has no setup to spare for a port
+  hold cell (run records *Flat timing across the hierarchy* and *COMPLETE
+  ECO*).
+- The ECO top's sign-off hold at FF, +7.7 ps on a scan link of the report
+  buffer whose clocks moved by under 1 ps, is 0.3 ps under the 8 ps margin
+  that the flow keeps: the ECO's repair reopens a released end only where its
+  hold slack is negative, so as to touch as few released nets as it can.
 - Flat timing counts the input ports' budgets from the mean over every
   register, the engines' included, which lies up to 16.5 ps after the top's
   own at SS and 9.7 ps before it at FF, because the engines' clock wires and
   the top's tree scale differently between corners. The input ports' paths
   need that much more margin at the top than sign-off asks for.
+- The top-level bench with the ECO's tests takes 49 to 56 s of simulation
+  (50.8 s in the release run), over the 40 s that sign-off advises, so its
+  gate-level simulation and mutant runs take longer.
 - Four engine mutants survive the top-level testbench, which at a release is
   the engine's only bench; each is argued to change no output at the top's
   ports (the queue order with both lanes waiting, a reset value that the
   configuration beat overwrites, a held beat captured without its valid, and
-  an extra rotation after the last symbol), without a proof.
+  an extra rotation after the last symbol), without a proof. At the ECO top,
+  two mutants inside the engines survive: the search queue's order
+  (`prs_lane_queue.sv`, line 28) and the combiner's memory write with
+  `read_now` held low (`prs_combine.sv`, line 120); one clock gate's enable
+  held high is set aside by sign-off.
 - Memory power and the paths through the memories rest on their typical-only
   views, so IR drop and those paths are estimates.
 
