@@ -120,6 +120,28 @@ The top-level bench with the ECO's tests took 50.8 s of simulation in this
 run (48.9 s and 55.7 s in the two before), over the 40 s
 that sign-off advises for its gate-level and mutant runs.
 
+Release bars
+------------
+
+The recording run cannot carry ``--release``, so ``signoff run
+signoff/pilica_prs_eco.toml --release`` ran afterwards in the project's own
+folder, on layouts identical to the clean run's (the same ``final.def`` and
+reference netlist) and with the figures it recorded:
+
+.. code-block:: text
+
+   SIGNOFF PASS pilica_prs_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+There the lock check compared the limits with the locked copies, and
+``record`` compared every figure with ``runs/signoff.csv``. The engine and the
+release 1.1 top passed their release bars on these same layouts in release
+1.1 (run record *Release 1.1*) and were not run with them again.
+
+A first ``--release`` run in that folder failed drc and lvs on their
+``gds/wires`` and ``gds/cells`` items, because the command was started there
+directly and read a GDS streamed from an earlier ECO layout. ``make``
+streamed it again from the final layout, and the run above followed.
+
 What was not run
 ----------------
 

@@ -44,7 +44,7 @@ release 1.1's, since its layout is unchanged.
 | ECO: cells added, removed, moved | at most 450, 450, 0 | 262, 0, 0 (none resized) | met |
 | ECO: nets rerouted | at most 800 | 553 | met |
 | ECO: ports, pins, pin order, outline, placement of release 1.1 | kept | kept (sign-off's frozen check) | met |
-| cells | 160,607 planned at the frozen synthesis (first estimate 127,000) | 160,609 synthesized (4 x 36,889 + 13,053); 178,001 routed (4 x 39,366 + 20,537) | synthesized 26% over the first estimate, reported, not mended |
+| cells | 160,607 planned at the frozen synthesis (first estimate 127,000) | 160,609 synthesized (4 x 36,889 + 13,053; the ECO's patched top synthesizes to 13,188); 178,001 routed (4 x 39,366 + 20,537) | synthesized 26% over the first estimate, reported, not mended |
 | SRAM macros | 12 | 12 | met |
 | engine utilization | 53% | 52.8% at the frozen outline 160.704 x 105.3 um, 54.9% routed | met |
 | die aspect, channels | 6:1, at most 12 um | 729.2 x 121.5 um (6.0:1), 4.03 um | met |
