@@ -29,7 +29,10 @@ the ECO on the routed top, sign-off of the engine, the release 1.1 top and the
 release 1.2 ECO top with their figures recorded in runs/signoff.csv, and the
 project's own checks on the engine and the ECO top. All three
 configurations give SIGNOFF PASS in every mode at SS, TT and FF, and every
-check of the project's own passes. The RTL is frozen at commit 027d5ea;
+check of the project's own passes. Sign-off with its release bars
+(`--release`) also passes for the ECO top on the same layouts, as it did for
+the engine and the release 1.1 top in release 1.1. The RTL is frozen at
+commit 027d5ea;
 release 1.2's changes are the patches in eco/. The engine's figures are
 release 1.1's, since its layout is unchanged.
 
