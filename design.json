@@ -9,6 +9,7 @@
     "rtl/prs_clock_gate.sv",
     "rtl/prs_clock_mux.sv",
     "rtl/prs_combine.sv",
+    "rtl/prs_complete.sv",
     "rtl/prs_context.sv",
     "rtl/prs_cordic.sv",
     "rtl/prs_cordic_angle.sv",
@@ -109,7 +110,9 @@
       "+test=slots",
       "+test=backpressure",
       "+test=rearm",
-      "+test=capture"
+      "+test=capture",
+      "+test=complete_drain,complete_start_edge,complete_backpressure,complete_clear_read",
+      "+test=complete_profile,complete_overlap,complete_rearm,complete_resets"
     ]
   },
   "spec": "doc/specification.rst",

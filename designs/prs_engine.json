@@ -50,6 +50,7 @@
       "rtl/pilica_prs.sv",
       "rtl/prs_assigner.sv",
       "rtl/prs_broadcast_tap.sv",
+      "rtl/prs_complete.sv",
       "rtl/prs_context.sv",
       "rtl/prs_csr.sv",
       "rtl/prs_csr_core.sv",
@@ -82,7 +83,9 @@
       "+test=slots",
       "+test=backpressure",
       "+test=rearm",
-      "+test=capture"
+      "+test=capture",
+      "+test=complete_drain,complete_start_edge,complete_backpressure,complete_clear_read",
+      "+test=complete_profile,complete_overlap,complete_rearm,complete_resets"
     ],
     "instance": "dut.u_engine0"
   },

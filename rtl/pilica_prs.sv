@@ -141,6 +141,8 @@ module pilica_prs
   logic [1:0]  double_event;
   logic [5:0]  event_peer_cfg;
   logic [5:0]  event_peer_track;
+  logic        reports_due;
+  logic [11:0] started_occasion;
 
   // return sink
   logic        wb_valid;
@@ -154,6 +156,12 @@ module pilica_prs
   logic        report_event;
   logic        profile_event;
   logic [31:0] profile_status;
+  logic        report_empty;
+
+  // occasion drain
+  logic        drained;
+  logic [11:0] complete_occasion;
+  logic        complete_valid;
 
   // register access
   logic        request;
@@ -166,7 +174,7 @@ module pilica_prs
   logic        core_ack;
   logic        core_error;
   logic [31:0] core_data;
-  logic [6:0]  causes;
+  logic [7:0]  causes;
   logic        ctx_read_request;
   logic        ctx_write_request;
   logic        ctx_file;
@@ -296,6 +304,8 @@ module pilica_prs
     .report_ready      (assign_report_ready),
     .mismatch_event    (mismatch_event),
     .drop_event        (drop_event),
+    .reports_due       (reports_due),
+    .started_occasion  (started_occasion),
     .lanes_loaded      (lanes_loaded),
     .lanes_busy        (lanes_busy)
   );
@@ -651,7 +661,8 @@ module pilica_prs
     .m_rpt_tready (m_rpt_tready),
     .m_rpt_tdata  (m_rpt_tdata),
     .m_rpt_tlast  (m_rpt_tlast),
-    .report_event (report_event)
+    .report_event (report_event),
+    .empty        (report_empty)
   );
 
   prs_profile u_profile (
@@ -674,6 +685,21 @@ module pilica_prs
     .sw_data      (profile_data),
     .status       (profile_status),
     .profile_event(profile_event)
+  );
+
+  // COMPLETE once every started occasion has drained
+  prs_complete u_complete (
+    .clk              (core_clk),
+    .rst              (core_rst),
+    .occasion_start   (symbol_started),
+    .start_occasion   (started_occasion),
+    .lanes_busy       (lanes_busy),
+    .reports_due      (reports_due),
+    .report_empty     (report_empty),
+    .profile_busy     (profile_status[25]),
+    .drained          (drained),
+    .complete_occasion(complete_occasion),
+    .complete_valid   (complete_valid)
   );
 
   // registers
@@ -763,6 +789,9 @@ module pilica_prs
     .drop_event       (drop_event),
     .report_event     (report_event),
     .profile_event    (profile_event),
+    .complete_event   (drained),
+    .complete_occasion(complete_occasion),
+    .complete_valid   (complete_valid),
     .causes           (causes)
   );
 

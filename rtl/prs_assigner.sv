@@ -64,6 +64,8 @@ module prs_assigner
   // events and status
   output logic                mismatch_event,
   output logic                drop_event,
+  output logic                reports_due,
+  output logic [11:0]         started_occasion,
   output logic [LANES-1:0]    lanes_loaded,
   output logic [LANES-1:0]    lanes_busy
 );
@@ -362,6 +364,8 @@ module prs_assigner
   assign report_word = {report_error_held ? STATUS_CONTEXT_ERROR : STATUS_DROPPED,
                         44'd0, start_occasion, report_peer_held};
   assign drop_event = report_fire & ~report_error_held;
+  assign reports_due = report_pending;
+  assign started_occasion = start_occasion;
 
   // read the context words of the scanned peer
   always_comb begin

@@ -37,7 +37,7 @@ module prs_csr (
   input  logic        core_ack,
   input  logic        core_error,
   input  logic [31:0] core_data,
-  input  logic [6:0]  causes,
+  input  logic [7:0]  causes,
 
   output logic        enable
 );
@@ -72,10 +72,10 @@ module prs_csr (
   logic [31:0] local_data;
   logic        staging_write;
   logic        inject_clear;
-  logic [6:0]  irq_status;
-  logic [6:0]  irq_enable;
-  logic [6:0]  irq_status_next;
-  logic [6:0]  irq_enable_next;
+  logic [7:0]  irq_status;
+  logic [7:0]  irq_enable;
+  logic [7:0]  irq_status_next;
+  logic [7:0]  irq_enable_next;
   logic        address_clk;
   logic        data_clk;
   logic        op_clk;
@@ -167,12 +167,14 @@ module prs_csr (
       case (address[5:2])
         4'd0: local_data = ID_VALUE;
         4'd1: local_data = {31'd0, enable};
-        4'd4: local_data = {25'd0, irq_status};
-        4'd5: local_data = {25'd0, irq_enable};
+        4'd4: local_data = {24'd0, irq_status};
+        4'd5: local_data = {24'd0, irq_enable};
         4'd6: local_data = inject[31:0];
         4'd7: local_data = inject[63:32];
         default: local_access = 1'b0;
       endcase
+    end else if (address[12:2] == 11'h010) begin
+      local_access = 1'b0;
     end else if ((address[12:10] == 3'b010) & write_start & ~address[2]) begin
       local_error = ~core_ready | (w_strobe != 4'hF);
       staging_write = ~local_error;
@@ -202,18 +204,18 @@ module prs_csr (
     irq_status_next = irq_status | causes;
     irq_enable_next = irq_enable;
     if (write_start & (address[15:6] == 10'd0) & (address[5:2] == 4'd4) & w_strobe[0]) begin
-      irq_status_next = (irq_status & ~w_data[6:0]) | causes;
+      irq_status_next = (irq_status & ~w_data[7:0]) | causes;
     end
     if (write_start & (address[15:6] == 10'd0) & (address[5:2] == 4'd5) & w_strobe[0]) begin
-      irq_enable_next = w_data[6:0];
+      irq_enable_next = w_data[7:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       enable <= 1'b0;
-      irq_status <= 7'd0;
-      irq_enable <= 7'd0;
+      irq_status <= 8'd0;
+      irq_enable <= 8'd0;
       inject <= 64'd0;
       irq <= 1'b0;
     end else begin

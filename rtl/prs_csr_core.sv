@@ -61,7 +61,10 @@ module prs_csr_core
   input  logic        drop_event,
   input  logic        report_event,
   input  logic        profile_event,
-  output logic [6:0]  causes
+  input  logic        complete_event,
+  input  logic [11:0] complete_occasion,
+  input  logic        complete_valid,
+  output logic [7:0]  causes
 );
 
   typedef enum logic [2:0] {
@@ -81,11 +84,12 @@ module prs_csr_core
   logic [15:0] format_count;
   logic [15:0] drop_count;
   logic [31:0] report_count;
-  logic [6:0]  cause_now;
-  logic [6:0]  cause_held;
-  logic [6:0]  cause_previous;
+  logic [7:0]  cause_now;
+  logic [7:0]  cause_held;
+  logic [7:0]  cause_previous;
 
   logic        is_register;
+  logic        is_complete;
   logic        is_context;
   logic        is_table;
   logic        is_profile;
@@ -105,6 +109,7 @@ module prs_csr_core
 
   // decode the access
   assign is_register = (op_address[12:6] == 7'd0);
+  assign is_complete = (op_address[12:2] == 11'h010);
   assign is_context = (op_address[12:10] == 3'b010);
   assign is_table = (op_address[12:9] == 4'b0110);
   assign is_profile = (op_address[12:11] == 2'b10);
@@ -213,6 +218,9 @@ module prs_csr_core
               if (is_register) begin
                 resp_error <= register_error;
                 resp_data <= op_write ? 32'd0 : register_data;
+              end else if (is_complete) begin
+                resp_error <= 1'b0;
+                resp_data <= op_write ? 32'd0 : {15'd0, complete_valid, 4'd0, complete_occasion};
               end else if (capture_hit) begin
                 resp_error <= capture_error;
                 resp_data <= capture_data;
@@ -305,12 +313,12 @@ module prs_csr_core
 
   // Hold each cause for two core cycles so that the configuration domain
   // samples it on one of its edges.
-  assign cause_now = {profile_event, |single_event, drop_event, mismatch_event, format_event, |double_event, report_event};
+  assign cause_now = {complete_event, profile_event, |single_event, drop_event, mismatch_event, format_event, |double_event, report_event};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cause_held <= 7'd0;
-      cause_previous <= 7'd0;
+      cause_held <= 8'd0;
+      cause_previous <= 8'd0;
     end else begin
       cause_held <= cause_now;
       cause_previous <= cause_held;

@@ -42,7 +42,8 @@ module prs_report
   output logic [63:0] m_rpt_tdata,
   output logic        m_rpt_tlast,
 
-  output logic        report_event
+  output logic        report_event,
+  output logic        empty
 );
 
   localparam int DEPTH = 16;
@@ -173,5 +174,6 @@ module prs_report
   end
 
   assign m_rpt_tlast = m_rpt_tvalid;
+  assign empty = (count == 5'd0) & ~m_rpt_tvalid;
 
 endmodule

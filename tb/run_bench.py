@@ -14,6 +14,11 @@ BUILD = os.path.join(ROOT, "build", "bench")
 TOP = "pilica_prs_tb"
 BENCH = "tb/pilica_prs_tb.sv"
 TESTS = ["workload", "gap40", "resets", "ecc", "arming", "period1", "slots", "backpressure", "rearm", "capture"]
+COMPLETE_TESTS = ["complete_drain", "complete_start_edge", "complete_backpressure", "complete_clear_read",
+                  "complete_profile", "complete_overlap", "complete_rearm", "complete_resets"]
+
+# The COMPLETE tests share two runs, which keeps the bench at twelve runs.
+RUNS = TESTS + [",".join(COMPLETE_TESTS[:4]), ",".join(COMPLETE_TESTS[4:])]
 PERIOD_NS = 0.8888
 THREADS = 4
 
@@ -91,15 +96,16 @@ def run_test(binary, test, error_limit, quiet):
 
 def main():
     parser = argparse.ArgumentParser(description="Build the top-level testbench and run its tests.")
-    parser.add_argument("tests", nargs="*", help=f"tests to run (default: all of {', '.join(TESTS)})")
+    parser.add_argument("tests", nargs="*", help="tests to run, each a name or a comma-separated list of "
+                        f"COMPLETE tests (default: {' '.join(RUNS)})")
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
     parser.add_argument("--error-limit", type=int, default=20, help="errors a run may print before it stops")
     parser.add_argument("--quiet", action="store_true", help="print only each run's result")
     parser.add_argument("--all-rtl", action="store_true", help="build from rtl/*.sv even where design.json exists")
     args = parser.parse_args()
 
-    tests = args.tests or TESTS
-    unknown = [t for t in tests if t not in TESTS]
+    tests = args.tests or RUNS
+    unknown = [t for t in tests if t not in TESTS and any(name not in COMPLETE_TESTS for name in t.split(","))]
     if unknown:
         parser.error(f"unknown test {', '.join(unknown)}")
 
