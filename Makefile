@@ -99,7 +99,7 @@ OPENROAD ?= openroad
         synth-top floorplan-top place-top equivalence-top picture-top \
         scan-sim-engine scan-sim-top targets-engine targets-top xcheck
 
-all: handoff equivalence-engine equivalence-top picture-engine picture-top $(ECO_BUILD)/final.png $(ECO_BUILD)/eco_cells.png
+all: handoff equivalence-engine equivalence-top picture-engine picture-top
 
 # Engine through placement and its equivalence check, then its views and the
 # top's synthesis, which the top's early sign-off reads
@@ -184,6 +184,10 @@ $(BUILD)/%/3_1_gplace.def: $(BUILD)/%/3_1_gplace.key
 	@$(call logged,$*,$(call layout_env,$*) $(LAYOUT) flow/global_place.tcl,3_1_gplace)
 
 # Scan chains by location, then placement with repair and detailed placement
+# The engine's chains stay as stitched here; the top's are stitched again along
+# its shift tree once the tree is balanced, so its first record is kept apart
+STITCH_RECORD_$(ENGINE) := scan_chains.json
+STITCH_RECORD_$(TOP) := 3_2_stitch_chains.json
 $(BUILD)/%/3_place.key: $(BUILD)/%/3_1_gplace.def FORCE
 	$(stamp) $(BUILD)/$*/3_1_gplace.def $(BUILD)/$*/2_floorplan.plan.tcl flow/$*.json \
 	  flow/scan_stitch.py flow/place.tcl $(FLOW_COMMON) flow/check_log.py $(FLOW_PY) $(SDC_$*) \
@@ -194,7 +198,7 @@ $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.key
 	@echo "scan stitch and placement of $*"
 	@$(call logged,$*,$(call odb_python,$*) flow/scan_stitch.py --lef $(call level_lefs,$*) \
 	  --settings flow/$*.json --def $(BUILD)/$*/3_1_gplace.def --out $(BUILD)/$*/3_2_stitch.def \
-	  --chains $(BUILD)/$*/scan_chains.json,3_2_scan_stitch)
+	  --chains $(BUILD)/$*/$(STITCH_RECORD_$*),3_2_scan_stitch)
 	@tail -1 $(BUILD)/$*/logs/3_2_scan_stitch.log
 	@$(call logged,$*,$(call layout_env,$*) HELD_PORT_BUFFER=$(HELD_PORT_BUFFER_$*) $(LAYOUT) flow/place.tcl,3_3_place)
 	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/3_3_place.log
@@ -253,14 +257,39 @@ $(BUILD)/%/5_balance.def: $(BUILD)/%/5_balance.key
 	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/5_balance_func.log $(BUILD)/$*/logs/5_balance.log
 	@grep -h "^trees" $(BUILD)/$*/logs/5_balance_func.log $(BUILD)/$*/logs/5_balance.log || true
 
+# The top's scan chains stitched again along the shift tree on the balanced
+# layout, before any hold repair, and the changed nets routed again
+SHIFT_INPUT_$(ENGINE) := 5_balance
+SHIFT_INPUT_$(TOP) := 5_order
+ORDER_INPUTS := flow/scan_order.tcl flow/scan_order.py flow/design_data.py flow/$(TOP).json $(FLOW_COMMON) \
+                flow/$(TOP)_settings.tcl constraints/$(TOP)/shift.sdc $(call level_libs,$(TOP)) $(call fast_libs,$(TOP))
+order_env = $(call layout_env,$(TOP)) SDC=constraints/$(TOP)/shift.sdc FAST_LIB_FILES='$(call fast_libs,$(TOP))'
+$(BUILD)/$(TOP)/5_order.key: $(BUILD)/$(TOP)/5_balance.def FORCE
+	$(stamp) flow/extract.tcl $(BUILD)/$(TOP)/5_balance.def $(BUILD)/$(TOP)/2_floorplan.plan.tcl \
+	  $(BUILD)/$(TOP)/2_floorplan.plan.json $(ORDER_INPUTS) \
+	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)"
+$(BUILD)/$(TOP)/5_order.def: $(BUILD)/$(TOP)/5_order.key
+	@echo "scan order of $(TOP)"
+	@$(call logged,$(TOP),$(order_env) ORDER_APPLY=1 INPUT_STAGE=5_balance OUTPUT_STAGE=5_order \
+	  $(LAYOUT) flow/scan_order.tcl,5_order)
+	@$(PYTHON) flow/check_log.py $(BUILD)/$(TOP)/logs/5_order.log
+	@grep -h "^scan order\|^scan_order" $(BUILD)/$(TOP)/logs/5_order.log
+
+# The same order judged after the tree, before routing, on placement estimates; it changes nothing
+.PHONY: scan-order-estimate
+scan-order-estimate: $(BUILD)/$(TOP)/4_phases.def $(ORDER_INPUTS)
+	@$(call logged,$(TOP),$(order_env) ORDER_APPLY=0 INPUT_STAGE=4_phases OUTPUT_STAGE=4_phases \
+	  $(LAYOUT) flow/scan_order.tcl,4_order_estimate)
+	@grep -h "^scan order\|^scan_order" $(BUILD)/$(TOP)/logs/4_order_estimate.log
+
 # Hold repair in the shift mode, then the capture mode, each with its own constraints
-$(BUILD)/%/6_shift.key: $(BUILD)/%/5_balance.def FORCE
-	$(stamp) flow/extract.tcl $(BUILD)/$*/5_balance.def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco_test.tcl $(FLOW_COMMON) \
+$(BUILD)/%/6_shift.key: $(BUILD)/%/$$(SHIFT_INPUT_$$*).def FORCE
+	$(stamp) flow/extract.tcl $(BUILD)/$*/$(SHIFT_INPUT_$*).def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco_test.tcl $(FLOW_COMMON) \
 	  flow/$*_settings.tcl constraints/$*/shift.sdc $(call level_libs,$*) $(call fast_libs,$*) \
 	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)"
 $(BUILD)/%/6_shift.def: $(BUILD)/%/6_shift.key
 	@echo "hold repair in shift mode of $*"
-	@$(call logged,$*,$(call layout_env,$*) SDC=constraints/$*/shift.sdc TEST_MODE=shift INPUT_STAGE=5_balance \
+	@$(call logged,$*,$(call layout_env,$*) SDC=constraints/$*/shift.sdc TEST_MODE=shift INPUT_STAGE=$(SHIFT_INPUT_$*) \
 	  OUTPUT_STAGE=6_shift FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/eco_test.tcl,6_shift)
 	@grep -h "^eco" $(BUILD)/$*/logs/6_shift.log
 $(BUILD)/%/6_capture.key: $(BUILD)/%/6_shift.def FORCE
@@ -350,6 +379,9 @@ endpoints-%: $(BUILD)/%/final.def
 # Files that the stages above write beside their main result
 $(BUILD)/%/final.v: $(BUILD)/%/final.def ;
 $(BUILD)/%/scan_chains.json: $(BUILD)/%/3_place.def ;
+# The top's chains traced in its final netlist
+$(BUILD)/$(TOP)/scan_chains.json: $(BUILD)/$(TOP)/final.v flow/trace_chains.py flow/$(TOP).json
+	@$(PYTHON) flow/trace_chains.py --netlist $< --settings flow/$(TOP).json --out $@
 $(BUILD)/%/insertion.tcl: $(BUILD)/$$*/$$*_ss.lib ;
 $(foreach c,$(VIEW_CORNERS),$(BUILD)/%/final_$(c).spef): $(BUILD)/$$*/$$*.lef ;
 
@@ -397,178 +429,20 @@ $(BUILD)/%/3_place.png $(BUILD)/%/final.png: $(BUILD)/%/picture.key
 $(BUILD)/$(TOP)/1_synth.key: $(BUILD)/$(ENGINE)/$(ENGINE)_ss.lib
 $(BUILD)/$(TOP)/2_floorplan.key: $(BUILD)/$(ENGINE)/$(ENGINE).lef
 
-# Release 1.2: the COMPLETE interrupt as an ECO on the routed release 1.1 top.
-# The patches in eco/ apply to a copy of the sources; the patched RTL is
-# synthesized as the reference for the ECO's equivalence check, and the patch
-# logic alone is mapped for the ECO stage to splice into the routed top.
-ECO := pilica_prs_eco
-PATCH := pilica_prs_patch
-ECO_BUILD := $(BUILD)/$(ECO)
-ECO_SOURCES := $(ECO_BUILD)/src
-DESIGN_TOP_$(ECO) := $(TOP)
-RTL_$(ECO) := $(call rtl_list,eco/design.json)
-SDC_$(ECO) := $(SDC_$(TOP))
-MACROS_$(ECO) := $(MACROS_$(TOP))
-BLOCKS_$(ECO) := $(BLOCKS_$(TOP))
-DESIGN_TOP_$(PATCH) := $(PATCH)
-RTL_$(PATCH) := eco/$(PATCH).sv
-SDC_$(PATCH) := eco/$(PATCH).sdc
-
-.PHONY: eco-sources synth-eco synth-patch
-eco-sources: $(ECO_SOURCES)/rtl.applied $(ECO_SOURCES)/tb.applied
-synth-eco: $(ECO_BUILD)/1_synth.v
-synth-patch: $(BUILD)/$(PATCH)/1_synth.v
-
-# Copy the sources and apply each patch
-$(ECO_BUILD)/rtl.key: FORCE
-	$(stamp) eco/rtl.patch $(RTL_$(TOP))
-$(ECO_SOURCES)/rtl.applied: $(ECO_BUILD)/rtl.key
-	@rm -rf $(ECO_SOURCES)/rtl && mkdir -p $(ECO_SOURCES) && cp -r rtl $(ECO_SOURCES)/
-	@patch -p1 -s -d $(ECO_SOURCES) < eco/rtl.patch
-	@touch $@
-	@echo "RTL of $(ECO) patched in $(ECO_SOURCES)/rtl"
-$(ECO_BUILD)/tb.key: FORCE
-	$(stamp) eco/tb.patch tb/pilica_prs_tb.sv
-$(ECO_SOURCES)/tb.applied: $(ECO_BUILD)/tb.key
-	@rm -rf $(ECO_SOURCES)/tb && mkdir -p $(ECO_SOURCES) && cp -r tb $(ECO_SOURCES)/
-	@patch -p1 -s -d $(ECO_SOURCES) < eco/tb.patch
-	@touch $@
-	@echo "testbench of $(ECO) patched in $(ECO_SOURCES)/tb"
-$(filter $(ECO_SOURCES)/rtl/%,$(RTL_$(ECO))): $(ECO_SOURCES)/rtl.applied ;
-$(ECO_BUILD)/1_synth.key: $(ECO_SOURCES)/rtl.applied $(BUILD)/$(ENGINE)/$(ENGINE)_ss.lib
-
-# ECO stages on the routed release 1.1 top, each in the top's settings and
-# constraints with the ECO's folder: the splice, routing of what changed, then
-# repair in the functional, shift and capture modes
-.PHONY: eco-top-complete gds-eco views-eco
-eco-top-complete: $(ECO_BUILD)/final.def
-gds-eco: $(ECO_BUILD)/final.gds
-views-eco: $(ECO_BUILD)/$(TOP).lef $(foreach c,$(VIEW_CORNERS),$(ECO_BUILD)/$(TOP)_$(c).lib)
-eco_env = $(call layout_env,$(TOP)) BUILD_DIR=$(ECO_BUILD) ECO_NETS=$(ECO_BUILD)/1_edit.nets \
-          FAST_LIB_FILES='$(call fast_libs,$(TOP))'
-# The fill and decoupling cells of the top's settings
-ECO_FILL := $(foreach flavor,L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(flavor)))
-ECO_STAGE_INPUTS := flow/eco_close.tcl flow/extract.tcl $(FLOW_COMMON) flow/$(TOP)_settings.tcl \
-                    $(call level_libs,$(TOP)) $(call fast_libs,$(TOP)) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" \
-                    --word "$(LAYOUT_DONT_USE)"
-
-$(ECO_BUILD)/eco_edit.key: $(BUILD)/$(TOP)/final.def $(BUILD)/$(PATCH)/1_synth.v FORCE
-	$(stamp) $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/scan_chains.json $(BUILD)/$(TOP)/hold_buffers.txt \
-	  $(BUILD)/$(TOP)/2_floorplan.plan.tcl $(BUILD)/$(PATCH)/1_synth.v flow/eco_edit.py $(FLOW_PY) \
-	  $(call level_lefs,$(TOP)) --word "$(TOOL_VERSIONS)" --word "$(ECO_FILL)"
-$(ECO_BUILD)/1_edit.def: $(ECO_BUILD)/eco_edit.key
-	@echo "ECO splice of $(ECO)"
-	@cp $(BUILD)/$(TOP)/2_floorplan.plan.tcl $(BUILD)/$(TOP)/hold_buffers.txt $(ECO_BUILD)/
-	@$(call logged,$(ECO),$(call odb_python,$(TOP)) flow/eco_edit.py --lef $(call level_lefs,$(TOP)) \
-	  --def $(BUILD)/$(TOP)/final.def --patch $(BUILD)/$(PATCH)/1_synth.v --chains $(BUILD)/$(TOP)/scan_chains.json \
-	  --fill $(ECO_FILL) --out $@ --report $(ECO_BUILD)/1_edit.json,1_edit)
-	@grep -h "^eco_edit" $(ECO_BUILD)/logs/1_edit.log
-
-$(ECO_BUILD)/eco_route.key: $(ECO_BUILD)/1_edit.def FORCE
-	$(stamp) $(ECO_BUILD)/1_edit.def $(ECO_BUILD)/1_edit.nets $(SDC_$(TOP)) $(ECO_STAGE_INPUTS)
-$(ECO_BUILD)/2_route.def: $(ECO_BUILD)/eco_route.key
-	@echo "ECO routing of $(ECO)"
-	@$(call logged,$(ECO),$(eco_env) ECO_STEP=route INPUT_STAGE=1_edit OUTPUT_STAGE=2_route $(LAYOUT) flow/eco_close.tcl,2_route)
-	@$(PYTHON) flow/check_log.py $(ECO_BUILD)/logs/2_route.log
-	@grep -h "^eco" $(ECO_BUILD)/logs/2_route.log
-
-$(ECO_BUILD)/eco_func.key: $(ECO_BUILD)/2_route.def FORCE
-	$(stamp) $(ECO_BUILD)/2_route.def $(ECO_BUILD)/1_edit.nets $(SDC_$(TOP)) $(ECO_STAGE_INPUTS)
-$(ECO_BUILD)/3_func.def: $(ECO_BUILD)/eco_func.key
-	@echo "ECO repair in functional mode of $(ECO)"
-	@$(call logged,$(ECO),$(eco_env) ECO_STEP=func INPUT_STAGE=2_route OUTPUT_STAGE=3_func $(LAYOUT) flow/eco_close.tcl,3_func)
-	@$(PYTHON) flow/check_log.py $(ECO_BUILD)/logs/3_func.log
-	@grep -h "^eco" $(ECO_BUILD)/logs/3_func.log
-
-$(ECO_BUILD)/eco_shift.key: $(ECO_BUILD)/3_func.def FORCE
-	$(stamp) $(ECO_BUILD)/3_func.def $(ECO_BUILD)/1_edit.nets constraints/$(TOP)/shift.sdc $(ECO_STAGE_INPUTS)
-$(ECO_BUILD)/4_shift.def: $(ECO_BUILD)/eco_shift.key
-	@echo "ECO hold repair in shift mode of $(ECO)"
-	@$(call logged,$(ECO),$(eco_env) SDC=constraints/$(TOP)/shift.sdc ECO_STEP=shift INPUT_STAGE=3_func \
-	  OUTPUT_STAGE=4_shift $(LAYOUT) flow/eco_close.tcl,4_shift)
-	@$(PYTHON) flow/check_log.py $(ECO_BUILD)/logs/4_shift.log
-	@grep -h "^eco" $(ECO_BUILD)/logs/4_shift.log
-
-$(ECO_BUILD)/eco_final.key: $(ECO_BUILD)/4_shift.def FORCE
-	$(stamp) $(ECO_BUILD)/4_shift.def $(ECO_BUILD)/1_edit.nets constraints/$(TOP)/capture.sdc $(ECO_STAGE_INPUTS)
-$(ECO_BUILD)/final.def: $(ECO_BUILD)/eco_final.key
-	@echo "ECO hold repair in capture mode of $(ECO)"
-	@$(call logged,$(ECO),$(eco_env) SDC=constraints/$(TOP)/capture.sdc ECO_STEP=capture INPUT_STAGE=4_shift \
-	  OUTPUT_STAGE=final $(LAYOUT) flow/eco_close.tcl,5_capture)
-	@$(PYTHON) flow/check_log.py $(ECO_BUILD)/logs/5_capture.log
-	@grep -h "^eco\|^final" $(ECO_BUILD)/logs/5_capture.log
-$(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.def ;
-
-# GDS of the ECO top, under the design's own name
-$(ECO_BUILD)/gds.key: $(ECO_BUILD)/final.def FORCE
-	$(stamp) $(ECO_BUILD)/final.def flow/gds.py $(call level_lefs,$(TOP)) $(call level_gds,$(TOP))
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.key
-	@echo "GDS of $(ECO)"
-	@$(call logged,$(ECO),$(PYTHON_KLAYOUT) flow/gds.py --def $(ECO_BUILD)/final.def \
-	  --lef $(call level_lefs,$(TOP)) --gds $(call level_gds,$(TOP)) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --top $(TOP) --abstract $(MACROS_$(TOP)) $(foreach b,$(BLOCKS_$(TOP)),$(MACROS_$(b))) --out $@,6_gds)
-	@tail -1 $(ECO_BUILD)/logs/6_gds.log
-
-# Scan chains of the ECO top, traced again through its netlist
-$(ECO_BUILD)/scan_chains.json: $(ECO_BUILD)/final.v flow/trace_chains.py flow/$(TOP).json
-	@$(PYTHON) flow/trace_chains.py --netlist $(ECO_BUILD)/final.v --settings flow/$(TOP).json --out $@
-
-# Timing views, parasitics by corner and constraints by mode of the ECO top
-$(ECO_BUILD)/views.key: $(ECO_BUILD)/final.def FORCE
-	$(stamp) flow/extract.tcl $(ECO_BUILD)/final.def flow/views.tcl $(FLOW_COMMON) $(VIEW_SDC_$(TOP)) \
-	  --word "$(TOOL_VERSIONS)" --word "$(VIEW_CORNERS)" --word "$(call level_libs,$(TOP))"
-$(ECO_BUILD)/$(TOP).lef $(foreach c,$(VIEW_CORNERS),$(ECO_BUILD)/$(TOP)_$(c).lib): $(ECO_BUILD)/views.key
-	@echo "views of $(ECO)"
-	@$(foreach corner,$(VIEW_CORNERS),$(call logged,$(ECO),$(call view_env,$(TOP),$(corner)) BUILD_DIR=$(ECO_BUILD) \
-	  $(LAYOUT) flow/views.tcl,3_4_views_$(corner)) && grep -h "^view of" $(ECO_BUILD)/logs/3_4_views_$(corner).log &&) true
-$(foreach c,$(VIEW_CORNERS),$(ECO_BUILD)/final_$(c).spef): $(ECO_BUILD)/$(TOP).lef ;
-$(ECO_BUILD)/modes.key: $(ECO_BUILD)/final.def FORCE
-	$(stamp) flow/extract.tcl $(ECO_BUILD)/final.def flow/mode_sdc.tcl $(FLOW_COMMON) \
-	  $(foreach m,$(MODES),constraints/$(TOP)/$(m).sdc) $(call level_libs,$(TOP)) --word "$(TOOL_VERSIONS)"
-$(foreach m,$(MODES),$(ECO_BUILD)/final_$(m).sdc): $(ECO_BUILD)/modes.key
-	@echo "constraints of $(ECO) by mode"
-	@$(foreach m,$(MODES),$(call logged,$(ECO),$(call layout_env,$(TOP)) BUILD_DIR=$(ECO_BUILD) MODE=$(m) \
-	  MODE_SDC=constraints/$(TOP)/$(m).sdc $(LAYOUT) flow/mode_sdc.tcl,6_sdc_$(m)) &&) true
-
-# Picture of the ECO top
-$(ECO_BUILD)/picture.key: $(ECO_BUILD)/final.def FORCE
-	$(stamp) $(ECO_BUILD)/final.def flow/picture.tcl
-$(ECO_BUILD)/final.png: $(ECO_BUILD)/picture.key
-	@$(call logged,$(ECO),$(call layout_env,$(TOP)) BUILD_DIR=$(ECO_BUILD) PICTURE_STAGE=final \
-	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_final) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash \
-	  -exit flow/picture.tcl,7_picture_final)
-	@echo "picture of $(ECO) in $@"
-$(ECO_BUILD)/eco_cells.png: $(ECO_BUILD)/final.def flow/eco_picture.py
-	@$(call odb_python,$(TOP)) flow/eco_picture.py --lef $(call level_lefs,$(TOP)) --def $(ECO_BUILD)/final.def \
-	  --cells $(ECO_BUILD)/eco_cells.txt --fill $(ECO_FILL) --out $@ | tail -1
-
-
-# Hand-off of release 1.2: the engine and the ECO top, with the chain
-# definitions traced in the ECO top; release 1.1's stays buildable on its own
-$(BUILD)/handoff/scan_chains.txt: $(ECO_BUILD)/scan_chains.json $(BUILD)/$(ENGINE)/scan_chains.json flow/chains.py
-	@mkdir -p $(@D)
-	@$(PYTHON) flow/chains.py --top $(ECO_BUILD)/scan_chains.json --engine $(BUILD)/$(ENGINE)/scan_chains.json --out $@
-handoff: $(call level_views,$(BUILD)/$(ENGINE),$(ENGINE)) $(call level_views,$(ECO_BUILD),$(TOP)) \
-         $(BUILD)/handoff/scan_chains.txt
-	@$(call copy_views,$(BUILD)/$(ENGINE),$(ENGINE),$(BUILD)/handoff/$(ENGINE))
-	@$(call copy_views,$(ECO_BUILD),$(TOP),$(BUILD)/handoff/$(TOP))
-	@ls $(BUILD)/handoff/*
-
-.PHONY: handoff-1.1
-$(BUILD)/handoff-1.1/scan_chains.txt: $(BUILD)/$(TOP)/scan_chains.json $(BUILD)/$(ENGINE)/scan_chains.json flow/chains.py
+# Hand-off of the engine and the top, with the chain definitions of both
+$(BUILD)/handoff/scan_chains.txt: $(BUILD)/$(TOP)/scan_chains.json $(BUILD)/$(ENGINE)/scan_chains.json flow/chains.py
 	@mkdir -p $(@D)
 	@$(PYTHON) flow/chains.py --top $(BUILD)/$(TOP)/scan_chains.json --engine $(BUILD)/$(ENGINE)/scan_chains.json --out $@
-handoff-1.1: $(foreach l,$(LEVELS),$(call level_views,$(BUILD)/$(l),$(l))) $(BUILD)/handoff-1.1/scan_chains.txt
-	@$(foreach l,$(LEVELS),$(call copy_views,$(BUILD)/$(l),$(l),$(BUILD)/handoff-1.1/$(l)) &&) true
-	@ls $(BUILD)/handoff-1.1/*
+handoff: $(foreach l,$(LEVELS),$(call level_views,$(BUILD)/$(l),$(l))) $(BUILD)/handoff/scan_chains.txt
+	@$(foreach l,$(LEVELS),$(call copy_views,$(BUILD)/$(l),$(l),$(BUILD)/handoff/$(l)) &&) true
+	@ls $(BUILD)/handoff/*
 
-# Sign-off of the engine, the release 1.1 top and the ECO top, engine first
-# since the tops' check of levels reads its run, then the checks that sign-off
-# does not make and the results for hand-off; every step runs, and any failure
-# fails the target
+# Sign-off of the engine and the top, engine first since the top's check of
+# levels reads its run, then the checks that sign-off does not make and the
+# results for hand-off; every step runs, and any failure fails the target
 SIGNOFF_FLAGS ?=
-SIGNOFF_RUNS := $(ENGINE) $(TOP) $(ECO)
-signoff: handoff $(BUILD)/$(TOP)/final.gds $(ECO_BUILD)/1_synth.v eco-sources
+SIGNOFF_RUNS := $(ENGINE) $(TOP)
+signoff: handoff $(BUILD)/$(TOP)/final.gds
 	@mkdir -p $(BUILD)/signoff; \
 	status=0; \
 	for run in $(SIGNOFF_RUNS); do \
@@ -586,4 +460,4 @@ include scripts/checks.mk
 .SECONDARY:
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) $(ECO) $(PATCH))
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

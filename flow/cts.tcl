@@ -116,6 +116,20 @@ foreach item $memory_pins {
     if {$sinks == 0} {
       continue
     }
+    # Where the settings ask, take only nets that end the tree: a memory's load on
+    # a net that also drives tree cells or clock gates slows every register below it
+    if {[info exists plan_memory_leaf_nets] && $plan_memory_leaf_nets} {
+      set inner 0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ([[$load getMTerm] getSigType] ne "CLOCK"
+            || [regexp {^ICG} [[[$load getInst] getMaster] getName]])} {
+          set inner 1
+        }
+      }
+      if {$inner} {
+        continue
+      }
+    }
     set step $net
     set joined 0
     for {set depth 0} {$depth < 32 && $step ne ""} {incr depth} {

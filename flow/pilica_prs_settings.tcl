@@ -46,6 +46,10 @@ set plan_port_setup_spare 100
 set plan_memory_lead 45
 set plan_memory_candidates 16
 
+# Hang the memories on leaf nets only. Five memory clock pins on a net that also
+# drove two subtrees put 12 port registers up to 121 ps past the mean at SS.
+set plan_memory_leaf_nets 1
+
 # Share of each lower layer's tracks that global routing leaves to the
 # detailed router, which needs them for pin access and via landings. The
 # strips carry every bus between the engines and the west zone on M2, M4 and

@@ -4,22 +4,17 @@ CHECK_THREADS ?= 4
 CHECKS_OUT := $(BUILD)/checks
 final_files = $(foreach level,$(2),$(foreach stem,$(1),$(BUILD)/$(level)/$(stem)))
 
-# The top that the checks take with the engine: release 1.2, which the ECO builds in a folder of its own.
-# The folder's name also names the top's sign-off configuration, its sign-off run and its outputs here.
-CHECK_TOP_BUILD := $(BUILD)/pilica_prs_eco
+# The top that the checks take with the engine, and the name of its sign-off run
+CHECK_TOP_BUILD := $(BUILD)/$(TOP)
 CHECK_TOP_NAME = $(notdir $(CHECK_TOP_BUILD))
 top_files = $(addprefix $(CHECK_TOP_BUILD)/,$(1))
 
-.PHONY: checks checks-release-1.1 flat-timing flat-timing-signoff flat-timing-placed ir-drop ir-drop-engine \
+.PHONY: checks flat-timing flat-timing-signoff flat-timing-placed ir-drop ir-drop-engine \
         ir-drop-top scan-sim-final-engine scan-sim-final-top targets-final-engine targets-final-top xcheck-final \
-        clock-tree clock-tree-signoff eco-arrivals check-cases
+        clock-tree clock-tree-signoff compare-lef hold-census hold-causes check-cases
 
 checks: flat-timing ir-drop scan-sim-final-engine scan-sim-final-top targets-final-engine targets-final-top \
         xcheck-final
-
-# The same checks with the release 1.1 top
-checks-release-1.1:
-	$(MAKE) --no-print-directory checks CHECK_TOP_BUILD=$(BUILD)/$(TOP)
 
 # Flat timing of the top and its engines in every mode, slow and fast
 FLAT_INPUTS := scripts/flat_timing.py scripts/flat_timing.tcl $(wildcard constraints/$(TOP)/*.sdc) $(TIMING_LIBS) \
@@ -58,22 +53,9 @@ clock-tree-signoff: $(TREE_INPUTS) $(SIGNOFF_LAYOUTS) $(SIGNOFF_TYPICAL)
 	$(PYTHON) scripts/clock_tree.py --stage signoff --signoff $(BUILD)/signoff --threads $(CHECK_THREADS) \
 	  --libs $(TIMING_LIBS) --out $(CHECKS_OUT)/clock_tree_signoff
 
-# Clock arrival at every released sink of the release 1.1 top before and after the release 1.2 ECO
-# (a measurement, run by hand: make eco-arrivals)
-eco-arrivals: $(TREE_INPUTS) scripts/compare_arrivals.py $(call final_files,final.v final_ss.spef final_ff.spef \
-              final_tt.spef,$(TOP)) $(call top_files,final.v final_ss.spef final_ff.spef final_tt.spef)
-	$(PYTHON) scripts/clock_tree.py --levels $(TOP) --threads $(CHECK_THREADS) --libs $(TIMING_LIBS) \
-	  --out $(CHECKS_OUT)/clock_tree_release
-	$(PYTHON) scripts/clock_tree.py --levels $(TOP) --top-netlist $(CHECK_TOP_BUILD)/final.v \
-	  --top-spef '$(CHECK_TOP_BUILD)/final_{kit}.spef' --threads $(CHECK_THREADS) --libs $(TIMING_LIBS) \
-	  --out $(CHECKS_OUT)/clock_tree_$(CHECK_TOP_NAME)
-	$(PYTHON) scripts/compare_arrivals.py --before $(CHECKS_OUT)/clock_tree_release/$(TOP) \
-	  --after $(CHECKS_OUT)/clock_tree_$(CHECK_TOP_NAME)/$(TOP) --out $(CHECKS_OUT)/arrivals_moved.csv
-
 # Static IR drop in shift mode; the top draws the engines' power from the engine's run
 IR_INPUTS = scripts/ir_drop.py scripts/ir_drop.tcl constraints/$(1)/shift.sdc signoff/$(notdir $(2)).limits.toml \
             flow/$(1).json $(2)/final.def $(2)/final_ss.spef
-# The ECO keeps the release 1.1 floorplan, so the top's bumps come from that plan
 IR_TOP = $(PYTHON) scripts/ir_drop.py $(TOP) --build $(CHECK_TOP_BUILD) --plan $(BUILD)/$(TOP)/2_floorplan.plan.json \
          --out $(CHECKS_OUT)/ir_drop
 ir-drop: $(call IR_INPUTS,$(ENGINE),$(BUILD)/$(ENGINE)) $(call IR_INPUTS,$(TOP),$(CHECK_TOP_BUILD)) \
@@ -99,7 +81,8 @@ scan-sim-final-top: $(SCAN_INPUTS) $(call final_files,final.v scan_chains.json,$
 	  --engine-netlist $(BUILD)/$(ENGINE)/final.v --threads $(CHECK_THREADS) --work $(CHECKS_OUT)/scan_shift/$(CHECK_TOP_NAME)
 
 # Targets that sign-off does not measure
-TARGET_INPUTS := scripts/targets.py scripts/check_floorplan.py scripts/liberty_models.py scripts/scan_shift.py
+TARGET_INPUTS := scripts/targets.py scripts/hold_census.py scripts/check_floorplan.py scripts/liberty_models.py \
+                 scripts/scan_shift.py
 targets-final-engine: $(TARGET_INPUTS) $(call final_files,final.def final.v hold_buffers.txt scan_chains.json,$(ENGINE))
 	$(PYTHON) scripts/targets.py $(ENGINE) --def $(BUILD)/$(ENGINE)/final.def --netlist $(BUILD)/$(ENGINE)/final.v \
 	  --hold-buffers $(BUILD)/$(ENGINE)/hold_buffers.txt --top-chains $(CHECK_TOP_BUILD)/scan_chains.json
@@ -132,13 +115,40 @@ handoff-results: scripts/handoff_results.py scripts/drop_map.py $(RESULT_INPUTS)
 	  --shift-ir $(CHECKS_OUT)/ir_drop --out $(HANDOFF_RESULTS) || status=1; \
 	exit $$status
 
+# Hold cells of the top by what they drive, by pass, on scan links by kind, and
+# the cells that layout added by class; then each group of 50 or more functional
+# hold cells timed on the layout before the pass that added it (measurements,
+# run by hand: make hold-causes THREADS=4)
+CENSUS_STAGES := 3_place 4_cts 5_route 5_balance 5_order 6_shift 6_capture 6_close 7_shift final
+HOLD_PASS_MODES := 4_cts=func 5_route=func 6_shift=shift 6_capture=capture 6_close=func 7_shift=shift final=capture
+.PHONY: hold-census hold-causes
+hold-census: scripts/hold_census.py scripts/check_floorplan.py $(call final_files,final.def final.v hold_buffers.txt \
+             scan_chains.json 1_synth.v $(addsuffix .def,$(CENSUS_STAGES)),$(TOP)) $(BUILD)/$(ENGINE)/$(ENGINE).lef
+	$(PYTHON) scripts/hold_census.py --def $(BUILD)/$(TOP)/final.def --netlist $(BUILD)/$(TOP)/final.v \
+	  --hold-buffers $(BUILD)/$(TOP)/hold_buffers.txt --chains $(BUILD)/$(TOP)/scan_chains.json \
+	  --stages $(foreach stage,$(CENSUS_STAGES),$(BUILD)/$(TOP)/$(stage).def) --synth $(BUILD)/$(TOP)/1_synth.v \
+	  --lef $(BUILD)/$(ENGINE)/$(ENGINE).lef --out $(CHECKS_OUT)/hold_census.json
+hold-causes: hold-census scripts/hold_causes.py scripts/hold_causes.tcl
+	$(PYTHON) scripts/hold_causes.py --census $(CHECKS_OUT)/hold_census.json \
+	  --layout "$(call layout_env,$(TOP)) FAST_LIB_FILES='$(call fast_libs,$(TOP))' $(LAYOUT)" \
+	  --modes $(HOLD_PASS_MODES) --out $(CHECKS_OUT)/hold_causes
+
+# The top's abstract against a released one, built from that release's commit
+# (a comparison run by hand: make compare-lef RELEASED_LEF=path)
+RELEASED_LEF ?=
+compare-lef: scripts/compare_lef.py $(BUILD)/$(TOP)/$(TOP).lef
+	@test -n "$(RELEASED_LEF)" || { echo "compare-lef: set RELEASED_LEF to the released abstract"; exit 1; }
+	$(PYTHON) scripts/compare_lef.py $(RELEASED_LEF) $(BUILD)/$(TOP)/$(TOP).lef --macro $(TOP)
+
 # Each check on a deliberately wrong input: it must fail, and for the reason given
 must_fail = mkdir -p $(CHECKS_OUT); \
   if $(2) 2>&1 | tee $(CHECKS_OUT)/case-$(1).log; then echo "FAIL  $(1) passed its wrong case"; exit 1; fi; \
   grep -q -e '$(3)' $(CHECKS_OUT)/case-$(1).log || { echo "FAIL  $(1) failed without '$(3)'"; exit 1; }; \
   echo "PASS  $(1) failed its wrong case with '$(3)'"
-CASES := case-flat-timing case-ir-drop case-targets-chains case-targets-hold-list case-xcheck case-scan-shift \
-         case-clock-tree case-handoff-results case-trace-chains-cut case-trace-chains-loop case-trace-chains-gate
+CASES := case-flat-timing case-ir-drop case-targets-chains case-targets-hold-list case-targets-link-holds \
+         case-xcheck case-scan-shift \
+         case-clock-tree case-handoff-results case-trace-chains-cut case-trace-chains-loop case-trace-chains-gate \
+         case-compare-lef
 .PHONY: $(CASES)
 check-cases: $(CASES)
 
@@ -158,6 +168,11 @@ case-targets-hold-list: $(TARGET_INPUTS) tests/cases/targets/unknown_hold_buffer
                         $(call final_files,3_place.def 3_place.v scan_chains.json,$(ENGINE))
 	@$(call must_fail,targets-hold-list,$(PYTHON) scripts/targets.py $(ENGINE) --def $(BUILD)/$(ENGINE)/3_place.def \
 	  --netlist $(BUILD)/$(ENGINE)/3_place.v --hold-buffers tests/cases/targets/unknown_hold_buffers.txt,FAIL  $(ENGINE)/hold_list)
+case-targets-link-holds: $(TARGET_INPUTS) $(wildcard tests/cases/targets/scan_link_holds*)
+	@$(call must_fail,targets-link-holds,$(PYTHON) scripts/targets.py $(TOP) --def tests/cases/targets/scan_link_holds.def \
+	  --netlist tests/cases/targets/scan_link_holds.v --chains tests/cases/targets/scan_link_holds.json \
+	  --hold-buffers tests/cases/targets/scan_link_holds.txt --engine-netlist tests/cases/targets/scan_link_holds.v \
+	  --engine-chains tests/cases/targets/scan_link_holds_engine.json,FAIL  $(TOP)/hold_scan_links)
 case-xcheck: tools/xcheck.sh tests/cases/xcheck/reset_sync_stuck.sv
 	@$(call must_fail,xcheck,env THREADS=$(CHECK_THREADS) tools/xcheck.sh --replace tests/cases/xcheck/reset_sync_stuck.sv \
 	  engine-rtl,xcheck: engine-rtl FAIL)
@@ -173,6 +188,10 @@ case-clock-tree: scripts/clock_tree.py scripts/clock_tree.tcl tests/cases/clock_
 case-handoff-results: scripts/handoff_results.py tests/cases/handoff/report.json
 	@$(call must_fail,handoff-results,$(PYTHON) scripts/handoff_results.py $(ENGINE) \
 	  --report tests/cases/handoff/report.json --out $(CHECKS_OUT)/case_handoff_results,FAIL  $(ENGINE)/ir: tests/cases/handoff/report.json has no ir check)
+
+case-compare-lef: scripts/compare_lef.py $(wildcard tests/cases/compare_lef/*)
+	@$(call must_fail,compare-lef,$(PYTHON) scripts/compare_lef.py tests/cases/compare_lef/released.lef \
+	  tests/cases/compare_lef/moved_pin.lef --macro small_block,FAIL  pin shapes)
 
 # Chain tracing on small netlists, each wrong in one way
 TRACE_INPUTS := flow/trace_chains.py flow/design_data.py flow/$(ENGINE).json

@@ -10,11 +10,12 @@ mkdir -p "$OUT"
 rm -f "$OUT"/*.result "$OUT"/*.log
 
 # Steps in the order of the report
-steps=(model-selftest signoff-front-prs_engine signoff-front-pilica_prs eco-sources signoff-front-pilica_prs_eco
+steps=(model-selftest signoff-front-prs_engine signoff-front-pilica_prs
   unit-lane unit-ifft unit-engine unit-path-search unit-top probes
   place-engine equivalence-engine synth-top early-prs_engine early-pilica_prs
   floorplan-prs_engine floorplan-pilica_prs floorplan-case-good floorplan-case-broken
-  flat-timing-case-broken ir-drop-case-broken targets-case-unbalanced targets-case-hold-list xcheck-case-broken)
+  flat-timing-case-broken ir-drop-case-broken targets-case-unbalanced targets-case-hold-list xcheck-case-broken
+  compare-lef-case-broken targets-case-link-holds)
 
 # Run one step into its log and keep its verdict and time
 step() {
@@ -65,18 +66,6 @@ for level in prs_engine pilica_prs; do
   groups+=($!)
 done
 
-# ECO configuration on the patched copy of the sources
-(
-  if step eco-sources make THREADS="$THREADS" eco-sources; then
-    needs signoff-front-pilica_prs_eco signoff/pilica_prs_eco.toml \
-      signoff run signoff/pilica_prs_eco.toml --only lock,design,bench -j "$THREADS" \
-      --out "$OUT/signoff-front-pilica_prs_eco"
-  else
-    not_run signoff-front-pilica_prs_eco "make eco-sources failed"
-  fi
-) &
-groups+=($!)
-
 # Reference model, unit tests of the lane, the IFFT, the engine and the top around stand-in engines, and the probe benches
 (
   step model-selftest python3 model/prs_model.py selftest
@@ -122,6 +111,12 @@ groups+=($!)
     --hold-buffers tests/cases/targets/unknown_hold_buffers.txt
   step xcheck-case-broken fails env THREADS="$THREADS" tools/xcheck.sh \
     --replace tests/cases/xcheck/reset_sync_stuck.sv engine-rtl
+  step targets-case-link-holds fails python3 scripts/targets.py pilica_prs --def tests/cases/targets/scan_link_holds.def \
+    --netlist tests/cases/targets/scan_link_holds.v --chains tests/cases/targets/scan_link_holds.json \
+    --hold-buffers tests/cases/targets/scan_link_holds.txt --engine-netlist tests/cases/targets/scan_link_holds.v \
+    --engine-chains tests/cases/targets/scan_link_holds_engine.json
+  step compare-lef-case-broken fails python3 scripts/compare_lef.py tests/cases/compare_lef/released.lef \
+    tests/cases/compare_lef/moved_pin.lef --macro small_block
   wait
 ) &
 groups+=($!)

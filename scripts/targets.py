@@ -11,6 +11,7 @@ import sys
 from check_floorplan import (ASPECT_TOLERANCE, DIE_ASPECT, ENGINE_UTILIZATION, MAX_CHANNEL_UM, PLATFORM,
                              UTILIZATION_TOLERANCE, Netlist, core_um, die_um, placed_box, read_def, read_lef,
                              trace_chains)
+from hold_census import SCAN_CLASSES, hold_classes, pass_through
 from liberty_models import default_libraries, evaluate, parse_function, read_liberty
 from scan_shift import ENGINE, TOP, load_description, newest, path_in_root, read_masters
 
@@ -19,6 +20,9 @@ HOLD_SHARE = 0.08
 MAX_CHAIN = 450
 BALANCE = 0.05
 HOLD_BUFFER = r"^hold\d+$"
+TOP_SCAN_LINK_HOLD = 250
+TOP_FUNCTIONAL_HOLD = 1223
+TOP_HOLD = 1470
 SHIFT_CASE = {"test_mode": 1, "test_scan_en": 1}
 PHYSICAL = ("WELLTAP", "SPACER", "ENDCAP", "ANTENNACELL")
 THRESHOLD = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")
@@ -112,6 +116,36 @@ def check_cells(report, name, inventory):
     report.check(f"{name}/hold_buffers", inventory.area > 0 and share < HOLD_SHARE,
                  f"hold buffers ({inventory.hold_cells}) take {inventory.hold_area:.1f} um2, {100 * share:.2f}% "
                  f"of {inventory.area:.1f} um2 of cells, under {100 * HOLD_SHARE:.0f}%")
+
+
+def check_top_hold(report, netlist, names, counted):
+    """Count the top's hold cells on scan links and on functional ends, as the hold cell census classes them.
+    The counts take every hold cell of the layout, those that the setup repair added by itself too, which
+    the flow's list leaves out, so that no pass can hide cells from them."""
+    if not counted:
+        for name in ("hold_scan_links", "hold_functional", "hold_cells"):
+            report.check(f"{TOP}/{name}", False, "no hold cell list to count from")
+        return
+    unlisted, _ = pass_through(netlist, names)
+    if unlisted:
+        Report.figure(f"{TOP}/hold_unlisted", f"{len(unlisted)} cells named hold* that the list leaves out are "
+                                              f"counted too, such as {sorted(unlisted)[0]}")
+    classes = hold_classes(netlist, set(names) | unlisted)
+    by_class = {}
+    for kind in classes.values():
+        by_class[kind] = by_class.get(kind, 0) + 1
+    scan = sum(by_class.get(kind, 0) for kind in SCAN_CLASSES)
+    functional = len(classes) - scan
+    alone, mixed = (by_class.get(kind, 0) for kind in SCAN_CLASSES)
+    report.check(f"{TOP}/hold_scan_links", scan <= TOP_SCAN_LINK_HOLD,
+                 f"{scan} hold cells drive a scan input ({alone} alone, {mixed} with logic), "
+                 f"at most {TOP_SCAN_LINK_HOLD}")
+    ends = ", ".join(f"{count} {kind}" for kind, count in sorted(by_class.items(), key=lambda item: -item[1])
+                     if kind not in SCAN_CLASSES)
+    report.check(f"{TOP}/hold_functional", functional <= TOP_FUNCTIONAL_HOLD,
+                 f"{functional} hold cells drive functional ends ({ends or 'none'}), at most {TOP_FUNCTIONAL_HOLD}")
+    report.check(f"{TOP}/hold_cells", len(classes) <= TOP_HOLD,
+                 f"{len(classes)} hold cells at the top, at most {TOP_HOLD}")
 
 
 # Clocks in shift mode
@@ -364,12 +398,12 @@ def main():
     print(f"targets: {args.level}, layout {os.path.relpath(def_path, path_in_root('.'))}, "
           f"netlist {os.path.relpath(netlist_path, path_in_root('.'))}, chains {chains_path}", flush=True)
 
-    # Read the views, the layout and the netlist
+    # Read the layout, the views and the netlist
+    design = read_def(def_path)
     lefs = sorted(glob.glob(os.path.join(PLATFORM, "lef", "*.lef")))
-    if args.level == TOP:
+    if any(component["master"] == ENGINE for component in design["components"].values()):
         lefs.append(path_in_root(f"build/{ENGINE}/{ENGINE}.lef"))
     lef, sites = read_lef(lefs)
-    design = read_def(def_path)
     instances = read_masters(netlist_path).get(args.level, {})
     kit_masters = {master for master in instances.values() if master in lef and not lef[master]["class"].startswith("BLOCK")}
     liberty = read_liberty(default_libraries(), kit_masters)
@@ -408,8 +442,14 @@ def main():
         check_cells(report, "design", whole)
         engine_description = load_description(args.engine_chains)
 
-    # Check the scan chains
+    # Count the top's hold cells by what they drive
     netlist = Netlist(design, lef)
+    if args.level == TOP:
+        counted = hold_list is None or os.path.exists(path_in_root(hold_list))
+        names = [name for name in instances if hold(name) and name in design["components"]]
+        check_top_hold(report, netlist, names, counted)
+
+    # Check the scan chains
     tracer = ClockTracer(netlist, liberty)
     description = load_description(chains_path)
     check_chains(report, args.level, netlist, tracer, description, engine_description, args.top_chains, liberty)

@@ -10,6 +10,26 @@ synth = "build/pilica_prs/1_synth.v"
 def = "build/pilica_prs/final.def"
 gds = "build/pilica_prs/final.gds"
 
+# Release 1.3: the chains ordered along the shift tree give up most of the scan
+# links' hold cells, so the top's area and power at the workload stay under
+# release 1.2's, and its sign-off slacks, setup at SS and hold at FF over every
+# mode, at least equal release 1.2's +7.3 ps and +7.7 ps
+[[goal]]
+figure = "cell_area_um2"
+max = 3175
+
+[[goal]]
+figure = "power_mw"
+max = 164.8
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0073
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0077
+
 # modes
 [[mode]]
 name = "func"
@@ -55,7 +75,7 @@ model = ["models/fakeregfile_64x64.sv"]
 hold = { test_scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops and are stitched by location during layout; the RTL ties the scan outputs low"
+reason = "flops become scan flops during layout, are stitched by location after global placement and again along the shift clock tree after its balance; the RTL ties the scan outputs low"
 
 # Registers are 32 bits wide at byte addresses, so the slave ignores address bits 1 and 0.
 [[allow]]
