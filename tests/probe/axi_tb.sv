@@ -57,7 +57,7 @@ module axi_tb;
     expect_reg(16'h003, ID_VALUE, '1, "ID at 0x003");
 
     // unmapped addresses, reads and writes
-    unmapped = '{16'h040, 16'h07FC, 16'h0E00, 16'h0FFC, 16'h1800, 16'h1FFC, 16'h2000, 16'hFFFC};
+    unmapped = '{16'h044, 16'h07FC, 16'h0E00, 16'h0FFC, 16'h1800, 16'h1FFC, 16'h2000, 16'hFFFC};
     foreach (unmapped[i]) begin
       expect_access(unmapped[i], 1'b0, SLVERR, "unmapped");
       expect_access(unmapped[i], 1'b1, SLVERR, "unmapped");
@@ -69,6 +69,8 @@ module axi_tb;
     expect_access(STATUS_ADDR, 1'b1, OKAY, "STATUS write");
     expect_access(REPORT_COUNT_ADDR, 1'b1, OKAY, "REPORT_COUNT write");
     expect_reg(REPORT_COUNT_ADDR, 0, '1, "REPORT_COUNT after a write");
+    expect_access(COMPLETE_OCCASION_ADDR, 1'b1, OKAY, "COMPLETE_OCCASION write");
+    expect_reg(COMPLETE_OCCASION_ADDR, 0, '1, "COMPLETE_OCCASION after a write");
     expect_access(REPORT_BASE + 16'h10, 1'b1, SLVERR, "report table write");
     expect_access(PROFILE_BASE + 16'h20, 1'b1, SLVERR, "profile write");
 

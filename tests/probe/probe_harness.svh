@@ -19,6 +19,7 @@ localparam logic [15:0] FORMAT_COUNT_ADDR = 16'h030;
 localparam logic [15:0] DROP_COUNT_ADDR = 16'h034;
 localparam logic [15:0] PROFILE_STATUS_ADDR = 16'h038;
 localparam logic [15:0] REPORT_COUNT_ADDR = 16'h03C;
+localparam logic [15:0] COMPLETE_OCCASION_ADDR = 16'h040;
 localparam logic [15:0] CTX_CFG_BASE = 16'h0800;
 localparam logic [15:0] CTX_TRACK_BASE = 16'h0A00;
 localparam logic [15:0] REPORT_BASE = 16'h0C00;

@@ -18,7 +18,7 @@ mkdir -p "$build"
 echo "building in $build"
 rtl="prs_pkg prs_clock_gate prs_clock_mux prs_reset_sync prs_regfile_64x64 prs_sram_256x64 prs_secded_encode
      prs_secded_decode prs_memory_clear prs_ingress prs_broadcast_tap prs_context_tap prs_return_tap prs_context prs_assigner
-     prs_report prs_profile prs_csr prs_csr_core pilica_prs"
+     prs_report prs_profile prs_csr prs_csr_core prs_complete pilica_prs"
 files=()
 for name in $rtl; do
   files+=("$root/rtl/$name.sv")

@@ -556,10 +556,11 @@ module top_tb;
     read_expect(MISMATCH_COUNT, 32'd0, "MISMATCH_COUNT");
     read_expect(FORMAT_COUNT, 32'd0, "FORMAT_COUNT");
     read_reg(IRQ_STATUS, data);
-    check(data == 32'h51, $sformatf("IRQ_STATUS 0x%02h, expected REPORT, DROPPED and PROFILE", data));
+    check(data == 32'hd1, $sformatf("IRQ_STATUS 0x%02h, expected REPORT, DROPPED, PROFILE and COMPLETE", data));
     check(irq == 1'b1, "irq high");
-    write_ok(IRQ_STATUS, 32'h51);
+    write_ok(IRQ_STATUS, 32'hd1);
     read_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS cleared");
+    read_expect(16'h040, {15'd0, 1'b1, 4'd0, 12'd100}, "COMPLETE_OCCASION after the drain");
     wait_cycles(4);
     check(irq == 1'b0, "irq low after clearing");
 
