@@ -345,3 +345,88 @@ mid-occasion with an access to 0x040 and to IRQ_ENABLE in the first cycle
 after it, and ``test=complete_overlap``, ``test=complete_backpressure`` and
 ``test=complete_rearm`` cover overlapping occasions, ``m_rpt_tready`` held
 low and a re-arm after a start.
+
+Release 1.3: the top laid out again
+-----------------------------------
+
+The plan's section on release 1.3, a new layout of the top from the RTL with
+the COMPLETE change folded in and its chains ordered along the shift clock
+tree, was read against the release 1.2 records and counted from the release
+1.2 top's final DEF, hold cell list and chain file. No flow was run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The targets took the 2,105 cells of the shift-mode repair to sit on
+       scan links. Of release 1.2's 2,514 listed hold cells at the top only
+       1,291 (89.9 um2) drive a scan input, and 1,223 drive functional ends;
+       the shift repair's worst end (-93.9 ps) is a context memory's address
+       pin. A perfect chain order leaves about 1,223 cells, and a count by
+       pass can be met by moving cells from one pass to the next.
+     - serious
+     - Targets on the cells of scan links (at most 250) and of functional
+       ends (at most 1,223, each group of 50 or more traced to its cause),
+       with at most 1,470 in all and 3,175 um2, counted over every pass.
+       The project's count takes every hold cell of the layout, also those
+       that the setup repair adds by itself outside the list.
+     - The project's targets check (``hold_scan_links``,
+       ``hold_functional``, ``hold_cells``, seen to fail on
+       ``tests/cases/targets/scan_link_holds*``) and the tables by class,
+       pass and cause in the run record *Scan order along the tree*.
+   * - H2
+     - A lockup latch on a chain fails sign-off's structure check unless
+       listed, and the project's chain tracer and phase check stop at a cell
+       with a clock input, so the chain definitions, the scan shift
+       simulation and the targets check would all fail.
+     - serious
+     - No lockup latch. A link that still misses takes ordinary hold cells.
+     - Sign-off's structure check and the scan shift simulation through
+       every chain of the final netlist.
+   * - H3
+     - Ordering by nominal arrival on estimated wires ignores the derated,
+       unshared part of the two clock paths: a link keeps about 13 ps at FF,
+       and 130 ps of unshared path costs about that much, while estimated
+       wires left engine 0 23 ps early and engine 3 29 ps late against
+       extracted ones.
+     - serious
+     - Leaves are visited depth-first along the tree, each step between
+       leaves is judged by its hold slack at FF with derates and common-path
+       credit, and the order is set after the balance stage on extracted
+       wires, before the hold repair.
+     - The scan order stage's report, and the links by kind before and after
+       in the run record *Scan order along the tree*.
+   * - H4
+     - Chains that each keep to one region cannot be balanced: the zone, the
+       south strip and the north strip hold 2,440, 1,409 and 945 flops, and
+       no whole number of chains of 426 to 450 divides any of them.
+     - serious
+     - Five, three and two chains of about 436 flops in the zone and the
+       south and north strips, and an eleventh from the remainders at the
+       zone's east edge and the strips' west ends.
+     - The targets check of chain lengths and balance, and sign-off's slew
+       check.
+   * - H5
+     - Goals of +8.0 ps sign-off hold and +1.5 ps flat hold had no flow step
+       behind them: the flow leaves setup-limited port ends under its 8 ps
+       margin, and the flat pair is set by one path from ``m_rpt_tready`` to
+       the report counter, where a delay costs about twice as much setup at
+       SS as it gains hold at FF.
+     - serious
+     - Sign-off goals at release 1.2's figures (+7.3 ps setup, +7.7 ps
+       hold) and flat goals at the worse of the two releases (+5.5 ps setup,
+       +0.4 ps hold).
+     - Sign-off's goals on the top, and the flat timing check.
+
+The review also noted that each chain's latest leaf now meets its scan input
+port and its earliest one its scan output, which the ports' 2 ns budgets
+cover; that scan input loads added after the tree move the arrivals that the
+order was built from, so the order is checked again on the routed layout;
+and that release 1.2's abstract is built from its commit for the comparison
+of pins and outline, and not committed.

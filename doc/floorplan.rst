@@ -308,7 +308,10 @@ tree of their own. Of the tree nets that carry the memory's own clock and
 gating and whose drivers are nearest the clock pin, the one that brings the
 pin closest to 45 ps ahead of the registers' mean arrival is taken. This
 advance covers the 50 ps hold time that the memories' views ask at every input and
-lets their read data leave early.
+lets their read data leave early. At the top only leaf nets qualify, whose
+loads are all register or memory clock pins: five memory pins on a net that
+also drove two subtrees had put 12 port registers up to 121 ps past the mean
+at SS.
 
 The engine's tree starts at its clock multiplexer, where ``test_mode`` selects
 ``clk`` or ``shift_clk``. Its registers' mean arrival at SS is 241.3 ps on
@@ -380,9 +383,60 @@ branches, at FF, where clock-to-output is shortest:
      - none beyond the above
 
 The tree's own bound of 25 ps covers the first row between leaves of one
-cluster. Registers on different branches may lie further apart, and the
-scan links between them take hold cells, which the hold repair adds only
-where a link misses.
+cluster. Registers on different branches may lie further apart, so the top's
+chains are ordered along the tree (see *Scan order*), and a link that still
+misses takes hold cells from the ordinary repair.
+
+Scan order
+~~~~~~~~~~
+
+The top's flops become scan flops at the floorplan and are stitched by
+location after global placement, as the engine's are. Once the trees are
+balanced on extracted wires, and before any hold repair, the top's 11 chains
+on ``shift_clk_p0`` are stitched again along the tree. A link's hold at FF
+depends on the two clock paths below the point where they part: the 5%
+derates act on that unshared part, and common-path credit gives back the
+rest. A link leaves about 13 ps for the two clocks (clock-to-output less the
+hold time, the 8 ps uncertainty and the flow's 8 ps margin), and 130 ps of
+unshared path costs about that much.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - chains
+     - flops
+   * - west zone
+     - 5
+     - about 436 each
+   * - south strip
+     - 3
+     - about 436 each
+   * - north strip
+     - 2
+     - about 436 each
+   * - the zone's east edge and the strips' west ends
+     - 1
+     - the remainders, about 434
+
+Each region's flops are visited depth-first along the tree, so that
+neighbouring leaves share their deepest parent, and each leaf's flops follow
+one short path. At each branch point the order of the subtrees, and which
+flop begins and ends each one, is chosen by the link's hold slack at FF with
+derates and common-path credit: the two flops' early and late clock arrivals
+and the credit at the branch point, plus the data path's share, which the
+stage fits on the links within one leaf. The region's order is then cut into
+its chains at the costliest link near each chain's length. No chain ends on a
+synchronizer's first stage, and no lockup latch is used. The scan ports keep
+their pins and order, each chain's first flop is fed from the net that fed
+the old first flop, and each output port's own buffers move to the new last
+flop. The changed nets are routed again, and the stage reports each link's
+slack on extracted wires.
+
+The same stage takes out the hold cells that the layout tool's setup repair
+added on its own in the tree and routing stages. They were sized against wire
+estimates before the trees were balanced and the chains ordered, and the
+repair after this stage judges every end again on extracted wires.
 
 Routing and closing
 -------------------

@@ -130,7 +130,9 @@ The top has 11 chains (``scan_in_top``, ``scan_out_top``) and each engine 14
 (``scan_in_eK``, ``scan_out_eK``), all balanced to one length of at most 450
 flops. The chain definitions give each chain's phase, ports, length and
 polarity (ASAP7's scan flop has only an inverted output), and list its flops
-in shift order. The flow writes them to ``build/LEVEL/scan_chains.json`` and,
+in shift order. The flow writes them to ``build/LEVEL/scan_chains.json``, the
+top's traced in its final netlist, since its chains are stitched again after
+the clock tree, and,
 for both levels together with each engine's chains under its own phase and
 ports, to ``build/handoff/scan_chains.txt``.
 
@@ -192,20 +194,32 @@ and take your own derate once. Do not derate the checks again.
 The engine's views carry its clock insertion delay as
 ``max_clock_tree_path``, which the top's tree balances against.
 
-Release 1.2
------------
+Releases
+--------
 
-Release 1.2 adds the COMPLETE interrupt (:doc:`specification`, *Occasion
-complete*) as an ECO on the routed release 1.1 top. The ECO top has the same
-pins, in the same order, and the same outline as release 1.1, and the
-engines and their views are unchanged. From release 1.2 on, the top's
-hand-off views, its scan chain definitions and its IR and hold results are
-the ECO top's. The inserted scan flops are stitched into the top's 11
-existing chains on ``shift_clk_p0``, so each chain that takes one is longer
-by the flops inserted into it and still holds at most 450. Each inserted
-scan flop inverts, as every ASAP7 scan flop here does, so take every length
-and polarity from the release 1.2 definitions. Release 1.1's views can
-still be built.
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - top
+     - commit and command
+   * - 1.1
+     - laid out from the frozen RTL, without COMPLETE
+     - ``git checkout d0a1e6e && make handoff``
+   * - 1.2
+     - release 1.1's routed top with COMPLETE added as an ECO
+     - ``git checkout de6fbb7 && make handoff``
+   * - 1.3
+     - laid out again from the RTL with COMPLETE, chains ordered along the
+       shift clock tree
+     - this checkout, ``make handoff``
+
+The engine and its views are the same in all three. Release 1.3's top has the
+same pins, in the same order, and the same outline as release 1.2's (its
+abstract compared with release 1.2's by ``make compare-lef``), and the same
+function, bit for bit. Its scan ports are unchanged, but every chain holds
+other flops in another order than before, so take every length, order and
+polarity from the release's own chain definitions.
 
 IR and hold results
 -------------------

@@ -311,8 +311,7 @@ Occasion complete
 
 The REPORT cause comes once for each of up to 64 reports of an occasion.
 The COMPLETE cause, added in release 1.2, comes once when the reports of the
-occasions started so far have all left the block. It is built as an ECO on
-the release 1.1 layout of the top, and the release 1.1 netlist has no
+occasions started so far have all left the block. Release 1.1 has no
 COMPLETE. The engines are unchanged. :doc:`interface` gives the register
 COMPLETE_OCCASION and bit 7 of IRQ_STATUS and IRQ_ENABLE.
 
@@ -475,9 +474,10 @@ netlist (36,889 cells, 5,832.5 um2 with scan flops, two 2,809 um2 bin
 buffers) rounded to the top's engine step, and the top's die at
 729.216 x 121.5 um. A later change to the RTL needs a reason from a sign-off
 report, a review case or a failing test, and is listed in this section
-with that reason. None has been made since. Release 1.2 leaves the frozen
-RTL as it is and adds COMPLETE (see *Occasion complete*) as a patch that
-the ECO applies to a copy.
+with that reason. The one change since is COMPLETE (see *Occasion
+complete*), which release 1.2 added to the routed release 1.1 top as an ECO
+and release 1.3 takes into the RTL as that ECO's patch wrote it. The engine's
+RTL is as frozen.
 
 Test modes
 ----------
