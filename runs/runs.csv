@@ -38,3 +38,9 @@ eco_complete,58d0bae,pilica_prs_eco,sign-off,,,,8.6,0.0,5.5,0,0,first ECO layout
 release_1_2,a755d10,pilica_prs_eco,sign-off,,,,,,,,,clean checkout; engine and release 1.1 top SIGNOFF PASS; ECO 26 checks pass; size equiv gatesim not run for a missing reference netlist
 release_1_2,d71184f,pilica_prs_eco,sign-off,20537,3234.2,83.4,7.3,0.0,7.7,0,0,clean checkout; same layouts; every ECO check passes but SIGNOFF FAIL for stale pending rows on size equiv gatesim
 release_1_2,77606f4,pilica_prs_eco,sign-off,20537,3234.2,83.4,7.3,0.0,7.7,0,0,clean checkout; SIGNOFF PASS for engine and release 1.1 top and ECO top; 262 cells added; 553 nets rerouted; flat hold +0.4 ps
+scan_order,de6fbb7+,pilica_prs,sign-off partial,18751,3093.1,,,,,0,0,first chain order along the tree; an output port's branch carried functional loads of setup repair's inverter to another flop; sign-off power failed the workload on the final netlist
+scan_order,de6fbb7+,pilica_prs,sign-off partial,18749,3093.0,,21.6,0.0,8.4,0,0,port branch from the port backwards; equiv passes; port skew 120.9 ps against 44.4 from memories hung on a net that drives two subtrees; 1168 listed and 224 unlisted hold cells
+scan_order,de6fbb7+,pilica_prs,routing,18572,3076.3,,,,8.2,0,0,setup repair's own hold cells taken out in the scan order stage; 1220 hold cells; flow's figures only
+scan_order,de6fbb7+,pilica_prs,sign-off partial,18538,3067.6,,30.8,0.0,8.2,0,0,memories on leaf nets only; port skew passes; 1195 hold cells (21 on scan links); layout equal to the release run's
+release_1_3,d89c9b1,prs_engine,sign-off,39366,6126.8,54.9,28.7,0.0,6.1,0,0,clean checkout; SIGNOFF PASS; layout as in release 1.1
+release_1_3,d89c9b1,pilica_prs,sign-off,18538,3067.6,,30.8,0.0,8.2,0,0,clean checkout; SIGNOFF PASS with 5 goals; 1195 hold cells 21 on scan links; power 164.3 mW; IR 1.31% VDD 1.19% VSS; flat setup +10.7 ps hold +6.1 ps
