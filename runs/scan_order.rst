@@ -338,7 +338,9 @@ Functional hold cells by cause
 
 ``make hold-causes`` times each group of 50 or more functional hold cells on
 the layout before the pass that added it, in that pass's mode at FF. Slacks
-are before the pass.
+are before the pass. It ran, as did ``make hold-census`` for the tables above,
+on the last development build, whose stage layouts the release run repeated
+(the DEFs of 5_order to 7_shift and the final one equal byte for byte).
 
 .. list-table:: Release 1.3
    :header-rows: 1
