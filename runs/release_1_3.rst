@@ -126,6 +126,16 @@ The lock check compared the project's copies with the locked files, and the
 record check found every main figure as ``runs/signoff.csv`` holds it (18
 and 19 items). The top's five goals and its check of levels passed.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of c669e7a with an empty ``HOME``: 25 passed,
+0 failed, in 936 s. The top's front check with its mutants takes most of it
+(935 s, run beside the other groups), since the bench now has release 1.2's
+twelve runs. An earlier run on d89c9b1 failed the top unit test and the
+AXI4-Lite probe, which still took 0x040 as unmapped and lacked
+``prs_complete``; both were brought to the RTL with COMPLETE in 02295c3.
+
 What failed or was not checked
 ------------------------------
 
