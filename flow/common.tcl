@@ -105,18 +105,17 @@ proc keep_clock_trees {} {
   puts "clock trees kept: $nets nets"
 }
 
-# Keep in the hold cell list only the cells still in the layout, since later
-# repairs removed or merged some that earlier stages added, and return them
-proc prune_hold_list {} {
-  set block [ord::get_db_block]
-  set stream [open $::build/hold_buffers.txt]
-  set listed [split [string trim [read $stream]] "\n"]
-  close $stream
-  set kept [lsort -unique [lmap name $listed {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]]
-  set stream [open $::build/hold_buffers.txt w]
-  puts -nonewline $stream [join $kept "\n"]\n
-  close $stream
-  return $kept
+# Return the layout's hold cells: every cell that a hold repair inserted, the
+# layout tool's own padding among them, which keeps its name through resizing,
+# and every other cell of a delay cell master
+proc hold_cells {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]] || [regexp {^HB[0-9]} [[$inst getMaster] getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort $names]
 }
 
 # Write a stage's netlist without taps and fillers, and report its size
@@ -132,7 +131,7 @@ proc write_netlist {name label} {
       set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
     }
   }
-  puts [format "%s %s: %d cells, %.1f um2, %d hold cells" $label $::level $count $area [llength [prune_hold_list]]]
+  puts [format "%s %s: %d cells, %.1f um2, %d hold cells" $label $::level $count $area [llength [hold_cells]]]
 }
 
 # Count the slew and capacitance violations, the test controls' nets included
@@ -195,10 +194,19 @@ proc read_stage {name {routed 0}} {
   set_routing_layers -signal [join $::plan_signal_layers -] -clock [join $::plan_clock_layers -]
 }
 
-# Write a stage's layout as DEF and database
+# Write a stage's layout as DEF and database, with its hold cells read from
+# the layout, so that a stage redone leaves the same list as a clean build; the
+# final stage's list is the level's
 proc write_stage {name} {
   write_def $::build/$name.def
   write_db $::build/$name.odb
+  set cells [hold_cells]
+  set stream [open $::build/$name.hold.txt w]
+  puts -nonewline $stream [join $cells "\n"][expr {[llength $cells] ? "\n" : ""}]
+  close $stream
+  if {$name eq "final"} {
+    file copy -force $::build/$name.hold.txt $::build/hold_buffers.txt
+  }
 }
 
 # Stop on unconnected supply pins

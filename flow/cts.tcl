@@ -205,6 +205,14 @@ foreach {iterm first} $wires {
   delay_clock_wire $first [$inst getName]/clk $target [$inst getName]_clk_delay
 }
 
+# Delay the taps that launch into each engine to the engine's mean at the fast corner
+if {[llength $wires] > 0} {
+  source $flow_dir/taps.tcl
+  report_taps [delay_taps 3] core_clk
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Time the tree with the memories, and the port budgets at the new mean arrival
 read_constraints
 set_propagated_clock [all_clocks]
@@ -222,28 +230,15 @@ keep_clock_trees
 repair_limits
 repair_timing -setup
 
-# Repair hold at the fast corner here where the settings ask, and note the hold cells
+# Repair hold at the fast corner here where the settings ask
 # The delay cells, barred with the other narrow cells elsewhere, serve hold
 # repair alone because each brings several times a buffer's delay in its area.
-close [open $build/hold_buffers.txt w]
 if {"cts" in $plan_hold_stages} {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-  }
+  set before [llength [hold_cells]]
   unset_dont_use $plan_hold_cells
   repair_hold $plan_hold_margin
   set_dont_use $plan_hold_cells
-  set hold_cells [open $build/hold_buffers.txt w]
-  set added 0
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      puts $hold_cells [$inst getName]
-      incr added
-    }
-  }
-  close $hold_cells
-  puts "cts: hold repair added $added cells"
+  puts "cts: hold repair added [expr {[llength [hold_cells]] - $before}] cells"
 }
 detailed_placement
 check_placement -verbose

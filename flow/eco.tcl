@@ -16,10 +16,7 @@ keep_clock_trees
 # Take the fill out, so that repaired and added cells find room
 remove_fillers
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
+set before [llength [hold_cells]]
 
 # Report the worst slacks of both checks at their corners
 proc closing_slacks {label} {
@@ -53,14 +50,7 @@ for {set round 1} {$round <= $plan_eco_rounds} {incr round} {
   lassign [closing_slacks "round $round"] setup hold
 }
 
-# Note the hold cells that the repair added
-set hold_cells [open $build/hold_buffers.txt a]
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] && [string match hold* [$inst getName]]} {
-    puts $hold_cells [$inst getName]
-  }
-}
-close $hold_cells
+puts "closed $level: the repair added [expr {[llength [hold_cells]] - $before}] hold cells"
 
 # Fill the rows again and check the layout
 filler_placement $plan_fill_cells

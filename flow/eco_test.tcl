@@ -23,10 +23,7 @@ keep_clock_trees
 # outputs) carry little functional logic, and the functional closing stage
 # that follows repairs whatever setup these cells cost.
 remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
+set before [llength [hold_cells]]
 global_route -start_incremental
 unset_dont_use $plan_hold_cells
 repair_hold $plan_hold_margin
@@ -64,17 +61,7 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/6_eco_${mode}_drc.rpt
 
-# Note the hold cells that the repair added
-set hold_cells [open $build/hold_buffers.txt a]
-set added 0
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] && [string match hold* [$inst getName]]} {
-    puts $hold_cells [$inst getName]
-    incr added
-  }
-}
-close $hold_cells
-puts "eco $mode: hold repair added $added cells"
+puts "eco $mode: hold repair added [expr {[llength [hold_cells]] - $before}] cells"
 
 # Fill the rows again and check the layout
 filler_placement $plan_fill_cells

@@ -42,17 +42,9 @@ keep_clock_trees
 repair_limits
 repair_timing -setup
 if {"route" in $plan_hold_stages} {
-  set before [instance_names]
   unset_dont_use $plan_hold_cells
   repair_hold $plan_hold_margin
   set_dont_use $plan_hold_cells
-  set hold_cells [open $build/hold_buffers.txt a]
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      puts $hold_cells [$inst getName]
-    }
-  }
-  close $hold_cells
 }
 detailed_placement
 check_placement -verbose

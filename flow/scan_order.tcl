@@ -265,13 +265,14 @@ global_route -start_incremental
 # layout tool's setup repair pads ends that miss hold badly as well. Those cells
 # were sized against wire estimates, before the trees were balanced and the chains
 # ordered, and the repair after this stage judges every end again.
+# No hold repair runs before this stage, so every such cell is the setup repair's.
+if {[llength $plan_hold_stages] > 0} {
+  error "hold repair runs in $plan_hold_stages, before the chains are ordered"
+}
 set touched [dict create]
-set stream [open $build/hold_buffers.txt]
-set listed [split [string trim [read $stream]] "\n"]
-close $stream
 set early_holds {}
 foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]] && [$inst getName] ni $listed} {
+  if {[string match hold* [$inst getName]]} {
     lappend early_holds [$inst getName]
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
