@@ -18,18 +18,25 @@ set_propagated_clock [all_clocks]
 file copy -force $build/final.spef $build/final_$corner.spef
 puts "parasitics of $level at corner $corner in $build/final_$corner.spef"
 
-# Note each clock's mean register arrival at the slow corner, by which the
-# level above delays the wires to this level's clock pins
-if {$corner eq "ss"} {
+# Note each clock's mean register arrival at the slow and the fast corner, by
+# which the level above delays the wires to this level's clock pins and sets
+# the registers that launch into it; the corners run in order, slow first
+if {$corner in {ss ff}} {
   set ::clock_tree_built 1
   source /opt/signoff/sdc.tcl
-  set stream [open $build/insertion.tcl w]
-  puts $stream "# Mean register arrival in ps of each clock of $level at the slow corner, from the view stage"
+  if {$corner eq "ss"} {
+    set stream [open $build/insertion.tcl w]
+    puts $stream "# Mean register arrival in ps of each clock of $level at the slow and fast corners, from the view stage"
+    set array block_insertion
+  } else {
+    set stream [open $build/insertion.tcl a]
+    set array block_insertion_fast
+  }
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set mean [mean_clock_arrival $name]
-    puts $stream [format "set block_insertion(%s,%s) %.1f" $level $name $mean]
-    puts [format "view of %s: mean register arrival of %s %.1f ps" $level $name $mean]
+    puts $stream [format "set %s(%s,%s) %.1f" $array $level $name $mean]
+    puts [format "view of %s: mean register arrival of %s %.1f ps at %s" $level $name $mean $corner]
   }
   close $stream
 }
