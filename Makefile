@@ -207,7 +207,7 @@ $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.key
 # Clock trees, memories on the register tree, and repair at both corners
 fast_libs = $(subst _ss.lib,_ff.lib,$(call corner_libs,$(call level_libs,$(1)),FF))
 $(BUILD)/%/4_cts.key: $(BUILD)/%/3_place.def FORCE
-	$(stamp) $(BUILD)/$*/3_place.def $(BUILD)/$*/2_floorplan.plan.tcl flow/cts.tcl flow/trees.tcl $(FLOW_COMMON) \
+	$(stamp) $(BUILD)/$*/3_place.def $(BUILD)/$*/2_floorplan.plan.tcl flow/cts.tcl flow/trees.tcl flow/taps.tcl $(FLOW_COMMON) \
 	  $(call block_insertion,$*) \
 	  flow/$*_settings.tcl $(SDC_$*) $(call level_libs,$*) $(call fast_libs,$*) \
 	  $(wildcard $(FLOW_HOOKS)/cts*.tcl) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" \
@@ -245,7 +245,7 @@ $(BUILD)/%/5_route.def: $(BUILD)/%/5_route.key
 # Delay between trees that exchange data and on the blocks' clock wires, set
 # again on extracted wires: the functional mode first, then the shift phases
 $(BUILD)/%/5_balance.key: $(BUILD)/%/5_route.def FORCE
-	$(stamp) flow/extract.tcl $(BUILD)/$*/5_route.def $(BUILD)/$*/2_floorplan.plan.tcl flow/balance.tcl flow/trees.tcl \
+	$(stamp) flow/extract.tcl $(BUILD)/$*/5_route.def $(BUILD)/$*/2_floorplan.plan.tcl flow/balance.tcl flow/trees.tcl flow/taps.tcl \
 	  $(FLOW_COMMON) flow/$*_settings.tcl $(SDC_$*) constraints/$*/shift.sdc $(call level_libs,$*) $(call fast_libs,$*) \
 	  $(call block_insertion,$*) --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)"
 $(BUILD)/%/5_balance.def: $(BUILD)/%/5_balance.key
@@ -378,6 +378,7 @@ endpoints-%: $(BUILD)/%/final.def
 
 # Files that the stages above write beside their main result
 $(BUILD)/%/final.v: $(BUILD)/%/final.def ;
+$(BUILD)/%/hold_buffers.txt: $(BUILD)/%/final.def ;
 $(BUILD)/%/scan_chains.json: $(BUILD)/%/3_place.def ;
 # The top's chains traced in its final netlist
 $(BUILD)/$(TOP)/scan_chains.json: $(BUILD)/$(TOP)/final.v flow/trace_chains.py flow/$(TOP).json

@@ -44,8 +44,23 @@ if {[llength $pairs] > 0 || [llength $wires] > 0} {
   if {[llength $pairs] > 0} {
     balance_trees adjust
   }
+  source $flow_dir/taps.tcl
   foreach {first pin prefix target} $wires {
-    adjust_clock_wire $first $pin $target $prefix
+    if {$::env(BALANCE_MODE) eq "shift" && $pin eq "[lindex $plan_shift_phases 1]/shift_clk"} {
+      align_engine_to_taps [lindex $plan_shift_phases 1] $first $prefix shift_clk
+    } else {
+      adjust_clock_wire $first $pin $target $prefix
+    }
+  }
+  if {$::env(BALANCE_MODE) eq "func" && [llength $wires] > 0} {
+    set taps [delay_taps 1]
+    set tap_clock core_clk
+  } elseif {[llength $wires] > 0} {
+    set engine [lindex $plan_shift_phases 1]
+    regexp {(\d+)$} $engine -> index
+    set taps [lmap item [tap_groups $index] {list $engine {*}$item}]
+    set taps [join $taps]
+    set tap_clock shift_clk
   }
   detailed_placement
   global_route -end_incremental
@@ -56,4 +71,7 @@ if {[llength $pairs] > 0 || [llength $wires] > 0} {
 }
 
 write_stage $output
-extract_stage $output 0
+extract_stage $output [info exists taps]
+if {[info exists taps]} {
+  report_taps $taps $tap_clock
+}

@@ -176,6 +176,20 @@ def top_plan(settings, instances, sizes):
                        "x": x, "y": y, "orientation": "R0",
                        "width": block_width, "height": block_height})
 
+    # Tap guides in the strip north or south of each engine, as wide as the engine
+    guides = []
+    for guide in settings.get("tap_guides", []):
+        for index, placed in enumerate(blocks):
+            pattern = guide["instances"].replace("{index}", str(index))
+            members = sum(1 for name, master in instances if re.search(pattern, name))
+            if guide["strip"] == "north":
+                rows = [round(placed["y"] + placed["height"], 4), core[3]]
+            else:
+                rows = [core[1], placed["y"]]
+            guides.append({"name": f"{guide['name']}{index}", "instances": pattern,
+                           "box": [placed["x"], rows[0], round(placed["x"] + placed["width"], 4), rows[1]],
+                           "members": members, "share": 0.0})
+
     # West zone between the core's west edge and the first channel
     zone = [core[0], core[1], round(blocks[0]["x"] - channel, 4), core[3]]
     solve = solve_outline(settings, area, block_width, block_height)
@@ -240,7 +254,7 @@ def top_plan(settings, instances, sizes):
         "solve": solve,
         "macros": macros,
         "blocks": blocks,
-        "guides": [],
+        "guides": guides,
         "halo": halo,
         "bumps": bumps,
     }

@@ -80,6 +80,15 @@ set plan_shift_phases {shift_clk_p0 u_engine0 shift_clk_p1 u_engine1 shift_clk_p
 set plan_wire_spacing 100
 set plan_wire_repeater BUFx12f_ASAP7_75t_SL
 
+# The taps that launch into an engine are clocked on leaves of their own, no
+# earlier than the engine's mean register arrival plus this window in ps at
+# the fast corner, through delay cells of the tree's own threshold flavor that
+# move about this many ps each at that corner
+set plan_tap_window 5
+set plan_tap_cell BUFx2_ASAP7_75t_SL
+set plan_tap_step 7
+
 # Delay of one of the tree's delay cells on extracted wires, in ps at SS, by
 # which the balance stage sets the blocks' clock wires again
 set plan_delay_step 25
+set plan_delay_step_fast 13.7
