@@ -10,17 +10,16 @@ synth = "build/pilica_prs/1_synth.v"
 def = "build/pilica_prs/final.def"
 gds = "build/pilica_prs/final.gds"
 
-# Release 1.3: the chains ordered along the shift tree give up most of the scan
-# links' hold cells, so the top's area and power at the workload stay under
-# release 1.2's, and its sign-off slacks, setup at SS and hold at FF over every
-# mode, at least equal release 1.2's +7.3 ps and +7.7 ps
+# Release 1.4: hold taken at its causes, so the top's area and power at the
+# workload stay at most release 1.3's, and its sign-off slacks, setup at SS and
+# hold at FF over every mode, at least equal release 1.2's +7.3 ps and +7.7 ps
 [[goal]]
 figure = "cell_area_um2"
-max = 3175
+max = 3067.6
 
 [[goal]]
 figure = "power_mw"
-max = 164.8
+max = 164.3
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -2,6 +2,25 @@
 include = "signoff/prs_engine.limits.toml"
 design = "designs/prs_engine.json"
 
+# Release 1.4: the engine's hold cells taken at their causes, so its area and
+# power stay under release 1.3's, with sign-off setup at SS no lower than its
+# lowest so far and hold at FF no lower than release 1.3's
+[[goal]]
+figure = "cell_area_um2"
+max = 6100
+
+[[goal]]
+figure = "power_mw"
+max = 31.1
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0228
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0061
+
 [files]
 synth = "build/prs_engine/1_synth.v"
 def = "build/prs_engine/final.def"
@@ -35,14 +54,25 @@ name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
 # port budgets, derived from the top's in constraints/prs_engine
+# The data inputs' minimum is the window in which the top clocks the taps that launch them.
 [[timing.port]]
-name = ["re_*", "ctx_*", "ret_*", "lane_free*"]
+name = ["re_*", "ctx_*"]
+modes = ["func"]
+input_ns = [0.035, 0.4444]
+
+[[timing.port]]
+name = ["ret_*", "lane_free*"]
 modes = ["func"]
 input_ns = [0.0, 0.4444]
 output_ns = [0.0, 0.4444]
 
 [[timing.port]]
-name = ["re_*", "ctx_*", "ret_*", "lane_free*"]
+name = ["re_*", "ctx_*"]
+modes = ["shift", "capture"]
+input_ns = [0.035, 4.375]
+
+[[timing.port]]
+name = ["ret_*", "lane_free*"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 4.375]
 output_ns = [0.0, 4.375]

@@ -37,11 +37,23 @@ set core_reference [at_mean_arrival core_clk]
 # to the top's side: the tap's clock to output and wire in, or the wire out and the tap's setup.
 
 # broadcast beat and context load
-set boundary_inputs [get_ports {re_valid re_data* re_last re_user* ctx_valid ctx_lane* ctx_data* ret_ready}]
-set_input_delay {*}$core_reference -max 444.4 $boundary_inputs
-set_input_delay {*}$core_reference -min 0 $boundary_inputs
+# The top clocks the broadcast and context taps no earlier than this engine's mean register
+# arrival plus 5 ps at FF, and a tap launches through its flop's QN pin and an inverter in at
+# least 31 ps there with the early derate. The data therefore never arrives before 36 ps after
+# the mean; 35 ps keeps 1 ps in hand. At SS the same stage takes over 50 ps.
+set data_inputs [get_ports {re_valid re_data* re_last re_user* ctx_valid ctx_lane* ctx_data*}]
+set_input_delay {*}$core_reference -max 444.4 $data_inputs
+set_input_delay {*}$core_reference -min 35 $data_inputs
+
+# return handshake
+# ret_ready comes from a return tap's register, which the top clocks on its ordinary tree
+# with no window against this engine, so its minimum stays 0.
+set_input_delay {*}$core_reference -max 444.4 [get_ports ret_ready]
+set_input_delay {*}$core_reference -min 0 [get_ports ret_ready]
 
 # return and lane state
+# No late bound is stated on the return taps or on the lane state's register in the top, so
+# the minimum output delay stays 0.
 set boundary_outputs [get_ports {ret_valid ret_kind* ret_data* lane_free*}]
 set_output_delay {*}$core_reference -max 444.4 $boundary_outputs
 set_output_delay {*}$core_reference -min 0 $boundary_outputs

@@ -53,9 +53,18 @@ set_output_delay {*}$shift_reference -min 0 [get_ports scan_out*]
 # each boundary port is given 5000 - 1250 + 625 = 4375 ps outside, and the engine keeps 625 ps.
 
 # broadcast beat and context load
-set boundary_inputs [get_ports {re_valid re_data* re_last re_user* ctx_valid ctx_lane* ctx_data* ret_ready}]
-set_input_delay {*}$shift_reference -max 4375 $boundary_inputs
-set_input_delay {*}$shift_reference -min 0 $boundary_inputs
+# Engine 0 shares the top's phase, and the top sets its phase wire so that its registers are
+# clocked no later than the earliest flop of its broadcast and context taps less 5 ps at FF.
+# With the taps' 31 ps from clock to this port there, the data never arrives before 36 ps after
+# the mean; 35 ps keeps 1 ps in hand. The other engines' phases give them 1.25 ns or more.
+set data_inputs [get_ports {re_valid re_data* re_last re_user* ctx_valid ctx_lane* ctx_data*}]
+set_input_delay {*}$shift_reference -max 4375 $data_inputs
+set_input_delay {*}$shift_reference -min 35 $data_inputs
+
+# return handshake
+# ret_ready comes from a return tap's register, which no window places, so its minimum stays 0.
+set_input_delay {*}$shift_reference -max 4375 [get_ports ret_ready]
+set_input_delay {*}$shift_reference -min 0 [get_ports ret_ready]
 
 # return and lane state
 set boundary_outputs [get_ports {ret_valid ret_kind* ret_data* lane_free*}]
