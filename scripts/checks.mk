@@ -83,14 +83,14 @@ scan-sim-final-top: $(SCAN_INPUTS) $(call final_files,final.v scan_chains.json,$
 # Targets that sign-off does not measure
 TARGET_INPUTS := scripts/targets.py scripts/hold_census.py scripts/check_floorplan.py scripts/liberty_models.py \
                  scripts/scan_shift.py
-targets-final-engine: $(TARGET_INPUTS) $(call final_files,final.def final.v hold_buffers.txt scan_chains.json,$(ENGINE))
+# The hold cells are counted from the layout; a hold cell list beside it is only compared with the count
+targets-final-engine: $(TARGET_INPUTS) $(call final_files,final.def final.v scan_chains.json,$(ENGINE))
 	$(PYTHON) scripts/targets.py $(ENGINE) --def $(BUILD)/$(ENGINE)/final.def --netlist $(BUILD)/$(ENGINE)/final.v \
-	  --hold-buffers $(BUILD)/$(ENGINE)/hold_buffers.txt --top-chains $(CHECK_TOP_BUILD)/scan_chains.json
-targets-final-top: $(TARGET_INPUTS) $(call top_files,final.def final.v hold_buffers.txt scan_chains.json) \
-                   $(call final_files,final.v hold_buffers.txt scan_chains.json $(ENGINE).lef,$(ENGINE))
+	  --top-chains $(CHECK_TOP_BUILD)/scan_chains.json
+targets-final-top: $(TARGET_INPUTS) $(call top_files,final.def final.v scan_chains.json) \
+                   $(call final_files,final.v scan_chains.json $(ENGINE).lef,$(ENGINE))
 	$(PYTHON) scripts/targets.py $(TOP) --def $(CHECK_TOP_BUILD)/final.def --netlist $(CHECK_TOP_BUILD)/final.v \
-	  --chains $(CHECK_TOP_BUILD)/scan_chains.json --hold-buffers $(CHECK_TOP_BUILD)/hold_buffers.txt \
-	  --engine-netlist $(BUILD)/$(ENGINE)/final.v --engine-hold-buffers $(BUILD)/$(ENGINE)/hold_buffers.txt
+	  --chains $(CHECK_TOP_BUILD)/scan_chains.json --engine-netlist $(BUILD)/$(ENGINE)/final.v
 
 # Four-state simulation after reset on the final netlists
 xcheck-final: tools/xcheck.sh scripts/liberty_models.py $(call final_files,final.v,$(ENGINE)) $(call top_files,final.v)
@@ -115,23 +115,35 @@ handoff-results: scripts/handoff_results.py scripts/drop_map.py $(RESULT_INPUTS)
 	  --shift-ir $(CHECKS_OUT)/ir_drop --out $(HANDOFF_RESULTS) || status=1; \
 	exit $$status
 
-# Hold cells of the top by what they drive, by pass, on scan links by kind, and
-# the cells that layout added by class; then each group of 50 or more functional
-# hold cells timed on the layout before the pass that added it (measurements,
-# run by hand: make hold-causes THREADS=4)
-CENSUS_STAGES := 3_place 4_cts 5_route 5_balance 5_order 6_shift 6_capture 6_close 7_shift final
+# Hold cells of each level on the one count, by class, by pass, on scan links by
+# kind, and the cells that layout added by class; then each group of 30 or more
+# functional hold cells timed on the layout before the pass that added it
+# (measurements, run by hand: make hold-causes THREADS=4). Neither asks make for a
+# layout file, so that neither can start a layout stage; the scripts fail on a
+# missing one. 6_close is the layout that the 6_eco step writes.
+CENSUS_STAGES_$(ENGINE) := 3_place 4_cts 5_route 5_balance 6_shift 6_capture 6_close 7_shift final
+CENSUS_STAGES_$(TOP) := 3_place 4_cts 5_route 5_balance 5_order 6_shift 6_capture 6_close 7_shift final
 HOLD_PASS_MODES := 4_cts=func 5_route=func 6_shift=shift 6_capture=capture 6_close=func 7_shift=shift final=capture
-.PHONY: hold-census hold-causes
-hold-census: scripts/hold_census.py scripts/check_floorplan.py $(call final_files,final.def final.v hold_buffers.txt \
-             scan_chains.json 1_synth.v $(addsuffix .def,$(CENSUS_STAGES)),$(TOP)) $(BUILD)/$(ENGINE)/$(ENGINE).lef
-	$(PYTHON) scripts/hold_census.py --def $(BUILD)/$(TOP)/final.def --netlist $(BUILD)/$(TOP)/final.v \
-	  --hold-buffers $(BUILD)/$(TOP)/hold_buffers.txt --chains $(BUILD)/$(TOP)/scan_chains.json \
-	  --stages $(foreach stage,$(CENSUS_STAGES),$(BUILD)/$(TOP)/$(stage).def) --synth $(BUILD)/$(TOP)/1_synth.v \
-	  --lef $(BUILD)/$(ENGINE)/$(ENGINE).lef --out $(CHECKS_OUT)/hold_census.json
-hold-causes: hold-census scripts/hold_causes.py scripts/hold_causes.tcl
-	$(PYTHON) scripts/hold_causes.py --census $(CHECKS_OUT)/hold_census.json \
-	  --layout "$(call layout_env,$(TOP)) FAST_LIB_FILES='$(call fast_libs,$(TOP))' $(LAYOUT)" \
-	  --modes $(HOLD_PASS_MODES) --out $(CHECKS_OUT)/hold_causes
+HOLD_CENSUS_OUT := $(CHECKS_OUT)/hold_census
+hold_census = $(PYTHON) scripts/hold_census.py $(1) --def $(BUILD)/$(1)/final.def --netlist $(BUILD)/$(1)/final.v \
+  $(if $(wildcard $(BUILD)/$(1)/hold_buffers.txt),--hold-buffers $(BUILD)/$(1)/hold_buffers.txt) \
+  --chains $(BUILD)/$(1)/scan_chains.json --synth $(BUILD)/$(1)/1_synth.v \
+  --stages $(foreach stage,$(CENSUS_STAGES_$(1)),$(BUILD)/$(1)/$(stage).def) --out $(HOLD_CENSUS_OUT)/$(1).json
+hold_causes = $(PYTHON) scripts/hold_causes.py --census $(HOLD_CENSUS_OUT)/$(1).json \
+  --layout "$(call layout_env,$(1)) FAST_LIB_FILES='$(call fast_libs,$(1))' $(LAYOUT)" \
+  --modes $(HOLD_PASS_MODES) --out $(CHECKS_OUT)/hold_causes/$(1)
+CENSUS_INPUTS := scripts/hold_census.py scripts/check_floorplan.py scripts/scan_shift.py
+.PHONY: hold-census hold-census-engine hold-census-top hold-causes hold-causes-engine hold-causes-top
+hold-census: hold-census-engine hold-census-top
+hold-census-engine: $(CENSUS_INPUTS)
+	$(call hold_census,$(ENGINE))
+hold-census-top: $(CENSUS_INPUTS)
+	$(call hold_census,$(TOP))
+hold-causes: hold-causes-engine hold-causes-top
+hold-causes-engine: hold-census-engine scripts/hold_causes.py scripts/hold_causes.tcl
+	$(call hold_causes,$(ENGINE))
+hold-causes-top: hold-census-top scripts/hold_causes.py scripts/hold_causes.tcl
+	$(call hold_causes,$(TOP))
 
 # The top's abstract against a released one, built from that release's commit
 # (a comparison run by hand: make compare-lef RELEASED_LEF=path)

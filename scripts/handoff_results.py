@@ -17,7 +17,8 @@ from check_floorplan import read_lef
 from flat_timing import PLATFORM, path_in_root, relative
 from ir_drop import MEMORIES, NETS
 from scan_shift import ENGINE, TOP, read_masters
-from targets import HOLD_BUFFER, HOLD_SHARE, Inventory, Report, hold_buffers
+from hold_census import hold_count
+from targets import HOLD_SHARE, Inventory
 
 SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 HOLD_CORNERS = ("SS", "FF")
@@ -267,7 +268,7 @@ def hold_slack(report, report_path, modes, problems):
 
 
 def hold_cells(level, build, problems):
-    """Count the hold cells and their area share with the targets' own inventory."""
+    """Count the hold cells on the targets' one count, and their area share, with the targets' own inventory."""
     netlist = os.path.join(build, "final.v")
     lefs = sorted(glob.glob(os.path.join(PLATFORM, "lef", "*.lef")))
     folders = {level: build}
@@ -275,23 +276,21 @@ def hold_cells(level, build, problems):
         folders[ENGINE] = path_in_root(f"build/{ENGINE}")
         lefs.append(path_in_root(f"build/{ENGINE}/{ENGINE}.lef"))
     missing = [path for path in [os.path.join(folder, stem) for folder in folders.values()
-                                 for stem in ("final.v", "hold_buffers.txt")] + lefs if not os.path.exists(path)]
+                                 for stem in ("final.v",)] + lefs if not os.path.exists(path)]
     for path in missing:
         problems.add("hold_cells", f"{relative(path)} is missing")
     if missing:
         return None
     lef, _ = read_lef(lefs)
-    report = Report()
     inventories = {}
     for name, folder in folders.items():
         instances = read_masters(os.path.join(folder, "final.v")).get(name, {})
-        hold = hold_buffers(report, name, os.path.join(folder, "hold_buffers.txt"), instances, HOLD_BUFFER)
-        inventories[name] = Inventory(instances, lef, hold)
+        if not instances:
+            problems.add("hold_cells", f"{relative(os.path.join(folder, 'final.v'))} holds no module {name}")
+            return None
+        inventories[name] = Inventory(instances, lef, hold_count(instances, lef).__contains__)
         if inventories[name].unknown:
             problems.add("hold_cells", f"no LEF for {sorted(inventories[name].unknown)[:4]}")
-    if report.failed:
-        problems.add("hold_cells", "a hold cell list does not match its netlist")
-        return None
     rows = [(f"{level} alone", inventories[level])]
     if level == TOP:
         whole = Inventory({}, lef, None)

@@ -12,11 +12,11 @@ import sys
 import time
 
 from check_floorplan import PLATFORM, Netlist, read_def, read_lef
-from hold_census import BIT_INDEX, FLOP_SUFFIX, ClockTrace, CensusError, Kinds, print_table
+from hold_census import BIT_INDEX, FLOP, FLOP_SUFFIX, ClockTrace, CensusError, Kinds, print_table
 from scan_shift import ENGINE, ROOT, TOP
 
 TREES = {"clk": "core", "cfg_clk": "configuration"}
-PHASES = {f"shift_clk_p{index}": f"p{index} wire" for index in range(4)}
+PHASES = {"shift_clk": "shift", **{f"shift_clk_p{index}": f"p{index} wire" for index in range(4)}}
 MEMORY = re.compile(r"^fake(ram|regfile)")
 
 
@@ -162,6 +162,18 @@ def read_path(check, trees, top, hold_cells, uncertainty):
         kind = "register"
     launch = launch_clock[-1] if launch_clock else None
     capture = capture_clock[-1] if capture_clock else None
+    end_instance = check["endpoint"].replace("\\", "").rpartition("/")[0]
+    end_master = trees.kinds.components.get(end_instance, {}).get("master", "") if end_instance else ""
+    if not end_instance:
+        end_kind = "output port"
+    elif MEMORY.match(end_master):
+        end_kind = "memory input"
+    elif end_master == ENGINE:
+        end_kind = "engine input"
+    elif FLOP.match(end_master):
+        end_kind = "register"
+    else:
+        end_kind = "logic"
     launch_tree = trees.tree(launch["pin"]) if launch and launch.get("instance") else None
     capture_tree = trees.tree(capture["pin"]) if capture and capture.get("instance") else None
     if kind == "register":
@@ -175,6 +187,7 @@ def read_path(check, trees, top, hold_cells, uncertainty):
         "start_cell": cell,
         "kind": kind,
         "end": check["endpoint"],
+        "end_kind": end_kind,
         "type": check.get("type"),
         "launch_clock": check.get("source_clock"),
         "capture_clock": check.get("target_clock"),
@@ -262,6 +275,7 @@ def worst_paths(entry, reports, trees, top, estimate, hold_cells, uncertainty):
         worst = min(paths, key=lambda path: path["slack_ps"])
         if estimate:
             worst["slack_ps"] -= worst["hold_cell_delay_ps"]
+            worst["data_arrival_ps"] -= worst["hold_cell_delay_ps"]
         cells.append(dict(worst, cell=member["cell"]))
     return cells
 
@@ -269,7 +283,7 @@ def worst_paths(entry, reports, trees, top, estimate, hold_cells, uncertainty):
 def summarize(label, name, entry, reports, trees, top, estimate, hold_cells, margin, uncertainty):
     cells = worst_paths(entry, reports, trees, top, estimate, hold_cells, uncertainty)
     summary = {"pass": label, "group": name, "cells": entry["cells"], "traced": len(cells),
-               "listed": entry["listed"], "unlisted": entry["unlisted"], "through_logic": entry["through_logic"]}
+               "named": entry["named"], "by_master": entry["by_master"], "through_logic": entry["through_logic"]}
     if not cells:
         return summary, cells
     kinds = {}
@@ -303,7 +317,37 @@ def summarize(label, name, entry, reports, trees, top, estimate, hold_cells, mar
     references = sorted({cell["launch_pin"] for cell in cells if cell["kind"] == "input port" and cell["launch_pin"]})
     if references:
         summary["port_reference"] = references
+    summary.update(cause_of(summary, cells, uncertainty))
     return summary, cells
+
+
+def cause_of(summary, cells, uncertainty):
+    """Name what sets a group's hold need, from the medians of its paths: the capture clock's lateness
+    against the launch, or the end's own hold requirement."""
+    def median(values):
+        values = [value for value in values if value is not None]
+        return statistics.median(values) if values else None
+
+    skew = median([cell.get("skew_ps") for cell in cells])
+    requirement = median([cell["requirement_ps"] for cell in cells])
+    data = median([cell["data_arrival_ps"] - cell["launch_ps"] for cell in cells if cell["launch_ps"] is not None])
+    ends = {}
+    for cell in cells:
+        ends[cell["end_kind"]] = ends.get(cell["end_kind"], 0) + 1
+    start = next(iter(summary["kinds"]))
+    end = max(ends, key=ends.get)
+    trees = f"{'/'.join(summary['launch_trees']) or '-'} to {'/'.join(summary['capture_trees']) or '-'}"
+    if skew is None or data is None:
+        return {"cause": f"{start} to {end} ({trees}): no clock arrival on one side to judge by"}
+    if skew >= requirement:
+        dominant = f"the capture clock {skew:.0f} ps after the launch clock"
+    else:
+        dominant = f"a hold requirement of {requirement:.0f} ps at the {end}, with the capture clock {skew:+.0f} ps from launch"
+    need = skew + requirement + uncertainty
+    return {"cause": f"{start} to {end} ({trees}): {dominant}; the median path needs {need:.0f} ps "
+                     f"(with {uncertainty:.0f} ps uncertainty) and has {data:.0f} ps",
+            "median_skew_ps": round(skew, 1), "median_requirement_ps": round(requirement, 1),
+            "median_data_delay_ps": round(data, 1)}
 
 
 # Tables
@@ -340,6 +384,7 @@ def print_summaries(summaries):
                   f"{text_span(summary['data_delay_ps'])}, common path credit {text_span(summary['crpr_ps'])}; "
                   f"{summary['below_zero']} cells below 0 and {summary['at_or_above_margin']} at or above the margin "
                   f"before the pass", flush=True)
+            print(f"    cause: {summary['cause']}", flush=True)
             for mode, figures in summary.get("other_modes", {}).items():
                 print(f"    in {mode} mode on the same layout: slack {text_span(figures['slack_ps'])}, "
                       f"{figures['below_margin']} of {figures['traced']} cells below the margin", flush=True)
@@ -355,11 +400,9 @@ def main():
                         help="constraint mode of each pass, such as 6_shift=shift")
     parser.add_argument("--compare", nargs="*", default=["func", "shift", "capture"],
                         help="modes in which the same pins are timed as well")
-    parser.add_argument("--constraints", default=os.path.join("constraints", TOP),
-                        help="folder of the modes' constraints")
+    parser.add_argument("--constraints", help="folder of the modes' constraints (default constraints/LEVEL)")
     parser.add_argument("--lef", nargs="*", default=None,
-                        help="LEF files beyond the kit's (default build/prs_engine/prs_engine.lef)")
-    parser.add_argument("--top", default=TOP)
+                        help="LEF files beyond the kit's (default for the top build/prs_engine/prs_engine.lef)")
     parser.add_argument("--margin", type=float, default=8.0, help="hold margin of the repair passes in ps")
     parser.add_argument("--uncertainty", type=float, default=8.0, help="hold uncertainty of the constraints in ps")
     parser.add_argument("--out", required=True, help="folder for the sessions' files and hold_causes.json")
@@ -380,11 +423,22 @@ def trace(args):
         modes[label] = mode
     with open(args.census) as stream:
         census = json.load(stream)
-    if "functional_groups" not in census:
-        raise CauseError(f"{args.census} has no functional groups; run the hold census again")
+    for key in ("level", "functional_groups", "hold_cells"):
+        if key not in census:
+            raise CauseError(f"{args.census} has no {key}; run the hold census again")
+    level = census["level"]
+    if level not in (ENGINE, TOP):
+        raise CauseError(f"{args.census} is the census of {level}, which is no level of the design")
+    args.top = level
+    args.constraints = args.constraints or os.path.join("constraints", level)
+    say(f"{level}: groups of {census['functional_groups']['minimum']} or more from {args.census}, "
+        f"constraints in {args.constraints}")
     os.makedirs(args.out, exist_ok=True)
     lefs = sorted(glob.glob(os.path.join(PLATFORM, "lef", "*.lef")))
-    lefs += args.lef if args.lef is not None else [os.path.join(ROOT, "build", ENGINE, f"{ENGINE}.lef")]
+    if args.lef is not None:
+        lefs += args.lef
+    elif level == TOP:
+        lefs.append(os.path.join(ROOT, "build", ENGINE, f"{ENGINE}.lef"))
     lef, _ = read_lef(lefs)
     stage_labels = list(census["inputs"]["stages"])
 
@@ -404,9 +458,8 @@ def trace(args):
             estimate = True
 
             # Take out the delay of the cells that this pass and the later ones added
-            hold_cells = {member["cell"] for later, table in census["functional_groups"]["by_pass"].items()
-                          if stage_labels.index(later) >= stage_labels.index(label)
-                          for entry in table.values() for member in entry["members"]}
+            hold_cells = {name for name, cell in census["hold_cells"]["cells"].items()
+                          if stage_labels.index(cell["stage"]) >= stage_labels.index(label)}
             say(f"{label}: the layout before this pass has no extracted wires, so its groups are timed on {stage} "
                 f"through each cell, less the delay of the hold cells on the path")
         else:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Hold cell census of a routed top
+# Hold cell census of a routed level
 
 import argparse
 import glob
@@ -11,7 +11,7 @@ import sys
 from check_floorplan import PLATFORM, Netlist, def_statements, read_def, read_lef, unescape
 from scan_shift import ENGINE, ROOT, TOP, read_masters
 
-CLOCK_PORTS = ("clk", "cfg_clk", "shift_clk_p0", "shift_clk_p1", "shift_clk_p2", "shift_clk_p3")
+CLOCK_PORTS = ("clk", "cfg_clk", "shift_clk", "shift_clk_p0", "shift_clk_p1", "shift_clk_p2", "shift_clk_p3")
 PHYSICAL = ("WELLTAP", "SPACER", "ENDCAP", "ANTENNACELL")
 
 SCAN_FLOP = re.compile(r"^SDF[HL]")
@@ -19,15 +19,32 @@ FLOP = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
 TIE = re.compile(r"^TIE(HI|LO)")
 MEMORY = re.compile(r"^fake(ram|regfile)")
-HOLD_NAME = re.compile(r"^hold")
-HOLD_MASTER = re.compile(r"^HB\d")
 NAME = re.compile(r"^\S+$")
 
-# Classes of the ends that a hold cell drives, in the order of the tables
+# The one count: every cell that hold repair named, whatever its master became
+# later, and every other cell of a hold cell master
+HOLD_NAME = re.compile(r"^hold")
+HOLD_MASTER = re.compile(r"^HB\d")
+NAMED = "named hold*"
+BY_MASTER = "hold master only"
+
+# Classes at the top: the ends that a hold cell drives, in the order of the tables
 SCAN_ONLY = "scan input only"
 SCAN_AND_LOGIC = "scan input and logic"
 END_CLASSES = (SCAN_ONLY, SCAN_AND_LOGIC, "D pin", "logic input", "memory input", "port", "engine input")
 SCAN_CLASSES = (SCAN_ONLY, SCAN_AND_LOGIC)
+
+# Classes in the engine: where a hold cell's path starts, or the scan link it sits on
+LINK_KINDS = ("within one leaf", "between sibling leaves", "higher")
+DATA_INPUTS = "data inputs (re_*, ctx_*)"
+SCAN_IN = "scan_in"
+LINK_CLASSES = tuple(f"scan link {kind}" for kind in LINK_KINDS)
+SCAN_OUT = "scan_out"
+RET_READY = "ret_ready"
+OTHER_ENDS = "other functional ends"
+ENGINE_CLASSES = (DATA_INPUTS, SCAN_IN) + LINK_CLASSES + (SCAN_OUT, RET_READY, OTHER_ENDS)
+ENGINE_SCAN_CLASSES = (SCAN_IN,) + LINK_CLASSES + (SCAN_OUT,)
+DATA_PORT = re.compile(r"^(re|ctx)_")
 
 # Names that the layout tool and the flow give to the cells they add
 NAME_PATTERNS = (
@@ -41,10 +58,9 @@ NAME_PATTERNS = (
     ("remap", re.compile(r"^remap\d+$"), "gates that the setup repair rebuilt"),
     ("eco_patch", re.compile(r"^eco_patch_\d+$"), "logic that the ECO placed from its patch"),
 )
-LINK_KINDS = ("within one leaf", "between sibling leaves", "higher")
 
 # Groups of functional hold cells: one bus or single end, by pass
-GROUP_MINIMUM = 50
+GROUP_MINIMUM = 30
 BIT_INDEX = re.compile(r"\[\d+\]")
 FLOP_SUFFIX = re.compile(r"\$_[A-Z]+_[A-Z0-9]+_(_\d+)?$")
 CONE_LIMIT = 2000
@@ -71,6 +87,32 @@ def area_of(lef, master):
     return view["size"][0] * view["size"][1]
 
 
+def is_physical(lef, master):
+    view = lef.get(master)
+    return view is not None and any(word in view["class"] for word in PHYSICAL)
+
+
+def hold_count(masters, lef):
+    """Give each cell of the one count how it is counted: by its hold* name, or by its hold cell master alone."""
+    counted = {}
+    for name, master in masters.items():
+        if is_physical(lef, master):
+            continue
+        if HOLD_NAME.match(name):
+            counted[name] = NAMED
+        elif HOLD_MASTER.match(master):
+            counted[name] = BY_MASTER
+    return counted
+
+
+def level_classes(level):
+    return ENGINE_CLASSES if level == ENGINE else END_CLASSES
+
+
+def scan_classes(level):
+    return ENGINE_SCAN_CLASSES if level == ENGINE else SCAN_CLASSES
+
+
 # Inputs
 
 def read_components(path):
@@ -92,6 +134,7 @@ def read_components(path):
 
 
 def read_hold_list(path):
+    """Read a hold cell list; an empty list is read as naming no cell."""
     names = []
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
@@ -101,9 +144,24 @@ def read_hold_list(path):
             if not NAME.match(text):
                 raise CensusError(f"{path}:{number}: cannot read '{text}' as an instance name")
             names.append(unescape(text))
-    if not names:
-        raise CensusError(f"{path} names no hold cell")
+    if len(set(names)) != len(names):
+        raise CensusError(f"{path} names {len(names) - len(set(names))} cells twice")
     return names
+
+
+def compare_list(listed, counted):
+    """Hold a hold cell list to the one count."""
+    listed_set = set(listed)
+    missing = sorted(set(counted) - listed_set)
+    return {
+        "listed": len(listed),
+        "counted": len(counted),
+        "listed_and_counted": len(listed_set & set(counted)),
+        "counted_not_listed": {NAMED: sum(1 for name in missing if counted[name] == NAMED),
+                               BY_MASTER: sum(1 for name in missing if counted[name] == BY_MASTER),
+                               "names": missing},
+        "listed_not_counted": sorted(listed_set - set(counted)),
+    }
 
 
 def read_chains(path, netlist):
@@ -112,6 +170,11 @@ def read_chains(path, netlist):
             record = json.load(stream)
     except json.JSONDecodeError as error:
         raise CensusError(f"{path}: cannot read the chain record ({error})")
+    return check_chains(record, path, netlist)
+
+
+def check_chains(record, path, netlist):
+    """Hold a chain record to the layout: its flops and ports must be there."""
     chains = record.get("chains")
     if not isinstance(chains, list) or not chains:
         raise CensusError(f"{path} has no chains")
@@ -128,6 +191,8 @@ def read_chains(path, netlist):
         for port in (chain["input"], chain["output"]):
             if port not in netlist.design["pins"]:
                 raise CensusError(f"chain {chain['name']}: port {port} is not in the layout")
+    if not record.get("phase"):
+        raise CensusError(f"{path} names no shift clock (phase)")
     return record
 
 
@@ -237,47 +302,75 @@ def hold_class(kinds, ends):
     return " and ".join(others)
 
 
-def pass_through(netlist, listed):
-    """Name the other cells that a hold cell's output is followed through: cells named hold* that the list
-    leaves out, and existing buffers that repair turned into hold buffers."""
-    listed = set(listed)
-    unlisted = set()
-    resized = set()
-    for name, component in netlist.design["components"].items():
-        if name in listed:
-            continue
-        if HOLD_NAME.match(name) and not any(word in netlist.masters.get(component["master"], {}).get("class", "")
-                                             for word in PHYSICAL):
-            unlisted.add(name)
-        elif HOLD_MASTER.match(component["master"]):
-            resized.add(name)
-    return unlisted, resized
+def source_port(kinds, cell):
+    """Follow a hold cell's input back through single-input cells to an input port, or return None."""
+    netlist = kinds.netlist
+    instance = cell
+    for _ in range(200):
+        inputs = kinds.inputs(instance)
+        net = netlist.pin_net.get((instance, inputs[0])) if len(inputs) == 1 else None
+        if net is None:
+            return None
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return next((pin for owner, pin in netlist.design["nets"].get(net, []) if owner == "PIN"), None)
+        if driver[0] == "PIN":
+            return driver[1]
+        if not kinds.is_single_input(driver[0]):
+            return None
+        instance = driver[0]
+    raise CensusError(f"the input of {cell} runs back through more than 200 single-input cells")
 
 
-def classify_hold_cells(netlist, listed, extra):
-    """Map each hold cell to the class of the ends it drives, following the hold cells in between."""
-    kinds = Kinds(netlist)
-    hold_cells = set(listed) | set(extra)
+def classify(level, kinds, counted, link_of):
+    """Give each counted cell its class, its ends and, in the engine, the input port bus it serves."""
     classes = {}
     details = {}
-    for cell in listed:
-        if cell not in netlist.design["components"]:
+    ports = {}
+    for cell in sorted(counted):
+        if cell not in kinds.components:
             raise CensusError(f"hold cell {cell} is not in the layout")
-        ends = hold_ends(kinds, cell, hold_cells)
-        classes[cell] = hold_class(kinds, ends)
+        ends = hold_ends(kinds, cell, counted)
         details[cell] = ends
-    return classes, details
+        if level != ENGINE:
+            classes[cell] = hold_class(kinds, ends)
+            continue
+        place = link_of.get(cell)
+        if place == "first":
+            classes[cell] = SCAN_IN
+        elif place == "last":
+            classes[cell] = SCAN_OUT
+        elif place:
+            classes[cell] = f"scan link {place}"
+        else:
+            port = source_port(kinds, cell)
+            if port and DATA_PORT.match(port):
+                classes[cell] = DATA_INPUTS
+                ports[cell] = BIT_INDEX.sub("", port)
+            elif port and port.startswith("scan_in"):
+                classes[cell] = SCAN_IN
+            elif port == "ret_ready":
+                classes[cell] = RET_READY
+            else:
+                classes[cell] = OTHER_ENDS
+    return classes, details, ports
 
 
-def hold_classes(netlist, listed):
-    """Class the listed hold cells of a layout as the census does."""
-    unlisted, resized = pass_through(netlist, listed)
-    return classify_hold_cells(netlist, listed, unlisted | resized)[0]
+def hold_classes(level, netlist, counted, record=None):
+    """Class the counted hold cells of a layout as the census does; the engine's classes need its chain record."""
+    kinds = Kinds(netlist)
+    link_of = {}
+    if level == ENGINE and counted:
+        if record is None:
+            raise CensusError("the engine's classes need its chain record")
+        link_of = measure_links(kinds, record, record["phase"], set(counted))[3]
+    return classify(level, kinds, counted, link_of)[0]
 
 
-def ordered(classes):
+def ordered(level, classes):
     found = set(classes)
-    return [name for name in END_CLASSES] + sorted(found - set(END_CLASSES))
+    names = level_classes(level)
+    return list(names) + sorted(found - set(names))
 
 
 def tally(cells, classes, lef, masters):
@@ -358,19 +451,18 @@ class Groups:
         return " + ".join(sorted(keys)), through, pins
 
 
-def functional_groups(kinds, cells, stage_of, stage_labels, lef, masters):
+def functional_groups(groups, cells, stage_of, stage_labels, lef, masters):
     """Count the functional hold cells by pass and group, with each cell's pins for the timing trace."""
-    groups = Groups(kinds)
     by_pass = {}
-    for cell, (listed, ends) in sorted(cells.items()):
+    for cell, (how, ends) in sorted(cells.items()):
         label, through, pins = groups.group(ends)
         entry = by_pass.setdefault(stage_of[cell], {}).setdefault(
-            label, {"cells": 0, "listed": 0, "unlisted": 0, "through_logic": 0, "area_um2": 0.0, "members": []})
+            label, {"cells": 0, "named": 0, "by_master": 0, "through_logic": 0, "area_um2": 0.0, "members": []})
         entry["cells"] += 1
-        entry["listed" if listed else "unlisted"] += 1
+        entry["named" if how == NAMED else "by_master"] += 1
         entry["through_logic"] += through
         entry["area_um2"] += area_of(lef, masters[cell])
-        entry["members"].append({"cell": cell, "listed": listed, "ends": pins})
+        entry["members"].append({"cell": cell, "counted": how, "ends": pins})
     ordered_passes = {}
     for label in stage_labels:
         if label in by_pass:
@@ -512,7 +604,9 @@ def parting_level(first, second):
     return next((index for index, net in enumerate(first) if net in common), None)
 
 
-def measure_links(kinds, record, shift_clock, hold_cells, unlisted):
+def measure_links(kinds, record, shift_clock, counted):
+    """Count the chains' links by kind and the counted cells on them, and give each such cell its link: first,
+    last, or the kind of a link between flops."""
     netlist = kinds.netlist
     trace = ClockTrace(kinds, [shift_clock])
     links = {kind: {"links": 0, "hold_cells": 0, "links_with_hold_cells": 0, "other_cells": 0}
@@ -520,8 +614,7 @@ def measure_links(kinds, record, shift_clock, hold_cells, unlisted):
     levels = {}
     ends = {"first": {"links": 0, "hold_cells": 0, "other_cells": 0},
             "last": {"links": 0, "hold_cells": 0, "other_cells": 0}}
-    cells_on_links = set()
-    unlisted_on_links = set()
+    link_of = {}
     for chain in record["chains"]:
         flops = chain["flops"]
         for flop in flops:
@@ -536,9 +629,7 @@ def measure_links(kinds, record, shift_clock, hold_cells, unlisted):
             cells = link_path(kinds, start, target) if start else None
             if cells is None:
                 raise CensusError(f"chain {chain['name']}: no path from net {start} to {'/'.join(target)}")
-            held = [cell for cell in cells if cell in hold_cells]
-            cells_on_links.update(held)
-            unlisted_on_links.update(cell for cell in cells if cell in unlisted)
+            held = [cell for cell in cells if cell in counted]
             if place == "inner":
                 kind = link_kind(paths[index], paths[index + 1])
                 entry = links[kind]
@@ -547,13 +638,16 @@ def measure_links(kinds, record, shift_clock, hold_cells, unlisted):
                 level_entry["links"] += 1
                 level_entry["hold_cells"] += len(held)
             else:
+                kind = place
                 entry = ends[place]
+            for cell in held:
+                link_of.setdefault(cell, kind)
             entry["links"] += 1
             entry["hold_cells"] += len(held)
             entry["other_cells"] += len(cells) - len(held)
             if place == "inner" and held:
                 entry["links_with_hold_cells"] += 1
-    return links, ends, levels, cells_on_links, unlisted_on_links
+    return links, ends, levels, link_of
 
 
 # Cells that layout added
@@ -587,11 +681,9 @@ def scan_enable_cells(kinds, port):
     return found
 
 
-def added_class(name, master, hold_cells, unlisted, clock_cells, enable_cells, eco):
-    if name in hold_cells:
+def added_class(name, master, counted, clock_cells, enable_cells, eco):
+    if name in counted:
         return "hold cells"
-    if name in unlisted:
-        return "hold cells missing from the list"
     if name in clock_cells:
         return "clock tree"
     if name in enable_cells:
@@ -606,8 +698,9 @@ def added_class(name, master, hold_cells, unlisted, clock_cells, enable_cells, e
     return "others"
 
 
-def measure_added(kinds, netlist_cells, synthesized, lef, hold_cells, unlisted, clock_ports, enable_port, eco_start):
-    clock = clock_nets(kinds, clock_ports)
+def measure_added(kinds, netlist_cells, synthesized, lef, counted, clock_ports, enable_port, eco_start):
+    ports = [port for port in clock_ports if port in kinds.netlist.design["pins"]]
+    clock = clock_nets(kinds, ports)
     clock_cells = {kinds.netlist.driver[net][0] for net in clock if kinds.netlist.driver.get(net)
                    and kinds.netlist.driver[net][0] != "PIN"}
     enable_cells = scan_enable_cells(kinds, enable_port)
@@ -622,7 +715,7 @@ def measure_added(kinds, netlist_cells, synthesized, lef, hold_cells, unlisted, 
         if any(word in view["class"] for word in PHYSICAL):
             continue
         origin = "ECO" if eco_start is not None and name not in eco_start else "layout"
-        kind = added_class(name, master, hold_cells, unlisted, clock_cells, enable_cells, origin == "ECO")
+        kind = added_class(name, master, counted, clock_cells, enable_cells, origin == "ECO")
         entry = table.setdefault(kind, {}).setdefault(origin, {"cells": 0, "area_um2": 0.0})
         entry["cells"] += 1
         entry["area_um2"] += area_of(lef, master)
@@ -651,38 +744,48 @@ def total(table, key="cells"):
     return sum(entry[key] for entry in table.values())
 
 
-def print_figures(figures, stage_labels):
-    hold = figures["hold_cells"]
-    names = ordered(hold["by_class"])
-    rows = class_rows(hold["by_class"], names)
-    rows.append(["all listed hold cells", hold["listed"], f"{total(hold['by_class'], 'area_um2'):.1f}"])
-    print_table("Listed hold cells by what they drive", ["class", "cells", "area um2"], rows)
-    print(f"  {hold['scan_link']} cells ({hold['scan_link_area_um2']:.1f} um2) drive a scan input and "
-          f"{hold['functional']} drive functional ends alone; {hold['scan_output_ports']} of the port cells drive "
-          f"a scan output alone.")
+def counts_text(table):
+    return ", ".join(f"{name} {count}" for name, count in table.items())
 
-    header = ["stage", "cells", "area um2"] + [name.replace("scan input", "SI") for name in names]
+
+def print_figures(figures, stage_labels):
+    level = figures["level"]
+    hold = figures["hold_cells"]
+    names = hold["classes"]
+    rows = class_rows(hold["by_class"], names)
+    rows.append(["all counted hold cells", hold["counted"], f"{hold['area_um2']:.1f}"])
+    print_table(f"Hold cells of {level} on the one count, by class", ["class", "cells", "area um2"], rows)
+    print(f"  {hold['named']} cells are named hold*, {hold['named_resized']} of them now on other masters "
+          f"({counts_text(hold['named_masters']) or 'none'}); {hold['by_master']} other cells are on hold cell "
+          f"masters ({counts_text(hold['by_master_names']) or 'none'}).")
+    print(f"  {hold['scan']} cells serve the scan path and {hold['functional']} functional ends.")
+    if level == ENGINE:
+        rows = class_rows(hold["by_port"], list(hold["by_port"]))
+        print_table("Data input cells by port", ["port", "cells", "area um2"], rows)
+        rows = [[name, count] for name, count in hold["other_by_group"].items()]
+        if rows:
+            print_table(f"Cells of {RET_READY} and the other functional ends by bus", ["bus", "cells"], rows)
+
+    header = ["stage", "cells", "area um2"] + [name.replace("scan input", "SI").replace("scan link ", "link ")
+                                               for name in names]
     rows = []
     for label in stage_labels:
         table = hold["by_stage"].get(label, {})
         rows.append([label, total(table), f"{total(table, 'area_um2'):.1f}"]
                     + [table.get(name, {}).get("cells", 0) for name in names])
-    print_table("Listed hold cells by the stage that added them", header, rows)
+    print_table("Counted hold cells by the stage that added them", header, rows)
     if hold["returned_to_layout"]:
-        print(f"  {hold['returned_to_layout']} hold cells left the layout for a stage and came back; "
+        print(f"  {hold['returned_to_layout']} counted cells left the layout for a stage and came back; "
               f"each counts from its return.")
 
-    unlisted = figures["unlisted_hold_cells"]
-    if unlisted["cells"]:
-        rows = class_rows(unlisted["by_class"], [name for name in ordered(unlisted["by_class"])
-                                                 if name in unlisted["by_class"]])
-        rows += [[f"added by {label}", entry["cells"], f"{entry['area_um2']:.1f}"]
-                 for label, entry in unlisted["by_stage"].items()]
-        print_table(f"Cells named hold* that the list leaves out ({unlisted['cells']})", ["class", "cells", "area um2"],
-                    rows)
-    resized = figures["resized_to_hold_masters"]
-    print(f"  {resized['cells']} other cells ({resized['area_um2']:.1f} um2) are buffers that repair resized to hold "
-          f"buffer masters; the trace follows them like hold cells.")
+    compared = figures["hold_list"]
+    if compared is not None:
+        missing = compared["counted_not_listed"]
+        print(f"  The hold cell list names {compared['listed']} cells and the count takes {compared['counted']}: "
+              f"{compared['listed_and_counted']} of the list and {len(missing['names'])} more "
+              f"({missing[NAMED]} named hold*, {missing[BY_MASTER]} on hold cell masters alone); "
+              f"{len(compared['listed_not_counted'])} listed names are not counted"
+              + (f", such as {compared['listed_not_counted'][0]}." if compared["listed_not_counted"] else "."))
 
     links = figures["scan_links"]
     rows = [[kind, entry["links"], entry["links_with_hold_cells"], entry["hold_cells"], entry["other_cells"]]
@@ -695,11 +798,10 @@ def print_figures(figures, stage_labels):
                  links["last"]["other_cells"]])
     print_table(f"Scan links by where the two flops' clocks part on the {links['shift_clock']} tree",
                 ["link", "links", "with hold cells", "hold cells", "other cells"], rows)
-    rows = [[level, entry["links"], entry["hold_cells"]] for level, entry in links["by_level"].items()]
+    rows = [[depth, entry["links"], entry["hold_cells"]] for depth, entry in links["by_level"].items()]
     print_table("Links between flops by the level above the leaf at which their clocks meet",
                 ["level", "links", "hold cells"], rows)
-    print(f"  {links['listed_on_links']} listed hold cells sit on scan links, {hold['scan_link']} drive a scan input; "
-          f"{links['unlisted_on_links']} unlisted hold* cells sit on links.")
+    print(f"  {links['on_links']} counted cells sit on scan links.")
 
     rows = []
     groups = figures["functional_groups"]
@@ -707,19 +809,19 @@ def print_figures(figures, stage_labels):
         small = [entry for entry in table.values() if entry["cells"] < groups["minimum"]]
         for name, entry in table.items():
             if entry["cells"] >= groups["minimum"]:
-                rows.append([label, name, entry["cells"], entry["listed"], entry["unlisted"], entry["through_logic"],
+                rows.append([label, name, entry["cells"], entry["named"], entry["by_master"], entry["through_logic"],
                              f"{entry['area_um2']:.1f}"])
         if small:
             rows.append([label, f"{len(small)} smaller groups", sum(entry["cells"] for entry in small),
-                         sum(entry["listed"] for entry in small), sum(entry["unlisted"] for entry in small),
+                         sum(entry["named"] for entry in small), sum(entry["by_master"] for entry in small),
                          sum(entry["through_logic"] for entry in small),
                          f"{sum(entry['area_um2'] for entry in small):.1f}"])
     every = [entry for table in groups["by_pass"].values() for entry in table.values()]
     rows.append(["all passes", "all groups", sum(entry["cells"] for entry in every),
-                 sum(entry["listed"] for entry in every), sum(entry["unlisted"] for entry in every),
+                 sum(entry["named"] for entry in every), sum(entry["by_master"] for entry in every),
                  sum(entry["through_logic"] for entry in every), f"{sum(entry['area_um2'] for entry in every):.1f}"])
     print_table(f"Functional hold cells by pass and group, groups of {groups['minimum']} or more by name",
-                ["pass", "group", "cells", "listed", "unlisted", "through logic", "area um2"], rows, left=2)
+                ["pass", "group", "cells", "named", "master only", "through logic", "area um2"], rows, left=2)
 
     added = figures["added_cells"]
     origins = added["origins"]
@@ -744,11 +846,12 @@ def print_figures(figures, stage_labels):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Count a routed top's hold cells by what they drive and by pass, "
-                                                 "its scan links by clock tree, and the cells that layout added.")
+    parser = argparse.ArgumentParser(description="Count a routed level's hold cells by class and by pass, its scan "
+                                                 "links by clock tree, and the cells that layout added.")
+    parser.add_argument("level", choices=(ENGINE, TOP))
     parser.add_argument("--def", dest="def_path", required=True, help="final layout (final.def)")
     parser.add_argument("--netlist", required=True, help="final netlist without taps and fillers (final.v)")
-    parser.add_argument("--hold-buffers", required=True, help="hold cell list (hold_buffers.txt)")
+    parser.add_argument("--hold-buffers", help="hold cell list (hold_buffers.txt) to compare with the count")
     parser.add_argument("--chains", required=True, help="scan chain record (scan_chains.json)")
     parser.add_argument("--stages", nargs="+", required=True,
                         help="DEFs of the successive stages in order, from one before any repair (such as "
@@ -756,11 +859,9 @@ def main():
     parser.add_argument("--synth", required=True, help="synthesized netlist (1_synth.v)")
     parser.add_argument("--eco-start", help="layout that an ECO began from; cells it lacks count as the ECO's")
     parser.add_argument("--lef", nargs="*", default=None,
-                        help="LEF files beyond the kit's (default build/prs_engine/prs_engine.lef)")
-    parser.add_argument("--top", default=TOP, help="module name of the top")
+                        help="LEF files beyond the kit's (default for the top build/prs_engine/prs_engine.lef)")
     parser.add_argument("--clock-ports", nargs="+", default=list(CLOCK_PORTS))
-    parser.add_argument("--out", default=os.path.join(ROOT, "build", "checks", "hold_census.json"),
-                        help="JSON file of the figures")
+    parser.add_argument("--out", help="JSON file of the figures (default build/checks/hold_census/LEVEL.json)")
     args = parser.parse_args()
     try:
         return census(args)
@@ -771,10 +872,12 @@ def main():
 
 def census(args):
     sys.setrecursionlimit(20000)
+    level = args.level
     inputs = {"def": args.def_path, "netlist": args.netlist, "hold list": args.hold_buffers,
               "chain record": args.chains, "synthesized netlist": args.synth}
     for what, path in inputs.items():
-        require(path, what)
+        if path is not None:
+            require(path, what)
     for path in args.stages:
         require(path, "stage DEF")
     if args.eco_start:
@@ -782,11 +885,14 @@ def census(args):
     lefs = sorted(glob.glob(os.path.join(PLATFORM, "lef", "*.lef")))
     if not lefs:
         raise CensusError(f"no LEF files in {PLATFORM}/lef")
-    extra_lefs = args.lef if args.lef is not None else [os.path.join(ROOT, "build", ENGINE, f"{ENGINE}.lef")]
+    if args.lef is not None:
+        extra_lefs = args.lef
+    else:
+        extra_lefs = [os.path.join(ROOT, "build", ENGINE, f"{ENGINE}.lef")] if level == TOP else []
     lefs += [require(path, "LEF") for path in extra_lefs]
 
     # Read the views and the layout
-    say(f"reading {len(lefs)} LEF files")
+    say(f"{level}: reading {len(lefs)} LEF files")
     lef, _ = read_lef(lefs)
     say(f"reading {args.def_path}")
     design = read_def(args.def_path)
@@ -799,69 +905,70 @@ def census(args):
 
     # Hold the netlist to the layout
     say(f"reading {args.netlist}")
-    netlist_cells = read_masters(args.netlist).get(args.top)
+    netlist_cells = read_masters(args.netlist).get(level)
     if not netlist_cells:
-        raise CensusError(f"{args.netlist} holds no module {args.top} with instances")
-    placed = {name: master for name, master in masters.items()
-              if not any(word in lef[master]["class"] for word in PHYSICAL)}
+        raise CensusError(f"{args.netlist} holds no module {level} with instances")
+    placed = {name: master for name, master in masters.items() if not is_physical(lef, master)}
     differ = sorted(name for name in set(placed) | set(netlist_cells) if placed.get(name) != netlist_cells.get(name))
     if differ:
         raise CensusError(f"the netlist and the layout differ in {len(differ)} instances, such as {differ[0]}")
     say(f"{len(netlist_cells)} cells in the netlist, the same in the layout beside "
         f"{len(masters) - len(placed)} taps and fillers")
     say(f"reading {args.synth}")
-    synthesized = read_masters(args.synth).get(args.top)
+    synthesized = read_masters(args.synth).get(level)
     if not synthesized:
-        raise CensusError(f"{args.synth} holds no module {args.top} with instances")
+        raise CensusError(f"{args.synth} holds no module {level} with instances")
 
-    # Read the hold list and the chains
-    listed = read_hold_list(args.hold_buffers)
-    absent = [name for name in listed if name not in netlist_cells]
-    if absent:
-        raise CensusError(f"{len(absent)} listed hold cells are not in the netlist, such as {absent[0]}")
-    if len(set(listed)) != len(listed):
-        raise CensusError(f"{args.hold_buffers} names {len(listed) - len(set(listed))} cells twice")
-    unlisted, resized = (sorted(names) for names in pass_through(netlist, listed))
-    say(f"{len(listed)} listed hold cells, {len(unlisted)} cells named hold* that the list leaves out, "
-        f"{len(resized)} other cells on hold buffer masters")
+    # Count the hold cells, and hold the list to the count where one is given
+    counted = hold_count(placed, lef)
+    named = [name for name, how in counted.items() if how == NAMED]
+    say(f"{len(counted)} hold cells on the one count: {len(named)} named hold*, "
+        f"{len(counted) - len(named)} others on hold cell masters")
+    compared = None
+    if args.hold_buffers:
+        compared = compare_list(read_hold_list(args.hold_buffers), counted)
+        say(f"{args.hold_buffers} names {compared['listed']} cells, {len(compared['counted_not_listed']['names'])} "
+            f"counted cells are not in it and {len(compared['listed_not_counted'])} of its names are not counted")
+
+    # Read the chains
     record = read_chains(args.chains, netlist)
-    shift_clock = record.get("phase")
-    if not shift_clock:
-        raise CensusError(f"{args.chains} names no shift clock (phase)")
+    shift_clock = record["phase"]
     enable = record.get("enable", "test_scan_en")
     if enable not in design["pins"]:
         raise CensusError(f"the scan enable {enable} is no port of the layout")
     say(f"{len(record['chains'])} chains of {sum(len(chain['flops']) for chain in record['chains'])} flops on "
         f"{shift_clock}, scan enable {enable}")
 
-    # Read the stages
+    # Read the stages, each with its own count
     stage_labels = label_stages(args.stages)
     stages = []
     for label, path in zip(stage_labels, args.stages):
-        say(f"reading the components of stage {label}")
-        stages.append((label, set(read_components(path))))
+        stage_counted = hold_count(read_components(path), lef)
+        say(f"stage {label}: {len(stage_counted)} hold cells on the count")
+        stages.append((label, set(stage_counted)))
     eco_start = None
     if args.eco_start:
         say(f"reading the components of the ECO's start {args.eco_start}")
         eco_start = set(read_components(args.eco_start))
 
-    # Class the hold cells by what they drive
-    say("following each hold cell to the pins it drives")
-    classes, details = classify_hold_cells(netlist, listed, unlisted + resized)
-    unlisted_classes, unlisted_details = classify_hold_cells(netlist, unlisted, listed + resized)
-    by_class = tally(listed, classes, lef, masters)
-    scan_outputs = {chain["output"] for chain in record["chains"]}
-    scan_output_cells = sum(1 for cell in listed if classes[cell] == "port"
-                            and all(instance == "PIN" and pin in scan_outputs for instance, pin in details[cell]))
-    scan_link = [cell for cell in listed if classes[cell] in SCAN_CLASSES]
+    # Class the scan links by the clock tree
+    say(f"tracing the scan links and the {shift_clock} tree")
+    links, link_ends, levels, link_of = measure_links(kinds, record, shift_clock, set(counted))
+
+    # Class the hold cells
+    say("following each hold cell to the pins it drives" + (" and back to its start" if level == ENGINE else ""))
+    classes, details, ports = classify(level, kinds, counted, link_of)
+    by_class = tally(counted, classes, lef, masters)
+    names = ordered(level, by_class)
+    scan = [cell for cell in counted if classes[cell] in scan_classes(level)]
 
     # Class them by pass
     say("finding the stage that added each hold cell")
-    missing = [name for name in listed + unlisted if name not in stages[-1][1]]
+    missing = [name for name in counted if name not in stages[-1][1]]
     if missing:
         raise CensusError(f"the last stage DEF lacks {len(missing)} hold cells of the layout, such as {missing[0]}; "
                           f"give the stages in order, the final one last")
-    stage_of, returned = first_stages(listed + unlisted, stages)
+    stage_of, returned = first_stages(sorted(counted), stages)
 
     # A cell already in the first stage may come from an earlier one, which the label says
     first = stage_labels[0]
@@ -870,61 +977,71 @@ def census(args):
         stage_of = {name: stage_labels[0] if label == first else label for name, label in stage_of.items()}
     by_stage = {}
     for label in stage_labels:
-        cells = [name for name in listed if stage_of[name] == label]
+        cells = [name for name in counted if stage_of[name] == label]
         if cells:
             by_stage[label] = tally(cells, classes, lef, masters)
-    unlisted_by_stage = {}
-    for label in stage_labels:
-        cells = [name for name in unlisted if stage_of[name] == label]
-        if cells:
-            unlisted_by_stage[label] = {"cells": len(cells), "area_um2": sum(area_of(lef, masters[name])
-                                                                            for name in cells)}
 
     # Group the functional hold cells by bus and pass
     say("grouping the functional hold cells by the bus or end they serve")
-    functional = {cell: (True, details[cell]) for cell in listed if classes[cell] not in SCAN_CLASSES}
-    functional.update({cell: (False, unlisted_details[cell]) for cell in unlisted
-                       if unlisted_classes[cell] not in SCAN_CLASSES})
-    groups = functional_groups(kinds, functional, stage_of, stage_labels, lef, masters)
-
-    # Class the scan links by the clock tree
-    say(f"tracing the scan links and the {shift_clock} tree")
-    links, ends, levels, on_links, unlisted_on_links = measure_links(kinds, record, shift_clock, set(listed),
-                                                                     set(unlisted))
+    groups = Groups(kinds)
+    functional = {cell: (counted[cell], details[cell]) for cell in counted if classes[cell] not in scan_classes(level)}
+    grouped = functional_groups(groups, functional, stage_of, stage_labels, lef, masters)
+    other_by_group = {}
+    if level == ENGINE:
+        for cell in functional:
+            if classes[cell] != DATA_INPUTS:
+                label = f"{RET_READY}: {groups.group(details[cell])[0]}" if classes[cell] == RET_READY \
+                    else groups.group(details[cell])[0]
+                other_by_group[label] = other_by_group.get(label, 0) + 1
+    by_port = tally(ports, ports, lef, masters)
 
     # Class the cells that layout added
     say("classing the cells that layout added")
-    added, examples = measure_added(kinds, netlist_cells, synthesized, lef, set(listed), set(unlisted),
-                                    args.clock_ports, enable, eco_start)
+    added, examples = measure_added(kinds, netlist_cells, synthesized, lef, set(counted), args.clock_ports, enable,
+                                    eco_start)
 
+    named_masters = {}
+    by_master_names = {}
+    for name, how in counted.items():
+        if how == NAMED and not HOLD_MASTER.match(masters[name]):
+            named_masters[masters[name]] = named_masters.get(masters[name], 0) + 1
+        elif how == BY_MASTER:
+            stem = next((label for label, pattern, _ in NAME_PATTERNS if pattern.match(name)), "other names")
+            by_master_names[stem] = by_master_names.get(stem, 0) + 1
     figures = {
+        "level": level,
         "inputs": dict(inputs, stages=dict(zip(stage_labels, args.stages)), eco_start=args.eco_start),
+        "rule": "every cell named hold*, whatever its master, and every other cell of a master matching ^HB\\d",
         "hold_cells": {
-            "listed": len(listed),
-            "area_um2": sum(area_of(lef, masters[name]) for name in listed),
-            "by_class": {name: by_class[name] for name in ordered(by_class) if name in by_class},
+            "counted": len(counted),
+            "area_um2": sum(area_of(lef, masters[name]) for name in counted),
+            "named": len(named),
+            "named_resized": sum(named_masters.values()),
+            "named_masters": dict(sorted(named_masters.items(), key=lambda item: -item[1])),
+            "by_master": len(counted) - len(named),
+            "by_master_names": dict(sorted(by_master_names.items(), key=lambda item: -item[1])),
+            "classes": names,
+            "by_class": {name: by_class[name] for name in names if name in by_class},
+            "by_port": dict(sorted(by_port.items(), key=lambda item: -item[1]["cells"])),
+            "other_by_group": dict(sorted(other_by_group.items(), key=lambda item: (-item[1], item[0]))),
             "by_stage": by_stage,
-            "scan_link": len(scan_link),
-            "scan_link_area_um2": sum(area_of(lef, masters[name]) for name in scan_link),
-            "functional": len(listed) - len(scan_link),
-            "scan_output_ports": scan_output_cells,
+            "scan": len(scan),
+            "scan_area_um2": sum(area_of(lef, masters[name]) for name in scan),
+            "functional": len(counted) - len(scan),
             "returned_to_layout": returned,
+            "cells": {name: {"class": classes[name], "counted": counted[name], "master": masters[name],
+                             "stage": stage_of[name]} for name in sorted(counted)},
         },
-        "unlisted_hold_cells": {"cells": len(unlisted), "by_class": tally(unlisted, unlisted_classes, lef, masters),
-                                "by_stage": unlisted_by_stage, "names": unlisted},
-        "resized_to_hold_masters": {"cells": len(resized),
-                                    "area_um2": sum(area_of(lef, masters[name]) for name in resized),
-                                    "names": resized},
+        "hold_list": compared,
         "scan_links": {
             "shift_clock": shift_clock,
             "by_kind": links,
-            "first": ends["first"],
-            "last": ends["last"],
-            "by_level": {str(level): levels[level] for level in sorted(levels, key=lambda value: (value is None, value))},
-            "listed_on_links": len(on_links),
-            "unlisted_on_links": len(unlisted_on_links),
+            "first": link_ends["first"],
+            "last": link_ends["last"],
+            "by_level": {str(depth): levels[depth] for depth in sorted(levels, key=lambda value: (value is None, value))},
+            "on_links": len(link_of),
         },
-        "functional_groups": groups,
+        "functional_groups": grouped,
         "added_cells": {
             "origins": ["layout"] + (["ECO"] if eco_start is not None else []),
             "by_class": dict(sorted(added.items(), key=lambda item: -total(item[1]))),
@@ -935,10 +1052,11 @@ def census(args):
     print_figures(figures, stage_labels)
 
     # Write the figures
-    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
-    with open(args.out, "w") as stream:
+    out = args.out or os.path.join(ROOT, "build", "checks", "hold_census", f"{level}.json")
+    os.makedirs(os.path.dirname(os.path.abspath(out)), exist_ok=True)
+    with open(out, "w") as stream:
         json.dump(figures, stream, indent=1)
-    say(f"wrote {args.out}")
+    say(f"wrote {out}")
     return 0
 
 

@@ -11,7 +11,8 @@ import sys
 from check_floorplan import (ASPECT_TOLERANCE, DIE_ASPECT, ENGINE_UTILIZATION, MAX_CHANNEL_UM, PLATFORM,
                              UTILIZATION_TOLERANCE, Netlist, core_um, die_um, placed_box, read_def, read_lef,
                              trace_chains)
-from hold_census import SCAN_CLASSES, hold_classes, pass_through
+from hold_census import (BY_MASTER, NAMED, SCAN_CLASSES, CensusError, compare_list, hold_classes, hold_count,
+                         read_hold_list)
 from liberty_models import default_libraries, evaluate, parse_function, read_liberty
 from scan_shift import ENGINE, TOP, load_description, newest, path_in_root, read_masters
 
@@ -19,7 +20,6 @@ SLVT_SHARE = 0.32
 HOLD_SHARE = 0.08
 MAX_CHAIN = 450
 BALANCE = 0.05
-HOLD_BUFFER = r"^hold\d+$"
 TOP_SCAN_LINK_HOLD = 250
 TOP_FUNCTIONAL_HOLD = 1223
 TOP_HOLD = 1470
@@ -87,23 +87,34 @@ class Inventory:
             self.thresholds[threshold] = self.thresholds.get(threshold, 0) + copies * count
 
 
-def hold_buffers(report, level, path, instances, pattern):
-    """Name the hold buffers from the router's list, or by their names in a placed layout."""
+def check_hold_list(report, level, path, instances, counted):
+    """Hold the flow's hold cell list, where there is one, to the one count, which never reads it."""
     if path is None:
-        expression = re.compile(pattern)
-        Report.figure(f"{level}/hold_list", f"no list beside a placed layout, names matching {pattern} counted")
-        return lambda name: bool(expression.match(name))
+        Report.figure(f"{level}/hold_list", f"no list beside this layout; {len(counted)} hold cells on the one count")
+        return
     path = path_in_root(path)
+    shown = os.path.relpath(path, path_in_root("."))
     if not os.path.exists(path):
-        report.check(f"{level}/hold_list", False, f"{os.path.relpath(path, path_in_root('.'))} is missing")
-        return lambda name: False
-    with open(path) as stream:
-        names = {line.strip() for line in stream if line.strip() and not line.startswith("#")}
-    unknown = sorted(names - set(instances))
-    report.check(f"{level}/hold_list", bool(names) and not unknown,
-                 f"{len(unknown)} of {len(names)} listed hold buffers are not in the netlist, such as {unknown[:2]}"
-                 if unknown else f"{len(names)} listed hold buffers, all in the netlist")
-    return names.__contains__
+        Report.figure(f"{level}/hold_list", f"{shown} is not there; {len(counted)} hold cells on the one count")
+        return
+    try:
+        listed = read_hold_list(path)
+    except CensusError as error:
+        report.check(f"{level}/hold_list", False, str(error))
+        return
+    compared = compare_list(listed, counted)
+    absent = [name for name in compared["listed_not_counted"] if name not in instances]
+    uncounted = [name for name in compared["listed_not_counted"] if name in instances]
+    missing = compared["counted_not_listed"]
+    wrong = []
+    if absent:
+        wrong.append(f"{len(absent)} are not in the netlist, such as {absent[:2]}")
+    if uncounted:
+        wrong.append(f"{len(uncounted)} are off the count, such as {uncounted[:2]}")
+    detail = (f"{shown} names {len(listed)} cells, {'; '.join(wrong) if wrong else 'all of them on the count'}; "
+              f"the count takes {len(missing['names'])} more ({missing[NAMED]} named hold*, "
+              f"{missing[BY_MASTER]} on hold cell masters alone)")
+    report.check(f"{level}/hold_list", not absent and not uncounted, detail)
 
 
 def check_cells(report, name, inventory):
@@ -118,22 +129,23 @@ def check_cells(report, name, inventory):
                  f"of {inventory.area:.1f} um2 of cells, under {100 * HOLD_SHARE:.0f}%")
 
 
-def check_top_hold(report, netlist, names, counted):
-    """Count the top's hold cells on scan links and on functional ends, as the hold cell census classes them.
-    The counts take every hold cell of the layout, those that the setup repair added by itself too, which
-    the flow's list leaves out, so that no pass can hide cells from them."""
-    if not counted:
-        for name in ("hold_scan_links", "hold_functional", "hold_cells"):
-            report.check(f"{TOP}/{name}", False, "no hold cell list to count from")
-        return
-    unlisted, _ = pass_through(netlist, names)
-    if unlisted:
-        Report.figure(f"{TOP}/hold_unlisted", f"{len(unlisted)} cells named hold* that the list leaves out are "
-                                              f"counted too, such as {sorted(unlisted)[0]}")
-    classes = hold_classes(netlist, set(names) | unlisted)
+def class_counts(classes):
     by_class = {}
     for kind in classes.values():
         by_class[kind] = by_class.get(kind, 0) + 1
+    return by_class
+
+
+def check_top_hold(report, netlist, counted):
+    """Count the top's hold cells on scan links and on functional ends, as the hold cell census classes them,
+    over every pass and the one count."""
+    try:
+        classes = hold_classes(TOP, netlist, counted)
+    except CensusError as error:
+        for name in ("hold_scan_links", "hold_functional", "hold_cells"):
+            report.check(f"{TOP}/{name}", False, f"cannot class the hold cells: {error}")
+        return
+    by_class = class_counts(classes)
     scan = sum(by_class.get(kind, 0) for kind in SCAN_CLASSES)
     functional = len(classes) - scan
     alone, mixed = (by_class.get(kind, 0) for kind in SCAN_CLASSES)
@@ -384,11 +396,9 @@ def main():
     parser.add_argument("--engine-chains", default=f"build/{ENGINE}/scan_chains.json")
     parser.add_argument("--top-chains", default=f"build/{TOP}/scan_chains.json",
                         help="the top's chain description, which the engine's chains are balanced with where it exists")
-    parser.add_argument("--hold-buffers", help="the router's list of hold buffers (default build/LEVEL/hold_buffers.txt "
-                                               "beside a final layout)")
+    parser.add_argument("--hold-buffers", help="the flow's hold cell list, to compare with the count (default "
+                                               "build/LEVEL/hold_buffers.txt beside a final layout)")
     parser.add_argument("--engine-hold-buffers", help="the engine's list, for the top (default beside its final netlist)")
-    parser.add_argument("--hold-pattern", default=HOLD_BUFFER, help="names of hold buffers in a placed layout, which "
-                                                                   "has no list")
     args = parser.parse_args()
 
     report = Report()
@@ -418,11 +428,12 @@ def main():
                  f"{len(differ)} instances differ, such as {sorted(differ)[:2]}" if differ
                  else f"the netlist and the layout hold the same {len(instances)} instances")
 
-    # Count thresholds and hold buffers
+    # Count thresholds and hold cells, the list held to the count
+    counted = hold_count(instances, lef)
     hold_list = args.hold_buffers or (os.path.join(os.path.dirname(def_path), "hold_buffers.txt")
                                       if os.path.basename(def_path) == "final.def" else None)
-    hold = hold_buffers(report, args.level, hold_list, instances, args.hold_pattern)
-    inventory = Inventory(instances, lef, hold)
+    check_hold_list(report, args.level, hold_list, instances, counted)
+    inventory = Inventory(instances, lef, counted.__contains__)
     if inventory.unknown:
         report.check("views", False, f"no LEF for {sorted(inventory.unknown)[:4]}")
     check_cells(report, args.level, inventory)
@@ -432,26 +443,26 @@ def main():
         engine_instances = read_masters(engine_netlist).get(ENGINE, {})
         engine_list = args.engine_hold_buffers or (os.path.join(os.path.dirname(engine_netlist), "hold_buffers.txt")
                                                    if os.path.basename(engine_netlist) == "final.v" else None)
-        engine_hold = hold_buffers(report, ENGINE, engine_list, engine_instances, args.hold_pattern)
-        engine = Inventory(engine_instances, lef, engine_hold)
-        whole = Inventory({}, lef, hold)
+        engine_counted = hold_count(engine_instances, lef)
+        check_hold_list(report, ENGINE, engine_list, engine_instances, engine_counted)
+        engine = Inventory(engine_instances, lef, engine_counted.__contains__)
+        whole = Inventory({}, lef, counted.__contains__)
         whole.add(inventory, 1)
-        whole.add(engine, inventory.blocks.get(ENGINE, 0))
-        print(f"targets: the whole design counts {inventory.blocks.get(ENGINE, 0)} engines from "
+        engines = inventory.blocks.get(ENGINE, 0)
+        whole.add(engine, engines)
+        print(f"targets: the whole design counts {engines} engines from "
               f"{os.path.relpath(engine_netlist, path_in_root('.'))}", flush=True)
         check_cells(report, "design", whole)
         engine_description = load_description(args.engine_chains)
 
     # Count the top's hold cells by what they drive
     netlist = Netlist(design, lef)
+    description = load_description(chains_path)
     if args.level == TOP:
-        counted = hold_list is None or os.path.exists(path_in_root(hold_list))
-        names = [name for name in instances if hold(name) and name in design["components"]]
-        check_top_hold(report, netlist, names, counted)
+        check_top_hold(report, netlist, counted)
 
     # Check the scan chains
     tracer = ClockTracer(netlist, liberty)
-    description = load_description(chains_path)
     check_chains(report, args.level, netlist, tracer, description, engine_description, args.top_chains, liberty)
 
     # Check utilization or channels
