@@ -2,6 +2,7 @@
 # Targets outside sign-off
 
 import argparse
+import copy
 import glob
 import itertools
 import os
@@ -11,8 +12,8 @@ import sys
 from check_floorplan import (ASPECT_TOLERANCE, DIE_ASPECT, ENGINE_UTILIZATION, MAX_CHANNEL_UM, PLATFORM,
                              UTILIZATION_TOLERANCE, Netlist, core_um, die_um, placed_box, read_def, read_lef,
                              trace_chains)
-from hold_census import (BY_MASTER, NAMED, SCAN_CLASSES, CensusError, compare_list, hold_classes, hold_count,
-                         read_hold_list)
+from hold_census import (BY_MASTER, DATA_INPUTS, ENGINE_CLASSES, LINK_CLASSES, NAMED, SCAN_CLASSES, CensusError,
+                         check_chains as check_record, compare_list, hold_classes, hold_count, read_hold_list)
 from liberty_models import default_libraries, evaluate, parse_function, read_liberty
 from scan_shift import ENGINE, TOP, load_description, newest, path_in_root, read_masters
 
@@ -20,9 +21,14 @@ SLVT_SHARE = 0.32
 HOLD_SHARE = 0.08
 MAX_CHAIN = 450
 BALANCE = 0.05
+ENGINE_HOLD = 200
+ENGINE_DATA_INPUT_HOLD = 40
+ENGINE_SCAN_LINK_HOLD = 60
+TOP_HOLD = 800
+DESIGN_HOLD = 1600
+# Release 1.3's limits at the top, which still hold
 TOP_SCAN_LINK_HOLD = 250
 TOP_FUNCTIONAL_HOLD = 1223
-TOP_HOLD = 1470
 SHIFT_CASE = {"test_mode": 1, "test_scan_en": 1}
 PHYSICAL = ("WELLTAP", "SPACER", "ENDCAP", "ANTENNACELL")
 THRESHOLD = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")
@@ -134,6 +140,34 @@ def class_counts(classes):
     for kind in classes.values():
         by_class[kind] = by_class.get(kind, 0) + 1
     return by_class
+
+
+def listing(by_class, names):
+    return ", ".join(f"{by_class[name]} {name}" for name in names if by_class.get(name))
+
+
+def check_engine_hold(report, netlist, counted, description):
+    """Count the engine's hold cells by class on the one count, as the hold cell census classes them."""
+    try:
+        record = copy.deepcopy(description)
+        if counted:
+            check_record(record, "the chain description", netlist)
+        classes = hold_classes(ENGINE, netlist, counted, record)
+    except CensusError as error:
+        for name in ("hold_cells", "hold_data_inputs", "hold_scan_links"):
+            report.check(f"{ENGINE}/{name}", False, f"cannot class the hold cells: {error}")
+        return
+    by_class = class_counts(classes)
+    report.check(f"{ENGINE}/hold_cells", len(classes) <= ENGINE_HOLD,
+                 f"{len(classes)} hold cells in the engine ({listing(by_class, ENGINE_CLASSES) or 'none'}), "
+                 f"at most {ENGINE_HOLD}")
+    data = by_class.get(DATA_INPUTS, 0)
+    report.check(f"{ENGINE}/hold_data_inputs", data <= ENGINE_DATA_INPUT_HOLD,
+                 f"{data} hold cells on the re_* and ctx_* inputs, at most {ENGINE_DATA_INPUT_HOLD}")
+    links = sum(by_class.get(name, 0) for name in LINK_CLASSES)
+    report.check(f"{ENGINE}/hold_scan_links", links <= ENGINE_SCAN_LINK_HOLD,
+                 f"{links} hold cells on scan links between flops ({listing(by_class, LINK_CLASSES) or 'none'}), "
+                 f"at most {ENGINE_SCAN_LINK_HOLD}")
 
 
 def check_top_hold(report, netlist, counted):
@@ -453,13 +487,18 @@ def main():
         print(f"targets: the whole design counts {engines} engines from "
               f"{os.path.relpath(engine_netlist, path_in_root('.'))}", flush=True)
         check_cells(report, "design", whole)
+        report.check("design/hold_cells", whole.hold_cells <= DESIGN_HOLD,
+                     f"{whole.hold_cells} hold cells in the design ({engines} engines of {engine.hold_cells} and "
+                     f"{inventory.hold_cells} at the top), at most {DESIGN_HOLD}")
         engine_description = load_description(args.engine_chains)
 
-    # Count the top's hold cells by what they drive
+    # Count the level's hold cells by class
     netlist = Netlist(design, lef)
     description = load_description(chains_path)
     if args.level == TOP:
         check_top_hold(report, netlist, counted)
+    else:
+        check_engine_hold(report, netlist, counted, description)
 
     # Check the scan chains
     tracer = ClockTracer(netlist, liberty)
