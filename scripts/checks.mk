@@ -158,7 +158,7 @@ must_fail = mkdir -p $(CHECKS_OUT); \
   grep -q -e '$(3)' $(CHECKS_OUT)/case-$(1).log || { echo "FAIL  $(1) failed without '$(3)'"; exit 1; }; \
   echo "PASS  $(1) failed its wrong case with '$(3)'"
 CASES := case-flat-timing case-ir-drop case-targets-chains case-targets-hold-list case-targets-link-holds \
-         case-xcheck case-scan-shift \
+         case-targets-engine-holds case-xcheck case-scan-shift \
          case-clock-tree case-handoff-results case-trace-chains-cut case-trace-chains-loop case-trace-chains-gate \
          case-compare-lef
 .PHONY: $(CASES)
@@ -185,6 +185,11 @@ case-targets-link-holds: $(TARGET_INPUTS) $(wildcard tests/cases/targets/scan_li
 	  --netlist tests/cases/targets/scan_link_holds.v --chains tests/cases/targets/scan_link_holds.json \
 	  --hold-buffers tests/cases/targets/scan_link_holds.txt --engine-netlist tests/cases/targets/scan_link_holds.v \
 	  --engine-chains tests/cases/targets/scan_link_holds_engine.json,FAIL  $(TOP)/hold_scan_links)
+case-targets-engine-holds: $(TARGET_INPUTS) $(wildcard tests/cases/targets/engine_input_holds*)
+	@$(call must_fail,targets-engine-holds,$(PYTHON) scripts/targets.py $(ENGINE) \
+	  --def tests/cases/targets/engine_input_holds.def --netlist tests/cases/targets/engine_input_holds.v \
+	  --chains tests/cases/targets/engine_input_holds.json --hold-buffers tests/cases/targets/engine_input_holds.txt \
+	  --top-chains tests/cases/targets/engine_input_holds_top.json,FAIL  $(ENGINE)/hold_data_inputs)
 case-xcheck: tools/xcheck.sh tests/cases/xcheck/reset_sync_stuck.sv
 	@$(call must_fail,xcheck,env THREADS=$(CHECK_THREADS) tools/xcheck.sh --replace tests/cases/xcheck/reset_sync_stuck.sv \
 	  engine-rtl,xcheck: engine-rtl FAIL)

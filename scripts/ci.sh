@@ -15,7 +15,7 @@ steps=(model-selftest signoff-front-prs_engine signoff-front-pilica_prs
   place-engine equivalence-engine synth-top early-prs_engine early-pilica_prs
   floorplan-prs_engine floorplan-pilica_prs floorplan-case-good floorplan-case-broken
   flat-timing-case-broken ir-drop-case-broken targets-case-unbalanced targets-case-hold-list xcheck-case-broken
-  compare-lef-case-broken targets-case-link-holds)
+  compare-lef-case-broken targets-case-link-holds targets-case-engine-holds)
 
 # Run one step into its log and keep its verdict and time
 step() {
@@ -115,6 +115,10 @@ groups+=($!)
     --netlist tests/cases/targets/scan_link_holds.v --chains tests/cases/targets/scan_link_holds.json \
     --hold-buffers tests/cases/targets/scan_link_holds.txt --engine-netlist tests/cases/targets/scan_link_holds.v \
     --engine-chains tests/cases/targets/scan_link_holds_engine.json
+  step targets-case-engine-holds fails python3 scripts/targets.py prs_engine \
+    --def tests/cases/targets/engine_input_holds.def --netlist tests/cases/targets/engine_input_holds.v \
+    --chains tests/cases/targets/engine_input_holds.json --hold-buffers tests/cases/targets/engine_input_holds.txt \
+    --top-chains tests/cases/targets/engine_input_holds_top.json
   step compare-lef-case-broken fails python3 scripts/compare_lef.py tests/cases/compare_lef/released.lef \
     tests/cases/compare_lef/moved_pin.lef --macro small_block
   wait
