@@ -113,8 +113,9 @@ Known weaknesses:
   appended by each repair stage after it. When the tree stage runs again with
   an equal result, the stages after it are not redone and the list loses
   their entries: a development run that redid the engine's tree stage left
-  613 of its 718 hold cells listed. A clean build lists them all, and the
-  top's targets count every hold cell of the layout, listed or not.
+  613 of its 718 hold cells listed. A clean build lists them all. The hold
+  census and the targets of both levels count the hold cells from the layout
+  itself and only compare the list with that count.
 - Memory power and the paths through the memories rest on their typical-only
   views, so IR drop, power and those paths are estimates.
 
@@ -128,7 +129,7 @@ Known weaknesses:
 | `make handoff-results` | the engine's and the top's IR drop in functional and shift mode and hold slack in every mode at SS and FF, with the hold cell counts and the drop maps, in build/handoff/results, from the last sign-off and checks |
 | `make checks` | the project's own checks: flat timing, shift-mode IR drop, scan shift through every chain, targets, the four-state check |
 | `make scan-order-estimate` | the top's scan order judged after the tree on placement estimates, changing nothing |
-| `make hold-census`, `make hold-causes` | the top's hold cells by what they drive, by pass and on scan links by kind, the cells that layout added by class, and each group of 50 or more functional hold cells timed before the pass that added it, in build/checks; measurements |
+| `make hold-census`, `make hold-causes` | the hold cells of the engine and the top on one count (every cell named hold*, whatever its master now, and every other cell of a hold cell master) by class, by pass and on scan links by kind, the cells that layout added by class, and each group of 30 or more functional hold cells timed before the pass that added it, with its cause, in build/checks; measurements that never start a layout stage |
 | `make compare-lef RELEASED_LEF=path` | the top's abstract against a released one: outline, pins, their order and shapes |
 | `make endpoints-LEVEL` | the slack of every end in each mode and corner as the flow times it; `scripts/compare_timing.py LEVEL` compares it with sign-off's |
 | `make clock-tree` | each clock's insertion delay and skew at the registers and memories of the engine alone and of the top flat, for every mode at SS, FF and TT, in build/checks/clock_tree; a measurement |
