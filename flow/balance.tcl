@@ -44,10 +44,36 @@ if {[llength $pairs] > 0 || [llength $wires] > 0} {
   if {[llength $pairs] > 0} {
     balance_trees adjust
   }
+  # Measure both delay cells at both corners on these wires
   source $flow_dir/taps.tcl
+  set tap_cells {}
+  set wire_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match *_clock_delay* [$inst getName]]} {
+      lappend tap_cells [$inst getName]
+    } elseif {[string match [expr {$::env(BALANCE_MODE) eq "func" ? "u_engine*_clk_delay*" : "*_repeater1_delay*"}] [$inst getName]]
+              && ![string match *_fine* [$inst getName]]} {
+      lappend wire_cells [$inst getName]
+    }
+  }
+  if {[llength $tap_cells] > 0} {
+    set plan_tap_step [cell_delay $tap_cells fast]
+    set plan_tap_step_slow [cell_delay $tap_cells slow]
+  }
+  if {[llength $wire_cells] > 0} {
+    set plan_delay_step [cell_delay $wire_cells slow]
+    set plan_delay_step_fast [cell_delay $wire_cells fast]
+  }
+  puts [format "taps: delay cells %.1f ps at slow and %.1f ps at fast, tap cells %.1f and %.1f ps" \
+    $plan_delay_step $plan_delay_step_fast $plan_tap_step_slow $plan_tap_step]
+
+  # Set each engine's wire to the top's mean at SS in the functional mode, and
+  # in shift mode the wire of the engine on the top's phase against its taps;
+  # the other phases lie a quarter period or more apart
   foreach {first pin prefix target} $wires {
-    if {$::env(BALANCE_MODE) eq "shift" && $pin eq "[lindex $plan_shift_phases 1]/shift_clk"} {
-      align_engine_to_taps [lindex $plan_shift_phases 1] $first $prefix shift_clk
+    lassign [split $pin /] engine pin_name
+    if {$::env(BALANCE_MODE) eq "shift" && $engine eq [lindex $plan_shift_phases 1]} {
+      solve_engine_wire $engine $first $prefix shift_clk
     } else {
       adjust_clock_wire $first $pin $target $prefix
     }

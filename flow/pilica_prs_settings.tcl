@@ -82,11 +82,17 @@ set plan_wire_repeater BUFx12f_ASAP7_75t_SL
 
 # The taps that launch into an engine are clocked on leaves of their own, no
 # earlier than the engine's mean register arrival plus this window in ps at
-# the fast corner, through delay cells of the tree's own threshold flavor that
-# move about this many ps each at that corner
-set plan_tap_window 5
+# the fast corner, both as a hold check sees them (the tap's early arrival,
+# the engine's late), through delay cells of the tree's own threshold flavor
+# that move about this many ps each at that corner
+set plan_tap_window 2
 set plan_tap_cell BUFx2_ASAP7_75t_SL
-set plan_tap_step 7
+set plan_tap_step 10
+set plan_tap_step_slow 15
+
+# An engine may be clocked this many ps later than its taps' window at SS,
+# where the taps' clock to output is some 30 ps longer than at FF
+set plan_tap_slow_room 25
 
 # Delay of one of the tree's delay cells on extracted wires, in ps at SS, by
 # which the balance stage sets the blocks' clock wires again

@@ -66,29 +66,32 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Return a pin's rising clock arrival in ps at a scene, midway between early and late
-proc arrival_at {name scene} {
+# Return a pin's rising clock arrival in ps at a scene: early, late, or midway
+proc arrival_at {name scene {which mid}} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $name]
   if {![regexp {\(([^ ]+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
     error "no rising arrival at $name"
   }
   set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
-  expr {($early + $late) / 2.0 - $edge}
+  set value [dict get [dict create early $early late $late mid [expr {($early + $late) / 2.0}]] $which]
+  expr {$value - $edge}
 }
 
-# Return the earliest and the mean arrival of a list of clock pins at a scene
+# Return the earliest early arrival and the mean late arrival of a list of clock pins at a scene
 proc group_arrival {iterms scene} {
-  set values [lmap iterm $iterms {arrival_at [iterm_name $iterm] $scene}]
-  list [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set early [lmap iterm $iterms {arrival_at [iterm_name $iterm] $scene early}]
+  set late [lmap iterm $iterms {arrival_at [iterm_name $iterm] $scene late}]
+  list [tcl::mathfunc::min {*}$early] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
 }
 
-# Return the mean register arrival of an engine at a scene: its clock pin's
-# arrival and the engine's own insertion delay at that corner
+# Return the mean register arrival of an engine at a scene, as a hold check
+# into it sees it: its clock pin's late arrival and the engine's own insertion
+# delay at that corner
 proc engine_mean {engine clock scene} {
   set master [[[[ord::get_db_block] findInst $engine] getMaster] getName]
   set pin [expr {$clock eq "core_clk" ? "clk" : "shift_clk"}]
   set insertion [expr {$scene eq "fast" ? $::block_insertion_fast($master,$clock) : $::block_insertion($master,$clock)}]
-  expr {[arrival_at $engine/$pin $scene] + $insertion}
+  expr {[arrival_at $engine/$pin $scene late] + $insertion}
 }
 
 # Return the delay cells in front of a group's pins, nearest the pins first
@@ -106,8 +109,9 @@ proc tap_chain {iterm prefix} {
   }
 }
 
-# Delay each tap group until its earliest flop is clocked no earlier than the
-# engine's mean register arrival plus the window at the fast corner, in
+# Delay each tap group until its earliest flop, on its early arrival, is
+# clocked no earlier than the engine's mean register arrival plus the window
+# at the fast corner, in
 # rounds on the timing of this session, with the wires estimated from
 # placement between rounds; the first round gives every group a leaf of its own
 proc delay_taps {rounds} {
@@ -133,7 +137,10 @@ proc delay_taps {rounds} {
       lassign [group_arrival $judged fast] earliest mean
       set chain [tap_chain [lindex $pins 0] ${name}_clock_delay]
       set cell_step [expr {[dict exists $step $name] ? [dict get $step $name] : $::plan_tap_step}]
-      set need [expr {$target - $earliest}]
+      # The slow corner asks less by the room, in its own steps
+      set slow_need [expr {[engine_mean $engine core_clk slow] + $::plan_tap_window - $::plan_tap_slow_room
+                           - [lindex [group_arrival $judged slow] 0]}]
+      set need [expr {max($target - $earliest, $slow_need * $cell_step / $::plan_tap_step_slow)}]
       if {$round == 0 && [llength $chain] == 0} {
         set count [expr {max(1, int(ceil($need / $cell_step)))}]
       } elseif {$need > 0} {
@@ -154,7 +161,7 @@ proc delay_taps {rounds} {
         incr changed
       }
       dict set last $name [list $earliest [llength $chain]]
-      puts [format "taps: %s earliest %.1f ps, mean %.1f ps at fast against %.1f ps, %d cells, %+d" \
+      puts [format "taps: %s earliest %.1f ps, mean late %.1f ps at fast against %.1f ps, %d cells, %+d" \
         $name $earliest $mean $target [llength $chain] $count]
     }
     # The last round's cells are timed by the stage that follows
@@ -185,45 +192,91 @@ proc report_taps {groups clock} {
     foreach scene {slow fast} {
       set mean [engine_mean $engine $clock $scene]
       lassign [group_arrival $judged $scene] earliest average
-      append line [format ", %s earliest %+.1f mean %+.1f ps" $scene [expr {$earliest - $mean}] [expr {$average - $mean}]]
+      append line [format ", %s earliest %+.1f ps, mean late %+.1f ps" $scene [expr {$earliest - $mean}] [expr {$average - $mean}]]
     }
     puts "$line from the engine's mean, [llength [tap_chain [lindex $pins 0] ${name}_clock_delay]] cells"
   }
 }
 
-# Set the wire of the engine that shares the top's shift phase so that its
-# registers are clocked no later than the earliest tap flop less the window at
-# the fast corner: whole delay cells first, rounded down, then cells of the
-# tap flavor for the rest
-proc align_engine_to_taps {engine first prefix clock} {
-  regexp {(\d+)$} $engine -> index
+# Return the mean delay in ps of the cells of a list at a scene, input to output
+proc cell_delay {names scene} {
+  set total 0.0
+  foreach name $names {
+    set total [expr {$total + [arrival_at $name/Y $scene late] - [arrival_at $name/A $scene late]}]
+  }
+  expr {$total / [llength $names]}
+}
+
+# Return an engine's earliest launching tap flop at a scene
+proc taps_earliest {index scene} {
   set earliest 1e9
   foreach {name pins judged} [join [tap_groups $index]] {
-    set earliest [expr {min($earliest, [lindex [group_arrival $judged fast] 0])}]
+    set earliest [expr {min($earliest, [lindex [group_arrival $judged $scene] 0])}]
   }
-  set master [[[[ord::get_db_block] findInst $engine] getMaster] getName]
-  set target [expr {$earliest - $::plan_tap_window - $::block_insertion_fast($master,$clock)}]
-  set arrival [arrival_at $engine/shift_clk fast]
-  set delta [expr {$target - $arrival}]
-  set chain [tap_chain [$first findITerm A] $prefix]
-  set coarse [expr {int(floor($delta / $::plan_delay_step_fast))}]
-  if {$coarse < -[llength $chain]} {
-    set coarse [expr {-[llength $chain]}]
+  return $earliest
+}
+
+# Set an engine's clock wire at both corners against its taps: whole delay
+# cells at the wire's start and cells of the tap flavor at the engine's pin,
+# so that the engine's registers are clocked no later than the earliest tap
+# flop less the window at FF and as near it as the two cells' steps allow,
+# and no more than the slow room later than that at SS
+# The two cells scale unlike each other between the corners, so a pair of
+# counts reaches both corners where one chain reaches only one.
+proc solve_engine_wire {engine first prefix clock} {
+  regexp {(\d+)$} $engine -> index
+  set pin [expr {$clock eq "core_clk" ? "clk" : "shift_clk"}]
+  set coarse [tap_chain [$first findITerm A] $prefix]
+  set fine [tap_chain [[ord::get_db_block] findITerm $engine/$pin] ${prefix}_fine]
+  foreach scene {slow fast} {
+    set error($scene) [expr {[engine_mean $engine $clock $scene] - ([taps_earliest $index $scene] - $::plan_tap_window)}]
   }
-  if {$coarse > 0} {
-    for {set cell 0} {$cell < $coarse} {incr cell} {
+  set coarse_step(slow) $::plan_delay_step
+  set coarse_step(fast) $::plan_delay_step_fast
+  set fine_step(slow) $::plan_tap_step_slow
+  set fine_step(fast) $::plan_tap_step
+  set best ""
+  for {set add_coarse [expr {-[llength $coarse]}]} {$add_coarse <= 6} {incr add_coarse} {
+    for {set add_fine [expr {-[llength $fine]}]} {$add_fine <= 12} {incr add_fine} {
+      set slow [expr {$error(slow) + $add_coarse * $coarse_step(slow) + $add_fine * $fine_step(slow)}]
+      set fast [expr {$error(fast) + $add_coarse * $coarse_step(fast) + $add_fine * $fine_step(fast)}]
+      set feasible [expr {$fast <= 0 && $slow <= $::plan_tap_slow_room}]
+      set key [list $feasible [expr {$feasible ? $fast : -$fast}] [expr {-abs($slow)}] [expr {-abs($add_coarse) - abs($add_fine)}]]
+      if {$best eq "" || [compare_keys $key [lindex $best 0]] > 0} {
+        set best [list $key $add_coarse $add_fine $slow $fast]
+      }
+    }
+  }
+  lassign $best key add_coarse add_fine slow fast
+  if {$add_coarse > 0} {
+    for {set cell 0} {$cell < $add_coarse} {incr cell} {
       insert_buffer -load_pins [get_pins [$first getName]/A] -buffer_cell $::plan_tree_delay_cell \
         -buffer_name $prefix -net_name $prefix
     }
-  } elseif {$coarse < 0} {
-    remove_buffers {*}[lrange $chain 0 [expr {-$coarse - 1}]]
+  } elseif {$add_coarse < 0} {
+    remove_buffers {*}[lrange $coarse 0 [expr {-$add_coarse - 1}]]
   }
-  set rest [expr {$delta - $coarse * $::plan_delay_step_fast}]
-  set fine [expr {max(0, int(floor($rest / $::plan_tap_step)))}]
-  for {set cell 0} {$cell < $fine} {incr cell} {
-    insert_buffer -load_pins [get_pins $engine/shift_clk] -buffer_cell $::plan_tap_cell \
-      -buffer_name ${prefix}_fine -net_name ${prefix}_fine
+  if {$add_fine > 0} {
+    for {set cell 0} {$cell < $add_fine} {incr cell} {
+      insert_buffer -load_pins [get_pins $engine/$pin] -buffer_cell $::plan_tap_cell \
+        -buffer_name ${prefix}_fine -net_name ${prefix}_fine
+    }
+  } elseif {$add_fine < 0} {
+    remove_buffers {*}[lrange $fine 0 [expr {-$add_fine - 1}]]
   }
-  puts [format "taps: %s/shift_clk at %.1f ps at fast against %.1f ps from the taps' earliest %.1f ps, %+d delay cells, %d before, %d fine cells" \
-    $engine $arrival $target $earliest $coarse [llength $chain] $fine]
+  puts [format "taps: %s/%s %+.1f ps at slow and %+.1f ps at fast from its taps' earliest less the window, %+d delay cells of %d, %+d fine cells of %d, expected %+.1f and %+.1f ps" \
+    $engine $pin $error(slow) $error(fast) $add_coarse [llength $coarse] $add_fine [llength $fine] $slow $fast]
+}
+
+# Compare two lists of numbers in order, as -1, 0 or 1
+proc compare_keys {first second} {
+  foreach a $first b $second {
+    if {$a > $b} {
+      return 1
+    }
+    if {$a < $b} {
+      return -1
+    }
+  }
+  return 0
 }
