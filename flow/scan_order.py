@@ -10,8 +10,6 @@ import sys
 
 from design_data import load_settings
 
-# Chains of each region; the last chain takes the remainders
-REGION_CHAINS = (("zone", 5), ("south", 3), ("north", 2))
 # Candidate orders that a subtree hands up to its parent
 KEEP = 4
 # Children ordered by trying every permutation up to this many
@@ -20,6 +18,8 @@ EXHAUSTIVE = 6
 WIRE_COST = 0.02
 # Room on either side of a chain's nominal cut, in flops
 CUT_ROOM = 6
+# Every chain of both levels lies within this share of the longest
+BALANCE = 0.05
 
 
 def read_table(path):
@@ -240,33 +240,61 @@ def flatten_virtual(model, tree, children, groups):
     return flatten(keep_best(best)[0].flops)
 
 
-def region_of(plan, position):
-    """The zone west of the engines, or the strip south or north of them; a flop in
-    a channel between engines counts to the strip nearer to it."""
-    x, y = position
+def region_test(plan, where):
+    """Test of a flop's place for one region of the settings. The blocks are the
+    level's hardened blocks, and their middle line parts the strips south and north
+    of them, so that a flop in a channel between blocks counts to the strip nearer to it."""
+    if where == "anywhere":
+        return lambda x, y: True
     blocks = plan["blocks"]
+    if not blocks:
+        sys.exit(f"scan_order: region '{where}' needs blocks in the plan")
     west = min(block["x"] for block in blocks)
     bottom = min(block["y"] for block in blocks)
     top = max(block["y"] + block["height"] for block in blocks)
-    if x < west:
-        return "zone"
-    return "south" if y < (bottom + top) / 2 else "north"
+    middle = (bottom + top) / 2
+    tests = {
+        "west of the blocks": lambda x, y: x < west,
+        "south of the blocks' middle": lambda x, y: y < middle,
+        "north of the blocks' middle": lambda x, y: y >= middle,
+    }
+    if where not in tests:
+        sys.exit(f"scan_order: unknown region '{where}'")
+    return tests[where]
 
 
-def chain_sizes(counts, total, chains, longest):
-    """Lengths of each region's chains, the remainder chain last."""
-    target = round(total / chains)
+def region_of(tests, position):
+    """The first region whose test the flop's place passes."""
+    for name, test in tests:
+        if test(*position):
+            return name
+    sys.exit(f"scan_order: a flop at {position} lies in no region")
+
+
+def chain_sizes(order_settings, counts, total, chains, longest):
+    """Lengths of each region's chains, and of the remainder chain where the settings have one."""
     sizes = {}
-    for region, count in REGION_CHAINS:
-        sizes[region] = [min(target, counts[region] // count)] * count
+    if not order_settings["remainder_chains"]:
+        for region in order_settings["regions"]:
+            size, extra = divmod(counts[region["name"]], region["chains"])
+            if size + (extra > 0) > longest:
+                sys.exit(f"scan_order: {counts[region['name']]} flops of {region['name']} do not fit "
+                         f"{region['chains']} chains of {longest}")
+            sizes[region["name"]] = [size + 1] * extra + [size] * (region["chains"] - extra)
+        return sizes, 0
+    target = round(total / chains)
+    for region in order_settings["regions"]:
+        name, count = region["name"], region["chains"]
+        sizes[name] = [min(target, counts[name] // count)] * count
     rest = total - sum(sum(s) for s in sizes.values())
     # Lengthen region chains while the remainder chain is too long
     while rest > longest:
         grown = False
-        for region, count in REGION_CHAINS:
+        for region in order_settings["regions"]:
+            name, count = region["name"], region["chains"]
             for index in range(count):
-                if rest > longest and sizes[region][index] < longest and sum(sizes[region]) < counts[region]:
-                    sizes[region][index] += 1
+                if rest > longest and sizes[name][index] < longest and sum(sizes[name]) < counts[name]:
+                    sizes[name][index] += 1
                     rest -= 1
                     grown = True
         if not grown:
@@ -274,8 +302,9 @@ def chain_sizes(counts, total, chains, longest):
     return sizes, rest
 
 
-def cut(model, order, sizes):
-    """Cut a region's order into chains near their sizes, at the links that cost most."""
+def cut(model, order, sizes, shortest, longest):
+    """Cut a region's order into chains near their sizes, at the links that cost most,
+    keeping every chain and the rest of the region within the shortest and longest chain."""
     chains = []
     start = 0
     for index, size in enumerate(sizes):
@@ -283,9 +312,15 @@ def cut(model, order, sizes):
             chains.append(order[start:])
             break
         nominal = start + size
+        after = len(sizes) - index - 1
+        first = max(start + 1, nominal - CUT_ROOM, start + shortest, len(order) - after * longest)
+        last = min(len(order) - 1, nominal + CUT_ROOM, start + longest, len(order) - after * shortest)
+        if first > last:
+            sys.exit(f"scan_order: no cut for chain {index + 1} of {len(sizes)} keeps the chains "
+                     f"within {shortest} to {longest} flops")
         best = nominal
         worst = -1.0
-        for end in range(max(start + 1, nominal - CUT_ROOM), min(len(order) - 1, nominal + CUT_ROOM) + 1):
+        for end in range(first, last + 1):
             cost = model.cost(order[end - 1], order[end])
             if cost > worst:
                 best, worst = end, cost
@@ -378,38 +413,56 @@ def main():
         before.append([row["capture"] for row in rows])
     before_kinds = summary(model, tree, before)
 
-    # Share the flops out by region, the remainders to the last chain from where the regions meet
+    # Share the flops out by region, any remainders to the last chain from where the regions meet
+    order_settings = scan["order"]
+    if order_settings["remainder_chains"] not in (0, 1):
+        sys.exit("scan_order: the settings may plan one remainder chain at most")
     names = sorted(tree.flop_leaf)
     chains_total = len({row["chain"] for row in links})
-    regions = {region: [] for region, _ in REGION_CHAINS}
+    planned = sum(region["chains"] for region in order_settings["regions"]) + order_settings["remainder_chains"]
+    if planned != chains_total:
+        sys.exit(f"scan_order: the settings plan {planned} chains, the layout has {chains_total}")
+    tests = [(region["name"], region_test(plan, region["where"])) for region in order_settings["regions"]]
+    regions = {name: [] for name, _ in tests}
     for name in names:
-        regions[region_of(plan, tree.position[name])].append(name)
+        regions[region_of(tests, tree.position[name])].append(name)
     counts = {region: len(members) for region, members in regions.items()}
-    sizes, rest = chain_sizes(counts, len(names), chains_total, scan["max_length"])
-    junction = min(block["x"] for block in plan["blocks"])
+    longest = order_settings.get("longest", scan["max_length"])
+    if longest > scan["max_length"]:
+        sys.exit(f"scan_order: chains of {longest} flops planned, over {scan['max_length']}")
+    sizes, rest = chain_sizes(order_settings, counts, len(names), chains_total, longest)
     remainder = []
-    for region, _ in REGION_CHAINS:
-        spare = counts[region] - sum(sizes[region])
-        # The zone gives its flops nearest its east edge, the strips those nearest their west ends
-        if region == "zone":
-            ranked = sorted(regions[region], key=lambda name: -tree.position[name][0])
+    for region in order_settings["regions"]:
+        name = region["name"]
+        spare = counts[name] - sum(sizes[name])
+        if spare == 0:
+            continue
+        # A region gives the flops nearest the edge that the settings name
+        if region["spares_from"] == "east":
+            ranked = sorted(regions[name], key=lambda flop: -tree.position[flop][0])
         else:
-            ranked = sorted(regions[region], key=lambda name: tree.position[name][0])
+            ranked = sorted(regions[name], key=lambda flop: tree.position[flop][0])
         remainder.extend(ranked[:spare])
-        regions[region] = ranked[spare:]
-    print("scan_order: " + ", ".join(f"{region} {counts[region]} flops in {len(sizes[region])} chains of "
-                                       f"{min(sizes[region])} to {max(sizes[region])}"
-                                       for region, _ in REGION_CHAINS)
-          + f", {len(remainder)} remainders from beside x = {junction:.1f} um in the last chain")
+        regions[name] = ranked[spare:]
+    text = ", ".join(f"{name} {counts[name]} flops in {len(sizes[name])} chains of "
+                     f"{min(sizes[name])} to {max(sizes[name])}" for name, _ in tests)
+    if order_settings["remainder_chains"]:
+        junction = min(block["x"] for block in plan["blocks"])
+        text += f", {len(remainder)} remainders from beside x = {junction:.1f} um in the last chain"
+    print("scan_order: " + text)
 
     # Order each region depth-first along the tree, then cut it into its chains
+    # No chain of either level is longer than the settings' longest, and every chain
+    # lies within the balance of it.
+    shortest = math.ceil((1 - BALANCE) * longest)
     chains = []
     not_last = [re.compile(pattern) for pattern in scan.get("not_last", [])]
-    for region, _ in REGION_CHAINS:
-        order = depth_first(model, tree, regions[region])
-        chains.extend(cut(model, order, sizes[region]))
-        print(f"scan_order: {region} ordered")
-    chains.append(depth_first(model, tree, remainder))
+    for name, _ in tests:
+        order = depth_first(model, tree, regions[name])
+        chains.extend(cut(model, order, sizes[name], shortest, longest))
+        print(f"scan_order: {name} ordered")
+    if order_settings["remainder_chains"]:
+        chains.append(depth_first(model, tree, remainder))
 
     # Keep a synchronizer's first stage from ending a chain
     for chain in chains:
@@ -421,8 +474,10 @@ def main():
     lengths = [len(chain) for chain in chains]
     if sorted(sum(chains, [])) != names:
         sys.exit("scan_order: the chains lost or repeated flops")
-    if max(lengths) > scan["max_length"]:
-        sys.exit(f"scan_order: a chain of {max(lengths)} flops, over {scan['max_length']}")
+    if max(lengths) > longest:
+        sys.exit(f"scan_order: a chain of {max(lengths)} flops, over {longest}")
+    if min(lengths) < shortest:
+        sys.exit(f"scan_order: a chain of {min(lengths)} flops, under {shortest}")
     after_kinds = summary(model, tree, chains)
     for label, kinds in (("as stitched now", before_kinds), ("along the tree", after_kinds)):
         parts = [f"{kind} {entry['links']} links, {entry['short']} short, {entry['cells']} cells"
