@@ -131,11 +131,13 @@ ci:
 
 # Checks outside sign-off, on the levels in build/
 scan-sim-engine: place-engine
-	$(PYTHON) scripts/scan_shift.py $(ENGINE) --threads $(THREADS)
+	$(PYTHON) scripts/scan_shift.py $(ENGINE) --netlist $(BUILD)/$(ENGINE)/3_place.v \
+	  --chains $(BUILD)/$(ENGINE)/$(STITCH_RECORD) --threads $(THREADS)
 scan-sim-top: place-engine place-top
 	$(PYTHON) scripts/scan_shift.py $(TOP) --threads $(THREADS)
 targets-engine: place-engine
-	$(PYTHON) scripts/targets.py $(ENGINE)
+	$(PYTHON) scripts/targets.py $(ENGINE) --def $(BUILD)/$(ENGINE)/3_place.def --netlist $(BUILD)/$(ENGINE)/3_place.v \
+	  --chains $(BUILD)/$(ENGINE)/$(STITCH_RECORD)
 targets-top: place-engine place-top
 	$(PYTHON) scripts/targets.py $(TOP)
 xcheck: synth-engine synth-top
@@ -184,10 +186,9 @@ $(BUILD)/%/3_1_gplace.def: $(BUILD)/%/3_1_gplace.key
 	@$(call logged,$*,$(call layout_env,$*) $(LAYOUT) flow/global_place.tcl,3_1_gplace)
 
 # Scan chains by location, then placement with repair and detailed placement
-# The engine's chains stay as stitched here; the top's are stitched again along
-# its shift tree once the tree is balanced, so its first record is kept apart
-STITCH_RECORD_$(ENGINE) := scan_chains.json
-STITCH_RECORD_$(TOP) := 3_2_stitch_chains.json
+# This first record is kept apart from the chain definitions, which are traced
+# in each level's final netlist
+STITCH_RECORD := 3_2_stitch_chains.json
 $(BUILD)/%/3_place.key: $(BUILD)/%/3_1_gplace.def FORCE
 	$(stamp) $(BUILD)/$*/3_1_gplace.def $(BUILD)/$*/2_floorplan.plan.tcl flow/$*.json \
 	  flow/scan_stitch.py flow/place.tcl $(FLOW_COMMON) flow/check_log.py $(FLOW_PY) $(SDC_$*) \
@@ -198,7 +199,7 @@ $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.key
 	@echo "scan stitch and placement of $*"
 	@$(call logged,$*,$(call odb_python,$*) flow/scan_stitch.py --lef $(call level_lefs,$*) \
 	  --settings flow/$*.json --def $(BUILD)/$*/3_1_gplace.def --out $(BUILD)/$*/3_2_stitch.def \
-	  --chains $(BUILD)/$*/$(STITCH_RECORD_$*),3_2_scan_stitch)
+	  --chains $(BUILD)/$*/$(STITCH_RECORD),3_2_scan_stitch)
 	@tail -1 $(BUILD)/$*/logs/3_2_scan_stitch.log
 	@$(call logged,$*,$(call layout_env,$*) HELD_PORT_BUFFER=$(HELD_PORT_BUFFER_$*) $(LAYOUT) flow/place.tcl,3_3_place)
 	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/3_3_place.log
@@ -378,10 +379,10 @@ endpoints-%: $(BUILD)/%/final.def
 
 # Files that the stages above write beside their main result
 $(BUILD)/%/final.v: $(BUILD)/%/final.def ;
-$(BUILD)/%/scan_chains.json: $(BUILD)/%/3_place.def ;
-# The top's chains traced in its final netlist
-$(BUILD)/$(TOP)/scan_chains.json: $(BUILD)/$(TOP)/final.v flow/trace_chains.py flow/$(TOP).json
-	@$(PYTHON) flow/trace_chains.py --netlist $< --settings flow/$(TOP).json --out $@
+$(BUILD)/%/$(STITCH_RECORD): $(BUILD)/%/3_place.def ;
+# The chains of each level traced in its final netlist
+$(BUILD)/%/scan_chains.json: $(BUILD)/%/final.v flow/trace_chains.py flow/%.json
+	@$(PYTHON) flow/trace_chains.py --netlist $< --settings flow/$*.json --out $@
 $(BUILD)/%/insertion.tcl: $(BUILD)/$$*/$$*_ss.lib ;
 $(foreach c,$(VIEW_CORNERS),$(BUILD)/%/final_$(c).spef): $(BUILD)/$$*/$$*.lef ;
 

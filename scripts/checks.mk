@@ -161,13 +161,14 @@ case-ir-drop: scripts/ir_drop.py scripts/ir_drop.tcl $(wildcard tests/cases/ir_d
 	@$(call must_fail,ir-drop,$(PYTHON) scripts/ir_drop.py $(ENGINE) --def tests/cases/ir_drop/weak_grid.def \
 	  --sdc tests/cases/ir_drop/shift.sdc --out $(CHECKS_OUT)/case_ir_drop,FAIL  $(ENGINE)/VDD: worst drop)
 case-targets-chains: $(TARGET_INPUTS) tests/cases/targets/unbalanced_chains.json \
-                     $(call final_files,3_place.def 3_place.v scan_chains.json,$(ENGINE))
+                     $(call final_files,3_place.def 3_place.v $(STITCH_RECORD),$(ENGINE))
 	@$(call must_fail,targets-chains,$(PYTHON) scripts/targets.py $(ENGINE) --def $(BUILD)/$(ENGINE)/3_place.def \
 	  --netlist $(BUILD)/$(ENGINE)/3_place.v --chains tests/cases/targets/unbalanced_chains.json,FAIL  chain_balance)
 case-targets-hold-list: $(TARGET_INPUTS) tests/cases/targets/unknown_hold_buffers.txt \
-                        $(call final_files,3_place.def 3_place.v scan_chains.json,$(ENGINE))
+                        $(call final_files,3_place.def 3_place.v $(STITCH_RECORD),$(ENGINE))
 	@$(call must_fail,targets-hold-list,$(PYTHON) scripts/targets.py $(ENGINE) --def $(BUILD)/$(ENGINE)/3_place.def \
-	  --netlist $(BUILD)/$(ENGINE)/3_place.v --hold-buffers tests/cases/targets/unknown_hold_buffers.txt,FAIL  $(ENGINE)/hold_list)
+	  --netlist $(BUILD)/$(ENGINE)/3_place.v --chains $(BUILD)/$(ENGINE)/$(STITCH_RECORD) \
+	  --hold-buffers tests/cases/targets/unknown_hold_buffers.txt,FAIL  $(ENGINE)/hold_list)
 case-targets-link-holds: $(TARGET_INPUTS) $(wildcard tests/cases/targets/scan_link_holds*)
 	@$(call must_fail,targets-link-holds,$(PYTHON) scripts/targets.py $(TOP) --def tests/cases/targets/scan_link_holds.def \
 	  --netlist tests/cases/targets/scan_link_holds.v --chains tests/cases/targets/scan_link_holds.json \
@@ -176,7 +177,7 @@ case-targets-link-holds: $(TARGET_INPUTS) $(wildcard tests/cases/targets/scan_li
 case-xcheck: tools/xcheck.sh tests/cases/xcheck/reset_sync_stuck.sv
 	@$(call must_fail,xcheck,env THREADS=$(CHECK_THREADS) tools/xcheck.sh --replace tests/cases/xcheck/reset_sync_stuck.sv \
 	  engine-rtl,xcheck: engine-rtl FAIL)
-case-scan-shift: $(SCAN_INPUTS) tests/cases/scan/swapped_flops.json $(call final_files,3_place.v scan_chains.json,$(ENGINE))
+case-scan-shift: $(SCAN_INPUTS) tests/cases/scan/swapped_flops.json $(call final_files,3_place.v $(STITCH_RECORD),$(ENGINE))
 	@$(call must_fail,scan-shift,$(PYTHON) scripts/scan_shift.py $(ENGINE) --netlist $(BUILD)/$(ENGINE)/3_place.v \
 	  --chains tests/cases/scan/swapped_flops.json --threads $(CHECK_THREADS) --work $(CHECKS_OUT)/case_scan_shift,chain_3: 2 flops not as described)
 case-clock-tree: scripts/clock_tree.py scripts/clock_tree.tcl tests/cases/clock_tree/func.sdc \

@@ -108,7 +108,7 @@ groups+=($!)
     --def build/prs_engine/3_place.def --netlist build/prs_engine/3_place.v --chains tests/cases/targets/unbalanced_chains.json
   needs targets-case-hold-list build/prs_engine/3_place.def fails python3 scripts/targets.py prs_engine \
     --def build/prs_engine/3_place.def --netlist build/prs_engine/3_place.v \
-    --hold-buffers tests/cases/targets/unknown_hold_buffers.txt
+    --chains build/prs_engine/3_2_stitch_chains.json --hold-buffers tests/cases/targets/unknown_hold_buffers.txt
   step xcheck-case-broken fails env THREADS="$THREADS" tools/xcheck.sh \
     --replace tests/cases/xcheck/reset_sync_stuck.sv engine-rtl
   step targets-case-link-holds fails python3 scripts/targets.py pilica_prs --def tests/cases/targets/scan_link_holds.def \
