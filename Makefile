@@ -258,30 +258,32 @@ $(BUILD)/%/5_balance.def: $(BUILD)/%/5_balance.key
 	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/5_balance_func.log $(BUILD)/$*/logs/5_balance.log
 	@grep -h "^trees" $(BUILD)/$*/logs/5_balance_func.log $(BUILD)/$*/logs/5_balance.log || true
 
-# The top's scan chains stitched again along the shift tree on the balanced
-# layout, before any hold repair, and the changed nets routed again
-SHIFT_INPUT_$(ENGINE) := 5_balance
+# Scan chains stitched again along the shift tree on the balanced layout, before
+# any hold repair, and the changed nets routed again
+SHIFT_INPUT_$(ENGINE) := 5_order
 SHIFT_INPUT_$(TOP) := 5_order
-ORDER_INPUTS := flow/scan_order.tcl flow/scan_order.py flow/design_data.py flow/$(TOP).json $(FLOW_COMMON) \
-                flow/$(TOP)_settings.tcl constraints/$(TOP)/shift.sdc $(call level_libs,$(TOP)) $(call fast_libs,$(TOP))
-order_env = $(call layout_env,$(TOP)) SDC=constraints/$(TOP)/shift.sdc FAST_LIB_FILES='$(call fast_libs,$(TOP))'
-$(BUILD)/$(TOP)/5_order.key: $(BUILD)/$(TOP)/5_balance.def FORCE
-	$(stamp) flow/extract.tcl $(BUILD)/$(TOP)/5_balance.def $(BUILD)/$(TOP)/2_floorplan.plan.tcl \
-	  $(BUILD)/$(TOP)/2_floorplan.plan.json $(ORDER_INPUTS) \
+order_inputs = flow/scan_order.tcl flow/scan_order.py flow/design_data.py flow/$(1).json $(FLOW_COMMON) \
+               flow/$(1)_settings.tcl constraints/$(1)/shift.sdc $(call level_libs,$(1)) $(call fast_libs,$(1))
+order_env = $(call layout_env,$(1)) SDC=constraints/$(1)/shift.sdc FAST_LIB_FILES='$(call fast_libs,$(1))'
+$(BUILD)/%/5_order.key: $(BUILD)/%/5_balance.def FORCE
+	$(stamp) flow/extract.tcl $(BUILD)/$*/5_balance.def $(BUILD)/$*/2_floorplan.plan.tcl \
+	  $(BUILD)/$*/2_floorplan.plan.json $(call order_inputs,$*) \
 	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)"
-$(BUILD)/$(TOP)/5_order.def: $(BUILD)/$(TOP)/5_order.key
-	@echo "scan order of $(TOP)"
-	@$(call logged,$(TOP),$(order_env) ORDER_APPLY=1 INPUT_STAGE=5_balance OUTPUT_STAGE=5_order \
+$(BUILD)/%/5_order.def: $(BUILD)/%/5_order.key
+	@echo "scan order of $*"
+	@$(call logged,$*,$(call order_env,$*) ORDER_APPLY=1 INPUT_STAGE=5_balance OUTPUT_STAGE=5_order \
 	  $(LAYOUT) flow/scan_order.tcl,5_order)
-	@$(PYTHON) flow/check_log.py $(BUILD)/$(TOP)/logs/5_order.log
-	@grep -h "^scan order\|^scan_order" $(BUILD)/$(TOP)/logs/5_order.log
+	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/5_order.log
+	@grep -h "^scan order\|^scan_order" $(BUILD)/$*/logs/5_order.log
 
 # The same order judged after the tree, before routing, on placement estimates; it changes nothing
-.PHONY: scan-order-estimate
-scan-order-estimate: $(BUILD)/$(TOP)/4_phases.def $(ORDER_INPUTS)
-	@$(call logged,$(TOP),$(order_env) ORDER_APPLY=0 INPUT_STAGE=4_phases OUTPUT_STAGE=4_phases \
+.PHONY: scan-order-estimate scan-order-estimate-engine
+scan-order-estimate: scan-order-estimate-$(TOP)
+scan-order-estimate-engine: scan-order-estimate-$(ENGINE)
+scan-order-estimate-%: $(BUILD)/%/4_phases.def $$(call order_inputs,$$*)
+	@$(call logged,$*,$(call order_env,$*) ORDER_APPLY=0 INPUT_STAGE=4_phases OUTPUT_STAGE=4_phases \
 	  $(LAYOUT) flow/scan_order.tcl,4_order_estimate)
-	@grep -h "^scan order\|^scan_order" $(BUILD)/$(TOP)/logs/4_order_estimate.log
+	@grep -h "^scan order\|^scan_order" $(BUILD)/$*/logs/4_order_estimate.log
 
 # Hold repair in the shift mode, then the capture mode, each with its own constraints
 $(BUILD)/%/6_shift.key: $(BUILD)/%/$$(SHIFT_INPUT_$$*).def FORCE

@@ -13,8 +13,11 @@ set plan_clock_diameter 30
 # Skew bound in ps, under the 30 ps that port registers may lie from the mean
 set plan_clock_skew 25
 
-# Stages that repair hold; the repair on routed wires always does
-set plan_hold_stages {cts route}
+# Stages that repair hold; the repair on routed wires always does. The engine
+# leaves it to that repair alone, as the top does: its chains are stitched again
+# along the tree after the balance on extracted wires, and the cells that earlier
+# stages padded sat on links that the new order removes.
+set plan_hold_stages {}
 
 # Delay cells that hold repair alone may use
 set plan_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

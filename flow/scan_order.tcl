@@ -76,7 +76,7 @@ proc tree_parent {inst} {
   return [$source getInst]
 }
 
-# Find the top's scan flops and the tree above each one
+# Find the level's scan flops and the tree above each one
 set flops {}
 foreach inst [$block getInsts] {
   if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
@@ -261,7 +261,7 @@ foreach {layer share} $plan_route_adjustments {
 global_route -start_incremental
 
 # Take out the hold cells that the setup repair of the earlier stages added on its own
-# The top leaves hold to the repair on extracted wires after this stage, but the
+# The level leaves hold to the repair on extracted wires after this stage, but the
 # layout tool's setup repair pads ends that miss hold badly as well. Those cells
 # were sized against wire estimates, before the trees were balanced and the chains
 # ordered, and the repair after this stage judges every end again.
