@@ -383,22 +383,32 @@ branches, at FF, where clock-to-output is shortest:
      - none beyond the above
 
 The tree's own bound of 25 ps covers the first row between leaves of one
-cluster. Registers on different branches may lie further apart, so the top's
-chains are ordered along the tree (see *Scan order*), and a link that still
-misses takes hold cells from the ordinary repair.
+cluster. Registers on different branches may lie further apart, so the chains
+of both levels are ordered along the tree (see *Scan order*), and a link that
+still misses takes hold cells from the ordinary repair.
 
 Scan order
 ~~~~~~~~~~
 
-The top's flops become scan flops at the floorplan and are stitched by
-location after global placement, as the engine's are. Once the trees are
-balanced on extracted wires, and before any hold repair, the top's 11 chains
-on ``shift_clk_p0`` are stitched again along the tree. A link's hold at FF
-depends on the two clock paths below the point where they part: the 5%
-derates act on that unshared part, and common-path credit gives back the
-rest. A link leaves about 13 ps for the two clocks (clock-to-output less the
-hold time, the 8 ps uncertainty and the flow's 8 ps margin), and 130 ps of
-unshared path costs about that much.
+The flops of both levels become scan flops at the floorplan and are stitched
+by location after global placement. Once the trees are balanced on extracted
+wires, and before any hold repair, the engine's 14 chains on ``shift_clk`` and
+the top's 11 chains on ``shift_clk_p0`` are stitched again along the tree. A
+link's hold at FF depends on the two clock paths below the point where they
+part: the 5% derates act on that unshared part, and common-path credit gives
+back the rest. At the top a link leaves about 13 ps for the two clocks
+(clock-to-output less the hold time, the 8 ps uncertainty and the flow's 8 ps
+margin), and 130 ps of unshared path costs about that much.
+
+Each level's settings (``scan.order`` in ``flow/LEVEL.json``) divide its flops
+into regions, each with its own number of chains. The engine has one
+region of all 6,271 flops in 14 chains of 447 and 448. Its shift clock enters
+the functional tree at the root multiplexer, and each of the four branches
+below the tree's first split spans 85 to 93 um of the engine's 160.7 um width
+across its middle, so halves by location would cut every branch. The engine's
+chains are the longest of both levels, so its settings cap them at 448, the
+length that the top's chains are balanced against. At the top the regions
+follow the floorplan:
 
 .. list-table::
    :header-rows: 1
@@ -426,17 +436,19 @@ flop begins and ends each one, is chosen by the link's hold slack at FF with
 derates and common-path credit: the two flops' early and late clock arrivals
 and the credit at the branch point, plus the data path's share, which the
 stage fits on the links within one leaf. The region's order is then cut into
-its chains at the costliest link near each chain's length. No chain ends on a
-synchronizer's first stage, and no lockup latch is used. The scan ports keep
-their pins and order, each chain's first flop is fed from the net that fed
-the old first flop, and each output port's own buffers move to the new last
-flop. The changed nets are routed again, and the stage reports each link's
-slack on extracted wires.
+its chains at the costliest link near each chain's length, with every chain
+within 5% of the longest. No chain ends on a synchronizer's first stage, and
+no lockup latch is used. The scan ports keep their pins and order, each
+chain's first flop is fed from the net that fed the old first flop, and each
+output port's own buffers move to the new last flop. The changed nets are
+routed again, and the stage reports each link's slack on extracted wires.
 
 The same stage takes out the hold cells that the layout tool's setup repair
 added on its own in the tree and routing stages. They were sized against wire
 estimates before the trees were balanced and the chains ordered, and the
-repair after this stage judges every end again on extracted wires.
+repair after this stage judges every end again on extracted wires. Neither
+level repairs hold before this stage, so every hold cell is sized on the
+final chains.
 
 Routing and closing
 -------------------

@@ -130,11 +130,10 @@ The top has 11 chains (``scan_in_top``, ``scan_out_top``) and each engine 14
 (``scan_in_eK``, ``scan_out_eK``), all balanced to one length of at most 450
 flops. The chain definitions give each chain's phase, ports, length and
 polarity (ASAP7's scan flop has only an inverted output), and list its flops
-in shift order. The flow writes them to ``build/LEVEL/scan_chains.json``, the
-top's traced in its final netlist, since its chains are stitched again after
-the clock tree, and,
-for both levels together with each engine's chains under its own phase and
-ports, to ``build/handoff/scan_chains.txt``.
+in shift order. The flow writes them to ``build/LEVEL/scan_chains.json``,
+traced in each level's final netlist, since both levels' chains are stitched
+again after the clock tree, and, for both levels together with each engine's
+chains under its own phase and ports, to ``build/handoff/scan_chains.txt``.
 
 Power
 -----

@@ -127,7 +127,7 @@ Known weaknesses:
 | `make signoff` | `make handoff`, then sign-off of the engine and the top, the checks outside sign-off on both, and the IR and hold summaries for hand-off |
 | `make handoff-results` | the engine's and the top's IR drop in functional and shift mode and hold slack in every mode at SS and FF, with the hold cell counts and the drop maps, in build/handoff/results, from the last sign-off and checks |
 | `make checks` | the project's own checks: flat timing, shift-mode IR drop, scan shift through every chain, targets, the four-state check |
-| `make scan-order-estimate` | the top's scan order judged after the tree on placement estimates, changing nothing |
+| `make scan-order-estimate`, `make scan-order-estimate-engine` | the top's or the engine's scan order judged after the tree on placement estimates, changing nothing |
 | `make hold-census`, `make hold-causes` | the top's hold cells by what they drive, by pass and on scan links by kind, the cells that layout added by class, and each group of 50 or more functional hold cells timed before the pass that added it, in build/checks; measurements |
 | `make compare-lef RELEASED_LEF=path` | the top's abstract against a released one: outline, pins, their order and shapes |
 | `make endpoints-LEVEL` | the slack of every end in each mode and corner as the flow times it; `scripts/compare_timing.py LEVEL` compares it with sign-off's |
