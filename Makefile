@@ -131,11 +131,13 @@ ci:
 
 # Checks outside sign-off, on the levels in build/
 scan-sim-engine: place-engine
-	$(PYTHON) scripts/scan_shift.py $(ENGINE) --threads $(THREADS)
+	$(PYTHON) scripts/scan_shift.py $(ENGINE) --netlist $(BUILD)/$(ENGINE)/3_place.v \
+	  --chains $(BUILD)/$(ENGINE)/$(STITCH_RECORD) --threads $(THREADS)
 scan-sim-top: place-engine place-top
 	$(PYTHON) scripts/scan_shift.py $(TOP) --threads $(THREADS)
 targets-engine: place-engine
-	$(PYTHON) scripts/targets.py $(ENGINE)
+	$(PYTHON) scripts/targets.py $(ENGINE) --def $(BUILD)/$(ENGINE)/3_place.def --netlist $(BUILD)/$(ENGINE)/3_place.v \
+	  --chains $(BUILD)/$(ENGINE)/$(STITCH_RECORD)
 targets-top: place-engine place-top
 	$(PYTHON) scripts/targets.py $(TOP)
 xcheck: synth-engine synth-top
@@ -184,10 +186,9 @@ $(BUILD)/%/3_1_gplace.def: $(BUILD)/%/3_1_gplace.key
 	@$(call logged,$*,$(call layout_env,$*) $(LAYOUT) flow/global_place.tcl,3_1_gplace)
 
 # Scan chains by location, then placement with repair and detailed placement
-# The engine's chains stay as stitched here; the top's are stitched again along
-# its shift tree once the tree is balanced, so its first record is kept apart
-STITCH_RECORD_$(ENGINE) := scan_chains.json
-STITCH_RECORD_$(TOP) := 3_2_stitch_chains.json
+# This first record is kept apart from the chain definitions, which are traced
+# in each level's final netlist
+STITCH_RECORD := 3_2_stitch_chains.json
 $(BUILD)/%/3_place.key: $(BUILD)/%/3_1_gplace.def FORCE
 	$(stamp) $(BUILD)/$*/3_1_gplace.def $(BUILD)/$*/2_floorplan.plan.tcl flow/$*.json \
 	  flow/scan_stitch.py flow/place.tcl $(FLOW_COMMON) flow/check_log.py $(FLOW_PY) $(SDC_$*) \
@@ -198,7 +199,7 @@ $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.key
 	@echo "scan stitch and placement of $*"
 	@$(call logged,$*,$(call odb_python,$*) flow/scan_stitch.py --lef $(call level_lefs,$*) \
 	  --settings flow/$*.json --def $(BUILD)/$*/3_1_gplace.def --out $(BUILD)/$*/3_2_stitch.def \
-	  --chains $(BUILD)/$*/$(STITCH_RECORD_$*),3_2_scan_stitch)
+	  --chains $(BUILD)/$*/$(STITCH_RECORD),3_2_scan_stitch)
 	@tail -1 $(BUILD)/$*/logs/3_2_scan_stitch.log
 	@$(call logged,$*,$(call layout_env,$*) HELD_PORT_BUFFER=$(HELD_PORT_BUFFER_$*) $(LAYOUT) flow/place.tcl,3_3_place)
 	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/3_3_place.log
@@ -257,30 +258,32 @@ $(BUILD)/%/5_balance.def: $(BUILD)/%/5_balance.key
 	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/5_balance_func.log $(BUILD)/$*/logs/5_balance.log
 	@grep -h "^trees" $(BUILD)/$*/logs/5_balance_func.log $(BUILD)/$*/logs/5_balance.log || true
 
-# The top's scan chains stitched again along the shift tree on the balanced
-# layout, before any hold repair, and the changed nets routed again
-SHIFT_INPUT_$(ENGINE) := 5_balance
+# Scan chains stitched again along the shift tree on the balanced layout, before
+# any hold repair, and the changed nets routed again
+SHIFT_INPUT_$(ENGINE) := 5_order
 SHIFT_INPUT_$(TOP) := 5_order
-ORDER_INPUTS := flow/scan_order.tcl flow/scan_order.py flow/design_data.py flow/$(TOP).json $(FLOW_COMMON) \
-                flow/$(TOP)_settings.tcl constraints/$(TOP)/shift.sdc $(call level_libs,$(TOP)) $(call fast_libs,$(TOP))
-order_env = $(call layout_env,$(TOP)) SDC=constraints/$(TOP)/shift.sdc FAST_LIB_FILES='$(call fast_libs,$(TOP))'
-$(BUILD)/$(TOP)/5_order.key: $(BUILD)/$(TOP)/5_balance.def FORCE
-	$(stamp) flow/extract.tcl $(BUILD)/$(TOP)/5_balance.def $(BUILD)/$(TOP)/2_floorplan.plan.tcl \
-	  $(BUILD)/$(TOP)/2_floorplan.plan.json $(ORDER_INPUTS) \
+order_inputs = flow/scan_order.tcl flow/scan_order.py flow/design_data.py flow/$(1).json $(FLOW_COMMON) \
+               flow/$(1)_settings.tcl constraints/$(1)/shift.sdc $(call level_libs,$(1)) $(call fast_libs,$(1))
+order_env = $(call layout_env,$(1)) SDC=constraints/$(1)/shift.sdc FAST_LIB_FILES='$(call fast_libs,$(1))'
+$(BUILD)/%/5_order.key: $(BUILD)/%/5_balance.def FORCE
+	$(stamp) flow/extract.tcl $(BUILD)/$*/5_balance.def $(BUILD)/$*/2_floorplan.plan.tcl \
+	  $(BUILD)/$*/2_floorplan.plan.json $(call order_inputs,$*) \
 	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)"
-$(BUILD)/$(TOP)/5_order.def: $(BUILD)/$(TOP)/5_order.key
-	@echo "scan order of $(TOP)"
-	@$(call logged,$(TOP),$(order_env) ORDER_APPLY=1 INPUT_STAGE=5_balance OUTPUT_STAGE=5_order \
+$(BUILD)/%/5_order.def: $(BUILD)/%/5_order.key
+	@echo "scan order of $*"
+	@$(call logged,$*,$(call order_env,$*) ORDER_APPLY=1 INPUT_STAGE=5_balance OUTPUT_STAGE=5_order \
 	  $(LAYOUT) flow/scan_order.tcl,5_order)
-	@$(PYTHON) flow/check_log.py $(BUILD)/$(TOP)/logs/5_order.log
-	@grep -h "^scan order\|^scan_order" $(BUILD)/$(TOP)/logs/5_order.log
+	@$(PYTHON) flow/check_log.py $(BUILD)/$*/logs/5_order.log
+	@grep -h "^scan order\|^scan_order" $(BUILD)/$*/logs/5_order.log
 
 # The same order judged after the tree, before routing, on placement estimates; it changes nothing
-.PHONY: scan-order-estimate
-scan-order-estimate: $(BUILD)/$(TOP)/4_phases.def $(ORDER_INPUTS)
-	@$(call logged,$(TOP),$(order_env) ORDER_APPLY=0 INPUT_STAGE=4_phases OUTPUT_STAGE=4_phases \
+.PHONY: scan-order-estimate scan-order-estimate-engine
+scan-order-estimate: scan-order-estimate-$(TOP)
+scan-order-estimate-engine: scan-order-estimate-$(ENGINE)
+scan-order-estimate-%: $(BUILD)/%/4_phases.def $$(call order_inputs,$$*)
+	@$(call logged,$*,$(call order_env,$*) ORDER_APPLY=0 INPUT_STAGE=4_phases OUTPUT_STAGE=4_phases \
 	  $(LAYOUT) flow/scan_order.tcl,4_order_estimate)
-	@grep -h "^scan order\|^scan_order" $(BUILD)/$(TOP)/logs/4_order_estimate.log
+	@grep -h "^scan order\|^scan_order" $(BUILD)/$*/logs/4_order_estimate.log
 
 # Hold repair in the shift mode, then the capture mode, each with its own constraints
 $(BUILD)/%/6_shift.key: $(BUILD)/%/$$(SHIFT_INPUT_$$*).def FORCE
@@ -379,10 +382,10 @@ endpoints-%: $(BUILD)/%/final.def
 # Files that the stages above write beside their main result
 $(BUILD)/%/final.v: $(BUILD)/%/final.def ;
 $(BUILD)/%/hold_buffers.txt: $(BUILD)/%/final.def ;
-$(BUILD)/%/scan_chains.json: $(BUILD)/%/3_place.def ;
-# The top's chains traced in its final netlist
-$(BUILD)/$(TOP)/scan_chains.json: $(BUILD)/$(TOP)/final.v flow/trace_chains.py flow/$(TOP).json
-	@$(PYTHON) flow/trace_chains.py --netlist $< --settings flow/$(TOP).json --out $@
+$(BUILD)/%/$(STITCH_RECORD): $(BUILD)/%/3_place.def ;
+# The chains of each level traced in its final netlist
+$(BUILD)/%/scan_chains.json: $(BUILD)/%/final.v flow/trace_chains.py flow/%.json
+	@$(PYTHON) flow/trace_chains.py --netlist $< --settings flow/$*.json --out $@
 $(BUILD)/%/insertion.tcl: $(BUILD)/$$*/$$*_ss.lib ;
 $(foreach c,$(VIEW_CORNERS),$(BUILD)/%/final_$(c).spef): $(BUILD)/$$*/$$*.lef ;
 
