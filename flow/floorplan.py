@@ -176,7 +176,8 @@ def top_plan(settings, instances, sizes):
                        "x": x, "y": y, "orientation": "R0",
                        "width": block_width, "height": block_height})
 
-    # Tap guides in the strip north or south of each engine, as wide as the engine
+    # Tap guides in the strip north or south of each engine, over the engine's
+    # middle, so that the strip's other cells keep its ends
     guides = []
     for guide in settings.get("tap_guides", []):
         for index, placed in enumerate(blocks):
@@ -186,8 +187,10 @@ def top_plan(settings, instances, sizes):
                 rows = [round(placed["y"] + placed["height"], 4), core[3]]
             else:
                 rows = [core[1], placed["y"]]
-            guides.append({"name": f"{guide['name']}{index}", "instances": pattern,
-                           "box": [placed["x"], rows[0], round(placed["x"] + placed["width"], 4), rows[1]],
+            middle = placed["x"] + placed["width"] / 2
+            half = guide["span"] * placed["width"] / 2
+            box = [snap(middle - half, grid_x), rows[0], snap(middle + half, grid_x), rows[1]]
+            guides.append({"name": f"{guide['name']}{index}", "instances": pattern, "box": box,
                            "members": members, "share": 0.0})
 
     # West zone between the core's west edge and the first channel
