@@ -255,6 +255,7 @@ def region_test(plan, where):
     middle = (bottom + top) / 2
     tests = {
         "west of the blocks": lambda x, y: x < west,
+        "east of the blocks' west edge": lambda x, y: x >= west,
         "south of the blocks' middle": lambda x, y: y < middle,
         "north of the blocks' middle": lambda x, y: y >= middle,
     }
