@@ -85,7 +85,7 @@ set plan_wire_repeater BUFx12f_ASAP7_75t_SL
 # the fast corner, both as a hold check sees them (the tap's early arrival,
 # the engine's late), through delay cells of the tree's own threshold flavor
 # that move about this many ps each at that corner
-set plan_tap_window 2
+set plan_tap_window 7
 set plan_tap_cell BUFx2_ASAP7_75t_SL
 set plan_tap_step 10
 set plan_tap_step_slow 15
