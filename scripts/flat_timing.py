@@ -30,6 +30,8 @@ SLOW_LIBRARIES = ["asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz", "asap7sc7p5t_INVBU
                   "asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz", "asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz",
                   "asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz"]
 
+# Paths across the engines' edges each way, and two ends that no window places
+BOUNDARY_GROUPS = ["into_engines", "out_of_engines", "return_allowed", "lane_free_seen"]
 FIGURE = re.compile(r"^FLAT (setup|hold) (\w+) (\w+) (\S+) (?:none|(-?\d+(?:\.\d+)?) (\S+))$")
 
 
@@ -58,7 +60,7 @@ class Session:
         self.problems = []
         self.notes = []
         self.seconds = 0.0
-        self.groups = ["all", "top"] + args.engines
+        self.groups = ["all", "top"] + args.engines + BOUNDARY_GROUPS
         self.unannotated = {}
         self.parasitics = args.parasitics
         kit_corner = CORNERS[corner]

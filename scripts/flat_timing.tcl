@@ -130,6 +130,35 @@ foreach {check side} {setup max hold min} {
     puts "FLAT $check $mode $corner $group [worst $side $pins]"
   }
 }
+
+# Print the worst slack of the paths across the engines' edges, each way, and at
+# two ends whose launch or capture no window places
+proc worst_through {side pins} {
+  set paths [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return none
+  }
+  set path [lindex $paths 0]
+  return "[format %.1f [sta::time_sta_ui [$path slack]]] [get_full_name [$path pin]]"
+}
+set into {}
+set out_of {}
+set allowed {}
+foreach engine $engines {
+  lappend into {*}[get_pins -filter "direction == input" "$engine/re_* $engine/ctx_* $engine/ret_ready"]
+  lappend out_of {*}[get_pins -filter "direction == output" "$engine/ret_* $engine/lane_free*"]
+  lappend allowed {*}[get_pins -quiet $engine/return_allowed*/D]
+}
+set seen [get_pins -quiet u_assigner.lane_free_seen*/D]
+if {![llength $into] || ![llength $out_of] || ![llength $allowed] || ![llength $seen]} {
+  error "flat_timing: the engines' edges or their named ends are missing"
+}
+foreach {check side} {setup max hold min} {
+  puts "FLAT $check $mode $corner into_engines [worst_through $side $into]"
+  puts "FLAT $check $mode $corner out_of_engines [worst_through $side $out_of]"
+  puts "FLAT $check $mode $corner return_allowed [worst $side $allowed]"
+  puts "FLAT $check $mode $corner lane_free_seen [worst $side $seen]"
+}
 flush stdout
 
 # Write the worst paths
