@@ -47,8 +47,11 @@ foreach flavor {L SL} {
 # Trees to balance against each other: none, the engine has one clock at a time
 set plan_tree_pairs {}
 
-# Setup slack in ps that the repair on routed wires aims to keep in hand
-set plan_eco_setup_margin 5
+# Setup slack in ps that the repair on routed wires aims to keep in hand. The
+# shift mode's hold cells now go in after routing, and moving around them took
+# one routed path from 27.9 to 22.7 ps, under the engine's lowest signed-off
+# setup so far (22.8 ps); the repair lifts it for 0.1 um2.
+set plan_eco_setup_margin 25
 
 # Rounds of repair on extracted wires in the closing stage
 set plan_eco_rounds 3
