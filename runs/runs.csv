@@ -44,3 +44,5 @@ scan_order,de6fbb7+,pilica_prs,routing,18572,3076.3,,,,8.2,0,0,setup repair's ow
 scan_order,de6fbb7+,pilica_prs,sign-off partial,18538,3067.6,,30.8,0.0,8.2,0,0,memories on leaf nets only; port skew passes; 1195 hold cells (21 on scan links); layout equal to the release run's
 release_1_3,d89c9b1,prs_engine,sign-off,39366,6126.8,54.9,28.7,0.0,6.1,0,0,clean checkout; SIGNOFF PASS; layout as in release 1.1
 release_1_3,d89c9b1,pilica_prs,sign-off,18538,3067.6,,30.8,0.0,8.2,0,0,clean checkout; SIGNOFF PASS with 5 goals; 1195 hold cells 21 on scan links; power 164.3 mW; IR 1.31% VDD 1.19% VSS; flat setup +10.7 ps hold +6.1 ps
+engine_scan_order,d15f222,prs_engine,routing,39019,6113.9,,22.6,0.0,6.3,,0,chains stitched again along the tree; hold repaired after routing only; 400 hold cells on the one count (0 on scan links); flow's figures only
+engine_scan_order,9946397,prs_engine,sign-off partial,39019,6114.0,54.9,28.2,0.0,7.0,,0,closing setup margin 25 ps; slack check only; 400 hold cells on the one count (0 on scan links, 66 behind scan_in); scan shift passes
