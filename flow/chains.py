@@ -15,8 +15,8 @@ def read_chains(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top", required=True, help="the top's stitch record")
-    parser.add_argument("--engine", required=True, help="the engine's stitch record")
+    parser.add_argument("--top", required=True, help="the top's chains traced in its final netlist")
+    parser.add_argument("--engine", required=True, help="the engine's chains traced in its final netlist")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     top = read_chains(args.top)
@@ -45,7 +45,7 @@ def main():
     # Write the chains, one block each, flops in shift order
     lengths = [row[4] for row in rows]
     with open(args.out, "w") as stream:
-        stream.write("# Scan chains of pilica_prs, written by flow/chains.py from the layouts' stitch records\n")
+        stream.write("# Scan chains of pilica_prs, written by flow/chains.py from the chains traced in the final netlists\n")
         stream.write(f"# scan enable {top['enable']} high, test_mode high; {len(rows)} chains of "
                      f"{min(lengths)} to {max(lengths)} flops\n")
         stream.write(f"# {top['note']}\n")
