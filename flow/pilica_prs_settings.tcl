@@ -85,14 +85,15 @@ set plan_wire_repeater BUFx12f_ASAP7_75t_SL
 # the fast corner, both as a hold check sees them (the tap's early arrival,
 # the engine's late), through delay cells of the tree's own threshold flavor
 # that move about this many ps each at that corner
-set plan_tap_window 7
+set plan_tap_window 12
 set plan_tap_cell BUFx2_ASAP7_75t_SL
 set plan_tap_step 10
 set plan_tap_step_slow 15
 
 # An engine may be clocked this many ps later than its taps' window at SS,
-# where the taps' clock to output is some 30 ps longer than at FF
-set plan_tap_slow_room 25
+# where the taps' clock to output is 30.4 ps longer than at FF; the engine's
+# 45 ps minimum input delay then keeps 2 ps in hand there
+set plan_tap_slow_room 30
 
 # Delay of one of the tree's delay cells on extracted wires, in ps at SS, by
 # which the balance stage sets the blocks' clock wires again

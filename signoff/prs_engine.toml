@@ -58,7 +58,7 @@ model = ["models/fakeregfile_64x64.sv"]
 [[timing.port]]
 name = ["re_*", "ctx_*"]
 modes = ["func"]
-input_ns = [0.040, 0.4444]
+input_ns = [0.045, 0.4444]
 
 [[timing.port]]
 name = ["ret_*", "lane_free*"]
@@ -69,7 +69,7 @@ output_ns = [0.0, 0.4444]
 [[timing.port]]
 name = ["re_*", "ctx_*"]
 modes = ["shift", "capture"]
-input_ns = [0.040, 4.375]
+input_ns = [0.045, 4.375]
 
 [[timing.port]]
 name = ["ret_*", "lane_free*"]

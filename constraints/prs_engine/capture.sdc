@@ -54,13 +54,13 @@ set_output_delay {*}$shift_reference -min 0 [get_ports scan_out*]
 
 # broadcast beat and context load
 # Engine 0 shares the top's phase, and the top sets its phase wire so that its registers are
-# clocked no later than the earliest flop of its broadcast and context taps less 7 ps at FF, on
+# clocked no later than the earliest flop of its broadcast and context taps less 12 ps at FF, on
 # the same early and late arrivals as in the functional mode. With the taps' 34.9 ps from
-# clock to this port there, the data never arrives before 41.9 ps after the mean; 40 ps keeps
+# clock to this port there, the data never arrives before 46.9 ps after the mean; 45 ps keeps
 # 1.9 ps in hand. The other engines' phases give them 1.25 ns or more.
 set data_inputs [get_ports {re_valid re_data* re_last re_user* ctx_valid ctx_lane* ctx_data*}]
 set_input_delay {*}$shift_reference -max 4375 $data_inputs
-set_input_delay {*}$shift_reference -min 40 $data_inputs
+set_input_delay {*}$shift_reference -min 45 $data_inputs
 
 # return handshake
 # ret_ready comes from a return tap's register, which no window places, so its minimum stays 0.

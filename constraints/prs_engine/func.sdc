@@ -38,14 +38,14 @@ set core_reference [at_mean_arrival core_clk]
 
 # broadcast beat and context load
 # The top clocks the broadcast and context taps no earlier than this engine's mean register
-# arrival plus 7 ps at FF, taking the tap's early arrival against this engine's late one as a
+# arrival plus 12 ps at FF, taking the tap's early arrival against this engine's late one as a
 # hold check does, and a tap launches through its flop's QN pin and an inverter in at least
-# 34.9 ps there. The data therefore never arrives before 41.9 ps after the mean; 40 ps keeps
-# 1.9 ps in hand. At SS the taps may lead that window by up to 25 ps, against a clock to port
+# 34.9 ps there. The data therefore never arrives before 46.9 ps after the mean; 45 ps keeps
+# 1.9 ps in hand. At SS the taps may lead that window by up to 30 ps, against a clock to port
 # of at least 65.3 ps.
 set data_inputs [get_ports {re_valid re_data* re_last re_user* ctx_valid ctx_lane* ctx_data*}]
 set_input_delay {*}$core_reference -max 444.4 $data_inputs
-set_input_delay {*}$core_reference -min 40 $data_inputs
+set_input_delay {*}$core_reference -min 45 $data_inputs
 
 # return handshake
 # ret_ready comes from a return tap's register, which the top clocks on its ordinary tree
