@@ -37,12 +37,12 @@ if {$::env(BALANCE_MODE) eq "func"} {
 }
 
 # Lengthen or shorten each delay chain, and route the nets that changed
-set pairs [expr {$::env(BALANCE_MODE) eq "func" ? $plan_tree_pairs : {}}]
+set pairs $plan_tree_pairs
 if {[llength $pairs] > 0 || [llength $wires] > 0} {
   remove_fillers
   global_route -start_incremental
   if {[llength $pairs] > 0} {
-    balance_trees adjust
+    balance_trees adjust $::env(BALANCE_MODE)
   }
   foreach {first pin prefix target} $wires {
     adjust_clock_wire $first $pin $target $prefix

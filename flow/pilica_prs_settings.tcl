@@ -12,11 +12,22 @@ set plan_clock_diameter 30
 # Skew bound in ps; the engines' clock pins count with their insertion delay
 set plan_clock_skew 25
 
-# The configuration tree is delayed to the core tree's mean arrival, within
-# this gap in ps, because the two exchange data every configuration cycle.
-# Each entry names the later clock, the earlier one and the earlier one's port.
-set plan_tree_pairs {core_clk cfg_clk cfg_clk}
+# The configuration tree is delayed until its registers that exchange data
+# with the core tree meet the core registers they exchange data with, within
+# this gap in ps at SS and FF. Each entry names the later tree's clock port and
+# the earlier one's. The delay chain holds two kinds of cell: one of the tree's
+# own SLVT buffers, which slows from FF to SS as the tree does, and an LVT
+# buffer, which slows more and so trims the fast corner against the slow one.
+set plan_tree_pairs {clk cfg_clk}
 set plan_tree_gap 10
+set plan_tree_chain_cells {BUFx12f_ASAP7_75t_SL BUFx4_ASAP7_75t_L}
+set plan_tree_chain_limit 64
+
+# Of the chains that bring the gaps as near, within this many ps, the one that
+# moves the fewest cells is taken
+set plan_tree_chain_slack 1.0
+
+# Delay cell of the blocks' clock wires
 set plan_tree_delay_cell BUFx4_ASAP7_75t_L
 
 # Stages that repair hold; the repair on routed wires always does. The top
