@@ -90,45 +90,53 @@ estimate_parasitics -placement
 
 # Hang each memory on its own register tree, a set lead ahead of the registers
 # A net qualifies when only buffers and inverters lie between it and the
-# memory's former net, so it carries the same clock and gating. Of those near
-# the clock pin, the one that brings the pin's arrival closest to the
-# registers' mean less the lead is taken, so that hold at the memory's inputs, 50 ps in its
-# view, needs few buffers and its read data leaves early.
+# memory's former net, so it carries the same clock and gating. The lead covers
+# hold at the memory's inputs, 50 ps in its view, and lets its read data leave
+# early. Where the settings list the inputs that each clock pin times, the lead
+# counts from the registers that launch into them, not from the clock's mean.
+# Where they name a memory buffer, the pin gets a leaf net of its own from a
+# tree buffer whose input may go on any qualifying net, inner ones included:
+# the pin itself then never loads a net that drives subtrees, where five
+# memory clock pins had put 12 port registers up to 121 ps past the mean at SS.
+# Otherwise the pin goes straight onto one of the nets nearest it that clock
+# registers.
+set dbu [$block getDbUnitsPerMicron]
+set memory_index 0
+set register_clocks [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set register_clocks [get_full_name $pin] 1
+}
 foreach item $memory_pins {
   lassign $item iterm root_name
   set root [$block findNet $root_name]
   set macro [$iterm getInst]
+  set clock_pin [[$iterm getMTerm] getName]
+  set pin_name "[$macro getName]/$clock_pin"
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set own_leaf [info exists plan_memory_buffer]
+
+  # Collect the tree nets that carry the memory's clock
   set candidates {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && $net ne $root} {
       continue
     }
     set sinks 0
+    set macros 0
     foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [[$load getMTerm] getSigType] eq "CLOCK"
-          && ![[[$load getInst] getMaster] isBlock]} {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      if {[[[$load getInst] getMaster] isBlock]} {
+        incr macros
+      } elseif {[[$load getMTerm] getSigType] eq "CLOCK"} {
         incr sinks
       }
     }
-    if {$sinks == 0} {
+    if {$own_leaf ? $macros > 0 : $sinks == 0} {
       continue
-    }
-    # Where the settings ask, take only nets that end the tree: a memory's load on
-    # a net that also drives tree cells or clock gates slows every register below it
-    if {[info exists plan_memory_leaf_nets] && $plan_memory_leaf_nets} {
-      set inner 0
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ([[$load getMTerm] getSigType] ne "CLOCK"
-            || [regexp {^ICG} [[[$load getInst] getMaster] getName]])} {
-          set inner 1
-        }
-      }
-      if {$inner} {
-        continue
-      }
     }
     set step $net
     set joined 0
@@ -139,40 +147,116 @@ foreach item $memory_pins {
       }
       set step [tree_cell_input $step]
     }
-    if {!$joined} {
+    set driver [$net getFirstOutput]
+    if {!$joined || $driver eq "NULL" || $driver eq ""} {
       continue
     }
-    set driver [$net getFirstOutput]
     set driver_box [[$driver getInst] getBBox]
     set distance [expr {abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $pin_y)}]
+    if {$own_leaf && $distance > $plan_memory_reach * $dbu} {
+      continue
+    }
     lappend candidates [list $net $driver $distance]
   }
-  set candidates [lrange [lsort -real -index 2 $candidates] 0 $plan_memory_candidates]
   if {[llength $candidates] == 0} {
-    error "no net of $root_name for [$macro getName]"
+    error "no net of $root_name for $pin_name"
   }
+  set candidates [lsort -real -index 2 $candidates]
+
+  # Aim at the launching registers' mean, or at the clock's, less the lead
+  # Registers of other clocks are left out, since the configuration tree is
+  # balanced against the core tree only after routing.
   lassign [clock_arrival [[lindex $candidates 0 1] getName]] clock
-  set target [expr {[mean_clock_arrival $clock slow] - $plan_memory_lead}]
-  set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
+  set launch {}
+  if {[info exists plan_memory_inputs]} {
+    set inputs {}
+    foreach pattern [dict get $plan_memory_inputs $clock_pin] {
+      lappend inputs {*}[get_pins -quiet [$macro getName]/$pattern]
+    }
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+      set name [get_full_name $start]
+      if {![dict exists $register_clocks $name]} {
+        continue
+      }
+      lassign [clock_arrival $name] start_clock arrival
+      if {$start_clock eq $clock} {
+        lappend launch $arrival
+      }
+    }
+  }
+  if {[llength $launch] > 0} {
+    set reference [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
+  } else {
+    set reference [mean_clock_arrival $clock slow]
+  }
+  set target [expr {$reference - $plan_memory_lead}]
+
+  # Give the pin its own buffer, placed at the driver of the net it tries
+  if {$own_leaf} {
+    incr memory_index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $plan_memory_buffer] memory_clock_buffer$memory_index]
+    set leaf [odb::dbNet_create $block memory_clock_net$memory_index]
+    $leaf setSigType CLOCK
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $leaf
+    $iterm connect $leaf
+  }
+
+  # Try the candidates, each buffer trial ranked by the delay that the nearest
+  # net showed through the buffer
+  if {$own_leaf} {
+    set driven {}
+    foreach candidate $candidates {
+      lassign $candidate net driver
+      lappend driven [list $net $driver [lindex [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] 1]]
+    }
+    lassign [lindex $driven 0] net driver start
+    [$buffer findITerm A] connect $net
+    $buffer setLocation [[[$driver getInst] getBBox] xMin] [[[$driver getInst] getBBox] yMin]
+    estimate_parasitics -placement
+    set through [expr {[lindex [clock_arrival $pin_name] 1] - $start}]
+    [$buffer findITerm A] disconnect
+    set ranked [lsort -real -index 3 [lmap try $driven {
+      lappend try [expr {abs([lindex $try 2] + $through - $target)}]
+    }]]
+    set candidates [lrange $ranked 0 [expr {$plan_memory_candidates - 1}]]
+  } else {
+    set candidates [lrange $candidates 0 $plan_memory_candidates]
+  }
   set best ""
   set best_gap 1e30
   foreach candidate $candidates {
-    set net [lindex $candidate 0]
-    $iterm connect $net
+    lassign $candidate net driver
+    if {$own_leaf} {
+      [$buffer findITerm A] connect $net
+      $buffer setLocation [[[$driver getInst] getBBox] xMin] [[[$driver getInst] getBBox] yMin]
+    } else {
+      $iterm connect $net
+    }
     estimate_parasitics -placement
     lassign [clock_arrival $pin_name] clock arrival
-    $iterm disconnect
+    if {$own_leaf} {
+      [$buffer findITerm A] disconnect
+    } else {
+      $iterm disconnect
+    }
     set gap [expr {abs($arrival - $target)}]
     if {$gap < $best_gap} {
-      set best $net
+      set best $candidate
       set best_gap $gap
       set best_arrival $arrival
     }
   }
-  $iterm connect $best
+  lassign $best net driver
+  if {$own_leaf} {
+    [$buffer findITerm A] connect $net
+    $buffer setLocation [[[$driver getInst] getBBox] xMin] [[[$driver getInst] getBBox] yMin]
+  } else {
+    $iterm connect $net
+  }
   estimate_parasitics -placement
-  puts [format "cts: %s/%s on %s, arriving %.1f ps against a target of %.1f ps" [$macro getName] \
-    [[$iterm getMTerm] getName] [$best getName] $best_arrival $target]
+  puts [format "cts: %s on %s, arriving %.1f ps against a target of %.1f ps, %d launching registers" \
+    $pin_name [$net getName] $best_arrival $target [llength $launch]]
 }
 
 # Lay each block's clock wire and delay it to the registers' mean less the

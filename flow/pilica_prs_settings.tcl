@@ -52,14 +52,21 @@ set plan_hold_margin 8
 set plan_port_hold_margin 10.5
 set plan_port_setup_spare 100
 
-# Clock the memories this far ahead of the registers' mean, in ps, chosen
-# among the tree nets whose drivers are nearest the memory
+# Clock the memories this far ahead of the registers that launch into the
+# inputs each clock pin times, in ps at SS, chosen among the tree nets whose
+# arrival through a buffer of the tree comes nearest that mark
 set plan_memory_lead 45
 set plan_memory_candidates 16
+set plan_memory_inputs {
+  wclk {wdata_in* waddr_in* wen_in* wmask_in*}
+  rclk {raddr_in* ren_in*}
+  clk {addr_in* wd_in* we_in* ce_in*}
+}
 
-# Hang the memories on leaf nets only. Five memory clock pins on a net that also
-# drove two subtrees put 12 port registers up to 121 ps past the mean at SS.
-set plan_memory_leaf_nets 1
+# Drive each memory clock pin alone from this buffer, from a tree net whose
+# driver lies within this many um of the pin
+set plan_memory_buffer BUFx6f_ASAP7_75t_SL
+set plan_memory_reach 120
 
 # Share of each lower layer's tracks that global routing leaves to the
 # detailed router, which needs them for pin access and via landings. The
