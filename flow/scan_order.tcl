@@ -146,34 +146,32 @@ proc scan_load {net} {
   return ""
 }
 
-# Return the load that begins a scan output port's own branch: the port itself,
-# or the first of the buffers and inverters that serve the port alone. The cells
-# ahead of it can serve functional loads too, so the branch is moved from there.
+# Return the load that begins a scan output port's own branch: the input of the
+# port's own output buffer, or the port itself. The buffers behind that one were
+# laid for the last flop as stitched before, which can lie across the die from
+# the new one (a chain's branch once ran 550 um east and back, 271 ps over the
+# core period), so they drop out with the buffers of old links and the closing
+# repair buffers the new wire.
 proc port_branch {bterm} {
-  set load $bterm
   set net [$bterm getNet]
-  while {1} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
     }
-    incr loads [llength [$net getBTerms]]
-    set driver [$net getFirstOutput]
-    if {$loads != 1 || $driver eq "NULL" || $driver eq ""} {
-      return $load
+  }
+  set driver [$net getFirstOutput]
+  if {$loads != 1 || $driver eq "NULL" || $driver eq ""} {
+    return $bterm
+  }
+  set inst [$driver getInst]
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    return $bterm
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
     }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      return $load
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set load $iterm
-      }
-    }
-    set net [$load getNet]
   }
 }
 
