@@ -135,7 +135,7 @@ proc scan_load {net} {
       if {[regexp {^SDF[HL]x} $master] && [[$iterm getMTerm] getName] eq "SI"} {
         return $iterm
       }
-      if {[regexp {^(BUF|INV|HB)} $master]} {
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         set next [[output_of $inst] getNet]
         if {$next ne "NULL"} {
           lappend queue $next
@@ -357,7 +357,7 @@ while {$changed} {
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && $driver ne ""} {
       set inst [$driver getInst]
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         continue
       }
       foreach iterm [$inst getITerms] {

@@ -8,7 +8,7 @@ proc clock_source_cell {net} {
       return ""
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
       return $inst
     }
     set net ""

@@ -10,7 +10,7 @@ from design_data import load_settings
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_")
-INVERTER = re.compile(r"^INVx\w+_ASAP7_")
+INVERTER = re.compile(r"^(INVx|CKINVDCx)\w+_ASAP7_")
 
 MODULE = re.compile(r"\s*module\s+([\w$]+)")
 PORT = re.compile(r"\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([\w$]+)\s*$")
