@@ -15,13 +15,21 @@ set plan_clock_skew 25
 # The configuration tree is delayed until its registers that exchange data
 # with the core tree meet the core registers they exchange data with, within
 # this gap in ps at SS and FF. Each entry names the later tree's clock port and
-# the earlier one's. The delay chain holds two kinds of cell: one of the tree's
-# own SLVT buffers, which slows from FF to SS as the tree does, and an LVT
-# buffer, which slows more and so trims the fast corner against the slow one.
+# the earlier one's. The delay chain is built from SLVT BUFx4 cells, which slow
+# from FF to SS nearly as the tree does, at a quarter of a BUFx12f's power: a
+# chain of BUFx12f alone put 0.11 mW into the top's power at the workload. A
+# few BUFx12f, the tree's own buffer, which keeps more of its delay at FF, and
+# LVT BUFx4, which keeps less, set the fast corner against the slow one.
 set plan_tree_pairs {clk cfg_clk}
 set plan_tree_gap 10
-set plan_tree_chain_cells {BUFx12f_ASAP7_75t_SL BUFx4_ASAP7_75t_L}
+set plan_tree_chain_cells {BUFx4_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx4_ASAP7_75t_L}
 set plan_tree_chain_limit 64
+set plan_tree_chain_trim 6
+set plan_tree_chain_batch 6
+
+# Delay cell on the configuration clock port's own path, which sets the
+# functional mode against the test modes
+set plan_tree_root_cell BUFx2_ASAP7_75t_L
 
 # Of the chains that bring the gaps as near, within this many ps, the one that
 # moves the fewest cells is taken

@@ -189,30 +189,64 @@ proc chain_delays {chain} {
 # Return the change in each kind's count that brings the worst of the gaps
 # nearest zero; among changes within plan_tree_chain_slack ps of the best, the
 # one that moves the fewest cells
-proc chain_change {gap_sets counts delays} {
-  lassign $::plan_tree_chain_cells first second
+# Each kind has a range of changes and the labels of the gap sets it moves.
+proc chain_change {gap_sets labels counts delays ranges moves} {
+  set kinds [dict keys $counts]
+  set changes [lmap kind $kinds {lindex [dict get $ranges $kind] 0}]
   set tries {}
   set best 1e30
-  for {set add_first [expr {-[dict get $counts $first]}]} {$add_first <= $::plan_tree_chain_limit} {incr add_first} {
-    for {set add_second [expr {-[dict get $counts $second]}]} {$add_second <= $::plan_tree_chain_limit} {incr add_second} {
-      if {[tcl::mathop::+ {*}[dict values $counts]] + $add_first + $add_second > $::plan_tree_chain_limit} {
+  while {1} {
+    set worst 0.0
+    foreach gaps $gap_sets label $labels {
+      dict for {corner gap} $gaps {
+        set left $gap
+        foreach kind $kinds change $changes {
+          if {$label in [dict get $moves $kind]} {
+            set left [expr {$left - $change * [dict get $delays $kind $corner]}]
+          }
+        }
+        set worst [expr {max($worst, abs($left))}]
+      }
+    }
+    set moved [tcl::mathop::+ {*}[lmap change $changes {expr {abs($change)}}]]
+    lappend tries [list $worst $moved $changes]
+    set best [expr {min($best, $worst)}]
+
+    # Step to the next combination of changes
+    set index 0
+    while {$index < [llength $kinds]} {
+      lassign [dict get $ranges [lindex $kinds $index]] low high
+      if {[lindex $changes $index] < $high} {
+        lset changes $index [expr {[lindex $changes $index] + 1}]
         break
       }
-      set worst 0.0
-      foreach gaps $gap_sets {
-        dict for {corner gap} $gaps {
-          set left [expr {$gap - $add_first * [dict get $delays $first $corner] \
-            - $add_second * [dict get $delays $second $corner]}]
-          set worst [expr {max($worst, abs($left))}]
-        }
-      }
-      lappend tries [list $worst [expr {abs($add_first) + abs($add_second)}] $add_first $add_second]
-      set best [expr {min($best, $worst)}]
+      lset changes $index $low
+      incr index
+    }
+    if {$index == [llength $kinds]} {
+      break
     }
   }
   set near [lmap try $tries {expr {[lindex $try 0] <= $best + $::plan_tree_chain_slack ? $try : [continue]}}]
-  lassign [lindex [lsort -integer -index 1 [lsort -real -index 0 $near]] 0] worst moved add_first add_second
-  dict create $first $add_first $second $add_second
+  set chosen [lindex [lsort -integer -index 1 [lsort -real -index 0 $near]] 0 2]
+  set result [dict create]
+  foreach kind $kinds change $chosen {
+    dict set result $kind $change
+  }
+  return $result
+}
+
+# Return the delay in ps at every corner that one more cell of the functional
+# root delay behind a clock port adds at the tree's root, measured on a cell
+# put in and taken out again
+proc root_step {port prefix} {
+  set port_net [[[ord::get_db_block] findBTerm $port] getNet]
+  set before [root_arrivals [clock_root_net $port]]
+  set inst [insert_buffer -net [$port_net getName] -buffer_cell $::plan_tree_root_cell \
+    -buffer_name ${prefix}_trial -net_name ${prefix}_trial]
+  set after [root_arrivals [clock_root_net $port]]
+  remove_buffers [get_full_name $inst]
+  dict map {corner time} $after {expr {$time - [dict get $before $corner]}}
 }
 
 # Return a gap dictionary as text, ps at each corner
@@ -224,17 +258,19 @@ proc gap_text {gaps} {
 # data with the later tree meet the later tree's registers that exchange data
 # with it, at the slow and the fast corner
 # With insert, on global routes, the chain grows by its first kind of cell until
-# the gap at the slow corner is under half a cell; the first cell, which takes
-# the root gate's load, can even speed the tree up, so cells go one at a time
-# until a step is seen. With adjust, on extracted
+# the gap at the slow corner is under half a cell, in batches of at most
+# plan_tree_chain_batch cells at the step last seen. The first cell takes the
+# root gate's load and can even speed the tree up, so no step is taken from it. With adjust, on extracted
 # wires, both kinds are counted at once from their delays in the chain, which
-# keeps to timing read in this session. The first kind is one of the tree's own
-# buffers, so the chain slows with the tree from FF to SS, and the second, an
-# LVT buffer, slows more and so sets the fast corner against the slow one.
+# keeps to timing read in this session. The first kind slows from FF to SS
+# about as the tree does, and the others one more and one less, so that
+# together they set the fast corner against the slow one.
 # The functional session records the difference between the two trees' roots,
-# which in the test modes both hang on shift_clk_p0; the shift session then
-# derives the functional gap from its own and sets the chain midway between the
-# two modes, where the roots differ by the clock ports' own paths.
+# which in the test modes both hang on shift_clk_p0. The shift session derives
+# the functional gap from it and its own, and sets the chain for both modes and
+# a delay ahead of the configuration tree's root buffer, on the clock port's own
+# path, for the functional mode alone: the modes' roots differ by the ports'
+# paths, the core clock's loaded by the blocks' clock wires.
 proc balance_trees {how {mode func}} {
   foreach {later_port earlier_port} $::plan_tree_pairs {
     set prefix ${earlier_port}_delay
@@ -249,9 +285,9 @@ proc balance_trees {how {mode func}} {
     if {$how eq "insert"} {
       set first [lindex $::plan_tree_chain_cells 0]
       set step 0.0
-      while {[dict get $gaps slow] > $step / 2
-             && [llength [delay_chain [clock_root_net $earlier_port] $prefix]] < $::plan_tree_chain_limit} {
-        set count [expr {$step > 0 ? max(1, round([dict get $gaps slow] / $step)) : 1}]
+      set length $before
+      while {[dict get $gaps slow] > $step / 2 && $length < $::plan_tree_chain_limit} {
+        set count [expr {$step > 0 ? max(1, min($::plan_tree_chain_batch, round([dict get $gaps slow] / $step))) : 1}]
         set last [dict get $gaps slow]
         for {set index 0} {$index < $count} {incr index} {
           insert_buffer -net [[clock_root_net $earlier_port] getName] -buffer_cell $first \
@@ -259,16 +295,43 @@ proc balance_trees {how {mode func}} {
         }
         estimate_parasitics -global_routing
         set gaps [tree_gaps $sides]
-        set step [expr {($last - [dict get $gaps slow]) / $count}]
+        if {$length > 0} {
+          set step [expr {($last - [dict get $gaps slow]) / $count}]
+        }
+        incr length $count
       }
     } else {
+      # Measure the chain, each kind's delay and the roots' difference
+      set chain [delay_chain [clock_root_net $earlier_port] $prefix]
+      set delays [chain_delays $chain]
+      set counts [dict create]
+      set ranges [dict create]
+      set moves [dict create]
+      foreach kind $::plan_tree_chain_cells {
+        set count [llength [lmap inst $chain {expr {[[$inst getMaster] getName] eq $kind ? $inst : [continue]}}]]
+        set reach [expr {$kind eq [lindex $::plan_tree_chain_cells 0] ? $::plan_tree_chain_limit : $::plan_tree_chain_trim}]
+        dict set counts $kind $count
+        dict set ranges $kind [list [expr {-$count}] $reach]
+        dict set moves $kind [list func $mode]
+        puts [format "trees: %d %s in the chain, %s a cell" $count $kind \
+          [join [lmap {corner delay} [dict get $delays $kind] {format "%.2f ps at %s" $delay $corner}] ", "]]
+      }
       set earlier_root [root_arrivals [clock_root_net $earlier_port]]
       set roots [dict map {corner time} [root_arrivals $later_root] {expr {$time - [dict get $earlier_root $corner]}}]
+      set root_prefix ${earlier_port}_root_delay
+      set port_net [[[ord::get_db_block] findBTerm $earlier_port] getNet]
+      set root_cells [delay_chain $port_net $root_prefix]
       set gap_sets [list $gaps]
       set labels [list $mode]
+
+      # Record the functional roots, or derive the functional gap from them and
+      # let the functional root delay, which the test modes never see, take up
+      # the difference
       if {$mode eq "func"} {
+        set step [root_step $earlier_port $root_prefix]
         set stream [open $::build/tree_roots.tcl w]
         puts $stream [list set tree_roots($earlier_port) $roots]
+        puts $stream [list set tree_root_step($earlier_port) $step]
         close $stream
       } else {
         source $::build/tree_roots.tcl
@@ -277,30 +340,47 @@ proc balance_trees {how {mode func}} {
         puts "trees: functional gap [gap_text $func_gaps], from the roots' difference in both modes"
         lappend gap_sets $func_gaps
         lappend labels func
+        dict set counts root [llength $root_cells]
+        dict set delays root $tree_root_step($earlier_port)
+        dict set ranges root [list [expr {-[llength $root_cells]}] $::plan_tree_chain_trim]
+        dict set moves root func
+        puts [format "trees: %d %s ahead of the root, %s a cell" [llength $root_cells] $::plan_tree_root_cell \
+          [join [lmap {corner delay} [dict get $delays root] {format "%.2f ps at %s" $delay $corner}] ", "]]
       }
-      set chain [delay_chain [clock_root_net $earlier_port] $prefix]
-      set delays [chain_delays $chain]
-      set counts [dict create]
-      foreach kind $::plan_tree_chain_cells {
-        dict set counts $kind [llength [lmap inst $chain {expr {[[$inst getMaster] getName] eq $kind ? $inst : [continue]}}]]
-        puts [format "trees: %d %s in the chain, %s a cell" [dict get $counts $kind] $kind \
-          [join [lmap {corner delay} [dict get $delays $kind] {format "%.2f ps at %s" $delay $corner}] ", "]]
+
+      # Set both chains at once
+      set changes [chain_change $gap_sets $labels $counts $delays $ranges $moves]
+      set cells [dict create root [lmap inst $root_cells {$inst getName}]]
+      foreach inst $chain {
+        dict lappend cells [[$inst getMaster] getName] [$inst getName]
       }
-      set changes [chain_change $gap_sets $counts $delays]
       dict for {kind change} $changes {
+        set names [expr {[dict exists $cells $kind] ? [dict get $cells $kind] : {}}]
         if {$change < 0} {
-          set names [lmap inst $chain {expr {[[$inst getMaster] getName] eq $kind ? [$inst getName] : [continue]}}]
           remove_buffers {*}[lrange $names 0 [expr {-$change - 1}]]
         }
         for {set index 0} {$index < $change} {incr index} {
-          insert_buffer -net [[clock_root_net $earlier_port] getName] -buffer_cell $kind \
-            -buffer_name $prefix -net_name $prefix
+          if {$kind eq "root"} {
+            insert_buffer -net [$port_net getName] -buffer_cell $::plan_tree_root_cell \
+              -buffer_name $root_prefix -net_name $root_prefix
+          } else {
+            insert_buffer -net [[clock_root_net $earlier_port] getName] -buffer_cell $kind \
+              -buffer_name $prefix -net_name $prefix
+          }
         }
       }
-      set added [join [lmap {kind change} $changes {format "%+d %s" $change $kind}] ", "]
+      set added [join [lmap {kind change} $changes {
+        format "%+d %s" $change [expr {$kind eq "root" ? "$::plan_tree_root_cell ahead of the root" : $kind}]
+      }] ", "]
       foreach gap_set $gap_sets label $labels {
         set left [dict map {corner gap} $gap_set {
-          expr {$gap - [tcl::mathop::+ {*}[lmap {kind change} $changes {expr {$change * [dict get $delays $kind $corner]}}]]}
+          set moved 0.0
+          dict for {kind change} $changes {
+            if {$label in [dict get $moves $kind]} {
+              set moved [expr {$moved + $change * [dict get $delays $kind $corner]}]
+            }
+          }
+          expr {$gap - $moved}
         }]
         set worst [tcl::mathfunc::max {*}[lmap gap [dict values $left] {expr {abs($gap)}}]]
         set verdict [expr {$worst <= $::plan_tree_gap ? "within" : "outside"}]
