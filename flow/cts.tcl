@@ -83,6 +83,40 @@ proc clock_arrival {pin} {
   return [list $clock [expr {($early + $late) / 2.0}]]
 }
 
+# Connect a memory's clock pins to a net, through their buffer where they have
+# one, which then stands at the given place; with no net, take them off again
+proc hang_memory {iterms net location} {
+  set leaf [[lindex $iterms 0] getNet]
+  set buffer ""
+  if {$leaf ne "NULL" && [string match memory_clock_net* [$leaf getName]]} {
+    set buffer [[$leaf getFirstOutput] getInst]
+  }
+  if {$net eq ""} {
+    if {$buffer ne ""} {
+      [$buffer findITerm A] disconnect
+    } else {
+      foreach iterm $iterms {
+        $iterm disconnect
+      }
+    }
+    return
+  }
+  if {$buffer ne ""} {
+    [$buffer findITerm A] connect $net
+    $buffer setLocation {*}$location
+  } else {
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# Return the mean arrival of a memory's clock pins at the slow corner
+proc mean_memory_arrival {pin_names} {
+  expr {[tcl::mathop::+ {*}[lmap name $pin_names {lindex [clock_arrival $name] 1}]] / [llength $pin_names]}
+}
+
 # Time the tree as built
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -94,28 +128,31 @@ estimate_parasitics -placement
 # hold at the memory's inputs, 50 ps in its view, and lets its read data leave
 # early. Where the settings list the inputs that each clock pin times, the lead
 # counts from the registers that launch into them, not from the clock's mean.
-# Where they name a memory buffer, the pin gets a leaf net of its own from a
-# tree buffer whose input may go on any qualifying net, inner ones included:
-# the pin itself then never loads a net that drives subtrees, where five
+# Where they name a memory buffer, the memory's clock pins get a leaf net of
+# their own from a tree buffer whose input may go on any qualifying net, inner
+# ones included: the pins then never load a net that drives subtrees, where five
 # memory clock pins had put 12 port registers up to 121 ps past the mean at SS.
-# Otherwise the pin goes straight onto one of the nets nearest it that clock
+# Otherwise the pins go straight onto one of the nets nearest them that clock
 # registers.
 set dbu [$block getDbUnitsPerMicron]
-set memory_index 0
+set own_leaf [info exists plan_memory_buffer]
 set register_clocks [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set register_clocks [get_full_name $pin] 1
 }
+set memories [dict create]
 foreach item $memory_pins {
   lassign $item iterm root_name
+  dict lappend memories [list [[$iterm getInst] getName] $root_name] $iterm
+}
+set memory_index 0
+dict for {key iterms} $memories {
+  lassign $key macro_name root_name
   set root [$block findNet $root_name]
-  set macro [$iterm getInst]
-  set clock_pin [[$iterm getMTerm] getName]
-  set pin_name "[$macro getName]/$clock_pin"
-  set box [$iterm getBBox]
+  set pin_names [lmap iterm $iterms {expr {"$macro_name/[[$iterm getMTerm] getName]"}}]
+  set box [[lindex $iterms 0] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set own_leaf [info exists plan_memory_buffer]
 
   # Collect the tree nets that carry the memory's clock
   set candidates {}
@@ -151,15 +188,27 @@ foreach item $memory_pins {
     if {!$joined || $driver eq "NULL" || $driver eq ""} {
       continue
     }
+    # Measure from the net's pin nearest the memory, where its buffer would stand
     set driver_box [[$driver getInst] getBBox]
     set distance [expr {abs([$driver_box xMin] - $pin_x) + abs([$driver_box yMin] - $pin_y)}]
-    if {$own_leaf && $distance > $plan_memory_reach * $dbu} {
-      continue
+    set location [list [$driver_box xMin] [$driver_box yMin]]
+    if {$own_leaf} {
+      foreach load [$net getITerms] {
+        set load_box [[$load getInst] getBBox]
+        set load_distance [expr {abs([$load_box xMin] - $pin_x) + abs([$load_box yMin] - $pin_y)}]
+        if {$load_distance < $distance} {
+          set distance $load_distance
+          set location [list [$load_box xMin] [$load_box yMin]]
+        }
+      }
+      if {$distance > $plan_memory_reach * $dbu} {
+        continue
+      }
     }
-    lappend candidates [list $net $driver $distance]
+    lappend candidates [list $net $driver $distance $location]
   }
   if {[llength $candidates] == 0} {
-    error "no net of $root_name for $pin_name"
+    error "no net of $root_name for $macro_name"
   }
   set candidates [lsort -real -index 2 $candidates]
 
@@ -170,8 +219,10 @@ foreach item $memory_pins {
   set launch {}
   if {[info exists plan_memory_inputs]} {
     set inputs {}
-    foreach pattern [dict get $plan_memory_inputs $clock_pin] {
-      lappend inputs {*}[get_pins -quiet [$macro getName]/$pattern]
+    foreach iterm $iterms {
+      foreach pattern [dict get $plan_memory_inputs [[$iterm getMTerm] getName]] {
+        lappend inputs {*}[get_pins -quiet $macro_name/$pattern]
+      }
     }
     foreach start [get_fanin -to $inputs -startpoints_only -flat] {
       set name [get_full_name $start]
@@ -191,7 +242,8 @@ foreach item $memory_pins {
   }
   set target [expr {$reference - $plan_memory_lead}]
 
-  # Give the pin its own buffer, placed at the driver of the net it tries
+  # Give the pins their own buffer, and rank its trials by the delay that the
+  # nearest net shows through it
   if {$own_leaf} {
     incr memory_index
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $plan_memory_buffer] memory_clock_buffer$memory_index]
@@ -199,64 +251,43 @@ foreach item $memory_pins {
     $leaf setSigType CLOCK
     $buffer setPlacementStatus PLACED
     [$buffer findITerm Y] connect $leaf
-    $iterm connect $leaf
-  }
-
-  # Try the candidates, each buffer trial ranked by the delay that the nearest
-  # net showed through the buffer
-  if {$own_leaf} {
+    foreach iterm $iterms {
+      $iterm connect $leaf
+    }
     set driven {}
     foreach candidate $candidates {
-      lassign $candidate net driver
-      lappend driven [list $net $driver [lindex [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] 1]]
+      set driver [lindex $candidate 1]
+      lappend driven [linsert $candidate end [lindex [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] 1]]
     }
-    lassign [lindex $driven 0] net driver start
-    [$buffer findITerm A] connect $net
-    $buffer setLocation [[[$driver getInst] getBBox] xMin] [[[$driver getInst] getBBox] yMin]
-    estimate_parasitics -placement
-    set through [expr {[lindex [clock_arrival $pin_name] 1] - $start}]
-    [$buffer findITerm A] disconnect
-    set ranked [lsort -real -index 3 [lmap try $driven {
-      lappend try [expr {abs([lindex $try 2] + $through - $target)}]
+    lassign [lindex $driven 0] net driver distance location start
+    hang_memory $iterms $net $location
+    set through [expr {[lindex [clock_arrival [lindex $pin_names 0]] 1] - $start}]
+    hang_memory $iterms "" ""
+    set ranked [lsort -real -index 5 [lmap try $driven {
+      lappend try [expr {abs([lindex $try 4] + $through - $target)}]
     }]]
     set candidates [lrange $ranked 0 [expr {$plan_memory_candidates - 1}]]
   } else {
     set candidates [lrange $candidates 0 $plan_memory_candidates]
   }
-  set best ""
-  set best_gap 1e30
+
+  # Try each candidate, and of those that bring the pins within
+  # plan_memory_slack ps of the best, keep the nearest
+  set tries {}
   foreach candidate $candidates {
-    lassign $candidate net driver
-    if {$own_leaf} {
-      [$buffer findITerm A] connect $net
-      $buffer setLocation [[[$driver getInst] getBBox] xMin] [[[$driver getInst] getBBox] yMin]
-    } else {
-      $iterm connect $net
-    }
-    estimate_parasitics -placement
-    lassign [clock_arrival $pin_name] clock arrival
-    if {$own_leaf} {
-      [$buffer findITerm A] disconnect
-    } else {
-      $iterm disconnect
-    }
-    set gap [expr {abs($arrival - $target)}]
-    if {$gap < $best_gap} {
-      set best $candidate
-      set best_gap $gap
-      set best_arrival $arrival
-    }
+    lassign $candidate net driver distance location
+    hang_memory $iterms $net $location
+    lappend tries [list [expr {abs([mean_memory_arrival $pin_names] - $target)}] $distance $candidate]
+    hang_memory $iterms "" ""
   }
-  lassign $best net driver
-  if {$own_leaf} {
-    [$buffer findITerm A] connect $net
-    $buffer setLocation [[[$driver getInst] getBBox] xMin] [[[$driver getInst] getBBox] yMin]
-  } else {
-    $iterm connect $net
-  }
-  estimate_parasitics -placement
-  puts [format "cts: %s on %s, arriving %.1f ps against a target of %.1f ps, %d launching registers" \
-    $pin_name [$net getName] $best_arrival $target [llength $launch]]
+  set best_gap [lindex [lsort -real -index 0 $tries] 0 0]
+  set slack [expr {[info exists plan_memory_slack] ? $plan_memory_slack : 0}]
+  set near [lmap try $tries {expr {[lindex $try 0] <= $best_gap + $slack ? $try : [continue]}}]
+  lassign [lindex [lsort -real -index 1 $near] 0 2] net driver distance location
+  hang_memory $iterms $net $location
+  puts [format "cts: %s on %s from %.0f um, arriving %.1f ps against a target of %.1f ps, %d launching registers" \
+    [join $pin_names " and "] [$net getName] [expr {double($distance) / $dbu}] [mean_memory_arrival $pin_names] \
+    $target [llength $launch]]
 }
 
 # Lay each block's clock wire and delay it to the registers' mean less the

@@ -71,10 +71,14 @@ set plan_memory_inputs {
   clk {addr_in* wd_in* we_in* ce_in*}
 }
 
-# Drive each memory clock pin alone from this buffer, from a tree net whose
-# driver lies within this many um of the pin
+# Drive each memory's clock pins alone from this buffer, from a tree net with a
+# pin within this many um of them, where the buffer stands. Of the nets that
+# bring the pins within this many ps of the best, the nearest is taken, since
+# the buffer's wire switches every cycle: at a reach of 120 um from the nets'
+# drivers, seven such wires cost 0.17 mW at the workload.
 set plan_memory_buffer BUFx6f_ASAP7_75t_SL
 set plan_memory_reach 120
+set plan_memory_slack 5
 
 # Share of each lower layer's tracks that global routing leaves to the
 # detailed router, which needs them for pin access and via landings. The
