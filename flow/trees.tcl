@@ -260,11 +260,11 @@ proc gap_text {gaps} {
 # With insert, on global routes, the chain grows by its first kind of cell until
 # the gap at the slow corner is under half a cell, in batches of at most
 # plan_tree_chain_batch cells at the step last seen. The first cell takes the
-# root gate's load and can even speed the tree up, so no step is taken from it. With adjust, on extracted
-# wires, both kinds are counted at once from their delays in the chain, which
-# keeps to timing read in this session. The first kind slows from FF to SS
-# about as the tree does, and the others one more and one less, so that
-# together they set the fast corner against the slow one.
+# root gate's load and can even speed the tree up, so no step is taken from it.
+# With adjust, on extracted wires, every kind is counted at once from its delay
+# in the chain, which keeps to timing read in this session. The first kind
+# slows from FF to SS about as the tree does, and the others one more and one
+# less, so that together they set the fast corner against the slow one.
 # The functional session records the difference between the two trees' roots,
 # which in the test modes both hang on shift_clk_p0. The shift session derives
 # the functional gap from it and its own, and sets the chain for both modes and
