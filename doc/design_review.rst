@@ -430,3 +430,87 @@ cover; that scan input loads added after the tree move the arrivals that the
 order was built from, so the order is checked again on the routed layout;
 and that release 1.2's abstract is built from its commit for the comparison
 of pins and outline, and not committed.
+
+Release 1.4: hold at its causes
+-------------------------------
+
+The plan's section on release 1.4, a new implementation of both levels from
+the same RTL with the hold budget at the engine's boundary, the engine's
+chains along its tree and the top's trees balanced at their crossings, was
+read against the release 1.3 constraints, floorplan, flow and records, and
+counted from a clean rebuild of release 1.3 (the engine's timing at FF, both
+levels' timing views, the top's final netlist, DEF, hold cell list and
+balance logs). No flow was run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The engine's input registers need a minimum input delay of about
+       30 ps to go without hold cells, and a tap launches through QN and an
+       inverter in 31 to 36 ps at FF with the early derate, so the window the
+       plan's formula allows is a few ps, not the 70 ps of the floorplan's
+       skew table; engine 2's taps launched 65 to 75 ps before its mean at FF
+       and the top still took 169 cells.
+     - serious
+     - The broadcast and context taps are clocked no earlier than the
+       engine's mean plus a window at FF, on the taps' early and the
+       engine's late arrival, and the engine's data inputs take the minimum
+       input delay that the window and the taps' measured clock to port give.
+       The skew table is corrected.
+     - Flat timing of the paths into and out of the engines in every mode at
+       SS and FF; the engine's data input cells in the census and the
+       targets check.
+   * - K2
+     - One delay chain per engine wire cannot meet the top at both corners:
+       engine 0 sat +25.1 ps at SS and -17.1 ps at FF against the flat mean,
+       and engine 3's wire arrived 22 ps late at SS with no delay cell to
+       remove.
+     - serious
+     - The engines' clock wires run on a wide rule, which takes most of the
+       resistance whose delay does not scale between corners, and each wire
+       is set on extracted wires at both corners with whole delay cells at
+       its start and fine cells at the engine's pin; the taps sit over their
+       own engines on leaves of their own with their own delay cells.
+     - The balance stage's report per engine, mode and corner; the clock
+       tree measurement; flat timing; sign-off's port register check.
+   * - K3
+     - ``ret_ready`` comes from the return tap's register and ``lane_free``
+       goes straight to ``u_assigner.lane_free_seen``, so a raised minimum
+       delay on either has nothing behind it.
+     - serious
+     - Both keep a minimum of 0, and the engine's outputs keep a minimum
+       output delay of 0, since no late bound is stated on the return taps.
+     - Flat timing at ``return_allowed`` and ``lane_free_seen`` in every
+       session.
+   * - K4
+     - The engine was counted by master and the top by its list, so about
+       186 cells of progress at the top would have come from the definition.
+     - moderate
+     - One count at both levels: every cell named ``hold*``, whatever its
+       master now, and every other cell of a hold cell master, read from the
+       layout at each stage's end; release 1.3 restated on it.
+     - The census of both levels and the targets check, which fails on a
+       wrong case in ``tests/cases/targets``.
+   * - K5
+     - The ``u_csr.w_data`` flops are fed from ``s_axil_wdata``, not from
+       ungated registers, so aligning them with the reference register
+       leaves their hold at -3 to 0 ps against the 8 ps margin.
+     - moderate
+     - Tried on the development layout: the gate's branch moved to the
+       configuration tree's root net brought its registers 15 ps earlier
+       against the 43 ps they need, the registers they drive limit the lead,
+       and the top's hold cells rose, so the gate stays on its own leaf and
+       its hold cells are listed.
+     - The census by cause and sign-off's port register check.
+
+The review also noted that the engine's mean insertion delays at FF are to
+be written beside the SS ones, that the engine's port budgets in its sign-off
+configuration are split to match the new minimums, and that in shift and
+capture the window binds engine 0 alone.

@@ -67,13 +67,15 @@ if {[llength $pairs] > 0 || [llength $wires] > 0} {
   puts [format "taps: delay cells %.1f ps at slow and %.1f ps at fast, tap cells %.1f and %.1f ps" \
     $plan_delay_step $plan_delay_step_fast $plan_tap_step_slow $plan_tap_step]
 
-  # Set each engine's wire to the top's mean at SS in the functional mode, and
-  # in shift mode the wire of the engine on the top's phase against its taps;
-  # the other phases lie a quarter period or more apart
+  # Set each engine's wire against the top's mean at both corners in the
+  # functional mode, and in shift mode the wire of the engine on the top's
+  # phase against its taps; the other phases lie a quarter period or more apart
   foreach {first pin prefix target} $wires {
     lassign [split $pin /] engine pin_name
     if {$::env(BALANCE_MODE) eq "shift" && $engine eq [lindex $plan_shift_phases 1]} {
       solve_engine_wire $engine $first $prefix shift_clk
+    } elseif {$::env(BALANCE_MODE) eq "func"} {
+      solve_engine_wire $engine $first $prefix core_clk top
     } else {
       adjust_clock_wire $first $pin $target $prefix
     }

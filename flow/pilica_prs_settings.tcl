@@ -106,9 +106,12 @@ set plan_eco_rounds 3
 # Each engine's shift phase and the engine that takes it
 set plan_shift_phases {shift_clk_p0 u_engine0 shift_clk_p1 u_engine1 shift_clk_p2 u_engine2 shift_clk_p3 u_engine3}
 
-# Repeated wires to the blocks' clock pins: a repeater every so many um
+# Repeated wires to the blocks' clock pins: a repeater every so many um, on
+# a rule of the kit's next allowed width (0.12 um on M4 and M5, 0.16 um on M6
+# and M7) with the 0.072 um that wide metal keeps from its neighbours
 set plan_wire_spacing 100
 set plan_wire_repeater BUFx12f_ASAP7_75t_SL
+set plan_wire_rule {block_clock_wire {M4 0.12 M5 0.12 M6 0.16 M7 0.16} {M4 0.072 M5 0.072 M6 0.072 M7 0.072}}
 
 # The taps that launch into an engine are clocked on leaves of their own, no
 # earlier than the engine's mean register arrival plus this window in ps at
@@ -124,6 +127,15 @@ set plan_tap_step_slow 15
 # where the taps' clock to output is 30.4 ps longer than at FF; the engine's
 # 45 ps minimum input delay then keeps 2 ps in hand there
 set plan_tap_slow_room 30
+
+# Each engine's registers, on their late arrival, are clocked no later than the
+# top's mean at FF, and no more than this many ps after it at SS, so that its
+# taps fit between their window and the port register limit below
+set plan_engine_slow_room 20
+
+# No tap flop goes later than this many ps after the top's mean at FF, inside
+# sign-off's 44.4 ps for registers at ports
+set plan_tap_port_skew 40
 
 # Delay of one of the tree's delay cells on extracted wires, in ps at SS, by
 # which the balance stage sets the blocks' clock wires again

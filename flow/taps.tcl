@@ -141,10 +141,28 @@ proc delay_taps {rounds} {
       set slow_need [expr {[engine_mean $engine core_clk slow] + $::plan_tap_window - $::plan_tap_slow_room
                            - [lindex [group_arrival $judged slow] 0]}]
       set need [expr {max($target - $earliest, $slow_need * $cell_step / $::plan_tap_step_slow)}]
+      # Sign-off holds every register at a port of the top or of a block within
+      # its skew limit of the clock's mean, so no group goes later than that
+      # at both corners, on the midway arrivals that the limit takes
+      set room 1e9
+      foreach scene {fast slow} {
+        set latest [tcl::mathfunc::max {*}[lmap pin $judged {arrival_at [iterm_name $pin] $scene}]]
+        set scene_room [expr {[mean_clock_arrival core_clk $scene] + $::plan_tap_port_skew - $latest}]
+        if {$scene eq "slow"} {
+          set scene_room [expr {$scene_room * $cell_step / $::plan_tap_step_slow}]
+        }
+        set room [expr {min($room, $scene_room)}]
+      }
+      if {$need > $room} {
+        puts [format "taps: %s held at %.1f ps of room under the port register limit, %.1f ps short of its window" \
+          $name $room [expr {$need - $room}]]
+        set need $room
+      }
+      set capped [expr {$need >= $room}]
       if {$round == 0 && [llength $chain] == 0} {
         set count [expr {max(1, int(ceil($need / $cell_step)))}]
       } elseif {$need > 0} {
-        set count [expr {int(ceil($need / $cell_step))}]
+        set count [expr {$capped ? int(floor($need / $cell_step)) : int(ceil($need / $cell_step))}]
       } elseif {$need < -$cell_step && [llength $chain] > 1} {
         set count [expr {-min([llength $chain] - 1, int(floor(-$need / $cell_step)))}]
       } else {
@@ -216,20 +234,28 @@ proc taps_earliest {index scene} {
   return $earliest
 }
 
-# Set an engine's clock wire at both corners against its taps: whole delay
-# cells at the wire's start and cells of the tap flavor at the engine's pin,
-# so that the engine's registers are clocked no later than the earliest tap
-# flop less the window at FF and as near it as the two cells' steps allow,
-# and no more than the slow room later than that at SS
+# Set an engine's clock wire at both corners, against its taps or against the
+# top's mean: whole delay cells at the wire's start and cells of the tap flavor
+# at the engine's pin, so that the engine's registers, on their late arrival,
+# are clocked no later than the earliest tap flop less the window, or than the
+# top's mean, at FF and as near it as the two cells' steps allow, and no more
+# than the slow room later than that at SS
 # The two cells scale unlike each other between the corners, so a pair of
 # counts reaches both corners where one chain reaches only one.
-proc solve_engine_wire {engine first prefix clock} {
+proc solve_engine_wire {engine first prefix clock {against taps}} {
   regexp {(\d+)$} $engine -> index
   set pin [expr {$clock eq "core_clk" ? "clk" : "shift_clk"}]
   set coarse [tap_chain [$first findITerm A] $prefix]
   set fine [tap_chain [[ord::get_db_block] findITerm $engine/$pin] ${prefix}_fine]
   foreach scene {slow fast} {
-    set error($scene) [expr {[engine_mean $engine $clock $scene] - ([taps_earliest $index $scene] - $::plan_tap_window)}]
+    if {$against eq "taps"} {
+      set target [expr {[taps_earliest $index $scene] - $::plan_tap_window}]
+      set room $::plan_tap_slow_room
+    } else {
+      set target [mean_clock_arrival $clock $scene]
+      set room $::plan_engine_slow_room
+    }
+    set error($scene) [expr {[engine_mean $engine $clock $scene] - $target}]
   }
   set coarse_step(slow) $::plan_delay_step
   set coarse_step(fast) $::plan_delay_step_fast
@@ -240,7 +266,7 @@ proc solve_engine_wire {engine first prefix clock} {
     for {set add_fine [expr {-[llength $fine]}]} {$add_fine <= 12} {incr add_fine} {
       set slow [expr {$error(slow) + $add_coarse * $coarse_step(slow) + $add_fine * $fine_step(slow)}]
       set fast [expr {$error(fast) + $add_coarse * $coarse_step(fast) + $add_fine * $fine_step(fast)}]
-      set feasible [expr {$fast <= 0 && $slow <= $::plan_tap_slow_room}]
+      set feasible [expr {$fast <= 0 && $slow <= $room}]
       set key [list $feasible [expr {$feasible ? $fast : -$fast}] [expr {-abs($slow)}] [expr {-abs($add_coarse) - abs($add_fine)}]]
       if {$best eq "" || [compare_keys $key [lindex $best 0]] > 0} {
         set best [list $key $add_coarse $add_fine $slow $fast]
@@ -264,8 +290,8 @@ proc solve_engine_wire {engine first prefix clock} {
   } elseif {$add_fine < 0} {
     remove_buffers {*}[lrange $fine 0 [expr {-$add_fine - 1}]]
   }
-  puts [format "taps: %s/%s %+.1f ps at slow and %+.1f ps at fast from its taps' earliest less the window, %+d delay cells of %d, %+d fine cells of %d, expected %+.1f and %+.1f ps" \
-    $engine $pin $error(slow) $error(fast) $add_coarse [llength $coarse] $add_fine [llength $fine] $slow $fast]
+  puts [format "taps: %s/%s %+.1f ps at slow and %+.1f ps at fast from its target (%s), %+d delay cells of %d, %+d fine cells of %d, expected %+.1f and %+.1f ps" \
+    $engine $pin $error(slow) $error(fast) $against $add_coarse [llength $coarse] $add_fine [llength $fine] $slow $fast]
 }
 
 # Compare two lists of numbers in order, as -1, 0 or 1

@@ -409,6 +409,20 @@ proc pin_arrival {name} {
   expr {($early + $late) / 2.0 - $edge}
 }
 
+# Create the wide rule of the blocks' clock wires once in a layout
+# A wire five times the minimum width carries a fifth of the resistance, whose
+# delay is the same at every corner while the cells' delay scales, so the
+# engines' arrivals follow the top's tree from SS to FF more closely.
+proc wire_rule {} {
+  lassign $::plan_wire_rule name widths spacings
+  foreach rule [[ord::get_db_block] getNonDefaultRules] {
+    if {[$rule getName] eq $name} {
+      return
+    }
+  }
+  create_ndr -name $name -width $widths -spacing $spacings
+}
+
 # Lay a repeated clock wire from a net to a block's clock pin and return its first cell
 # The wire runs from the net's driver down the west zone to the south strip
 # and east along it to the pin, which lies on the block's south edge, with a
@@ -456,6 +470,12 @@ proc lay_clock_wire {source_net iterm prefix} {
     set net $next
   }
   $iterm connect $net
+  if {[info exists ::plan_wire_rule]} {
+    wire_rule
+    for {set index 1} {$index <= $count} {incr index} {
+      assign_ndr -ndr [lindex $::plan_wire_rule 0] -net ${prefix}${index}_net
+    }
+  }
   puts [format "trees: %s to %s over %.0f um with %d repeaters" [$source_net getName] \
     [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [expr {double($length) / $dbu}] $count]
   return $first
