@@ -304,51 +304,82 @@ carries, for some 500 cells, well inside the 32% SLVT limit.
 
 Memories are taken off their clock nets before the tree is built and hung on
 it afterwards, so that they sit on the register tree rather than on a macro
-tree of their own. Of the tree nets that carry the memory's own clock and
-gating and whose drivers are nearest the clock pin, the one that brings the
-pin closest to 45 ps ahead of the registers' mean arrival is taken. This
-advance covers the 50 ps hold time that the memories' views ask at every input and
-lets their read data leave early. At the top only leaf nets qualify, whose
-loads are all register or memory clock pins: five memory pins on a net that
-also drove two subtrees had put 12 port registers up to 121 ps past the mean
-at SS.
+tree of their own. In the engine, of the tree nets that carry the memory's own
+clock and gating and whose drivers are nearest the clock pin, the one that
+brings the pin closest to 45 ps ahead of the registers' mean arrival is
+taken. This advance covers the 50 ps hold time that the memories' views ask
+at every input and lets their read data leave early. At the top each memory's
+clock pins share an SLVT ``BUFx6f`` on a leaf net of their own, so that no
+memory pin loads a net that drives subtrees (five such pins had once put 12
+port registers up to 121 ps past the mean at SS). The buffer's input goes on
+the tree net, inner nets included, that brings the pins 45 ps ahead of the
+registers that launch into them, not of the clock's mean.
 
 The engine's tree starts at its clock multiplexer, where ``test_mode`` selects
-``clk`` or ``shift_clk``. Its registers' mean arrival at SS is 241.3 ps on
-``clk`` and 235.3 ps on ``shift_clk``, which the view stage writes beside the
-engine's timing views.
+``clk`` or ``shift_clk``. The view stage writes the engine's mean register
+arrival at SS and at FF beside its timing views (about 242 and 158 ps on
+``clk``, 236 and 152 ps on ``shift_clk``), and the top sets its wires and its
+taps from both.
 
 At the top, the tree builder sees only the top's own registers: the west
 zone, the taps in the two strips along the die, and the memories. The
 engines' clock pins are taken off the ``clk`` net first, because the builder
-balances a block's pin by the latest register in its view (279 ps at SS)
-rather than by the mean, and so had put the top's registers about 90 ps later
-than the engines' and padded the tree to 590 ps. Each engine's ``clk`` pin
-instead gets a wire of its own from the net behind the tree's root buffer:
-down the west zone to the south strip and east along it, with a ``BUFx12f``
-repeater every 100 um, and ``BUFx4`` delay cells at its head until the pin
-leads the top's mean arrival by the engine's own mean insertion delay. The
-engines' registers then meet the top's. Engine 3's wire, 632 um long, is the
-one that cannot be delayed to its target and arrives about 24 ps late at SS
-in the placement's estimate.
+balances a block's pin by the latest register in its view rather than by the
+mean. Each engine's ``clk`` pin instead gets a wire of its own from the net
+behind the tree's root buffer: down the west zone to the south strip and east
+along it, with a ``BUFx12f`` repeater every 100 um, on a wide routing rule
+(0.12 um on M4 and M5, 0.16 um on M6 and M7, 0.072 um from its neighbours).
+On minimum-width wires a third of engine 3's 290 ps arrival at SS was the
+wires' resistance, whose delay is the same at every corner while the cells'
+shrinks by about 40% at FF, so the engines drifted against the top's tree
+from SS to FF by up to 41 ps; the wide rule takes most of that resistance
+away. The wire is first delayed with ``BUFx4`` cells at its head until the
+pin leads the top's mean by the engine's own insertion delay. On extracted
+wires it is then set again at both corners: whole ``BUFx4`` cells at its head
+and SLVT ``BUFx2`` cells at the engine's pin, the pair of counts that brings
+the engine's registers, on their late arrival, nearest the top's mean at FF
+without passing it, and no more than 20 ps after it at SS.
 
 The four shift phases get the same kind of wire from their ports on the west
 edge to their engines' ``shift_clk`` pins, delayed so that each engine's
 registers meet the top's registers on ``shift_clk_p0``, which reaches them
-through the top's clock multiplexers and trees. The phases then keep exactly
-their quarter periods at the registers. Before, ``shift_clk_p3`` ran 600 um
-from its port buffer with no repeater, and its slew at engine 3 broke the
-320 ps limit.
+through the top's clock multiplexers and trees. Engine 0, which shares
+``shift_clk_p0`` with the top, is set against its own taps instead, in the
+same way as the functional wires (see *Taps*).
 
 The top's configuration tree is delayed behind its clock multiplexer by a
-chain of ``BUFx4`` cells until its mean register arrival matches the core
-tree's, because the two exchange data every configuration cycle. The chain
-is set on global routes and then set again in a stage of its own on
-extracted wires. The chain's cells follow the root gate, so the two trees
-also match in the test modes, where both run from ``shift_clk_p0``.
+chain until the configuration registers that exchange data with the core
+tree meet the core registers they exchange data with, within 10 ps at SS and
+at FF, in both modes. The crossing registers are found from the hold paths
+between the two trees in both directions. The chain is mostly SLVT ``BUFx4``,
+which slows from FF to SS nearly as the tree does, with up to six ``BUFx12f``
+and six LVT ``BUFx4`` that set FF against SS, and a functional-only LVT
+``BUFx2`` on the configuration clock port's own path, since the two modes'
+roots differ by 18.6 ps at SS. The chain is set on global routes and again
+on extracted wires.
 
 ``test_scan_en`` and ``test_mode`` reach their loads through buffer trees that
 repair builds from slew and capacitance limits.
+
+Taps
+~~~~
+
+The broadcast and context taps of engine k launch into engine k's data
+inputs. Each tap is guided into the strip over the middle of its own engine
+for the first spread of placement (the broadcast tap north, the context and
+return taps south), so that it sits over that engine. After the tree is
+built, each tap's clock gate and its ungated flops get leaf buffers of their
+own (SLVT ``BUFx2``), and more of the same cells until the tap's earliest
+flop, on its early arrival, comes no earlier than the engine's registers'
+mean on their late arrival plus a 12 ps window at FF. This is the frame of a
+hold check, with the derates on both clock paths. A tap launches through its
+flop's QN pin and an inverter in at least 34.9 ps at FF and 65.3 ps at SS, so
+the engine's data inputs can take a minimum input delay of 45 ps (see the
+integration notes). At SS a tap may lead its window by up to 30 ps. Sign-off
+holds every register at a port, the taps among them, within 44.4 ps of the
+clock's mean, so no tap group is delayed past 40 ps after the top's mean at
+either corner; a tap held there stays short of its window, and the top's
+hold repair pads the engine's inputs behind it.
 
 Skew budget
 ~~~~~~~~~~~
@@ -372,12 +403,17 @@ branches, at FF, where clock-to-output is shortest:
    * - configuration tree to core tree
      - the crossing into ``u_csr_core`` every configuration cycle, where each ps of
        gap is a ps of hold padding on 64 bits
-     - 10 ps between the means
+     - 10 ps between the crossing registers, at SS and at FF
    * - taps to engine registers
-     - hold into the engine (its input delay of 0 at its own mean) against the
-       tap's clock-to-output and wire (about 70 ps), and hold back to the tap
-       against the engine's output path (about 50 ps)
-     - the tap's clock from 70 ps before to 50 ps after the engine's mean
+     - hold into the engine at its 45 ps minimum input delay against the tap's
+       clock to port (at least 34.9 ps at FF), with the derates on both clock
+       paths, and sign-off's port register rule on the tap
+     - the tap's early arrival at least 12 ps after the engine's late mean at
+       FF (30 ps less at SS), and within 44.4 ps of the top's mean
+   * - engines to the top's tree
+     - the taps' room between their window and the port register rule
+     - the engine's late mean at most the top's mean at FF, at most 20 ps after
+       it at SS
    * - top to engine on other phases, capture mode
      - 1.25 ns of the quarter period, against which a few tens of ps are small
      - none beyond the above

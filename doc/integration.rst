@@ -116,6 +116,45 @@ input and output alike.
 Every input is characterized with a ``BUFx2_ASAP7_75t_L`` driver and every
 output with a 4 fF load.
 
+The engine's boundary
+~~~~~~~~~~~~~~~~~~~~~
+
+If you place the engine again, the taps that launch into its data inputs
+must meet the window that its constraints and timing views assume. Every
+budget counts from the engine's mean register arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - minimum
+     - maximum
+     - what the minimum assumes
+   * - ``re_*``, ``ctx_*``
+     - 45 ps
+     - 444.4 ps (4,375 ps in shift and capture)
+     - The launching register's early clock arrival is at least 12 ps after
+       the engine's late mean at FF (at most 30 ps less at SS), and its clock
+       to the port takes at least 34.9 ps at FF and 65.3 ps at SS.
+   * - ``ret_ready``
+     - 0
+     - 444.4 ps (4,375 ps)
+     - none
+   * - ``ret_*``, ``lane_free*`` (outputs)
+     - 0
+     - 444.4 ps (4,375 ps)
+     - none; no late bound on the capturing register is stated
+   * - ``scan_in*``, ``scan_out*``
+     - 0
+     - 2,800 and 2,500 ps in shift and capture
+     - the inputs count from the clock's edge at the port
+
+In shift and capture the window binds only the engine that shares its phase
+with the registers that launch into it (engine 0 at the top); the others have
+1.25 ns or more. The engine's mean register arrival is about 242 ps at SS and
+158 ps at FF on ``clk``, and 236 and 152 ps on ``shift_clk``; the view stage
+writes the figures of each build beside its views.
+
 Test protocol
 -------------
 
@@ -211,14 +250,21 @@ Releases
    * - 1.3
      - laid out again from the RTL with COMPLETE, chains ordered along the
        shift clock tree
+     - ``git checkout 9c3d45a && make handoff``
+   * - 1.4
+     - both levels laid out again from the same RTL, with the hold budget at
+       the engine's boundary, the engine's chains along its tree and the
+       top's trees balanced at their crossings
      - this checkout, ``make handoff``
 
-The engine and its views are the same in all three. Release 1.3's top has the
-same pins, in the same order, and the same outline as release 1.2's (its
-abstract compared with release 1.2's by ``make compare-lef``), and the same
-function, bit for bit. Its scan ports are unchanged, but every chain holds
-other flops in another order than before, so take every length, order and
-polarity from the release's own chain definitions.
+The function is the same in releases 1.2 to 1.4, bit for bit, and so are the
+pins, their order and the outlines of both levels (each abstract compared
+with release 1.3's by ``make compare-lef``). Release 1.4's engine is a new
+layout with new views: its data inputs take a 45 ps minimum input delay. The
+scan ports are unchanged in every release, but every chain holds other flops
+in another order, so take every length, order and polarity from the
+release's own chain definitions. Tags do not travel with the repository, so
+the table names commits.
 
 IR and hold results
 -------------------

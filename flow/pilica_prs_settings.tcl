@@ -131,11 +131,11 @@ set plan_tap_slow_room 30
 # Each engine's registers, on their late arrival, are clocked no later than the
 # top's mean at FF, and no more than this many ps after it at SS, so that its
 # taps fit between their window and the port register limit below
-set plan_engine_slow_room 20
+set plan_engine_slow_room 10
 
-# No tap flop goes later than this many ps after the top's mean at FF, inside
-# sign-off's 44.4 ps for registers at ports
-set plan_tap_port_skew 40
+# No tap flop goes later than this many ps after the top's mean at either
+# corner, inside sign-off's 44.4 ps for registers at ports
+set plan_tap_port_skew 36
 
 # Delay of one of the tree's delay cells on extracted wires, in ps at SS, by
 # which the balance stage sets the blocks' clock wires again

@@ -109,6 +109,34 @@ proc tap_chain {iterm prefix} {
   }
 }
 
+# Move the input of the buffer that drives a pin from its net to the net above
+# that net's driver, where the driver is a buffer of the tree
+proc lift_leaf {iterm} {
+  set buffer [[[$iterm getNet] getFirstOutput] getInst]
+  set input [$buffer findITerm A]
+  set shared [[$input getNet] getFirstOutput]
+  if {$shared eq "NULL" || $shared eq ""} {
+    return
+  }
+  set leaf [$shared getInst]
+  if {![regexp {^BUF} [[$leaf getMaster] getName]]} {
+    return
+  }
+  set above [[$leaf findITerm A] getNet]
+  set net [$input getNet]
+  $input disconnect
+  $input connect $above
+
+  # Take out the shared leaf where the group was its only load
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      return
+    }
+  }
+  odb::dbInst_destroy $leaf
+  odb::dbNet_destroy $net
+}
+
 # Delay each tap group until its earliest flop, on its early arrival, is
 # clocked no earlier than the engine's mean register arrival plus the window
 # at the fast corner, in
@@ -172,6 +200,11 @@ proc delay_taps {rounds} {
         for {set cell 0} {$cell < $count} {incr cell} {
           insert_buffer -load_pins [get_pins [lmap pin $pins {iterm_name $pin}]] -buffer_cell $::plan_tap_cell \
             -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+          # Feed a new leaf from the net above the shared leaf, so that the
+          # leaf of its own costs no delay by itself
+          if {[llength $chain] == 0 && $cell == 0} {
+            lift_leaf [lindex $pins 0]
+          }
         }
         incr changed
       } elseif {$count < 0} {

@@ -145,12 +145,14 @@ hold-causes-engine: hold-census-engine scripts/hold_causes.py scripts/hold_cause
 hold-causes-top: hold-census-top scripts/hold_causes.py scripts/hold_causes.tcl
 	$(call hold_causes,$(TOP))
 
-# The top's abstract against a released one, built from that release's commit
-# (a comparison run by hand: make compare-lef RELEASED_LEF=path)
-RELEASED_LEF ?=
-compare-lef: scripts/compare_lef.py $(BUILD)/$(TOP)/$(TOP).lef
-	@test -n "$(RELEASED_LEF)" || { echo "compare-lef: set RELEASED_LEF to the released abstract"; exit 1; }
-	$(PYTHON) scripts/compare_lef.py $(RELEASED_LEF) $(BUILD)/$(TOP)/$(TOP).lef --macro $(TOP)
+# Both levels' abstracts against a release's, built from that release's commit
+# (a comparison run by hand: make compare-lef RELEASED_BUILD=path, the
+# release's build folder)
+RELEASED_BUILD ?=
+compare-lef: scripts/compare_lef.py $(BUILD)/$(TOP)/$(TOP).lef $(BUILD)/$(ENGINE)/$(ENGINE).lef
+	@test -n "$(RELEASED_BUILD)" || { echo "compare-lef: set RELEASED_BUILD to the release's build folder"; exit 1; }
+	$(PYTHON) scripts/compare_lef.py $(RELEASED_BUILD)/$(ENGINE)/$(ENGINE).lef $(BUILD)/$(ENGINE)/$(ENGINE).lef --macro $(ENGINE)
+	$(PYTHON) scripts/compare_lef.py $(RELEASED_BUILD)/$(TOP)/$(TOP).lef $(BUILD)/$(TOP)/$(TOP).lef --macro $(TOP)
 
 # Each check on a deliberately wrong input: it must fail, and for the reason given
 must_fail = mkdir -p $(CHECKS_OUT); \
