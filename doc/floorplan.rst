@@ -338,7 +338,7 @@ pin leads the top's mean by the engine's own insertion delay. On extracted
 wires it is then set again at both corners: whole ``BUFx4`` cells at its head
 and SLVT ``BUFx2`` cells at the engine's pin, the pair of counts that brings
 the engine's registers, on their late arrival, nearest the top's mean at FF
-without passing it, and no more than 20 ps after it at SS.
+without passing it, and no more than 10 ps after it at SS.
 
 The four shift phases get the same kind of wire from their ports on the west
 edge to their engines' ``shift_clk`` pins, delayed so that each engine's
@@ -377,7 +377,7 @@ flop's QN pin and an inverter in at least 34.9 ps at FF and 65.3 ps at SS, so
 the engine's data inputs can take a minimum input delay of 45 ps (see the
 integration notes). At SS a tap may lead its window by up to 30 ps. Sign-off
 holds every register at a port, the taps among them, within 44.4 ps of the
-clock's mean, so no tap group is delayed past 40 ps after the top's mean at
+clock's mean, so no tap group is delayed past 36 ps after the top's mean at
 either corner; a tap held there stays short of its window, and the top's
 hold repair pads the engine's inputs behind it.
 
@@ -412,7 +412,7 @@ branches, at FF, where clock-to-output is shortest:
        FF (30 ps less at SS), and within 44.4 ps of the top's mean
    * - engines to the top's tree
      - the taps' room between their window and the port register rule
-     - the engine's late mean at most the top's mean at FF, at most 20 ps after
+     - the engine's late mean at most the top's mean at FF, at most 10 ps after
        it at SS
    * - top to engine on other phases, capture mode
      - 1.25 ns of the quarter period, against which a few tens of ps are small
