@@ -453,17 +453,18 @@ follow the floorplan:
      - chains
      - flops
    * - west zone
-     - 5
+     - 6
      - about 436 each
-   * - south strip
-     - 3
-     - about 436 each
-   * - north strip
-     - 2
+   * - both strips, east of the zone
+     - 4
      - about 436 each
    * - the zone's east edge and the strips' west ends
      - 1
      - the remainders, about 434
+
+With the taps guided over their engines the zone holds about 2,920 flops and
+the strips about 1,870, which chains kept to the south and north strips apart
+could not cut within 5% of the longest.
 
 Each region's flops are visited depth-first along the tree, so that
 neighbouring leaves share their deepest parent, and each leaf's flops follow
