@@ -10,58 +10,68 @@ precision. Four identical hardened engines of two lanes each sit in one row
 under the top level `pilica_prs`, in ASAP7 at 1.125 GHz, with 12 SRAM
 macros.
 
-<img src="runs/pilica_prs_1_3_final.png" alt="pilica_prs release 1.3 routed: west zone with four memories, four engines in one row" width="720">
+<img src="runs/pilica_prs_1_4_final.png" alt="pilica_prs release 1.4 routed: west zone with four memories, four engines in one row, taps in the strips over each engine" width="720">
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 lays the top out again from the RTL, with the COMPLETE interrupt
-of release 1.2 folded in (``rtl/`` equals the copy that release 1.2's patch
-produced), and stitches the top's 11 scan chains again along the shift clock
-tree once the tree is balanced on extracted wires (run record *Scan order
-along the tree*). The top's hold cells fall from 2,514 to 1,195 and its cell
-area from 3,234.2 to 3,067.6 um2. The engine, its layout and its views are
-those of releases 1.1 and 1.2. The top's pins, their order and its outline
-equal release 1.2's. Release 1.1 is tag v1.1 (commit d0a1e6e) and release
-1.2 tag v1.2 (commit de6fbb7); `git checkout TAG && make handoff` builds
-either.
+Release 1.4 lays out both levels again from release 1.3's RTL, with the hold
+cells taken at their causes (run record *Hold budget at the engine's
+boundary and the trees*). The engine's data inputs take a 45 ps minimum
+input delay from the window in which the top clocks the taps that launch
+them, and its chains are stitched again along its tree before any hold
+repair. At the top the taps sit over their own engines on leaves of their
+own, the engines' clock wires run on a wide rule and are set at both
+corners, the configuration tree meets the core tree at the registers that
+cross between them, and the memories hang on leaf nets of their own. On one
+count (every cell named `hold*`, whatever its master now, and every other
+cell of a hold cell master) the design's hold cells fall from 4,214 to
+1,364. The function, the RTL, the testbench, both levels' pins, their order
+and their outlines are release 1.3's. Release 1.3 is commit 9c3d45a, 1.2
+de6fbb7 and 1.1 d0a1e6e; `git checkout COMMIT && make handoff` builds each.
 
 ## Targets and results
 
 The figures below come from one `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
-on a clean checkout of commit d89c9b1 (run record *Release 1.3*): both levels
+on a clean checkout of commit 908858e (run record *Release 1.4*): both levels
 from the RTL to GDS, sign-off of the engine and the top with their figures
-recorded in runs/signoff.csv, and the project's own checks on both. Both
-configurations give SIGNOFF PASS in every mode at SS, TT and FF, and every
-check of the project's own passes. Sign-off with its release bars
-(`--release`) then passes for both levels on the same layouts. The engine's
-figures are release 1.1's, since its layout is unchanged.
+recorded in runs/signoff.csv, and the project's own checks on both. Later
+commits touch only documents and records.
 
-| target | required | release 1.2 | release 1.3 | status |
+Both levels give SIGNOFF PASS in every mode at SS, TT and FF: the engine with
+27 checks and the top with 28, their goals among them. Every check of the
+project's own passes but two: the targets check of the top, on its hold
+cell count, and the shift-mode IR drop of the engine on VSS (see below);
+both stand in signoff/pending. Sign-off with its release bars (`--release`)
+was started for both levels on the same layouts; its verdicts are in the run
+record *Release 1.4* once recorded there.
+
+| target | required | release 1.3 | release 1.4 | status |
 | --- | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | setup +7.3 ps top, +28.7 ps engine | setup +30.8 ps top, +28.7 ps engine, extracted, propagated clocks | met |
-| hold, 8 ps margin in the flow, also at FF | every mode at SS, TT, FF | top +7.7 ps, engine +6.1 ps (FF) | top +8.2 ps, engine +6.1 ps (FF) | met |
-| sign-off goals of release 1.3 | setup at least +7.3 ps, hold at least +7.7 ps, cell area at most 3,175 um2, power at most 164.8 mW | +7.3 ps, +7.7 ps, 3,234.2 um2, 164.8 mW | +30.8 ps, +8.2 ps, 3,067.6 um2, 164.3 mW | met |
-| hold cells on scan links at the top | at most 250 | 1,291 | 21 | met |
-| hold cells on functional ends at the top | at most 1,223, groups of 50 or more traced | 1,223, and 269 more outside the flow's list | 1,174, none outside the list; 8 groups traced (*Scan order along the tree*) | met |
-| hold cells at the top, every pass | at most 1,470 | 2,514 listed, 2,789 in all | 1,195 | met |
-| flat timing across the hierarchy | setup at least +5.5 ps, hold at least +0.4 ps, every mode at SS and FF | +6.2 ps, +0.4 ps | setup +10.7 ps (func, SS, at `u_report.count[4]`), hold +6.1 ps (every mode at FF, inside the engines; +8.6 ps at the top's own ends) | met |
-| pins, pin order, outline | release 1.2's | | equal (`make compare-lef` against release 1.2's abstract) | met |
-| port registers within 44.4 ps of the mean | every corner | met | met at both levels (sign-off's clock check) | met |
+| core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | setup +30.8 ps top, +28.7 ps engine | setup +21.0 ps top, +28.0 ps engine, extracted, propagated clocks | met |
+| hold, also at FF | every mode at SS, TT, FF | top +8.2 ps, engine +6.1 ps (FF) | top +8.2 ps, engine +7.6 ps (FF) | met |
+| engine goals of release 1.4 | cell area at most 6,100 um2, power at most 31.1 mW, setup at least +22.8 ps, hold at least +6.1 ps | 6,126.8 um2, 31.1 mW, +28.7 ps, +6.1 ps | 6,087.5 um2, 31.08 mW, +28.0 ps, +7.6 ps | met |
+| top goals of release 1.4 | cell area at most 3,067.6 um2, power at most 164.3 mW, setup at least +7.3 ps, hold at least +7.7 ps | 3,067.6 um2, 164.3 mW, +30.8 ps, +8.2 ps | 3,047.9 um2, 164.29 mW, +21.0 ps, +8.2 ps | met |
+| hold cells in each engine, one count | at most 200, at most 40 on `re_*` and `ctx_*`, at most 60 on scan links | 751, 388, 286 | 100, 19, 1 | met |
+| hold cells at the top, every pass, one count | at most 800 | 1,210 | 964 (215 of them at the engines' inputs) | missed, see below |
+| hold cells in the design, four engines and the top | at most 1,600 | 4,214 | 1,364 | met |
+| functional hold cell groups | every group of 30 or more traced, both levels | groups of 50 or more, top only | traced by `make hold-causes` at both levels (*Release 1.4*) | met |
+| flat timing across the hierarchy | setup at least +5.5 ps, hold at least +0.4 ps, every mode at SS and FF, every boundary path among them | +10.7 ps, +6.1 ps | setup +14.3 ps (func, SS, at `u_report.count[3]`), hold +5.5 ps (test modes at FF, at `u_ingress.beat_data[5]`); into the engines +10.2 ps, out of them +18.4 ps, `return_allowed` +25.6 ps, `lane_free_seen` +60.5 ps | met |
+| the flow's own hold at the top | its 8 ps margin at FF in every mode | +7.7 ps at `u_ingress.beat_zero` | +8.1 ps in the functional closing, +8.3 ps in the test modes | met |
+| pins, pin order, outline of both levels | release 1.3's | | equal (`make compare-lef` against release 1.3's build) | met |
+| port registers within 44.4 ps of the mean | every corner | met | met at both levels (sign-off's clock check); the taps are held 36 ps after the top's mean | met |
 | slew, capacitance, fanout | Liberty and SDC | met | met at both levels | met |
 | report time, last beat to last report | 12,000 cycles | 10,887 cycles | 10,887 cycles (bench workload) | met |
 | tracking loop, last RE to new phase | 40 cycles | 39 cycles | 39 cycles, passes with exactly 40-cycle gaps | met |
-| cells | 160,744 planned at synthesis (first estimate 127,000) | 178,001 routed | 160,744 synthesized (4 x 36,889 + 13,188); 176,002 routed (4 x 39,366 + 18,538) | synthesized 27% over the first estimate, reported, not mended |
+| cells | about 127,000 (first estimate) | 160,744 synthesized, 176,002 routed | 160,797 synthesized (4 x 36,889 + 13,241); 173,416 routed (4 x 38,705 + 18,596) | synthesized 27% over the first estimate, reported, not mended |
 | SRAM macros | 12 | 12 | 12 | met |
-| engine utilization | 53% | 52.8% | 52.8% at the frozen outline 160.704 x 105.3 um, 54.9% routed | met |
+| engine utilization | 53% | 52.8% | 52.8% at the frozen outline 160.704 x 105.3 um | met |
 | die aspect, channels | 6:1, at most 12 um | 729.2 x 121.5 um, 4.03 um | 729.2 x 121.5 um (6.0:1), 4.03 um | met |
-| SLVT share | at most 32% | 13.6% | 13.7% of all cells | met |
-| scan chains | at most 450, within 5% of 448, one phase each | 434 to 448 | 67 chains of 431 to 448, each on its own phase, all pass the shift simulation on the final netlists | met |
-| hold buffers | under 8% of cell area | 1.46% over the design, top 5.98% | 1.10% over the design; engine 0.87%, top 3.01% | met |
-| static IR drop, functional, at peak power | 0.5% engine, 1.9% top, their shares of 2.4% (3% at 1.25 x peak) | top 1.32% (VDD), 1.19% (VSS) | engine 0.375% (VSS); top 1.31% (VDD), 1.19% (VSS) | met |
-| static IR drop, shift, random fill, at its power, memories at their stated power | 0.5% engine, 1.9% top | top 1.15% (VDD), 0.88% (VSS) | engine 0.460% (VSS), top 0.996% (VDD), 0.877% (VSS) | met |
+| scan chains | at most 450, within 5% of the longest, one phase each | 431 to 448 | 67 chains of 431 to 448, each on its own phase | met |
+| hold buffers | under 8% of cell area | 1.10% over the design | 0.40% over the design; engine 0.14%, top 2.44% | met |
+| static IR drop, functional, at peak power | 0.5% engine, 1.9% top | engine 0.375%, top 1.31% (VDD), 1.19% (VSS) | engine 0.394%, top 1.31% | met |
+| static IR drop, shift, random fill | 0.5% engine, 1.9% top | engine 0.460%, top 0.996% (VDD), 0.877% (VSS) | engine 0.493% (VDD), 0.516% (VSS); top 0.997% (VDD), 0.964% (VSS) | engine VSS missed by 0.016%, see below |
 | routing layers | engines M1 to M6, top to M7, M8 and M9 supply | as set | as set; DRC and LVS pass at both levels | met |
-| coverage | 90% of lines and branches | | top 99.7% and 99.4%, engine 99.8% and 99.3% (the design's own bench) | met |
-| mutants by the design's own bench, all draw and control draw | 85% and 70% | | top 29 of 30 and 19 of 20; engine 27 of 30 and 19 of 20 | met |
+| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | met | met at both levels (sign-off's coverage and mutants checks) | met |
 
 Memory power and the paths through the memories rest on their typical-only
 views, so the IR drop, the power and those paths are estimates.
@@ -72,50 +82,47 @@ Closed: the specification and interface (doc/), the design review table, a
 bit-accurate reference model, the RTL with COMPLETE, the self-checking
 top-level testbench, an engine port testbench, unit tests, probe benches,
 constraints for the functional, shift and capture modes of both levels, the
-flow of both levels from synthesis to GDS with the top's scan order stage,
-and the hand-off views (`make handoff`, `make handoff-results`). Both levels
-sign off, and signoff/pending holds no row.
+flow of both levels from synthesis to GDS with the scan order stage at both
+levels, and the hand-off views (`make handoff`, `make handoff-results`). Both
+levels give SIGNOFF PASS.
+
+Open, in signoff/pending:
+
+- The top holds 964 hold cells on the one count against its target of 800.
+  Sign-off holds the taps, as registers at the engines' ports, within
+  44.4 ps of the top's mean, and the flow keeps them 36 ps inside it; there
+  the taps stop 4 to 46 ps short of the engines' window at FF (most for
+  engine 3, whose wire keeps no delay cell to remove), and the top pads 215
+  engine input ends. `u_ingress.beat_data` and `u_csr.w_data` take their
+  port paths' shortfall; a lead for `u_csr.w_data`'s gate was tried and
+  taken out. Four layouts were tried (run record *Hold budget at the
+  engine's boundary and the trees*); the best is this one.
+- The engine's shift-mode IR drop on VSS is 0.516% against its 0.5% share
+  (VDD 0.493%), at the same shift power as release 1.3 (26.1 mW), which read
+  0.460%; the two levels' drops add to 1.51% against the 2.4% that the
+  specification allows at the computed power. The engine's layout changed
+  after placement, and the worst cell is in `u_path_search`; the cause is
+  not traced further.
 
 Known weaknesses:
 
-- The design synthesizes to 160,744 cells, 27% over the estimate of 127,000
+- The design synthesizes to 160,797 cells, 27% over the estimate of 127,000
   at LANES_PER_ENGINE = 2. Only two lanes an engine give the 12 macros, so
   the size parameter cannot bring it nearer.
-- Engine 2's inputs take 169 of the top's functional hold cells in the
-  functional closing: its clock wire is set against the top's mean at SS,
-  and at FF its inputs' hold is tight against the broadcast and context taps.
-  Engines 0, 1 and 3 take none. Setting the wires at FF too is untried.
-- The flow's hold WNS at FF ends at +7.7 ps, under its 8 ps margin, at the
-  input port end `u_ingress.beat_zero` in the test modes, which lacks the
-  functional setup to spare that a port hold cell needs. Sign-off's worst
-  hold is +8.2 ps (functional mode at FF), +8.3 ps in the test modes.
+- The engine's minimum input delay is one figure for every corner. Its input
+  registers sit 24 to 27 ps after its mean, and SS, where the taps' own stage
+  is 30 ps longer, sets the 45 ps figure; the taps' window follows from it.
+- Engine 3 sits 17.9 ps after the top's mean at FF and engine 0 4.4 ps
+  before it, on the clock tree measurement of the release layout; the wide
+  rule took most of the drift but not all of it.
 - Flat timing counts the input ports' budgets from the mean over every
-  register, the engines' included, which lay up to 16.5 ps after the top's
-  own mean at SS and 9.7 ps before it at FF when measured in release 1.1
-  (not measured again), so the input ports' paths need more margin at the
-  top than sign-off asks for.
-- The top-level bench takes 47 to 53 s of simulation (53 s in the release
-  run), over the 40 s that sign-off advises, so its gate-level simulation and
-  mutant runs are slow.
-- Four engine mutants survive the top-level testbench, which at a release is
-  the engine's only bench (the queue order with both lanes waiting, a reset
-  value that the configuration beat overwrites, a held beat captured without
-  its valid, and an extra rotation after the last symbol), each argued to
-  change no output at the top's ports, without a proof. At the top two
-  mutants inside the engines survive: the search queue's order
-  (`prs_lane_queue.sv`, line 28) and the combiner's memory write with
-  `read_now` held low (`prs_combine.sv`, line 120).
-- The layout tool's setup repair pads badly missed hold ends by itself in
-  the tree and routing stages, outside the flow's hold cell list. The scan
-  order stage takes those cells out (732 in the release run), and the
-  project's targets count every hold cell of the layout.
-- The hold cell list (`hold_buffers.txt`) is written by the tree stage and
-  appended by each repair stage after it. When the tree stage runs again with
-  an equal result, the stages after it are not redone and the list loses
-  their entries: a development run that redid the engine's tree stage left
-  613 of its 718 hold cells listed. A clean build lists them all. The hold
-  census and the targets of both levels count the hold cells from the layout
-  itself and only compare the list with that count.
+  register, the engines' included, which lies 8.8 ps after the top's own
+  mean at SS and 9.5 ps before it at FF in the test modes on the release
+  layout; the top's port margins (10.5 ps in the test modes) still cover it.
+- The top-level bench takes about 50 s of simulation, over the 40 s that
+  sign-off advises, so its gate-level simulation and mutant runs are slow.
+- Mutants that survive the benches are listed in sign-off's mutant reports;
+  their count at both levels is within the limits.
 - Memory power and the paths through the memories rest on their typical-only
   views, so IR drop, power and those paths are estimates.
 
