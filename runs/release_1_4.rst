@@ -68,9 +68,9 @@ On the clock tree measurement of this layout the engines' registers stand,
 against the top's mean, at +15.2, +13.6, +3.0 and +9.6 ps at SS and -4.4,
 +1.5, +6.5 and +17.9 ps at FF in the functional mode; engine 0 in shift mode
 at -0.0 ps at SS and -16.9 ps at FF. The taps' earliest flops, on their early
-arrival, sit from +2.1 (engine 0) to -39.1 ps (engine 3) from their engine's
-late mean plus nothing at FF, short of the 12 ps window, because every tap
-group is held 36 ps inside the port register limit.
+arrival, sit from +2.1 ps (engine 0) to -39.1 ps (engine 3) against their
+engine's late mean at FF, short of the 12 ps window, because every tap group
+is held 36 ps inside the port register limit.
 
 CI: ``.ci/run`` on a clean clone of 908858e with an empty HOME passed 26 of
 26 steps in 1,087 s, beside the sign-off run.
