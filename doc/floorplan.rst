@@ -139,9 +139,13 @@ the four engines joined the return and context buses.
 Engine supply
 -------------
 
-The rails on M1 and M2 meet straps of 0.12 um on M5 and 0.288 um on M6, both
-on a 5.4 um pitch. The M6 straps are the engine's supply pins, to which the
-top's M7 straps connect. The buffers' M4 supply straps are joined to the M5
+The rails on M1 and M2 meet straps of 0.12 um on M5 on a 4.32 um pitch,
+and these meet straps of 0.288 um on M6 on a 5.4 um pitch. The M6 straps are
+the engine's supply pins, to which the top's M7 straps connect. The M5 pitch
+was 5.4 um up to release 1.4's first layout, whose shift-mode drop on VSS
+(0.516%) exceeded the engine's 0.5% share under the densest cells of
+``u_path_search``; the same placement with the grid rebuilt on 4.32 um read
+0.396% (run record *Release 1.4*). The buffers' M4 supply straps are joined to the M5
 straps above them. Signals route on M2 to M6.
 
 Top outline
@@ -249,7 +253,7 @@ resolved floorplan lists all 58. The mesh under them is:
    * - M5, M6 (the top's own rows)
      - 0.12 um, 0.288 um
      - 5.4 um
-     - as in the engine
+     - as in the engine, whose M5 pitch is 4.32 um
 
 The wider cut pitches keep V6 and V8 cuts at the spacing that the ASAP7 rule
 deck wants, which is wider than the technology LEF's. Signals route on M2 to

@@ -10,7 +10,7 @@ CHECK_TOP_NAME = $(notdir $(CHECK_TOP_BUILD))
 top_files = $(addprefix $(CHECK_TOP_BUILD)/,$(1))
 
 .PHONY: checks flat-timing flat-timing-signoff flat-timing-placed ir-drop ir-drop-engine \
-        ir-drop-top scan-sim-final-engine scan-sim-final-top targets-final-engine targets-final-top xcheck-final \
+        ir-drop-top ir-regrid scan-sim-final-engine scan-sim-final-top targets-final-engine targets-final-top xcheck-final \
         clock-tree clock-tree-signoff compare-lef hold-census hold-causes check-cases
 
 checks: flat-timing ir-drop scan-sim-final-engine scan-sim-final-top targets-final-engine targets-final-top \
@@ -66,6 +66,19 @@ ir-drop: $(call IR_INPUTS,$(ENGINE),$(BUILD)/$(ENGINE)) $(call IR_INPUTS,$(TOP),
 	exit $$status
 ir-drop-engine: $(call IR_INPUTS,$(ENGINE),$(BUILD)/$(ENGINE))
 	$(PYTHON) scripts/ir_drop.py $(ENGINE) --out $(CHECKS_OUT)/ir_drop
+# The engine's shift-mode IR drop on its final layout with the grid built again at another M5 strap
+# pitch (PITCH, in um); a measurement that changes no stage, so it asks for the layout without
+# building it
+PITCH ?= 5.4
+REGRID_OUT = $(CHECKS_OUT)/ir_regrid/m5_$(PITCH)
+ir-regrid: scripts/ir_regrid.tcl scripts/ir_drop.py scripts/ir_drop.tcl
+	@for file in $(BUILD)/$(ENGINE)/final.def $(BUILD)/$(ENGINE)/final_ss.spef; do \
+	  test -e $$file || { echo "$$file is missing: build the engine first"; exit 1; }; done
+	@mkdir -p $(REGRID_OUT)
+	$(call layout_env,$(ENGINE)) REGRID_PITCH=$(PITCH) REGRID_DEF=$(REGRID_OUT)/final.def \
+	  $(LAYOUT) scripts/ir_regrid.tcl > $(REGRID_OUT)/regrid.log 2>&1 || { tail -40 $(REGRID_OUT)/regrid.log; exit 1; }
+	$(PYTHON) scripts/ir_drop.py $(ENGINE) --def $(REGRID_OUT)/final.def --spef $(BUILD)/$(ENGINE)/final_ss.spef \
+	  --out $(REGRID_OUT)
 ir-drop-top: $(call IR_INPUTS,$(TOP),$(CHECK_TOP_BUILD)) $(BUILD)/$(ENGINE)/$(ENGINE).lef \
              $(CHECKS_OUT)/ir_drop/$(ENGINE)/power.json
 	$(IR_TOP)

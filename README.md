@@ -137,6 +137,7 @@ Known weaknesses:
 | `make checks` | the project's own checks: flat timing, shift-mode IR drop, scan shift through every chain, targets, the four-state check |
 | `make scan-order-estimate`, `make scan-order-estimate-engine` | the top's or the engine's scan order judged after the tree on placement estimates, changing nothing |
 | `make hold-census`, `make hold-causes` | the hold cells of the engine and the top on one count (every cell named hold*, whatever its master now, and every other cell of a hold cell master) by class, by pass and on scan links by kind, the cells that layout added by class, and each group of 30 or more functional hold cells timed before the pass that added it, with its cause, in build/checks; measurements that never start a layout stage |
+| `make ir-regrid PITCH=um` | the engine's final layout with its grid built again at another M5 strap pitch, and the shift-mode IR drop check on it, in build/checks/ir_regrid; a measurement that changes no stage |
 | `make compare-lef RELEASED_BUILD=path` | both levels' abstracts against a release's build folder: outline, pins, their order and shapes |
 | `make endpoints-LEVEL` | the slack of every end in each mode and corner as the flow times it; `scripts/compare_timing.py LEVEL` compares it with sign-off's |
 | `make clock-tree` | each clock's insertion delay and skew at the registers and memories of the engine alone and of the top flat, for every mode at SS, FF and TT, in build/checks/clock_tree; a measurement |
