@@ -200,6 +200,98 @@ Development runs
      - 3,047.9
      - sign-off slack and clocks pass; flat setup +14.3 ps, hold +5.5 ps
 
+The release layout
+------------------
+
+The release layout differs from the last development layout in the
+engine's supply grid (run record *Release 1.4*, *Engine supply grid*), and
+both levels were laid out again from it in one clean run. On the one count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - first layout (908858e)
+     - release layout (59d5124)
+   * - engine, data inputs (``re_*``, ``ctx_*``)
+     - 19
+     - 0
+   * - engine, ``scan_in``
+     - 71
+     - 64
+   * - engine, scan links
+     - 1
+     - 0
+   * - engine, ``ret_ready`` and other functional ends
+     - 9
+     - 1
+   * - engine, all
+     - 100
+     - 65
+   * - top, scan path
+     - 17
+     - 21
+   * - top, engine inputs
+     - 215
+     - 328
+   * - top, other functional ends
+     - 732
+     - 617
+   * - top, all
+     - 964
+     - 966
+   * - design
+     - 1,364
+     - 1,226
+
+The engine's tree came out 18.7 ps shorter at SS (225.2 against 243.9 ps,
+mean register arrival from its view) and 12.9 ps at FF, so the top's wires
+aimed lower, and engine 3's wire, again without a delay cell to remove,
+stayed furthest behind. Against the top's mean on the clock tree
+measurement, per engine, functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - engine
+     - first layout, SS
+     - first layout, FF
+     - release layout, SS
+     - release layout, FF
+   * - 0
+     - +15.2
+     - -4.4
+     - +13.8
+     - -8.1
+   * - 1
+     - +13.6
+     - +1.5
+     - +16.2
+     - +7.5
+   * - 2
+     - +3.0
+     - +6.5
+     - -8.9
+     - -1.3
+   * - 3
+     - +9.6
+     - +17.9
+     - +27.6
+     - +27.3
+
+Engine 0 in shift mode stands at +0.4 ps (SS) and -22.2 ps (FF) against the
+top's mean on p0, engines 1 to 3 on their own phases. The engine input cells
+at the top serve the data inputs of engines 1 and 2 (groups of 126, 99, 54
+and 49 cells), each end a few ps short of what the engine's fast view asks
+at its pins.
+
+The configuration tree met the core tree at their crossing registers within
+the plan's 10 ps on the first layout (func -0.5 and +8.8 ps, shift -9.3 and
++4.3 ps at SS and FF) but not on the release layout (func -3.9 and +12.5 ps,
+shift -11.8 and +9.8 ps): before the stage, the shift-mode difference spans
+24.2 ps from SS to FF, and the delay chain held one cell of the kind whose
+removal takes most delay off at SS against FF.
+
 What was not done
 -----------------
 
@@ -208,6 +300,10 @@ What was not done
   made earlier, and ``u_ingress.beat_data`` and ``u_csr.w_data`` take the
   port paths' shortfall.
 - No lead for the gated registers fed from input ports stands in the flow.
+- On the release layout, engine 3 stands 27 ps after the top's mean at both
+  corners, and the configuration tree misses the core tree at their
+  crossings by up to 2.5 ps beyond the plan's 10 ps; neither was taken
+  further.
 - The engine's minimum input delay is one figure for every corner; a
   smaller one at FF would need a constraint by corner, which the constraints
   cannot state.

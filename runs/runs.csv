@@ -46,5 +46,7 @@ release_1_3,d89c9b1,prs_engine,sign-off,39366,6126.8,54.9,28.7,0.0,6.1,0,0,clean
 release_1_3,d89c9b1,pilica_prs,sign-off,18538,3067.6,,30.8,0.0,8.2,0,0,clean checkout; SIGNOFF PASS with 5 goals; 1195 hold cells 21 on scan links; power 164.3 mW; IR 1.31% VDD 1.19% VSS; flat setup +10.7 ps hold +6.1 ps
 engine_scan_order,d15f222,prs_engine,routing,39019,6113.9,,22.6,0.0,6.3,,0,chains stitched again along the tree; hold repaired after routing only; 400 hold cells on the one count (0 on scan links); flow's figures only
 engine_scan_order,9946397,prs_engine,sign-off partial,39019,6114.0,54.9,28.2,0.0,7.0,,0,closing setup margin 25 ps; slack check only; 400 hold cells on the one count (0 on scan links, 66 behind scan_in); scan shift passes
-release_1_4,908858e,prs_engine,sign-off,38705,6087.5,,28.0,0.0,7.6,0,0,clean checkout; SIGNOFF PASS; 100 hold cells on the one count (19 data inputs 1 scan link); power 31.08 mW; shift IR VSS 0.516% over the 0.5% share
-release_1_4,908858e,pilica_prs,sign-off,18596,3047.9,,21.0,0.0,8.2,0,0,clean checkout; SIGNOFF PASS; 964 hold cells on the one count (target 800 missed); power 164.29 mW; IR 1.31%; flat setup +14.3 ps hold +5.5 ps
+release_1_4_first,908858e,prs_engine,sign-off,38705,6087.5,,28.0,0.0,7.6,0,0,clean checkout; SIGNOFF PASS; 100 hold cells on the one count (19 data inputs 1 scan link); power 31.08 mW; shift IR VSS 0.516% over the 0.5% share
+release_1_4_first,908858e,pilica_prs,sign-off,18596,3047.9,,21.0,0.0,8.2,0,0,clean checkout; SIGNOFF PASS; 964 hold cells on the one count (target 800 missed); power 164.29 mW; IR 1.31%; flat setup +14.3 ps hold +5.5 ps
+release_1_4,59d5124,prs_engine,sign-off,38718,6073.1,,25.2,0.0,9.0,0,0,clean checkout; SIGNOFF PASS; M5 straps on 4.32 um; 65 hold cells on the one count (64 scan_in 1 ret_ready); power 30.87 mW; shift IR VSS 0.381% VDD 0.363%
+release_1_4,59d5124,pilica_prs,sign-off,18325,3035.5,,24.5,0.0,8.2,0,0,clean checkout; SIGNOFF PASS; 966 hold cells on the one count (target 800 missed; 328 at engine inputs); power 163.34 mW; IR 1.30%; flat setup +10.9 ps hold +2.6 ps
