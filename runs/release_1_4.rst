@@ -172,5 +172,17 @@ session that ran it ended. Its layout picture is runs/pilica_prs_1_4_first.png.
 Release bars
 ------------
 
-``signoff run --release`` of the engine, then of the top, on the release
-layout: see below once recorded.
+``signoff run --release`` ran on the release layout in the same build, the
+engine first (1,694 s to its mutants) and then the top (1,791 s)::
+
+   SIGNOFF PASS prs_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pilica_prs: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The clean checkout that they ran in has no locked copy beside it, so the
+lock item stood not applicable there; ``signoff run --only lock`` in the
+repository's own checkout passed for both configurations (3 of 3 items
+each), and copying the locked files over it changes nothing.
+
+CI: ``.ci/run`` on a clean clone of f25efd3, which adds this record's first
+part and ``make ir-regrid`` to 59d5124, with an empty HOME passed 26 of 26
+steps in 1,159 s, beside the top's release run.
