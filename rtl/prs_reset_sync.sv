@@ -9,10 +9,15 @@ module prs_reset_sync (
   logic stage1;
   logic stage2;
 
-  // sample the asynchronous reset twice
-  always_ff @(posedge clk) begin
-    stage1 <= rst_n_async;
-    stage2 <= stage1;
+  // assert with the pin, release on the second edge after it rises
+  always_ff @(posedge clk or negedge rst_n_async) begin
+    if (!rst_n_async) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
   end
 
   // let the tester drive the reset directly in test mode
