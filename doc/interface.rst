@@ -149,7 +149,8 @@ every beat of a symbol.
 The ingress counts a format error (FORMAT_COUNT, interrupt cause FORMAT)
 when a symbol is not 153 beats long, when ``s_re_tlast`` falls elsewhere, or
 when a symbol's index is not the previous one plus one (after 7, or after a
-symbol 0 that was not processed, any index 0 is accepted). FORMAT_COUNT
+symbol 0 that was not processed, any index 0 is accepted). A symbol 0 is
+processed when it starts an occasion. FORMAT_COUNT
 adds one for each symbol of the wrong length (a short symbol at its
 ``s_re_tlast``, a long one at its 153rd beat, whose late ``s_re_tlast`` adds
 nothing) and one for each symbol with a wrong index. The first symbol after
@@ -162,11 +163,12 @@ or the symbol after one that lost its ``s_re_tlast``) ends the lane's
 occasion. The lane sends no report for it, writes back the ``ctx_track``
 word it was loaded with, and is free again. Its peer is then neither
 reported nor changed for that occasion, and FORMAT_COUNT shows the error
-when it breaks the index order. What a lane reports for an occasion with a
-symbol of the wrong length, but every index in order, is not specified.
+when it breaks the index order. For an occasion with a symbol of the wrong
+length, but every index in order, what a lane reports, writes back to
+``ctx_track`` and writes to the profile is not specified.
 
 ``s_re_tready`` is high except during a core reset and the memory clear
-after it, for 3 cycles while a re-arm releases loaded lanes, and for
+after it, for 3 cycles at every re-arm, while it releases loaded lanes, and for
 up to 16 cycles when a symbol 0 carrying the armed number arrives less than
 16 cycles after a lane was loaded, because a lane needs that long to prepare
 the cosine and sine of its loaded phase. The symbol's first beat is taken
@@ -256,6 +258,10 @@ register; a window write with ``wstrb`` other than ``4'b1111`` gets SLVERR
 and writes nothing. Writes to read-only registers get OKAY and change
 nothing, and writes to the report table and profile windows get SLVERR.
 Accesses to unmapped addresses get SLVERR, and reads return zero with it.
+Bits outside the fields read as zero, and writes to them are ignored. Every
+register but ID and STATUS resets to zero, and NEXT_OCCASION is not armed.
+A write to a configuration register takes effect at the first cfg_clk edge
+after its handshake, the edge that raises BVALID.
 
 .. list-table::
    :header-rows: 1
@@ -284,7 +290,8 @@ Accesses to unmapped addresses get SLVERR, and reads return zero with it.
      - STATUS
      - core
      - RO
-     - [0] ready, [15:8] loaded lanes, [23:16] busy lanes, one bit a lane
+     - [0] ready, [15:8] loaded lanes, [23:16] busy lanes, one bit a lane;
+       a lane is loaded from its load until it starts or is released
    * - 0x010
      - IRQ_STATUS
      - cfg
@@ -437,7 +444,8 @@ Memory windows
 A context window write to offset 0 is held in a staging register, one for
 both windows and every peer. A write to offset 4 writes the word
 ``{wdata[24:0], staging}`` with its check bits, XORed with ECC_INJECT, which
-clears once the word is stored. A refused write keeps it. A read at
+clears once the word is stored. A refused write leaves ECC_INJECT and the
+staging register unchanged. A read at
 offset 0 reads and decodes the stored word, returns bits 31:0 corrected,
 and keeps the high half. A read at offset 4 returns that kept half if the
 last read at offset 0 of any window was of the same word and no read at

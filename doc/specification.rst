@@ -269,6 +269,8 @@ assigner prepares each occasion ahead of time. Writing NEXT_OCCASION arms
 the block for that number. While armed and enabled, the assigner scans the
 64 peers in ascending order. A peer is due when its ``ctx_cfg`` word is
 enabled and ``occasion mod 2^p = offset``, with ``p`` its period exponent.
+A peer whose ``ctx_cfg`` word has a double error is judged due from its
+stored bits.
 Each due peer that is neither loaded nor has a write-back on its way, and
 whose two context words decode without a double error, is loaded into the
 lowest-numbered free lane (engine 0 lane 0 is lane 0, engine 0 lane 1 is
@@ -394,12 +396,13 @@ Bit 63 of the stored word is the parity of the other 63.
 
 A read with a nonzero syndrome and wrong overall parity is a single error,
 which is corrected. A syndrome of zero with wrong parity is an error in the
-parity bit. A nonzero syndrome with correct parity is a double error. Every
-corrected word is written back unless a write to the same address is in
-flight, which then wins and the correction is dropped. A slow scrub reads
-every word in turn when the read port is idle. After a core reset both
-context files, the report table and the profile buffer are cleared to zero
-words, which are valid codewords.
+parity bit. It is corrected and counted as a single error. A nonzero
+syndrome with correct parity is a double error. Every corrected word is
+written back unless a write to the same address is in flight, which then
+wins and the correction is dropped. A slow scrub reads every word in turn
+when the read port is idle. After a core reset both context files, the
+report table and the profile buffer are cleared to zero words, which are
+valid codewords.
 
 Clocks and resets
 -----------------
