@@ -106,6 +106,8 @@ module prs_csr_core
   logic [31:0] capture_data;
   logic        capture_error;
   logic        capture_hit;
+  logic        capture_load;
+  logic        capture_clear;
 
   // decode the access
   assign is_register = (op_address[12:6] == 7'd0);
@@ -172,30 +174,35 @@ module prs_csr_core
 
   // A low-half window read keeps the high half of the same word, and the next
   // high-half read of that word returns it, so software reads both halves of
-  // one version even if a write-back or a report lands between them.
+  // one version even if a write-back or a report lands between them. Only a
+  // completed low-half window read loads the copy and only a high-half window
+  // read drops it, so writes and register reads between the two leave it.
   assign capture_hit = capture_valid & (capture_address == op_address[12:3]) & half & ~op_write
                        & (is_context | is_table);
+  assign capture_load = ~op_write & ~half & (((state == STATE_CONTEXT) & ctx_read_done)
+                                             | ((state == STATE_TABLE) & (table_wait == 2'd1)));
+  assign capture_clear = start & half & ~op_write & (is_context | is_table);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       capture_valid <= 1'b0;
-    end else if (start & half & ~op_write) begin
+    end else if (capture_clear) begin
       capture_valid <= 1'b0;
-    end else if (((state == STATE_CONTEXT) & ctx_read_done & ~op_write & ~half)
-                 | ((state == STATE_TABLE) & (table_wait == 2'd1) & ~half)) begin
+    end else if (capture_load) begin
       capture_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == STATE_CONTEXT) begin
+    if (capture_load) begin
       capture_address <= op_address[12:3];
-      capture_error <= ctx_read_double;
-      capture_data <= ctx_read_double ? ctx_read_word[63:32] : {7'd0, ctx_read_word[56:32]};
-    end else if (state == STATE_TABLE) begin
-      capture_address <= op_address[12:3];
-      capture_error <= 1'b0;
-      capture_data <= table_word[63:32];
+      if (state == STATE_CONTEXT) begin
+        capture_error <= ctx_read_double;
+        capture_data <= ctx_read_double ? ctx_read_word[63:32] : {7'd0, ctx_read_word[56:32]};
+      end else begin
+        capture_error <= 1'b0;
+        capture_data <= table_word[63:32];
+      end
     end
   end
 
