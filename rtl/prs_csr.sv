@@ -53,6 +53,12 @@ module prs_csr (
   } state_t;
 
   state_t      state;
+  logic        aw_ready;
+  logic        w_ready;
+  logic        ar_ready;
+  logic        b_valid;
+  logic        r_valid;
+  logic        irq_raised;
   logic        aw_held;
   logic        w_held;
   logic        ar_held;
@@ -82,10 +88,21 @@ module prs_csr (
   logic        staging_clk;
   logic [31:0] strobe_mask;
 
+  // Drop READY, VALID and irq at the ports as soon as the reset asserts. The
+  // registers behind them clear only at the next edge, and a handshake taken
+  // then would be lost. Inside, the registers alone decide, since the reset
+  // overrides whatever they take in that cycle.
+  assign s_axil_awready = aw_ready & ~rst;
+  assign s_axil_wready = w_ready & ~rst;
+  assign s_axil_arready = ar_ready & ~rst;
+  assign s_axil_bvalid = b_valid & ~rst;
+  assign s_axil_rvalid = r_valid & ~rst;
+  assign irq = irq_raised & ~rst;
+
   // hold each channel until the access starts
-  assign aw_take = s_axil_awvalid & s_axil_awready;
-  assign w_take = s_axil_wvalid & s_axil_wready;
-  assign ar_take = s_axil_arvalid & s_axil_arready;
+  assign aw_take = s_axil_awvalid & aw_ready;
+  assign w_take = s_axil_wvalid & w_ready;
+  assign ar_take = s_axil_arvalid & ar_ready;
   assign read_start = (state == STATE_IDLE) & ar_held;
   assign write_start = (state == STATE_IDLE) & aw_held & w_held & ~ar_held;
   assign start = read_start | write_start;
@@ -95,16 +112,16 @@ module prs_csr (
       aw_held <= 1'b0;
       w_held <= 1'b0;
       ar_held <= 1'b0;
-      s_axil_awready <= 1'b0;
-      s_axil_wready <= 1'b0;
-      s_axil_arready <= 1'b0;
+      aw_ready <= 1'b0;
+      w_ready <= 1'b0;
+      ar_ready <= 1'b0;
     end else begin
       aw_held <= aw_take | (aw_held & ~write_start);
       w_held <= w_take | (w_held & ~write_start);
       ar_held <= ar_take | (ar_held & ~read_start);
-      s_axil_awready <= ~(aw_take | (aw_held & ~write_start));
-      s_axil_wready <= ~(w_take | (w_held & ~write_start));
-      s_axil_arready <= ~(ar_take | (ar_held & ~read_start));
+      aw_ready <= ~(aw_take | (aw_held & ~write_start));
+      w_ready <= ~(w_take | (w_held & ~write_start));
+      ar_ready <= ~(ar_take | (ar_held & ~read_start));
     end
   end
 
@@ -217,11 +234,11 @@ module prs_csr (
       irq_status <= 8'd0;
       irq_enable <= 8'd0;
       inject <= 64'd0;
-      irq <= 1'b0;
+      irq_raised <= 1'b0;
     end else begin
       irq_status <= irq_status_next;
       irq_enable <= irq_enable_next;
-      irq <= |(irq_status_next & irq_enable_next);
+      irq_raised <= |(irq_status_next & irq_enable_next);
       if (write_start & (address[15:6] == 10'd0) & (address[5:2] == 4'd1) & w_strobe[0]) begin
         enable <= w_data[0];
       end
@@ -253,9 +270,9 @@ module prs_csr (
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= STATE_IDLE;
-      s_axil_bvalid <= 1'b0;
+      b_valid <= 1'b0;
       s_axil_bresp <= RESP_OKAY;
-      s_axil_rvalid <= 1'b0;
+      r_valid <= 1'b0;
       s_axil_rdata <= 32'd0;
       s_axil_rresp <= RESP_OKAY;
     end else begin
@@ -263,8 +280,8 @@ module prs_csr (
         STATE_IDLE: begin
           if (start & local_access) begin
             state <= STATE_RESPOND;
-            s_axil_bvalid <= write_start;
-            s_axil_rvalid <= read_start;
+            b_valid <= write_start;
+            r_valid <= read_start;
             s_axil_bresp <= local_error ? RESP_SLVERR : RESP_OKAY;
             s_axil_rresp <= local_error ? RESP_SLVERR : RESP_OKAY;
             s_axil_rdata <= (read_start & ~local_error) ? local_data : 32'd0;
@@ -275,20 +292,20 @@ module prs_csr (
         STATE_CORE: begin
           if (request == core_ack) begin
             state <= STATE_RESPOND;
-            s_axil_bvalid <= op_write;
-            s_axil_rvalid <= ~op_write;
+            b_valid <= op_write;
+            r_valid <= ~op_write;
             s_axil_bresp <= core_error ? RESP_SLVERR : RESP_OKAY;
             s_axil_rresp <= core_error ? RESP_SLVERR : RESP_OKAY;
             s_axil_rdata <= op_write ? 32'd0 : core_data;
           end
         end
         default: begin
-          if (s_axil_bvalid & s_axil_bready) begin
-            s_axil_bvalid <= 1'b0;
+          if (b_valid & s_axil_bready) begin
+            b_valid <= 1'b0;
             state <= STATE_IDLE;
           end
-          if (s_axil_rvalid & s_axil_rready) begin
-            s_axil_rvalid <= 1'b0;
+          if (r_valid & s_axil_rready) begin
+            r_valid <= 1'b0;
             state <= STATE_IDLE;
           end
         end
