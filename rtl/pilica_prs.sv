@@ -70,6 +70,8 @@ module pilica_prs
   logic        clear_active;
   logic [7:0]  clear_address;
   logic        ready;
+  logic        ingress_tready;
+  logic        report_tvalid;
 
   // ingress and broadcast
   logic         stream_stop;
@@ -222,6 +224,11 @@ module pilica_prs
     .rst        (config_rst)
   );
 
+  // Drop the streams' READY and VALID as soon as rst_n falls, since the
+  // registers behind them reset only at the next edge.
+  assign s_re_tready = ingress_tready & ~core_rst;
+  assign m_rpt_tvalid = report_tvalid & ~core_rst;
+
   // scan chains are stitched after synthesis
   assign scan_out_top = '0;
 
@@ -240,7 +247,7 @@ module pilica_prs
     .ready           (ready),
     .stop            (stream_stop),
     .s_re_tvalid     (s_re_tvalid),
-    .s_re_tready     (s_re_tready),
+    .s_re_tready     (ingress_tready),
     .s_re_tdata      (s_re_tdata),
     .s_re_tlast      (s_re_tlast),
     .s_re_tuser      (s_re_tuser),
@@ -657,7 +664,7 @@ module pilica_prs
     .table_read   (table_read),
     .table_peer   (table_peer),
     .table_word   (table_word),
-    .m_rpt_tvalid (m_rpt_tvalid),
+    .m_rpt_tvalid (report_tvalid),
     .m_rpt_tready (m_rpt_tready),
     .m_rpt_tdata  (m_rpt_tdata),
     .m_rpt_tlast  (m_rpt_tlast),
