@@ -87,6 +87,7 @@ module prs_csr_core
   logic [7:0]  cause_now;
   logic [7:0]  cause_held;
   logic [7:0]  cause_previous;
+  logic        cfg_reset_seen;
 
   logic        is_register;
   logic        is_complete;
@@ -117,7 +118,14 @@ module prs_csr_core
   assign is_profile = (op_address[12:11] == 2'b10);
   assign half = op_address[2];
   assign full_strobe = (op_wstrb == 4'hF);
-  assign start = (state == STATE_IDLE) & (request != ack) & ~cfg_rst;
+  assign start = (state == STATE_IDLE) & (request != ack) & ~cfg_reset_seen;
+
+  // Register the configuration reset before any decision uses it. It asserts
+  // at any point of the core cycle, and taken directly it could start an
+  // access in some registers and not in others.
+  always_ff @(posedge clk) begin
+    cfg_reset_seen <= cfg_rst;
+  end
 
   always_comb begin
     register_error = 1'b0;
@@ -275,7 +283,7 @@ module prs_csr_core
           end
         end
         default: begin
-          if (!cfg_rst) begin
+          if (!cfg_reset_seen) begin
             state <= STATE_IDLE;
             ack <= request;
           end
