@@ -127,6 +127,8 @@ module prs_assigner
   logic [PEERS-1:0] context_error;
 
   logic        active;
+  logic        active_next;
+  logic        zero_waited;
   logic [11:0] beat_occasion;
   logic [11:0] next_plus;
   logic        arrival_match;
@@ -227,10 +229,22 @@ module prs_assigner
 
   // A re-arm stops the stream for three cycles: one to let the last accepted
   // beat through, then two to release first and second lanes while no beat
-  // can meet a release at an engine.
+  // can meet a release at an engine. A symbol 0 accepted before the re-arm
+  // and held for its lead is started first, so the re-arm waits for it. A
+  // re-arm in the cycle of the hold waits in the drain with the stream free,
+  // and stops it again once the symbol has gone, so that the lead and the
+  // re-arm stop the stream one after the other.
   assign in_rearm = (phase == PHASE_DRAIN) | (phase == PHASE_RELEASE0) | (phase == PHASE_RELEASE1);
-  assign trigger_now = ~in_rearm & (rearm_pending | arm_write | mismatch_now | fall_now | release_asked);
-  assign stream_stop = trigger_now | (phase == PHASE_DRAIN) | (phase == PHASE_RELEASE0);
+  assign trigger_now = ~in_rearm & ~zero_waiting & (rearm_pending | arm_write | mismatch_now | fall_now | release_asked);
+  assign stream_stop = trigger_now | ((phase == PHASE_DRAIN) & ~zero_waiting) | (phase == PHASE_RELEASE0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      zero_waited <= 1'b0;
+    end else begin
+      zero_waited <= zero_waiting;
+    end
+  end
 
   // A start lets the scan finish without loading, so that every due peer it
   // has not reached yet can still be reported. A re-arm gives up a scan for
@@ -406,7 +420,7 @@ module prs_assigner
 
   // hold a symbol 0 of the armed number until the last tracking beat is LEAD cycles old
   assign lead_clear = (lead_count == 5'(LEAD)) & ~load_track;
-  assign lead_hold = arrival_zero & active & arrival_match & ~lead_clear;
+  assign lead_hold = arrival_zero & active_next & arrival_match & ~lead_clear;
 
   // Form context beats: a load, a release, or nothing. The beat's content
   // follows from the phase and the step alone, because a configuration beat
@@ -494,8 +508,11 @@ module prs_assigner
   end
 
   // Register the lane state the engines report, the stored write-backs and
-  // the enable. Whether the block is active is registered with them, from
-  // the values that armed and enabled take next.
+  // the enable. A symbol 0 is judged by whether the block was active when
+  // its first beat was accepted, so an enable that falls in that cycle acts
+  // after the start, and the value stays put while the beat is held.
+  assign active_next = (armed | ((phase == PHASE_RELEASE0) & pending_arm)) & enabled;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_free_seen <= '0;
@@ -505,7 +522,9 @@ module prs_assigner
     end else begin
       lane_free_seen <= lane_free;
       enabled <= enable;
-      active <= (armed | ((phase == PHASE_RELEASE0) & pending_arm)) & enable;
+      if (!zero_waiting) begin
+        active <= active_next;
+      end
       writeback_seen <= writeback_stored;
     end
   end
@@ -577,7 +596,9 @@ module prs_assigner
           end
         end
         PHASE_DRAIN: begin
-          phase <= PHASE_RELEASE0;
+          if (!zero_waiting && !zero_waited) begin
+            phase <= PHASE_RELEASE0;
+          end
         end
         PHASE_RELEASE0: begin
           phase <= PHASE_RELEASE1;
@@ -621,8 +642,10 @@ module prs_assigner
       end
 
       // Note what a re-arm must apply. A cause that comes while lanes are
-      // being released needs a re-arm of its own.
-      if (mismatch_now) begin
+      // being released, or while a symbol 0 waits for its lead, needs a
+      // re-arm of its own. A symbol 0 of another number that drains after a
+      // NEXT_OCCASION write was accepted first, so the written number stands.
+      if (mismatch_now & ~((phase == PHASE_DRAIN) & pending_arm)) begin
         pending_has_value <= 1'b1;
         pending_value <= beat_occasion + 12'd1;
       end
@@ -633,7 +656,8 @@ module prs_assigner
       end
       if (trigger_now) begin
         rearm_pending <= 1'b0;
-      end else if (((phase == PHASE_RELEASE0) | (phase == PHASE_RELEASE1)) & (arm_write | fall_now)) begin
+      end else if (((phase == PHASE_RELEASE0) | (phase == PHASE_RELEASE1) | (zero_waiting & ~in_rearm))
+                   & (arm_write | fall_now)) begin
         rearm_pending <= 1'b1;
       end
 

@@ -36,7 +36,6 @@ module prs_ingress
 );
 
   logic       accept;
-  logic       stream_open;
   logic       port_first;
   logic       hold;
   logic       pass_held;
@@ -60,22 +59,20 @@ module prs_ingress
 
   // A symbol 0 that would start lanes too soon after a tracking beat is kept
   // in the beat register with the stream stopped. It passes on in the first
-  // cycle in which the stream is open and the lead is met, as if it had been
-  // accepted then. Only the first beat of a symbol 0 is ever held.
+  // cycle in which the lead is met, also while a re-arm that came after it
+  // waits. Only the first beat of a symbol 0 is ever held.
   assign hold = accept & lead_hold;
-  assign pass_held = zero_waiting & stream_open & lead_clear;
+  assign pass_held = zero_waiting & lead_clear;
   assign zero_passing = pass_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s_re_tready <= 1'b0;
-      stream_open <= 1'b0;
       zero_waiting <= 1'b0;
       beat_valid <= 1'b0;
       beat_zero <= 1'b0;
     end else begin
       s_re_tready <= ready & ~stop & ~hold & ~(zero_waiting & ~pass_held);
-      stream_open <= ready & ~stop;
       zero_waiting <= hold | (zero_waiting & ~pass_held);
       beat_valid <= (accept & ~hold) | pass_held;
       beat_zero <= (accept & ~hold & port_first & (s_re_tuser[USER_INDEX_LSB +: 3] == 3'd0)) | pass_held;
