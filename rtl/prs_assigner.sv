@@ -105,6 +105,10 @@ module prs_assigner
 
   logic        enabled;
   logic [11:0] start_occasion;
+  logic [11:0] report_occasion;
+  logic        queued;
+  logic [11:0] queued_occasion;
+  logic        queue_scan;
   logic        report_pending;
   logic        scan_request;
   logic        rearm_pending;
@@ -376,7 +380,7 @@ module prs_assigner
   assign report_valid = (phase == PHASE_REPORT) & report_any & ~report_hold;
   assign report_fire = report_valid & report_ready;
   assign report_word = {report_error_held ? STATUS_CONTEXT_ERROR : STATUS_DROPPED,
-                        44'd0, start_occasion, report_peer_held};
+                        44'd0, report_occasion, report_peer_held};
   assign drop_event = report_fire & ~report_error_held;
   assign reports_due = report_pending;
   assign started_occasion = start_occasion;
@@ -544,6 +548,10 @@ module prs_assigner
   assign scan_end = peer_done & last_peer;
   assign report_done = (phase == PHASE_REPORT) & ~start_now & ~trigger_now & ~report_any & ~report_hold;
 
+  // A start while an earlier start still has reports to give is queued, and
+  // its due peers are judged by a scan of their own once those have gone.
+  assign queue_scan = report_done & queued;
+
   // arming, re-arming and the scan
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -553,6 +561,9 @@ module prs_assigner
       next_occasion <= 12'd0;
       next_plus <= 12'd1;
       start_occasion <= 12'd0;
+      report_occasion <= 12'd0;
+      queued <= 1'b0;
+      queued_occasion <= 12'd0;
       report_pending <= 1'b0;
       scan_request <= 1'b0;
       rearm_pending <= 1'b0;
@@ -592,7 +603,7 @@ module prs_assigner
           if (trigger_now) begin
             phase <= PHASE_DRAIN;
           end else if (report_done) begin
-            phase <= PHASE_IDLE;
+            phase <= queued ? PHASE_SCAN : PHASE_IDLE;
           end
         end
         PHASE_DRAIN: begin
@@ -615,14 +626,30 @@ module prs_assigner
         end
       endcase
 
-      // start the armed occasion
+      // start the armed occasion, or queue it behind the reports of an earlier one
       if (start_now) begin
         next_occasion <= next_plus;
         next_plus <= next_plus + 12'd1;
         start_occasion <= beat_occasion;
         report_pending <= 1'b1;
-      end else if (report_done) begin
+      end else if (report_done & ~queued) begin
         report_pending <= 1'b0;
+      end
+
+      if (start_now & ~report_pending) begin
+        report_occasion <= beat_occasion;
+      end else if (queue_scan) begin
+        report_occasion <= queued_occasion;
+      end
+
+      // Starts are queued as a run of numbers up to the latest start, which
+      // covers every start while no re-arm sets another number.
+      if (start_now & report_pending & ~queued) begin
+        queued <= 1'b1;
+        queued_occasion <= beat_occasion;
+      end else if (queue_scan) begin
+        queued <= (queued_occasion != start_occasion);
+        queued_occasion <= queued_occasion + 12'd1;
       end
 
       // release loaded lanes, then apply the new number
@@ -669,7 +696,9 @@ module prs_assigner
       // starts its lanes while the stream drains, so it keeps the scan that
       // the re-arm cut for its reports. A paused scan takes up its peer again
       // from the configuration read.
-      if (scan_end) begin
+      if (queue_scan) begin
+        scan_reporting <= 1'b1;
+      end else if (scan_end) begin
         scan_reporting <= 1'b0;
       end else if (start_now & ((phase == PHASE_SCAN) | ((phase == PHASE_DRAIN) & scan_cut))) begin
         scan_reporting <= 1'b1;
@@ -717,6 +746,13 @@ module prs_assigner
             end
           endcase
         end
+      end
+
+      // a judging scan starts again from the first peer
+      if (queue_scan) begin
+        step <= STEP_ISSUE;
+        scan_peer <= 6'd0;
+        scan_occasion <= queued_occasion;
       end
 
       if (load_cfg) begin
@@ -772,8 +808,10 @@ module prs_assigner
     always_ff @(posedge clk) begin
       if (rst) begin
         lane_fresh[lane] <= 1'b0;
-      end else if (start_now) begin
+      end else if (start_now & ~report_pending) begin
         lane_fresh[lane] <= (lane_state[lane] == LANE_LOADED);
+      end else if (queue_scan) begin
+        lane_fresh[lane] <= 1'b0;
       end
     end
 
