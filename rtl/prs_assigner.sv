@@ -109,6 +109,10 @@ module prs_assigner
   logic        queued;
   logic [11:0] queued_occasion;
   logic        queue_scan;
+  logic        store_changed;
+  logic        rescan_due;
+  logic        restart_scan;
+  logic        report_scan_start;
   logic        report_pending;
   logic        scan_request;
   logic        rearm_pending;
@@ -281,6 +285,18 @@ module prs_assigner
   end
 
   assign store_hit = (store_seen[0] & (store_seen_cfg == scan_peer)) | (store_seen[1] & (store_seen_track == scan_peer));
+
+  // Note every software store. The peer's verdict may predate it, so a
+  // start before the next full scan judges all peers again.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_changed <= 1'b0;
+      rescan_due <= 1'b0;
+    end else begin
+      store_changed <= store_fire[0] | (store_fire[1] & ~writeback_stored);
+      rescan_due <= store_changed | (rescan_due & ~scan_start & ~restart_scan);
+    end
+  end
   assign stale_now = stale | store_hit;
   assign last_peer = (scan_peer == 6'd63);
 
@@ -549,8 +565,13 @@ module prs_assigner
   assign report_done = (phase == PHASE_REPORT) & ~start_now & ~trigger_now & ~report_any & ~report_hold;
 
   // A start while an earlier start still has reports to give is queued, and
-  // its due peers are judged by a scan of their own once those have gone.
+  // its due peers are judged by a scan of their own once those have gone. A
+  // start after a store, or before a requested scan has begun, judges every
+  // peer again from the first.
+  assign restart_scan = start_now & ~report_pending
+                        & (rescan_due | store_changed | ((phase == PHASE_IDLE) & scan_request));
   assign queue_scan = report_done & queued;
+  assign report_scan_start = restart_scan | queue_scan;
 
   // arming, re-arming and the scan
   always_ff @(posedge clk) begin
@@ -587,7 +608,7 @@ module prs_assigner
           if (trigger_now) begin
             phase <= PHASE_DRAIN;
           end else if (start_now) begin
-            phase <= PHASE_REPORT;
+            phase <= restart_scan ? PHASE_SCAN : PHASE_REPORT;
           end else if (active & scan_request) begin
             phase <= PHASE_SCAN;
           end
@@ -595,7 +616,7 @@ module prs_assigner
         PHASE_SCAN: begin
           if (trigger_now) begin
             phase <= PHASE_DRAIN;
-          end else if (scan_end) begin
+          end else if (scan_end & ~restart_scan) begin
             phase <= (scan_reporting | start_now) ? PHASE_REPORT : PHASE_IDLE;
           end
         end
@@ -696,7 +717,7 @@ module prs_assigner
       // starts its lanes while the stream drains, so it keeps the scan that
       // the re-arm cut for its reports. A paused scan takes up its peer again
       // from the configuration read.
-      if (queue_scan) begin
+      if (report_scan_start) begin
         scan_reporting <= 1'b1;
       end else if (scan_end) begin
         scan_reporting <= 1'b0;
@@ -749,10 +770,10 @@ module prs_assigner
       end
 
       // a judging scan starts again from the first peer
-      if (queue_scan) begin
+      if (report_scan_start) begin
         step <= STEP_ISSUE;
         scan_peer <= 6'd0;
-        scan_occasion <= queued_occasion;
+        scan_occasion <= restart_scan ? beat_occasion : queued_occasion;
       end
 
       if (load_cfg) begin
