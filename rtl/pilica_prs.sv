@@ -142,6 +142,7 @@ module pilica_prs
   logic [5:0]  event_peer_cfg;
   logic [5:0]  event_peer_track;
   logic        reports_due;
+  logic        reports_held;
   logic [11:0] started_occasion;
 
   // return sink
@@ -305,6 +306,7 @@ module pilica_prs
     .mismatch_event    (mismatch_event),
     .drop_event        (drop_event),
     .reports_due       (reports_due),
+    .reports_held      (reports_held),
     .started_occasion  (started_occasion),
     .lanes_loaded      (lanes_loaded),
     .lanes_busy        (lanes_busy)
@@ -646,6 +648,7 @@ module pilica_prs
     .assign_valid (assign_report_valid),
     .assign_word  (assign_report_word),
     .assign_ready (assign_report_ready),
+    .assign_held  (reports_held),
     .wb_valid     (wb_valid),
     .wb_peer      (wb_peer),
     .wb_word      (wb_word),

@@ -65,6 +65,7 @@ module prs_assigner
   output logic                mismatch_event,
   output logic                drop_event,
   output logic                reports_due,
+  output logic                reports_held,
   output logic [11:0]         started_occasion,
   output logic [LANES-1:0]    lanes_loaded,
   output logic [LANES-1:0]    lanes_busy
@@ -399,6 +400,7 @@ module prs_assigner
                         44'd0, report_occasion, report_peer_held};
   assign drop_event = report_fire & ~report_error_held;
   assign reports_due = report_pending;
+  assign reports_held = report_pending & ~scan_reporting;
   assign started_occasion = start_occasion;
 
   // read the context words of the scanned peer

@@ -18,6 +18,7 @@ module prs_report
   input  logic        assign_valid,
   input  logic [63:0] assign_word,
   output logic        assign_ready,
+  input  logic        assign_held,
 
   // lane write-back to ctx_track
   output logic        wb_valid,
@@ -69,12 +70,14 @@ module prs_report
   assign profile_valid = chain_valid & chain_kind[1];
   assign profile_last = (chain_kind == RET_PROFILE_LAST);
 
-  // the assigner's reports go first
+  // The assigner's reports go first. Engine reports wait in the chain for
+  // as long as the assigner holds judged reports, because it offers them
+  // only every third cycle.
   assign space = ~count[4];
   assign assign_ready = space;
-  assign write = space & (assign_valid | chain_report);
+  assign write = space & (assign_valid | (chain_report & ~assign_held));
   assign write_word = assign_valid ? assign_word : chain_data;
-  assign engine_report = space & ~assign_valid & chain_report;
+  assign engine_report = space & ~assign_valid & ~assign_held & chain_report;
   assign report_event = write;
 
   always_comb begin
