@@ -79,7 +79,7 @@ module pilica_prs
   logic [23:0]  beat_user;
   logic         beat_zero;
   logic         symbol_started;
-  logic         format_event;
+  logic [1:0]   format_event;
   logic         arrival_zero;
   logic [11:0]  arrival_occasion;
   logic         lead_hold;

@@ -57,7 +57,7 @@ module prs_csr_core
   input  logic [5:0]  event_peer_cfg,
   input  logic [5:0]  event_peer_track,
   input  logic        mismatch_event,
-  input  logic        format_event,
+  input  logic [1:0]  format_event,
   input  logic        drop_event,
   input  logic        report_event,
   input  logic        profile_event,
@@ -300,7 +300,7 @@ module prs_csr_core
       single_count <= saturating_add(single_count, single_add);
       double_count <= saturating_add(double_count, double_add);
       mismatch_count <= saturating_add(mismatch_count, 2'(mismatch_event));
-      format_count <= saturating_add(format_count, 2'(format_event));
+      format_count <= saturating_add(format_count, format_event);
       drop_count <= saturating_add(drop_count, 2'(drop_event));
       report_count <= report_count + 32'(report_event);
       if (single_event[1] | double_event[1]) begin
@@ -313,7 +313,7 @@ module prs_csr_core
 
   // Hold each cause for two core cycles so that the configuration domain
   // samples it on one of its edges.
-  assign cause_now = {complete_event, profile_event, |single_event, drop_event, mismatch_event, format_event, |double_event, report_event};
+  assign cause_now = {complete_event, profile_event, |single_event, drop_event, mismatch_event, |format_event, |double_event, report_event};
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -32,7 +32,7 @@ module prs_ingress
 
   // symbol 0 of the beat was started
   input  logic         symbol_started,
-  output logic         format_event
+  output logic [1:0]   format_event
 );
 
   logic       accept;
@@ -145,6 +145,7 @@ module prs_ingress
     end
   end
 
-  assign format_event = beat_valid & (length_error | (beat_first & index_error));
+  // A one-beat symbol can count both errors at once.
+  assign format_event = {1'b0, beat_valid & length_error} + {1'b0, beat_valid & beat_first & index_error};
 
 endmodule
