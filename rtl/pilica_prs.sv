@@ -81,7 +81,7 @@ module pilica_prs
   logic [23:0]  beat_user;
   logic         beat_zero;
   logic         symbol_started;
-  logic         format_event;
+  logic [1:0]   format_event;
   logic         arrival_zero;
   logic [11:0]  arrival_occasion;
   logic         lead_hold;
@@ -144,6 +144,7 @@ module pilica_prs
   logic [5:0]  event_peer_cfg;
   logic [5:0]  event_peer_track;
   logic        reports_due;
+  logic        reports_held;
   logic [11:0] started_occasion;
 
   // return sink
@@ -312,6 +313,7 @@ module pilica_prs
     .mismatch_event    (mismatch_event),
     .drop_event        (drop_event),
     .reports_due       (reports_due),
+    .reports_held      (reports_held),
     .started_occasion  (started_occasion),
     .lanes_loaded      (lanes_loaded),
     .lanes_busy        (lanes_busy)
@@ -653,6 +655,7 @@ module pilica_prs
     .assign_valid (assign_report_valid),
     .assign_word  (assign_report_word),
     .assign_ready (assign_report_ready),
+    .assign_held  (reports_held),
     .wb_valid     (wb_valid),
     .wb_peer      (wb_peer),
     .wb_word      (wb_word),

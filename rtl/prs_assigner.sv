@@ -65,6 +65,7 @@ module prs_assigner
   output logic                mismatch_event,
   output logic                drop_event,
   output logic                reports_due,
+  output logic                reports_held,
   output logic [11:0]         started_occasion,
   output logic [LANES-1:0]    lanes_loaded,
   output logic [LANES-1:0]    lanes_busy
@@ -105,6 +106,14 @@ module prs_assigner
 
   logic        enabled;
   logic [11:0] start_occasion;
+  logic [11:0] report_occasion;
+  logic        queued;
+  logic [11:0] queued_occasion;
+  logic        queue_scan;
+  logic        store_changed;
+  logic        rescan_due;
+  logic        restart_scan;
+  logic        report_scan_start;
   logic        report_pending;
   logic        scan_request;
   logic        rearm_pending;
@@ -127,6 +136,8 @@ module prs_assigner
   logic [PEERS-1:0] context_error;
 
   logic        active;
+  logic        active_next;
+  logic        zero_waited;
   logic [11:0] beat_occasion;
   logic [11:0] next_plus;
   logic        arrival_match;
@@ -227,10 +238,22 @@ module prs_assigner
 
   // A re-arm stops the stream for three cycles: one to let the last accepted
   // beat through, then two to release first and second lanes while no beat
-  // can meet a release at an engine.
+  // can meet a release at an engine. A symbol 0 accepted before the re-arm
+  // and held for its lead is started first, so the re-arm waits for it. A
+  // re-arm in the cycle of the hold waits in the drain with the stream free,
+  // and stops it again once the symbol has gone, so that the lead and the
+  // re-arm stop the stream one after the other.
   assign in_rearm = (phase == PHASE_DRAIN) | (phase == PHASE_RELEASE0) | (phase == PHASE_RELEASE1);
-  assign trigger_now = ~in_rearm & (rearm_pending | arm_write | mismatch_now | fall_now | release_asked);
-  assign stream_stop = trigger_now | (phase == PHASE_DRAIN) | (phase == PHASE_RELEASE0);
+  assign trigger_now = ~in_rearm & ~zero_waiting & (rearm_pending | arm_write | mismatch_now | fall_now | release_asked);
+  assign stream_stop = trigger_now | ((phase == PHASE_DRAIN) & ~zero_waiting) | (phase == PHASE_RELEASE0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      zero_waited <= 1'b0;
+    end else begin
+      zero_waited <= zero_waiting;
+    end
+  end
 
   // A start lets the scan finish without loading, so that every due peer it
   // has not reached yet can still be reported. A re-arm gives up a scan for
@@ -263,6 +286,18 @@ module prs_assigner
   end
 
   assign store_hit = (store_seen[0] & (store_seen_cfg == scan_peer)) | (store_seen[1] & (store_seen_track == scan_peer));
+
+  // Note every software store. The peer's verdict may predate it, so a
+  // start before the next full scan judges all peers again.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_changed <= 1'b0;
+      rescan_due <= 1'b0;
+    end else begin
+      store_changed <= store_fire[0] | (store_fire[1] & ~writeback_stored);
+      rescan_due <= store_changed | (rescan_due & ~scan_start & ~restart_scan);
+    end
+  end
   assign stale_now = stale | store_hit;
   assign last_peer = (scan_peer == 6'd63);
 
@@ -362,9 +397,10 @@ module prs_assigner
   assign report_valid = (phase == PHASE_REPORT) & report_any & ~report_hold;
   assign report_fire = report_valid & report_ready;
   assign report_word = {report_error_held ? STATUS_CONTEXT_ERROR : STATUS_DROPPED,
-                        44'd0, start_occasion, report_peer_held};
+                        44'd0, report_occasion, report_peer_held};
   assign drop_event = report_fire & ~report_error_held;
   assign reports_due = report_pending;
+  assign reports_held = report_pending & ~scan_reporting;
   assign started_occasion = start_occasion;
 
   // read the context words of the scanned peer
@@ -406,7 +442,7 @@ module prs_assigner
 
   // hold a symbol 0 of the armed number until the last tracking beat is LEAD cycles old
   assign lead_clear = (lead_count == 5'(LEAD)) & ~load_track;
-  assign lead_hold = arrival_zero & active & arrival_match & ~lead_clear;
+  assign lead_hold = arrival_zero & active_next & arrival_match & ~lead_clear;
 
   // Form context beats: a load, a release, or nothing. The beat's content
   // follows from the phase and the step alone, because a configuration beat
@@ -494,8 +530,11 @@ module prs_assigner
   end
 
   // Register the lane state the engines report, the stored write-backs and
-  // the enable. Whether the block is active is registered with them, from
-  // the values that armed and enabled take next.
+  // the enable. A symbol 0 is judged by whether the block was active when
+  // its first beat was accepted, so an enable that falls in that cycle acts
+  // after the start, and the value stays put while the beat is held.
+  assign active_next = (armed | ((phase == PHASE_RELEASE0) & pending_arm)) & enabled;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_free_seen <= '0;
@@ -505,7 +544,9 @@ module prs_assigner
     end else begin
       lane_free_seen <= lane_free;
       enabled <= enable;
-      active <= (armed | ((phase == PHASE_RELEASE0) & pending_arm)) & enable;
+      if (!zero_waiting) begin
+        active <= active_next;
+      end
       writeback_seen <= writeback_stored;
     end
   end
@@ -525,6 +566,15 @@ module prs_assigner
   assign scan_end = peer_done & last_peer;
   assign report_done = (phase == PHASE_REPORT) & ~start_now & ~trigger_now & ~report_any & ~report_hold;
 
+  // A start while an earlier start still has reports to give is queued, and
+  // its due peers are judged by a scan of their own once those have gone. A
+  // start after a store, or before a requested scan has begun, judges every
+  // peer again from the first.
+  assign restart_scan = start_now & ~report_pending
+                        & (rescan_due | store_changed | ((phase == PHASE_IDLE) & scan_request));
+  assign queue_scan = report_done & queued;
+  assign report_scan_start = restart_scan | queue_scan;
+
   // arming, re-arming and the scan
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -534,6 +584,9 @@ module prs_assigner
       next_occasion <= 12'd0;
       next_plus <= 12'd1;
       start_occasion <= 12'd0;
+      report_occasion <= 12'd0;
+      queued <= 1'b0;
+      queued_occasion <= 12'd0;
       report_pending <= 1'b0;
       scan_request <= 1'b0;
       rearm_pending <= 1'b0;
@@ -557,7 +610,7 @@ module prs_assigner
           if (trigger_now) begin
             phase <= PHASE_DRAIN;
           end else if (start_now) begin
-            phase <= PHASE_REPORT;
+            phase <= restart_scan ? PHASE_SCAN : PHASE_REPORT;
           end else if (active & scan_request) begin
             phase <= PHASE_SCAN;
           end
@@ -565,7 +618,7 @@ module prs_assigner
         PHASE_SCAN: begin
           if (trigger_now) begin
             phase <= PHASE_DRAIN;
-          end else if (scan_end) begin
+          end else if (scan_end & ~restart_scan) begin
             phase <= (scan_reporting | start_now) ? PHASE_REPORT : PHASE_IDLE;
           end
         end
@@ -573,11 +626,13 @@ module prs_assigner
           if (trigger_now) begin
             phase <= PHASE_DRAIN;
           end else if (report_done) begin
-            phase <= PHASE_IDLE;
+            phase <= queued ? PHASE_SCAN : PHASE_IDLE;
           end
         end
         PHASE_DRAIN: begin
-          phase <= PHASE_RELEASE0;
+          if (!zero_waiting && !zero_waited) begin
+            phase <= PHASE_RELEASE0;
+          end
         end
         PHASE_RELEASE0: begin
           phase <= PHASE_RELEASE1;
@@ -594,14 +649,30 @@ module prs_assigner
         end
       endcase
 
-      // start the armed occasion
+      // start the armed occasion, or queue it behind the reports of an earlier one
       if (start_now) begin
         next_occasion <= next_plus;
         next_plus <= next_plus + 12'd1;
         start_occasion <= beat_occasion;
         report_pending <= 1'b1;
-      end else if (report_done) begin
+      end else if (report_done & ~queued) begin
         report_pending <= 1'b0;
+      end
+
+      if (start_now & ~report_pending) begin
+        report_occasion <= beat_occasion;
+      end else if (queue_scan) begin
+        report_occasion <= queued_occasion;
+      end
+
+      // Starts are queued as a run of numbers up to the latest start, which
+      // covers every start while no re-arm sets another number.
+      if (start_now & report_pending & ~queued) begin
+        queued <= 1'b1;
+        queued_occasion <= beat_occasion;
+      end else if (queue_scan) begin
+        queued <= (queued_occasion != start_occasion);
+        queued_occasion <= queued_occasion + 12'd1;
       end
 
       // release loaded lanes, then apply the new number
@@ -621,8 +692,10 @@ module prs_assigner
       end
 
       // Note what a re-arm must apply. A cause that comes while lanes are
-      // being released needs a re-arm of its own.
-      if (mismatch_now) begin
+      // being released, or while a symbol 0 waits for its lead, needs a
+      // re-arm of its own. A symbol 0 of another number that drains after a
+      // NEXT_OCCASION write was accepted first, so the written number stands.
+      if (mismatch_now & ~((phase == PHASE_DRAIN) & pending_arm)) begin
         pending_has_value <= 1'b1;
         pending_value <= beat_occasion + 12'd1;
       end
@@ -633,7 +706,8 @@ module prs_assigner
       end
       if (trigger_now) begin
         rearm_pending <= 1'b0;
-      end else if (((phase == PHASE_RELEASE0) | (phase == PHASE_RELEASE1)) & (arm_write | fall_now)) begin
+      end else if (((phase == PHASE_RELEASE0) | (phase == PHASE_RELEASE1) | (zero_waiting & ~in_rearm))
+                   & (arm_write | fall_now)) begin
         rearm_pending <= 1'b1;
       end
 
@@ -645,7 +719,9 @@ module prs_assigner
       // starts its lanes while the stream drains, so it keeps the scan that
       // the re-arm cut for its reports. A paused scan takes up its peer again
       // from the configuration read.
-      if (scan_end) begin
+      if (report_scan_start) begin
+        scan_reporting <= 1'b1;
+      end else if (scan_end) begin
         scan_reporting <= 1'b0;
       end else if (start_now & ((phase == PHASE_SCAN) | ((phase == PHASE_DRAIN) & scan_cut))) begin
         scan_reporting <= 1'b1;
@@ -693,6 +769,13 @@ module prs_assigner
             end
           endcase
         end
+      end
+
+      // a judging scan starts again from the first peer
+      if (report_scan_start) begin
+        step <= STEP_ISSUE;
+        scan_peer <= 6'd0;
+        scan_occasion <= restart_scan ? beat_occasion : queued_occasion;
       end
 
       if (load_cfg) begin
@@ -748,8 +831,10 @@ module prs_assigner
     always_ff @(posedge clk) begin
       if (rst) begin
         lane_fresh[lane] <= 1'b0;
-      end else if (start_now) begin
+      end else if (start_now & ~report_pending) begin
         lane_fresh[lane] <= (lane_state[lane] == LANE_LOADED);
+      end else if (queue_scan) begin
+        lane_fresh[lane] <= 1'b0;
       end
     end
 
