@@ -11,9 +11,6 @@ set_clock_uncertainty -hold 8 [get_clocks shift_clk_p*]
 # test controls
 # Put every clock root on its shift phase and pass the resets around their synchronizers.
 set_case_analysis 1 [get_ports test_mode]
-# Hold the scan enable high for the whole shift, because the tester changes it only in cycles
-# that pulse no phase and one edge of it can't be timed against four phases.
-set_case_analysis 1 [get_ports test_scan_en]
 # Tie off clk and cfg_clk, which reach only clock multiplexers that test_mode holds on the shift phases.
 set_case_analysis 0 [get_ports {clk cfg_clk}]
 
@@ -76,6 +73,17 @@ set_input_delay {*}$p0_reference -max 2000 $functional_inputs
 set_input_delay {*}$p0_reference -min 0 $functional_inputs
 set_output_delay {*}$p0_reference -max 2000 $functional_outputs
 set_output_delay {*}$p0_reference -min 0 $functional_outputs
+
+# scan enable
+# The tester changes test_scan_en in a cycle that pulses no phase, at most 2,000 ps after that
+# cycle starts, and no phase rises again until 5,000 ps after the start. Bound the path from the
+# pin to every register, the engines' included, to 2,500 ps, which keeps 500 ps of the 3,000 in
+# hand against the 150 ps of uncertainty. Each engine takes at most 1,000 ps of it from its own
+# pin, which leaves 1,500 ps to the top's wire along the die.
+# The hold check is dropped, because the last edge before a change, p3's, comes 1,250 ps ahead
+# of the cycle, more than any phase's insertion delay.
+set_max_delay -ignore_clock_latency 2500 -from [get_ports test_scan_en]
+set_false_path -hold -from [get_ports test_scan_en]
 
 # resets
 # In test mode the resets bypass their synchronizers and reach flops on all four phases, so like

@@ -8,9 +8,6 @@ set_clock_uncertainty -hold 8 [get_clocks shift_clk]
 # test controls
 # Put the clock root on shift_clk and pass the reset around its synchronizer.
 set_case_analysis 1 [get_ports test_mode]
-# Hold the scan enable high for the whole shift, because the tester changes it only in cycles
-# that pulse no phase and one edge of it can't be timed against four phases.
-set_case_analysis 1 [get_ports test_scan_en]
 # Tie off clk, which reaches only the clock multiplexer that test_mode holds on shift_clk.
 set_case_analysis 0 [get_ports clk]
 
@@ -71,6 +68,15 @@ set_input_delay {*}$shift_reference -min 0 [get_ports ret_ready]
 set boundary_outputs [get_ports {ret_valid ret_kind* ret_data* lane_free*}]
 set_output_delay {*}$shift_reference -max 4375 $boundary_outputs
 set_output_delay {*}$shift_reference -min 0 $boundary_outputs
+
+# scan enable
+# The tester changes test_scan_en in a cycle that pulses no phase, at most 2,000 ps after that
+# cycle starts, and no phase rises again until 5,000 ps after the start. The top bounds the path
+# from its pin to every register to 2,500 ps, and this engine takes at most 1,000 ps of that from
+# its own pin. The hold check is dropped, because the last edge before a change, p3's, comes
+# 1,250 ps ahead of the cycle, more than any phase's insertion delay.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports test_scan_en]
+set_false_path -hold -from [get_ports test_scan_en]
 
 # reset
 # In test mode the reset bypasses its synchronizer and reaches every flop. The top drives it to all
