@@ -10,6 +10,16 @@ create_clock -name cfg_clk -period 1777.6 -waveform {0 888.8} [get_ports cfg_clk
 set_clock_uncertainty -setup 50 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
+# offset between the core and configuration clocks
+# The chip may deliver cfg_clk up to 20 ps before or after clk at the pins. Time every crossing
+# with that offset added to the capturing clock's own uncertainty, so that the layout is repaired
+# and signed off for it in both directions.
+set clock_offset 20
+set_clock_uncertainty -setup [expr {27 + $clock_offset}] -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {50 + $clock_offset}] -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold [expr {8 + $clock_offset}] -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold [expr {8 + $clock_offset}] -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+
 # test controls
 # Select clk and cfg_clk at every clock root and keep the resets behind their synchronizers.
 set_case_analysis 0 [get_ports test_mode]
