@@ -11,10 +11,10 @@ top_files = $(addprefix $(CHECK_TOP_BUILD)/,$(1))
 
 .PHONY: checks flat-timing flat-timing-signoff flat-timing-placed ir-drop ir-drop-engine \
         ir-drop-top ir-regrid scan-sim-final-engine scan-sim-final-top targets-final-engine targets-final-top xcheck-final \
-        clock-tree clock-tree-signoff compare-lef hold-census hold-causes check-cases
+        clock-tree clock-tree-signoff clock-offset compare-lef hold-census hold-causes check-cases
 
-checks: flat-timing ir-drop scan-sim-final-engine scan-sim-final-top targets-final-engine targets-final-top \
-        xcheck-final
+checks: flat-timing clock-offset ir-drop scan-sim-final-engine scan-sim-final-top targets-final-engine \
+        targets-final-top xcheck-final
 
 # Flat timing of the top and its engines in every mode, slow and fast
 FLAT_INPUTS := scripts/flat_timing.py scripts/flat_timing.tcl $(wildcard constraints/$(TOP)/*.sdc) $(TIMING_LIBS) \
@@ -34,6 +34,17 @@ $(SIGNOFF_LAYOUTS):
 flat-timing-signoff: $(FLAT_INPUTS) $(SIGNOFF_LAYOUTS)
 	$(PYTHON) scripts/flat_timing.py --stage signoff --signoff $(BUILD)/signoff --threads $(CHECK_THREADS) \
 	  --libs $(TIMING_LIBS) --out $(CHECKS_OUT)/flat_timing_signoff
+
+# Least slack between clk and cfg_clk at SS and FF on the final top, and the offset between the two
+# clocks at its pins that this leaves each way, against the offset that the functional constraints allow
+CLOCK_OFFSET_PS = $(shell sed -n 's/^set clock_offset //p' constraints/$(TOP)/func.sdc)
+OFFSET_INPUTS := scripts/clock_offset.py scripts/clock_offset.tcl constraints/$(TOP)/func.sdc $(TIMING_LIBS) \
+                 $(TIMING_SEQ_LIBS)
+clock-offset: $(OFFSET_INPUTS) $(call top_files,final.v final_ss.spef final_ff.spef) \
+              $(call final_files,$(ENGINE)_ss.lib $(ENGINE)_ff.lib,$(ENGINE))
+	$(PYTHON) scripts/clock_offset.py --netlist $(CHECK_TOP_BUILD)/final.v \
+	  --spef '$(CHECK_TOP_BUILD)/final_{corner}.spef' --engine-lib '$(BUILD)/$(ENGINE)/$(ENGINE)_{corner}.lib' \
+	  --libs $(TIMING_LIBS) --require $(CLOCK_OFFSET_PS) --out $(CHECKS_OUT)/clock_offset/$(CHECK_TOP_NAME)
 
 # Flat timing of the placed levels, without parasitics and with ideal clocks
 flat-timing-placed: $(FLAT_INPUTS) $(call final_files,3_place.v,$(ENGINE) $(TOP))
@@ -175,7 +186,7 @@ must_fail = mkdir -p $(CHECKS_OUT); \
 CASES := case-flat-timing case-ir-drop case-targets-chains case-targets-hold-list case-targets-link-holds \
          case-targets-engine-holds case-xcheck case-scan-shift \
          case-clock-tree case-handoff-results case-trace-chains-cut case-trace-chains-loop case-trace-chains-gate \
-         case-compare-lef
+         case-compare-lef case-clock-offset
 .PHONY: $(CASES)
 check-cases: $(CASES)
 
@@ -225,6 +236,10 @@ case-handoff-results: scripts/handoff_results.py tests/cases/handoff/report.json
 case-compare-lef: scripts/compare_lef.py $(wildcard tests/cases/compare_lef/*)
 	@$(call must_fail,compare-lef,$(PYTHON) scripts/compare_lef.py tests/cases/compare_lef/released.lef \
 	  tests/cases/compare_lef/moved_pin.lef --macro small_block,FAIL  pin shapes)
+
+case-clock-offset: scripts/clock_offset.py $(wildcard tests/cases/clock_offset/*)
+	@$(call must_fail,clock-offset,$(PYTHON) scripts/clock_offset.py --reports tests/cases/clock_offset \
+	  --require $(CLOCK_OFFSET_PS) --out $(CHECKS_OUT)/case_clock_offset,unparsed line)
 
 # Chain tracing on small netlists, each wrong in one way
 TRACE_INPUTS := flow/trace_chains.py flow/design_data.py flow/$(ENGINE).json
