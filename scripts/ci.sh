@@ -15,7 +15,7 @@ steps=(model-selftest signoff-front-prs_engine signoff-front-pilica_prs
   place-engine equivalence-engine synth-top early-prs_engine early-pilica_prs
   floorplan-prs_engine floorplan-pilica_prs floorplan-case-good floorplan-case-broken
   flat-timing-case-broken ir-drop-case-broken targets-case-unbalanced targets-case-hold-list xcheck-case-broken
-  compare-lef-case-broken targets-case-link-holds targets-case-engine-holds)
+  compare-lef-case-broken targets-case-link-holds targets-case-engine-holds clock-offset-case-broken)
 
 # Run one step into its log and keep its verdict and time
 step() {
@@ -121,6 +121,8 @@ groups+=($!)
     --top-chains tests/cases/targets/engine_input_holds_top.json
   step compare-lef-case-broken fails python3 scripts/compare_lef.py tests/cases/compare_lef/released.lef \
     tests/cases/compare_lef/moved_pin.lef --macro small_block
+  step clock-offset-case-broken fails python3 scripts/clock_offset.py --reports tests/cases/clock_offset \
+    --require 20 --out "$OUT/clock-offset-case"
   wait
 ) &
 groups+=($!)
