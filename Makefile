@@ -43,7 +43,10 @@ corner_libs = $(subst _SS_,_$(2)_,$(1))
 # Flops without a scan twin, latches and the platform's small cells; synthesis
 # also leaves the scan flops to the swap after the floorplan
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*
-DONT_USE := $(LAYOUT_DONT_USE) SDF*
+# Synthesis may use DFFASRHQN, the library's only flop with a clear, for the
+# reset synchronizers; the scan swap stops on it anywhere else, and the
+# resizer keeps it barred
+DONT_USE := $(filter-out DFFASRHQN*,$(LAYOUT_DONT_USE)) SDF*
 
 # Design
 ENGINE := prs_engine
@@ -173,7 +176,7 @@ $(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.key
 	  --netlist $(BUILD)/$*/1_synth.v --tcl $(BUILD)/$*/2_floorplan.pins.tcl
 	@$(call logged,$*,$(call layout_env,$*) $(LAYOUT) flow/floorplan.tcl,2_1_floorplan)
 	@$(call logged,$*,$(call odb_python,$*) flow/scan_swap.py --lef $(call level_lefs,$*) \
-	  --def $(BUILD)/$*/2_1_floorplan.def --out $@ --enable test_scan_en,2_2_scan_swap)
+	  --settings flow/$*.json --def $(BUILD)/$*/2_1_floorplan.def --out $@ --enable test_scan_en,2_2_scan_swap)
 	@tail -1 $(BUILD)/$*/logs/2_2_scan_swap.log
 
 # Global placement

@@ -6,6 +6,7 @@ import sys
 
 import odb
 
+from design_data import load_settings
 from layout_db import load, save
 
 # Every flop takes the scan flop of its drive. Both keep only QN, so the
@@ -30,6 +31,7 @@ def twin_of(db, master):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--settings", required=True)
     parser.add_argument("--def", dest="def_in", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--enable", required=True, help="scan enable port")
@@ -40,6 +42,13 @@ def main():
     if enable is None:
         sys.exit(f"scan_swap: no net {args.enable}")
 
+    # Leave the reset synchronizers' flops out of the chains
+    # Test mode passes each reset around its synchronizer, so these flops hold
+    # nothing that a chain must load or observe, and their asynchronous clear
+    # has no scan twin in the library.
+    unscanned = [re.compile(pattern) for pattern in load_settings(args.settings)["scan"].get("unscanned", [])]
+    kept = []
+
     # Replace each flop by its twin under the same name, in the same group
     swapped = 0
     for inst in list(block.getInsts()):
@@ -47,6 +56,9 @@ def main():
         if not master.isCore() or master.isEndCap():
             continue
         if SCAN_FLOP.match(master.getName()):
+            continue
+        if STORAGE.match(master.getName()) and any(p.search(inst.getName()) for p in unscanned):
+            kept.append(inst.getName())
             continue
         twin = twin_of(db, master)
         if twin is None:
@@ -74,10 +86,11 @@ def main():
 
     # Check that no plain flop is left
     plain = [inst.getName() for inst in block.getInsts()
-             if STORAGE.match(inst.getMaster().getName())]
+             if STORAGE.match(inst.getMaster().getName()) and inst.getName() not in kept]
     if plain:
         sys.exit(f"scan_swap: {len(plain)} flops left without scan, such as {plain[0]}")
     save(block, args.out)
+    print(f"scan_swap: {len(kept)} synchronizer flops kept out of scan: {', '.join(kept)}")
     print(f"scan_swap: {swapped} flops became scan flops, enable {args.enable}")
 
 

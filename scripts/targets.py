@@ -5,6 +5,7 @@ import argparse
 import copy
 import glob
 import itertools
+import json
 import os
 import re
 import sys
@@ -308,10 +309,17 @@ def check_chains(report, level, netlist, tracer, description, engine_description
     flops = [name for name, component in design["components"].items()
              if liberty.get(component["master"]) is not None and liberty[component["master"]].storage is not None
              and liberty[component["master"]].storage["kind"] == "ff"]
+
+    # Count the reset synchronizers apart, since the scan swap leaves them out of the chains
+    with open(path_in_root(f"flow/{level}.json")) as stream:
+        unscanned = [re.compile(pattern) for pattern in json.load(stream)["scan"].get("unscanned", [])]
+    synchronizers = [name for name in flops if any(pattern.search(name) for pattern in unscanned)]
+    flops = [name for name in flops if name not in synchronizers]
     scan = [name for name in flops if "SI" in liberty[design["components"][name]["master"]].pins]
     on_chains = {flop for chain in traced.values() for flop in chain["flops"]}
     report.check("full_scan", bool(flops) and len(scan) == len(flops) and on_chains == set(scan),
-                 f"{len(scan)} of {len(flops)} flops are scan flops, {len(on_chains)} of them on a chain")
+                 f"{len(scan)} of {len(flops)} flops are scan flops, {len(on_chains)} of them on a chain, "
+                 f"{len(synchronizers)} synchronizer flops outside scan")
 
     # Hold the description to the layout
     wrong = []
