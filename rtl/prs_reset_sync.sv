@@ -20,7 +20,15 @@ module prs_reset_sync (
     end
   end
 
-  // let the tester drive the reset directly in test mode
-  assign rst = test_mode ? ~rst_n_async : ~stage2;
+  // Let the tester drive the reset directly in test mode. The two terms stay
+  // apart, because synthesis may otherwise merge them into a multiplexer with
+  // a redundant term on the pin that test_mode does not block, and the pin
+  // would then reach the domain's flops in functional mode.
+  (* keep *) logic pin_reset;
+  (* keep *) logic held_reset;
+
+  assign pin_reset = test_mode & ~rst_n_async;
+  assign held_reset = ~test_mode & ~stage2;
+  assign rst = pin_reset | held_reset;
 
 endmodule
