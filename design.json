@@ -112,7 +112,8 @@
       "+test=rearm",
       "+test=capture",
       "+test=complete_drain,complete_start_edge,complete_backpressure,complete_clear_read",
-      "+test=complete_profile,complete_overlap,complete_rearm,complete_resets"
+      "+test=complete_profile,complete_overlap,complete_rearm,complete_resets",
+      "+test=window_kept_half,format_one_beat,late_context"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,6 +65,7 @@ module pilica_prs_tb;
   localparam int AXI_TIMEOUT = 2000;
   localparam int POLL_LIMIT = 6000;
   localparam longint WATCHDOG_CYCLES = 200000;
+  localparam longint PORT_WATCHDOG_CYCLES = 600000;
 
   // Cycles from a NEXT_OCCASION write to a symbol 0 accepted in the cycle of the configuration beat
   // of peer 63, the last due peer of the scan. This is the latest lead that still drops the peer.
@@ -271,6 +272,11 @@ module pilica_prs_tb;
     return name.len() > 9 && name.substr(0, 8) == "complete_";
   endfunction
 
+  // Tests that drive a few peers of their own and read only the stimulus from the cases.
+  function automatic bit is_port_test(input string name);
+    return name inside {"window_kept_half", "late_context", "format_one_beat"};
+  endfunction
+
   task automatic load_cases();
     string prefix;
     for (int i = 0; i < STIMULI * SYMBOLS * BEATS; i++) stim_beats[i] = '0;
@@ -285,6 +291,7 @@ module pilica_prs_tb;
     prefix = {"tests/cases/", test_name};
     $readmemh("tests/cases/stimulus_beats.hex", stim_beats);
     $readmemh("tests/cases/stimulus_user.hex", stim_user);
+    if (is_port_test(test_name)) return;
     $readmemh({prefix, "_peers.hex"}, peer_words);
     $readmemh({prefix, "_occasions.hex"}, records);
     $readmemh({prefix, "_reports.hex"}, exp_reports);
@@ -471,7 +478,9 @@ module pilica_prs_tb;
     end
   endfunction
 
-  // report stream monitor
+  // report stream monitor; the port tests log every report in place of the scoreboard
+  bit          rpt_logging = 1'b0;
+  logic [63:0] rpt_log [$];
   bit          rpt_holding = 1'b0;
   logic [63:0] rpt_held_word = '0;
 
@@ -485,7 +494,13 @@ module pilica_prs_tb;
       end
       if (m_rpt_tvalid === 1'b1 && m_rpt_tready) begin
         if (m_rpt_tlast !== 1'b1) fail("m_rpt_tlast low on a report beat");
-        take_report(m_rpt_tdata);
+        if (rpt_logging) begin
+          rpt_log.push_back(m_rpt_tdata);
+          reports_seen++;
+          rpt_last_cycle = cycle;
+        end else begin
+          take_report(m_rpt_tdata);
+        end
       end
       rpt_holding <= m_rpt_tvalid === 1'b1 && !m_rpt_tready;
       rpt_held_word <= m_rpt_tdata;
@@ -522,6 +537,7 @@ module pilica_prs_tb;
 
   // stream port monitor: quiet in reset, ready again right after the clear, short stalls otherwise
   int stall_cycles = 0;
+  int stall_limit = STALL_BOUND;
 
   always @(posedge bench_clk) begin
     if (checks_on) begin
@@ -536,8 +552,8 @@ module pilica_prs_tb;
       end
       if (core_active && s_re_tvalid && s_re_tready !== 1'b1) begin
         stall_cycles <= stall_cycles + 1;
-        if (stall_cycles == STALL_BOUND) begin
-          fail($sformatf("s_re_tready low for more than %0d cycles outside a reset", STALL_BOUND));
+        if (stall_cycles == stall_limit) begin
+          fail($sformatf("s_re_tready low for more than %0d cycles outside a reset", stall_limit));
         end
       end else begin
         stall_cycles <= 0;
@@ -2881,6 +2897,263 @@ module pilica_prs_tb;
     complete_finish();
   endtask
 
+  // port tests: peer words, report log and handshake times
+  longint address_accept_cycle = 0;
+  longint data_accept_cycle = 0;
+
+  always @(posedge bench_cfg_clk) begin
+    if (s_axil_awvalid && s_axil_awready === 1'b1) address_accept_cycle <= cycle;
+    if (s_axil_wvalid && s_axil_wready === 1'b1) data_accept_cycle <= cycle;
+  end
+
+  function automatic longint write_accept_cycle();
+    return address_accept_cycle > data_accept_cycle ? address_accept_cycle : data_accept_cycle;
+  endfunction
+
+  // enabled, comb and sequence from the peer number, T of 4 times the mean power
+  function automatic logic [56:0] peer_config(input int peer, input int exponent, input int offset);
+    return {17'd0, 1'b0, 8'd64, 12'(7 * peer + 1), 2'(peer), 12'(offset), 4'(exponent), 1'b1};
+  endfunction
+
+  function automatic logic [56:0] peer_disabled(input int peer);
+    logic [56:0] word;
+    word = peer_config(peer, 0, 0);
+    word[0] = 1'b0;
+    return word;
+  endfunction
+
+  // Store a ctx_track word with a double error in its low half.
+  task automatic write_broken_track(input int peer);
+    write_reg(ECC_INJECT_LO_ADDR, 32'h3);
+    write_context_ok(CTX_TRACK_BASE, peer, {5'd0, 12'd0, 16'h1111 * 16'(peer), 24'd0});
+  endtask
+
+  // Report the first two failures of a port test as errors and the rest as notes, so that every test
+  // of a shared run gets its say within the run's error limit.
+  int port_failures = 0;
+
+  function automatic void port_fail(input string message);
+    port_failures++;
+    if (port_failures <= 2) fail(message);
+    else note({"failed as well: ", message});
+  endfunction
+
+  task automatic finish_log();
+    if (port_failures > 2) fail($sformatf("%0d checks of %s failed in all", port_failures, test_name));
+    rpt_logging = 1'b0;
+  endtask
+
+  task automatic start_log();
+    port_failures = 0;
+    rpt_logging = 1'b1;
+    rpt_ready_mode = 0;
+    rpt_log.delete();
+  endtask
+
+  function automatic int logged(input int peer, input logic [11:0] number);
+    int count;
+    count = 0;
+    foreach (rpt_log[i]) if (rpt_log[i][5:0] == 6'(peer) && rpt_log[i][17:6] == number) count++;
+    return count;
+  endfunction
+
+  function automatic int logged_occasion(input logic [11:0] number);
+    int count;
+    count = 0;
+    foreach (rpt_log[i]) if (rpt_log[i][17:6] == number) count++;
+    return count;
+  endfunction
+
+  task automatic wait_logged(input int count, input int limit);
+    longint start;
+    start = cycle;
+    while (rpt_log.size() < count && cycle - start < limit) @(posedge bench_clk);
+  endtask
+
+  // Expect each of the peers to be reported once for the number, with a status in the mask.
+  task automatic expect_logged(input logic [63:0] peers, input logic [11:0] number, input logic [3:0] statuses,
+                               input string what);
+    int count;
+    int wrong;
+    wrong = 0;
+    for (int peer = 0; peer < PEERS; peer++) begin
+      count = logged(peer, number);
+      if (count != int'(peers[peer]) && wrong < 4) begin
+        port_fail($sformatf("%s: peer %0d reported %0d times for occasion %0d, expected %0d", what, peer, count,
+                       number, peers[peer]));
+        wrong++;
+      end
+    end
+    expect_statuses(peers, number, statuses, what);
+  endtask
+
+  task automatic expect_statuses(input logic [63:0] peers, input logic [11:0] number, input logic [3:0] statuses,
+                                 input string what);
+    foreach (rpt_log[i]) begin
+      if (rpt_log[i][17:6] == number && peers[rpt_log[i][5:0]] && !statuses[rpt_log[i][63:62]]) begin
+        port_fail($sformatf("%s: report %s has an unexpected status", what, report_text(rpt_log[i])));
+      end
+    end
+  endtask
+
+  // Present a write in the half cycle before core edge at_edge, which must be a cfg_clk edge.
+  task automatic write_at(input logic [15:0] address, input logic [31:0] data, input longint at_edge,
+                          output logic [1:0] resp);
+    while (cycle < at_edge) @(negedge bench_clk);
+    axi_write(address, data, 4'hF, 1'b1, resp);
+  endtask
+
+  // test: the kept high half of a window read against writes, register reads and other words
+  task automatic test_window_kept_half();
+    logic [15:0] base [2];
+    logic [56:0] kept;
+    logic [56:0] stored;
+    logic [56:0] fresh;
+    logic [31:0] data;
+    logic [1:0] resp;
+    int near;
+    int far;
+    string names [2];
+    start_log();
+    base[0] = CTX_CFG_BASE;
+    base[1] = CTX_TRACK_BASE;
+    names[0] = "ctx_cfg";
+    names[1] = "ctx_track";
+
+    // read q at offset 0, write p, read p at offset 4: the word is read afresh
+    note("offset-4 reads after an offset-0 read of another word and a write");
+    for (int trial = 0; trial < 8; trial++) begin
+      automatic int q_file = trial % 2;
+      automatic int p_file = (trial / 2) % 2;
+      automatic bit whole = trial < 4;
+      near = 8 + trial;
+      far = 40 + trial;
+      kept = {25'($urandom), $urandom} & ~57'h1;
+      stored = {25'($urandom), $urandom} & ~57'h1;
+      fresh = {25'($urandom), $urandom} & ~57'h1;
+      write_context_ok(base[q_file], near, kept);
+      write_context_ok(base[p_file], far, stored);
+      axi_read(base[q_file] + 16'(8 * near), 1'b0, data, resp);
+      if (resp !== OKAY || data !== kept[31:0]) begin
+        port_fail($sformatf("%s of peer %0d at offset 0: 0x%08h response %0d", names[q_file], near, data, resp));
+      end
+      if (whole) begin
+        write_context_ok(base[p_file], far, fresh);
+        stored = fresh;
+      end else begin
+        axi_write(base[p_file] + 16'(8 * far), fresh[31:0], 4'hF, 1'b0, resp);
+        if (resp !== OKAY) port_fail($sformatf("offset-0 write of %s peer %0d: response %0d", names[p_file], far, resp));
+      end
+      axi_read(base[p_file] + 16'(8 * far + 4), 1'b0, data, resp);
+      if (resp !== OKAY || data[24:0] !== stored[56:32]) begin
+        port_fail($sformatf("%s peer %0d at offset 4 after reading %s peer %0d at offset 0 and writing %s: 0x%07h response %0d, expected 0x%07h",
+                       names[p_file], far, names[q_file], near, whole ? "both halves" : "offset 0 alone",
+                       data[24:0], resp, stored[56:32]));
+      end
+      note($sformatf("%s %0d read, %s %0d written (%s): offset 4 reads 0x%07h, stored 0x%07h, kept 0x%07h",
+                     names[q_file], near, names[p_file], far, whole ? "whole" : "low half", data[24:0],
+                     stored[56:32], kept[56:32]));
+
+      // finish the staged low half
+      if (!whole) begin
+        axi_write(base[p_file] + 16'(8 * far + 4), {7'd0, stored[56:32]}, 4'hF, 1'b0, resp);
+      end
+    end
+
+    // read p at offset 0, write p again, read a register, read p at offset 4: the kept half
+    note("offset-4 reads of a word written again after its offset-0 read");
+    for (int trial = 0; trial < 4; trial++) begin
+      automatic int file = trial % 2;
+      automatic logic [15:0] register = trial < 2 ? STATUS_ADDR : ID_ADDR;
+      far = 50 + trial;
+      kept = {25'($urandom), $urandom} & ~57'h1;
+      fresh = {25'($urandom), $urandom} & ~57'h1;
+      write_context_ok(base[file], far, kept);
+      axi_read(base[file] + 16'(8 * far), 1'b0, data, resp);
+      write_context_ok(base[file], far, fresh);
+      axi_read(register, 1'b0, data, resp);
+      axi_read(base[file] + 16'(8 * far + 4), 1'b0, data, resp);
+      if (resp !== OKAY || data[24:0] !== kept[56:32]) begin
+        port_fail($sformatf("%s peer %0d at offset 4 after its offset-0 read, a new write and a read of 0x%03h: 0x%07h response %0d, expected the kept 0x%07h (new 0x%07h)",
+                       names[file], far, register, data[24:0], resp, kept[56:32], fresh[56:32]));
+      end
+    end
+    if (rpt_log.size() != 0) port_fail("reports from a block that was never armed");
+    finish_log();
+  endtask
+
+  // test: FORMAT_COUNT for symbols of a wrong length and a wrong index at once
+  task automatic test_format_one_beat();
+    int count_first;
+    int count_then;
+    int first [4];
+    int wrong [4];
+    int beats [4];
+    start_log();
+    first = '{2, 4, 5, 1};
+    wrong = '{5, 1, 3, 6};
+    beats = '{1, 1, 1, 100};
+    for (int trial = 0; trial < 4; trial++) begin
+      send_symbols(0, 12'd500, GAP, first[trial], 1, -1, BEATS);
+      read_counter(FORMAT_COUNT_ADDR, count_first);
+      send_symbols(0, 12'd500, GAP, wrong[trial], 1, wrong[trial], beats[trial]);
+      read_counter(FORMAT_COUNT_ADDR, count_then);
+      note($sformatf("symbol %0d of %0d beats after symbol %0d: FORMAT_COUNT %0d to %0d", wrong[trial],
+                     beats[trial], first[trial], count_first, count_then));
+      if (count_then != count_first + 2) begin
+        port_fail($sformatf("a %0d-beat symbol with index %0d after index %0d added %0d to FORMAT_COUNT, expected 2",
+                       beats[trial], wrong[trial], first[trial], count_then - count_first));
+      end
+    end
+
+    // a one-beat symbol with the right index adds one
+    send_symbols(0, 12'd500, GAP, 2, 1, -1, BEATS);
+    read_counter(FORMAT_COUNT_ADDR, count_first);
+    send_symbols(0, 12'd500, GAP, 3, 1, 3, 1);
+    read_counter(FORMAT_COUNT_ADDR, count_then);
+    if (count_then != count_first + 1) begin
+      port_fail($sformatf("a one-beat symbol with index 3 after index 2 added %0d to FORMAT_COUNT, expected 1",
+                     count_then - count_first));
+    end
+    finish_log();
+  endtask
+
+  // test: a ctx_cfg word stored after the scan decides whether its free peer is due at the next start
+  task automatic test_late_context();
+    logic [11:0] number;
+    logic [56:0] word;
+    int peers [3];
+    int expected;
+    start_log();
+    peers = '{5, 33, 62};
+    write_reg(CTRL_ADDR, 32'h1);
+    number = 12'd600;
+    expected = 0;
+    for (int trial = 0; trial < 6; trial++) begin
+      automatic int peer = peers[trial % 3];
+      automatic bit made_due = trial < 3;
+      write_broken_track(peer);
+      write_context_ok(CTX_CFG_BASE, peer, peer_config(peer, 1, made_due ? int'(number + 1) % 2 : int'(number) % 2));
+      arm(number);
+      repeat (600) @(negedge bench_clk);
+      word = made_due ? peer_config(peer, 1, int'(number) % 2) : peer_disabled(peer);
+      write_context_ok(CTX_CFG_BASE, peer, word);
+      repeat (600) @(negedge bench_clk);
+      send_symbols(0, number, GAP, 0, 1, -1, BEATS);
+      repeat (1000) @(negedge bench_clk);
+      note($sformatf("peer %0d made %s at %0d after the scan: %0d reports", peer, made_due ? "due" : "not due",
+                     number, logged(peer, number)));
+      expect_logged(made_due ? 64'h1 << peer : 64'h0, number, 4'b1000,
+                    $sformatf("peer %0d made %s after the scan", peer, made_due ? "due" : "not due"));
+      if (made_due) expected++;
+      write_context_ok(CTX_CFG_BASE, peer, peer_disabled(peer));
+      number = number + 12'd2;
+    end
+    if (rpt_log.size() != expected) port_fail($sformatf("%0d reports, expected %0d", rpt_log.size(), expected));
+    expect_reg(REPORT_COUNT_ADDR, expected, '1, "REPORT_COUNT");
+    finish_log();
+  endtask
+
   // Reset both domains between the tests of one run, and load the next test's cases.
   task automatic restart_block();
     rpt_ready_mode = 0;
@@ -3006,7 +3279,7 @@ module pilica_prs_tb;
   // The COMPLETE tests may run several to a run, named in a comma-separated list.
   initial begin : run_complete
     wait (test_started);
-    if (is_complete_test(test_name)) begin
+    if (is_complete_test(test_name) || is_port_test(test_name)) begin
       foreach (run_tests[i]) begin
         if (i > 0) begin
           test_name = run_tests[i];
@@ -3022,6 +3295,9 @@ module pilica_prs_tb;
           "complete_overlap": test_complete_overlap();
           "complete_rearm": test_complete_rearm();
           "complete_resets": test_complete_resets();
+          "window_kept_half": test_window_kept_half();
+          "late_context": test_late_context();
+          "format_one_beat": test_format_one_beat();
           default: fail($sformatf("unknown test %s", test_name));
         endcase
       end
@@ -3037,13 +3313,14 @@ module pilica_prs_tb;
     test_name = run_tests[0];
     if (test_name == "rearm") watchdog_limit = 3 * WATCHDOG_CYCLES;
     if (test_name == "arming") watchdog_limit = 2 * WATCHDOG_CYCLES;
+    if (is_port_test(test_name)) watchdog_limit = PORT_WATCHDOG_CYCLES;
     if (capture_mode) $display("pilica_prs_tb: test %s, test mode, shift phases of %0.2f ns", test_name, 4 * SHIFT_STEP_NS);
     else $display("pilica_prs_tb: test %s, clk period %0.4f ns", test_name, period_ns);
     load_cases();
     initial_reset();
     known = 1'b1;
     foreach (run_tests[i]) begin
-      if (is_complete_test(run_tests[i])) continue;
+      if (is_complete_test(run_tests[i]) || is_port_test(run_tests[i])) continue;
       if (run_tests.size() > 1 || !(run_tests[i] inside {"workload", "gap40", "period1", "slots", "backpressure",
                                                          "arming", "ecc", "resets", "rearm", "capture"})) begin
         known = 1'b0;

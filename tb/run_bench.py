@@ -16,9 +16,11 @@ BENCH = "tb/pilica_prs_tb.sv"
 TESTS = ["workload", "gap40", "resets", "ecc", "arming", "period1", "slots", "backpressure", "rearm", "capture"]
 COMPLETE_TESTS = ["complete_drain", "complete_start_edge", "complete_backpressure", "complete_clear_read",
                   "complete_profile", "complete_overlap", "complete_rearm", "complete_resets"]
+PORT_TESTS = ["window_kept_half", "format_one_beat", "late_context"]
+SHARED_TESTS = COMPLETE_TESTS + PORT_TESTS
 
-# The COMPLETE tests share two runs, which keeps the bench at twelve runs.
-RUNS = TESTS + [",".join(COMPLETE_TESTS[:4]), ",".join(COMPLETE_TESTS[4:])]
+# The COMPLETE tests share two runs and the port tests one more, which keeps the bench at thirteen runs.
+RUNS = TESTS + [",".join(COMPLETE_TESTS[:4]), ",".join(COMPLETE_TESTS[4:]), ",".join(PORT_TESTS)]
 PERIOD_NS = 0.8888
 THREADS = 4
 
@@ -97,7 +99,7 @@ def run_test(binary, test, error_limit, quiet):
 def main():
     parser = argparse.ArgumentParser(description="Build the top-level testbench and run its tests.")
     parser.add_argument("tests", nargs="*", help="tests to run, each a name or a comma-separated list of "
-                        f"COMPLETE tests (default: {' '.join(RUNS)})")
+                        f"COMPLETE or port tests (default: {' '.join(RUNS)})")
     parser.add_argument("--no-build", action="store_true", help="reuse the last build")
     parser.add_argument("--error-limit", type=int, default=20, help="errors a run may print before it stops")
     parser.add_argument("--quiet", action="store_true", help="print only each run's result")
@@ -105,7 +107,7 @@ def main():
     args = parser.parse_args()
 
     tests = args.tests or RUNS
-    unknown = [t for t in tests if t not in TESTS and any(name not in COMPLETE_TESTS for name in t.split(","))]
+    unknown = [t for t in tests if t not in TESTS and any(name not in SHARED_TESTS for name in t.split(","))]
     if unknown:
         parser.error(f"unknown test {', '.join(unknown)}")
 
