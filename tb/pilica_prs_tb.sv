@@ -274,7 +274,8 @@ module pilica_prs_tb;
 
   // Tests that drive a few peers of their own and read only the stimulus from the cases.
   function automatic bit is_port_test(input string name);
-    return name inside {"window_kept_half", "late_context", "format_one_beat"};
+    return name inside {"window_kept_half", "restart_reports", "late_context", "reset_pins", "format_one_beat",
+                        "report_order"};
   endfunction
 
   task automatic load_cases();
@@ -3154,6 +3155,342 @@ module pilica_prs_tb;
     finish_log();
   endtask
 
+  // Check that every report of one occasion left before every report of a later one.
+  task automatic expect_occasion_order(input logic [11:0] first, input logic [11:0] second, input string what);
+    int last_first;
+    int first_second;
+    last_first = -1;
+    first_second = rpt_log.size();
+    foreach (rpt_log[i]) begin
+      if (rpt_log[i][17:6] == first) last_first = i;
+      if (rpt_log[i][17:6] == second && i < first_second) first_second = i;
+    end
+    if (last_first > first_second) begin
+      port_fail($sformatf("%s: a report of %0d left %0dth, after the first report of %0d (%0dth)", what, first,
+                     last_first + 1, second, first_second + 1));
+    end
+  endtask
+
+  // test: a second start while the reports of the first are still being made or wait at the port
+  task automatic test_restart_reports();
+    logic [11:0] number;
+    logic [1:0] resp;
+    int leads [3];
+    int count_before;
+    int count_after;
+    longint at_edge;
+    start_log();
+
+    // every peer due at every occasion, with a double error in ctx_track
+    for (int peer = 0; peer < PEERS; peer++) begin
+      write_broken_track(peer);
+      write_context_ok(CTX_CFG_BASE, peer, peer_config(peer, 0, 0));
+    end
+    write_reg(CTRL_ADDR, 32'h1);
+
+    // symbol 0 of N during the scan, then symbol 0 of N + 1
+    leads = '{24, 36, 48};
+    number = 12'd700;
+    for (int trial = 0; trial < 3; trial++) begin
+      read_counter(REPORT_COUNT_ADDR, count_before);
+      rpt_log.delete();
+      @(posedge bench_cfg_clk);
+      at_edge = cycle + 4;
+      fork
+        begin
+          stream_start_cycle = at_edge + leads[trial];
+          send_symbols(0, number, GAP, 0, 1, -1, BEATS);
+          send_symbols(0, number + 12'd1, GAP, 0, 1, -1, BEATS);
+        end
+        write_at(NEXT_OCCASION_ADDR, {20'd0, number}, at_edge, resp);
+      join
+      wait_logged(2 * PEERS, 4000);
+      note($sformatf("symbol 0 of %0d %0d cycles after its NEXT_OCCASION write: %0d reports for it, %0d for %0d",
+                     number, leads[trial], logged_occasion(number),
+                     logged_occasion(number + 12'd1), number + 12'd1));
+      expect_logged('1, number, 4'b1000, $sformatf("occasion %0d restarted during its reports", number));
+      expect_logged('1, number + 12'd1, 4'b1000, $sformatf("occasion %0d started during the reports of %0d",
+                                                           number + 12'd1, number));
+      expect_occasion_order(number, number + 12'd1, "restart during the reports");
+      read_counter(REPORT_COUNT_ADDR, count_after);
+      if (count_after - count_before != 2 * PEERS) begin
+        port_fail($sformatf("REPORT_COUNT grew by %0d, expected %0d", count_after - count_before, 2 * PEERS));
+      end
+      number = number + 12'd8;
+    end
+
+    // thirty due peers, two occasions behind a stalled report stream
+    note("two occasions of thirty due peers behind a stalled report stream");
+    for (int peer = 30; peer < PEERS; peer++) write_context_ok(CTX_CFG_BASE, peer, peer_disabled(peer));
+    rpt_log.delete();
+    read_counter(REPORT_COUNT_ADDR, count_before);
+    rpt_ready_mode = 1;
+    arm(number);
+    repeat (600) @(negedge bench_clk);
+    send_occasion(0, number, GAP);
+    send_occasion(0, number + 12'd1, GAP);
+    repeat (5000) @(negedge bench_clk);
+    rpt_ready_mode = 0;
+    wait_logged(60, 4000);
+    note($sformatf("stream released: %0d reports for %0d, %0d for %0d", logged_occasion(number), number,
+                   logged_occasion(number + 12'd1), number + 12'd1));
+    expect_logged(64'h3FFF_FFFF, number, 4'b1000, $sformatf("occasion %0d behind a stalled stream", number));
+    expect_logged(64'h3FFF_FFFF, number + 12'd1, 4'b1000,
+                  $sformatf("occasion %0d behind a stalled stream", number + 12'd1));
+    expect_occasion_order(number, number + 12'd1, "two occasions behind a stalled stream");
+    read_counter(REPORT_COUNT_ADDR, count_after);
+    if (count_after - count_before != 60) port_fail($sformatf("REPORT_COUNT grew by %0d, expected 60", count_after - count_before));
+    finish_log();
+  endtask
+
+  // test: context-error reports of an occasion leave before its engine reports after a long stall
+  task automatic test_report_order();
+    logic [11:0] number;
+    int first_engine;
+    int last_error;
+    start_log();
+    for (int peer = 0; peer < 30; peer++) begin
+      if (peer >= LANES) write_broken_track(peer);
+      write_context_ok(CTX_CFG_BASE, peer, peer_config(peer, 0, 0));
+    end
+    write_reg(CTRL_ADDR, 32'h1);
+    number = 12'd900;
+    arm(number);
+    wait_loaded(8'hFF, "eight clean peers");
+    rpt_ready_mode = 1;
+    send_occasion(0, number, GAP);
+    repeat (14000) @(negedge bench_clk);
+    rpt_ready_mode = 0;
+    wait_logged(30, 4000);
+    expect_logged(64'h3FFF_FFFF, number, 4'b1011, "thirty due peers");
+    expect_statuses(64'hFF, number, 4'b0011, "clean peers");
+    expect_statuses(64'h3FFF_FF00, number, 4'b1000, "peers with a double error");
+    first_engine = rpt_log.size();
+    last_error = -1;
+    foreach (rpt_log[i]) begin
+      if (rpt_log[i][63:62] < 2'd2 && i < first_engine) first_engine = i;
+      if (rpt_log[i][63:62] == 2'd3) last_error = i;
+    end
+    note($sformatf("after the stall: first engine report %0dth, last context-error report %0dth of %0d",
+                   first_engine + 1, last_error + 1, rpt_log.size()));
+    if (last_error > first_engine) begin
+      port_fail($sformatf("engine report %s left %0dth, before the context-error report %s (%0dth)",
+                     report_text(rpt_log[first_engine]), first_engine + 1, report_text(rpt_log[last_error]),
+                     last_error + 1));
+    end
+    finish_log();
+  endtask
+
+  // handshakes while a reset pin is low
+  bit    pin_checks = 1'b0;
+  int    pin_handshakes = 0;
+  string pin_handshake_text = "";
+  int    pin_core_outputs = 0;
+
+  always @(posedge bench_cfg_clk) begin
+    if (pin_checks && cfg_rst_n === 1'b0) begin
+      if (s_axil_awvalid && s_axil_awready === 1'b1) pin_handshake_text = {pin_handshake_text, " AW"};
+      if (s_axil_wvalid && s_axil_wready === 1'b1) pin_handshake_text = {pin_handshake_text, " W"};
+      if (s_axil_arvalid && s_axil_arready === 1'b1) pin_handshake_text = {pin_handshake_text, " AR"};
+      if (s_axil_bready && s_axil_bvalid === 1'b1) pin_handshake_text = {pin_handshake_text, " B"};
+      if (s_axil_rready && s_axil_rvalid === 1'b1) pin_handshake_text = {pin_handshake_text, " R"};
+      if ((s_axil_awvalid && s_axil_awready === 1'b1) || (s_axil_wvalid && s_axil_wready === 1'b1)
+          || (s_axil_arvalid && s_axil_arready === 1'b1) || (s_axil_bready && s_axil_bvalid === 1'b1)
+          || (s_axil_rready && s_axil_rvalid === 1'b1)) begin
+        pin_handshakes++;
+      end
+    end
+  end
+
+  always @(posedge bench_clk) begin
+    if (pin_checks && rst_n === 1'b0 && (s_re_tready !== 1'b0 || m_rpt_tvalid !== 1'b0)) pin_core_outputs++;
+  end
+
+  // One AXI4-Lite access driven at the pins, given up after 200 cfg_clk cycles in each phase.
+  task automatic pin_access(input bit write, input logic [15:0] address, input logic [31:0] value,
+                            output bit answered, output logic [1:0] resp, output logic [31:0] data);
+    bit address_done;
+    bit data_done;
+    int waited;
+    answered = 1'b0;
+    resp = 2'b11;
+    data = '0;
+    s_axil_awaddr = address;
+    s_axil_araddr = address;
+    s_axil_wdata = value;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = write;
+    s_axil_wvalid = write;
+    s_axil_arvalid = !write;
+    address_done = 1'b0;
+    data_done = !write;
+    waited = 0;
+    while (!(address_done && data_done) && waited < 200) begin
+      @(posedge bench_cfg_clk);
+      if (s_axil_awvalid && s_axil_awready === 1'b1) address_done = 1'b1;
+      if (s_axil_arvalid && s_axil_arready === 1'b1) address_done = 1'b1;
+      if (s_axil_wvalid && s_axil_wready === 1'b1) data_done = 1'b1;
+      @(negedge bench_clk);
+      if (address_done) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_arvalid = 1'b0;
+      end
+      if (data_done) s_axil_wvalid = 1'b0;
+      waited++;
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    if (!(address_done && data_done)) return;
+    s_axil_bready = write;
+    s_axil_rready = !write;
+    waited = 0;
+    forever begin
+      @(posedge bench_cfg_clk);
+      if ((write && s_axil_bvalid === 1'b1) || (!write && s_axil_rvalid === 1'b1) || waited >= 200) break;
+      waited++;
+    end
+    answered = waited < 200;
+    resp = write ? s_axil_bresp : s_axil_rresp;
+    data = s_axil_rdata;
+    @(negedge bench_clk);
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+  endtask
+
+  // test: handshakes and responses around the fall of each reset pin, at varied sub-cycle offsets
+  task automatic test_reset_pins();
+    logic [15:0] address [4];
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [11:0] number;
+    bit answered;
+    int taken;
+    int lost;
+    int held;
+    real offset;
+    real width;
+    start_log();
+    pin_checks = 1'b1;
+    address = '{IRQ_ENABLE_ADDR, ID_ADDR, REPORT_COUNT_ADDR, NEXT_OCCASION_ADDR};
+
+    // a long configuration reset with one access presented 0 to 6 core cycles after the fall
+    note("accesses presented 0 to 6 cycles after cfg_rst_n falls");
+    taken = 0;
+    lost = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int delay = 0; delay <= 6; delay++) begin
+          offset = period_ns * (0.1 + 0.1 * real'((3 * kind + delay) % 9));
+          @(posedge bench_cfg_clk);
+          if (phase == 1) @(posedge bench_clk);
+          #(offset);
+          cfg_rst_n = 1'b0;
+          pin_handshakes = 0;
+          pin_handshake_text = "";
+          fork
+            begin
+              #(period_ns * real'(delay));
+              pin_access(kind % 2 == 0, address[kind], 32'h55, answered, resp, data);
+            end
+            begin
+              #(period_ns * 40.0);
+              cfg_rst_n = 1'b1;
+            end
+          join
+          if (pin_handshakes != 0) taken++;
+          if (!answered) lost++;
+          if (pin_handshakes != 0 || !answered) begin
+            port_fail($sformatf("%s of 0x%03h presented %0d cycles after cfg_rst_n fell (%0.2f ns after a %s edge): handshakes while the pin was low:%s, %s",
+                           kind % 2 == 0 ? "write" : "read", address[kind], delay, offset,
+                           phase == 0 ? "cfg_clk" : "core-only", pin_handshake_text == "" ? " none" : pin_handshake_text,
+                           answered ? "answered" : "never answered"));
+          end else if (kind == 1 && (resp !== OKAY || data !== ID_VALUE)) begin
+            port_fail($sformatf("ID read across a configuration reset: 0x%08h response %0d", data, resp));
+          end
+          repeat (4) @(posedge bench_cfg_clk);
+        end
+      end
+    end
+    note($sformatf("long resets: %0d of 56 accesses taken while cfg_rst_n was low, %0d never answered", taken, lost));
+
+    // pulses of under one to three core cycles, a write in the first cfg_clk cycle after the rise
+    note("short cfg_rst_n pulses, each followed by a write");
+    taken = 0;
+    lost = 0;
+    held = 0;
+    for (int pulse = 0; pulse < 24; pulse++) begin
+      width = period_ns * (0.25 + 0.125 * real'(pulse % 8) + real'(pulse / 8) * 0.9);
+      offset = period_ns * (0.15 + 0.2 * real'(pulse % 4));
+      write_reg(CTRL_ADDR, 32'h1);
+      @(posedge bench_cfg_clk);
+      if (pulse % 2 == 1) @(posedge bench_clk);
+      #(offset);
+      pin_handshakes = 0;
+      pin_handshake_text = "";
+      cfg_rst_n = 1'b0;
+      #(width);
+      cfg_rst_n = 1'b1;
+      @(negedge bench_clk);
+      pin_access(1'b1, IRQ_ENABLE_ADDR, 32'(pulse), answered, resp, data);
+      read_reg(CTRL_ADDR, data);
+      if (pin_handshakes != 0) taken++;
+      if (!answered) lost++;
+      if (data[0]) held++;
+      if (pin_handshakes != 0 || !answered || resp !== OKAY || data[0]) begin
+        port_fail($sformatf("cfg_rst_n pulse of %0.2f ns, %0.2f ns after a %s edge: handshakes while low:%s, write %s (response %0d), CTRL.enable %0d after it",
+                       width, offset, pulse % 2 == 0 ? "cfg_clk" : "core-only", pin_handshake_text == "" ? " none" : pin_handshake_text,
+                       answered ? "answered" : "never answered", resp, data[0]));
+      end else begin
+        expect_reg(IRQ_ENABLE_ADDR, 32'(pulse), '1, "IRQ_ENABLE written after a short pulse");
+      end
+    end
+    note($sformatf("short pulses: %0d of 24 writes taken while low, %0d never answered, %0d pulses left CTRL set",
+                   taken, lost, held));
+
+    // core resets with a symbol streaming and a report waiting at the port
+    note("rst_n falling with RE beats flowing and a report waiting");
+    held = 0;
+    number = 12'd800;
+    for (int trial = 0; trial < 8; trial++) begin
+      write_broken_track(0);
+      write_context_ok(CTX_CFG_BASE, 0, peer_config(0, 0, 0));
+      write_reg(CTRL_ADDR, 32'h1);
+      arm(number);
+      repeat (600) @(negedge bench_clk);
+      rpt_ready_mode = 1;
+      fork
+        send_occasion(0, number, GAP);
+        begin
+          wait (stream_symbol == 0 && stream_beat == 60);
+          @(posedge bench_clk);
+          if (m_rpt_tvalid !== 1'b1) port_fail("no report waiting before the core reset");
+          offset = period_ns * (0.1 + 0.1 * real'(trial));
+          #(offset);
+          pin_core_outputs = 0;
+          stream_abort = 1'b1;
+          rst_n = 1'b0;
+          core_active = 1'b0;
+          repeat (8) @(negedge bench_clk);
+          core_quiet = 1'b1;
+          if (pin_core_outputs != 0) begin
+            held++;
+            port_fail($sformatf("rst_n fell %0.2f ns after a core edge: s_re_tready or m_rpt_tvalid high at %0d edges while it was low",
+                           offset, pin_core_outputs));
+          end
+          repeat (16) @(negedge bench_clk);
+          rpt_ready_mode = 0;
+          core_reset_release();
+          wait_clear();
+        end
+      join
+      number = number + 12'd2;
+    end
+    note($sformatf("core resets: %0d of 8 left s_re_tready or m_rpt_tvalid high after the fall", held));
+    pin_checks = 1'b0;
+    finish_log();
+  endtask
+
   // Reset both domains between the tests of one run, and load the next test's cases.
   task automatic restart_block();
     rpt_ready_mode = 0;
@@ -3296,8 +3633,11 @@ module pilica_prs_tb;
           "complete_rearm": test_complete_rearm();
           "complete_resets": test_complete_resets();
           "window_kept_half": test_window_kept_half();
+          "restart_reports": test_restart_reports();
           "late_context": test_late_context();
+          "reset_pins": test_reset_pins();
           "format_one_beat": test_format_one_beat();
+          "report_order": test_report_order();
           default: fail($sformatf("unknown test %s", test_name));
         endcase
       end

@@ -16,7 +16,8 @@ BENCH = "tb/pilica_prs_tb.sv"
 TESTS = ["workload", "gap40", "resets", "ecc", "arming", "period1", "slots", "backpressure", "rearm", "capture"]
 COMPLETE_TESTS = ["complete_drain", "complete_start_edge", "complete_backpressure", "complete_clear_read",
                   "complete_profile", "complete_overlap", "complete_rearm", "complete_resets"]
-PORT_TESTS = ["window_kept_half", "format_one_beat", "late_context"]
+PORT_TESTS = ["window_kept_half", "format_one_beat", "late_context", "reset_pins", "restart_reports",
+              "report_order"]
 SHARED_TESTS = COMPLETE_TESTS + PORT_TESTS
 
 # The COMPLETE tests share two runs and the port tests one more, which keeps the bench at thirteen runs.
