@@ -274,8 +274,8 @@ module pilica_prs_tb;
 
   // Tests that drive a few peers of their own and read only the stimulus from the cases.
   function automatic bit is_port_test(input string name);
-    return name inside {"window_kept_half", "restart_reports", "late_context", "reset_pins", "format_one_beat",
-                        "report_order"};
+    return name inside {"window_kept_half", "restart_reports", "start_race", "late_context", "reset_pins",
+                        "format_one_beat", "report_order"};
   endfunction
 
   task automatic load_cases();
@@ -3491,6 +3491,230 @@ module pilica_prs_tb;
     finish_log();
   endtask
 
+  // start race records, checked once every lane has had time to report
+  int          race_peers [$];
+  logic [11:0] race_numbers [$];
+  bit          race_starts [$];
+  bit          race_holds [$];
+  string       race_labels [$];
+
+  function automatic string race_name(input int kind);
+    case (kind)
+      0: return "CTRL write";
+      1: return "NEXT_OCCASION write";
+      2: return "cfg_rst_n fall before a cfg_clk edge";
+      default: return "cfg_rst_n fall before a core-only edge";
+    endcase
+  endfunction
+
+  // Re-arm at core edge number edge: a write handshake there, or cfg_rst_n falling just before it.
+  task automatic race_rearm(input int kind, input longint at_edge, input logic [11:0] written,
+                            output longint rearm_cycle);
+    logic [1:0] resp;
+    if (kind < 2) begin
+      write_at(kind == 0 ? CTRL_ADDR : NEXT_OCCASION_ADDR, kind == 0 ? 32'h0 : {20'd0, written}, at_edge, resp);
+      if (resp !== OKAY) port_fail($sformatf("%s at edge %0d: response %0d", race_name(kind), at_edge, resp));
+      rearm_cycle = write_accept_cycle();
+    end else begin
+      while (cycle < at_edge) @(negedge bench_clk);
+      cfg_rst_n = 1'b0;
+      rearm_cycle = cycle;
+      repeat (4) @(posedge bench_cfg_clk);
+      @(negedge bench_clk);
+      cfg_quiet = 1'b1;
+      repeat (4) @(posedge bench_cfg_clk);
+      cfg_reset_release();
+    end
+  endtask
+
+  // One symbol 0 of number against one re-arm, offset core cycles from the re-arm to the first beat's
+  // handshake. Without the hold, peer is loaded long before; with it, the thirty-nine peers due at
+  // every occasion are armed about 30 cycles before the first beat.
+  task automatic race_point(input bit hold, input int kind, input int offset, input logic [11:0] number,
+                            input int peer, output bit started, output int measured);
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [11:0] written;
+    logic [11:0] expected;
+    int mismatches;
+    int mismatches_after;
+    int polls;
+    longint rearm_edge;
+    longint beat_edge;
+    longint arm_edge;
+    longint rearm_cycle;
+    written = number + 12'd2048;
+    if (!hold) begin
+      write_reg(CTRL_ADDR, 32'h0);
+      write_context_ok(CTX_CFG_BASE, peer, peer_config(peer, 12, int'(number)));
+      write_reg(NEXT_OCCASION_ADDR, {20'd0, number});
+      write_reg(CTRL_ADDR, 32'h1);
+      polls = 0;
+      do begin
+        read_reg(STATUS_ADDR, data);
+        polls++;
+      end while (data[15:8] == 8'h00 && polls < 200);
+      if (data[15:8] == 8'h00) port_fail($sformatf("peer %0d not loaded for %0d, STATUS 0x%08h", peer, number, data));
+      repeat (100) @(negedge bench_clk);
+    end else begin
+      write_reg(CTRL_ADDR, 32'h1);
+    end
+    read_counter(MISMATCH_COUNT_ADDR, mismatches);
+
+    // schedule the first beat, the arming write with the hold, and the re-arm
+    @(posedge bench_cfg_clk);
+    rearm_edge = cycle + 60 + (kind == 3 ? 1 : 0);
+    beat_edge = rearm_edge + offset;
+    arm_edge = beat_edge - 30;
+    if (arm_edge % 2 != 0) arm_edge--;
+    fork
+      begin
+        stream_start_cycle = beat_edge;
+        send_occasion(0, number, GAP);
+      end
+      begin
+        if (hold) write_at(NEXT_OCCASION_ADDR, {20'd0, number}, arm_edge, resp);
+        race_rearm(kind, rearm_edge, written, rearm_cycle);
+      end
+    join
+    measured = int'(stream_first_cycle - rearm_cycle);
+
+    // the top's view: NEXT_OCCASION and MISMATCH_COUNT
+    read_reg(NEXT_OCCASION_ADDR, data);
+    read_counter(MISMATCH_COUNT_ADDR, mismatches_after);
+    if (kind == 1) begin
+      started = mismatches_after == mismatches;
+      expected = started ? written : number + 12'd1;
+      if (!started && mismatches_after != mismatches + 1) begin
+        port_fail($sformatf("MISMATCH_COUNT went from %0d to %0d", mismatches, mismatches_after));
+      end
+    end else begin
+      started = data[11:0] == number + 12'd1;
+      expected = started ? number + 12'd1 : number;
+      if (mismatches_after != mismatches) begin
+        port_fail($sformatf("MISMATCH_COUNT went from %0d to %0d with the enable low", mismatches, mismatches_after));
+      end
+    end
+    if (data[11:0] !== expected || !data[16]) begin
+      port_fail($sformatf("%s %0d cycles before the first beat of %0d: NEXT_OCCASION 0x%08h, expected %0d armed",
+                     race_name(kind), measured, number, data, expected));
+    end
+
+    // A re-arm after the first beat's handshake follows the symbol 0, which starts the occasion.
+    if (measured < 0 && !started) begin
+      port_fail($sformatf("%s %0d cycles after the first beat of %0d prevented its start", race_name(kind), -measured,
+                     number));
+    end
+    race_peers.push_back(hold ? -1 : peer);
+    race_numbers.push_back(number);
+    race_starts.push_back(started);
+    race_holds.push_back(hold);
+    race_labels.push_back($sformatf("%s %0d cycles %s the first beat%s", race_name(kind), measured < 0 ? -measured : measured,
+                                    measured < 0 ? "after" : "before", hold ? " in the lead hold" : ""));
+    note($sformatf("%s%s: re-arm at edge %0d, first beat at %0d (offset %0d): %s", race_name(kind),
+                   hold ? " in the lead hold" : "", rearm_cycle, stream_first_cycle, measured,
+                   started ? "started" : "prevented"));
+  endtask
+
+  // test: symbol 0 swept against CTRL.enable falling, a NEXT_OCCASION write and a configuration reset
+  task automatic test_start_race();
+    logic [11:0] number;
+    logic [31:0] status;
+    int measured;
+    int peer;
+    int last_start;
+    int first_stop;
+    int expected;
+    bit started;
+    logic [63:0] due;
+    start_log();
+    write_reg(CTRL_ADDR, 32'h0);
+    number = 12'd1000;
+    peer = 40;
+
+    // one peer loaded long before symbol 0
+    for (int kind = 0; kind < 4; kind++) begin
+      last_start = -99;
+      first_stop = 99;
+      for (int offset = -2; offset <= 9; offset++) begin
+        race_point(1'b0, kind, offset, number, peer, started, measured);
+        if (started && measured > last_start) last_start = measured;
+        if (!started && measured < first_stop) first_stop = measured;
+        number = number + 12'd2;
+        peer = peer == PEERS - 1 ? 40 : peer + 1;
+      end
+      $display("FIGURE race_%0d_last_start %0d", kind, last_start);
+      note($sformatf("%s: started up to %0d cycles before the first beat, prevented from %0d", race_name(kind),
+                     last_start, first_stop));
+      if (last_start >= first_stop) begin
+        port_fail($sformatf("%s: a start at %0d cycles before the first beat and none at %0d", race_name(kind),
+                       last_start, first_stop));
+      end
+      if (last_start == -99 || first_stop == 99) begin
+        port_fail($sformatf("%s: the sweep does not straddle the boundary", race_name(kind)));
+      end
+    end
+
+    // thirty-nine peers due at every occasion, four of them clean
+    note("re-arms during the lead hold of symbol 0");
+    write_reg(CTRL_ADDR, 32'h0);
+    for (int p = 0; p < 39; p++) begin
+      if (!(p inside {2, 5, 9, 12})) write_broken_track(p);
+      write_context_ok(CTX_CFG_BASE, p, peer_config(p, 0, 0));
+    end
+    due = 64'h7F_FFFF_FFFF;
+    number = 12'd1400;
+
+    // A re-arm in the hold releases its lanes once the symbol 0 has started, which can add its 3
+    // cycles to the 16 of the hold.
+    stall_limit = STALL_BOUND + 3;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int step = 0; step <= 11; step++) begin
+        automatic int offset = step == 0 ? -24 : step - 10;
+        race_point(1'b1, kind, offset, number, 0, started, measured);
+        if (started) begin
+          wait_logged(rpt_log.size() + 39 - logged_occasion(number), REPORT_BOUND + 2000);
+          expect_logged(due, number, 4'b1111, race_labels[race_labels.size() - 1]);
+          expect_statuses(due & ~64'h1224, number, 4'b1000, race_labels[race_labels.size() - 1]);
+        end
+        number = number + 12'd4;
+      end
+    end
+    stall_limit = STALL_BOUND;
+    write_reg(CTRL_ADDR, 32'h0);
+    for (int p = 0; p < 39; p++) write_context_ok(CTX_CFG_BASE, p, peer_disabled(p));
+
+    // a last occasion must run, then every lane has reported and is idle
+    note("a last occasion after the sweep");
+    write_context_ok(CTX_CFG_BASE, 39, peer_config(39, 12, int'(number)));
+    write_reg(CTRL_ADDR, 32'h1);
+    arm(number);
+    repeat (600) @(negedge bench_clk);
+    send_occasion(0, number, GAP);
+    repeat (REPORT_BOUND + 2000) @(negedge bench_clk);
+    expect_logged(64'h1 << 39, number, 4'b0011, "the occasion after the sweep");
+    expected = 1;
+    foreach (race_numbers[i]) begin
+      if (race_starts[i]) expected += race_holds[i] ? 39 : 1;
+      if (race_holds[i]) begin
+        if (!race_starts[i] && logged_occasion(race_numbers[i]) != 0) begin
+          port_fail($sformatf("%s: the top did not start occasion %0d, and %0d reports carry it", race_labels[i],
+                         race_numbers[i], logged_occasion(race_numbers[i])));
+        end
+      end else if (logged(race_peers[i], race_numbers[i]) != int'(race_starts[i])) begin
+        port_fail($sformatf("%s: the top %s occasion %0d, and peer %0d was reported %0d times", race_labels[i],
+                       race_starts[i] ? "started" : "did not start", race_numbers[i], race_peers[i],
+                       logged(race_peers[i], race_numbers[i])));
+      end
+    end
+    if (rpt_log.size() != expected) port_fail($sformatf("%0d reports in the sweep, expected %0d", rpt_log.size(), expected));
+    write_reg(CTRL_ADDR, 32'h0);
+    read_reg(STATUS_ADDR, status);
+    if (status[23:8] != 16'h0000) port_fail($sformatf("STATUS 0x%08h after the sweep, expected no loaded or busy lane", status));
+    note($sformatf("%0d reports in the sweep", rpt_log.size()));
+    finish_log();
+  endtask
+
   // Reset both domains between the tests of one run, and load the next test's cases.
   task automatic restart_block();
     rpt_ready_mode = 0;
@@ -3634,6 +3858,7 @@ module pilica_prs_tb;
           "complete_resets": test_complete_resets();
           "window_kept_half": test_window_kept_half();
           "restart_reports": test_restart_reports();
+          "start_race": test_start_race();
           "late_context": test_late_context();
           "reset_pins": test_reset_pins();
           "format_one_beat": test_format_one_beat();

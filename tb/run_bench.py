@@ -17,11 +17,12 @@ TESTS = ["workload", "gap40", "resets", "ecc", "arming", "period1", "slots", "ba
 COMPLETE_TESTS = ["complete_drain", "complete_start_edge", "complete_backpressure", "complete_clear_read",
                   "complete_profile", "complete_overlap", "complete_rearm", "complete_resets"]
 PORT_TESTS = ["window_kept_half", "format_one_beat", "late_context", "reset_pins", "restart_reports",
-              "report_order"]
+              "report_order", "start_race"]
 SHARED_TESTS = COMPLETE_TESTS + PORT_TESTS
 
-# The COMPLETE tests share two runs and the port tests one more, which keeps the bench at thirteen runs.
-RUNS = TESTS + [",".join(COMPLETE_TESTS[:4]), ",".join(COMPLETE_TESTS[4:]), ",".join(PORT_TESTS)]
+# The COMPLETE tests share two runs and the port tests two more, which keeps the bench at fourteen runs.
+RUNS = TESTS + [",".join(COMPLETE_TESTS[:4]), ",".join(COMPLETE_TESTS[4:]),
+                ",".join(PORT_TESTS[:6]), ",".join(PORT_TESTS[6:])]
 PERIOD_NS = 0.8888
 THREADS = 4
 
