@@ -65,6 +65,7 @@ module pilica_prs_tb;
   localparam int AXI_TIMEOUT = 2000;
   localparam int POLL_LIMIT = 6000;
   localparam longint WATCHDOG_CYCLES = 200000;
+  localparam longint PORT_WATCHDOG_CYCLES = 600000;
 
   // Cycles from a NEXT_OCCASION write to a symbol 0 accepted in the cycle of the configuration beat
   // of peer 63, the last due peer of the scan. This is the latest lead that still drops the peer.
@@ -271,6 +272,12 @@ module pilica_prs_tb;
     return name.len() > 9 && name.substr(0, 8) == "complete_";
   endfunction
 
+  // Tests that drive a few peers of their own and read only the stimulus from the cases.
+  function automatic bit is_port_test(input string name);
+    return name inside {"window_kept_half", "restart_reports", "start_race", "late_context", "reset_pins",
+                        "format_one_beat", "report_order"};
+  endfunction
+
   task automatic load_cases();
     string prefix;
     for (int i = 0; i < STIMULI * SYMBOLS * BEATS; i++) stim_beats[i] = '0;
@@ -285,6 +292,7 @@ module pilica_prs_tb;
     prefix = {"tests/cases/", test_name};
     $readmemh("tests/cases/stimulus_beats.hex", stim_beats);
     $readmemh("tests/cases/stimulus_user.hex", stim_user);
+    if (is_port_test(test_name)) return;
     $readmemh({prefix, "_peers.hex"}, peer_words);
     $readmemh({prefix, "_occasions.hex"}, records);
     $readmemh({prefix, "_reports.hex"}, exp_reports);
@@ -471,7 +479,9 @@ module pilica_prs_tb;
     end
   endfunction
 
-  // report stream monitor
+  // report stream monitor; the port tests log every report in place of the scoreboard
+  bit          rpt_logging = 1'b0;
+  logic [63:0] rpt_log [$];
   bit          rpt_holding = 1'b0;
   logic [63:0] rpt_held_word = '0;
 
@@ -485,7 +495,13 @@ module pilica_prs_tb;
       end
       if (m_rpt_tvalid === 1'b1 && m_rpt_tready) begin
         if (m_rpt_tlast !== 1'b1) fail("m_rpt_tlast low on a report beat");
-        take_report(m_rpt_tdata);
+        if (rpt_logging) begin
+          rpt_log.push_back(m_rpt_tdata);
+          reports_seen++;
+          rpt_last_cycle = cycle;
+        end else begin
+          take_report(m_rpt_tdata);
+        end
       end
       rpt_holding <= m_rpt_tvalid === 1'b1 && !m_rpt_tready;
       rpt_held_word <= m_rpt_tdata;
@@ -522,6 +538,7 @@ module pilica_prs_tb;
 
   // stream port monitor: quiet in reset, ready again right after the clear, short stalls otherwise
   int stall_cycles = 0;
+  int stall_limit = STALL_BOUND;
 
   always @(posedge bench_clk) begin
     if (checks_on) begin
@@ -536,8 +553,8 @@ module pilica_prs_tb;
       end
       if (core_active && s_re_tvalid && s_re_tready !== 1'b1) begin
         stall_cycles <= stall_cycles + 1;
-        if (stall_cycles == STALL_BOUND) begin
-          fail($sformatf("s_re_tready low for more than %0d cycles outside a reset", STALL_BOUND));
+        if (stall_cycles == stall_limit) begin
+          fail($sformatf("s_re_tready low for more than %0d cycles outside a reset", stall_limit));
         end
       end else begin
         stall_cycles <= 0;
@@ -2881,6 +2898,823 @@ module pilica_prs_tb;
     complete_finish();
   endtask
 
+  // port tests: peer words, report log and handshake times
+  longint address_accept_cycle = 0;
+  longint data_accept_cycle = 0;
+
+  always @(posedge bench_cfg_clk) begin
+    if (s_axil_awvalid && s_axil_awready === 1'b1) address_accept_cycle <= cycle;
+    if (s_axil_wvalid && s_axil_wready === 1'b1) data_accept_cycle <= cycle;
+  end
+
+  function automatic longint write_accept_cycle();
+    return address_accept_cycle > data_accept_cycle ? address_accept_cycle : data_accept_cycle;
+  endfunction
+
+  // enabled, comb and sequence from the peer number, T of 4 times the mean power
+  function automatic logic [56:0] peer_config(input int peer, input int exponent, input int offset);
+    return {17'd0, 1'b0, 8'd64, 12'(7 * peer + 1), 2'(peer), 12'(offset), 4'(exponent), 1'b1};
+  endfunction
+
+  function automatic logic [56:0] peer_disabled(input int peer);
+    logic [56:0] word;
+    word = peer_config(peer, 0, 0);
+    word[0] = 1'b0;
+    return word;
+  endfunction
+
+  // Store a ctx_track word with a double error in its low half.
+  task automatic write_broken_track(input int peer);
+    write_reg(ECC_INJECT_LO_ADDR, 32'h3);
+    write_context_ok(CTX_TRACK_BASE, peer, {5'd0, 12'd0, 16'h1111 * 16'(peer), 24'd0});
+  endtask
+
+  // Report the first two failures of a port test as errors and the rest as notes, so that every test
+  // of a shared run gets its say within the run's error limit.
+  int port_failures = 0;
+
+  function automatic void port_fail(input string message);
+    port_failures++;
+    if (port_failures <= 2) fail(message);
+    else note({"failed as well: ", message});
+  endfunction
+
+  task automatic finish_log();
+    if (port_failures > 2) fail($sformatf("%0d checks of %s failed in all", port_failures, test_name));
+    rpt_logging = 1'b0;
+  endtask
+
+  task automatic start_log();
+    port_failures = 0;
+    rpt_logging = 1'b1;
+    rpt_ready_mode = 0;
+    rpt_log.delete();
+  endtask
+
+  function automatic int logged(input int peer, input logic [11:0] number);
+    int count;
+    count = 0;
+    foreach (rpt_log[i]) if (rpt_log[i][5:0] == 6'(peer) && rpt_log[i][17:6] == number) count++;
+    return count;
+  endfunction
+
+  function automatic int logged_occasion(input logic [11:0] number);
+    int count;
+    count = 0;
+    foreach (rpt_log[i]) if (rpt_log[i][17:6] == number) count++;
+    return count;
+  endfunction
+
+  task automatic wait_logged(input int count, input int limit);
+    longint start;
+    start = cycle;
+    while (rpt_log.size() < count && cycle - start < limit) @(posedge bench_clk);
+  endtask
+
+  // Expect each of the peers to be reported once for the number, with a status in the mask.
+  task automatic expect_logged(input logic [63:0] peers, input logic [11:0] number, input logic [3:0] statuses,
+                               input string what);
+    int count;
+    int wrong;
+    wrong = 0;
+    for (int peer = 0; peer < PEERS; peer++) begin
+      count = logged(peer, number);
+      if (count != int'(peers[peer]) && wrong < 4) begin
+        port_fail($sformatf("%s: peer %0d reported %0d times for occasion %0d, expected %0d", what, peer, count,
+                       number, peers[peer]));
+        wrong++;
+      end
+    end
+    expect_statuses(peers, number, statuses, what);
+  endtask
+
+  task automatic expect_statuses(input logic [63:0] peers, input logic [11:0] number, input logic [3:0] statuses,
+                                 input string what);
+    foreach (rpt_log[i]) begin
+      if (rpt_log[i][17:6] == number && peers[rpt_log[i][5:0]] && !statuses[rpt_log[i][63:62]]) begin
+        port_fail($sformatf("%s: report %s has an unexpected status", what, report_text(rpt_log[i])));
+      end
+    end
+  endtask
+
+  // Present a write in the half cycle before core edge at_edge, which must be a cfg_clk edge.
+  task automatic write_at(input logic [15:0] address, input logic [31:0] data, input longint at_edge,
+                          output logic [1:0] resp);
+    while (cycle < at_edge) @(negedge bench_clk);
+    axi_write(address, data, 4'hF, 1'b1, resp);
+  endtask
+
+  // test: the kept high half of a window read against writes, register reads and other words
+  task automatic test_window_kept_half();
+    logic [15:0] base [2];
+    logic [56:0] kept;
+    logic [56:0] stored;
+    logic [56:0] fresh;
+    logic [31:0] data;
+    logic [1:0] resp;
+    int near;
+    int far;
+    string names [2];
+    start_log();
+    base[0] = CTX_CFG_BASE;
+    base[1] = CTX_TRACK_BASE;
+    names[0] = "ctx_cfg";
+    names[1] = "ctx_track";
+
+    // read q at offset 0, write p, read p at offset 4: the word is read afresh
+    note("offset-4 reads after an offset-0 read of another word and a write");
+    for (int trial = 0; trial < 8; trial++) begin
+      automatic int q_file = trial % 2;
+      automatic int p_file = (trial / 2) % 2;
+      automatic bit whole = trial < 4;
+      near = 8 + trial;
+      far = 40 + trial;
+      kept = {25'($urandom), $urandom} & ~57'h1;
+      stored = {25'($urandom), $urandom} & ~57'h1;
+      fresh = {25'($urandom), $urandom} & ~57'h1;
+      write_context_ok(base[q_file], near, kept);
+      write_context_ok(base[p_file], far, stored);
+      axi_read(base[q_file] + 16'(8 * near), 1'b0, data, resp);
+      if (resp !== OKAY || data !== kept[31:0]) begin
+        port_fail($sformatf("%s of peer %0d at offset 0: 0x%08h response %0d", names[q_file], near, data, resp));
+      end
+      if (whole) begin
+        write_context_ok(base[p_file], far, fresh);
+        stored = fresh;
+      end else begin
+        axi_write(base[p_file] + 16'(8 * far), fresh[31:0], 4'hF, 1'b0, resp);
+        if (resp !== OKAY) port_fail($sformatf("offset-0 write of %s peer %0d: response %0d", names[p_file], far, resp));
+      end
+      axi_read(base[p_file] + 16'(8 * far + 4), 1'b0, data, resp);
+      if (resp !== OKAY || data[24:0] !== stored[56:32]) begin
+        port_fail($sformatf("%s peer %0d at offset 4 after reading %s peer %0d at offset 0 and writing %s: 0x%07h response %0d, expected 0x%07h",
+                       names[p_file], far, names[q_file], near, whole ? "both halves" : "offset 0 alone",
+                       data[24:0], resp, stored[56:32]));
+      end
+      note($sformatf("%s %0d read, %s %0d written (%s): offset 4 reads 0x%07h, stored 0x%07h, kept 0x%07h",
+                     names[q_file], near, names[p_file], far, whole ? "whole" : "low half", data[24:0],
+                     stored[56:32], kept[56:32]));
+
+      // finish the staged low half
+      if (!whole) begin
+        axi_write(base[p_file] + 16'(8 * far + 4), {7'd0, stored[56:32]}, 4'hF, 1'b0, resp);
+      end
+    end
+
+    // read p at offset 0, write p again, read a register, read p at offset 4: the kept half
+    note("offset-4 reads of a word written again after its offset-0 read");
+    for (int trial = 0; trial < 4; trial++) begin
+      automatic int file = trial % 2;
+      automatic logic [15:0] register = trial < 2 ? STATUS_ADDR : ID_ADDR;
+      far = 50 + trial;
+      kept = {25'($urandom), $urandom} & ~57'h1;
+      fresh = {25'($urandom), $urandom} & ~57'h1;
+      write_context_ok(base[file], far, kept);
+      axi_read(base[file] + 16'(8 * far), 1'b0, data, resp);
+      write_context_ok(base[file], far, fresh);
+      axi_read(register, 1'b0, data, resp);
+      axi_read(base[file] + 16'(8 * far + 4), 1'b0, data, resp);
+      if (resp !== OKAY || data[24:0] !== kept[56:32]) begin
+        port_fail($sformatf("%s peer %0d at offset 4 after its offset-0 read, a new write and a read of 0x%03h: 0x%07h response %0d, expected the kept 0x%07h (new 0x%07h)",
+                       names[file], far, register, data[24:0], resp, kept[56:32], fresh[56:32]));
+      end
+    end
+    if (rpt_log.size() != 0) port_fail("reports from a block that was never armed");
+    finish_log();
+  endtask
+
+  // test: FORMAT_COUNT for symbols of a wrong length and a wrong index at once
+  task automatic test_format_one_beat();
+    int count_first;
+    int count_then;
+    int first [4];
+    int wrong [4];
+    int beats [4];
+    start_log();
+    first = '{2, 4, 5, 1};
+    wrong = '{5, 1, 3, 6};
+    beats = '{1, 1, 1, 100};
+    for (int trial = 0; trial < 4; trial++) begin
+      send_symbols(0, 12'd500, GAP, first[trial], 1, -1, BEATS);
+      read_counter(FORMAT_COUNT_ADDR, count_first);
+      send_symbols(0, 12'd500, GAP, wrong[trial], 1, wrong[trial], beats[trial]);
+      read_counter(FORMAT_COUNT_ADDR, count_then);
+      note($sformatf("symbol %0d of %0d beats after symbol %0d: FORMAT_COUNT %0d to %0d", wrong[trial],
+                     beats[trial], first[trial], count_first, count_then));
+      if (count_then != count_first + 2) begin
+        port_fail($sformatf("a %0d-beat symbol with index %0d after index %0d added %0d to FORMAT_COUNT, expected 2",
+                       beats[trial], wrong[trial], first[trial], count_then - count_first));
+      end
+    end
+
+    // a one-beat symbol with the right index adds one
+    send_symbols(0, 12'd500, GAP, 2, 1, -1, BEATS);
+    read_counter(FORMAT_COUNT_ADDR, count_first);
+    send_symbols(0, 12'd500, GAP, 3, 1, 3, 1);
+    read_counter(FORMAT_COUNT_ADDR, count_then);
+    if (count_then != count_first + 1) begin
+      port_fail($sformatf("a one-beat symbol with index 3 after index 2 added %0d to FORMAT_COUNT, expected 1",
+                     count_then - count_first));
+    end
+    finish_log();
+  endtask
+
+  // test: a ctx_cfg word stored after the scan decides whether its free peer is due at the next start
+  task automatic test_late_context();
+    logic [11:0] number;
+    logic [56:0] word;
+    int peers [3];
+    int expected;
+    start_log();
+    peers = '{5, 33, 62};
+    write_reg(CTRL_ADDR, 32'h1);
+    number = 12'd600;
+    expected = 0;
+    for (int trial = 0; trial < 6; trial++) begin
+      automatic int peer = peers[trial % 3];
+      automatic bit made_due = trial < 3;
+      write_broken_track(peer);
+      write_context_ok(CTX_CFG_BASE, peer, peer_config(peer, 1, made_due ? int'(number + 1) % 2 : int'(number) % 2));
+      arm(number);
+      repeat (600) @(negedge bench_clk);
+      word = made_due ? peer_config(peer, 1, int'(number) % 2) : peer_disabled(peer);
+      write_context_ok(CTX_CFG_BASE, peer, word);
+      repeat (600) @(negedge bench_clk);
+      send_symbols(0, number, GAP, 0, 1, -1, BEATS);
+      repeat (1000) @(negedge bench_clk);
+      note($sformatf("peer %0d made %s at %0d after the scan: %0d reports", peer, made_due ? "due" : "not due",
+                     number, logged(peer, number)));
+      expect_logged(made_due ? 64'h1 << peer : 64'h0, number, 4'b1000,
+                    $sformatf("peer %0d made %s after the scan", peer, made_due ? "due" : "not due"));
+      if (made_due) expected++;
+      write_context_ok(CTX_CFG_BASE, peer, peer_disabled(peer));
+      number = number + 12'd2;
+    end
+    if (rpt_log.size() != expected) port_fail($sformatf("%0d reports, expected %0d", rpt_log.size(), expected));
+    expect_reg(REPORT_COUNT_ADDR, expected, '1, "REPORT_COUNT");
+    finish_log();
+  endtask
+
+  // Check that every report of one occasion left before every report of a later one.
+  task automatic expect_occasion_order(input logic [11:0] first, input logic [11:0] second, input string what);
+    int last_first;
+    int first_second;
+    last_first = -1;
+    first_second = rpt_log.size();
+    foreach (rpt_log[i]) begin
+      if (rpt_log[i][17:6] == first) last_first = i;
+      if (rpt_log[i][17:6] == second && i < first_second) first_second = i;
+    end
+    if (last_first > first_second) begin
+      port_fail($sformatf("%s: a report of %0d left %0dth, after the first report of %0d (%0dth)", what, first,
+                     last_first + 1, second, first_second + 1));
+    end
+  endtask
+
+  // test: a second start while the reports of the first are still being made or wait at the port
+  task automatic test_restart_reports();
+    logic [11:0] number;
+    logic [1:0] resp;
+    int leads [3];
+    int count_before;
+    int count_after;
+    longint at_edge;
+    start_log();
+
+    // every peer due at every occasion, with a double error in ctx_track
+    for (int peer = 0; peer < PEERS; peer++) begin
+      write_broken_track(peer);
+      write_context_ok(CTX_CFG_BASE, peer, peer_config(peer, 0, 0));
+    end
+    write_reg(CTRL_ADDR, 32'h1);
+
+    // symbol 0 of N during the scan, then symbol 0 of N + 1
+    leads = '{24, 36, 48};
+    number = 12'd700;
+    for (int trial = 0; trial < 3; trial++) begin
+      read_counter(REPORT_COUNT_ADDR, count_before);
+      rpt_log.delete();
+      @(posedge bench_cfg_clk);
+      at_edge = cycle + 4;
+      fork
+        begin
+          stream_start_cycle = at_edge + leads[trial];
+          send_symbols(0, number, GAP, 0, 1, -1, BEATS);
+          send_symbols(0, number + 12'd1, GAP, 0, 1, -1, BEATS);
+        end
+        write_at(NEXT_OCCASION_ADDR, {20'd0, number}, at_edge, resp);
+      join
+      wait_logged(2 * PEERS, 4000);
+      note($sformatf("symbol 0 of %0d %0d cycles after its NEXT_OCCASION write: %0d reports for it, %0d for %0d",
+                     number, leads[trial], logged_occasion(number),
+                     logged_occasion(number + 12'd1), number + 12'd1));
+      expect_logged('1, number, 4'b1000, $sformatf("occasion %0d restarted during its reports", number));
+      expect_logged('1, number + 12'd1, 4'b1000, $sformatf("occasion %0d started during the reports of %0d",
+                                                           number + 12'd1, number));
+      expect_occasion_order(number, number + 12'd1, "restart during the reports");
+      read_counter(REPORT_COUNT_ADDR, count_after);
+      if (count_after - count_before != 2 * PEERS) begin
+        port_fail($sformatf("REPORT_COUNT grew by %0d, expected %0d", count_after - count_before, 2 * PEERS));
+      end
+      number = number + 12'd8;
+    end
+
+    // thirty due peers, two occasions behind a stalled report stream
+    note("two occasions of thirty due peers behind a stalled report stream");
+    for (int peer = 30; peer < PEERS; peer++) write_context_ok(CTX_CFG_BASE, peer, peer_disabled(peer));
+    rpt_log.delete();
+    read_counter(REPORT_COUNT_ADDR, count_before);
+    rpt_ready_mode = 1;
+    arm(number);
+    repeat (600) @(negedge bench_clk);
+    send_occasion(0, number, GAP);
+    send_occasion(0, number + 12'd1, GAP);
+    repeat (5000) @(negedge bench_clk);
+    rpt_ready_mode = 0;
+    wait_logged(60, 4000);
+    note($sformatf("stream released: %0d reports for %0d, %0d for %0d", logged_occasion(number), number,
+                   logged_occasion(number + 12'd1), number + 12'd1));
+    expect_logged(64'h3FFF_FFFF, number, 4'b1000, $sformatf("occasion %0d behind a stalled stream", number));
+    expect_logged(64'h3FFF_FFFF, number + 12'd1, 4'b1000,
+                  $sformatf("occasion %0d behind a stalled stream", number + 12'd1));
+    expect_occasion_order(number, number + 12'd1, "two occasions behind a stalled stream");
+    read_counter(REPORT_COUNT_ADDR, count_after);
+    if (count_after - count_before != 60) port_fail($sformatf("REPORT_COUNT grew by %0d, expected 60", count_after - count_before));
+    finish_log();
+  endtask
+
+  // test: context-error reports of an occasion leave before its engine reports after a long stall
+  task automatic test_report_order();
+    logic [11:0] number;
+    int first_engine;
+    int last_error;
+    start_log();
+    for (int peer = 0; peer < 30; peer++) begin
+      if (peer >= LANES) write_broken_track(peer);
+      write_context_ok(CTX_CFG_BASE, peer, peer_config(peer, 0, 0));
+    end
+    write_reg(CTRL_ADDR, 32'h1);
+    number = 12'd900;
+    arm(number);
+    wait_loaded(8'hFF, "eight clean peers");
+    rpt_ready_mode = 1;
+    send_occasion(0, number, GAP);
+    repeat (14000) @(negedge bench_clk);
+    rpt_ready_mode = 0;
+    wait_logged(30, 4000);
+    expect_logged(64'h3FFF_FFFF, number, 4'b1011, "thirty due peers");
+    expect_statuses(64'hFF, number, 4'b0011, "clean peers");
+    expect_statuses(64'h3FFF_FF00, number, 4'b1000, "peers with a double error");
+    first_engine = rpt_log.size();
+    last_error = -1;
+    foreach (rpt_log[i]) begin
+      if (rpt_log[i][63:62] < 2'd2 && i < first_engine) first_engine = i;
+      if (rpt_log[i][63:62] == 2'd3) last_error = i;
+    end
+    note($sformatf("after the stall: first engine report %0dth, last context-error report %0dth of %0d",
+                   first_engine + 1, last_error + 1, rpt_log.size()));
+    if (last_error > first_engine) begin
+      port_fail($sformatf("engine report %s left %0dth, before the context-error report %s (%0dth)",
+                     report_text(rpt_log[first_engine]), first_engine + 1, report_text(rpt_log[last_error]),
+                     last_error + 1));
+    end
+    finish_log();
+  endtask
+
+  // handshakes while a reset pin is low
+  bit    pin_checks = 1'b0;
+  int    pin_handshakes = 0;
+  string pin_handshake_text = "";
+  int    pin_core_outputs = 0;
+
+  always @(posedge bench_cfg_clk) begin
+    if (pin_checks && cfg_rst_n === 1'b0) begin
+      if (s_axil_awvalid && s_axil_awready === 1'b1) pin_handshake_text = {pin_handshake_text, " AW"};
+      if (s_axil_wvalid && s_axil_wready === 1'b1) pin_handshake_text = {pin_handshake_text, " W"};
+      if (s_axil_arvalid && s_axil_arready === 1'b1) pin_handshake_text = {pin_handshake_text, " AR"};
+      if (s_axil_bready && s_axil_bvalid === 1'b1) pin_handshake_text = {pin_handshake_text, " B"};
+      if (s_axil_rready && s_axil_rvalid === 1'b1) pin_handshake_text = {pin_handshake_text, " R"};
+      if ((s_axil_awvalid && s_axil_awready === 1'b1) || (s_axil_wvalid && s_axil_wready === 1'b1)
+          || (s_axil_arvalid && s_axil_arready === 1'b1) || (s_axil_bready && s_axil_bvalid === 1'b1)
+          || (s_axil_rready && s_axil_rvalid === 1'b1)) begin
+        pin_handshakes++;
+      end
+    end
+  end
+
+  always @(posedge bench_clk) begin
+    if (pin_checks && rst_n === 1'b0 && (s_re_tready !== 1'b0 || m_rpt_tvalid !== 1'b0)) pin_core_outputs++;
+  end
+
+  // One AXI4-Lite access driven at the pins, given up after 200 cfg_clk cycles in each phase.
+  task automatic pin_access(input bit write, input logic [15:0] address, input logic [31:0] value,
+                            output bit answered, output logic [1:0] resp, output logic [31:0] data);
+    bit address_done;
+    bit data_done;
+    int waited;
+    answered = 1'b0;
+    resp = 2'b11;
+    data = '0;
+    s_axil_awaddr = address;
+    s_axil_araddr = address;
+    s_axil_wdata = value;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = write;
+    s_axil_wvalid = write;
+    s_axil_arvalid = !write;
+    address_done = 1'b0;
+    data_done = !write;
+    waited = 0;
+    while (!(address_done && data_done) && waited < 200) begin
+      @(posedge bench_cfg_clk);
+      if (s_axil_awvalid && s_axil_awready === 1'b1) address_done = 1'b1;
+      if (s_axil_arvalid && s_axil_arready === 1'b1) address_done = 1'b1;
+      if (s_axil_wvalid && s_axil_wready === 1'b1) data_done = 1'b1;
+      @(negedge bench_clk);
+      if (address_done) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_arvalid = 1'b0;
+      end
+      if (data_done) s_axil_wvalid = 1'b0;
+      waited++;
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    if (!(address_done && data_done)) return;
+    s_axil_bready = write;
+    s_axil_rready = !write;
+    waited = 0;
+    forever begin
+      @(posedge bench_cfg_clk);
+      if ((write && s_axil_bvalid === 1'b1) || (!write && s_axil_rvalid === 1'b1) || waited >= 200) break;
+      waited++;
+    end
+    answered = waited < 200;
+    resp = write ? s_axil_bresp : s_axil_rresp;
+    data = s_axil_rdata;
+    @(negedge bench_clk);
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+  endtask
+
+  // test: handshakes and responses around the fall of each reset pin, at varied sub-cycle offsets
+  task automatic test_reset_pins();
+    logic [15:0] address [4];
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [11:0] number;
+    bit answered;
+    int taken;
+    int lost;
+    int held;
+    real offset;
+    real width;
+    start_log();
+    pin_checks = 1'b1;
+    address = '{IRQ_ENABLE_ADDR, ID_ADDR, REPORT_COUNT_ADDR, NEXT_OCCASION_ADDR};
+
+    // a long configuration reset with one access presented 0 to 6 core cycles after the fall
+    note("accesses presented 0 to 6 cycles after cfg_rst_n falls");
+    taken = 0;
+    lost = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int delay = 0; delay <= 6; delay++) begin
+          offset = period_ns * (0.1 + 0.1 * real'((3 * kind + delay) % 9));
+          @(posedge bench_cfg_clk);
+          if (phase == 1) @(posedge bench_clk);
+          #(offset);
+          cfg_rst_n = 1'b0;
+          pin_handshakes = 0;
+          pin_handshake_text = "";
+          fork
+            begin
+              #(period_ns * real'(delay));
+              pin_access(kind % 2 == 0, address[kind], 32'h55, answered, resp, data);
+            end
+            begin
+              #(period_ns * 40.0);
+              cfg_rst_n = 1'b1;
+            end
+          join
+          if (pin_handshakes != 0) taken++;
+          if (!answered) lost++;
+          if (pin_handshakes != 0 || !answered) begin
+            port_fail($sformatf("%s of 0x%03h presented %0d cycles after cfg_rst_n fell (%0.2f ns after a %s edge): handshakes while the pin was low:%s, %s",
+                           kind % 2 == 0 ? "write" : "read", address[kind], delay, offset,
+                           phase == 0 ? "cfg_clk" : "core-only", pin_handshake_text == "" ? " none" : pin_handshake_text,
+                           answered ? "answered" : "never answered"));
+          end else if (kind == 1 && (resp !== OKAY || data !== ID_VALUE)) begin
+            port_fail($sformatf("ID read across a configuration reset: 0x%08h response %0d", data, resp));
+          end
+          repeat (4) @(posedge bench_cfg_clk);
+        end
+      end
+    end
+    note($sformatf("long resets: %0d of 56 accesses taken while cfg_rst_n was low, %0d never answered", taken, lost));
+
+    // pulses of under one to three core cycles, a write in the first cfg_clk cycle after the rise
+    note("short cfg_rst_n pulses, each followed by a write");
+    taken = 0;
+    lost = 0;
+    held = 0;
+    for (int pulse = 0; pulse < 24; pulse++) begin
+      width = period_ns * (0.25 + 0.125 * real'(pulse % 8) + real'(pulse / 8) * 0.9);
+      offset = period_ns * (0.15 + 0.2 * real'(pulse % 4));
+      write_reg(CTRL_ADDR, 32'h1);
+      @(posedge bench_cfg_clk);
+      if (pulse % 2 == 1) @(posedge bench_clk);
+      #(offset);
+      pin_handshakes = 0;
+      pin_handshake_text = "";
+      cfg_rst_n = 1'b0;
+      #(width);
+      cfg_rst_n = 1'b1;
+      @(negedge bench_clk);
+      pin_access(1'b1, IRQ_ENABLE_ADDR, 32'(pulse), answered, resp, data);
+      read_reg(CTRL_ADDR, data);
+      if (pin_handshakes != 0) taken++;
+      if (!answered) lost++;
+      if (data[0]) held++;
+      if (pin_handshakes != 0 || !answered || resp !== OKAY || data[0]) begin
+        port_fail($sformatf("cfg_rst_n pulse of %0.2f ns, %0.2f ns after a %s edge: handshakes while low:%s, write %s (response %0d), CTRL.enable %0d after it",
+                       width, offset, pulse % 2 == 0 ? "cfg_clk" : "core-only", pin_handshake_text == "" ? " none" : pin_handshake_text,
+                       answered ? "answered" : "never answered", resp, data[0]));
+      end else begin
+        expect_reg(IRQ_ENABLE_ADDR, 32'(pulse), '1, "IRQ_ENABLE written after a short pulse");
+      end
+    end
+    note($sformatf("short pulses: %0d of 24 writes taken while low, %0d never answered, %0d pulses left CTRL set",
+                   taken, lost, held));
+
+    // core resets with a symbol streaming and a report waiting at the port
+    note("rst_n falling with RE beats flowing and a report waiting");
+    held = 0;
+    number = 12'd800;
+    for (int trial = 0; trial < 8; trial++) begin
+      write_broken_track(0);
+      write_context_ok(CTX_CFG_BASE, 0, peer_config(0, 0, 0));
+      write_reg(CTRL_ADDR, 32'h1);
+      arm(number);
+      repeat (600) @(negedge bench_clk);
+      rpt_ready_mode = 1;
+      fork
+        send_occasion(0, number, GAP);
+        begin
+          wait (stream_symbol == 0 && stream_beat == 60);
+          @(posedge bench_clk);
+          if (m_rpt_tvalid !== 1'b1) port_fail("no report waiting before the core reset");
+          offset = period_ns * (0.1 + 0.1 * real'(trial));
+          #(offset);
+          pin_core_outputs = 0;
+          stream_abort = 1'b1;
+          rst_n = 1'b0;
+          core_active = 1'b0;
+          repeat (8) @(negedge bench_clk);
+          core_quiet = 1'b1;
+          if (pin_core_outputs != 0) begin
+            held++;
+            port_fail($sformatf("rst_n fell %0.2f ns after a core edge: s_re_tready or m_rpt_tvalid high at %0d edges while it was low",
+                           offset, pin_core_outputs));
+          end
+          repeat (16) @(negedge bench_clk);
+          rpt_ready_mode = 0;
+          core_reset_release();
+          wait_clear();
+        end
+      join
+      number = number + 12'd2;
+    end
+    note($sformatf("core resets: %0d of 8 left s_re_tready or m_rpt_tvalid high after the fall", held));
+    pin_checks = 1'b0;
+    finish_log();
+  endtask
+
+  // start race records, checked once every lane has had time to report
+  int          race_peers [$];
+  logic [11:0] race_numbers [$];
+  bit          race_starts [$];
+  bit          race_holds [$];
+  string       race_labels [$];
+
+  function automatic string race_name(input int kind);
+    case (kind)
+      0: return "CTRL write";
+      1: return "NEXT_OCCASION write";
+      2: return "cfg_rst_n fall before a cfg_clk edge";
+      default: return "cfg_rst_n fall before a core-only edge";
+    endcase
+  endfunction
+
+  // Re-arm at core edge number edge: a write handshake there, or cfg_rst_n falling just before it.
+  task automatic race_rearm(input int kind, input longint at_edge, input logic [11:0] written,
+                            output longint rearm_cycle);
+    logic [1:0] resp;
+    if (kind < 2) begin
+      write_at(kind == 0 ? CTRL_ADDR : NEXT_OCCASION_ADDR, kind == 0 ? 32'h0 : {20'd0, written}, at_edge, resp);
+      if (resp !== OKAY) port_fail($sformatf("%s at edge %0d: response %0d", race_name(kind), at_edge, resp));
+      rearm_cycle = write_accept_cycle();
+    end else begin
+      while (cycle < at_edge) @(negedge bench_clk);
+      cfg_rst_n = 1'b0;
+      rearm_cycle = cycle;
+      repeat (4) @(posedge bench_cfg_clk);
+      @(negedge bench_clk);
+      cfg_quiet = 1'b1;
+      repeat (4) @(posedge bench_cfg_clk);
+      cfg_reset_release();
+    end
+  endtask
+
+  // One symbol 0 of number against one re-arm, offset core cycles from the re-arm to the first beat's
+  // handshake. Without the hold, peer is loaded long before; with it, the thirty-nine peers due at
+  // every occasion are armed about 30 cycles before the first beat.
+  task automatic race_point(input bit hold, input int kind, input int offset, input logic [11:0] number,
+                            input int peer, output bit started, output int measured);
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [11:0] written;
+    logic [11:0] expected;
+    int mismatches;
+    int mismatches_after;
+    int polls;
+    longint rearm_edge;
+    longint beat_edge;
+    longint arm_edge;
+    longint rearm_cycle;
+    written = number + 12'd2048;
+    if (!hold) begin
+      write_reg(CTRL_ADDR, 32'h0);
+      write_context_ok(CTX_CFG_BASE, peer, peer_config(peer, 12, int'(number)));
+      write_reg(NEXT_OCCASION_ADDR, {20'd0, number});
+      write_reg(CTRL_ADDR, 32'h1);
+      polls = 0;
+      do begin
+        read_reg(STATUS_ADDR, data);
+        polls++;
+      end while (data[15:8] == 8'h00 && polls < 200);
+      if (data[15:8] == 8'h00) port_fail($sformatf("peer %0d not loaded for %0d, STATUS 0x%08h", peer, number, data));
+      repeat (100) @(negedge bench_clk);
+    end else begin
+      write_reg(CTRL_ADDR, 32'h1);
+    end
+    read_counter(MISMATCH_COUNT_ADDR, mismatches);
+
+    // schedule the first beat, the arming write with the hold, and the re-arm
+    @(posedge bench_cfg_clk);
+    rearm_edge = cycle + 60 + (kind == 3 ? 1 : 0);
+    beat_edge = rearm_edge + offset;
+    arm_edge = beat_edge - 30;
+    if (arm_edge % 2 != 0) arm_edge--;
+    fork
+      begin
+        stream_start_cycle = beat_edge;
+        send_occasion(0, number, GAP);
+      end
+      begin
+        if (hold) write_at(NEXT_OCCASION_ADDR, {20'd0, number}, arm_edge, resp);
+        race_rearm(kind, rearm_edge, written, rearm_cycle);
+      end
+    join
+    measured = int'(stream_first_cycle - rearm_cycle);
+
+    // the top's view: NEXT_OCCASION and MISMATCH_COUNT
+    read_reg(NEXT_OCCASION_ADDR, data);
+    read_counter(MISMATCH_COUNT_ADDR, mismatches_after);
+    if (kind == 1) begin
+      started = mismatches_after == mismatches;
+      expected = started ? written : number + 12'd1;
+      if (!started && mismatches_after != mismatches + 1) begin
+        port_fail($sformatf("MISMATCH_COUNT went from %0d to %0d", mismatches, mismatches_after));
+      end
+    end else begin
+      started = data[11:0] == number + 12'd1;
+      expected = started ? number + 12'd1 : number;
+      if (mismatches_after != mismatches) begin
+        port_fail($sformatf("MISMATCH_COUNT went from %0d to %0d with the enable low", mismatches, mismatches_after));
+      end
+    end
+    if (data[11:0] !== expected || !data[16]) begin
+      port_fail($sformatf("%s %0d cycles before the first beat of %0d: NEXT_OCCASION 0x%08h, expected %0d armed",
+                     race_name(kind), measured, number, data, expected));
+    end
+
+    // A re-arm after the first beat's handshake follows the symbol 0, which starts the occasion.
+    if (measured < 0 && !started) begin
+      port_fail($sformatf("%s %0d cycles after the first beat of %0d prevented its start", race_name(kind), -measured,
+                     number));
+    end
+    race_peers.push_back(hold ? -1 : peer);
+    race_numbers.push_back(number);
+    race_starts.push_back(started);
+    race_holds.push_back(hold);
+    race_labels.push_back($sformatf("%s %0d cycles %s the first beat%s", race_name(kind), measured < 0 ? -measured : measured,
+                                    measured < 0 ? "after" : "before", hold ? " in the lead hold" : ""));
+    note($sformatf("%s%s: re-arm at edge %0d, first beat at %0d (offset %0d): %s", race_name(kind),
+                   hold ? " in the lead hold" : "", rearm_cycle, stream_first_cycle, measured,
+                   started ? "started" : "prevented"));
+  endtask
+
+  // test: symbol 0 swept against CTRL.enable falling, a NEXT_OCCASION write and a configuration reset
+  task automatic test_start_race();
+    logic [11:0] number;
+    logic [31:0] status;
+    int measured;
+    int peer;
+    int last_start;
+    int first_stop;
+    int expected;
+    bit started;
+    logic [63:0] due;
+    start_log();
+    write_reg(CTRL_ADDR, 32'h0);
+    number = 12'd1000;
+    peer = 40;
+
+    // one peer loaded long before symbol 0
+    for (int kind = 0; kind < 4; kind++) begin
+      last_start = -99;
+      first_stop = 99;
+      for (int offset = -2; offset <= 9; offset++) begin
+        race_point(1'b0, kind, offset, number, peer, started, measured);
+        if (started && measured > last_start) last_start = measured;
+        if (!started && measured < first_stop) first_stop = measured;
+        number = number + 12'd2;
+        peer = peer == PEERS - 1 ? 40 : peer + 1;
+      end
+      $display("FIGURE race_%0d_last_start %0d", kind, last_start);
+      note($sformatf("%s: started up to %0d cycles before the first beat, prevented from %0d", race_name(kind),
+                     last_start, first_stop));
+      if (last_start >= first_stop) begin
+        port_fail($sformatf("%s: a start at %0d cycles before the first beat and none at %0d", race_name(kind),
+                       last_start, first_stop));
+      end
+      if (last_start == -99 || first_stop == 99) begin
+        port_fail($sformatf("%s: the sweep does not straddle the boundary", race_name(kind)));
+      end
+    end
+
+    // thirty-nine peers due at every occasion, four of them clean
+    note("re-arms during the lead hold of symbol 0");
+    write_reg(CTRL_ADDR, 32'h0);
+    for (int p = 0; p < 39; p++) begin
+      if (!(p inside {2, 5, 9, 12})) write_broken_track(p);
+      write_context_ok(CTX_CFG_BASE, p, peer_config(p, 0, 0));
+    end
+    due = 64'h7F_FFFF_FFFF;
+    number = 12'd1400;
+
+    // A re-arm in the hold releases its lanes once the symbol 0 has started, which can add its 3
+    // cycles to the 16 of the hold.
+    stall_limit = STALL_BOUND + 3;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int step = 0; step <= 11; step++) begin
+        automatic int offset = step == 0 ? -24 : step - 10;
+        race_point(1'b1, kind, offset, number, 0, started, measured);
+        if (started) begin
+          wait_logged(rpt_log.size() + 39 - logged_occasion(number), REPORT_BOUND + 2000);
+          expect_logged(due, number, 4'b1111, race_labels[race_labels.size() - 1]);
+          expect_statuses(due & ~64'h1224, number, 4'b1000, race_labels[race_labels.size() - 1]);
+        end
+        number = number + 12'd4;
+      end
+    end
+    stall_limit = STALL_BOUND;
+    write_reg(CTRL_ADDR, 32'h0);
+    for (int p = 0; p < 39; p++) write_context_ok(CTX_CFG_BASE, p, peer_disabled(p));
+
+    // a last occasion must run, then every lane has reported and is idle
+    note("a last occasion after the sweep");
+    write_context_ok(CTX_CFG_BASE, 39, peer_config(39, 12, int'(number)));
+    write_reg(CTRL_ADDR, 32'h1);
+    arm(number);
+    repeat (600) @(negedge bench_clk);
+    send_occasion(0, number, GAP);
+    repeat (REPORT_BOUND + 2000) @(negedge bench_clk);
+    expect_logged(64'h1 << 39, number, 4'b0011, "the occasion after the sweep");
+    expected = 1;
+    foreach (race_numbers[i]) begin
+      if (race_starts[i]) expected += race_holds[i] ? 39 : 1;
+      if (race_holds[i]) begin
+        if (!race_starts[i] && logged_occasion(race_numbers[i]) != 0) begin
+          port_fail($sformatf("%s: the top did not start occasion %0d, and %0d reports carry it", race_labels[i],
+                         race_numbers[i], logged_occasion(race_numbers[i])));
+        end
+      end else if (logged(race_peers[i], race_numbers[i]) != int'(race_starts[i])) begin
+        port_fail($sformatf("%s: the top %s occasion %0d, and peer %0d was reported %0d times", race_labels[i],
+                       race_starts[i] ? "started" : "did not start", race_numbers[i], race_peers[i],
+                       logged(race_peers[i], race_numbers[i])));
+      end
+    end
+    if (rpt_log.size() != expected) port_fail($sformatf("%0d reports in the sweep, expected %0d", rpt_log.size(), expected));
+    write_reg(CTRL_ADDR, 32'h0);
+    read_reg(STATUS_ADDR, status);
+    if (status[23:8] != 16'h0000) port_fail($sformatf("STATUS 0x%08h after the sweep, expected no loaded or busy lane", status));
+    note($sformatf("%0d reports in the sweep", rpt_log.size()));
+    finish_log();
+  endtask
+
   // Reset both domains between the tests of one run, and load the next test's cases.
   task automatic restart_block();
     rpt_ready_mode = 0;
@@ -3006,7 +3840,7 @@ module pilica_prs_tb;
   // The COMPLETE tests may run several to a run, named in a comma-separated list.
   initial begin : run_complete
     wait (test_started);
-    if (is_complete_test(test_name)) begin
+    if (is_complete_test(test_name) || is_port_test(test_name)) begin
       foreach (run_tests[i]) begin
         if (i > 0) begin
           test_name = run_tests[i];
@@ -3022,6 +3856,13 @@ module pilica_prs_tb;
           "complete_overlap": test_complete_overlap();
           "complete_rearm": test_complete_rearm();
           "complete_resets": test_complete_resets();
+          "window_kept_half": test_window_kept_half();
+          "restart_reports": test_restart_reports();
+          "start_race": test_start_race();
+          "late_context": test_late_context();
+          "reset_pins": test_reset_pins();
+          "format_one_beat": test_format_one_beat();
+          "report_order": test_report_order();
           default: fail($sformatf("unknown test %s", test_name));
         endcase
       end
@@ -3037,13 +3878,14 @@ module pilica_prs_tb;
     test_name = run_tests[0];
     if (test_name == "rearm") watchdog_limit = 3 * WATCHDOG_CYCLES;
     if (test_name == "arming") watchdog_limit = 2 * WATCHDOG_CYCLES;
+    if (is_port_test(test_name)) watchdog_limit = PORT_WATCHDOG_CYCLES;
     if (capture_mode) $display("pilica_prs_tb: test %s, test mode, shift phases of %0.2f ns", test_name, 4 * SHIFT_STEP_NS);
     else $display("pilica_prs_tb: test %s, clk period %0.4f ns", test_name, period_ns);
     load_cases();
     initial_reset();
     known = 1'b1;
     foreach (run_tests[i]) begin
-      if (is_complete_test(run_tests[i])) continue;
+      if (is_complete_test(run_tests[i]) || is_port_test(run_tests[i])) continue;
       if (run_tests.size() > 1 || !(run_tests[i] inside {"workload", "gap40", "period1", "slots", "backpressure",
                                                          "arming", "ecc", "resets", "rearm", "capture"})) begin
         known = 1'b0;
