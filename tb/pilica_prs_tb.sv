@@ -940,14 +940,14 @@ module pilica_prs_tb;
   endtask
 
   // Drive one-beat symbols back to back, index 3 of occasion 400, each a format error.
-  task automatic send_short_beats(input int count);
+  task automatic send_short_beats(input int count, input bit next_index = 1'b0);
     int sent;
     sent = 0;
     @(negedge bench_clk);
     s_re_tvalid = 1'b1;
     s_re_tlast = 1'b1;
     s_re_tdata = '0;
-    s_re_tuser = {stim_user[3][23:12], 12'd400};
+    s_re_tuser = {stim_user[3][23:21] + 3'(next_index), stim_user[3][20:12], 12'd400};
     while (sent < count) begin
       @(posedge bench_clk);
       if (s_re_tready === 1'b1) sent++;
@@ -1552,10 +1552,16 @@ module pilica_prs_tb;
     join
     expect_counts(reports_seen, drops, 14, -1);
 
-    // FORMAT_COUNT counts one-beat symbols up to 0xFFFE, then stays at 0xFFFF
+    // FORMAT_COUNT counts up to 0xFFFE, then stays at 0xFFFF. A one-beat
+    // symbol that repeats the index before it adds a length error and an
+    // index error, and one with the next index adds the length error alone.
     note("one-beat symbols until FORMAT_COUNT saturates");
+    send_short_beats(1);
     read_counter(FORMAT_COUNT_ADDR, formats);
-    send_short_beats(16'hFFFE - formats);
+    send_short_beats((16'hFFFE - formats) / 2);
+    expect_reg(FORMAT_COUNT_ADDR, 32'(formats + 2 * ((16'hFFFE - formats) / 2)), '1,
+               "FORMAT_COUNT two for each one-beat symbol with a repeated index");
+    if (((16'hFFFE - formats) % 2) != 0) send_short_beats(1, 1'b1);
     expect_reg(FORMAT_COUNT_ADDR, 32'hFFFE, '1, "FORMAT_COUNT one below saturation");
     send_short_beats(3);
     expect_reg(FORMAT_COUNT_ADDR, 32'hFFFF, '1, "FORMAT_COUNT after three more format errors");
