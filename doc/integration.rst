@@ -81,12 +81,23 @@ period.
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and synchronized
-inside. After ``rst_n`` rises the block clears its context files, report
-table and profile buffer, which takes 256 core cycles. STATUS.ready rises
-when it is done, and ``s_re_tready`` stays low until then. Either reset can
-be applied alone, and :doc:`specification` says under *Clocks and resets*
-what each one does to the other domain.
+``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. A domain enters
+reset as soon as its pin falls and leaves it at the second edge of its own
+clock after the pin rises. The READY and VALID outputs of its ports, and
+``irq``, fall with the pin, so no handshake completes while a pin is low. An
+access whose address or data the block took before ``cfg_rst_n`` fell gets
+no response, so reset the AXI4-Lite master with the configuration domain.
+After ``rst_n`` rises the block clears its context files, report table and
+profile buffer, which takes 256 core cycles. STATUS.ready rises when it is
+done, and ``s_re_tready`` stays low until then. Either reset can be applied
+alone, and :doc:`specification` says under *Clocks and resets* what each one
+does to the other domain.
+
+A pulse of 50 ps or more on either pin resets its domain, the engines
+included, since each synchronizer flop needs its clear pin low for 40.3 ps
+at SS with a 40 ps transition (the kit's Liberty). Hold a pin low for two
+cycles of its clock or more in normal use, so that the reset does not
+depend on the pulse's shape at the flops.
 
 Port timing
 -----------

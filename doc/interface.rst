@@ -402,11 +402,32 @@ context error before any engine's report. This holds also when a re-arm
 follows that symbol 0 before the scan has ended. The scan then pauses while
 the re-arm releases loaded lanes, goes on from the peer it had reached with
 the started occasion's number, and the re-arm's own scan begins after it.
-A NEXT_OCCASION write that meets the symbol 0 in the cycle of its first
-beat, or one cycle before, starts the occasion first. CTRL.enable falling
-or a configuration reset one cycle before it prevents the start. Symbol 0
-events (start and mismatch) count only while the block is armed and
-CTRL.enable is set.
+Symbol 0 events (start and mismatch) count only while the block is armed
+and CTRL.enable is set.
+
+The order of a symbol 0 and a re-arm is set at the ports as in the table.
+Count core cycles from the core edge that completes a write's AW and W
+handshakes, or from the first core edge after ``cfg_rst_n`` falls, to the
+edge that completes the handshake of the symbol's first beat. Up to the
+last offset in the table the symbol 0 acts first: it starts the armed
+occasion, or counts as a mismatch, and the re-arm follows. A later beat
+waits while the re-arm releases the lanes, and is then judged by the new
+state, so a fall of CTRL.enable or a configuration reset prevents the start
+and a NEXT_OCCASION write gives the number the beat is judged against.
+
+.. list-table::
+   :header-rows: 1
+
+   * - re-arm
+     - last offset at which the symbol 0 acts first
+   * - CTRL write that clears CTRL.enable
+     - 3 cycles
+   * - NEXT_OCCASION write
+     - 4 cycles
+   * - ``cfg_rst_n`` falling before a core edge that is also a cfg_clk edge
+     - 1 cycle
+   * - ``cfg_rst_n`` falling before a core edge between two cfg_clk edges
+     - 2 cycles
 
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. A cause that
 occurs in the cycle in which software clears it stays set.

@@ -296,6 +296,21 @@ occasion's unplaced due peers only pauses that scan for the releases. The
 scan then ends with the started occasion's number, so each of those peers
 is still reported once, and the new scan comes after it.
 
+A start that comes while the dropped and context-error reports of an
+earlier start are still being found, or wait for the report stream, is
+queued. Each occasion's reports carry its own number, and a queued
+occasion's due peers are judged by a scan of their own, with no lane left
+for them, once the earlier reports have gone. The queue holds a run of
+consecutive numbers from its first start to the latest. If a re-arm sets
+another number while a start is queued, and another occasion starts before
+the queue has drained, the run spans the numbers between the two, and
+reports are made for occasions that did not start. This is a known limit of
+release 1.5. A start that follows a software
+store to a context word, or comes before a requested scan has begun, judges
+every peer again, so a word stored after the scan decides its peer's report
+for that start. An occasion's dropped and context-error reports leave
+before its engines' reports.
+
 A lane runs with the ``ctx_cfg`` word that it was loaded with, so a
 software write to ``ctx_cfg`` must never meet a peer whose lane is loaded.
 Such a write waits while the assigner re-arms, which releases the lane, and
@@ -434,8 +449,12 @@ root. The top gives engine ``k`` phase ``shift_clk_pk`` and runs its own
 domains on ``shift_clk_p0``.
 
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
-Both are asynchronous inputs, synchronized inside. Every flop has a
-synchronous reset, so every flop can be a scan flop.
+Both are asynchronous inputs. Each synchronizer clears its two flops as soon
+as its pin falls and releases its domain at the second edge of the domain's
+clock after the pin rises. Every other flop has a synchronous reset from the
+synchronizer's output, so every flop but the synchronizers' is a scan flop.
+The READY and VALID outputs of a domain's ports, and ``irq``, fall with the
+synchronizer's output, so that no handshake completes while a pin is low.
 
 Core reset alone
    All core state is reset, including every engine. ``s_re_tready`` and
@@ -476,11 +495,68 @@ outline is fixed with it at 160.704 x 105.3 um, the 53% outline of the frozen
 netlist (36,889 cells, 5,832.5 um2 with scan flops, two 2,809 um2 bin
 buffers) rounded to the top's engine step, and the top's die at
 729.216 x 121.5 um. A later change to the RTL needs a reason from a sign-off
-report, a review case or a failing test, and is listed in this section
-with that reason. The one change since is COMPLETE (see *Occasion
-complete*), which release 1.2 added to the routed release 1.1 top as an ECO
-and release 1.3 takes into the RTL as that ECO's patch wrote it. The engine's
-RTL is as frozen.
+report, a review case or a failing test, and is listed below with that
+reason. The engine's RTL has changed only in its reset synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change
+     - reason
+   * - 1.2, 1.3
+     - COMPLETE (see *Occasion complete*), added to the routed release 1.1
+       top as an ECO and taken into the RTL as that ECO's patch wrote it
+     - asked for as an ECO on release 1.1
+   * - 1.5
+     - The kept high half of a context window read loads only when an
+       offset-0 window read completes, and is dropped only by an offset-4
+       window read.
+     - It was loaded in every cycle of a window access and dropped by any
+       read with address bit 2 set, so a write or a register read between
+       the two reads changed what the offset-4 read returned (testbench test
+       ``window_kept_half``).
+   * - 1.5
+     - A start that comes while the reports of an earlier start are still
+       being found or wait for the report buffer is queued. The earlier
+       occasion's reports keep its number, and each queued occasion's due
+       peers are judged by a scan of their own once those have gone.
+     - One start number served the assigner's reports, so a second start
+       renumbered the first occasion's remaining reports and its own due
+       peers were never judged (``restart_reports``).
+   * - 1.5
+     - A symbol 0 is judged by the state of the block in the cycle in which
+       its first beat is accepted. A re-arm waits while a symbol 0 accepted
+       before it is held for its lead.
+     - The order was settled when the beat left the ingress register, so
+       the top and the lanes could disagree about a start, and a re-arm
+       during the lead hold lost an accepted symbol 0 (``start_race``).
+   * - 1.5
+     - A start that follows a software store to a context word, or comes
+       before a requested scan has begun, judges every peer again with the
+       started number.
+     - The verdicts were set only by the scan, so a ``ctx_cfg`` word stored
+       for a free peer after the scan was not used by the next start
+       (``late_context``).
+   * - 1.5
+     - The reset synchronizers clear at once when their pin falls, and every
+       port READY and VALID, and ``irq``, falls with the synchronized reset.
+       The core domain registers the configuration reset once before it acts
+       on it.
+     - Each domain ran on for two or three edges after its pin fell, so a
+       handshake completed and the reset then dropped it unanswered, and a
+       pulse between two edges was lost (``reset_pins``).
+   * - 1.5
+     - The ingress counts both format errors of a one-beat symbol with a
+       wrong index.
+     - The length and index errors were one event, which counts once when
+       both fall on one beat (``format_one_beat``).
+   * - 1.5
+     - Engine reports wait in the return chain while the assigner holds the
+       judged reports of a started occasion.
+     - The buffer place went to the assigner only in a cycle in which it
+       offered a report, so engine reports overtook dropped and
+       context-error reports after a long stall (``report_order``).
 
 Test modes
 ----------
