@@ -80,8 +80,8 @@ set_output_delay {*}$p0_reference -min 0 $functional_outputs
 # The tester changes test_scan_en in a cycle that pulses no phase, at most 2,000 ps after that
 # cycle starts, and no phase rises again until 5,000 ps after the start. Bound the path from the
 # pin to every register, the engines' included, to 2,500 ps, which keeps 500 ps of the 3,000 in
-# hand against the 150 ps of uncertainty. Each engine takes at most 1,000 ps of it from its own
-# pin, which leaves 1,500 ps to the top's wire along the die.
+# hand against the 150 ps of uncertainty. Each engine takes at most 1,200 ps of it from its own
+# pin, which leaves 1,300 ps to the top's wire along the die.
 # The hold check is dropped, because the last edge before a change, p3's, comes 1,250 ps ahead
 # of the cycle, more than any phase's insertion delay.
 set_max_delay -ignore_clock_latency 2500 -from [get_ports test_scan_en]

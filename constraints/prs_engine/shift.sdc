@@ -72,10 +72,11 @@ set_output_delay {*}$shift_reference -min 0 $boundary_outputs
 # scan enable
 # The tester changes test_scan_en in a cycle that pulses no phase, at most 2,000 ps after that
 # cycle starts, and no phase rises again until 5,000 ps after the start. The top bounds the path
-# from its pin to every register to 2,500 ps, and this engine takes at most 1,000 ps of that from
-# its own pin. The hold check is dropped, because the last edge before a change, p3's, comes
-# 1,250 ps ahead of the cycle, more than any phase's insertion delay.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports test_scan_en]
+# from its pin to every register to 2,500 ps, and this engine takes at most 1,200 ps of that from
+# its own pin, since the enable's buffers run in series across the engine (990 ps at SS on
+# release 1.5's first layout). The hold check is dropped, because the last edge before a change,
+# p3's, comes 1,250 ps ahead of the cycle, more than any phase's insertion delay.
+set_max_delay -ignore_clock_latency 1200 -from [get_ports test_scan_en]
 set_false_path -hold -from [get_ports test_scan_en]
 
 # reset
