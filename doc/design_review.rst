@@ -55,12 +55,15 @@ and the testbench run or layout run that covers it.
        2 ns input delay against one phase the next phase fails setup by
        0.9 ns.
      - serious
-     - ``test_mode`` and ``test_scan_en`` are constant by case analysis in
-       every mode, and the test protocol changes ``test_scan_en`` only in
-       tester cycles that pulse no phase. The 40% budget applies to scan
-       data ports.
-     - Sign-off timing in shift and capture at both levels, and the shift
-       simulation of the final netlist, which follows that protocol.
+     - The test protocol changes ``test_scan_en`` only in tester cycles
+       that pulse no phase, and drives it within 2,000 ps of the cycle's
+       start. The shift and capture constraints bound its path from the
+       top's pin to every register to 2,500 ps (1,200 ps inside the
+       engine), so it settles before the next cycle's first edge. The 40%
+       budget applies to scan data ports.
+     - Sign-off timing in shift and capture at both levels, which times
+       that bound, the flat timing check across the hierarchy, and the
+       shift simulation of the final netlist, which follows the protocol.
    * - R5
      - The Gold sequence's initial value needs the slot and the symbol in
        the slot, but the stream carried only a 12-bit occasion count and a
@@ -222,7 +225,11 @@ and the testbench run or layout run that covers it.
      - Top unit test ``rewrite``: six rewrites to an occasion with one due
        peer, each of which must start one lane and report one peer. The
        tests ``rearm`` and ``finish`` and the stand-in engine's checks of a
-       release or a load beside a start cover it too.
+       release or a load beside a start cover it too. Testbench run
+       ``start_race`` (release 1.5): a symbol 0 swept against a CTRL write,
+       a NEXT_OCCASION write and a ``cfg_rst_n`` fall, with a lane loaded
+       long before and in its lead hold, where the top and the lanes must
+       agree at every offset. Release 1.4 failed it.
 
 The COMPLETE interrupt
 ----------------------

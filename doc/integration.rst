@@ -171,7 +171,10 @@ Test protocol
 
 Hold ``test_mode`` high in shift and capture. Change ``test_scan_en`` only in
 tester cycles in which no shift phase pulses, because one edge of it cannot
-be timed against four phases 1.25 ns apart. The SRAMs are disabled while
+be timed against four phases 1.25 ns apart, and drive it to its pin within
+2,000 ps of that cycle's start. The block carries it to every register
+within 2,500 ps (FLATFIGURE), so it has settled before the next
+cycle's first edge. The SRAMs are disabled while
 ``test_scan_en`` is high. In test mode the reset synchronizers are bypassed,
 so the tester drives ``rst_n`` and ``cfg_rst_n`` directly and changes them
 only in cycles that pulse no phase as well.
