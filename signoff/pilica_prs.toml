@@ -10,17 +10,10 @@ synth = "build/pilica_prs/1_synth.v"
 def = "build/pilica_prs/final.def"
 gds = "build/pilica_prs/final.gds"
 
-# Release 1.4: hold taken at its causes, so the top's area and power at the
-# workload stay at most release 1.3's, and its sign-off slacks, setup at SS and
-# hold at FF over every mode, at least equal release 1.2's +7.3 ps and +7.7 ps
-[[goal]]
-figure = "cell_area_um2"
-max = 3067.6
-
-[[goal]]
-figure = "power_mw"
-max = 164.3
-
+# Release 1.5: the sign-off slacks, setup at SS and hold at FF over every mode,
+# at least equal release 1.2's +7.3 ps and +7.7 ps. The mended RTL adds logic and
+# the clock offset between clk and cfg_clk adds hold cells, so area and power are
+# compared with release 1.4's in the run record rather than bounded by them.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0073
