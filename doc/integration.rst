@@ -45,9 +45,14 @@ Clocks
 
 Drive ``clk`` at 1.125 GHz and ``cfg_clk`` at half that rate from the same
 source, rising together. The block times every path between them as a
-synchronous single-cycle path at the core period, so the two clocks must
-arrive at the block's pins with the skew of a balanced tree, not with
-independent insertion delays. There are no asynchronous functional clocks.
+synchronous single-cycle path at the core period, with 20 ps added to the
+capturing clock's uncertainty for setup and for hold. So ``cfg_clk`` may
+reach its pin up to 20 ps before or after ``clk`` reaches its own, and the
+hand-off constraints (``pilica_prs_func.sdc``) carry that figure. The timing
+views keep port arcs only, so a chip's timing cannot see this limit, and
+your clock tree must hold it. On release 1.5's layout the crossing paths'
+slack at SS and FF allows OFFSET_LATE ps late and OFFSET_EARLY ps early
+(``make clock-offset``). There are no asynchronous functional clocks.
 
 The four shift phases ``shift_clk_p0`` to ``shift_clk_p3`` run at 200 MHz in
 test only, rising at 0, 1.25, 2.5 and 3.75 ns. The top's own chains shift on
@@ -269,12 +274,21 @@ Releases
      - both levels laid out again from the same RTL, with the hold budget at
        the engine's boundary, the engine's chains along its tree and the
        top's trees balanced at their crossings
+     - ``git checkout 495431c && make handoff``
+   * - 1.5
+     - both levels laid out again from the RTL with the mends listed in
+       :doc:`specification` under *RTL freeze*, with ``test_scan_en`` bounded
+       in the test modes and a 20 ps offset allowed between ``clk`` and
+       ``cfg_clk``
      - this checkout, ``make handoff``
 
-The function is the same in releases 1.2 to 1.4, bit for bit, and so are the
-pins, their order and the outlines of both levels (each abstract compared
-with release 1.3's by ``make compare-lef``). Release 1.4's engine is a new
-layout with new views: its data inputs take a 45 ps minimum input delay. The
+The function is the same in releases 1.2 to 1.4, bit for bit. Release 1.5
+mends the defects that *RTL freeze* lists, and its engine differs from
+release 1.4's only in the reset synchronizer. The pins, their order and the
+outlines of both levels are the same in releases 1.2 to 1.5 (each abstract
+compared with the previous release's by ``make compare-lef``). Release 1.4's
+engine is a new layout with new views: its data inputs take a 45 ps minimum
+input delay. The
 scan ports are unchanged in every release, but every chain holds other flops
 in another order, so take every length, order and polarity from the
 release's own chain definitions. Tags do not travel with the repository, so
