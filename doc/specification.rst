@@ -567,9 +567,11 @@ and are balanced to one length over both levels, with the shortest within
 440 flops each. Each chain stays within one phase, the top's chains on p0
 and engine ``k``'s on ``pk``. No chain, lockup or shared test register
 crosses phases. SRAM enables are held off while
-``test_scan_en`` is high. ``test_mode`` and ``test_scan_en`` are held
-constant by case analysis in every mode, and the test protocol changes
-``test_scan_en`` only in tester cycles that pulse no phase.
+``test_scan_en`` is high. ``test_mode`` is held constant by case analysis
+in every mode, and ``test_scan_en`` in the functional mode. In shift and
+capture ``test_scan_en`` is bounded to 2,500 ps from the top's pin to every
+register, and the test protocol changes it only in tester cycles that pulse
+no phase.
 
 In test mode the reset synchronizers are bypassed, so that the tester
 controls resets directly. While ``rst_n`` or ``cfg_rst_n`` is low, every
