@@ -93,6 +93,11 @@ set_false_path -hold -from [get_ports test_scan_en]
 # shift period and drop their hold check, since the tester changes them only in cycles that pulse no phase.
 set_max_delay -ignore_clock_latency 2000 -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+# The resets also hold READY, VALID and irq low at the functional outputs, with no register
+# between. A reset that changes at the start of a cycle that pulses no phase must reach them
+# before their 2,000 ps outside, so these paths count to the next edge of p0, 5,000 ps later,
+# which leaves them 3,000 ps inside.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports {rst_n cfg_rst_n}] -to $functional_outputs
 # Name the engines' reset pins as well, since rst_n passes to them unregistered, as points passed
 # so that flat timing takes the same paths.
 set_max_delay -ignore_clock_latency 2000 -through [get_pins u_engine*/rst_n]
