@@ -111,10 +111,8 @@
       "+test=backpressure",
       "+test=rearm",
       "+test=capture",
-      "+test=complete_drain,complete_start_edge,complete_backpressure,complete_clear_read",
-      "+test=complete_profile,complete_overlap,complete_rearm,complete_resets",
-      "+test=window_kept_half,format_one_beat,late_context,reset_pins,restart_reports,report_order",
-      "+test=start_race"
+      "+test=complete_drain,complete_start_edge,complete_backpressure,complete_clear_read,window_kept_half,format_one_beat,late_context,reset_pins,restart_reports,report_order",
+      "+test=complete_profile,complete_overlap,complete_rearm,complete_resets,start_race"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3884,7 +3884,11 @@ module pilica_prs_tb;
     test_name = run_tests[0];
     if (test_name == "rearm") watchdog_limit = 3 * WATCHDOG_CYCLES;
     if (test_name == "arming") watchdog_limit = 2 * WATCHDOG_CYCLES;
-    if (is_port_test(test_name)) watchdog_limit = PORT_WATCHDOG_CYCLES;
+    // give a shared run the sum of its tests' limits
+    if (is_complete_test(test_name) || is_port_test(test_name)) begin
+      watchdog_limit = 0;
+      foreach (run_tests[i]) watchdog_limit += is_port_test(run_tests[i]) ? PORT_WATCHDOG_CYCLES : WATCHDOG_CYCLES;
+    end
     if (capture_mode) $display("pilica_prs_tb: test %s, test mode, shift phases of %0.2f ns", test_name, 4 * SHIFT_STEP_NS);
     else $display("pilica_prs_tb: test %s, clk period %0.4f ns", test_name, period_ns);
     load_cases();

@@ -20,9 +20,8 @@ PORT_TESTS = ["window_kept_half", "format_one_beat", "late_context", "reset_pins
               "report_order", "start_race"]
 SHARED_TESTS = COMPLETE_TESTS + PORT_TESTS
 
-# The COMPLETE tests share two runs and the port tests two more, which keeps the bench at fourteen runs.
-RUNS = TESTS + [",".join(COMPLETE_TESTS[:4]), ",".join(COMPLETE_TESTS[4:]),
-                ",".join(PORT_TESTS[:6]), ",".join(PORT_TESTS[6:])]
+# The COMPLETE tests and the port tests share two runs, which keeps the bench at twelve runs.
+RUNS = TESTS + [",".join(COMPLETE_TESTS[:4] + PORT_TESTS[:6]), ",".join(COMPLETE_TESTS[4:] + PORT_TESTS[6:])]
 PERIOD_NS = 0.8888
 THREADS = 4
 
