@@ -336,16 +336,42 @@ $(BUILD)/%/7_shift.def: $(BUILD)/%/7_shift.key
 	  PORT_ENDS=$(BUILD)/$*/6_close.port_ends \
 	  OUTPUT_STAGE=7_shift FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/eco_test.tcl,7_shift)
 	@grep -h "^eco" $(BUILD)/$*/logs/7_shift.log
+
+# The capture pass gives the engine its final layout, and the top the layout
+# that its port register ECO starts from
+capture_again_key = $(stamp) flow/extract.tcl $(BUILD)/$(1)/7_shift.def $(BUILD)/$(1)/2_floorplan.plan.tcl flow/eco_test.tcl \
+  $(FLOW_COMMON) flow/$(1)_settings.tcl constraints/$(1)/capture.sdc $(call level_libs,$(1)) $(call fast_libs,$(1)) \
+  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)" --word "$(AGAIN_HOLD_MARGIN)"
+define capture_again
+@echo "hold in capture mode again of $(1)"
+@$(call logged,$(1),$(call layout_env,$(1)) SDC=constraints/$(1)/capture.sdc TEST_MODE=capture INPUT_STAGE=7_shift HOLD_MARGIN=$(AGAIN_HOLD_MARGIN) PORT_ENDS=$(BUILD)/$(1)/6_close.port_ends OUTPUT_STAGE=$(2) FAST_LIB_FILES='$(call fast_libs,$(1))' $(LAYOUT) flow/eco_test.tcl,7_capture)
+@grep -h "^eco\|^final" $(BUILD)/$(1)/logs/7_capture.log
+endef
 $(BUILD)/%/final.key: $(BUILD)/%/7_shift.def FORCE
-	$(stamp) flow/extract.tcl $(BUILD)/$*/7_shift.def $(BUILD)/$*/2_floorplan.plan.tcl flow/eco_test.tcl $(FLOW_COMMON) \
-	  flow/$*_settings.tcl constraints/$*/capture.sdc $(call level_libs,$*) $(call fast_libs,$*) \
-	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)" --word "$(AGAIN_HOLD_MARGIN)"
+	$(call capture_again_key,$*)
 $(BUILD)/%/final.def: $(BUILD)/%/final.key
-	@echo "hold in capture mode again of $*"
-	@$(call logged,$*,$(call layout_env,$*) SDC=constraints/$*/capture.sdc TEST_MODE=capture INPUT_STAGE=7_shift HOLD_MARGIN=$(AGAIN_HOLD_MARGIN) \
-	  PORT_ENDS=$(BUILD)/$*/6_close.port_ends \
-	  OUTPUT_STAGE=final FAST_LIB_FILES='$(call fast_libs,$*)' $(LAYOUT) flow/eco_test.tcl,7_capture)
-	@grep -h "^eco\|^final" $(BUILD)/$*/logs/7_capture.log
+	$(call capture_again,$*,final)
+$(BUILD)/$(TOP)/7_capture.key: $(BUILD)/$(TOP)/7_shift.def FORCE
+	$(call capture_again_key,$(TOP))
+$(BUILD)/$(TOP)/7_capture.def: $(BUILD)/$(TOP)/7_capture.key
+	$(call capture_again,$(TOP),7_capture)
+
+# Port registers of the top clocked later after the mean than sign-off allows,
+# less the margin in ps, lose delay cells from the ends of their own clock chains
+PORT_SKEW_SHARE := 5
+PORT_SKEW_MARGIN := 2
+$(BUILD)/$(TOP)/final.key: $(BUILD)/$(TOP)/7_capture.def FORCE
+	$(stamp) flow/extract.tcl $(BUILD)/$(TOP)/7_capture.def $(BUILD)/$(TOP)/2_floorplan.plan.tcl flow/port_skew.tcl \
+	  flow/taps.tcl $(FLOW_COMMON) flow/$(TOP)_settings.tcl $(SDC_$(TOP)) $(call level_libs,$(TOP)) $(call fast_libs,$(TOP)) \
+	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)" \
+	  --word "$(PORT_SKEW_SHARE) $(PORT_SKEW_MARGIN)"
+$(BUILD)/$(TOP)/final.def: $(BUILD)/$(TOP)/final.key
+	@echo "port register ECO of $(TOP)"
+	@$(call logged,$(TOP),$(call layout_env,$(TOP)) INPUT_STAGE=7_capture OUTPUT_STAGE=final \
+	  PORT_SKEW_SHARE=$(PORT_SKEW_SHARE) PORT_SKEW_MARGIN=$(PORT_SKEW_MARGIN) \
+	  FAST_LIB_FILES='$(call fast_libs,$(TOP))' $(LAYOUT) flow/port_skew.tcl,8_port_skew)
+	@$(PYTHON) flow/check_log.py $(BUILD)/$(TOP)/logs/8_port_skew.log
+	@grep -h "^ports\|^final" $(BUILD)/$(TOP)/logs/8_port_skew.log
 
 # GDS of a routed level, the blocks' layouts merged
 level_gds = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
