@@ -51,8 +51,8 @@ reach its pin up to 20 ps before or after ``clk`` reaches its own, and the
 hand-off constraints (``pilica_prs_func.sdc``) carry that figure. The timing
 views keep port arcs only, so a chip's timing cannot see this limit, and
 your clock tree must hold it. On release 1.5's layout the crossing paths'
-slack at SS and FF allows OFFSET_LATE ps late and OFFSET_EARLY ps early
-(``make clock-offset``). There are no asynchronous functional clocks.
+slack at SS and FF allows 30.4 ps late and 29.9 ps early (``make clock-
+offset``). There are no asynchronous functional clocks.
 
 The four shift phases ``shift_clk_p0`` to ``shift_clk_p3`` run at 200 MHz in
 test only, rising at 0, 1.25, 2.5 and 3.75 ns. The top's own chains shift on
@@ -174,15 +174,16 @@ writes the figures of each build beside its views.
 Test protocol
 -------------
 
-Hold ``test_mode`` high in shift and capture. Change ``test_scan_en`` only in
-tester cycles in which no shift phase pulses, because one edge of it cannot
-be timed against four phases 1.25 ns apart, and drive it to its pin within
-2,000 ps of that cycle's start. The block carries it to every register
-within 2,500 ps (FLATFIGURE), so it has settled before the next
-cycle's first edge. The SRAMs are disabled while
-``test_scan_en`` is high. In test mode the reset synchronizers are bypassed,
-so the tester drives ``rst_n`` and ``cfg_rst_n`` directly and changes them
-only in cycles that pulse no phase as well.
+Hold ``test_mode`` high in shift and capture. Change ``test_scan_en`` only
+in tester cycles in which no shift phase pulses, because one edge of it
+cannot be timed against four phases 1.25 ns apart, and drive it to its pin
+within 2,000 ps of that cycle's start. The block carries it to every
+register within 2,500 ps (the last register at 2,023 ps at SS on release
+1.5's layout, flat), so it has settled before the next cycle's first edge.
+The SRAMs are disabled while ``test_scan_en`` is high. In test mode the
+reset synchronizers are bypassed, so the tester drives ``rst_n`` and
+``cfg_rst_n`` directly and changes them only in cycles that pulse no phase
+as well.
 
 The top has 11 chains (``scan_in_top``, ``scan_out_top``) and each engine 14
 (``scan_in_eK``, ``scan_out_eK``), all balanced to one length of at most 450

@@ -146,8 +146,8 @@ handoff-results: scripts/handoff_results.py scripts/drop_map.py $(RESULT_INPUTS)
 # layout file, so that neither can start a layout stage; the scripts fail on a
 # missing one. 6_close is the layout that the 6_eco step writes.
 CENSUS_STAGES_$(ENGINE) := 3_place 4_cts 5_route 5_balance 6_shift 6_capture 6_close 7_shift final
-CENSUS_STAGES_$(TOP) := 3_place 4_cts 5_route 5_balance 5_order 6_shift 6_capture 6_close 7_shift final
-HOLD_PASS_MODES := 4_cts=func 5_route=func 6_shift=shift 6_capture=capture 6_close=func 7_shift=shift final=capture
+CENSUS_STAGES_$(TOP) := 3_place 4_cts 5_route 5_balance 5_order 6_shift 6_capture 6_close 7_shift 7_capture final
+HOLD_PASS_MODES := 4_cts=func 5_route=func 6_shift=shift 6_capture=capture 6_close=func 7_shift=shift 7_capture=capture final=capture
 HOLD_CENSUS_OUT := $(CHECKS_OUT)/hold_census
 hold_census = $(PYTHON) scripts/hold_census.py $(1) --def $(BUILD)/$(1)/final.def --netlist $(BUILD)/$(1)/final.v \
   $(if $(wildcard $(BUILD)/$(1)/hold_buffers.txt),--hold-buffers $(BUILD)/$(1)/hold_buffers.txt) \
