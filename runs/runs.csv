@@ -50,3 +50,5 @@ release_1_4_first,908858e,prs_engine,sign-off,38705,6087.5,,28.0,0.0,7.6,0,0,cle
 release_1_4_first,908858e,pilica_prs,sign-off,18596,3047.9,,21.0,0.0,8.2,0,0,clean checkout; SIGNOFF PASS; 964 hold cells on the one count (target 800 missed); power 164.29 mW; IR 1.31%; flat setup +14.3 ps hold +5.5 ps
 release_1_4,59d5124,prs_engine,sign-off,38718,6073.1,,25.2,0.0,9.0,0,0,clean checkout; SIGNOFF PASS; M5 straps on 4.32 um; 65 hold cells on the one count (64 scan_in 1 ret_ready); power 30.87 mW; shift IR VSS 0.381% VDD 0.363%
 release_1_4,59d5124,pilica_prs,sign-off,18325,3035.5,,24.5,0.0,8.2,0,0,clean checkout; SIGNOFF PASS; 966 hold cells on the one count (target 800 missed; 328 at engine inputs); power 163.34 mW; IR 1.30%; flat setup +10.9 ps hold +2.6 ps
+release_1_5,ae06ab6,prs_engine,sign-off,38458,6037.9,,25.1,0.0,6.4,0,0,make signoff of the engine; SIGNOFF PASS (28 checks); 191 hold cells on the one count (128 re_data 62 scan_in 1 ret_ready; 40 on data inputs missed); power 30.81 mW; IR 0.295%; shift IR VSS 0.426%
+release_1_5,d7b160e,pilica_prs,sign-off,18749,3084.5,,22.3,0.0,8.0,0,0,top laid out from 176a3a3 with the port register ECO stage at d7b160e; SIGNOFF PASS (29 checks); 1179 hold cells (target 800 missed; design 1943 against 1600); power 163.27 mW; IR 1.30%; flat setup +19.1 ps hold -4.1 ps in the test modes (missed)
