@@ -70,7 +70,7 @@ inputs, of the top and of the design. Each stands in signoff/pending.
 | slew, capacitance, fanout | Liberty and SDC | met | met at both levels | met |
 | report time, last beat to last report | 12,000 cycles | 10,887 cycles | 10,887 cycles (bench workload) | met |
 | tracking loop, last RE to new phase | 40 cycles | 39 cycles | 39 cycles, passes with exactly 40-cycle gaps | met |
-| `s_re_tready` low | at most 3 cycles at a re-arm, 16 for a lane's lead | met | met (bench; `start_race` allows 19 where a re-arm meets the lead) | met |
+| `s_re_tready` low | at most 3 cycles at a re-arm, 16 for a lane's lead | met | met (bench); where a re-arm meets a lead, the lead's stop and the re-arm's follow one another, and `start_race` allows 19 low cycles there | met |
 | cells | about 127,000 (first estimate) | 160,776 synthesized, 173,197 routed | 159,968 synthesized (4 x 36,681 + 13,244); 172,581 (4 x 38,458 + 18,749) routed | synthesized 26% over the first estimate, reported, not mended |
 | SRAM macros | 12 | 12 | 12 | met |
 | engine utilization | 53% | 52.8% | 54.4% with taps, at the frozen outline 160.704 x 105.3 um | met |
