@@ -36,59 +36,76 @@ if {$::env(BALANCE_MODE) eq "func"} {
   }
 }
 
-# Lengthen or shorten each delay chain, and route the nets that changed
+# Lengthen or shorten each delay chain, lift the data input registers' leaves,
+# and route the nets that changed
 set pairs $plan_tree_pairs
-if {[llength $pairs] > 0 || [llength $wires] > 0} {
+set lift [expr {$::env(BALANCE_MODE) eq "func" && [info exists plan_port_leaf_inputs]}]
+if {[llength $pairs] > 0 || [llength $wires] > 0 || $lift} {
   remove_fillers
   global_route -start_incremental
   if {[llength $pairs] > 0} {
     balance_trees adjust $::env(BALANCE_MODE)
   }
-  # Measure both delay cells at both corners on these wires
-  source $flow_dir/taps.tcl
-  set tap_cells {}
-  set wire_cells {}
-  foreach inst [$block getInsts] {
-    if {[string match *_clock_delay* [$inst getName]]} {
-      lappend tap_cells [$inst getName]
-    } elseif {[string match [expr {$::env(BALANCE_MODE) eq "func" ? "u_engine*_clk_delay*" : "*_repeater1_delay*"}] [$inst getName]]
-              && ![string match *_fine* [$inst getName]]} {
-      lappend wire_cells [$inst getName]
-    }
-  }
-  if {[llength $tap_cells] > 0} {
-    set plan_tap_step [cell_delay $tap_cells fast]
-    set plan_tap_step_slow [cell_delay $tap_cells slow]
-  }
-  if {[llength $wire_cells] > 0} {
-    set plan_delay_step [cell_delay $wire_cells slow]
-    set plan_delay_step_fast [cell_delay $wire_cells fast]
-  }
-  puts [format "taps: delay cells %.1f ps at slow and %.1f ps at fast, tap cells %.1f and %.1f ps" \
-    $plan_delay_step $plan_delay_step_fast $plan_tap_step_slow $plan_tap_step]
 
-  # Set each engine's wire against the top's mean at both corners in the
-  # functional mode, and in shift mode the wire of the engine on the top's
-  # phase against its taps; the other phases lie a quarter period or more apart
-  foreach {first pin prefix target} $wires {
-    lassign [split $pin /] engine pin_name
-    if {$::env(BALANCE_MODE) eq "shift" && $engine eq [lindex $plan_shift_phases 1]} {
-      solve_engine_wire $engine $first $prefix shift_clk
-    } elseif {$::env(BALANCE_MODE) eq "func"} {
-      solve_engine_wire $engine $first $prefix core_clk top
-    } else {
-      adjust_clock_wire $first $pin $target $prefix
+  # Lift the data input registers' leaves where they clock past the bound
+  if {$lift} {
+    set lifted [lift_port_leaves $plan_port_leaf_inputs $plan_port_leaf_late $plan_port_leaf_levels]
+    foreach net $lifted {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
     }
+    puts "trees: [llength $lifted] clock nets changed by lifting port register leaves"
   }
-  if {$::env(BALANCE_MODE) eq "func" && [llength $wires] > 0} {
-    set taps [delay_taps 1]
-    set tap_clock core_clk
-  } elseif {[llength $wires] > 0} {
-    set engine [lindex $plan_shift_phases 1]
-    regexp {(\d+)$} $engine -> index
-    set taps [lmap item [tap_groups $index] {list $engine {*}$item}]
-    set taps [join $taps]
-    set tap_clock shift_clk
+
+  # Measure both delay cells at both corners on these wires
+  if {[llength $wires] > 0} {
+    source $flow_dir/taps.tcl
+    set tap_cells {}
+    set wire_cells {}
+    foreach inst [$block getInsts] {
+      if {[string match *_clock_delay* [$inst getName]]} {
+        lappend tap_cells [$inst getName]
+      } elseif {[string match [expr {$::env(BALANCE_MODE) eq "func" ? "u_engine*_clk_delay*" : "*_repeater1_delay*"}] [$inst getName]]
+                && ![string match *_fine* [$inst getName]]} {
+        lappend wire_cells [$inst getName]
+      }
+    }
+    if {[llength $tap_cells] > 0} {
+      set plan_tap_step [cell_delay $tap_cells fast]
+      set plan_tap_step_slow [cell_delay $tap_cells slow]
+    }
+    if {[llength $wire_cells] > 0} {
+      set plan_delay_step [cell_delay $wire_cells slow]
+      set plan_delay_step_fast [cell_delay $wire_cells fast]
+    }
+    puts [format "taps: delay cells %.1f ps at slow and %.1f ps at fast, tap cells %.1f and %.1f ps" \
+      $plan_delay_step $plan_delay_step_fast $plan_tap_step_slow $plan_tap_step]
+
+    # Set each engine's wire against the top's mean at both corners in the
+    # functional mode, and in shift mode the wire of the engine on the top's
+    # phase against its taps; the other phases lie a quarter period or more apart
+    foreach {first pin prefix target} $wires {
+      lassign [split $pin /] engine pin_name
+      if {$::env(BALANCE_MODE) eq "shift" && $engine eq [lindex $plan_shift_phases 1]} {
+        solve_engine_wire $engine $first $prefix shift_clk
+      } elseif {$::env(BALANCE_MODE) eq "func"} {
+        solve_engine_wire $engine $first $prefix core_clk top
+      } else {
+        adjust_clock_wire $first $pin $target $prefix
+      }
+    }
+    if {$::env(BALANCE_MODE) eq "func" && [llength $wires] > 0} {
+      set taps [delay_taps 1]
+      set tap_clock core_clk
+    } elseif {[llength $wires] > 0} {
+      set engine [lindex $plan_shift_phases 1]
+      regexp {(\d+)$} $engine -> index
+      set taps [lmap item [tap_groups $index] {list $engine {*}$item}]
+      set taps [join $taps]
+      set tap_clock shift_clk
+    }
   }
   detailed_placement
   global_route -end_incremental

@@ -77,13 +77,34 @@ if {[info exists plan_port_hold_margin]} {
   }
   set stream [open $build/6_close.port_ends w]
   set spared 0
+  set branched 0
   foreach end [lsort -unique $ends] {
     set worst [lindex [sta::find_timing_paths -to $end -path_delay max -corner slow] 0]
     if {[$worst slack] * 1e12 >= $plan_port_setup_spare} {
       puts $stream $end
       incr spared
+      continue
+    }
+
+    # Find the input pin nearest the endpoint, on its fastest path from a port,
+    # through which every path has the setup to spare: a hold cell there delays
+    # that branch alone and leaves the slow path to the endpoint as it is
+    set fastest [lindex [sta::find_timing_paths -from [all_inputs -no_clocks] -to $end -path_delay min -corner fast] 0]
+    if {$fastest eq ""} {
+      continue
+    }
+    foreach pin [lrange [[$fastest path] pins] 1 end] {
+      if {[get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq ""} {
+        continue
+      }
+      set through [lindex [sta::find_timing_paths -through $pin -path_delay max -corner slow] 0]
+      if {$through ne "" && [$through slack] * 1e12 >= $plan_port_setup_spare} {
+        puts $stream "$end [get_full_name $pin]"
+        incr branched
+        break
+      }
     }
   }
   close $stream
-  puts "closed $level: $spared of [llength [lsort -unique $ends]] input port endpoints with $plan_port_setup_spare ps of setup to spare"
+  puts "closed $level: $spared of [llength [lsort -unique $ends]] input port endpoints with $plan_port_setup_spare ps of setup to spare, $branched more on a branch of their fastest path"
 }

@@ -32,26 +32,45 @@ repair_hold $plan_hold_margin
 # Flat timing counts the input ports' budgets from the mean over every register, the
 # engines' included, and at FF that mean lies about 10 ps before the top's own in the
 # test modes. One hold cell goes before each such endpoint, on its own branch of the
-# net, where the functional closing found setup to spare.
+# net, where the functional closing found setup to spare, or else before the pin of
+# the endpoint's fastest path that the closing found with setup to spare.
 if {[info exists plan_port_hold_margin] && [info exists ::env(PORT_ENDS)] && [file exists $::env(PORT_ENDS)]} {
+  set spared [dict create]
   set stream [open $::env(PORT_ENDS)]
-  set spared [split [string trim [read $stream]] "\n"]
+  foreach line [split [string trim [read $stream]] "\n"] {
+    dict set spared [lindex $line 0] [lindex $line 1]
+  }
   close $stream
   set scene [expr {[llength $corners] ? [list -corner fast] : {}}]
   set delayed 0
+  set branches {}
   foreach port [all_inputs -no_clocks] {
     set paths [sta::find_timing_paths -from $port -path_delay min -group_path_count 64 \
       -endpoint_path_count 1 -slack_max $plan_port_hold_margin {*}$scene]
     foreach path $paths {
       set pin [sta::get_full_name [$path pin]]
       set slack [expr {[$path slack] * 1e12}]
-      if {$pin ni $spared} {
+      if {![dict exists $spared $pin]} {
         puts [format "eco %s: no setup to spare at %s, left at %.1f ps from %s" $mode $pin $slack [get_full_name $port]]
         continue
       }
-      insert_buffer -buffer_cell [lindex $plan_hold_cells 0] -load_pins [list $pin] \
-        -buffer_name hold_port_$delayed -net_name hold_port_net_$delayed
-      puts [format "eco %s: hold cell before %s, %.1f ps from %s" $mode $pin $slack [get_full_name $port]]
+
+      # Put the cell on the branch where the endpoint itself has no setup to spare
+      set branch [dict get $spared $pin]
+      if {$branch ne ""} {
+        if {$branch in $branches} {
+          continue
+        }
+        lappend branches $branch
+        insert_buffer -buffer_cell [lindex $plan_hold_cells 0] -load_pins [list $branch] \
+          -buffer_name hold_port_$delayed -net_name hold_port_net_$delayed
+        puts [format "eco %s: hold cell before %s on the branch to %s, %.1f ps from %s" $mode $branch $pin $slack \
+          [get_full_name $port]]
+      } else {
+        insert_buffer -buffer_cell [lindex $plan_hold_cells 0] -load_pins [list $pin] \
+          -buffer_name hold_port_$delayed -net_name hold_port_net_$delayed
+        puts [format "eco %s: hold cell before %s, %.1f ps from %s" $mode $pin $slack [get_full_name $port]]
+      }
       incr delayed
     }
   }

@@ -31,6 +31,26 @@ set plan_hold_margin 6
 set plan_memory_lead 45
 set plan_memory_candidates 16
 
+# Drive each bin buffer's clock pin alone from this buffer, from a tree net with
+# a pin within this many um of it, and of the nets that bring the pin within
+# this many ps of the best, take the nearest. Hung on a tree net straight, a
+# bin buffer's pin loaded a net that also drove the leaves of the data input
+# registers, which then clocked 40 to 48 ps past the mean at FF on routed wires.
+set plan_memory_buffer BUFx6f_ASAP7_75t_SL
+set plan_memory_reach 100
+set plan_memory_slack 5
+
+# Data input ports whose registers' leaves are lifted up the tree on extracted
+# wires, how far past the registers' mean at SS such a leaf may clock, and how
+# many levels it may rise. The ports may change 45 ps after the reference's
+# early arrival, while the registers capture on their late one, and at FF the
+# derates alone part the two by about 14 ps; leaves 5 ps past the mean at SS
+# left the registers 8 to 13 ps of hold, and the repair, on its own estimate
+# of the wires, padded 62 inputs.
+set plan_port_leaf_inputs {re_valid re_data* re_last re_user* ctx_valid ctx_lane* ctx_data*}
+set plan_port_leaf_late 0
+set plan_port_leaf_levels 3
+
 # Share of each lower layer's tracks that global routing leaves to the
 # detailed router, which needs them for pin access and via landings
 set plan_route_adjustments {M2 0.5 M3 0.3 M4 0.2}

@@ -527,3 +527,105 @@ proc adjust_clock_wire {first pin target prefix} {
   puts [format "trees: %s at %.1f ps against a target of %.1f ps on extracted wires, %+d delay cells, %d before" \
     $pin $arrival $target $count [llength $chain]]
 }
+
+# Return the clock pins of the registers that the given input ports reach
+# through buffers and inverters alone
+proc port_register_clocks {patterns} {
+  set block [ord::get_db_block]
+  set clocks {}
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend queue [$bterm getNet]
+        break
+      }
+    }
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set clock [$inst findITerm CLK]
+      if {$clock ne "NULL" && $clock ne ""} {
+        lappend clocks $clock
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [lsort -unique $clocks]
+}
+
+# Return the input net of a net's driver when that is a buffer, else ""
+# Inverters stop the walk, since a leaf lifted over one would change phase.
+proc buffer_input {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+# Return an instance pin's arrival at the slow corner
+proc slow_arrival {iterm} {
+  dict get [corner_arrivals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slow
+}
+
+# Lift each leaf whose port registers clock more than a bound past the mean at
+# the slow corner: its buffer moves up the tree to the nearest ancestor net
+# whose driver leads the buffer's input by the excess, or else to the highest
+# net within the given levels. A net left without loads goes, with its driver.
+# Return the nets whose wires changed.
+proc lift_port_leaves {patterns late levels} {
+  set block [ord::get_db_block]
+  set mean [mean_clock_arrival core_clk slow]
+  set leaves [dict create]
+  foreach clock [port_register_clocks $patterns] {
+    dict lappend leaves [[$clock getNet] getName] $clock
+  }
+  set changed {}
+  dict for {leaf_name clocks} $leaves {
+    set leaf [$block findNet $leaf_name]
+    set latest [tcl::mathfunc::max {*}[lmap clock $clocks {slow_arrival $clock}]]
+    set excess [expr {$latest - $mean - $late}]
+    if {$excess <= 0 || [buffer_input $leaf] eq ""} {
+      continue
+    }
+    set input [[[$leaf getFirstOutput] getInst] findITerm A]
+    set parent [$input getNet]
+    set at_input [slow_arrival $input]
+    set target ""
+    set gain 0
+    set net [buffer_input $parent]
+    for {set level 1} {$level <= $levels && $net ne ""} {incr level} {
+      set target $net
+      set gain [expr {$at_input - [slow_arrival [$net getFirstOutput]]}]
+      if {$gain >= $excess} {
+        break
+      }
+      set net [buffer_input $net]
+    }
+    if {$target eq ""} {
+      continue
+    }
+    $input connect $target
+    lappend changed $target
+    puts [format "trees: leaf %s of %d port registers lifted from %s to %s, %+.1f ps from the mean at slow, %.1f ps expected back" \
+      $leaf_name [llength $clocks] [$parent getName] [$target getName] [expr {$latest - $mean}] $gain]
+    while {[buffer_input $parent] ne ""
+           && [llength [lmap load [$parent getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]] == 0} {
+      set above [buffer_input $parent]
+      odb::dbInst_destroy [[$parent getFirstOutput] getInst]
+      odb::dbNet_destroy $parent
+      set changed [lsearch -all -inline -not -exact $changed $parent]
+      set parent $above
+    }
+    lappend changed $parent
+  }
+  return [lsort -unique $changed]
+}
