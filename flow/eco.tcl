@@ -86,24 +86,29 @@ if {[info exists plan_port_hold_margin]} {
       continue
     }
 
-    # Find the input pin nearest the endpoint, on its fastest path from a port,
-    # through which every path has the setup to spare: a hold cell there delays
-    # that branch alone and leaves the slow path to the endpoint as it is
-    set fastest [lindex [sta::find_timing_paths -from [all_inputs -no_clocks] -to $end -path_delay min -corner fast] 0]
-    if {$fastest eq ""} {
-      continue
-    }
-    foreach pin [lrange [[$fastest path] pins] 1 end] {
-      if {[get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq ""} {
+    # Find, for each port that reaches the endpoint, the input pin nearest the
+    # endpoint on the fastest path from that port through which every path has
+    # the setup to spare: a hold cell there delays that branch alone and leaves
+    # the slow path to the endpoint as it is
+    set found 0
+    foreach port [all_inputs -no_clocks] {
+      set fastest [lindex [sta::find_timing_paths -from $port -to $end -path_delay min -corner fast] 0]
+      if {$fastest eq ""} {
         continue
       }
-      set through [lindex [sta::find_timing_paths -through $pin -path_delay max -corner slow] 0]
-      if {$through ne "" && [$through slack] * 1e12 >= $plan_port_setup_spare} {
-        puts $stream "$end [get_full_name $pin]"
-        incr branched
-        break
+      foreach pin [lrange [[$fastest path] pins] 1 end] {
+        if {[get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq ""} {
+          continue
+        }
+        set through [lindex [sta::find_timing_paths -through $pin -path_delay max -corner slow] 0]
+        if {$through ne "" && [$through slack] * 1e12 >= $plan_port_setup_spare} {
+          puts $stream "$end [get_full_name $port] [get_full_name $pin]"
+          set found 1
+          break
+        }
       }
     }
+    incr branched $found
   }
   close $stream
   puts "closed $level: $spared of [llength [lsort -unique $ends]] input port endpoints with $plan_port_setup_spare ps of setup to spare, $branched more on a branch of their fastest path"

@@ -30,18 +30,24 @@ repair_hold $plan_hold_margin
 
 # Delay the input ports' paths that hold by less than the level's port margin
 # Flat timing counts the input ports' budgets from the mean over every register, the
-# engines' included, and at FF that mean lies about 10 ps before the top's own in the
-# test modes. One hold cell goes before each such endpoint, on its own branch of the
-# net, where the functional closing found setup to spare, or else before the pin of
-# the endpoint's fastest path that the closing found with setup to spare.
+# engines' included, and at FF that mean lies some ps before the top's own in the
+# test modes. Hold cells go before each such endpoint, on its own branch of the net,
+# where the functional closing found setup to spare, or else before the pin of the
+# endpoint's fastest path that the closing found with setup to spare.
 if {[info exists plan_port_hold_margin] && [info exists ::env(PORT_ENDS)] && [file exists $::env(PORT_ENDS)]} {
   set spared [dict create]
   set stream [open $::env(PORT_ENDS)]
   foreach line [split [string trim [read $stream]] "\n"] {
-    dict set spared [lindex $line 0] [lindex $line 1]
+    lassign $line end port branch
+    if {$port eq ""} {
+      dict set spared $end {}
+    } else {
+      dict set spared $end $port $branch
+    }
   }
   close $stream
   set scene [expr {[llength $corners] ? [list -corner fast] : {}}]
+
   set delayed 0
   set branches {}
   foreach port [all_inputs -no_clocks] {
@@ -50,28 +56,31 @@ if {[info exists plan_port_hold_margin] && [info exists ::env(PORT_ENDS)] && [fi
     foreach path $paths {
       set pin [sta::get_full_name [$path pin]]
       set slack [expr {[$path slack] * 1e12}]
-      if {![dict exists $spared $pin]} {
-        puts [format "eco %s: no setup to spare at %s, left at %.1f ps from %s" $mode $pin $slack [get_full_name $port]]
+      set port_name [get_full_name $port]
+      if {![dict exists $spared $pin] || ([dict size [dict get $spared $pin]] > 0 && ![dict exists $spared $pin $port_name])} {
+        puts [format "eco %s: no setup to spare at %s, left at %.1f ps from %s" $mode $pin $slack $port_name]
         continue
       }
 
-      # Put the cell on the branch where the endpoint itself has no setup to spare
-      set branch [dict get $spared $pin]
-      if {$branch ne ""} {
-        if {$branch in $branches} {
-          continue
-        }
-        lappend branches $branch
-        insert_buffer -buffer_cell [lindex $plan_hold_cells 0] -load_pins [list $branch] \
-          -buffer_name hold_port_$delayed -net_name hold_port_net_$delayed
-        puts [format "eco %s: hold cell before %s on the branch to %s, %.1f ps from %s" $mode $branch $pin $slack \
-          [get_full_name $port]]
-      } else {
-        insert_buffer -buffer_cell [lindex $plan_hold_cells 0] -load_pins [list $pin] \
-          -buffer_name hold_port_$delayed -net_name hold_port_net_$delayed
-        puts [format "eco %s: hold cell before %s, %.1f ps from %s" $mode $pin $slack [get_full_name $port]]
+      # Put the cells on the branch from this port where the endpoint itself has
+      # no setup to spare, up to three until the endpoint meets the margin
+      set branch [expr {[dict size [dict get $spared $pin]] > 0 ? [dict get $spared $pin $port_name] : ""}]
+      set load [expr {$branch ne "" ? $branch : $pin}]
+      if {$load in $branches} {
+        continue
       }
-      incr delayed
+      lappend branches $load
+      for {set cells 1} {$cells <= 3} {incr cells} {
+        insert_buffer -buffer_cell [lindex $plan_hold_cells 0] -load_pins [list $load] \
+          -buffer_name hold_port_$delayed -net_name hold_port_net_$delayed
+        incr delayed
+        set now [expr {[[lindex [sta::find_timing_paths -to [get_pins $pin] -path_delay min {*}$scene] 0] slack] * 1e12}]
+        if {$now >= $plan_port_hold_margin} {
+          break
+        }
+      }
+      puts [format "eco %s: %d hold cells before %s%s, %.1f ps from %s, then %.1f ps" $mode [expr {min($cells, 3)}] $load \
+        [expr {$branch ne "" ? " on the branch to $pin" : ""}] $slack [get_full_name $port] $now]
     }
   }
 }
@@ -94,4 +103,6 @@ set scene [expr {[llength $corners] ? [list -corner fast] : {}}]
 puts [format "eco %s: hold WNS %.1f ps after repair at fast" $mode [worst_slack -min {*}$scene]]
 if {$output eq "final"} {
   write_netlist final final
+} elseif {$output eq "7_capture"} {
+  write_netlist 7_capture eco
 }
