@@ -358,17 +358,39 @@ $(BUILD)/$(TOP)/7_capture.def: $(BUILD)/$(TOP)/7_capture.key
 
 # Port registers of the top clocked later after the mean than sign-off allows,
 # less the margin in ps, lose delay cells from the ends of their own clock chains
+# In the same stage, the input ports' paths that flat timing of the test modes,
+# on this layout and the engine's final one, holds by less than this many ps
+# take hold cells
 PORT_SKEW_SHARE := 5
 PORT_SKEW_MARGIN := 2
+FLAT_HOLD_MARGIN := 1
+FLAT_HOLD_MODES := shift capture
+flat_hold_libs = $(sort $(filter-out $(BUILD)/$(ENGINE)/%,$(call fast_libs,$(TOP)) $(call fast_libs,$(ENGINE))))
 $(BUILD)/$(TOP)/final.key: $(BUILD)/$(TOP)/7_capture.def FORCE
 	$(stamp) flow/extract.tcl $(BUILD)/$(TOP)/7_capture.def $(BUILD)/$(TOP)/2_floorplan.plan.tcl flow/port_skew.tcl \
-	  flow/taps.tcl $(FLOW_COMMON) flow/$(TOP)_settings.tcl $(SDC_$(TOP)) $(call level_libs,$(TOP)) $(call fast_libs,$(TOP)) \
+	  flow/taps.tcl flow/flat_hold.tcl $(FLOW_COMMON) flow/$(TOP)_settings.tcl $(SDC_$(TOP)) $(call level_libs,$(TOP)) \
+	  $(call fast_libs,$(TOP)) $(flat_hold_libs) $(foreach mode,$(FLAT_HOLD_MODES),constraints/$(TOP)/$(mode).sdc) \
+	  $(BUILD)/$(ENGINE)/final.v $(BUILD)/$(ENGINE)/final.spef \
 	  --word "$(TOOL_VERSIONS)" --word "$(THREADS)" --word "$(LAYOUT_DONT_USE)" \
-	  --word "$(PORT_SKEW_SHARE) $(PORT_SKEW_MARGIN)"
+	  --word "$(PORT_SKEW_SHARE) $(PORT_SKEW_MARGIN) $(FLAT_HOLD_MARGIN)"
 $(BUILD)/$(TOP)/final.def: $(BUILD)/$(TOP)/final.key
 	@echo "port register ECO of $(TOP)"
+	@pids=; for mode in $(FLAT_HOLD_MODES); do \
+	  FLAT_HOLD_LIBS='$(flat_hold_libs)' FLAT_HOLD_SDC=constraints/$(TOP)/$$mode.sdc FLAT_HOLD_MARGIN=$(FLAT_HOLD_MARGIN) \
+	  FLAT_HOLD_TOP_NETLIST=$(BUILD)/$(TOP)/7_capture.v FLAT_HOLD_TOP_SPEF=$(BUILD)/$(TOP)/7_capture.spef \
+	  FLAT_HOLD_ENGINE_NETLIST=$(BUILD)/$(ENGINE)/final.v FLAT_HOLD_ENGINE_SPEF=$(BUILD)/$(ENGINE)/final.spef \
+	  FLAT_HOLD_OUT=$(BUILD)/$(TOP)/7_capture.flat_$$mode \
+	  sta -no_splash -exit flow/flat_hold.tcl > $(BUILD)/$(TOP)/logs/8_flat_hold_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in $(FLAT_HOLD_MODES); do \
+	  grep -h "^flat hold" $(BUILD)/$(TOP)/logs/8_flat_hold_$$mode.log || { tail -20 $(BUILD)/$(TOP)/logs/8_flat_hold_$$mode.log; status=1; }; \
+	done; \
+	exit $$status
 	@$(call logged,$(TOP),$(call layout_env,$(TOP)) INPUT_STAGE=7_capture OUTPUT_STAGE=final \
 	  PORT_SKEW_SHARE=$(PORT_SKEW_SHARE) PORT_SKEW_MARGIN=$(PORT_SKEW_MARGIN) \
+	  FLAT_HOLD_MARGIN=$(FLAT_HOLD_MARGIN) PORT_ENDS=$(BUILD)/$(TOP)/6_close.port_ends \
+	  FLAT_HOLD_LISTS='$(foreach mode,$(FLAT_HOLD_MODES),$(BUILD)/$(TOP)/7_capture.flat_$(mode))' \
 	  FAST_LIB_FILES='$(call fast_libs,$(TOP))' $(LAYOUT) flow/port_skew.tcl,8_port_skew)
 	@$(PYTHON) flow/check_log.py $(BUILD)/$(TOP)/logs/8_port_skew.log
 	@grep -h "^ports\|^final" $(BUILD)/$(TOP)/logs/8_port_skew.log

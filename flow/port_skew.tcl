@@ -173,6 +173,81 @@ if {$hold < $plan_hold_margin} {
   puts "ports: hold repair added [expr {[llength [hold_cells]] - $hold_before}] cells"
 }
 
+# Delay the input ports' paths that flat timing holds by less than its margin
+# Flat timing counts the ports' budgets from the mean over every register, the
+# engines' included, which lies some ps before the top's own at FF in the test
+# modes. Each such path takes hold cells where the functional closing found
+# setup to spare, before its endpoint or on the branch from its port, until its
+# hold from the port in this session has grown by the missing ps.
+set missing [dict create]
+foreach file $::env(FLAT_HOLD_LISTS) {
+  set stream [open $file]
+  foreach line [split [string trim [read $stream]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line end port slack
+    set short [expr {$::env(FLAT_HOLD_MARGIN) - $slack}]
+    if {![dict exists $missing [list $end $port]] || $short > [dict get $missing [list $end $port]]} {
+      dict set missing [list $end $port] $short
+    }
+  }
+  close $stream
+}
+set spared [dict create]
+set stream [open $::env(PORT_ENDS)]
+foreach line [split [string trim [read $stream]] "\n"] {
+  lassign $line end port branch
+  if {$port eq ""} {
+    dict set spared $end {}
+  } else {
+    dict set spared $end $port $branch
+  }
+}
+close $stream
+puts "ports: [dict size $missing] input port paths under flat timing's $::env(FLAT_HOLD_MARGIN) ps hold margin"
+if {[dict size $missing] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  unset_dont_use $plan_hold_cells
+  set loads {}
+  set added 0
+  dict for {key short} $missing {
+    lassign $key end port
+    if {![dict exists $spared $end] || ([dict size [dict get $spared $end]] > 0 && ![dict exists $spared $end $port])} {
+      puts [format "ports: no setup to spare at %s, flat hold from %s short by %.1f ps" $end $port $short]
+      continue
+    }
+    set branch [expr {[dict size [dict get $spared $end]] > 0 ? [dict get $spared $end $port] : ""}]
+    set load [expr {$branch ne "" ? $branch : $end}]
+    if {$load in $loads} {
+      continue
+    }
+    lappend loads $load
+    set was [expr {[[lindex [sta::find_timing_paths -from [get_ports $port] -to [get_pins $end] -path_delay min -corner fast] 0] slack] * 1e12}]
+    for {set cells 1} {$cells <= 3} {incr cells} {
+      insert_buffer -buffer_cell [lindex $plan_hold_cells 0] -load_pins [list $load] \
+        -buffer_name hold_flat_$added -net_name hold_flat_net_$added
+      incr added
+      set now [expr {[[lindex [sta::find_timing_paths -from [get_ports $port] -to [get_pins $end] -path_delay min -corner fast] 0] slack] * 1e12}]
+      if {$now - $was >= $short} {
+        break
+      }
+    }
+    puts [format "ports: %d hold cells before %s%s, flat hold from %s short by %.1f ps, %.1f ps gained" \
+      [expr {min($cells, 3)}] $load [expr {$branch ne "" ? " on the branch to $end" : ""}] $port $short [expr {$now - $was}]]
+  }
+  set_dont_use $plan_hold_cells
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/8_flat_hold_drc.rpt
+  filler_placement $plan_fill_cells
+  connect_supplies
+  check_placement -verbose
+  check_supplies
+  puts "ports: $added hold cells for flat timing's hold"
+}
+
 # Write the final layout and its wires
 write_stage $output
 extract_stage $output
