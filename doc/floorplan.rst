@@ -308,21 +308,31 @@ carries, for some 500 cells, well inside the 32% SLVT limit.
 
 Memories are taken off their clock nets before the tree is built and hung on
 it afterwards, so that they sit on the register tree rather than on a macro
-tree of their own. In the engine, of the tree nets that carry the memory's own
-clock and gating and whose drivers are nearest the clock pin, the one that
-brings the pin closest to 45 ps ahead of the registers' mean arrival is
-taken. This advance covers the 50 ps hold time that the memories' views ask
-at every input and lets their read data leave early. At the top each memory's
-clock pins share an SLVT ``BUFx6f`` on a leaf net of their own, so that no
-memory pin loads a net that drives subtrees (five such pins had once put 12
-port registers up to 121 ps past the mean at SS). The buffer's input goes on
-the tree net, inner nets included, that brings the pins 45 ps ahead of the
-registers that launch into them, not of the clock's mean.
+tree of their own. Each memory's clock pins share an SLVT ``BUFx6f`` on a
+leaf net of their own, so that no memory pin loads a net that drives
+subtrees. In the engine a bin buffer hung straight on such a net put the data
+input registers 40 to 48 ps past the shift reference at FF, and at the top
+five such pins had once put 12 port registers up to 121 ps past the mean at
+SS. The buffer's input goes on the tree net, inner nets included, that brings
+the pins 45 ps ahead of the registers' mean in the engine, and at the top
+ahead of the registers that launch into them. This advance covers the 50 ps
+hold time that the memories' views ask at every input and lets their read
+data leave early.
+
+The engine's data inputs (``re_*``, ``ctx_*``) may change 45 ps after the
+reference register's early clock arrival, while their registers capture on
+their own late arrival, and at FF the derates alone part the two by about
+14 ps. The tree builder's estimate puts these registers near the mean, but on
+routed wires they came up to 16 ps past it at SS. After routing, the
+balance stage therefore lifts each leaf of these registers that clocks after
+the registers' mean at SS one to three levels up the tree, to the nearest
+ancestor net whose driver leads the leaf's input by the excess, and routes the
+changed nets again.
 
 The engine's tree starts at its clock multiplexer, where ``test_mode`` selects
 ``clk`` or ``shift_clk``. The view stage writes the engine's mean register
-arrival at SS and at FF beside its timing views (about 242 and 158 ps on
-``clk``, 236 and 152 ps on ``shift_clk``), and the top sets its wires and its
+arrival at SS and at FF beside its timing views (about 219 and 139 ps on
+``clk``, 214 and 134 ps on ``shift_clk``), and the top sets its wires and its
 taps from both.
 
 At the top, the tree builder sees only the top's own registers: the west
@@ -518,3 +528,15 @@ worse than the top alone. Hold repair may use the ``HB`` delay cells, which
 the layout otherwise bars with the other narrow cells. The closing stage
 repairs in rounds that each route and extract again. Every row is then
 filled with decoupling cells and fillers of both threshold flavors.
+
+The top's input ports need more than that in the test modes, because flat
+timing counts their budgets from the mean over every register on
+``shift_clk_p0``, engine 0's included, which lay 16 to 18 ps before the top's
+own at FF on release 1.5's layouts. The test modes' second passes give every
+input port end under 10.5 ps a hold cell, where the functional closing found
+100 ps of setup to spare through it. Where the end itself has less, the cells
+go on the branch from the port that the closing listed: the first input pin
+on the fastest path from that port through which every path keeps the spare.
+Last, the port register stage times the routed top flat, with the engine's
+final netlist and wires, in shift and capture at FF, and gives each input
+port path under 1 ps the hold cells it lacks in the same way.

@@ -51,7 +51,7 @@ reach its pin up to 20 ps before or after ``clk`` reaches its own, and the
 hand-off constraints (``pilica_prs_func.sdc``) carry that figure. The timing
 views keep port arcs only, so a chip's timing cannot see this limit, and
 your clock tree must hold it. On release 1.5's layout the crossing paths'
-slack at SS and FF allows 30.4 ps late and 29.9 ps early (``make clock-
+slack at SS and FF allows 32.0 ps late and 31.2 ps early (``make clock-
 offset``). There are no asynchronous functional clocks.
 
 The four shift phases ``shift_clk_p0`` to ``shift_clk_p3`` run at 200 MHz in
@@ -167,8 +167,8 @@ budget counts from the engine's mean register arrival.
 
 In shift and capture the window binds only the engine that shares its phase
 with the registers that launch into it (engine 0 at the top); the others have
-1.25 ns or more. The engine's mean register arrival is about 242 ps at SS and
-158 ps at FF on ``clk``, and 236 and 152 ps on ``shift_clk``; the view stage
+1.25 ns or more. The engine's mean register arrival is about 219 ps at SS and
+139 ps at FF on ``clk``, and 214 and 134 ps on ``shift_clk``; the view stage
 writes the figures of each build beside its views.
 
 Test protocol
@@ -178,7 +178,7 @@ Hold ``test_mode`` high in shift and capture. Change ``test_scan_en`` only
 in tester cycles in which no shift phase pulses, because one edge of it
 cannot be timed against four phases 1.25 ns apart, and drive it to its pin
 within 2,000 ps of that cycle's start. The block carries it to every
-register within 2,500 ps (the last register at 2,023 ps at SS on release
+register within 2,500 ps (the last register at 2,032 ps at SS on release
 1.5's layout, flat), so it has settled before the next cycle's first edge.
 The SRAMs are disabled while ``test_scan_en`` is high. In test mode the
 reset synchronizers are bypassed, so the tester drives ``rst_n`` and
