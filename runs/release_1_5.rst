@@ -87,8 +87,8 @@ SS in both test modes, since the resets now hold READY and VALID low at the
 outputs without a register between, and the outputs' 2,000 ps outside used
 the whole 2,000 ps bound; these paths now count to the next edge of p0.
 
-Release layout
---------------
+First layout of both levels
+---------------------------
 
 The engine comes from commit ae06ab6: ``make handoff`` and then ``make signoff
 THREADS=8 SIGNOFF_FLAGS=--record`` in one build folder. The top was laid out
@@ -198,8 +198,171 @@ release 1.4's layout), and the shift pass 649 (595), most at engine 0's return
 tap (132 ends), the ingress registers (152) and ``u_csr_core.ctx_write_word``
 (63). The shift pass's total negative hold before repair was -17.3 ns on the
 second development layout against -7.6 ns on release 1.4's. These causes
-were read from the repair logs and from timing before the pass, not traced
-further, and the counts stand in signoff/pending.
+were read from the repair logs and from timing before the pass; the next
+section traces them.
 
-Not run on release 1.5's layout: ``make clock-tree``, ``make hold-census`` and
-``make hold-causes``, and sign-off with ``--release``.
+Hold closure
+------------
+
+Three misses of the first layout were each attacked until they closed or
+three well-founded attempts had been made, counting the first layout as the
+first attempt.
+
+*The engine's data inputs.* Timing before the shift pass put the ``re_data``
+registers 40 to 48 ps past the shift reference at FF (``beat_data[5]`` at
+167.9 ps against the reference's 128.0 ps), while the inputs may change 45 ps
+after it, and every one of them was padded. On the tree, the bin buffer of
+lane 1 hung straight on ``clknet_leaf_2__1393_``, which also drives the
+subtree of those registers' leaves; its load made that stage 34 ps and the
+next 30 ps. With each bin buffer's clock pin on a ``BUFx6f`` of its own, as
+the top already did, the registers came to 8 to 13 ps of hold, and the
+repair, on its own estimate of the wires, still padded 62 inputs. On routed
+wires those leaves clocked up to 16 ps past the mean at SS, where the inputs
+count from the reference's early arrival and the registers capture on their
+late one. The balance stage now lifts each such leaf one to three levels up
+the tree on extracted wires; ten leaves rose, and no data input is padded.
+
+*Flat hold in the test modes.* ``u_report.count[4]`` had no setup to spare,
+so the test modes' pass left it. The closing now names, for such an end and
+each port that reaches it, the first pin of the fastest path from the port
+with 100 ps of setup to spare through it (``u_report._2862_/CI``, 168.8 ps),
+and the cells go there. Flat timing then failed at other ends
+(``beat_zero`` -7.6 ps, ``occasion_after`` -3.9 ps), because its reference
+lay 16 to 18 ps before the top's own at FF, more than the 9.7 ps that the
+port margin allowed for. Three estimates of flat timing's reference inside
+the layout session, from the engine's view and its pin's arrival, asked for
+24.5 to 27.2 ps, padded 175 to 222 ends and took the top to 1,353 to 1,401
+cells, and flat timing still failed at ``occasion_after`` (-3.9 ps), whose
+paths from the other user bits had no branch listed yet. The estimates put
+engine 0's registers 10 ps earlier than flat timing finds them (272.2 against
+282.3 ps at FF), and were dropped. The closing now lists a branch for every
+port that reaches such an end, and the port register stage times the routed
+top flat, with the engine's final netlist and wires, in shift and capture at
+FF, and gives the 43 port paths under 1 ps one hold cell each. Flat hold
+passes at +1.1 ps.
+
+*Hold cells at the top.* The engine's change took the top's cells at the
+engines' inputs from 246 to 55, but the top's count moved with each new
+layout (1,179, 1,095, 1,176, 1,219), and its largest groups lie elsewhere:
+the shift pass pads ``u_ingress.beat_data`` (264 on the final layout),
+whose registers sit behind the ingress clock gate while ``s_re_tdata`` may
+change at the top's mean, engine 0's return tap (86) and ``u_csr.w_data``
+(64). A lead for the gate of ``w_data`` was tried on release 1.4 and added
+cells, and ``beat_data`` feeds the broadcast taps, which have about 9 ps to
+give. The count stays in signoff/pending.
+
+.. list-table:: Layouts of the closure (THREADS=8)
+   :header-rows: 1
+
+   * - layout
+     - engine hold cells (data inputs)
+     - top hold cells
+     - flat hold, test modes
+   * - first layout
+     - 191 (128)
+     - 1,179
+     - -4.1 ps
+   * - bin buffers on own leaves
+     - 125 (62)
+     - 1,095
+     - not run
+   * - data input leaves lifted, branch cells
+     - 67 (0)
+     - 1,176
+     - -7.6 ps
+   * - estimated flat reference
+     - 67 (0)
+     - 1,353 to 1,401
+     - -3.9 ps
+   * - flat hold stage (final)
+     - 67 (0)
+     - 1,219
+     - +1.1 ps
+
+Final layout
+------------
+
+Both levels were laid out again from commit 58e951f, and ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` ran in the same build folder (121 min).
+Every stage was built by make from committed files.
+
+::
+
+   SIGNOFF PASS prs_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pilica_prs: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - engine, release 1.4
+     - engine, release 1.5
+     - top, release 1.4
+     - top, release 1.5
+   * - cell area (um2)
+     - 6,073.1
+     - 6,051.4
+     - 3,035.5
+     - 3,109.0
+   * - power (mW, workload)
+     - 30.87
+     - 30.87
+     - 163.34
+     - 163.26
+   * - setup at SS, worst mode (ps)
+     - +25.2
+     - +25.9
+     - +24.5
+     - +23.9
+   * - hold at FF, worst mode (ps)
+     - +9.0
+     - +7.1
+     - +8.2
+     - +8.4
+   * - synthesized cells
+     - 36,889
+     - 36,681
+     - 13,220
+     - 13,266
+   * - placed cells
+     - 38,718
+     - 38,431
+     - 18,325
+     - 19,090
+   * - hold cells, one count
+     - 65
+     - 67
+     - 966
+     - 1,219
+
+The project's checks:
+
+::
+
+   FLAT TIMING PASS: 6 sessions
+   PASS  hold/shift/fast: worst slack +1.1 ps at u_ingress.beat_data[79]$_DFF_P_/D
+   PASS  setup/func/slow: worst slack +23.9 ps at u_context.g_file[1].u_file.u_macro/wdata_in[56]
+   clock_offset: cfg_clk may arrive up to 32.0 ps after clk and 31.2 ps before it
+   PASS  prs_engine/VSS: worst drop 2.63 mV, 0.376% of 0.7 V, limit 0.500%
+   PASS  pilica_prs/VDD: worst drop 6.93 mV, 0.990% of 0.7 V, limit 1.900%
+   SCAN SHIFT PASS: 14 chains
+   SCAN SHIFT PASS: 67 chains
+   xcheck: 2 passed, 0 failed
+   PASS  prs_engine/hold_data_inputs: 0 hold cells on the re_* and ctx_* inputs, at most 40
+   PASS  design/hold_cells: 1487 hold cells in the design (4 engines of 67 and 1219 at the top), at most 1600
+   FAIL  pilica_prs/hold_cells: 1219 hold cells at the top, at most 800
+
+Flat timing of the shift mode at SS, in a session of its own, puts
+``test_scan_en``'s last register at 2,032 ps from the pin, inside the 2,500 ps
+bound.
+
+The make target exits 1 on that last check, so ``make handoff-results`` did
+not run after it. ``make hold-census`` and ``make clock-tree`` ran on this
+layout. In the functional mode the engines' registers sit at +0.3, -5.5, +1.1
+and -4.7 ps against the top's mean at SS and at -25.6, -20.5, -6.4 and
+-2.3 ps at FF; in shift mode engine 0's sit at -12.6 ps (SS) and -36.4 ps
+(FF), and the mean over every register on ``shift_clk_p0`` at -7.1 and
+-20.6 ps. ``make compare-lef`` against release 1.4's build finds both
+outlines, the 326 and 483 pins in the released order and every pin's shapes
+equal. Not run on this layout: ``make hold-causes`` and sign-off with
+``--release``.

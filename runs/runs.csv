@@ -52,3 +52,10 @@ release_1_4,59d5124,prs_engine,sign-off,38718,6073.1,,25.2,0.0,9.0,0,0,clean che
 release_1_4,59d5124,pilica_prs,sign-off,18325,3035.5,,24.5,0.0,8.2,0,0,clean checkout; SIGNOFF PASS; 966 hold cells on the one count (target 800 missed; 328 at engine inputs); power 163.34 mW; IR 1.30%; flat setup +10.9 ps hold +2.6 ps
 release_1_5,ae06ab6,prs_engine,sign-off,38458,6037.9,,25.1,0.0,6.4,0,0,make signoff of the engine; SIGNOFF PASS (28 checks); 191 hold cells on the one count (128 re_data 62 scan_in 1 ret_ready; 40 on data inputs missed); power 30.81 mW; IR 0.295%; shift IR VSS 0.426%
 release_1_5,d7b160e,pilica_prs,sign-off,18749,3084.5,,22.3,0.0,8.0,0,0,top laid out from 176a3a3 with the port register ECO stage at d7b160e; SIGNOFF PASS (29 checks); 1179 hold cells (target 800 missed; design 1943 against 1600); power 163.27 mW; IR 1.30%; flat setup +19.1 ps hold -4.1 ps in the test modes (missed)
+closure_memory_leaf,development,prs_engine,closed,38431,6051.9,,,,6.2,0,0,bin buffers on leaves of their own; 125 hold cells (62 on re_data); development layout
+closure_memory_leaf,development,pilica_prs,closed,19180,3084.9,,20.8,0.0,8.3,0,0,top on that engine; 1095 hold cells; development layout
+closure_leaf_lift,development,prs_engine,closed,38431,6051.4,,25.7,0.0,7.1,0,0,data input leaves lifted on extracted wires; 67 hold cells (0 on re_data)
+closure_leaf_lift,development,pilica_prs,closed,19047,3106.5,,,,,0,0,branch hold cells for port ends; 1176 hold cells; flat hold -7.6 ps at beat_zero in the test modes
+closure_flat_estimate,development,pilica_prs,closed,19224,3116.8,,,,,0,0,port margin from an estimate of flat timing's reference (24.5 ps); 1353 hold cells; flat hold -3.9 ps at occasion_after; dropped
+release_1_5_closed,58e951f,prs_engine,sign-off,38431,6051.4,,25.9,0.0,7.1,0,0,make signoff; SIGNOFF PASS (28 checks); 67 hold cells (64 scan_in 2 scan links 1 return_allowed; none on data inputs); power 30.87 mW; shift IR VSS 0.376% VDD 0.386%
+release_1_5_closed,58e951f,pilica_prs,sign-off,19090,3109.0,,23.9,0.0,8.4,0,0,make signoff with the flat hold stage; SIGNOFF PASS (29 checks); 1219 hold cells (target 800 missed; design 1487 of 1600 met); power 163.26 mW; shift IR VDD 0.990%; flat setup +23.9 ps hold +1.1 ps

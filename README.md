@@ -10,7 +10,7 @@ precision. Four identical hardened engines of two lanes each sit in one row
 under the top level `pilica_prs`, in ASAP7 at 1.125 GHz, with 12 SRAM
 macros.
 
-<img src="runs/pilica_prs_1_5_final.png" alt="pilica_prs release 1.5 routed: west zone with four memories, four engines in one row, taps in the strips over each engine" width="720">
+<img src="runs/pilica_prs_1_5_closed.png" alt="pilica_prs release 1.5 routed: west zone with four memories, four engines in one row, taps in the strips over each engine" width="720">
 
 ## Release 1.5
 
@@ -29,56 +29,55 @@ constraints allow `cfg_clk` to arrive up to 20 ps before or after `clk`.
 The pins, their order and the outlines of both levels are release 1.4's.
 Release 1.4 is commit 495431c, 1.3 9c3d45a, 1.2 de6fbb7 and 1.1 d0a1e6e;
 `git checkout COMMIT && make handoff` builds each. The top's flow now ends
-with a scripted port register ECO stage on the routed layout
-(flow/port_skew.tcl), which make runs like every other stage. The only
-functional ECO, release 1.2's COMPLETE on the routed release 1.1 top, left
-the main line with release 1.3, which took it into the RTL; its scripts and
-patches run at commit de6fbb7.
+with a scripted ECO stage on the routed layout (flow/port_skew.tcl), which
+make runs like every other stage: it takes delay cells off port registers
+that clock too late, and gives hold cells to the input port paths that flat
+timing of the test modes, on the routed top and the engine's final layout,
+holds by less than 1 ps. The engine hangs each bin buffer's clock on a leaf
+of its own and lifts its data input registers' leaves on routed wires, so
+that none of its data inputs is padded. The only functional ECO, release
+1.2's COMPLETE on the routed release 1.1 top, left the main line with
+release 1.3, which took it into the RTL; its scripts and patches run at
+commit de6fbb7.
 
 ## Targets and results
 
-The figures below come from the layouts of commit d7b160e (run record
-*Release 1.5*). The engine's layout and sign-off come from one `make handoff`
-and `make signoff THREADS=8 SIGNOFF_FLAGS=--record` of commit ae06ab6; no
-later commit changes an input of the engine's stages. In the same build
-folder the top was laid out again from commit 176a3a3, whose test-mode
-constraints differ, and in a copy of that folder the top's port register ECO
-stage, its sign-off and the project's checks ran at commit d7b160e (`make
-signoff SIGNOFF_RUNS=pilica_prs THREADS=8 SIGNOFF_FLAGS=--record`). Every
-layout file was built by make from committed files.
+The figures below come from one `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` of commit 58e951f, which laid out both levels from
+committed files and signed them off (run record *Release 1.5*, section
+*Final layout*). Later commits change only documents and records.
 
 Both levels give SIGNOFF PASS in every mode at SS, TT and FF: the engine with
-28 checks and the top with 29, their goals among them. The design is
-not signed off, because three of the project's own checks fail (see below):
-flat hold in the test modes, and the hold cell counts of the engine's data
-inputs, of the top and of the design. Each stands in signoff/pending.
+28 checks and the top with 29, their goals among them. The design is not
+signed off, because one of the project's own checks fails: the top holds
+1,219 hold cells against 800. It stands in signoff/pending.
 
 | target | required | release 1.4 | release 1.5 | status |
 | --- | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | setup +24.5 ps top, +25.2 ps engine | setup +22.3 ps top, +25.1 ps engine, extracted, propagated clocks | met |
-| hold, also at FF | every mode at SS, TT, FF | top +8.2 ps, engine +9.0 ps (FF) | top +8.0 ps, engine +6.4 ps (FF) | met |
-| `test_scan_en` in shift and capture | 2,500 ps from the top's pin to every register, 1,200 ps inside the engine | not timed | met in sign-off at both levels; flat, the last register at 2,023 ps at SS | met |
-| offset of `cfg_clk` against `clk` at the pins | 20 ps each way | not stated | timed in sign-off with 20 ps; the layout allows 30.4 ps late and 29.9 ps early (`make clock-offset`) | met |
-| engine goals | cell area at most 6,100 um2, power at most 31.1 mW, setup at least +22.8 ps, hold at least +6.1 ps | 6,073.1 um2, 30.87 mW, +25.2 ps, +9.0 ps | 6,037.9 um2, 30.81 mW, +25.1 ps, +6.4 ps | met |
-| top goals | setup at least +7.3 ps, hold at least +7.7 ps | +24.5 ps, +8.2 ps | +22.3 ps, +8.0 ps; cell area 3,084.5 um2 and power 163.27 mW (release 1.4: 3,035.5 um2, 163.34 mW) | met |
-| hold cells in each engine, one count | at most 200, at most 40 on `re_*` and `ctx_*`, at most 60 on scan links | 65, 0, 0 | 191, 128, 0 (62 on `scan_in`) | missed on the data inputs |
-| hold cells at the top, every pass, one count | at most 800 | 966 | 1,179 (246 at the engines' inputs, 17 on scan links) | missed |
-| hold cells in the design, four engines and the top | at most 1,600 | 1,226 | 1,943 | missed |
-| flat timing across the hierarchy | setup at least +5.5 ps, hold at least +0.4 ps, every mode at SS and FF | setup +10.9 ps, hold +2.6 ps | setup +19.1 ps (func, SS, at `u_report.count[3]`); hold +6.4 ps in func, -4.1 ps in the test modes at FF at `u_report.count[4]` from `m_rpt_tready`; into the engines +9.9 ps, out of them +17.9 ps (func, FF) | hold missed in the test modes |
+| core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | setup +24.5 ps top, +25.2 ps engine | setup +23.9 ps top, +25.9 ps engine, extracted, propagated clocks | met |
+| hold, also at FF | every mode at SS, TT, FF | top +8.2 ps, engine +9.0 ps (FF) | top +8.4 ps, engine +7.1 ps (FF) | met |
+| `test_scan_en` in shift and capture | 2,500 ps from the top's pin to every register, 1,200 ps inside the engine | not timed | met in sign-off at both levels; flat, the last register at 2,032 ps at SS | met |
+| offset of `cfg_clk` against `clk` at the pins | 20 ps each way | not stated | timed in sign-off with 20 ps; the layout allows 32.0 ps late and 31.2 ps early (`make clock-offset`) | met |
+| engine goals | cell area at most 6,100 um2, power at most 31.1 mW, setup at least +22.8 ps, hold at least +6.1 ps | 6,073.1 um2, 30.87 mW, +25.2 ps, +9.0 ps | 6,051.4 um2, 30.87 mW, +25.9 ps, +7.1 ps | met |
+| top goals | setup at least +7.3 ps, hold at least +7.7 ps | +24.5 ps, +8.2 ps | +23.9 ps, +8.4 ps; cell area 3,109.0 um2 and power 163.26 mW (release 1.4: 3,035.5 um2, 163.34 mW) | met |
+| hold cells in each engine, one count | at most 200, at most 40 on `re_*` and `ctx_*`, at most 60 on scan links | 65, 0, 0 | 67, 0, 2 (64 on `scan_in`) | met |
+| hold cells at the top, every pass, one count | at most 800 | 966 | 1,219 (55 at the engines' inputs, 22 on scan inputs, 264 on `u_ingress.beat_data`) | missed |
+| hold cells in the design, four engines and the top | at most 1,600 | 1,226 | 1,487 | met |
+| flat timing across the hierarchy | setup at least +5.5 ps, hold at least +0.4 ps, every mode at SS and FF | setup +10.9 ps, hold +2.6 ps | setup +23.9 ps (func, SS); hold +1.1 ps in the test modes at FF at `u_ingress.beat_data[79]`, +7.1 ps in func; into the engines +10.3 ps, out of them +18.2 ps (func, FF) | met |
 | pins, pin order, outline of both levels | release 1.4's | equal to release 1.3's | equal (`make compare-lef` against release 1.4's build) | met |
-| port registers within 44.4 ps of the mean | every corner | met | met at both levels after the top's port register ECO (+31.7 ps at SS) | met |
+| port registers within 44.4 ps of the mean | every corner | met | met at both levels (sign-off's port register check) | met |
 | slew, capacitance, fanout | Liberty and SDC | met | met at both levels | met |
 | report time, last beat to last report | 12,000 cycles | 10,887 cycles | 10,887 cycles (bench workload) | met |
 | tracking loop, last RE to new phase | 40 cycles | 39 cycles | 39 cycles, passes with exactly 40-cycle gaps | met |
 | `s_re_tready` low | at most 3 cycles at a re-arm, 16 for a lane's lead | met | met (bench); where a re-arm meets a lead, the lead's stop and the re-arm's follow one another, and `start_race` allows 19 low cycles there | met |
-| cells | about 127,000 (first estimate) | 160,776 synthesized, 173,197 routed | 159,968 synthesized (4 x 36,681 + 13,244); 172,581 (4 x 38,458 + 18,749) routed | synthesized 26% over the first estimate, reported, not mended |
+| cells | about 127,000 (first estimate) | 160,776 synthesized, 173,197 routed | 159,990 synthesized (4 x 36,681 + 13,266); 172,814 (4 x 38,431 + 19,090) routed | synthesized 26% over the first estimate, reported, not mended |
 | SRAM macros | 12 | 12 | 12 | met |
-| engine utilization | 53% | 52.8% | 54.4% with taps, at the frozen outline 160.704 x 105.3 um | met |
+| engine utilization | 53% | 52.8% | 54.5% with taps, at the frozen outline 160.704 x 105.3 um | met |
 | die aspect, channels | 6:1, at most 12 um | 729.2 x 121.5 um, 4.03 um | 729.2 x 121.5 um (6.0:1), 4.03 um | met |
-| scan chains | at most 450, within 5% of the longest, one phase each | 430 to 448 | 67 chains of 433 to 448, each on its own phase; the 6 synchronizer flops outside scan | met |
-| hold buffers | under 8% of cell area | 0.37% over the design | 0.54% over the design; engine 0.24%, top 2.91% | met |
-| static IR drop, functional, at peak power | 0.5% engine, 1.9% top | engine 0.279%, top 1.30% | engine 0.295%, top 1.30% (VDD), 1.19% (VSS) | met |
-| static IR drop, shift, random fill | 0.5% engine, 1.9% top | engine 0.381% (VSS), top 0.993% (VDD) | engine 0.403% (VDD), 0.426% (VSS); top 0.986% (VDD), 0.867% (VSS) | met |
+| scan chains | at most 450, within 5% of the longest, one phase each | 430 to 448 | 67 chains of 432 to 448, each on its own phase; the 6 synchronizer flops outside scan | met |
+| hold buffers | under 8% of cell area | 0.37% over the design | 0.46% over the design; engine 0.10%, top 3.24% | met |
+| static IR drop, functional, at peak power | 0.5% engine, 1.9% top | engine 0.279%, top 1.30% | engine 0.301%, top 1.30% (worst rail) | met |
+| static IR drop, shift, random fill | 0.5% engine, 1.9% top | engine 0.381% (VSS), top 0.993% (VDD) | engine 0.386% (VDD), 0.376% (VSS); top 0.990% (VDD), 0.934% (VSS) | met |
 | routing layers | engines M1 to M6, top to M7, M8 and M9 supply | as set | as set; DRC and LVS pass at both levels | met |
 | coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | met | engine 100% and 99.8%, 90% and 100%; top 99.7% and 99.4%, 96.7% and 90% | met |
 
@@ -92,25 +91,20 @@ bit-accurate reference model, the RTL with the mends of release 1.5, the
 self-checking top-level testbench with a test for each mend, an engine port
 testbench, unit tests, probe benches, constraints for the functional, shift
 and capture modes of both levels, the flow of both levels from synthesis to
-GDS with the top's port register ECO stage, and the hand-off views
-(`make handoff`, `make handoff-results`). Both levels give SIGNOFF PASS.
+GDS with the top's ECO stage on the routed layout, and the hand-off views
+(`make handoff`, `make handoff-results`). Both levels give SIGNOFF PASS, and
+flat timing, IR drop, scan shift through all 67 chains, the four-state check
+and every target but the top's hold cell count pass.
 
 Open, in signoff/pending:
 
-- Flat timing misses hold by 4.1 ps at FF in shift and capture at
-  `u_report.count[4]`, from `m_rpt_tready`. Flat timing counts the input
-  ports' budgets from the mean over every register, the engines' included,
-  which lies before the top's own mean at FF in the test modes, and this end
-  has no setup to spare in the functional mode, so the test modes' closing
-  leaves it. Release 1.4 met it by 2.6 ps.
-- The engine holds 191 hold cells, 128 of them on `re_data`, against 40 on
-  the data inputs; release 1.4's engine had none there. The shift-mode pass
-  adds them. The cause is not traced.
-- The top holds 1,179 hold cells against 800, and the design
-  1,943 against 1,600. The functional closing adds 523 at the
-  top, among them the crossing registers' padding for the 20 ps clock
-  offset, and the shift pass 649, most at the return tap of engine 0, the
-  ingress registers and the configuration-to-core crossings.
+- The top holds 1,219 hold cells against 800 (the design's 1,487 meet its
+  1,600). The shift-mode pass adds 822, 264 of them on
+  `u_ingress.beat_data`: those registers clock behind the ingress clock
+  gate, while `s_re_tdata` may change at the top's mean. It adds 86 at
+  engine 0's return tap and 64 on `u_csr.w_data`. The functional closing
+  adds 326 and the flat hold stage 41. Three layouts of release 1.5 did not
+  reach the target (run record *Release 1.5*, *Hold closure*).
 
 Known weaknesses:
 
@@ -124,14 +118,17 @@ Known weaknesses:
   any point of the core cycle, in one register before acting on it.
 - `test_scan_en`'s buffers run in series in the engine (16 cells to its
   farthest flop), since no flow stage repairs its bound.
-- The design synthesizes to 159,968 cells, 26% over the estimate of 127,000
+- The design synthesizes to 159,990 cells, 26% over the estimate of 127,000
   at LANES_PER_ENGINE = 2. Only two lanes an engine give the 12 macros, so
   the size parameter cannot bring it nearer.
-- Engine 3 sits about 27 ps after the top's mean in the functional mode,
-  and the configuration tree met the core tree at the crossing registers up
-  to 2.5 ps outside the plan's 10 ps on release 1.4; `make clock-tree` was
-  not run on release 1.5's layout.
-- The top-level bench takes about 113 s of simulation, over the 40 s that
+- In the functional mode the engines' registers sit within 5.5 ps of the
+  top's mean at SS, but 2.3 to 25.6 ps before it at FF. In shift mode
+  engine 0's registers sit 36.4 ps before the top's at FF, which puts flat
+  timing's reference 20.6 ps early and costs the top's input ports and
+  engine 0's return tap hold cells (`make clock-tree` on this layout).
+- The flat hold stage needs the engine's final layout, so the top's last
+  stage is redone whenever the engine changes.
+- The top-level bench takes about 106 s of simulation, over the 40 s that
   sign-off advises, so its gate-level simulation and mutant runs are slow.
 - Mutants that survive the benches are listed in sign-off's mutant reports
   (three at each level); their count at both levels is within the limits.
