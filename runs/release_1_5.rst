@@ -356,8 +356,8 @@ Flat timing of the shift mode at SS, in a session of its own, puts
 ``test_scan_en``'s last register at 2,032 ps from the pin, inside the 2,500 ps
 bound.
 
-The make target exits 1 on that last check, so ``make handoff-results`` did
-not run after it. ``make hold-census`` and ``make clock-tree`` ran on this
+The make target exits 1 on that last check, so ``make handoff-results``
+was run after it by hand on the same layouts. ``make hold-census`` and ``make clock-tree`` ran on this
 layout. In the functional mode the engines' registers sit at +0.3, -5.5, +1.1
 and -4.7 ps against the top's mean at SS and at -25.6, -20.5, -6.4 and
 -2.3 ps at FF; in shift mode engine 0's sit at -12.6 ps (SS) and -36.4 ps
