@@ -176,6 +176,11 @@ before the stream stops, so it is the second beat that waits. A load whose
 tracking beat had not yet left when that symbol 0 was taken is given up,
 and its peer is reported as dropped.
 
+``s_re_tready`` is also held low after the first beat of a symbol 0 of the
+armed number while three runs of started occasions wait for the reports
+of earlier ones, until the first run has been taken for its scans
+(specification, *Occasion arming*).
+
 Report stream and report word
 -----------------------------
 
@@ -504,6 +509,14 @@ Software against loaded and running lanes on ``ctx_cfg``
    starts after the response, and a refused one by none. Note that a symbol
    0 that arrives during the rescan reports the due peers not yet placed as
    dropped, so rewrite loaded peers well before an occasion.
+
+Software against the verdicts of a started occasion
+   An occasion's due peers are judged by the words stored before its symbol
+   0 is accepted. A write to ``ctx_cfg`` or ``ctx_track`` that comes while a
+   started occasion's due peers are being judged waits, and is stored and
+   answered once they have been. That is up to one scan after the start,
+   and, for an occasion queued behind the reports of an earlier one, until
+   its own scan ends. A write in the cycle of the start counts as after it.
 
 Context reads by the assigner, software and the scrub
    Each file has one read port. The assigner goes first, then software, then

@@ -300,16 +300,22 @@ A start that comes while the dropped and context-error reports of an
 earlier start are still being found, or wait for the report stream, is
 queued. Each occasion's reports carry its own number, and a queued
 occasion's due peers are judged by a scan of their own, with no lane left
-for them, once the earlier reports have gone. The queue holds a run of
-consecutive numbers from its first start to the latest. If a re-arm sets
-another number while a start is queued, and another occasion starts before
-the queue has drained, the run spans the numbers between the two, and
-reports are made for occasions that did not start. This is a known limit of
-release 1.5. A start that follows a software
-store to a context word, or comes before a requested scan has begun, judges
-every peer again, so a word stored after the scan decides its peer's report
-for that start. An occasion's dropped and context-error reports leave
-before its engines' reports.
+for them, once the earlier reports have gone. The queue keeps the numbers
+of the starts as up to four runs of consecutive numbers. A start whose
+number follows the last queued one extends that run, and any other start
+opens a run of its own. While three runs wait, a symbol 0 of the armed
+number is held after its first beat, as for a lane's lead, until the
+first run has been taken for its scans.
+
+An occasion's due peers are judged by the words stored before it starts.
+A start that follows a software store to a context word, or comes before a
+requested scan has begun, judges every peer again. A software store that
+comes while a started occasion's due peers are being judged waits until
+they have been, which is up to one scan after the start, or longer for a
+queued start. A store in the cycle of a start counts as after it. A scan
+that starts again while the reads of the scan before it are in flight
+waits three cycles for them. An occasion's dropped and context-error
+reports leave before its engines' reports.
 
 A lane runs with the ``ctx_cfg`` word that it was loaded with, so a
 software write to ``ctx_cfg`` must never meet a peer whose lane is loaded.
@@ -317,7 +323,8 @@ Such a write waits while the assigner re-arms, which releases the lane, and
 is stored once the lane is free, so the rescan loads the new word. If a
 symbol 0 starts the lane first, the write is refused instead, as it is for
 a peer that is running. A write to a free peer, or to one whose write-back
-has been stored, is stored at once.
+has been stored, is stored at once, unless a started occasion's due peers
+are being judged.
 
 The ingress holds ``s_re_tready`` low while a re-arm issues its releases.
 The context path from the assigner to each engine is no longer than the
@@ -557,6 +564,25 @@ reason. The engine's RTL has changed only in its reset synchronizer.
      - The buffer place went to the assigner only in a cycle in which it
        offered a report, so engine reports overtook dropped and
        context-error reports after a long stall (``report_order``).
+   * - 1.6
+     - The queue of starts keeps their numbers as up to four runs of
+       consecutive numbers, and a symbol 0 of the armed number is held while
+       three runs wait.
+     - The queue kept only its first number and counted up to the latest
+       start, so a re-arm to another number while a start was queued gave
+       reports for occasions that did not start (``queued_rearm``).
+   * - 1.6
+     - A scan that starts again while the reads of the scan before it are in
+       flight waits three cycles for them.
+     - A start during a scan took up the first peer while earlier reads were
+       still in the context pipeline, so each verdict went to the next peer
+       (``restart_reads``).
+   * - 1.6
+     - A software store to a context word waits while a started occasion's
+       due peers are judged.
+     - The scans that judge a started occasion read each peer's words when
+       they reach it, so a store after the start decided the verdict
+       (``store_after_start``).
 
 Test modes
 ----------

@@ -132,6 +132,7 @@ module pilica_prs
   logic        query_held;
   logic        query_running;
   logic        cfg_wait;
+  logic        store_hold;
   logic        assign_report_valid;
   logic [63:0] assign_report_word;
   logic        assign_report_ready;
@@ -303,6 +304,7 @@ module pilica_prs
     .query_held        (query_held),
     .query_running     (query_running),
     .release_request   (cfg_wait),
+    .store_hold        (store_hold),
     .lane_free         (lane_free),
     .ctx_valid         (ctx_valid),
     .ctx_lane          (ctx_lane),
@@ -344,6 +346,7 @@ module pilica_prs
     .sw_write_busy    (query_busy),
     .sw_cfg_held      (query_held),
     .sw_cfg_running   (query_running),
+    .sw_store_hold    (store_hold),
     .sw_cfg_wait      (cfg_wait),
     .sw_write_done    (ctx_write_done),
     .sw_write_refused (ctx_write_refused),

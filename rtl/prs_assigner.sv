@@ -49,6 +49,7 @@ module prs_assigner
   output logic                query_held,
   output logic                query_running,
   input  logic                release_request,
+  output logic                store_hold,
 
   // engines
   input  logic [LANES-1:0]    lane_free,
@@ -98,6 +99,9 @@ module prs_assigner
   // cycles from a tracking beat to the symbol 0 that its lane may start on
   localparam int LEAD = 16;
 
+  // runs of queued starts; a symbol 0 waits while one entry is left
+  localparam int RUNS = 4;
+
   phase_t      phase;
   step_t       step;
   lane_state_t lane_state [LANES];
@@ -108,7 +112,17 @@ module prs_assigner
   logic [11:0] start_occasion;
   logic [11:0] report_occasion;
   logic        queued;
-  logic [11:0] queued_occasion;
+  logic [2:0]  run_count;
+  logic [11:0] run_first [RUNS];
+  logic [11:0] run_last [RUNS];
+  logic        queue_full;
+  logic        queue_push;
+  logic [2:0]  run_count_next;
+  logic [11:0] run_first_next [RUNS];
+  logic [11:0] run_last_next [RUNS];
+  logic [1:0]  run_tail;
+  logic [1:0]  settle;
+  logic [1:0]  reads_open;
   logic        queue_scan;
   logic        store_changed;
   logic        rescan_due;
@@ -258,7 +272,7 @@ module prs_assigner
   // A start lets the scan finish without loading, so that every due peer it
   // has not reached yet can still be reported. A re-arm gives up a scan for
   // an occasion that has not started, and only pauses one that reports.
-  assign scan_go = (phase == PHASE_SCAN) & ~trigger_now & ~(start_now & (step == STEP_TRACK_BEAT));
+  assign scan_go = (phase == PHASE_SCAN) & ~trigger_now & ~(start_now & (step == STEP_TRACK_BEAT)) & (settle == 2'd0);
 
   // Decide whether the scanned peer is due, bit by bit: below the period
   // exponent the occasion must match the offset, above it the offset is zero.
@@ -440,8 +454,9 @@ module prs_assigner
     end
   end
 
-  // hold a symbol 0 of the armed number until the last tracking beat is LEAD cycles old
-  assign lead_clear = (lead_count == 5'(LEAD)) & ~load_track;
+  // Hold a symbol 0 of the armed number until the last tracking beat is LEAD
+  // cycles old, and while the queue of starts has no room for another run.
+  assign lead_clear = (lead_count == 5'(LEAD)) & ~load_track & ~queue_full;
   assign lead_hold = arrival_zero & active_next & arrival_match & ~lead_clear;
 
   // Form context beats: a load, a release, or nothing. The beat's content
@@ -585,8 +600,6 @@ module prs_assigner
       next_plus <= 12'd1;
       start_occasion <= 12'd0;
       report_occasion <= 12'd0;
-      queued <= 1'b0;
-      queued_occasion <= 12'd0;
       report_pending <= 1'b0;
       scan_request <= 1'b0;
       rearm_pending <= 1'b0;
@@ -662,17 +675,7 @@ module prs_assigner
       if (start_now & ~report_pending) begin
         report_occasion <= beat_occasion;
       end else if (queue_scan) begin
-        report_occasion <= queued_occasion;
-      end
-
-      // Starts are queued as a run of numbers up to the latest start, which
-      // covers every start while no re-arm sets another number.
-      if (start_now & report_pending & ~queued) begin
-        queued <= 1'b1;
-        queued_occasion <= beat_occasion;
-      end else if (queue_scan) begin
-        queued <= (queued_occasion != start_occasion);
-        queued_occasion <= queued_occasion + 12'd1;
+        report_occasion <= run_first[0];
       end
 
       // release loaded lanes, then apply the new number
@@ -775,7 +778,7 @@ module prs_assigner
       if (report_scan_start) begin
         step <= STEP_ISSUE;
         scan_peer <= 6'd0;
-        scan_occasion <= restart_scan ? beat_occasion : queued_occasion;
+        scan_occasion <= restart_scan ? beat_occasion : run_first[0];
       end
 
       if (load_cfg) begin
@@ -783,6 +786,78 @@ module prs_assigner
       end
     end
   end
+
+  // Keep the numbers of the queued starts as runs of consecutive numbers. A
+  // start that follows the last queued one extends its run, any other opens
+  // a run of its own, and each judging scan takes the first number.
+  assign queued = (run_count != 3'd0);
+  assign queue_full = (run_count >= 3'(RUNS - 1));
+  assign queue_push = start_now & report_pending;
+
+  always_comb begin
+    run_first_next = run_first;
+    run_last_next = run_last;
+    run_count_next = run_count;
+
+    // take the first number for its scan
+    if (queue_scan) begin
+      if (run_first[0] == run_last[0]) begin
+        for (int run = 0; run < RUNS - 1; run++) begin
+          run_first_next[run] = run_first[run + 1];
+          run_last_next[run] = run_last[run + 1];
+        end
+        run_count_next = run_count - 3'd1;
+      end else begin
+        run_first_next[0] = run_first[0] + 12'd1;
+      end
+    end
+
+    // add the start to the last run or open a new one
+    run_tail = 2'(run_count_next - 3'd1);
+    if (queue_push) begin
+      if ((run_count_next != 3'd0) & (beat_occasion == run_last_next[run_tail] + 12'd1)) begin
+        run_last_next[run_tail] = beat_occasion;
+      end else begin
+        run_first_next[2'(run_count_next)] = beat_occasion;
+        run_last_next[2'(run_count_next)] = beat_occasion;
+        run_count_next = run_count_next + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_count <= 3'd0;
+    end else begin
+      run_count <= run_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    run_first <= run_first_next;
+    run_last <= run_last_next;
+  end
+
+  // A scan that starts again while reads of the one before are in flight
+  // waits three cycles, so that no late word is taken for its first peer.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reads_open <= 2'b00;
+      settle <= 2'd0;
+    end else begin
+      reads_open <= {reads_open[0], |context_read};
+      if ((scan_start | report_scan_start) & ((|context_read) | (|reads_open))) begin
+        settle <= 2'd3;
+      end else if (settle != 2'd0) begin
+        settle <= settle - 2'd1;
+      end
+    end
+  end
+
+  // Software stores wait while a started occasion's due peers are judged,
+  // so that every verdict follows the words stored before its start. A store
+  // in the cycle of a start counts as after it.
+  assign store_hold = beat_zero | scan_reporting | queued;
 
   // Hold what the scan found for the peer and store it a cycle later, which
   // keeps the scan's decision out of the 64 report flags. The report pick

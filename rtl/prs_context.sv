@@ -32,6 +32,7 @@ module prs_context (
   input  logic        sw_write_busy,
   input  logic        sw_cfg_held,
   input  logic        sw_cfg_running,
+  input  logic        sw_store_hold,
   output logic        sw_cfg_wait,
   output logic        sw_write_done,
   output logic        sw_write_refused,
@@ -225,7 +226,7 @@ module prs_context (
     end
 
     assign sw_write_grant[file] = sw_write_request & (sw_write_file == 1'(file)) & ~sw_write_refuse & ~sw_cfg_wait
-                                  & ~clear_active & ~correction[file] & ~((file == 1) & wb_valid);
+                                  & ~sw_store_hold & ~clear_active & ~correction[file] & ~((file == 1) & wb_valid);
   end
 
   assign wb_grant = wb_valid & ~clear_active & ~correction[1];
