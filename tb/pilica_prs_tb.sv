@@ -275,7 +275,7 @@ module pilica_prs_tb;
   // Tests that drive a few peers of their own and read only the stimulus from the cases.
   function automatic bit is_port_test(input string name);
     return name inside {"window_kept_half", "restart_reports", "start_race", "late_context", "reset_pins",
-                        "format_one_beat", "report_order"};
+                        "format_one_beat", "report_order", "queued_rearm"};
   endfunction
 
   task automatic load_cases();
@@ -3721,6 +3721,249 @@ module pilica_prs_tb;
     finish_log();
   endtask
 
+  // s_re_tready stalls
+  int     ready_low_run = 0;
+  int     ready_low_longest = 0;
+  longint ready_low_cycle = 0;
+
+  always @(posedge bench_clk) begin
+    if (core_active && s_re_tready !== 1'b1) begin
+      ready_low_run <= ready_low_run + 1;
+      if (ready_low_run >= ready_low_longest) begin
+        ready_low_longest <= ready_low_run + 1;
+        ready_low_cycle <= cycle;
+      end
+    end else begin
+      ready_low_run <= 0;
+    end
+  end
+
+  // Check the longest s_re_tready stall since the last check, then start over.
+  task automatic expect_ready_stalls(input int limit, input string what);
+    if (ready_low_longest > limit) begin
+      port_fail($sformatf("%s: s_re_tready low for %0d cycles up to cycle %0d, at most %0d expected", what,
+                          ready_low_longest, ready_low_cycle, limit));
+    end
+    ready_low_longest = 0;
+  endtask
+
+  // Reset both domains within a test, which clears the context files as well.
+  task automatic reset_both_domains();
+    rpt_ready_mode = 0;
+    core_reset_assert();
+    cfg_reset_assert();
+    cfg_reset_release();
+    @(negedge bench_clk);
+    core_reset_release();
+    wait_clear();
+    rpt_log.delete();
+    ready_low_longest = 0;
+  endtask
+
+  // Stream symbols of an occasion and wait for them at most limit cycles.
+  task automatic stream_within(input logic [11:0] number, input int symbols, input int limit, input string what);
+    longint start;
+    start = cycle;
+    fork
+      begin
+        automatic logic [11:0] streamed = number;
+        automatic int count = symbols;
+        send_symbols(0, streamed, GAP, 0, count, -1, BEATS);
+      end
+    join_none
+    @(negedge bench_clk);
+    while (stream_completed != stream_requested && cycle - start < limit) @(negedge bench_clk);
+    if (stream_completed != stream_requested) begin
+      port_fail($sformatf("%s: %0d symbols of %0d not taken within %0d cycles", what, symbols, number, limit));
+    end
+  endtask
+
+  // Wait for count reports and then for quiet cycles without one, at most limit cycles in all.
+  task automatic wait_settled(input int count, input int quiet, input int limit);
+    longint start;
+    start = cycle;
+    while (cycle - start < limit && (rpt_log.size() < count || cycle - rpt_last_cycle < quiet)) begin
+      @(negedge bench_clk);
+    end
+  endtask
+
+  // Give the log as runs of one occasion number, such as "700x30 701x30".
+  function automatic string log_runs(input int limit);
+    string text;
+    int runs;
+    int count;
+    text = "";
+    runs = 0;
+    count = 0;
+    foreach (rpt_log[i]) begin
+      count++;
+      if (i == rpt_log.size() - 1 || rpt_log[i + 1][17:6] != rpt_log[i][17:6]) begin
+        if (runs > 0 && runs < limit) text = {text, " "};
+        if (runs < limit) text = {text, $sformatf("%0dx%0d", rpt_log[i][17:6], count)};
+        runs++;
+        count = 0;
+      end
+    end
+    if (runs > limit) text = {text, $sformatf(" and %0d runs more", runs - limit)};
+    return runs == 0 ? "none" : text;
+  endfunction
+
+  localparam logic [63:0] QUEUE_PEERS = 64'h3FFF_FFFF;
+
+  // Program thirty peers due at every occasion, each with a double error in ctx_track, and enable the block.
+  task automatic queue_program();
+    for (int peer = 0; peer < 30; peer++) begin
+      write_broken_track(peer);
+      write_context_ok(CTX_CFG_BASE, peer, peer_config(peer, 0, 0));
+    end
+    write_reg(CTRL_ADDR, 32'h1);
+  endtask
+
+  // Expect thirty context-error reports for each started number, in start order, and no other report.
+  task automatic expect_started(input logic [11:0] numbers [$], input string what);
+    string expected;
+    expected = "";
+    foreach (numbers[i]) begin
+      if (i > 0) expected = {expected, " "};
+      expected = {expected, $sformatf("%0dx30", numbers[i])};
+    end
+    note($sformatf("%s: reports by occasion %s", what, log_runs(12)));
+    if (log_runs(numbers.size() + 1) != expected) begin
+      port_fail($sformatf("%s: reports by occasion %s, expected %s", what, log_runs(12), expected));
+    end
+    foreach (numbers[i]) expect_logged(QUEUE_PEERS, numbers[i], 4'b1000, $sformatf("%s, occasion %0d", what, numbers[i]));
+  endtask
+
+  // test: starts queued behind a held report stream, with a re-arm between them
+  task automatic test_queued_rearm();
+    logic [11:0] number;
+    logic [11:0] rearmed;
+    logic [11:0] numbers [$];
+    logic [31:0] data;
+    longint first_beat;
+    longint released;
+    longint start;
+    bit held;
+    int count_before;
+    int count_after;
+    string label;
+    start_log();
+    queue_program();
+
+    // re-arm ahead and back behind two starts
+    for (int trial = 0; trial < 2; trial++) begin
+      number = trial == 0 ? 12'd1100 : 12'd1200;
+      rearmed = trial == 0 ? number + 12'd10 : number - 12'd20;
+      label = $sformatf("starts of %0d, %0d and %0d behind the held stream", number, number + 12'd1, rearmed);
+      if (trial > 0) begin
+        reset_both_domains();
+        queue_program();
+      end
+      read_counter(REPORT_COUNT_ADDR, count_before);
+      arm(number);
+      repeat (500) @(negedge bench_clk);
+      rpt_ready_mode = 1;
+      stream_within(number, SYMBOLS, 4000, label);
+      stream_within(number + 12'd1, SYMBOLS, 4000, label);
+      arm(rearmed);
+      repeat (500) @(negedge bench_clk);
+      stream_within(rearmed, SYMBOLS, 4000, label);
+      repeat (2000) @(negedge bench_clk);
+      note($sformatf("%s: report stream released", label));
+      rpt_ready_mode = 0;
+      wait_settled(90, 1500, 9000);
+      numbers.delete();
+      numbers.push_back(number);
+      numbers.push_back(number + 12'd1);
+      numbers.push_back(rearmed);
+      expect_started(numbers, label);
+      read_counter(REPORT_COUNT_ADDR, count_after);
+      if (count_after - count_before != 90) begin
+        port_fail($sformatf("%s: REPORT_COUNT grew by %0d, expected 90", label, count_after - count_before));
+      end
+      expect_ready_stalls(3, label);
+    end
+
+    // queue three runs, then hold a fourth symbol 0
+    reset_both_domains();
+    queue_program();
+    number = 12'd1300;
+    numbers.delete();
+    numbers.push_back(number);
+    numbers.push_back(number + 12'd1);
+    numbers.push_back(number + 12'd4);
+    numbers.push_back(number + 12'd9);
+    numbers.push_back(number + 12'd14);
+    label = $sformatf("runs %0d-%0d, %0d and %0d queued", numbers[0], numbers[1], numbers[2], numbers[3]);
+    arm(number);
+    repeat (500) @(negedge bench_clk);
+    rpt_ready_mode = 1;
+    stream_within(number, SYMBOLS, 4000, label);
+    stream_within(number + 12'd1, SYMBOLS, 4000, label);
+    for (int run = 2; run < 4; run++) begin
+      arm(numbers[run]);
+      repeat (100) @(negedge bench_clk);
+      stream_within(numbers[run], SYMBOLS, 4000, label);
+    end
+    arm(numbers[4]);
+    repeat (100) @(negedge bench_clk);
+    expect_ready_stalls(3, label);
+
+    // The held symbol 0 stalls the stream far beyond the lead hold.
+    stall_limit = 8000;
+    start = cycle;
+    first_beat = stream_first_cycle;
+    fork
+      begin
+        automatic logic [11:0] streamed = numbers[4];
+        send_symbols(0, streamed, GAP, 0, 1, -1, BEATS);
+      end
+    join_none
+    while (stream_first_cycle == first_beat && cycle - start < 1000) @(negedge bench_clk);
+    first_beat = stream_first_cycle;
+    repeat (400) @(negedge bench_clk);
+    held = stream_last_beat == first_beat;
+    if (!held) begin
+      port_fail($sformatf("%s: symbol 0 of %0d went on past its first beat with the reports held, its last beat so far %0d cycles after the first",
+                          label, numbers[4], stream_last_beat - first_beat));
+    end
+    read_reg(NEXT_OCCASION_ADDR, data);
+    if (data[16:0] !== {1'b1, 4'd0, numbers[4]}) begin
+      port_fail($sformatf("%s: NEXT_OCCASION 0x%08h while symbol 0 of %0d waits, expected %0d armed", label, data,
+                          numbers[4], numbers[4]));
+    end
+    note($sformatf("%s: symbol 0 of %0d, first beat at cycle %0d, last beat taken %0d cycles later, %0d reports taken",
+                   label, numbers[4], first_beat, stream_last_beat - first_beat, rpt_log.size()));
+    rpt_ready_mode = 0;
+    released = cycle;
+    while (stream_last_beat == first_beat && cycle - released < 4000) @(negedge bench_clk);
+    if (held && stream_last_beat != first_beat) begin
+      note($sformatf("%s: second beat of %0d taken %0d cycles after the report stream was released", label, numbers[4],
+                     stream_last_beat - released));
+    end
+    while (stream_completed != stream_requested && cycle - released < 4000) @(negedge bench_clk);
+    if (stream_completed != stream_requested) begin
+      port_fail($sformatf("%s: symbol 0 of %0d still waits 4000 cycles after the report stream was released", label,
+                          numbers[4]));
+    end
+    stall_limit = STALL_BOUND;
+    ready_low_longest = 0;
+    read_reg(NEXT_OCCASION_ADDR, data);
+    if (data[16:0] !== {1'b1, 4'd0, numbers[4] + 12'd1}) begin
+      port_fail($sformatf("%s: NEXT_OCCASION 0x%08h after symbol 0 of %0d, expected %0d armed", label, data,
+                          numbers[4], numbers[4] + 12'd1));
+    end
+    wait_settled(150, 1500, 9000);
+    expect_started(numbers, label);
+    read_counter(REPORT_COUNT_ADDR, count_after);
+    if (count_after != 150) port_fail($sformatf("%s: REPORT_COUNT %0d, expected 150", label, count_after));
+    expect_ready_stalls(3, label);
+
+    // Reset both domains, so that a block still making reports cannot disturb the next test.
+    reset_both_domains();
+    finish_log();
+  endtask
+
   // Reset both domains between the tests of one run, and load the next test's cases.
   task automatic restart_block();
     rpt_ready_mode = 0;
@@ -3869,6 +4112,7 @@ module pilica_prs_tb;
           "reset_pins": test_reset_pins();
           "format_one_beat": test_format_one_beat();
           "report_order": test_report_order();
+          "queued_rearm": test_queued_rearm();
           default: fail($sformatf("unknown test %s", test_name));
         endcase
       end
