@@ -275,7 +275,7 @@ module pilica_prs_tb;
   // Tests that drive a few peers of their own and read only the stimulus from the cases.
   function automatic bit is_port_test(input string name);
     return name inside {"window_kept_half", "restart_reports", "start_race", "late_context", "reset_pins",
-                        "format_one_beat", "report_order", "queued_rearm"};
+                        "format_one_beat", "report_order", "queued_rearm", "restart_reads"};
   endfunction
 
   task automatic load_cases();
@@ -3721,10 +3721,11 @@ module pilica_prs_tb;
     finish_log();
   endtask
 
-  // s_re_tready stalls
+  // s_re_tready stalls and write responses
   int     ready_low_run = 0;
   int     ready_low_longest = 0;
   longint ready_low_cycle = 0;
+  longint response_cycle = 0;
 
   always @(posedge bench_clk) begin
     if (core_active && s_re_tready !== 1'b1) begin
@@ -3736,6 +3737,10 @@ module pilica_prs_tb;
     end else begin
       ready_low_run <= 0;
     end
+  end
+
+  always @(posedge bench_cfg_clk) begin
+    if (s_axil_bready && s_axil_bvalid === 1'b1) response_cycle <= cycle;
   end
 
   // Check the longest s_re_tready stall since the last check, then start over.
@@ -3787,6 +3792,24 @@ module pilica_prs_tb;
     end
   endtask
 
+  // Write a context word and give the core edges of its offset-4 handshake and response.
+  task automatic write_context_timed(input logic [15:0] base, input int peer, input logic [56:0] data,
+                                     input longint high_edge, output longint accepted, output longint answered,
+                                     input string what);
+    logic [1:0] resp;
+    axi_write(base + 16'(8 * peer), data[31:0], 4'hF, 1'b0, resp);
+    if (resp !== OKAY) port_fail($sformatf("%s: offset-0 write of peer %0d got response %0d", what, peer, resp));
+    write_at(base + 16'(8 * peer + 4), {7'd0, data[56:32]}, high_edge, resp);
+    accepted = write_accept_cycle();
+    answered = response_cycle;
+    if (resp !== OKAY) port_fail($sformatf("%s: offset-4 write of peer %0d got response %0d", what, peer, resp));
+  endtask
+
+  function automatic string relative(input longint at, input longint origin, input string name);
+    if (at >= origin) return $sformatf("%s+%0d", name, at - origin);
+    return $sformatf("%s-%0d", name, origin - at);
+  endfunction
+
   // Give the log as runs of one occasion number, such as "700x30 701x30".
   function automatic string log_runs(input int limit);
     string text;
@@ -3806,6 +3829,18 @@ module pilica_prs_tb;
     end
     if (runs > limit) text = {text, $sformatf(" and %0d runs more", runs - limit)};
     return runs == 0 ? "none" : text;
+  endfunction
+
+  function automatic string peers_reported(input logic [11:0] number);
+    string text;
+    text = "";
+    foreach (rpt_log[i]) begin
+      if (rpt_log[i][17:6] == number) begin
+        if (text.len() > 0) text = {text, ", "};
+        text = {text, $sformatf("peer %0d status %0d", rpt_log[i][5:0], rpt_log[i][63:62])};
+      end
+    end
+    return text.len() > 0 ? text : "none";
   endfunction
 
   localparam logic [63:0] QUEUE_PEERS = 64'h3FFF_FFFF;
@@ -3964,6 +3999,115 @@ module pilica_prs_tb;
     finish_log();
   endtask
 
+  // test: a start that follows a ctx_track store during the scan reports its due peer
+  task automatic test_restart_reads();
+    logic [11:0] number;
+    logic [56:0] word;
+    logic [56:0] data;
+    logic [1:0] resp;
+    logic [1:0] low_resp;
+    logic [1:0] high_resp;
+    longint arm_edge;
+    longint write_edge;
+    longint store_edge;
+    longint accepted;
+    longint answered;
+    int due [5];
+    int spare [4];
+    int leads [6];
+    int logged_before;
+    int right;
+    int loaded;
+    string label;
+    start_log();
+    due = '{20, 25, 31, 36, 40};
+    spare = '{3, 45, 12, 60};
+    for (int i = 0; i < 5; i++) write_broken_track(due[i]);
+    write_reg(CTRL_ADDR, 32'h1);
+    number = 12'd1500;
+    right = 0;
+
+    // sweep symbol 0 behind an early store
+    for (int trial = 0; trial < 24; trial++) begin
+      automatic int peer = due[trial % 5];
+      automatic int lead = 64 + 2 * trial;
+      if (trial > 0) write_context_ok(CTX_CFG_BASE, due[(trial - 1) % 5], peer_disabled(due[(trial - 1) % 5]));
+      write_context_ok(CTX_CFG_BASE, peer, peer_config(peer, 12, int'(number)));
+      logged_before = rpt_log.size();
+      @(posedge bench_cfg_clk);
+      arm_edge = cycle + 4;
+      fork
+        begin
+          stream_start_cycle = arm_edge + lead;
+          send_symbols(0, number, GAP, 0, 1, -1, BEATS);
+        end
+        begin
+          write_at(NEXT_OCCASION_ADDR, {20'd0, number}, arm_edge, resp);
+          if (resp !== OKAY) port_fail($sformatf("NEXT_OCCASION write of %0d: response %0d", number, resp));
+          write_context_ok(CTX_TRACK_BASE, spare[trial % 4], {5'd0, 12'd0, 16'h2222, 24'(trial)});
+          store_edge = write_accept_cycle();
+        end
+      join
+      wait_logged(logged_before + 1, 1000);
+      repeat (400) @(negedge bench_clk);
+      label = $sformatf("peer %0d due at %0d, ctx_track of peer %0d written at %s, first beat at %s", peer, number,
+                        spare[trial % 4], relative(store_edge, arm_edge, "A"),
+                        relative(stream_first_cycle, arm_edge, "A"));
+      note($sformatf("%s: %s", label, peers_reported(number)));
+      if (store_edge >= stream_first_cycle) port_fail($sformatf("%s: the store came after the start", label));
+      if (logged(peer, number) == 1 && logged_occasion(number) == 1) right++;
+      expect_logged(64'h1 << peer, number, 4'b1000, label);
+      number = number + 12'd2;
+    end
+    note($sformatf("%0d of 24 starts reported their due peer alone", right));
+    write_context_ok(CTX_CFG_BASE, due[3], peer_disabled(due[3]));
+    if (rpt_log.size() != 24) port_fail($sformatf("%0d reports for 24 starts of one due peer each", rpt_log.size()));
+    expect_ready_stalls(3, "stores during the scan");
+
+    // write a loaded peer's ctx_cfg before symbol 0
+    note("a ctx_cfg write to a loaded peer shortly before symbol 0");
+    loaded = 58;
+    leads = '{39, 39, 39, 33, 45, 51};
+    for (int trial = 0; trial < 6; trial++) begin
+      automatic int peer = due[trial % 5];
+      write_context_ok(CTX_CFG_BASE, peer, peer_config(peer, 12, int'(number)));
+      write_context_ok(CTX_CFG_BASE, loaded, peer_config(loaded, 12, int'(number)));
+      arm(number);
+      wait_loaded(8'h01, $sformatf("peer %0d for %0d", loaded, number));
+      repeat (400) @(negedge bench_clk);
+      logged_before = rpt_log.size();
+      word = peer_config(loaded, 12, int'(number));
+      word[38:31] = 8'd80;
+      @(posedge bench_cfg_clk);
+      write_edge = cycle + 20;
+      fork
+        begin
+          stream_start_cycle = write_edge + leads[trial];
+          send_symbols(0, number, GAP, 0, 1, -1, BEATS);
+        end
+        write_context_timed(CTX_CFG_BASE, loaded, word, write_edge, accepted, answered,
+                            $sformatf("loaded peer %0d", loaded));
+      join
+      wait_logged(logged_before + 2, 1000);
+      repeat (400) @(negedge bench_clk);
+      label = $sformatf("peer %0d due at %0d, ctx_cfg of loaded peer %0d written %0d cycles before the first beat",
+                        peer, number, loaded, stream_first_cycle - accepted);
+      note($sformatf("%s (answered at %s): %s", label, relative(answered, stream_first_cycle, "T"),
+                     peers_reported(number)));
+      expect_logged((64'h1 << peer) | (64'h1 << loaded), number, 4'b1100, label);
+      expect_statuses(64'h1 << peer, number, 4'b1000, label);
+      expect_statuses(64'h1 << loaded, number, 4'b0100, label);
+      read_context(CTX_CFG_BASE, loaded, data, low_resp, high_resp);
+      if (data !== word || low_resp !== OKAY || high_resp !== OKAY) begin
+        port_fail($sformatf("%s: ctx_cfg reads %015h (%0d/%0d), expected %015h", label, data, low_resp, high_resp, word));
+      end
+      write_context_ok(CTX_CFG_BASE, peer, peer_disabled(peer));
+      number = number + 12'd2;
+    end
+    expect_ready_stalls(3, "ctx_cfg writes to a loaded peer");
+    finish_log();
+  endtask
+
   // Reset both domains between the tests of one run, and load the next test's cases.
   task automatic restart_block();
     rpt_ready_mode = 0;
@@ -4113,6 +4257,7 @@ module pilica_prs_tb;
           "format_one_beat": test_format_one_beat();
           "report_order": test_report_order();
           "queued_rearm": test_queued_rearm();
+          "restart_reads": test_restart_reads();
           default: fail($sformatf("unknown test %s", test_name));
         endcase
       end
