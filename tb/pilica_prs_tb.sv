@@ -275,7 +275,7 @@ module pilica_prs_tb;
   // Tests that drive a few peers of their own and read only the stimulus from the cases.
   function automatic bit is_port_test(input string name);
     return name inside {"window_kept_half", "restart_reports", "start_race", "late_context", "reset_pins",
-                        "format_one_beat", "report_order", "queued_rearm", "restart_reads"};
+                        "format_one_beat", "report_order", "queued_rearm", "restart_reads", "store_after_start"};
   endfunction
 
   task automatic load_cases();
@@ -4108,6 +4108,212 @@ module pilica_prs_tb;
     finish_log();
   endtask
 
+  // Make Y due at even occasions and Z at odd ones, both with a double error in ctx_track.
+  task automatic store_pair(input int y, input int z);
+    write_broken_track(y);
+    write_broken_track(z);
+    write_context_ok(CTX_CFG_BASE, y, peer_config(y, 1, 0));
+    write_context_ok(CTX_CFG_BASE, z, peer_config(z, 1, 1));
+  endtask
+
+  // Start an even number with Y due and Z not, then swap their ctx_cfg words, Y's offset-4 write at
+  // T + 12 and Z's at T + 32, T being the handshake of the first beat. The start follows a ctx_track
+  // store after the scan, or with cut set comes 30 cycles after the arm.
+  task automatic store_trial(input bit cut, input int y, input int z, input logic [11:0] number, input int spare);
+    logic [56:0] y_word;
+    logic [56:0] z_word;
+    logic [56:0] data;
+    logic [1:0] resp;
+    logic [1:0] low_resp;
+    logic [1:0] high_resp;
+    longint arm_edge;
+    longint beat_edge;
+    longint y_accepted;
+    longint y_answered;
+    longint z_accepted;
+    longint z_answered;
+    int logged_before;
+    string label;
+    label = $sformatf("start after a ctx_track store, Y %0d, Z %0d, occasion %0d", y, z, number);
+    if (cut) label = $sformatf("symbol 0 30 cycles after the arm, Y %0d, Z %0d, occasion %0d", y, z, number);
+    store_pair(y, z);
+    y_word = peer_config(y, 1, 1);
+    z_word = peer_config(z, 1, 0);
+    logged_before = rpt_log.size();
+    @(posedge bench_cfg_clk);
+    arm_edge = cycle + 4;
+    write_at(NEXT_OCCASION_ADDR, {20'd0, number}, arm_edge, resp);
+    if (resp !== OKAY) port_fail($sformatf("%s: NEXT_OCCASION write response %0d", label, resp));
+    if (cut) begin
+      beat_edge = arm_edge + 30;
+    end else begin
+      repeat (600) @(negedge bench_clk);
+      write_context_ok(CTX_TRACK_BASE, spare, {5'd0, 12'd0, 16'h3333, 24'(spare)});
+      beat_edge = write_accept_cycle() + 100;
+    end
+    fork
+      begin
+        stream_start_cycle = beat_edge;
+        send_symbols(0, number, GAP, 0, 1, -1, BEATS);
+      end
+      begin
+        write_context_timed(CTX_CFG_BASE, y, y_word, beat_edge + 12, y_accepted, y_answered, label);
+        write_context_timed(CTX_CFG_BASE, z, z_word, beat_edge + 32, z_accepted, z_answered, label);
+      end
+    join
+    wait_logged(logged_before + 1, 1500);
+    repeat (600) @(negedge bench_clk);
+    note($sformatf("%s: first beat at %s, Y's word at %s answered at %s, Z's at %s answered at %s: %s", label,
+                   relative(stream_first_cycle, arm_edge, "A"), relative(y_accepted, stream_first_cycle, "T"),
+                   relative(y_answered, stream_first_cycle, "T"), relative(z_accepted, stream_first_cycle, "T"),
+                   relative(z_answered, stream_first_cycle, "T"), peers_reported(number)));
+    if (stream_first_cycle != beat_edge) port_fail($sformatf("%s: first beat at cycle %0d, expected %0d", label,
+                                                             stream_first_cycle, beat_edge));
+    expect_logged(64'h1 << y, number, 4'b1000, label);
+
+    // read back, then start N + 2
+    read_context(CTX_CFG_BASE, y, data, low_resp, high_resp);
+    if (data !== y_word || low_resp !== OKAY || high_resp !== OKAY) begin
+      port_fail($sformatf("%s: ctx_cfg of Y reads %015h (%0d/%0d), expected %015h", label, data, low_resp, high_resp,
+                          y_word));
+    end
+    read_context(CTX_CFG_BASE, z, data, low_resp, high_resp);
+    if (data !== z_word || low_resp !== OKAY || high_resp !== OKAY) begin
+      port_fail($sformatf("%s: ctx_cfg of Z reads %015h (%0d/%0d), expected %015h", label, data, low_resp, high_resp,
+                          z_word));
+    end
+    logged_before = rpt_log.size();
+    arm(number + 12'd2);
+    repeat (600) @(negedge bench_clk);
+    send_symbols(0, number + 12'd2, GAP, 0, 1, -1, BEATS);
+    wait_logged(logged_before + 1, 1500);
+    repeat (300) @(negedge bench_clk);
+    note($sformatf("%s: then occasion %0d: %s", label, number + 12'd2, peers_reported(number + 12'd2)));
+    expect_logged(64'h1 << z, number + 12'd2, 4'b1000, $sformatf("%s, then occasion %0d", label, number + 12'd2));
+    write_context_ok(CTX_CFG_BASE, y, peer_disabled(y));
+    write_context_ok(CTX_CFG_BASE, z, peer_disabled(z));
+  endtask
+
+  // test: ctx_cfg words written while a started occasion's due peers are judged
+  task automatic test_store_after_start();
+    logic [11:0] number;
+    logic [11:0] numbers [$];
+    logic [56:0] z_word;
+    logic [56:0] data;
+    logic [1:0] low_resp;
+    logic [1:0] high_resp;
+    longint beat_edge;
+    longint accepted;
+    longint answered;
+    longint released;
+    bit stored;
+    int logged_before;
+    string label;
+    start_log();
+    write_reg(CTRL_ADDR, 32'h1);
+    number = 12'd1800;
+
+    // swap words after a start
+    for (int trial = 0; trial < 5; trial++) begin
+      automatic bit cut = trial >= 3;
+      automatic int y = 48 + (trial * 3) % 8;
+      automatic int z = 56 + (trial * 5 + 2) % 8;
+      store_trial(cut, y, z, number, 3 + trial);
+      number = number + 12'd4;
+    end
+    expect_ready_stalls(3, "ctx_cfg words swapped after a start");
+
+    // answer Z's word around the start
+    note("Z's ctx_cfg word answered around the first beat of symbol 0");
+    for (int trial = 0; trial < 8; trial++) begin
+      automatic int offset = 2 * trial - 10;
+      automatic int y = 49;
+      automatic int z = 59;
+      store_pair(y, z);
+      z_word = peer_config(z, 1, 0);
+      arm(number);
+      repeat (600) @(negedge bench_clk);
+      logged_before = rpt_log.size();
+      @(posedge bench_cfg_clk);
+      beat_edge = cycle + 30;
+      fork
+        begin
+          stream_start_cycle = beat_edge;
+          send_symbols(0, number, GAP, 0, 1, -1, BEATS);
+        end
+        write_context_timed(CTX_CFG_BASE, z, z_word, beat_edge + offset, accepted, answered, "Z around the start");
+      join
+      wait_logged(logged_before + 1, 1500);
+      repeat (600) @(negedge bench_clk);
+      label = $sformatf("Z's word for %0d written at %s and answered at %s", number,
+                        relative(accepted, stream_first_cycle, "T"), relative(answered, stream_first_cycle, "T"));
+      note($sformatf("%s: %s", label, peers_reported(number)));
+      if (logged(y, number) != 1) port_fail($sformatf("%s: Y reported %0d times, expected once", label, logged(y, number)));
+      if (answered < stream_first_cycle && logged(z, number) != 1) begin
+        port_fail($sformatf("%s: Z reported %0d times, expected once, as its OKAY came before the first beat", label,
+                            logged(z, number)));
+      end
+      if (answered > stream_first_cycle && logged(z, number) != 0) begin
+        port_fail($sformatf("%s: Z reported %0d times, expected never, as its OKAY came after the first beat", label,
+                            logged(z, number)));
+      end
+      if (logged_occasion(number) != logged(y, number) + logged(z, number)) begin
+        port_fail($sformatf("%s: reports of other peers", label));
+      end
+      expect_statuses((64'h1 << y) | (64'h1 << z), number, 4'b1000, label);
+      write_context_ok(CTX_CFG_BASE, y, peer_disabled(y));
+      write_context_ok(CTX_CFG_BASE, z, peer_disabled(z));
+      number = number + 12'd4;
+    end
+    expect_ready_stalls(3, "Z's word answered around the start");
+
+    // write behind a queued start
+    note("a ctx_cfg write behind a start queued at the held report stream");
+    rpt_log.delete();
+    queue_program();
+    write_broken_track(30);
+    number = 12'd1900;
+    numbers.push_back(number);
+    numbers.push_back(number + 12'd1);
+    label = $sformatf("peer 30 made due after the start of %0d, queued behind %0d", number + 12'd1, number);
+    arm(number);
+    repeat (500) @(negedge bench_clk);
+    rpt_ready_mode = 1;
+    stream_within(number, SYMBOLS, 4000, label);
+    stream_within(number + 12'd1, SYMBOLS, 4000, label);
+    stored = 1'b0;
+    fork
+      begin
+        write_context_timed(CTX_CFG_BASE, 30, peer_config(30, 0, 0), 0, accepted, answered, label);
+        stored = 1'b1;
+      end
+    join_none
+    repeat (1000) @(negedge bench_clk);
+    if (stored) port_fail($sformatf("%s: the write was answered at cycle %0d with the reports held", label, answered));
+    released = cycle;
+    rpt_ready_mode = 0;
+    while (!stored && cycle - released < 3000) @(negedge bench_clk);
+    if (!stored) port_fail($sformatf("%s: no response 3000 cycles after the report stream was released", label));
+    note($sformatf("%s: written at cycle %0d, report stream released at %0d, answered at %0d", label, accepted,
+                   released, answered));
+    wait_settled(60, 1500, 6000);
+    expect_started(numbers, label);
+    read_context(CTX_CFG_BASE, 30, data, low_resp, high_resp);
+    if (data !== peer_config(30, 0, 0) || low_resp !== OKAY || high_resp !== OKAY) begin
+      port_fail($sformatf("%s: ctx_cfg of peer 30 reads %015h (%0d/%0d)", label, data, low_resp, high_resp));
+    end
+
+    // start again with peer 30 due
+    logged_before = rpt_log.size();
+    arm(number + 12'd3);
+    repeat (500) @(negedge bench_clk);
+    send_symbols(0, number + 12'd3, GAP, 0, 1, -1, BEATS);
+    wait_settled(logged_before + 31, 1000, 4000);
+    note($sformatf("%s: %0d reports for %0d", label, logged_occasion(number + 12'd3), number + 12'd3));
+    expect_logged(64'h7FFF_FFFF, number + 12'd3, 4'b1000, $sformatf("%s, then occasion %0d", label, number + 12'd3));
+    finish_log();
+  endtask
+
   // Reset both domains between the tests of one run, and load the next test's cases.
   task automatic restart_block();
     rpt_ready_mode = 0;
@@ -4258,6 +4464,7 @@ module pilica_prs_tb;
           "report_order": test_report_order();
           "queued_rearm": test_queued_rearm();
           "restart_reads": test_restart_reads();
+          "store_after_start": test_store_after_start();
           default: fail($sformatf("unknown test %s", test_name));
         endcase
       end
