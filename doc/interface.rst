@@ -177,9 +177,10 @@ tracking beat had not yet left when that symbol 0 was taken is given up,
 and its peer is reported as dropped.
 
 ``s_re_tready`` is also held low after the first beat of a symbol 0 of the
-armed number while three runs of started occasions wait for the reports
-of earlier ones, until the first run has been taken for its scans
-(specification, *Occasion arming*).
+armed number while three runs of consecutive occasion numbers are queued
+behind the occasion whose reports are being made, until the first run has
+been taken for its scans (specification, *Occasion arming*). This can last as
+long as ``m_rpt_tready`` holds reports back.
 
 Report stream and report word
 -----------------------------
@@ -516,7 +517,11 @@ Software against the verdicts of a started occasion
    started occasion's due peers are being judged waits, and is stored and
    answered once they have been. That is up to one scan after the start,
    and, for an occasion queued behind the reports of an earlier one, until
-   its own scan ends. A write in the cycle of the start counts as after it.
+   its own scan ends. Count core cycles from the core edge that completes
+   the write's AW and W handshakes to the edge that completes the handshake
+   of the symbol's first beat. At 4 cycles or more the word is stored first
+   and the occasion uses it, although the response may come after the beat.
+   At 3 cycles or less the write waits, and the occasion does not use it.
 
 Context reads by the assigner, software and the scrub
    Each file has one read port. The assigner goes first, then software, then

@@ -303,9 +303,11 @@ occasion's due peers are judged by a scan of their own, with no lane left
 for them, once the earlier reports have gone. The queue keeps the numbers
 of the starts as up to four runs of consecutive numbers. A start whose
 number follows the last queued one extends that run, and any other start
-opens a run of its own. While three runs wait, a symbol 0 of the armed
-number is held after its first beat, as for a lane's lead, until the
-first run has been taken for its scans.
+opens a run of its own. The occasion whose reports are being made is not
+in the queue. While three runs are queued, a symbol 0 of the armed number
+is held after its first beat, as for a lane's lead, until the first run
+has been taken for its scans, so ``s_re_tready`` can stay low for as long
+as ``m_rpt_tready`` holds reports back.
 
 An occasion's due peers are judged by the words stored before it starts.
 A start that follows a software store to a context word, or comes before a

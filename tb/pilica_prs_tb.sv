@@ -4223,10 +4223,10 @@ module pilica_prs_tb;
     end
     expect_ready_stalls(3, "ctx_cfg words swapped after a start");
 
-    // answer Z's word around the start
-    note("Z's ctx_cfg word answered around the first beat of symbol 0");
-    for (int trial = 0; trial < 8; trial++) begin
-      automatic int offset = 2 * trial - 10;
+    // write Z's word around the start, at both phases of cfg_clk
+    note("Z's ctx_cfg word written around the first beat of symbol 0");
+    for (int trial = 0; trial < 16; trial++) begin
+      automatic int offset = 2 * (trial / 2) - 10;
       automatic int y = 49;
       automatic int z = 59;
       store_pair(y, z);
@@ -4235,7 +4235,7 @@ module pilica_prs_tb;
       repeat (600) @(negedge bench_clk);
       logged_before = rpt_log.size();
       @(posedge bench_cfg_clk);
-      beat_edge = cycle + 30;
+      beat_edge = cycle + 30 + (trial % 2);
       fork
         begin
           stream_start_cycle = beat_edge;
@@ -4249,13 +4249,14 @@ module pilica_prs_tb;
                         relative(accepted, stream_first_cycle, "T"), relative(answered, stream_first_cycle, "T"));
       note($sformatf("%s: %s", label, peers_reported(number)));
       if (logged(y, number) != 1) port_fail($sformatf("%s: Y reported %0d times, expected once", label, logged(y, number)));
-      if (answered < stream_first_cycle && logged(z, number) != 1) begin
-        port_fail($sformatf("%s: Z reported %0d times, expected once, as its OKAY came before the first beat", label,
-                            logged(z, number)));
+      // the interface's boundary: handshakes 4 or more core cycles before the first beat's
+      if (stream_first_cycle - accepted >= 4 && logged(z, number) != 1) begin
+        port_fail($sformatf("%s: Z reported %0d times, expected once, as its write came 4 or more cycles before the first beat",
+                            label, logged(z, number)));
       end
-      if (answered > stream_first_cycle && logged(z, number) != 0) begin
-        port_fail($sformatf("%s: Z reported %0d times, expected never, as its OKAY came after the first beat", label,
-                            logged(z, number)));
+      if (stream_first_cycle - accepted < 4 && logged(z, number) != 0) begin
+        port_fail($sformatf("%s: Z reported %0d times, expected never, as its write came 3 or fewer cycles before the first beat",
+                            label, logged(z, number)));
       end
       if (logged_occasion(number) != logged(y, number) + logged(z, number)) begin
         port_fail($sformatf("%s: reports of other peers", label));
@@ -4265,7 +4266,7 @@ module pilica_prs_tb;
       write_context_ok(CTX_CFG_BASE, z, peer_disabled(z));
       number = number + 12'd4;
     end
-    expect_ready_stalls(3, "Z's word answered around the start");
+    expect_ready_stalls(3, "Z's word written around the start");
 
     // write behind a queued start
     note("a ctx_cfg write behind a start queued at the held report stream");
