@@ -3883,6 +3883,7 @@ module pilica_prs_tb;
     int count_after;
     string label;
     start_log();
+    ready_low_longest = 0;
     queue_program();
 
     // re-arm ahead and back behind two starts
@@ -4020,6 +4021,7 @@ module pilica_prs_tb;
     int loaded;
     string label;
     start_log();
+    ready_low_longest = 0;
     due = '{20, 25, 31, 36, 40};
     spare = '{3, 45, 12, 60};
     for (int i = 0; i < 5; i++) write_broken_track(due[i]);
@@ -4210,6 +4212,7 @@ module pilica_prs_tb;
     int logged_before;
     string label;
     start_log();
+    ready_low_longest = 0;
     write_reg(CTRL_ADDR, 32'h1);
     number = 12'd1800;
 
