@@ -833,9 +833,11 @@ module prs_assigner
     end
   end
 
-  always_ff @(posedge clk) begin
-    run_first <= run_first_next;
-    run_last <= run_last_next;
+  for (genvar run = 0; run < RUNS; run++) begin : g_run
+    always_ff @(posedge clk) begin
+      run_first[run] <= run_first_next[run];
+      run_last[run] <= run_last_next[run];
+    end
   end
 
   // A scan that starts again while reads of the one before are in flight
