@@ -50,8 +50,8 @@ capturing clock's uncertainty for setup and for hold. So ``cfg_clk`` may
 reach its pin up to 20 ps before or after ``clk`` reaches its own, and the
 hand-off constraints (``pilica_prs_func.sdc``) carry that figure. The timing
 views keep port arcs only, so a chip's timing cannot see this limit, and
-your clock tree must hold it. On release 1.5's layout the crossing paths'
-slack at SS and FF allows 32.0 ps late and 31.2 ps early (``make clock-
+your clock tree must hold it. On release 1.6's layout the crossing paths'
+slack at SS and FF allows 31.6 ps late and 31.5 ps early (``make clock-
 offset``). There are no asynchronous functional clocks.
 
 The four shift phases ``shift_clk_p0`` to ``shift_clk_p3`` run at 200 MHz in
@@ -178,8 +178,8 @@ Hold ``test_mode`` high in shift and capture. Change ``test_scan_en`` only
 in tester cycles in which no shift phase pulses, because one edge of it
 cannot be timed against four phases 1.25 ns apart, and drive it to its pin
 within 2,000 ps of that cycle's start. The block carries it to every
-register within 2,500 ps (the last register at 2,032 ps at SS on release
-1.5's layout, flat), so it has settled before the next cycle's first edge.
+register within 2,500 ps (the last register at 1,896 ps at SS on release
+1.6's layout, flat), so it has settled before the next cycle's first edge.
 The SRAMs are disabled while ``test_scan_en`` is high. In test mode the
 reset synchronizers are bypassed, so the tester drives ``rst_n`` and
 ``cfg_rst_n`` directly and changes them only in cycles that pulse no phase
@@ -281,12 +281,18 @@ Releases
        :doc:`specification` under *RTL freeze*, with ``test_scan_en`` bounded
        in the test modes and a 20 ps offset allowed between ``clk`` and
        ``cfg_clk``
+     - ``git checkout e8ac580 && make handoff``
+   * - 1.6
+     - the top laid out again from the RTL with the assigner's mends listed
+       in :doc:`specification` under *RTL freeze*; the engine is release
+       1.5's
      - this checkout, ``make handoff``
 
 The function is the same in releases 1.2 to 1.4, bit for bit. Release 1.5
-mends the defects that *RTL freeze* lists, and its engine differs from
-release 1.4's only in the reset synchronizer. The pins, their order and the
-outlines of both levels are the same in releases 1.2 to 1.5 (each abstract
+and 1.6 mend the defects that *RTL freeze* lists, and the engine differs
+from release 1.4's only in the reset synchronizer. Release 1.6's engine,
+its layout and its views are release 1.5's. The pins, their order and the
+outlines of both levels are the same in releases 1.2 to 1.6 (each abstract
 compared with the previous release's by ``make compare-lef``). Release 1.4's
 engine is a new layout with new views: its data inputs take a 45 ps minimum
 input delay. The

@@ -59,3 +59,5 @@ closure_leaf_lift,development,pilica_prs,closed,19047,3106.5,,,,,0,0,branch hold
 closure_flat_estimate,development,pilica_prs,closed,19224,3116.8,,,,,0,0,port margin from an estimate of flat timing's reference (24.5 ps); 1353 hold cells; flat hold -3.9 ps at occasion_after; dropped
 release_1_5_closed,58e951f,prs_engine,sign-off,38431,6051.4,,25.9,0.0,7.1,0,0,make signoff; SIGNOFF PASS (28 checks); 67 hold cells (64 scan_in 2 scan links 1 return_allowed; none on data inputs); power 30.87 mW; shift IR VSS 0.376% VDD 0.386%
 release_1_5_closed,58e951f,pilica_prs,sign-off,19090,3109.0,,23.9,0.0,8.4,0,0,make signoff with the flat hold stage; SIGNOFF PASS (29 checks); 1219 hold cells (target 800 missed; design 1487 of 1600 met); power 163.26 mW; shift IR VDD 0.990%; flat setup +23.9 ps hold +1.1 ps
+release_1_6_top,fa3b35b,pilica_prs,sign-off,19686,3185.2,,23.3,0.0,8.1,0,0,make handoff THREADS=8 with the engine of release 1.5; 1353 hold cells (design 1621); top sign-off 27 passed and failed rtl (queue register names) and levels (run beside the engine's); flat setup +18.9 ps hold +1.1 ps
+release_1_6_engine,fa3b35b,prs_engine,sign-off,38431,6051.4,,25.9,0.0,7.1,0,0,release 1.5's layout signed off again; SIGNOFF PASS (28 checks); power 30.87 mW

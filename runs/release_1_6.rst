@@ -1,0 +1,179 @@
+Release 1.6
+===========
+
+Defects at the ports
+--------------------
+
+Tests that drive release 1.5 (e8ac580) only at its ports found three defects
+in the assigner. Each now has a test in the top-level testbench, written
+from the specification and the interface, and each test fails on release
+1.5 and passes on release 1.6. The specification's *RTL freeze* section
+lists every change with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - release 1.5
+     - release 1.6
+   * - ``queued_rearm``
+     - re-armed to N + 10 with N + 1 queued: 330 reports in place of 90,
+       every number from N + 2 to N + 9 among them; re-armed back to
+       N - 20: 690 reports within 9,000 cycles, counting up towards the
+       wrap; with three runs queued the fourth symbol 0 goes through and
+       450 reports come in place of 150
+     - passes: 30 context-error reports for each started number, in start
+       order, and the fourth symbol 0 waits after its first beat until the
+       report stream is released
+   * - ``restart_reads``
+     - a start after a ``ctx_track`` store, while the scan runs, reports
+       the next peer (not enabled) as dropped in 15 of 24 starts, and in 6
+       of 6 after a ``ctx_cfg`` write to a loaded peer
+     - passes: the due peer alone, once, as a context error, in every start
+   * - ``store_after_start``
+     - ``ctx_cfg`` words stored 12 and 32 cycles after the first beat
+       decide the start's verdicts: Y (due at the start) is not reported
+       and Z is, in 5 of 5; a write behind a queued start is answered at
+       once and its peer reported for that start
+     - passes: Y reported, Z not, both words read back and used by the
+       next occasion; the queued write waits for the report stream
+
+Causes and mends
+----------------
+
+The queue of starts whose reports wait kept only its first number and
+counted up to the latest start, so it took every number between two starts
+for a start. It now holds up to four runs of consecutive numbers, and a
+symbol 0 of the armed number waits after its first beat while three runs
+are queued, which can last as long as ``m_rpt_tready`` holds reports back.
+
+A start that restarts the scan (after a software store, or for a queued
+occasion) took up peer 0 while reads of the interrupted scan were still in
+the context store's three-stage pipeline, among them the prefetch of the
+next peer's ``ctx_cfg``. Each word was then taken for the peer before it
+until a due verdict read ``ctx_track``. A scan that starts again while reads
+are in flight now waits three cycles.
+
+The scans that judge a started occasion (the rest of a scan cut short by
+the start, a scan restarted after a store, a queued occasion's scan) read
+each peer's words when they reach it. A software store to a context word
+now waits while a started occasion's due peers are judged, which is up to
+one scan after the start, or until a queued occasion's own scan has ended.
+
+The boundary at the ports, measured by ``store_after_start`` at both phases
+of ``cfg_clk``: a ``ctx_cfg`` write whose AW and W handshakes complete 4 or
+more core cycles before the handshake of symbol 0's first beat is used by
+that occasion, although its response comes 8 cycles after the handshake,
+and one at 3 cycles or less waits and is not used. The interface states it.
+The first version of the test judged the write by its response and failed
+at 4 to 7 cycles before the beat; the rule is the handshake's.
+
+In the shared bench run ``queued_rearm`` follows ``complete_backpressure``,
+whose 6-cycle lead hold was still in the stall tracker, so the first full
+bench failed the re-arm stall check (``s_re_tready low for 6 cycles up to
+cycle 48068, at most 3 expected``). Each of the three tests now measures
+stalls from its own start.
+
+Layout
+------
+
+Only the top's RTL changed. Its synthesis gives 13,720 cells (release 1.5:
+13,266), and ``make handoff THREADS=8`` laid it out again from committed
+files; the engine's stages did not run, so its layout and views are release
+1.5's. ``make compare-lef`` against release 1.5's build finds the outline,
+pins, pin order and pin shapes of both levels equal.
+
+A ``make clock-offset`` with ``THREADS=4`` in the same build folder found
+every stage key changed, since the keys hold the thread count, and laid out
+both levels again at four threads before it was stopped. The engine's
+folder was restored from release 1.5's build, and the top laid out again at
+eight threads gave the same figures as its first layout at eight threads
+(17,739 placed cells, 19,686 final, 1,353 hold cells).
+
+.. list-table:: Layout and project checks
+   :header-rows: 1
+
+   * - figure
+     - top, release 1.5
+     - top, release 1.6
+   * - synthesized cells
+     - 13,266
+     - 13,720
+   * - final cells, cell area
+     - 19,090, 3,109.0 um2
+     - 19,686, 3,185.2 um2
+   * - hold cells, one count
+     - 1,219
+     - 1,353 (design 1,621)
+   * - flat setup (func, SS), flat hold (test modes, FF)
+     - +23.9 ps, +1.1 ps
+     - +18.9 ps, +1.1 ps
+   * - ``test_scan_en``, last register (flat, SS)
+     - 2,032 ps
+     - 1,896 ps
+   * - clock offset allowed, late and early
+     - 32.0 ps, 31.2 ps
+     - 31.6 ps, 31.5 ps
+   * - shift IR drop, VDD and VSS
+     - 0.990%, 0.934%
+     - 0.989%, 0.870%
+
+``make checks`` on this layout:
+
+::
+
+   FLAT TIMING PASS: 6 sessions
+   clock_offset: cfg_clk may arrive up to 31.6 ps after clk and 31.5 ps before it
+   IR DROP PASS: prs_engine
+   IR DROP PASS: pilica_prs
+   SCAN SHIFT PASS: 14 chains
+   SCAN SHIFT PASS: 67 chains
+   xcheck: 2 passed, 0 failed
+   FAIL  design/hold_cells: 1621 hold cells in the design (4 engines of 67 and 1353 at the top), at most 1600
+   FAIL  pilica_prs/hold_functional: 1333 hold cells drive functional ends (...), at most 1223
+   FAIL  pilica_prs/hold_cells: 1353 hold cells at the top, at most 800
+
+The hold census (``make hold-census``) puts the growth at the engines'
+inputs: the functional closing adds 244 cells there (``u_engine1/re_data``
+118, ``u_engine2/re_data`` 91, ``u_engine2/ctx_data`` 35), where release
+1.5's third layout had 55. The shift pass adds 844, as before mostly on
+``u_ingress.beat_data`` (273) and ``u_csr_core.ctx_write_word`` (117). This
+layout is one attempt at the functional and design counts; the cause at the
+engines' inputs has not been traced.
+
+Sign-off
+--------
+
+The engine's run at fa3b35b (``signoff run signoff/prs_engine.toml -j 8
+--record``) gives the figures of release 1.5's layout:
+
+::
+
+   SIGNOFF PASS prs_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's run at fa3b35b was started beside the engine's, to save time, and
+failed:
+
+::
+
+   fail registers: 27 of 4816 registers' next states differ from the RTL: u_assigner.report_occasion[0], ...
+   note: 96 registers of the RTL have no partner: u_assigner.run_first[46], ...
+   note: 96 registers of the final netlist have no partner: u_assigner.run_first[0][0], ...
+   fail prs_engine: no run of its own has judged this GDS
+   SIGNOFF FAIL pilica_prs (not signed off): 27 passed; failed: rtl, levels
+
+The queue's registers were assigned as whole arrays, which the RTL reader
+flattens while synthesis names them by entry. Commit ffbc04a assigns each
+entry in its own process, as ``lane_peer`` is, and synthesis then gives the
+same netlist byte for byte. The levels check needs the engine's finished
+run, and the power of that run (40.09 mW) left out the engines. Its other
+figures: setup +23.3 ps, hold +8.1 ps, cell area 3,185.2 um2, coverage
+99.5% of lines and 99.2% of branches, mutants 96.7% and 90%. The new
+queue's run extension and first-number step are among the uncovered
+branches. The top's sign-off was started again at ffbc04a after the
+engine's run had ended.
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed 27 of 27 on
+fa3b35b in 5,180 s, beside sign-off. The testbench's build now takes about
+40 minutes, since the simulator inlines every task call into one initial
+block (15 MB of C++, 11 MB on release 1.5).

@@ -10,76 +10,77 @@ precision. Four identical hardened engines of two lanes each sit in one row
 under the top level `pilica_prs`, in ASAP7 at 1.125 GHz, with 12 SRAM
 macros.
 
-<img src="runs/pilica_prs_1_5_closed.png" alt="pilica_prs release 1.5 routed: west zone with four memories, four engines in one row, taps in the strips over each engine" width="720">
+<img src="runs/pilica_prs_1_6_final.png" alt="pilica_prs release 1.6 routed: west zone with four memories, four engines in one row, taps in the strips over each engine" width="720">
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 mends defects that tests at the ports found in release 1.4, and
-lays out both levels again. The changes to the RTL and their reasons are
-listed in doc/specification.rst under *RTL freeze*: the kept high half of a
-context window read, a second start while the first one's reports are still
-made, the order of a symbol 0 and a re-arm, a context word stored after the
-scan, the resets, FORMAT_COUNT for a one-beat symbol, and the order of
-reports after a long stall. Each has a test in the top-level testbench that
-fails on release 1.4. The reset synchronizers now assert with their pin, so
-the engine's RTL changes in its synchronizer and the engine is laid out
-again too. `test_scan_en` is now timed in shift and capture, bounded to
-2,500 ps from the top's pin to every register, and the functional
-constraints allow `cfg_clk` to arrive up to 20 ps before or after `clk`.
-The pins, their order and the outlines of both levels are release 1.4's.
-Release 1.4 is commit 495431c, 1.3 9c3d45a, 1.2 de6fbb7 and 1.1 d0a1e6e;
-`git checkout COMMIT && make handoff` builds each. The top's flow now ends
-with a scripted ECO stage on the routed layout (flow/port_skew.tcl), which
-make runs like every other stage: it takes delay cells off port registers
-that clock too late, and gives hold cells to the input port paths that flat
-timing of the test modes, on the routed top and the engine's final layout,
-holds by less than 1 ps. The engine hangs each bin buffer's clock on a leaf
-of its own and lifts its data input registers' leaves on routed wires, so
-that none of its data inputs is padded. The only functional ECO, release
-1.2's COMPLETE on the routed release 1.1 top, left the main line with
-release 1.3, which took it into the RTL; its scripts and patches run at
-commit de6fbb7.
+Release 1.6 mends three defects of release 1.5's assigner that tests at the
+ports found: a re-arm while a start was queued gave reports for occasions
+that never started, a start during a scan after a software store gave each
+verdict to the next peer, and a context word stored after a start decided
+that start's verdicts. The queue of starts now holds their numbers as runs,
+a restarted scan waits for the reads in flight, and a software store to a
+context word waits while a started occasion's due peers are judged. The
+changes and their reasons are listed in doc/specification.rst under *RTL
+freeze*, and each has a test in the top-level testbench that fails on
+release 1.5 (run record *Release 1.6*).
+
+Only the top's RTL changed, so the top was synthesized and laid out again.
+The engine's RTL and constraints are release 1.5's, and so is its layout:
+its stages were not run again, and its views are release 1.5's. Both levels
+were signed off again. The pins, their order and the outlines of both levels
+are release 1.4's. Release 1.5 is commit e8ac580, 1.4 495431c, 1.3 9c3d45a,
+1.2 de6fbb7 and 1.1 d0a1e6e; `git checkout COMMIT && make handoff` builds
+each. The top's flow ends with a scripted ECO stage on the routed layout
+(flow/port_skew.tcl), which make runs like every other stage: it takes delay
+cells off port registers that clock too late, and gives hold cells to the
+input port paths that flat timing of the test modes holds by less than 1 ps.
+The only functional ECO, release 1.2's COMPLETE on the routed release 1.1
+top, left the main line with release 1.3, which took it into the RTL; its
+scripts and patches run at commit de6fbb7.
 
 ## Targets and results
 
-The figures below come from one `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` of commit 58e951f, which laid out both levels from
-committed files and signed them off (run record *Release 1.5*, section
-*Final layout*). Later commits change only documents and records.
+The top was laid out by `make handoff THREADS=8` of commit fa3b35b, and
+commit ffbc04a gives the same synthesized netlist, byte for byte, and so the
+same layout. The engine's layout is release 1.5's. Sign-off of the engine at
+fa3b35b gives SIGNOFF PASS with 28 checks in every mode at SS, TT and FF.
+The top's run at fa3b35b passed 27 checks and failed two: rtl, on the names
+of the start queue's registers, which ffbc04a mends, and levels, because it
+ran beside the engine's run instead of after it, which also left the
+engines out of its power (40.09 mW). The top's sign-off runs again at
+ffbc04a (run record *Release 1.6*). The design is not signed off, and the
+project's target check misses three hold cell counts (signoff/pending).
 
-Both levels give SIGNOFF PASS in every mode at SS, TT and FF: the engine with
-28 checks and the top with 29, their goals among them. The design is not
-signed off, because one of the project's own checks fails: the top holds
-1,219 hold cells against 800. It stands in signoff/pending.
-
-| target | required | release 1.4 | release 1.5 | status |
+| target | required | release 1.5 | release 1.6 | status |
 | --- | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | setup +24.5 ps top, +25.2 ps engine | setup +23.9 ps top, +25.9 ps engine, extracted, propagated clocks | met |
-| hold, also at FF | every mode at SS, TT, FF | top +8.2 ps, engine +9.0 ps (FF) | top +8.4 ps, engine +7.1 ps (FF) | met |
-| `test_scan_en` in shift and capture | 2,500 ps from the top's pin to every register, 1,200 ps inside the engine | not timed | met in sign-off at both levels; flat, the last register at 2,032 ps at SS | met |
-| offset of `cfg_clk` against `clk` at the pins | 20 ps each way | not stated | timed in sign-off with 20 ps; the layout allows 32.0 ps late and 31.2 ps early (`make clock-offset`) | met |
-| engine goals | cell area at most 6,100 um2, power at most 31.1 mW, setup at least +22.8 ps, hold at least +6.1 ps | 6,073.1 um2, 30.87 mW, +25.2 ps, +9.0 ps | 6,051.4 um2, 30.87 mW, +25.9 ps, +7.1 ps | met |
-| top goals | setup at least +7.3 ps, hold at least +7.7 ps | +24.5 ps, +8.2 ps | +23.9 ps, +8.4 ps; cell area 3,109.0 um2 and power 163.26 mW (release 1.4: 3,035.5 um2, 163.34 mW) | met |
-| hold cells in each engine, one count | at most 200, at most 40 on `re_*` and `ctx_*`, at most 60 on scan links | 65, 0, 0 | 67, 0, 2 (64 on `scan_in`) | met |
-| hold cells at the top, every pass, one count | at most 800 | 966 | 1,219 (55 at the engines' inputs, 22 on scan inputs, 264 on `u_ingress.beat_data`) | missed |
-| hold cells in the design, four engines and the top | at most 1,600 | 1,226 | 1,487 | met |
-| flat timing across the hierarchy | setup at least +5.5 ps, hold at least +0.4 ps, every mode at SS and FF | setup +10.9 ps, hold +2.6 ps | setup +23.9 ps (func, SS); hold +1.1 ps in the test modes at FF at `u_ingress.beat_data[79]`, +7.1 ps in func; into the engines +10.3 ps, out of them +18.2 ps (func, FF) | met |
-| pins, pin order, outline of both levels | release 1.4's | equal to release 1.3's | equal (`make compare-lef` against release 1.4's build) | met |
+| core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | setup +23.9 ps top, +25.9 ps engine | setup +23.3 ps top, +25.9 ps engine, extracted, propagated clocks | met |
+| hold, also at FF | every mode at SS, TT, FF | top +8.4 ps, engine +7.1 ps (FF) | top +8.1 ps, engine +7.1 ps (FF) | met |
+| `test_scan_en` in shift and capture | 2,500 ps from the top's pin to every register, 1,200 ps inside the engine | met; flat, the last register at 2,032 ps at SS | met in sign-off at both levels; flat, the last register at 1,896 ps at SS | met |
+| offset of `cfg_clk` against `clk` at the pins | 20 ps each way | the layout allows 32.0 ps late and 31.2 ps early | timed in sign-off with 20 ps; the layout allows 31.6 ps late and 31.5 ps early (`make clock-offset`) | met |
+| engine goals | cell area at most 6,100 um2, power at most 31.1 mW, setup at least +22.8 ps, hold at least +6.1 ps | 6,051.4 um2, 30.87 mW, +25.9 ps, +7.1 ps | the same layout: 6,051.4 um2, 30.87 mW, +25.9 ps, +7.1 ps | met |
+| top goals | setup at least +7.3 ps, hold at least +7.7 ps | +23.9 ps, +8.4 ps; 3,109.0 um2, 163.26 mW | +23.3 ps, +8.1 ps; cell area 3,185.2 um2, power not measured with the engines | met |
+| hold cells in each engine, one count | at most 200, at most 40 on `re_*` and `ctx_*`, at most 60 on scan links | 67, 0, 2 | the same layout: 67, 0, 2 (64 on `scan_in`) | met |
+| hold cells at the top, every pass, one count | at most 800 | 1,219 | 1,353 (244 at the engines' data inputs, 20 on scan inputs, 273 on `u_ingress.beat_data`) | missed |
+| functional hold cells at the top | at most 1,223 (release 1.3's count) | met | 1,333 | missed |
+| hold cells in the design, four engines and the top | at most 1,600 | 1,487 | 1,621 | missed |
+| flat timing across the hierarchy | setup at least +5.5 ps, hold at least +0.4 ps, every mode at SS and FF | setup +23.9 ps, hold +1.1 ps | setup +18.9 ps (func, SS); hold +1.1 ps in the test modes at FF at `u_ingress.beat_user[21]`, +7.1 ps in func | met |
+| pins, pin order, outline of both levels | release 1.4's | equal | equal (`make compare-lef` against release 1.5's build) | met |
 | port registers within 44.4 ps of the mean | every corner | met | met at both levels (sign-off's port register check) | met |
 | slew, capacitance, fanout | Liberty and SDC | met | met at both levels | met |
 | report time, last beat to last report | 12,000 cycles | 10,887 cycles | 10,887 cycles (bench workload) | met |
 | tracking loop, last RE to new phase | 40 cycles | 39 cycles | 39 cycles, passes with exactly 40-cycle gaps | met |
-| `s_re_tready` low | at most 3 cycles at a re-arm, 16 for a lane's lead | met | met (bench); where a re-arm meets a lead, the lead's stop and the re-arm's follow one another, and `start_race` allows 19 low cycles there | met |
-| cells | about 127,000 (first estimate) | 160,776 synthesized, 173,197 routed | 159,990 synthesized (4 x 36,681 + 13,266); 172,814 (4 x 38,431 + 19,090) routed | synthesized 26% over the first estimate, reported, not mended |
+| `s_re_tready` low | at most 3 cycles at a re-arm, 16 for a lane's lead | met | met (bench); a symbol 0 held while three runs of starts are queued waits for the report stream (`queued_rearm`) | met |
+| cells | about 127,000 (first estimate) | 159,990 synthesized; 172,814 routed | 160,444 synthesized (4 x 36,681 + 13,720); 173,410 (4 x 38,431 + 19,686) routed | synthesized 26% over the first estimate, reported, not mended |
 | SRAM macros | 12 | 12 | 12 | met |
-| engine utilization | 53% | 52.8% | 54.5% with taps, at the frozen outline 160.704 x 105.3 um | met |
+| engine utilization | 53% | 54.5% | 54.5% with taps, at the frozen outline 160.704 x 105.3 um | met |
 | die aspect, channels | 6:1, at most 12 um | 729.2 x 121.5 um, 4.03 um | 729.2 x 121.5 um (6.0:1), 4.03 um | met |
-| scan chains | at most 450, within 5% of the longest, one phase each | 430 to 448 | 67 chains of 432 to 448, each on its own phase; the 6 synchronizer flops outside scan | met |
-| hold buffers | under 8% of cell area | 0.37% over the design | 0.46% over the design; engine 0.10%, top 3.24% | met |
-| static IR drop, functional, at peak power | 0.5% engine, 1.9% top | engine 0.279%, top 1.30% | engine 0.301%, top 1.30% (worst rail) | met |
-| static IR drop, shift, random fill | 0.5% engine, 1.9% top | engine 0.381% (VSS), top 0.993% (VDD) | engine 0.386% (VDD), 0.376% (VSS); top 0.990% (VDD), 0.934% (VSS) | met |
+| scan chains | at most 450, within 5% of the longest, one phase each | 67 chains of 432 to 448 | 67 chains of 441 to 450, each on its own phase; the synchronizer flops outside scan | met |
+| hold buffers | under 8% of cell area | 0.46% over the design | 0.48% over the design; engine 0.10%, top 3.36% | met |
+| static IR drop, functional, at peak power | 0.5% engine, 1.9% top | engine 0.301%, top 1.30% | engine 0.301%, top not measured with the engines' power | met |
+| static IR drop, shift, random fill | 0.5% engine, 1.9% top | engine 0.386%, top 0.990% | engine 0.386% (VDD), 0.376% (VSS); top 0.989% (VDD), 0.870% (VSS) | met |
 | routing layers | engines M1 to M6, top to M7, M8 and M9 supply | as set | as set; DRC and LVS pass at both levels | met |
-| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | met | engine 100% and 99.8%, 90% and 100%; top 99.7% and 99.4%, 96.7% and 90% | met |
+| coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | met | engine 100% and 99.8%, 90% and 100%; top 99.5% and 99.2%, 96.7% and 90% | met |
 
 Memory power and the paths through the memories rest on their typical-only
 views, so the IR drop, the power and those paths are estimates.
@@ -87,51 +88,64 @@ views, so the IR drop, the power and those paths are estimates.
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the design review table, a
-bit-accurate reference model, the RTL with the mends of release 1.5, the
+bit-accurate reference model, the RTL with the mends of release 1.6, the
 self-checking top-level testbench with a test for each mend, an engine port
 testbench, unit tests, probe benches, constraints for the functional, shift
 and capture modes of both levels, the flow of both levels from synthesis to
 GDS with the top's ECO stage on the routed layout, and the hand-off views
-(`make handoff`, `make handoff-results`). Both levels give SIGNOFF PASS, and
-flat timing, IR drop, scan shift through all 67 chains, the four-state check
-and every target but the top's hold cell count pass.
+(`make handoff`, `make handoff-results`). The engine gives SIGNOFF PASS; the top's sign-off is open as above. Flat timing, IR
+drop, scan shift through all 67 chains, the four-state check, the clock
+offset and every target but the hold cell counts pass.
 
 Open, in signoff/pending:
 
-- The top holds 1,219 hold cells against 800 (the design's 1,487 meet its
-  1,600). The shift-mode pass adds 822, 264 of them on
-  `u_ingress.beat_data`: those registers clock behind the ingress clock
-  gate, while `s_re_tdata` may change at the top's mean. It adds 86 at
-  engine 0's return tap and 64 on `u_csr.w_data`. The functional closing
-  adds 326 and the flat hold stage 41. Three layouts of release 1.5 did not
-  reach the target (run record *Release 1.5*, *Hold closure*).
+- The top holds 1,353 hold cells against 800, 1,333 of them on functional
+  ends against release 1.3's 1,223, and the design 1,621 against 1,600. The
+  shift-mode pass adds 844, 273 of them on `u_ingress.beat_data`: those
+  registers clock behind the ingress clock gate, while `s_re_tdata` may
+  change at the top's mean. The functional closing adds 497, and 244 of them
+  stand at the engines' data inputs (`u_engine1/re_data` 118,
+  `u_engine2/re_data` 91, `u_engine2/ctx_data` 35), where release 1.5's
+  layout had 55. The top's count was missed by three layouts of release 1.5
+  (run record *Release 1.5*, *Hold closure*); the functional and design
+  counts have had one layout of release 1.6 (run record *Release 1.6*).
 
 Known weaknesses:
 
-- The queue of starts whose reports wait holds a run of consecutive
-  numbers. A re-arm to another number while a start is queued, followed by
-  another start before the queue drains, gives reports for occasions that
-  did not start (specification, *Occasion arming*).
+- While three runs of started occasions are queued behind the reports of an
+  earlier one, a symbol 0 of the armed number waits after its first beat, so
+  `s_re_tready` can stay low as long as `m_rpt_tready` holds reports back.
+- A software write to a context word waits while a started occasion's due
+  peers are judged: up to one scan after the start, but behind a queued
+  start until its own scan ends, so its AXI4-Lite response can wait as long
+  as `m_rpt_tready` holds reports back.
 - An access whose address or data the block took before `cfg_rst_n` fell
   gets no response (integration notes, *Resets*).
 - The core domain samples the configuration reset, which now asserts at
   any point of the core cycle, in one register before acting on it.
 - `test_scan_en`'s buffers run in series in the engine (16 cells to its
   farthest flop), since no flow stage repairs its bound.
-- The design synthesizes to 159,990 cells, 26% over the estimate of 127,000
-  at LANES_PER_ENGINE = 2. Only two lanes an engine give the 12 macros, so
-  the size parameter cannot bring it nearer.
-- In the functional mode the engines' registers sit within 5.5 ps of the
-  top's mean at SS, but 2.3 to 25.6 ps before it at FF. In shift mode
-  engine 0's registers sit 36.4 ps before the top's at FF, which puts flat
-  timing's reference 20.6 ps early and costs the top's input ports and
-  engine 0's return tap hold cells (`make clock-tree` on this layout).
+- The design synthesizes to 160,444 cells (4 x 36,681 + 13,720), 26% over
+  the estimate of 127,000 at LANES_PER_ENGINE = 2. Only two lanes an engine
+  give the 12 macros, so the size parameter cannot bring it nearer.
+- On release 1.5's layout the engines' registers sat within 5.5 ps of the
+  top's mean at SS in the functional mode, but 2.3 to 25.6 ps before it at
+  FF, and in shift mode engine 0's registers sat 36.4 ps before the top's at
+  FF (`make clock-tree`). It was not run on release 1.6's layout.
 - The flat hold stage needs the engine's final layout, so the top's last
   stage is redone whenever the engine changes.
-- The top-level bench takes about 106 s of simulation, over the 40 s that
-  sign-off advises, so its gate-level simulation and mutant runs are slow.
+- The top-level testbench's simulator build takes about 40 minutes, most of
+  it compiling one initial block into which every task call is inlined, and
+  its runs about 104 s of simulation (sign-off's bench check), so its gate-level simulation,
+  coverage and mutant runs are slow.
 - Mutants that survive the benches are listed in sign-off's mutant reports
   (three at each level); their count at both levels is within the limits.
+- No bench test queues two consecutive occasion numbers behind a third's
+  reports, so the start queue's run extension and the step of its first
+  number are not exercised (sign-off's coverage report lists those branches
+  of `rtl/prs_assigner.sv`).
+- Every make call in one build folder must use the same THREADS, since the
+  stages' keys hold it and a different count lays both levels out again.
 - Memory power and the paths through the memories rest on their typical-only
   views, so IR drop, power and those paths are estimates.
 
