@@ -171,9 +171,23 @@ figures: setup +23.3 ps, hold +8.1 ps, cell area 3,185.2 um2, coverage
 99.5% of lines and 99.2% of branches, mutants 96.7% and 90%. The new
 queue's run extension and first-number step are among the uncovered
 branches. The top's sign-off was started again at ffbc04a after the
-engine's run had ended.
+engine's run had ended:
+
+::
+
+   PASS  rtl          6 of 6 items passed
+   fail prs_engine: build/signoff/prs_engine/report.json says PASS, but changed since: rtl/prs_assigner.sv
+   SIGNOFF FAIL pilica_prs (not signed off): 28 passed; failed: levels
+
+The engine's bench is the top's testbench around the whole top RTL, so the
+engine's run of fa3b35b does not count for ffbc04a. The engine must be
+signed off again at ffbc04a, and the top after it; neither run was made.
+This run's figures: power 163.56 mW (release 1.5: 163.26 mW), functional
+IR drop 1.30% on VDD and 1.19% on VSS, setup +23.3 ps, hold +8.1 ps, cell
+area 3,185.2 um2, coverage 99.5% of lines and 99.2% of branches, mutants
+96.7% and 90%.
 
 CI (``.ci/run`` on a clean clone with an empty HOME) passed 27 of 27 on
-fa3b35b in 5,180 s, beside sign-off. The testbench's build now takes about
+fa3b35b in 5,180 s and on ffbc04a in 4,980 s, beside sign-off. The testbench's build now takes about
 40 minutes, since the simulator inlines every task call into one initial
 block (15 MB of C++, 11 MB on release 1.5).

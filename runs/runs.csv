@@ -61,3 +61,4 @@ release_1_5_closed,58e951f,prs_engine,sign-off,38431,6051.4,,25.9,0.0,7.1,0,0,ma
 release_1_5_closed,58e951f,pilica_prs,sign-off,19090,3109.0,,23.9,0.0,8.4,0,0,make signoff with the flat hold stage; SIGNOFF PASS (29 checks); 1219 hold cells (target 800 missed; design 1487 of 1600 met); power 163.26 mW; shift IR VDD 0.990%; flat setup +23.9 ps hold +1.1 ps
 release_1_6_top,fa3b35b,pilica_prs,sign-off,19686,3185.2,,23.3,0.0,8.1,0,0,make handoff THREADS=8 with the engine of release 1.5; 1353 hold cells (design 1621); top sign-off 27 passed and failed rtl (queue register names) and levels (run beside the engine's); flat setup +18.9 ps hold +1.1 ps
 release_1_6_engine,fa3b35b,prs_engine,sign-off,38431,6051.4,,25.9,0.0,7.1,0,0,release 1.5's layout signed off again; SIGNOFF PASS (28 checks); power 30.87 mW
+release_1_6_top_rerun,ffbc04a,pilica_prs,sign-off,19686,3185.2,,23.3,0.0,8.1,0,0,same netlist and layout as fa3b35b; 28 passed (rtl among them) and levels failed since the engine's run of fa3b35b predates the assigner change its bench reads; power 163.56 mW; IR VDD 1.30%

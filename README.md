@@ -48,7 +48,11 @@ fa3b35b gives SIGNOFF PASS with 28 checks in every mode at SS, TT and FF.
 The top's run at fa3b35b passed 27 checks and failed two: rtl, on the names
 of the start queue's registers, which ffbc04a mends, and levels, because it
 ran beside the engine's run instead of after it, which also left the
-engines out of its power (40.09 mW). The top's sign-off runs again at
+engines out of its power (40.09 mW). The top's run at ffbc04a, after the
+engine's, passes 28 checks, rtl among them, and fails levels alone: the
+engine's run is of fa3b35b, and its bench reads `rtl/prs_assigner.sv`,
+which ffbc04a changed, so the engine must be signed off again at ffbc04a
+and the top after it. The figures of the top below come from the run at
 ffbc04a (run record *Release 1.6*). The design is not signed off, and the
 project's target check misses three hold cell counts (signoff/pending).
 
@@ -59,7 +63,7 @@ project's target check misses three hold cell counts (signoff/pending).
 | `test_scan_en` in shift and capture | 2,500 ps from the top's pin to every register, 1,200 ps inside the engine | met; flat, the last register at 2,032 ps at SS | met in sign-off at both levels; flat, the last register at 1,896 ps at SS | met |
 | offset of `cfg_clk` against `clk` at the pins | 20 ps each way | the layout allows 32.0 ps late and 31.2 ps early | timed in sign-off with 20 ps; the layout allows 31.6 ps late and 31.5 ps early (`make clock-offset`) | met |
 | engine goals | cell area at most 6,100 um2, power at most 31.1 mW, setup at least +22.8 ps, hold at least +6.1 ps | 6,051.4 um2, 30.87 mW, +25.9 ps, +7.1 ps | the same layout: 6,051.4 um2, 30.87 mW, +25.9 ps, +7.1 ps | met |
-| top goals | setup at least +7.3 ps, hold at least +7.7 ps | +23.9 ps, +8.4 ps; 3,109.0 um2, 163.26 mW | +23.3 ps, +8.1 ps; cell area 3,185.2 um2, power not measured with the engines | met |
+| top goals | setup at least +7.3 ps, hold at least +7.7 ps | +23.9 ps, +8.4 ps; 3,109.0 um2, 163.26 mW | +23.3 ps, +8.1 ps; cell area 3,185.2 um2, power 163.56 mW (TT, workload) | met |
 | hold cells in each engine, one count | at most 200, at most 40 on `re_*` and `ctx_*`, at most 60 on scan links | 67, 0, 2 | the same layout: 67, 0, 2 (64 on `scan_in`) | met |
 | hold cells at the top, every pass, one count | at most 800 | 1,219 | 1,353 (244 at the engines' data inputs, 20 on scan inputs, 273 on `u_ingress.beat_data`) | missed |
 | functional hold cells at the top | at most 1,223 (release 1.3's count) | met | 1,333 | missed |
@@ -77,7 +81,7 @@ project's target check misses three hold cell counts (signoff/pending).
 | die aspect, channels | 6:1, at most 12 um | 729.2 x 121.5 um, 4.03 um | 729.2 x 121.5 um (6.0:1), 4.03 um | met |
 | scan chains | at most 450, within 5% of the longest, one phase each | 67 chains of 432 to 448 | 67 chains of 441 to 450, each on its own phase; the synchronizer flops outside scan | met |
 | hold buffers | under 8% of cell area | 0.46% over the design | 0.48% over the design; engine 0.10%, top 3.36% | met |
-| static IR drop, functional, at peak power | 0.5% engine, 1.9% top | engine 0.301%, top 1.30% | engine 0.301%, top not measured with the engines' power | met |
+| static IR drop, functional, at peak power | 0.5% engine, 1.9% top | engine 0.301%, top 1.30% | engine 0.301%, top 1.30% (VDD), 1.19% (VSS) | met |
 | static IR drop, shift, random fill | 0.5% engine, 1.9% top | engine 0.386%, top 0.990% | engine 0.386% (VDD), 0.376% (VSS); top 0.989% (VDD), 0.870% (VSS) | met |
 | routing layers | engines M1 to M6, top to M7, M8 and M9 supply | as set | as set; DRC and LVS pass at both levels | met |
 | coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | met | engine 100% and 99.8%, 90% and 100%; top 99.5% and 99.2%, 96.7% and 90% | met |
@@ -93,7 +97,7 @@ self-checking top-level testbench with a test for each mend, an engine port
 testbench, unit tests, probe benches, constraints for the functional, shift
 and capture modes of both levels, the flow of both levels from synthesis to
 GDS with the top's ECO stage on the routed layout, and the hand-off views
-(`make handoff`, `make handoff-results`). The engine gives SIGNOFF PASS; the top's sign-off is open as above. Flat timing, IR
+(`make handoff`, `make handoff-results`). The engine gives SIGNOFF PASS at fa3b35b; the top's last run fails only the levels check, as above. Flat timing, IR
 drop, scan shift through all 67 chains, the four-state check, the clock
 offset and every target but the hold cell counts pass.
 
