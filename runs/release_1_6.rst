@@ -168,7 +168,9 @@ entry in its own process, as ``lane_peer`` is, and synthesis then gives the
 same netlist byte for byte. The levels check needs the engine's finished
 run, and the power of that run (40.09 mW) left out the engines. Its other
 figures: setup +23.3 ps, hold +8.1 ps, cell area 3,185.2 um2, coverage
-99.5% of lines and 99.2% of branches, mutants 96.7% and 90%. The new
+99.5% of lines and 99.2% of branches, mutants 96.7% and 90%. ``make handoff-results``, ``make clock-tree`` and
+``make hold-causes`` were not run on this layout, nor sign-off with
+``--release``. The new
 queue's run extension and first-number step are among the uncovered
 branches. The top's sign-off was started again at ffbc04a after the
 engine's run had ended:

@@ -28,7 +28,7 @@ release 1.5 (run record *Release 1.6*).
 Only the top's RTL changed, so the top was synthesized and laid out again.
 The engine's RTL and constraints are release 1.5's, and so is its layout:
 its stages were not run again, and its views are release 1.5's. Both levels
-were signed off again. The pins, their order and the outlines of both levels
+went through sign-off again (below). The pins, their order and the outlines of both levels
 are release 1.4's. Release 1.5 is commit e8ac580, 1.4 495431c, 1.3 9c3d45a,
 1.2 de6fbb7 and 1.1 d0a1e6e; `git checkout COMMIT && make handoff` builds
 each. The top's flow ends with a scripted ECO stage on the routed layout
@@ -97,7 +97,8 @@ self-checking top-level testbench with a test for each mend, an engine port
 testbench, unit tests, probe benches, constraints for the functional, shift
 and capture modes of both levels, the flow of both levels from synthesis to
 GDS with the top's ECO stage on the routed layout, and the hand-off views
-(`make handoff`, `make handoff-results`). The engine gives SIGNOFF PASS at fa3b35b; the top's last run fails only the levels check, as above. Flat timing, IR
+(`make handoff`, `make handoff-results`, which was not run on release 1.6's
+layout). The engine gives SIGNOFF PASS at fa3b35b; the top's last run fails only the levels check, as above. Flat timing, IR
 drop, scan shift through all 67 chains, the four-state check, the clock
 offset and every target but the hold cell counts pass.
 
