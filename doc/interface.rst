@@ -517,7 +517,8 @@ Software against the verdicts of a started occasion
    started occasion's due peers are being judged waits, and is stored and
    answered once they have been. That is up to one scan after the start,
    and, for an occasion queued behind the reports of an earlier one, until
-   its own scan ends. Count core cycles from the core edge that completes
+   its own scan ends. The port serves one access at a time, so every
+   access behind a waiting store waits too. Count core cycles from the core edge that completes
    the write's AW and W handshakes to the edge that completes the handshake
    of the symbol's first beat. At 4 cycles or more the word is stored first
    and the occasion uses it, although the response may come after the beat.
