@@ -309,15 +309,16 @@ is held after its first beat, as for a lane's lead, until the first run
 has been taken for its scans, so ``s_re_tready`` can stay low for as long
 as ``m_rpt_tready`` holds reports back.
 
-An occasion's due peers are judged by the words stored before it starts.
-A start that follows a software store to a context word, or comes before a
-requested scan has begun, judges every peer again. A software store that
-comes while a started occasion's due peers are being judged waits until
-they have been, which is up to one scan after the start, or longer for a
-queued start. A store in the cycle of a start counts as after it. A scan
-that starts again while the reads of the scan before it are in flight
-waits three cycles for them. An occasion's dropped and context-error
-reports leave before its engines' reports.
+An occasion's due peers are judged by the words stored before its symbol 0
+is accepted. A start that follows a software store to a context word, or
+comes before a requested scan has begun, judges every peer again. A
+software store that comes while a symbol 0 of the armed number is held
+after its first beat, or while a started occasion's due peers are being
+judged, waits until they have been, which is up to one scan after the
+start, or longer for a queued start. A store in the cycle of a start
+counts as after it. A scan that starts again while the reads of the scan
+before it are in flight waits three cycles for them. An occasion's dropped
+and context-error reports leave before its engines' reports.
 
 A lane runs with the ``ctx_cfg`` word that it was loaded with, so a
 software write to ``ctx_cfg`` must never meet a peer whose lane is loaded.
@@ -585,6 +586,12 @@ reason. The engine's RTL has changed only in its reset synchronizer.
      - The scans that judge a started occasion read each peer's words when
        they reach it, so a store after the start decided the verdict
        (``store_after_start``).
+   * - 1.6
+     - A software store to a context word also waits while a symbol 0 of the
+       armed number is held for a lane's lead.
+     - Nothing held the store between the first beat's acceptance and the
+       start, so a word stored during the lead hold decided that start's
+       verdicts (``held_zero_store``).
 
 Test modes
 ----------

@@ -856,10 +856,11 @@ module prs_assigner
     end
   end
 
-  // Software stores wait while a started occasion's due peers are judged,
-  // so that every verdict follows the words stored before its start. A store
-  // in the cycle of a start counts as after it.
-  assign store_hold = beat_zero | scan_reporting | queued;
+  // Software stores wait from the acceptance of a symbol 0 until its
+  // occasion's due peers are judged, also while the ingress holds it for a
+  // lane's lead, so that every verdict follows the words stored before it was
+  // accepted. A store in the cycle of a start counts as after it.
+  assign store_hold = beat_zero | zero_waiting | scan_reporting | queued;
 
   // Hold what the scan found for the peer and store it a cycle later, which
   // keeps the scan's decision out of the 64 report flags. The report pick
