@@ -373,7 +373,10 @@ roots differ by 18.6 ps at SS. The chain is set on global routes and again
 on extracted wires.
 
 ``test_scan_en`` and ``test_mode`` reach their loads through buffer trees that
-repair builds from slew and capacitance limits.
+repair builds from slew and capacitance limits. The engines' ``test_scan_en``
+pins are fed from a buffer of their own at the top's pin, since the top's
+wire may take only 1,300 ps of the 2,500 ps bound, and the tree of the top's
+own scan flops runs along the whole die.
 
 Taps
 ~~~~

@@ -38,6 +38,31 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Feed the blocks' scan enable pins through a buffer of their own at the
+# port. Otherwise they hang at the end of the buffer chain that serves the
+# level's scan flops, which can take more than the top's 1,300 ps of the
+# 2,500 ps shift bound. Repair then spaces the wire.
+set enable_port [$block findBTerm test_scan_en]
+set enable_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm test_scan_en]
+  if {$iterm ne "NULL"} {
+    $iterm disconnect
+    $iterm connect [$enable_port getNet]
+    lappend enable_pins [$inst getName]/test_scan_en
+  }
+}
+if {[llength $enable_pins] > 0} {
+  set box [$enable_port getBBox]
+  set location [list [expr {[ord::dbu_to_microns [$box xMax]] + 2.0}] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  insert_buffer -buffer_cell $::env(HELD_PORT_BUFFER) -load_pins [get_pins $enable_pins] \
+    -location $location -buffer_name enable_feed -net_name enable_feed
+  puts "place: [llength $enable_pins] block scan enable pins fed from the port at $location"
+}
+
 # Repair slew, capacitance and fanout, then timing, on placed wires
 estimate_parasitics -placement
 repair_limits
