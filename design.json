@@ -111,7 +111,7 @@
       "+test=backpressure",
       "+test=rearm",
       "+test=capture",
-      "+test=complete_drain,complete_start_edge,complete_backpressure,complete_clear_read,window_kept_half,format_one_beat,late_context,reset_pins,restart_reports,report_order,queued_rearm,restart_reads,store_after_start",
+      "+test=complete_drain,complete_start_edge,complete_backpressure,complete_clear_read,window_kept_half,format_one_beat,late_context,reset_pins,restart_reports,report_order,queued_rearm,restart_reads,store_after_start,held_zero_store",
       "+test=complete_profile,complete_overlap,complete_rearm,complete_resets,start_race"
     ]
   },

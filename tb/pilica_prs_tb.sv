@@ -275,7 +275,8 @@ module pilica_prs_tb;
   // Tests that drive a few peers of their own and read only the stimulus from the cases.
   function automatic bit is_port_test(input string name);
     return name inside {"window_kept_half", "restart_reports", "start_race", "late_context", "reset_pins",
-                        "format_one_beat", "report_order", "queued_rearm", "restart_reads", "store_after_start"};
+                        "format_one_beat", "report_order", "queued_rearm", "restart_reads", "store_after_start",
+                        "held_zero_store"};
   endfunction
 
   task automatic load_cases();
@@ -857,6 +858,7 @@ module pilica_prs_tb;
   real stream_first_ns = 0.0;
   real stream_last_ns = 0.0;
   longint stream_first_cycle = 0;
+  longint stream_second_cycle = 0;
 
   int          stream_stimulus = 0;
   logic [11:0] stream_occasion = '0;
@@ -904,6 +906,7 @@ module pilica_prs_tb;
             stream_first_cycle = cycle;
             stream_first_ns = $realtime;
           end
+          if (symbol == 0 && beat == 1) stream_second_cycle = cycle;
           if (symbol == SYMBOLS - 1 && beat == length - 1) begin
             stream_last_ns = $realtime;
             occ_last_beat[int'(stream_occasion)] = cycle;
@@ -4318,6 +4321,234 @@ module pilica_prs_tb;
     finish_log();
   endtask
 
+  // lead hold trials: counts by kind, and the measured store offsets seen in a hold
+  localparam int LOADED_PEER = 60;
+  localparam int HELD_OFFSET_FIRST = -3;
+  localparam int HELD_OFFSET_LAST = 9;
+  localparam int HELD_OFFSETS = HELD_OFFSET_LAST - HELD_OFFSET_FIRST + 1;
+
+  int held_count [2];
+  int held_inside [2];
+  int trial_count [2];
+  int held_offsets [2][HELD_OFFSETS];
+  int held_misses [2];
+  int store_misses = 0;
+  int used_count = 0;
+  longint hold_end [2];
+
+  // Start number with a new ctx_cfg word for Z committed around the first beat of symbol 0. With
+  // made_due set the new word makes Z due at number, and otherwise the old one does. The first beat
+  // is taken lead cycles after the arm, and the offset-4 handshake comes offset cycles after it. Peer
+  // 60, due at every occasion, is loaded late in the scan, so a first beat soon after its load is held
+  // for the lane's lead. A second start then shows that the word was stored.
+  task automatic held_trial(input bit made_due, input int z, input logic [11:0] number, input int lead,
+                            input int offset);
+    logic [56:0] word;
+    logic [56:0] staged;
+    logic [11:0] later;
+    logic [1:0] resp;
+    longint arm_edge;
+    longint arm_cycle;
+    longint accepted;
+    longint answered;
+    longint hold;
+    int kind;
+    int measured;
+    int expected;
+    int z_held;
+    int z_before;
+    int loaded_before;
+    int occasion_before;
+    int logged_before;
+    bit held;
+    bit used;
+    string state;
+    string side;
+    string label;
+    kind = made_due ? 0 : 1;
+    word = peer_config(z, 12, made_due ? int'(number + 12'd1) : int'(number));
+    staged = peer_config(z, 12, made_due ? int'(number) : int'(number + 12'd1));
+    later = made_due ? number : number + 12'd1;
+
+    // store Z's word and stage the low half of the other
+    write_context_ok(CTX_CFG_BASE, z, word);
+    axi_write(CTX_CFG_BASE + 16'(8 * z), staged[31:0], 4'hF, 1'b0, resp);
+    if (resp !== OKAY) port_fail($sformatf("offset-0 write of peer %0d got response %0d", z, resp));
+
+    // arm, send symbol 0 and commit Z's word around its first beat
+    @(posedge bench_cfg_clk);
+    arm_edge = cycle + 4;
+    fork
+      begin
+        stream_start_cycle = arm_edge + lead;
+        send_symbols(0, number, GAP, 0, 1, -1, BEATS);
+      end
+      begin
+        write_at(NEXT_OCCASION_ADDR, {20'd0, number}, arm_edge, resp);
+        arm_cycle = write_accept_cycle();
+        if (resp !== OKAY) port_fail($sformatf("NEXT_OCCASION write of %0d: response %0d", number, resp));
+        write_at(CTX_CFG_BASE + 16'(8 * z + 4), {7'd0, staged[56:32]}, arm_edge + lead + offset, resp);
+        accepted = write_accept_cycle();
+        answered = response_cycle;
+        if (resp !== OKAY) port_fail($sformatf("offset-4 write of peer %0d for %0d got response %0d", z, number, resp));
+      end
+    join
+    repeat (100) @(negedge bench_clk);
+
+    // judge the start by the measured cycles
+    if (made_due) state = "due";
+    else state = "not due";
+    measured = int'(accepted - stream_first_cycle);
+    if (measured < 0) side = "before";
+    else side = "after";
+    hold = stream_second_cycle - stream_first_cycle - 1;
+    held = hold > 0;
+    used = measured <= -4;
+    expected = made_due == used ? 1 : 0;
+    z_held = logged(z, number);
+    label = $sformatf("Z %0d made %s at %0d, first beat at %s held %0d, store at %s answered at %s", z,
+                      state, number, relative(stream_first_cycle, arm_cycle, "A"), hold,
+                      relative(accepted, stream_first_cycle, "T"), relative(answered, stream_first_cycle, "T"));
+    note($sformatf("%s: %s", label, peers_reported(number)));
+    trial_count[kind]++;
+    if (used) used_count++;
+    if (held) begin
+      held_count[kind]++;
+      if (accepted > stream_first_cycle && accepted < stream_second_cycle) held_inside[kind]++;
+      if (measured >= HELD_OFFSET_FIRST && measured <= HELD_OFFSET_LAST) held_offsets[kind][measured - HELD_OFFSET_FIRST]++;
+      if (hold_end[kind] < 0) hold_end[kind] = stream_second_cycle - arm_cycle;
+    end
+    if (z_held != expected) begin
+      store_misses++;
+      if (held) held_misses[kind]++;
+      port_fail($sformatf("%s: Z reported %0d times for %0d, expected %0d, as the store came %0d cycles %s the first beat",
+                          label, z_held, number, expected, measured < 0 ? -measured : measured, side));
+    end
+    if (logged(LOADED_PEER, number) > 1) begin
+      port_fail($sformatf("%s: peer %0d reported %0d times", label, LOADED_PEER, logged(LOADED_PEER, number)));
+    end
+    if (logged_occasion(number) != z_held + logged(LOADED_PEER, number)) port_fail($sformatf("%s: reports of other peers", label));
+    expect_statuses(64'h1 << z, number, 4'b1000, label);
+    expect_statuses(64'h1 << LOADED_PEER, number, 4'b0100, label);
+
+    // start the later occasion early in its scan, which also ends the occasion of peer 60's lane
+    z_before = logged(z, later);
+    loaded_before = logged(LOADED_PEER, later);
+    occasion_before = logged_occasion(later);
+    logged_before = rpt_log.size();
+    write_reg(NEXT_OCCASION_ADDR, {20'd0, later});
+    stream_start_cycle = write_accept_cycle() + 100;
+    send_symbols(0, later, GAP, 0, 1, -1, BEATS);
+    wait_logged(logged_before + 2, 1000);
+    repeat (50) @(negedge bench_clk);
+    if (logged(z, later) - z_before != 1) begin
+      port_fail($sformatf("%s: Z reported %0d times for the later start of %0d, expected once", label,
+                          logged(z, later) - z_before, later));
+    end
+    if (logged(LOADED_PEER, later) - loaded_before != 1) begin
+      port_fail($sformatf("%s: peer %0d reported %0d times for the later start of %0d, expected once as dropped", label,
+                          LOADED_PEER, logged(LOADED_PEER, later) - loaded_before, later));
+    end
+    if (logged_occasion(later) - occasion_before != 2) port_fail($sformatf("%s: reports of other peers at %0d", label, later));
+    if (logged(z, number) - z_held != (later == number ? 1 : 0)) begin
+      port_fail($sformatf("%s: Z reported for %0d after the later start", label, number));
+    end
+    expect_statuses(64'h1 << z, later, 4'b1000, label);
+    expect_statuses(64'h1 << LOADED_PEER, later, 4'b0100, label);
+    write_context_ok(CTX_CFG_BASE, z, peer_disabled(z));
+  endtask
+
+  // test: a ctx_cfg store while symbol 0 is held for a lane's lead
+  task automatic test_held_zero_store();
+    logic [11:0] number;
+    string what [2];
+    int z;
+    int lead;
+    int missing;
+    start_log();
+    ready_low_longest = 0;
+    store_misses = 0;
+    used_count = 0;
+    what = '{"Z made due", "Z made not due"};
+    for (int kind = 0; kind < 2; kind++) begin
+      held_count[kind] = 0;
+      held_inside[kind] = 0;
+      held_misses[kind] = 0;
+      trial_count[kind] = 0;
+      hold_end[kind] = -1;
+      for (int i = 0; i < HELD_OFFSETS; i++) held_offsets[kind][i] = 0;
+    end
+
+    // enable the block, peer 60 clean and due at every occasion, peers 30 to 45 with broken tracks
+    write_reg(CTRL_ADDR, 32'h1);
+    write_context_ok(CTX_CFG_BASE, LOADED_PEER, peer_config(LOADED_PEER, 0, 0));
+    for (int peer = 30; peer <= 45; peer++) write_broken_track(peer);
+    number = 12'd2000;
+    z = 30;
+
+    // A due Z takes the scan longer, so each case finds its own lead hold.
+    for (int kind = 0; kind < 2; kind++) begin
+      note($sformatf("%s: first beats from A+150 to A+300, Z's word written 4 cycles after them", what[kind]));
+      for (lead = 150; lead <= 300; lead += 6) begin
+        held_trial(kind == 0, z, number, lead, 4);
+        number = number + 12'd4;
+        z = z == 45 ? 30 : z + 1;
+      end
+      expect_ready_stalls(STALL_BOUND, $sformatf("%s, first beats from A+150 to A+300", what[kind]));
+      if (hold_end[kind] < 0) begin
+        port_fail($sformatf("%s: no first beat from A+150 to A+300 was held for a lane's lead", what[kind]));
+        finish_log();
+        return;
+      end
+      note($sformatf("%s: the lead hold ends at A+%0d", what[kind], hold_end[kind]));
+    end
+
+    // sweep the store from 6 cycles before the first beat to 9 after it, in both phases of cfg_clk
+    note("Z made due by a store around a held first beat");
+    for (lead = int'(hold_end[0]) - 20; lead <= int'(hold_end[0]) + 3; lead++) begin
+      for (int offset = -6; offset <= 9; offset++) begin
+        if ((lead + offset) % 2 != 0) continue;
+        held_trial(1'b1, z, number, lead, offset);
+        number = number + 12'd4;
+        z = z == 45 ? 30 : z + 1;
+      end
+    end
+    expect_ready_stalls(STALL_BOUND, "Z made due around a held first beat");
+
+    // the mirror case over eight held leads, alternately even and odd
+    note("Z made not due by a store around a held first beat");
+    for (int step = 0; step < 8; step++) begin
+      lead = int'(hold_end[1]) - 17 + 2 * step + step % 2;
+      for (int offset = -6; offset <= 9; offset++) begin
+        if ((lead + offset) % 2 != 0) continue;
+        held_trial(1'b0, z, number, lead, offset);
+        number = number + 12'd4;
+        z = z == 45 ? 30 : z + 1;
+      end
+    end
+    expect_ready_stalls(STALL_BOUND, "Z made not due around a held first beat");
+
+    // Fail a case whose first beats were seldom held, so that a quiet bench cannot pass it.
+    for (int kind = 0; kind < 2; kind++) begin
+      missing = 0;
+      for (int i = 0; i < HELD_OFFSETS; i++) if (held_offsets[kind][i] == 0) missing++;
+      note($sformatf("%s: %0d trials, %0d held, %0d of them with the store inside the hold, %0d misses in held starts",
+                     what[kind], trial_count[kind], held_count[kind], held_inside[kind], held_misses[kind]));
+      if (held_count[kind] * 2 < trial_count[kind]) begin
+        port_fail($sformatf("%s: only %0d of %0d first beats held for the lead", what[kind], held_count[kind],
+                            trial_count[kind]));
+      end
+      if (missing > 0) begin
+        port_fail($sformatf("%s: %0d store offsets from T%0d to T+%0d never met a held first beat", what[kind], missing,
+                            HELD_OFFSET_FIRST, HELD_OFFSET_LAST));
+      end
+    end
+    if (used_count == 0) port_fail("no store came 4 or more cycles before a first beat");
+    note($sformatf("%0d trials, %0d held, %0d stores used, %0d misses", trial_count[0] + trial_count[1],
+                   held_count[0] + held_count[1], used_count, store_misses));
+    finish_log();
+  endtask
+
   // Reset both domains between the tests of one run, and load the next test's cases.
   task automatic restart_block();
     rpt_ready_mode = 0;
@@ -4469,6 +4700,7 @@ module pilica_prs_tb;
           "queued_rearm": test_queued_rearm();
           "restart_reads": test_restart_reads();
           "store_after_start": test_store_after_start();
+          "held_zero_store": test_held_zero_store();
           default: fail($sformatf("unknown test %s", test_name));
         endcase
       end

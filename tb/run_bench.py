@@ -17,7 +17,7 @@ TESTS = ["workload", "gap40", "resets", "ecc", "arming", "period1", "slots", "ba
 COMPLETE_TESTS = ["complete_drain", "complete_start_edge", "complete_backpressure", "complete_clear_read",
                   "complete_profile", "complete_overlap", "complete_rearm", "complete_resets"]
 PORT_TESTS = ["window_kept_half", "format_one_beat", "late_context", "reset_pins", "restart_reports",
-              "report_order", "queued_rearm", "restart_reads", "store_after_start", "start_race"]
+              "report_order", "queued_rearm", "restart_reads", "store_after_start", "held_zero_store", "start_race"]
 SHARED_TESTS = COMPLETE_TESTS + PORT_TESTS
 
 # The COMPLETE tests and the port tests share two runs, which keeps the bench at twelve runs.
