@@ -51,7 +51,7 @@ reach its pin up to 20 ps before or after ``clk`` reaches its own, and the
 hand-off constraints (``pilica_prs_func.sdc``) carry that figure. The timing
 views keep port arcs only, so a chip's timing cannot see this limit, and
 your clock tree must hold it. On release 1.6's layout the crossing paths'
-slack at SS and FF allows 31.6 ps late and 31.5 ps early (``make clock-
+slack at SS and FF allows 30.0 ps late and 31.3 ps early (``make clock-
 offset``). There are no asynchronous functional clocks.
 
 The four shift phases ``shift_clk_p0`` to ``shift_clk_p3`` run at 200 MHz in
@@ -178,7 +178,7 @@ Hold ``test_mode`` high in shift and capture. Change ``test_scan_en`` only
 in tester cycles in which no shift phase pulses, because one edge of it
 cannot be timed against four phases 1.25 ns apart, and drive it to its pin
 within 2,000 ps of that cycle's start. The block carries it to every
-register within 2,500 ps (the last register at 1,896 ps at SS on release
+register within 2,500 ps (the last register at 1,727 ps at SS on release
 1.6's layout, flat), so it has settled before the next cycle's first edge.
 The SRAMs are disabled while ``test_scan_en`` is high. In test mode the
 reset synchronizers are bypassed, so the tester drives ``rst_n`` and
@@ -284,8 +284,9 @@ Releases
      - ``git checkout e8ac580 && make handoff``
    * - 1.6
      - the top laid out again from the RTL with the assigner's mends listed
-       in :doc:`specification` under *RTL freeze*; the engine is release
-       1.5's
+       in :doc:`specification` under *RTL freeze*, with the engines'
+       ``test_scan_en`` pins fed from a buffer of their own; the engine is
+       release 1.5's
      - this checkout, ``make handoff``
 
 The function is the same in releases 1.2 to 1.4, bit for bit. Release 1.5

@@ -37,6 +37,14 @@ lists every change with its reason.
        once and its peer reported for that start
      - passes: Y reported, Z not, both words read back and used by the
        next occasion; the queued write waits for the report stream
+   * - ``held_zero_store``
+     - a ``ctx_cfg`` store from 3 cycles before symbol 0's first beat to
+       the end of its lead hold decides the start: 105 of 308 trials miss,
+       all of them held starts (Z reported in 70 of the 131 held starts in
+       which the store made it due, and missing in 35 of the 66 in which
+       the store made it not due)
+     - passes: 308 trials, 197 of them held, 48 stores 4 or more cycles
+       before the first beat used, none after it
 
 Causes and mends
 ----------------
@@ -59,6 +67,17 @@ the start, a scan restarted after a store, a queued occasion's scan) read
 each peer's words when they reach it. A software store to a context word
 now waits while a started occasion's due peers are judged, which is up to
 one scan after the start, or until a queued occasion's own scan has ended.
+
+That store hold left out the cycles in which the ingress holds an accepted
+symbol 0 of the armed number for a lane's lead (``zero_waiting``). A store
+granted then made the start at the let-through judge every peer again with
+the new word. ``zero_waiting`` now holds the store as well, which also
+covers a symbol 0 held while three runs of starts are queued. The
+``held_zero_store`` test sweeps the store from 6 cycles before the first
+beat to 9 after it at both phases of ``cfg_clk``, and fails unless at least
+half of its starts were held and every store offset from -3 to +9 met a
+held start. All twelve bench runs on the mended RTL
+pass, and ``held_zero_store`` alone fails on the RTL before it (9a924a1).
 
 The boundary at the ports, measured by ``store_after_start`` at both phases
 of ``cfg_clk``: a ``ctx_cfg`` write whose AW and W handshakes complete 4 or
@@ -141,6 +160,86 @@ inputs: the functional closing adds 244 cells there (``u_engine1/re_data``
 layout is one attempt at the functional and design counts; the cause at the
 engines' inputs has not been traced.
 
+Second layout: the engines' scan enable
+---------------------------------------
+
+With the store hold of ``held_zero_store`` the top synthesizes to 13,783
+cells, and ``make handoff THREADS=8`` laid it out again (19,082 cells,
+1,143 hold cells, 1,122 of them on functional ends). Flat timing of the
+test modes then failed inside engine 3:
+
+::
+
+   FAIL  setup/shift/slow: worst slack -64.3 ps at u_engine3/g_lane[1].u_lane.u_derotate.u_real_sin.product[27]$_DFF_P_/SE
+   FAIL  setup/capture/slow: worst slack -64.3 ps at u_engine3/g_lane[1].u_lane.u_derotate.u_real_sin.product[27]$_DFF_P_/SE
+
+The path shows the cause. Global placement had hung the four engines'
+``test_scan_en`` pins at the end of the buffer chain that serves the top's
+4,908 scan flops, 27 buffers in series with fanouts of up to 65, so engine
+3's pin saw the enable at 1,670.6 ps, where the first layout had 1,046.2
+ps. The shift constraints leave the top 1,300 ps of the 2,500 ps bound, and
+the engine took another 850 ps to its last register. The top's own sign-off
+does not see this: the engine's view counts its internal clock latency
+into the pin's setup time, and no stage repairs the enable's bound.
+
+The placement stage now moves the blocks' ``test_scan_en`` pins onto the
+port's own net behind one ``BUFx12f`` at the pin (``enable_feed``), and
+repair spaces that wire. The engine's placement is unchanged byte for byte,
+so its later stages did not run.
+
+.. list-table:: The two layouts of release 1.6's final RTL
+   :header-rows: 1
+
+   * - figure
+     - scan enable from the shared chain
+     - own scan enable feed (final)
+   * - final cells, cell area
+     - 19,082, 3,176.6 um2
+     - 19,352, 3,185.2 um2
+   * - hold cells: top, functional ends, design
+     - 1,143, 1,122, 1,411
+     - 1,147, 1,127, 1,415
+   * - flat setup in shift and capture (SS)
+     - -64.3 ps (``test_scan_en`` in engine 3)
+     - +430.2 ps
+   * - ``test_scan_en``, last register (flat, SS)
+     - 2,520.8 ps, in engine 3
+     - 1,726.9 ps, in ``u_return_tap3``
+   * - flat setup (func, SS), flat hold (test modes, FF)
+     - +22.4 ps, +1.0 ps
+     - +25.9 ps, +0.8 ps
+   * - clock offset allowed, late and early
+     - not measured
+     - 30.0 ps, 31.3 ps
+
+``make checks`` on the final layout:
+
+::
+
+   FLAT TIMING PASS: 6 sessions
+   clock_offset: cfg_clk may arrive up to 30.0 ps after clk and 31.3 ps before it
+   IR DROP PASS: prs_engine
+   IR DROP PASS: pilica_prs
+   SCAN SHIFT PASS: 14 chains
+   SCAN SHIFT PASS: 67 chains
+   xcheck: 2 passed, 0 failed
+   PASS  design/hold_cells: 1415 hold cells in the design (4 engines of 67 and 1147 at the top), at most 1600
+   PASS  pilica_prs/hold_functional: 1127 hold cells drive functional ends (843 D pin, 123 logic input, 94 engine input, ...), at most 1223
+   FAIL  pilica_prs/hold_cells: 1147 hold cells at the top, at most 800
+
+The shift-mode IR drop of the top is 0.990% on VDD and 0.870% on VSS.
+``make compare-lef`` against release 1.5's build finds both levels' outline,
+pins, pin order and pin shapes equal, and ``make clock-tree`` measured all 18
+sessions. The hold census puts 770 cells in the shift-mode pass (150 on
+``u_ingress.beat_data``, 128 at engine 0's return tap, 108 on
+``u_csr_core.ctx_write_word``) and 330 in the functional closing, 94 of
+them at the engines' data inputs, where the first layout had 244. Between
+the layouts the count at the engines' inputs moved by 150 cells with no
+change to their constraints or the engine, so it follows where placement
+puts the taps' launching cells and the clock tree's arrival at them, which
+the hold census does not trace further. The top's count of 800 was missed
+by three layouts of release 1.5 and both of release 1.6, and stays pending.
+
 Sign-off
 --------
 
@@ -193,3 +292,68 @@ CI (``.ci/run`` on a clean clone with an empty HOME) passed 27 of 27 on
 fa3b35b in 5,180 s and on ffbc04a in 4,980 s, beside sign-off. The testbench's build now takes about
 40 minutes, since the simulator inlines every task call into one initial
 block (15 MB of C++, 11 MB on release 1.5).
+
+Sign-off of the final layout
+----------------------------
+
+With ``held_zero_store`` in the testbench the engine's bench changed again,
+so the engine was signed off at 42c65de and the top after it, each with
+``signoff run ... -j 8 --record`` and its own output folder. ``.ci/run`` on
+a clean clone of 42c65de with an empty HOME ran beside the engine's run and
+passed 27 of 27 in 5,510 s.
+
+::
+
+   SIGNOFF PASS prs_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   FAIL  rtl          5 of 6 items passed, 5222 s
+           fail registers: 27 of 4816 registers' next states differ from the RTL: u_assigner.report_occasion[0], ...
+           note: 96 registers of the RTL have no partner: u_assigner.run_first[46], ...
+           note: 96 registers of the final netlist have no partner: u_assigner.run_first[0][0], ...
+   SIGNOFF FAIL pilica_prs (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, faults, record
+
+The engine's figures are release 1.5's again: 6,051.4 um2, 30.87 mW, setup
++25.9 ps, hold +7.1 ps, coverage 100% of lines and 99.8% of branches,
+mutants 90% and 100%. The top's run passes every other check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top at ffbc04a (first layout)
+     - top at 42c65de (final layout)
+   * - setup (SS), hold (FF)
+     - +23.3 ps, +8.1 ps
+     - +28.1 ps, +8.2 ps
+   * - cell area, power (TT, workload)
+     - 3,185.2 um2, 163.56 mW
+     - 3,185.2 um2, 163.72 mW
+   * - functional IR drop, VDD and VSS
+     - 1.30%, 1.19%
+     - 1.30%, 1.19%
+   * - coverage, lines and branches
+     - 99.5%, 99.2%
+     - 99.5%, 99.2%
+   * - mutants, all and control
+     - 96.7%, 90%
+     - 96.7%, 90%
+   * - rtl
+     - passed, 7 items
+     - failed, 6 items
+
+The rtl check failed on the start queue's run registers, whose processes
+and names are those that passed at ffbc04a. This run's rtl folder holds a
+second reading of the RTL, ``read_slang-optimised``, written about 80 minutes
+after the first. It flattens each unpacked array into one vector, so
+``run_first`` and ``run_last`` found no partner in the netlist, and the 27
+registers that read them (``report_occasion``, ``scan_occasion``,
+``run_count``) were reported as differing. The run at ffbc04a has no such
+folder. Why the check read the RTL a second time was not found. A run of
+the rtl check alone was started on the quiet machine after the whole run;
+its result is below if it ended in time. The uncovered branches of
+``rtl/prs_assigner.sv`` still include the queue's run extension (lines 804
+and 818).
+
+``make handoff-results`` ran on this layout and its sign-off report.
+``make hold-causes`` and sign-off with ``--release`` were not run.

@@ -62,3 +62,6 @@ release_1_5_closed,58e951f,pilica_prs,sign-off,19090,3109.0,,23.9,0.0,8.4,0,0,ma
 release_1_6_top,fa3b35b,pilica_prs,sign-off,19686,3185.2,,23.3,0.0,8.1,0,0,make handoff THREADS=8 with the engine of release 1.5; 1353 hold cells (design 1621); top sign-off 27 passed and failed rtl (queue register names) and levels (run beside the engine's); flat setup +18.9 ps hold +1.1 ps
 release_1_6_engine,fa3b35b,prs_engine,sign-off,38431,6051.4,,25.9,0.0,7.1,0,0,release 1.5's layout signed off again; SIGNOFF PASS (28 checks); power 30.87 mW
 release_1_6_top_rerun,ffbc04a,pilica_prs,sign-off,19686,3185.2,,23.3,0.0,8.1,0,0,same netlist and layout as fa3b35b; 28 passed (rtl among them) and levels failed since the engine's run of fa3b35b predates the assigner change its bench reads; power 163.56 mW; IR VDD 1.30%
+release_1_6_enable_chain,427ff4b,pilica_prs,layout,19082,3176.6,,22.4,0.0,7.1,0,0,make handoff THREADS=8 with the held-store mend; 1143 hold cells (functional 1122; design 1411); flat shift and capture setup -64.3 ps at test_scan_en inside engine 3 (its pin at 1670.6 ps behind 27 buffers)
+release_1_6_final_engine,42c65de,prs_engine,sign-off,38431,6051.4,,25.9,0.0,7.1,0,0,release 1.5's layout signed off again with held_zero_store in the bench; SIGNOFF PASS (28 checks); power 30.87 mW
+release_1_6_final_top,42c65de,pilica_prs,sign-off,19352,3185.2,,28.1,0.0,8.2,0,0,laid out at 6452412 with the engines' own scan enable feed; 1147 hold cells (functional 1127 met; design 1415 met; top 800 missed); flat setup +25.9 ps hold +0.8 ps; 28 passed and rtl failed (run_first and run_last without partners after a second optimised RTL reading); power 163.72 mW; IR VDD 1.30%

@@ -6,20 +6,20 @@ pilica_prs,bench_race_1_last_start,4
 pilica_prs,bench_race_2_last_start,1
 pilica_prs,bench_race_3_last_start,2
 pilica_prs,bench_report_cycles,10887
-pilica_prs,cell_area_um2,3185.22
+pilica_prs,cell_area_um2,3185.16
 pilica_prs,core_area_um2,86766.9
 pilica_prs,die_area_um2,88599.7
 pilica_prs,excepted_endpoints,24124
 pilica_prs,exceptions,30
-pilica_prs,hold_slack_ns,0.008106
+pilica_prs,hold_slack_ns,0.008184
 pilica_prs,max_delays_ns,12.1664
 pilica_prs,multicycles,7
 pilica_prs,period_ns,0.8888
-pilica_prs,power_mw,163.562
-pilica_prs,setup_slack_ns,0.02331
-pilica_prs,synth_cells,13720
+pilica_prs,power_mw,163.718
+pilica_prs,setup_slack_ns,0.028075
+pilica_prs,synth_cells,13775
 pilica_prs,timed_endpoints,43675
-pilica_prs,wire_length_um,372042
+pilica_prs,wire_length_um,371177
 prs_engine,bench_peak_end_ns,13107.6
 prs_engine,bench_peak_start_ns,11769.9
 prs_engine,bench_report_cycles,10887

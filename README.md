@@ -14,22 +14,26 @@ macros.
 
 ## Release 1.6
 
-Release 1.6 mends three defects of release 1.5's assigner that tests at the
-ports found: a re-arm while a start was queued gave reports for occasions
-that never started, a start during a scan after a software store gave each
-verdict to the next peer, and a context word stored after a start decided
-that start's verdicts. The queue of starts now holds their numbers as runs,
-a restarted scan waits for the reads in flight, and a software store to a
-context word waits while a started occasion's due peers are judged. The
+Release 1.6 mends defects of the assigner that tests at the ports found: a
+re-arm while a start was queued gave reports for occasions that never
+started, a start during a scan after a software store gave each verdict to
+the next peer, and a context word stored after a start, or while its symbol
+0 was held for a lane's lead, decided that start's verdicts. The queue of
+starts now holds their numbers as runs, a restarted scan waits for the
+reads in flight, and a software store to a context word waits from the
+acceptance of a symbol 0 until its occasion's due peers are judged. The
 changes and their reasons are listed in doc/specification.rst under *RTL
-freeze*, and each has a test in the top-level testbench that fails on
-release 1.5 (run record *Release 1.6*).
+freeze*, and each has a test in the top-level testbench that fails on the
+RTL before it (run record *Release 1.6*).
 
 Only the top's RTL changed, so the top was synthesized and laid out again.
-The engine's RTL and constraints are release 1.5's, and so is its layout:
-its stages were not run again, and its views are release 1.5's. Both levels
-went through sign-off again (below). The pins, their order and the outlines of both levels
-are release 1.4's. Release 1.5 is commit e8ac580, 1.4 495431c, 1.3 9c3d45a,
+Its placement stage now feeds the engines' `test_scan_en` pins from a
+buffer of their own at the top's pin (doc/floorplan.rst). The engine's RTL
+and constraints are release 1.5's, and so is its layout: its placement,
+run again with that stage, is the same byte for byte, so its later stages
+did not run and its views are release 1.5's. Both levels went through
+sign-off again (below). The pins, their order and the outlines of both
+levels are release 1.4's. Release 1.5 is commit e8ac580, 1.4 495431c, 1.3 9c3d45a,
 1.2 de6fbb7 and 1.1 d0a1e6e; `git checkout COMMIT && make handoff` builds
 each. The top's flow ends with a scripted ECO stage on the routed layout
 (flow/port_skew.tcl), which make runs like every other stage: it takes delay
@@ -41,48 +45,45 @@ scripts and patches run at commit de6fbb7.
 
 ## Targets and results
 
-The top was laid out by `make handoff THREADS=8` of commit fa3b35b, and
-commit ffbc04a gives the same synthesized netlist, byte for byte, and so the
-same layout. The engine's layout is release 1.5's. Sign-off of the engine at
-fa3b35b gives SIGNOFF PASS with 28 checks in every mode at SS, TT and FF.
-The top's run at fa3b35b passed 27 checks and failed two: rtl, on the names
-of the start queue's registers, which ffbc04a mends, and levels, because it
-ran beside the engine's run instead of after it, which also left the
-engines out of its power (40.09 mW). The top's run at ffbc04a, after the
-engine's, passes 28 checks, rtl among them, and fails levels alone: the
-engine's run is of fa3b35b, and its bench reads `rtl/prs_assigner.sv`,
-which ffbc04a changed, so the engine must be signed off again at ffbc04a
-and the top after it. The figures of the top below come from the run at
-ffbc04a (run record *Release 1.6*). The design is not signed off, and the
-project's target check misses three hold cell counts (signoff/pending).
+The figures come from commit 42c65de. `make handoff THREADS=8` laid the top
+out at 6452412, whose layout 42c65de keeps, since it adds only a test. The
+engine's layout is release 1.5's. Sign-off of the engine at 42c65de gives
+SIGNOFF PASS with 28 checks in every mode at SS, TT and FF. The top's run at
+42c65de, after the engine's, passes 28 checks, levels among them, and fails
+rtl: in its reading of the RTL the start queue's run registers lost their
+names by entry, which synthesis keeps, so 96 registers found no partner and
+27 registers that read them were reported as differing (run record *Release
+1.6*). The top
+is therefore not signed off. The project's target check misses one hold
+cell count (signoff/pending).
 
 | target | required | release 1.5 | release 1.6 | status |
 | --- | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | setup +23.9 ps top, +25.9 ps engine | setup +23.3 ps top, +25.9 ps engine, extracted, propagated clocks | met |
-| hold, also at FF | every mode at SS, TT, FF | top +8.4 ps, engine +7.1 ps (FF) | top +8.1 ps, engine +7.1 ps (FF) | met |
-| `test_scan_en` in shift and capture | 2,500 ps from the top's pin to every register, 1,200 ps inside the engine | met; flat, the last register at 2,032 ps at SS | met in sign-off at both levels; flat, the last register at 1,896 ps at SS | met |
-| offset of `cfg_clk` against `clk` at the pins | 20 ps each way | the layout allows 32.0 ps late and 31.2 ps early | timed in sign-off with 20 ps; the layout allows 31.6 ps late and 31.5 ps early (`make clock-offset`) | met |
+| core clock at SS, 0.63 V, 100 C | 1.125 GHz (888.8 ps) | setup +23.9 ps top, +25.9 ps engine | setup +28.1 ps top, +25.9 ps engine, extracted, propagated clocks | met |
+| hold, also at FF | every mode at SS, TT, FF | top +8.4 ps, engine +7.1 ps (FF) | top +8.2 ps, engine +7.1 ps (FF) | met |
+| `test_scan_en` in shift and capture | 2,500 ps from the top's pin to every register, 1,200 ps inside the engine | met; flat, the last register at 2,032 ps at SS | met in sign-off at both levels; flat, the last register at 1,727 ps at SS | met |
+| offset of `cfg_clk` against `clk` at the pins | 20 ps each way | the layout allows 32.0 ps late and 31.2 ps early | timed in sign-off with 20 ps; the layout allows 30.0 ps late and 31.3 ps early (`make clock-offset`) | met |
 | engine goals | cell area at most 6,100 um2, power at most 31.1 mW, setup at least +22.8 ps, hold at least +6.1 ps | 6,051.4 um2, 30.87 mW, +25.9 ps, +7.1 ps | the same layout: 6,051.4 um2, 30.87 mW, +25.9 ps, +7.1 ps | met |
-| top goals | setup at least +7.3 ps, hold at least +7.7 ps | +23.9 ps, +8.4 ps; 3,109.0 um2, 163.26 mW | +23.3 ps, +8.1 ps; cell area 3,185.2 um2, power 163.56 mW (TT, workload) | met |
+| top goals | setup at least +7.3 ps, hold at least +7.7 ps | +23.9 ps, +8.4 ps; 3,109.0 um2, 163.26 mW | +28.1 ps, +8.2 ps; cell area 3,185.2 um2, power 163.72 mW (TT, workload) | met |
 | hold cells in each engine, one count | at most 200, at most 40 on `re_*` and `ctx_*`, at most 60 on scan links | 67, 0, 2 | the same layout: 67, 0, 2 (64 on `scan_in`) | met |
-| hold cells at the top, every pass, one count | at most 800 | 1,219 | 1,353 (244 at the engines' data inputs, 20 on scan inputs, 273 on `u_ingress.beat_data`) | missed |
-| functional hold cells at the top | at most 1,223 (release 1.3's count) | met | 1,333 | missed |
-| hold cells in the design, four engines and the top | at most 1,600 | 1,487 | 1,621 | missed |
-| flat timing across the hierarchy | setup at least +5.5 ps, hold at least +0.4 ps, every mode at SS and FF | setup +23.9 ps, hold +1.1 ps | setup +18.9 ps (func, SS); hold +1.1 ps in the test modes at FF at `u_ingress.beat_user[21]`, +7.1 ps in func | met |
+| hold cells at the top, every pass, one count | at most 800 | 1,219 | 1,147 (770 from the shift-mode pass, 330 from the functional closing; 20 on scan inputs) | missed |
+| functional hold cells at the top | at most 1,223 (release 1.3's count) | met | 1,127 (94 at the engines' data inputs) | met |
+| hold cells in the design, four engines and the top | at most 1,600 | 1,487 | 1,415 | met |
+| flat timing across the hierarchy | setup at least +5.5 ps, hold at least +0.4 ps, every mode at SS and FF | setup +23.9 ps, hold +1.1 ps | setup +25.9 ps (func, SS), +430.2 ps in the test modes; hold +0.8 ps in the test modes at FF at `u_report.read_pointer[1]`, +7.1 ps in func | met |
 | pins, pin order, outline of both levels | release 1.4's | equal | equal (`make compare-lef` against release 1.5's build) | met |
 | port registers within 44.4 ps of the mean | every corner | met | met at both levels (sign-off's port register check) | met |
 | slew, capacitance, fanout | Liberty and SDC | met | met at both levels | met |
 | report time, last beat to last report | 12,000 cycles | 10,887 cycles | 10,887 cycles (bench workload) | met |
 | tracking loop, last RE to new phase | 40 cycles | 39 cycles | 39 cycles, passes with exactly 40-cycle gaps | met |
 | `s_re_tready` low | at most 3 cycles at a re-arm, 16 for a lane's lead | met | met (bench); a symbol 0 held while three runs of starts are queued waits for the report stream (`queued_rearm`) | met |
-| cells | about 127,000 (first estimate) | 159,990 synthesized; 172,814 routed | 160,444 synthesized (4 x 36,681 + 13,720); 173,410 (4 x 38,431 + 19,686) routed | synthesized 26% over the first estimate, reported, not mended |
+| cells | about 127,000 (first estimate) | 159,990 synthesized; 172,814 routed | 160,499 synthesized (4 x 36,681 + 13,775); 173,076 (4 x 38,431 + 19,352) routed | synthesized 26% over the first estimate, reported, not mended |
 | SRAM macros | 12 | 12 | 12 | met |
 | engine utilization | 53% | 54.5% | 54.5% with taps, at the frozen outline 160.704 x 105.3 um | met |
 | die aspect, channels | 6:1, at most 12 um | 729.2 x 121.5 um, 4.03 um | 729.2 x 121.5 um (6.0:1), 4.03 um | met |
-| scan chains | at most 450, within 5% of the longest, one phase each | 67 chains of 432 to 448 | 67 chains of 441 to 450, each on its own phase; the synchronizer flops outside scan | met |
-| hold buffers | under 8% of cell area | 0.46% over the design | 0.48% over the design; engine 0.10%, top 3.36% | met |
+| scan chains | at most 450, within 5% of the longest, one phase each | 67 chains of 432 to 448 | 67 chains of 440 to 450, each on its own phase; the synchronizer flops outside scan | met |
+| hold buffers | under 8% of cell area | 0.46% over the design | 0.42% over the design; engine 0.10%, top 2.84% | met |
 | static IR drop, functional, at peak power | 0.5% engine, 1.9% top | engine 0.301%, top 1.30% | engine 0.301%, top 1.30% (VDD), 1.19% (VSS) | met |
-| static IR drop, shift, random fill | 0.5% engine, 1.9% top | engine 0.386%, top 0.990% | engine 0.386% (VDD), 0.376% (VSS); top 0.989% (VDD), 0.870% (VSS) | met |
+| static IR drop, shift, random fill | 0.5% engine, 1.9% top | engine 0.386%, top 0.990% | engine 0.386% (VDD), 0.376% (VSS); top 0.990% (VDD), 0.870% (VSS) | met |
 | routing layers | engines M1 to M6, top to M7, M8 and M9 supply | as set | as set; DRC and LVS pass at both levels | met |
 | coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | met | engine 100% and 99.8%, 90% and 100%; top 99.5% and 99.2%, 96.7% and 90% | met |
 
@@ -97,33 +98,44 @@ self-checking top-level testbench with a test for each mend, an engine port
 testbench, unit tests, probe benches, constraints for the functional, shift
 and capture modes of both levels, the flow of both levels from synthesis to
 GDS with the top's ECO stage on the routed layout, and the hand-off views
-(`make handoff`, `make handoff-results`, which was not run on release 1.6's
-layout). The engine gives SIGNOFF PASS at fa3b35b; the top's last run fails only the levels check, as above. Flat timing, IR
-drop, scan shift through all 67 chains, the four-state check, the clock
-offset and every target but the hold cell counts pass.
+(`make handoff`, `make handoff-results`). The engine gives SIGNOFF PASS at 42c65de,
+and the top's run fails only the rtl check, as above. Flat timing,
+IR drop, scan shift through all 67 chains, the four-state check, the clock
+offset and every target but the top's hold cell count pass.
 
-Open, in signoff/pending:
+Open:
 
-- The top holds 1,353 hold cells against 800, 1,333 of them on functional
-  ends against release 1.3's 1,223, and the design 1,621 against 1,600. The
-  shift-mode pass adds 844, 273 of them on `u_ingress.beat_data`: those
-  registers clock behind the ingress clock gate, while `s_re_tdata` may
-  change at the top's mean. The functional closing adds 497, and 244 of them
-  stand at the engines' data inputs (`u_engine1/re_data` 118,
-  `u_engine2/re_data` 91, `u_engine2/ctx_data` 35), where release 1.5's
-  layout had 55. The top's count was missed by three layouts of release 1.5
-  (run record *Release 1.5*, *Hold closure*); the functional and design
-  counts have had one layout of release 1.6 (run record *Release 1.6*).
+- The top's sign-off at 42c65de fails rtl. The same queue registers, named
+  the same way, passed rtl at ffbc04a. This time the check's folders show a
+  second, optimised reading of the RTL, written about 80 minutes after the
+  first, which flattens each unpacked array into one vector (`u_assigner.run_first[46]` against the netlist's
+  `u_assigner.run_first[0][0]`). Why the first reading was given up is not
+  known, and the top needs a whole sign-off run again.
+
+In signoff/pending:
+
+- The top holds 1,147 hold cells against 800. The shift-mode pass adds 770,
+  150 of them on `u_ingress.beat_data`: those registers clock behind the
+  ingress clock gate, while `s_re_tdata` may change at the top's mean. The
+  functional closing adds 330, 94 of them at the engines' data inputs. The
+  count was missed by three layouts of release 1.5 (run record *Release
+  1.5*, *Hold closure*) and by both of release 1.6 (1,353 and 1,147, run
+  record *Release 1.6*). The functional count (1,127 of at most 1,223) and
+  the design's (1,415 of at most 1,600) are met.
 
 Known weaknesses:
 
 - While three runs of started occasions are queued behind the reports of an
   earlier one, a symbol 0 of the armed number waits after its first beat, so
   `s_re_tready` can stay low as long as `m_rpt_tready` holds reports back.
-- A software write to a context word waits while a started occasion's due
-  peers are judged: up to one scan after the start, but behind a queued
-  start until its own scan ends, so its AXI4-Lite response can wait as long
-  as `m_rpt_tready` holds reports back.
+- A software write to a context word waits from the acceptance of a symbol 0
+  until its occasion's due peers are judged: up to one scan after the start,
+  but behind a queued start until its own scan ends, so its AXI4-Lite
+  response, and every access behind it, can wait as long as `m_rpt_tready`
+  holds reports back.
+- No bench test stores a context word while a symbol 0 waits behind three
+  queued runs of starts; `held_zero_store` covers the store during a lane's
+  lead hold only.
 - An access whose address or data the block took before `cfg_rst_n` fell
   gets no response (integration notes, *Resets*).
 - The core domain samples the configuration reset, which now asserts at
@@ -133,10 +145,10 @@ Known weaknesses:
 - The design synthesizes to 160,444 cells (4 x 36,681 + 13,720), 26% over
   the estimate of 127,000 at LANES_PER_ENGINE = 2. Only two lanes an engine
   give the 12 macros, so the size parameter cannot bring it nearer.
-- On release 1.5's layout the engines' registers sat within 5.5 ps of the
-  top's mean at SS in the functional mode, but 2.3 to 25.6 ps before it at
-  FF, and in shift mode engine 0's registers sat 36.4 ps before the top's at
-  FF (`make clock-tree`). It was not run on release 1.6's layout.
+- On release 1.6's layout the engines' registers sit 15.5 ps before to 9.5
+  ps after the top's mean at SS in the functional mode, and 22.3 ps before
+  to 0.4 ps after it at FF. In shift mode engine 0's registers sit 36.5 ps
+  before the top's at FF (`make clock-tree`).
 - The flat hold stage needs the engine's final layout, so the top's last
   stage is redone whenever the engine changes.
 - The top-level testbench's simulator build takes about 40 minutes, most of
