@@ -349,9 +349,19 @@ after the first. It flattens each unpacked array into one vector, so
 ``run_first`` and ``run_last`` found no partner in the netlist, and the 27
 registers that read them (``report_occasion``, ``scan_occasion``,
 ``run_count``) were reported as differing. The run at ffbc04a has no such
-folder. Why the check read the RTL a second time was not found. A run of
-the rtl check alone was started on the quiet machine after the whole run;
-its result is below if it ended in time. The uncovered branches of
+folder. The rtl check alone, run afterwards on the same files with
+``--only rtl -j 8`` and its own output folder, passes without a second
+reading:
+
+::
+
+   PASS  rtl          7 of 7 items passed, 112 s
+           note: not a full proof: 139 of 16316 compare points rest on 20000 random cycles (...)
+   SIGNOFF PARTIAL pilica_prs (not signed off): 1 passed; not run: ...
+
+So inside the whole run the first reading was given up, and the reason was
+not found; the whole run's log says nothing of it. A partial run does not
+sign off, so the top needs a whole run again. The uncovered branches of
 ``rtl/prs_assigner.sv`` still include the queue's run extension (lines 804
 and 818).
 

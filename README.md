@@ -109,8 +109,10 @@ Open:
   the same way, passed rtl at ffbc04a. This time the check's folders show a
   second, optimised reading of the RTL, written about 80 minutes after the
   first, which flattens each unpacked array into one vector (`u_assigner.run_first[46]` against the netlist's
-  `u_assigner.run_first[0][0]`). Why the first reading was given up is not
-  known, and the top needs a whole sign-off run again.
+  `u_assigner.run_first[0][0]`). The rtl check alone, run afterwards on the
+  same files (`--only rtl`), passes 7 of 7 items in 112 s, so within the
+  whole run its first reading was given up, for a reason not found. The top
+  needs a whole sign-off run again.
 
 In signoff/pending:
 
