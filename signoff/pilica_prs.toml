@@ -2,6 +2,13 @@
 include = "signoff/pilica_prs.limits.toml"
 design = "design.json"
 
+# The whole run at this level takes about 95 minutes with eight jobs. In two
+# whole runs the RTL comparison ran beside gate simulation and the mutants for
+# over 80 minutes, where alone it takes 2, and then compared a second reading
+# of the RTL that does not keep the start queue's register names. A time-out is
+# the likely cause, not a proven one; the time-outs are doubled for this level.
+patience = 2
+
 # cfg_clk is edge-aligned with core_clk, and the shift phases are fixed offsets of one clock
 related_clocks = [["core_clk", "cfg_clk"], ["shift_clk_p0", "shift_clk_p1", "shift_clk_p2", "shift_clk_p3"]]
 
