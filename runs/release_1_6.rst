@@ -367,3 +367,43 @@ and 818).
 
 ``make handoff-results`` ran on this layout and its sign-off report.
 ``make hold-causes`` and sign-off with ``--release`` were not run.
+
+Sign-off of the top with doubled time-outs
+------------------------------------------
+
+In the two whole runs whose rtl check failed (the layout of 427ff4b, and
+42c65de), the check wrote its first reading of the RTL in the run's first
+minutes and its second reading, ``read_slang-optimised``, about 80 minutes
+later, just after gate simulation had ended. In the run at ffbc04a, which
+passed, the check ended after 54 minutes. Alone it takes 2 minutes. In a
+whole run the testbench's builds, about 40 minutes each and two at a time
+with four jobs each, hold the run's eight jobs, and in every run the rtl
+check ended soon after a group of those builds had. A time-out that counts
+that wait is therefore the likely cause. It was not proven, since the
+check reports no time-out. signoff/pilica_prs.toml now sets
+``patience = 2``, which doubles every tool's time-out at the top, with that
+reason.
+
+The top's run at 01235af (``signoff run signoff/pilica_prs.toml -j 8
+--record``, 99 minutes), after the engine's run at 42c65de and with no
+other work on the machine:
+
+::
+
+   PASS  rtl          7 of 7 items passed, 3646 s
+           note: not a full proof: 139 of 16316 compare points rest on 20000 random cycles (u_context.stage3_double[0], ...)
+   PASS  gatesim      24 of 24 items passed, 5165 s
+   PASS  mutants      2 of 2 items passed, 5963 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS pilica_prs: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+This time the rtl check used only its first reading, and ended 12 s
+before the bench check. Its figures are those
+of the run at 42c65de, since the layout and the files it reads are the
+same: setup +28.1 ps, hold +8.2 ps, cell area 3,185.2 um2, 163.7 mW (TT,
+workload), IR drop 1.30% on VDD and 1.19% on VSS, coverage 99.47% of lines
+and 99.18% of branches, mutants 96.7% and 90%. The uncovered branches
+still include the start queue's run extension (``rtl/prs_assigner.sv``
+lines 804 and 818). ``make hold-causes`` and sign-off with ``--release``
+were not run.

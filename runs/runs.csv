@@ -65,3 +65,4 @@ release_1_6_top_rerun,ffbc04a,pilica_prs,sign-off,19686,3185.2,,23.3,0.0,8.1,0,0
 release_1_6_enable_chain,427ff4b,pilica_prs,layout,19082,3176.6,,22.4,0.0,7.1,0,0,make handoff THREADS=8 with the held-store mend; 1143 hold cells (functional 1122; design 1411); flat shift and capture setup -64.3 ps at test_scan_en inside engine 3 (its pin at 1670.6 ps behind 27 buffers)
 release_1_6_final_engine,42c65de,prs_engine,sign-off,38431,6051.4,,25.9,0.0,7.1,0,0,release 1.5's layout signed off again with held_zero_store in the bench; SIGNOFF PASS (28 checks); power 30.87 mW
 release_1_6_final_top,42c65de,pilica_prs,sign-off,19352,3185.2,,28.1,0.0,8.2,0,0,laid out at 6452412 with the engines' own scan enable feed; 1147 hold cells (functional 1127 met; design 1415 met; top 800 missed); flat setup +25.9 ps hold +0.8 ps; 28 passed and rtl failed (run_first and run_last without partners after a second optimised RTL reading); power 163.72 mW; IR VDD 1.30%
+release_1_6_final_top_signoff,01235af,pilica_prs,sign-off,19352,3185.2,,28.1,0.0,8.2,0,0,layout of 6452412 with patience = 2 at the top; SIGNOFF PASS (29 checks); rtl passed on its first reading in 3646 s; power 163.72 mW; IR VDD 1.30%

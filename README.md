@@ -45,17 +45,14 @@ scripts and patches run at commit de6fbb7.
 
 ## Targets and results
 
-The figures come from commit 42c65de. `make handoff THREADS=8` laid the top
-out at 6452412, whose layout 42c65de keeps, since it adds only a test. The
-engine's layout is release 1.5's. Sign-off of the engine at 42c65de gives
-SIGNOFF PASS with 28 checks in every mode at SS, TT and FF. The top's run at
-42c65de, after the engine's, passes 28 checks, levels among them, and fails
-rtl: in its reading of the RTL the start queue's run registers lost their
-names by entry, which synthesis keeps, so 96 registers found no partner and
-27 registers that read them were reported as differing (run record *Release
-1.6*). The top
-is therefore not signed off. The project's target check misses one hold
-cell count (signoff/pending).
+The figures come from commit 01235af. `make handoff THREADS=8` laid the top
+out at 6452412, whose layout later commits keep, since they add a test,
+records and a sign-off setting. The engine's layout is release 1.5's.
+Sign-off of the engine at 42c65de gives SIGNOFF PASS with 28 checks, and of
+the top at 01235af, after it, SIGNOFF PASS with 29 checks, levels and goals
+among them, in every mode at SS, TT and FF (run record *Release 1.6*). The
+commits after 42c65de change no file that the engine's bench reads. The
+project's target check misses one hold cell count (signoff/pending).
 
 | target | required | release 1.5 | release 1.6 | status |
 | --- | --- | --- | --- | --- |
@@ -98,21 +95,10 @@ self-checking top-level testbench with a test for each mend, an engine port
 testbench, unit tests, probe benches, constraints for the functional, shift
 and capture modes of both levels, the flow of both levels from synthesis to
 GDS with the top's ECO stage on the routed layout, and the hand-off views
-(`make handoff`, `make handoff-results`). The engine gives SIGNOFF PASS at 42c65de,
-and the top's run fails only the rtl check, as above. Flat timing,
-IR drop, scan shift through all 67 chains, the four-state check, the clock
-offset and every target but the top's hold cell count pass.
-
-Open:
-
-- The top's sign-off at 42c65de fails rtl. The same queue registers, named
-  the same way, passed rtl at ffbc04a. This time the check's folders show a
-  second, optimised reading of the RTL, written about 80 minutes after the
-  first, which flattens each unpacked array into one vector (`u_assigner.run_first[46]` against the netlist's
-  `u_assigner.run_first[0][0]`). The rtl check alone, run afterwards on the
-  same files (`--only rtl`), passes 7 of 7 items in 112 s, so within the
-  whole run its first reading was given up, for a reason not found. The top
-  needs a whole sign-off run again.
+(`make handoff`, `make handoff-results`). Both levels give SIGNOFF PASS.
+Flat timing, IR drop, scan shift through all 67 chains, the four-state
+check, the clock offset and every target but the top's hold cell count
+pass.
 
 In signoff/pending:
 
@@ -144,7 +130,7 @@ Known weaknesses:
   any point of the core cycle, in one register before acting on it.
 - `test_scan_en`'s buffers run in series in the engine (16 cells to its
   farthest flop), since no flow stage repairs its bound.
-- The design synthesizes to 160,444 cells (4 x 36,681 + 13,720), 26% over
+- The design synthesizes to 160,499 cells (4 x 36,681 + 13,775), 26% over
   the estimate of 127,000 at LANES_PER_ENGINE = 2. Only two lanes an engine
   give the 12 macros, so the size parameter cannot bring it nearer.
 - On release 1.6's layout the engines' registers sit 15.5 ps before to 9.5
@@ -163,6 +149,10 @@ Known weaknesses:
   reports, so the start queue's run extension and the step of its first
   number are not exercised (sign-off's coverage report lists those branches
   of `rtl/prs_assigner.sv`).
+- In two whole runs of the top's sign-off the rtl check compared a second
+  reading of the RTL after about 80 minutes and failed on the start queue's
+  register names. With doubled time-outs (`patience = 2`) it passed on its
+  first reading. A time-out is the likely cause, not a proven one.
 - Every make call in one build folder must use the same THREADS, since the
   stages' keys hold it and a different count lays both levels out again.
 - Memory power and the paths through the memories rest on their typical-only
