@@ -405,5 +405,81 @@ same: setup +28.1 ps, hold +8.2 ps, cell area 3,185.2 um2, 163.7 mW (TT,
 workload), IR drop 1.30% on VDD and 1.19% on VSS, coverage 99.47% of lines
 and 99.18% of branches, mutants 96.7% and 90%. The uncovered branches
 still include the start queue's run extension (``rtl/prs_assigner.sv``
-lines 804 and 818). ``make hold-causes`` and sign-off with ``--release``
-were not run.
+lines 804 and 818). Sign-off with ``--release`` was not run. It adds only
+the release bars of listed faults, and this configuration lists none.
+
+Causes of the top's hold cells
+------------------------------
+
+``make hold-causes`` timed each group of 30 or more functional hold cells
+on the layout before the pass that added it, at FF. It traced all 12
+groups (903 of the top's 1,147 cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass, group
+     - cells
+     - start
+     - slack before the pass (ps)
+     - capture clock after launch (ps)
+   * - shift, ``u_ingress.beat_data``
+     - 150
+     - ``s_re_tdata``
+     - -33.0 to 5.1
+     - 54.0 to 59.3
+   * - shift, ``u_return_tap0`` entries
+     - 128
+     - engine 0's ``ret_data``
+     - -52.8 to -20.2
+     - 206.5 to 209.2
+   * - shift, ``u_csr_core.ctx_write_word``
+     - 108
+     - ``u_csr.inject``, ``u_csr.staging``
+     - -30.9 to -5.3
+     - 57.2 to 62.5
+   * - shift, ``u_csr.w_data``
+     - 64
+     - ``s_axil_wdata``
+     - -36.4 to -31.0
+     - 33.9 to 34.6
+   * - shift, ``u_broadcast_tap0.re_data``
+     - 41
+     - ``u_ingress.beat_data``
+     - -7.0 to 8.1
+     - 28.8 to 34.1
+   * - shift, ``u_ingress.beat_user``
+     - 38
+     - ``s_re_tuser``
+     - -49.9 to -7.0
+     - 54.1 to 58.3
+   * - shift, ``s_axil_rdata``
+     - 32
+     - ``u_csr.s_axil_rdata``
+     - -16.5 to -11.3
+     - 57.5 to 59.1
+   * - functional, ``u_csr_core.ctx_write_word``
+     - 72
+     - ``u_csr.inject``, ``u_csr.staging``
+     - -10.1 to 1.8
+     - 59.5 to 65.7
+   * - functional, ``u_return_tap2`` and ``u_return_tap1`` entries
+     - 87
+     - engines 2 and 1's ``ret_data``
+     - -12.9 to 8.1
+     - 172.0 to 176.3
+   * - functional, ``ctx_data`` of engines 1 and 2
+     - 77
+     - ``u_context_tap1``, ``u_context_tap2``
+     - -3.6 to 8.8
+     - hold requirement 147 to 159 at the engine's pin
+
+Every group has the same cause: the capturing register's clock arrives
+later than the launching one, by 34 to 66 ps between the core and
+configuration trees and at the ports, and by about 175 to 209 ps from an
+engine's return output, whose launch is the engine's internal clock. The
+scan flops' data pins keep their hold checks in shift mode, so the
+shift-mode pass, which runs first, pads these functional paths. The three
+largest groups of release 1.5 (``u_ingress.beat_data``, engine 0's return
+tap and ``u_csr.w_data``) are among them again, and the count stays
+pending.
